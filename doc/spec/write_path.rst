@@ -1,0 +1,516 @@
+Write path, crossings and block services
+========================================
+
+The write path takes 8-byte host words from the translator, gathers
+contiguous bytes of one aligned 128-byte window of host memory in a
+coalescer slot, and stores them straight into a region of the two-clock
+RAMs wr_ram0 and wr_ram1. When a slot closes, its descriptor crosses to the
+PCIe clock, and the PCIe side reads the region back on port B and sends it
+as one memory write request. The region then returns to the core side. The
+same PCIe side sends the SGL line reads of the core pipeline and buffers
+their completions. This part of the specification also covers the four
+clock-domain crossings, the resets of the two domains, the registers and
+counters, clock gating and scan, and the transmit through-bus.
+
+The behaviour seen at the ports is given in the interface document
+(sections Host writes and their order, Memory write requests, SGL line reads
+and completions, Registers and Resets). This section says how the block
+produces it.
+
+Units and clocks
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Job
+   * - ``u_coalescer``
+     - ``rxdma_coalescer``
+     - core
+     - Slots, region allocation, port A of wr_ram0/1, descriptors
+   * - ``wr_ram0``, ``wr_ram1``
+     - ``rxdma_sram_2p_256x32``
+     - both
+     - 16 regions of 128 bytes (low and high dwords)
+   * - ``u_pcie``
+     - ``rxdma_pcie_side``
+     - pcie
+     - Write requests (``rxdma_pcie_writer``), line reads, tags, timeout and
+       completions (``rxdma_pcie_reader``)
+   * - ``u_crossings``
+     - ``rxdma_crossings``
+     - both
+     - Four Gray-pointer FIFOs (``rxdma_cdc_fifo``) and the level
+       synchronizers
+   * - ``u_registers``
+     - ``rxdma_registers``
+     - core
+     - Registers, counters, response buffer
+   * - ``u_resets``
+     - ``rxdma_resets``
+     - both
+     - Reset synchronizers and the derived resets
+   * - ``u_throughbus``
+     - ``rxdma_throughbus``
+     - core
+     - Two register stages on the 144-bit transmit bus
+
+Coalescer
+---------
+
+Regions
+~~~~~~~
+
+wr_ram0 holds the low dword and wr_ram1 the high dword of every 8-byte row.
+A region is 16 consecutive rows, so the 256 rows of the pair give 16 regions
+of 128 bytes. Byte ``b`` (0 to 127) of a window is kept at row
+``{region, b[6:3]}``, in wr_ram0 when ``b[2]`` is 0 and in wr_ram1 when it is
+1, in byte lane ``b[1:0]`` of that RAM. A region therefore mirrors its window
+byte for byte, and only the bytes between the slot's first and last byte are
+ever sent.
+
+Port A of both RAMs belongs to the coalescer and port B to the PCIe side.
+A region belongs to exactly one side at a time: to the coalescer from its
+allocation until its slot closes, and to the PCIe side from then until its
+release comes back. The two ports therefore never meet on one row.
+
+Slots
+~~~~~
+
+The coalescer has ``COALESCE_SLOTS`` slots (12 by default, 8 to 16 accepted
+by the parameter). Each slot holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Contents
+   * - valid
+     - 1
+     - The slot is open
+   * - window
+     - 57
+     - Host address bits 63:7
+   * - region
+     - 4
+     - Region in wr_ram0/1
+   * - first, last
+     - 7 + 7
+     - Window offsets of the first and last byte written
+   * - deadline
+     - 16
+     - Value of the idle timer at which the slot closes
+   * - expired
+     - 1
+     - The deadline has passed and the slot waits to close
+
+Host words
+~~~~~~~~~~
+
+Every host word carries host address bits 63:3, eight byte lanes with a
+contiguous mask, and a close flag (End_Sequence). The word's window is bits
+63:7, its row bits 6:3, and its first and last byte the row joined to the
+first and last enabled lane. The word is compared with the window of every
+open slot. At most one slot can match, because a window never has two open
+slots. The comparison is made while the word enters the input register, one
+cycle ahead of its decision, and is corrected for whatever the word ahead of
+it does to the slots in that cycle (an open or a merge in the same window, or
+a close). The decision then starts from registered match and slot fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Action
+   * - Match, first byte is the slot's last byte plus 1
+     - Merge: write the row, set last, restart the idle deadline
+   * - Match, not contiguous
+     - Close the slot. The word stays and opens a slot in the next cycle
+   * - No match, a slot is free
+     - Open the lowest free slot with a new region
+   * - No match, all slots open
+     - Evict (close) the slot under the round-robin victim pointer. The word
+       stays and opens that slot in the next cycle
+
+After the word is written, the slot closes in the same cycle when its last
+byte is 127 (a full window, or the last byte of the window) or the word has
+the close flag. A full window is therefore handed on in the cycle of its last
+word. A word with no enabled lane is taken and ignored.
+
+Only one descriptor can leave per cycle, so a gap or an eviction costs the
+word one cycle. An open needs a free region, and any close needs room for a
+descriptor. Without them the word waits in the input stage, and
+``host_ready`` falls when the input register and its skid register are both
+full. ``host_ready`` comes from a register, so the core pipeline never sees a
+combinational path through the coalescer.
+
+For example, with slot 3 open on window ``0x1234_0080`` for bytes 8 to 23,
+a word at host address ``0x1234_0098`` with lanes 0 to 7 merges (bytes 24 to
+31). A word at ``0x1234_00A0`` instead closes slot 3 (bytes 8 to 23), and in
+the next cycle opens a slot with a new region for bytes 32 to 39. A word at ``0x1234_00F8``
+with lanes 0 to 7 and no earlier slot opens a slot and closes it in the same
+cycle, because its last byte is 127.
+
+Idle close
+~~~~~~~~~~
+
+A 16-bit timer counts core cycles. When a word joins a slot, its deadline is
+set to the timer plus ``IDLE_CLOSE`` (0 taken as 1), and the slot is marked
+expired in the cycle in which the timer equals its deadline. An expired slot
+closes in the first cycle in which the word in the decision stage neither
+closes a slot nor writes this slot, and the descriptor FIFO has room. Words
+can merge into one window for 16 cycles at most before it closes, so the
+delay is short. A word that joins an expired slot clears
+the mark and sets a new deadline. Since the timer and the register are both
+16 bits wide, a deadline is reached after exactly ``IDLE_CLOSE`` cycles.
+
+Descriptors and regions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Closing a slot registers its descriptor (window, region, first and last byte)
+for one cycle and then writes it into the descriptor FIFO. The coalescer
+counts the write into that FIFO as one ``HOST_WRITES`` event. A slot may close
+only while the FIFO has at least two free entries, which covers the
+descriptor in the register.
+
+Free regions are kept in a 16-bit mask that the core reset and the PCIe reset
+set to all free. An open takes the lowest free region. The release FIFO
+returns one region index per cycle, which sets its bit again.
+
+The RAM write of a word is issued from registers in the cycle after its
+decision, and the RAM takes it on the following edge. The descriptor of a
+slot that closes with that word reaches the FIFO on the same edge, so the
+PCIe side sees it at least two pcie cycles after the last row was written.
+
+Crossings
+---------
+
+Every multi-bit crossing is a FIFO with Gray-coded pointers. The writing
+half keeps the storage, the write pointer and a synchronized copy of the read
+pointer. The reading half keeps the read pointer and a synchronized copy of
+the write pointer. Each pointer bit passes through one ``rxdma_sync`` (two
+flip-flops). The read data is a multiplexer of the storage selected by the
+read pointer, and it is only taken in a cycle where the synchronized write
+pointer shows the entry, so its paths are bounded by a maximum delay and need
+no synchronizer. The completion FIFO adds an output register in the core
+domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - From, to
+     - Depth
+     - Width
+     - Contents
+   * - Descriptors
+     - core, pcie
+     - 8
+     - 75
+     - Window, region, first and last byte
+   * - Releases
+     - pcie, core
+     - 16
+     - 4
+     - Region index
+   * - Read requests
+     - core, pcie
+     - 4
+     - 61
+     - Line address bits 63:6, tag
+   * - Completions
+     - pcie, core
+     - 16
+     - 69
+     - Line data, tag, last, error
+
+The release FIFO can hold every region, so a release never waits. The
+completion FIFO is the completion buffer of 16 beats, two successful
+completions. The read request FIFO needs only to cover the crossing, since
+there are eight tags in all.
+
+Single level signals use ``rxdma_sync``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Reset value in the receiving domain
+   * - ``CPL_TIMEOUT`` bits 19:0
+     - core, pcie
+     - 0
+   * - ``pcie_busy``
+     - pcie, core
+     - 1
+
+``CPL_TIMEOUT`` crosses bit by bit. The interface document allows writes to it
+only while ``STATUS.IDLE`` is set, when no read is outstanding, so a value
+that settles over two pcie cycles is never used half-changed.
+
+Each half of every FIFO is reset by its own domain's reset or by the other
+domain's reset as seen through a reset synchronizer. A reset of either domain
+therefore empties both halves at once, and they come out of reset a few
+cycles apart with both pointers at zero. Each half also keeps an ``active``
+flag that rises in the first cycle after its reset ends, so that no FIFO
+port accepts or offers a word while its half is in reset.
+
+PCIe side
+---------
+
+Write requests
+~~~~~~~~~~~~~~
+
+The writer takes one descriptor at a time. For a descriptor with first byte
+``F`` and last byte ``L`` the request is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - Address (header beat)
+     - ``{window, F[6:2], 2'b00}``
+   * - ``pcie_wr_len``
+     - ``L[6:2] - F[6:2] + 1``
+   * - ``pcie_wr_first_be``
+     - Bytes ``F[1:0]`` to 3, or to ``L[1:0]`` when the length is one
+   * - ``pcie_wr_last_be``
+     - Bytes 0 to ``L[1:0]``, or 0 when the length is one
+   * - Data beats
+     - ``(len + 1) / 2``
+
+Payload dword ``k`` is window dword ``d = F[6:2] + k``. When ``F[6:2]`` is even,
+data beat ``j`` is row ``F[6:3] + j`` of both RAMs in their natural halves.
+When it is odd, the beat starts with a high dword, so the writer reads
+wr_ram1 at row ``F[6:3] + j`` and wr_ram0 at row ``F[6:3] + j + 1``, and puts
+the wr_ram1 dword in bits 31:0 and the wr_ram0 dword in bits 63:32. The two
+RAMs have separate addresses for exactly this. The row number wraps within
+the region, so the extra dword read for a last beat with odd length never
+touches another region.
+
+For example, bytes 6 to 21 of a window give ``F[6:2]`` = 1, a length of 5
+dwords (bytes 4 to 23), first byte enables ``4'b1100`` and last byte enables
+``4'b0011``. Beat 0 is {wr_ram0 row 1, wr_ram1 row 0}, beat 1 {wr_ram0 row 2,
+wr_ram1 row 1} and beat 2 {don't care, wr_ram1 row 2}.
+
+Port B reads are issued from registers. The RAM takes the address on the next
+edge, and its data (5.25 ns after the clock at the slow corner) is registered
+on the edge after that, straight after the dword swap. Registered beats wait
+in a four-entry beat buffer ahead of the output register that drives
+``pcie_wr``. A read is issued only while the beats in the buffer and in the
+two pipeline stages number fewer than four, so a stall of ``pcie_wr_ready``
+never loses a beat. The header of the next request sits in its own register
+and goes out right after the last data beat of the request before, so a full
+window takes 17 beats and back-to-back full windows leave at 125 MHz x 128 /
+17 = 0.94 GB/s while ``pcie_wr_ready`` stays high.
+
+The region is released once its last row read has been registered, which is
+before the request's last beat has left. The release index goes into the
+release FIFO.
+
+Line reads and tags
+~~~~~~~~~~~~~~~~~~~
+
+A read request from the FIFO is loaded into the registers that drive
+``pcie_rd`` once its tag is not outstanding. When it is accepted, the tag
+becomes outstanding and its deadline is set to a 20-bit free-running pcie
+timer plus ``CPL_TIMEOUT`` (0 taken as 1). The timer wraps at 2^20, beyond the
+largest timeout, so the equality with the deadline comes exactly
+``CPL_TIMEOUT`` cycles after the request.
+
+.. list-table:: State per tag
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - outstanding
+     - Requested, neither its last completion beat nor its timeout seen
+   * - receiving
+     - A beat of its completion has been taken, which stops the timeout
+   * - stale
+     - Requested before a core reset, so its data is discarded
+   * - timed out
+     - The timeout has passed and its error beat waits for the buffer
+   * - deadline
+     - 20 bits
+
+Completions
+~~~~~~~~~~~
+
+Completion beats are registered at the port and then handled:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Beat
+     - Action
+   * - Tag outstanding, not stale, status 0
+     - Written into the completion FIFO, and the last beat ends the tag
+   * - Tag outstanding, not stale, status not 0
+     - One beat with error and last is written and the tag ends. Any further
+       beat of that completion is discarded
+   * - Tag outstanding and stale
+     - Discarded, and the last beat or an error ends the tag
+   * - Tag not outstanding
+     - Discarded
+
+A timed-out tag stops being outstanding at once, and a beat with error and
+last for it is written into the completion FIFO in the first cycle that no
+completion beat is written and no completion is half written. So the core
+sees the beats of each completion together, and a late completion for that
+tag is discarded as not outstanding.
+
+``pcie_cpl_ready`` is high when the completion FIFO is out of reset and it
+and the input register together hold fewer than 16 beats. While the PCIe side
+sees the core reset, ``pcie_cpl_ready`` stays high so that stale completions
+drain, since every beat is then discarded.
+
+Resets
+------
+
+``rxdma_resets`` holds four reset synchronizers. Each domain has its own,
+driven by its pin, and each domain sees the other domain's synchronized reset
+through a second synchronizer of its own clock. The coalescer and the core
+halves of the FIFOs use the AND of the core reset and the PCIe reset seen in
+the core domain. The PCIe halves of the FIFOs use the AND of the PCIe reset
+and the core reset seen in the pcie domain. The rest of the PCIe side uses
+the PCIe reset alone, and the registers, counters and response buffer use the
+core reset alone. ``pcie_in_reset`` is the PCIe reset as seen in the core
+domain.
+
+A core reset alone
+~~~~~~~~~~~~~~~~~~
+
+The PCIe side sees the core reset as ``flush``. While it is set, and until the
+write in progress has ended:
+
+- The write whose header is in the output register, or has been sent, is
+  finished, with its remaining row reads. Its region is not released, because
+  the coalescer has restarted with all regions free.
+- Queued descriptors are lost with the FIFO, and beats of later requests that
+  were already read are discarded.
+- A read request on ``pcie_rd`` stays until it is accepted. Every tag that is
+  outstanding at the reset, or is requested while ``flush`` is set, is marked
+  stale. Its completion beats are accepted and discarded, and its timeout ends
+  it silently.
+
+``pcie_busy`` is registered in the pcie domain as any tag outstanding, any
+request or beat in the writer, a read request on ``pcie_rd``, or ``flush``.
+Its synchronizer in the core domain resets to 1, so the core sees it busy
+from the start of its reset until two core cycles after the PCIe side has
+finished all of the above. The coalescer also holds ``host_ready`` low until
+``pcie_busy`` has been low once after its reset, so no region that the PCIe
+side is still reading can be rewritten.
+
+A PCIe reset alone
+~~~~~~~~~~~~~~~~~~
+
+The PCIe side clears everything, with every valid output and
+``pcie_cpl_ready`` low. In the core domain ``pcie_in_reset`` is set, the core
+halves of the FIFOs are reset, and the coalescer drops its open slots and the
+closed ones still in the descriptor FIFO and frees every region.
+``host_ready`` is low while the coalescer is in reset. The core pipeline does
+its own flush on ``pcie_in_reset``.
+
+Registers
+---------
+
+The registers unit takes one configuration operation at a time from the core
+pipeline, with its status (0, or 2 for a short payload), and turns it into a
+response. Register addresses, access and reset values are those of the
+interface document. The unit answers status 1 for an unknown address and for
+a register write to a read-only register. Only ``CONTROL`` bit 0,
+``IDLE_CLOSE`` bits 15:0 and ``CPL_TIMEOUT`` bits 19:0 are stored, and the
+other bits of those registers read as 0.
+
+``STATUS.IDLE`` is the AND of the core pipeline's idle, an idle coalescer (no
+open slot, no word in its input, no descriptor in its register, every region
+free) and ``pcie_busy`` clear. A region comes back free only after the PCIe
+side has read it, and the PCIe side stays busy until the request's last beat
+has gone, so ``IDLE`` cannot be set while a write is still on its way.
+
+Response buffer
+~~~~~~~~~~~~~~~
+
+Responses wait in a queue of eight 32-bit words, each with its last flag,
+whose head drives ``cfg_rsp`` from flip-flops. An accepted operation is
+captured whole (word 0 and up to four more words) and copied into the queue
+one word per cycle. ``cfg_ready`` is high only while no response is being
+copied and the queue holds at most three words, so the words held in the
+queue and in the capture never exceed eight. A register read takes its value
+when the operation is accepted.
+
+Counters
+~~~~~~~~
+
+Each counter is a 32-bit register that adds one on its event pulse and wraps.
+The events come from the core pipeline, except ``HOST_WRITES``, which comes
+from the coalescer. Counters are cleared by the core reset only.
+
+Clock gating and scan
+---------------------
+
+Registers that load rarely sit behind ``rxdma_clock_gate`` (the kit's
+``sg13g2_slgcp_1``): each coalescer slot, each storage entry of the wide
+FIFOs (descriptors, read requests, completions), each entry of the beat
+buffer in the writer and each counter. The gate's enable is the register's
+load condition, and ``scan_en`` drives the test enable, so every gate is open
+while scan shifts.
+
+With ``scan_mode`` set, every reset synchronizer passes its pin straight
+through, so the derived resets are ANDs of the two pins and the tester
+controls every reset. ``scan_out`` is tied low in the RTL, and the chains are
+stitched after synthesis.
+
+Through-bus
+-----------
+
+``txbus_in`` passes through two stages of 144 flip-flops on ``core_clk``,
+without reset or clock gate, to ``txbus_out``. The first stage is placed at
+the north edge and the second at the south edge of the corridor.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Regions
+     - 16
+     - 2 x 256 rows of 32 bits = 16 x 128 bytes
+   * - ``COALESCE_SLOTS``
+     - 8 to 12
+     - With 16 slots every region can be held by an open window, and the
+       writes then wait for releases (design review, finding 4). About four
+       regions are draining or crossing at full rate, which leaves 12.
+   * - PCIe drain
+     - 0.94 GB/s
+     - 128 bytes every 17 cycles of 8.0 ns
+   * - Region round trip
+     - about 25 pcie cycles
+     - 17 beats, two synchronizer stages each way and the pipeline
+   * - Descriptor FIFO
+     - 8
+     - Holds the closed windows of a burst while four regions drain
+   * - Completion buffer
+     - 16 beats
+     - Two full completions
+   * - Beat buffer
+     - 4
+     - Two reads in flight, one beat registered, one leaving
+
+Cell estimates for these units are about 5,000 for the coalescer at 12 slots,
+4,500 for the PCIe side, 2,500 for the crossings, 400 for the through-bus and
+1,500 for the registers and resets. They are replaced by the count of the
+first synthesis.

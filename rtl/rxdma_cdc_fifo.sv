@@ -1,0 +1,181 @@
+// Two-clock FIFO with Gray-coded pointers. The writing half holds the
+// storage, the reading half selects from it with its own pointer, and each
+// side only trusts entries that its synchronized copy of the other pointer
+// shows. A reset of either half must come with a reset of the other.
+module rxdma_cdc_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  parameter bit GATED = 1'b0,
+  parameter bit OUTPUT_REGISTER = 1'b0,
+  localparam int ADDR_BITS = $clog2(DEPTH)
+) (
+  input  logic                 scan_en,
+
+  input  logic                 write_clk,
+  input  logic                 write_rst_n,
+  input  logic                 write_valid,
+  output logic                 write_ready,
+  input  logic [WIDTH-1:0]     write_data,
+  output logic [ADDR_BITS:0]   write_count,
+  output logic                 write_active,
+
+  input  logic                 read_clk,
+  input  logic                 read_rst_n,
+  output logic                 read_valid,
+  input  logic                 read_ready,
+  output logic [WIDTH-1:0]     read_data
+);
+
+  logic [ADDR_BITS:0] write_binary;
+  logic [ADDR_BITS:0] write_gray;
+  logic [ADDR_BITS:0] write_gray_seen;
+  logic [ADDR_BITS:0] read_binary;
+  logic [ADDR_BITS:0] read_gray;
+  logic [ADDR_BITS:0] read_gray_seen;
+  logic [ADDR_BITS:0] read_binary_seen;
+  logic [ADDR_BITS:0] write_binary_next;
+  logic [ADDR_BITS:0] read_binary_next;
+  logic               full;
+  logic               empty;
+  logic               push;
+  logic               pop;
+  logic               read_active;
+  logic [WIDTH-1:0]   storage [DEPTH];
+  logic [WIDTH-1:0]   head;
+  logic               unused_scan_en;
+
+  // write half
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_active <= 1'b0;
+    end else begin
+      write_active <= 1'b1;
+    end
+  end
+
+  assign full = (write_gray == {~read_gray_seen[ADDR_BITS:ADDR_BITS-1], read_gray_seen[ADDR_BITS-2:0]});
+  assign write_ready = write_active & ~full;
+  assign push = write_valid & write_ready;
+  assign write_binary_next = write_binary + (ADDR_BITS+1)'(push);
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary <= '0;
+      write_gray <= '0;
+    end else begin
+      write_binary <= write_binary_next;
+      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  always_comb begin
+    read_binary_seen[ADDR_BITS] = read_gray_seen[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--) begin
+      read_binary_seen[i] = read_binary_seen[i+1] ^ read_gray_seen[i];
+    end
+  end
+
+  assign write_count = write_binary - read_binary_seen;
+
+  // storage
+  assign unused_scan_en = scan_en;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             load;
+    logic [WIDTH-1:0] word;
+
+    assign load = push & (write_binary[ADDR_BITS-1:0] == ADDR_BITS'(entry));
+
+    if (GATED) begin : g_gated
+      logic entry_clk;
+
+      rxdma_clock_gate u_gate (
+        .clk         (write_clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        word <= write_data;
+      end
+    end else begin : g_plain
+      always_ff @(posedge write_clk) begin
+        if (load) begin
+          word <= write_data;
+        end
+      end
+    end
+
+    assign storage[entry] = word;
+  end
+
+  // pointer synchronizers
+  for (genvar bit_index = 0; bit_index <= ADDR_BITS; bit_index++) begin : g_sync
+    rxdma_sync u_read_pointer (
+      .clk   (write_clk),
+      .rst_n (write_rst_n),
+      .d     (read_gray[bit_index]),
+      .q     (read_gray_seen[bit_index])
+    );
+
+    rxdma_sync u_write_pointer (
+      .clk   (read_clk),
+      .rst_n (read_rst_n),
+      .d     (write_gray[bit_index]),
+      .q     (write_gray_seen[bit_index])
+    );
+  end
+
+  // read half
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_active <= 1'b0;
+    end else begin
+      read_active <= 1'b1;
+    end
+  end
+
+  assign empty = (read_gray == write_gray_seen);
+  assign head = storage[read_binary[ADDR_BITS-1:0]];
+  assign read_binary_next = read_binary + (ADDR_BITS+1)'(pop);
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else begin
+      read_binary <= read_binary_next;
+      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  if (OUTPUT_REGISTER) begin : g_output
+    logic output_valid;
+
+    assign pop = read_active & ~empty & (~output_valid | read_ready);
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+      if (!read_rst_n) begin
+        output_valid <= 1'b0;
+      end else if (pop) begin
+        output_valid <= 1'b1;
+      end else if (read_ready) begin
+        output_valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge read_clk) begin
+      if (pop) begin
+        read_data <= head;
+      end
+    end
+
+    assign read_valid = output_valid;
+  end else begin : g_direct
+    assign read_valid = read_active & ~empty;
+    assign pop = read_valid & read_ready;
+    assign read_data = head;
+  end
+
+endmodule

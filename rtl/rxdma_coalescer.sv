@@ -1,0 +1,506 @@
+// Write coalescer. Host words from the translator are merged into open slots,
+// one aligned 128-byte window each, and written straight into the slot's
+// region of wr_ram0/1 on port A. A slot closes when its window is full, on a
+// gap, on eviction, on End_Sequence or after IDLE_CLOSE idle cycles, and its
+// descriptor then goes to the PCIe side, which returns the region later.
+module rxdma_coalescer #(
+  parameter int SLOTS = 12,
+  parameter int DESCRIPTOR_DEPTH = 8,
+  localparam int SLOT_BITS = $clog2(SLOTS),
+  localparam int COUNT_BITS = $clog2(DESCRIPTOR_DEPTH) + 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // host words
+  input  logic                  host_valid,
+  output logic                  host_ready,
+  input  logic [60:0]           host_word,
+  input  logic [63:0]           host_data,
+  input  logic [7:0]            host_mask,
+  input  logic                  host_close,
+
+  // settings and state
+  input  logic [15:0]           idle_close,
+  input  logic                  pcie_busy,
+
+  // descriptors to the PCIe side
+  output logic                  descriptor_valid,
+  output logic [74:0]           descriptor,
+  input  logic [COUNT_BITS-1:0] descriptor_count,
+
+  // regions back from the PCIe side
+  input  logic                  release_valid,
+  input  logic [3:0]            release_region,
+
+  // port A of wr_ram0 and wr_ram1
+  output logic                  ram_write_low,
+  output logic                  ram_write_high,
+  output logic [7:0]            ram_address,
+  output logic [63:0]           ram_data,
+  output logic [63:0]           ram_mask,
+
+  output logic                  event_host_write,
+  output logic                  idle
+);
+
+  // input stage with skid
+  logic        input_valid;
+  logic [60:0] input_word;
+  logic [63:0] input_data;
+  logic [7:0]  input_mask;
+  logic        input_close;
+  logic        skid_valid;
+  logic [60:0] skid_word;
+  logic [63:0] skid_data;
+  logic [7:0]  skid_mask;
+  logic        skid_close;
+  logic        enabled;
+  logic        host_fire;
+  logic        consume;
+
+  // slots
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_expired;
+  logic [56:0]      slot_window   [SLOTS];
+  logic [3:0]       slot_region   [SLOTS];
+  logic [6:0]       slot_first    [SLOTS];
+  logic [6:0]       slot_last     [SLOTS];
+  logic [15:0]      slot_deadline [SLOTS];
+
+  // decision
+  logic [56:0]          word_window;
+  logic [3:0]           word_row;
+  logic [2:0]           first_lane;
+  logic [2:0]           last_lane;
+  logic [6:0]           word_first;
+  logic [6:0]           word_last;
+  logic                 word_empty;
+  logic                 word_closes;
+  logic [SLOTS-1:0]     hit;
+  logic [SLOTS-1:0]     hit_next;
+  logic [SLOTS-1:0]     incoming_match;
+  logic [56:0]          incoming_window;
+  logic                 incoming_same;
+  logic [3:0]           incoming_region;
+  logic [6:0]           incoming_first;
+  logic [6:0]           incoming_last;
+  logic                 any_hit;
+  logic [3:0]           hit_region;
+  logic [6:0]           hit_first;
+  logic [6:0]           hit_last;
+  logic                 contiguous;
+  logic                 any_free_slot;
+  logic [SLOTS-1:0]     free_onehot;
+  logic [SLOT_BITS-1:0] victim;
+  logic [SLOTS-1:0]     victim_onehot;
+  logic [15:0]          region_free;
+  logic                 any_free_region;
+  logic [3:0]           free_region;
+  logic                 room;
+  logic                 do_merge;
+  logic                 do_open;
+  logic                 do_evict;
+  logic                 do_split;
+  logic                 write_row;
+  logic                 close_word_slot;
+  logic [SLOTS-1:0]     target_onehot;
+  logic [SLOTS-1:0]     expired_pick;
+  logic                 idle_close_fire;
+  logic [SLOTS-1:0]     close_onehot;
+  logic                 close_fire;
+  logic [15:0]          timer;
+  logic [15:0]          idle_cycles;
+  logic [15:0]          new_deadline;
+  logic [74:0]          slot_descriptor;
+  logic [74:0]          word_descriptor;
+  logic [3:0]           word_region;
+  logic [6:0]           word_descriptor_first;
+  logic [7:0]           ram_lanes;
+
+  // accept only once the PCIe side has let go of every region after a reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled <= 1'b0;
+    end else if (!pcie_busy) begin
+      enabled <= 1'b1;
+    end
+  end
+
+  assign host_ready = enabled & ~skid_valid;
+  assign host_fire = host_valid & host_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!input_valid || consume) begin
+      input_valid <= skid_valid | host_fire;
+      skid_valid <= 1'b0;
+    end else if (host_fire) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!input_valid || consume) begin
+      if (skid_valid) begin
+        input_word <= skid_word;
+        input_data <= skid_data;
+        input_mask <= skid_mask;
+        input_close <= skid_close;
+      end else begin
+        input_word <= host_word;
+        input_data <= host_data;
+        input_mask <= host_mask;
+        input_close <= host_close;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_fire && input_valid && !consume) begin
+      skid_word <= host_word;
+      skid_data <= host_data;
+      skid_mask <= host_mask;
+      skid_close <= host_close;
+    end
+  end
+
+  // word fields
+  assign word_window = input_word[60:4];
+  assign word_row = input_word[3:0];
+  assign word_empty = ~|input_mask;
+
+  always_comb begin
+    first_lane = 3'd0;
+    for (int lane = 7; lane >= 0; lane--) begin
+      if (input_mask[lane]) begin
+        first_lane = 3'(lane);
+      end
+    end
+  end
+
+  always_comb begin
+    last_lane = 3'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (input_mask[lane]) begin
+        last_lane = 3'(lane);
+      end
+    end
+  end
+
+  assign word_first = {word_row, first_lane};
+  assign word_last = {word_row, last_lane};
+  assign word_closes = input_close | (word_last == 7'd127);
+
+  // The lookup is done as a word enters the input register, and corrected
+  // for what the word ahead of it does to the slots, so the decision starts
+  // from a registered hit vector.
+  assign incoming_window = skid_valid ? skid_word[60:4] : host_word[60:4];
+  assign incoming_same = (incoming_window == word_window);
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      incoming_match[slot] = (slot_window[slot] == incoming_window);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit <= '0;
+    end else begin
+      hit <= hit_next;
+    end
+  end
+
+  always_comb begin
+    incoming_region = 4'd0;
+    incoming_first = 7'd0;
+    incoming_last = 7'd0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      incoming_region = incoming_region | ({4{incoming_match[slot]}} & slot_region[slot]);
+      incoming_first = incoming_first | ({7{incoming_match[slot]}} & slot_first[slot]);
+      incoming_last = incoming_last | ({7{incoming_match[slot]}} & slot_last[slot]);
+    end
+  end
+
+  // A word that follows one into the same window sees that word's update.
+  always_ff @(posedge clk) begin
+    if (!input_valid || consume) begin
+      if (write_row && incoming_same) begin
+        hit_region <= word_region;
+        hit_first <= word_descriptor_first;
+        hit_last <= word_last;
+      end else begin
+        hit_region <= incoming_region;
+        hit_first <= incoming_first;
+        hit_last <= incoming_last;
+      end
+    end
+  end
+
+  assign any_hit = |hit;
+  assign contiguous = (hit_last + 7'd1) == word_first;
+
+  // lowest free slot
+  always_comb begin
+    free_onehot = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (!slot_valid[slot]) begin
+        free_onehot = '0;
+        free_onehot[slot] = 1'b1;
+      end
+    end
+  end
+
+  assign any_free_slot = ~&slot_valid;
+
+  always_comb begin
+    victim_onehot = '0;
+    victim_onehot[victim] = 1'b1;
+  end
+
+  // lowest free region
+  always_comb begin
+    free_region = 4'd0;
+    for (int region = 15; region >= 0; region--) begin
+      if (region_free[region]) begin
+        free_region = 4'(region);
+      end
+    end
+  end
+
+  assign any_free_region = |region_free;
+
+  // Room for a descriptor is registered to keep the FIFO count out of the
+  // decision. It is computed a cycle early and allows for one more push, so
+  // it can only be pessimistic by one entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= ({1'b0, descriptor_count} + {{COUNT_BITS{1'b0}}, descriptor_valid}) < (COUNT_BITS+1)'(DESCRIPTOR_DEPTH - 1);
+    end
+  end
+
+  // actions on the word
+  always_comb begin
+    do_merge = 1'b0;
+    do_open = 1'b0;
+    do_evict = 1'b0;
+    do_split = 1'b0;
+    if (input_valid && !word_empty) begin
+      if (any_hit) begin
+        if (contiguous) begin
+          do_merge = room | ~word_closes;
+        end else begin
+          do_split = room;
+        end
+      end else if (any_free_slot) begin
+        do_open = any_free_region & (room | ~word_closes);
+      end else begin
+        do_evict = room;
+      end
+    end
+  end
+
+  assign consume = input_valid & (word_empty | do_merge | do_open);
+  assign write_row = do_merge | do_open;
+  assign close_word_slot = write_row & word_closes;
+  always_comb begin
+    if (do_open) begin
+      target_onehot = free_onehot;
+    end else if (do_merge) begin
+      target_onehot = hit;
+    end else begin
+      target_onehot = '0;
+    end
+  end
+
+  // idle close takes the descriptor path when the word leaves it free
+  always_comb begin
+    expired_pick = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_expired[slot] && !target_onehot[slot]) begin
+        expired_pick = '0;
+        expired_pick[slot] = 1'b1;
+      end
+    end
+  end
+
+  assign idle_close_fire = room & |expired_pick & ~close_word_slot & ~do_evict & ~do_split;
+
+  always_comb begin
+    if (do_split) begin
+      close_onehot = hit;
+    end else if (do_evict) begin
+      close_onehot = victim_onehot;
+    end else if (idle_close_fire) begin
+      close_onehot = expired_pick;
+    end else begin
+      close_onehot = '0;
+    end
+  end
+
+  assign close_fire = close_word_slot | do_split | do_evict | idle_close_fire;
+
+  // descriptors
+  always_comb begin
+    slot_descriptor = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_descriptor = slot_descriptor | ({75{close_onehot[slot]}} & {slot_window[slot], slot_region[slot], slot_first[slot], slot_last[slot]});
+    end
+  end
+
+  assign word_region = do_open ? free_region : hit_region;
+  assign word_descriptor_first = do_open ? word_first : hit_first;
+  assign word_descriptor = {word_window, word_region, word_descriptor_first, word_last};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_valid <= 1'b0;
+    end else begin
+      descriptor_valid <= close_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_fire) begin
+      descriptor <= close_word_slot ? word_descriptor : slot_descriptor;
+    end
+  end
+
+  assign event_host_write = descriptor_valid;
+
+  // idle timer
+  assign idle_cycles = (idle_close == 16'd0) ? 16'd1 : idle_close;
+  assign new_deadline = timer + idle_cycles;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer <= 16'd0;
+    end else begin
+      timer <= timer + 16'd1;
+    end
+  end
+
+  // slot state
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic opens;
+    logic merges;
+    logic closes;
+    logic load;
+    logic        slot_clk;
+    logic [56:0] window;
+    logic [3:0]  region;
+    logic [6:0]  first;
+    logic [6:0]  last;
+    logic [15:0] deadline;
+
+    assign opens = do_open & free_onehot[slot] & ~word_closes;
+    assign merges = do_merge & hit[slot] & ~word_closes;
+    assign closes = close_onehot[slot] | (close_word_slot & hit[slot]);
+    assign load = opens | merges;
+
+    always_comb begin
+      if (!input_valid || consume) begin
+        hit_next[slot] = opens ? incoming_same : (slot_valid[slot] & ~closes & incoming_match[slot]);
+      end else begin
+        hit_next[slot] = hit[slot] & ~closes;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid[slot] <= 1'b0;
+        slot_expired[slot] <= 1'b0;
+      end else begin
+        if (opens) begin
+          slot_valid[slot] <= 1'b1;
+        end else if (closes) begin
+          slot_valid[slot] <= 1'b0;
+        end
+        if (load || closes) begin
+          slot_expired[slot] <= 1'b0;
+        end else if (slot_valid[slot] && slot_deadline[slot] == timer) begin
+          slot_expired[slot] <= 1'b1;
+        end
+      end
+    end
+
+    rxdma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      deadline <= new_deadline;
+      last <= word_last;
+      if (opens) begin
+        window <= word_window;
+        region <= free_region;
+        first <= word_first;
+      end
+    end
+
+    assign slot_window[slot] = window;
+    assign slot_region[slot] = region;
+    assign slot_first[slot] = first;
+    assign slot_last[slot] = last;
+    assign slot_deadline[slot] = deadline;
+  end
+
+  // round-robin victim
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      victim <= '0;
+    end else if (do_evict) begin
+      victim <= (victim == SLOT_BITS'(SLOTS - 1)) ? '0 : victim + SLOT_BITS'(1);
+    end
+  end
+
+  // regions
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_free <= '1;
+    end else begin
+      for (int region = 0; region < 16; region++) begin
+        if (do_open && free_region == 4'(region)) begin
+          region_free[region] <= 1'b0;
+        end else if (release_valid && release_region == 4'(region)) begin
+          region_free[region] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // port A write, one cycle after the decision
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_write_low <= 1'b0;
+      ram_write_high <= 1'b0;
+    end else begin
+      ram_write_low <= write_row & |input_mask[3:0];
+      ram_write_high <= write_row & |input_mask[7:4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_row) begin
+      ram_address <= {word_region, word_row};
+      ram_data <= input_data;
+      ram_lanes <= input_mask;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_mask
+    assign ram_mask[8*lane +: 8] = {8{ram_lanes[lane]}};
+  end
+
+  assign idle = ~input_valid & ~skid_valid & ~descriptor_valid & ~|slot_valid & &region_free;
+
+endmodule

@@ -1,0 +1,255 @@
+// SGL line reads and their completions. A read request takes a tag that the
+// core chose and starts that tag's completion timeout. Completion beats of an
+// outstanding tag go into the completion buffer, and beats of unknown or stale
+// tags are accepted and dropped. A timed-out tag gets a single error beat,
+// placed between completions so that the core never sees them interleaved.
+module rxdma_pcie_reader (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        flush,
+  input  logic [19:0] timeout,
+
+  // requests from the core
+  input  logic        request_valid,
+  output logic        request_ready,
+  input  logic [60:0] request,
+
+  // line reads
+  output logic        pcie_rd_valid,
+  input  logic        pcie_rd_ready,
+  output logic [63:0] pcie_rd_addr,
+  output logic [2:0]  pcie_rd_tag,
+
+  // completions
+  input  logic        pcie_cpl_valid,
+  output logic        pcie_cpl_ready,
+  input  logic [63:0] pcie_cpl_data,
+  input  logic [2:0]  pcie_cpl_tag,
+  input  logic [2:0]  pcie_cpl_status,
+  input  logic        pcie_cpl_last,
+
+  // completion buffer
+  output logic        fill_push,
+  input  logic        fill_ready,
+  output logic [68:0] fill_word,
+  input  logic [4:0]  fill_count,
+  input  logic        fill_active,
+
+  output logic        busy
+);
+
+  logic        running;
+  logic [19:0] timer;
+  logic [19:0] timeout_cycles;
+  logic [19:0] new_deadline;
+
+  // tags
+  logic [7:0]  outstanding;
+  logic [7:0]  receiving;
+  logic [7:0]  stale;
+  logic [7:0]  timed_out;
+  logic [19:0] deadline [8];
+  logic [7:0]  expire;
+
+  // read request register
+  logic [57:0] read_line;
+  logic        read_stale;
+  logic        read_accept;
+  logic [2:0]  request_tag;
+  logic        tag_in_use;
+  logic        read_load;
+
+  // completion input register
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic [2:0]  beat_tag;
+  logic        beat_error;
+  logic        beat_last;
+  logic        beat_outstanding;
+  logic        beat_forward;
+  logic        beat_push;
+  logic        beat_done;
+  logic        beat_ends_tag;
+  logic        completion_accept;
+  logic        mid_completion;
+  logic [5:0]  buffered;
+
+  // error beats for timeouts
+  logic [2:0]  timeout_tag;
+  logic        timeout_push;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      timer <= 20'd0;
+    end else begin
+      running <= 1'b1;
+      timer <= timer + 20'd1;
+    end
+  end
+
+  assign timeout_cycles = (timeout == 20'd0) ? 20'd1 : timeout;
+  assign new_deadline = timer + timeout_cycles;
+
+  // read requests
+  assign request_tag = request[2:0];
+  assign tag_in_use = outstanding[request_tag] | (pcie_rd_valid & pcie_rd_tag == request_tag);
+  assign read_accept = pcie_rd_valid & pcie_rd_ready;
+  assign read_load = request_valid & (~pcie_rd_valid | pcie_rd_ready) & ~tag_in_use;
+  assign request_ready = read_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pcie_rd_valid <= 1'b0;
+      pcie_rd_tag <= 3'd0;
+      read_stale <= 1'b0;
+    end else begin
+      if (read_load) begin
+        pcie_rd_valid <= 1'b1;
+      end else if (read_accept) begin
+        pcie_rd_valid <= 1'b0;
+      end
+
+      if (read_load) begin
+        pcie_rd_tag <= request_tag;
+      end
+
+      if (read_load) begin
+        read_stale <= flush;
+      end else if (flush) begin
+        read_stale <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      read_line <= request[60:3];
+    end
+  end
+
+  assign pcie_rd_addr = {read_line, 6'd0};
+
+  // completion input register
+  assign buffered = {1'b0, fill_count} + {5'd0, beat_valid};
+  assign pcie_cpl_ready = running & (flush | (fill_active & buffered < 6'd16));
+  assign completion_accept = pcie_cpl_valid & pcie_cpl_ready;
+
+  assign beat_outstanding = outstanding[beat_tag];
+  assign beat_forward = beat_valid & beat_outstanding & ~stale[beat_tag] & ~flush;
+  assign beat_push = beat_forward & fill_ready;
+  assign beat_done = beat_valid & (~beat_forward | fill_ready);
+  assign beat_ends_tag = beat_done & beat_outstanding & (beat_last | beat_error);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else if (completion_accept) begin
+      beat_valid <= 1'b1;
+    end else if (beat_done) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (completion_accept) begin
+      beat_data <= pcie_cpl_data;
+      beat_tag <= pcie_cpl_tag;
+      beat_error <= (pcie_cpl_status != 3'd0);
+      beat_last <= pcie_cpl_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_completion <= 1'b0;
+    end else if (flush) begin
+      mid_completion <= 1'b0;
+    end else if (beat_push) begin
+      mid_completion <= ~(beat_last | beat_error);
+    end
+  end
+
+  // timeouts
+  always_comb begin
+    timeout_tag = 3'd0;
+    for (int tag = 7; tag >= 0; tag--) begin
+      if (timed_out[tag]) begin
+        timeout_tag = 3'(tag);
+      end
+    end
+  end
+
+  assign timeout_push = |timed_out & ~beat_push & ~mid_completion & fill_ready & ~flush;
+
+  // An error completion is passed on as one beat with last set, whatever the
+  // link marked, so the core always sees it end.
+  assign fill_push = beat_push | timeout_push;
+  assign fill_word = beat_push ? {beat_tag, beat_last | beat_error, beat_error, beat_data} : {timeout_tag, 1'b1, 1'b1, 64'd0};
+
+  // tag table
+  for (genvar tag = 0; tag < 8; tag++) begin : g_tag
+    logic requested;
+    logic ends;
+    logic starts;
+    logic        tag_clk;
+    logic [19:0] tag_deadline;
+
+    assign requested = read_accept & (pcie_rd_tag == 3'(tag));
+    assign ends = beat_ends_tag & (beat_tag == 3'(tag));
+    assign starts = beat_done & beat_outstanding & (beat_tag == 3'(tag));
+    assign expire[tag] = outstanding[tag] & ~receiving[tag] & (deadline[tag] == timer) & ~(beat_valid & beat_tag == 3'(tag));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        outstanding[tag] <= 1'b0;
+        receiving[tag] <= 1'b0;
+        stale[tag] <= 1'b0;
+        timed_out[tag] <= 1'b0;
+      end else begin
+        if (requested) begin
+          outstanding[tag] <= 1'b1;
+        end else if (ends || expire[tag]) begin
+          outstanding[tag] <= 1'b0;
+        end
+
+        if (requested || ends) begin
+          receiving[tag] <= 1'b0;
+        end else if (starts) begin
+          receiving[tag] <= 1'b1;
+        end
+
+        if (requested) begin
+          stale[tag] <= read_stale | flush;
+        end else if (flush) begin
+          stale[tag] <= outstanding[tag];
+        end
+
+        if (flush) begin
+          timed_out[tag] <= 1'b0;
+        end else if (expire[tag]) begin
+          timed_out[tag] <= ~stale[tag];
+        end else if (timeout_push && timeout_tag == 3'(tag)) begin
+          timed_out[tag] <= 1'b0;
+        end
+      end
+    end
+
+    rxdma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (requested),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_deadline <= new_deadline;
+    end
+
+    assign deadline[tag] = tag_deadline;
+  end
+
+  assign busy = |outstanding | |timed_out | pcie_rd_valid | beat_valid | mid_completion;
+
+endmodule

@@ -1,0 +1,309 @@
+// Memory write requests. A descriptor gives a window, its region and the
+// first and last byte. The writer reads the region on port B of wr_ram0/1,
+// swapping the two dwords when the request starts on an odd dword, and sends
+// one header beat and the data beats. Reads run ahead into a small beat
+// buffer, so a full window leaves in 17 back-to-back beats.
+module rxdma_pcie_writer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        flush,
+
+  // descriptors
+  input  logic        descriptor_valid,
+  output logic        descriptor_ready,
+  input  logic [74:0] descriptor,
+
+  // port B of wr_ram0 and wr_ram1
+  output logic        ram_read,
+  output logic [7:0]  ram_address_low,
+  output logic [7:0]  ram_address_high,
+  input  logic [31:0] ram_data_low,
+  input  logic [31:0] ram_data_high,
+
+  // regions back to the coalescer
+  output logic        release_valid,
+  output logic [3:0]  release_region,
+
+  // memory write requests
+  output logic        pcie_wr_valid,
+  input  logic        pcie_wr_ready,
+  output logic [63:0] pcie_wr_data,
+  output logic        pcie_wr_sop,
+  output logic        pcie_wr_eop,
+  output logic [5:0]  pcie_wr_len,
+  output logic [3:0]  pcie_wr_first_be,
+  output logic [3:0]  pcie_wr_last_be,
+
+  output logic        busy
+);
+
+  // descriptor fields
+  logic [56:0] window;
+  logic [3:0]  region;
+  logic [6:0]  first_byte;
+  logic [6:0]  last_byte;
+  logic [5:0]  length;
+  logic [4:0]  beats;
+  logic [3:0]  start_enables;
+  logic [3:0]  end_enables;
+  logic        single;
+  logic        load;
+
+  // issue stage
+  logic        issue_valid;
+  logic [3:0]  issue_region;
+  logic [3:0]  issue_row_low;
+  logic [3:0]  issue_row_high;
+  logic        issue_swap;
+  logic [4:0]  issue_beats;
+  logic        issue_orphan;
+  logic        abort;
+  logic        credit;
+  logic        issue;
+
+  // header waiting for the output
+  logic        header_valid;
+  logic [61:0] header_address;
+  logic [5:0]  header_length;
+  logic [3:0]  header_first_be;
+  logic [3:0]  header_last_be;
+
+  // read pipeline
+  logic        read_valid;
+  logic        read_swap;
+  logic        read_eop;
+  logic        read_release;
+  logic [3:0]  read_region;
+  logic        data_valid;
+  logic        data_swap;
+  logic        data_eop;
+  logic        data_release;
+  logic [3:0]  data_region;
+  logic [64:0] beat_in;
+
+  // beat buffer
+  logic [64:0] beat_storage [4];
+  logic [1:0]  beat_write;
+  logic [1:0]  beat_read;
+  logic [2:0]  beat_count;
+  logic [64:0] beat_head;
+  logic        beat_pop;
+
+  // output
+  logic        in_write;
+  logic        discard;
+  logic        out_free;
+  logic        take_header;
+  logic        take_beat;
+  logic        drop_beat;
+
+  assign window = descriptor[74:18];
+  assign region = descriptor[17:14];
+  assign first_byte = descriptor[13:7];
+  assign last_byte = descriptor[6:0];
+  assign length = {1'b0, last_byte[6:2]} - {1'b0, first_byte[6:2]} + 6'd1;
+  assign beats = 5'((length + 6'd1) >> 1);
+  assign start_enables = 4'b1111 << first_byte[1:0];
+  assign end_enables = 4'b1111 >> (2'd3 - last_byte[1:0]);
+  assign single = (length == 6'd1);
+
+  // descriptor load
+  assign load = descriptor_valid & ~issue_valid & ~header_valid & ~discard & ~flush;
+  assign descriptor_ready = load;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      header_address <= {window, first_byte[6:2]};
+      header_length <= length;
+      header_first_be <= single ? (start_enables & end_enables) : start_enables;
+      header_last_be <= single ? 4'b0000 : end_enables;
+    end
+  end
+
+  // On a core reset, a request whose header has not reached the output is
+  // dropped, and one whose header has gone out is finished.
+  assign abort = flush & header_valid;
+  assign credit = ({1'b0, beat_count} + {3'b000, read_valid} + {3'b000, data_valid}) < 4'd4;
+  assign issue = issue_valid & credit & ~abort;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_orphan <= 1'b0;
+      header_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        issue_valid <= 1'b1;
+      end else if (abort || (issue && issue_beats == 5'd1)) begin
+        issue_valid <= 1'b0;
+      end
+
+      if (load) begin
+        issue_orphan <= 1'b0;
+      end else if (flush && issue_valid) begin
+        issue_orphan <= 1'b1;
+      end
+
+      if (load) begin
+        header_valid <= 1'b1;
+      end else if (abort || take_header) begin
+        header_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      issue_region <= region;
+      issue_row_high <= first_byte[6:3];
+      issue_row_low <= first_byte[6:3] + {3'b000, first_byte[2]};
+      issue_swap <= first_byte[2];
+      issue_beats <= beats;
+    end else if (issue) begin
+      issue_row_high <= issue_row_high + 4'd1;
+      issue_row_low <= issue_row_low + 4'd1;
+      issue_beats <= issue_beats - 5'd1;
+    end
+  end
+
+  // port B read, then data registered after the dword swap
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_read <= 1'b0;
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      ram_read <= issue;
+      read_valid <= issue;
+      data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      ram_address_low <= {issue_region, issue_row_low};
+      ram_address_high <= {issue_region, issue_row_high};
+      read_swap <= issue_swap;
+      read_eop <= (issue_beats == 5'd1);
+      read_release <= (issue_beats == 5'd1) & ~issue_orphan & ~flush;
+      read_region <= issue_region;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      data_swap <= read_swap;
+      data_eop <= read_eop;
+      data_release <= read_release;
+      data_region <= read_region;
+    end
+  end
+
+  assign beat_in = data_swap ? {data_eop, ram_data_low, ram_data_high} : {data_eop, ram_data_high, ram_data_low};
+
+  // region is free once its last row has been read
+  assign release_valid = data_valid & data_release & ~flush;
+  assign release_region = data_region;
+
+  // beat buffer
+  for (genvar entry = 0; entry < 4; entry++) begin : g_beat
+    logic        entry_clk;
+    logic [64:0] word;
+
+    rxdma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_valid && beat_write == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= beat_in;
+    end
+
+    assign beat_storage[entry] = word;
+  end
+
+  assign beat_head = beat_storage[beat_read];
+  assign beat_pop = take_beat | drop_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_write <= 2'd0;
+      beat_read <= 2'd0;
+      beat_count <= 3'd0;
+    end else begin
+      beat_write <= beat_write + {1'b0, data_valid};
+      beat_read <= beat_read + {1'b0, beat_pop};
+      beat_count <= beat_count + {2'b00, data_valid} - {2'b00, beat_pop};
+    end
+  end
+
+  // output register
+  assign out_free = ~pcie_wr_valid | pcie_wr_ready;
+  assign take_header = out_free & ~in_write & header_valid & ~discard & ~flush;
+  assign take_beat = out_free & in_write & (beat_count != 3'd0);
+  assign drop_beat = discard & ~in_write & (beat_count != 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pcie_wr_valid <= 1'b0;
+      in_write <= 1'b0;
+    end else begin
+      if (take_header || take_beat) begin
+        pcie_wr_valid <= 1'b1;
+      end else if (out_free) begin
+        pcie_wr_valid <= 1'b0;
+      end
+
+      if (take_header) begin
+        in_write <= 1'b1;
+      end else if (take_beat && beat_head[64]) begin
+        in_write <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pcie_wr_sop <= 1'b0;
+      pcie_wr_eop <= 1'b0;
+      pcie_wr_len <= 6'd0;
+      pcie_wr_first_be <= 4'd0;
+      pcie_wr_last_be <= 4'd0;
+    end else if (take_header) begin
+      pcie_wr_sop <= 1'b1;
+      pcie_wr_eop <= 1'b0;
+      pcie_wr_len <= header_length;
+      pcie_wr_first_be <= header_first_be;
+      pcie_wr_last_be <= header_last_be;
+    end else if (take_beat) begin
+      pcie_wr_sop <= 1'b0;
+      pcie_wr_eop <= beat_head[64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_header) begin
+      pcie_wr_data <= {header_address, 2'b00};
+    end else if (take_beat) begin
+      pcie_wr_data <= beat_head[63:0];
+    end
+  end
+
+  // After a core reset every beat behind the finished request is thrown away
+  // until the pipeline is empty.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= 1'b0;
+    end else if (flush) begin
+      discard <= 1'b1;
+    end else if (!in_write && !issue_valid && !read_valid && !data_valid && beat_count == 3'd0) begin
+      discard <= 1'b0;
+    end
+  end
+
+  assign busy = issue_valid | header_valid | read_valid | data_valid | (beat_count != 3'd0) | pcie_wr_valid | in_write | discard;
+
+endmodule
