@@ -17,7 +17,7 @@ bench:
 	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
 
 model:
-	$(MAKE) -C proto
+	$(MAKE) -C proto model
 
 -include flow/flow.mk
 -include scripts/xcheck/xcheck.mk

@@ -1,0 +1,176 @@
+Design review
+=============
+
+The architecture plan was reviewed once, before any design work started. The
+reviewers had no part in the plan and received only the requirements and the
+plan. They tried to break it by working concrete cases through it step by step:
+ordinary operation; limits, errors and mode changes; and the budgets, which
+they recomputed from the kit's LEF and Liberty data. Only faults that they could
+show with a failing case were reported. The plan was then changed as the table
+states, and no requirement was eased. Two findings were raised twice and are
+listed once.
+
+A finding stays open until the test or run that covers it exists and passes.
+Where a finding is covered by both a model run and a testbench run, it closes
+only when both pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 27 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 1
+     - Four exchanges miss and fill all parking banks. A 2-KB frame then hits
+       line L, prefetches L+1 at its last entry and reaches L+1 before the
+       fill returns. Its rest cannot park and replays only run between live
+       frames, so nothing moves. Replaying in global parking order also
+       deadlocks when later parked frames pin both ways of the first one's set.
+     - Serious
+     - Replays are ordered within each exchange only, and any exchange whose
+       oldest parked frame has its line resident may replay. A live frame that
+       stalls on a missing line with no bank free yields the translator to
+       replays and keeps its resume point in a register.
+     - Message model (deadlock check, three banks full with a stalled live
+       frame); testbench run with four parked frames and a live frame that
+       walks into a missing line
+     - Open: model passes, testbench run not yet written
+   * - 2
+     - Frame N walks 512-byte entries in way 0 of set s while way 1 is pinned
+       by a parked frame. A fill for another line of set s takes way 0, and N's
+       next entry read returns the new line's entry, so N's payload is written
+       into another exchange's buffer.
+     - Serious
+     - A line is pinned from the tag compare of any frame until its walk
+       leaves it, and from its fill until its parked frames have replayed. A
+       fill with both ways pinned waits in a one-line fill buffer. A victim's
+       tag is invalidated before its first data beat.
+     - Message model (eviction during a walk); testbench run with a same-set
+       completion during a long walk
+     - Open: model passes, testbench run not yet written
+   * - 3
+     - Frame N misses in cycle 4 just before its line lands. Frame N+1 of the
+       same exchange reads the context before N's write-back, hits and is
+       translated ahead of N, and its write-back moves the cursor past N's
+       offset.
+     - Serious
+     - The cycle-4 park decision is forwarded to the following frames' compare,
+       so they park behind N.
+     - Pipeline model; testbench run of back-to-back minimum frames of one
+       exchange whose first frame misses as its line arrives
+     - Open: model passes, testbench run not yet written
+   * - 4
+     - The two-clock RAMs hold exactly 16 regions of 128 bytes. With 16 slots
+       and 16 interleaved exchanges every region is held by an open window and
+       each 128 bytes waits about 25 cycles for a release, about 0.42 GB/s
+       against the 0.85 GB/s required.
+     - Serious
+     - ``COALESCE_SLOTS`` is set within 8 to 12, so four regions can drain. If
+       the cell count is still off, the planned size is corrected.
+     - Workload run with at least 16 interleaved exchanges at the chosen slot
+       count, ``sustained_gbps`` at least 0.85
+     - Open
+   * - 5
+     - With the coalescer backpressuring, or a replay starting after N+1's last
+       header beat, N+1's entry waits at the translator past cycle 8.
+     - Moderate
+     - The last header beat is accepted only once the translator's next user
+       is decided and can take the frame, and the latency assertion is
+       unconditional.
+     - RTL latency assertion in every testbench run, including the sustained
+       workload and the replay runs; the pipeline model checks the bound with
+       tag-write holds
+     - Open
+   * - 6
+     - A PCIe reset alone leaves parked frames waiting for dropped fetches, so
+       the next miss is a fifth park and the stream blocks for good. Frames in
+       flight write contexts back after the sweep, and open slots send old
+       payload after the reset.
+     - Serious
+     - A PCIe reset flushes the core data path. Parked frames, slots and the
+       frame in progress are dropped and counted, intake discards to the end of
+       that frame, and the sweep starts only on an empty pipeline and blocks
+       write-back.
+     - Testbench run: PCIe reset alone in mid-traffic with parked frames and
+       open slots, then an access in the first cycle after it ends
+     - Open
+   * - 7
+     - After a core reset alone, a late completion for an old tag is installed
+       as a new line with the same tag, and a region whose packet is still
+       being sent on port B is rewritten on port A after the sweep.
+     - Serious
+     - Read tags and region ownership are kept in the PCIe domain. After a
+       core reset ``fc_rx_ready`` stays low until no tag is outstanding and no
+       packet is in progress.
+     - Testbench run: core reset alone with reads outstanding and a packet
+       held by ``pcie_wr_ready`` low, completions returning after the reset
+     - Open
+   * - 8
+     - A prefetch past the last entry gets an Unsupported Request or no
+       completion. The tag and the fetch entry are never freed, and every later
+       miss parks for good.
+     - Serious
+     - No prefetch past an entry with the LAST flag. A frame running past the
+       SGL end is dropped from there and counted. ``pcie_cpl`` carries a status,
+       and a completion timeout frees the tag and drops the frames parked on
+       that line.
+     - Message model (error completion, timeout and late completion);
+       testbench run with error completions, a missing completion, an SGL that
+       ends mid-line and a frame that runs past it
+     - Open: model passes, testbench run not yet written
+   * - 9
+     - A context write for an exchange with a parked frame is followed by that
+       frame's replay into freed buffers and a write-back of the old context.
+     - Serious
+     - A context write to an exchange with parked frames cancels them, and
+       every replay checks the full exchange ID and the context generation
+       before it writes back.
+     - Message and pipeline models with a context write; testbench run with a
+       context write to an exchange that has a parked frame
+     - Open: models pass, testbench run not yet written
+   * - 10
+     - At the slow corner the SRAM data and bit-mask pins need 1.02 to 1.05 ns
+       of hold, so a 0.7 ns early clock branch leaves about -0.05 ns on every
+       register-driven data pin. MEN and WEN have +0.3 ns of setup, so a bank
+       enable decided from the tag compare has only about 1.5 ns after the tag
+       read.
+     - Moderate
+     - Input windows are quoted by pin class, and the early branch is set from
+       the tables at both corners. A budget of about 900 hold cells is kept.
+       SRAM enables always come from registers, and the bank pair is read
+       speculatively.
+     - Trial placement timing at the slow and fast corners (SRAM read paths,
+       data-pin hold, the tag-to-bank path), kept as a run record
+     - Open
+   * - 11
+     - VDDARRAY! runs on Metal4 from 45 um (53 um on the two-clock RAM) to the
+       far edge, so straps kept near the pin edge overlap it by only 1.6 to
+       9.5 um, too little for about 6 mA.
+     - Moderate
+     - Metal5 straps also cross each macro's array half, and their tracks are
+       counted against the signals that cross the macros.
+     - Sign-off grid and IR-drop checks; the floorplan check in CI confirms
+       straps over every VDDARRAY! pin
+     - Open
+   * - 12
+     - 2,048 payload bytes fill the 256 rows of a parking bank, so the three
+       header beats do not fit, and a 2,112-byte data field would need 267
+       rows.
+     - Moderate
+     - Headers and resume points are kept in registers. The HBA advertises a
+       2,048-byte receive data field, and a longer frame is dropped and
+       counted.
+     - Testbench run parking a 2,048-byte frame and sending a longer one
+     - Open
+   * - 13
+     - The core was sized for 29,000 cells. At 32,000 cells the floorplan
+       utilization is about 54%, not 52%.
+     - Moderate
+     - The core is sized from 32,000 cells now (about 2,300 x 1,645 um) and
+       again from the first synthesis.
+     - First synthesis cell count and the floorplan run record
+     - Open

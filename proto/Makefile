@@ -1,0 +1,92 @@
+# Murphi models of the SGL miss protocol and the lookup pipeline
+
+RUMUR ?= rumur
+CC ?= cc
+THREADS ?= 4
+TIME_LIMIT ?= 300
+PROTO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR ?= $(abspath $(PROTO_DIR)/../build/proto)
+
+# run name, model, constant overrides
+RUNS := messages_walks messages_errors pipeline_walks pipeline_config
+
+messages_walks_MODEL := rxdma_messages
+messages_walks_SET :=
+messages_errors_MODEL := rxdma_messages
+messages_errors_SET := DATA_FRAMES=3 BANKS=2 CONFIG_WRITES=1 FETCH_FAILURES=1
+pipeline_walks_MODEL := rxdma_pipeline
+pipeline_walks_SET := CONFIG_WRITES=0
+pipeline_config_MODEL := rxdma_pipeline
+pipeline_config_SET := DATA_FRAMES=3 BANKS=2
+
+# planted faults, each of which must make its run fail
+FAULTS := messages_evict_pinned messages_late_invalidate messages_no_preempt \
+          messages_no_park_behind messages_no_cancel_no_generation \
+          pipeline_no_cursor_forward pipeline_no_park_forward \
+          pipeline_forward_lost_in_stall pipeline_spacing_in_stall \
+          pipeline_replay_behind_config pipeline_intake_ignores_stall \
+          pipeline_write_back_collides
+
+messages_evict_pinned_BASE := messages_walks
+messages_evict_pinned_SET := FAULT_EVICT_PINNED=1
+messages_late_invalidate_BASE := messages_walks
+messages_late_invalidate_SET := FAULT_LATE_INVALIDATE=1
+messages_no_preempt_BASE := messages_walks
+messages_no_preempt_SET := FAULT_NO_PREEMPT=1
+messages_no_park_behind_BASE := messages_walks
+messages_no_park_behind_SET := FAULT_NO_PARK_BEHIND=1
+messages_no_cancel_no_generation_BASE := messages_errors
+messages_no_cancel_no_generation_SET := FAULT_NO_CANCEL=1 FAULT_NO_GENERATION=1
+pipeline_no_cursor_forward_BASE := pipeline_config
+pipeline_no_cursor_forward_SET := FAULT_NO_CURSOR_FORWARD=1
+pipeline_no_park_forward_BASE := pipeline_config
+pipeline_no_park_forward_SET := FAULT_NO_PARK_FORWARD=1
+pipeline_forward_lost_in_stall_BASE := pipeline_config
+pipeline_forward_lost_in_stall_SET := FAULT_FORWARD_LOST_IN_STALL=1
+pipeline_spacing_in_stall_BASE := pipeline_config
+pipeline_spacing_in_stall_SET := FAULT_SPACING_IN_STALL=1
+pipeline_intake_ignores_stall_BASE := pipeline_config
+pipeline_intake_ignores_stall_SET := FAULT_INTAKE_IGNORES_STALL=1
+pipeline_replay_behind_config_BASE := pipeline_config
+pipeline_replay_behind_config_SET := FAULT_REPLAY_BEHIND_CONFIG=1
+pipeline_write_back_collides_BASE := pipeline_config
+pipeline_write_back_collides_SET := FAULT_WRITE_BACK_COLLIDES=1
+
+.PHONY: model model-faults clean $(RUNS) $(FAULTS)
+
+# each run already uses $(THREADS) threads
+.NOTPARALLEL:
+
+model: $(RUNS)
+
+model-faults: $(FAULTS)
+
+# $(1) run name, $(2) model, $(3) overrides
+define build
+	mkdir -p $(BUILD_DIR)
+	sed -e '' $(foreach s,$(3),-e 's/^  $(word 1,$(subst =, ,$(s))): .*;/  $(word 1,$(subst =, ,$(s))): $(word 2,$(subst =, ,$(s)));/') \
+	    $(PROTO_DIR)/$(2).m > $(BUILD_DIR)/$(1).m
+	$(RUMUR) --quiet --threads $(THREADS) --pack-state off $(BUILD_DIR)/$(1).m -o $(BUILD_DIR)/$(1).c
+	$(CC) -O2 -mcx16 -o $(BUILD_DIR)/$(1) $(BUILD_DIR)/$(1).c -lpthread
+endef
+
+$(RUNS):
+	$(call build,$@,$($@_MODEL),$($@_SET))
+	timeout $(TIME_LIMIT) $(BUILD_DIR)/$@ > $(BUILD_DIR)/$@.log 2>&1; \
+	status=$$?; \
+	grep -a -E 'states, .* rules fired' $(BUILD_DIR)/$@.log | sed 's/^[[:space:]]*/$@: /'; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL (exit $$status), see $(BUILD_DIR)/$@.log"; exit 1; fi; \
+	grep -a -q 'No error found' $(BUILD_DIR)/$@.log || { echo "$@: FAIL"; exit 1; }; \
+	echo "$@: pass"
+
+# a fault run passes when the verifier reports an error within the time limit
+$(FAULTS):
+	$(call build,$@,$($($@_BASE)_MODEL),$($($@_BASE)_SET) $($@_SET))
+	timeout $(TIME_LIMIT) $(BUILD_DIR)/$@ > $(BUILD_DIR)/$@.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ] || grep -a -q 'No error found' $(BUILD_DIR)/$@.log; then \
+	  echo "$@: fault not detected"; exit 1; fi; \
+	sed -n '/error trace for/{n;n;s/^[[:space:]]*/$@: detected: /;p;q}' $(BUILD_DIR)/$@.log
+
+clean:
+	rm -rf $(BUILD_DIR)
