@@ -1,0 +1,659 @@
+Core pipeline
+=============
+
+The core pipeline takes the frame stream, finds the context of each frame's
+exchange, reads the SGL entry that holds the frame's first payload byte, and
+turns the payload into 8-byte host words for the coalescer. A frame whose SGL
+line is not cached waits in a parking bank while its line is read over PCIe,
+and other exchanges go on meanwhile. Everything here runs on ``core_clk``.
+
+The behaviour at the ports is given in the interface document. This section
+says how the pipeline produces it, cycle by cycle where the timing matters.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_intake``
+     - ``rxdma_intake``
+     - Input handshake, header parse, frame classes, payload FIFO,
+       configuration operations, start of each lookup
+   * - ``u_context``
+     - ``rxdma_context``
+     - Context read, forwarding, write-back, configuration execution,
+       error marks, sweep of the contexts
+   * - ``u_sgl_cache``
+     - ``rxdma_sgl_cache``
+     - Probe pipeline (tag compare, entry read), fetch table, line fills,
+       victim choice, fill buffer, prefetch
+   * - ``u_sgl_cache.u_arbiter``
+     - ``rxdma_sgl_arbiter``
+     - Bank slots between entry reads and fill writes, lookup stall
+   * - ``u_translator``
+     - ``rxdma_translator``
+     - Frame queue, activation checks, walk across entries and lines,
+       realignment, host words, hold of a stalled live frame
+   * - ``u_parking``
+     - ``rxdma_parking``
+     - Park records, park writes, replay selection and replay reads,
+       cancel and failure drops
+
+The ten SRAM wrappers sit directly in ``rxdma_core`` under the names
+``ctx_ram0``, ``ctx_ram1``, ``tag_ram0``, ``tag_ram1``, ``sgl_bank0`` to
+``sgl_bank3`` and ``park_bank0`` to ``park_bank3``, so the floorplan finds
+them at one level. Their enables and write enables always come from
+flip-flops.
+
+Frame intake
+------------
+
+``fc_rx_ready`` is a flip-flop. It is computed one cycle ahead from the
+intake's own state and the pipeline's registered state, so the west-edge
+output budget is spent only on the clock-to-output delay.
+
+The intake counts the beats of a frame. Beats 0 to 2 are the header and are
+kept in a header register. The fields are taken from these lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Beat
+     - Bits
+   * - R_CTL
+     - 0
+     - ``[7:0]``
+   * - F_CTL bit 19 (End_Sequence)
+     - 1
+     - ``[11]``
+   * - DF_CTL
+     - 1
+     - ``[47:40]``
+   * - OX_ID
+     - 2
+     - ``{[7:0], [15:8]}``
+   * - Parameter (relative offset)
+     - 2
+     - ``{[39:32], [47:40], [55:48], [63:56]}``
+
+Beats after the header of a data frame go into the payload FIFO (8 entries,
+each with 64 data bits, a byte count of 0 to 8, a last flag and a long flag).
+A beat that is not the last one counts 8 bytes. The FIFO is read by the
+translator, which may look at its two oldest entries at once.
+
+A frame ends at its ``fc_rx_eof`` beat, or at a beat with ``fc_rx_sof`` that
+starts the next frame. In the second case the intake pushes an end token (a
+last entry with count 0) for the frame that ended, and takes the new beat as
+beat 0 of the next frame. The 257th payload beat of a data frame is replaced
+by an end token with the long flag, and the rest of that frame is discarded.
+A frame whose header is incomplete, a frame of another R_CTL and a data frame
+with a nonzero DF_CTL are discarded to their end and counted in
+``DROP_FORMAT``. A beat without ``fc_rx_sof`` between frames is discarded.
+
+The last header beat of a data frame starts its lookup in the cycle that it
+is accepted (cycle 0 below). The intake offers ready for that beat only when
+all of the following hold in the next cycle:
+
+- no lookup started in the three cycles before, so lookups start at least
+  four cycles apart,
+- at most one live frame is in the lookup pipeline or waiting in the
+  translator's frame queue (a frame that leaves the queue in this cycle does
+  not count), so the queue has a free place when this frame arrives there,
+- no replay is waiting to start and no live frame is held,
+- fewer than four frames are parked,
+- the SGL arbiter does not stall lookups, and no sweep, flush, drain,
+  configuration operation or error mark is pending.
+
+Because the frame queue has two places and at most one of them can be taken
+when a frame starts, a hit always enters the queue in its cycle 6. This is
+the latency requirement (at most 8 cycles) and it holds whatever the
+coalescer does. An immediate assertion in ``rxdma_translator`` checks it on
+every hit.
+
+A configuration frame is collected whole: its header, payload beats 0 and 1,
+and the rest discarded. The intake then holds ``fc_rx_ready`` low and hands
+the operation to the context unit once the pipeline is empty (no lookup in
+flight, the frame queue empty, the translator idle with no held frame, no
+context write-back pending and no replay starting). The operation therefore
+sees every earlier frame translated or parked.
+
+Lookup pipeline
+---------------
+
+Live frames and replays share one lookup pipeline. The cycles are counted
+from the edge that captures the last header beat (cycle 0). A replay starts
+the same way from its park record, in a cycle in which no live frame starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Step
+     - RAM access at the end of the cycle
+   * - 0
+     - Header register loaded, lookup start flag set
+     -
+   * - 1
+     - Context address from the header register
+     - ``ctx_ram0/1`` read (enable from the start flag)
+   * - 2
+     - Context data registered, through a 2:1 mux when the pending
+       write-back holds the same exchange
+     -
+   * - 3
+     - Forwarded cursor selected (translator's last cursor or the registered
+       context), and the set index is the tag address. The pair enable for
+       cycle 4 is registered from the cursor's entry bit 0
+     - ``tag_ram0/1`` read
+   * - 4
+     - Tag compare, with the hit way driving the way bit of the bank
+       address directly
+     - Entry read from the pair ``sgl_bank0/1`` or ``sgl_bank2/3``
+   * - 5
+     - Entry registered in the pair's own 128-bit register, with hit, way
+       and set (the line is pinned from here)
+     -
+   * - 6
+     - Pair selected, frame written into the translator's frame queue
+     -
+
+Cycles 3 to 5 form the probe pipeline of the SGL cache. A cycle-3 slot that
+no lookup uses is given to the translator (a seek to another line, or an
+entry read in its current line) or, with the lowest priority, to a prefetch
+probe. Every user of a slot gets its hit, way and entry in cycle 6.
+
+The pipeline never stalls after cycle 0. Everything that could delay a
+lookup (a tag window of a fill, a replay, a full queue) is settled before the
+last header beat is taken. The translator decides, when a frame leaves the
+queue (activation, below), whether the lookup result is still right. A
+lookup therefore only has to be right in the usual case, and the rare races
+are caught at activation. For example, frame N of exchange X
+that walks into a new entry finishes after frame N+1 of X has read the
+context in its cycle 1. N+1 then carries N's old cursor, the activation sees
+that it differs from the translator's last cursor of X, and N+1 seeks the
+right entry before it is translated.
+
+Forwarding
+~~~~~~~~~~
+
+The translator keeps the last cursor it wrote back (exchange index and the
+whole 128-bit context). In cycle 3 this register replaces the context read
+from the RAM when its exchange index matches, and in cycle 2 the pending
+write-back register does the same. The same register is used again at
+activation, so a frame always starts from the newest cursor of its exchange.
+
+With minimum frames four cycles apart, frame N writes back in its cycle 9,
+after frame N+1 has passed cycle 3. N+1 then takes N's cursor at its
+activation. When N stayed in its entry the cursor is unchanged, N+1's own
+lookup still matches it, and N+1 is translated from its queued entry with no
+extra cycle. When N moved the cursor, N+1 seeks the new entry.
+
+A write-back of the same exchange that is taken after cycle 2 marks the
+lookup stale, and so does one taken while the frame waits in the queue. A
+stale frame whose exchange is not the translator's last cursor reads the
+context again at activation through a free cycle of the context port.
+
+The park decision is forwarded at activation. A live frame of an exchange
+that has a parked frame is parked behind it, whatever its lookup found.
+Activation is strictly in frame order, so no frame of the exchange can pass
+a frame that is deciding to park.
+
+Context
+-------
+
+A context is 128 bits, low half in ``ctx_ram0`` and high half in
+``ctx_ram1`` at the exchange index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Bits
+     - Field
+   * - ``ctx_ram0``
+     - 57:0
+     - Line pointer, host address bits 63:6 of the line that holds the
+       cursor's entry
+   * - ``ctx_ram0``
+     - 59:58
+     - Entry index of the cursor within that line
+   * - ``ctx_ram0``
+     - 63:60
+     - Generation, advanced by every context write
+   * - ``ctx_ram1``
+     - 31:0
+     - Start offset of the cursor's entry, ``S(j)``
+   * - ``ctx_ram1``
+     - 47:32
+     - Full OX_ID
+   * - ``ctx_ram1``
+     - 48
+     - Valid
+   * - ``ctx_ram1``
+     - 49
+     - Error mark
+   * - ``ctx_ram1``
+     - 63:50
+     - Zero
+
+``ctx_ram0/1`` have one port. The lookup read in cycle 1 always wins. The
+write-back register holds one write (a finished frame, the resume point of a
+partial park, a context write or an error mark) and writes it in the first
+cycle without a lookup read, driving the RAM's data and bit-mask pins itself
+until that write has passed. The sweep writes the port directly. The translator waits when it
+finishes a frame while the register is still full. With lookups four cycles
+apart the register waits at most one cycle.
+
+Configuration operations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The context unit runs one operation at a time and offers it to the registers
+unit on ``cfg_*``, holding ``cfg_valid`` until ``cfg_ready``. A register
+operation passes straight through. A context write reads the old context
+(for its generation), writes the new one with the generation plus one,
+entry 0, the line at the base address and the start offset, and tells the
+parking unit to cancel the exchange's parked frames. The translator forgets
+its last cursor if it belongs to that exchange. A context read returns the
+stored context and the parking unit's parked flag for the exchange. A
+payload that is too short gives status 2 and no other effect.
+
+Error marks
+~~~~~~~~~~~
+
+A failed line read marks the exchanges of its waiting frames in error. The
+mark is a write of the error bit alone (bit mask) through the write-back
+register, done while no lookup is between cycles 1 and 6 (new lookups are
+held off for those few cycles) and no translator context read is pending.
+The same mark is applied at once to the translator's last cursor, to the
+frames in its queue, to the active frame and to a held frame of that
+exchange, so that no later write-back clears it.
+
+SGL cache
+---------
+
+Line ``P`` (host address bits 63:6) lives in set ``P[5:0]`` with tag
+``P[57:6]``. ``tag_ram0`` holds way 0 and ``tag_ram1`` way 1. Bits 51:0 are
+the tag and bit 52 is the valid bit. Entry ``e`` of a line lives in bank pair
+``e[0]`` (``sgl_bank0/1`` for even entries, ``sgl_bank2/3`` for odd), its
+bytes 0 to 7 in the first bank and bytes 8 to 15 in the second, at bank
+address ``{way, set, e[1]}``.
+
+Access slots
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - RAM
+     - Users, highest priority first
+     - Who waits
+   * - ``ctx_ram0/1``
+     - Lookup read (cycle 1), then the write-back register
+     - The write-back, at most a cycle
+   * - ``tag_ram0/1``
+     - Fill window (probe, victim invalidation, tag write), lookup read
+       (cycle 3), translator probe, prefetch probe. The sweep has the port
+       alone
+     - New lookups while a fill window is asked for, and translator and
+       prefetch probes for free cycle-3 slots
+   * - ``sgl_bank0..3``
+     - Entry read of the cycle-4 user on one pair, then a fill write on a
+       bank of the other pair, or of the same pair in a cycle without a read
+     - The fill (revision A0 never lets it win)
+   * - ``park_bank0..3``
+     - Park writes and replay reads of the bank's own record
+     - Nothing, a bank belongs to one record at a time
+
+A fill window blocks new lookups. The arbiter registers the stall in the
+cycle after the fill asks, and grants the window (cycle G) once no lookup is
+in cycles 1 or 2 and none starts. The probe reads both tags of the set at
+the end of G+1, the victim is chosen in G+2, and the invalidation is written
+at the end of G+3. No other tag read is placed at the ends of G+2 and G+3,
+so no frame can hit a victim after it was chosen, and every earlier read has
+its hit registered in cycle 5 or 6 by G+2, where the pins are looked at. The
+tag write that makes the new line valid is a window of its own after the
+last data write. New lookups, translator probes and prefetch probes all wait
+while a window is asked for.
+
+The bank arbiter (``rxdma_sgl_arbiter``) sees the pair read by the cycle-4
+user and the fill's pending bank write, and grants the fill only when that
+pair is not read. It also drives the lookup stall from the fill's tag-write
+request. Revision B0 adds a wait counter there, so that a fill that waited
+24 cycles stalls the next lookup and takes its bank.
+
+Fetch table
+~~~~~~~~~~~
+
+The fetch table has eight entries, and the entry index is the read tag on
+``fetch_tag``. An entry holds the line pointer and whether its request has
+been sent. A request for a line that is in the table is merged with it, and a
+request that finds the table full is dropped and the requester tries again.
+Requests come from a cycle-5 miss of a lookup, a translator seek or a
+prefetch probe, and from park records whose line has no entry (a record asks
+once its beats are written). A cycle-5 request goes first. A prefetch gets a
+new entry only while fewer than three entries hold prefetches, so five
+remain for the four records and the held frame, and a refused prefetch is
+dropped. The request register ``fetch_*`` is loaded from the lowest unsent
+entry and held until taken. Sent requests are counted in ``LINE_READS``. An
+entry is freed when its line is installed, found already cached, or fails,
+so a line is never read twice at once.
+
+Line fills
+~~~~~~~~~~
+
+The eight beats of a successful completion come in order on ``fill_*``. At
+its first beat the fill engine opens a fill window and chooses a victim:
+
+- an invalid way (way 0 first), else
+- a way that no holder pins, and of two such ways, the one after the last
+  victim.
+
+The victim's tag is invalidated before the first data beat is written, then
+the beats are written as they come, each to its bank (beat ``k`` to bank
+``{k[1], k[0]}`` at ``{way, set, k[2]}``), and finally the tag is written
+valid. If the line is already in the set (a second request raced with the
+first), the beats are taken and dropped and the line counts as installed.
+While the victim is being chosen and while a beat waits for its bank,
+``fill_ready`` is low.
+
+When both ways are pinned, the completion goes into the one-line fill buffer
+(512 bits, clock-gated) and the next completion is taken normally. The
+buffer tries its window again 15 cycles after each attempt, between other
+completions, and is written to the banks the same way. Its entry stays in
+the fetch table meanwhile, so the line still counts as requested. A second
+completion that also finds both ways pinned while the buffer is full waits
+with ``fill_ready`` low and tries again after 15 cycles.
+
+An error completion, or a timeout that the PCIe side turns into one, frees
+the entry and the line stays invalid. The parking unit drops the frames that
+wait for it. Its count goes to ``FETCH_ERRORS``. Beats of a tag with no
+table entry (after a flush) are taken and dropped.
+
+Pinning
+~~~~~~~
+
+A way may not be a victim while it is pinned by any of these holders,
+compared by set and way:
+
+- a cycle-5 or cycle-6 probe that hit,
+- a frame in the translator's queue whose lookup hit,
+- the line in which the translator is walking,
+- a park record whose line has been installed, until its replay ends or it
+  parks again,
+- the held frame's line once installed, until the frame resumes.
+
+A holder that waits for a missing line pins nothing, so a fill can always
+find a victim once the frames ahead of it have moved on.
+
+Prefetch
+~~~~~~~~
+
+When the translator enters entry 3 of a line, the entry does not have the
+LAST flag and ``prefetch_enable`` is set, it places a prefetch probe of the
+next line. The probe takes a free cycle-3 slot, and on a miss it requests a
+fetch unless the line is already in the table. One probe waits at a time, and a
+newer one replaces it.
+
+Translator
+----------
+
+The translator keeps a frame queue of two live frames and one replay, each
+with its token (exchange, OX_ID, offset, End_Sequence, record), the context
+its lookup used, the hit flag, way and entry. It works on one frame at a
+time (the active frame).
+
+Activation
+~~~~~~~~~~
+
+A waiting replay goes first, then a held frame that may retry, then the
+oldest live frame (only when no frame is held, because its payload is
+behind the held frame's in the FIFO). The next frame is chosen in the cycle
+in which the previous one writes back, so a minimum frame takes three
+cycles (activation, one word, write-back). At activation the translator
+takes the context from its last cursor (or the write-back of that cycle)
+when the exchange matches, reads it again when the lookup is stale, and
+otherwise uses the lookup's. It then checks in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - Context not valid, OX_ID differs or error marked
+     - Discarded, ``DROP_EXCHANGE`` (a replay whose generation differs:
+       ``DROP_CANCEL``)
+   * - No payload
+     - Counted only
+   * - Live frame, the exchange has a parked frame
+     - Parked behind it, or held when no bank is free
+   * - Offset below the cursor's entry start
+     - Discarded, ``DROP_OFFSET``, context unchanged
+   * - Lookup hit on the same cursor
+     - Translated from the queued entry
+   * - Otherwise
+     - Seek to the cursor's line and entry
+
+A live frame that passes the exchange check counts once in ``DATA_FRAMES``,
+also when it is later parked or dropped for its offset, its SGL end or its
+line. A frame without payload is only counted (or dropped for its
+exchange), never parked.
+
+Walk and realignment
+~~~~~~~~~~~~~~~~~~~~
+
+On entering an entry the translator computes the byte count left in the
+entry and the host address of the next byte,
+``H = A(j) + x - S(j)``. If ``x`` lies beyond the entry, the entry is stepped
+over: the next entry of the line is read through a cycle-3 slot, or at entry
+3 the next line is sought. An entry with the LAST flag ends the walk. The
+rest of the frame is discarded, counted in ``DROP_SGL_END``, and the
+exchange is marked in error at write-back.
+
+Each cycle the translator emits one host word with up to
+``min(8 - H[2:0], bytes left in the entry, bytes available)`` bytes. The
+bytes are taken from a 16-byte window over the two oldest payload beats,
+starting at byte ``p`` of the older one, and shifted into lanes by
+``p - H[2:0]``. It waits for the next beat rather than emit a short word,
+unless the frame ends in the window. So an aligned stream gives one full word
+per beat, and a misaligned one gives a short first word and then full words.
+
+For example, entry (``0x8004``, 4,000 bytes) at ``S = 100`` and a frame at
+offset 100 with 16 payload bytes give a word at ``0x8000`` with lanes 4 to 7
+(stream bytes 0 to 3, ``p`` 0 to 4), a full word at ``0x8008`` (bytes 4 to
+11) and a word at ``0x8010`` with lanes 0 to 3 (bytes 12 to 15).
+
+The last word of a frame with End_Sequence carries ``host_close``.
+
+Write-back
+~~~~~~~~~~
+
+At the end of a frame the translator writes back the cursor (the entry that
+holds the frame's last processed byte) and the error mark, and keeps it as
+its last cursor. A discarded frame and a frame without payload write
+nothing.
+
+Holding a live frame
+~~~~~~~~~~~~~~~~~~~~
+
+When a live frame needs a line that is missing, or must park behind its
+exchange, and no parking bank is free, its resume point (token, context,
+next offset, byte ``p``) moves into the hold register and the translator
+takes replays. Its remaining beats stay in the FIFO, and the intake takes no
+new data frame. The held frame retries after any line is installed or any
+record is freed, when no replay waits: it reads its context again, passes
+activation again (without a second count), walks from the stored cursor, and
+parks its rest if the line is still missing and a bank is now free. When the
+read of its line fails, the frame is discarded at its next turn
+(``DROP_FETCH``) and its exchange is marked in error by its write-back.
+
+Miss parking
+------------
+
+Record ``i`` owns ``park_bank{i}``. It keeps the frame's token, the resume
+point (relative offset of the first parked byte and the byte ``p`` in the
+first parked beat), the first and last beat numbers in the bank, the
+generation of its context, the line it waits for with its fetch entry, and
+whether that line has been installed (with set and way, for pinning). An age
+matrix keeps the order of the records.
+
+A live frame parks from the FIFO. The translator writes the remaining beats
+into the free bank with the lowest number, one per cycle, the first one
+being the beat that holds byte ``p``. A whole park starts at beat 0 with
+``p`` 0. A partial park also writes back the resume point as the cursor
+(entry 0 of the missing line, with its start offset), so that the replay
+reads the right cursor. A replay that walks into another missing line parks
+again in place: its record gets a new resume point and line, and its bank
+keeps the beats. ``MISSES`` counts each park.
+
+A frame parked behind its exchange starts ready, with no line and no pin.
+Its replay's lookup finds the cursor's line, and if that line is missing the
+replay parks again in place. Any other record asks for its line once its
+beats are written, and becomes ready when the line is installed. A record
+may replay when it is ready and no older record has the same exchange. Of those, the oldest starts its lookup in a free start cycle.
+The replay reads its beats from its bank through a four-beat read buffer
+that gives the translator the same two-beat window as the FIFO. When the
+replay's walk ends, the record is freed. The record checks the full OX_ID
+and generation at activation, so a replay never writes back into a context
+that was rewritten.
+
+A context write cancels every record of its exchange (``DROP_CANCEL``, one
+per cycle). A failed line read drops every record and the held frame that
+wait for it (``DROP_FETCH``) and requests the error marks.
+
+Resets and flush
+----------------
+
+The core reset clears every register. The sweep then writes zero into every
+context and every tag, one context address per cycle and one set in each
+tag RAM in the first 64 cycles, 256 cycles in all. ``sweep_active`` is set
+while it runs, and the write-back register is blocked. After a core reset
+``fc_rx_ready`` also stays low until ``pcie_busy`` has been low once.
+
+While ``pcie_in_reset`` is set, the core flushes: the FIFO, the lookup
+pipeline, the frame queue, the active and held frames, the records, the
+fetch table, the fill engine and the fill buffer are cleared, and the
+outstanding reads are abandoned. Every data frame dropped this way (parked,
+between cycle 1 and the translator, held, active, or with its header only
+partly received) is counted in ``DROP_RESET``, one per cycle from the first
+cycle of the flush. The intake returns to between frames, so the rest of the
+interrupted frame lacks ``fc_rx_sof`` and is discarded. A configuration
+frame in progress is kept and answered. A sweep follows once the flush has
+ended and the pipeline is empty. ``fc_rx_ready`` is low throughout.
+
+Counter events
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Raised by
+     - When
+   * - ``event_data_frame``
+     - translator
+     - First activation of a live frame that passes the exchange check
+   * - ``event_config_frame``
+     - context
+     - ``cfg_valid`` and ``cfg_ready``
+   * - ``event_drop_format``
+     - intake
+     - End of a discarded frame
+   * - ``event_drop_exchange``
+     - translator
+     - Exchange check fails
+   * - ``event_drop_offset``
+     - translator
+     - Offset below the cursor's entry
+   * - ``event_drop_sgl_end``
+     - translator
+     - Walk runs past LAST
+   * - ``event_drop_long``
+     - translator
+     - Write-back of a frame with the long flag
+   * - ``event_drop_fetch``
+     - parking, translator
+     - Each record, or the held frame, dropped by a failed read
+   * - ``event_drop_cancel``
+     - parking, translator
+     - Each cancelled record, or a replay whose generation differs
+   * - ``event_drop_reset``
+     - core
+     - Each frame dropped by the flush
+   * - ``event_miss``
+     - translator
+     - Each park: whole, behind its exchange, partial, or again in place
+   * - ``event_line_read``
+     - SGL cache
+     - ``fetch_valid`` and ``fetch_ready``
+   * - ``event_fetch_error``
+     - SGL cache
+     - Error completion taken
+
+Protocol rules
+--------------
+
+The miss and replay protocol section numbers its rules. The core keeps all of
+them in effect, but a few are reached by another mechanism, listed here so
+that a failing check can be traced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Rule
+     - How the core meets it
+   * - R2, R20
+     - The park decision is taken at activation, which is in frame order, so
+       there is no separate cycle-4 forward.
+   * - R5
+     - A frame parked behind replays through a lookup, and parks again in its
+       own bank when the cursor's line is missing. It uses the translator for
+       its activation and seek.
+   * - R7
+     - OX_ID and generation are compared at activation only. A context write
+       runs only on an empty pipeline with no replay active, so no replay can
+       reach its write-back after one.
+   * - R11
+     - A record asks for its line after its beats are written. If the line
+       was installed in between, a second read is sent and the fill finds
+       the line cached (no duplicate line, one extra read).
+   * - R14
+     - Tag quarantine after a timeout is left to the PCIe side, which owns the
+       timeout. The core frees the entry on ``fill_error`` and may reuse its
+       tag at once.
+   * - R16, R21
+     - Cycle 3 never holds. A fill's tag windows stall lookup starts instead,
+       so no stage after cycle 0 waits and the latency bound has no
+       exception.
+   * - Walks over several entries
+     - The next frame of the exchange is not held in cycle 3. Its stale
+       cursor is caught at activation and the walk starts from the last
+       cursor, at the cost of a seek.
+
+Sizes and margins
+-----------------
+
+A park bank holds 256 beats of 8 bytes, exactly the 2,048-byte limit, so a
+parked frame always fits and its header stays in the record.
+
+The payload FIFO holds 8 beats. A live frame's beats arrive from cycle 1.
+When the translator is idle, a frame that arrives in cycle 6 with an empty
+queue goes straight to activation (cycle 7) and its first word leaves in
+cycle 8, so 7 beats are queued by then and the eighth place absorbs the
+registered ready. Long hit frames therefore run at one beat per cycle, and
+minimum frames take the translator three cycles (activation with entry
+set-up, one word, write-back with the next choice) within the four between
+them.
+
+Two queue places cover the latency argument of the intake. Eight fetch
+entries match the eight PCIe read tags, with at most three of them used for
+prefetches. The flush counter is 4 bits: at most 4 records, 2 live frames
+between cycle 1 and the queue, 2 in the queue, the active and the held
+frame, and the frame being received.

@@ -1,0 +1,427 @@
+// Exchange context: lookup start, context read, forwarding and write-back.
+// Lookups read ctx_ram0/1 in cycle 1 and always win the port. Every write
+// (finished frame, partial park, context write, error mark, sweep) passes the
+// one write-back register, which cycle 2 of a lookup compares against, and
+// cycle 3 takes the translator's last cursor when the exchange matches.
+// Configuration operations and error marks run only on an empty lookup path.
+module rxdma_context
+  import rxdma_core_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          flush,
+
+  // lookup starts
+  input  logic          live_start,
+  input  token_t        live_token,
+  input  logic          replay_request,
+  input  token_t        replay_token,
+  output logic          replay_start,
+  input  logic          replay_slot_free,
+  input  logic          lookup_stall,
+  output logic          start_open,
+  output logic          c1_valid,
+  output logic          c1_live,
+  output logic          c2_live,
+
+  // cycle 3
+  output logic          c2_valid,
+  output logic          c3_valid,
+  output token_t        c3_token,
+  output context_t      c3_cursor,
+  output context_t      lookup_context,
+  output logic          lookup_stale,
+
+  // translator
+  input  logic          last_valid,
+  input  logic [7:0]    last_exchange,
+  input  context_t      last_context,
+  input  logic          wb_request,
+  input  logic [7:0]    wb_exchange,
+  input  context_t      wb_context,
+  output logic          wb_accept,
+  output logic          wb_pending,
+  input  logic          read_request,
+  input  logic [7:0]    read_exchange,
+  output logic          read_valid,
+  output context_t      read_context,
+
+  // error marks
+  input  logic          mark_request,
+  input  logic [7:0]    mark_exchange,
+  input  logic          lookup_empty,
+  output logic          mark_apply,
+
+  // configuration
+  input  logic          op_valid,
+  output logic          op_ready,
+  input  logic [7:0]    op_rctl,
+  input  logic [15:0]   op_oxid,
+  input  logic [7:0]    op_status,
+  input  logic [63:0]   op_payload0,
+  input  logic [63:0]   op_payload1,
+  input  logic          pipeline_idle,
+  output logic          context_written,
+  output logic [7:0]    written_exchange,
+  output logic [7:0]    query_exchange,
+  input  logic          query_parked,
+
+  output logic          cfg_valid,
+  input  logic          cfg_ready,
+  output logic [7:0]    cfg_rctl,
+  output logic [15:0]   cfg_oxid,
+  output logic [7:0]    cfg_status,
+  output logic [15:0]   cfg_address,
+  output logic [31:0]   cfg_write_data,
+  output logic [127:0]  cfg_context,
+  output logic          event_config_frame,
+
+  // sweep
+  output logic          sweep_active,
+  output logic          sweep_busy,
+  output logic [7:0]    sweep_index,
+
+  // context RAM port
+  output logic          ctx_enable,
+  output logic          ctx_write,
+  output logic [7:0]    ctx_address,
+  output logic [127:0]  ctx_write_data,
+  output logic [127:0]  ctx_write_mask,
+  input  logic [127:0]  ctx_read_data
+);
+
+  localparam logic [127:0] ERROR_MASK = 128'd1 << 113;
+
+  typedef enum logic [2:0] {
+    OP_IDLE    = 3'd0,
+    OP_READ    = 3'd1,
+    OP_WAIT    = 3'd2,
+    OP_DATA    = 3'd3,
+    OP_RESPOND = 3'd4
+  } op_state_t;
+
+  op_state_t     op_state;
+  token_t        c1_token;
+  token_t        c2_token;
+  logic          any_start;
+  context_t      c2_merged;
+
+  // write-back register
+  logic          wb_valid;
+  logic          wb_issued;
+  logic [7:0]    wb_index;
+  logic [127:0]  wb_data;
+  logic          wb_error_only;
+  logic [127:0]  wb_mask;
+  logic          port_sweep;
+  logic          wb_issue;
+  logic          wb_load_translator;
+  logic          wb_load_mark;
+  logic          wb_load_op;
+  context_t      op_new_context;
+
+  logic          sweep_pending;
+  logic          op_pending;
+  logic          busy;
+
+  // starts
+  assign op_pending = op_valid | (op_state != OP_IDLE);
+  assign busy = op_pending | mark_request | sweep_active | sweep_pending;
+  assign sweep_busy = sweep_active | sweep_pending;
+
+  always_comb begin
+    replay_start = 1'b0;
+    if (replay_request && !live_start && !c1_valid && !c2_valid && !c3_valid) begin
+      if (replay_slot_free && !lookup_stall && !busy && !flush) begin
+        replay_start = 1'b1;
+      end
+    end
+  end
+
+  assign any_start = live_start | replay_start;
+  assign start_open = !any_start && !c1_valid && !c2_valid && !lookup_stall && !busy && !flush;
+
+  // stages 1 to 3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+      c2_valid <= 1'b0;
+      c3_valid <= 1'b0;
+    end else if (flush) begin
+      c1_valid <= 1'b0;
+      c2_valid <= 1'b0;
+      c3_valid <= 1'b0;
+    end else begin
+      c1_valid <= any_start;
+      c2_valid <= c1_valid;
+      c3_valid <= c2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (any_start) begin
+      c1_token <= live_start ? live_token : replay_token;
+    end
+    if (c1_valid) begin
+      c2_token <= c1_token;
+    end
+    if (c2_valid) begin
+      c3_token <= c2_token;
+    end
+  end
+
+  assign c1_live = c1_valid & !c1_token.replay;
+  assign c2_live = c2_valid & !c2_token.replay;
+
+  // cycle 2: RAM data, or the pending write-back of the same exchange
+  always_comb begin
+    c2_merged = ctx_read_data;
+    if (wb_valid && wb_index == c2_token.oxid[7:0]) begin
+      c2_merged = (ctx_read_data & ~wb_mask) | (wb_data & wb_mask);
+    end
+  end
+
+  // cycle 3: the translator's last cursor wins
+  always_comb begin
+    c3_cursor = lookup_context;
+    if (last_valid && last_exchange == c3_token.oxid[7:0]) begin
+      c3_cursor = last_context;
+    end
+  end
+
+  // Loaded with the RAM data at the end of cycle 2 and with the forwarded
+  // context at the end of cycle 3, so it holds the lookup's cursor until the
+  // frame enters the translator's queue in cycle 6.
+  always_ff @(posedge clk) begin
+    if (c2_valid) begin
+      lookup_context <= c2_merged;
+    end else if (c3_valid) begin
+      lookup_context <= c3_cursor;
+    end
+  end
+
+  // A write-back of the same exchange after cycle 2 makes the lookup's
+  // context stale; the translator then reads the context again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_stale <= 1'b0;
+    end else if (c2_valid) begin
+      lookup_stale <= 1'b0;
+    end else if (wb_load_translator && wb_exchange == c3_token.oxid[7:0]) begin
+      lookup_stale <= 1'b1;
+    end
+  end
+
+  // context reads of the translator
+  logic read_issue;
+  logic read_issued;
+  logic read_wait;
+
+  assign read_issue = read_request && !read_issued && !read_wait && !any_start && !sweep_active && (op_state == OP_IDLE) && !wb_issue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+      read_wait <= 1'b0;
+      read_valid <= 1'b0;
+      read_context <= '0;
+    end else if (flush) begin
+      read_issued <= 1'b0;
+      read_wait <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      read_issued <= read_issue;
+      read_wait <= read_issued;
+      read_valid <= 1'b0;
+      if (read_wait) begin
+        read_valid <= 1'b1;
+        read_context <= (wb_valid && wb_index == read_exchange) ? ((ctx_read_data & ~wb_mask) | (wb_data & wb_mask)) : ctx_read_data;
+      end
+    end
+  end
+
+  // write-back register
+  assign wb_load_mark = mark_request && lookup_empty && !wb_valid && !sweep_active && (op_state == OP_IDLE) && !read_request;
+  assign wb_load_op = (op_state == OP_DATA) && (cfg_rctl == 8'hF2);
+  assign wb_accept = !wb_valid && !wb_load_mark && !wb_load_op && !sweep_active;
+  assign wb_load_translator = wb_request && wb_accept;
+  assign wb_issue = wb_valid && !wb_issued && !any_start && !sweep_active;
+  assign wb_pending = wb_valid;
+  assign wb_mask = wb_error_only ? ERROR_MASK : {128{1'b1}};
+  assign mark_apply = wb_load_mark;
+
+  always_comb begin
+    op_new_context = '0;
+    op_new_context.generation = ctx_read_data[63:60] + 4'd1;
+    op_new_context.line = op_payload1[63:6];
+    op_new_context.index = 2'd0;
+    op_new_context.start = op_payload0[63:32];
+    op_new_context.oxid = op_payload0[15:0];
+    op_new_context.valid = op_payload0[16];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+      wb_issued <= 1'b0;
+      wb_index <= 8'd0;
+      wb_data <= 128'd0;
+      wb_error_only <= 1'b0;
+    end else if (flush) begin
+      wb_valid <= 1'b0;
+      wb_issued <= 1'b0;
+    end else begin
+      if (wb_issue) begin
+        wb_issued <= 1'b1;
+      end
+      if (wb_issued) begin
+        wb_valid <= 1'b0;
+        wb_issued <= 1'b0;
+      end
+      if (wb_load_translator) begin
+        wb_valid <= 1'b1;
+        wb_index <= wb_exchange;
+        wb_data <= wb_context;
+        wb_error_only <= 1'b0;
+      end
+      if (wb_load_mark) begin
+        wb_valid <= 1'b1;
+        wb_index <= mark_exchange;
+        wb_data <= ERROR_MASK;
+        wb_error_only <= 1'b1;
+      end
+      if (wb_load_op) begin
+        wb_valid <= 1'b1;
+        wb_index <= op_payload0[7:0];
+        wb_data <= op_new_context;
+        wb_error_only <= 1'b0;
+      end
+    end
+  end
+
+  // sweep after either reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b1;
+      sweep_pending <= 1'b0;
+      sweep_index <= 8'd0;
+    end else begin
+      if (flush) begin
+        sweep_pending <= 1'b1;
+        sweep_active <= 1'b0;
+        sweep_index <= 8'd0;
+      end else if (sweep_pending && pipeline_idle && !wb_valid) begin
+        sweep_pending <= 1'b0;
+        sweep_active <= 1'b1;
+      end
+      if (sweep_active && !flush) begin
+        sweep_index <= sweep_index + 8'd1;
+        if (sweep_index == 8'd255) begin
+          sweep_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // configuration operations
+  logic          op_accept;
+  logic [7:0]    op_index;
+
+  assign op_accept = (op_state == OP_IDLE) && op_valid && pipeline_idle && !wb_valid && !sweep_active && !sweep_pending && !mark_request && !flush;
+  assign op_ready = op_accept;
+  assign op_index = op_payload0[7:0];
+  assign query_exchange = op_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_state <= OP_IDLE;
+      cfg_rctl <= 8'd0;
+      cfg_oxid <= 16'd0;
+      cfg_status <= 8'd0;
+      cfg_address <= 16'd0;
+      cfg_write_data <= 32'd0;
+      cfg_context <= 128'd0;
+    end else begin
+      case (op_state)
+        OP_IDLE: begin
+          if (op_accept) begin
+            cfg_rctl <= op_rctl;
+            cfg_oxid <= op_oxid;
+            cfg_status <= op_status;
+            cfg_address <= op_payload0[15:0];
+            cfg_write_data <= op_payload0[63:32];
+            cfg_context <= 128'd0;
+            if ((op_rctl == 8'hF2 || op_rctl == 8'hF3) && op_status == 8'd0) begin
+              op_state <= OP_READ;
+            end else begin
+              op_state <= OP_RESPOND;
+            end
+          end
+        end
+        OP_READ: begin
+          op_state <= OP_WAIT;
+        end
+        OP_WAIT: begin
+          op_state <= OP_DATA;
+        end
+        OP_DATA: begin
+          cfg_context[31:0] <= {7'd0, query_parked, ctx_read_data[63:60], ctx_read_data[59:58], ctx_read_data[113], ctx_read_data[112], ctx_read_data[111:96]};
+          cfg_context[63:32] <= ctx_read_data[95:64];
+          cfg_context[127:64] <= {ctx_read_data[57:0], ctx_read_data[59:58], 4'd0};
+          op_state <= OP_RESPOND;
+        end
+        OP_RESPOND: begin
+          if (cfg_ready) begin
+            op_state <= OP_IDLE;
+          end
+        end
+        default: begin
+          op_state <= OP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign cfg_valid = (op_state == OP_RESPOND);
+  assign event_config_frame = cfg_valid & cfg_ready;
+  assign context_written = wb_load_op;
+  assign written_exchange = op_payload0[7:0];
+
+  // Port registers for the next edge. Write data and mask come straight from
+  // the write-back register, which holds still until its write has passed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_enable <= 1'b0;
+      ctx_write <= 1'b0;
+      ctx_address <= 8'd0;
+      port_sweep <= 1'b0;
+    end else begin
+      ctx_enable <= 1'b0;
+      ctx_write <= 1'b0;
+      port_sweep <= 1'b0;
+      if (any_start) begin
+        ctx_enable <= 1'b1;
+        ctx_address <= live_start ? live_token.oxid[7:0] : replay_token.oxid[7:0];
+      end else if (sweep_active && !flush) begin
+        ctx_enable <= 1'b1;
+        ctx_write <= 1'b1;
+        ctx_address <= sweep_index;
+        port_sweep <= 1'b1;
+      end else if (op_state == OP_READ) begin
+        ctx_enable <= 1'b1;
+        ctx_address <= op_index;
+      end else if (read_issue) begin
+        ctx_enable <= 1'b1;
+        ctx_address <= read_exchange;
+      end else if (wb_issue) begin
+        ctx_enable <= 1'b1;
+        ctx_write <= 1'b1;
+        ctx_address <= wb_index;
+      end
+    end
+  end
+
+  assign ctx_write_data = port_sweep ? 128'd0 : wb_data;
+  assign ctx_write_mask = port_sweep ? {128{1'b1}} : wb_mask;
+
+endmodule

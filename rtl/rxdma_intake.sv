@@ -1,0 +1,415 @@
+// Frame intake: header parse, frame classes, payload FIFO and lookup start.
+// The ready flip-flop is computed one cycle ahead. For the last header beat of
+// a data frame it also needs the pipeline's start conditions, so that a frame
+// whose last header beat is taken always reaches the translator in cycle 6.
+// Configuration frames are collected whole and handed on as one operation.
+module rxdma_intake
+  import rxdma_core_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         flush,
+
+  input  logic         fc_rx_valid,
+  output logic         fc_rx_ready,
+  input  logic [63:0]  fc_rx_data,
+  input  logic         fc_rx_sof,
+  input  logic         fc_rx_eof,
+  input  logic [7:0]   fc_rx_keep,
+
+  // start conditions for the next cycle
+  input  logic         start_open,
+  input  logic         frame_room,
+  input  logic         replay_waiting,
+  input  logic         frame_held,
+  input  logic         park_full,
+  input  logic         hold_off,
+
+  output logic         live_start,
+  output token_t       live_token,
+
+  // payload window for the translator
+  output beat_t        window_first,
+  output beat_t        window_second,
+  input  logic         window_pop,
+
+  // configuration operation
+  output logic         op_valid,
+  input  logic         op_ready,
+  output logic [7:0]   op_rctl,
+  output logic [15:0]  op_oxid,
+  output logic [7:0]   op_status,
+  output logic [63:0]  op_payload0,
+  output logic [63:0]  op_payload1,
+
+  output logic         event_drop_format,
+  output logic         frame_partial,
+  output logic         intake_idle
+);
+
+  localparam logic [7:0] RCTL_DATA = 8'h01;
+
+  typedef enum logic [2:0] {
+    BETWEEN = 3'd0,
+    HEADER  = 3'd1,
+    PAYLOAD = 3'd2,
+    CONFIG  = 3'd3,
+    DISCARD = 3'd4,
+    OP_WAIT = 3'd5
+  } intake_state_t;
+
+  intake_state_t state;
+  intake_state_t state_next;
+  logic [1:0]    header_beats;
+  logic [1:0]    header_beats_next;
+  logic [8:0]    payload_beats;
+  logic [7:0]    rctl;
+  logic          end_sequence;
+  logic          dfctl_zero;
+  logic [1:0]    config_beats;
+  logic          ready_q;
+  logic          ready_next;
+  logic          take;
+  logic          push;
+  beat_t         push_beat;
+  logic          drop_format_q;
+  logic          drop_format_next;
+  logic          resume_header;
+  logic [7:0]    resume_rctl;
+
+  // FIFO storage
+  beat_t [7:0]   fifo;
+  logic [2:0]    write_pointer;
+  logic [2:0]    read_pointer;
+  logic [3:0]    fifo_count;
+  logic [3:0]    fifo_count_next;
+  logic [7:0]    entry_enable;
+  logic [7:0]    entry_clk;
+
+  assign fc_rx_ready = ready_q;
+  assign take = fc_rx_valid & ready_q;
+
+  // classes
+  logic is_data;
+  logic is_config;
+  logic beat0_is_config;
+  logic header_complete_at_eof;
+
+  assign is_data = (rctl == RCTL_DATA);
+  assign is_config = (rctl[7:2] == 6'b111100);
+  assign beat0_is_config = (fc_rx_data[7:2] == 6'b111100);
+  assign header_complete_at_eof = (fc_rx_keep == 8'hFF);
+
+  // lookup start on the last header beat of a data frame
+  always_comb begin
+    live_start = 1'b0;
+    if (take && !fc_rx_sof && state == HEADER && header_beats == 2'd2) begin
+      if (is_data && dfctl_zero && (!fc_rx_eof || header_complete_at_eof)) begin
+        live_start = 1'b1;
+      end
+    end
+  end
+
+  assign live_token.replay = 1'b0;
+  assign live_token.record = 2'd0;
+  assign live_token.oxid = {fc_rx_data[7:0], fc_rx_data[15:8]};
+  assign live_token.offset = {fc_rx_data[39:32], fc_rx_data[47:40], fc_rx_data[55:48], fc_rx_data[63:56]};
+  assign live_token.end_sequence = end_sequence;
+  assign live_token.empty = fc_rx_eof;
+
+  // beat count of a last beat
+  logic [3:0] keep_count;
+
+  always_comb begin
+    keep_count = 4'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (fc_rx_keep[lane]) begin
+        keep_count = 4'(lane + 1);
+      end
+    end
+  end
+
+  // frame state
+  always_comb begin
+    state_next = state;
+    header_beats_next = header_beats;
+    push = 1'b0;
+    push_beat = '0;
+    push_beat.valid = 1'b1;
+    drop_format_next = 1'b0;
+
+    if (take) begin
+      if (fc_rx_sof && state != OP_WAIT) begin
+        // the earlier frame ends here
+        if (state == HEADER) begin
+          drop_format_next = 1'b1;
+        end
+        if (state == PAYLOAD) begin
+          push = 1'b1;
+          push_beat.last = 1'b1;
+          push_beat.count = 4'd0;
+        end
+        if (state == DISCARD) begin
+          drop_format_next = drop_format_q;
+        end
+        if (state == CONFIG) begin
+          state_next = OP_WAIT;
+          drop_format_next = fc_rx_eof;
+        end else if (fc_rx_eof) begin
+          state_next = BETWEEN;
+          drop_format_next = 1'b1;
+        end else begin
+          state_next = HEADER;
+          header_beats_next = 2'd1;
+        end
+      end else begin
+        case (state)
+          HEADER: begin
+            header_beats_next = header_beats + 2'd1;
+            if (header_beats == 2'd2) begin
+              if (is_config) begin
+                state_next = fc_rx_eof ? OP_WAIT : CONFIG;
+                if (fc_rx_eof && !header_complete_at_eof) begin
+                  state_next = BETWEEN;
+                  drop_format_next = 1'b1;
+                end
+              end else if (live_start) begin
+                state_next = fc_rx_eof ? BETWEEN : PAYLOAD;
+              end else begin
+                state_next = fc_rx_eof ? BETWEEN : DISCARD;
+                drop_format_next = fc_rx_eof;
+              end
+            end else if (fc_rx_eof) begin
+              state_next = BETWEEN;
+              drop_format_next = 1'b1;
+            end
+          end
+          PAYLOAD: begin
+            push = 1'b1;
+            push_beat.data = fc_rx_data;
+            push_beat.last = fc_rx_eof;
+            push_beat.count = fc_rx_eof ? keep_count : 4'd8;
+            if (payload_beats == 9'd256) begin
+              push_beat.data = '0;
+              push_beat.count = 4'd0;
+              push_beat.last = 1'b1;
+              push_beat.long_frame = 1'b1;
+              state_next = fc_rx_eof ? BETWEEN : DISCARD;
+            end else if (fc_rx_eof) begin
+              state_next = BETWEEN;
+            end
+          end
+          CONFIG: begin
+            if (fc_rx_eof) begin
+              state_next = OP_WAIT;
+            end
+          end
+          DISCARD: begin
+            if (fc_rx_eof) begin
+              state_next = BETWEEN;
+              drop_format_next = drop_format_q;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+
+    if (state == OP_WAIT && op_ready) begin
+      state_next = resume_header ? HEADER : BETWEEN;
+      header_beats_next = 2'd1;
+    end
+
+    // a PCIe-side reset drops the data frame in progress
+    if (flush && (state == PAYLOAD || (state == HEADER && !is_config) || (state == DISCARD && !drop_format_q))) begin
+      state_next = BETWEEN;
+      push = 1'b0;
+    end
+  end
+
+  // header and frame registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= BETWEEN;
+      header_beats <= 2'd0;
+      payload_beats <= 9'd0;
+      rctl <= 8'd0;
+      end_sequence <= 1'b0;
+      dfctl_zero <= 1'b0;
+      config_beats <= 2'd0;
+      drop_format_q <= 1'b0;
+      op_oxid <= 16'd0;
+      resume_header <= 1'b0;
+      resume_rctl <= 8'd0;
+    end else begin
+      state <= state_next;
+      header_beats <= header_beats_next;
+
+      // a new frame that ended a configuration frame waits for the operation
+      if (take && fc_rx_sof && state == CONFIG) begin
+        resume_header <= !fc_rx_eof;
+        resume_rctl <= fc_rx_data[7:0];
+      end
+      if (state == OP_WAIT && op_ready) begin
+        resume_header <= 1'b0;
+        rctl <= resume_rctl;
+        payload_beats <= 9'd0;
+        config_beats <= 2'd0;
+        drop_format_q <= (resume_rctl != RCTL_DATA) & (resume_rctl[7:2] != 6'b111100);
+      end
+
+      if (take && fc_rx_sof && state != OP_WAIT && state != CONFIG) begin
+        rctl <= fc_rx_data[7:0];
+        payload_beats <= 9'd0;
+        config_beats <= 2'd0;
+        drop_format_q <= (fc_rx_data[7:0] != RCTL_DATA) & !beat0_is_config;
+      end
+      if (take && !fc_rx_sof && state == HEADER && header_beats == 2'd1) begin
+        end_sequence <= fc_rx_data[11];
+        dfctl_zero <= (fc_rx_data[47:40] == 8'd0);
+        if (is_data && fc_rx_data[47:40] != 8'd0) begin
+          drop_format_q <= 1'b1;
+        end
+      end
+      if (take && !fc_rx_sof && state == HEADER && header_beats == 2'd2) begin
+        op_oxid <= {fc_rx_data[7:0], fc_rx_data[15:8]};
+      end
+      if (take && !fc_rx_sof && state == PAYLOAD) begin
+        payload_beats <= payload_beats + 9'd1;
+      end
+      if (take && !fc_rx_sof && state == CONFIG && config_beats != 2'd2) begin
+        config_beats <= config_beats + 2'd1;
+      end
+    end
+  end
+
+  // configuration payload, beats 0 and 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_payload0 <= 64'd0;
+      op_payload1 <= 64'd0;
+    end else begin
+      if (take && !fc_rx_sof && state == CONFIG && config_beats == 2'd0) begin
+        op_payload0 <= fc_rx_data;
+      end
+      if (take && !fc_rx_sof && state == CONFIG && config_beats == 2'd1) begin
+        op_payload1 <= fc_rx_data;
+      end
+    end
+  end
+
+  assign op_valid = (state == OP_WAIT);
+  assign op_rctl = rctl;
+
+  always_comb begin
+    op_status = 8'd0;
+    if (config_beats == 2'd0) begin
+      op_status = 8'd2;
+    end
+    if (rctl == 8'hF2 && config_beats != 2'd2) begin
+      op_status = 8'd2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_drop_format <= 1'b0;
+    end else begin
+      event_drop_format <= drop_format_next;
+    end
+  end
+
+  // payload FIFO
+  always_comb begin
+    fifo_count_next = fifo_count;
+    if (push && !window_pop) begin
+      fifo_count_next = fifo_count + 4'd1;
+    end
+    if (!push && window_pop) begin
+      fifo_count_next = fifo_count - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      fifo_count <= 4'd0;
+    end else if (flush) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      fifo_count <= 4'd0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (window_pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      fifo_count <= fifo_count_next;
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_fifo
+    assign entry_enable[slot] = push & (write_pointer == 3'(slot));
+
+    rxdma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[slot])
+    );
+
+    beat_t stored;
+
+    always_ff @(posedge entry_clk[slot]) begin
+      stored <= push_beat;
+    end
+
+    assign fifo[slot] = stored;
+  end
+
+  always_comb begin
+    window_first = fifo[read_pointer];
+    window_second = fifo[read_pointer + 3'd1];
+    window_first.valid = (fifo_count != 4'd0);
+    window_second.valid = (fifo_count > 4'd1);
+  end
+
+  // ready for the next cycle
+  logic expect_start_beat;
+  logic data_class_next;
+
+  always_comb begin
+    data_class_next = is_data && dfctl_zero;
+    if (take && !fc_rx_sof && state == HEADER && header_beats == 2'd1) begin
+      data_class_next = is_data && (fc_rx_data[47:40] == 8'd0);
+    end
+  end
+
+  assign expect_start_beat = (state_next == HEADER) && (header_beats_next == 2'd2) && data_class_next;
+
+  always_comb begin
+    ready_next = !flush && !hold_off && (fifo_count_next < 4'd8);
+    if (state_next == OP_WAIT && !(state == OP_WAIT && op_ready)) begin
+      ready_next = 1'b0;
+    end
+    if (expect_start_beat) begin
+      ready_next = ready_next && start_open && frame_room && !replay_waiting && !frame_held && !park_full;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  assign frame_partial = (state == HEADER) && is_data;
+  assign intake_idle = (state == BETWEEN || state == DISCARD) && (fifo_count == 4'd0);
+
+endmodule

@@ -1,0 +1,518 @@
+// Miss parking: four records, record i owning park_bank i.
+// A record keeps the header and resume point of a frame whose line is
+// missing, and its bank keeps the remaining beats. A record may replay once
+// its line is installed and no older record has the same exchange. The
+// replay reads its beats back through a four-beat buffer that gives the
+// translator the same two-beat window as the payload FIFO.
+module rxdma_parking
+  import rxdma_core_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          flush,
+
+  // parks from the translator
+  input  logic          park_open,
+  input  logic          park_ready_now,
+  input  token_t        park_token,
+  input  logic [31:0]   park_offset,
+  input  logic [2:0]    park_skip,
+  input  context_t      park_context,
+  input  beat_t         park_beat,
+  input  logic          park_repark,
+  output logic          park_free,
+  output logic          park_full,
+
+  // replays
+  output logic          replay_request,
+  output token_t        replay_token,
+  input  logic          replay_start,
+  input  logic          replay_activate,
+  input  logic [1:0]    replay_record,
+  output logic [2:0]    replay_skip,
+  output logic [3:0]    replay_generation,
+  input  logic          replay_finish,
+  output beat_t         replay_first,
+  output beat_t         replay_second,
+  input  logic          replay_pop,
+
+  // exchange queries
+  input  logic [7:0]    query_exchange,
+  output logic          query_parked,
+  input  logic [7:0]    status_exchange,
+  output logic          status_parked,
+
+  // lines
+  output logic          fetch_request,
+  output logic [57:0]   fetch_line,
+  input  logic          fetch_accept,
+  input  logic [2:0]    fetch_tag,
+  input  logic          done_valid,
+  input  logic          done_error,
+  input  logic [2:0]    done_tag,
+  input  logic [5:0]    done_set,
+  input  logic          done_way,
+
+  // cancels and error marks
+  input  logic          cancel_valid,
+  input  logic [7:0]    cancel_exchange,
+  output logic          mark_request,
+  output logic [7:0]    mark_exchange,
+  input  logic          mark_apply,
+
+  output logic [3:0]    pin_valid,
+  output logic [3:0][5:0] pin_set,
+  output logic [3:0]    pin_way,
+  output logic [2:0]    parked_frames,
+  output logic          record_freed,
+  output logic          event_drop_fetch,
+  output logic          event_drop_cancel,
+
+  // park banks
+  output logic [3:0]    bank_enable,
+  output logic [3:0]    bank_write,
+  output logic [3:0][7:0] bank_address,
+  output logic [63:0]   bank_write_data,
+  input  logic [3:0][63:0] bank_read_data
+);
+
+  typedef enum logic [2:0] {
+    R_FREE      = 3'd0,
+    R_COPYING   = 3'd1,
+    R_WAITING   = 3'd2,
+    R_READY     = 3'd3,
+    R_REPLAYING = 3'd4,
+    R_FAILED    = 3'd5,
+    R_CANCELLED = 3'd6
+  } record_state_t;
+
+  record_state_t [3:0]       record_state;
+  logic [3:0][15:0]          record_oxid;
+  logic [3:0][31:0]          record_offset;
+  logic [3:0]                record_end_sequence;
+  logic [3:0][2:0]           record_skip;
+  logic [3:0][3:0]           record_generation;
+  logic [3:0][57:0]          record_line;
+  logic [3:0]                record_linked;
+  logic [3:0][2:0]           record_tag;
+  logic [3:0]                record_pinned;
+  logic [3:0][5:0]           record_set;
+  logic [3:0]                record_way;
+  logic [3:0][7:0]           record_first_row;
+  logic [3:0][7:0]           record_last_row;
+  logic [3:0][3:0]           record_last_count;
+  logic [3:0]                record_long;
+  logic [3:0][3:0]           older;
+
+  logic [3:0]                valid;
+  logic [1:0]                open_record;
+  logic                      free_found;
+  logic [1:0]                free_record;
+  logic [1:0]                copy_record;
+  logic [7:0]                copy_row;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      valid[index] = (record_state[index] != R_FREE);
+    end
+  end
+
+  always_comb begin
+    free_found = 1'b0;
+    free_record = 2'd0;
+    for (int index = 3; index >= 0; index--) begin
+      if (!valid[index]) begin
+        free_found = 1'b1;
+        free_record = 2'(index);
+      end
+    end
+  end
+
+  assign park_free = free_found;
+  assign park_full = (valid == 4'b1111);
+  assign open_record = free_record;
+
+  always_comb begin
+    parked_frames = 3'd0;
+    for (int index = 0; index < 4; index++) begin
+      parked_frames = parked_frames + {2'd0, valid[index]};
+    end
+  end
+
+  // exchange queries
+  always_comb begin
+    query_parked = 1'b0;
+    status_parked = 1'b0;
+    for (int index = 0; index < 4; index++) begin
+      if (valid[index] && record_oxid[index][7:0] == query_exchange) begin
+        query_parked = 1'b1;
+      end
+      if (valid[index] && record_oxid[index][7:0] == status_exchange) begin
+        status_parked = 1'b1;
+      end
+    end
+  end
+
+  // replay choice: line installed, no older record of the exchange
+  logic [3:0] eligible;
+  logic [3:0] oldest;
+  logic [1:0] chosen;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      eligible[index] = (record_state[index] == R_READY);
+      for (int other = 0; other < 4; other++) begin
+        if (other != index && valid[other] && older[other][index] && record_oxid[other][7:0] == record_oxid[index][7:0]) begin
+          eligible[index] = 1'b0;
+        end
+      end
+    end
+    for (int index = 0; index < 4; index++) begin
+      oldest[index] = eligible[index];
+      for (int other = 0; other < 4; other++) begin
+        if (other != index && eligible[other] && older[other][index]) begin
+          oldest[index] = 1'b0;
+        end
+      end
+    end
+    chosen = 2'd0;
+    for (int index = 3; index >= 0; index--) begin
+      if (oldest[index]) begin
+        chosen = 2'(index);
+      end
+    end
+  end
+
+  assign replay_request = |eligible;
+  assign replay_token.replay = 1'b1;
+  assign replay_token.record = chosen;
+  assign replay_token.oxid = record_oxid[chosen];
+  assign replay_token.offset = record_offset[chosen];
+  assign replay_token.end_sequence = record_end_sequence[chosen];
+  assign replay_token.empty = 1'b0;
+  assign replay_skip = record_skip[replay_record];
+  assign replay_generation = record_generation[replay_record];
+
+  // records needing a fetch entry, and failed or cancelled ones
+  logic       link_found;
+  logic [1:0] link_record;
+  logic       drop_found;
+  logic [1:0] drop_record;
+
+  always_comb begin
+    link_found = 1'b0;
+    link_record = 2'd0;
+    drop_found = 1'b0;
+    drop_record = 2'd0;
+    for (int index = 3; index >= 0; index--) begin
+      if (record_state[index] == R_WAITING && !record_linked[index]) begin
+        link_found = 1'b1;
+        link_record = 2'(index);
+      end
+      if (record_state[index] == R_FAILED || record_state[index] == R_CANCELLED) begin
+        drop_found = 1'b1;
+        drop_record = 2'(index);
+      end
+    end
+  end
+
+  assign fetch_request = link_found && !flush;
+  assign fetch_line = record_line[link_record];
+  assign mark_request = drop_found && (record_state[drop_record] == R_FAILED);
+  assign mark_exchange = record_oxid[drop_record][7:0];
+
+  logic drop_now;
+
+  assign drop_now = drop_found && ((record_state[drop_record] == R_CANCELLED) || mark_apply);
+  assign event_drop_fetch = drop_now && (record_state[drop_record] == R_FAILED);
+  assign event_drop_cancel = drop_now && (record_state[drop_record] == R_CANCELLED);
+
+  // replay reader
+  logic       reader_active;
+  logic [1:0] reader_record;
+  logic [7:0] reader_row;
+  logic       reader_done;
+  logic       read_issue;
+  logic       read_stage1;
+  logic       read_stage2;
+  logic [7:0] read_row1;
+  logic [7:0] read_row2;
+  logic [2:0] buffer_count;
+  logic [1:0] buffer_head;
+  logic [1:0] buffer_tail;
+  logic [1:0] inflight;
+  beat_t      arriving;
+  logic [7:0] head_row;
+
+  assign inflight = {1'b0, read_stage1} + {1'b0, read_stage2};
+  assign read_issue = reader_active && !reader_done && !flush && ({1'b0, buffer_count} - {3'd0, replay_pop} + {2'd0, inflight} < 4'd4);
+
+  always_comb begin
+    arriving.valid = 1'b1;
+    arriving.data = bank_read_data[reader_record];
+    arriving.last = (read_row2 == record_last_row[reader_record]);
+    arriving.count = arriving.last ? record_last_count[reader_record] : 4'd8;
+    arriving.long_frame = arriving.last & record_long[reader_record];
+  end
+
+  logic [3:0] buffer_load;
+  logic [3:0] buffer_clk;
+  beat_t [3:0] buffer;
+  logic push;
+
+  assign push = reader_active && read_stage2;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_buffer
+    beat_t stored;
+
+    assign buffer_load[slot] = push && (buffer_tail == 2'(slot));
+
+    rxdma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk[slot])
+    );
+
+    always_ff @(posedge buffer_clk[slot]) begin
+      stored <= arriving;
+    end
+
+    assign buffer[slot] = stored;
+  end
+
+  always_comb begin
+    replay_first = buffer[buffer_head];
+    replay_second = buffer[buffer_head + 2'd1];
+    replay_first.valid = reader_active && (buffer_count != 3'd0);
+    replay_second.valid = reader_active && (buffer_count > 3'd1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reader_active <= 1'b0;
+      reader_record <= 2'd0;
+      reader_row <= 8'd0;
+      reader_done <= 1'b0;
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+      read_row1 <= 8'd0;
+      read_row2 <= 8'd0;
+      buffer_count <= 3'd0;
+      buffer_head <= 2'd0;
+      buffer_tail <= 2'd0;
+      head_row <= 8'd0;
+    end else begin
+      if (flush || replay_finish || park_repark) begin
+        reader_active <= 1'b0;
+        read_stage1 <= 1'b0;
+        read_stage2 <= 1'b0;
+        buffer_count <= 3'd0;
+      end else begin
+        read_stage1 <= read_issue;
+        read_stage2 <= read_stage1;
+        read_row1 <= reader_row;
+        read_row2 <= read_row1;
+        if (read_issue) begin
+          reader_row <= reader_row + 8'd1;
+          if (reader_row == record_last_row[reader_record]) begin
+            reader_done <= 1'b1;
+          end
+        end
+        if (push) begin
+          buffer_tail <= buffer_tail + 2'd1;
+        end
+        if (replay_pop) begin
+          buffer_head <= buffer_head + 2'd1;
+          head_row <= head_row + 8'd1;
+        end
+        buffer_count <= buffer_count + {2'd0, push} - {2'd0, replay_pop};
+      end
+
+      // a new replay may start in the cycle the last one finishes
+      if (replay_activate && !flush) begin
+        reader_active <= 1'b1;
+        reader_record <= replay_record;
+        reader_row <= record_first_row[replay_record];
+        head_row <= record_first_row[replay_record];
+        reader_done <= 1'b0;
+        read_stage1 <= 1'b0;
+        read_stage2 <= 1'b0;
+        buffer_count <= 3'd0;
+        buffer_head <= 2'd0;
+        buffer_tail <= 2'd0;
+      end
+    end
+  end
+
+  // records
+  logic copy_active;
+  logic copy_write;
+  logic copy_end;
+
+  assign copy_write = copy_active && park_beat.valid && (park_beat.count != 4'd0);
+  assign copy_end = copy_active && park_beat.valid && park_beat.last;
+  assign record_freed = replay_finish | drop_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_state <= {4{R_FREE}};
+      record_linked <= 4'd0;
+      record_pinned <= 4'd0;
+      older <= '0;
+      record_oxid <= '0;
+      record_offset <= '0;
+      record_end_sequence <= '0;
+      record_skip <= '0;
+      record_generation <= '0;
+      record_line <= '0;
+      record_tag <= '0;
+      record_set <= '0;
+      record_way <= '0;
+      record_first_row <= '0;
+      record_last_row <= '0;
+      record_last_count <= '0;
+      record_long <= '0;
+      copy_active <= 1'b0;
+      copy_record <= 2'd0;
+      copy_row <= 8'd0;
+    end else if (flush) begin
+      record_state <= {4{R_FREE}};
+      record_linked <= 4'd0;
+      record_pinned <= 4'd0;
+      copy_active <= 1'b0;
+    end else begin
+      // open a record for a live frame
+      if (park_open) begin
+        record_state[open_record] <= R_COPYING;
+        record_oxid[open_record] <= park_token.oxid;
+        record_offset[open_record] <= park_offset;
+        record_end_sequence[open_record] <= park_token.end_sequence;
+        record_skip[open_record] <= park_skip;
+        record_generation[open_record] <= park_context.generation;
+        record_line[open_record] <= park_context.line;
+        record_linked[open_record] <= park_ready_now;
+        record_pinned[open_record] <= 1'b0;
+        record_first_row[open_record] <= 8'd0;
+        record_long[open_record] <= 1'b0;
+        for (int other = 0; other < 4; other++) begin
+          older[open_record][other] <= 1'b0;
+          older[other][open_record] <= valid[other];
+        end
+        copy_active <= 1'b1;
+        copy_record <= open_record;
+        copy_row <= 8'd0;
+      end
+
+      // beats of the record being written
+      if (copy_write) begin
+        copy_row <= copy_row + 8'd1;
+      end
+      if (copy_end) begin
+        copy_active <= 1'b0;
+        record_state[copy_record] <= record_linked[copy_record] ? R_READY : R_WAITING;
+        record_linked[copy_record] <= 1'b0;
+        record_long[copy_record] <= park_beat.long_frame;
+        if (park_beat.count == 4'd0) begin
+          record_last_row[copy_record] <= copy_row - 8'd1;
+          record_last_count[copy_record] <= 4'd8;
+        end else begin
+          record_last_row[copy_record] <= copy_row;
+          record_last_count[copy_record] <= park_beat.count;
+        end
+      end
+
+      // a replay that walked into another missing line keeps its bank
+      if (park_repark) begin
+        record_state[reader_record] <= R_WAITING;
+        record_linked[reader_record] <= 1'b0;
+        record_pinned[reader_record] <= 1'b0;
+        record_offset[reader_record] <= park_offset;
+        record_skip[reader_record] <= park_skip;
+        record_line[reader_record] <= park_context.line;
+        record_first_row[reader_record] <= head_row;
+      end
+
+      // fetch entries and installed lines
+      if (fetch_request && fetch_accept) begin
+        record_linked[link_record] <= 1'b1;
+        record_tag[link_record] <= fetch_tag;
+      end
+      for (int index = 0; index < 4; index++) begin
+        if (done_valid && record_state[index] == R_WAITING && record_linked[index] && record_tag[index] == done_tag) begin
+          if (done_error) begin
+            record_state[index] <= R_FAILED;
+          end else begin
+            record_state[index] <= R_READY;
+            record_pinned[index] <= 1'b1;
+            record_set[index] <= done_set;
+            record_way[index] <= done_way;
+          end
+        end
+      end
+
+      if (replay_start) begin
+        record_state[chosen] <= R_REPLAYING;
+      end
+      if (replay_finish) begin
+        record_state[reader_record] <= R_FREE;
+        record_pinned[reader_record] <= 1'b0;
+      end
+
+      // cancels by a context write
+      for (int index = 0; index < 4; index++) begin
+        if (cancel_valid && valid[index] && record_oxid[index][7:0] == cancel_exchange) begin
+          record_state[index] <= R_CANCELLED;
+        end
+      end
+      if (drop_now) begin
+        record_state[drop_record] <= R_FREE;
+        record_pinned[drop_record] <= 1'b0;
+      end
+    end
+  end
+
+  // pins of installed lines until the replay has left them
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      pin_valid[index] = record_pinned[index];
+      pin_set[index] = record_set[index];
+      pin_way[index] = record_way[index];
+    end
+  end
+
+  // bank ports: writes of the record being parked, reads of the replay
+  logic [3:0]      enable_q;
+  logic [3:0]      write_q;
+  logic [3:0][7:0] address_q;
+  logic [63:0]     data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 4'd0;
+      write_q <= 4'd0;
+      address_q <= '0;
+      data_q <= 64'd0;
+    end else begin
+      enable_q <= 4'd0;
+      write_q <= 4'd0;
+      if (copy_write && !flush) begin
+        enable_q[copy_record] <= 1'b1;
+        write_q[copy_record] <= 1'b1;
+        address_q[copy_record] <= copy_row;
+        data_q <= park_beat.data;
+      end
+      if (read_issue) begin
+        enable_q[reader_record] <= 1'b1;
+        address_q[reader_record] <= reader_row;
+      end
+    end
+  end
+
+  assign bank_enable = enable_q;
+  assign bank_write = write_q;
+  assign bank_address = address_q;
+  assign bank_write_data = data_q;
+
+endmodule

@@ -1,0 +1,784 @@
+// SGL cache: probe pipeline (cycles 3 to 6), fetch table and line fills.
+// Each cycle-3 slot reads both tags and, speculatively, one bank pair; in
+// cycle 4 the tag compare drives the way bit of the bank address. Slots that
+// no lookup uses go to translator probes and prefetch probes. A fill chooses
+// its victim in a tag window that no other tag read can enter, invalidates
+// it, writes the beats as banks come free, and then writes the tag valid.
+module rxdma_sgl_cache
+  import rxdma_core_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          flush,
+
+  // lookups from the context unit
+  input  logic          c1_valid,
+  input  logic          c2_valid,
+  input  logic          c3_valid,
+  input  logic          c3_replay,
+  input  context_t      c3_cursor,
+  input  logic          lookup_start,
+  output logic          lookup_stall,
+  output logic [2:0]    stage_live,
+  output logic [2:0]    stage_lookup,
+
+  // translator probes and results
+  input  logic          probe_request,
+  input  probe_kind_t   probe_kind,
+  input  logic [57:0]   probe_line,
+  input  logic [1:0]    probe_index,
+  input  logic          probe_way,
+  output logic          probe_accept,
+  output logic          probe_result,
+  output logic          probe_hit,
+  output logic          probe_result_way,
+  output logic          c6_lookup,
+  output logic          c6_hit,
+  output logic          c6_way,
+  output entry_t        probe_entry,
+  input  logic          prefetch_valid,
+  input  logic [57:0]   prefetch_line,
+
+  // fetch requests of park records
+  input  logic          park_fetch_request,
+  input  logic [57:0]   park_fetch_line,
+  output logic          park_fetch_accept,
+  output logic [2:0]    park_fetch_tag,
+
+  // line reads and fills
+  output logic          fetch_valid,
+  input  logic          fetch_ready,
+  output logic [57:0]   fetch_line,
+  output logic [2:0]    fetch_tag,
+  input  logic          fill_valid,
+  output logic          fill_ready,
+  input  logic [2:0]    fill_tag,
+  input  logic [63:0]   fill_data,
+  input  logic          fill_last,
+  input  logic          fill_error,
+
+  // installed or failed lines
+  output logic          done_valid,
+  output logic          done_error,
+  output logic [2:0]    done_tag,
+  output logic [5:0]    done_set,
+  output logic          done_way,
+  output logic [57:0]   done_line,
+
+  // pins of other units
+  input  logic [8:0]    pin_valid,
+  input  logic [8:0][5:0] pin_set,
+  input  logic [8:0]    pin_way,
+
+  input  logic          sweep_active,
+  input  logic [7:0]    sweep_index,
+
+  output logic [3:0]    reads_outstanding,
+  output logic          cache_idle,
+  output logic          event_line_read,
+  output logic          event_fetch_error,
+
+  // tag RAMs, one per way
+  output logic [1:0]    tag_enable,
+  output logic [1:0]    tag_write,
+  output logic [5:0]    tag_address,
+  output logic [63:0]   tag_write_data,
+  input  logic [1:0][63:0] tag_read_data,
+
+  // SGL banks
+  output logic [3:0]    bank_enable,
+  output logic [3:0]    bank_write,
+  output logic [3:0][7:0] bank_address,
+  output logic [63:0]   bank_write_data,
+  input  logic [3:0][63:0] bank_read_data
+);
+
+  typedef enum logic [3:0] {
+    F_IDLE     = 4'd0,
+    F_WINDOW   = 4'd1,
+    F_PROBE    = 4'd2,
+    F_CHOOSE   = 4'd3,
+    F_DIRECT   = 4'd4,
+    F_BUFFER   = 4'd5,
+    F_DROP     = 4'd6,
+    F_VALIDATE = 4'd7,
+    F_BACKOFF  = 4'd8,
+    F_COPY     = 4'd9
+  } fill_state_t;
+
+  fill_state_t   fill_state;
+
+  // cycle 3: injected probes
+  logic          inject_valid;
+  probe_kind_t   inject_kind;
+  logic [57:0]   inject_line;
+  logic [1:0]    inject_index;
+  logic          inject_way;
+  logic          inject_block;
+  logic          inject_translator;
+  logic          inject_prefetch;
+  logic          prefetch_pending;
+  logic [57:0]   prefetch_pending_line;
+
+  logic          slot_valid;
+  probe_kind_t   slot_kind;
+  logic [57:0]   slot_line;
+  logic [1:0]    slot_index;
+  logic          slot_reads_entry;
+
+  // cycle 4
+  logic          c4_valid;
+  probe_kind_t   c4_kind;
+  logic          c4_live;
+  logic [57:0]   c4_line;
+  logic [1:0]    c4_index;
+  logic          c4_given_way;
+  logic [1:0]    tag_hit;
+  logic          c4_hit;
+  logic          c4_way;
+  logic [7:0]    read_address;
+
+  // cycles 5 and 6
+  logic          c5_valid;
+  probe_kind_t   c5_kind;
+  logic          c5_live;
+  logic          c5_hit;
+  logic          c5_way;
+  logic [57:0]   c5_line;
+  logic          c5_pair;
+  logic          c6_valid;
+  probe_kind_t   c6_kind;
+  logic          c6_live;
+  logic          c6_hit_q;
+  logic          c6_way_q;
+  logic [5:0]    c6_set;
+  logic          c6_pair;
+
+  // arbiter
+  logic          fill_request;
+  logic [1:0]    fill_bank;
+  logic          fill_grant;
+  logic          tag_request;
+  logic          tag_grant;
+
+  assign slot_valid = c3_valid | inject_valid;
+  assign slot_kind = c3_valid ? PROBE_LOOKUP : inject_kind;
+  assign slot_line = c3_valid ? c3_cursor.line : inject_line;
+  assign slot_index = c3_valid ? c3_cursor.index : inject_index;
+  assign slot_reads_entry = slot_valid && (slot_kind != PROBE_PREFETCH);
+
+  // injection for the next cycle; a lookup in cycle 2 takes the slot
+  assign inject_block = c2_valid || lookup_stall || tag_grant || fill_state == F_PROBE || fill_state == F_CHOOSE || sweep_active || flush;
+  assign inject_translator = probe_request && !inject_block;
+  assign inject_prefetch = prefetch_pending && !probe_request && !inject_block;
+  assign probe_accept = inject_translator;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_valid <= 1'b0;
+      inject_kind <= PROBE_SEEK;
+      inject_line <= 58'd0;
+      inject_index <= 2'd0;
+      inject_way <= 1'b0;
+      prefetch_pending <= 1'b0;
+      prefetch_pending_line <= 58'd0;
+    end else begin
+      inject_valid <= inject_translator | inject_prefetch;
+      if (inject_translator) begin
+        inject_kind <= probe_kind;
+        inject_line <= probe_line;
+        inject_index <= probe_index;
+        inject_way <= probe_way;
+      end else if (inject_prefetch) begin
+        inject_kind <= PROBE_PREFETCH;
+        inject_line <= prefetch_pending_line;
+        inject_index <= 2'd0;
+      end
+      if (inject_prefetch) begin
+        prefetch_pending <= 1'b0;
+      end
+      if (prefetch_valid) begin
+        prefetch_pending <= 1'b1;
+        prefetch_pending_line <= prefetch_line;
+      end
+      if (flush) begin
+        inject_valid <= 1'b0;
+        prefetch_pending <= 1'b0;
+      end
+    end
+  end
+
+  // cycle 4 registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c4_valid <= 1'b0;
+      c5_valid <= 1'b0;
+      c6_valid <= 1'b0;
+    end else if (flush) begin
+      c4_valid <= 1'b0;
+      c5_valid <= 1'b0;
+      c6_valid <= 1'b0;
+    end else begin
+      c4_valid <= slot_valid;
+      c5_valid <= c4_valid;
+      c6_valid <= c5_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_valid) begin
+      c4_kind <= slot_kind;
+      c4_live <= c3_valid & !c3_replay;
+      c4_line <= slot_line;
+      c4_index <= slot_index;
+      c4_given_way <= inject_way;
+    end
+    if (c4_valid) begin
+      c5_kind <= c4_kind;
+      c5_live <= c4_live;
+      c5_hit <= c4_hit;
+      c5_way <= c4_way;
+      c5_line <= c4_line;
+      c5_pair <= c4_index[0];
+    end
+    if (c5_valid) begin
+      c6_kind <= c5_kind;
+      c6_live <= c5_live;
+      c6_hit_q <= c5_hit;
+      c6_way_q <= c5_way;
+      c6_set <= c5_line[5:0];
+      c6_pair <= c5_pair;
+    end
+  end
+
+  // cycle 4: tag compare drives the way bit of the bank address
+  always_comb begin
+    for (int way = 0; way < 2; way++) begin
+      tag_hit[way] = tag_read_data[way][52] && (tag_read_data[way][51:0] == c4_line[57:6]);
+    end
+  end
+
+  assign c4_hit = (c4_kind == PROBE_READ) ? 1'b1 : |tag_hit;
+  assign c4_way = (c4_kind == PROBE_READ) ? c4_given_way : tag_hit[1];
+  assign read_address = {c4_way, c4_line[5:0], c4_index[1]};
+
+  // cycle 5: entry registered in its pair's channel
+  logic [1:0]   pair_load;
+  logic [1:0]   pair_clk;
+  logic [1:0][127:0] pair_data;
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    logic [127:0] stored;
+
+    assign pair_load[pair] = c5_valid && (c5_pair == pair[0]) && (c5_kind != PROBE_PREFETCH);
+
+    rxdma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pair_load[pair]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk[pair])
+    );
+
+    always_ff @(posedge pair_clk[pair]) begin
+      stored <= {bank_read_data[2 * pair + 1], bank_read_data[2 * pair]};
+    end
+
+    assign pair_data[pair] = stored;
+  end
+
+  // cycle 6
+  assign probe_entry = pair_data[c6_pair];
+  assign c6_lookup = c6_valid && (c6_kind == PROBE_LOOKUP);
+  assign c6_hit = c6_hit_q;
+  assign c6_way = c6_way_q;
+  assign probe_result = c6_valid && (c6_kind == PROBE_SEEK || c6_kind == PROBE_READ);
+  assign probe_hit = c6_hit_q;
+  assign probe_result_way = c6_way_q;
+  assign stage_live = {c6_valid & c6_live, c5_valid & c5_live, c4_valid & c4_live};
+  assign stage_lookup = {c6_lookup, c5_valid && (c5_kind == PROBE_LOOKUP), c4_valid && (c4_kind == PROBE_LOOKUP)};
+
+  // fetch table
+  logic [7:0]        entry_valid;
+  logic [7:0]        entry_sent;
+  logic [7:0]        entry_prefetch;
+  logic [3:0]        prefetches;
+  logic              prefetch_refused;
+  logic [7:0][57:0]  entry_line;
+  logic              miss_request;
+  logic [57:0]       request_line;
+  logic              request_valid;
+  logic [7:0]        request_match;
+  logic              request_found;
+  logic [2:0]        request_tag;
+  logic              request_accept;
+  logic [2:0]        free_tag;
+  logic              free_found;
+  logic              allocate;
+
+  // a cycle-5 miss of a lookup, a seek or a prefetch probe asks for its line
+  assign miss_request = c5_valid && !c5_hit && (c5_kind != PROBE_READ);
+  assign request_valid = miss_request || park_fetch_request;
+  assign request_line = miss_request ? c5_line : park_fetch_line;
+
+  always_comb begin
+    request_found = 1'b0;
+    request_tag = 3'd0;
+    free_found = 1'b0;
+    free_tag = 3'd0;
+    for (int index = 7; index >= 0; index--) begin
+      request_match[index] = entry_valid[index] && (entry_line[index] == request_line);
+      if (request_match[index]) begin
+        request_found = 1'b1;
+        request_tag = 3'(index);
+      end
+      if (!entry_valid[index]) begin
+        free_found = 1'b1;
+        free_tag = 3'(index);
+      end
+    end
+  end
+
+  // Prefetches may hold at most three tags, so that five remain for the
+  // demand reads of the four records and the held frame.
+  always_comb begin
+    prefetches = 4'd0;
+    for (int index = 0; index < 8; index++) begin
+      prefetches = prefetches + {3'd0, entry_valid[index] & entry_prefetch[index]};
+    end
+  end
+
+  assign prefetch_refused = miss_request && (c5_kind == PROBE_PREFETCH) && (prefetches >= 4'd3);
+  assign allocate = request_valid && !request_found && free_found && !prefetch_refused && !flush && !sweep_active;
+  assign request_accept = request_valid && (request_found || (free_found && !prefetch_refused)) && !flush && !sweep_active;
+  assign park_fetch_accept = park_fetch_request && !miss_request && request_accept;
+  assign park_fetch_tag = request_found ? request_tag : free_tag;
+
+  // read request register, held until taken
+  logic        fetch_pick_valid;
+  logic [2:0]  fetch_pick;
+
+  always_comb begin
+    fetch_pick_valid = 1'b0;
+    fetch_pick = 3'd0;
+    for (int index = 7; index >= 0; index--) begin
+      if (entry_valid[index] && !entry_sent[index]) begin
+        fetch_pick_valid = 1'b1;
+        fetch_pick = 3'(index);
+      end
+    end
+  end
+
+  assign event_line_read = fetch_valid & fetch_ready;
+
+  // fill engine
+  logic [2:0]   fill_entry;
+  logic [5:0]   fill_set;
+  logic [57:0]  fill_line;
+  logic [2:0]   fill_beat;
+  logic         fill_way;
+  logic         fill_from_buffer;
+  logic         fill_duplicate;
+  logic [3:0]   backoff;
+  logic [3:0]   buffer_wait;
+  logic         buffer_valid;
+  logic [2:0]   buffer_entry;
+  logic [7:0][63:0] buffer_beat;
+  logic [7:0]   buffer_load;
+  logic [7:0]   buffer_clk;
+  logic         entry_free;
+  logic [2:0]   entry_free_tag;
+  logic         start_buffer;
+
+  assign fill_line = entry_line[fill_entry];
+  assign fill_set = fill_line[5:0];
+
+  // victim choice in the cycle after the probe
+  logic [1:0]   pinned;
+  logic [1:0]   duplicate_way;
+  logic         victim_found;
+  logic         victim_way;
+  logic         victim_toggle;
+
+  always_comb begin
+    pinned = 2'b00;
+    for (int holder = 0; holder < 9; holder++) begin
+      if (pin_valid[holder] && pin_set[holder] == fill_set) begin
+        pinned[pin_way[holder]] = 1'b1;
+      end
+    end
+    if (c5_valid && c5_hit && c5_kind != PROBE_PREFETCH && c5_line[5:0] == fill_set) begin
+      pinned[c5_way] = 1'b1;
+    end
+    if (c6_valid && c6_hit_q && c6_kind != PROBE_PREFETCH && c6_set == fill_set) begin
+      pinned[c6_way_q] = 1'b1;
+    end
+    for (int way = 0; way < 2; way++) begin
+      duplicate_way[way] = tag_read_data[way][52] && (tag_read_data[way][51:0] == fill_line[57:6]);
+    end
+    victim_found = 1'b1;
+    victim_way = 1'b0;
+    if (!tag_read_data[0][52]) begin
+      victim_way = 1'b0;
+    end else if (!tag_read_data[1][52]) begin
+      victim_way = 1'b1;
+    end else if (!pinned[0] && !pinned[1]) begin
+      victim_way = victim_toggle;
+    end else if (!pinned[0]) begin
+      victim_way = 1'b0;
+    end else if (!pinned[1]) begin
+      victim_way = 1'b1;
+    end else begin
+      victim_found = 1'b0;
+    end
+  end
+
+  assign tag_request = (fill_state == F_WINDOW) || (fill_state == F_VALIDATE);
+  assign fill_request = ((fill_state == F_DIRECT && fill_valid && !fill_duplicate) || fill_state == F_COPY);
+  assign fill_bank = {fill_beat[1], fill_beat[0]};
+  assign start_buffer = (fill_state == F_IDLE) && buffer_valid && (buffer_wait == 4'd0);
+
+  always_comb begin
+    fill_ready = 1'b0;
+    case (fill_state)
+      F_IDLE: begin
+        fill_ready = fill_valid && fill_error && !start_buffer;
+      end
+      F_DIRECT: begin
+        fill_ready = fill_duplicate || fill_grant;
+      end
+      F_BUFFER, F_DROP: begin
+        fill_ready = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+    if (flush || sweep_active) begin
+      fill_ready = 1'b0;
+    end
+  end
+
+  // completion notifications
+  always_comb begin
+    done_valid = 1'b0;
+    done_error = 1'b0;
+    done_tag = fill_entry;
+    done_set = fill_set;
+    done_way = fill_way;
+    done_line = fill_line;
+    entry_free = 1'b0;
+    entry_free_tag = fill_entry;
+    event_fetch_error = 1'b0;
+    if (fill_state == F_IDLE && fill_valid && fill_ready && fill_error && entry_valid[fill_tag]) begin
+      done_valid = 1'b1;
+      done_error = 1'b1;
+      done_tag = fill_tag;
+      done_line = entry_line[fill_tag];
+      done_set = entry_line[fill_tag][5:0];
+      entry_free = 1'b1;
+      entry_free_tag = fill_tag;
+      event_fetch_error = 1'b1;
+    end
+    if (fill_state == F_VALIDATE && tag_grant) begin
+      done_valid = 1'b1;
+      entry_free = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_state <= F_IDLE;
+      fill_entry <= 3'd0;
+      fill_beat <= 3'd0;
+      fill_way <= 1'b0;
+      fill_from_buffer <= 1'b0;
+      fill_duplicate <= 1'b0;
+      backoff <= 4'd0;
+      buffer_valid <= 1'b0;
+      buffer_entry <= 3'd0;
+      buffer_wait <= 4'd0;
+      victim_toggle <= 1'b0;
+    end else if (flush) begin
+      fill_state <= F_IDLE;
+      buffer_valid <= 1'b0;
+      buffer_wait <= 4'd0;
+    end else begin
+      if (buffer_wait != 4'd0) begin
+        buffer_wait <= buffer_wait - 4'd1;
+      end
+      case (fill_state)
+        F_IDLE: begin
+          fill_beat <= 3'd0;
+          fill_duplicate <= 1'b0;
+          if (start_buffer) begin
+            fill_entry <= buffer_entry;
+            fill_from_buffer <= 1'b1;
+            fill_state <= F_WINDOW;
+          end else if (fill_valid && !fill_error && !sweep_active) begin
+            fill_entry <= fill_tag;
+            fill_from_buffer <= 1'b0;
+            fill_state <= entry_valid[fill_tag] ? F_WINDOW : F_DROP;
+          end
+        end
+        F_WINDOW: begin
+          if (tag_grant) begin
+            fill_state <= F_PROBE;
+          end
+        end
+        F_PROBE: begin
+          fill_state <= F_CHOOSE;
+        end
+        F_CHOOSE: begin
+          if (|duplicate_way) begin
+            fill_duplicate <= 1'b1;
+            fill_way <= duplicate_way[1];
+            fill_state <= fill_from_buffer ? F_VALIDATE : F_DIRECT;
+          end else if (victim_found) begin
+            fill_way <= victim_way;
+            victim_toggle <= !victim_way;
+            fill_state <= fill_from_buffer ? F_COPY : F_DIRECT;
+          end else if (!fill_from_buffer && !buffer_valid) begin
+            buffer_entry <= fill_entry;
+            fill_state <= F_BUFFER;
+          end else if (fill_from_buffer) begin
+            // both ways still pinned: serve other completions meanwhile
+            buffer_wait <= 4'd15;
+            fill_state <= F_IDLE;
+          end else begin
+            backoff <= 4'd15;
+            fill_state <= F_BACKOFF;
+          end
+        end
+        F_BACKOFF: begin
+          backoff <= backoff - 4'd1;
+          if (backoff == 4'd0) begin
+            fill_state <= F_WINDOW;
+          end
+        end
+        F_DIRECT: begin
+          if (fill_valid && fill_ready) begin
+            fill_beat <= fill_beat + 3'd1;
+            if (fill_last) begin
+              fill_state <= F_VALIDATE;
+            end
+          end
+        end
+        F_COPY: begin
+          if (fill_grant) begin
+            fill_beat <= fill_beat + 3'd1;
+            if (fill_beat == 3'd7) begin
+              fill_state <= F_VALIDATE;
+            end
+          end
+        end
+        F_BUFFER: begin
+          if (fill_valid) begin
+            fill_beat <= fill_beat + 3'd1;
+            if (fill_last) begin
+              buffer_valid <= 1'b1;
+              fill_state <= F_IDLE;
+            end
+          end
+        end
+        F_DROP: begin
+          if (fill_valid && fill_last) begin
+            fill_state <= F_IDLE;
+          end
+        end
+        F_VALIDATE: begin
+          if (tag_grant) begin
+            if (fill_from_buffer) begin
+              buffer_valid <= 1'b0;
+            end
+            fill_state <= F_IDLE;
+          end
+        end
+        default: begin
+          fill_state <= F_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // one-line fill buffer
+  for (genvar beat = 0; beat < 8; beat++) begin : g_buffer
+    logic [63:0] stored;
+
+    assign buffer_load[beat] = (fill_state == F_BUFFER) && fill_valid && (fill_beat == 3'(beat));
+
+    rxdma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_load[beat]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk[beat])
+    );
+
+    always_ff @(posedge buffer_clk[beat]) begin
+      stored <= fill_data;
+    end
+
+    assign buffer_beat[beat] = stored;
+  end
+
+  // fetch table registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 8'd0;
+      entry_sent <= 8'd0;
+      entry_prefetch <= 8'd0;
+      entry_line <= '0;
+      fetch_valid <= 1'b0;
+      fetch_tag <= 3'd0;
+      fetch_line <= 58'd0;
+    end else if (flush) begin
+      entry_valid <= 8'd0;
+      entry_sent <= 8'd0;
+      fetch_valid <= 1'b0;
+    end else begin
+      if (allocate) begin
+        entry_valid[free_tag] <= 1'b1;
+        entry_sent[free_tag] <= 1'b0;
+        entry_prefetch[free_tag] <= miss_request && (c5_kind == PROBE_PREFETCH);
+        entry_line[free_tag] <= request_line;
+      end
+      // a demand for a prefetched line makes it a demand read
+      if (request_valid && request_found && !(miss_request && c5_kind == PROBE_PREFETCH)) begin
+        entry_prefetch[request_tag] <= 1'b0;
+      end
+      if (entry_free) begin
+        entry_valid[entry_free_tag] <= 1'b0;
+      end
+      if (fetch_valid && fetch_ready) begin
+        fetch_valid <= 1'b0;
+        entry_sent[fetch_tag] <= 1'b1;
+      end else if (!fetch_valid && fetch_pick_valid) begin
+        fetch_valid <= 1'b1;
+        fetch_tag <= fetch_pick;
+        fetch_line <= entry_line[fetch_pick];
+        entry_sent[fetch_pick] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    reads_outstanding = 4'd0;
+    for (int index = 0; index < 8; index++) begin
+      reads_outstanding = reads_outstanding + {3'd0, entry_valid[index] & entry_sent[index]};
+    end
+  end
+
+  assign cache_idle = (entry_valid == 8'd0) && (fill_state == F_IDLE) && !buffer_valid && !prefetch_pending;
+
+  // arbiter
+  rxdma_sgl_arbiter u_arbiter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .read_next    (slot_reads_entry),
+    .read_pair    (slot_index[0]),
+    .fill_request (fill_request),
+    .fill_bank    (fill_bank),
+    .fill_grant   (fill_grant),
+    .tag_request  (tag_request),
+    .c1_valid     (c1_valid),
+    .c2_valid     (c2_valid),
+    .lookup_start (lookup_start),
+    .tag_grant    (tag_grant),
+    .lookup_stall (lookup_stall)
+  );
+
+  // tag port: reads of the cycle-3 slot, fill probe and writes, sweep
+  logic [1:0]  tag_enable_q;
+  logic [1:0]  tag_write_q;
+  logic [5:0]  tag_address_q;
+  logic [63:0] tag_data_q;
+  logic        tag_slot_q;
+  logic        probe_next;
+  logic        slot_next;
+
+  assign slot_next = c2_valid | inject_translator | inject_prefetch;
+  assign probe_next = (fill_state == F_WINDOW) && tag_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_enable_q <= 2'b00;
+      tag_write_q <= 2'b00;
+      tag_address_q <= 6'd0;
+      tag_data_q <= 64'd0;
+      tag_slot_q <= 1'b0;
+    end else begin
+      tag_enable_q <= 2'b00;
+      tag_write_q <= 2'b00;
+      tag_slot_q <= 1'b0;
+      if (sweep_active && !flush) begin
+        tag_enable_q <= {2{sweep_index[7:6] == 2'b00}};
+        tag_write_q <= 2'b11;
+        tag_address_q <= sweep_index[5:0];
+        tag_data_q <= 64'd0;
+      end else if (probe_next) begin
+        tag_enable_q <= 2'b11;
+        tag_address_q <= fill_set;
+      end else if (fill_state == F_CHOOSE && !fill_duplicate && victim_found && !(|duplicate_way)) begin
+        // the victim's tag goes invalid before its first data beat
+        tag_enable_q[victim_way] <= 1'b1;
+        tag_write_q[victim_way] <= 1'b1;
+        tag_address_q <= fill_set;
+        tag_data_q <= 64'd0;
+      end else if (fill_state == F_VALIDATE && tag_grant && !fill_duplicate) begin
+        tag_enable_q[fill_way] <= 1'b1;
+        tag_write_q[fill_way] <= 1'b1;
+        tag_address_q <= fill_set;
+        tag_data_q <= {11'd0, 1'b1, fill_line[57:6]};
+      end else if (slot_next && !flush) begin
+        tag_enable_q <= 2'b11;
+        tag_slot_q <= 1'b1;
+      end
+    end
+  end
+
+  assign tag_enable = tag_enable_q;
+  assign tag_write = tag_write_q;
+  assign tag_address = tag_slot_q ? slot_line[5:0] : tag_address_q;
+  assign tag_write_data = tag_data_q;
+
+  // bank ports: the cycle-4 read on one pair, a fill write on a free bank
+  logic [3:0]  bank_enable_q;
+  logic [3:0]  bank_write_q;
+  logic [7:0]  fill_address_q;
+  logic [63:0] fill_data_q;
+  logic [63:0] fill_source;
+
+  assign fill_source = fill_from_buffer ? buffer_beat[fill_beat] : fill_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_enable_q <= 4'd0;
+      bank_write_q <= 4'd0;
+      fill_address_q <= 8'd0;
+      fill_data_q <= 64'd0;
+    end else begin
+      bank_enable_q <= 4'd0;
+      bank_write_q <= 4'd0;
+      if (slot_reads_entry && !flush) begin
+        bank_enable_q[{slot_index[0], 1'b0}] <= 1'b1;
+        bank_enable_q[{slot_index[0], 1'b1}] <= 1'b1;
+      end
+      if (fill_grant && !fill_duplicate && !flush) begin
+        bank_enable_q[fill_bank] <= 1'b1;
+        bank_write_q[fill_bank] <= 1'b1;
+        fill_address_q <= {fill_way, fill_set, fill_beat[2]};
+        fill_data_q <= fill_source;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_address[bank] = bank_write_q[bank] ? fill_address_q : read_address;
+    end
+  end
+
+  assign bank_enable = bank_enable_q;
+  assign bank_write = bank_write_q;
+  assign bank_write_data = fill_data_q;
+
+endmodule

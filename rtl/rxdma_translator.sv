@@ -1,0 +1,882 @@
+// Translator: relative offset to host address, one frame at a time.
+// Lookup results wait in a queue of two live frames and one replay. At
+// activation the frame's context is checked again against the last cursor
+// this unit wrote back, because a lookup may have read the context before an
+// earlier frame of the exchange finished. The walk steps across entries and
+// lines through free probe slots, and payload bytes are realigned to host
+// lanes through a 16-byte window over the two oldest beats of the source.
+module rxdma_translator
+  import rxdma_core_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          flush,
+  input  logic          prefetch_enable,
+
+  // lookup results in cycle 6
+  input  logic          c6_lookup,
+  input  logic          c6_hit,
+  input  logic          c6_way,
+  input  token_t        c6_token,
+  input  context_t      c6_context,
+  input  logic          c6_stale,
+  input  entry_t        probe_entry,
+  input  logic          replay_start,
+  output logic          replay_slot_free,
+  output logic [1:0]    queue_live,
+
+  // probes of the walk
+  output logic          probe_request,
+  output probe_kind_t   probe_kind,
+  output logic [57:0]   probe_line,
+  output logic [1:0]    probe_index,
+  output logic          probe_way,
+  input  logic          probe_accept,
+  input  logic          probe_result,
+  input  logic          probe_hit,
+  input  logic          probe_result_way,
+  output logic          prefetch_valid,
+  output logic [57:0]   prefetch_line,
+
+  // payload sources
+  input  beat_t         fifo_first,
+  input  beat_t         fifo_second,
+  output logic          fifo_pop,
+  input  beat_t         replay_first,
+  input  beat_t         replay_second,
+  output logic          replay_pop,
+
+  // parking
+  output logic [7:0]    query_exchange,
+  input  logic          query_parked,
+  input  logic          park_free,
+  output logic [1:0]    replay_record,
+  input  logic [2:0]    replay_skip,
+  input  logic [3:0]    replay_generation,
+  output logic          replay_activate,
+  output logic          replay_finish,
+  output logic          park_open,
+  output logic          park_repark,
+  output logic          park_ready_now,
+  output token_t        park_token,
+  output logic [31:0]   park_offset,
+  output logic [2:0]    park_skip,
+  output context_t      park_context,
+  output beat_t         park_beat,
+  input  logic          retry_event,
+  input  logic          done_valid,
+  input  logic          done_error,
+  input  logic [57:0]   done_line,
+  input  logic [5:0]    done_set,
+  input  logic          done_way,
+
+  // context
+  output logic          ctx_read_request,
+  output logic [7:0]    ctx_read_exchange,
+  input  logic          ctx_read_valid,
+  input  context_t      ctx_read_context,
+  output logic          wb_request,
+  output logic [7:0]    wb_exchange,
+  output context_t      wb_context,
+  input  logic          wb_accept,
+  output logic          last_valid,
+  output logic [7:0]    last_exchange,
+  output context_t      last_context,
+  input  logic          mark_apply,
+  input  logic [7:0]    mark_exchange,
+  input  logic          context_written,
+  input  logic [7:0]    written_exchange,
+
+  // host words
+  output logic          host_valid,
+  input  logic          host_ready,
+  output logic [60:0]   host_word,
+  output logic [63:0]   host_data,
+  output logic [7:0]    host_mask,
+  output logic          host_close,
+
+  // pins, compared by set and way
+  output logic [4:0]    pin_valid,
+  output logic [4:0][5:0] pin_set,
+  output logic [4:0]    pin_way,
+
+  // status and events
+  output logic          frame_held,
+  output logic          translator_idle,
+  output logic [2:0]    live_frames,
+  output logic          event_data_frame,
+  output logic          event_drop_exchange,
+  output logic          event_drop_offset,
+  output logic          event_drop_sgl_end,
+  output logic          event_drop_long,
+  output logic          event_drop_cancel,
+  output logic          event_drop_fetch,
+  output logic          event_miss
+);
+
+  typedef enum logic [3:0] {
+    IDLE       = 4'd0,
+    CTX_READ   = 4'd1,
+    ACTIVATE   = 4'd2,
+    ENTER      = 4'd3,
+    RUN        = 4'd4,
+    NEXT       = 4'd5,
+    WAIT_PROBE = 4'd6,
+    DISCARD    = 4'd7,
+    FINISH     = 4'd8,
+    PARK_OPEN  = 4'd9,
+    PARK_COPY  = 4'd10,
+    WRITE_BACK = 4'd11
+  } translator_state_t;
+
+  typedef struct packed {
+    token_t      token;
+    context_t    cursor;
+    logic        hit;
+    logic        way;
+    logic        stale;
+    entry_t      entry;
+  } queued_t;
+
+  translator_state_t state;
+
+  // frame queue
+  queued_t       queue [2];
+  logic [1:0]    queue_count;
+  queued_t       queue_replay;
+  logic          queue_replay_valid;
+  logic          replay_in_lookup;
+  queued_t       arriving;
+
+  // active frame
+  token_t        active_token;
+  context_t      active_context;
+  entry_t        active_entry;
+  logic          active_way;
+  logic          active_pinned;
+  logic          active_usable;
+  logic          active_counted;
+  logic          active_progress;
+  logic          active_long;
+  logic          active_error_end;
+  logic          active_seek;
+  logic [3:0]    active_generation;
+  logic [31:0]   active_offset;
+  logic [2:0]    active_position;
+  logic [63:0]   active_host;
+  logic [31:0]   active_remaining;
+
+  // held live frame
+  logic          held_valid;
+  logic          held_retry;
+  token_t        held_token;
+  context_t      held_context;
+  logic          held_progress;
+  logic [31:0]   held_offset;
+  logic [2:0]    held_position;
+  logic          held_drop;
+  logic          held_failing;
+  logic          held_line_done;
+  logic          held_pinned;
+  logic [5:0]    held_set;
+  logic          held_way;
+  logic          active_behind;
+  logic          active_drop;
+  logic          hold_now;
+  logic          park_now;
+  logic          wb_taken;
+
+  logic          select_replay;
+  logic          select_held;
+  logic          select_live;
+  logic          last_matches_head;
+
+  assign arriving.token = c6_token;
+  assign arriving.cursor = c6_context;
+  assign arriving.hit = c6_hit;
+  assign arriving.way = c6_way;
+  assign arriving.stale = c6_stale | (wb_taken & (wb_exchange == c6_token.oxid[7:0]));
+  assign arriving.entry = probe_entry;
+
+  // queue
+  logic deliver_live;
+  logic deliver_replay;
+  logic pop_live;
+  logic push_live;
+  logic bypass_live;
+
+  assign deliver_live = c6_lookup & !c6_token.replay;
+  assign deliver_replay = c6_lookup & c6_token.replay;
+  assign push_live = deliver_live & !bypass_live;
+  assign replay_slot_free = !queue_replay_valid & !replay_in_lookup;
+  assign queue_live = queue_count - {1'b0, pop_live};
+
+  // Every hit is written into the queue in cycle 6, 6 cycles after its last
+  // header beat. The intake starts a frame only when a place will be free.
+  always_ff @(posedge clk) begin
+    if (push_live) begin
+      assert (queue_count != 2'd2 || pop_live)
+      else $error("hit later than cycle 8: frame queue full in cycle 6");
+    end
+    if (deliver_replay) begin
+      assert (!queue_replay_valid)
+      else $error("replay lookup with its queue place taken");
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+      queue_replay_valid <= 1'b0;
+      replay_in_lookup <= 1'b0;
+    end else if (flush) begin
+      queue_count <= 2'd0;
+      queue_replay_valid <= 1'b0;
+      replay_in_lookup <= 1'b0;
+    end else begin
+      if (replay_start) begin
+        replay_in_lookup <= 1'b1;
+      end
+      if (deliver_replay) begin
+        replay_in_lookup <= 1'b0;
+        queue_replay_valid <= 1'b1;
+      end
+      if (select_replay) begin
+        queue_replay_valid <= 1'b0;
+      end
+      case ({push_live, pop_live})
+        2'b10: queue_count <= queue_count + 2'd1;
+        2'b01: queue_count <= queue_count - 2'd1;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // queued frames go stale when their exchange is written back
+  logic [1:0] stale_hit;
+
+  assign wb_taken = wb_request & wb_accept;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      stale_hit[slot] = wb_taken && (queue[slot].token.oxid[7:0] == wb_exchange);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_live) begin
+      queue[0] <= queue[1];
+      queue[0].stale <= queue[1].stale | stale_hit[1];
+      if (mark_apply && queue[1].token.oxid[7:0] == mark_exchange) begin
+        queue[0].cursor.error <= 1'b1;
+      end
+      if (push_live && queue_count == 2'd1) begin
+        queue[0] <= arriving;
+      end
+    end else begin
+      if (stale_hit[0]) begin
+        queue[0].stale <= 1'b1;
+      end
+      if (mark_apply && queue[0].token.oxid[7:0] == mark_exchange) begin
+        queue[0].cursor.error <= 1'b1;
+      end
+      if (stale_hit[1]) begin
+        queue[1].stale <= 1'b1;
+      end
+      if (mark_apply && queue[1].token.oxid[7:0] == mark_exchange) begin
+        queue[1].cursor.error <= 1'b1;
+      end
+      if (push_live && queue_count == 2'd0) begin
+        queue[0] <= arriving;
+      end
+      if (push_live && queue_count == 2'd1) begin
+        queue[1] <= arriving;
+      end
+    end
+    if (pop_live && push_live && queue_count == 2'd2) begin
+      queue[1] <= arriving;
+    end
+    if (deliver_replay) begin
+      queue_replay <= arriving;
+    end else begin
+      if (wb_taken && queue_replay.token.oxid[7:0] == wb_exchange) begin
+        queue_replay.stale <= 1'b1;
+      end
+      if (mark_apply && queue_replay.token.oxid[7:0] == mark_exchange) begin
+        queue_replay.cursor.error <= 1'b1;
+      end
+    end
+  end
+
+  // selection of the next frame, also in the cycle a frame finishes
+  logic may_select;
+  logic          newest_valid;
+  logic [7:0]    newest_exchange;
+  context_t      newest_context;
+
+  assign may_select = ((state == IDLE) || (state == FINISH && wb_accept)) && !flush;
+  assign select_replay = may_select && queue_replay_valid;
+  assign select_held = may_select && !queue_replay_valid && held_valid && held_retry;
+  assign select_live = may_select && !queue_replay_valid && !held_valid && (queue_count != 2'd0);
+  assign pop_live = select_live;
+
+  // a live frame arriving at an idle translator with an empty queue goes
+  // straight to activation, so its first beat is read in cycle 8
+  assign bypass_live = may_select && !queue_replay_valid && !held_valid && (queue_count == 2'd0) && deliver_live;
+  assign replay_activate = select_replay;
+  assign replay_record = queue_replay.token.record;
+
+  queued_t selected;
+
+  assign selected = select_replay ? queue_replay : (bypass_live ? arriving : queue[0]);
+  assign newest_valid = wb_taken | last_valid;
+  assign newest_exchange = wb_taken ? wb_exchange : last_exchange;
+  assign newest_context = wb_taken ? wb_context : last_context;
+  assign last_matches_head = newest_valid && (newest_exchange == selected.token.oxid[7:0]);
+
+  // payload source of the active frame
+  beat_t first;
+  beat_t second;
+
+  assign first = active_token.replay ? replay_first : fifo_first;
+  assign second = active_token.replay ? replay_second : fifo_second;
+
+  // activation checks
+  logic context_ok;
+  logic generation_ok;
+  logic offset_low;
+  logic [31:0] entry_offset;
+  logic entry_covers;
+  logic entry_last;
+  logic at_line_end;
+  logic passes;
+  logic enter_now;
+
+  assign context_ok = active_context.valid && (active_context.oxid == active_token.oxid) && !active_context.error;
+  assign generation_ok = active_context.valid && (active_context.oxid == active_token.oxid) && (active_context.generation == active_generation);
+  assign offset_low = active_offset < active_context.start;
+  assign entry_offset = active_offset - active_context.start;
+  assign entry_covers = entry_offset < active_entry.length;
+  assign entry_last = active_entry.flags[0];
+  assign at_line_end = (active_context.index == 2'd3);
+  assign query_exchange = active_token.oxid[7:0];
+  assign passes = context_ok && (!active_token.replay || generation_ok) && !active_token.empty && !(query_parked && !active_token.replay) && !offset_low;
+  assign enter_now = (state == ENTER) || (state == ACTIVATE && passes && active_usable);
+
+  // one host word per cycle
+  logic          output_free;
+  logic [3:0]    available_first;
+  logic [4:0]    available;
+  logic [3:0]    word_room;
+  logic [3:0]    entry_room;
+  logic [3:0]    limit;
+  logic [3:0]    take;
+  logic          frame_in_window;
+  logic          frame_done;
+  logic          emit;
+  logic [4:0]    position_next;
+  logic          final_piece;
+  logic [191:0]  window;
+  logic [3:0]    lane_shift;
+  logic [63:0]   aligned;
+  logic [7:0]    lane_mask;
+
+  assign output_free = !host_valid || host_ready;
+  assign available_first = first.count - {1'b0, active_position};
+  assign frame_in_window = first.last || (second.valid && second.last);
+  assign word_room = 4'd8 - {1'b0, active_host[2:0]};
+  assign entry_room = (active_remaining < 32'd8) ? active_remaining[3:0] : 4'd8;
+  assign limit = (word_room < entry_room) ? word_room : entry_room;
+  assign frame_done = first.valid && first.last && (first.count == {1'b0, active_position});
+
+  always_comb begin
+    available = {1'b0, available_first};
+    if (!first.last && second.valid) begin
+      available = available + {1'b0, second.count};
+    end
+    take = (available < {1'b0, limit}) ? available[3:0] : limit;
+  end
+
+  assign emit = (state == RUN) && first.valid && !frame_done && (active_remaining != 32'd0) && (take != 4'd0) && ((take == limit) || frame_in_window) && output_free;
+  assign position_next = {2'b00, active_position} + {1'b0, take};
+  assign final_piece = frame_in_window && ({1'b0, take} == available);
+
+  // lane l of the host word takes window byte l + 8 + p - H[2:0]
+  assign window = {second.data, first.data, 64'd0};
+  assign lane_shift = 4'd8 + {1'b0, active_position} - {1'b0, active_host[2:0]};
+  assign aligned = 64'(window >> {lane_shift, 3'b000});
+  assign lane_mask = 8'(((9'd1 << take) - 9'd1) << active_host[2:0]);
+
+  // source pops
+  logic source_pop;
+
+  always_comb begin
+    source_pop = 1'b0;
+    if (state == RUN && frame_done) begin
+      source_pop = 1'b1;
+    end
+    if (emit && (position_next >= {1'b0, first.count})) begin
+      source_pop = 1'b1;
+    end
+    if ((state == DISCARD || state == PARK_COPY) && first.valid) begin
+      source_pop = 1'b1;
+    end
+  end
+
+  assign fifo_pop = source_pop & !active_token.replay;
+  assign replay_pop = source_pop & active_token.replay;
+
+  // park beats
+
+  assign park_beat.valid = (state == PARK_COPY) && first.valid;
+  assign park_beat.data = first.data;
+  assign park_beat.count = first.count;
+  assign park_beat.last = first.last;
+  assign park_beat.long_frame = first.long_frame;
+  assign park_token = active_token;
+  assign park_offset = active_offset;
+  assign park_skip = active_position;
+  assign park_context = active_context;
+
+  // write-back of the cursor
+  context_t finished_context;
+
+  always_comb begin
+    finished_context = active_context;
+    finished_context.error = active_context.error | active_long | active_error_end;
+  end
+
+  assign wb_exchange = active_token.oxid[7:0];
+  assign wb_context = finished_context;
+  assign wb_request = (state == FINISH) || (state == WRITE_BACK);
+
+  // probes
+  assign probe_kind = active_seek ? PROBE_SEEK : PROBE_READ;
+  assign probe_line = active_context.line;
+  assign probe_index = active_context.index;
+  assign probe_way = active_way;
+  assign probe_request = (state == NEXT);
+
+  assign ctx_read_request = (state == CTX_READ);
+  assign ctx_read_exchange = active_token.oxid[7:0];
+
+  // events and requests of the current state
+
+  always_comb begin
+    park_open = 1'b0;
+    park_repark = 1'b0;
+    park_ready_now = 1'b0;
+    hold_now = 1'b0;
+    park_now = 1'b0;
+    replay_finish = 1'b0;
+    prefetch_valid = 1'b0;
+    event_data_frame = 1'b0;
+    event_drop_exchange = 1'b0;
+    event_drop_offset = 1'b0;
+    event_drop_sgl_end = 1'b0;
+    event_drop_long = 1'b0;
+    event_drop_cancel = 1'b0;
+    event_miss = 1'b0;
+
+    case (state)
+      ACTIVATE: begin
+        if (active_token.replay && !generation_ok) begin
+          event_drop_cancel = 1'b1;
+        end else if (!context_ok) begin
+          event_drop_exchange = 1'b1;
+        end else begin
+          if (!active_token.replay && !active_counted) begin
+            event_data_frame = 1'b1;
+          end
+          if (!active_token.replay && !active_token.empty && query_parked) begin
+            park_now = park_free;
+            hold_now = !park_free;
+          end else if (!active_token.empty && offset_low) begin
+            event_drop_offset = 1'b1;
+          end
+        end
+      end
+      WAIT_PROBE: begin
+        if (probe_result && !probe_hit) begin
+          if (active_token.replay) begin
+            park_repark = 1'b1;
+            event_miss = 1'b1;
+          end else begin
+            park_now = park_free;
+            hold_now = !park_free;
+          end
+        end
+      end
+      PARK_OPEN: begin
+        park_open = 1'b1;
+        park_ready_now = active_behind;
+        event_miss = 1'b1;
+      end
+      FINISH: begin
+        if (wb_accept) begin
+          event_drop_long = active_long;
+          replay_finish = active_token.replay;
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    if (enter_now) begin
+      if (!entry_covers && entry_last) begin
+        event_drop_sgl_end = 1'b1;
+      end
+      if (entry_covers && at_line_end && !entry_last && prefetch_enable) begin
+        prefetch_valid = 1'b1;
+      end
+    end
+
+    if (state == DISCARD && first.valid && first.last && !active_error_end) begin
+      replay_finish = active_token.replay;
+    end
+  end
+
+  assign prefetch_line = active_context.line + 58'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      active_pinned <= 1'b0;
+      active_usable <= 1'b0;
+      active_counted <= 1'b0;
+      active_progress <= 1'b0;
+      active_long <= 1'b0;
+      active_error_end <= 1'b0;
+      active_seek <= 1'b0;
+      active_behind <= 1'b0;
+      active_drop <= 1'b0;
+      active_position <= 3'd0;
+      active_token <= '0;
+      held_valid <= 1'b0;
+      held_retry <= 1'b0;
+      held_drop <= 1'b0;
+      held_pinned <= 1'b0;
+      held_set <= 6'd0;
+      held_way <= 1'b0;
+      last_valid <= 1'b0;
+      active_context <= '0;
+      active_entry <= '0;
+      active_generation <= 4'd0;
+      active_host <= 64'd0;
+      active_offset <= 32'd0;
+      active_remaining <= 32'd0;
+      active_way <= 1'b0;
+      held_context <= '0;
+      held_offset <= 32'd0;
+      held_position <= 3'd0;
+      held_progress <= 1'b0;
+      held_token <= '0;
+      last_context <= '0;
+      last_exchange <= 8'd0;
+    end else if (flush) begin
+      state <= IDLE;
+      active_pinned <= 1'b0;
+      active_token <= '0;
+      held_valid <= 1'b0;
+      held_retry <= 1'b0;
+      held_drop <= 1'b0;
+      held_pinned <= 1'b0;
+      last_valid <= 1'b0;
+    end else begin
+      case (state)
+        ACTIVATE: begin
+          if (!active_token.replay) begin
+            active_counted <= 1'b1;
+          end
+          if ((active_token.replay && !generation_ok) || !context_ok) begin
+            state <= active_token.empty ? IDLE : DISCARD;
+          end else if (active_token.empty) begin
+            state <= IDLE;
+          end else if (hold_now) begin
+            state <= IDLE;
+          end else if (park_now) begin
+            active_behind <= 1'b1;
+            state <= PARK_OPEN;
+          end else if (offset_low) begin
+            state <= DISCARD;
+          end else if (active_usable) begin
+            active_pinned <= 1'b1;
+            state <= ENTER;
+          end else begin
+            active_seek <= 1'b1;
+            state <= NEXT;
+          end
+        end
+
+        CTX_READ: begin
+          if (ctx_read_valid) begin
+            active_context <= (last_valid && last_exchange == active_token.oxid[7:0]) ? last_context : ctx_read_context;
+            active_usable <= 1'b0;
+            if (active_drop) begin
+              active_error_end <= 1'b1;
+              state <= DISCARD;
+            end else begin
+              state <= ACTIVATE;
+            end
+          end
+        end
+
+        RUN: begin
+          if (frame_done) begin
+            active_long <= first.long_frame;
+            state <= FINISH;
+          end else if (first.valid && active_remaining == 32'd0) begin
+            state <= ENTER;
+          end else if (emit) begin
+            active_progress <= 1'b1;
+            active_offset <= active_offset + {28'd0, take};
+            active_host <= active_host + {60'd0, take};
+            active_remaining <= active_remaining - {28'd0, take};
+            if (position_next >= {1'b0, first.count}) begin
+              active_position <= 3'(position_next - {1'b0, first.count});
+              if (first.last) begin
+                active_long <= first.long_frame;
+                state <= FINISH;
+              end
+            end else begin
+              active_position <= position_next[2:0];
+            end
+          end
+        end
+
+        NEXT: begin
+          if (probe_accept) begin
+            state <= WAIT_PROBE;
+          end
+        end
+
+        WAIT_PROBE: begin
+          if (probe_result) begin
+            if (probe_hit) begin
+              active_entry <= probe_entry;
+              active_way <= probe_result_way;
+              active_pinned <= 1'b1;
+              state <= ENTER;
+            end else if (active_token.replay) begin
+              state <= WRITE_BACK;
+            end else if (park_now) begin
+              state <= PARK_OPEN;
+            end else begin
+              state <= IDLE;
+            end
+          end
+        end
+
+        DISCARD: begin
+          active_pinned <= 1'b0;
+          if (first.valid && first.last) begin
+            active_long <= first.long_frame;
+            state <= active_error_end ? FINISH : IDLE;
+          end
+        end
+
+        PARK_OPEN: begin
+          active_pinned <= 1'b0;
+          state <= PARK_COPY;
+        end
+
+        PARK_COPY: begin
+          if (first.valid && first.last) begin
+            state <= active_progress ? WRITE_BACK : IDLE;
+          end
+        end
+
+        FINISH: begin
+          active_pinned <= 1'b0;
+          if (wb_accept) begin
+            state <= IDLE;
+          end
+        end
+
+        WRITE_BACK: begin
+          if (wb_accept) begin
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+
+      // entering an entry: host address and bytes left, or step over it
+      if (enter_now) begin
+        if (entry_covers) begin
+          active_host <= active_entry.address + {32'd0, entry_offset};
+          active_remaining <= active_entry.length - entry_offset;
+          active_pinned <= 1'b1;
+          state <= RUN;
+        end else if (entry_last) begin
+          active_error_end <= 1'b1;
+          state <= DISCARD;
+        end else begin
+          active_progress <= 1'b1;
+          active_context.start <= active_context.start + active_entry.length;
+          active_context.index <= active_context.index + 2'd1;
+          if (at_line_end) begin
+            active_context.line <= active_context.line + 58'd1;
+            active_seek <= 1'b1;
+            active_pinned <= 1'b0;
+          end else begin
+            active_seek <= 1'b0;
+          end
+          state <= NEXT;
+        end
+      end
+
+      // next frame
+      if (select_replay || select_live || bypass_live) begin
+        active_token <= selected.token;
+        active_context <= last_matches_head ? newest_context : selected.cursor;
+        active_entry <= selected.entry;
+        active_way <= selected.way;
+        active_counted <= 1'b0;
+        active_progress <= 1'b0;
+        active_behind <= 1'b0;
+        active_drop <= 1'b0;
+        active_long <= 1'b0;
+        active_error_end <= 1'b0;
+        active_pinned <= 1'b0;
+        active_offset <= selected.token.offset;
+        active_position <= select_replay ? replay_skip : 3'd0;
+        active_generation <= replay_generation;
+        active_seek <= 1'b1;
+        if (last_matches_head) begin
+          active_usable <= selected.hit && (newest_context.line == selected.cursor.line) && (newest_context.index == selected.cursor.index);
+          state <= ACTIVATE;
+        end else begin
+          active_usable <= selected.hit && !selected.stale;
+          state <= selected.stale ? CTX_READ : ACTIVATE;
+        end
+      end else if (select_held) begin
+        held_valid <= 1'b0;
+        held_retry <= 1'b0;
+        held_drop <= 1'b0;
+        active_token <= held_token;
+        active_context <= held_context;
+        active_counted <= 1'b1;
+        active_progress <= held_progress;
+        active_behind <= 1'b0;
+        active_drop <= held_drop;
+        active_long <= 1'b0;
+        active_error_end <= 1'b0;
+        active_pinned <= 1'b0;
+        active_offset <= held_offset;
+        active_position <= held_position;
+        active_usable <= 1'b0;
+        active_seek <= 1'b1;
+        state <= CTX_READ;
+      end
+
+      // error mark of the active frame's exchange
+      if (mark_apply && active_token.oxid[7:0] == mark_exchange) begin
+        active_context.error <= 1'b1;
+      end
+
+      // hold the live frame and give the translator to replays
+      if (hold_now) begin
+        held_valid <= 1'b1;
+        held_retry <= 1'b0;
+        held_token <= active_token;
+        held_context <= active_context;
+        held_progress <= active_progress;
+        held_offset <= active_offset;
+        held_position <= active_position;
+        active_pinned <= 1'b0;
+      end
+      if (held_valid && retry_event) begin
+        held_retry <= 1'b1;
+      end
+      if (held_failing) begin
+        held_drop <= 1'b1;
+        held_retry <= 1'b1;
+      end
+
+      // the held frame's line stays pinned from its fill until it resumes
+      if (held_line_done && !done_error) begin
+        held_pinned <= 1'b1;
+        held_set <= done_set;
+        held_way <= done_way;
+      end
+      if (select_held || hold_now) begin
+        held_pinned <= 1'b0;
+      end
+
+      // last cursor
+      if (wb_taken) begin
+        last_valid <= 1'b1;
+        last_exchange <= wb_exchange;
+        last_context <= wb_context;
+      end
+      if (context_written && last_exchange == written_exchange) begin
+        last_valid <= 1'b0;
+      end
+      if (mark_apply && last_exchange == mark_exchange) begin
+        last_context.error <= 1'b1;
+      end
+    end
+  end
+
+  // a held frame whose line read failed is discarded at its next turn
+
+  assign held_line_done = held_valid && done_valid && (done_line == held_context.line);
+  assign held_failing = held_line_done && !held_drop && done_error;
+  assign event_drop_fetch = held_failing;
+
+  // host word register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_valid <= 1'b0;
+      host_word <= 61'd0;
+      host_data <= 64'd0;
+      host_mask <= 8'd0;
+      host_close <= 1'b0;
+    end else if (flush) begin
+      host_valid <= 1'b0;
+    end else begin
+      if (host_ready) begin
+        host_valid <= 1'b0;
+      end
+      if (emit) begin
+        host_valid <= 1'b1;
+        host_word <= active_host[63:3];
+        host_data <= aligned;
+        host_mask <= lane_mask;
+        host_close <= final_piece & active_token.end_sequence;
+      end
+    end
+  end
+
+  // pins
+  always_comb begin
+    pin_valid[0] = active_pinned;
+    pin_set[0] = active_context.line[5:0];
+    pin_way[0] = active_way;
+    pin_valid[1] = (queue_count != 2'd0) && queue[0].hit;
+    pin_set[1] = queue[0].cursor.line[5:0];
+    pin_way[1] = queue[0].way;
+    pin_valid[2] = (queue_count == 2'd2) && queue[1].hit;
+    pin_set[2] = queue[1].cursor.line[5:0];
+    pin_way[2] = queue[1].way;
+    pin_valid[3] = queue_replay_valid && queue_replay.hit;
+    pin_set[3] = queue_replay.cursor.line[5:0];
+    pin_way[3] = queue_replay.way;
+    pin_valid[4] = held_valid && held_pinned;
+    pin_set[4] = held_set;
+    pin_way[4] = held_way;
+  end
+
+  assign frame_held = held_valid;
+  assign translator_idle = (state == IDLE) && (queue_count == 2'd0) && !queue_replay_valid && !held_valid;
+  // a live frame that has opened its record counts as parked from then on
+  logic active_live;
+
+  assign active_live = (state != IDLE) && (state != PARK_COPY) && (state != WRITE_BACK) && !active_token.replay;
+  assign live_frames = {1'b0, queue_count} + {2'b00, active_live} + {2'b00, held_valid};
+
+endmodule
