@@ -1,19 +1,100 @@
 {
   "top": "rxdma",
-  "files": [],
+  "files": [
+    "rtl/rxdma_core_pkg.sv",
+    "rtl/rxdma.sv",
+    "rtl/rxdma_cdc_fifo.sv",
+    "rtl/rxdma_clock_gate.sv",
+    "rtl/rxdma_coalescer.sv",
+    "rtl/rxdma_context.sv",
+    "rtl/rxdma_core.sv",
+    "rtl/rxdma_crossings.sv",
+    "rtl/rxdma_intake.sv",
+    "rtl/rxdma_parking.sv",
+    "rtl/rxdma_pcie_reader.sv",
+    "rtl/rxdma_pcie_side.sv",
+    "rtl/rxdma_pcie_writer.sv",
+    "rtl/rxdma_registers.sv",
+    "rtl/rxdma_reset_sync.sv",
+    "rtl/rxdma_resets.sv",
+    "rtl/rxdma_sgl_arbiter.sv",
+    "rtl/rxdma_sgl_cache.sv",
+    "rtl/rxdma_sram_256x64.sv",
+    "rtl/rxdma_sram_2p_256x32.sv",
+    "rtl/rxdma_sram_64x64.sv",
+    "rtl/rxdma_sync.sv",
+    "rtl/rxdma_throughbus.sv",
+    "rtl/rxdma_translator.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "pcie_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "pcie_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "pcie_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "rxdma_tb", "files": [], "inc": [], "data": [], "seconds": 40, "plusargs": []},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pcie_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rxdma_tb",
+    "files": [
+      "model/rxdma_model.sv",
+      "tb/rxdma_handshake_check.sv",
+      "tb/rxdma_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=b2b +seed=2",
+      "+test=park +seed=3",
+      "+test=interleave +seed=4",
+      "+test=config +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=pcie_reset +seed=7",
+      "+test=errors +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/rxdma_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/rxdma/config.mk", "sdc": ["constraints/rxdma_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rxdma/config.mk",
+    "sdc": [
+      "constraints/rxdma_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,543 @@
+// Reference model of the receive DMA block as seen at its ports
+package rxdma_model_pkg;
+
+  localparam int COUNTERS = 14;
+
+  typedef enum int {
+    DATA_FRAMES, CONFIG_FRAMES, DROP_FORMAT, DROP_EXCHANGE, DROP_OFFSET, DROP_SGL_END,
+    DROP_LONG, DROP_FETCH, DROP_CANCEL, DROP_RESET, MISSES, LINE_READS, HOST_WRITES,
+    FETCH_ERRORS
+  } counter_e;
+
+  localparam bit [31:0] BLOCK_ID = 32'h5258_4441;
+
+  typedef enum int {LINE_GOOD, LINE_ERROR, LINE_SILENT} line_fate_e;
+
+  // Expected write of one host byte
+  typedef struct {
+    byte unsigned value;
+    int           exchange;
+    int           group;
+    bit           optional;
+  } byte_write_t;
+
+  // One response as it must appear on cfg_rsp
+  class response;
+    string     what;
+    bit [31:0] expect_word[$];
+    bit [31:0] expect_mask[$];
+    bit [31:0] alternate[$];
+    bit        has_alternate[$];
+    bit [31:0] got[$];
+    bit        done;
+    int        counter = -1;
+    longint    counter_low;
+    longint    counter_high;
+    int        context_index = -1;
+    int        context_writes;
+    bit        context_exact;
+    function void add(bit [31:0] value, bit [31:0] mask);
+      expect_word.push_back(value);
+      expect_mask.push_back(mask);
+      alternate.push_back(0);
+      has_alternate.push_back(0);
+    endfunction
+  endclass
+
+  typedef struct {
+    bit          valid;
+    bit          error;
+    bit [15:0]   ox_id;
+    longint      base_line;
+    int          entry;
+    longint      entry_start;
+    int          writes;
+    int          generation_base;
+    bit          generation_known;
+    bit          held;
+    int          held_frames;
+    bit          parked;
+  } context_t;
+
+  // A frame whose bytes are written whole or not at all
+  typedef struct {
+    longint unsigned addresses[$];
+    int              counter_if_none;
+  } group_t;
+
+  class rxdma_model;
+    byte unsigned    memory[longint unsigned];
+    line_fate_e      fate[longint unsigned];
+    context_t        contexts[256];
+
+    bit [31:0]       control = 1;
+    bit [31:0]       idle_close = 64;
+    bit [31:0]       cpl_timeout = 16384;
+
+    longint          count_low[COUNTERS];
+    longint          count_high[COUNTERS];
+
+    byte_write_t     pending[longint unsigned][$];
+    int              must_pending;
+    group_t          groups[$];
+    int              frame_group = -1;
+    bit              frame_optional;
+    bit              prefetch_seen_on;
+    bit              prefetch_seen_off;
+
+    bit              allowed_line[longint unsigned];
+    bit              required_line[longint unsigned];
+    string           errors[$];
+
+    function new();
+      reset_core();
+    endfunction
+
+    // Core reset: registers, counters and contexts
+    function void reset_core();
+      control = 1;
+      idle_close = 64;
+      cpl_timeout = 16384;
+      foreach (count_low[i]) begin
+        count_low[i] = 0;
+        count_high[i] = 0;
+      end
+      reset_contexts();
+    endfunction
+
+    function void reset_contexts();
+      foreach (contexts[i]) begin
+        contexts[i] = '{default: 0};
+      end
+      required_line.delete();
+      prefetch_seen_on = control[0];
+      prefetch_seen_off = !control[0];
+    endfunction
+
+    function void count(counter_e which, int low = 1, int high = -1);
+      count_low[which] += low;
+      count_high[which] += (high < 0) ? low : high;
+    endfunction
+
+    // Host memory
+    function void put_byte(longint unsigned address, byte unsigned value);
+      memory[address] = value;
+    endfunction
+
+    function void put_word(longint unsigned address, longint unsigned value, int bytes);
+      for (int i = 0; i < bytes; i++) begin
+        memory[address + i] = value[8*i +: 8];
+      end
+    endfunction
+
+    function byte unsigned get_byte(longint unsigned address);
+      if (memory.exists(address)) return memory[address];
+      return byte'(address * 8'h9d + (address >> 8));
+    endfunction
+
+    function longint unsigned get_word(longint unsigned address, int bytes);
+      longint unsigned value = 0;
+      for (int i = 0; i < bytes; i++) begin
+        value[8*i +: 8] = get_byte(address + i);
+      end
+      return value;
+    endfunction
+
+    function void put_entry(longint unsigned base, int index, longint unsigned address,
+                            int unsigned length, bit last, bit [31:0] flags = 0);
+      longint unsigned at = base + 16 * index;
+      put_word(at, address, 8);
+      put_word(at + 8, length, 4);
+      put_word(at + 12, flags | last, 4);
+    endfunction
+
+    function line_fate_e line_fate(longint unsigned line_address);
+      if (fate.exists(line_address)) return fate[line_address];
+      return LINE_GOOD;
+    endfunction
+
+    // SGL walk helpers
+    function longint unsigned entry_address(int x, int entry);
+      return (contexts[x].base_line << 6) + 16 * entry;
+    endfunction
+
+    function void mark_line(longint unsigned line_address);
+      allowed_line[line_address] = 1;
+      required_line[line_address] = 1;
+    endfunction
+
+    function void mark_entry_reached(int x, int entry);
+      longint unsigned at = entry_address(x, entry);
+      byte unsigned flags = get_byte(at + 12);
+      mark_line(at & ~64'h3f);
+      if (entry % 4 == 3 && !flags[0]) begin
+        if (prefetch_seen_on) allowed_line[(at & ~64'h3f) + 64] = 1;
+        if (control[0] && !prefetch_seen_off) required_line[(at & ~64'h3f) + 64] = 1;
+      end
+    endfunction
+
+    // Expected host bytes
+    function void expect_byte(longint unsigned address, byte unsigned value, int x);
+      byte_write_t w;
+      w.value = value;
+      w.exchange = x;
+      w.group = frame_group;
+      w.optional = frame_optional || frame_group >= 0;
+      pending[address].push_back(w);
+      if (!w.optional) must_pending++;
+      if (frame_group >= 0) groups[frame_group].addresses.push_back(address);
+    endfunction
+
+    // Returns an empty string when the write was allowed
+    function string host_write(longint unsigned address, byte unsigned value);
+      if (!pending.exists(address) || pending[address].size() == 0) begin
+        return $sformatf("unexpected write of 0x%02x to host byte 0x%0h", value, address);
+      end
+      for (int i = 0; i < pending[address].size(); i++) begin
+        bit first_of_exchange = 1;
+        for (int k = 0; k < i; k++) begin
+          if (pending[address][k].exchange == pending[address][i].exchange) first_of_exchange = 0;
+        end
+        if (first_of_exchange && pending[address][i].value == value) begin
+          if (!pending[address][i].optional) must_pending--;
+          if (pending[address][i].group >= 0) groups[pending[address][i].group].addresses.push_back(~64'd0);
+          pending[address].delete(i);
+          return "";
+        end
+      end
+      return $sformatf("host byte 0x%0h written 0x%02x, expected 0x%02x", address, value,
+                       pending[address][0].value);
+    endfunction
+
+    // Bytes that may still arrive are dropped from the expectation
+    function void forget_optional();
+      longint unsigned address;
+      if (pending.first(address)) begin
+        do begin
+          for (int i = pending[address].size() - 1; i >= 0; i--) begin
+            if (pending[address][i].optional && pending[address][i].group < 0) pending[address].delete(i);
+          end
+        end while (pending.next(address));
+      end
+    endfunction
+
+    // Frames whose writes are all or nothing: settle the counters they imply
+    function void settle_groups();
+      foreach (groups[g]) begin
+        int written = 0;
+        int total = 0;
+        foreach (groups[g].addresses[i]) begin
+          if (groups[g].addresses[i] == ~64'd0) written++;
+          else total++;
+        end
+        if (written != 0 && written != total) begin
+          errors.push_back($sformatf("frame group %0d partly written (%0d of %0d bytes)", g, written, total));
+        end
+        if (written == 0) begin
+          count_low[groups[g].counter_if_none] += 1;
+          count_high[groups[g].counter_if_none] += 1;
+        end
+      end
+      groups.delete();
+      begin
+        longint unsigned address;
+        if (pending.first(address)) begin
+          do begin
+            for (int i = pending[address].size() - 1; i >= 0; i--) begin
+              if (pending[address][i].group >= 0) pending[address].delete(i);
+            end
+          end while (pending.next(address));
+        end
+      end
+    endfunction
+
+    function void check_all_written();
+      longint unsigned address;
+      int shown = 0;
+      if (pending.first(address)) begin
+        do begin
+          foreach (pending[address][i]) begin
+            if (!pending[address][i].optional && shown < 8) begin
+              errors.push_back($sformatf("host byte 0x%0h never written (expected 0x%02x, exchange %0d)",
+                                         address, pending[address][i].value, pending[address][i].exchange));
+              shown++;
+            end
+          end
+        end while (pending.next(address));
+      end
+    endfunction
+
+    // Frame intake; payload holds every byte after the header
+    function response take_frame(byte unsigned frame[$], bit truncated_header = 0);
+      byte unsigned r_ctl;
+      bit [15:0] ox_id;
+      if (frame.size() < 24) begin
+        count(DROP_FORMAT);
+        return null;
+      end
+      r_ctl = frame[0];
+      ox_id = {frame[16], frame[17]};
+      case (r_ctl)
+        8'h01: begin
+          if (frame[13] != 0) count(DROP_FORMAT);
+          else data_frame(frame);
+          return null;
+        end
+        8'hf0, 8'hf1, 8'hf2, 8'hf3: return config_frame(frame);
+        default: begin
+          count(DROP_FORMAT);
+          return null;
+        end
+      endcase
+    endfunction
+
+    function void data_frame(byte unsigned frame[$]);
+      bit [15:0] ox_id = {frame[16], frame[17]};
+      int x = ox_id[7:0];
+      longint unsigned offset = {frame[20], frame[21], frame[22], frame[23]};
+      int length = frame.size() - 24;
+      int entry;
+      longint entry_start;
+      int last_entry;
+      longint unsigned line_now;
+
+      if (!contexts[x].valid || contexts[x].ox_id != ox_id || contexts[x].error) begin
+        count(DROP_EXCHANGE);
+        return;
+      end
+      count(DATA_FRAMES);
+      if (length == 0) return;
+
+      if (contexts[x].held) begin
+        contexts[x].held_frames++;
+        count(MISSES, 0, 1);
+        return;
+      end
+
+      if (offset < contexts[x].entry_start) begin
+        count(DROP_OFFSET);
+        return;
+      end
+
+      if (length > 2048) begin
+        count(DROP_LONG);
+        contexts[x].error = 1;
+        length = 2048;
+      end
+
+      entry = contexts[x].entry;
+      entry_start = contexts[x].entry_start;
+      last_entry = entry;
+      line_now = entry_address(x, entry) & ~64'h3f;
+      if (line_fate(line_now) != LINE_GOOD) begin
+        mark_line(line_now);
+        count(DROP_FETCH);
+        count(MISSES, 0, 1);
+        contexts[x].error = 1;
+        return;
+      end
+      count(MISSES, 0, 1);
+      mark_entry_reached(x, entry);
+
+      for (int b = 0; b < length; b++) begin
+        longint unsigned at = offset + b;
+        longint unsigned where = entry_address(x, entry);
+        bit stop = 0;
+        while (at >= entry_start + get_word(where + 8, 4)) begin
+          byte unsigned flags = get_byte(where + 12);
+          if (flags[0]) begin
+            count(DROP_SGL_END);
+            contexts[x].error = 1;
+            stop = 1;
+            break;
+          end
+          entry_start += get_word(where + 8, 4);
+          entry++;
+          where = entry_address(x, entry);
+          if ((where & ~64'h3f) != line_now) begin
+            line_now = where & ~64'h3f;
+            if (line_fate(line_now) != LINE_GOOD) begin
+              mark_line(line_now);
+              count(DROP_FETCH);
+              count(MISSES, 0, 1);
+              contexts[x].error = 1;
+              stop = 1;
+              break;
+            end
+            count(MISSES, 0, 1);
+          end
+          mark_entry_reached(x, entry);
+        end
+        if (stop) break;
+        expect_byte(get_word(where, 8) + at - entry_start, frame[24 + b], x);
+        last_entry = entry;
+        contexts[x].entry = entry;
+        contexts[x].entry_start = entry_start;
+      end
+    endfunction
+
+    function response config_frame(byte unsigned frame[$]);
+      response r = new();
+      byte unsigned r_ctl = frame[0];
+      bit [15:0] ox_id = {frame[16], frame[17]};
+      int beats = (frame.size() - 24 + 7) / 8;
+      longint unsigned beat0 = 0;
+      longint unsigned beat1 = 0;
+      int needed = (r_ctl == 8'hf2) ? 2 : 1;
+      for (int i = 0; i < 8; i++) begin
+        if (24 + i < frame.size()) beat0[8*i +: 8] = frame[24 + i];
+        if (32 + i < frame.size()) beat1[8*i +: 8] = frame[32 + i];
+      end
+      r.what = $sformatf("response to R_CTL 0x%02x OX_ID 0x%04x", r_ctl, ox_id);
+
+      if (beats < needed) begin
+        count(CONFIG_FRAMES, 0, 1);
+        r.add({8'd2, r_ctl, ox_id}, '1);
+        return r;
+      end
+
+      case (r_ctl)
+        8'hf0: register_write(r, r_ctl, ox_id, beat0[15:0], beat0[63:32]);
+        8'hf1: register_read(r, r_ctl, ox_id, beat0[15:0]);
+        8'hf2: context_write(r, r_ctl, ox_id, beat0, beat1);
+        default: context_read(r, r_ctl, ox_id, beat0[7:0]);
+      endcase
+      return r;
+    endfunction
+
+    function void register_write(response r, byte unsigned r_ctl, bit [15:0] ox_id,
+                                 bit [15:0] address, bit [31:0] value);
+      bit known = 1;
+      case (address)
+        16'h004: begin
+          control = value & 32'h1;
+          if (control[0]) prefetch_seen_on = 1;
+          else prefetch_seen_off = 1;
+        end
+        16'h008: idle_close = value & 32'hffff;
+        16'h00c: cpl_timeout = value & 32'hfffff;
+        default: known = 0;
+      endcase
+      if (known) begin
+        count(CONFIG_FRAMES);
+        r.add({8'd0, r_ctl, ox_id}, '1);
+      end else begin
+        count(CONFIG_FRAMES, 0, 1);
+        r.add({8'd1, r_ctl, ox_id}, '1);
+      end
+    endfunction
+
+    function bit register_known(bit [15:0] address);
+      if (address inside {16'h000, 16'h004, 16'h008, 16'h00c, 16'h010}) return 1;
+      return address >= 16'h020 && address <= 16'h054 && address[1:0] == 0;
+    endfunction
+
+    // Counters and STATUS are checked by the bench once idle; here only the fields
+    function void register_read(response r, byte unsigned r_ctl, bit [15:0] ox_id, bit [15:0] address);
+      if (!register_known(address)) begin
+        count(CONFIG_FRAMES, 0, 1);
+        r.add({8'd1, r_ctl, ox_id}, '1);
+        return;
+      end
+      count(CONFIG_FRAMES);
+      r.add({8'd0, r_ctl, ox_id}, '1);
+      case (address)
+        16'h000: r.add(BLOCK_ID, '1);
+        16'h004: r.add(control, 32'h1);
+        16'h008: r.add(idle_close, 32'hffff);
+        16'h00c: r.add(cpl_timeout, 32'hfffff);
+        default: r.add(0, 0);
+      endcase
+      if (address >= 16'h020) begin
+        r.counter = (address - 16'h020) / 4;
+        r.counter_low = count_low[r.counter];
+        r.counter_high = count_high[r.counter];
+        // The read itself may or may not be counted yet
+        if (r.counter == CONFIG_FRAMES) r.counter_low--;
+      end
+    endfunction
+
+    function void context_write(response r, byte unsigned r_ctl, bit [15:0] ox_id,
+                                longint unsigned beat0, longint unsigned beat1);
+      int x = beat0[7:0];
+      count(CONFIG_FRAMES);
+      r.add({8'd0, r_ctl, ox_id}, '1);
+      if (contexts[x].held) count(DROP_CANCEL, contexts[x].held_frames);
+      contexts[x].held = 0;
+      contexts[x].held_frames = 0;
+      contexts[x].valid = beat0[16];
+      contexts[x].ox_id = beat0[15:0];
+      contexts[x].error = 0;
+      contexts[x].base_line = beat1 >> 6;
+      contexts[x].entry = 0;
+      contexts[x].entry_start = beat0[63:32];
+      contexts[x].writes++;
+      allowed_line[beat1 & ~64'h3f] = 1;
+    endfunction
+
+    function void context_read(response r, byte unsigned r_ctl, bit [15:0] ox_id, int x);
+      context_t c = contexts[x];
+      longint unsigned entry_at = entry_address(x, c.entry);
+      count(CONFIG_FRAMES);
+      r.add({8'd0, r_ctl, ox_id}, '1);
+      r.context_index = x;
+      r.context_writes = c.writes;
+      if (c.writes == 0) begin
+        // Never written since the sweep: only valid and parked are stated
+        r.add(0, 32'h0100_0000 | 32'h0001_0000);
+        r.add(0, 0);
+        r.add(0, 0);
+        r.add(0, 0);
+        return;
+      end
+      if (c.error || c.held || c.parked) begin
+        // A parked frame has not moved the cursor yet, so only the flags are known
+        r.add({7'd0, c.held || c.parked, 4'd0, 2'd0, c.error, c.valid, c.ox_id}, 32'h0103_ffff);
+        r.add(0, 0);
+        r.add(0, 0);
+        r.add(0, 0);
+        return;
+      end
+      r.add({7'd0, c.held, 4'd0, 2'(c.entry % 4), 1'b0, c.valid, c.ox_id}, 32'h010f_ffff);
+      r.add(c.entry_start, '1);
+      // The cursor's entry is read as the entry's own location, or else its buffer address
+      r.add(entry_at[31:0], '1);
+      r.alternate[2] = get_word(entry_at, 8) & 32'hffff_ffff;
+      r.has_alternate[2] = 1;
+      r.add(entry_at[63:32], '1);
+      r.alternate[3] = get_word(entry_at, 8) >> 32;
+      r.has_alternate[3] = 1;
+      r.context_exact = 1;
+    endfunction
+
+    // Compare a finished response; the generation is learnt from the first read
+    function string check_response(response r);
+      int n = r.expect_word.size();
+      if (r.got.size() != n) begin
+        return $sformatf("%s: %0d words, expected %0d", r.what, r.got.size(), n);
+      end
+      for (int i = 0; i < n; i++) begin
+        bit ok = ((r.got[i] ^ r.expect_word[i]) & r.expect_mask[i]) == 0;
+        if (!ok && r.has_alternate[i]) ok = ((r.got[i] ^ r.alternate[i]) & r.expect_mask[i]) == 0;
+        if (!ok) begin
+          return $sformatf("%s: word %0d is 0x%08x, expected 0x%08x under mask 0x%08x", r.what, i,
+                           r.got[i], r.expect_word[i], r.expect_mask[i]);
+        end
+      end
+      if (r.context_index >= 0 && n == 5 && r.context_writes > 0) begin
+        int x = r.context_index;
+        int seen = r.got[1][23:20];
+        if (!contexts[x].generation_known) begin
+          contexts[x].generation_base = (seen - r.context_writes) & 15;
+          contexts[x].generation_known = 1;
+        end else if (((contexts[x].generation_base + r.context_writes) & 15) != seen) begin
+          return $sformatf("%s: generation %0d, expected %0d", r.what, seen,
+                           (contexts[x].generation_base + r.context_writes) & 15);
+        end
+      end
+      return "";
+    endfunction
+
+  endclass
+
+endpackage

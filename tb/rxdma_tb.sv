@@ -1,0 +1,1885 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the receive DMA block
+module rxdma_tb;
+  import rxdma_model_pkg::*;
+
+  // Clocks and resets
+  realtime core_period = 7.518;
+  realtime pcie_period = 8.0;
+  logic core_clk = 0;
+  logic pcie_clk = 0;
+  logic core_rst_n = 0;
+  logic pcie_rst_n = 0;
+
+  // Frame stream
+  logic         fc_rx_valid = 0;
+  logic         fc_rx_ready;
+  logic [63:0]  fc_rx_data = 0;
+  logic         fc_rx_sof = 0;
+  logic         fc_rx_eof = 0;
+  logic [7:0]   fc_rx_keep = 0;
+
+  // Responses
+  logic         cfg_rsp_valid;
+  logic         cfg_rsp_ready = 0;
+  logic [31:0]  cfg_rsp_data;
+  logic         cfg_rsp_last;
+
+  // PCIe links
+  logic         pcie_wr_valid;
+  logic         pcie_wr_ready = 0;
+  logic [63:0]  pcie_wr_data;
+  logic         pcie_wr_sop;
+  logic         pcie_wr_eop;
+  logic [5:0]   pcie_wr_len;
+  logic [3:0]   pcie_wr_first_be;
+  logic [3:0]   pcie_wr_last_be;
+  logic         pcie_rd_valid;
+  logic         pcie_rd_ready = 0;
+  logic [63:0]  pcie_rd_addr;
+  logic [2:0]   pcie_rd_tag;
+  logic         pcie_cpl_valid = 0;
+  logic         pcie_cpl_ready;
+  logic [63:0]  pcie_cpl_data = 0;
+  logic [2:0]   pcie_cpl_tag = 0;
+  logic [2:0]   pcie_cpl_status = 0;
+  logic         pcie_cpl_last = 0;
+
+  // Through-bus and scan
+  logic [143:0] txbus_in = 0;
+  logic [143:0] txbus_out;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [7:0]   scan_in = 0;
+  logic [7:0]   scan_out;
+
+  rxdma dut (.*);
+
+  // Bench state
+  rxdma_model  model;
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  int unsigned rng = 32'h1234_5678;
+  int          errors = 0;
+  longint      core_cycle = 0;
+  longint      pcie_cycle = 0;
+
+  function automatic int unsigned rand32();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rand32() % 100) < percent;
+  endfunction
+
+  function automatic void fail(string why);
+    $display("BENCH FAIL: %s (%0.1f ns, core cycle %0d)", why, $realtime, core_cycle);
+    errors++;
+  endfunction
+
+  function automatic void note(string what);
+    $display("[%0.1f ns] %s", $realtime, what);
+  endfunction
+
+  initial begin
+    real period;
+    foreach (tag_busy[t]) begin
+      tag_busy[t] = 0;
+      tag_deadline[t] = 0;
+      tag_request[t] = 0;
+      tag_address[t] = 0;
+    end
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
+    if (rng == 0) rng = 1;
+    model = new();
+  end
+
+  always #(core_period / 2) core_clk = ~core_clk;
+
+  initial begin
+    #(1.3 + (seed % 7) * 0.37);
+    forever #(pcie_period / 2) pcie_clk = ~pcie_clk;
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge pcie_clk) pcie_cycle <= pcie_cycle + 1;
+
+  always @(posedge core_clk) begin
+    if (errors >= 12) begin
+      $display("BENCH FAIL: stopping after %0d errors", errors);
+      $finish;
+    end
+  end
+
+  // Knobs set by each test
+  int  fc_gap_percent = 0;
+  bit  fc_pause = 0;
+  int  rsp_stall_percent = 0;
+  bit  rsp_block = 0;
+  int  rd_ready_percent = 100;
+  int  wr_ready_percent = 100;
+  bit  wr_block = 0;
+  int  cpl_latency_min = 20;
+  int  cpl_latency_max = 40;
+  bit  cpl_reorder = 0;
+  int  cpl_gap_percent = 0;
+  bit  line_hold[longint unsigned];
+
+  // Frame source
+
+  class frame_item;
+    logic [63:0]  data[$];
+    bit           sof[$];
+    bit           eof[$];
+    bit [7:0]     keep[$];
+    byte unsigned bytes[$];
+    bit           to_model = 1;
+    bit           optional;
+    int           group_counter = -1;
+    bit           hold;
+    int           hold_exchange;
+    bit           broken;
+    bit           started;
+    bit           done;
+    bit           must_miss;
+    longint       done_cycle;
+    response      rsp;
+  endclass
+
+  frame_item fc_items[$];
+  frame_item fc_current;
+  frame_item fc_history[$];
+  int        fc_beat = 0;
+  longint    fc_bytes = 0;
+  bit        measuring = 0;
+  bit        measure_started = 0;
+  longint    measure_first = 0;
+  longint    measure_last = 0;
+  longint    measure_bytes = 0;
+  int        must_misses = 0;
+
+  function automatic frame_item make_item(byte unsigned frame_bytes[$]);
+    frame_item f = new();
+    int n = frame_bytes.size();
+    f.bytes = frame_bytes;
+    for (int b = 0; b < (n + 7) / 8; b++) begin
+      logic [63:0] word = {rand32(), rand32()};
+      int valid = (n - 8 * b >= 8) ? 8 : n - 8 * b;
+      for (int i = 0; i < valid; i++) word[8*i +: 8] = frame_bytes[8*b + i];
+      f.data.push_back(word);
+      f.sof.push_back(b == 0);
+      f.eof.push_back(b == (n + 7) / 8 - 1);
+      f.keep.push_back(b == (n + 7) / 8 - 1 ? 8'(int'((1 << valid) - 1)) : 8'(rand32()));
+    end
+    return f;
+  endfunction
+
+  function automatic void frame_complete(frame_item f);
+    f.done = 1;
+    f.done_cycle = core_cycle;
+    fc_history.push_back(f);
+    if (!f.to_model || f.broken) return;
+    // The core side may see the PCIe reset a few cycles late
+    model.frame_optional = f.optional || reset_window;
+    model.frame_group = -1;
+    if (f.group_counter >= 0) begin
+      group_t g;
+      g.counter_if_none = f.group_counter;
+      model.groups.push_back(g);
+      model.frame_group = model.groups.size() - 1;
+    end
+    if (f.hold) model.contexts[f.hold_exchange].held = 1;
+    if (f.must_miss) must_misses++;
+    f.rsp = model.take_frame(f.bytes);
+    model.frame_optional = 0;
+    model.frame_group = -1;
+    if (f.rsp != null) begin
+      rsp_expected.push_back(f.rsp);
+      match_responses();
+    end
+  endfunction
+
+  always @(posedge core_clk) begin : fc_source
+    if (fc_rx_valid && fc_rx_ready && core_rst_n) begin
+      int count;
+      count = fc_rx_eof ? $countones(fc_rx_keep) : 8;
+      fc_bytes += count;
+      if (measuring) begin
+        if (!measure_started) measure_first = core_cycle;
+        measure_started = 1;
+        measure_last = core_cycle;
+        measure_bytes += count;
+      end
+      fc_current.started = 1;
+      fc_beat++;
+      if (fc_beat == fc_current.data.size()) begin
+        frame_complete(fc_current);
+        fc_current = null;
+      end
+    end
+    if (!(fc_rx_valid && !(fc_rx_ready && core_rst_n))) begin
+      if (fc_current == null && fc_items.size() > 0) begin
+        fc_current = fc_items.pop_front();
+        fc_beat = 0;
+      end
+      if (fc_current != null && !fc_pause && !chance(fc_gap_percent)) begin
+        fc_rx_valid <= 1;
+        fc_rx_data <= fc_current.data[fc_beat];
+        fc_rx_sof <= fc_current.sof[fc_beat];
+        fc_rx_eof <= fc_current.eof[fc_beat];
+        fc_rx_keep <= fc_current.keep[fc_beat];
+      end else begin
+        fc_rx_valid <= 0;
+        fc_rx_data <= {rand32(), rand32()};
+        fc_rx_sof <= rand32() % 2;
+        fc_rx_eof <= rand32() % 2;
+      end
+    end
+  end
+
+  task automatic send(frame_item f);
+    fc_items.push_back(f);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_sent(int limit = 200000);
+    int waited = 0;
+    while (fc_items.size() > 0 || fc_current != null) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("frame stream stalled for %0d cycles with %0d frames waiting", limit, fc_items.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_started(frame_item f, int limit = 20000);
+    int waited = 0;
+    while (!f.started) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail("frame not started in time");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done(frame_item f, int limit = 20000);
+    int waited = 0;
+    while (!f.done) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail("frame not accepted in time");
+        return;
+      end
+    end
+  endtask
+
+  // Frame builders
+
+  function automatic void header(ref byte unsigned f[$], input byte unsigned r_ctl, bit [15:0] ox_id,
+                                 bit [31:0] offset, bit end_sequence = 0, byte unsigned df_ctl = 0);
+    f.delete();
+    for (int i = 0; i < 24; i++) f.push_back(byte'(rand32()));
+    f[0] = r_ctl;
+    f[9][3] = end_sequence;
+    f[13] = df_ctl;
+    f[16] = ox_id[15:8];
+    f[17] = ox_id[7:0];
+    f[20] = offset[31:24];
+    f[21] = offset[23:16];
+    f[22] = offset[15:8];
+    f[23] = offset[7:0];
+  endfunction
+
+  function automatic frame_item data_item(bit [15:0] ox_id, bit [31:0] offset, int length,
+                                          bit end_sequence = 0);
+    byte unsigned f[$];
+    header(f, 8'h01, ox_id, offset, end_sequence);
+    for (int i = 0; i < length; i++) f.push_back(byte'(rand32()));
+    return make_item(f);
+  endfunction
+
+  function automatic frame_item config_item(byte unsigned r_ctl, longint unsigned beat0,
+                                            longint unsigned beat1 = 0, int beats = 1);
+    byte unsigned f[$];
+    header(f, r_ctl, 16'(rand32()), rand32());
+    for (int i = 0; i < 8 * beats; i++) begin
+      if (i < 8) f.push_back(beat0[8*i +: 8]);
+      else if (i < 16) f.push_back(beat1[8*i - 64 +: 8]);
+      else f.push_back(byte'(rand32()));
+    end
+    return make_item(f);
+  endfunction
+
+  function automatic frame_item register_write_item(bit [15:0] address, bit [31:0] value);
+    return config_item(8'hf0, {value, 16'(rand32()), address});
+  endfunction
+
+  function automatic frame_item register_read_item(bit [15:0] address);
+    return config_item(8'hf1, {32'(rand32()), 16'(rand32()), address});
+  endfunction
+
+  function automatic frame_item context_write_item(bit [15:0] ox_id, bit valid, bit [31:0] start,
+                                                   longint unsigned base);
+    return config_item(8'hf2, {start, 15'(rand32()), valid, ox_id}, base | (rand32() % 64), 2);
+  endfunction
+
+  function automatic frame_item context_read_item(int x);
+    return config_item(8'hf3, {32'(rand32()), 24'(rand32()), 8'(x)});
+  endfunction
+
+  // Response sink
+
+  response   rsp_expected[$];
+  bit [31:0] rsp_words[$];
+  bit        rsp_lasts[$];
+
+  function automatic void match_responses();
+    while (rsp_expected.size() > 0) begin
+      int end_at = -1;
+      response r;
+      string why;
+      foreach (rsp_lasts[i]) begin
+        if (rsp_lasts[i] && end_at < 0) end_at = i;
+      end
+      if (end_at < 0) return;
+      r = rsp_expected.pop_front();
+      for (int i = 0; i <= end_at; i++) begin
+        r.got.push_back(rsp_words.pop_front());
+        void'(rsp_lasts.pop_front());
+      end
+      r.done = 1;
+      why = model.check_response(r);
+      if (why != "") fail(why);
+    end
+  endfunction
+
+  always @(posedge core_clk) begin : response_sink
+    if (cfg_rsp_valid && cfg_rsp_ready && core_rst_n) begin
+      rsp_words.push_back(cfg_rsp_data);
+      rsp_lasts.push_back(cfg_rsp_last);
+      if (rsp_words.size() > 5 && rsp_expected.size() == 0) begin
+        fail("response words with no configuration frame to answer");
+        rsp_words.delete();
+        rsp_lasts.delete();
+      end
+      match_responses();
+    end
+    cfg_rsp_ready <= !rsp_block && !chance(rsp_stall_percent);
+  end
+
+  task automatic wait_response(frame_item f, int limit = 20000);
+    int waited = 0;
+    wait_done(f, limit);
+    while (f.rsp != null && !f.rsp.done) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("no %s", f.rsp.what));
+        f.rsp.done = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_register(bit [15:0] address, output bit [31:0] value);
+    frame_item f = register_read_item(address);
+    send(f);
+    wait_response(f);
+    value = (f.rsp != null && f.rsp.got.size() > 1) ? f.rsp.got[1] : 32'hdead_beef;
+  endtask
+
+  task automatic write_register(bit [15:0] address, bit [31:0] value);
+    frame_item f = register_write_item(address, value);
+    send(f);
+    wait_response(f);
+  endtask
+
+  // Host memory: SGL line reads and completions
+
+  typedef struct {
+    longint unsigned address;
+    int              tag;
+    longint          due;
+    bit              error;
+    bit              silent;
+    bit              late;
+    logic [63:0]     line[8];
+  } completion_t;
+
+  completion_t cpl_waiting[$];
+  completion_t cpl_now;
+  bit          cpl_active = 0;
+  int          cpl_beat = 0;
+  bit          tag_busy[8];
+  longint      tag_deadline[8];
+  longint      tag_request[8];
+  longint unsigned tag_address[8];
+  int          reads_seen = 0;
+  int          reads_epoch = 0;
+  int          fetch_failures = 0;
+  int          fetch_failures_epoch = 0;
+  int          line_reads[longint unsigned];
+  longint      line_filled[longint unsigned];
+  bit          loose_reads = 0;
+
+  function automatic int lines_in_set(longint unsigned line_address);
+    int n = 0;
+    longint unsigned a;
+    if (model.allowed_line.first(a)) begin
+      do begin
+        if (a[11:6] == line_address[11:6]) n++;
+      end while (model.allowed_line.next(a));
+    end
+    return n;
+  endfunction
+
+  function automatic void take_read(longint unsigned address, int tag);
+    completion_t c;
+    line_fate_e f = model.line_fate(address);
+    reads_seen++;
+    reads_epoch++;
+    if (address[5:0] != 0) fail($sformatf("line read at 0x%0h is not 64-byte aligned", address));
+    if (tag_busy[tag]) fail($sformatf("line read 0x%0h reuses outstanding tag %0d", address, tag));
+    if (!model.allowed_line.exists(address & ~64'h3f)) begin
+      fail($sformatf("line read at 0x%0h, which no frame or prefetch needs", address));
+    end
+    if (line_reads.exists(address)) line_reads[address]++;
+    else line_reads[address] = 1;
+    // A second read of a line that was filled and has no rival in its set
+    if (!loose_reads && f == LINE_GOOD && line_filled.exists(address)
+        && pcie_cycle - line_filled[address] > 200 && lines_in_set(address) == 1) begin
+      fail($sformatf("line 0x%0h read %0d times although nothing could evict it", address,
+                     line_reads[address]));
+    end
+    tag_busy[tag] = 1;
+    tag_request[tag] = pcie_cycle;
+    tag_address[tag] = address;
+    tag_deadline[tag] = pcie_cycle + ((model.cpl_timeout == 0) ? 1 : model.cpl_timeout) - 4;
+    c.address = address;
+    c.tag = tag;
+    c.due = pcie_cycle + pick(cpl_latency_min, cpl_latency_max);
+    c.error = (f == LINE_ERROR);
+    c.silent = (f == LINE_SILENT);
+    c.late = 0;
+    for (int k = 0; k < 8; k++) c.line[k] = model.get_word(address + 8 * k, 8);
+    if (c.silent) return;
+    cpl_waiting.push_back(c);
+  endfunction
+
+  function automatic bit cpl_eligible(completion_t c);
+    if (c.due > pcie_cycle) return 0;
+    if (line_hold.exists(c.address) && line_hold[c.address]) return 0;
+    if (c.late) return !tag_busy[c.tag];
+    return tag_busy[c.tag] && tag_address[c.tag] == c.address && pcie_cycle + 24 < tag_deadline[c.tag];
+  endfunction
+
+  always @(posedge pcie_clk) begin : host_reads
+    if (!pcie_rst_n) begin
+      if (pcie_rd_valid || pcie_cpl_ready) fail("PCIe read side active during its reset");
+      foreach (tag_busy[t]) tag_busy[t] = 0;
+      cpl_waiting.delete();
+      cpl_active = 0;
+      pcie_cpl_valid <= 0;
+      pcie_rd_ready <= chance(50);
+    end else begin
+      if (pcie_rd_valid && pcie_rd_ready) take_read(pcie_rd_addr, pcie_rd_tag);
+
+      foreach (tag_busy[t]) begin
+        if (tag_busy[t] && pcie_cycle >= tag_deadline[t] && !(cpl_active && cpl_now.tag == t && !cpl_now.late)) begin
+          tag_busy[t] = 0;
+          fetch_failures++;
+          fetch_failures_epoch++;
+          for (int i = cpl_waiting.size() - 1; i >= 0; i--) begin
+            if (cpl_waiting[i].tag == t && !cpl_waiting[i].late) cpl_waiting.delete(i);
+          end
+        end
+      end
+
+      if (pcie_cpl_valid && pcie_cpl_ready) begin
+        cpl_beat++;
+        if (pcie_cpl_last) begin
+          cpl_active = 0;
+          if (!cpl_now.late) begin
+            tag_busy[cpl_now.tag] = 0;
+            if (!cpl_now.error) line_filled[cpl_now.address] = pcie_cycle;
+            if (cpl_now.error) begin
+              fetch_failures++;
+              fetch_failures_epoch++;
+            end
+          end
+        end
+      end
+
+      if (!(pcie_cpl_valid && !pcie_cpl_ready)) begin
+        if (!cpl_active) begin
+          int chosen;
+          chosen = -1;
+          foreach (cpl_waiting[i]) begin
+            if (cpl_eligible(cpl_waiting[i]) && (chosen < 0 || (cpl_reorder && chance(40)))) chosen = i;
+          end
+          if (chosen >= 0) begin
+            cpl_now = cpl_waiting[chosen];
+            cpl_waiting.delete(chosen);
+            cpl_active = 1;
+            cpl_beat = 0;
+          end
+        end
+        if (cpl_active && !chance(cpl_gap_percent)) begin
+          pcie_cpl_valid <= 1;
+          pcie_cpl_tag <= 3'(cpl_now.tag);
+          pcie_cpl_status <= cpl_now.error ? 3'(pick(1, 7)) : 3'd0;
+          pcie_cpl_data <= cpl_now.error ? {rand32(), rand32()} : cpl_now.line[cpl_beat];
+          pcie_cpl_last <= cpl_now.error || cpl_beat == 7;
+        end else begin
+          pcie_cpl_valid <= 0;
+          pcie_cpl_data <= {rand32(), rand32()};
+          pcie_cpl_tag <= 3'(rand32());
+          pcie_cpl_last <= rand32() % 2;
+        end
+      end
+      pcie_rd_ready <= chance(rd_ready_percent);
+    end
+  end
+
+  function automatic bit tags_outstanding();
+    foreach (tag_busy[t]) if (tag_busy[t]) return 1;
+    return 0;
+  endfunction
+
+  // Completion for a tag that is no longer outstanding
+  function automatic void late_completion(int tag);
+    completion_t c;
+    c.address = 64'hffff_ffc0;
+    c.tag = tag;
+    c.due = pcie_cycle;
+    c.error = 0;
+    c.silent = 0;
+    c.late = 1;
+    for (int k = 0; k < 8; k++) c.line[k] = {rand32(), rand32()};
+    cpl_waiting.push_back(c);
+  endfunction
+
+  // Host memory: write requests
+
+  bit          wr_in_request = 0;
+  int          wr_beats_left = 0;
+  longint unsigned wr_address = 0;
+  int          wr_length = 0;
+  bit [3:0]    wr_first_be = 0;
+  bit [3:0]    wr_last_be = 0;
+  bit [31:0]   wr_dwords[$];
+  int          writes_seen = 0;
+  int          writes_epoch = 0;
+  int          write_bytes = 0;
+
+  function automatic bit contiguous_be(bit [3:0] be);
+    return be inside {4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0110, 4'b1100,
+                      4'b0111, 4'b1110, 4'b1111};
+  endfunction
+
+  function automatic void write_header();
+    longint unsigned first_byte;
+    longint unsigned last_byte;
+    int low = 0;
+    int high = 3;
+    wr_address = pcie_wr_data;
+    wr_length = pcie_wr_len;
+    wr_first_be = pcie_wr_first_be;
+    wr_last_be = pcie_wr_last_be;
+    if (pcie_wr_eop) fail("write header beat with eop set");
+    if (wr_address[1:0] != 0) fail($sformatf("write address 0x%0h is not a dword address", wr_address));
+    if (wr_length < 1 || wr_length > 32) fail($sformatf("write length %0d dwords", wr_length));
+    if (wr_length == 1) begin
+      if (wr_last_be != 0) fail("one-dword write with last byte enables set");
+      if (!contiguous_be(wr_first_be)) fail($sformatf("one-dword write with byte enables %b", wr_first_be));
+    end else begin
+      if (!(wr_first_be inside {4'b1111, 4'b1110, 4'b1100, 4'b1000})) begin
+        fail($sformatf("first byte enables %b leave a gap", wr_first_be));
+      end
+      if (!(wr_last_be inside {4'b1111, 4'b0111, 4'b0011, 4'b0001})) begin
+        fail($sformatf("last byte enables %b leave a gap", wr_last_be));
+      end
+    end
+    while (low < 4 && !wr_first_be[low]) low++;
+    if (wr_length == 1) begin
+      while (high > 0 && !wr_first_be[high]) high--;
+    end else begin
+      while (high > 0 && !wr_last_be[high]) high--;
+    end
+    first_byte = wr_address + low;
+    last_byte = wr_address + 4 * (wr_length - 1) + high;
+    if (first_byte[63:7] != last_byte[63:7]) begin
+      fail($sformatf("write 0x%0h..0x%0h crosses a 128-byte window", first_byte, last_byte));
+    end
+    wr_beats_left = (wr_length + 1) / 2;
+    wr_dwords.delete();
+    wr_in_request = 1;
+  endfunction
+
+  function automatic void write_apply();
+    for (int k = 0; k < wr_length; k++) begin
+      bit [3:0] be = (k == 0) ? wr_first_be : (k == wr_length - 1) ? wr_last_be : 4'hf;
+      for (int i = 0; i < 4; i++) begin
+        if (be[i]) begin
+          string why = model.host_write(wr_address + 4 * k + i, wr_dwords[k][8*i +: 8]);
+          write_bytes++;
+          if (why != "") fail(why);
+        end
+      end
+    end
+    writes_seen++;
+    writes_epoch++;
+    wr_in_request = 0;
+  endfunction
+
+  always @(posedge pcie_clk) begin : host_writes
+    if (!pcie_rst_n) begin
+      if (pcie_wr_valid) fail("PCIe write valid during its reset");
+      wr_in_request = 0;
+      pcie_wr_ready <= chance(50);
+    end else begin
+      if (pcie_wr_valid && pcie_wr_ready) begin
+        if (!wr_in_request) begin
+          if (!pcie_wr_sop) fail("write data beat without a header beat");
+          else write_header();
+        end else begin
+          if (pcie_wr_sop) fail("header beat inside a write request");
+          wr_dwords.push_back(pcie_wr_data[31:0]);
+          wr_dwords.push_back(pcie_wr_data[63:32]);
+          wr_beats_left--;
+          if (pcie_wr_eop != (wr_beats_left == 0)) fail("write eop on the wrong beat");
+          if (wr_beats_left == 0) write_apply();
+        end
+      end
+      pcie_wr_ready <= !wr_block && chance(wr_ready_percent);
+    end
+  end
+
+  // Port rules
+
+  int     cfg_violations;
+  int     wr_violations;
+  int     rd_violations;
+  int     cfg_transfers;
+  int     wr_transfers;
+  int     rd_transfers;
+  int     pcie_reset_core_cycles = 0;
+  bit     core_reset_drain = 0;
+  bit [143:0] txbus_history[$];
+  int     reported_violations = 0;
+
+  rxdma_handshake_check #(.WIDTH(33)) cfg_rule (
+    .clk(core_clk), .exempt(!core_rst_n), .valid(cfg_rsp_valid), .ready(cfg_rsp_ready),
+    .payload({cfg_rsp_last, cfg_rsp_data}), .violations(cfg_violations), .transfers(cfg_transfers));
+
+  rxdma_handshake_check #(.WIDTH(80)) wr_rule (
+    .clk(pcie_clk), .exempt(!pcie_rst_n), .valid(pcie_wr_valid), .ready(pcie_wr_ready),
+    .payload({pcie_wr_data, pcie_wr_sop, pcie_wr_eop, pcie_wr_len,
+              pcie_wr_sop ? {pcie_wr_first_be, pcie_wr_last_be} : 8'd0}),
+    .violations(wr_violations), .transfers(wr_transfers));
+
+  rxdma_handshake_check #(.WIDTH(67)) rd_rule (
+    .clk(pcie_clk), .exempt(!pcie_rst_n), .valid(pcie_rd_valid), .ready(pcie_rd_ready),
+    .payload({pcie_rd_addr, pcie_rd_tag}), .violations(rd_violations), .transfers(rd_transfers));
+
+  always @(posedge core_clk) begin : port_rules
+    if (cfg_violations + wr_violations + rd_violations > reported_violations) begin
+      fail($sformatf("valid dropped or beat changed before ready (cfg_rsp %0d, pcie_wr %0d, pcie_rd %0d)",
+                     cfg_violations, wr_violations, rd_violations));
+      reported_violations = cfg_violations + wr_violations + rd_violations;
+    end
+
+    if (!core_rst_n && fc_rx_ready) fail("fc_rx_ready high during the core reset");
+    if (!core_rst_n && cfg_rsp_valid) fail("cfg_rsp_valid high during the core reset");
+    pcie_reset_core_cycles = pcie_rst_n ? 0 : pcie_reset_core_cycles + 1;
+    if (pcie_reset_core_cycles > 4 && fc_rx_ready) fail("fc_rx_ready high during the PCIe reset");
+    if (core_reset_drain && core_rst_n && fc_rx_ready) begin
+      if (tags_outstanding()) fail("fc_rx_ready rose after the core reset with line reads outstanding");
+      if (wr_in_request) fail("fc_rx_ready rose after the core reset with a write request in progress");
+      core_reset_drain = 0;
+    end
+
+    if (scan_out !== 8'd0) fail($sformatf("scan_out is %h in functional mode", scan_out));
+    if (txbus_history.size() == 3) begin
+      if (txbus_out !== txbus_history[0]) begin
+        fail($sformatf("txbus_out %h, expected %h", txbus_out, txbus_history[0]));
+      end
+      void'(txbus_history.pop_front());
+    end
+    begin
+      bit [143:0] next;
+      next = {rand32(), rand32(), rand32(), rand32(), 16'(rand32())};
+      txbus_in <= next;
+      txbus_history.push_back(next);
+    end
+    scan_in <= 8'(rand32());
+  end
+
+  // Resets
+
+  bit     pcie_reset_seen = 0;
+  bit     reset_window = 0;
+
+  // Frames not yet known to be finished may lose their bytes
+  function automatic void frames_in_flight_optional();
+    longint unsigned address;
+    if (model.pending.first(address)) begin
+      do begin
+        foreach (model.pending[address][i]) begin
+          if (!model.pending[address][i].optional) begin
+            model.pending[address][i].optional = 1;
+            model.must_pending--;
+          end
+        end
+      end while (model.pending.next(address));
+    end
+  endfunction
+
+  task automatic start_resets();
+    core_rst_n = 0;
+    pcie_rst_n = 0;
+    wait_core(8);
+    #(core_period * 0.37);
+    pcie_rst_n = 1;
+    #(core_period * 1.71);
+    core_rst_n = 1;
+    wait_ready(4000, "after power-up");
+  endtask
+
+  task automatic wait_ready(int limit, string when);
+    int waited = 0;
+    while (!(fc_rx_ready && core_rst_n && pcie_rst_n)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("fc_rx_ready never rose %s", when));
+        return;
+      end
+    end
+  endtask
+
+  // Waits for the first edge at which fc_rx_ready is high and checks that a beat offered then is taken
+  task automatic expect_first_access(string when);
+    int waited = 0;
+    forever begin
+      @(posedge core_clk);
+      if (fc_rx_ready && core_rst_n && pcie_rst_n) break;
+      waited++;
+      if (waited == 20000) begin
+        fail($sformatf("fc_rx_ready never rose %s", when));
+        return;
+      end
+    end
+    if (!fc_rx_valid) fail($sformatf("bench offered no beat in the first ready cycle %s", when));
+    note($sformatf("fc_rx_ready rose %s after %0d cycles, beat taken in the first cycle", when, waited));
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    #(core_period * 0.29);
+    core_rst_n = 0;
+    if (fc_current != null && fc_current.started) fc_current.broken = 1;
+    frames_in_flight_optional();
+    core_reset_drain = 1;
+    foreach (rsp_expected[i]) rsp_expected[i].done = 1;
+    rsp_expected.delete();
+    rsp_words.delete();
+    rsp_lasts.delete();
+    model.reset_core();
+    must_misses = 0;
+    line_reads.delete();
+    line_filled.delete();
+    wait_core(cycles);
+    #(core_period * 0.41);
+    core_rst_n = 1;
+  endtask
+
+  task automatic pcie_reset_pulse(int cycles);
+    pcie_reset_seen = 1;
+    #(pcie_period * 0.33);
+    pcie_rst_n = 0;
+    reset_window = 1;
+    if (fc_current != null && fc_current.started) fc_current.broken = 1;
+    frames_in_flight_optional();
+    line_reads.delete();
+    line_filled.delete();
+    foreach (line_hold[a]) line_hold[a] = 0;
+    repeat (cycles) @(posedge pcie_clk);
+    #(pcie_period * 0.52);
+    pcie_rst_n = 1;
+    reset_window = 0;
+  endtask
+
+  // Exchanges and host buffers
+
+  typedef struct {
+    int              index;
+    bit [15:0]       ox_id;
+    longint unsigned sgl;
+    int              entries;
+    longint unsigned next_offset;
+    longint unsigned end_offset;
+  } exchange_t;
+
+  exchange_t       exchanges[256];
+  int              sgl_page = 0;
+  int              sgl_set = 0;
+  longint unsigned buffer_next = 64'h0000_00a5_1000_0000;
+
+  function automatic longint unsigned new_sgl(int lines);
+    longint unsigned base;
+    if (sgl_set + lines > 64) begin
+      sgl_page++;
+      sgl_set = 0;
+    end
+    base = 64'h0000_0042_0000_0000 + sgl_page * 4096 + sgl_set * 64;
+    sgl_set += lines;
+    return base;
+  endfunction
+
+  function automatic longint unsigned new_buffer(int length, int misalign);
+    longint unsigned at = buffer_next + misalign;
+    buffer_next = (at + length + 4095) & ~64'hfff;
+    return at;
+  endfunction
+
+  // One exchange with an SGL of given entry lengths; unaligned buffers when asked
+  function automatic void make_exchange(int x, int lengths[$], bit unaligned, bit [31:0] start = 0,
+                                        longint unsigned sgl = 0, int last_at = -1);
+    int n = lengths.size();
+    exchanges[x].index = x;
+    exchanges[x].ox_id = {8'(pick(1, 255)), 8'(x)};
+    exchanges[x].sgl = (sgl != 0) ? sgl : new_sgl((n + 3) / 4);
+    exchanges[x].entries = n;
+    exchanges[x].next_offset = start;
+    exchanges[x].end_offset = start;
+    for (int j = 0; j < n; j++) begin
+      longint unsigned buffer = new_buffer(lengths[j], unaligned ? pick(0, 63) : 0);
+      bit last = (last_at < 0) ? (j == n - 1) : (j == last_at);
+      model.put_entry(exchanges[x].sgl, j, buffer, lengths[j], last, rand32() & 32'hffff_fffe);
+      if (last_at < 0 || j <= last_at) exchanges[x].end_offset += lengths[j];
+    end
+    // Entries after the last one in a line hold noise
+    for (int j = n; j % 4 != 0; j++) begin
+      model.put_entry(exchanges[x].sgl, j, {rand32(), rand32()}, rand32(), rand32() % 2, rand32());
+    end
+  endfunction
+
+  function automatic frame_item context_for(int x, bit valid = 1);
+    longint unsigned start = exchanges[x].next_offset;
+    return context_write_item(exchanges[x].ox_id, valid, start[31:0], exchanges[x].sgl);
+  endfunction
+
+  // Next data frame of an exchange, continuing from its last offset
+  function automatic frame_item next_data(int x, int length, bit end_sequence = 0, int skip = 0);
+    frame_item f;
+    exchanges[x].next_offset += skip;
+    f = data_item(exchanges[x].ox_id, exchanges[x].next_offset[31:0], length, end_sequence);
+    exchanges[x].next_offset += length;
+    return f;
+  endfunction
+
+  function automatic longint unsigned entry_line(int x, int entry);
+    return (exchanges[x].sgl + 16 * entry) & ~64'h3f;
+  endfunction
+
+  // Idle, counters and the final check
+
+  task automatic wait_idle(int limit = 400000);
+    bit [31:0] status;
+    longint started = core_cycle;
+    wait_sent();
+    forever begin
+      read_register(16'h010, status);
+      if (status[0] && !status[1]) begin
+        if (status[6:4] != 0 || status[11:8] != 0) begin
+          fail($sformatf("STATUS 0x%08x: IDLE set with parked frames or reads outstanding", status));
+        end
+        return;
+      end
+      if (core_cycle - started > limit) begin
+        fail($sformatf("STATUS.IDLE not set after %0d cycles (STATUS 0x%08x)", limit, status));
+        return;
+      end
+      wait_core(40);
+    end
+  endtask
+
+  task automatic wait_written(int limit, string what);
+    longint started = core_cycle;
+    while (model.must_pending > 0) begin
+      @(posedge core_clk);
+      if (core_cycle - started > limit) begin
+        fail($sformatf("%s: %0d host bytes still unwritten after %0d cycles", what, model.must_pending, limit));
+        return;
+      end
+    end
+  endtask
+
+  string counter_names[COUNTERS] = '{"DATA_FRAMES", "CONFIG_FRAMES", "DROP_FORMAT", "DROP_EXCHANGE",
+    "DROP_OFFSET", "DROP_SGL_END", "DROP_LONG", "DROP_FETCH", "DROP_CANCEL", "DROP_RESET", "MISSES",
+    "LINE_READS", "HOST_WRITES", "FETCH_ERRORS"};
+
+  int fetch_loose = 0;
+
+  // Reads every counter once idle; resync adopts the values read where a range was allowed
+  task automatic check_counters(string phase, bit resync = 0);
+    frame_item reads[COUNTERS];
+    wait_idle();
+    model.settle_groups();
+    model.count_low[MISSES] = (must_misses > model.count_low[MISSES]) ? must_misses : model.count_low[MISSES];
+    for (int i = 0; i < COUNTERS; i++) begin
+      reads[i] = register_read_item(16'h020 + 4 * i);
+      send(reads[i]);
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      longint low;
+      longint high;
+      longint value;
+      wait_response(reads[i]);
+      if (reads[i].rsp == null || reads[i].rsp.got.size() < 2) continue;
+      value = reads[i].rsp.got[1];
+      low = reads[i].rsp.counter_low;
+      high = reads[i].rsp.counter_high;
+      case (i)
+        LINE_READS: begin
+          low = reads_epoch;
+          high = pcie_reset_seen ? reads_epoch + 8 : reads_epoch;
+        end
+        HOST_WRITES: begin
+          low = writes_epoch;
+          high = pcie_reset_seen ? writes_epoch + 64 : writes_epoch;
+        end
+        FETCH_ERRORS: begin
+          low = fetch_failures_epoch;
+          high = fetch_failures_epoch + fetch_loose;
+        end
+        default: ;
+      endcase
+      if (value < low || value > high) begin
+        if (low == high) fail($sformatf("%s: %s is %0d, expected %0d", phase, counter_names[i], value, low));
+        else fail($sformatf("%s: %s is %0d, expected %0d to %0d", phase, counter_names[i], value, low, high));
+      end else if (resync && i != CONFIG_FRAMES) begin
+        model.count_low[i] = value;
+        model.count_high[i] = value;
+        if (i == LINE_READS) reads_epoch = value;
+        if (i == HOST_WRITES) writes_epoch = value;
+        if (i == FETCH_ERRORS) fetch_failures_epoch = value;
+      end
+      note($sformatf("%s: %s = %0d", phase, counter_names[i], value));
+    end
+    if (resync) begin
+      pcie_reset_seen = 0;
+      fetch_loose = 0;
+      must_misses = model.count_low[MISSES];
+    end
+  endtask
+
+  task automatic check_registers();
+    bit [15:0] address[4] = '{16'h000, 16'h004, 16'h008, 16'h00c};
+    foreach (address[i]) begin
+      frame_item f = register_read_item(address[i]);
+      send(f);
+      wait_response(f);
+    end
+  endtask
+
+  task automatic finish_run();
+    check_counters("end");
+    check_registers();
+    wait_core(20);
+    model.check_all_written();
+    foreach (model.errors[i]) fail(model.errors[i]);
+    if (rsp_words.size() != 0) fail($sformatf("%0d response words left unmatched", rsp_words.size()));
+    if (rsp_expected.size() != 0) fail($sformatf("%0d responses never arrived", rsp_expected.size()));
+    if (!loose_reads && !pcie_reset_seen) begin
+      longint unsigned a;
+      if (model.required_line.first(a)) begin
+        do begin
+          if (!line_reads.exists(a)) fail($sformatf("line 0x%0h was needed or prefetched but never read", a));
+        end while (model.required_line.next(a));
+      end
+    end
+    note($sformatf("%0d frames, %0d stream bytes, %0d line reads, %0d write requests with %0d bytes",
+                   fc_history.size(), fc_bytes, reads_seen, writes_seen, write_bytes));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // Tests
+
+  function automatic void figure(string name, real value);
+    $display("FIGURE %s %0.3f", name, value);
+  endfunction
+
+  function automatic void start_measure();
+    measuring = 1;
+    measure_started = 0;
+    measure_bytes = 0;
+  endfunction
+
+  task automatic wait_line_read(longint unsigned line, int limit, string what);
+    int waited = 0;
+    while (!line_reads.exists(line)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("%s: line 0x%0h never read", what, line));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_pending_at_most(int bytes, int limit, string what);
+    longint started = core_cycle;
+    while (model.must_pending > bytes) begin
+      @(posedge core_clk);
+      if (core_cycle - started > limit) begin
+        fail($sformatf("%s: %0d host bytes unwritten after %0d cycles, at most %0d allowed", what,
+                       model.must_pending, limit, bytes));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_status(bit [31:0] expected, bit [31:0] mask, string what);
+    bit [31:0] status;
+    read_register(16'h010, status);
+    if (((status ^ expected) & mask) != 0) begin
+      fail($sformatf("%s: STATUS 0x%08x, expected 0x%08x under mask 0x%08x", what, status, expected, mask));
+    end
+  endtask
+
+  task automatic context_check(int x);
+    frame_item f = context_read_item(x);
+    send(f);
+    wait_response(f);
+  endtask
+
+  // Random entry lengths with zero-length and short entries
+  function automatic void random_lengths(ref int lengths[$], input int n, int low, int high);
+    lengths.delete();
+    for (int j = 0; j < n; j++) begin
+      int kind = pick(0, 9);
+      if (kind == 0) lengths.push_back(0);
+      else if (kind <= 2) lengths.push_back(pick(1, 16));
+      else lengths.push_back(pick(low, high));
+    end
+  endfunction
+
+  // SGL lines packed into a few sets so that lines evict each other
+  int crowded_count = 0;
+
+  function automatic longint unsigned crowded_sgl(int lines);
+    crowded_count++;
+    return 64'h0000_0044_0000_0000 + crowded_count * 4096 + (crowded_count % 4) * 256;
+  endfunction
+
+  // Interleaved frames over a set of exchanges; returns once all are queued
+  task automatic random_traffic(int first, int count, int frames, int max_length, bit crowded,
+                                bit overlap);
+    int lengths[$];
+    int active[$];
+    for (int i = 0; i < count; i++) begin
+      int x = (first + 37 * i) % 256;
+      random_lengths(lengths, pick(6, 16), 17, 900);
+      if (overlap && i == count - 1) begin
+        int source = (first + 37 * (i - 1)) % 256;
+        make_exchange(x, lengths, 1, 0, crowded ? crowded_sgl(4) : 0);
+        // Point every entry into the previous exchange's buffers
+        for (int j = 0; j < lengths.size(); j++) begin
+          longint unsigned from = model.get_word(exchanges[source].sgl + 16 * (j % exchanges[source].entries), 8);
+          model.put_word(exchanges[x].sgl + 16 * j, from + pick(0, 8), 8);
+        end
+      end else begin
+        make_exchange(x, lengths, 1, chance(30) ? rand32() & 32'h0fff_ffff : 0,
+                      crowded ? crowded_sgl(4) : 0);
+      end
+      send(context_for(x));
+      active.push_back(x);
+    end
+    for (int n = 0; n < frames; n++) begin
+      int x = active[pick(0, active.size() - 1)];
+      int length = chance(70) ? pick(1, max_length) : pick(1, 48);
+      int skip = chance(15) ? pick(1, 60) : 0;
+      if (chance(5) && exchanges[x].next_offset > 64) begin
+        exchanges[x].next_offset -= pick(1, 64);
+      end
+      if (exchanges[x].next_offset + skip + length > exchanges[x].end_offset + 40 && !chance(10)) continue;
+      send(next_data(x, length, chance(20), skip));
+      if (chance(4)) send(register_read_item(16'h000));
+    end
+  endtask
+
+
+  task automatic test_workload();
+    int lengths[$];
+    real burst;
+    real sustained;
+    longint cycles;
+    longint total = 0;
+
+    for (int x = 1; x <= 20; x++) begin
+      lengths = '{pick(4096, 8192), pick(4096, 8192), pick(4096, 8192), pick(4096, 8192)};
+      make_exchange(x, lengths, 1);
+      send(context_for(x));
+    end
+    for (int x = 1; x <= 20; x++) send(next_data(x, 8));
+    wait_idle();
+
+    // Burst of one-beat hit frames within the write buffering
+    start_measure();
+    for (int i = 0; i < 128; i++) send(next_data(1 + i % 4, 8));
+    wait_sent();
+    measuring = 0;
+    cycles = measure_last - measure_first + 1;
+    burst = real'(measure_bytes) / (real'(cycles) * core_period);
+    note($sformatf("burst: %0d bytes in %0d cycles", measure_bytes, cycles));
+    figure("burst_gbps", burst);
+    wait_idle();
+
+    // Sustained mixed traffic over twenty exchanges
+    start_measure();
+    while (total < 190000) begin
+      int x = pick(1, 20);
+      int length = chance(80) ? pick(1024, 2048) : pick(8, 256);
+      if (exchanges[x].next_offset + length > exchanges[x].end_offset) continue;
+      send(next_data(x, length, chance(10)));
+      total += length + 24;
+    end
+    wait_sent(400000);
+    measuring = 0;
+    cycles = measure_last - measure_first + 1;
+    sustained = real'(measure_bytes) / (real'(cycles) * core_period);
+    note($sformatf("sustained: %0d bytes in %0d cycles", measure_bytes, cycles));
+    if (cycles < 20000) fail($sformatf("sustained run lasted only %0d cycles", cycles));
+    figure("sustained_gbps", sustained);
+  endtask
+
+  task automatic test_back_to_back();
+    int lengths[$];
+    longint cycles;
+    int x;
+
+    lengths = '{4096, 4096, 4096, 4096};
+    make_exchange(1, lengths, 1);
+    send(context_for(1));
+    send(next_data(1, 8));
+    wait_idle();
+
+    // Minimum frames of one exchange, back to back
+    start_measure();
+    for (int i = 0; i < 64; i++) send(next_data(1, 8));
+    wait_sent();
+    measuring = 0;
+    cycles = measure_last - measure_first + 1;
+    figure("frame_cycles", real'(cycles) / 64.0);
+    wait_idle();
+
+    // The first frame of a burst misses while its line is landing
+    for (int step = 0; step < 24; step++) begin
+      longint unsigned second;
+      x = 40 + step;
+      lengths = '{16, 16, 16, 16, 256, 256, 256, 256};
+      make_exchange(x, lengths, step % 2);
+      second = entry_line(x, 4);
+      send(context_for(x));
+      line_hold[second] = 1;
+      send(next_data(x, 64));
+      wait_line_read(second, 3000, "prefetch at the last entry of a line");
+      wait_written(3000, "frame before the prefetched line");
+      line_hold[second] = 0;
+      wait_core(step * 2);
+      for (int i = 0; i < 8; i++) begin
+        exchanges[x].next_offset = 64 + 8 * (i / 2);
+        send(next_data(x, 8));
+      end
+      wait_sent();
+    end
+    wait_idle();
+    for (int step = 0; step < 24; step += 5) context_check(40 + step);
+  endtask
+
+  task automatic test_parking();
+    int lengths[$];
+    frame_item g;
+    frame_item fifth;
+    frame_item behind;
+    longint unsigned lines[8];
+    longint unsigned walk_line;
+    int tail;
+
+    write_register(16'h004, 0);
+
+    // Exchange 2 has line 0 cached; its line 1 will be missing
+    lengths = '{128, 128, 128, 128, 128, 128, 128, 128};
+    make_exchange(2, lengths, 1);
+    send(context_for(2));
+    send(next_data(2, 64));
+    for (int i = 0; i < 4; i++) begin
+      lengths = '{512, 512, 512, 512};
+      make_exchange(10 + i, lengths, 1);
+      send(context_for(10 + i));
+      lines[i] = entry_line(10 + i, 0);
+    end
+    wait_idle();
+
+    // Four frames park on held lines
+    for (int i = 0; i < 4; i++) begin
+      frame_item f;
+      line_hold[lines[i]] = 1;
+      f = next_data(10 + i, 300);
+      f.must_miss = 1;
+      send(f);
+    end
+    wait_core(400);
+    check_status(32'h0000_0440, 32'h0000_0f71, "four frames parked");
+    model.contexts[10].parked = 1;
+    context_check(10);
+    model.contexts[10].parked = 0;
+
+    // A live frame walks into a missing line with every bank full
+    walk_line = entry_line(2, 4);
+    line_hold[walk_line] = 1;
+    g = next_data(2, 600);
+    tail = 64 + 600 - 512;
+    send(g);
+    wait_core(300);
+    for (int i = 0; i < 4; i++) line_hold[lines[i]] = 0;
+    wait_pending_at_most(tail, 4000, "replays while a live frame waits for its line");
+    line_hold[walk_line] = 0;
+    wait_idle();
+
+    // A fifth miss backpressures the stream
+    for (int i = 0; i < 5; i++) begin
+      lengths = '{512, 512, 512, 512};
+      make_exchange(20 + i, lengths, 0);
+      send(context_for(20 + i));
+      lines[i] = entry_line(20 + i, 0);
+    end
+    wait_idle();
+    for (int i = 0; i < 4; i++) begin
+      frame_item f;
+      line_hold[lines[i]] = 1;
+      f = next_data(20 + i, 200 + 100 * i);
+      f.must_miss = 1;
+      send(f);
+    end
+    wait_core(400);
+    check_status(32'h0000_0440, 32'h0000_0f71, "four frames parked before the fifth");
+    line_hold[lines[4]] = 1;
+    fifth = next_data(24, 512);
+    fifth.must_miss = 1;
+    behind = next_data(2, 64);
+    send(fifth);
+    send(behind);
+    wait_core(800);
+    if (fifth.done || behind.done) fail("a fifth miss did not hold back the frame stream");
+    line_hold[lines[2]] = 0;
+    wait_done(behind, 4000);
+    for (int i = 0; i < 5; i++) line_hold[lines[i]] = 0;
+    wait_idle();
+
+    // Same-set fills while a long walk holds its line
+    begin
+      longint unsigned home = 64'h0000_0043_0000_0000 + 17 * 64;
+      frame_item walk;
+      lengths = '{512, 512, 512, 512};
+      make_exchange(30, lengths, 1, 0, home);
+      make_exchange(31, lengths, 1, 0, home + 4096);
+      make_exchange(32, lengths, 1, 0, home + 8192);
+      for (int x = 30; x <= 32; x++) send(context_for(x));
+      send(next_data(30, 8));
+      wait_idle();
+      line_hold[home + 4096] = 1;
+      line_hold[home + 8192] = 1;
+      send(next_data(31, 100));
+      send(next_data(32, 100));
+      wait_core(300);
+      walk = next_data(30, 2040);
+      send(walk);
+      wait_started(walk);
+      wait_core(40);
+      line_hold[home + 4096] = 0;
+      line_hold[home + 8192] = 0;
+    end
+  endtask
+
+  task automatic test_interleave();
+    int lengths[$];
+    frame_item f;
+    fc_gap_percent = 25;
+    rsp_stall_percent = 30;
+    wr_ready_percent = 70;
+    rd_ready_percent = 60;
+    cpl_latency_min = 5;
+    cpl_latency_max = 300;
+    cpl_reorder = 1;
+    cpl_gap_percent = 20;
+    random_traffic(3, 8, 160, 700, 0, 1);
+    wait_idle();
+
+    fc_gap_percent = 0;
+    wr_ready_percent = 100;
+    lengths = '{4096, 4096, 4096, 4096};
+    make_exchange(100, lengths, 0);
+    send(context_for(100));
+    send(next_data(100, 128));
+    wait_idle();
+
+    // End_Sequence closes the write at once
+    write_register(16'h008, 16'hffff);
+    send(next_data(100, 40, 1));
+    wait_written(600, "write holding an End_Sequence frame's last byte");
+
+    // A byte that does not follow closes the open write
+    send(next_data(100, 40));
+    f = next_data(100, 8, 0, 16);
+    send(f);
+    wait_pending_at_most(8, 600, "write closed by a byte that does not follow");
+
+    // A full window leaves
+    exchanges[100].next_offset = (exchanges[100].next_offset + 127) & ~64'd127;
+    send(next_data(100, 128));
+    wait_pending_at_most(8, 600, "write of a full window");
+
+    // Twenty open windows cannot all keep a slot, at 16 slots or fewer
+    for (int i = 0; i < 20; i++) send(next_data(100, 8, 0, 192));
+    wait_sent();
+    wait_pending_at_most(8 * 16, 600, "slots given up for new windows");
+
+    // IDLE_CLOSE sends what is left
+    write_register(16'h008, 20);
+    wait_written(600, "writes closed by IDLE_CLOSE");
+    write_register(16'h008, 64);
+  endtask
+
+  task automatic test_config();
+    int lengths[$];
+    frame_item held_first;
+    frame_item stalled[10];
+    int accepted;
+    bit [31:0] value;
+    bit [31:0] idle_values[4] = '{32'h5555, 32'haaaa, 32'h0001, 32'h0000};
+    bit [31:0] timeout_values[3] = '{32'h55555, 32'haaaaa, 32'h00001};
+    bit [15:0] unknown[7] = '{16'h014, 16'h018, 16'h01c, 16'h058, 16'h002, 16'h100, 16'hfffc};
+    bit [15:0] read_only[4] = '{16'h000, 16'h010, 16'h020, 16'h054};
+    rsp_stall_percent = 40;
+
+    // Registers
+    read_register(16'h000, value);
+    write_register(16'h004, 0);
+    read_register(16'h004, value);
+    write_register(16'h004, 1);
+    read_register(16'h004, value);
+    foreach (idle_values[i]) begin
+      write_register(16'h008, idle_values[i]);
+      read_register(16'h008, value);
+    end
+    write_register(16'h008, 64);
+    foreach (timeout_values[i]) begin
+      write_register(16'h00c, timeout_values[i]);
+      read_register(16'h00c, value);
+    end
+    write_register(16'h00c, 16384);
+    foreach (unknown[i]) begin
+      read_register(unknown[i], value);
+      write_register(unknown[i], rand32());
+    end
+    foreach (read_only[i]) begin
+      write_register(read_only[i], rand32());
+    end
+    read_register(16'h000, value);
+
+    // Payloads too short for their operation, and extra beats
+    send(config_item(8'hf0, 0, 0, 0));
+    send(config_item(8'hf1, 0, 0, 0));
+    send(config_item(8'hf2, {32'h0, 16'h1, 16'h0105}, 0, 1));
+    send(config_item(8'hf3, 0, 0, 0));
+    send(config_item(8'hf1, 64'h0000_0000_0000_0004, 0, 3));
+
+    // Malformed frames
+    begin
+      byte unsigned b[$];
+      frame_item f;
+      header(b, 8'h02, 16'h0203, 0);
+      for (int i = 0; i < 16; i++) b.push_back(byte'(rand32()));
+      send(make_item(b));
+      header(b, 8'hf4, 16'h0203, 0);
+      for (int i = 0; i < 8; i++) b.push_back(byte'(rand32()));
+      send(make_item(b));
+      header(b, 8'h00, 16'h0203, 0);
+      send(make_item(b));
+      header(b, 8'hf1, 16'h0203, 0);
+      b = b[0:9];
+      send(make_item(b));
+      header(b, 8'h01, 16'h0203, 0);
+      b = b[0:22];
+      send(make_item(b));
+      header(b, 8'h01, 16'h0203, 0, 0, 8'h40);
+      for (int i = 0; i < 16; i++) b.push_back(byte'(rand32()));
+      send(make_item(b));
+
+      // Beats between frames carry no start of frame
+      f = make_item(b);
+      f.to_model = 0;
+      foreach (f.sof[i]) f.sof[i] = 0;
+      send(f);
+
+      // A start of frame inside a frame ends the frame before it
+      f = register_read_item(16'h000);
+      f.eof[f.eof.size() - 1] = 0;
+      f.keep[f.keep.size() - 1] = 8'h0f;
+      send(f);
+      f = config_item(8'hf1, 64'h4, 0, 1);
+      for (int i = 3; i >= 2; i--) begin
+        f.data.delete(i);
+        f.sof.delete(i);
+        f.eof.delete(i);
+        f.keep.delete(i);
+      end
+      f.eof[1] = 0;
+      f.bytes = f.bytes[0:15];
+      send(f);
+      send(register_read_item(16'h000));
+    end
+
+    // Data frames of unknown, mismatched and disabled exchanges
+    lengths = '{256, 256, 256, 256, 256, 256, 256, 256};
+    make_exchange(5, lengths, 1, 32'h100);
+    send(context_for(5));
+    send(data_item(16'h0006, 0, 32));
+    send(data_item({exchanges[5].ox_id[15:8] ^ 8'h01, 8'h05}, 32'h100, 32));
+    make_exchange(6, lengths, 1);
+    send(context_for(6, 0));
+    send(data_item(exchanges[6].ox_id, 0, 32));
+    context_check(77);
+    context_check(6);
+    wait_idle();
+
+    // Context reads follow the cursor
+    context_check(5);
+    send(next_data(5, 600));
+    wait_idle();
+    context_check(5);
+    send(next_data(5, 700));
+    wait_idle();
+    context_check(5);
+    exchanges[5].next_offset = 32'h100 + 256 * 2 - 4;
+    send(next_data(5, 8));
+    wait_idle();
+    context_check(5);
+
+    // Responses stall and the stream stalls behind them
+    rsp_block = 1;
+    for (int i = 0; i < 10; i++) begin
+      stalled[i] = (i % 3 == 1) ? register_write_item(16'h008, 100 + i) : register_read_item(16'h008);
+      send(stalled[i]);
+    end
+    wait_core(1500);
+    accepted = 0;
+    foreach (stalled[i]) accepted += stalled[i].done;
+    note($sformatf("%0d of 10 configuration frames taken with the response port stalled", accepted));
+    if (accepted > 7) fail($sformatf("%0d configuration frames taken while responses were stalled", accepted));
+    rsp_block = 0;
+    foreach (stalled[i]) wait_response(stalled[i]);
+    write_register(16'h008, 64);
+
+    // A context write cancels parked frames
+    write_register(16'h004, 0);
+    lengths = '{512, 512, 512, 512};
+    make_exchange(40, lengths, 1);
+    send(context_for(40));
+    wait_idle();
+    context_check(40);
+    line_hold[entry_line(40, 0)] = 1;
+    held_first = next_data(40, 200);
+    held_first.hold = 1;
+    held_first.hold_exchange = 40;
+    held_first.must_miss = 1;
+    send(held_first);
+    send(next_data(40, 100));
+    wait_core(400);
+    check_status(32'h0000_0120, 32'h0000_0f71, "two frames parked on one exchange");
+    context_check(40);
+    begin
+      longint unsigned old_line = entry_line(40, 0);
+      lengths = '{300, 300, 300, 300};
+      make_exchange(40, lengths, 1, 32'h2000);
+      send(context_for(40));
+      send(next_data(40, 250));
+      wait_core(200);
+      line_hold[old_line] = 0;
+    end
+    wait_idle();
+    context_check(40);
+
+    // A context write racing a miss: whole frame written or cancelled
+    for (int i = 0; i < 10; i++) begin
+      frame_item f;
+      lengths = '{512, 512, 512, 512};
+      make_exchange(50 + i, lengths, 1);
+      send(context_for(50 + i));
+      wait_idle();
+      f = next_data(50 + i, 64);
+      f.group_counter = DROP_CANCEL;
+      f.must_miss = 1;
+      send(f);
+      wait_done(f);
+      wait_core(i * 5);
+      make_exchange(50 + i, lengths, 1);
+      send(context_for(50 + i));
+    end
+    wait_idle();
+    context_check(50);
+    write_register(16'h004, 1);
+  endtask
+
+  task automatic test_core_reset();
+    int lengths[$];
+    frame_item long_frame;
+    longint unsigned reused;
+    cpl_latency_min = 20;
+    cpl_latency_max = 60;
+
+    for (int x = 1; x <= 6; x++) begin
+      lengths = '{600, 600, 600, 600, 600, 600, 600, 600};
+      make_exchange(x, lengths, 1);
+      send(context_for(x));
+      send(next_data(x, 16));
+    end
+    wait_idle();
+
+    // Reads outstanding and a write held by pcie_wr_ready low
+    lengths = '{512, 512, 512, 512};
+    make_exchange(20, lengths, 1);
+    make_exchange(21, lengths, 1);
+    send(context_for(20));
+    send(context_for(21));
+    reused = entry_line(20, 0);
+    line_hold[reused] = 1;
+    line_hold[entry_line(21, 0)] = 1;
+    send(next_data(20, 100));
+    send(next_data(21, 100));
+    wait_line_read(reused, 3000, "setup");
+    wait_line_read(entry_line(21, 0), 3000, "setup");
+    wr_block = 1;
+    for (int x = 1; x <= 6; x++) send(next_data(x, 300));
+    long_frame = next_data(3, 1500);
+    send(long_frame);
+    make_exchange(60, lengths, 1, 0, reused);
+    send(context_for(60));
+    send(next_data(60, 200));
+    wait_started(long_frame);
+    wait_core(20);
+    if (!pcie_wr_valid) note("no write offered when the reset came");
+    if (!tags_outstanding()) fail("bench setup: no line read outstanding before the core reset");
+
+    // The SGL line of exchange 20 is reused with new entries after the reset
+    fork
+      begin
+        repeat (100) @(posedge pcie_clk);
+        wr_block = 0;
+        repeat (60) @(posedge pcie_clk);
+        foreach (line_hold[a]) line_hold[a] = 0;
+      end
+    join_none
+    core_reset_pulse(12);
+    expect_first_access("after the core reset");
+    reads_epoch = 0;
+    writes_epoch = 0;
+    fetch_failures_epoch = 0;
+    model.forget_optional();
+
+    // Contexts are invalid after the sweep
+    send(next_data(1, 32));
+    for (int x = 1; x <= 6; x++) send(context_for(x));
+    for (int i = 0; i < 30; i++) send(next_data(pick(1, 6), pick(1, 400)));
+    send(next_data(60, 100));
+    wait_idle();
+    context_check(60);
+    context_check(20);
+  endtask
+
+  task automatic test_pcie_reset();
+    int lengths[$];
+    frame_item long_frame;
+    frame_item first;
+    int parked;
+    write_register(16'h008, 16'hffff);
+
+    for (int x = 1; x <= 8; x++) begin
+      lengths = '{700, 700, 700, 700, 700, 700, 700, 700};
+      make_exchange(x, lengths, 1);
+      send(context_for(x));
+      send(next_data(x, 16));
+    end
+    lengths = '{512, 512, 512, 512};
+    for (int x = 10; x < 13; x++) begin
+      make_exchange(x, lengths, 1);
+      send(context_for(x));
+    end
+    wait_idle();
+
+    // Parked frames, open and waiting writes, and a frame in progress
+    for (int x = 10; x < 13; x++) begin
+      frame_item f;
+      line_hold[entry_line(x, 0)] = 1;
+      f = next_data(x, 150);
+      f.must_miss = 1;
+      send(f);
+    end
+    for (int x = 1; x <= 4; x++) send(next_data(x, 40));
+    wait_sent();
+    wait_core(200);
+    wr_block = 1;
+    for (int x = 5; x <= 8; x++) send(next_data(x, 300));
+    long_frame = next_data(1, 2000);
+    send(long_frame);
+    send(next_data(2, 64));
+    wait_started(long_frame);
+    wait_core(30);
+    model.count(DROP_RESET, 3 + 1, 3 + 1 + 6);
+    model.count_low[DATA_FRAMES] -= 6;
+    model.count_high[DATA_FRAMES] += 2;
+    fetch_loose = 8;
+    pcie_reset_pulse(30);
+    model.reset_contexts();
+    wr_block = 0;
+    expect_first_access("after the PCIe reset");
+    model.forget_optional();
+    write_register(16'h008, 64);
+    for (int x = 1; x <= 8; x++) send(context_for(x));
+    for (int i = 0; i < 20; i++) send(next_data(pick(1, 8), pick(1, 500)));
+    check_counters("after the first PCIe reset", 1);
+
+    // Second reset between frames, two parked, a data frame waiting at the port
+    for (int x = 10; x < 12; x++) begin
+      frame_item f;
+      make_exchange(x, lengths, 1);
+      send(context_for(x));
+    end
+    wait_idle();
+    for (int x = 10; x < 12; x++) begin
+      frame_item f;
+      line_hold[entry_line(x, 0)] = 1;
+      f = next_data(x, 150);
+      f.must_miss = 1;
+      send(f);
+    end
+    wait_sent();
+    wait_core(300);
+    check_status(32'h0000_0220, 32'h0000_0f71, "two frames parked before the second PCIe reset");
+    fc_pause = 1;
+    first = next_data(1, 24);
+    send(first);
+    wait_core(2);
+    model.count(DROP_RESET, 2);
+    fork
+      begin
+        repeat (5) @(posedge pcie_clk);
+        fc_pause = 0;
+      end
+    join_none
+    fetch_loose = 2;
+    pcie_reset_pulse(25);
+    model.reset_contexts();
+    expect_first_access("after the second PCIe reset");
+    for (int x = 1; x <= 8; x++) send(context_for(x));
+    for (int i = 0; i < 20; i++) send(next_data(pick(1, 8), pick(1, 500)));
+  endtask
+
+  task automatic test_errors();
+    int lengths[$];
+    frame_item f;
+    int silent_tag;
+
+    // Error completion
+    lengths = '{512, 512, 512, 512};
+    make_exchange(1, lengths, 1);
+    model.fate[entry_line(1, 0)] = LINE_ERROR;
+    send(context_for(1));
+    f = next_data(1, 100);
+    f.must_miss = 1;
+    send(f);
+    wait_idle();
+    send(next_data(1, 100));
+    wait_idle();
+    context_check(1);
+
+    // Missing completion and a completion after the timeout
+    write_register(16'h00c, 300);
+    make_exchange(2, lengths, 1);
+    model.fate[entry_line(2, 0)] = LINE_SILENT;
+    send(context_for(2));
+    f = next_data(2, 100);
+    f.must_miss = 1;
+    send(f);
+    wait_line_read(entry_line(2, 0), 2000, "missing completion");
+    silent_tag = -1;
+    foreach (tag_address[t]) if (tag_busy[t] && tag_address[t] == entry_line(2, 0)) silent_tag = t;
+    wait_idle();
+    if (silent_tag >= 0) begin
+      late_completion(silent_tag);
+      wait_core(200);
+      if (cpl_waiting.size() != 0 || cpl_active) fail("completion after the timeout was not taken");
+    end
+    write_register(16'h00c, 16384);
+    context_check(2);
+
+    // SGL ends inside a line and a frame runs past it
+    lengths = '{100, 200, 300, 400};
+    make_exchange(3, lengths, 1, 0, 0, 1);
+    send(context_for(3));
+    send(next_data(3, 280));
+    lengths = '{100, 100, 100, 100};
+    make_exchange(4, lengths, 1);
+    send(context_for(4));
+    send(next_data(4, 350));
+    wait_idle();
+    send(next_data(3, 50));
+    send(next_data(4, 100));
+    wait_idle();
+    context_check(3);
+
+    // Frames longer than 2,048 bytes
+    lengths = '{1000, 1000, 1000, 1000};
+    make_exchange(5, lengths, 1);
+    make_exchange(6, lengths, 1);
+    send(context_for(5));
+    send(context_for(6));
+    send(next_data(5, 8));
+    send(next_data(6, 8));
+    wait_idle();
+    send(next_data(5, 2049));
+    send(next_data(6, 2100));
+    send(next_data(6, 16));
+    wait_idle();
+
+    // A whole 2,048-byte frame parked, and one parked after a walk
+    write_register(16'h004, 0);
+    lengths = '{1024, 1024, 1024, 1024};
+    make_exchange(7, lengths, 0);
+    send(context_for(7));
+    wait_idle();
+    line_hold[entry_line(7, 0)] = 1;
+    f = next_data(7, 2048);
+    f.must_miss = 1;
+    send(f);
+    wait_core(600);
+    line_hold[entry_line(7, 0)] = 0;
+    lengths = '{100, 100, 100, 100, 1024, 1024, 1024, 1024};
+    make_exchange(8, lengths, 1);
+    send(context_for(8));
+    send(next_data(8, 8));
+    wait_idle();
+    line_hold[entry_line(8, 4)] = 1;
+    send(next_data(8, 2048));
+    wait_core(600);
+    line_hold[entry_line(8, 4)] = 0;
+    wait_idle();
+
+    // A walk into a failing line
+    lengths = '{100, 100, 100, 100, 100, 100, 100, 100};
+    make_exchange(9, lengths, 1);
+    model.fate[entry_line(9, 4)] = LINE_ERROR;
+    send(context_for(9));
+    send(next_data(9, 500));
+    wait_idle();
+
+    // A failed prefetch drops nothing until a frame needs the line
+    write_register(16'h004, 1);
+    make_exchange(11, lengths, 1);
+    model.fate[entry_line(11, 4)] = LINE_ERROR;
+    send(context_for(11));
+    send(next_data(11, 350));
+    wait_idle();
+    context_check(11);
+    send(next_data(11, 100));
+    wait_idle();
+
+    // Two exchanges wait on one failing line
+    lengths = '{512, 512, 512, 512};
+    make_exchange(12, lengths, 1);
+    make_exchange(13, lengths, 1, 0, exchanges[12].sgl);
+    model.fate[entry_line(12, 0)] = LINE_ERROR;
+    line_hold[entry_line(12, 0)] = 1;
+    send(context_for(12));
+    send(context_for(13));
+    f = next_data(12, 64);
+    f.must_miss = 1;
+    send(f);
+    f = next_data(13, 64);
+    f.must_miss = 1;
+    send(f);
+    wait_core(400);
+    line_hold[entry_line(12, 0)] = 0;
+    wait_idle();
+  endtask
+
+  task automatic test_random();
+    fc_gap_percent = pick(0, 40);
+    rsp_stall_percent = pick(0, 50);
+    wr_ready_percent = pick(40, 100);
+    rd_ready_percent = pick(30, 100);
+    cpl_latency_min = pick(1, 50);
+    cpl_latency_max = cpl_latency_min + pick(0, 400);
+    cpl_reorder = chance(50);
+    cpl_gap_percent = pick(0, 40);
+    write_register(16'h008, pick(1, 200));
+    if (chance(30)) write_register(16'h004, 0);
+    random_traffic(pick(0, 255), pick(4, 24), 260, 2048, 1, chance(50));
+    wait_idle();
+    if (chance(50)) write_register(16'h004, chance(50));
+    random_traffic(pick(0, 255), pick(2, 6), 60, 300, 1, 0);
+  endtask
+
+  initial begin : watchdog
+    realtime limit;
+    limit = 1_500_000;
+    #1;
+    if (test_name == "workload") limit = 2_000_000;
+    #(limit);
+    $display("BENCH FAIL: watchdog expired after %0.0f ns in test %s", limit, test_name);
+    $finish;
+  end
+
+  initial begin : main
+    wait_core(1);
+    note($sformatf("test %s, seed %0d, core_clk %0.3f ns, pcie_clk %0.3f ns", test_name, seed,
+                   core_period, pcie_period));
+    start_resets();
+    case (test_name)
+      "workload":    test_workload();
+      "b2b":         test_back_to_back();
+      "park":        test_parking();
+      "interleave":  test_interleave();
+      "config":      test_config();
+      "core_reset":  test_core_reset();
+      "pcie_reset":  test_pcie_reset();
+      "errors":      test_errors();
+      "random":      test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
