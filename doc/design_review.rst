@@ -58,9 +58,11 @@ only when both pass.
        translated ahead of N, and its write-back moves the cursor past N's
        offset.
      - Serious
-     - The cycle-4 park decision is forwarded to the following frames' compare,
-       so they park behind N.
-     - Pipeline model; testbench run of back-to-back minimum frames of one
+     - The park decision is taken when a frame leaves the translator's queue,
+       in arrival order, so N+1 sees N's park record and parks behind it. N+1's
+       stale cursor is replaced there by N's last cursor.
+     - Pipeline model of the core as designed (runs ``pipeline_walks`` and
+       ``pipeline_held``); testbench run of back-to-back minimum frames of one
        exchange whose first frame misses as its line arrives
      - Open: model passes, testbench run not yet written
    * - 4
@@ -82,9 +84,9 @@ only when both pass.
        is decided and can take the frame, and the latency assertion is
        unconditional.
      - RTL latency assertion in every testbench run, including the sustained
-       workload and the replay runs; the pipeline model checks the bound with
-       tag-write holds
-     - Open
+       workload and the replay runs; the pipeline model checks that a hit
+       always finds a queue place in cycle 6 (no stage waits after cycle 0)
+     - Open: model passes, testbench runs not yet written
    * - 6
      - A PCIe reset alone leaves parked frames waiting for dropped fetches, so
        the next miss is a fifth park and the stream blocks for good. Frames in

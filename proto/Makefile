@@ -2,30 +2,31 @@
 
 RUMUR ?= rumur
 CC ?= cc
-THREADS ?= 4
+THREADS ?= 2
 TIME_LIMIT ?= 300
 PROTO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR ?= $(abspath $(PROTO_DIR)/../build/proto)
 
 # run name, model, constant overrides
-RUNS := messages_walks messages_errors pipeline_walks pipeline_config
+RUNS := messages_walks messages_errors pipeline_walks pipeline_held pipeline_config
 
 messages_walks_MODEL := rxdma_messages
 messages_walks_SET :=
 messages_errors_MODEL := rxdma_messages
 messages_errors_SET := DATA_FRAMES=3 BANKS=2 CONFIG_WRITES=1 FETCH_FAILURES=1
 pipeline_walks_MODEL := rxdma_pipeline
-pipeline_walks_SET := CONFIG_WRITES=0
+pipeline_walks_SET :=
+pipeline_held_MODEL := rxdma_pipeline
+pipeline_held_SET := BANKS=2
 pipeline_config_MODEL := rxdma_pipeline
-pipeline_config_SET := DATA_FRAMES=3 BANKS=2
+pipeline_config_SET := DATA_FRAMES=2 BANKS=1 CONFIG_WRITES=1
 
 # planted faults, each of which must make its run fail
 FAULTS := messages_evict_pinned messages_late_invalidate messages_no_preempt \
           messages_no_park_behind messages_no_cancel_no_generation \
-          pipeline_no_cursor_forward pipeline_no_park_forward \
-          pipeline_forward_lost_in_stall pipeline_spacing_in_stall \
-          pipeline_replay_behind_config pipeline_intake_ignores_stall \
-          pipeline_write_back_collides
+          pipeline_no_stale_fix pipeline_no_park_behind pipeline_tag_write_unguarded \
+          pipeline_no_walk_pin \
+          pipeline_held_stored_cursor pipeline_replay_waits_for_config
 
 messages_evict_pinned_BASE := messages_walks
 messages_evict_pinned_SET := FAULT_EVICT_PINNED=1
@@ -37,20 +38,18 @@ messages_no_park_behind_BASE := messages_walks
 messages_no_park_behind_SET := FAULT_NO_PARK_BEHIND=1
 messages_no_cancel_no_generation_BASE := messages_errors
 messages_no_cancel_no_generation_SET := FAULT_NO_CANCEL=1 FAULT_NO_GENERATION=1
-pipeline_no_cursor_forward_BASE := pipeline_config
-pipeline_no_cursor_forward_SET := FAULT_NO_CURSOR_FORWARD=1
-pipeline_no_park_forward_BASE := pipeline_config
-pipeline_no_park_forward_SET := FAULT_NO_PARK_FORWARD=1
-pipeline_forward_lost_in_stall_BASE := pipeline_config
-pipeline_forward_lost_in_stall_SET := FAULT_FORWARD_LOST_IN_STALL=1
-pipeline_spacing_in_stall_BASE := pipeline_config
-pipeline_spacing_in_stall_SET := FAULT_SPACING_IN_STALL=1
-pipeline_intake_ignores_stall_BASE := pipeline_config
-pipeline_intake_ignores_stall_SET := FAULT_INTAKE_IGNORES_STALL=1
-pipeline_replay_behind_config_BASE := pipeline_config
-pipeline_replay_behind_config_SET := FAULT_REPLAY_BEHIND_CONFIG=1
-pipeline_write_back_collides_BASE := pipeline_config
-pipeline_write_back_collides_SET := FAULT_WRITE_BACK_COLLIDES=1
+pipeline_no_stale_fix_BASE := pipeline_walks
+pipeline_no_stale_fix_SET := FAULT_NO_STALE_FIX=1
+pipeline_no_park_behind_BASE := pipeline_walks
+pipeline_no_park_behind_SET := FAULT_NO_PARK_BEHIND=1
+pipeline_tag_write_unguarded_BASE := pipeline_walks
+pipeline_tag_write_unguarded_SET := FAULT_TAG_WRITE_UNGUARDED=1
+pipeline_no_walk_pin_BASE := pipeline_walks
+pipeline_no_walk_pin_SET := FAULT_NO_WALK_PIN=1
+pipeline_held_stored_cursor_BASE := pipeline_held
+pipeline_held_stored_cursor_SET := FAULT_HELD_STORED_CURSOR=1
+pipeline_replay_waits_for_config_BASE := pipeline_config
+pipeline_replay_waits_for_config_SET := FAULT_REPLAY_WAITS_FOR_CONFIG=1
 
 .PHONY: model model-faults clean $(RUNS) $(FAULTS)
 

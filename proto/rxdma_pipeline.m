@@ -1,4 +1,4 @@
--- Lookup pipeline of rxdma, one rule firing per core clock cycle
+-- Core pipeline of rxdma as built, one rule firing per core clock cycle
 
 const
   EXCHANGES: 3;
@@ -6,36 +6,35 @@ const
   WAYS: 2;
   BANKS: 3;
   TAGS: 2;
-  DATA_FRAMES: 4;
-  CONFIG_WRITES: 1;
+  DATA_FRAMES: 3;
+  CONFIG_WRITES: 0;
   ENTRIES: 4;
+  MAX_STEPS: 2;
   SPACING: 4;
-  LATENCY: 8;
   PREFETCH: 1;
 
   -- planted faults, all 0 for the real run
-  FAULT_NO_CURSOR_FORWARD: 0;
-  FAULT_NO_PARK_FORWARD: 0;
-  FAULT_NO_GENERATION: 0;
-  FAULT_WRITE_BACK_COLLIDES: 0;
-  FAULT_FORWARD_LOST_IN_STALL: 0;
-  FAULT_SPACING_IN_STALL: 0;
-  FAULT_REPLAY_BEHIND_CONFIG: 0;
-  FAULT_INTAKE_IGNORES_STALL: 0;
+  FAULT_NO_STALE_FIX: 0;
+  FAULT_NO_PARK_BEHIND: 0;
+  FAULT_TAG_WRITE_UNGUARDED: 0;
+  FAULT_NO_WALK_PIN: 0;
+  FAULT_NO_WRITE_BACK_MUX: 0;
+  FAULT_HELD_STORED_CURSOR: 0;
+  FAULT_REPLAY_WAITS_FOR_CONFIG: 0;
 
 type
   exchange_t: 0..EXCHANGES-1;
   line_t: 0..LINES-1;
   way_t: 0..WAYS-1;
-  pair_t: 0..1;
   bank_t: 0..BANKS-1;
+  rank_t: 0..BANKS-1;
   tag_t: 0..TAGS-1;
   entry_t: 0..ENTRIES-1;
-  step_t: 0..1;
+  step_t: 0..MAX_STEPS;
   count_t: 0..DATA_FRAMES;
   generation_t: 0..CONFIG_WRITES;
-  stage_t: 1..7;
-  age_t: 0..LATENCY+1;
+  stage_t: 1..6;
+  place_t: 0..1;
 
   context_t: record
     cursor: entry_t;
@@ -43,6 +42,7 @@ type
     in_error: boolean;
   end;
 
+  -- arrival-order translation, the outcome every frame is held to
   reference_t: record
     cursor: entry_t;
     ended: boolean;
@@ -51,9 +51,8 @@ type
     done: count_t;
   end;
 
-  kind_t: enum { KIND_LIVE, KIND_RESUME, KIND_REPLAY, KIND_CONFIG };
-  decision_t: enum { DECIDE_NONE, DECIDE_HIT, DECIDE_MISS, DECIDE_BEHIND, DECIDE_DROP };
-
+  -- first is the entry that holds the frame's first byte, steps the entry
+  -- boundaries that its payload crosses after it
   frame_t: record
     exchange: exchange_t;
     seq: count_t;
@@ -62,76 +61,151 @@ type
     steps: step_t;
   end;
 
-  -- stage 7 is the context write-back register (the translator's cursor register)
+  user_t: enum { USER_LIVE, USER_REPLAY, USER_SEEK, USER_ENTRY, USER_PREFETCH };
+
   slot_t: record
     valid: boolean;
-    kind: kind_t;
+    user: user_t;
     frame: frame_t;
-    bank: bank_t;
+    home: bank_t;
     context: context_t;
-    forward: boolean;
-    parked_ahead: boolean;
+    stale: boolean;
     line: line_t;
+    entry: entry_t;
     hit: boolean;
     way: way_t;
-    decision: decision_t;
-    age: age_t;
+    data: line_t;
+  end;
+
+  pipe_t: array [stage_t] of slot_t;
+  queue_t: array [place_t] of slot_t;
+
+  cursor_register_t: record
+    valid: boolean;
+    exchange: exchange_t;
+    context: context_t;
+  end;
+
+  walk_state_t: enum { WALK_IDLE, WALK_READ, WALK_CHECK, WALK_SLOT, WALK_RESULT,
+                       WALK_EMIT, WALK_WRITE_BACK, WALK_PARK };
+  walk_kind_t: enum { KIND_LIVE, KIND_REPLAY, KIND_HELD };
+
+  walk_t: record
+    state: walk_state_t;
+    kind: walk_kind_t;
+    frame: frame_t;
+    home: bank_t;
+    context: context_t;
+    fresh: context_t;
+    moved: step_t;
+    started: boolean;
+    holding: boolean;
+    way: way_t;
+    line: line_t;
+    data: line_t;
+    seek: boolean;
+    lookup_hit: boolean;
+    lookup_cursor: entry_t;
+    lookup_way: way_t;
+    lookup_data: line_t;
+    ran_past: boolean;
+    bank: bank_t;
+    behind: boolean;
+  end;
+
+  held_t: record
+    valid: boolean;
+    frame: frame_t;
+    context: context_t;
+    started: boolean;
+    for_line: boolean;
+    line: line_t;
+    installed: boolean;
+    way: way_t;
+    retry: boolean;
+  end;
+
+  record_state_t: enum { RECORD_FREE, RECORD_PARKING, RECORD_BEHIND, RECORD_WAITING,
+                         RECORD_READY, RECORD_REPLAYING, RECORD_CANCELLED };
+
+  park_t: record
+    state: record_state_t;
+    rank: rank_t;
+    frame: frame_t;
+    line: line_t;
+    linked: boolean;
+    installed: boolean;
+    way: way_t;
   end;
 
   cache_way_t: record
     valid: boolean;
     line: line_t;
-    data: array [pair_t] of line_t;
+    data: array [place_t] of line_t;
   end;
 
-  tag_entry_t: record
-    busy: boolean;
+  tag_state_t: enum { TAG_FREE, TAG_SENT, TAG_TAKEN };
+
+  fetch_t: record
+    state: tag_state_t;
     line: line_t;
   end;
 
-  fill_state_t: enum { FILL_IDLE, FILL_HELD, FILL_PAIR0, FILL_PAIR1, FILL_VALIDATE };
+  fill_state_t: enum { FILL_IDLE, FILL_ASK, FILL_WAIT, FILL_PROBE, FILL_CHOOSE,
+                       FILL_INVALIDATE, FILL_DATA0, FILL_DATA1, FILL_ASK_TAG,
+                       FILL_WAIT_TAG, FILL_VALIDATE, FILL_HELD };
 
   fill_t: record
     state: fill_state_t;
-    line: line_t;
+    tag: tag_t;
     way: way_t;
+    from_buffer: boolean;
   end;
 
-  park_state_t: enum { PARK_FREE, PARK_RESERVED, PARK_BEHIND, PARK_WAIT, PARK_REPLAY };
+  buffer_t: record
+    valid: boolean;
+    tag: tag_t;
+  end;
 
-  park_t: record
-    state: park_state_t;
-    frame: frame_t;
+  config_t: record
+    pending: boolean;
+    exchange: exchange_t;
+  end;
+
+  prefetch_t: record
+    valid: boolean;
     line: line_t;
   end;
 
-  stall_state_t: enum { STALL_NONE, STALL_LINE, STALL_BANK };
+  enter_t: enum { ENTER_NONE, ENTER_DATA, ENTER_CONFIG };
 
-  stalled_t: record
-    state: stall_state_t;
-    frame: frame_t;
-    line: line_t;
-  end;
-
-  pipe_t: array [stage_t] of slot_t;
-
-  tag_choice_t: 0..TAGS;
-
-  -- what enters cycle 1 this cycle
-  entry_kind_t: enum { ENTER_NONE, ENTER_DATA, ENTER_CONFIG, ENTER_REPLAY, ENTER_RESUME };
+  -- TAGS: no completion, TAGS+1: a held or buffered line tries its window again
+  fill_input_t: 0..TAGS+1;
 
 var
   pipe: pipe_t;
+  queue: queue_t;
+  queue_replay: slot_t;
   since: 1..SPACING;
   context: array [exchange_t] of context_t;
-  reference: array [exchange_t] of reference_t;
-  cache: array [way_t] of cache_way_t;
-  tags: array [tag_t] of tag_entry_t;
-  fill: fill_t;
+  write_back: cursor_register_t;
+  last: cursor_register_t;
+  walk: walk_t;
+  held: held_t;
   park: array [bank_t] of park_t;
-  stalled: stalled_t;
+  cache: array [way_t] of cache_way_t;
+  last_victim: way_t;
+  fetch: array [tag_t] of fetch_t;
+  fill: fill_t;
+  stall: boolean;
+  buffer: buffer_t;
+  prefetch: prefetch_t;
+  config: config_t;
+  reference: array [exchange_t] of reference_t;
   offered: count_t;
   configs: 0..CONFIG_WRITES;
+
+-- SGL layout: two entries a line, two lines an exchange, every line in one set
 
 function sgl_line(x: exchange_t; e: entry_t): line_t;
 begin
@@ -140,98 +214,125 @@ end;
 
 function resident(l: line_t): boolean;
 begin
-  for w: way_t do
-    if cache[w].valid then
-      if cache[w].line = l then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
+  return exists w: way_t do cache[w].valid & cache[w].line = l endexists;
 end;
 
 function requested(l: line_t): boolean;
 begin
+  return exists t: tag_t do fetch[t].state != TAG_FREE & fetch[t].line = l endexists;
+end;
+
+procedure request_line(l: line_t);
+begin
+  if requested(l) then
+    return;
+  endif;
   for t: tag_t do
-    if tags[t].busy then
-      if tags[t].line = l then
+    if fetch[t].state = TAG_FREE then
+      fetch[t].state := TAG_SENT;
+      fetch[t].line := l;
+      return;
+    endif;
+  endfor;
+end;
+
+-- pins, compared by way because every line falls in one set
+
+function pinned(w: way_t): boolean;
+begin
+  for s: stage_t do
+    if s >= 5 & pipe[s].valid then
+      if pipe[s].user != USER_ENTRY & pipe[s].hit & pipe[s].way = w then
         return true;
       endif;
     endif;
   endfor;
-  if fill.state != FILL_IDLE then
-    if fill.line = l then
+  for p: place_t do
+    if queue[p].valid then
+      if queue[p].hit & queue[p].way = w then
+        return true;
+      endif;
+    endif;
+  endfor;
+  if queue_replay.valid then
+    if queue_replay.hit & queue_replay.way = w then
       return true;
     endif;
   endif;
-  return false;
-end;
-
--- a waiting head, a replay not yet past its compare, or the stalled live frame
-function wanted(l: line_t): boolean;
-begin
-  if stalled.state = STALL_LINE then
-    if stalled.line = l then
+  if walk.state != WALK_IDLE & FAULT_NO_WALK_PIN = 0 then
+    if walk.holding & walk.way = w then
       return true;
     endif;
   endif;
   for b: bank_t do
-    if park[b].state = PARK_WAIT | park[b].state = PARK_REPLAY then
-      if !isundefined(park[b].line) then
-        if park[b].line = l then
-          return true;
-        endif;
-      endif;
-    endif;
-  endfor;
-  for s: stage_t do
-    if pipe[s].valid & s <= 4 & pipe[s].kind = KIND_RESUME then
-      if sgl_line(pipe[s].frame.exchange, pipe[s].frame.first) = l then
+    if park[b].state = RECORD_READY | park[b].state = RECORD_REPLAYING then
+      if park[b].installed & park[b].way = w then
         return true;
       endif;
     endif;
   endfor;
-  return false;
-end;
-
-function pinned(w: way_t): boolean;
-begin
-  if cache[w].valid then
-    return wanted(cache[w].line);
+  if held.valid & held.for_line then
+    if held.installed & held.way = w then
+      return true;
+    endif;
   endif;
   return false;
 end;
 
-function victim_ok(v: way_t): boolean;
+function victim_exists(): boolean;
 begin
-  if pinned(v) then
-    return false;
-  endif;
-  return !cache[v].valid | forall u: way_t do cache[u].valid endforall;
+  return exists w: way_t do !cache[w].valid | !pinned(w) endexists;
+end;
+
+-- parking records
+
+function occupied(b: bank_t): boolean;
+begin
+  return park[b].state != RECORD_FREE;
+end;
+
+function parked_count(): 0..BANKS;
+var n: 0..BANKS;
+begin
+  n := 0;
+  for b: bank_t do
+    if occupied(b) then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
 end;
 
 function free_bank_exists(): boolean;
 begin
-  return exists b: bank_t do park[b].state = PARK_FREE endexists;
+  return exists b: bank_t do !occupied(b) endexists;
 end;
 
-function free_bank(): bank_t;
+function lowest_free_bank(): bank_t;
 begin
   for b: bank_t do
-    if park[b].state = PARK_FREE then
+    if !occupied(b) then
       return b;
     endif;
   endfor;
   error "no parking bank free";
 end;
 
--- the oldest parked frame of its exchange
+function live_record(b: bank_t): boolean;
+begin
+  return occupied(b) & park[b].state != RECORD_CANCELLED;
+end;
+
+function has_parked(x: exchange_t): boolean;
+begin
+  return exists b: bank_t do live_record(b) & park[b].frame.exchange = x endexists;
+end;
+
 function is_head(b: bank_t): boolean;
 begin
-  for other: bank_t do
-    if other != b & park[other].state != PARK_FREE & park[other].state != PARK_RESERVED then
-      if park[other].frame.exchange = park[b].frame.exchange
-         & park[other].frame.seq < park[b].frame.seq then
+  for c: bank_t do
+    if c != b & live_record(c) then
+      if park[c].frame.exchange = park[b].frame.exchange & park[c].rank < park[b].rank then
         return false;
       endif;
     endif;
@@ -239,101 +340,46 @@ begin
   return true;
 end;
 
-function replay_ready(b: bank_t): boolean;
+function eligible(b: bank_t): boolean;
 begin
-  if !is_head(b) then
-    return false;
-  endif;
-  if FAULT_REPLAY_BEHIND_CONFIG = 0 then
-    for s: stage_t do
-      if pipe[s].valid then
-        if pipe[s].kind = KIND_CONFIG & pipe[s].frame.exchange = park[b].frame.exchange then
-          return false;
-        endif;
-      endif;
-    endfor;
-  endif;
-  if park[b].state = PARK_BEHIND then
-    return true;
-  endif;
-  if park[b].state = PARK_WAIT then
-    return resident(park[b].line);
-  endif;
-  return false;
+  return (park[b].state = RECORD_READY | park[b].state = RECORD_BEHIND) & is_head(b);
 end;
 
-function resume_ready(): boolean;
+function replay_in_flight(): boolean;
 begin
-  switch stalled.state
-  case STALL_LINE:
-    return resident(stalled.line);
-  case STALL_BANK:
-    return free_bank_exists();
-  else
-    return false;
-  endswitch;
+  return queue_replay.valid
+         | exists s: stage_t do pipe[s].valid & pipe[s].user = USER_REPLAY endexists;
 end;
 
-function can_complete(c: tag_choice_t): boolean;
+function replay_waits(): boolean;
 begin
-  if c = TAGS then
-    return true;
-  endif;
-  return tags[c].busy & fill.state = FILL_IDLE;
+  return replay_in_flight() | exists b: bank_t do eligible(b) endexists;
 end;
 
--- With no bank free, a live frame before its park decision may still stall,
--- and the intake must not put a frame behind it.
-function may_stall(): boolean;
+procedure allocate(b: bank_t; f: frame_t);
 begin
-  if FAULT_INTAKE_IGNORES_STALL = 1 | free_bank_exists() then
-    return false;
-  endif;
-  for s: stage_t do
-    if pipe[s].valid & s <= 4 then
-      if pipe[s].kind = KIND_LIVE | pipe[s].kind = KIND_RESUME then
-        return true;
+  undefine park[b];
+  park[b].state := RECORD_PARKING;
+  park[b].rank := parked_count() - 1;
+  park[b].frame := f;
+end;
+
+procedure release(b: bank_t);
+var r: rank_t;
+begin
+  r := park[b].rank;
+  undefine park[b];
+  park[b].state := RECORD_FREE;
+  for c: bank_t do
+    if occupied(c) then
+      if park[c].rank > r then
+        park[c].rank := park[c].rank - 1;
       endif;
     endif;
   endfor;
-  return false;
-end;
-
-function can_enter(enter: entry_kind_t; source: bank_t): boolean;
-begin
-  if enter = ENTER_NONE then
-    return true;
+  if held.valid then
+    held.retry := true;
   endif;
-  if since != SPACING | pipe[1].valid then
-    return false;
-  endif;
-  switch enter
-  case ENTER_DATA:
-    return offered < DATA_FRAMES & stalled.state = STALL_NONE & !may_stall();
-  case ENTER_CONFIG:
-    return configs < CONFIG_WRITES & stalled.state = STALL_NONE & !may_stall();
-  case ENTER_REPLAY:
-    if park[source].state = PARK_FREE | park[source].state = PARK_RESERVED then
-      return false;
-    endif;
-    return replay_ready(source);
-  case ENTER_RESUME:
-    return resume_ready();
-  else
-    return false;
-  endswitch;
-end;
-
-procedure clear_slot(s: stage_t);
-begin
-  undefine pipe[s];
-  pipe[s].valid := false;
-end;
-
-procedure clear_bank(b: bank_t);
-begin
-  undefine park[b];
-  park[b].state := PARK_FREE;
 end;
 
 procedure finish(f: frame_t);
@@ -342,219 +388,496 @@ begin
   reference[f.exchange].done := reference[f.exchange].done + 1;
 end;
 
-procedure request_line(l: line_t);
+procedure clear_walk();
 begin
-  for t: tag_t do
-    if !tags[t].busy then
-      tags[t].busy := true;
-      tags[t].line := l;
-      return;
-    endif;
-  endfor;
+  undefine walk;
+  walk.state := WALK_IDLE;
 end;
 
--- cycle 7: write the context back, park, finish or cancel
+procedure clear_slot(var s: slot_t);
+begin
+  undefine s;
+  s.valid := false;
+end;
 
-procedure write_back();
+-- translator
+
+procedure load_write_back(x: exchange_t; c: context_t);
+begin
+  write_back.valid := true;
+  write_back.exchange := x;
+  write_back.context := c;
+  last := write_back;
+end;
+
+procedure drop_frame();
+begin
+  finish(walk.frame);
+  if walk.kind = KIND_REPLAY then
+    release(walk.home);
+  endif;
+  clear_walk();
+end;
+
+procedure start_seek();
+begin
+  walk.holding := false;
+  undefine walk.way;
+  undefine walk.data;
+  walk.seek := true;
+  walk.line := sgl_line(walk.frame.exchange, walk.context.cursor);
+  walk.state := WALK_SLOT;
+end;
+
+-- the rest of the frame is parked from the current cursor
+procedure rest_of_frame();
+begin
+  walk.frame.first := walk.frame.first + walk.moved;
+  walk.frame.steps := walk.frame.steps - walk.moved;
+  walk.moved := 0;
+end;
+
+procedure hold_frame(for_line: boolean);
+begin
+  assert !held.valid "second held frame";
+  rest_of_frame();
+  undefine held;
+  held.valid := true;
+  held.frame := walk.frame;
+  held.context := walk.context;
+  held.started := walk.started;
+  held.for_line := for_line;
+  if for_line then
+    held.line := walk.line;
+    held.installed := false;
+  endif;
+  held.retry := false;
+  clear_walk();
+end;
+
+procedure park_rest(behind: boolean);
+begin
+  if walk.kind = KIND_REPLAY then
+    -- parks again in place, the bank keeps its beats
+    rest_of_frame();
+    walk.bank := walk.home;
+    walk.behind := false;
+    walk.state := WALK_PARK;
+  elsif free_bank_exists() then
+    rest_of_frame();
+    walk.bank := lowest_free_bank();
+    allocate(walk.bank, walk.frame);
+    walk.behind := behind;
+    walk.state := WALK_PARK;
+  else
+    hold_frame(!behind);
+  endif;
+end;
+
+-- activation checks, in the order of the design
+procedure check();
 var x: exchange_t;
-    f: frame_t;
-    b: bank_t;
 begin
-  f := pipe[7].frame;
-  x := f.exchange;
-  switch pipe[7].decision
-  case DECIDE_HIT:
-    assert context[x].generation = f.generation "older context written back over a newer one";
-    context[x] := pipe[7].context;
-    finish(f);
-    if pipe[7].kind = KIND_REPLAY then
-      b := pipe[7].bank;
-      assert park[b].state = PARK_REPLAY & park[b].frame.exchange = x & park[b].frame.seq = f.seq
-        "replay frees a bank it does not own";
-      clear_bank(b);
-    endif;
-
-  case DECIDE_DROP:
-    finish(f);
-    if pipe[7].kind = KIND_REPLAY then
-      b := pipe[7].bank;
-      assert park[b].state = PARK_REPLAY & park[b].frame.seq = f.seq "replay frees a bank it does not own";
-      clear_bank(b);
-    endif;
-
-  case DECIDE_MISS, DECIDE_BEHIND:
-    b := pipe[7].bank;
-    if pipe[7].kind = KIND_REPLAY then
-      assert park[b].state = PARK_REPLAY & park[b].frame.seq = f.seq "replay parks in a bank it does not own";
-    else
-      assert park[b].state = PARK_RESERVED & park[b].frame.seq = f.seq "frame parks in a bank it did not reserve";
-    endif;
-    park[b].frame := f;
-    if pipe[7].decision = DECIDE_MISS then
-      park[b].state := PARK_WAIT;
-      park[b].line := pipe[7].line;
-    else
-      park[b].state := PARK_BEHIND;
-      undefine park[b].line;
-    endif;
-
-  case DECIDE_NONE:
-    assert pipe[7].kind = KIND_CONFIG "frame reached write-back undecided";
-    for s: count_t do
-      for c: bank_t do
-        if park[c].state = PARK_BEHIND | park[c].state = PARK_WAIT then
-          if park[c].frame.exchange = x & park[c].frame.seq = s then
-            finish(park[c].frame);
-            clear_bank(c);
-          endif;
-        endif;
-      endfor;
-    endfor;
-    context[x] := pipe[7].context;
-  endswitch;
-  clear_slot(7);
+  x := walk.frame.exchange;
+  if walk.kind = KIND_REPLAY & walk.context.generation != walk.frame.generation then
+    drop_frame();
+  elsif walk.context.in_error then
+    drop_frame();
+  elsif walk.kind != KIND_REPLAY & has_parked(x) & FAULT_NO_PARK_BEHIND = 0 then
+    park_rest(true);
+  elsif walk.kind != KIND_HELD & walk.lookup_hit & walk.lookup_cursor = walk.context.cursor then
+    walk.holding := true;
+    walk.way := walk.lookup_way;
+    walk.data := walk.lookup_data;
+    walk.line := sgl_line(x, walk.context.cursor);
+    walk.state := WALK_EMIT;
+  else
+    start_seek();
+  endif;
 end;
 
--- cycle 4: tag compare, park decision and entry read
+procedure activate_slot(q: slot_t; kind: walk_kind_t);
+var x: exchange_t;
+begin
+  undefine walk;
+  x := q.frame.exchange;
+  walk.kind := kind;
+  walk.frame := q.frame;
+  if kind = KIND_REPLAY then
+    walk.home := q.home;
+  endif;
+  walk.moved := 0;
+  walk.started := false;
+  walk.holding := false;
+  walk.ran_past := false;
+  walk.lookup_hit := q.hit;
+  walk.lookup_cursor := q.context.cursor;
+  if q.hit then
+    walk.lookup_way := q.way;
+    walk.lookup_data := q.data;
+  endif;
+  if FAULT_NO_STALE_FIX = 1 then
+    walk.context := q.context;
+    check();
+  elsif last.valid & last.exchange = x then
+    walk.context := last.context;
+    check();
+  elsif q.stale then
+    walk.state := WALK_READ;
+  else
+    walk.context := q.context;
+    check();
+  endif;
+end;
 
-procedure decide();
-var f: frame_t;
+-- A waiting replay goes first, then a held frame that may retry, then the
+-- oldest live frame.
+procedure activate(var popped: boolean);
+begin
+  if queue_replay.valid then
+    activate_slot(queue_replay, KIND_REPLAY);
+    clear_slot(queue_replay);
+  elsif held.valid & held.retry & !replay_waits() then
+    undefine walk;
+    walk.kind := KIND_HELD;
+    walk.frame := held.frame;
+    walk.context := held.context;
+    walk.moved := 0;
+    walk.started := held.started;
+    walk.holding := false;
+    walk.ran_past := false;
+    walk.lookup_hit := false;
+    undefine held;
+    held.valid := false;
+    if last.valid & last.exchange = walk.frame.exchange then
+      walk.fresh := last.context;
+      walk.state := WALK_CHECK;
+    else
+      walk.state := WALK_READ;
+    endif;
+  elsif !held.valid & queue[0].valid then
+    activate_slot(queue[0], KIND_LIVE);
+    queue[0] := queue[1];
+    clear_slot(queue[1]);
+    popped := true;
+  endif;
+end;
+
+-- one word from the current entry, then the next entry or the write-back
+procedure emit();
+var x: exchange_t;
+    e: entry_t;
+begin
+  x := walk.frame.exchange;
+  e := walk.context.cursor;
+  assert reference[x].done = walk.frame.seq "frame translated ahead of an earlier frame of its exchange";
+  assert walk.context.generation = walk.frame.generation "frame translated with a context written after it";
+  assert e = walk.frame.first + walk.moved "frame translated from another entry than arrival order gives";
+  assert walk.data = sgl_line(x, e) "entry read from another line";
+  walk.started := true;
+
+  if PREFETCH = 1 & e % 2 = 1 & e != ENTRIES - 1 then
+    prefetch.valid := true;
+    prefetch.line := sgl_line(x, e + 1);
+  endif;
+
+  if walk.moved = walk.frame.steps then
+    walk.state := WALK_WRITE_BACK;
+  elsif e = ENTRIES - 1 then
+    walk.ran_past := true;
+    walk.state := WALK_WRITE_BACK;
+  else
+    walk.moved := walk.moved + 1;
+    walk.context.cursor := e + 1;
+    if e % 2 = 0 then
+      walk.seek := false;
+      walk.state := WALK_SLOT;
+    else
+      start_seek();
+    endif;
+  endif;
+end;
+
+-- write-back, park, slot results and activation; returns the exchange written back
+procedure translator(old_pipe: pipe_t; asked: boolean; wb_free: boolean; var wrote: boolean;
+                     var wrote_exchange: exchange_t; var slot: slot_t; var popped: boolean);
+var free: boolean;
     x: exchange_t;
-    e: entry_t;
+    r: slot_t;
+    f: frame_t;
 begin
-  f := pipe[4].frame;
-  x := f.exchange;
-  e := pipe[4].context.cursor;
+  free := false;
+  switch walk.state
+  case WALK_IDLE:
+    free := true;
 
-  if pipe[4].kind = KIND_CONFIG then
-    pipe[4].decision := DECIDE_NONE;
-    return;
-  endif;
-
-  if pipe[4].kind = KIND_REPLAY then
-    if (FAULT_NO_GENERATION = 0 & pipe[4].context.generation != f.generation)
-       | pipe[4].context.in_error then
-      pipe[4].decision := DECIDE_DROP;
-      return;
-    endif;
-  else
-    if pipe[4].parked_ahead then
-      pipe[4].decision := DECIDE_BEHIND;
-    elsif pipe[4].context.in_error then
-      pipe[4].decision := DECIDE_DROP;
-      return;
-    elsif pipe[4].hit then
-      pipe[4].decision := DECIDE_HIT;
-    else
-      pipe[4].decision := DECIDE_MISS;
-    endif;
-    if pipe[4].decision != DECIDE_HIT then
-      -- a live frame that must park and finds no bank stalls the intake
-      if free_bank_exists() then
-        pipe[4].bank := free_bank();
-        park[pipe[4].bank].state := PARK_RESERVED;
-        park[pipe[4].bank].frame := f;
+  case WALK_CHECK:
+    if walk.kind = KIND_HELD then
+      -- the exchange check uses the newest context. A frame that has not
+      -- started also takes its cursor, because replays of its exchange may
+      -- have moved it while the frame was held.
+      if !walk.started & FAULT_HELD_STORED_CURSOR = 0 then
+        walk.context := walk.fresh;
       else
-        stalled.frame := f;
-        if pipe[4].decision = DECIDE_MISS then
-          stalled.state := STALL_LINE;
-          stalled.line := pipe[4].line;
-        else
-          stalled.state := STALL_BANK;
-        endif;
-        clear_slot(4);
+        walk.context.generation := walk.fresh.generation;
+        walk.context.in_error := walk.fresh.in_error;
       endif;
-      return;
+    else
+      walk.context := walk.fresh;
     endif;
-  endif;
+    check();
 
-  if !pipe[4].hit then
-    pipe[4].decision := DECIDE_MISS;
-    return;
-  endif;
-
-  pipe[4].decision := DECIDE_HIT;
-  assert e = f.first "lookup reads a stale cursor";
-  assert pipe[4].context.generation = f.generation "frame translated with a context written after it";
-  assert cache[pipe[4].way].data[e % 2] = sgl_line(x, e) "entry read from another line";
-end;
-
--- cycle 6: the translator computes the new cursor
-
-procedure translate();
-var x: exchange_t;
-    e: entry_t;
-begin
-  x := pipe[6].frame.exchange;
-  if pipe[6].kind = KIND_CONFIG then
-    pipe[6].context.cursor := 0;
-    pipe[6].context.generation := pipe[6].context.generation + 1;
-    pipe[6].context.in_error := false;
-    return;
-  endif;
-  if pipe[6].decision != DECIDE_HIT then
-    return;
-  endif;
-
-  if pipe[6].kind = KIND_LIVE | pipe[6].kind = KIND_RESUME then
-    assert pipe[6].age <= LATENCY "hit reaches the translator late";
-  endif;
-
-  e := pipe[6].context.cursor;
-  if e % 2 = 1 & e != ENTRIES - 1 & PREFETCH = 1 then
-    if !resident(sgl_line(x, e + 1)) & !requested(sgl_line(x, e + 1)) then
-      request_line(sgl_line(x, e + 1));
+  case WALK_SLOT:
+    if !old_pipe[2].valid & !asked then
+      undefine slot;
+      slot.valid := true;
+      slot.line := walk.line;
+      slot.entry := walk.context.cursor;
+      if walk.seek then
+        slot.user := USER_SEEK;
+      else
+        slot.user := USER_ENTRY;
+        slot.way := walk.way;
+        slot.hit := true;
+      endif;
+      walk.state := WALK_RESULT;
     endif;
-  endif;
-  if e + pipe[6].frame.steps >= ENTRIES then
-    pipe[6].context.in_error := true;
+
+  case WALK_RESULT:
+    r := old_pipe[6];
+    if r.valid & (r.user = USER_SEEK | r.user = USER_ENTRY) then
+      if r.hit then
+        walk.holding := true;
+        walk.way := r.way;
+        walk.data := r.data;
+        walk.state := WALK_EMIT;
+      else
+        park_rest(false);
+      endif;
+    endif;
+
+  case WALK_EMIT:
+    emit();
+
+  case WALK_WRITE_BACK:
+    if wb_free then
+      x := walk.frame.exchange;
+      if walk.ran_past then
+        walk.context.in_error := true;
+      endif;
+      load_write_back(x, walk.context);
+      wrote := true;
+      wrote_exchange := x;
+      finish(walk.frame);
+      if walk.kind = KIND_REPLAY then
+        release(walk.home);
+      endif;
+      clear_walk();
+      free := true;
+    endif;
+
+  case WALK_PARK:
+    -- the beat is written this cycle. A partial park writes its resume point back.
+    if !walk.started | wb_free then
+      x := walk.frame.exchange;
+      if walk.started then
+        load_write_back(x, walk.context);
+        wrote := true;
+        wrote_exchange := x;
+      endif;
+      f := walk.frame;
+      park[walk.bank].frame := f;
+      park[walk.bank].linked := false;
+      park[walk.bank].installed := false;
+      undefine park[walk.bank].way;
+      if walk.behind then
+        park[walk.bank].state := RECORD_BEHIND;
+        undefine park[walk.bank].line;
+      else
+        park[walk.bank].state := RECORD_WAITING;
+        park[walk.bank].line := walk.line;
+      endif;
+      clear_walk();
+      free := true;
+    endif;
+
   else
-    pipe[6].context.cursor := e + pipe[6].frame.steps;
+  endswitch;
+
+  if free then
+    activate(popped);
   endif;
 end;
 
--- cycle 2: forwarding compare against the frames ahead
+-- line fill: window, victim, data, tag write
 
-procedure compare(ahead: pipe_t);
-var x: exchange_t;
-    found: boolean;
+procedure install(t: tag_t; w: way_t);
+var l: line_t;
 begin
-  x := pipe[2].frame.exchange;
-  found := false;
-  for s: stage_t do
-    if s > 2 & !found & ahead[s].valid then
-      if ahead[s].frame.exchange = x then
-        found := true;
-        assert s >= 6 "two frames of one exchange closer than the frame spacing";
-        if FAULT_NO_CURSOR_FORWARD = 0 then
-          if s = 6 then
-            pipe[2].forward := true;
-          else
-            pipe[2].context := ahead[7].context;
-          endif;
-        endif;
-        if FAULT_NO_PARK_FORWARD = 0 then
-          if ahead[s].decision = DECIDE_MISS | ahead[s].decision = DECIDE_BEHIND then
-            pipe[2].parked_ahead := true;
-          endif;
-        endif;
-      endif;
-    endif;
-  endfor;
+  l := fetch[t].line;
   for b: bank_t do
-    if park[b].state = PARK_BEHIND | park[b].state = PARK_WAIT then
-      if park[b].frame.exchange = x then
-        pipe[2].parked_ahead := true;
+    if park[b].state = RECORD_WAITING then
+      if park[b].linked & park[b].line = l then
+        park[b].state := RECORD_READY;
+        park[b].installed := true;
+        park[b].way := w;
       endif;
     endif;
   endfor;
+  if held.valid then
+    if held.for_line then
+      if held.line = l then
+        held.installed := true;
+        held.way := w;
+      endif;
+    endif;
+    held.retry := true;
+  endif;
+  undefine fetch[t];
+  fetch[t].state := TAG_FREE;
+end;
+
+function way_of(l: line_t): way_t;
+begin
+  for w: way_t do
+    if cache[w].valid & cache[w].line = l then
+      return w;
+    endif;
+  endfor;
+  error "line not resident";
+end;
+
+function choose_victim(): way_t;
+var pick: way_t;
+begin
+  for w: way_t do
+    if !cache[w].valid then
+      return w;
+    endif;
+  endfor;
+  pick := (last_victim + 1) % WAYS;
+  if pinned(pick) then
+    pick := last_victim;
+  endif;
+  return pick;
+end;
+
+-- The grant needs no lookup in cycles 1 or 2. Starts are already stalled, so
+-- none enters cycle 1 in the granting cycle.
+function grant(old_pipe: pipe_t): boolean;
+begin
+  return !old_pipe[1].valid & !old_pipe[2].valid;
+end;
+
+function reads_pair(s: slot_t; p: place_t): boolean;
+begin
+  if !s.valid | s.user = USER_PREFETCH then
+    return false;
+  endif;
+  return s.entry % 2 = p;
+end;
+
+procedure fill_cycle(old_pipe: pipe_t; var invalidate: boolean; var validate: boolean);
+var l: line_t;
+begin
+  switch fill.state
+  case FILL_ASK:
+    stall := true;
+    fill.state := FILL_WAIT;
+  case FILL_WAIT:
+    if grant(old_pipe) then
+      fill.state := FILL_PROBE;
+    endif;
+  case FILL_PROBE:
+    fill.state := FILL_CHOOSE;
+  case FILL_CHOOSE:
+    l := fetch[fill.tag].line;
+    if resident(l) then
+      install(fill.tag, way_of(l));
+      stall := false;
+      undefine fill;
+      fill.state := FILL_IDLE;
+    elsif victim_exists() then
+      fill.way := choose_victim();
+      last_victim := fill.way;
+      fill.state := FILL_INVALIDATE;
+    else
+      stall := false;
+      if !buffer.valid then
+        buffer.valid := true;
+        buffer.tag := fill.tag;
+        undefine fill;
+        fill.state := FILL_IDLE;
+      else
+        fill.state := FILL_HELD;
+      endif;
+    endif;
+  case FILL_INVALIDATE:
+    invalidate := true;
+    stall := false;
+    fill.state := FILL_DATA0;
+  case FILL_DATA0:
+    if !reads_pair(old_pipe[4], 0) then
+      cache[fill.way].data[0] := fetch[fill.tag].line;
+      fill.state := FILL_DATA1;
+    endif;
+  case FILL_DATA1:
+    if !reads_pair(old_pipe[4], 1) then
+      cache[fill.way].data[1] := fetch[fill.tag].line;
+      if FAULT_TAG_WRITE_UNGUARDED = 1 then
+        fill.state := FILL_VALIDATE;
+      else
+        fill.state := FILL_ASK_TAG;
+      endif;
+    endif;
+  case FILL_ASK_TAG:
+    stall := true;
+    fill.state := FILL_WAIT_TAG;
+  case FILL_WAIT_TAG:
+    if grant(old_pipe) then
+      fill.state := FILL_VALIDATE;
+    endif;
+  case FILL_VALIDATE:
+    validate := true;
+    stall := false;
+  else
+  endswitch;
+end;
+
+-- lookup stages
+
+procedure tag_compare(var s: slot_t);
+begin
+  s.hit := false;
+  undefine s.way;
+  for w: way_t do
+    if cache[w].valid & cache[w].line = s.line then
+      s.hit := true;
+      s.way := w;
+    endif;
+  endfor;
+end;
+
+procedure entry_read(var s: slot_t);
+begin
+  if s.user = USER_ENTRY then
+    assert cache[s.way].valid & cache[s.way].line = s.line "a line in use by a walk left its way";
+  endif;
+  if s.hit & s.user != USER_PREFETCH then
+    s.data := cache[s.way].data[s.entry % 2];
+    assert s.data = s.line "entry read from another line";
+  endif;
 end;
 
 procedure initialize();
 begin
   for s: stage_t do
-    clear_slot(s);
+    clear_slot(pipe[s]);
   endfor;
+  for p: place_t do
+    clear_slot(queue[p]);
+  endfor;
+  clear_slot(queue_replay);
   since := SPACING;
   for x: exchange_t do
     context[x].cursor := 0;
@@ -566,21 +889,35 @@ begin
     reference[x].arrived := 0;
     reference[x].done := 0;
   endfor;
+  undefine write_back;
+  write_back.valid := false;
+  undefine last;
+  last.valid := false;
+  clear_walk();
+  undefine held;
+  held.valid := false;
+  for b: bank_t do
+    undefine park[b];
+    park[b].state := RECORD_FREE;
+  endfor;
   for w: way_t do
     undefine cache[w];
     cache[w].valid := false;
   endfor;
+  last_victim := WAYS - 1;
   for t: tag_t do
-    undefine tags[t];
-    tags[t].busy := false;
+    undefine fetch[t];
+    fetch[t].state := TAG_FREE;
   endfor;
   undefine fill;
   fill.state := FILL_IDLE;
-  for b: bank_t do
-    clear_bank(b);
-  endfor;
-  undefine stalled;
-  stalled.state := STALL_NONE;
+  stall := false;
+  undefine buffer;
+  buffer.valid := false;
+  undefine prefetch;
+  prefetch.valid := false;
+  undefine config;
+  config.pending := false;
   offered := 0;
   configs := 0;
 end;
@@ -590,262 +927,412 @@ begin
   initialize();
 end;
 
--- One firing is one clock cycle. The parameters are the cycle's inputs: what
--- enters cycle 1, which outstanding read completes, and the victim way.
-procedure cycle(enter: entry_kind_t; x: exchange_t; steps: step_t; source: bank_t;
-                completes: tag_choice_t; victim: way_t);
-var take_victim: boolean;
-    tag_write: boolean;
-    stall: boolean;
-    ahead: pipe_t;
-    read_value: context_t;
-    pair: pair_t;
-    ram_read: boolean;
-    l: line_t;
+function live_in_flight(): 0..4;
+var n: 0..4;
 begin
-    -- fill and tag port
-    ahead := pipe;
-    take_victim := fill.state = FILL_HELD & victim_ok(victim);
-    tag_write := take_victim | fill.state = FILL_VALIDATE;
-    stall := tag_write & pipe[3].valid;
-
-    -- context RAM port: a read wins, the write-back waits in its register
-    ram_read := pipe[1].valid & !stall;
-    if ram_read then
-      read_value := context[pipe[1].frame.exchange];
+  n := 0;
+  for s: stage_t do
+    if pipe[s].valid & pipe[s].user = USER_LIVE then
+      n := n + 1;
     endif;
-    if pipe[7].valid then
-      if !ram_read | FAULT_WRITE_BACK_COLLIDES = 1 then
-        write_back();
-      endif;
+  endfor;
+  for p: place_t do
+    if queue[p].valid then
+      n := n + 1;
     endif;
-
-    -- cycles 6 and 5
-    if pipe[6].valid then
-      assert !pipe[7].valid "write-back register still full";
-      translate();
-      pipe[7] := pipe[6];
-      clear_slot(6);
-    endif;
-    if pipe[5].valid then
-      pipe[6] := pipe[5];
-      clear_slot(5);
-    endif;
-
-    -- cycle 4
-    if pipe[4].valid then
-      decide();
-      if pipe[4].valid then
-        pipe[5] := pipe[4];
-        clear_slot(4);
-      endif;
-    endif;
-
-    -- The forwarded cursor is taken in the first cycle in cycle 3 even when
-    -- the stage holds for a tag write, because the write-back register moves on.
-    if pipe[3].valid & pipe[3].forward & FAULT_FORWARD_LOST_IN_STALL = 0 then
-      pipe[3].context := ahead[7].context;
-      pipe[3].forward := false;
-    endif;
-
-    -- cycles 3, 2 and 1 hold while a fill writes the tags
-    if !stall then
-      if pipe[3].valid then
-        if pipe[3].forward then
-          pipe[3].context := ahead[7].context;
-          pipe[3].forward := false;
-        endif;
-        l := sgl_line(pipe[3].frame.exchange, pipe[3].context.cursor);
-        pipe[3].line := l;
-        pipe[3].hit := false;
-        for w: way_t do
-          if cache[w].valid then
-            if cache[w].line = l then
-              pipe[3].hit := true;
-              pipe[3].way := w;
-            endif;
-          endif;
-        endfor;
-        pipe[4] := pipe[3];
-        clear_slot(3);
-      endif;
-      if pipe[2].valid then
-        compare(ahead);
-        pipe[3] := pipe[2];
-        clear_slot(2);
-      endif;
-      if pipe[1].valid then
-        pipe[2] := pipe[1];
-        pipe[2].context := read_value;
-        clear_slot(1);
-      endif;
-    endif;
-    for s: stage_t do
-      if pipe[s].valid & s <= 6 then
-        if pipe[s].age <= LATENCY then
-          pipe[s].age := pipe[s].age + 1;
-        endif;
-      endif;
-    endfor;
-
-    -- line fill
-    switch fill.state
-    case FILL_HELD:
-      if take_victim then
-        cache[victim].valid := false;
-        undefine cache[victim].line;
-        fill.way := victim;
-        fill.state := FILL_PAIR0;
-      endif;
-    case FILL_PAIR0, FILL_PAIR1:
-      -- an entry read in cycle 4 wins its bank pair
-      if fill.state = FILL_PAIR0 then
-        pair := 0;
-      else
-        pair := 1;
-      endif;
-      if !(pipe[5].valid & pipe[5].decision = DECIDE_HIT & pipe[5].context.cursor % 2 = pair) then
-        if fill.state = FILL_PAIR0 then
-          cache[fill.way].data[0] := fill.line;
-          fill.state := FILL_PAIR1;
-        else
-          cache[fill.way].data[1] := fill.line;
-          fill.state := FILL_VALIDATE;
-        endif;
-      endif;
-    case FILL_VALIDATE:
-      cache[fill.way].valid := true;
-      cache[fill.way].line := fill.line;
-      undefine fill;
-      fill.state := FILL_IDLE;
-    endswitch;
-
-    if completes != TAGS then
-      fill.state := FILL_HELD;
-      fill.line := tags[completes].line;
-      tags[completes].busy := false;
-      undefine tags[completes].line;
-    endif;
-
-    -- demand reads
-    for m: line_t do
-      if wanted(m) & !resident(m) & !requested(m) then
-        request_line(m);
-      endif;
-    endfor;
-
-    -- cycle 1
-    if enter != ENTER_NONE then
-      since := 1;
-      pipe[1].valid := true;
-      pipe[1].forward := false;
-      pipe[1].parked_ahead := false;
-      pipe[1].decision := DECIDE_NONE;
-      pipe[1].age := 1;
-      switch enter
-      case ENTER_DATA:
-        offered := offered + 1;
-        pipe[1].kind := KIND_LIVE;
-        pipe[1].frame.exchange := x;
-        pipe[1].frame.seq := reference[x].arrived;
-        pipe[1].frame.generation := reference[x].generation;
-        pipe[1].frame.first := reference[x].cursor;
-        pipe[1].frame.steps := steps;
-        reference[x].arrived := reference[x].arrived + 1;
-        if !reference[x].ended then
-          if reference[x].cursor + steps >= ENTRIES then
-            reference[x].ended := true;
-          else
-            reference[x].cursor := reference[x].cursor + steps;
-          endif;
-        endif;
-      case ENTER_CONFIG:
-        configs := configs + 1;
-        pipe[1].kind := KIND_CONFIG;
-        pipe[1].frame.exchange := x;
-        pipe[1].frame.seq := 0;
-        pipe[1].frame.generation := reference[x].generation;
-        pipe[1].frame.first := 0;
-        pipe[1].frame.steps := 0;
-        reference[x].cursor := 0;
-        reference[x].ended := false;
-        reference[x].generation := reference[x].generation + 1;
-      case ENTER_REPLAY:
-        pipe[1].kind := KIND_REPLAY;
-        pipe[1].frame := park[source].frame;
-        pipe[1].bank := source;
-        park[source].state := PARK_REPLAY;
-      case ENTER_RESUME:
-        pipe[1].kind := KIND_RESUME;
-        pipe[1].frame := stalled.frame;
-        undefine stalled;
-        stalled.state := STALL_NONE;
-      endswitch;
-    elsif since < SPACING & (!stall | FAULT_SPACING_IN_STALL = 1) then
-      -- the spacing counts cycles in which cycle 3 moved
-      since := since + 1;
-    endif;
-  end;
-
-function inputs_ok(completes: tag_choice_t; victim: way_t): boolean;
-begin
-  if !can_complete(completes) then
-    return false;
-  endif;
-  if fill.state != FILL_HELD then
-    return victim = 0;
-  endif;
-  return victim_ok(victim) | !(exists v: way_t do victim_ok(v) endexists);
+  endfor;
+  return n;
 end;
 
-ruleset completes: tag_choice_t; victim: way_t do
+function pipeline_empty(): boolean;
+begin
+  return (forall s: stage_t do !pipe[s].valid endforall)
+         & !queue[0].valid & !queue_replay.valid & walk.state = WALK_IDLE
+         & !held.valid & !write_back.valid;
+end;
+
+function window_asked(): boolean;
+begin
+  return fill.state = FILL_ASK | fill.state = FILL_WAIT | fill.state = FILL_PROBE
+         | fill.state = FILL_CHOOSE | fill.state = FILL_INVALIDATE | fill.state = FILL_ASK_TAG
+         | fill.state = FILL_WAIT_TAG | fill.state = FILL_VALIDATE;
+end;
+
+function retry_ok(): boolean;
+var t: tag_t;
+begin
+  if fill.state = FILL_HELD then
+    t := fill.tag;
+  elsif fill.state = FILL_IDLE & buffer.valid then
+    t := buffer.tag;
+  else
+    return false;
+  endif;
+  return resident(fetch[t].line) | victim_exists();
+end;
+
+function inputs_ok(input: fill_input_t): boolean;
+begin
+  if input = TAGS then
+    return true;
+  elsif input = TAGS + 1 then
+    return retry_ok();
+  else
+    return fill.state = FILL_IDLE & fetch[input].state = TAG_SENT;
+  endif;
+end;
+
+-- One firing is one clock cycle. The parameters are the cycle's inputs: a last
+-- header beat or a configuration frame, and what the fill engine receives.
+procedure cycle(enter: enter_t; x: exchange_t; steps: step_t; input: fill_input_t);
+var old_pipe: pipe_t;
+    old_last: cursor_register_t;
+    old_write_back: cursor_register_t;
+    old_fill: fill_state_t;
+    tag_accesses: 0..3;
+    read_value: context_t;
+    wb_free: boolean;
+    wrote: boolean;
+    wrote_exchange: exchange_t;
+    slot: slot_t;
+    popped: boolean;
+    invalidate: boolean;
+    validate: boolean;
+    live_start: boolean;
+    replay_start: boolean;
+    source: bank_t;
+    found: boolean;
+    c: context_t;
+    s: slot_t;
+    asked: boolean;
+    live_before: 0..4;
+    config_go: boolean;
+begin
+  old_pipe := pipe;
+  asked := window_asked();
+  live_before := live_in_flight();
+
+  -- the oldest ready record, if the replay place is free
+  replay_start := false;
+  -- A waiting configuration frame holds off live frames only. Replays go on,
+  -- because a held frame may be waiting for one.
+  if since = SPACING & !stall & !replay_in_flight()
+     & (!config.pending | FAULT_REPLAY_WAITS_FOR_CONFIG = 0) then
+    for b: bank_t do
+      if eligible(b) & !replay_start then
+        if forall c2: bank_t do (c2 = b | !eligible(c2) | park[c2].rank > park[b].rank) endforall then
+          replay_start := true;
+          source := b;
+        endif;
+      endif;
+    endfor;
+  endif;
+  config_go := config.pending & pipeline_empty() & !replay_in_flight() & !replay_start;
+  old_last := last;
+  old_write_back := write_back;
+  old_fill := fill.state;
+
+  -- tag RAM, one access a cycle
+  tag_accesses := 0;
+  if old_pipe[3].valid & old_pipe[3].user != USER_ENTRY then
+    tag_accesses := tag_accesses + 1;
+  endif;
+  if old_fill = FILL_PROBE | old_fill = FILL_INVALIDATE | old_fill = FILL_VALIDATE then
+    tag_accesses := tag_accesses + 1;
+  endif;
+  assert tag_accesses <= 1 "two accesses to the tag RAM in one cycle";
+
+  -- context RAM: lookup read, then the write-back register, then a translator read
+  wb_free := !write_back.valid;
+  if old_pipe[1].valid then
+    read_value := context[old_pipe[1].frame.exchange];
+  elsif write_back.valid then
+    context[write_back.exchange] := write_back.context;
+    undefine write_back;
+    write_back.valid := false;
+    wb_free := true;
+  elsif walk.state = WALK_READ then
+    walk.fresh := context[walk.frame.exchange];
+    walk.state := WALK_CHECK;
+  endif;
+
+  -- fill decisions see the pins of this cycle
+  invalidate := false;
+  validate := false;
+  fill_cycle(old_pipe, invalidate, validate);
+
+  -- translator
+  wrote := false;
+  popped := false;
+  undefine wrote_exchange;
+  clear_slot(slot);
+  translator(old_pipe, asked, wb_free, wrote, wrote_exchange, slot, popped);
+
+  -- cycle 6 into the frame queue
+  s := old_pipe[6];
+  if s.valid then
+    if s.user = USER_LIVE then
+      if queue[0].valid then
+        assert !queue[1].valid "frame queue full when a hit arrives";
+        queue[1] := s;
+      else
+        queue[0] := s;
+      endif;
+    elsif s.user = USER_REPLAY then
+      assert !queue_replay.valid "replay place full when a replay arrives";
+      queue_replay := s;
+    endif;
+  endif;
+
+  -- cycles 5 and 4
+  pipe[6] := old_pipe[5];
+  s := old_pipe[4];
+  if s.valid then
+    entry_read(s);
+    if !s.hit then
+      request_line(s.line);
+    endif;
+  endif;
+  pipe[5] := s;
+
+  -- cycle 3: forwarded cursor and tag read
+  s := old_pipe[3];
+  if s.valid then
+    if s.user = USER_LIVE | s.user = USER_REPLAY then
+      if old_last.valid & old_last.exchange = s.frame.exchange then
+        s.context := old_last.context;
+      endif;
+      s.entry := s.context.cursor;
+      s.line := sgl_line(s.frame.exchange, s.entry);
+    endif;
+    if s.user != USER_ENTRY then
+      tag_compare(s);
+    endif;
+  endif;
+  pipe[4] := s;
+
+  -- cycle 2: the pending write-back replaces the RAM data
+  s := old_pipe[2];
+  if s.valid then
+    if old_write_back.valid & FAULT_NO_WRITE_BACK_MUX = 0 then
+      if old_write_back.exchange = s.frame.exchange then
+        s.context := old_write_back.context;
+      endif;
+    endif;
+    pipe[3] := s;
+  elsif slot.valid then
+    pipe[3] := slot;
+  elsif prefetch.valid & !asked then
+    undefine s;
+    s.valid := true;
+    s.user := USER_PREFETCH;
+    s.line := prefetch.line;
+    pipe[3] := s;
+    undefine prefetch;
+    prefetch.valid := false;
+  else
+    clear_slot(pipe[3]);
+  endif;
+
+  s := old_pipe[1];
+  if s.valid then
+    s.context := read_value;
+  endif;
+  pipe[2] := s;
+  clear_slot(pipe[1]);
+
+  -- a write-back taken after a frame's cycle 2 makes its lookup stale
+  if wrote then
+    for t: stage_t do
+      if t >= 4 & pipe[t].valid then
+        if (pipe[t].user = USER_LIVE | pipe[t].user = USER_REPLAY)
+           & pipe[t].frame.exchange = wrote_exchange then
+          pipe[t].stale := true;
+        endif;
+      endif;
+    endfor;
+    for p: place_t do
+      if queue[p].valid then
+        if queue[p].frame.exchange = wrote_exchange then
+          queue[p].stale := true;
+        endif;
+      endif;
+    endfor;
+    if queue_replay.valid then
+      if queue_replay.frame.exchange = wrote_exchange then
+        queue_replay.stale := true;
+      endif;
+    endif;
+  endif;
+
+  -- tag and cache writes of the fill
+  if invalidate then
+    cache[fill.way].valid := false;
+    undefine cache[fill.way].line;
+  endif;
+  if validate then
+    cache[fill.way].valid := true;
+    cache[fill.way].line := fetch[fill.tag].line;
+    install(fill.tag, fill.way);
+    undefine fill;
+    fill.state := FILL_IDLE;
+  endif;
+
+  -- parking unit: cancels, then fetch requests of records
+  found := false;
+  for b: bank_t do
+    if !found & park[b].state = RECORD_CANCELLED then
+      release(b);
+      found := true;
+    endif;
+  endfor;
+  for b: bank_t do
+    if park[b].state = RECORD_WAITING & !park[b].linked then
+      if requested(park[b].line) then
+        park[b].linked := true;
+      elsif exists t: tag_t do fetch[t].state = TAG_FREE endexists then
+        request_line(park[b].line);
+        park[b].linked := true;
+      endif;
+    endif;
+  endfor;
+
+  -- completions into the fill engine
+  if input < TAGS then
+    fetch[input].state := TAG_TAKEN;
+    fill.state := FILL_ASK;
+    fill.tag := input;
+    fill.from_buffer := false;
+  elsif input = TAGS + 1 then
+    if fill.state = FILL_IDLE then
+      fill.tag := buffer.tag;
+      fill.from_buffer := true;
+      undefine buffer;
+      buffer.valid := false;
+    endif;
+    fill.state := FILL_ASK;
+  endif;
+
+  -- context write, once the pipeline is empty
+  if config_go then
+    c := context[config.exchange];
+    c.cursor := 0;
+    c.generation := c.generation + 1;
+    c.in_error := false;
+    load_write_back(config.exchange, c);
+    undefine last;
+    last.valid := false;
+    for b: bank_t do
+      if live_record(b) & park[b].frame.exchange = config.exchange then
+        park[b].state := RECORD_CANCELLED;
+        reference[config.exchange].done := reference[config.exchange].done + 1;
+      endif;
+    endfor;
+    reference[config.exchange].cursor := 0;
+    reference[config.exchange].ended := false;
+    reference[config.exchange].generation := reference[config.exchange].generation + 1;
+    undefine config;
+    config.pending := false;
+  endif;
+
+  -- starts: a live frame when the intake may take it, else the oldest ready replay
+  live_start := false;
+  if enter = ENTER_DATA then
+    if popped then
+      live_start := live_before <= 2;
+    else
+      live_start := live_before <= 1;
+    endif;
+  endif;
+
+  if live_start then
+    pipe[1].valid := true;
+    pipe[1].user := USER_LIVE;
+    pipe[1].stale := false;
+    pipe[1].frame.exchange := x;
+    pipe[1].frame.seq := reference[x].arrived;
+    pipe[1].frame.generation := reference[x].generation;
+    pipe[1].frame.first := reference[x].cursor;
+    pipe[1].frame.steps := steps;
+    reference[x].arrived := reference[x].arrived + 1;
+    offered := offered + 1;
+    if !reference[x].ended then
+      if reference[x].cursor + steps >= ENTRIES then
+        reference[x].ended := true;
+        reference[x].cursor := ENTRIES - 1;
+      else
+        reference[x].cursor := reference[x].cursor + steps;
+      endif;
+    endif;
+  elsif replay_start then
+    pipe[1].valid := true;
+    pipe[1].user := USER_REPLAY;
+    pipe[1].stale := false;
+    pipe[1].frame := park[source].frame;
+    pipe[1].home := source;
+    park[source].state := RECORD_REPLAYING;
+  endif;
+  if live_start | replay_start then
+    since := 1;
+  elsif since < SPACING then
+    since := since + 1;
+  endif;
+
+  if enter = ENTER_CONFIG then
+    config.pending := true;
+    config.exchange := x;
+    configs := configs + 1;
+  endif;
+end;
+
+-- Conditions of the intake that the state before the cycle settles. The
+-- queue count is finished in the cycle, where a frame that leaves the queue
+-- does not count.
+function intake_ready(enter: enter_t): boolean;
+begin
+  switch enter
+  case ENTER_NONE:
+    return true;
+  case ENTER_CONFIG:
+    return configs < CONFIG_WRITES & !config.pending;
+  case ENTER_DATA:
+    return offered < DATA_FRAMES & !config.pending & since = SPACING & !stall
+           & !replay_waits() & !held.valid & parked_count() < BANKS & live_in_flight() <= 2;
+  endswitch;
+end;
+
+ruleset input: fill_input_t do
   rule "cycle"
-    inputs_ok(completes, victim)
+    inputs_ok(input)
   ==>
   begin
-    cycle(ENTER_NONE, 0, 0, 0, completes, victim);
-  end;
-
-  rule "resumed frame enters"
-    inputs_ok(completes, victim) & can_enter(ENTER_RESUME, 0)
-  ==>
-  begin
-    cycle(ENTER_RESUME, 0, 0, 0, completes, victim);
+    cycle(ENTER_NONE, 0, 0, input);
   end;
 endruleset;
 
-ruleset x: exchange_t; steps: step_t; completes: tag_choice_t; victim: way_t do
-  rule "data frame enters"
-    inputs_ok(completes, victim) & can_enter(ENTER_DATA, 0)
+ruleset x: exchange_t; steps: step_t; input: fill_input_t do
+  rule "last header beat"
+    inputs_ok(input) & intake_ready(ENTER_DATA)
   ==>
   begin
-    cycle(ENTER_DATA, x, steps, 0, completes, victim);
+    cycle(ENTER_DATA, x, steps, input);
   end;
 endruleset;
 
-ruleset x: exchange_t; completes: tag_choice_t; victim: way_t do
-  rule "context write enters"
-    inputs_ok(completes, victim) & can_enter(ENTER_CONFIG, 0)
+ruleset x: exchange_t; input: fill_input_t do
+  rule "context write"
+    inputs_ok(input) & intake_ready(ENTER_CONFIG)
   ==>
   begin
-    cycle(ENTER_CONFIG, x, 0, 0, completes, victim);
-  end;
-endruleset;
-
-ruleset source: bank_t; completes: tag_choice_t; victim: way_t do
-  rule "replay enters"
-    inputs_ok(completes, victim) & can_enter(ENTER_REPLAY, source)
-  ==>
-  begin
-    cycle(ENTER_REPLAY, 0, 0, source, completes, victim);
+    cycle(ENTER_CONFIG, x, 0, input);
   end;
 endruleset;
 
 rule "all frames done"
-  offered = DATA_FRAMES & stalled.state = STALL_NONE & fill.state = FILL_IDLE
-  & (forall s: stage_t do !pipe[s].valid endforall)
-  & (forall b: bank_t do park[b].state = PARK_FREE endforall)
-  & (forall t: tag_t do !tags[t].busy endforall)
+  offered = DATA_FRAMES & configs = CONFIG_WRITES & !config.pending & pipeline_empty()
+  & fill.state = FILL_IDLE & !buffer.valid & !prefetch.valid
+  & (forall b: bank_t do park[b].state = RECORD_FREE endforall)
+  & (forall t: tag_t do fetch[t].state = TAG_FREE endforall)
 ==>
 begin
   for x: exchange_t do
@@ -859,11 +1346,13 @@ end;
 
 invariant "a parking bank holds one frame"
   forall b1: bank_t do forall b2: bank_t do
-    (b1 != b2 & park[b1].state != PARK_FREE & park[b2].state != PARK_FREE)
+    (b1 != b2 & live_record(b1) & live_record(b2))
     -> !(park[b1].frame.exchange = park[b2].frame.exchange & park[b1].frame.seq = park[b2].frame.seq)
   endforall endforall;
 
 invariant "a waiting frame is the oldest of its exchange"
   forall b: bank_t do
-    (park[b].state = PARK_WAIT | park[b].state = PARK_REPLAY) -> is_head(b)
+    (park[b].state = RECORD_WAITING | park[b].state = RECORD_READY | park[b].state = RECORD_REPLAYING)
+    -> is_head(b)
   endforall;
+

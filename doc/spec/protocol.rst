@@ -171,11 +171,11 @@ generation number.
 Lookup pipeline
 ~~~~~~~~~~~~~~~
 
-The pipeline is the one of the architecture, counted from the cycle that
-captures the last header beat (cycle 0). Stage 7 is the context write-back
-register, which is also the translator's cursor register. Replays, a stalled
-live frame that resumes, and context writes go through the same stages as
-live frames, so they are ordered with them.
+The rules below are those of the core pipeline as designed (core pipeline
+specification, sections Lookup pipeline, Translator and SGL cache). Its
+lookup never waits after cycle 0. Races that the architecture settled with
+holds and cycle-2 forwards are instead caught when a frame leaves the
+translator's frame queue (activation), which takes frames in arrival order.
 
 .. list-table::
    :header-rows: 1
@@ -183,108 +183,121 @@ live frames, so they are ordered with them.
 
    * - Cycle
      - Work
+   * - 0
+     - Last header beat taken, lookup start
    * - 1
-     - Context RAM address
+     - Context RAM read
    * - 2
-     - Context read data registered, forwarding compare against cycles 3 to 7
+     - Context data registered, replaced by the pending write-back of the
+       same exchange
    * - 3
-     - Forwarded context selected, tag RAM address
+     - Replaced by the translator's last cursor of the same exchange, tag RAM
+       read
    * - 4
-     - Tag compare, way select, park decision, bank reserved for a park, entry read
+     - Tag compare, entry read
    * - 5
-     - Entry registered
+     - Entry registered, line request on a miss
    * - 6
-     - Entry delivered to the translator, new cursor computed, prefetch decided
-   * - 7
-     - Context and parked-frame table written
+     - Frame written into the frame queue (two live places, one replay place)
 
-R16. Frames enter cycle 1 at least four cycles apart. The spacing is counted
-in cycles in which cycle 3 moved, so it holds while cycle 3 waits for a tag
-write.
+R16. Lookups, live and replays alike, start at least four cycles apart, and
+no stage after cycle 0 ever waits. A replay starts only in a cycle without a
+live start, while its queue place is free and no other replay is in cycles 1
+to 6.
 
 R17. The context RAM is read in cycle 1 and written from the write-back
-register. When both fall in one cycle, the read goes first and the write-back
-waits one cycle in its register.
+register in the first cycle without that read. A translator read for a stale
+frame takes a cycle with neither. The translator waits to write back while the
+register is full.
 
-R18. The compare in cycle 2 looks for the youngest frame of the same exchange
-in cycles 3 to 7 (only cycles 6 and 7 can hold one, by R16). A match in cycle 6
-selects the cursor register in cycle 3. A match in cycle 7 takes the waiting
-write-back's context in cycle 2. The whole context is forwarded: cursor,
-generation and error mark.
+R18. The whole context is forwarded twice: the pending write-back replaces the
+RAM data in cycle 2, and the last cursor replaces it in cycle 3.
 
-R19. The forwarded context is registered in the first cycle that the frame
-spends in cycle 3, also when the stage holds for a tag write.
+R19. A write-back of the same exchange taken after a frame's cycle 2, or while
+it waits in the queue, marks its lookup stale. At activation the frame takes
+the last cursor when the exchange matches, reads the context again when it is
+stale, and otherwise keeps its lookup's context. The queued entry is used only
+when the lookup hit on that same cursor, else the translator seeks. For
+example, frame N of X walks from entry 0 into entry 1 and writes back after
+N+1 of X has passed cycle 3. N+1 carries cursor 0, takes cursor 1 from the
+last cursor at activation and seeks entry 1.
 
-R20. The compare also forwards the park decision. A frame parks behind when
-the matched frame decided to park in cycle 4 (a miss, or parked behind), or
-when the parked-frame table holds a waiting or parked-behind frame of its
-exchange. A replay on its way through the pipeline does not count as parked.
+R20. The park decision is taken at activation. A live frame whose exchange
+has a parked frame that is not cancelled parks behind it as a whole frame,
+whatever its lookup found, or is held when no bank is free. A replay never
+parks behind.
 
-R21. The tag RAM has one access a cycle. The fill's two tag writes (victim
-invalidation and the new tag) take it, and a frame in cycle 3 holds, with the
-frames in cycles 1 and 2 behind it. Two fills can hold one frame for at most
-two cycles, so a hit still reaches the translator by cycle 8.
+R21. A fill's tag accesses are windows that stall lookup starts. A window is
+granted once no lookup is in cycles 1 or 2 and none starts. The probe reads
+the tags at the end of G+1, the victim is chosen in G+2 from the pins seen in
+that cycle, and the invalidation is written at the end of G+3. The tag write
+that makes the line valid is a window of its own after the last data write.
+Translator and prefetch probes take only free cycle-3 slots and wait while a
+window is asked for. The tag RAM therefore has one access a cycle.
 
 R22. An entry read in cycle 4 wins its bank pair over a fill write (revision
 A0), and the fill writes that pair in a later cycle.
 
-R23. A park decision in cycle 4 reserves a bank. The parked-frame table entry
-is written in cycle 7. A live frame that must park and finds no bank leaves
-the pipeline into the resume register (R3). It enters cycle 1 again, ahead
-of the intake, once its line is resident or, if it waits to park behind, once
-a bank is free.
+R23. A live frame that must park while no bank is free is held: its resume
+point goes into the hold register and the intake stops. It tries again after
+a line is installed or a record is freed, when no replay waits. It reads its
+context again (or takes the last cursor), and a frame that has not yet placed
+a byte also takes that context's cursor, because replays of its exchange may
+have moved it while it was held. A frame held in mid-walk continues from its
+stored cursor.
 
 R24. Only frames that were translated, in whole or in part (R4), and context
-writes write the context back. A frame that parks at its lookup or is dropped
-leaves the context unchanged, so it cannot overwrite the error mark of a
-failed line read. That mark is written through the write-back register in a
-cycle without a write-back, and the cycle-2 compare covers it while it waits.
+writes write the context back. A frame that parks whole or is dropped leaves
+the context unchanged.
 
-R25. A replay of an exchange is not granted while a context write of that
-exchange is in cycles 1 to 7. A replay granted earlier is ahead of the write
-and finishes before it.
+R25. A context write runs only when the pipeline is empty: no lookup in
+flight, the queue empty, the translator idle with no held frame, the
+write-back register empty and no replay starting. It marks every record of its
+exchange cancelled at once, and a cancelled record never replays.
 
-R26. While no parking bank is free, the intake takes no frame into cycle 1
-as long as a live frame (or a resumed one) is in cycles 1 to 4, because that
-frame may still stall in cycle 4. Nothing of the stream then gets past a
-stalled live frame.
+R26. The intake takes a last header beat only when at most one live frame is
+in cycles 1 to 6 or in the queue (one that leaves the queue in that cycle does
+not count), no replay waits and no frame is held, fewer than all banks are
+parked, lookups are not stalled and no configuration operation is pending. A
+hit then always enters the queue in cycle 6, so the latency bound of 8 cycles
+holds without exception.
 
 Walks over several entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The next frame of an exchange needs the final cursor of the frame before it
-in its cycle 3. When that frame's walk crosses into further entries, its final
-cursor can be known later than its cycle 6. In that case the next frame holds
-in cycle 3, with the stages behind it, until the cursor register holds the
-final cursor. This hold is not in the architecture's table. It only arises
-when a frame's payload spans more entries than the frame has payload beats
-(entries of a few bytes), but then it delays a hit past cycle 8, so the
-latency assertion cannot stay unconditional unless the intake learns of such
-a walk before it takes the next last header beat. It cannot today, because
-the entries of the frame ahead are read after that beat. This point is open.
-Neither model covers it, because the pipeline model gives every frame a single
-entry read.
+A frame whose payload spans more entries than it has payload beats (entries of
+a few bytes) finishes its walk late, after the next frame of its exchange has
+read the context. The next frame does not wait for it. Its stale cursor is
+caught at activation (R19) and it seeks the right entry, which costs a
+cycle-3 slot and three cycles. The pipeline model checks this case with
+one-beat frames that cross up to two entries.
 
 Model checking
 --------------
 
 Two models were written in Murphi and checked with Rumur. The message model
 takes every unit as a process that acts on its own, so that any order of
-events is tried. The pipeline model fires one rule per core clock cycle. Its
-inputs in each cycle are what enters cycle 1, which read completes and which
-way a fill may take, and it holds all the tables of the lookup (context, tags,
-fetch table, parked-frame table) with only the holds and bypasses of rules R16
-to R26. ``make model`` runs both, and ``make model-faults`` runs the planted
+events is tried. The pipeline model fires one rule per core clock cycle and
+follows the core pipeline as designed: the lookup stages, the frame queue,
+activation, the walk with its cycle-3 slots, the write-back register and last
+cursor, the parking records with their age order, the hold register, the fetch
+table, the fill engine with its windows and fill buffer, and the prefetch
+probe. Its inputs in each cycle are whether a last header beat or a
+configuration frame arrives (with the frame's exchange and the entries it
+crosses), which outstanding read completes, and when the fill buffer tries
+again. ``make model`` runs both, and ``make model-faults`` runs the planted
 faults below, each of which must make its run fail. Neither runs in CI.
 
 Both models are held to the same properties:
 
 * Ownership. A parking bank holds one frame, a replay frees only its own bank,
   a waiting frame is always the oldest parked frame of its exchange, and a
-  line in use by a walk stays in its way.
+  line in use by a walk stays in its way. The pipeline model also checks that
+  the tag RAM has one access a cycle and that the frame queue always has a
+  place for a hit in cycle 6.
 * Data. Every entry read returns an entry of the line that the frame looked
-  up, from a way whose fill has finished, and every lookup starts from the
-  cursor that translation in arrival order gives.
+  up, from a way whose fill has finished, and every entry that the translator
+  uses is the one that translation in arrival order gives.
 * Order. Frames of one exchange finish in arrival order, no frame is
   translated with a context written after it arrived, and nothing writes back
   an older context over a newer one. When every frame is done, each context
@@ -293,13 +306,17 @@ Both models are held to the same properties:
   (Rumur's stuttering check). The state with every frame done starts the
   model again.
 
-The size is the one of the reviewed cases: three exchanges, three SGL lines
-that all fall into one set of two ways, three parking banks, two read tags,
-and an SGL of two lines per exchange (the lines of the exchanges overlap).
-Frames advance their exchange's cursor by one or two entries in the message
-model, so that walks cross lines and park part of a frame, and by zero or one
-entry in the pipeline model. Each run uses four threads, and no run reported
-an error. The whole of ``make model``, compilation included, took 260 s.
+The message model's size is the one of the reviewed cases: three exchanges,
+three SGL lines that all fall into one set of two ways, three parking banks,
+two read tags, and an SGL of two lines per exchange (the lines of the
+exchanges overlap). Frames advance their exchange's cursor by one or two
+entries. The pipeline model has the same exchanges, lines, ways and tags,
+with two entries a line and four an exchange. Its frames have one payload
+beat and cross zero, one or two entry boundaries, so a frame can walk into the
+next entry, into the next line (a partial park when that line is missing) and
+past the SGL end. The message model's figures were taken with four threads,
+the pipeline model's with two (the default of the makefile). No run reported
+an error.
 
 .. list-table:: Runs of ``make model``
    :header-rows: 1
@@ -319,13 +336,17 @@ an error. The whole of ``make model``, compilation included, took 260 s.
      - 5,804,518
      - 24
    * - ``pipeline_walks``
-     - 4 frames, 3 banks
-     - 8,374,627
-     - 131
+     - 3 frames, 3 banks
+     - 7,372,240
+     - 143
+   * - ``pipeline_held``
+     - 3 frames, 2 banks
+     - 5,428,870
+     - 91
    * - ``pipeline_config``
-     - 3 frames, 2 banks, a context write
-     - 2,681,977
-     - 36
+     - 2 frames, 1 bank, a context write
+     - 679,591
+     - 12
 
 The message model with four frames, two banks, a context write and a failed
 read was also run once outside ``make model``: 45,693,922 states in 212 s, no
@@ -337,35 +358,38 @@ minutes, after more than 41 million states without an error.
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The runs with a context write or a failed read use three frames and two
-  banks, the smallest size at which every bank is full and a live frame
-  stalls behind them. The same events with four frames and three banks were
-  not checked to the end (above).
-* The pipeline model follows the lookup pipeline of the architecture, with
-  the hold for tag writes in cycle 3 and the park decision forwarded by the
-  cycle-2 compare. An RTL that instead gives tag writes only the cycle-3
-  slots that no lookup uses, or that checks the cursor and the park decision
-  when a frame leaves the translator's queue, is a different design, and
-  these runs do not cover it.
-* The pipeline model gives every frame a single entry read. Walks across
-  entries and lines within a frame, partial parks (R4), the hold for walks
-  over several entries, and the cycle-4 hold of both ways (R8, third case) are
-  not checked cycle by cycle. The message model checks R4 and the pins at the
-  level of events.
-* The pipeline model has no failed reads, so R13 and R14 are checked only by
-  the message model, and the path of the error mark through the write-back
-  register (R24) by neither.
+* Every pipeline run starts from an empty cache, and three frames are too few
+  for two frames to hit back to back after a miss. The pending write-back
+  replacing the context in cycle 2 (R18) is therefore never needed in these
+  runs: with that path removed, ``pipeline_walks`` still finds no error
+  (7,376,857 states, 273 s on one thread). The case needs a write-back of X
+  that waits one cycle behind the lookup read of the next frame of X, and a
+  write-back of another exchange in the cycle that it passes, so that the last
+  cursor no longer holds X in the frame's cycle 3. It is a testbench scenario
+  below.
+* A held frame needs all banks parked, so it is checked with two banks and
+  three frames (``pipeline_held``). Three banks with a held frame (four
+  frames) ran past five minutes and are not checked.
+* The context write is checked with two frames and one bank only.
+* Frames have one payload beat, so parks write one beat, and the payload FIFO,
+  the replay read buffer, realignment and the offsets within an entry are not
+  modelled. Frames are placed by entry, and the offset check (``DROP_OFFSET``)
+  is not modelled.
+* A fill writes two data beats (one per bank pair) instead of eight, and the
+  fill buffer tries again at any later cycle in which a victim is free,
+  instead of 15 cycles after its last attempt.
+* The pipeline model has no failed reads or error marks, so R13, R14 and the
+  path of the error mark (R24) are checked only by the message model, and the
+  mark's path through the write-back register by neither.
 * Exchanges are modelled by their index only, so the full OX_ID compare of R7
   is not checked. The generation compare is.
 * Only two read tags are modelled, not eight, so the prefetch limit of R12 is
   not checked.
-* The completion buffer holds one completion in the message model, and the
-  fill takes two data cycles in the pipeline model instead of eight beats.
 * R14 rests on an assumption about the PCIe core (no completion later than
   twice ``CPL_TIMEOUT``), which the model takes as given.
-* Resets, the coalescer and its backpressure, the B0 fill priority,
-  ``CONTROL.PREFETCH``, frames longer than 2,048 bytes and register accesses
-  are not modelled.
+* Resets, the sweep, the coalescer and its backpressure, the B0 fill
+  priority, ``CONTROL.PREFETCH``, frames longer than 2,048 bytes and register
+  accesses are not modelled.
 * The models check that no state is stuck, not that every parked frame is
   replayed in bounded time. Starvation of one exchange is not checked.
 
@@ -399,43 +423,50 @@ result column quotes the verifier.
      - No cancel by a context write and no generation check (R7, R15)
      - ``Assertion failed: frame translated with a context written after it``
    * - Pipeline
-     - No forwarding of the cursor (R18)
-     - ``Assertion failed: frame translated with a context written after it``
+     - Activation keeps the lookup's context, so a stale cursor is not
+       corrected (R19)
+     - ``Assertion failed: frame translated from another entry than arrival
+       order gives`` (1,090,055 states, 39 s)
    * - Pipeline
-     - No forwarding of the park decision (R20)
+     - No park-behind decision at activation (R20)
      - ``invariant "a waiting frame is the oldest of its exchange" failed``
+       (341,307 states, 11 s)
    * - Pipeline
-     - The forwarded cursor is taken only when cycle 3 moves (R19)
-     - ``read of undefined value`` (the cursor of a frame that has left)
+     - The fill's valid tag write is not a window, so it may fall on a lookup
+       in cycles 1 to 3 (R21)
+     - ``Assertion failed: two accesses to the tag RAM in one cycle``
+       (197,490 states, 7 s)
    * - Pipeline
-     - The frame spacing counts held cycles (R16)
-     - ``Assertion failed: two frames of one exchange closer than the frame spacing``
+     - The line in which the translator walks is not pinned (R8)
+     - ``Assertion failed: a line in use by a walk left its way``
+       (3,822,634 states, 139 s)
    * - Pipeline
-     - A replay may be granted behind a context write of its exchange (R25)
-     - ``read of undefined value`` (a replay entering with a cancelled bank,
-       trace C3). With the first fix of C3 in place it was ``Assertion failed:
-       frames of one exchange finish out of arrival order`` (trace C4)
+     - A held frame that has not started walks from the cursor it stored when
+       it was held (R23)
+     - ``Assertion failed: frame translated from another entry than arrival
+       order gives`` (1,342,176 states, 42 s, trace C6)
    * - Pipeline
-     - The write-back does not wait for a context read, so the read returns
-       the old context (R17)
-     - ``Assertion failed: frame translated with a context written after it``
-   * - Pipeline
-     - The intake ignores a frame that may still stall (R26)
-     - ``Assertion failed: frame translated with a context written after it``
+     - Replays wait while a configuration frame waits for an empty pipeline
+       (R25)
+     - ``deadlock`` (135,138 states, 4 s, trace C7)
 
-Two faults do not make the models fail, and this is expected. Without the
-cancel of R15, the generation check of R7 drops the old frames, and without
-the generation check, the cancel and R25 leave no replay for it to catch
-(``messages_errors`` with no cancel: 7,142,710 states, no error;
-``pipeline_config`` with no generation check: 2,681,977 states, no error). The
-generation check stays, as a second line of defence behind the cancel.
+Times of the pipeline faults are on one thread. Two faults do not make the
+message model fail, and this is expected. Without the cancel of R15, the
+generation check of R7 drops the old frames, and without the generation
+check, the cancel leaves no replay for it to catch (``messages_errors`` with
+no cancel: 7,142,710 states, no error). The generation check stays, as a
+second line of defence behind the cancel.
 
 Counterexamples and the rules they led to
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The message model found no fault in rules R1 to R15, which had been worked
-out from the design review before the model was written. The pipeline model
-found five, each of which changed the rules.
+out from the design review before the model was written. An earlier pipeline
+model, which followed the architecture's pipeline with its cycle-3 hold and
+cycle-2 forward of the park decision, found C1 to C5. That pipeline was not
+built. C1 and C2 cannot arise in the core as designed, because no stage waits
+after cycle 0. C3 and C4 are met by R25 and C5 by R25 and R26. The pipeline
+model of the core found C6.
 
 .. list-table::
    :header-rows: 1
@@ -450,13 +481,13 @@ found five, each of which changed the rules.
        tags and N+1 holds in cycle 3. N writes back and leaves the register,
        and the next cycle N+1 selects a register that no longer holds N's
        cursor.
-     - R19
+     - Architecture only
    * - C2
      - A fill's tag write holds frame N in cycle 3 for one cycle. N+1 of the
        same exchange enters cycle 1 four cycles after N, so from cycle 4 on
        the two are three cycles apart. At N+1's compare, N is in cycle 5,
        where no forwarding path exists.
-     - R16
+     - Architecture only
    * - C3
      - Frame 0 of X waits in bank 0 for its line. A context write of X reaches
        write-back and cancels bank 0 in the same cycle that bank 0's replay is
@@ -467,25 +498,40 @@ found five, each of which changed the rules.
        bank 1. A context write of X enters, and four cycles later frame 0's
        line arrives and its replay is granted behind the write. The write
        cancels frame 1 while frame 0 is still in the pipeline, so the frames
-       of X finish out of order, and frame 0 meets the new generation. A first
-       fix (taking a grant back when its frame was cancelled in the same
-       cycle) cured C3 but not C4.
+       of X finish out of order, and frame 0 meets the new generation.
      - R25
    * - C5
      - With two banks, frames of exchanges 0 and 2 miss and fill both banks.
-       A frame of exchange 1 misses in cycle 4 with no bank free and moves to
-       the resume register, in the same cycle that the intake takes a context
-       write of exchange 1 into cycle 1. The write executes first, and the
-       stalled frame later resumes and is translated with the new context.
-     - R26
+       A frame of exchange 1 misses with no bank free and is held, in the same
+       cycle that a context write of exchange 1 is taken. The write executes
+       first, and the held frame later resumes and is translated with the new
+       context.
+     - R25, R26
+   * - C6
+     - With two banks, frame 0 of X misses and parks. Frame 1 of X must park
+       behind it while frame 0 of another exchange holds the second bank, so
+       frame 1 is held with the cursor it had at activation. Frame 0's line
+       arrives, its replay moves X's cursor to the next entry and frees its
+       bank. Frame 1 retries, and walking from its stored cursor it would
+       translate into the entry that frame 0 has already used.
+     - R23
+   * - C7
+     - With one bank, frame 0 of X misses and parks. Frame 1 of X must park
+       behind it and is held, because the bank is taken. A configuration frame
+       arrives and waits for an empty pipeline, which the held frame prevents.
+       Frame 0's line is installed, but its replay waits because a
+       configuration operation is pending, and the held frame waits for the
+       replay. Nothing moves.
+     - R25 (a waiting configuration operation holds off live frames only)
 
 Testbench scenarios
 ~~~~~~~~~~~~~~~~~~~
 
-Every counterexample becomes a testbench scenario. The parking depth of the
-RTL is four banks, so scenarios that need all banks full use four parked
-frames. The expected results are those of the interface specification, and
-the scoreboard checks the host writes and the counters.
+Every counterexample becomes a testbench scenario, and so do the cases that
+only the pipeline model reaches. The parking depth of the RTL is four banks,
+so scenarios that need all banks full use four parked frames. The expected
+results are those of the interface specification, and the scoreboard checks
+the host writes and the counters.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +551,7 @@ the scoreboard checks the host writes and the counters.
        write in the first frame's cycle 3, the cursor moving to the next entry
        after each frame
      - Every frame's payload at its own entry's address, one frame every four
-       cycles once the hold has passed
+       cycles
    * - C3, C4
      - An exchange with one frame waiting for its line and one parked behind
        it. A context write of that exchange arrives, and the line's completion
@@ -517,3 +563,22 @@ the scoreboard checks the host writes and the counters.
        misses, immediately followed by a context write of that exchange
      - The frame is written with the old SGL once its line arrives, then the
        context write takes effect. ``DROP_CANCEL`` does not change
+   * - C6
+     - Four banks taken, the oldest by frame 0 of X. Frame 1 of X arrives and
+       is held. Frame 0's line arrives and frame 0 ends in a later entry than
+       it started
+     - Frame 1 written from the entry where frame 0 ended, at the address
+       that the offsets give
+   * - C7
+     - Four banks taken, the oldest by frame 0 of X, and frame 1 of X held. A
+       context write of another exchange follows, then frame 0's completion
+     - Frame 0 and frame 1 written, then the context write answered
+   * - R19
+     - Back-to-back minimum frames of one exchange over entries of 4 bytes,
+       so that each frame crosses two entry boundaries, on a hit line
+     - Every byte at the address its offset gives, ``DROP_OFFSET`` unchanged
+   * - R18
+     - Frame N of X, then a frame of Y and N+1 of X back to back, all hits,
+       with N's write-back delayed one cycle by N+1's context read and Y's
+       write-back in the cycle that N's passes
+     - N+1 written from the entry where N ended
