@@ -1,0 +1,325 @@
+Floorplan, power grid, clocks and scan
+======================================
+
+The block is one flat rectangle, 2,586 x 1,852 um, with its long side east-west.
+Data enters at the west edge and leaves at the east edge. The fourteen SRAMs
+sit in two wings of facing pairs, and each pair shares a channel that its pins
+face. The middle of the block, the spine, carries the through-bus from the
+north edge to the south edge and holds the lookup forwarding, the translator
+and the coalescer slots. The flow scripts in ``flow/rxdma`` find every SRAM
+and pin by name and derive every position from the core outline, so the
+picture below follows the core when the netlist changes.
+
+.. list-table:: Regions, west to east (x from the core's west edge)
+   :header-rows: 1
+
+   * - x (um)
+     - Region
+     - Contents
+   * - 0 to 120
+     - West strip
+     - ``fc_rx``, ``cfg_rsp``, clock, reset and scan pins, intake registers,
+       staging into the parking channels
+   * - 120 to 925
+     - West wing
+     - From the north: ``ctx_ram0/1``, ``park_bank0/1``, a logic region of
+       817 um (intake, context and parking control), ``park_bank2/3`` at the
+       south edge
+   * - 925 to 1,597
+     - Spine
+     - Through-bus corridor (138 um) in its middle, lookup forwarding,
+       translator, coalescer slots
+   * - 1,597 to 2,401
+     - East wing
+     - From the north: ``sgl_bank0/1``, ``tag_ram0/1``, ``sgl_bank2/3``, a logic
+       band of 552 um, ``wr_ram0/1`` at the south edge
+   * - 2,401 to 2,565
+     - East strip
+     - PCIe pins, PCIe-side logic, completion path into the SGL channels
+
+Core size
+---------
+
+The core is sized at 52% utilization, standard cells and SRAMs over the core
+area, with the cells counted as they stand when the core is sized: after
+synthesis, with the ABC buffers removed, every flop replaced by its scan
+twin, and one tie cell for each tied pin. The first synthesis of the full RTL
+gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Cells after synthesis, ABC buffers included
+     - 118,126
+     -
+   * - Cells at the floorplan, ABC buffers removed (63,048)
+     - 55,078
+     - 1,143,110
+   * - of which scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2)
+     - 11,977
+     - 760,560
+   * - of which clock gates (``sg13g2_slgcp_1``)
+     - 89
+     - 2,750
+   * - Tie cells, one for each tied pin (7,593 reset pins of flops without a
+       reset, the SRAM test ports)
+     - 10,421
+     - 75,631
+   * - SRAMs (10 of 256x64, 2 of 64x64, 2 two-clock 256x32)
+     - 14
+     - 1,225,317
+   * - Total
+     -
+     - 2,444,058
+
+The total over 0.52 gives 4.70 mm2 of core, and at 1.4:1 a core of
+2,565 x 1,830 um. The core sits 10 um inside the die on every side, so the die
+is 2,586 x 1,852 um. The plan had sized the core for 32,000 cells of 23 um2 at
+2,300 x 1,645 um. The RTL has almost 12,000 flops, and the flops alone take
+0.76 mm2 once they are scan flops, so the cell area is 1.6 times the estimate
+and every dimension grew by about 11%. The stacks then fit with room to spare,
+and the extra width goes to the spine, because the strips beside the pins keep
+their widths. The flow sizes the core the same way at every synthesis, so the
+outline follows the RTL until it is frozen at RTL freeze.
+
+The stacks set a floor under the core height. The east wing needs four pairs
+and its logic band: 2 x 337.6 um for the SGL pairs, 228.7 um for the tag pair,
+374 um for the ``wr_ram`` pair and about 360 um of logic, 1,638 um in all. The
+floorplan step stops when a logic region would be shorter than 300 um in the
+west or 200 um in the east, or the spine narrower than 250 um.
+
+SRAM placement
+--------------
+
+Each pair has its upper SRAM in R0 and its lower one mirrored (MX), so both
+face the shared channel with their pin edges. Pairs in one wing stand back to
+back. Each SRAM is centered in its wing, which is 784.5 um of SRAM plus a
+10 um keep-out on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wing
+     - Pair, upper first
+     - Orientation
+     - Placed against
+   * - West
+     - ``ctx_ram0``, ``ctx_ram1``
+     - R0, MX
+     - North edge
+   * - West
+     - ``park_bank0``, ``park_bank1``
+     - R0, MX
+     - Back of ``ctx_ram1``
+   * - West
+     - ``park_bank2``, ``park_bank3``
+     - R0, MX
+     - South edge
+   * - East
+     - ``sgl_bank0``, ``sgl_bank1``
+     - R0, MX
+     - North edge
+   * - East
+     - ``tag_ram0``, ``tag_ram1``
+     - R0, MX
+     - Back of ``sgl_bank1``
+   * - East
+     - ``sgl_bank2``, ``sgl_bank3``
+     - R0, MX
+     - Back of ``tag_ram1``
+   * - East
+     - ``wr_ram0``, ``wr_ram1``
+     - R0, MX
+     - South edge
+
+The channels are 100 um. Each SRAM has about 200 signal pins on Metal2 along
+its 784 um pin edge, so a channel's mouth carries about 150 signals (the plan's
+count for the SGL pairs) over 238 Metal3 tracks at 0.42 um. The SRAMs block
+Metal1 to Metal4, so only Metal5 crosses them. The keep-out of 10 um (the row
+cut around each SRAM) leaves room to reach every pin from the channel's rows
+without a cell in the way.
+
+The tag pair sits between the SGL pairs. A tag compare leaves the tag channel
+and runs about 290 um north or south into a bank channel, which is the path
+that the trial placement reads first.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in this order
+     - Layer and pitch
+     - Centered on
+   * - West
+     - ``core_clk``, ``core_rst_n``, ``fc_rx_*``, ``cfg_rsp_*``, scan pins
+       (north to south)
+     - Metal3, 2.52 um
+     - Logic region between ``park_bank1`` and ``park_bank2``
+   * - East
+     - ``pcie_cpl_*``
+     - Metal3, 2.52 um
+     - ``sgl_bank0/1`` channel
+   * - East
+     - ``pcie_rd_*``
+     - Metal3, 2.52 um
+     - Tag channel
+   * - East
+     - ``pcie_clk``, ``pcie_rst_n``
+     - Metal3, 2.52 um
+     - Gap between ``sgl_bank3`` and ``wr_ram0``
+   * - East
+     - ``pcie_wr_*``
+     - Metal3, 2.52 um
+     - ``wr_ram0/1`` channel
+   * - North
+     - ``txbus_in[0]`` to ``txbus_in[143]``, west to east
+     - Metal2, 0.96 um
+     - Middle of the spine
+   * - South
+     - ``txbus_out[0]`` to ``txbus_out[143]``, each straight below its input
+     - Metal2, 0.96 um
+     - Middle of the spine
+
+The through-bus takes two Metal2 tracks a bit, so its 144 bits span 138 um,
+the plan's corridor of about 140 um. Its first register stage belongs at the
+north edge and its second at the south edge.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width, pitch
+     - Purpose
+   * - Metal1
+     - Rails on every row
+     - 0.44 um, followpins
+     - Standard cells
+   * - Metal5
+     - VDD and VSS straps across every SRAM, east-west
+     - 1.8 um at 10.8 um, VSS 3.6 um beside VDD
+     - SRAM supply pins on Metal4
+   * - TopMetal1
+     - VDD and VSS stripes over the whole core, north-south
+     - 2.2 um at 75.6 um
+     - Block supply pins, joined to the rails by via stacks and to the straps
+
+On each SRAM ``VDD!`` and ``VSS!`` lie within 39 um of the pin edge, but
+``VDDARRAY!`` runs on Metal4 from 45 um (53 um on the two-clock RAM) to the far
+edge. The straps therefore cover the SRAM's whole height. The narrowest supply
+band is the array half of a 64x64 SRAM, 18.9 um, and at a pitch of 10.8 um every
+band holds at least one whole strap of its net in either orientation. A strap
+with its spacing takes about five Metal5 tracks at 0.42 um, so the straps use
+10 of every 25.7 tracks over the SRAMs and leave about 170 free tracks across a
+256x64 SRAM for signals. The block has no ring: the chip reaches the TopMetal1
+stripes from TopMetal2. Signals are routed on Metal2 to Metal5.
+
+Clocks
+------
+
+Each clock enters at its own edge: ``core_clk`` on the west edge beside the
+intake, ``pcie_clk`` on the east edge beside the PCIe logic. The SRAM clock
+pins take an early branch of the tree. Its offset follows from the SRAM
+windows in the kit's Liberty tables, read here at 0.107 ns of clock and data
+slew.
+
+.. list-table:: SRAM input windows (ns)
+   :header-rows: 1
+
+   * - Pin class
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - Data, bit mask
+     - -0.88 to -0.77
+     - 0.87 to 0.99
+     - -0.26 to -0.22
+     - 0.32 to 0.37
+   * - Address
+     - -0.73 to -0.60
+     - 0.70 to 0.85
+     - -0.23 to -0.18
+     - 0.28 to 0.34
+   * - MEN, WEN
+     - 0.31 to 0.45
+     - 0.37 to 0.38
+     - 0.14 to 0.21
+     - 0.16 to 0.18
+
+A scan flop's clock-to-output time is 0.435 ns at the slow corner and
+0.198 ns at the fast corner (23 fF), less 5% as the early derate. With the
+SRAM clock E earlier than the registers' clock, a data pin driven straight
+from a register has a hold slack of 0.95 x t(CQ) + E - hold - 0.05 ns:
+
+- Slow corner: 0.41 + E - 0.99 - 0.05, so E must be at least 0.63 ns.
+- Fast corner: 0.19 + E - 0.37 - 0.05, so E must be at least 0.23 ns.
+
+We set E to 0.8 ns at the slow corner. The branch is made of buffers, so it
+shrinks with the cells to about 0.36 ns at the fast corner (the flop's ratio
+of 0.45). Register-driven data pins then hold by 0.17 ns at the slow corner
+and 0.13 ns at the fast one with no delay cell, and address pins by 0.31 ns.
+The offset costs MEN and WEN 0.8 ns of setup, which still leaves them over
+5 ns from a register, and it lends 0.8 ns to every path from an SRAM read into
+a register. A read launches at -0.8 ns, its data is out 5.41 ns later at the
+slow corner with the late derate, and the capturing scan flop needs about
+0.36 ns of setup and 0.2 ns of uncertainty, so 2.35 ns are left for logic and
+wire. The tag-to-bank path starts and ends on the early branch and gets
+nothing lent: from the 7.52 ns period, the tag read's 5.41 ns, the bank
+address pin's setup of -0.6 ns and the uncertainty leave 2.5 ns for the compare,
+the way select and about 1 mm of wire.
+
+Until the tree is built, the flow models the branch as a latency of -0.8 ns on
+the SRAM clock pins, so that placement repairs the right paths. That value
+holds at the slow corner. At the fast corner it is 0.44 ns optimistic for hold
+on SRAM inputs, so those pins are judged at the fast corner only once the tree
+exists.
+
+Scan
+----
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``), swapped in before the power
+grid is built. Eight chains are stitched by location after global placement.
+A chain never mixes the two clocks. Of the ways to share the eight chains
+between the clocks, the flow takes the one whose longest chain is shortest,
+which splits them in proportion to each clock's flops.
+
+.. list-table:: Chains of the first full netlist
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Length
+   * - 0 to 5
+     - ``core_clk``
+     - 9,882
+     - 1,647
+   * - 6, 7
+     - ``pcie_clk``
+     - 2,095
+     - 1,048
+
+Within a clock, the flops are ordered in bands 50 um high, taken west to east
+and east to west in turn, and cut into chains of equal length. A chain that
+would end on a synchronizer's first stage starts with it instead. Each
+``scan_in`` and ``scan_out`` pin has a buffer beside it, and ``scan_en`` drives
+every flop's scan enable and the test enable of every clock gate.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds the floorplan and the placed database
+to the targets above: utilization within a point of 52%, aspect ratio 1.35 to
+1.45, the keep-outs, SRAM stacks, orientation and pin edges, pin sides and the
+through-bus order, Metal1 to Metal5 for signals, Metal5 straps over every
+SRAM supply pin, and eight chains of one clock each.

@@ -1,0 +1,81 @@
+# rxdma implementation flow through global placement, included by the root Makefile
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+RXDMA_ROOT := $(abspath $(FLOW_DIR)/..)
+RXDMA_BUILD ?= $(RXDMA_ROOT)/build/rxdma
+RXDMA_RESULTS = $(RXDMA_BUILD)/results/ihp-sg13g2/rxdma/base
+RXDMA_LOGS = $(RXDMA_BUILD)/logs/ihp-sg13g2/rxdma/base
+RXDMA_REPORTS = $(RXDMA_BUILD)/reports/ihp-sg13g2/rxdma/base
+
+# CI judges the database from global placement, with the scan chains stitched.
+RXDMA_PLACED ?= $(RXDMA_RESULTS)/3_3_place_gp.odb
+
+# Eight threads, so that runs repeat
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/rxdma/config.mk WORK_HOME=$(RXDMA_BUILD) NUM_CORES=8 \
+  TMPDIR=/tmp
+
+CHECK_FLOORPLAN = openroad -threads 1 -no_init -no_splash -exit $(RXDMA_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: synth floorplan place place-image ci-place ci-checks check-floorplan check-floorplan-fault
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# Picture of the placement, SRAMs grey, core flops blue, PCIe flops orange
+place-image:
+	IMAGE_DB=$(RXDMA_RESULTS)/3_place.odb IMAGE_BOXES=$(RXDMA_BUILD)/place.boxes \
+	  openroad -threads 1 -no_init -no_splash -exit $(FLOW_DIR)/rxdma/image.tcl
+	IMAGE_BOXES=$(RXDMA_BUILD)/place.boxes IMAGE_FILE=$(RXDMA_BUILD)/place.png \
+	  klayout -zz -r $(FLOW_DIR)/rxdma/image.py
+
+# CI starts from an empty build folder, stops after global placement, and
+# fails at the first failed check.
+ci-place:
+	rm -rf $(RXDMA_BUILD)
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk ci-checks check-floorplan
+
+# Placed-database checks in each mode. An STA warning in the log (a name in
+# the SDC that matches nothing, for one) fails the mode too.
+ci-checks:
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/rxdma/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode \
+	    CHECK_MODE=$$mode CHECK_DB=$(RXDMA_PLACED) PROJECT_DIR=$(RXDMA_ROOT) >/dev/null; \
+	  grep -E "^(PASS|FAIL) " $(RXDMA_LOGS)/ci_checks_$$mode.log; \
+	  grep -q "^ci_checks ($$mode): all passed" $(RXDMA_LOGS)/ci_checks_$$mode.log || exit 1; \
+	  if sed -n '/^Reading constraints/,/^Constraints read/p' $(RXDMA_LOGS)/ci_checks_$$mode.log | grep "WARNING STA"; then \
+	    echo "FAIL  sdc ($$mode): a constraint matches nothing or is refused"; exit 1; \
+	  fi; \
+	done
+
+check-floorplan:
+	CHECK_DB=$(RXDMA_RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan \
+	  CHECK_CONFIG=$(FLOW_DIR)/rxdma/config.mk $(CHECK_FLOORPLAN)
+	CHECK_DB=$(RXDMA_PLACED) CHECK_STAGE=global \
+	  CHECK_CONFIG=$(FLOW_DIR)/rxdma/config.mk $(CHECK_FLOORPLAN)
+
+# The check must fail on a placed database with one SRAM flipped, and on
+# settings that allow signal routing above Metal5.
+check-floorplan-fault:
+	mkdir -p $(RXDMA_BUILD)/fault
+	printf '%s\n' 'read_db $(RXDMA_PLACED)' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[string match *sgl_bank1.macro [$$inst getName]]} { $$inst setPlacementStatus PLACED; $$inst setOrient R0 }' \
+	  '}' 'write_db $(RXDMA_BUILD)/fault/flipped.odb' > $(RXDMA_BUILD)/fault/flip.tcl
+	openroad -threads 1 -no_init -no_splash -exit $(RXDMA_BUILD)/fault/flip.tcl
+	if CHECK_DB=$(RXDMA_BUILD)/fault/flipped.odb CHECK_STAGE=global CHECK_CONFIG=$(FLOW_DIR)/rxdma/config.mk \
+	  $(CHECK_FLOORPLAN) > $(RXDMA_BUILD)/fault/flipped.log; then exit 1; fi
+	grep "^FAIL  sram_pairs .*sgl_bank1 is R0, not MX" $(RXDMA_BUILD)/fault/flipped.log
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = TopMetal1/' \
+	  $(FLOW_DIR)/rxdma/config.mk > $(RXDMA_BUILD)/fault/config.mk
+	if CHECK_DB=$(RXDMA_PLACED) CHECK_STAGE=global CHECK_CONFIG=$(RXDMA_BUILD)/fault/config.mk \
+	  $(CHECK_FLOORPLAN) > $(RXDMA_BUILD)/fault/layers.log; then exit 1; fi
+	grep "^FAIL  settings_layers .*TopMetal1" $(RXDMA_BUILD)/fault/layers.log
+	@echo "check-floorplan-fault: both faulty inputs were rejected"

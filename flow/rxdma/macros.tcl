@@ -1,0 +1,86 @@
+# SRAM placement: facing pairs in two wings, from the core outline
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Main sizes
+# The west strip holds the intake registers beside the fc_rx pins, the east
+# strip the PCIe side beside its pins. The wings follow, and the spine takes
+# what is left in the middle. Pairs share a channel that their pins face.
+set west_strip 120.0
+set east_strip 164.0
+set channel 100.0
+set keep_out [lindex $::env(MACRO_PLACE_HALO) 0]
+set wing_width [expr {784.48 + 2 * $keep_out}]
+set west_center [expr {$core_left + $west_strip + $wing_width / 2}]
+set east_center [expr {$core_right - $east_strip - $wing_width / 2}]
+
+proc sram {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${name}\[./\]macro\$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one SRAM instance for $name, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc height {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc width {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Place a pair, upper R0 and lower MX with its top edge at top, around one
+# channel. Returns the y of the pair's lower edge.
+proc place_pair {upper lower center top channel} {
+  set upper_inst [sram $upper]
+  set lower_inst [sram $lower]
+  set upper_y [expr {$top - [height $upper_inst]}]
+  set lower_y [expr {$upper_y - $channel - [height $lower_inst]}]
+  place_macro -macro_name [$upper_inst getName] -orientation R0 \
+    -location [list [expr {$center - [width $upper_inst] / 2}] $upper_y]
+  place_macro -macro_name [$lower_inst getName] -orientation MX \
+    -location [list [expr {$center - [width $lower_inst] / 2}] $lower_y]
+  return $lower_y
+}
+
+proc pair_height {upper lower channel} {
+  return [expr {[height [sram $upper]] + $channel + [height [sram $lower]]}]
+}
+
+# West wing
+set west_top [place_pair ctx_ram0 ctx_ram1 $west_center $core_top $channel]
+set west_top [place_pair park_bank0 park_bank1 $west_center $west_top $channel]
+set west_bottom [expr {$core_bottom + [pair_height park_bank2 park_bank3 $channel]}]
+place_pair park_bank2 park_bank3 $west_center $west_bottom $channel
+
+# East wing
+set east_top [place_pair sgl_bank0 sgl_bank1 $east_center $core_top $channel]
+set east_top [place_pair tag_ram0 tag_ram1 $east_center $east_top $channel]
+set east_top [place_pair sgl_bank2 sgl_bank3 $east_center $east_top $channel]
+set east_bottom [expr {$core_bottom + [pair_height wr_ram0 wr_ram1 $channel]}]
+place_pair wr_ram0 wr_ram1 $east_center $east_bottom $channel
+
+# The logic regions between the stacks take what the outline leaves, so a
+# core that is too short for the stacks stops the flow here.
+set west_logic [expr {$west_top - $west_bottom}]
+set east_logic [expr {$east_top - $east_bottom}]
+set spine [expr {($east_center - $west_center) - $wing_width}]
+puts [format "Floorplan: west logic %.1f um, east logic band %.1f um, spine %.1f um" \
+  $west_logic $east_logic $spine]
+if {$west_logic < 300 || $east_logic < 200 || $spine < 250} {
+  error "core [expr {$core_right - $core_left}] x [expr {$core_top - $core_bottom}] um is too small for the SRAM stacks"
+}

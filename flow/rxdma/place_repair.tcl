@@ -1,0 +1,65 @@
+# Timing repair after detailed placement, at the slow and fast corners
+
+# SRAM clock pins take an early branch of the tree. Until the tree is built
+# its offset is modelled as a negative latency on those pins, so that hold
+# repair does not pad every SRAM data pin for a skew that the tree removes.
+set sram_early_branch 0.8
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^[AB]_CLK$} $pin]} { lappend sram_clock_pins [get_pins [$inst getName]/$pin] }
+  }
+}
+set_clock_latency -$sram_early_branch $sram_clock_pins
+puts "SRAM clock pins on the early branch: [llength $sram_clock_pins]"
+
+estimate_parasitics -placement
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize what repair added or resized
+detailed_placement
+check_placement -verbose
+
+# Buffers from resizing and repair join the supply nets.
+global_connect
+
+set reports $::env(REPORTS_DIR)
+estimate_parasitics -placement
+
+proc corner_slack {corner kind} {
+  return [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] $kind] 3]
+}
+
+set summary [open $reports/3_5_place_summary.txt w]
+foreach corner {slow fast} {
+  puts $summary "corner $corner setup_ws [corner_slack $corner max] hold_ws [corner_slack $corner min]"
+}
+puts $summary "tns_slow [sta::format_time [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] 3]"
+puts $summary "design_area [rsz::design_area]"
+close $summary
+
+# Worst paths at the slow corner, and hold at both corners
+report_checks -scenes slow -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/3_5_setup_slow.rpt
+report_checks -scenes slow -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -digits 3 > $reports/3_5_hold_slow.rpt
+report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -digits 3 > $reports/3_5_hold_fast.rpt
+
+# Paths named in the floorplan plan: tag compare to the SGL bank address,
+# SRAM reads into registers, and data-pin hold on the SRAMs at the slow corner
+report_checks -scenes slow -path_delay max -through [get_pins -hierarchical *tag_ram*/A_DOUT*] \
+  -to [get_pins -hierarchical *sgl_bank*/A_ADDR*] -fields {slew cap fanout} -digits 3 \
+  > $reports/3_5_tag_to_bank.rpt
+set sram_paths $reports/3_5_sram_paths.rpt
+file delete $sram_paths
+foreach group {ctx_ram sgl_bank tag_ram park_bank wr_ram} {
+  report_checks -scenes slow -path_delay max -through [get_pins -hierarchical *${group}*/?_DOUT*] \
+    -group_path_count 5 -endpoint_path_count 1 -format end >> $sram_paths
+  report_checks -scenes slow -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end \
+    -to [get_pins -hierarchical -regexp ".*${group}.*/\[AB\]_(DIN|BM|ADDR)\\\[.*"] >> $sram_paths
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_5_drv.rpt
