@@ -382,6 +382,10 @@ bytes ``8k`` to ``8k+7``, the last with ``pcie_cpl_last``. An error completion
 has one beat, with ``pcie_cpl_last``. The beats of one completion are never
 interleaved with those of another. A completion whose tag is not outstanding
 (one that arrives after its timeout, say) is accepted and discarded.
+A tag whose read timed out is not requested again for a further
+``CPL_TIMEOUT`` pcie cycles, or until its late completion has been discarded,
+on the assumption that the PCIe core delivers no completion later than twice
+``CPL_TIMEOUT`` after its request.
 
 When a read fails, by error status or timeout, its line stays invalid, the
 frames waiting for it are discarded and counted in ``DROP_FETCH``, their
@@ -575,6 +579,40 @@ is exact whenever ``STATUS.IDLE`` is set; while frames are in flight it may lag.
      - 0
      - Line reads that failed by status or timeout
 
+Counting rules
+~~~~~~~~~~~~~~
+
+- ``DATA_FRAMES`` counts every data frame that passes the exchange check when
+  it first reaches the translator, frames without payload included. A frame
+  that is dropped later (offset, SGL end, length, failed read, cancel, reset)
+  also counts in that drop counter.
+- A frame that reaches the translator with an offset below its cursor's entry
+  and no payload counts only in ``DATA_FRAMES``.
+- ``MISSES`` counts every park: a frame that misses, a frame parked behind an
+  earlier parked frame of its exchange, the rest of a frame whose walk runs
+  into a missing line, and a replay that parks again.
+- A failed line read drops the frames that wait for that line (``DROP_FETCH``)
+  and marks their exchanges in error. Frames parked behind them, which wait for
+  no line of their own, then meet the error mark and count in
+  ``DROP_EXCHANGE``. A failed prefetch that no frame waits for counts only in
+  ``FETCH_ERRORS``.
+- ``CONFIG_FRAMES`` counts every configuration frame answered, whatever its
+  status. A read of it returns the count before the reading frame.
+- ``HOST_WRITES`` counts write requests when they pass to the PCIe side, so
+  it includes writes that a later PCIe-side reset drops.
+- A PCIe-side reset counts in ``DROP_RESET`` every parked frame, every data
+  frame between the intake and the translator, the frame being translated or
+  held, and a data frame whose header has been received in part or whole but
+  not yet looked up. Reads abandoned by the reset do not count in
+  ``FETCH_ERRORS``. A configuration frame in progress is still executed and
+  answered.
+
+In a context read, words 3 and 4 give the address of the cursor's entry in the
+SGL (line address plus 16 times the entry index), not the buffer address.
+After reset every context reads as zero, generation included, and each
+context write advances the generation by one, modulo 16. A partial last beat
+counts as a payload beat when the operation's beat count is checked.
+
 Where requests meet
 -------------------
 
@@ -625,7 +663,8 @@ its own domain. Either reset alone leaves the other domain running.
      - All contexts and cached lines invalid, cleared by a sweep of 256 cycles once the data path is empty
      -
 
-``fc_rx_ready`` is low while either domain is in reset, while the sweep runs,
+``fc_rx_ready`` falls within four core cycles of ``pcie_rst_n`` being
+asserted, and at once with ``core_rst_n``. It is low while either domain is in reset, while the sweep runs,
 and after a core reset until the PCIe side reports no read outstanding and no
 write request in progress. ``cfg_rsp_valid`` is low during the core reset.
 Because all contexts are invalid after the sweep, a data frame in the first
@@ -634,6 +673,13 @@ context write has come before it.
 
 The through-bus has no reset: ``txbus_out`` is ``txbus_in`` two ``core_clk``
 cycles later, in every mode except scan shift.
+
+Parameter
+---------
+
+``COALESCE_SLOTS`` (8 in this design, 8 to 12 usable) is the number of writes
+that can be open at once. A new window that finds every slot open closes one
+of them.
 
 Throughput
 ----------

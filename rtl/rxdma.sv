@@ -1,6 +1,6 @@
 // Receive DMA engine: FC frames in, host memory writes out
 module rxdma #(
-  parameter int COALESCE_SLOTS = 12
+  parameter int COALESCE_SLOTS = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -58,6 +58,8 @@ module rxdma #(
 
   // resets
   logic core_reset_n;
+  logic register_reset_n;
+  logic coalescer_reset_n;
   logic pcie_reset_n;
   logic core_fifo_reset_n;
   logic pcie_fifo_reset_n;
@@ -145,8 +147,10 @@ module rxdma #(
     .pcie_rst_n        (pcie_rst_n),
     .scan_mode         (scan_mode),
     .core_reset_n      (core_reset_n),
-    .pcie_reset_n      (pcie_reset_n),
+    .register_reset_n  (register_reset_n),
+    .coalescer_reset_n (coalescer_reset_n),
     .core_fifo_reset_n (core_fifo_reset_n),
+    .pcie_reset_n      (pcie_reset_n),
     .pcie_fifo_reset_n (pcie_fifo_reset_n),
     .pcie_in_reset     (pcie_in_reset),
     .core_in_reset     (core_in_reset)
@@ -210,7 +214,7 @@ module rxdma #(
 
   rxdma_registers u_registers (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (register_reset_n),
     .scan_en           (scan_en),
     .cfg_valid         (cfg_valid),
     .cfg_ready         (cfg_ready),
@@ -241,7 +245,7 @@ module rxdma #(
     .DESCRIPTOR_DEPTH (8)
   ) u_coalescer (
     .clk              (core_clk),
-    .rst_n            (core_fifo_reset_n),
+    .rst_n            (coalescer_reset_n),
     .scan_en          (scan_en),
     .host_valid       (host_valid),
     .host_ready       (host_ready),
@@ -293,7 +297,7 @@ module rxdma #(
   rxdma_crossings u_crossings (
     .scan_en           (scan_en),
     .core_clk          (core_clk),
-    .core_reset_n      (core_reset_n),
+    .core_reset_n      (register_reset_n),
     .core_fifo_reset_n (core_fifo_reset_n),
     .pcie_clk          (pcie_clk),
     .pcie_reset_n      (pcie_reset_n),

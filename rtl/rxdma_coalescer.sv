@@ -4,7 +4,7 @@
 // gap, on eviction, on End_Sequence or after IDLE_CLOSE idle cycles, and its
 // descriptor then goes to the PCIe side, which returns the region later.
 module rxdma_coalescer #(
-  parameter int SLOTS = 12,
+  parameter int SLOTS = 8,
   parameter int DESCRIPTOR_DEPTH = 8,
   localparam int SLOT_BITS = $clog2(SLOTS),
   localparam int COUNT_BITS = $clog2(DESCRIPTOR_DEPTH) + 1

@@ -2,7 +2,8 @@
 // core chose and starts that tag's completion timeout. Completion beats of an
 // outstanding tag go into the completion buffer, and beats of unknown or stale
 // tags are accepted and dropped. A timed-out tag gets a single error beat,
-// placed between completions so that the core never sees them interleaved.
+// placed between completions so that the core never sees them interleaved,
+// and is then held in quarantine for one more timeout period.
 module rxdma_pcie_reader (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,6 +50,7 @@ module rxdma_pcie_reader (
   logic [7:0]  receiving;
   logic [7:0]  stale;
   logic [7:0]  timed_out;
+  logic [7:0]  quarantine;
   logic [19:0] deadline [8];
   logic [7:0]  expire;
 
@@ -94,7 +96,7 @@ module rxdma_pcie_reader (
 
   // read requests
   assign request_tag = request[2:0];
-  assign tag_in_use = outstanding[request_tag] | (pcie_rd_valid & pcie_rd_tag == request_tag);
+  assign tag_in_use = outstanding[request_tag] | quarantine[request_tag] | (pcie_rd_valid & pcie_rd_tag == request_tag);
   assign read_accept = pcie_rd_valid & pcie_rd_ready;
   assign read_load = request_valid & (~pcie_rd_valid | pcie_rd_ready) & ~tag_in_use;
   assign request_ready = read_load;
@@ -193,6 +195,8 @@ module rxdma_pcie_reader (
     logic requested;
     logic ends;
     logic starts;
+    logic late_end;
+    logic released;
     logic        tag_clk;
     logic [19:0] tag_deadline;
 
@@ -201,12 +205,19 @@ module rxdma_pcie_reader (
     assign starts = beat_done & beat_outstanding & (beat_tag == 3'(tag));
     assign expire[tag] = outstanding[tag] & ~receiving[tag] & (deadline[tag] == timer) & ~(beat_valid & beat_tag == 3'(tag));
 
+    // A late completion may still arrive for a timed-out tag, and on a reused
+    // tag it would be taken as another line. The tag stays out of use until
+    // a second deadline or until that completion has been discarded.
+    assign late_end = beat_done & ~beat_outstanding & (beat_tag == 3'(tag)) & (beat_last | beat_error);
+    assign released = quarantine[tag] & ((deadline[tag] == timer) | late_end);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         outstanding[tag] <= 1'b0;
         receiving[tag] <= 1'b0;
         stale[tag] <= 1'b0;
         timed_out[tag] <= 1'b0;
+        quarantine[tag] <= 1'b0;
       end else begin
         if (requested) begin
           outstanding[tag] <= 1'b1;
@@ -233,12 +244,18 @@ module rxdma_pcie_reader (
         end else if (timeout_push && timeout_tag == 3'(tag)) begin
           timed_out[tag] <= 1'b0;
         end
+
+        if (expire[tag]) begin
+          quarantine[tag] <= 1'b1;
+        end else if (released) begin
+          quarantine[tag] <= 1'b0;
+        end
       end
     end
 
     rxdma_clock_gate u_gate (
       .clk         (clk),
-      .enable      (requested),
+      .enable      (requested | expire[tag]),
       .test_enable (scan_en),
       .gated_clk   (tag_clk)
     );

@@ -1,4 +1,4 @@
-// Reset synchronizers of both domains and the resets derived from them
+// Reset synchronizers of both domains and a registered reset copy per unit
 module rxdma_resets (
   input  logic core_clk,
   input  logic pcie_clk,
@@ -7,50 +7,129 @@ module rxdma_resets (
   input  logic scan_mode,
 
   output logic core_reset_n,
-  output logic pcie_reset_n,
+  output logic register_reset_n,
+  output logic coalescer_reset_n,
   output logic core_fifo_reset_n,
+  output logic pcie_reset_n,
   output logic pcie_fifo_reset_n,
   output logic pcie_in_reset,
   output logic core_in_reset
 );
 
+  logic core_sync_n;
+  logic pcie_sync_n;
   logic pcie_reset_core_n;
   logic core_reset_pcie_n;
+  logic core_both_n;
+  logic pcie_both_n;
+  logic core_copy_n;
+  logic register_copy_n;
+  logic coalescer_copy_n;
+  logic core_fifo_copy_n;
+  logic pcie_copy_n;
+  logic pcie_fifo_copy_n;
 
   // own domains
   rxdma_reset_sync u_core_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_reset_n)
+    .rst_n_out (core_sync_n)
   );
 
   rxdma_reset_sync u_pcie_sync (
     .clk       (pcie_clk),
     .rst_n_in  (pcie_rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (pcie_reset_n)
+    .rst_n_out (pcie_sync_n)
   );
 
   // Each domain sees the other one's synchronized reset, so it is released
-  // only after the other side is already running.
+  // only after the other side is already running. The synchronized reset
+  // asserts at once and holds for two clock edges after its pin, so even a
+  // pin pulse shorter than a clock period reaches the other domain.
   rxdma_reset_sync u_pcie_seen_in_core (
     .clk       (core_clk),
-    .rst_n_in  (pcie_reset_n),
+    .rst_n_in  (pcie_sync_n),
     .scan_mode (scan_mode),
     .rst_n_out (pcie_reset_core_n)
   );
 
   rxdma_reset_sync u_core_seen_in_pcie (
     .clk       (pcie_clk),
-    .rst_n_in  (core_reset_n),
+    .rst_n_in  (core_sync_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_reset_pcie_n)
   );
 
   // crossing halves and coalescer
-  assign core_fifo_reset_n = core_reset_n & pcie_reset_core_n;
-  assign pcie_fifo_reset_n = pcie_reset_n & core_reset_pcie_n;
+  assign core_both_n = core_sync_n & pcie_reset_core_n;
+  assign pcie_both_n = pcie_sync_n & core_reset_pcie_n;
+
+  // Each unit's reset tree starts from its own copy, which asserts with its
+  // source and releases one cycle later. The copies of one source have the
+  // same inputs, so keep stops synthesis from merging them into one flop.
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_sync_n) begin
+    if (!core_sync_n) begin
+      core_copy_n <= 1'b0;
+    end else begin
+      core_copy_n <= 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_sync_n) begin
+    if (!core_sync_n) begin
+      register_copy_n <= 1'b0;
+    end else begin
+      register_copy_n <= 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_both_n) begin
+    if (!core_both_n) begin
+      coalescer_copy_n <= 1'b0;
+    end else begin
+      coalescer_copy_n <= 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_both_n) begin
+    if (!core_both_n) begin
+      core_fifo_copy_n <= 1'b0;
+    end else begin
+      core_fifo_copy_n <= 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge pcie_clk or negedge pcie_sync_n) begin
+    if (!pcie_sync_n) begin
+      pcie_copy_n <= 1'b0;
+    end else begin
+      pcie_copy_n <= 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge pcie_clk or negedge pcie_both_n) begin
+    if (!pcie_both_n) begin
+      pcie_fifo_copy_n <= 1'b0;
+    end else begin
+      pcie_fifo_copy_n <= 1'b1;
+    end
+  end
+
+  // Scan takes every reset from its source so that the tester controls it.
+  assign core_reset_n = scan_mode ? core_sync_n : core_copy_n;
+  assign register_reset_n = scan_mode ? core_sync_n : register_copy_n;
+  assign coalescer_reset_n = scan_mode ? core_both_n : coalescer_copy_n;
+  assign core_fifo_reset_n = scan_mode ? core_both_n : core_fifo_copy_n;
+  assign pcie_reset_n = scan_mode ? pcie_sync_n : pcie_copy_n;
+  assign pcie_fifo_reset_n = scan_mode ? pcie_both_n : pcie_fifo_copy_n;
 
   // reset status as level signals of the other domain
   assign pcie_in_reset = ~pcie_reset_core_n;

@@ -80,8 +80,8 @@ release comes back. The two ports therefore never meet on one row.
 Slots
 ~~~~~
 
-The coalescer has ``COALESCE_SLOTS`` slots (12 by default, 8 to 16 accepted
-by the parameter). Each slot holds:
+The coalescer has ``COALESCE_SLOTS`` slots, 8 by default (the choice is
+derived under Sizes). Each slot holds:
 
 .. list-table::
    :header-rows: 1
@@ -318,11 +318,11 @@ Line reads and tags
 ~~~~~~~~~~~~~~~~~~~
 
 A read request from the FIFO is loaded into the registers that drive
-``pcie_rd`` once its tag is not outstanding. When it is accepted, the tag
-becomes outstanding and its deadline is set to a 20-bit free-running pcie
-timer plus ``CPL_TIMEOUT`` (0 taken as 1). The timer wraps at 2^20, beyond the
-largest timeout, so the equality with the deadline comes exactly
-``CPL_TIMEOUT`` cycles after the request.
+``pcie_rd`` once its tag is neither outstanding nor in quarantine. When it is
+accepted, the tag becomes outstanding and its deadline is set to a 20-bit
+free-running pcie timer plus ``CPL_TIMEOUT`` (0 taken as 1). The timer wraps
+at 2^20, beyond the largest timeout, so the equality with the deadline comes
+exactly ``CPL_TIMEOUT`` cycles after the request.
 
 .. list-table:: State per tag
    :header-rows: 1
@@ -337,8 +337,10 @@ largest timeout, so the equality with the deadline comes exactly
      - Requested before a core reset, so its data is discarded
    * - timed out
      - The timeout has passed and its error beat waits for the buffer
+   * - quarantine
+     - The timeout has passed and a late completion may still come
    * - deadline
-     - 20 bits
+     - 20 bits, the end of the timeout or of the quarantine
 
 Completions
 ~~~~~~~~~~~
@@ -359,13 +361,38 @@ Completion beats are registered at the port and then handled:
    * - Tag outstanding and stale
      - Discarded, and the last beat or an error ends the tag
    * - Tag not outstanding
-     - Discarded
+     - Discarded, and a beat with last or error ends the tag's quarantine
 
 A timed-out tag stops being outstanding at once, and a beat with error and
 last for it is written into the completion FIFO in the first cycle that no
 completion beat is written and no completion is half written. So the core
 sees the beats of each completion together, and a late completion for that
 tag is discarded as not outstanding.
+
+Tag quarantine
+~~~~~~~~~~~~~~
+
+The core frees a tag when it sees the error beat of a timeout, and it may
+request a new line with the same tag straight away. If the late completion
+of the old read then came back, it would be taken as the new line's data and
+installed in the cache. The reader therefore keeps a timed-out tag in
+quarantine. At the timeout the tag's deadline is loaded again with the timer
+plus ``CPL_TIMEOUT``, and the quarantine ends when the timer reaches it, or
+earlier when a beat with last or error of that tag is discarded as not
+outstanding. A request for a tag in quarantine waits at the head of the read
+request FIFO, as a request for an outstanding tag does, and the requests
+behind it wait too.
+
+This rests on one assumption about the PCIe core: it delivers no completion
+later than twice ``CPL_TIMEOUT`` after its request. A tag that times out
+after a core reset (a stale tag) goes into quarantine in the same way. A PCIe
+reset clears the quarantine along with the rest of the tag table, since the
+PCIe core drops its own outstanding requests. ``pcie_busy`` does not include
+the quarantine, because no read is outstanding on the link. For example, with
+``CPL_TIMEOUT`` at 300, a read of tag 5 accepted at pcie cycle 1,000 times out
+at cycle 1,300, and a new request with tag 5 can be offered on ``pcie_rd``
+from about cycle 1,600, or as soon as the old read's completion has been
+discarded.
 
 ``pcie_cpl_ready`` is high when the completion FIFO is out of reset and it
 and the input register together hold fewer than 16 beats. While the PCIe side
@@ -377,13 +404,45 @@ Resets
 
 ``rxdma_resets`` holds four reset synchronizers. Each domain has its own,
 driven by its pin, and each domain sees the other domain's synchronized reset
-through a second synchronizer of its own clock. The coalescer and the core
-halves of the FIFOs use the AND of the core reset and the PCIe reset seen in
-the core domain. The PCIe halves of the FIFOs use the AND of the PCIe reset
-and the core reset seen in the pcie domain. The rest of the PCIe side uses
-the PCIe reset alone, and the registers, counters and response buffer use the
-core reset alone. ``pcie_in_reset`` is the PCIe reset as seen in the core
-domain.
+through a second synchronizer of its own clock. A synchronized reset asserts
+at once and is held for two clock edges after its source is released, so a
+pulse on ``pcie_rst_n`` shorter than a clock period still reaches the core
+domain for at least two core cycles. ``pcie_in_reset`` is the PCIe reset as
+seen in the core domain, and ``core_in_reset`` (``flush`` on the PCIe side)
+the core reset as seen in the pcie domain.
+
+Every unit takes its reset from a registered copy of its own. A copy is a
+flip-flop that is cleared asynchronously by its source and set on the next
+clock edge after the source is released, so the unit's reset asserts at once
+and releases one cycle after the synchronizer. We do this to avoid one
+synchronizer output driving every register of a domain through a deep buffer
+tree, which fails recovery timing. In scan mode the copies are bypassed like
+the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Units
+   * - ``core_reset_n``
+     - Core reset
+     - Core pipeline
+   * - ``register_reset_n``
+     - Core reset
+     - Registers, counters, response buffer, ``pcie_busy`` synchronizer
+   * - ``coalescer_reset_n``
+     - Core reset and PCIe reset seen in the core domain
+     - Coalescer
+   * - ``core_fifo_reset_n``
+     - Core reset and PCIe reset seen in the core domain
+     - Core halves of the FIFOs
+   * - ``pcie_reset_n``
+     - PCIe reset
+     - PCIe side, ``CPL_TIMEOUT`` synchronizers
+   * - ``pcie_fifo_reset_n``
+     - PCIe reset and core reset seen in the pcie domain
+     - PCIe halves of the FIFOs
 
 A core reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -464,10 +523,10 @@ buffer in the writer and each counter. The gate's enable is the register's
 load condition, and ``scan_en`` drives the test enable, so every gate is open
 while scan shifts.
 
-With ``scan_mode`` set, every reset synchronizer passes its pin straight
-through, so the derived resets are ANDs of the two pins and the tester
-controls every reset. ``scan_out`` is tied low in the RTL, and the chains are
-stitched after synthesis.
+With ``scan_mode`` set, every reset synchronizer and every unit copy passes
+its source straight through, so the derived resets are ANDs of the two pins
+and the tester controls every reset. ``scan_out`` is tied low in the RTL, and
+the chains are stitched after synthesis.
 
 Through-bus
 -----------
@@ -490,10 +549,8 @@ Sizes
      - 16
      - 2 x 256 rows of 32 bits = 16 x 128 bytes
    * - ``COALESCE_SLOTS``
-     - 8 to 12
-     - With 16 slots every region can be held by an open window, and the
-       writes then wait for releases (design review, finding 4). About four
-       regions are draining or crossing at full rate, which leaves 12.
+     - 8
+     - The smallest count that the slot rule allows (see below)
    * - PCIe drain
      - 0.94 GB/s
      - 128 bytes every 17 cycles of 8.0 ns
@@ -510,7 +567,48 @@ Sizes
      - 4
      - Two reads in flight, one beat registered, one leaving
 
-Cell estimates for these units are about 5,000 for the coalescer at 12 slots,
-4,500 for the PCIe side, 2,500 for the crossings, 400 for the through-bus and
-1,500 for the registers and resets. They are replaced by the count of the
-first synthesis.
+The slot count follows one rule: within the range that the 16 regions allow,
+take the count that brings the block nearest its planned size of 32,000
+cells. With 16 slots every region can be held by an open window, so writes
+wait for releases and the sustained rate falls to about 0.42 GB/s. About
+four regions are draining or crossing at full rate, so at most 12 slots are
+useful, and the specification (Sizing the coalescer) takes 8 as the lower
+bound. The usable range is therefore 8 to 12. The first synthesis of the
+whole block gave about 55,000 cells (ABC buffers not counted) against the
+planned 32,000, so the count is the smallest in the range, 8. The RTL is
+correct for any count from 8 to 16, because the only width that depends on
+it, the victim pointer, is ``$clog2(COALESCE_SLOTS)`` bits and wraps at the
+last slot.
+
+The table gives the cells of each unit, synthesized alone and mapped to the
+slow-corner library without buffering, and of the whole block at 8 and at 12
+slots with the same script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Cells
+   * - Coalescer, 8 slots
+     - 4,997
+   * - Coalescer, 12 slots
+     - 6,482
+   * - PCIe side (writer and reader)
+     - 2,359
+   * - Crossings
+     - 3,742
+   * - Registers
+     - 3,737
+   * - Resets
+     - 37
+   * - Through-bus
+     - 288
+   * - Whole block, 8 slots
+     - 42,670
+   * - Whole block, 12 slots
+     - 44,972
+
+These figures come from a plain synthesis script and are lower than the
+flow's count, so they are only comparable with each other. Going from 12 to 8
+slots saves about 1,500 cells in the coalescer, a small part of the gap to
+32,000.
