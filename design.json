@@ -72,7 +72,8 @@
       "+test=errors +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=races +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,21 +26,14 @@ package rxdma_model_pkg;
     string     what;
     bit [31:0] expect_word[$];
     bit [31:0] expect_mask[$];
-    bit [31:0] alternate[$];
-    bit        has_alternate[$];
     bit [31:0] got[$];
     bit        done;
     int        counter = -1;
     longint    counter_low;
     longint    counter_high;
-    int        context_index = -1;
-    int        context_writes;
-    bit        context_exact;
     function void add(bit [31:0] value, bit [31:0] mask);
       expect_word.push_back(value);
       expect_mask.push_back(mask);
-      alternate.push_back(0);
-      has_alternate.push_back(0);
     endfunction
   endclass
 
@@ -52,8 +45,6 @@ package rxdma_model_pkg;
     int          entry;
     longint      entry_start;
     int          writes;
-    int          generation_base;
-    bit          generation_known;
     bit          held;
     int          held_frames;
     bit          parked;
@@ -63,6 +54,7 @@ package rxdma_model_pkg;
   typedef struct {
     longint unsigned addresses[$];
     int              counter_if_none;
+    int              requires;
   } group_t;
 
   class rxdma_model;
@@ -81,12 +73,18 @@ package rxdma_model_pkg;
     int              must_pending;
     group_t          groups[$];
     int              frame_group = -1;
+    int              frame_parks = -1;
     bit              frame_optional;
     bit              prefetch_seen_on;
     bit              prefetch_seen_off;
 
     bit              allowed_line[longint unsigned];
     bit              required_line[longint unsigned];
+    bit              prefetch_line[longint unsigned];
+
+    // Line state as seen at the PCIe ports, kept by the bench
+    bit              resident[longint unsigned];
+    bit              requested[longint unsigned];
     string           errors[$];
 
     function new();
@@ -110,6 +108,9 @@ package rxdma_model_pkg;
         contexts[i] = '{default: 0};
       end
       required_line.delete();
+      prefetch_line.delete();
+      resident.delete();
+      requested.delete();
       prefetch_seen_on = control[0];
       prefetch_seen_off = !control[0];
     endfunction
@@ -171,9 +172,32 @@ package rxdma_model_pkg;
       byte unsigned flags = get_byte(at + 12);
       mark_line(at & ~64'h3f);
       if (entry % 4 == 3 && !flags[0]) begin
-        if (prefetch_seen_on) allowed_line[(at & ~64'h3f) + 64] = 1;
+        if (prefetch_seen_on) begin
+          allowed_line[(at & ~64'h3f) + 64] = 1;
+          prefetch_line[(at & ~64'h3f) + 64] = 1;
+        end
         if (control[0] && !prefetch_seen_off) required_line[(at & ~64'h3f) + 64] = 1;
       end
+    endfunction
+
+    // Whether a lookup parks depends on bank occupancy and fill timing that the ports do not show,
+    // so only frames that the bench marks are counted exactly
+    function int lines_in_set(longint unsigned line_address);
+      int n = 0;
+      longint unsigned a;
+      if (allowed_line.first(a)) begin
+        do begin
+          if (a[11:6] == line_address[11:6]) n++;
+        end while (allowed_line.next(a));
+      end
+      return n;
+    endfunction
+
+    function void count_lookup(longint unsigned line_address);
+      bit is_resident = resident.exists(line_address) && resident[line_address];
+      bit is_requested = requested.exists(line_address) && requested[line_address];
+      count(MISSES, 0, 1);
+      if (!is_resident) requested[line_address] = 1;
     endfunction
 
     // Expected host bytes
@@ -205,8 +229,14 @@ package rxdma_model_pkg;
           return "";
         end
       end
-      return $sformatf("host byte 0x%0h written 0x%02x, expected 0x%02x", address, value,
-                       pending[address][0].value);
+      begin
+        string waiting = "";
+        foreach (pending[address][i]) begin
+          waiting = {waiting, $sformatf(" 0x%02x (exchange %0d%s)", pending[address][i].value,
+                                         pending[address][i].exchange, pending[address][i].optional ? ", optional" : "")};
+        end
+        return $sformatf("host byte 0x%0h written 0x%02x, expected one of%s", address, value, waiting);
+      end
     endfunction
 
     // Bytes that may still arrive are dropped from the expectation
@@ -223,6 +253,7 @@ package rxdma_model_pkg;
 
     // Frames whose writes are all or nothing: settle the counters they imply
     function void settle_groups();
+      int written_of[$];
       foreach (groups[g]) begin
         int written = 0;
         int total = 0;
@@ -230,8 +261,13 @@ package rxdma_model_pkg;
           if (groups[g].addresses[i] == ~64'd0) written++;
           else total++;
         end
+        written_of.push_back(written);
         if (written != 0 && written != total) begin
           errors.push_back($sformatf("frame group %0d partly written (%0d of %0d bytes)", g, written, total));
+        end
+        // A later frame of an exchange is never written when the frame before it was cancelled
+        if (written != 0 && groups[g].requires >= 0 && written_of[groups[g].requires] == 0) begin
+          errors.push_back($sformatf("frame group %0d written although the frame before it was cancelled", g));
         end
         if (written == 0) begin
           count_low[groups[g].counter_if_none] += 1;
@@ -310,7 +346,7 @@ package rxdma_model_pkg;
 
       if (contexts[x].held) begin
         contexts[x].held_frames++;
-        count(MISSES, 0, 1);
+        count(MISSES);
         return;
       end
 
@@ -329,14 +365,19 @@ package rxdma_model_pkg;
       entry_start = contexts[x].entry_start;
       last_entry = entry;
       line_now = entry_address(x, entry) & ~64'h3f;
+      // The bench knows when a frame must park or must wait without parking
+      if (frame_parks < 0) begin
+        count_lookup(line_now);
+      end else if (frame_parks > 0) begin
+        count(MISSES);
+        requested[line_now] = 1;
+      end
       if (line_fate(line_now) != LINE_GOOD) begin
         mark_line(line_now);
         count(DROP_FETCH);
-        count(MISSES, 0, 1);
         contexts[x].error = 1;
         return;
       end
-      count(MISSES, 0, 1);
       mark_entry_reached(x, entry);
 
       for (int b = 0; b < length; b++) begin
@@ -356,15 +397,14 @@ package rxdma_model_pkg;
           where = entry_address(x, entry);
           if ((where & ~64'h3f) != line_now) begin
             line_now = where & ~64'h3f;
+            count_lookup(line_now);
             if (line_fate(line_now) != LINE_GOOD) begin
               mark_line(line_now);
               count(DROP_FETCH);
-              count(MISSES, 0, 1);
               contexts[x].error = 1;
               stop = 1;
               break;
             end
-            count(MISSES, 0, 1);
           end
           mark_entry_reached(x, entry);
         end
@@ -391,17 +431,16 @@ package rxdma_model_pkg;
       r.what = $sformatf("response to R_CTL 0x%02x OX_ID 0x%04x", r_ctl, ox_id);
 
       if (beats < needed) begin
-        count(CONFIG_FRAMES, 0, 1);
         r.add({8'd2, r_ctl, ox_id}, '1);
-        return r;
+      end else begin
+        case (r_ctl)
+          8'hf0: register_write(r, r_ctl, ox_id, beat0[15:0], beat0[63:32]);
+          8'hf1: register_read(r, r_ctl, ox_id, beat0[15:0]);
+          8'hf2: context_write(r, r_ctl, ox_id, beat0, beat1);
+          default: context_read(r, r_ctl, ox_id, beat0[7:0]);
+        endcase
       end
-
-      case (r_ctl)
-        8'hf0: register_write(r, r_ctl, ox_id, beat0[15:0], beat0[63:32]);
-        8'hf1: register_read(r, r_ctl, ox_id, beat0[15:0]);
-        8'hf2: context_write(r, r_ctl, ox_id, beat0, beat1);
-        default: context_read(r, r_ctl, ox_id, beat0[7:0]);
-      endcase
+      count(CONFIG_FRAMES);
       return r;
     endfunction
 
@@ -418,13 +457,7 @@ package rxdma_model_pkg;
         16'h00c: cpl_timeout = value & 32'hfffff;
         default: known = 0;
       endcase
-      if (known) begin
-        count(CONFIG_FRAMES);
-        r.add({8'd0, r_ctl, ox_id}, '1);
-      end else begin
-        count(CONFIG_FRAMES, 0, 1);
-        r.add({8'd1, r_ctl, ox_id}, '1);
-      end
+      r.add({known ? 8'd0 : 8'd1, r_ctl, ox_id}, '1);
     endfunction
 
     function bit register_known(bit [15:0] address);
@@ -435,11 +468,9 @@ package rxdma_model_pkg;
     // Counters and STATUS are checked by the bench once idle; here only the fields
     function void register_read(response r, byte unsigned r_ctl, bit [15:0] ox_id, bit [15:0] address);
       if (!register_known(address)) begin
-        count(CONFIG_FRAMES, 0, 1);
         r.add({8'd1, r_ctl, ox_id}, '1);
         return;
       end
-      count(CONFIG_FRAMES);
       r.add({8'd0, r_ctl, ox_id}, '1);
       case (address)
         16'h000: r.add(BLOCK_ID, '1);
@@ -452,15 +483,12 @@ package rxdma_model_pkg;
         r.counter = (address - 16'h020) / 4;
         r.counter_low = count_low[r.counter];
         r.counter_high = count_high[r.counter];
-        // The read itself may or may not be counted yet
-        if (r.counter == CONFIG_FRAMES) r.counter_low--;
       end
     endfunction
 
     function void context_write(response r, byte unsigned r_ctl, bit [15:0] ox_id,
                                 longint unsigned beat0, longint unsigned beat1);
       int x = beat0[7:0];
-      count(CONFIG_FRAMES);
       r.add({8'd0, r_ctl, ox_id}, '1);
       if (contexts[x].held) count(DROP_CANCEL, contexts[x].held_frames);
       contexts[x].held = 0;
@@ -478,61 +506,33 @@ package rxdma_model_pkg;
     function void context_read(response r, byte unsigned r_ctl, bit [15:0] ox_id, int x);
       context_t c = contexts[x];
       longint unsigned entry_at = entry_address(x, c.entry);
-      count(CONFIG_FRAMES);
+      bit [3:0] generation = 4'(c.writes);
       r.add({8'd0, r_ctl, ox_id}, '1);
-      r.context_index = x;
-      r.context_writes = c.writes;
       if (c.writes == 0) begin
-        // Never written since the sweep: only valid and parked are stated
-        r.add(0, 32'h0100_0000 | 32'h0001_0000);
-        r.add(0, 0);
-        r.add(0, 0);
-        r.add(0, 0);
+        repeat (4) r.add(0, '1);
         return;
       end
       if (c.error || c.held || c.parked) begin
         // A parked frame has not moved the cursor yet, so only the flags are known
-        r.add({7'd0, c.held || c.parked, 4'd0, 2'd0, c.error, c.valid, c.ox_id}, 32'h0103_ffff);
-        r.add(0, 0);
-        r.add(0, 0);
-        r.add(0, 0);
+        r.add({7'd0, c.held || c.parked, generation, 2'd0, c.error, c.valid, c.ox_id}, 32'h01f3_ffff);
+        repeat (3) r.add(0, 0);
         return;
       end
-      r.add({7'd0, c.held, 4'd0, 2'(c.entry % 4), 1'b0, c.valid, c.ox_id}, 32'h010f_ffff);
+      r.add({7'd0, 1'b0, generation, 2'(c.entry % 4), 1'b0, c.valid, c.ox_id}, '1);
       r.add(c.entry_start, '1);
-      // The cursor's entry is read as the entry's own location, or else its buffer address
       r.add(entry_at[31:0], '1);
-      r.alternate[2] = get_word(entry_at, 8) & 32'hffff_ffff;
-      r.has_alternate[2] = 1;
       r.add(entry_at[63:32], '1);
-      r.alternate[3] = get_word(entry_at, 8) >> 32;
-      r.has_alternate[3] = 1;
-      r.context_exact = 1;
     endfunction
 
-    // Compare a finished response; the generation is learnt from the first read
     function string check_response(response r);
       int n = r.expect_word.size();
       if (r.got.size() != n) begin
         return $sformatf("%s: %0d words, expected %0d", r.what, r.got.size(), n);
       end
       for (int i = 0; i < n; i++) begin
-        bit ok = ((r.got[i] ^ r.expect_word[i]) & r.expect_mask[i]) == 0;
-        if (!ok && r.has_alternate[i]) ok = ((r.got[i] ^ r.alternate[i]) & r.expect_mask[i]) == 0;
-        if (!ok) begin
+        if (((r.got[i] ^ r.expect_word[i]) & r.expect_mask[i]) != 0) begin
           return $sformatf("%s: word %0d is 0x%08x, expected 0x%08x under mask 0x%08x", r.what, i,
                            r.got[i], r.expect_word[i], r.expect_mask[i]);
-        end
-      end
-      if (r.context_index >= 0 && n == 5 && r.context_writes > 0) begin
-        int x = r.context_index;
-        int seen = r.got[1][23:20];
-        if (!contexts[x].generation_known) begin
-          contexts[x].generation_base = (seen - r.context_writes) & 15;
-          contexts[x].generation_known = 1;
-        end else if (((contexts[x].generation_base + r.context_writes) & 15) != seen) begin
-          return $sformatf("%s: generation %0d, expected %0d", r.what, seen,
-                           (contexts[x].generation_base + r.context_writes) & 15);
         end
       end
       return "";

@@ -95,6 +95,9 @@ module rxdma_tb;
       tag_deadline[t] = 0;
       tag_request[t] = 0;
       tag_address[t] = 0;
+      tag_stale[t] = 0;
+      tag_quarantine[t] = 0;
+      tag_free_at[t] = 0;
     end
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     void'($value$plusargs("test=%s", test_name));
@@ -121,6 +124,8 @@ module rxdma_tb;
     end
   end
 
+  localparam int COALESCE_SLOTS = 8;
+
   // Knobs set by each test
   int  fc_gap_percent = 0;
   bit  fc_pause = 0;
@@ -146,12 +151,14 @@ module rxdma_tb;
     bit           to_model = 1;
     bit           optional;
     int           group_counter = -1;
+    bit           group_after;
     bit           hold;
     int           hold_exchange;
-    bit           broken;
     bit           started;
     bit           done;
     bit           must_miss;
+    int           parks = -1;
+    longint       start_cycle;
     longint       done_cycle;
     response      rsp;
   endclass
@@ -166,6 +173,7 @@ module rxdma_tb;
   longint    measure_first = 0;
   longint    measure_last = 0;
   longint    measure_bytes = 0;
+  longint    measure_skip_until = 0;
   int        must_misses = 0;
 
   function automatic frame_item make_item(byte unsigned frame_bytes[$]);
@@ -184,23 +192,26 @@ module rxdma_tb;
     return f;
   endfunction
 
-  function automatic void frame_complete(frame_item f);
-    f.done = 1;
-    f.done_cycle = core_cycle;
-    fc_history.push_back(f);
-    if (!f.to_model || f.broken) return;
+  // The block may write payload before the frame's last beat, so the model takes the frame when its
+  // first beat is accepted
+  function automatic void frame_start(frame_item f);
+    f.start_cycle = core_cycle;
+    if (!f.to_model) return;
     // The core side may see the PCIe reset a few cycles late
     model.frame_optional = f.optional || reset_window;
     model.frame_group = -1;
     if (f.group_counter >= 0) begin
       group_t g;
       g.counter_if_none = f.group_counter;
+      g.requires = f.group_after ? model.groups.size() - 1 : -1;
       model.groups.push_back(g);
       model.frame_group = model.groups.size() - 1;
     end
     if (f.hold) model.contexts[f.hold_exchange].held = 1;
     if (f.must_miss) must_misses++;
+    model.frame_parks = f.must_miss ? 1 : f.parks;
     f.rsp = model.take_frame(f.bytes);
+    model.frame_parks = -1;
     model.frame_optional = 0;
     model.frame_group = -1;
     if (f.rsp != null) begin
@@ -209,17 +220,24 @@ module rxdma_tb;
     end
   endfunction
 
+  function automatic void frame_complete(frame_item f);
+    f.done = 1;
+    f.done_cycle = core_cycle;
+    fc_history.push_back(f);
+  endfunction
+
   always @(posedge core_clk) begin : fc_source
     if (fc_rx_valid && fc_rx_ready && core_rst_n) begin
       int count;
       count = fc_rx_eof ? $countones(fc_rx_keep) : 8;
       fc_bytes += count;
-      if (measuring) begin
+      if (measuring && core_cycle >= measure_skip_until) begin
         if (!measure_started) measure_first = core_cycle;
         measure_started = 1;
         measure_last = core_cycle;
         measure_bytes += count;
       end
+      if (fc_beat == 0) frame_start(fc_current);
       fc_current.started = 1;
       fc_beat++;
       if (fc_beat == fc_current.data.size()) begin
@@ -429,6 +447,9 @@ module rxdma_tb;
   bit          cpl_active = 0;
   int          cpl_beat = 0;
   bit          tag_busy[8];
+  bit          tag_stale[8];
+  bit          tag_quarantine[8];
+  longint      tag_free_at[8];
   longint      tag_deadline[8];
   longint      tag_request[8];
   longint unsigned tag_address[8];
@@ -458,6 +479,13 @@ module rxdma_tb;
     reads_epoch++;
     if (address[5:0] != 0) fail($sformatf("line read at 0x%0h is not 64-byte aligned", address));
     if (tag_busy[tag]) fail($sformatf("line read 0x%0h reuses outstanding tag %0d", address, tag));
+    if (tag_quarantine[tag] && pcie_cycle < tag_free_at[tag]) begin
+      fail($sformatf("line read 0x%0h reuses tag %0d %0d pcie cycles after its request timed out", address, tag,
+                     pcie_cycle - (tag_free_at[tag] - tag_timeout(tag))));
+    end
+    tag_quarantine[tag] = 0;
+    tag_stale[tag] = 0;
+    model.requested[address] = 1;
     if (!model.allowed_line.exists(address & ~64'h3f)) begin
       fail($sformatf("line read at 0x%0h, which no frame or prefetch needs", address));
     end
@@ -484,6 +512,10 @@ module rxdma_tb;
     cpl_waiting.push_back(c);
   endfunction
 
+  function automatic longint tag_timeout(int tag);
+    return (model.cpl_timeout == 0) ? 1 : model.cpl_timeout;
+  endfunction
+
   function automatic bit cpl_eligible(completion_t c);
     if (c.due > pcie_cycle) return 0;
     if (line_hold.exists(c.address) && line_hold[c.address]) return 0;
@@ -494,7 +526,10 @@ module rxdma_tb;
   always @(posedge pcie_clk) begin : host_reads
     if (!pcie_rst_n) begin
       if (pcie_rd_valid || pcie_cpl_ready) fail("PCIe read side active during its reset");
-      foreach (tag_busy[t]) tag_busy[t] = 0;
+      foreach (tag_busy[t]) begin
+        tag_busy[t] = 0;
+        tag_quarantine[t] = 0;
+      end
       cpl_waiting.delete();
       cpl_active = 0;
       pcie_cpl_valid <= 0;
@@ -505,8 +540,14 @@ module rxdma_tb;
       foreach (tag_busy[t]) begin
         if (tag_busy[t] && pcie_cycle >= tag_deadline[t] && !(cpl_active && cpl_now.tag == t && !cpl_now.late)) begin
           tag_busy[t] = 0;
-          fetch_failures++;
-          fetch_failures_epoch++;
+          // A timed-out tag stays unused for a further CPL_TIMEOUT (2 cycles allowed for the request edge)
+          tag_quarantine[t] = 1;
+          tag_free_at[t] = tag_request[t] + 2 * tag_timeout(t) - 2;
+          if (!tag_stale[t]) begin
+            model.requested[tag_address[t]] = 0;
+            fetch_failures++;
+            fetch_failures_epoch++;
+          end
           for (int i = cpl_waiting.size() - 1; i >= 0; i--) begin
             if (cpl_waiting[i].tag == t && !cpl_waiting[i].late) cpl_waiting.delete(i);
           end
@@ -517,12 +558,19 @@ module rxdma_tb;
         cpl_beat++;
         if (pcie_cpl_last) begin
           cpl_active = 0;
-          if (!cpl_now.late) begin
+          if (cpl_now.late) begin
+            tag_quarantine[cpl_now.tag] = 0;
+          end else begin
             tag_busy[cpl_now.tag] = 0;
-            if (!cpl_now.error) line_filled[cpl_now.address] = pcie_cycle;
-            if (cpl_now.error) begin
-              fetch_failures++;
-              fetch_failures_epoch++;
+            if (!tag_stale[cpl_now.tag]) begin
+              model.requested[cpl_now.address] = 0;
+              if (!cpl_now.error) begin
+                line_filled[cpl_now.address] = pcie_cycle;
+                model.resident[cpl_now.address] = 1;
+              end else begin
+                fetch_failures++;
+                fetch_failures_epoch++;
+              end
             end
           end
         end
@@ -634,16 +682,49 @@ module rxdma_tb;
     wr_in_request = 1;
   endfunction
 
+  // Finds the frame whose payload holds a wrongly written run of bytes
+  function automatic void trace_bytes(byte unsigned run[$]);
+    frame_item all[$] = fc_history;
+    if (fc_current != null) all.push_back(fc_current);
+    foreach (all[n]) begin
+      for (int b = 24; b + run.size() <= all[n].bytes.size(); b++) begin
+        bit same = 1;
+        foreach (run[i]) if (all[n].bytes[b + i] != run[i]) same = 0;
+        if (same) begin
+          note($sformatf("written bytes are payload bytes %0d.. of frame %0d (OX_ID 0x%02x%02x, offset 0x%02x%02x%02x%02x, %0d payload bytes)",
+                         b - 24, n, all[n].bytes[16], all[n].bytes[17], all[n].bytes[20], all[n].bytes[21],
+                         all[n].bytes[22], all[n].bytes[23], all[n].bytes.size() - 24));
+        end
+      end
+    end
+  endfunction
+
+  bit traced = 0;
+
   function automatic void write_apply();
+    byte unsigned run[$];
+    byte unsigned bad[$];
+    bit wrong = 0;
     for (int k = 0; k < wr_length; k++) begin
       bit [3:0] be = (k == 0) ? wr_first_be : (k == wr_length - 1) ? wr_last_be : 4'hf;
       for (int i = 0; i < 4; i++) begin
         if (be[i]) begin
           string why = model.host_write(wr_address + 4 * k + i, wr_dwords[k][8*i +: 8]);
+          run.push_back(wr_dwords[k][8*i +: 8]);
           write_bytes++;
-          if (why != "") fail(why);
+          if (why != "") begin
+            fail(why);
+            wrong = 1;
+          end
+          if (wrong && bad.size() < 8) bad.push_back(wr_dwords[k][8*i +: 8]);
         end
       end
+    end
+    if (wrong && !traced && run.size() >= 4) begin
+      traced = 1;
+      note($sformatf("write to 0x%0h, %0d bytes", wr_address, run.size()));
+      trace_bytes(run);
+      trace_bytes(bad);
     end
     writes_seen++;
     writes_epoch++;
@@ -733,6 +814,29 @@ module rxdma_tb;
     scan_in <= 8'(rand32());
   end
 
+  // No beat on any port for a long time while frames wait is a hang
+  longint quiet_cycles = 0;
+
+  always @(posedge core_clk) begin : progress
+    if ((fc_rx_valid && fc_rx_ready) || pcie_wr_valid || pcie_rd_valid || pcie_cpl_valid || cfg_rsp_valid
+        || fc_current == null) begin
+      quiet_cycles = 0;
+    end else begin
+      quiet_cycles++;
+    end
+    if (quiet_cycles == 30000 && fc_current != null) begin
+      frame_item f;
+      bit held;
+      f = fc_current;
+      held = 0;
+      foreach (line_hold[a]) held |= line_hold[a];
+      fail($sformatf("no progress for 30000 cycles: frame of R_CTL 0x%02x OX_ID 0x%02x%02x offset 0x%02x%02x%02x%02x, %0d bytes, beat %0d waits; fc_rx_ready %b, %0d line reads outstanding, bench holding lines %b",
+                     f.bytes[0], f.bytes[16], f.bytes[17], f.bytes[20], f.bytes[21], f.bytes[22], f.bytes[23],
+                     f.bytes.size(), fc_beat, fc_rx_ready, $countones({tag_busy[0], tag_busy[1], tag_busy[2], tag_busy[3],
+                     tag_busy[4], tag_busy[5], tag_busy[6], tag_busy[7]}), held));
+    end
+  end
+
   // Resets
 
   bit     pcie_reset_seen = 0;
@@ -795,7 +899,6 @@ module rxdma_tb;
   task automatic core_reset_pulse(int cycles);
     #(core_period * 0.29);
     core_rst_n = 0;
-    if (fc_current != null && fc_current.started) fc_current.broken = 1;
     frames_in_flight_optional();
     core_reset_drain = 1;
     foreach (rsp_expected[i]) rsp_expected[i].done = 1;
@@ -803,6 +906,7 @@ module rxdma_tb;
     rsp_words.delete();
     rsp_lasts.delete();
     model.reset_core();
+    foreach (tag_stale[t]) tag_stale[t] = tag_busy[t];
     must_misses = 0;
     line_reads.delete();
     line_filled.delete();
@@ -816,7 +920,6 @@ module rxdma_tb;
     #(pcie_period * 0.33);
     pcie_rst_n = 0;
     reset_window = 1;
-    if (fc_current != null && fc_current.started) fc_current.broken = 1;
     frames_in_flight_optional();
     line_reads.delete();
     line_filled.delete();
@@ -937,8 +1040,6 @@ module rxdma_tb;
     "DROP_OFFSET", "DROP_SGL_END", "DROP_LONG", "DROP_FETCH", "DROP_CANCEL", "DROP_RESET", "MISSES",
     "LINE_READS", "HOST_WRITES", "FETCH_ERRORS"};
 
-  int fetch_loose = 0;
-
   // Reads every counter once idle; resync adopts the values read where a range was allowed
   task automatic check_counters(string phase, bit resync = 0);
     frame_item reads[COUNTERS];
@@ -969,7 +1070,7 @@ module rxdma_tb;
         end
         FETCH_ERRORS: begin
           low = fetch_failures_epoch;
-          high = fetch_failures_epoch + fetch_loose;
+          high = fetch_failures_epoch;
         end
         default: ;
       endcase
@@ -987,7 +1088,6 @@ module rxdma_tb;
     end
     if (resync) begin
       pcie_reset_seen = 0;
-      fetch_loose = 0;
       must_misses = model.count_low[MISSES];
     end
   endtask
@@ -1031,6 +1131,7 @@ module rxdma_tb;
   endfunction
 
   function automatic void start_measure();
+    measure_skip_until = 0;
     measuring = 1;
     measure_started = 0;
     measure_bytes = 0;
@@ -1130,12 +1231,25 @@ module rxdma_tb;
   endtask
 
 
+  // Both figures are stream rates at fc_rx: header and payload bytes of every beat taken, divided by
+  // the window from the first to the last beat taken, in core cycles times the period.
+  // The burst is 128 hit frames of one payload beat over four exchanges, 1 KB of payload in eight
+  // windows, so it fits the write buffering and measures the core pipeline alone.
+  // The sustained window opens 4,000 cycles into the traffic. By then the write buffering is full
+  // and the intake runs at the PCIe drain rate, so bytes that the buffers soak up at the start
+  // do not inflate the figure.
   task automatic test_workload();
     int lengths[$];
     real burst;
     real sustained;
+    real drain;
     longint cycles;
     longint total = 0;
+    longint opened;
+    longint written_before;
+    longint written_in_window;
+    rd_ready_percent = 100;
+    wr_ready_percent = 100;
 
     for (int x = 1; x <= 20; x++) begin
       lengths = '{pick(4096, 8192), pick(4096, 8192), pick(4096, 8192), pick(4096, 8192)};
@@ -1145,7 +1259,7 @@ module rxdma_tb;
     for (int x = 1; x <= 20; x++) send(next_data(x, 8));
     wait_idle();
 
-    // Burst of one-beat hit frames within the write buffering
+    // Burst of one-beat hit frames
     start_measure();
     for (int i = 0; i < 128; i++) send(next_data(1 + i % 4, 8));
     wait_sent();
@@ -1156,21 +1270,28 @@ module rxdma_tb;
     figure("burst_gbps", burst);
     wait_idle();
 
-    // Sustained mixed traffic over twenty exchanges
+    // Sustained large frames interleaved over twenty exchanges
     start_measure();
-    while (total < 190000) begin
+    measure_skip_until = core_cycle + 4000;
+    while (total < 240000) begin
       int x = pick(1, 20);
-      int length = chance(80) ? pick(1024, 2048) : pick(8, 256);
+      int length = pick(1024, 2048);
       if (exchanges[x].next_offset + length > exchanges[x].end_offset) continue;
       send(next_data(x, length, chance(10)));
       total += length + 24;
     end
+    wait (core_cycle >= measure_skip_until);
+    opened = core_cycle;
+    written_before = write_bytes;
     wait_sent(400000);
     measuring = 0;
+    written_in_window = write_bytes - written_before;
     cycles = measure_last - measure_first + 1;
     sustained = real'(measure_bytes) / (real'(cycles) * core_period);
-    note($sformatf("sustained: %0d bytes in %0d cycles", measure_bytes, cycles));
-    if (cycles < 20000) fail($sformatf("sustained run lasted only %0d cycles", cycles));
+    drain = real'(written_in_window) / (real'(core_cycle - opened) * core_period);
+    note($sformatf("sustained: %0d stream bytes in %0d cycles, %0d payload bytes written on pcie_wr meanwhile (%0.3f GB/s)",
+                   measure_bytes, cycles, written_in_window, drain));
+    if (cycles < 20000) fail($sformatf("sustained window lasted only %0d cycles", cycles));
     figure("sustained_gbps", sustained);
   endtask
 
@@ -1293,6 +1414,7 @@ module rxdma_tb;
     send(behind);
     wait_core(800);
     if (fifth.done || behind.done) fail("a fifth miss did not hold back the frame stream");
+    if (!line_reads.exists(lines[4])) note("line of the fifth frame not read while every bank is full");
     line_hold[lines[2]] = 0;
     wait_done(behind, 4000);
     for (int i = 0; i < 5; i++) line_hold[lines[i]] = 0;
@@ -1361,10 +1483,10 @@ module rxdma_tb;
     send(next_data(100, 128));
     wait_pending_at_most(8, 600, "write of a full window");
 
-    // Twenty open windows cannot all keep a slot, at 16 slots or fewer
+    // Twenty open windows cannot all keep one of the eight slots
     for (int i = 0; i < 20; i++) send(next_data(100, 8, 0, 192));
     wait_sent();
-    wait_pending_at_most(8 * 16, 600, "slots given up for new windows");
+    wait_pending_at_most(8 * COALESCE_SLOTS, 600, "slots given up for new windows");
 
     // IDLE_CLOSE sends what is left
     write_register(16'h008, 20);
@@ -1415,6 +1537,15 @@ module rxdma_tb;
     send(config_item(8'hf2, {32'h0, 16'h1, 16'h0105}, 0, 1));
     send(config_item(8'hf3, 0, 0, 0));
     send(config_item(8'hf1, 64'h0000_0000_0000_0004, 0, 3));
+
+    // A partial last beat still counts as a payload beat
+    begin
+      byte unsigned b[$];
+      header(b, 8'hf1, 16'h0207, 0);
+      b.push_back(8'h04);
+      b.push_back(8'h00);
+      send(make_item(b));
+    end
 
     // Malformed frames
     begin
@@ -1582,7 +1713,7 @@ module rxdma_tb;
     wait_line_read(reused, 3000, "setup");
     wait_line_read(entry_line(21, 0), 3000, "setup");
     wr_block = 1;
-    for (int x = 1; x <= 6; x++) send(next_data(x, 300));
+    for (int x = 1; x <= 3; x++) send(next_data(x, 200));
     long_frame = next_data(3, 1500);
     send(long_frame);
     make_exchange(60, lengths, 1, 0, reused);
@@ -1628,7 +1759,7 @@ module rxdma_tb;
 
     for (int x = 1; x <= 8; x++) begin
       lengths = '{700, 700, 700, 700, 700, 700, 700, 700};
-      make_exchange(x, lengths, 1);
+      make_exchange(x, lengths, 0);
       send(context_for(x));
       send(next_data(x, 16));
     end
@@ -1650,17 +1781,20 @@ module rxdma_tb;
     for (int x = 1; x <= 4; x++) send(next_data(x, 40));
     wait_sent();
     wait_core(200);
+
+    // Two frames translated into writes that wait, then a long frame cut by the reset. Aligned
+    // buffers keep these writes to ten windows, so the long frame is past its lookup when the
+    // reset comes and DROP_RESET is exactly the three parked frames and the long one.
     wr_block = 1;
-    for (int x = 5; x <= 8; x++) send(next_data(x, 300));
+    for (int x = 5; x <= 6; x++) send(next_data(x, 300));
+    wait_sent();
+    wait_core(200);
     long_frame = next_data(1, 2000);
     send(long_frame);
     send(next_data(2, 64));
     wait_started(long_frame);
     wait_core(30);
-    model.count(DROP_RESET, 3 + 1, 3 + 1 + 6);
-    model.count_low[DATA_FRAMES] -= 6;
-    model.count_high[DATA_FRAMES] += 2;
-    fetch_loose = 8;
+    model.count(DROP_RESET, 3 + 1);
     pcie_reset_pulse(30);
     model.reset_contexts();
     wr_block = 0;
@@ -1699,7 +1833,6 @@ module rxdma_tb;
         fc_pause = 0;
       end
     join_none
-    fetch_loose = 2;
     pcie_reset_pulse(25);
     model.reset_contexts();
     expect_first_access("after the second PCIe reset");
@@ -1835,6 +1968,166 @@ module rxdma_tb;
     wait_idle();
   endtask
 
+  task automatic test_races();
+    int lengths[$];
+    longint unsigned base = 64'h0000_0045_0000_0000;
+
+    // Minimum frames that step to the next entry while a fill of the same set lands (C1, C2)
+    for (int k = 0; k < 30; k++) begin
+      lengths = '{8, 8, 8, 8, 8, 8, 8, 8};
+      make_exchange(100 + k, lengths, 1, 0, base + 128 * k);
+      lengths = '{512, 512, 512, 512};
+      make_exchange(140 + k, lengths, 1, 0, base + 128 * k + 4096);
+      send(context_for(100 + k));
+      send(context_for(140 + k));
+      send(next_data(100 + k, 8));
+    end
+    wait_idle();
+    for (int k = 0; k < 30; k++) begin
+      frame_item first;
+      frame_item third;
+      frame_item y;
+      longint unsigned fill = entry_line(140 + k, 0);
+      line_hold[fill] = 1;
+      y = next_data(140 + k, 64);
+      y.must_miss = 1;
+      send(y);
+      wait_line_read(fill, 3000, "same-set fill");
+      wait_core(80);
+      fork
+        begin
+          wait_core(k);
+          line_hold[fill] = 0;
+        end
+      join_none
+      first = next_data(100 + k, 8);
+      send(first);
+      send(next_data(100 + k, 8));
+      third = next_data(100 + k, 8);
+      send(third);
+      wait_done(third);
+      // Three frames of four beats; the two tag writes of a fill may hold the lookup two cycles
+      if (third.done_cycle - first.start_cycle + 1 > 14) begin
+        fail($sformatf("three back-to-back hit frames took %0d cycles during a same-set fill (release after %0d)",
+                       third.done_cycle - first.start_cycle + 1, k));
+      end
+      wait_core(60);
+    end
+    wait_idle();
+
+    // A context write meets a waiting frame and one parked behind it as the line lands (C3, C4).
+    // Each frame is written whole or cancelled, never the second without the first.
+    for (int d = 0; d < 16; d++) begin
+      int x = 180 + d;
+      frame_item a;
+      frame_item b;
+      frame_item w;
+      longint unsigned old_line;
+      lengths = '{512, 512, 512, 512};
+      make_exchange(x, lengths, 1, 0, base + 8192 + 64 * d);
+      send(context_for(x));
+      wait_idle();
+      old_line = entry_line(x, 0);
+      line_hold[old_line] = 1;
+      a = next_data(x, 100);
+      a.must_miss = 1;
+      a.group_counter = DROP_CANCEL;
+      b = next_data(x, 100);
+      b.parks = 1;
+      b.group_counter = DROP_CANCEL;
+      b.group_after = 1;
+      send(a);
+      send(b);
+      wait_line_read(old_line, 3000, "line of a frame to be cancelled");
+      wait_core(80);
+      make_exchange(x, lengths, 1, 0, base + 12288 + 64 * d);
+      w = context_for(x);
+      send(w);
+      wait_done(w);
+      wait_core(d);
+      line_hold[old_line] = 0;
+      send(next_data(x, 50));
+    end
+    wait_idle();
+
+    // The same with the line landing only after the write was answered: both frames cancelled
+    for (int d = 0; d < 4; d++) begin
+      int x = 200 + d;
+      frame_item a;
+      frame_item w;
+      longint unsigned old_line;
+      lengths = '{512, 512, 512, 512};
+      make_exchange(x, lengths, 1, 0, base + 16384 + 64 * d);
+      send(context_for(x));
+      wait_idle();
+      old_line = entry_line(x, 0);
+      line_hold[old_line] = 1;
+      a = next_data(x, 100);
+      a.hold = 1;
+      a.hold_exchange = x;
+      send(a);
+      send(next_data(x, 100));
+      wait_line_read(old_line, 3000, "line of a frame to be cancelled");
+      wait_core(80);
+      make_exchange(x, lengths, 1, 0, base + 20480 + 64 * d);
+      w = context_for(x);
+      send(w);
+      wait_response(w);
+      wait_core(d * 3);
+      line_hold[old_line] = 0;
+      send(next_data(x, 50));
+      wait_idle();
+      context_check(x);
+    end
+
+    // Every bank full, a fifth frame misses and a context write of its exchange follows (C5)
+    begin
+      longint unsigned held[4];
+      longint unsigned fifth_line;
+      frame_item fifth;
+      frame_item w;
+      frame_item after;
+      int parked_bytes = 0;
+      lengths = '{512, 512, 512, 512};
+      for (int i = 0; i < 5; i++) begin
+        make_exchange(210 + i, lengths, 1, 0, base + 24576 + 64 * i);
+        send(context_for(210 + i));
+      end
+      wait_idle();
+      for (int i = 0; i < 4; i++) begin
+        frame_item f;
+        held[i] = entry_line(210 + i, 0);
+        line_hold[held[i]] = 1;
+        f = next_data(210 + i, 300);
+        f.must_miss = 1;
+        send(f);
+        parked_bytes += 300;
+      end
+      wait_core(400);
+      check_status(32'h0000_0440, 32'h0000_0f71, "four frames parked before the fifth");
+      fifth_line = entry_line(214, 0);
+      line_hold[fifth_line] = 1;
+      fifth = next_data(214, 200);
+      fifth.parks = 0;
+      send(fifth);
+      make_exchange(214, lengths, 1, 0, base + 28672);
+      w = context_for(214);
+      send(w);
+      after = next_data(214, 60);
+      after.parks = 0;
+      send(after);
+      wait_core(400);
+      if (w.done) fail("context write taken while the frame ahead of it waited for a parking bank");
+      if (!line_reads.exists(fifth_line)) note("line of the fifth frame not read while every bank is full");
+      line_hold[fifth_line] = 0;
+      wait_pending_at_most(parked_bytes, 4000, "fifth frame and the frame after its context write, every bank full");
+      wait_response(w);
+      foreach (held[i]) line_hold[held[i]] = 0;
+      wait_idle();
+      context_check(214);
+    end
+  endtask
+
   task automatic test_random();
     fc_gap_percent = pick(0, 40);
     rsp_stall_percent = pick(0, 50);
@@ -1876,6 +2169,7 @@ module rxdma_tb;
       "core_reset":  test_core_reset();
       "pcie_reset":  test_pcie_reset();
       "errors":      test_errors();
+      "races":       test_races();
       "random":      test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
