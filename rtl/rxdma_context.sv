@@ -30,6 +30,7 @@ module rxdma_context
   output token_t        c3_token,
   output context_t      c3_cursor,
   output context_t      lookup_context,
+  output logic          lookup_usable,
   output logic          lookup_stale,
 
   // translator
@@ -104,7 +105,6 @@ module rxdma_context
   token_t        c1_token;
   token_t        c2_token;
   logic          any_start;
-  context_t      c2_merged;
 
   // write-back register
   logic          wb_valid;
@@ -159,8 +159,10 @@ module rxdma_context
   end
 
   always_ff @(posedge clk) begin
-    if (any_start) begin
-      c1_token <= live_start ? live_token : replay_token;
+    if (live_start) begin
+      c1_token <= live_token;
+    end else if (replay_start) begin
+      c1_token <= replay_token;
     end
     if (c1_valid) begin
       c2_token <= c1_token;
@@ -173,14 +175,6 @@ module rxdma_context
   assign c1_live = c1_valid & !c1_token.replay;
   assign c2_live = c2_valid & !c2_token.replay;
 
-  // cycle 2: RAM data, or the pending write-back of the same exchange
-  always_comb begin
-    c2_merged = ctx_read_data;
-    if (wb_valid && wb_index == c2_token.oxid[7:0]) begin
-      c2_merged = (ctx_read_data & ~wb_mask) | (wb_data & wb_mask);
-    end
-  end
-
   // cycle 3: the translator's last cursor wins
   always_comb begin
     c3_cursor = lookup_context;
@@ -191,14 +185,36 @@ module rxdma_context
 
   // Loaded with the RAM data at the end of cycle 2 and with the forwarded
   // context at the end of cycle 3, so it holds the lookup's cursor until the
-  // frame enters the translator's queue in cycle 6.
-  always_ff @(posedge clk) begin
+  // frame enters the translator's queue in cycle 6. The RAM bits pass one
+  // AND-OR gate: everything else, the pending write-back of the same exchange
+  // included, is selected from registers beside the read.
+  logic          c2_forward;
+  logic [127:0]  c2_keep;
+  logic [127:0]  c2_other;
+
+  assign c2_forward = wb_valid && (wb_index == c2_token.oxid[7:0]);
+
+  always_comb begin
+    c2_keep = {128{c2_valid}};
+    if (c2_forward) begin
+      c2_keep = {128{c2_valid}} & ~wb_mask;
+    end
+    c2_other = lookup_context;
     if (c2_valid) begin
-      lookup_context <= c2_merged;
+      c2_other = '0;
+      if (c2_forward) begin
+        c2_other = wb_data & wb_mask;
+      end
     end else if (c3_valid) begin
-      lookup_context <= c3_cursor;
+      c2_other = c3_cursor;
     end
   end
+
+  always_ff @(posedge clk) begin
+    lookup_context <= (ctx_read_data & c2_keep) | c2_other;
+  end
+
+  assign lookup_usable = lookup_context.valid && (lookup_context.oxid == c3_token.oxid) && !lookup_context.error;
 
   // A write-back of the same exchange after cycle 2 makes the lookup's
   // context stale; the translator then reads the context again.
@@ -213,9 +229,28 @@ module rxdma_context
   end
 
   // context reads of the translator
-  logic read_issue;
-  logic read_issued;
-  logic read_wait;
+  logic          read_issue;
+  logic          read_issued;
+  logic          read_wait;
+  logic          read_forward;
+  logic [127:0]  read_keep;
+  logic [127:0]  read_other;
+
+  assign read_forward = wb_valid && (wb_index == read_exchange);
+
+  always_comb begin
+    read_keep = {128{read_wait}};
+    if (read_forward) begin
+      read_keep = {128{read_wait}} & ~wb_mask;
+    end
+    read_other = read_context;
+    if (read_wait) begin
+      read_other = '0;
+      if (read_forward) begin
+        read_other = wb_data & wb_mask;
+      end
+    end
+  end
 
   assign read_issue = read_request && !read_issued && !read_wait && !any_start && !sweep_active && (op_state == OP_IDLE) && !wb_issue;
 
@@ -232,18 +267,18 @@ module rxdma_context
     end else begin
       read_issued <= read_issue;
       read_wait <= read_issued;
-      read_valid <= 1'b0;
-      if (read_wait) begin
-        read_valid <= 1'b1;
-        read_context <= (wb_valid && wb_index == read_exchange) ? ((ctx_read_data & ~wb_mask) | (wb_data & wb_mask)) : ctx_read_data;
-      end
+      read_valid <= read_wait;
+      read_context <= (ctx_read_data & read_keep) | read_other;
     end
   end
 
   // write-back register
-  assign wb_load_mark = mark_request && lookup_empty && !wb_valid && !sweep_active && (op_state == OP_IDLE) && !read_request;
+  // The translator's write-back goes first and an error mark waits for a free
+  // register, so that the accept depends on registers only. A mark that
+  // follows a write-back of its exchange still lands in the RAM after it.
+  assign wb_load_mark = mark_request && lookup_empty && !wb_valid && !sweep_active && (op_state == OP_IDLE) && !read_request && !wb_request;
   assign wb_load_op = (op_state == OP_DATA) && (cfg_rctl == 8'hF2);
-  assign wb_accept = !wb_valid && !wb_load_mark && !wb_load_op && !sweep_active;
+  assign wb_accept = !wb_valid && !sweep_active && (op_state != OP_DATA);
   assign wb_load_translator = wb_request && wb_accept;
   assign wb_issue = wb_valid && !wb_issued && !any_start && !sweep_active;
   assign wb_pending = wb_valid;

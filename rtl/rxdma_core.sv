@@ -82,7 +82,6 @@ module rxdma_core
   logic          frame_room;
   logic          replay_request;
   logic          frame_held;
-  logic          park_full;
   logic          hold_off;
   logic          live_start;
   token_t        live_token;
@@ -264,7 +263,6 @@ module rxdma_core
     .frame_room        (frame_room),
     .replay_waiting    (replay_request),
     .frame_held        (frame_held),
-    .park_full         (park_full),
     .hold_off          (hold_off),
     .live_start        (live_start),
     .live_token        (live_token),
@@ -527,7 +525,6 @@ module rxdma_core
     .park_beat          (park_beat),
     .park_repark        (park_repark),
     .park_free          (park_free),
-    .park_full          (park_full),
     .replay_request     (replay_request),
     .replay_token       (replay_token),
     .replay_start       (replay_start),

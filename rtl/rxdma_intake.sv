@@ -23,7 +23,6 @@ module rxdma_intake
   input  logic         frame_room,
   input  logic         replay_waiting,
   input  logic         frame_held,
-  input  logic         park_full,
   input  logic         hold_off,
 
   output logic         live_start,
@@ -169,15 +168,24 @@ module rxdma_intake
             header_beats_next = header_beats + 2'd1;
             if (header_beats == 2'd2) begin
               if (is_config) begin
-                state_next = fc_rx_eof ? OP_WAIT : CONFIG;
+                state_next = CONFIG;
+                if (fc_rx_eof) begin
+                  state_next = OP_WAIT;
+                end
                 if (fc_rx_eof && !header_complete_at_eof) begin
                   state_next = BETWEEN;
                   drop_format_next = 1'b1;
                 end
               end else if (live_start) begin
-                state_next = fc_rx_eof ? BETWEEN : PAYLOAD;
+                state_next = PAYLOAD;
+                if (fc_rx_eof) begin
+                  state_next = BETWEEN;
+                end
               end else begin
-                state_next = fc_rx_eof ? BETWEEN : DISCARD;
+                state_next = DISCARD;
+                if (fc_rx_eof) begin
+                  state_next = BETWEEN;
+                end
                 drop_format_next = fc_rx_eof;
               end
             end else if (fc_rx_eof) begin
@@ -195,7 +203,10 @@ module rxdma_intake
               push_beat.count = 4'd0;
               push_beat.last = 1'b1;
               push_beat.long_frame = 1'b1;
-              state_next = fc_rx_eof ? BETWEEN : DISCARD;
+              state_next = DISCARD;
+              if (fc_rx_eof) begin
+                state_next = BETWEEN;
+              end
             end else if (fc_rx_eof) begin
               state_next = BETWEEN;
             end
@@ -218,7 +229,10 @@ module rxdma_intake
     end
 
     if (state == OP_WAIT && op_ready) begin
-      state_next = resume_header ? HEADER : BETWEEN;
+      state_next = BETWEEN;
+      if (resume_header) begin
+        state_next = HEADER;
+      end
       header_beats_next = 2'd1;
     end
 
@@ -371,9 +385,44 @@ module rxdma_intake
     assign fifo[slot] = stored;
   end
 
+  // The count, last and long flags of the two oldest entries are kept in
+  // registers of their own, so the translator's word logic does not wait for
+  // the read pointer's mux. Only the data goes through that mux.
+  logic [5:0] first_flags;
+  logic [5:0] second_flags;
+  logic [5:0] push_flags;
+  logic [5:0] third_flags;
+  beat_t      third_beat;
+  logic [2:0] read_pointer_next;
+
+  assign push_flags = {push_beat.count, push_beat.last, push_beat.long_frame};
+  assign third_beat = fifo[read_pointer + 3'd2];
+  assign third_flags = {third_beat.count, third_beat.last, third_beat.long_frame};
+  assign read_pointer_next = read_pointer + {2'd0, window_pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_flags <= 6'd0;
+      second_flags <= 6'd0;
+    end else begin
+      if (window_pop) begin
+        first_flags <= second_flags;
+        second_flags <= third_flags;
+      end
+      if (push && write_pointer == read_pointer_next) begin
+        first_flags <= push_flags;
+      end
+      if (push && write_pointer == read_pointer_next + 3'd1) begin
+        second_flags <= push_flags;
+      end
+    end
+  end
+
   always_comb begin
     window_first = fifo[read_pointer];
     window_second = fifo[read_pointer + 3'd1];
+    {window_first.count, window_first.last, window_first.long_frame} = first_flags;
+    {window_second.count, window_second.last, window_second.long_frame} = second_flags;
     window_first.valid = (fifo_count != 4'd0);
     window_second.valid = (fifo_count > 4'd1);
   end
@@ -397,7 +446,7 @@ module rxdma_intake
       ready_next = 1'b0;
     end
     if (expect_start_beat) begin
-      ready_next = ready_next && start_open && frame_room && !replay_waiting && !frame_held && !park_full;
+      ready_next = ready_next && start_open && frame_room && !replay_waiting && !frame_held;
     end
   end
 

@@ -22,7 +22,6 @@ module rxdma_parking
   input  beat_t         park_beat,
   input  logic          park_repark,
   output logic          park_free,
-  output logic          park_full,
 
   // replays
   output logic          replay_request,
@@ -103,7 +102,8 @@ module rxdma_parking
   logic [3:0][7:0]           record_last_row;
   logic [3:0][3:0]           record_last_count;
   logic [3:0]                record_long;
-  logic [3:0][3:0]           older;
+  logic [3:0][7:0]           record_exchange;
+  logic [15:0]               older;
 
   logic [3:0]                valid;
   logic [1:0]                open_record;
@@ -118,6 +118,11 @@ module rxdma_parking
     end
   end
 
+  // exchange index of each record; older[4 * a + b] says record a is older than b
+  for (genvar index = 0; index < 4; index++) begin : g_exchange
+    assign record_exchange[index] = record_oxid[index][7:0];
+  end
+
   always_comb begin
     free_found = 1'b0;
     free_record = 2'd0;
@@ -130,7 +135,6 @@ module rxdma_parking
   end
 
   assign park_free = free_found;
-  assign park_full = (valid == 4'b1111);
   assign open_record = free_record;
 
   always_comb begin
@@ -145,10 +149,10 @@ module rxdma_parking
     query_parked = 1'b0;
     status_parked = 1'b0;
     for (int index = 0; index < 4; index++) begin
-      if (valid[index] && record_oxid[index][7:0] == query_exchange) begin
+      if (valid[index] && record_exchange[index] == query_exchange) begin
         query_parked = 1'b1;
       end
-      if (valid[index] && record_oxid[index][7:0] == status_exchange) begin
+      if (valid[index] && record_exchange[index] == status_exchange) begin
         status_parked = 1'b1;
       end
     end
@@ -163,7 +167,7 @@ module rxdma_parking
     for (int index = 0; index < 4; index++) begin
       eligible[index] = (record_state[index] == R_READY);
       for (int other = 0; other < 4; other++) begin
-        if (other != index && valid[other] && older[other][index] && record_oxid[other][7:0] == record_oxid[index][7:0]) begin
+        if (other != index && valid[other] && older[4 * other + index] && record_exchange[other] == record_exchange[index]) begin
           eligible[index] = 1'b0;
         end
       end
@@ -171,7 +175,7 @@ module rxdma_parking
     for (int index = 0; index < 4; index++) begin
       oldest[index] = eligible[index];
       for (int other = 0; other < 4; other++) begin
-        if (other != index && eligible[other] && older[other][index]) begin
+        if (other != index && eligible[other] && older[4 * other + index]) begin
           oldest[index] = 1'b0;
         end
       end
@@ -220,7 +224,7 @@ module rxdma_parking
   assign fetch_request = link_found && !flush;
   assign fetch_line = record_line[link_record];
   assign mark_request = drop_found && (record_state[drop_record] == R_FAILED);
-  assign mark_exchange = record_oxid[drop_record][7:0];
+  assign mark_exchange = record_exchange[drop_record];
 
   logic drop_now;
 
@@ -248,9 +252,21 @@ module rxdma_parking
   assign inflight = {1'b0, read_stage1} + {1'b0, read_stage2};
   assign read_issue = reader_active && !reader_done && !flush && ({1'b0, buffer_count} - {3'd0, replay_pop} + {2'd0, inflight} < 4'd4);
 
+  // The replay's bank is chosen by a one-hot register, so the read data
+  // passes a single AND-OR level on its way into the buffer.
+  logic [3:0]  reader_select;
+  logic [63:0] reader_data;
+
+  always_comb begin
+    reader_data = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      reader_data = reader_data | (bank_read_data[bank] & {64{reader_select[bank]}});
+    end
+  end
+
   always_comb begin
     arriving.valid = 1'b1;
-    arriving.data = bank_read_data[reader_record];
+    arriving.data = reader_data;
     arriving.last = (read_row2 == record_last_row[reader_record]);
     arriving.count = arriving.last ? record_last_count[reader_record] : 4'd8;
     arriving.long_frame = arriving.last & record_long[reader_record];
@@ -282,9 +298,43 @@ module rxdma_parking
     assign buffer[slot] = stored;
   end
 
+  // Flags of the two oldest beats in registers of their own, as in the
+  // payload FIFO, so that only the data passes the head mux.
+  logic [5:0] first_flags;
+  logic [5:0] second_flags;
+  logic [5:0] arriving_flags;
+  logic [5:0] third_flags;
+  beat_t      third_beat;
+  logic [1:0] buffer_head_next;
+
+  assign arriving_flags = {arriving.count, arriving.last, arriving.long_frame};
+  assign third_beat = buffer[buffer_head + 2'd2];
+  assign third_flags = {third_beat.count, third_beat.last, third_beat.long_frame};
+  assign buffer_head_next = buffer_head + {1'b0, replay_pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_flags <= 6'd0;
+      second_flags <= 6'd0;
+    end else begin
+      if (replay_pop) begin
+        first_flags <= second_flags;
+        second_flags <= third_flags;
+      end
+      if (push && buffer_tail == buffer_head_next) begin
+        first_flags <= arriving_flags;
+      end
+      if (push && buffer_tail == buffer_head_next + 2'd1) begin
+        second_flags <= arriving_flags;
+      end
+    end
+  end
+
   always_comb begin
     replay_first = buffer[buffer_head];
     replay_second = buffer[buffer_head + 2'd1];
+    {replay_first.count, replay_first.last, replay_first.long_frame} = first_flags;
+    {replay_second.count, replay_second.last, replay_second.long_frame} = second_flags;
     replay_first.valid = reader_active && (buffer_count != 3'd0);
     replay_second.valid = reader_active && (buffer_count > 3'd1);
   end
@@ -293,6 +343,7 @@ module rxdma_parking
     if (!rst_n) begin
       reader_active <= 1'b0;
       reader_record <= 2'd0;
+      reader_select <= 4'd0;
       reader_row <= 8'd0;
       reader_done <= 1'b0;
       read_stage1 <= 1'b0;
@@ -334,6 +385,7 @@ module rxdma_parking
       if (replay_activate && !flush) begin
         reader_active <= 1'b1;
         reader_record <= replay_record;
+        reader_select <= 4'd1 << replay_record;
         reader_row <= record_first_row[replay_record];
         head_row <= record_first_row[replay_record];
         reader_done <= 1'b0;
@@ -397,8 +449,8 @@ module rxdma_parking
         record_first_row[open_record] <= 8'd0;
         record_long[open_record] <= 1'b0;
         for (int other = 0; other < 4; other++) begin
-          older[open_record][other] <= 1'b0;
-          older[other][open_record] <= valid[other];
+          older[4 * open_record + other] <= 1'b0;
+          older[4 * other + open_record] <= valid[other];
         end
         copy_active <= 1'b1;
         copy_record <= open_record;
@@ -411,7 +463,11 @@ module rxdma_parking
       end
       if (copy_end) begin
         copy_active <= 1'b0;
-        record_state[copy_record] <= record_linked[copy_record] ? R_READY : R_WAITING;
+        if (record_linked[copy_record]) begin
+          record_state[copy_record] <= R_READY;
+        end else begin
+          record_state[copy_record] <= R_WAITING;
+        end
         record_linked[copy_record] <= 1'b0;
         record_long[copy_record] <= park_beat.long_frame;
         if (park_beat.count == 4'd0) begin
@@ -462,7 +518,7 @@ module rxdma_parking
 
       // cancels by a context write
       for (int index = 0; index < 4; index++) begin
-        if (cancel_valid && valid[index] && record_oxid[index][7:0] == cancel_exchange) begin
+        if (cancel_valid && valid[index] && record_exchange[index] == cancel_exchange) begin
           record_state[index] <= R_CANCELLED;
         end
       end

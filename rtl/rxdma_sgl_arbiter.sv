@@ -26,14 +26,16 @@ module rxdma_sgl_arbiter (
   assign pair_busy = read_next && (read_pair == fill_bank[1]);
   assign fill_grant = fill_request && !pair_busy;
 
-  // A tag window needs the tag port for three edges with no lookup read in
+  // A tag window needs the tag port for four edges with no lookup read in
   // between, so new lookups stall and the window waits for cycles 1 and 2 to
-  // drain. A started lookup is at most in cycle 2 when the stall is seen.
+  // drain. A started lookup is at most in cycle 2 when the stall is seen. The
+  // stall lasts one cycle past the grant, so that no replay starts then and
+  // reads its tags at the edge of the victim's invalidation.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_stall <= 1'b0;
     end else begin
-      lookup_stall <= tag_request && !tag_grant;
+      lookup_stall <= tag_request;
     end
   end
 

@@ -18,6 +18,7 @@ module rxdma_sgl_cache
   input  logic          c3_valid,
   input  logic          c3_replay,
   input  context_t      c3_cursor,
+  input  logic          lookup_usable,
   input  logic          lookup_start,
   output logic          lookup_stall,
   output logic [2:0]    stage_live,
@@ -104,7 +105,8 @@ module rxdma_sgl_cache
     F_DROP     = 4'd6,
     F_VALIDATE = 4'd7,
     F_BACKOFF  = 4'd8,
-    F_COPY     = 4'd9
+    F_COPY     = 4'd9,
+    F_COMPARE  = 4'd10
   } fill_state_t;
 
   fill_state_t   fill_state;
@@ -132,12 +134,14 @@ module rxdma_sgl_cache
   probe_kind_t   c4_kind;
   logic          c4_live;
   logic [57:0]   c4_line;
+  logic [57:0]   fill_line;
   logic [1:0]    c4_index;
   logic          c4_given_way;
+  logic [1:0]    tag_valid;
+  logic [1:0][51:0] stored_tag;
   logic [1:0]    tag_hit;
   logic          c4_hit;
   logic          c4_way;
-  logic [7:0]    read_address;
 
   // cycles 5 and 6
   logic          c5_valid;
@@ -147,6 +151,7 @@ module rxdma_sgl_cache
   logic          c5_way;
   logic [57:0]   c5_line;
   logic          c5_pair;
+  logic          c5_usable;
   logic          c6_valid;
   probe_kind_t   c6_kind;
   logic          c6_live;
@@ -163,13 +168,20 @@ module rxdma_sgl_cache
   logic          tag_grant;
 
   assign slot_valid = c3_valid | inject_valid;
-  assign slot_kind = c3_valid ? PROBE_LOOKUP : inject_kind;
   assign slot_line = c3_valid ? c3_cursor.line : inject_line;
   assign slot_index = c3_valid ? c3_cursor.index : inject_index;
   assign slot_reads_entry = slot_valid && (slot_kind != PROBE_PREFETCH);
 
+  always_comb begin
+    if (c3_valid) begin
+      slot_kind = PROBE_LOOKUP;
+    end else begin
+      slot_kind = inject_kind;
+    end
+  end
+
   // injection for the next cycle; a lookup in cycle 2 takes the slot
-  assign inject_block = c2_valid || lookup_stall || tag_grant || fill_state == F_PROBE || fill_state == F_CHOOSE || sweep_active || flush;
+  assign inject_block = c2_valid || lookup_stall || tag_grant || fill_state == F_PROBE || fill_state == F_COMPARE || fill_state == F_CHOOSE || sweep_active || flush;
   assign inject_translator = probe_request && !inject_block;
   assign inject_prefetch = prefetch_pending && !probe_request && !inject_block;
   assign probe_accept = inject_translator;
@@ -233,6 +245,8 @@ module rxdma_sgl_cache
       c4_line <= slot_line;
       c4_index <= slot_index;
       c4_given_way <= inject_way;
+    end else if (fill_state == F_PROBE) begin
+      c4_line <= fill_line;
     end
     if (c4_valid) begin
       c5_kind <= c4_kind;
@@ -241,6 +255,7 @@ module rxdma_sgl_cache
       c5_way <= c4_way;
       c5_line <= c4_line;
       c5_pair <= c4_index[0];
+      c5_usable <= (c4_kind != PROBE_LOOKUP) || lookup_usable;
     end
     if (c5_valid) begin
       c6_kind <= c5_kind;
@@ -252,16 +267,16 @@ module rxdma_sgl_cache
     end
   end
 
-  // cycle 4: tag compare drives the way bit of the bank address
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
-      tag_hit[way] = tag_read_data[way][52] && (tag_read_data[way][51:0] == c4_line[57:6]);
-    end
-  end
-
+  // cycle 4: tag compare against the registered line. The same compare
+  // serves the fill probe, which loads the line register with its own line.
+  assign tag_valid[0] = tag_read_data[0][52];
+  assign tag_valid[1] = tag_read_data[1][52];
+  assign stored_tag[0] = tag_read_data[0][51:0];
+  assign stored_tag[1] = tag_read_data[1][51:0];
+  assign tag_hit[0] = tag_valid[0] && (stored_tag[0] == c4_line[57:6]);
+  assign tag_hit[1] = tag_valid[1] && (stored_tag[1] == c4_line[57:6]);
   assign c4_hit = (c4_kind == PROBE_READ) ? 1'b1 : |tag_hit;
   assign c4_way = (c4_kind == PROBE_READ) ? c4_given_way : tag_hit[1];
-  assign read_address = {c4_way, c4_line[5:0], c4_index[1]};
 
   // cycle 5: entry registered in its pair's channel
   logic [1:0]   pair_load;
@@ -316,8 +331,10 @@ module rxdma_sgl_cache
   logic              free_found;
   logic              allocate;
 
-  // a cycle-5 miss of a lookup, a seek or a prefetch probe asks for its line
-  assign miss_request = c5_valid && !c5_hit && (c5_kind != PROBE_READ);
+  // A cycle-5 miss of a lookup, a seek or a prefetch probe asks for its line.
+  // A lookup asks only when its context is valid, matches and is not in error,
+  // because activation will discard any other frame.
+  assign miss_request = c5_valid && !c5_hit && (c5_kind != PROBE_READ) && c5_usable;
   assign request_valid = miss_request || park_fetch_request;
   assign request_line = miss_request ? c5_line : park_fetch_line;
 
@@ -374,7 +391,6 @@ module rxdma_sgl_cache
   // fill engine
   logic [2:0]   fill_entry;
   logic [5:0]   fill_set;
-  logic [57:0]  fill_line;
   logic [2:0]   fill_beat;
   logic         fill_way;
   logic         fill_from_buffer;
@@ -393,12 +409,21 @@ module rxdma_sgl_cache
   assign fill_line = entry_line[fill_entry];
   assign fill_set = fill_line[5:0];
 
-  // victim choice in the cycle after the probe
+  // The probe's compare and valid bits are registered in the cycle after the
+  // read, and the victim is chosen from those registers a cycle later.
   logic [1:0]   pinned;
   logic [1:0]   duplicate_way;
+  logic [1:0]   probe_valid_q;
   logic         victim_found;
   logic         victim_way;
   logic         victim_toggle;
+
+  always_ff @(posedge clk) begin
+    if (fill_state == F_COMPARE) begin
+      duplicate_way <= tag_hit;
+      probe_valid_q <= tag_valid;
+    end
+  end
 
   always_comb begin
     pinned = 2'b00;
@@ -413,14 +438,11 @@ module rxdma_sgl_cache
     if (c6_valid && c6_hit_q && c6_kind != PROBE_PREFETCH && c6_set == fill_set) begin
       pinned[c6_way_q] = 1'b1;
     end
-    for (int way = 0; way < 2; way++) begin
-      duplicate_way[way] = tag_read_data[way][52] && (tag_read_data[way][51:0] == fill_line[57:6]);
-    end
     victim_found = 1'b1;
     victim_way = 1'b0;
-    if (!tag_read_data[0][52]) begin
+    if (!probe_valid_q[0]) begin
       victim_way = 1'b0;
-    end else if (!tag_read_data[1][52]) begin
+    end else if (!probe_valid_q[1]) begin
       victim_way = 1'b1;
     end else if (!pinned[0] && !pinned[1]) begin
       victim_way = victim_toggle;
@@ -459,6 +481,10 @@ module rxdma_sgl_cache
   end
 
   // completion notifications
+  logic [57:0]  error_line;
+
+  assign error_line = entry_line[fill_tag];
+
   always_comb begin
     done_valid = 1'b0;
     done_error = 1'b0;
@@ -473,8 +499,8 @@ module rxdma_sgl_cache
       done_valid = 1'b1;
       done_error = 1'b1;
       done_tag = fill_tag;
-      done_line = entry_line[fill_tag];
-      done_set = entry_line[fill_tag][5:0];
+      done_line = error_line;
+      done_set = error_line[5:0];
       entry_free = 1'b1;
       entry_free_tag = fill_tag;
       event_fetch_error = 1'b1;
@@ -517,7 +543,11 @@ module rxdma_sgl_cache
           end else if (fill_valid && !fill_error && !sweep_active) begin
             fill_entry <= fill_tag;
             fill_from_buffer <= 1'b0;
-            fill_state <= entry_valid[fill_tag] ? F_WINDOW : F_DROP;
+            if (entry_valid[fill_tag]) begin
+              fill_state <= F_WINDOW;
+            end else begin
+              fill_state <= F_DROP;
+            end
           end
         end
         F_WINDOW: begin
@@ -526,17 +556,28 @@ module rxdma_sgl_cache
           end
         end
         F_PROBE: begin
+          fill_state <= F_COMPARE;
+        end
+        F_COMPARE: begin
           fill_state <= F_CHOOSE;
         end
         F_CHOOSE: begin
           if (|duplicate_way) begin
             fill_duplicate <= 1'b1;
             fill_way <= duplicate_way[1];
-            fill_state <= fill_from_buffer ? F_VALIDATE : F_DIRECT;
+            if (fill_from_buffer) begin
+              fill_state <= F_VALIDATE;
+            end else begin
+              fill_state <= F_DIRECT;
+            end
           end else if (victim_found) begin
             fill_way <= victim_way;
             victim_toggle <= !victim_way;
-            fill_state <= fill_from_buffer ? F_COPY : F_DIRECT;
+            if (fill_from_buffer) begin
+              fill_state <= F_COPY;
+            end else begin
+              fill_state <= F_DIRECT;
+            end
           end else if (!fill_from_buffer && !buffer_valid) begin
             buffer_entry <= fill_entry;
             fill_state <= F_BUFFER;
@@ -740,32 +781,50 @@ module rxdma_sgl_cache
   assign tag_address = tag_slot_q ? slot_line[5:0] : tag_address_q;
   assign tag_write_data = tag_data_q;
 
-  // bank ports: the cycle-4 read on one pair, a fill write on a free bank
-  logic [3:0]  bank_enable_q;
-  logic [3:0]  bank_write_q;
-  logic [7:0]  fill_address_q;
-  logic [63:0] fill_data_q;
-  logic [63:0] fill_source;
+  // Bank ports. Every address bit but the way comes from a register per
+  // bank. The way bit of a cycle-4 read is the way-1 compare itself, gated
+  // and forced by two registers, so that only one gate follows the compare.
+  logic [3:0]      bank_enable_q;
+  logic [3:0]      bank_write_q;
+  logic [3:0][6:0] bank_row_q;
+  logic [3:0]      way_force_q;
+  logic [3:0]      way_compare_q;
+  logic [63:0]     fill_data_q;
+  logic [63:0]     fill_source;
+  logic            fill_write_next;
+  logic            slot_given_way;
 
   assign fill_source = fill_from_buffer ? buffer_beat[fill_beat] : fill_data;
+  assign fill_write_next = fill_grant && !fill_duplicate && !flush;
+  assign slot_given_way = (slot_kind == PROBE_READ);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_enable_q <= 4'd0;
       bank_write_q <= 4'd0;
-      fill_address_q <= 8'd0;
+      bank_row_q <= '0;
+      way_force_q <= 4'd0;
+      way_compare_q <= 4'd0;
       fill_data_q <= 64'd0;
     end else begin
-      bank_enable_q <= 4'd0;
-      bank_write_q <= 4'd0;
-      if (slot_reads_entry && !flush) begin
-        bank_enable_q[{slot_index[0], 1'b0}] <= 1'b1;
-        bank_enable_q[{slot_index[0], 1'b1}] <= 1'b1;
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_enable_q[bank] <= 1'b0;
+        bank_write_q[bank] <= 1'b0;
+        bank_row_q[bank] <= {slot_line[5:0], slot_index[1]};
+        way_force_q[bank] <= slot_given_way & inject_way;
+        way_compare_q[bank] <= !slot_given_way;
+        if (slot_reads_entry && !flush && slot_index[0] == bank[1]) begin
+          bank_enable_q[bank] <= 1'b1;
+        end
+        if (fill_write_next && fill_bank == 2'(bank)) begin
+          bank_enable_q[bank] <= 1'b1;
+          bank_write_q[bank] <= 1'b1;
+          bank_row_q[bank] <= {fill_set, fill_beat[2]};
+          way_force_q[bank] <= fill_way;
+          way_compare_q[bank] <= 1'b0;
+        end
       end
-      if (fill_grant && !fill_duplicate && !flush) begin
-        bank_enable_q[fill_bank] <= 1'b1;
-        bank_write_q[fill_bank] <= 1'b1;
-        fill_address_q <= {fill_way, fill_set, fill_beat[2]};
+      if (fill_write_next) begin
         fill_data_q <= fill_source;
       end
     end
@@ -773,7 +832,7 @@ module rxdma_sgl_cache
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_address[bank] = bank_write_q[bank] ? fill_address_q : read_address;
+      bank_address[bank] = {way_force_q[bank] | (way_compare_q[bank] & tag_hit[1]), bank_row_q[bank]};
     end
   end
 

@@ -141,7 +141,8 @@ module rxdma_translator
   translator_state_t state;
 
   // frame queue
-  queued_t       queue [2];
+  queued_t       queue_first;
+  queued_t       queue_second;
   logic [1:0]    queue_count;
   queued_t       queue_replay;
   logic          queue_replay_valid;
@@ -254,65 +255,64 @@ module rxdma_translator
   end
 
   // queued frames go stale when their exchange is written back
-  logic [1:0] stale_hit;
+  logic [1:0]      stale_hit;
+  logic [1:0][7:0] queue_exchange;
+  logic [7:0]      replay_exchange;
 
   assign wb_taken = wb_request & wb_accept;
-
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      stale_hit[slot] = wb_taken && (queue[slot].token.oxid[7:0] == wb_exchange);
-    end
-  end
+  assign queue_exchange[0] = queue_first.token.oxid[7:0];
+  assign queue_exchange[1] = queue_second.token.oxid[7:0];
+  assign replay_exchange = queue_replay.token.oxid[7:0];
+  assign stale_hit[0] = wb_taken && (queue_exchange[0] == wb_exchange);
+  assign stale_hit[1] = wb_taken && (queue_exchange[1] == wb_exchange);
 
   always_ff @(posedge clk) begin
     if (pop_live) begin
-      queue[0] <= queue[1];
-      queue[0].stale <= queue[1].stale | stale_hit[1];
-      if (mark_apply && queue[1].token.oxid[7:0] == mark_exchange) begin
-        queue[0].cursor.error <= 1'b1;
+      queue_first <= queue_second;
+      queue_first.stale <= queue_second.stale | stale_hit[1];
+      if (mark_apply && queue_exchange[1] == mark_exchange) begin
+        queue_first.cursor.error <= 1'b1;
       end
       if (push_live && queue_count == 2'd1) begin
-        queue[0] <= arriving;
+        queue_first <= arriving;
       end
     end else begin
       if (stale_hit[0]) begin
-        queue[0].stale <= 1'b1;
+        queue_first.stale <= 1'b1;
       end
-      if (mark_apply && queue[0].token.oxid[7:0] == mark_exchange) begin
-        queue[0].cursor.error <= 1'b1;
+      if (mark_apply && queue_exchange[0] == mark_exchange) begin
+        queue_first.cursor.error <= 1'b1;
       end
       if (stale_hit[1]) begin
-        queue[1].stale <= 1'b1;
+        queue_second.stale <= 1'b1;
       end
-      if (mark_apply && queue[1].token.oxid[7:0] == mark_exchange) begin
-        queue[1].cursor.error <= 1'b1;
+      if (mark_apply && queue_exchange[1] == mark_exchange) begin
+        queue_second.cursor.error <= 1'b1;
       end
       if (push_live && queue_count == 2'd0) begin
-        queue[0] <= arriving;
+        queue_first <= arriving;
       end
       if (push_live && queue_count == 2'd1) begin
-        queue[1] <= arriving;
+        queue_second <= arriving;
       end
     end
     if (pop_live && push_live && queue_count == 2'd2) begin
-      queue[1] <= arriving;
+      queue_second <= arriving;
     end
     if (deliver_replay) begin
       queue_replay <= arriving;
     end else begin
-      if (wb_taken && queue_replay.token.oxid[7:0] == wb_exchange) begin
+      if (wb_taken && replay_exchange == wb_exchange) begin
         queue_replay.stale <= 1'b1;
       end
-      if (mark_apply && queue_replay.token.oxid[7:0] == mark_exchange) begin
+      if (mark_apply && replay_exchange == mark_exchange) begin
         queue_replay.cursor.error <= 1'b1;
       end
     end
   end
 
   // selection of the next frame, also in the cycle a frame finishes
-  logic may_select;
-  logic          newest_valid;
-  logic [7:0]    newest_exchange;
+  logic          may_select;
   context_t      newest_context;
 
   assign may_select = ((state == IDLE) || (state == FINISH && wb_accept)) && !flush;
@@ -329,11 +329,38 @@ module rxdma_translator
 
   queued_t selected;
 
-  assign selected = select_replay ? queue_replay : (bypass_live ? arriving : queue[0]);
-  assign newest_valid = wb_taken | last_valid;
-  assign newest_exchange = wb_taken ? wb_exchange : last_exchange;
+  assign selected = select_replay ? queue_replay : (bypass_live ? arriving : queue_first);
   assign newest_context = wb_taken ? wb_context : last_context;
-  assign last_matches_head = newest_valid && (newest_exchange == selected.token.oxid[7:0]);
+
+  // The newest cursor is compared with every candidate from registers, and
+  // the choice of frame only selects the result.
+  logic [7:0] arriving_exchange;
+  logic [2:0] last_match;
+  logic [2:0] finish_match;
+  logic       head_last_match;
+  logic       head_finish_match;
+
+  assign arriving_exchange = c6_token.oxid[7:0];
+  assign last_match[0] = last_valid && (last_exchange == queue_exchange[0]);
+  assign last_match[1] = last_valid && (last_exchange == arriving_exchange);
+  assign last_match[2] = last_valid && (last_exchange == replay_exchange);
+  assign finish_match[0] = (wb_exchange == queue_exchange[0]);
+  assign finish_match[1] = (wb_exchange == arriving_exchange);
+  assign finish_match[2] = (wb_exchange == replay_exchange);
+
+  always_comb begin
+    if (select_replay) begin
+      head_last_match = last_match[2];
+      head_finish_match = finish_match[2];
+    end else if (bypass_live) begin
+      head_last_match = last_match[1];
+      head_finish_match = finish_match[1];
+    end else begin
+      head_last_match = last_match[0];
+      head_finish_match = finish_match[0];
+    end
+    last_matches_head = wb_taken ? head_finish_match : head_last_match;
+  end
 
   // payload source of the active frame
   beat_t first;
@@ -346,7 +373,7 @@ module rxdma_translator
   logic context_ok;
   logic generation_ok;
   logic offset_low;
-  logic [31:0] entry_offset;
+  logic [33:0] entry_excess;
   logic entry_covers;
   logic entry_last;
   logic at_line_end;
@@ -356,13 +383,32 @@ module rxdma_translator
   assign context_ok = active_context.valid && (active_context.oxid == active_token.oxid) && !active_context.error;
   assign generation_ok = active_context.valid && (active_context.oxid == active_token.oxid) && (active_context.generation == active_generation);
   assign offset_low = active_offset < active_context.start;
-  assign entry_offset = active_offset - active_context.start;
-  assign entry_covers = entry_offset < active_entry.length;
+  // The offset is never below the entry start here, so the entry covers it
+  // when offset - start - length is negative. One three-operand sum keeps
+  // this to a single carry chain.
+  assign entry_excess = {2'b00, active_offset} - {2'b00, active_context.start} - {2'b00, active_entry.length};
+  assign entry_covers = entry_excess[33];
   assign entry_last = active_entry.flags[0];
   assign at_line_end = (active_context.index == 2'd3);
   assign query_exchange = active_token.oxid[7:0];
   assign passes = context_ok && (!active_token.replay || generation_ok) && !active_token.empty && !(query_parked && !active_token.replay) && !offset_low;
   assign enter_now = (state == ENTER) || (state == ACTIVATE && passes && active_usable);
+
+  // steps of the walk
+  logic [3:0]  host_low_sum;
+  logic        host_carry_pending;
+  logic [60:0] host_upper;
+  logic [63:0] host_step;
+  logic [3:0]  offset_low_sum;
+  logic [28:0] offset_upper_next;
+  logic [31:0] offset_step;
+  logic [3:0]  remaining_low_difference;
+  logic        remaining_borrow;
+  logic        remaining_borrow_pending;
+  logic [28:0] remaining_upper;
+  logic        remaining_small;
+  logic        remaining_zero;
+  logic [31:0] remaining_step;
 
   // one host word per cycle
   logic          output_free;
@@ -386,7 +432,7 @@ module rxdma_translator
   assign available_first = first.count - {1'b0, active_position};
   assign frame_in_window = first.last || (second.valid && second.last);
   assign word_room = 4'd8 - {1'b0, active_host[2:0]};
-  assign entry_room = (active_remaining < 32'd8) ? active_remaining[3:0] : 4'd8;
+  assign entry_room = remaining_small ? {1'b0, active_remaining[2:0]} : 4'd8;
   assign limit = (word_room < entry_room) ? word_room : entry_room;
   assign frame_done = first.valid && first.last && (first.count == {1'b0, active_position});
 
@@ -398,7 +444,7 @@ module rxdma_translator
     take = (available < {1'b0, limit}) ? available[3:0] : limit;
   end
 
-  assign emit = (state == RUN) && first.valid && !frame_done && (active_remaining != 32'd0) && (take != 4'd0) && ((take == limit) || frame_in_window) && output_free;
+  assign emit = (state == RUN) && first.valid && !frame_done && !remaining_zero && (take != 4'd0) && ((take == limit) || frame_in_window) && output_free;
   assign position_next = {2'b00, active_position} + {1'b0, take};
   assign final_piece = frame_in_window && ({1'b0, take} == available);
 
@@ -452,7 +498,14 @@ module rxdma_translator
   assign wb_request = (state == FINISH) || (state == WRITE_BACK);
 
   // probes
-  assign probe_kind = active_seek ? PROBE_SEEK : PROBE_READ;
+  always_comb begin
+    if (active_seek) begin
+      probe_kind = PROBE_SEEK;
+    end else begin
+      probe_kind = PROBE_READ;
+    end
+  end
+
   assign probe_line = active_context.line;
   assign probe_index = active_context.index;
   assign probe_way = active_way;
@@ -470,7 +523,6 @@ module rxdma_translator
     hold_now = 1'b0;
     park_now = 1'b0;
     replay_finish = 1'b0;
-    prefetch_valid = 1'b0;
     event_data_frame = 1'b0;
     event_drop_exchange = 1'b0;
     event_drop_offset = 1'b0;
@@ -527,9 +579,6 @@ module rxdma_translator
       if (!entry_covers && entry_last) begin
         event_drop_sgl_end = 1'b1;
       end
-      if (entry_covers && at_line_end && !entry_last && prefetch_enable) begin
-        prefetch_valid = 1'b1;
-      end
     end
 
     if (state == DISCARD && first.valid && first.last && !active_error_end) begin
@@ -537,7 +586,38 @@ module rxdma_translator
     end
   end
 
+  // The prefetch leaves one cycle after the entry was entered, from a flag
+  // register, because the cursor stays in that line while the walk runs.
+  logic prefetch_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_armed <= 1'b0;
+    end else begin
+      prefetch_armed <= enter_now && entry_covers && at_line_end && !entry_last && prefetch_enable && !flush;
+    end
+  end
+
+  assign prefetch_valid = prefetch_armed;
   assign prefetch_line = active_context.line + 58'd1;
+
+  // Steps of at most 8 bytes split at bit 3. The offset's upper bits take a
+  // value prepared from the register, chosen by the carry of the low bits.
+  // The host address and the bytes left go further: a step only records its
+  // carry or borrow, and the next step applies it from registers. Otherwise
+  // synthesis folds the choice back into a carry chain behind the word logic.
+  assign host_upper = host_carry_pending ? active_host[63:3] + 61'd1 : active_host[63:3];
+  assign host_low_sum = {1'b0, active_host[2:0]} + take;
+  assign host_step = {host_upper, host_low_sum[2:0]};
+  assign offset_low_sum = {1'b0, active_offset[2:0]} + take;
+  assign offset_upper_next = active_offset[31:3] + 29'd1;
+  assign offset_step = {offset_low_sum[3] ? offset_upper_next : active_offset[31:3], offset_low_sum[2:0]};
+  assign remaining_upper = remaining_borrow_pending ? active_remaining[31:3] - 29'd1 : active_remaining[31:3];
+  assign remaining_small = remaining_borrow_pending ? (active_remaining[31:3] == 29'd1) : (active_remaining[31:3] == 29'd0);
+  assign remaining_zero = remaining_small && (active_remaining[2:0] == 3'd0);
+  assign remaining_low_difference = {1'b0, active_remaining[2:0]} - take;
+  assign remaining_borrow = (take > {1'b0, active_remaining[2:0]});
+  assign remaining_step = {remaining_upper, remaining_low_difference[2:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -564,6 +644,8 @@ module rxdma_translator
       active_entry <= '0;
       active_generation <= 4'd0;
       active_host <= 64'd0;
+      host_carry_pending <= 1'b0;
+      remaining_borrow_pending <= 1'b0;
       active_offset <= 32'd0;
       active_remaining <= 32'd0;
       active_way <= 1'b0;
@@ -590,7 +672,11 @@ module rxdma_translator
             active_counted <= 1'b1;
           end
           if ((active_token.replay && !generation_ok) || !context_ok) begin
-            state <= active_token.empty ? IDLE : DISCARD;
+            if (active_token.empty) begin
+              state <= IDLE;
+            end else begin
+              state <= DISCARD;
+            end
           end else if (active_token.empty) begin
             state <= IDLE;
           end else if (hold_now) begin
@@ -626,13 +712,15 @@ module rxdma_translator
           if (frame_done) begin
             active_long <= first.long_frame;
             state <= FINISH;
-          end else if (first.valid && active_remaining == 32'd0) begin
+          end else if (first.valid && remaining_zero) begin
             state <= ENTER;
           end else if (emit) begin
             active_progress <= 1'b1;
-            active_offset <= active_offset + {28'd0, take};
-            active_host <= active_host + {60'd0, take};
-            active_remaining <= active_remaining - {28'd0, take};
+            active_offset <= offset_step;
+            active_host <= host_step;
+            host_carry_pending <= host_low_sum[3];
+            active_remaining <= remaining_step;
+            remaining_borrow_pending <= remaining_borrow;
             if (position_next >= {1'b0, first.count}) begin
               active_position <= 3'(position_next - {1'b0, first.count});
               if (first.last) begin
@@ -672,7 +760,11 @@ module rxdma_translator
           active_pinned <= 1'b0;
           if (first.valid && first.last) begin
             active_long <= first.long_frame;
-            state <= active_error_end ? FINISH : IDLE;
+            if (active_error_end) begin
+              state <= FINISH;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
 
@@ -683,7 +775,11 @@ module rxdma_translator
 
         PARK_COPY: begin
           if (first.valid && first.last) begin
-            state <= active_progress ? WRITE_BACK : IDLE;
+            if (active_progress) begin
+              state <= WRITE_BACK;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
 
@@ -707,8 +803,10 @@ module rxdma_translator
       // entering an entry: host address and bytes left, or step over it
       if (enter_now) begin
         if (entry_covers) begin
-          active_host <= active_entry.address + {32'd0, entry_offset};
-          active_remaining <= active_entry.length - entry_offset;
+          active_host <= active_entry.address + {32'd0, active_offset} - {32'd0, active_context.start};
+          host_carry_pending <= 1'b0;
+          active_remaining <= active_entry.length - active_offset + active_context.start;
+          remaining_borrow_pending <= 1'b0;
           active_pinned <= 1'b1;
           state <= RUN;
         end else if (entry_last) begin
@@ -751,7 +849,11 @@ module rxdma_translator
           state <= ACTIVATE;
         end else begin
           active_usable <= selected.hit && !selected.stale;
-          state <= selected.stale ? CTX_READ : ACTIVATE;
+          if (selected.stale) begin
+            state <= CTX_READ;
+          end else begin
+            state <= ACTIVATE;
+          end
         end
       end else if (select_held) begin
         held_valid <= 1'b0;
@@ -844,7 +946,7 @@ module rxdma_translator
       end
       if (emit) begin
         host_valid <= 1'b1;
-        host_word <= active_host[63:3];
+        host_word <= host_upper;
         host_data <= aligned;
         host_mask <= lane_mask;
         host_close <= final_piece & active_token.end_sequence;
@@ -857,12 +959,12 @@ module rxdma_translator
     pin_valid[0] = active_pinned;
     pin_set[0] = active_context.line[5:0];
     pin_way[0] = active_way;
-    pin_valid[1] = (queue_count != 2'd0) && queue[0].hit;
-    pin_set[1] = queue[0].cursor.line[5:0];
-    pin_way[1] = queue[0].way;
-    pin_valid[2] = (queue_count == 2'd2) && queue[1].hit;
-    pin_set[2] = queue[1].cursor.line[5:0];
-    pin_way[2] = queue[1].way;
+    pin_valid[1] = (queue_count != 2'd0) && queue_first.hit;
+    pin_set[1] = queue_first.cursor.line[5:0];
+    pin_way[1] = queue_first.way;
+    pin_valid[2] = (queue_count == 2'd2) && queue_second.hit;
+    pin_set[2] = queue_second.cursor.line[5:0];
+    pin_way[2] = queue_second.way;
     pin_valid[3] = queue_replay_valid && queue_replay.hit;
     pin_set[3] = queue_replay.cursor.line[5:0];
     pin_way[3] = queue_replay.way;

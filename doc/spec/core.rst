@@ -84,7 +84,11 @@ kept in a header register. The fields are taken from these lanes:
 Beats after the header of a data frame go into the payload FIFO (8 entries,
 each with 64 data bits, a byte count of 0 to 8, a last flag and a long flag).
 A beat that is not the last one counts 8 bytes. The FIFO is read by the
-translator, which may look at its two oldest entries at once.
+translator, which may look at its two oldest entries at once. The count,
+last and long flags of these two entries are also kept in registers of their
+own, updated on every push and pop, so that the translator's word logic
+starts from flip-flops rather than from the read pointer's mux. The replay
+read buffer keeps the same two registers.
 
 A frame ends at its ``fc_rx_eof`` beat, or at a beat with ``fc_rx_sof`` that
 starts the next frame. In the second case the intake pushes an end token (a
@@ -105,9 +109,13 @@ all of the following hold in the next cycle:
   translator's frame queue (a frame that leaves the queue in this cycle does
   not count), so the queue has a free place when this frame arrives there,
 - no replay is waiting to start and no live frame is held,
-- fewer than four frames are parked,
 - the SGL arbiter does not stall lookups, and no sweep, flush, drain,
   configuration operation or error mark is pending.
+
+Four parked frames do not hold back the next data frame, because it may
+hit. A frame that then needs a bank while all four are taken is held in the
+translator (see Holding a live frame), and the intake takes no further data
+frame until it has resumed, so a fifth miss backpressures the stream.
 
 Because the frame queue has two places and at most one of them can be taken
 when a frame starts, a hit always enters the queue in its cycle 6. This is
@@ -142,22 +150,26 @@ the same way from its park record, in a cycle in which no live frame starts.
    * - 1
      - Context address from the header register
      - ``ctx_ram0/1`` read (enable from the start flag)
-   * - 2
-     - Context data registered, through a 2:1 mux when the pending
-       write-back holds the same exchange
+      * - 2
+     - Context data registered through one AND-OR gate. When the pending
+       write-back holds the same exchange, its masked bits are merged by
+       terms prepared from registers
      -
    * - 3
      - Forwarded cursor selected (translator's last cursor or the registered
        context), and the set index is the tag address. The pair enable for
        cycle 4 is registered from the cursor's entry bit 0
      - ``tag_ram0/1`` read
-   * - 4
-     - Tag compare, with the hit way driving the way bit of the bank
-       address directly
+      * - 4
+     - Tag compare against the registered line, with the way-1 compare
+       driving the way bit of the bank address through one gate. The other
+       address bits come from one register per bank, loaded in cycle 3
      - Entry read from the pair ``sgl_bank0/1`` or ``sgl_bank2/3``
-   * - 5
+      * - 5
      - Entry registered in the pair's own 128-bit register, with hit, way
-       and set (the line is pinned from here)
+       and set (the line is pinned from here). A lookup miss asks for its
+       line only when the context is valid, has the frame's full OX_ID and
+       is not in error
      -
    * - 6
      - Pair selected, frame written into the translator's frame queue
@@ -246,7 +258,9 @@ A context is 128 bits, low half in ``ctx_ram0`` and high half in
 write-back register holds one write (a finished frame, the resume point of a
 partial park, a context write or an error mark) and writes it in the first
 cycle without a lookup read, driving the RAM's data and bit-mask pins itself
-until that write has passed. The sweep writes the port directly. The translator waits when it
+until that write has passed. The translator's write-back is taken whenever
+the register is free, and an error mark waits while the translator asks, so
+the accept depends on registers only. The sweep writes the port directly. The translator waits when it
 finishes a frame while the register is still full. With lookups four cycles
 apart the register waits at most one cycle.
 
@@ -269,7 +283,8 @@ Error marks
 A failed line read marks the exchanges of its waiting frames in error. The
 mark is a write of the error bit alone (bit mask) through the write-back
 register, done while no lookup is between cycles 1 and 6 (new lookups are
-held off for those few cycles) and no translator context read is pending.
+held off for those few cycles), no translator context read is pending and
+the translator does not ask for the register.
 The same mark is applied at once to the translator's last cursor, to the
 frames in its queue, to the active frame and to a held frame of that
 exchange, so that no later write-back clears it.
@@ -312,12 +327,18 @@ Access slots
      - Nothing, a bank belongs to one record at a time
 
 A fill window blocks new lookups. The arbiter registers the stall in the
-cycle after the fill asks, and grants the window (cycle G) once no lookup is
-in cycles 1 or 2 and none starts. The probe reads both tags of the set at
-the end of G+1, the victim is chosen in G+2, and the invalidation is written
-at the end of G+3. No other tag read is placed at the ends of G+2 and G+3,
-so no frame can hit a victim after it was chosen, and every earlier read has
-its hit registered in cycle 5 or 6 by G+2, where the pins are looked at. The
+cycle after the fill asks, keeps it for one cycle after the grant, and
+grants the window (cycle G) once no lookup is in cycles 1 or 2 and none
+starts. The probe reads both tags of the set at the end of G+1. In G+2 the
+tags are compared with the fill's line by the cycle-4 comparator (the line
+register is loaded with the fill's line at the end of G+1, when no slot uses
+it), and the two hits and valid bits are registered. The victim is chosen
+from these registers in G+3, and the invalidation is written at the end of
+G+4. We spend the extra cycle because the victim choice and the tag data
+select do not fit behind a tag read in one cycle. No other tag read is
+placed at the ends of G+2 to G+4, so no frame can hit a victim after it was
+chosen, and every earlier read has its hit registered in cycle 6 or in the
+translator by G+3, where the pins are looked at. The
 tag write that makes the new line valid is a window of its own after the
 last data write. New lookups, translator probes and prefetch probes all wait
 while a window is asked for.
@@ -335,9 +356,11 @@ The fetch table has eight entries, and the entry index is the read tag on
 ``fetch_tag``. An entry holds the line pointer and whether its request has
 been sent. A request for a line that is in the table is merged with it, and a
 request that finds the table full is dropped and the requester tries again.
-Requests come from a cycle-5 miss of a lookup, a translator seek or a
+Requests come from a cycle-5 miss of a lookup whose context passes the
+exchange check (valid, full OX_ID, no error mark), a translator seek or a
 prefetch probe, and from park records whose line has no entry (a record asks
-once its beats are written). A cycle-5 request goes first. A prefetch gets a
+once its beats are written). A frame that activation will discard therefore
+never reads a line. A cycle-5 request goes first. A prefetch gets a
 new entry only while fewer than three entries hold prefetches, so five
 remain for the four records and the held frame, and a refused prefetch is
 dropped. The request register ``fetch_*`` is loaded from the lowest unsent
@@ -397,7 +420,7 @@ Prefetch
 
 When the translator enters entry 3 of a line, the entry does not have the
 LAST flag and ``prefetch_enable`` is set, it places a prefetch probe of the
-next line. The probe takes a free cycle-3 slot, and on a miss it requests a
+next line in the following cycle. The probe takes a free cycle-3 slot, and on a miss it requests a
 fetch unless the line is already in the table. One probe waits at a time, and a
 newer one replaces it.
 
