@@ -123,16 +123,20 @@ module rxdma_context
   logic          sweep_pending;
   logic          op_pending;
   logic          busy;
+  logic          replay_busy;
 
   // starts
+  // A waiting operation holds off live frames only. Replays go on until the
+  // pipeline is empty, because a held frame may be waiting for one of them.
   assign op_pending = op_valid | (op_state != OP_IDLE);
   assign busy = op_pending | mark_request | sweep_active | sweep_pending;
+  assign replay_busy = (op_state != OP_IDLE) | (op_valid & pipeline_idle) | mark_request | sweep_active | sweep_pending;
   assign sweep_busy = sweep_active | sweep_pending;
 
   always_comb begin
     replay_start = 1'b0;
     if (replay_request && !live_start && !c1_valid && !c2_valid && !c3_valid) begin
-      if (replay_slot_free && !lookup_stall && !busy && !flush) begin
+      if (replay_slot_free && !lookup_stall && !replay_busy && !flush) begin
         replay_start = 1'b1;
       end
     end

@@ -432,6 +432,7 @@ module rxdma_core
     .c6_context          (lookup_context),
     .c6_stale            (lookup_stale),
     .probe_entry         (probe_entry),
+    .live_start          (live_start),
     .replay_start        (replay_start),
     .replay_slot_free    (replay_slot_free),
     .queue_live          (queue_live),

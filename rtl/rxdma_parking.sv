@@ -403,6 +403,20 @@ module rxdma_parking
   logic copy_write;
   logic copy_end;
 
+  // A request that merges with an entry in the cycle its line is done would
+  // otherwise link the record to a freed entry and leave it waiting forever,
+  // so the done is taken along with the link.
+  logic [3:0] line_done;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      line_done[index] = record_linked[index] && (record_tag[index] == done_tag);
+      if (fetch_request && fetch_accept && link_record == 2'(index) && fetch_tag == done_tag) begin
+        line_done[index] = 1'b1;
+      end
+    end
+  end
+
   assign copy_write = copy_active && park_beat.valid && (park_beat.count != 4'd0);
   assign copy_end = copy_active && park_beat.valid && park_beat.last;
   assign record_freed = replay_finish | drop_now;
@@ -496,7 +510,7 @@ module rxdma_parking
         record_tag[link_record] <= fetch_tag;
       end
       for (int index = 0; index < 4; index++) begin
-        if (done_valid && record_state[index] == R_WAITING && record_linked[index] && record_tag[index] == done_tag) begin
+        if (done_valid && record_state[index] == R_WAITING && line_done[index]) begin
           if (done_error) begin
             record_state[index] <= R_FAILED;
           end else begin

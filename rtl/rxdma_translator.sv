@@ -21,6 +21,7 @@ module rxdma_translator
   input  context_t      c6_context,
   input  logic          c6_stale,
   input  entry_t        probe_entry,
+  input  logic          live_start,
   input  logic          replay_start,
   output logic          replay_slot_free,
   output logic [1:0]    queue_live,
@@ -212,15 +213,44 @@ module rxdma_translator
   assign replay_slot_free = !queue_replay_valid & !replay_in_lookup;
   assign queue_live = queue_count - {1'b0, pop_live};
 
-  // Every hit is written into the queue in cycle 6, 6 cycles after its last
-  // header beat. The intake starts a frame only when a place will be free.
-  always_ff @(posedge clk) begin
-    if (push_live) begin
-      assert (queue_count != 2'd2 || pop_live)
-      else $error("hit later than cycle 8: frame queue full in cycle 6");
+  // hit latency check
+  // Bit k of live_age is a live lookup that started k + 1 cycles ago and has
+  // not reached the queue. A delivery takes the oldest one. Lookups start at
+  // least four cycles apart, so at most two bits are set.
+  logic [7:0] live_age;
+  logic [7:0] live_oldest;
+  logic [7:0] live_left;
+
+  always_comb begin
+    live_oldest = 8'd0;
+    for (int age = 0; age < 8; age++) begin
+      if (live_age[age]) begin
+        live_oldest = 8'd1 << age;
+      end
     end
-    if (deliver_replay) begin
-      assert (!queue_replay_valid)
+  end
+
+  assign live_left = deliver_live ? (live_age & ~live_oldest) : live_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_age <= 8'd0;
+    end else if (flush) begin
+      live_age <= 8'd0;
+    end else begin
+      live_age <= {live_left[6:0], live_start};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!flush) begin
+      assert (!deliver_live || live_age != 8'd0)
+      else $error("live lookup result without a start");
+      assert (!live_age[7] || deliver_live)
+      else $error("live lookup not in the translator by cycle 8");
+      assert (!push_live || queue_count != 2'd2 || pop_live)
+      else $error("hit written into a full frame queue");
+      assert (!deliver_replay || !queue_replay_valid)
       else $error("replay lookup with its queue place taken");
     end
   end
@@ -891,7 +921,8 @@ module rxdma_translator
         held_position <= active_position;
         active_pinned <= 1'b0;
       end
-      if (held_valid && retry_event) begin
+      // a line or bank that comes free in the cycle of the hold also counts
+      if ((held_valid || hold_now) && retry_event) begin
         held_retry <= 1'b1;
       end
       if (held_failing) begin

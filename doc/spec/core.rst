@@ -120,8 +120,12 @@ frame until it has resumed, so a fifth miss backpressures the stream.
 Because the frame queue has two places and at most one of them can be taken
 when a frame starts, a hit always enters the queue in its cycle 6. This is
 the latency requirement (at most 8 cycles) and it holds whatever the
-coalescer does. An immediate assertion in ``rxdma_translator`` checks it on
-every hit.
+coalescer does. ``rxdma_translator`` checks it directly with immediate
+assertions. It delays the start flag of every live lookup through an 8-bit
+shift register, and each frame that reaches the queue (or goes straight to
+activation) clears its oldest bit. A bit that is still set in cycle 8, a
+frame that arrives with no bit set, and a write into a full queue are
+errors.
 
 A configuration frame is collected whole: its header, payload beats 0 and 1,
 and the rest discarded. The intake then holds ``fc_rx_ready`` low and hands
@@ -129,6 +133,12 @@ the operation to the context unit once the pipeline is empty (no lookup in
 flight, the frame queue empty, the translator idle with no held frame, no
 context write-back pending and no replay starting). The operation therefore
 sees every earlier frame translated or parked.
+
+A waiting operation holds off live frames only. Replays keep starting while
+it waits, because a held frame may be waiting for one of them to free its
+bank, and the held frame keeps the pipeline from being empty. Once the
+pipeline is empty, a replay waits until the operation has been answered, so
+the operation never has to wait for a replay that starts in the same cycle.
 
 Lookup pipeline
 ---------------
@@ -510,11 +520,18 @@ exchange, and no parking bank is free, its resume point (token, context,
 next offset, byte ``p``) moves into the hold register and the translator
 takes replays. Its remaining beats stay in the FIFO, and the intake takes no
 new data frame. The held frame retries after any line is installed or any
-record is freed, when no replay waits: it reads its context again, passes
-activation again (without a second count), walks from the stored cursor, and
-parks its rest if the line is still missing and a bank is now free. When the
-read of its line fails, the frame is discarded at its next turn
-(``DROP_FETCH``) and its exchange is marked in error by its write-back.
+record is freed, when no replay waits. It reads its context again and passes
+activation again (without a second count). It then walks from the context it
+has just read (or the translator's last cursor of the exchange), never from
+the cursor stored at the hold. Replays of its exchange may have moved the
+cursor while it waited, so a frame that has placed no byte yet would
+otherwise translate into an entry that an earlier frame has already used. A
+frame that had placed bytes finds the cursor it started from, because no
+other frame of its exchange can pass it, and steps over the entries it had
+already walked. It parks its rest if the line is still missing and a bank is
+now free. When the read of its line fails, the frame is discarded at its
+next turn (``DROP_FETCH``) and its exchange is marked in error by its
+write-back.
 
 Miss parking
 ------------
