@@ -67,7 +67,6 @@ module rxdma_coalescer #(
   logic [3:0]       slot_region   [SLOTS];
   logic [6:0]       slot_first    [SLOTS];
   logic [6:0]       slot_last     [SLOTS];
-  logic [15:0]      slot_deadline [SLOTS];
 
   // decision
   logic [56:0]          word_window;
@@ -110,9 +109,6 @@ module rxdma_coalescer #(
   logic                 idle_close_fire;
   logic [SLOTS-1:0]     close_onehot;
   logic                 close_fire;
-  logic [15:0]          timer;
-  logic [15:0]          idle_cycles;
-  logic [15:0]          new_deadline;
   logic [74:0]          slot_descriptor;
   logic [74:0]          word_descriptor;
   logic [3:0]           word_region;
@@ -201,9 +197,10 @@ module rxdma_coalescer #(
   assign incoming_window = skid_valid ? skid_word[60:4] : host_word[60:4];
   assign incoming_same = (incoming_window == word_window);
 
+  // A closed slot keeps its window, so only an open slot may match.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      incoming_match[slot] = (slot_window[slot] == incoming_window);
+      incoming_match[slot] = slot_valid[slot] & (slot_window[slot] == incoming_window);
     end
   end
 
@@ -374,30 +371,20 @@ module rxdma_coalescer #(
 
   assign event_host_write = descriptor_valid;
 
-  // idle timer
-  assign idle_cycles = (idle_close == 16'd0) ? 16'd1 : idle_close;
-  assign new_deadline = timer + idle_cycles;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      timer <= 16'd0;
-    end else begin
-      timer <= timer + 16'd1;
-    end
-  end
-
   // slot state
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic opens;
     logic merges;
     logic closes;
     logic load;
+    logic count_enable;
     logic        slot_clk;
+    logic        count_clk;
     logic [56:0] window;
     logic [3:0]  region;
     logic [6:0]  first;
     logic [6:0]  last;
-    logic [15:0] deadline;
+    logic [15:0] idle_count;
 
     assign opens = do_open & free_onehot[slot] & ~word_closes;
     assign merges = do_merge & hit[slot] & ~word_closes;
@@ -406,7 +393,7 @@ module rxdma_coalescer #(
 
     always_comb begin
       if (!input_valid || consume) begin
-        hit_next[slot] = opens ? incoming_same : (slot_valid[slot] & ~closes & incoming_match[slot]);
+        hit_next[slot] = opens ? incoming_same : (~closes & incoming_match[slot]);
       end else begin
         hit_next[slot] = hit[slot] & ~closes;
       end
@@ -424,7 +411,7 @@ module rxdma_coalescer #(
         end
         if (load || closes) begin
           slot_expired[slot] <= 1'b0;
-        end else if (slot_valid[slot] && slot_deadline[slot] == timer) begin
+        end else if (slot_valid[slot] && idle_count >= idle_close) begin
           slot_expired[slot] <= 1'b1;
         end
       end
@@ -438,7 +425,6 @@ module rxdma_coalescer #(
     );
 
     always_ff @(posedge slot_clk) begin
-      deadline <= new_deadline;
       last <= word_last;
       if (opens) begin
         window <= word_window;
@@ -451,7 +437,30 @@ module rxdma_coalescer #(
     assign slot_region[slot] = region;
     assign slot_first[slot] = first;
     assign slot_last[slot] = last;
-    assign slot_deadline[slot] = deadline;
+
+    // Idle count. The gate opens on registered state only (a word that may
+    // open or merge into this slot, or a slot still counting), because load
+    // comes late from the decision. Extra counts on a free or expired slot
+    // are harmless, as the next load restarts the count.
+    assign count_enable = (slot_valid[slot] & ~slot_expired[slot]) | (input_valid & (hit[slot] | ~slot_valid[slot]));
+
+    rxdma_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_enable),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    // The count starts at 1 on the load and stops once the slot has expired,
+    // so an IDLE_CLOSE of 0 acts as 1 and the count never wraps before the
+    // compare with the current register value has fired.
+    always_ff @(posedge count_clk) begin
+      if (load) begin
+        idle_count <= 16'd1;
+      end else begin
+        idle_count <= idle_count + 16'd1;
+      end
+    end
   end
 
   // round-robin victim

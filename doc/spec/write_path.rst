@@ -101,12 +101,12 @@ derived under Sizes). Each slot holds:
    * - first, last
      - 7 + 7
      - Window offsets of the first and last byte written
-   * - deadline
+   * - idle count
      - 16
-     - Value of the idle timer at which the slot closes
+     - Cycles since the last word joined the slot
    * - expired
      - 1
-     - The deadline has passed and the slot waits to close
+     - The slot has been idle for ``IDLE_CLOSE`` cycles and waits to close
 
 Host words
 ~~~~~~~~~~
@@ -115,7 +115,8 @@ Every host word carries host address bits 63:3, eight byte lanes with a
 contiguous mask, and a close flag (End_Sequence). The word's window is bits
 63:7, its row bits 6:3, and its first and last byte the row joined to the
 first and last enabled lane. The word is compared with the window of every
-open slot. At most one slot can match, because a window never has two open
+open slot. A closed slot keeps its old window, so its valid bit is part of
+the match. At most one slot can match, because a window never has two open
 slots. The comparison is made while the word enters the input register, one
 cycle ahead of its decision, and is corrected for whatever the word ahead of
 it does to the slots in that cycle (an open or a merge in the same window, or
@@ -128,7 +129,7 @@ a close). The decision then starts from registered match and slot fields.
    * - Case
      - Action
    * - Match, first byte is the slot's last byte plus 1
-     - Merge: write the row, set last, restart the idle deadline
+     - Merge: write the row, set last, restart the idle count
    * - Match, not contiguous
      - Close the slot. The word stays and opens a slot in the next cycle
    * - No match, a slot is free
@@ -159,15 +160,31 @@ cycle, because its last byte is 127.
 Idle close
 ~~~~~~~~~~
 
-A 16-bit timer counts core cycles. When a word joins a slot, its deadline is
-set to the timer plus ``IDLE_CLOSE`` (0 taken as 1), and the slot is marked
-expired in the cycle in which the timer equals its deadline. An expired slot
-closes in the first cycle in which the word in the decision stage neither
-closes a slot nor writes this slot, and the descriptor FIFO has room. Words
-can merge into one window for 16 cycles at most before it closes, so the
-delay is short. A word that joins an expired slot clears
-the mark and sets a new deadline. Since the timer and the register are both
-16 bits wide, a deadline is reached after exactly ``IDLE_CLOSE`` cycles.
+Each slot counts its idle cycles. A word that opens the slot or joins it
+sets the count to 1, and the count then rises by one every cycle. The slot is
+marked expired at the end of the first cycle in which its count is at least
+the current ``IDLE_CLOSE``, so with a steady register the mark is set exactly
+``IDLE_CLOSE`` cycles after the slot's last word (0 acts as 1). The compare
+always uses the register's present value, so a new value applies at once. A
+slot that has already been idle for longer than the new value expires in the
+cycle after the register write, and one that has been idle for less expires
+when its count reaches the new value.
+
+For example, with ``IDLE_CLOSE`` at 0xFFFF, eight slots receive their last
+words and stay open. When ``IDLE_CLOSE`` is written to 20 some 500 cycles
+later, every slot expires in the next cycle, and the eight descriptors leave
+over the next cycles, one per cycle while the descriptor FIFO has room.
+
+The count stops once the slot has expired and restarts only when a word
+joins. It is at most 0xFFFF when its compare fires, so it never wraps before
+then. The clock gate of the count opens on registered state only (an open
+slot that has not expired, or a word in the decision stage that may open or
+join the slot), because the load itself is decided late in the cycle.
+
+An expired slot closes in the first cycle in which the word in the decision
+stage neither closes a slot nor writes this slot, and the descriptor FIFO has
+room. A word that joins an expired slot clears the mark and restarts the
+count.
 
 Descriptors and regions
 ~~~~~~~~~~~~~~~~~~~~~~~
