@@ -196,6 +196,7 @@ module rxdma_core
   logic [1:0]    replay_record;
   logic [2:0]    replay_skip;
   logic [3:0]    replay_generation;
+  logic          replay_behind;
   logic          replay_activate;
   logic          replay_finish;
   logic          park_open;
@@ -213,6 +214,10 @@ module rxdma_core
   logic          translator_drop_cancel;
   logic          parking_drop_fetch;
   logic          parking_drop_cancel;
+  logic          translator_data_frame;
+  logic          parking_data_frame;
+  logic          frame_uncounted;
+  logic [2:0]    uncounted_frames;
 
   // parking banks
   logic [3:0]    park_enable;
@@ -459,6 +464,7 @@ module rxdma_core
     .replay_record       (replay_record),
     .replay_skip         (replay_skip),
     .replay_generation   (replay_generation),
+    .replay_behind       (replay_behind),
     .replay_activate     (replay_activate),
     .replay_finish       (replay_finish),
     .park_open           (park_open),
@@ -500,9 +506,10 @@ module rxdma_core
     .pin_set             (pin_set[4:0]),
     .pin_way             (pin_way[4:0]),
     .frame_held          (frame_held),
+    .frame_uncounted     (frame_uncounted),
     .translator_idle     (translator_idle),
     .live_frames         (live_frames),
-    .event_data_frame    (event_data_frame),
+    .event_data_frame    (translator_data_frame),
     .event_drop_exchange (event_drop_exchange),
     .event_drop_offset   (event_drop_offset),
     .event_drop_sgl_end  (event_drop_sgl_end),
@@ -533,6 +540,7 @@ module rxdma_core
     .replay_record      (replay_record),
     .replay_skip        (replay_skip),
     .replay_generation  (replay_generation),
+    .replay_behind      (replay_behind),
     .replay_finish      (replay_finish),
     .replay_first       (replay_first),
     .replay_second      (replay_second),
@@ -559,9 +567,11 @@ module rxdma_core
     .pin_set            (pin_set[8:5]),
     .pin_way            (pin_way[8:5]),
     .parked_frames      (parked_frames),
+    .uncounted_frames   (uncounted_frames),
     .record_freed       (record_freed),
     .event_drop_fetch   (parking_drop_fetch),
     .event_drop_cancel  (parking_drop_cancel),
+    .event_data_frame   (parking_data_frame),
     .bank_enable        (park_enable),
     .bank_write         (park_write),
     .bank_address       (park_address),
@@ -719,6 +729,31 @@ module rxdma_core
   end
 
   assign event_drop_reset = (reset_drops != 4'd0);
+
+  // Frames parked or held behind their exchange have not been counted yet, so
+  // the flush counts them in DATA_FRAMES too, one per cycle.
+  logic [2:0] reset_counts;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_counts <= 3'd0;
+    end else if (flush && !flush_seen) begin
+      reset_counts <= uncounted_frames + {2'd0, frame_uncounted};
+    end else if (reset_counts != 3'd0) begin
+      reset_counts <= reset_counts - 3'd1;
+    end
+  end
+
+  // Cancels run only right after a context write on an empty pipeline, so
+  // they never meet an activation.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(translator_data_frame && parking_data_frame))
+      else $error("cancelled frame counted in the cycle of an activation");
+    end
+  end
+
+  assign event_data_frame = translator_data_frame | parking_data_frame | (reset_counts != 3'd0);
 
   // a held frame's failed read may meet a record's in one cycle
   logic drop_fetch_waiting;

@@ -31,6 +31,7 @@ module rxdma_parking
   input  logic [1:0]    replay_record,
   output logic [2:0]    replay_skip,
   output logic [3:0]    replay_generation,
+  output logic          replay_behind,
   input  logic          replay_finish,
   output beat_t         replay_first,
   output beat_t         replay_second,
@@ -64,9 +65,11 @@ module rxdma_parking
   output logic [3:0][5:0] pin_set,
   output logic [3:0]    pin_way,
   output logic [2:0]    parked_frames,
+  output logic [2:0]    uncounted_frames,
   output logic          record_freed,
   output logic          event_drop_fetch,
   output logic          event_drop_cancel,
+  output logic          event_data_frame,
 
   // park banks
   output logic [3:0]    bank_enable,
@@ -102,6 +105,7 @@ module rxdma_parking
   logic [3:0][7:0]           record_last_row;
   logic [3:0][3:0]           record_last_count;
   logic [3:0]                record_long;
+  logic [3:0]                record_behind;
   logic [3:0][7:0]           record_exchange;
   logic [15:0]               older;
 
@@ -139,8 +143,10 @@ module rxdma_parking
 
   always_comb begin
     parked_frames = 3'd0;
+    uncounted_frames = 3'd0;
     for (int index = 0; index < 4; index++) begin
       parked_frames = parked_frames + {2'd0, valid[index]};
+      uncounted_frames = uncounted_frames + {2'd0, valid[index] & record_behind[index]};
     end
   end
 
@@ -197,6 +203,7 @@ module rxdma_parking
   assign replay_token.empty = 1'b0;
   assign replay_skip = record_skip[replay_record];
   assign replay_generation = record_generation[replay_record];
+  assign replay_behind = record_behind[replay_record];
 
   // records needing a fetch entry, and failed or cancelled ones
   logic       link_found;
@@ -231,6 +238,7 @@ module rxdma_parking
   assign drop_now = drop_found && ((record_state[drop_record] == R_CANCELLED) || mark_apply);
   assign event_drop_fetch = drop_now && (record_state[drop_record] == R_FAILED);
   assign event_drop_cancel = drop_now && (record_state[drop_record] == R_CANCELLED);
+  assign event_data_frame = event_drop_cancel && record_behind[drop_record];
 
   // replay reader
   logic       reader_active;
@@ -440,6 +448,7 @@ module rxdma_parking
       record_last_row <= '0;
       record_last_count <= '0;
       record_long <= '0;
+      record_behind <= '0;
       copy_active <= 1'b0;
       copy_record <= 2'd0;
       copy_row <= 8'd0;
@@ -447,6 +456,7 @@ module rxdma_parking
       record_state <= {4{R_FREE}};
       record_linked <= 4'd0;
       record_pinned <= 4'd0;
+      record_behind <= 4'd0;
       copy_active <= 1'b0;
     end else begin
       // open a record for a live frame
@@ -462,6 +472,7 @@ module rxdma_parking
         record_pinned[open_record] <= 1'b0;
         record_first_row[open_record] <= 8'd0;
         record_long[open_record] <= 1'b0;
+        record_behind[open_record] <= park_ready_now;
         for (int other = 0; other < 4; other++) begin
           older[4 * open_record + other] <= 1'b0;
           older[4 * other + open_record] <= valid[other];
@@ -524,6 +535,10 @@ module rxdma_parking
 
       if (replay_start) begin
         record_state[chosen] <= R_REPLAYING;
+      end
+      // the translator keeps the count flag of the replay from here
+      if (replay_activate) begin
+        record_behind[replay_record] <= 1'b0;
       end
       if (replay_finish) begin
         record_state[reader_record] <= R_FREE;

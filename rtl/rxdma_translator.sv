@@ -54,6 +54,7 @@ module rxdma_translator
   output logic [1:0]    replay_record,
   input  logic [2:0]    replay_skip,
   input  logic [3:0]    replay_generation,
+  input  logic          replay_behind,
   output logic          replay_activate,
   output logic          replay_finish,
   output logic          park_open,
@@ -103,6 +104,7 @@ module rxdma_translator
 
   // status and events
   output logic          frame_held,
+  output logic          frame_uncounted,
   output logic          translator_idle,
   output logic [2:0]    live_frames,
   output logic          event_data_frame,
@@ -171,6 +173,7 @@ module rxdma_translator
   // held live frame
   logic          held_valid;
   logic          held_retry;
+  logic          held_behind;
   token_t        held_token;
   context_t      held_context;
   logic          held_progress;
@@ -184,6 +187,7 @@ module rxdma_translator
   logic          held_way;
   logic          active_behind;
   logic          active_drop;
+  logic          behind_now;
   logic          hold_now;
   logic          park_now;
   logic          wb_taken;
@@ -421,7 +425,11 @@ module rxdma_translator
   assign entry_last = active_entry.flags[0];
   assign at_line_end = (active_context.index == 2'd3);
   assign query_exchange = active_token.oxid[7:0];
-  assign passes = context_ok && (!active_token.replay || generation_ok) && !active_token.empty && !(query_parked && !active_token.replay) && !offset_low;
+  // A frame that waits behind a parked frame of its exchange is counted only
+  // when it is checked again at its replay or retry. The frame ahead may still
+  // mark the exchange in error, and then this one is an exchange drop alone.
+  assign behind_now = !active_token.replay && !active_token.empty && query_parked;
+  assign passes = context_ok && (!active_token.replay || generation_ok) && !active_token.empty && !behind_now && !offset_low;
   assign enter_now = (state == ENTER) || (state == ACTIVATE && passes && active_usable);
 
   // steps of the walk
@@ -565,13 +573,14 @@ module rxdma_translator
       ACTIVATE: begin
         if (active_token.replay && !generation_ok) begin
           event_drop_cancel = 1'b1;
+          event_data_frame = !active_counted;
         end else if (!context_ok) begin
           event_drop_exchange = 1'b1;
         end else begin
-          if (!active_token.replay && !active_counted) begin
+          if (!active_counted && !behind_now) begin
             event_data_frame = 1'b1;
           end
-          if (!active_token.replay && !active_token.empty && query_parked) begin
+          if (behind_now) begin
             park_now = park_free;
             hold_now = !park_free;
           end else if (!active_token.empty && offset_low) begin
@@ -665,6 +674,7 @@ module rxdma_translator
       active_token <= '0;
       held_valid <= 1'b0;
       held_retry <= 1'b0;
+      held_behind <= 1'b0;
       held_drop <= 1'b0;
       held_pinned <= 1'b0;
       held_set <= 6'd0;
@@ -698,7 +708,7 @@ module rxdma_translator
     end else begin
       case (state)
         ACTIVATE: begin
-          if (!active_token.replay) begin
+          if (event_data_frame) begin
             active_counted <= 1'b1;
           end
           if ((active_token.replay && !generation_ok) || !context_ok) begin
@@ -863,7 +873,7 @@ module rxdma_translator
         active_context <= last_matches_head ? newest_context : selected.cursor;
         active_entry <= selected.entry;
         active_way <= selected.way;
-        active_counted <= 1'b0;
+        active_counted <= select_replay && !replay_behind;
         active_progress <= 1'b0;
         active_behind <= 1'b0;
         active_drop <= 1'b0;
@@ -891,7 +901,7 @@ module rxdma_translator
         held_drop <= 1'b0;
         active_token <= held_token;
         active_context <= held_context;
-        active_counted <= 1'b1;
+        active_counted <= !held_behind;
         active_progress <= held_progress;
         active_behind <= 1'b0;
         active_drop <= held_drop;
@@ -914,6 +924,7 @@ module rxdma_translator
       if (hold_now) begin
         held_valid <= 1'b1;
         held_retry <= 1'b0;
+        held_behind <= (state == ACTIVATE);
         held_token <= active_token;
         held_context <= active_context;
         held_progress <= active_progress;
@@ -957,7 +968,7 @@ module rxdma_translator
 
   // a held frame whose line read failed is discarded at its next turn
 
-  assign held_line_done = held_valid && done_valid && (done_line == held_context.line);
+  assign held_line_done = held_valid && !held_behind && done_valid && (done_line == held_context.line);
   assign held_failing = held_line_done && !held_drop && done_error;
   assign event_drop_fetch = held_failing;
 
@@ -1005,6 +1016,7 @@ module rxdma_translator
   end
 
   assign frame_held = held_valid;
+  assign frame_uncounted = (held_valid && held_behind) || (active_token.replay && !active_counted && (state == CTX_READ || state == ACTIVATE));
   assign translator_idle = (state == IDLE) && (queue_count == 2'd0) && !queue_replay_valid && !held_valid;
   // a live frame that has opened its record counts as parked from then on
   logic active_live;

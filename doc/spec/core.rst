@@ -160,7 +160,7 @@ the same way from its park record, in a cycle in which no live frame starts.
    * - 1
      - Context address from the header register
      - ``ctx_ram0/1`` read (enable from the start flag)
-      * - 2
+   * - 2
      - Context data registered through one AND-OR gate. When the pending
        write-back holds the same exchange, its masked bits are merged by
        terms prepared from registers
@@ -170,12 +170,12 @@ the same way from its park record, in a cycle in which no live frame starts.
        context), and the set index is the tag address. The pair enable for
        cycle 4 is registered from the cursor's entry bit 0
      - ``tag_ram0/1`` read
-      * - 4
+   * - 4
      - Tag compare against the registered line, with the way-1 compare
        driving the way bit of the bank address through one gate. The other
        address bits come from one register per bank, loaded in cycle 3
      - Entry read from the pair ``sgl_bank0/1`` or ``sgl_bank2/3``
-      * - 5
+   * - 5
      - Entry registered in the pair's own 128-bit register, with hit, way
        and set (the line is pinned from here). A lookup miss asks for its
        line only when the context is valid, has the frame's full OX_ID and
@@ -478,6 +478,15 @@ also when it is later parked or dropped for its offset, its SGL end or its
 line. A frame without payload is only counted (or dropped for its
 exchange), never parked.
 
+A frame that is parked or held behind its exchange is not counted at this
+activation. The frame ahead of it may still end in error (a walk past the SGL
+end, a long frame or a failed line read), and then the frame behind must count
+in ``DROP_EXCHANGE`` alone, as if it had been checked after the frame ahead
+had finished. Its record (or the hold register) therefore keeps a flag, and the
+frame is counted when its replay or retry passes the exchange check. A record
+that is cancelled with this flag set counts in ``DATA_FRAMES`` as well as in
+``DROP_CANCEL``, and so does a replay whose generation differs.
+
 Walk and realignment
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -521,7 +530,8 @@ next offset, byte ``p``) moves into the hold register and the translator
 takes replays. Its remaining beats stay in the FIFO, and the intake takes no
 new data frame. The held frame retries after any line is installed or any
 record is freed, when no replay waits. It reads its context again and passes
-activation again (without a second count). It then walks from the context it
+activation again, and is counted then only if it was held behind its
+exchange and has not been counted yet. It then walks from the context it
 has just read (or the translator's last cursor of the exchange), never from
 the cursor stored at the hold. Replays of its exchange may have moved the
 cursor while it waited, so a frame that has placed no byte yet would
@@ -531,7 +541,12 @@ other frame of its exchange can pass it, and steps over the entries it had
 already walked. It parks its rest if the line is still missing and a bank is
 now free. When the read of its line fails, the frame is discarded at its
 next turn (``DROP_FETCH``) and its exchange is marked in error by its
-write-back.
+write-back. A frame held behind its exchange waits for no line, so it only
+meets the error mark of the frame ahead at its retry.
+
+A line or record that is freed in the same cycle as the hold also sets the
+retry flag. Otherwise a frame held in the cycle in which the last record it
+could wait for is freed would never retry.
 
 Miss parking
 ------------
@@ -556,7 +571,13 @@ A frame parked behind its exchange starts ready, with no line and no pin.
 Its replay's lookup finds the cursor's line, and if that line is missing the
 replay parks again in place. Any other record asks for its line once its
 beats are written, and becomes ready when the line is installed. A record
-may replay when it is ready and no older record has the same exchange. Of those, the oldest starts its lookup in a free start cycle.
+may replay when it is ready and no older record has the same exchange. Of
+those, the oldest starts its lookup in a free start cycle.
+
+A record's line request can merge with a fetch entry in the cycle in which
+that entry's line is installed and the entry is freed. The record then takes
+the installation in that same cycle and becomes ready, because a link to the
+freed entry would leave it waiting for a line that never comes.
 The replay reads its beats from its bank through a four-beat read buffer
 that gives the translator the same two-beat window as the FIFO. When the
 replay's walk ends, the record is freed. The record checks the full OX_ID
@@ -582,8 +603,10 @@ fetch table, the fill engine and the fill buffer are cleared, and the
 outstanding reads are abandoned. Every data frame dropped this way (parked,
 between cycle 1 and the translator, held, active, or with its header only
 partly received) is counted in ``DROP_RESET``, one per cycle from the first
-cycle of the flush. The intake returns to between frames, so the rest of the
-interrupted frame lacks ``fc_rx_sof`` and is discarded. A configuration
+cycle of the flush. Frames parked or held behind their exchange and not yet
+counted are counted in ``DATA_FRAMES`` in the same way. The intake returns
+to between frames, so the rest of the interrupted frame lacks ``fc_rx_sof``
+and is discarded. A configuration
 frame in progress is kept and answered. A sweep follows once the flush has
 ended and the pipeline is empty. ``fc_rx_ready`` is low throughout.
 
@@ -597,8 +620,10 @@ Counter events
      - Raised by
      - When
    * - ``event_data_frame``
-     - translator
-     - First activation of a live frame that passes the exchange check
+     - translator, parking, core
+     - First activation of a live frame that passes the exchange check. For
+       a frame behind its exchange, the replay or retry that passes it, or
+       the cancel or flush that drops it first
    * - ``event_config_frame``
      - context
      - ``cfg_valid`` and ``cfg_ready``
