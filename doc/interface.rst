@@ -585,7 +585,10 @@ Counting rules
 - ``DATA_FRAMES`` counts every data frame that passes the exchange check when
   it first reaches the translator, frames without payload included. A frame
   that is dropped later (offset, SGL end, length, failed read, cancel, reset)
-  also counts in that drop counter.
+  also counts in that drop counter. A frame parked or held behind an earlier
+  frame of its exchange is checked when its own turn comes, so if the frame
+  ahead of it marks the exchange in error, it counts only in
+  ``DROP_EXCHANGE``.
 - A frame that reaches the translator with an offset below its cursor's entry
   and no payload counts only in ``DATA_FRAMES``.
 - ``MISSES`` counts every park: a frame that misses, a frame parked behind an
