@@ -12,7 +12,10 @@ listed once.
 
 A finding stays open until the test or run that covers it exists and passes.
 Where a finding is covered by both a model run and a testbench run, it closes
-only when both pass.
+only when both pass. The testbench states below come from the sign-off
+command's bench check (``signoff run signoff/rxdma.toml --only
+lock,design,bench``) on commit 2b647eb, and the model states from
+``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +41,7 @@ only when both pass.
      - Message model (deadlock check, three banks full with a stalled live
        frame); testbench run with four parked frames and a live frame that
        walks into a missing line
-     - Open: model passes, testbench run not yet written
+     - Closed: message model passes; bench run park (seed 3) passes
    * - 2
      - Frame N walks 512-byte entries in way 0 of set s while way 1 is pinned
        by a parked frame. A fill for another line of set s takes way 0, and N's
@@ -51,7 +54,7 @@ only when both pass.
        tag is invalidated before its first data beat.
      - Message model (eviction during a walk); testbench run with a same-set
        completion during a long walk
-     - Open: model passes, testbench run not yet written
+     - Closed: message model passes; bench run park (seed 3) passes
    * - 3
      - Frame N misses in cycle 4 just before its line lands. Frame N+1 of the
        same exchange reads the context before N's write-back, hits and is
@@ -64,7 +67,7 @@ only when both pass.
      - Pipeline model of the core as designed (runs ``pipeline_walks`` and
        ``pipeline_held``); testbench run of back-to-back minimum frames of one
        exchange whose first frame misses as its line arrives
-     - Open: model passes, testbench run not yet written
+     - Closed: pipeline model passes; bench run b2b (seed 2) passes
    * - 4
      - The two-clock RAMs hold exactly 16 regions of 128 bytes. With 16 slots
        and 16 interleaved exchanges every region is held by an open window and
@@ -75,7 +78,7 @@ only when both pass.
        the cell count is still off, the planned size is corrected.
      - Workload run with at least 16 interleaved exchanges at the chosen slot
        count, ``sustained_gbps`` at least 0.85
-     - Open
+     - Closed: bench run workload (seed 1), 20 exchanges at 8 slots, 0.945 GB/s
    * - 5
      - With the coalescer backpressuring, or a replay starting after N+1's last
        header beat, N+1's entry waits at the translator past cycle 8.
@@ -86,7 +89,7 @@ only when both pass.
      - RTL latency assertion in every testbench run, including the sustained
        workload and the replay runs; the pipeline model checks that a hit
        always finds a queue place in cycle 6 (no stage waits after cycle 0)
-     - Open: model passes, testbench runs not yet written
+     - Closed: the assertion held in all twelve bench runs; pipeline model passes
    * - 6
      - A PCIe reset alone leaves parked frames waiting for dropped fetches, so
        the next miss is a fifth park and the stream blocks for good. Frames in
@@ -99,7 +102,7 @@ only when both pass.
        write-back.
      - Testbench run: PCIe reset alone in mid-traffic with parked frames and
        open slots, then an access in the first cycle after it ends
-     - Open
+     - Closed: bench run pcie_reset (seed 7) passes
    * - 7
      - After a core reset alone, a late completion for an old tag is installed
        as a new line with the same tag, and a region whose packet is still
@@ -110,7 +113,7 @@ only when both pass.
        packet is in progress.
      - Testbench run: core reset alone with reads outstanding and a packet
        held by ``pcie_wr_ready`` low, completions returning after the reset
-     - Open
+     - Closed: bench run core_reset (seed 6) passes
    * - 8
      - A prefetch past the last entry gets an Unsupported Request or no
        completion. The tag and the fetch entry are never freed, and every later
@@ -123,7 +126,7 @@ only when both pass.
      - Message model (error completion, timeout and late completion);
        testbench run with error completions, a missing completion, an SGL that
        ends mid-line and a frame that runs past it
-     - Open: model passes, testbench run not yet written
+     - Closed: message model passes; bench run errors (seed 8) passes
    * - 9
      - A context write for an exchange with a parked frame is followed by that
        frame's replay into freed buffers and a write-back of the old context.
@@ -133,7 +136,7 @@ only when both pass.
        before it writes back.
      - Message and pipeline models with a context write; testbench run with a
        context write to an exchange that has a parked frame
-     - Open: models pass, testbench run not yet written
+     - Closed: models pass; bench runs config (seed 5) and races (seed 12) pass
    * - 10
      - At the slow corner the SRAM data and bit-mask pins need 1.02 to 1.05 ns
        of hold, so a 0.7 ns early clock branch leaves about -0.05 ns on every
@@ -147,7 +150,7 @@ only when both pass.
        speculatively.
      - Trial placement timing at the slow and fast corners (SRAM read paths,
        data-pin hold, the tag-to-bank path), kept as a run record
-     - Open
+     - Open: placement runs 02 to 05 read the paths at the slow corner; the fast corner on SRAM inputs waits for the clock tree
    * - 11
      - VDDARRAY! runs on Metal4 from 45 um (53 um on the two-clock RAM) to the
        far edge, so straps kept near the pin edge overlap it by only 1.6 to
@@ -157,7 +160,7 @@ only when both pass.
        counted against the signals that cross the macros.
      - Sign-off grid and IR-drop checks; the floorplan check in CI confirms
        straps over every VDDARRAY! pin
-     - Open
+     - Open: the floorplan check confirms straps over every VDDARRAY! pin; the sign-off grid and drop checks have not run
    * - 12
      - 2,048 payload bytes fill the 256 rows of a parking bank, so the three
        header beats do not fit, and a 2,112-byte data field would need 267
@@ -167,7 +170,7 @@ only when both pass.
        2,048-byte receive data field, and a longer frame is dropped and
        counted.
      - Testbench run parking a 2,048-byte frame and sending a longer one
-     - Open
+     - Closed: bench run errors (seed 8) passes
    * - 13
      - The core was sized for 29,000 cells. At 32,000 cells the floorplan
        utilization is about 54%, not 52%.
@@ -175,4 +178,4 @@ only when both pass.
      - The core is sized from 32,000 cells now (about 2,300 x 1,645 um) and
        again from the first synthesis.
      - First synthesis cell count and the floorplan run record
-     - Open
+     - Closed: first synthesis and floorplan run record 01
