@@ -277,12 +277,16 @@ module rxdma_context
   end
 
   // write-back register
+  logic wb_free;
+  logic wb_valid_next;
+  logic sweep_active_next;
+
   // The translator's write-back goes first and an error mark waits for a free
   // register, so that the accept depends on registers only. A mark that
   // follows a write-back of its exchange still lands in the RAM after it.
   assign wb_load_mark = mark_request && lookup_empty && !wb_valid && !sweep_active && (op_state == OP_IDLE) && !read_request && !wb_request;
   assign wb_load_op = (op_state == OP_DATA) && (cfg_rctl == 8'hF2);
-  assign wb_accept = !wb_valid && !sweep_active && (op_state != OP_DATA);
+  assign wb_accept = wb_free;
   assign wb_load_translator = wb_request && wb_accept;
   assign wb_issue = wb_valid && !wb_issued && !any_start && !sweep_active;
   assign wb_pending = wb_valid;
@@ -335,6 +339,46 @@ module rxdma_context
         wb_data <= op_new_context;
         wb_error_only <= 1'b0;
       end
+    end
+  end
+
+  // The accept is a flip-flop, because the translator's choice of the next
+  // frame and the enables of its wide registers follow it in the same cycle.
+  // It is loaded from the next values of the write-back register, the sweep
+  // and the operation state.
+  always_comb begin
+    wb_valid_next = wb_valid;
+    if (wb_issued) begin
+      wb_valid_next = 1'b0;
+    end
+    if (wb_load_translator || wb_load_mark || wb_load_op) begin
+      wb_valid_next = 1'b1;
+    end
+    sweep_active_next = sweep_active;
+    if (sweep_pending && pipeline_idle && !wb_valid) begin
+      sweep_active_next = 1'b1;
+    end
+    if (sweep_active && sweep_index == 8'd255) begin
+      sweep_active_next = 1'b0;
+    end
+    if (flush) begin
+      wb_valid_next = 1'b0;
+      sweep_active_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_free <= 1'b0;
+    end else begin
+      wb_free <= !wb_valid_next && !sweep_active_next && (op_state != OP_WAIT);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (wb_free == (!wb_valid && !sweep_active && (op_state != OP_DATA)))
+      else $error("write-back accept register out of step");
     end
   end
 

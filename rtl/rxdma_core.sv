@@ -209,6 +209,7 @@ module rxdma_core
   beat_t         park_beat;
   logic          record_freed;
   logic          translator_idle;
+  logic          host_busy;
   logic [2:0]    live_frames;
   logic          translator_drop_fetch;
   logic          translator_drop_cancel;
@@ -497,6 +498,7 @@ module rxdma_core
     .context_written     (context_written),
     .written_exchange    (written_exchange),
     .host_valid          (host_valid),
+    .host_busy           (host_busy),
     .host_ready          (host_ready),
     .host_word           (host_word),
     .host_data           (host_data),
@@ -771,6 +773,6 @@ module rxdma_core
   assign event_drop_fetch = parking_drop_fetch | translator_drop_fetch | drop_fetch_waiting;
   assign event_drop_cancel = parking_drop_cancel | translator_drop_cancel;
 
-  assign core_idle = intake_idle && pipeline_idle && cache_idle && (parked_frames == 3'd0) && !wb_pending && !sweep_busy && !host_valid;
+  assign core_idle = intake_idle && pipeline_idle && cache_idle && (parked_frames == 3'd0) && !wb_pending && !sweep_busy && !host_busy;
 
 endmodule

@@ -338,13 +338,38 @@ module rxdma_sgl_cache
   assign request_valid = miss_request || park_fetch_request;
   assign request_line = miss_request ? c5_line : park_fetch_line;
 
+  // The cycle-5 line is compared with the table a cycle early, against the
+  // entry lines as they will be after this cycle's allocation. This takes the
+  // 58-bit compares out of the path from the miss to the allocation.
+  logic [7:0] c5_line_equal;
+  logic [7:0] park_line_equal;
+  logic       request_equal_c4;
+
+  assign request_equal_c4 = miss_request ? (c5_line == c4_line) : (park_fetch_line == c4_line);
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 8; index++) begin
+      if (allocate && free_tag == 3'(index)) begin
+        c5_line_equal[index] <= request_equal_c4;
+      end else begin
+        c5_line_equal[index] <= (entry_line[index] == c4_line);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      park_line_equal[index] = (entry_line[index] == park_fetch_line);
+    end
+  end
+
   always_comb begin
     request_found = 1'b0;
     request_tag = 3'd0;
     free_found = 1'b0;
     free_tag = 3'd0;
     for (int index = 7; index >= 0; index--) begin
-      request_match[index] = entry_valid[index] && (entry_line[index] == request_line);
+      request_match[index] = entry_valid[index] && (miss_request ? c5_line_equal[index] : park_line_equal[index]);
       if (request_match[index]) begin
         request_found = 1'b1;
         request_tag = 3'(index);

@@ -4,7 +4,8 @@
 // this unit wrote back, because a lookup may have read the context before an
 // earlier frame of the exchange finished. The walk steps across entries and
 // lines through free probe slots, and payload bytes are realigned to host
-// lanes through a 16-byte window over the two oldest beats of the source.
+// lanes through a 16-byte window over the two oldest beats of the source,
+// in a word stage one cycle after each word is decided.
 module rxdma_translator
   import rxdma_core_pkg::*;
 (
@@ -96,6 +97,7 @@ module rxdma_translator
   output logic [63:0]   host_data,
   output logic [7:0]    host_mask,
   output logic          host_close,
+  output logic          host_busy,
 
   // pins, compared by set and way
   output logic [4:0]    pin_valid,
@@ -361,9 +363,20 @@ module rxdma_translator
   assign replay_activate = select_replay;
   assign replay_record = queue_replay.token.record;
 
+  // The wide active registers load under may_select alone, and their source
+  // is chosen from registers. The select terms themselves only steer the
+  // state and flag bits, so their fanout stays small.
+  logic    pick_replay;
+  logic    pick_held;
+  logic    pick_fresh;
+  logic    pick_arriving;
   queued_t selected;
 
-  assign selected = select_replay ? queue_replay : (bypass_live ? arriving : queue_first);
+  assign pick_replay = queue_replay_valid;
+  assign pick_held = !queue_replay_valid && held_valid && held_retry;
+  assign pick_fresh = !queue_replay_valid && !held_valid && ((queue_count != 2'd0) || deliver_live);
+  assign pick_arriving = (queue_count == 2'd0);
+  assign selected = pick_replay ? queue_replay : (pick_arriving ? arriving : queue_first);
   assign newest_context = wb_taken ? wb_context : last_context;
 
   // The newest cursor is compared with every candidate from registers, and
@@ -383,10 +396,10 @@ module rxdma_translator
   assign finish_match[2] = (wb_exchange == replay_exchange);
 
   always_comb begin
-    if (select_replay) begin
+    if (pick_replay) begin
       head_last_match = last_match[2];
       head_finish_match = finish_match[2];
-    end else if (bypass_live) begin
+    end else if (pick_arriving) begin
       head_last_match = last_match[1];
       head_finish_match = finish_match[1];
     end else begin
@@ -450,6 +463,7 @@ module rxdma_translator
 
   // one host word per cycle
   logic          output_free;
+  logic          word_valid;
   logic [3:0]    available_first;
   logic [4:0]    available;
   logic [3:0]    word_room;
@@ -466,7 +480,7 @@ module rxdma_translator
   logic [63:0]   aligned;
   logic [7:0]    lane_mask;
 
-  assign output_free = !host_valid || host_ready;
+  assign output_free = !word_valid || !host_valid || host_ready;
   assign available_first = first.count - {1'b0, active_position};
   assign frame_in_window = first.last || (second.valid && second.last);
   assign word_room = 4'd8 - {1'b0, active_host[2:0]};
@@ -487,9 +501,7 @@ module rxdma_translator
   assign final_piece = frame_in_window && ({1'b0, take} == available);
 
   // lane l of the host word takes window byte l + 8 + p - H[2:0]
-  assign window = {second.data, first.data, 64'd0};
   assign lane_shift = 4'd8 + {1'b0, active_position} - {1'b0, active_host[2:0]};
-  assign aligned = 64'(window >> {lane_shift, 3'b000});
   assign lane_mask = 8'(((9'd1 << take) - 9'd1) << active_host[2:0]);
 
   // source pops
@@ -869,10 +881,6 @@ module rxdma_translator
 
       // next frame
       if (select_replay || select_live || bypass_live) begin
-        active_token <= selected.token;
-        active_context <= last_matches_head ? newest_context : selected.cursor;
-        active_entry <= selected.entry;
-        active_way <= selected.way;
         active_counted <= select_replay && !replay_behind;
         active_progress <= 1'b0;
         active_behind <= 1'b0;
@@ -880,9 +888,7 @@ module rxdma_translator
         active_long <= 1'b0;
         active_error_end <= 1'b0;
         active_pinned <= 1'b0;
-        active_offset <= selected.token.offset;
         active_position <= select_replay ? replay_skip : 3'd0;
-        active_generation <= replay_generation;
         active_seek <= 1'b1;
         if (last_matches_head) begin
           active_usable <= selected.hit && (newest_context.line == selected.cursor.line) && (newest_context.index == selected.cursor.index);
@@ -899,8 +905,6 @@ module rxdma_translator
         held_valid <= 1'b0;
         held_retry <= 1'b0;
         held_drop <= 1'b0;
-        active_token <= held_token;
-        active_context <= held_context;
         active_counted <= !held_behind;
         active_progress <= held_progress;
         active_behind <= 1'b0;
@@ -908,11 +912,26 @@ module rxdma_translator
         active_long <= 1'b0;
         active_error_end <= 1'b0;
         active_pinned <= 1'b0;
-        active_offset <= held_offset;
         active_position <= held_position;
         active_usable <= 1'b0;
         active_seek <= 1'b1;
         state <= CTX_READ;
+      end
+
+      // wide registers of the next frame
+      if (may_select) begin
+        if (pick_replay || pick_fresh) begin
+          active_token <= selected.token;
+          active_context <= last_matches_head ? newest_context : selected.cursor;
+          active_entry <= selected.entry;
+          active_way <= selected.way;
+          active_offset <= selected.token.offset;
+          active_generation <= replay_generation;
+        end else if (pick_held) begin
+          active_token <= held_token;
+          active_context <= held_context;
+          active_offset <= held_offset;
+        end
       end
 
       // error mark of the active frame's exchange
@@ -972,6 +991,45 @@ module rxdma_translator
   assign held_failing = held_line_done && !held_drop && done_error;
   assign event_drop_fetch = held_failing;
 
+  // Word stage. The emit decision registers the two source beats and the
+  // lane shift, and the realignment runs in the next cycle on its way into
+  // the host word register. The stage moves whenever that register is free.
+  logic [127:0]  word_beats;
+  logic [3:0]    word_shift;
+  logic [60:0]   word_address;
+  logic [7:0]    word_mask;
+  logic          word_close;
+  logic          word_move;
+
+  assign window = {word_beats, 64'd0};
+  assign aligned = 64'(window >> {word_shift, 3'b000});
+  assign word_move = word_valid && (!host_valid || host_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_beats <= 128'd0;
+      word_shift <= 4'd0;
+      word_address <= 61'd0;
+      word_mask <= 8'd0;
+      word_close <= 1'b0;
+    end else if (flush) begin
+      word_valid <= 1'b0;
+    end else begin
+      if (word_move) begin
+        word_valid <= 1'b0;
+      end
+      if (emit) begin
+        word_valid <= 1'b1;
+        word_beats <= {second.data, first.data};
+        word_shift <= lane_shift;
+        word_address <= host_upper;
+        word_mask <= lane_mask;
+        word_close <= final_piece & active_token.end_sequence;
+      end
+    end
+  end
+
   // host word register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -986,15 +1044,17 @@ module rxdma_translator
       if (host_ready) begin
         host_valid <= 1'b0;
       end
-      if (emit) begin
+      if (word_move) begin
         host_valid <= 1'b1;
-        host_word <= host_upper;
+        host_word <= word_address;
         host_data <= aligned;
-        host_mask <= lane_mask;
-        host_close <= final_piece & active_token.end_sequence;
+        host_mask <= word_mask;
+        host_close <= word_close;
       end
     end
   end
+
+  assign host_busy = host_valid | word_valid;
 
   // pins
   always_comb begin

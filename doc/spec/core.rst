@@ -173,13 +173,16 @@ the same way from its park record, in a cycle in which no live frame starts.
    * - 4
      - Tag compare against the registered line, with the way-1 compare
        driving the way bit of the bank address through one gate. The other
-       address bits come from one register per bank, loaded in cycle 3
+       address bits come from one register per bank, loaded in cycle 3. The
+       line is also compared with the fetch table's entries, and the eight
+       results are registered
      - Entry read from the pair ``sgl_bank0/1`` or ``sgl_bank2/3``
    * - 5
      - Entry registered in the pair's own 128-bit register, with hit, way
        and set (the line is pinned from here). A lookup miss asks for its
        line only when the context is valid, has the frame's full OX_ID and
-       is not in error
+       is not in error, and is merged or allocated from the registered
+       compare results
      -
    * - 6
      - Pair selected, frame written into the translator's frame queue
@@ -270,7 +273,12 @@ partial park, a context write or an error mark) and writes it in the first
 cycle without a lookup read, driving the RAM's data and bit-mask pins itself
 until that write has passed. The translator's write-back is taken whenever
 the register is free, and an error mark waits while the translator asks, so
-the accept depends on registers only. The sweep writes the port directly. The translator waits when it
+the accept depends on registers only. The accept (``wb_accept``) is itself a
+flip-flop, loaded from the next values of the write-back register's valid
+bit, the sweep flag and the operation state, because the translator's choice
+of the next frame follows it in the same cycle. A simulation assertion checks
+it against the registers it stands for. The sweep writes the port directly.
+The translator waits when it
 finishes a frame while the register is still full. With lookups four cycles
 apart the register waits at most one cycle.
 
@@ -378,6 +386,14 @@ entry and held until taken. Sent requests are counted in ``LINE_READS``. An
 entry is freed when its line is installed, found already cached, or fails,
 so a line is never read twice at once.
 
+The 58-bit compares of a cycle-5 request with the eight entry lines are made
+a cycle early and registered. In cycle 4 the probe's line is compared with
+each entry's line as it will be after that cycle's allocation (for the entry
+being allocated, with the line being written). In cycle 5 the miss then only
+selects these eight registered results, and the allocation of the free entry
+follows without a wide compare in front of it. A record's request has no
+cycle 4, so its line is compared with the entries directly.
+
 Line fills
 ~~~~~~~~~~
 
@@ -449,10 +465,20 @@ A waiting replay goes first, then a held frame that may retry, then the
 oldest live frame (only when no frame is held, because its payload is
 behind the held frame's in the FIFO). The next frame is chosen in the cycle
 in which the previous one writes back, so a minimum frame takes three
-cycles (activation, one word, write-back). At activation the translator
-takes the context from its last cursor (or the write-back of that cycle)
-when the exchange matches, reads it again when the lookup is stale, and
-otherwise uses the lookup's. It then checks in this order:
+cycles (activation, one word, write-back).
+
+The choice is split so that its wide loads stay shallow. The registers that
+hold the next frame's token, context, entry, way, offset and generation are
+loaded whenever the translator may choose (idle, or finishing with its
+write-back accepted), and the source (replay, held frame, oldest queued frame
+or the frame arriving from cycle 6) is picked from the queue and hold flags
+alone. The full choice, which also needs a candidate to be present, only
+steers the state and the flag bits. The registers end up exactly as with a
+single choice, because a load without a candidate keeps the old value.
+
+At activation the translator takes the context from its last cursor (or
+the write-back of that cycle) when the exchange matches, reads it again when
+the lookup is stale, and otherwise uses the lookup's. It then checks in this order:
 
 .. list-table::
    :header-rows: 1
@@ -512,6 +538,16 @@ offset 100 with 16 payload bytes give a word at ``0x8000`` with lanes 4 to 7
 11) and a word at ``0x8010`` with lanes 0 to 3 (bytes 12 to 15).
 
 The last word of a frame with End_Sequence carries ``host_close``.
+
+A word takes two cycles on its way out. In the cycle in which it is emitted,
+the translator decides its byte count, lane mask and host address, pops its
+source and registers the two window beats with the lane shift in a word
+stage. In the next cycle the stage's beats are shifted into lanes on their
+way into the host word register (``host_*``). The stage moves whenever that
+register is empty or taken, so a stream still gives one word per cycle, and
+a word is emitted only while the stage is free or moving. Every host word
+therefore leaves one cycle after its emit. The core counts a word in the
+stage as output still pending, in the same way as ``host_valid``.
 
 Write-back
 ~~~~~~~~~~
@@ -710,8 +746,9 @@ parked frame always fits and its header stays in the record.
 
 The payload FIFO holds 8 beats. A live frame's beats arrive from cycle 1.
 When the translator is idle, a frame that arrives in cycle 6 with an empty
-queue goes straight to activation (cycle 7) and its first word leaves in
-cycle 8, so 7 beats are queued by then and the eighth place absorbs the
+queue goes straight to activation (cycle 7) and its first word is emitted
+in cycle 8 (and reaches ``host_*`` at the end of cycle 9), so 7 beats are
+queued by then and the eighth place absorbs the
 registered ready. Long hit frames therefore run at one beat per cycle, and
 minimum frames take the translator three cycles (activation with entry
 set-up, one word, write-back with the next choice) within the four between
