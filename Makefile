@@ -11,10 +11,10 @@ help:
 	@echo "make signoff   full rebuild to GDS and sign-off"
 
 test:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench -j 8 --out build/signoff/test
 
 bench:
-	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only design,bench -j 8 --out build/signoff/bench
 
 model:
 	$(MAKE) -C proto model

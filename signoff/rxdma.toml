@@ -29,3 +29,35 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Ports that the specification gives no budget: the scan ports sit on the west
+# edge beside the frame stream and take its budget in both modes.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Clock and reset pins are driven like the other inputs.
+[[timing.port]]
+name = "core_*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "pcie_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "pcie_rst_n"
+driver = "sg13g2_buf_2"
+
+# In scan shift the functional ports carry no traffic; their budgets are held
+# to the tightest functional one.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 10
