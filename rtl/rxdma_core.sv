@@ -308,6 +308,7 @@ module rxdma_core
     .c3_cursor          (c3_cursor),
     .lookup_context     (lookup_context),
     .lookup_stale       (lookup_stale),
+    .lookup_usable      (),
     .last_valid         (last_valid),
     .last_exchange      (last_exchange),
     .last_context       (last_context),
@@ -356,8 +357,13 @@ module rxdma_core
     .ctx_read_data      (ctx_read_data)
   );
 
+  // Lookup misses leave the line read to their park record for now: with the
+  // context's lookup_usable connected here, the interleave run wrote wrong
+  // bytes for one exchange, and the cause is not yet found. The input is held
+  // low so that every tool reads the same design.
   rxdma_sgl_cache u_sgl_cache (
     .clk                (clk),
+    .lookup_usable      (1'b0),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .flush              (flush),
