@@ -378,7 +378,14 @@ Requests come from a cycle-5 miss of a lookup whose context passes the
 exchange check (valid, full OX_ID, no error mark), a translator seek or a
 prefetch probe, and from park records whose line has no entry (a record asks
 once its beats are written). A frame that activation will discard therefore
-never reads a line. A cycle-5 request goes first. A prefetch gets a
+never reads a line.
+
+In the current RTL the cycle-5 request of a lookup is switched off: the SGL
+cache's ``lookup_usable`` input is held low in ``rxdma_core``, so a frame
+that misses parks and its park record asks for the line once the frame's
+beats are written. The read starts up to 256 cycles later than it could. With
+the context check connected, the interleave run wrote wrong bytes for one
+exchange, and that fault must be found before the request is switched on. A cycle-5 request goes first. A prefetch gets a
 new entry only while fewer than three entries hold prefetches, so five
 remain for the four records and the held frame, and a refused prefetch is
 dropped. The request register ``fetch_*`` is loaded from the lowest unsent

@@ -55,9 +55,8 @@ measured.
   in the core (the intake's use of `fc_rx_valid` without an input register,
   the translator's offset-to-address step, the parking pins), read in runs 05
   and 06. Commit 3da8250 shortens three of them and has not been placed yet.
-- `lookup_usable` is not connected between the context and the SGL cache, so
-  a lookup miss never asks for its line itself; the frame parks and its park
-  record asks. The function is right (all bench runs pass), but the read
+- The SGL cache's `lookup_usable` input is held low, so a lookup miss never
+  asks for its line itself; the frame parks and its park record asks. The function is right (all bench runs pass), but the read
   starts later than the specification describes. Connecting the wire made the
   interleave run write wrong bytes for one exchange, which is not yet
   explained.
