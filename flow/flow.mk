@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CHECK_FLOORPLAN = openroad -threads 1 -no_init -no_splash -exit $(RXDMA_ROOT)/scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place place-image ci-place ci-checks check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place place-image ci-place ci-checks check-floorplan check-floorplan-fault early
 
 synth:
 	$(ORFS) synth
@@ -54,6 +54,11 @@ ci-checks:
 	    echo "FAIL  sdc ($$mode): a constraint matches nothing or is refused"; exit 1; \
 	  fi; \
 	done
+
+# Early sign-off on the database that ci-place leaves: constraints, exceptions
+# and taps in every mode. Its best verdict is SIGNOFF PARTIAL.
+early:
+	cd $(RXDMA_ROOT) && signoff run signoff/rxdma.toml --early $(RXDMA_PLACED) --out build/signoff/early
 
 check-floorplan:
 	CHECK_DB=$(RXDMA_RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan \

@@ -2,3 +2,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 01,2026-12-19,5dfa6f1,detailed placement,-22.305,-44593.9,0.150,,,2552202,first full RTL (uncommitted); no timing repair; utilization 53.8% from tie cells; scan split 7/1
 02,2026-12-19,5dfa6f1,detailed placement,-27.611,-43891.1,0.141,,,2537738,full RTL (uncommitted); 52.08% start; chains 6/2; repair stopped: scan_mode free in flow SDC
 03,2026-12-19,5dfa6f1,placement repair,-4.007,-10123.6,0.154,,,2557729,full RTL (uncommitted); repair at slow and fast; rebuffer chains on c2_valid path; tag-to-bank -3.24 unrepaired
+04,2026-12-20,c628f2b,placement repair,-3.818,-6299.0,0.152,,,2509731,RTL before the core register stages (uncommitted; rtl sha1 b2f2531e8f5a); repair on every endpoint; 97 chained rebuffer cells removed and 174 strung again; placement without routability mode chosen
+05,2026-12-20,7fa09c5,setup repair (stopped),-2.986,-6268.5,,,,,core register stages; end of the first setup repair; removing every adjacent rebuffer cell cost 1.7 ns so the run was stopped; early sign-off FAIL on ports without a budget entry

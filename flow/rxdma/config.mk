@@ -52,12 +52,15 @@ export PLACE_DENSITY = 0.60
 # Timing-driven global placement stays off with scan on this kit; timing is
 # repaired after detailed placement instead.
 export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability mode is off: its congestion estimate stayed at 21% of the tiles
+# over a dozen rounds, because the tiles over the SRAMs have only Metal5, so it
+# only cost time.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export HOLD_SLACK_MARGIN = 0.1
-# Placement repairs the worst fifth of the failing endpoints; the rest waits
-# for the clock tree, which moves every SRAM path by the early branch.
-export TNS_END_PERCENT = 20
+# Repair works on every failing endpoint. The early SRAM clock branch is
+# already modelled at placement, so no path waits for the tree.
+export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_repair.tcl
 
 # Routing layers

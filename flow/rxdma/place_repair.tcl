@@ -16,7 +16,68 @@ set_clock_latency -$sram_early_branch $sram_clock_pins
 puts "SRAM clock pins on the early branch: [llength $sram_clock_pins]"
 
 estimate_parasitics -placement
+
+# SRAM inputs first
+# The tag compare into the SGL bank address runs between two SRAMs on the
+# early branch. Repair works from the worst register paths down and stopped
+# before it reached this one (-1.83 ns in run 04), so it is repaired first,
+# with every register and output endpoint masked for that pass.
+set register_cells {}
+foreach pattern {sg13g2_sdf* sg13g2_dfr* sg13g2_slgcp*} {
+  lappend register_cells {*}[get_cells -hierarchical -filter "ref_name =~ $pattern"]
+}
+set_false_path -to $register_cells
+set_false_path -to [all_outputs]
 repair_timing_helper -setup
+unset_path_exceptions -to $register_cells
+unset_path_exceptions -to [all_outputs]
+
+repair_timing_helper -setup
+
+# Setup repair can string series of single-load rebuffer cells on a side
+# path (27 buf_1 in a row on one path of run 04) and then stall on it. Series
+# of four or more are taken out and the paths repaired again. Removing every
+# rebuffer cell that touches another one cost 1.7 ns instead, because most
+# such pairs are useful. remove_buffers with an empty or unmatched list strips
+# every buffer of the design, so the list is checked first.
+proc rebuffer_chains {} {
+  set single {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set loads [llength [[[$inst findITerm X] getNet] getITerms]]
+    if {$loads == 2} { dict set single [$inst getName] $inst }
+  }
+  set names {}
+  dict for {name inst} $single {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+    }
+    if {[dict exists $single $driver]} continue
+    set chain {}
+    while {$inst ne ""} {
+      lappend chain [$inst getName]
+      set next ""
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        set load [[$iterm getInst] getName]
+        if {$load ne [$inst getName] && [dict exists $single $load]} { set next [dict get $single $load] }
+      }
+      set inst $next
+    }
+    if {[llength $chain] >= 4} { lappend names {*}$chain }
+  }
+  return $names
+}
+
+set names [rebuffer_chains]
+puts "Rebuffer cells in chains of four or more after repair: [llength $names]"
+if {[llength $names] && [llength [get_cells $names]] == [llength $names]} {
+  remove_buffers {*}$names
+  estimate_parasitics -placement
+  repair_timing_helper -setup
+  puts "Rebuffer cells in chains of four or more after the second repair: [llength [rebuffer_chains]]"
+}
+
 repair_timing_helper -hold
 
 # Legalize what repair added or resized
