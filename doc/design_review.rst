@@ -14,7 +14,7 @@ A finding stays open until the test or run that covers it exists and passes.
 Where a finding is covered by both a model run and a testbench run, it closes
 only when both pass. The testbench states below come from the sign-off
 command's bench check (``signoff run signoff/rxdma.toml --only
-lock,design,bench``) on commit 3da8250, and the model states from
+lock,design,bench``) on commit 5ea5819, and the model states from
 ``make model``.
 
 .. list-table::

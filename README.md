@@ -12,7 +12,7 @@ made yet.
 
 **Status.** Not signed off. The specification, interface, design review,
 protocol models, full RTL, testbench and reference model are in, and all
-twelve testbench runs pass (sign-off bench check on commit 3da8250). The flow
+twelve testbench runs pass (sign-off bench check on commit 5ea5819). The flow
 places the full design on the designed floorplan, but placed slow-corner
 timing is still short of the goal for this stage (within 5% of the period):
 the worst paths are logic depth in the core pipeline, listed in the run
@@ -21,7 +21,7 @@ Open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures come from the sign-off command's bench check on commit 3da8250
+Figures come from the sign-off command's bench check on commit 5ea5819
 (`signoff run signoff/rxdma.toml --only lock,design,bench`) and from the
 placement runs recorded in `runs/` (run number given). A dash means not yet
 measured.
