@@ -100,6 +100,10 @@ Figures
      - 2,557,729
      - 2,509,731
 
-The die was 2,566.5 x 1,838.2 um. The two setup repairs took 602 s and
+.. image:: placement.png
+
+The picture shows this run's placement, the last one that reached the end of
+placement (SRAMs grey, core flops blue, PCIe flops orange). The die was
+2,566.5 x 1,838.2 um. The two setup repairs took 602 s and
 599 s, and the whole detailed placement step 25 min 10 s. Routability, the
 clock tree and the shift mode were not checked.

@@ -22,13 +22,17 @@ Repair
     [INFO RSZ-0099] Repairing 5155 out of 5155 (100.00%) violating endpoints...
            0* |  0 |    0 |   0 | 0 |   0 | +0.0% | -2.409 | -1018.0 | -5075.8 | 5155 | u_core.u_intake.fc_rx_ready$_DFF_PN0_/D
          380* |  9 |  182 |  71 | 0 | 119 | +0.1% | -2.216 |  -881.2 | -4222.2 | 5155 | u_core.u_intake.fc_rx_ready$_DFF_PN0_/D
+        3310* | 32 |  677 | 426 | 0 | 215 | +0.3% | -2.216 |  -676.9 | -2588.5 | 5155 | u_core.u_intake.fc_rx_ready$_DFF_PN0_/D
 
 The worst slack stopped at -2.407 ns after about 1,980 rounds of the first
 repair, and the following 650 rounds added buffers without gain. Taking out
 the 85 cells in series of four or more cost nothing in worst slack and gave
 back 260 ns of TNS, and the second repair then gained another 0.19 ns, so the
-narrower rule is the one to keep. The endpoints that held the worst slack
-longest are all at the end of deep control paths.
+narrower rule is the one to keep. The second repair then ran 2,900 rounds
+without moving the worst slack while TNS crept from -4,222 to -2,589 ns, and
+the run was stopped there, before hold repair and legalization. Its figures
+are the repair's own estimates at the slow corner. The endpoints that held
+the worst slack longest are all at the end of deep control paths.
 
 .. list-table:: Endpoints named worst in the progress lines of the first setup repair
    :header-rows: 1
@@ -127,3 +131,22 @@ every other figure as it was::
     [INFO RSZ-0099] Repairing 4 out of 4 (100.00%) violating endpoints...
     restored: wns -3.818 tns -6293.4
     u_core.sgl_bank1.macro/A_ADDR[7] ... -0.27 (VIOLATED)
+
+CI
+--
+
+``make ci-place`` took 8 min 52 s on the RTL of commit 2b647eb (sha1
+a6fbdf2f1a2d), against 13 min 21 s with routability mode, while a repair run
+shared the same eight cores. Global placement with scan stitching took
+3 min 5 s of it, synthesis 2 min. ``make early`` on its database took
+3 min 27 s and failed on the port budgets, as in run 05.
+
+Not checked
+-----------
+
+Hold, legalization, the placed reports and the picture of this run, because
+it was stopped; ``runs/placement.png`` shows run 04, the last run that
+reached the end of placement. The SRAM-first repair was tried on the
+database of run 04 in a session of its own and has not yet run inside the
+flow. Routability, the clock tree and the shift mode's timing were not
+checked.

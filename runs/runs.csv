@@ -4,3 +4,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 03,2026-12-19,5dfa6f1,placement repair,-4.007,-10123.6,0.154,,,2557729,full RTL (uncommitted); repair at slow and fast; rebuffer chains on c2_valid path; tag-to-bank -3.24 unrepaired
 04,2026-12-20,c628f2b,placement repair,-3.818,-6299.0,0.152,,,2509731,RTL before the core register stages (uncommitted; rtl sha1 b2f2531e8f5a); repair on every endpoint; 97 chained rebuffer cells removed and 174 strung again; placement without routability mode chosen
 05,2026-12-20,7fa09c5,setup repair (stopped),-2.986,-6268.5,,,,,core register stages; end of the first setup repair; removing every adjacent rebuffer cell cost 1.7 ns so the run was stopped; early sign-off FAIL on ports without a budget entry
+06,2026-12-20,99d7395,setup repair (stopped),-2.216,-2588.5,,,,,rtl sha1 7c0e7b14bc4b; second setup repair stopped after 2900 rounds without WNS gain; logic depth in translator select and intake ready; 85 rebuffer cells in series of four or more removed at no cost
