@@ -11,7 +11,7 @@ help:
 	@echo "make signoff   full rebuild to GDS and sign-off"
 
 test:
-	signoff run $(CONFIG) --only lock,design,bench -j 8 --out build/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/test
 
 bench:
 	signoff run $(CONFIG) --only design,bench -j 8 --out build/signoff/bench

@@ -32,6 +32,7 @@ measured.
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.945 GB/s | bench, workload run |
 | Cycles per minimum frame of one exchange | at most 4 | 4.000 | bench, b2b run |
 | Hit to translator | at most 8 cycles | assertion held in all 12 runs | bench |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 25 of 30 (open), control bar met | mutation check on 5ea5819 |
 | Cell count | about 32,000 (estimate) | about 55,000 logic cells, 11,545 flops | synthesis of run 04 |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.05% | run 03 |
@@ -98,7 +99,7 @@ only) and the IHP SG13G2 kit in `$PDK_ROOT`.
 ## Tests
 
 The test command is `make test`. It runs `signoff run signoff/rxdma.toml --only
-lock,design,bench` (the locked limits, the design description and every
-testbench run). CI (`.ci/run`) also runs the flow through global placement, the
+lock,design,bench,mutants` (the locked limits, the design description, every
+testbench run and the mutation check). CI (`.ci/run`) also runs the flow through global placement, the
 floorplan check with its seeded fault, the four-state reset check and the early
 sign-off on the placed database.
