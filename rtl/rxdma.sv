@@ -57,7 +57,7 @@ module rxdma #(
 );
 
   // resets
-  logic core_reset_n;
+  logic [4:0] core_reset_n;
   logic register_reset_n;
   logic coalescer_reset_n;
   logic pcie_reset_n;
@@ -161,7 +161,7 @@ module rxdma #(
 
   rxdma_core u_core (
     .clk                 (core_clk),
-    .rst_n               (core_reset_n),
+    .unit_rst_n          (core_reset_n),
     .scan_en             (scan_en),
     .fc_rx_valid         (fc_rx_valid),
     .fc_rx_ready         (fc_rx_ready),

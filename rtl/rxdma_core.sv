@@ -3,7 +3,7 @@ module rxdma_core
   import rxdma_core_pkg::*;
 (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic [4:0]   unit_rst_n,
   input  logic         scan_en,
 
   // frame stream
@@ -82,6 +82,11 @@ module rxdma_core
   // this clock. Each unit takes a registered copy of its own, which keeps the
   // flush fan-out inside the unit; every copy changes in the same cycle.
   logic          flush;
+  // reset copies by unit
+  logic          rst_n;
+
+  assign rst_n = unit_rst_n[0];
+
   logic          flush_intake;
   logic          flush_context;
   logic          flush_cache;
@@ -341,7 +346,7 @@ module rxdma_core
 
   rxdma_context u_context (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (unit_rst_n[1]),
     .flush              (flush_context),
     .live_start         (live_start),
     .live_token         (live_token),
@@ -421,7 +426,7 @@ module rxdma_core
   rxdma_sgl_cache u_sgl_cache (
     .clk                (clk),
     .lookup_usable      (1'b0),
-    .rst_n              (rst_n),
+    .rst_n              (unit_rst_n[2]),
     .scan_en            (scan_en),
     .flush              (flush_cache),
     .c1_valid           (c1_valid),
@@ -495,7 +500,7 @@ module rxdma_core
 
   rxdma_translator u_translator (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (unit_rst_n[3]),
     .flush               (flush_translator),
     .prefetch_enable     (prefetch_enable),
     .c6_lookup           (c6_lookup),
@@ -591,7 +596,7 @@ module rxdma_core
 
   rxdma_parking u_parking (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (unit_rst_n[4]),
     .scan_en            (scan_en),
     .flush              (flush_parking),
     .park_open          (park_open),

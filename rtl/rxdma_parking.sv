@@ -253,6 +253,13 @@ module rxdma_parking
   assign event_data_frame = event_drop_cancel && record_behind[drop_record];
 
   // replay reader
+  // The reader decides a bank read from its own count of buffered and
+  // in-flight beats, without the translator's pop of the same cycle, so the
+  // pop never reaches a bank address or enable (run 08 missed by 2.7 ns
+  // there). The buffer holds five beats, one more than with the pop counted,
+  // which keeps two beats ready for a replay at one beat a cycle.
+  localparam int DEPTH = 5;
+
   logic       reader_active;
   logic [1:0] reader_record;
   logic [7:0] reader_row;
@@ -263,14 +270,14 @@ module rxdma_parking
   logic [7:0] read_row1;
   logic [7:0] read_row2;
   logic [2:0] buffer_count;
-  logic [1:0] buffer_head;
-  logic [1:0] buffer_tail;
+  logic [DEPTH-1:0] head_hot;
+  logic [DEPTH-1:0] tail_hot;
   logic [1:0] inflight;
   beat_t      arriving;
   logic [7:0] head_row;
 
   assign inflight = {1'b0, read_stage1} + {1'b0, read_stage2};
-  assign read_issue = reader_active && !reader_done && !flush && ({1'b0, buffer_count} - {3'd0, replay_pop} + {2'd0, inflight} < 4'd4);
+  assign read_issue = reader_active && !reader_done && !flush && ({1'b0, buffer_count} + {2'd0, inflight} < 4'(DEPTH));
 
   // The replay's bank is chosen by a one-hot register, so the read data
   // passes a single AND-OR level on its way into the buffer.
@@ -292,17 +299,17 @@ module rxdma_parking
     arriving.long_frame = arriving.last & record_long[reader_record];
   end
 
-  logic [3:0] buffer_load;
-  logic [3:0] buffer_clk;
-  beat_t [3:0] buffer;
+  logic [DEPTH-1:0] buffer_load;
+  logic [DEPTH-1:0] buffer_clk;
+  beat_t [DEPTH-1:0] buffer;
   logic push;
 
   assign push = reader_active && read_stage2;
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_buffer
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_buffer
     beat_t stored;
 
-    assign buffer_load[slot] = push && (buffer_tail == 2'(slot));
+    assign buffer_load[slot] = push && tail_hot[slot];
 
     rxdma_clock_gate u_gate (
       .clk         (clk),
@@ -318,19 +325,50 @@ module rxdma_parking
     assign buffer[slot] = stored;
   end
 
+  // Head and tail are one-hot, so the second and third beats are the head
+  // rotated by one and two places, which is only wiring.
+  logic [DEPTH-1:0] second_hot;
+  logic [DEPTH-1:0] third_hot;
+  beat_t            head_beat;
+  beat_t            second_beat;
+  beat_t            third_beat;
+
+  assign second_hot = {head_hot[DEPTH-2:0], head_hot[DEPTH-1]};
+  assign third_hot = {second_hot[DEPTH-2:0], second_hot[DEPTH-1]};
+
+  always_comb begin
+    head_beat = '0;
+    second_beat = '0;
+    third_beat = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      head_beat = head_beat | (buffer[slot] & {$bits(beat_t){head_hot[slot]}});
+      second_beat = second_beat | (buffer[slot] & {$bits(beat_t){second_hot[slot]}});
+      third_beat = third_beat | (buffer[slot] & {$bits(beat_t){third_hot[slot]}});
+    end
+  end
+
   // Flags of the two oldest beats in registers of their own, as in the
-  // payload FIFO, so that only the data passes the head mux.
+  // payload FIFO, so that only the data passes the head mux. The arriving
+  // beat's place is compared for both outcomes of the pop ahead of it.
   logic [5:0] first_flags;
   logic [5:0] second_flags;
   logic [5:0] arriving_flags;
   logic [5:0] third_flags;
-  beat_t      third_beat;
-  logic [1:0] buffer_head_next;
+  logic       arrives_first_kept;
+  logic       arrives_first_popped;
+  logic       arrives_second_kept;
+  logic       arrives_second_popped;
+  logic       arrives_first;
+  logic       arrives_second;
 
   assign arriving_flags = {arriving.count, arriving.last, arriving.long_frame};
-  assign third_beat = buffer[buffer_head + 2'd2];
   assign third_flags = {third_beat.count, third_beat.last, third_beat.long_frame};
-  assign buffer_head_next = buffer_head + {1'b0, replay_pop};
+  assign arrives_first_kept = |(tail_hot & head_hot);
+  assign arrives_first_popped = |(tail_hot & second_hot);
+  assign arrives_second_kept = |(tail_hot & second_hot);
+  assign arrives_second_popped = |(tail_hot & third_hot);
+  assign arrives_first = push && (replay_pop ? arrives_first_popped : arrives_first_kept);
+  assign arrives_second = push && (replay_pop ? arrives_second_popped : arrives_second_kept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -341,22 +379,31 @@ module rxdma_parking
         first_flags <= second_flags;
         second_flags <= third_flags;
       end
-      if (push && buffer_tail == buffer_head_next) begin
+      if (arrives_first) begin
         first_flags <= arriving_flags;
       end
-      if (push && buffer_tail == buffer_head_next + 2'd1) begin
+      if (arrives_second) begin
         second_flags <= arriving_flags;
       end
     end
   end
 
   always_comb begin
-    replay_first = buffer[buffer_head];
-    replay_second = buffer[buffer_head + 2'd1];
+    replay_first = head_beat;
+    replay_second = second_beat;
     {replay_first.count, replay_first.last, replay_first.long_frame} = first_flags;
     {replay_second.count, replay_second.last, replay_second.long_frame} = second_flags;
     replay_first.valid = reader_active && (buffer_count != 3'd0);
     replay_second.valid = reader_active && (buffer_count > 3'd1);
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!push || buffer_count < 3'(DEPTH) || replay_pop)
+      else $error("replay buffer overrun");
+      assert (!replay_pop || buffer_count != 3'd0)
+      else $error("replay pop from an empty buffer");
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -371,8 +418,8 @@ module rxdma_parking
       read_row1 <= 8'd0;
       read_row2 <= 8'd0;
       buffer_count <= 3'd0;
-      buffer_head <= 2'd0;
-      buffer_tail <= 2'd0;
+      head_hot <= DEPTH'(1);
+      tail_hot <= DEPTH'(1);
       head_row <= 8'd0;
     end else begin
       if (flush || replay_finish || park_repark) begin
@@ -392,10 +439,10 @@ module rxdma_parking
           end
         end
         if (push) begin
-          buffer_tail <= buffer_tail + 2'd1;
+          tail_hot <= {tail_hot[DEPTH-2:0], tail_hot[DEPTH-1]};
         end
         if (replay_pop) begin
-          buffer_head <= buffer_head + 2'd1;
+          head_hot <= second_hot;
           head_row <= head_row + 8'd1;
         end
         buffer_count <= buffer_count + {2'd0, push} - {2'd0, replay_pop};
@@ -412,8 +459,8 @@ module rxdma_parking
         read_stage1 <= 1'b0;
         read_stage2 <= 1'b0;
         buffer_count <= 3'd0;
-        buffer_head <= 2'd0;
-        buffer_tail <= 2'd0;
+        head_hot <= DEPTH'(1);
+        tail_hot <= DEPTH'(1);
       end
     end
   end

@@ -80,6 +80,7 @@ module rxdma_pcie_reader (
   logic        completion_accept;
   logic        mid_completion;
   logic [5:0]  buffered;
+  logic        completion_room;
 
   // error beats for timeouts
   logic [2:0]  timeout_tag;
@@ -153,7 +154,27 @@ module rxdma_pcie_reader (
 
   // completion input register
   assign buffered = {1'b0, fill_count} + {5'd0, beat_valid};
-  assign pcie_cpl_ready = running & (flush | (fill_active & buffered < 6'd16));
+
+  // Room for a completion beat is registered, so that pcie_cpl_ready is two
+  // gates from flops (the synchronized count missed the output budget by
+  // 1.68 ns in run 08). It is computed a cycle early and allows for one more
+  // completion beat and one timeout beat, so it can only be pessimistic.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completion_room <= 1'b0;
+    end else begin
+      completion_room <= (buffered + {5'd0, completion_accept} + {5'd0, timeout_push}) < 6'd16;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!completion_room || buffered < 6'd16)
+      else $error("completion room granted with %0d beats buffered", buffered);
+    end
+  end
+
+  assign pcie_cpl_ready = running & (flush | (fill_active & completion_room));
   assign completion_accept = pcie_cpl_valid & pcie_cpl_ready;
 
   assign beat_outstanding = outstanding[beat_tag];

@@ -7,7 +7,7 @@ module rxdma_resets (
   input  logic scan_mode,
   input  logic core_run,
 
-  output logic core_reset_n,
+  output logic [4:0] core_reset_n,
   output logic register_reset_n,
   output logic coalescer_reset_n,
   output logic core_fifo_reset_n,
@@ -22,7 +22,7 @@ module rxdma_resets (
   logic core_either_n;
   logic core_together_n;
   logic pcie_together_n;
-  logic core_copy_n;
+  logic [4:0] core_copy_n;
   logic register_copy_n;
   logic coalescer_copy_n;
   logic core_fifo_copy_n;
@@ -71,12 +71,17 @@ module rxdma_resets (
   // Each unit's reset tree starts from its own copy, which asserts with its
   // source and releases one cycle later. The copies of one source have the
   // same inputs, so keep stops synthesis from merging them into one flop.
-  (* keep *)
-  always_ff @(posedge core_clk or negedge core_sync_n) begin
-    if (!core_sync_n) begin
-      core_copy_n <= 1'b0;
-    end else begin
-      core_copy_n <= 1'b1;
+  // One copy for each core unit (intake with the pipeline, context, SGL
+  // cache, translator, parking). A single copy for the whole core missed
+  // recovery by 1.65 ns at the far registers of the SGL cache (run 08).
+  for (genvar unit = 0; unit < 5; unit++) begin : g_core_copy
+    (* keep *)
+    always_ff @(posedge core_clk or negedge core_sync_n) begin
+      if (!core_sync_n) begin
+        core_copy_n[unit] <= 1'b0;
+      end else begin
+        core_copy_n[unit] <= 1'b1;
+      end
     end
   end
 
@@ -128,7 +133,7 @@ module rxdma_resets (
   end
 
   // Scan takes every reset from its source so that the tester controls it.
-  assign core_reset_n = scan_mode ? core_sync_n : core_copy_n;
+  assign core_reset_n = scan_mode ? {5{core_sync_n}} : core_copy_n;
   assign register_reset_n = scan_mode ? core_sync_n : register_copy_n;
   assign coalescer_reset_n = scan_mode ? core_either_n : coalescer_copy_n;
   assign core_fifo_reset_n = scan_mode ? core_together_n : core_fifo_copy_n;

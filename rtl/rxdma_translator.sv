@@ -526,9 +526,27 @@ module rxdma_translator
     take = (available < {1'b0, limit}) ? available[3:0] : limit;
   end
 
-  assign emit = (state == RUN) && first.valid && !frame_done && !remaining_zero && (take != 4'd0) && ((take == limit) || frame_in_window) && output_free;
+  // The piece is min(available, limit), so a full piece (take == limit) is
+  // available >= limit, and the piece empties the first beat exactly when
+  // the first beat's rest fits in the limit. Both are decided from the
+  // operands, in parallel with take, because take is too late for the pop.
+  logic full_piece;
+  logic first_emptied;
+
+  assign full_piece = {1'b0, limit} <= available;
+  assign first_emptied = available_first <= limit;
+  assign emit = (state == RUN) && first.valid && !frame_done && !remaining_zero && (available != 5'd0) && (limit != 4'd0) && (full_piece || frame_in_window) && output_free;
   assign position_next = {2'b00, active_position} + {1'b0, take};
   assign final_piece = frame_in_window && ({1'b0, take} == available);
+
+  always @(posedge clk) begin
+    if (rst_n && state == RUN && first.valid) begin
+      assert ({1'b0, active_position} <= first.count)
+      else $error("walk position %0d past the first beat's %0d bytes", active_position, first.count);
+      assert (!emit || (first_emptied == (position_next >= {1'b0, first.count})))
+      else $error("pop decision differs from the position compare");
+    end
+  end
 
   // lane l of the host word takes window byte l + 8 + p - H[2:0]
   assign lane_shift = 4'd8 + {1'b0, active_position} - {1'b0, active_host[2:0]};
@@ -542,7 +560,7 @@ module rxdma_translator
     if (state == RUN && frame_done) begin
       source_pop = 1'b1;
     end
-    if (emit && (position_next >= {1'b0, first.count})) begin
+    if (emit && first_emptied) begin
       source_pop = 1'b1;
     end
     if ((state == DISCARD || state == PARK_COPY) && first.valid) begin
