@@ -720,8 +720,13 @@ A record's line request can merge with a fetch entry in the cycle in which
 that entry's line is installed and the entry is freed. The record then takes
 the installation in that same cycle and becomes ready, because a link to the
 freed entry would leave it waiting for a line that never comes.
-The replay reads its beats from its bank through a four-beat read buffer
-that gives the translator the same two-beat window as the FIFO. When the
+The replay reads its beats from its bank through a five-beat read buffer
+that gives the translator the same two-beat window as the FIFO. A bank read
+is issued while the buffered and in-flight beats number fewer than five.
+The translator's pop of the same cycle is left out of that count, so that
+the pop never reaches a bank address or enable. With the two cycles of read
+latency, two beats then stay ready at one beat a cycle, as a four-beat buffer
+gave when the pop was counted. When the
 replay's walk ends, the record is freed. The record checks the full OX_ID
 and generation at activation, so a replay never writes back into a context
 that was rewritten.

@@ -603,7 +603,10 @@ drain after a core reset waits for them. ``STATUS`` bits 15:12 give their
 number.
 
 ``pcie_cpl_ready`` is high while the crossings are in use and the completion
-FIFO and the input register together hold fewer than 16 beats. While the
+FIFO and the input register together hold fewer than 16 beats. That room is
+registered, so it is computed a cycle early from the count plus the beat and
+the timeout beat that may enter in the same cycle. It can therefore be one
+cycle late to rise after the FIFO drains, never late to fall. While the
 PCIe side flushes for a core reset, ``pcie_cpl_ready`` stays high so that
 stale completions drain, since every beat is then discarded.
 
@@ -625,7 +628,9 @@ the core domain and ``core_in_reset`` in the pcie domain.
 Every unit takes its reset from a registered copy of its own. A copy is a
 flip-flop that is cleared asynchronously by its source and set on the next
 clock edge after the source is released, so the unit's reset asserts at once
-and releases one cycle after the synchronizer. We do this to avoid one
+and releases one cycle after the synchronizer. The core pipeline has five
+copies, one each for the intake with the pipeline registers, the context
+unit, the SGL cache, the translator and the parking unit. We do this to avoid one
 synchronizer output driving every register of a domain through a deep buffer
 tree, which fails recovery timing. In scan mode the copies are bypassed like
 the synchronizers.
@@ -636,9 +641,9 @@ the synchronizers.
    * - Reset
      - Source
      - Units
-   * - ``core_reset_n``
+   * - ``core_reset_n`` (five copies)
      - Core reset
-     - Core pipeline
+     - Core pipeline, one copy per unit
    * - ``register_reset_n``
      - Core reset
      - Registers, counters, response buffer, ``pcie_busy`` synchronizer,
