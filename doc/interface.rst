@@ -405,7 +405,9 @@ When a read fails, by error status or timeout, its line stays invalid, the
 frames waiting for it are discarded and counted in ``DROP_FETCH``, their
 exchanges are marked in error, and ``FETCH_ERRORS`` counts the failure.
 ``pcie_cpl_ready`` is low only while the block's completion buffer of 16 beats
-is full or was full in the cycle before, or while the PCIe side is in reset.
+could be full, or while the PCIe side is in reset. The room is decided a
+cycle early, from the beats held in the previous cycle plus the beats that
+entered in it, so the buffer's own reads of that cycle are not yet counted.
 
 Configuration frames
 --------------------
