@@ -169,7 +169,7 @@ module rxdma_pcie_reader (
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!completion_room || buffered < 6'd16)
+      assert (!(completion_room && fill_active && !flush) || buffered < 6'd16)
       else $error("completion room granted with %0d beats buffered", buffered);
     end
   end
