@@ -240,8 +240,42 @@ module rxdma_parking
     end
   end
 
-  assign fetch_request = link_found && !flush;
-  assign fetch_line = record_line[link_record];
+  // The line request leaves from a register, so that the SGL cache's compares
+  // against its fetch table start at a flop (run 10 missed by 1.74 ns from the
+  // record search through those compares). The register is reloaded whenever
+  // its request is not pending. A record's line never changes while it waits
+  // unlinked, so a held line stays right; the assertion below checks it.
+  logic        request_held;
+  logic [1:0]  request_record;
+  logic [57:0] request_line;
+
+  assign fetch_request = request_held && (record_state[request_record] == R_WAITING) && !record_linked[request_record] && !flush;
+  assign fetch_line = request_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_held <= 1'b0;
+      request_record <= 2'd0;
+    end else if (flush) begin
+      request_held <= 1'b0;
+    end else if (!fetch_request || fetch_accept) begin
+      request_held <= link_found;
+      request_record <= link_record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!fetch_request || fetch_accept) begin
+      request_line <= record_line[link_record];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!fetch_request || request_line == record_line[request_record])
+      else $error("held line request differs from its record's line");
+    end
+  end
   assign mark_request = drop_found && (record_state[drop_record] == R_FAILED);
   assign mark_exchange = record_exchange[drop_record];
 
@@ -582,8 +616,8 @@ module rxdma_parking
 
       // fetch entries and installed lines
       if (fetch_request && fetch_accept) begin
-        record_linked[link_record] <= 1'b1;
-        record_tag[link_record] <= fetch_tag;
+        record_linked[request_record] <= 1'b1;
+        record_tag[request_record] <= fetch_tag;
       end
       for (int index = 0; index < 4; index++) begin
         if (done_valid && record_state[index] == R_WAITING && line_done[index]) begin

@@ -707,7 +707,12 @@ keeps the beats. ``MISSES`` counts each park.
 A frame parked behind its exchange starts ready, with no line and no pin.
 Its replay's lookup finds the cursor's line, and if that line is missing the
 replay parks again in place. Any other record asks for its line once its
-beats are written, and becomes ready when the line is installed. If the line
+beats are written, and becomes ready when the line is installed. The
+records' requests leave the parking unit from a request register, loaded
+from the lowest waiting record without an entry whenever no request is
+pending, so a record's request reaches the fetch table one cycle after its
+beats are written at the earliest. The register stops offering a request as
+soon as its record leaves the waiting state or is linked. If the line
 is installed while the frame's beats are still being written (the seek read
 it), the translator matches the end-of-read report with the parking frame's
 line, and the record takes the line's set and way from it, pins it and
