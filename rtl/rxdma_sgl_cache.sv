@@ -455,8 +455,26 @@ module rxdma_sgl_cache
   logic [2:0]   entry_free_tag;
   logic         start_buffer;
 
-  assign fill_line = entry_line[fill_entry];
+  // The fill's line is a register of its own, loaded with the fill entry,
+  // so that the set compares against the pin holders start at a flop (run 10
+  // missed by 1.72 ns from the entry number through the table to the tag
+  // enables). An entry's line stays fixed while its fill runs.
+  always_ff @(posedge clk) begin
+    if (fill_state == F_IDLE && start_buffer) begin
+      fill_line <= entry_line[buffer_entry];
+    end else if (fill_state == F_IDLE) begin
+      fill_line <= entry_line[fill_tag];
+    end
+  end
+
   assign fill_set = fill_line[5:0];
+
+  always @(posedge clk) begin
+    if (rst_n && fill_state != F_IDLE && fill_state != F_DROP) begin
+      assert (fill_line == entry_line[fill_entry])
+      else $error("fill line register differs from its fetch entry");
+    end
+  end
 
   // The probe's compare and valid bits are registered in the cycle after the
   // read, and the victim is chosen from those registers a cycle later.
