@@ -419,6 +419,17 @@ module rxdma_core
     .ctx_read_data      (ctx_read_data)
   );
 
+  // The tag grant waits only for replay starts. A live start never comes
+  // while lookups stall, because fc_rx_ready for the last header beat was
+  // already decided against the stall (start_open), and leaving it out keeps
+  // the frame stream's input port out of the tag grant (run 11, -1.75 ns).
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(live_start && lookup_stall))
+      else $error("live start while lookups stall");
+    end
+  end
+
   // Lookup misses leave the line read to their park record for now: with the
   // context's lookup_usable connected here, the interleave run wrote wrong
   // bytes for one exchange, and the cause is not yet found. The input is held
@@ -434,7 +445,7 @@ module rxdma_core
     .c3_valid           (c3_valid),
     .c3_replay          (c3_token.replay),
     .c3_cursor          (c3_cursor),
-    .lookup_start       (live_start | replay_start),
+    .lookup_start       (replay_start),
     .lookup_stall       (lookup_stall),
     .lookup_stall_next  (lookup_stall_next),
     .stage_live         (stage_live),

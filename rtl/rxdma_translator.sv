@@ -446,6 +446,37 @@ module rxdma_translator
     second.data = window_replay ? replay_second.data : fifo_second.data;
   end
 
+  // next line pointer
+  // Synthesis made the 58-bit increment a ripple of about 40 gates (run 11,
+  // -2.13 ns), so the carries come from a prefix tree of ANDs, six levels deep.
+  logic [57:0] next_line;
+  logic [57:0] ones_below;
+
+  always_comb begin
+    logic [57:0] level;
+
+    level = active_context.line;
+    for (int span = 1; span < 58; span = span * 2) begin
+      ones_below = level;
+      for (int position = span; position < 58; position++) begin
+        ones_below[position] = level[position] & level[position - span];
+      end
+      level = ones_below;
+    end
+    ones_below = level;
+    next_line[0] = ~active_context.line[0];
+    for (int position = 1; position < 58; position++) begin
+      next_line[position] = active_context.line[position] ^ ones_below[position - 1];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (next_line == active_context.line + 58'd1)
+      else $error("next line pointer differs from the line plus one");
+    end
+  end
+
   // activation checks
   logic context_ok;
   logic generation_ok;
@@ -698,7 +729,7 @@ module rxdma_translator
   end
 
   assign prefetch_valid = prefetch_armed;
-  assign prefetch_line = active_context.line + 58'd1;
+  assign prefetch_line = next_line;
 
   // Steps of at most 8 bytes split at bit 3. The offset's upper bits take a
   // value prepared from the register, chosen by the carry of the low bits.
@@ -917,7 +948,7 @@ module rxdma_translator
           active_context.start <= active_context.start + active_entry.length;
           active_context.index <= active_context.index + 2'd1;
           if (at_line_end) begin
-            active_context.line <= active_context.line + 58'd1;
+            active_context.line <= next_line;
             active_seek <= 1'b1;
             active_pinned <= 1'b0;
           end else begin

@@ -381,8 +381,10 @@ Access slots
 
 A fill window blocks new lookups. The arbiter registers the stall in the
 cycle after the fill asks, keeps it for one cycle after the grant, and
-grants the window (cycle G) once no lookup is in cycles 1 or 2 and none
-starts. The probe reads both tags of the set at the end of G+1. In G+2 the
+grants the window (cycle G) once no lookup is in cycles 1 or 2 and no
+replay starts. A live start needs no check there, because the intake
+decided ``fc_rx_ready`` for the last header beat against the stall a cycle
+earlier, so no live start comes while the stall is set. The probe reads both tags of the set at the end of G+1. In G+2 the
 tags are compared with the fill's line by the cycle-4 comparator (the line
 register is loaded with the fill's line at the end of G+1, when no slot uses
 it), and the two hits and valid bits are registered. The victim is chosen
