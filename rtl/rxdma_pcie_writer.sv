@@ -100,10 +100,35 @@ module rxdma_pcie_writer (
   logic        take_beat;
   logic        drop_beat;
 
-  assign window = descriptor[74:18];
-  assign region = descriptor[17:14];
-  assign first_byte = descriptor[13:7];
-  assign last_byte = descriptor[6:0];
+  // descriptor stage
+  // The descriptor is taken into a register before its fields are decoded,
+  // so that the crossing's read pointer and head mux do not reach the header
+  // registers in the same cycle (run 11, -1.07 ns).
+  logic        staged_valid;
+  logic [74:0] staged;
+
+  assign descriptor_ready = (!staged_valid || load) && !discard && !flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else if (flush) begin
+      staged_valid <= 1'b0;
+    end else if (descriptor_ready) begin
+      staged_valid <= descriptor_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor_ready && descriptor_valid) begin
+      staged <= descriptor;
+    end
+  end
+
+  assign window = staged[74:18];
+  assign region = staged[17:14];
+  assign first_byte = staged[13:7];
+  assign last_byte = staged[6:0];
   assign length = {1'b0, last_byte[6:2]} - {1'b0, first_byte[6:2]} + 6'd1;
   assign beats = 5'((length + 6'd1) >> 1);
   assign start_enables = 4'b1111 << first_byte[1:0];
@@ -111,8 +136,7 @@ module rxdma_pcie_writer (
   assign single = (length == 6'd1);
 
   // descriptor load
-  assign load = descriptor_valid & ~issue_valid & ~header_valid & ~discard & ~flush;
-  assign descriptor_ready = load;
+  assign load = staged_valid & ~issue_valid & ~header_valid & ~discard & ~flush;
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -294,11 +318,13 @@ module rxdma_pcie_writer (
     end
   end
 
+  // The data register loads whenever the output is free, and what it loads
+  // is chosen by in_write alone, so pcie_wr_ready reaches its 64 enables
+  // through one gate (run 11, -0.84 ns). The data only count while
+  // pcie_wr_valid is high, which take_header and take_beat still decide.
   always_ff @(posedge clk) begin
-    if (take_header) begin
-      pcie_wr_data <= {header_address, 2'b00};
-    end else if (take_beat) begin
-      pcie_wr_data <= beat_head[63:0];
+    if (out_free) begin
+      pcie_wr_data <= in_write ? beat_head[63:0] : {header_address, 2'b00};
     end
   end
 
@@ -326,6 +352,6 @@ module rxdma_pcie_writer (
     end
   end
 
-  assign busy = issue_valid | header_valid | read_valid | data_valid | (beat_count != 3'd0) | pcie_wr_valid | in_write | discard;
+  assign busy = staged_valid | issue_valid | header_valid | read_valid | data_valid | (beat_count != 3'd0) | pcie_wr_valid | in_write | discard;
 
 endmodule

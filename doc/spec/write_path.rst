@@ -465,7 +465,7 @@ PCIe side
 Write requests
 ~~~~~~~~~~~~~~
 
-The writer takes one descriptor at a time. For a descriptor with first byte
+The writer takes one descriptor at a time, through a register that holds the next descriptor while the current one is sent. For a descriptor with first byte
 ``F`` and last byte ``L`` the request is:
 
 .. list-table::
