@@ -15,6 +15,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_clock_latency -$sram_early_branch $sram_clock_pins
 puts "SRAM clock pins on the early branch: [llength $sram_clock_pins]"
 
+# Max-fanout buffers
+# repair_design meets the kit's fanout limit of 8 with series of buf_1 cells,
+# up to seven on one path at about 0.4 ns each, and setup repair reaches few
+# of them. They are sized to buf_4 before repair. On run 11's placement this
+# took the slow-corner TNS from -952 to -543 ns before any repair.
+set fanout_sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fanout* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+    incr fanout_sized
+  }
+}
+puts "Max-fanout buffers sized to buf_4: $fanout_sized"
+
 estimate_parasitics -placement
 
 # SRAM inputs first
