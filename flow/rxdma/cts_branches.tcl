@@ -175,6 +175,10 @@ foreach group $groups {
 # the slow corner. Their differences came within 10 ps of the mean of early
 # and late that the clock report reads, so the branch needs no scaling.
 set sram_early $::env(RXDMA_SRAM_EARLY)
+# The SRAM clock pins allow 0.38 ns of slew. A net that meets the arrival
+# but breaks the slew limit (ctx_ram0/1 hung 900 um from their driver at
+# 0.65 ns in run 10) counts as a miss of 1 ns.
+set sram_slew_limit 0.33
 set tries 6
 set targets {}
 foreach entry $sram_sinks {
@@ -233,7 +237,7 @@ for {set batch 0} {$batch < 3} {incr batch} {
   set queue {}
   dict for {pin info} $pins {
     set best [dict get $info best]
-    if {[llength $best] && abs([lindex $best 0]) <= 0.04} continue
+    if {[llength $best] && [lindex $best 2] <= 0.04} continue
     if {[llength $best]} {
       dict set pins $pin goal [expr {[dict get $info goal] - [lindex $best 0]}]
     }
@@ -254,9 +258,11 @@ for {set batch 0} {$batch < 3} {incr batch} {
       set net [$pin getNet]
       if {$net eq "NULL"} continue
       set miss [expr {[late_arrival $pin] - [dict get $pins $pin target]}]
+      set slew [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max]
+      set score [expr {abs($miss) + ($slew > $sram_slew_limit ? 1.0 : 0.0)}]
       set best [dict get $pins $pin best]
-      if {![llength $best] || abs($miss) < abs([lindex $best 0])} {
-        dict set pins $pin best [list $miss $net]
+      if {![llength $best] || $score < [lindex $best 2]} {
+        dict set pins $pin best [list $miss $net $score]
       }
     }
   }

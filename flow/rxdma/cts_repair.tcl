@@ -10,6 +10,13 @@ set ::clock_tree_built 1
 source $::env(RXDMA_SDC)
 estimate_parasitics -placement
 
+# Slew and capacitance
+# Nets that the tree's legalization stretched broke the slew limit after the
+# tree in run 10 (clock-gate enables at 2.87 ns, wr_ram0 B_REN at 0.84 ns),
+# so repair_design runs again before the timing repair.
+repair_design_helper
+estimate_parasitics -placement
+
 # Repair
 # Series of rebuffer cells that the setup repair strings are taken out
 # before hold repair, as at placement (about 40 in series on the worst path
