@@ -12,8 +12,12 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 # The west strip holds the intake registers beside the fc_rx pins, the east
 # strip the PCIe side beside its pins. The wings follow, and the spine takes
 # what is left in the middle. Pairs share a channel that their pins face.
+# The east strip is wider than the plan's 164 um. In run 10's global route
+# its vertical layers overflowed over the whole height (up to 17,751 in one
+# 130 um tile beside the SGL and tag channels), because every connection
+# between the PCIe pins, the PCIe side and the wing's channels runs there.
 set west_strip 120.0
-set east_strip 164.0
+set east_strip 300.0
 set channel 100.0
 set keep_out [lindex $::env(MACRO_PLACE_HALO) 0]
 set wing_width [expr {784.48 + 2 * $keep_out}]
