@@ -25,17 +25,23 @@ picture below follows the core when the netlist changes.
      - From the north: ``ctx_ram0/1``, ``park_bank0/1``, a logic region of
        817 um (intake, context and parking control), ``park_bank2/3`` at the
        south edge
-   * - 925 to 1,597
+   * - 925 to 1,461
      - Spine
      - Through-bus corridor (138 um) in its middle, lookup forwarding,
        translator, coalescer slots
-   * - 1,597 to 2,401
+   * - 1,461 to 2,265
      - East wing
      - From the north: ``sgl_bank0/1``, ``tag_ram0/1``, ``sgl_bank2/3``, a logic
        band of 552 um, ``wr_ram0/1`` at the south edge
-   * - 2,401 to 2,565
+   * - 2,265 to 2,565
      - East strip
      - PCIe pins, PCIe-side logic, completion path into the SGL channels
+
+The east strip is 300 um wide, not the plan's 164 um. Every connection
+between the PCIe pins, the PCIe side and the east wing's channels runs
+north-south in it, and with 164 um its vertical layers overflowed over its
+whole height in the first full global route (run 10). The spine keeps 536 um,
+still more than the plan's 384 um.
 
 Core size
 ---------
