@@ -10,3 +10,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 07,2026-12-20,96eea3a,clock tree and global route (1 iteration),-3.800,-2571.0,0.099,267870,,,tree on run 07's placement: skew 0.36/0.42 ns slow; SRAM lead 0.77-0.82 ns; rebuffer series after the tree's repair; overflow in the central region and east-wing channels; full route stopped unconverged
 09,2026-12-20,62523a0,placement repair and global route (1 iteration),-2.625,-6395.4,0.112,286630,,2560940,density target 0.45; wire length +15%; Metal2 112% and Metal4 100% of capacity; more overflow than run 07 at placement (235899); density restored to 0.60
 08,2026-12-20,5424a52,global route (1 iteration) on the placement,,,,241503,,,Metal2 92% and Metal4 87% of capacity; 155599 with the Metal2 adjustment at 0.3 in place of 0.65
+10,2026-12-20,909cce0,placement repair,-1.746,-3560.7,0.093,,,2570874,second-review fixes with the PCIe side; worst paths parking line request into the fetch table and max-fanout buf_1 series; pcie_wr_ready -1.67
+10,2026-12-20,909cce0,clock tree and global route (stopped),-1.632,-2208.9,0.068,87000,,2770955,1388 hold buffers; full route with 30 congestion iterations did not converge (about 80000 vertical in each report); overflow along the east strip and the east wing's channel mouths
+11,2026-12-20,63b1606,placement repair,-2.130,-951.8,0.094,204710,,2586902,walk step and reset recovery cleared; next line pointer a 40-gate ripple; fc_rx_sof into the tag grant -1.75; overflow from a single-iteration route
+12,2026-12-20,63b1606,placement repair,-3.225,-3042.9,0.156,198710,,2591097,cell padding 2 (global) and 1 (detailed); wire length +18%; overflow unchanged; padding not used
