@@ -450,25 +450,21 @@ module rxdma_translator
   // Synthesis made the 58-bit increment a ripple of about 40 gates (run 11,
   // -2.13 ns), so the carries come from a prefix tree of ANDs, six levels deep.
   logic [57:0] next_line;
-  logic [57:0] ones_below;
+  logic [57:0] ones_below [7];
 
-  always_comb begin
-    logic [57:0] level;
+  assign ones_below[0] = active_context.line;
 
-    level = active_context.line;
-    for (int span = 1; span < 58; span = span * 2) begin
-      ones_below = level;
-      for (int position = span; position < 58; position++) begin
-        ones_below[position] = level[position] & level[position - span];
+  for (genvar level = 0; level < 6; level++) begin : g_prefix
+    for (genvar position = 0; position < 58; position++) begin : g_bit
+      if (position >= (1 << level)) begin : g_and
+        assign ones_below[level + 1][position] = ones_below[level][position] & ones_below[level][position - (1 << level)];
+      end else begin : g_keep
+        assign ones_below[level + 1][position] = ones_below[level][position];
       end
-      level = ones_below;
-    end
-    ones_below = level;
-    next_line[0] = ~active_context.line[0];
-    for (int position = 1; position < 58; position++) begin
-      next_line[position] = active_context.line[position] ^ ones_below[position - 1];
     end
   end
+
+  assign next_line = active_context.line ^ {ones_below[6][56:0], 1'b1};
 
   always @(posedge clk) begin
     if (rst_n) begin
