@@ -410,6 +410,20 @@ module rxdma_translator
     last_matches_head = wb_taken ? head_finish_match : head_last_match;
   end
 
+  // A frame that will walk from its queued entry pins that line from the
+  // cycle it leaves the queue. The queue's pin ends with the pop, and a fill
+  // that chose its victim during activation could otherwise take the way
+  // before the walk reads the line's next entry.
+  logic selected_usable;
+
+  always_comb begin
+    if (last_matches_head) begin
+      selected_usable = selected.hit && (newest_context.line == selected.cursor.line) && (newest_context.index == selected.cursor.index);
+    end else begin
+      selected_usable = selected.hit && !selected.stale;
+    end
+  end
+
   // payload source of the active frame
   beat_t first;
   beat_t second;
@@ -798,6 +812,7 @@ module rxdma_translator
           if (event_data_frame) begin
             active_counted <= 1'b1;
           end
+          active_pinned <= enter_now;
           if ((active_token.replay && !generation_ok) || !context_ok) begin
             if (active_token.empty) begin
               state <= IDLE;
@@ -814,7 +829,6 @@ module rxdma_translator
           end else if (offset_low) begin
             state <= DISCARD;
           end else if (active_usable) begin
-            active_pinned <= 1'b1;
             state <= ENTER;
           end else begin
             active_seek <= 1'b1;
@@ -962,14 +976,13 @@ module rxdma_translator
         active_drop <= 1'b0;
         active_long <= 1'b0;
         active_error_end <= 1'b0;
-        active_pinned <= 1'b0;
+        active_pinned <= selected_usable;
         active_position <= select_replay ? replay_skip : 3'd0;
         active_seek <= 1'b1;
+        active_usable <= selected_usable;
         if (last_matches_head) begin
-          active_usable <= selected.hit && (newest_context.line == selected.cursor.line) && (newest_context.index == selected.cursor.index);
           state <= ACTIVATE;
         end else begin
-          active_usable <= selected.hit && !selected.stale;
           if (selected.stale) begin
             state <= CTX_READ;
           end else begin

@@ -496,10 +496,18 @@ compared by set and way:
 
 - a cycle-5 or cycle-6 probe that hit,
 - a frame in the translator's queue whose lookup hit,
+- the frame that the translator has chosen next, from the cycle of the
+  choice, when it will walk from the entry that its lookup read,
 - the line in which the translator is walking,
 - a park record whose line has been installed, until its replay ends or it
   parks again,
 - the held frame's line once installed, until the frame resumes.
+
+The queue's pin ends when the frame is chosen, and activation takes the next
+cycle, so the translator pins the line from the choice on. A fill that chose
+its victim in the activation cycle could otherwise take the way, and the
+walk's next entry read in that line, which compares no tag, would return an
+entry of the new line.
 
 A holder that waits for a missing line pins nothing, so a fill can always
 find a victim once the frames ahead of it have moved on.

@@ -370,6 +370,10 @@ What the models leave out
   write-back of another exchange in the cycle that it passes, so that the last
   cursor no longer holds X in the frame's cycle 3. It is a testbench scenario
   below.
+* A frame leaves the queue and is activated in one step, so the queue's pin
+  passes straight to the walk. The RTL activates a frame in the cycle after
+  its choice and keeps the line pinned over that cycle (Core pipeline,
+  Pinning). The model cannot show a gap there.
 * A held frame needs all banks parked, so it is checked with two banks and
   three frames (``pipeline_held``). Three banks with a held frame (four
   frames) ran past five minutes and are not checked.
