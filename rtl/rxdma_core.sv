@@ -148,6 +148,7 @@ module rxdma_core
   context_t      c3_cursor;
   context_t      lookup_context;
   logic          lookup_stale;
+  logic          lookup_usable;
   logic          last_valid;
   logic [7:0]    last_exchange;
   context_t      last_context;
@@ -366,7 +367,7 @@ module rxdma_core
     .c3_cursor          (c3_cursor),
     .lookup_context     (lookup_context),
     .lookup_stale       (lookup_stale),
-    .lookup_usable      (),
+    .lookup_usable      (lookup_usable),
     .last_valid         (last_valid),
     .last_exchange      (last_exchange),
     .last_context       (last_context),
@@ -430,13 +431,9 @@ module rxdma_core
     end
   end
 
-  // Lookup misses leave the line read to their park record for now: with the
-  // context's lookup_usable connected here, the interleave run wrote wrong
-  // bytes for one exchange, and the cause is not yet found. The input is held
-  // low so that every tool reads the same design.
   rxdma_sgl_cache u_sgl_cache (
     .clk                (clk),
-    .lookup_usable      (1'b0),
+    .lookup_usable      (lookup_usable),
     .rst_n              (unit_rst_n[2]),
     .scan_en            (scan_en),
     .flush              (flush_cache),

@@ -417,15 +417,10 @@ prefetch probe, and from park records whose line has no entry (a record asks
 once its beats are written). A frame that activation will discard therefore
 never reads a line.
 
-In the current RTL the cycle-5 request of a lookup is switched off: the SGL
-cache's ``lookup_usable`` input is held low in ``rxdma_core``. A frame that
-misses at activation still reads its line at once, because the translator's
-seek misses at cycle 5 and allocates the entry itself; otherwise its park
-record asks for the line once the frame's
-beats are written. The read starts up to 256 cycles later than it could. With
-the context check connected, the interleave run wrote wrong bytes for one
-exchange, and that fault must be found before the request is switched on. A cycle-5 request goes first. A prefetch gets a
-new entry only while fewer than three entries hold prefetches, so five
+The read of a line that a lookup misses therefore starts in the frame's
+cycle 5, while the frame may still wait in the queue, and not only at its
+seek or after its beats are parked. A cycle-5 request goes first. A prefetch
+gets a new entry only while fewer than three entries hold prefetches, so five
 remain for the four records and the held frame, and a refused prefetch is
 dropped. The request register ``fetch_*`` is loaded from the lowest unsent
 entry and held until taken. Sent requests are counted in ``LINE_READS``. An

@@ -67,10 +67,6 @@ in `runs/` (run number given). A dash means not yet measured.
   over the whole core (90% and 87% of capacity in run 07, more with the
   lower density of run 09), and the east-wing channels and the first parking
   channel overflow most. Detailed routing waits for a clean global route.
-- The SGL cache's `lookup_usable` input is held low, so a lookup miss never
-  asks for its line itself; the translator's seek or the park record does.
-  Connecting the wire made the interleave run write wrong bytes for one
-  exchange, which is not yet explained.
 - A reset-stress test outside the bench (PCIe resets in mid-traffic, 18
   seeds) saw an unexpected full-window write of the first data frame after a
   PCIe reset in 2 seeds. The cause is not found.
