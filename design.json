@@ -73,7 +73,7 @@
       "+test=errors +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11",
+      "+test=random +seed=109",
       "+test=races +seed=12"
     ]
   },
