@@ -461,30 +461,30 @@ module rxdma_translator
   end
 
   // next line pointer
-  // Synthesis made the 58-bit increment a ripple of about 40 gates (run 11,
-  // -2.13 ns), so the carries come from a prefix tree of ANDs, six levels deep.
-  logic [57:0] next_line;
-  logic [57:0] ones_below [7];
+  // The 58-bit increment came out of synthesis as a ripple of about 50 gates,
+  // written as a sum and also as a prefix tree of ANDs (runs 11 and 17, -2.13
+  // and -3.04 ns). It is therefore computed a cycle ahead, in three parts
+  // whose carries select the upper parts. following_line is right from the
+  // second cycle after the line changes. The only use that could come sooner
+  // is a line step in the activation cycle, and that step waits a cycle in
+  // ENTER.
+  logic [57:0] following_line;
+  logic [19:0] low_plus;
+  logic [19:0] middle_plus;
+  logic [17:0] high_plus;
+  logic        low_ones;
+  logic        middle_ones;
 
-  assign ones_below[0] = active_context.line;
+  assign low_plus = active_context.line[19:0] + 20'd1;
+  assign middle_plus = active_context.line[39:20] + 20'd1;
+  assign high_plus = active_context.line[57:40] + 18'd1;
+  assign low_ones = &active_context.line[19:0];
+  assign middle_ones = &active_context.line[39:20];
 
-  for (genvar level = 0; level < 6; level++) begin : g_prefix
-    for (genvar position = 0; position < 58; position++) begin : g_bit
-      if (position >= (1 << level)) begin : g_and
-        assign ones_below[level + 1][position] = ones_below[level][position] & ones_below[level][position - (1 << level)];
-      end else begin : g_keep
-        assign ones_below[level + 1][position] = ones_below[level][position];
-      end
-    end
-  end
-
-  assign next_line = active_context.line ^ {ones_below[6][56:0], 1'b1};
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (next_line == active_context.line + 58'd1)
-      else $error("next line pointer differs from the line plus one");
-    end
+  always_ff @(posedge clk) begin
+    following_line[19:0] <= low_plus;
+    following_line[39:20] <= low_ones ? middle_plus : active_context.line[39:20];
+    following_line[57:40] <= (low_ones && middle_ones) ? high_plus : active_context.line[57:40];
   end
 
   // activation checks
@@ -515,6 +515,17 @@ module rxdma_translator
   assign behind_now = !active_token.replay && !active_token.empty && query_parked;
   assign passes = context_ok && (!active_token.replay || generation_ok) && !active_token.empty && !behind_now && !offset_low;
   assign enter_now = (state == ENTER) || (state == ACTIVATE && passes && active_usable);
+
+  always @(posedge clk) begin
+    if (rst_n && prefetch_valid) begin
+      assert (following_line == active_context.line + 58'd1)
+      else $error("prefetch line is not the line after the cursor's");
+    end
+    if (rst_n && enter_now && !entry_covers && !entry_last && at_line_end && state != ACTIVATE) begin
+      assert (following_line == active_context.line + 58'd1)
+      else $error("line step to a line other than the next");
+    end
+  end
 
   // steps of the walk
   logic [3:0]  host_low_sum;
@@ -739,7 +750,7 @@ module rxdma_translator
   end
 
   assign prefetch_valid = prefetch_armed;
-  assign prefetch_line = next_line;
+  assign prefetch_line = following_line;
 
   // Steps of at most 8 bytes split at bit 3. The offset's upper bits take a
   // value prepared from the register, chosen by the carry of the low bits.
@@ -953,12 +964,14 @@ module rxdma_translator
         end else if (entry_last) begin
           active_error_end <= 1'b1;
           state <= DISCARD;
+        end else if (state == ACTIVATE && at_line_end) begin
+          // the line step waits for following_line (state is ENTER here)
         end else begin
           active_progress <= 1'b1;
           active_context.start <= active_context.start + active_entry.length;
           active_context.index <= active_context.index + 2'd1;
           if (at_line_end) begin
-            active_context.line <= next_line;
+            active_context.line <= following_line;
             active_seek <= 1'b1;
             active_pinned <= 1'b0;
           end else begin

@@ -626,7 +626,9 @@ On entering an entry the translator computes the byte count left in the
 entry and the host address of the next byte,
 ``H = A(j) + x - S(j)``. If ``x`` lies beyond the entry, the entry is stepped
 over: the next entry of the line is read through a cycle-3 slot, or at entry
-3 the next line is sought. An entry with the LAST flag ends the walk. The
+3 the next line is sought. The next line pointer is computed a cycle ahead
+of its use, so a step to the next line in the activation cycle itself waits
+one cycle. An entry with the LAST flag ends the walk. The
 rest of the frame is discarded, counted in ``DROP_SGL_END``, and the
 exchange is marked in error at write-back.
 
