@@ -24,6 +24,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Reset release with scan_mode set; the main bench holds scan_mode low
+[[extra_bench]]
+top = "rxdma_scan_reset_tb"
+files = ["tb/rxdma_scan_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

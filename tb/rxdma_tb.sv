@@ -1450,6 +1450,40 @@ module rxdma_tb;
     context_check(70);
   endtask
 
+  // Five reads time out, so STATUS counts more than four retired tags, and their late completions then
+  // come one at a time
+  task automatic retired_tag_count();
+    int lengths[$];
+    frame_item f;
+    int retired[$];
+    lengths = '{512, 512, 512, 512};
+    write_register(16'h00c, 300);
+    for (int i = 0; i < 5; i++) begin
+      make_exchange(80 + i, lengths, 1);
+      model.fate[entry_line(80 + i, 0)] = LINE_SILENT;
+      send(context_for(80 + i));
+    end
+    wait_idle();
+    for (int i = 0; i < 5; i++) begin
+      f = next_data(80 + i, 64);
+      f.must_miss = 1;
+      send(f);
+    end
+    wait_idle();
+    foreach (tag_retired[t]) if (tag_retired[t]) retired.push_back(t);
+    if (retired.size() != 5) fail($sformatf("bench setup: %0d tags timed out, 5 expected", retired.size()));
+    check_status(32'h0000_5001, 32'h0000_ff71, "five tags retired");
+
+    while (retired.size() > 0) begin
+      int tag = retired.pop_front();
+      late_completion(tag);
+      wait_core(200);
+      if (tag_retired[tag]) fail($sformatf("late completion of tag %0d was not taken", tag));
+      check_status({16'd0, 4'(retired.size()), 12'h001}, 32'h0000_ff71, "late completion of a retired tag");
+    end
+    write_register(16'h00c, 16384);
+  endtask
+
   // Random entry lengths with zero-length and short entries
   function automatic void random_lengths(ref int lengths[$], input int n, int low, int high);
     lengths.delete();
@@ -1543,6 +1577,7 @@ module rxdma_tb;
     burst = real'(measure_bytes) / (real'(cycles) * core_period);
     note($sformatf("burst: %0d bytes in %0d cycles", measure_bytes, cycles));
     figure("burst_gbps", burst);
+    if (cycles > 4 * 128) fail($sformatf("128 one-beat hit frames took %0d cycles, not one every four cycles", cycles));
     wait_idle();
 
     // Sustained large frames interleaved over twenty exchanges
@@ -1588,6 +1623,7 @@ module rxdma_tb;
     measuring = 0;
     cycles = measure_last - measure_first + 1;
     figure("frame_cycles", real'(cycles) / 64.0);
+    if (cycles > 4 * 64) fail($sformatf("64 back-to-back frames of one exchange took %0d cycles, not one every four cycles", cycles));
     wait_idle();
 
     // The first frame of a burst misses while its line is landing
@@ -2251,6 +2287,7 @@ module rxdma_tb;
     context_check(1);
 
     late_completion_after_timeout();
+    retired_tag_count();
 
     // SGL ends inside a line and a frame runs past it
     lengths = '{100, 200, 300, 400};
