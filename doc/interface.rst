@@ -223,6 +223,13 @@ Ports
 ``scan_en`` and ``scan_mode`` are held low in functional operation. The scan
 chains are stitched after synthesis, so ``scan_out`` is tied low in the RTL.
 
+With ``scan_mode`` set, every reset reaches the registers straight from its
+pin. A pulse on both reset pins then resets every register even while the
+clocks are stopped, and the block starts as after power-up. The release is
+not delayed by the synchronizers and the units' reset copies, so
+``fc_rx_ready`` rises three cycles sooner than after the same reset in
+functional operation.
+
 Frames
 ------
 
