@@ -461,13 +461,14 @@ module rxdma_translator
   end
 
   // next line pointer
-  // The 58-bit increment came out of synthesis as a ripple of about 50 gates,
-  // written as a sum and also as a prefix tree of ANDs (runs 11 and 17, -2.13
-  // and -3.04 ns). It is therefore computed a cycle ahead, in three parts
-  // whose carries select the upper parts. following_line is right from the
-  // second cycle after the line changes. The only use that could come sooner
-  // is a line step in the activation cycle, and that step waits a cycle in
-  // ENTER.
+  // The 58-bit increment came out of synthesis as one ripple of about 55
+  // gates, whether written as a sum, a prefix tree or parts with carry
+  // select (runs 11, 17 and 19), because the logic optimizer shares the low
+  // bits' carry chain with every upper bit. The three parts are therefore
+  // summed into registers, and following_line only selects among them. It is
+  // right from the second cycle after the line changes. The only use that
+  // could come sooner is a line step in the activation cycle, and that step
+  // waits a cycle in ENTER.
   logic [57:0] following_line;
   logic [19:0] low_plus;
   logic [19:0] middle_plus;
@@ -475,17 +476,17 @@ module rxdma_translator
   logic        low_ones;
   logic        middle_ones;
 
-  assign low_plus = active_context.line[19:0] + 20'd1;
-  assign middle_plus = active_context.line[39:20] + 20'd1;
-  assign high_plus = active_context.line[57:40] + 18'd1;
-  assign low_ones = &active_context.line[19:0];
-  assign middle_ones = &active_context.line[39:20];
-
   always_ff @(posedge clk) begin
-    following_line[19:0] <= low_plus;
-    following_line[39:20] <= low_ones ? middle_plus : active_context.line[39:20];
-    following_line[57:40] <= (low_ones && middle_ones) ? high_plus : active_context.line[57:40];
+    low_plus <= active_context.line[19:0] + 20'd1;
+    middle_plus <= active_context.line[39:20] + 20'd1;
+    high_plus <= active_context.line[57:40] + 18'd1;
+    low_ones <= &active_context.line[19:0];
+    middle_ones <= &active_context.line[39:20];
   end
+
+  assign following_line[19:0] = low_plus;
+  assign following_line[39:20] = low_ones ? middle_plus : active_context.line[39:20];
+  assign following_line[57:40] = (low_ones && middle_ones) ? high_plus : active_context.line[57:40];
 
   // activation checks
   logic context_ok;
