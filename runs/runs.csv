@@ -14,3 +14,10 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 10,2026-12-20,909cce0,clock tree and global route (stopped),-1.632,-2208.9,0.068,87000,,2770955,1388 hold buffers; full route with 30 congestion iterations did not converge (about 80000 vertical in each report); overflow along the east strip and the east wing's channel mouths
 11,2026-12-20,63b1606,placement repair,-2.130,-951.8,0.094,204710,,2586902,walk step and reset recovery cleared; next line pointer a 40-gate ripple; fc_rx_sof into the tag grant -1.75; overflow from a single-iteration route
 12,2026-12-20,63b1606,placement repair,-3.225,-3042.9,0.156,198710,,2591097,cell padding 2 (global) and 1 (detailed); wire length +18%; overflow unchanged; padding not used
+13-16,2026-12-20,b373190,resizer (stopped),,,,,,,transition limit of 0.8 ns in the flow SDC; repair_design about 1000 nets every five minutes; runs stopped and the limit taken out
+17,2026-12-20,97fd442,placement repair,-3.039,-507.6,0.110,189494,,2664435,east strip 300 um; max-fanout buffers sized to buf_4; worst path the next line pointer (a 50-gate ripple); pcie_rd_ready -0.52; overflow from a single-iteration route
+17,2026-12-20,97fd442,clock tree,-3.201,-662.9,0.100,,,2844662,no slew or capacitance violation; 461 hold buffers; make check-clocks passes (SRAM lead 0.713-0.893 ns slow)
+18,2026-12-20,97fd442,placement repair,-3.174,-766.0,0.146,188535,,2663294,placer routability mode on the global router's estimate; stopped after four rounds at its target; overflow unchanged; not used
+19,2026-12-20,0f68688,setup repair (stopped),,,,,,,next line pointer in three carry-select parts into one register; synthesis merged it into a 55-gate ripple again (-10.96 ns before repair); stopped
+20,2026-12-20,dd64f85,placement repair,-0.929,-82.0,0.154,,,2676323,next line pointer in registered parts; worst paths the translator's offset and host address steps; pcie_wr_ready -0.17; tag to bank -0.049
+17,2026-12-20,97fd442,global route (stopped),,,,67800,,,full route after the tree; about 68000 at iterations 5 and 10; stopped unconverged for the landing
