@@ -534,7 +534,31 @@ module rxdma_translator
   logic [33:0] enter_room_8;
   logic [33:0] enter_room_16;
 
-  assign enter_host_low = {1'b0, active_entry.address[31:0]} + {1'b0, active_offset} - {1'b0, active_context.start};
+  // The host sum is a carry-save stage and a carry select at bit 16. The
+  // three halves are kept so that synthesis cannot fold the select back
+  // into one 33-bit ripple chain, which ran 7.7 ns in run 28. Adding the
+  // negated start and one gives the sum plus 2^32, so bit 32 is inverted.
+  logic [31:0] host_partial;
+  logic [31:0] host_carries;
+  (* keep *) logic [16:0] host_sum_low;
+  (* keep *) logic [16:0] host_sum_high;
+  (* keep *) logic [17:0] host_sum_high_carry;
+  logic [16:0] host_sum_upper;
+
+  assign host_partial = active_entry.address[31:0] ^ active_offset ^ ~active_context.start;
+  assign host_carries = (active_entry.address[31:0] & active_offset) | (active_entry.address[31:0] & ~active_context.start) | (active_offset & ~active_context.start);
+  assign host_sum_low = {1'b0, host_partial[15:0]} + {1'b0, host_carries[14:0], 1'b1};
+  assign host_sum_high = {1'b0, host_partial[31:16]} + {1'b0, host_carries[30:15]};
+  assign host_sum_high_carry = {1'b0, host_partial[31:16], 1'b1} + {1'b0, host_carries[30:15], 1'b1};
+  assign host_sum_upper = host_sum_low[16] ? host_sum_high_carry[17:1] : host_sum_high;
+  assign enter_host_low = {~(host_sum_upper[16] ^ host_carries[31]), host_sum_upper[15:0], host_sum_low[15:0]};
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (enter_host_low == {1'b0, active_entry.address[31:0]} + {1'b0, active_offset} - {1'b0, active_context.start})
+      else $error("carry-select host sum differs from the entry sum");
+    end
+  end
   assign enter_remaining = active_entry.length - active_offset + active_context.start;
   assign enter_room_8 = {2'b00, active_entry.length} + {2'b00, active_context.start} - {2'b00, active_offset} - 34'd8;
   assign enter_room_16 = {2'b00, active_entry.length} + {2'b00, active_context.start} - {2'b00, active_offset} - 34'd16;
