@@ -506,6 +506,52 @@ module rxdma_context
   assign context_written = wb_load_op;
   assign written_exchange = op_payload0[7:0];
 
+  // Port choice without the live frame. A live start, decided from the
+  // input beat, takes the port over it at the last gate, so that the input
+  // does not pass through the priority chain (run 27: fc_rx_valid to
+  // ctx_address -0.22 ns).
+  logic replay_held;
+  logic read_held;
+  logic wb_held;
+  (* keep *) logic       held_enable;
+  (* keep *) logic       held_write;
+  (* keep *) logic       held_sweep;
+  (* keep *) logic [7:0] held_address;
+
+  assign replay_held = replay_request && !c1_valid && !c2_valid && !c3_valid && replay_slot_free && !lookup_stall && !replay_busy && !flush;
+  assign wb_held = wb_valid && !wb_issued && !replay_held && !sweep_active;
+  assign read_held = read_request && !read_issued && !read_wait && !replay_held && !sweep_active && (op_state == OP_IDLE) && !wb_held;
+
+  always_comb begin
+    held_enable = 1'b1;
+    held_write = 1'b0;
+    held_sweep = 1'b0;
+    held_address = ctx_address;
+    if (replay_held) begin
+      held_address = replay_token.oxid[7:0];
+    end else if (sweep_active && !flush) begin
+      held_write = 1'b1;
+      held_sweep = 1'b1;
+      held_address = sweep_index;
+    end else if (op_state == OP_READ) begin
+      held_address = op_index;
+    end else if (read_held) begin
+      held_address = read_exchange;
+    end else if (wb_held) begin
+      held_write = 1'b1;
+      held_address = wb_index;
+    end else begin
+      held_enable = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !live_start) begin
+      assert (replay_held == replay_start && read_held == read_issue && wb_held == wb_issue)
+      else $error("port choice without the live frame differs from the issue terms");
+    end
+  end
+
   // Port registers for the next edge. Write data and mask come straight from
   // the write-back register, which holds still until its write has passed.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -515,28 +561,10 @@ module rxdma_context
       ctx_address <= 8'd0;
       port_sweep <= 1'b0;
     end else begin
-      ctx_enable <= 1'b0;
-      ctx_write <= 1'b0;
-      port_sweep <= 1'b0;
-      if (any_start) begin
-        ctx_enable <= 1'b1;
-        ctx_address <= live_start ? live_token.oxid[7:0] : replay_token.oxid[7:0];
-      end else if (sweep_active && !flush) begin
-        ctx_enable <= 1'b1;
-        ctx_write <= 1'b1;
-        ctx_address <= sweep_index;
-        port_sweep <= 1'b1;
-      end else if (op_state == OP_READ) begin
-        ctx_enable <= 1'b1;
-        ctx_address <= op_index;
-      end else if (read_issue) begin
-        ctx_enable <= 1'b1;
-        ctx_address <= read_exchange;
-      end else if (wb_issue) begin
-        ctx_enable <= 1'b1;
-        ctx_write <= 1'b1;
-        ctx_address <= wb_index;
-      end
+      ctx_enable <= live_start | held_enable;
+      ctx_write <= !live_start & held_write;
+      port_sweep <= !live_start & held_sweep;
+      ctx_address <= live_start ? live_token.oxid[7:0] : held_address;
     end
   end
 

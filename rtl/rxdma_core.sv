@@ -795,10 +795,16 @@ module rxdma_core
   logic [3:0] reset_drops;
   logic [3:0] flushed_frames;
 
+  // The frame whose first beat is on the input is added last, after a kept
+  // sum of the registered terms, so that the input does not enter the
+  // adder tree (run 28: fc_rx_valid to reset_drops -0.16 ns).
+  (* keep *) logic [3:0] flushed_registered;
+
   always_comb begin
-    flushed_frames = {3'd0, frame_partial} + {3'd0, frame_starting} + {1'b0, live_frames} + {1'b0, parked_frames};
-    flushed_frames = flushed_frames + {3'd0, c1_live} + {3'd0, c2_live} + {3'd0, c3_valid & !c3_token.replay};
-    flushed_frames = flushed_frames + {3'd0, stage_live[0]} + {3'd0, stage_live[1]} + {3'd0, stage_live[2]};
+    flushed_registered = {3'd0, frame_partial} + {1'b0, live_frames} + {1'b0, parked_frames};
+    flushed_registered = flushed_registered + {3'd0, c1_live} + {3'd0, c2_live} + {3'd0, c3_valid & !c3_token.replay};
+    flushed_registered = flushed_registered + {3'd0, stage_live[0]} + {3'd0, stage_live[1]} + {3'd0, stage_live[2]};
+    flushed_frames = flushed_registered + {3'd0, frame_starting};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

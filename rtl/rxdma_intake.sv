@@ -434,25 +434,47 @@ module rxdma_intake
   end
 
   // ready for the next cycle
+  // The terms from the inputs are decoded from the present state rather
+  // than from state_next, and the terms from other units are combined
+  // first and kept, so that the input cone stays a few gates deep beside
+  // the pins (run 28: fc_rx_sof to fc_rx_ready -0.51 ns through the frame
+  // state logic).
   logic expect_start_beat;
+  logic enter_op_wait;
+  (* keep *) logic start_ok;
+  (* keep *) logic base_ok;
+
+  assign start_ok = start_open && frame_room && !replay_waiting && !frame_held;
+  assign base_ok = !flush && !hold_off;
+  assign expect_start_beat = (state == HEADER) && is_data && ((header_beats == 2'd1 && take && !fc_rx_sof && !fc_rx_eof && fc_rx_data[47:40] == 8'd0) || (header_beats == 2'd2 && !take && dfctl_zero));
+  assign enter_op_wait = (state == OP_WAIT && !op_ready) || (take && state == CONFIG && (fc_rx_sof || fc_rx_eof)) || (take && state == HEADER && header_beats == 2'd2 && !fc_rx_sof && is_config && fc_rx_eof && header_complete_at_eof);
+
+  always_comb begin
+    ready_next = base_ok && (fifo_count_next < 4'd8) && !enter_op_wait && (!expect_start_beat || start_ok);
+  end
+
+  // the same terms from the next state
   logic data_class_next;
+  logic ready_reference;
 
   always_comb begin
     data_class_next = is_data && dfctl_zero;
     if (take && !fc_rx_sof && state == HEADER && header_beats == 2'd1) begin
       data_class_next = is_data && (fc_rx_data[47:40] == 8'd0);
     end
+    ready_reference = !flush && !hold_off && (fifo_count_next < 4'd8);
+    if (state_next == OP_WAIT && !(state == OP_WAIT && op_ready)) begin
+      ready_reference = 1'b0;
+    end
+    if ((state_next == HEADER) && (header_beats_next == 2'd2) && data_class_next) begin
+      ready_reference = ready_reference && start_ok;
+    end
   end
 
-  assign expect_start_beat = (state_next == HEADER) && (header_beats_next == 2'd2) && data_class_next;
-
-  always_comb begin
-    ready_next = !flush && !hold_off && (fifo_count_next < 4'd8);
-    if (state_next == OP_WAIT && !(state == OP_WAIT && op_ready)) begin
-      ready_next = 1'b0;
-    end
-    if (expect_start_beat) begin
-      ready_next = ready_next && start_open && frame_room && !replay_waiting && !frame_held;
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (ready_next == ready_reference)
+      else $error("ready decoded from the present state differs from the next state's");
     end
   end
 
