@@ -100,8 +100,8 @@ check-floorplan-fault:
 # ---------------------------------------------------------------------------
 # Clock tree, routing and finishing
 
-# Four threads on the shared machine, so that runs repeat
-ORFS_ROUTE = $(ORFS) NUM_CORES=4
+# Eight threads, like the stages before, so that runs repeat
+ORFS_ROUTE = $(ORFS) NUM_CORES=8
 RXDMA_CTS_DB ?= $(RXDMA_RESULTS)/4_cts.odb
 RXDMA_GRT_DB ?= $(RXDMA_RESULTS)/5_1_grt.odb
 CHANNEL_OVERFLOW = openroad -threads 1 -no_init -no_splash -exit $(RXDMA_ROOT)/scripts/channel_overflow.tcl

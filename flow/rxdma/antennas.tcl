@@ -1,5 +1,9 @@
 # Antenna diodes at the SRAM boundary, before global routing
 
+# The layer adjustments are read again, so that a database placed before
+# they changed routes with the present ones.
+source $::env(FASTROUTE_TCL)
+
 # The SRAM abstracts carry no antenna areas, so check_antennas passes nets
 # that cross the SRAM edge while the layout can break the rule. Every SRAM
 # input gets a diode beside its pin, and every gate that an SRAM output drives

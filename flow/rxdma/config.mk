@@ -102,8 +102,9 @@ export RXDMA_SRAM_EARLY = 0.8
 export RXDMA_CTS_REPAIR = setup hold
 
 # Global route
-# The layer adjustments come from FASTROUTE_TCL at the floorplan and stay in
-# the database. Antenna diodes at the SRAM boundary go in before the route.
+# The layer adjustments come from FASTROUTE_TCL at the floorplan and are read
+# again before the route, together with the antenna diodes at the SRAM
+# boundary.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antennas.tcl
 # Timing is repaired once, after the tree at both corners. The estimate at
 # global route reads setup about 0.6 ns worse than extraction does, so a

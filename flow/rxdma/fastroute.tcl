@@ -1,13 +1,19 @@
 # Global routing layers and capacity
 
-# Metal2 carries most pin access and Metal3 the short horizontal hops; the
-# upper layers are kept nearly free for the long data buses. Metal2 keeps
-# 70% of its tracks for global routing: at 0.65 the two vertical layers were
-# full over the whole core (run 08, 92% and 87%), and at 0.3 the total
-# overflow of a single-iteration route fell from 241,503 to 155,599.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Every signal pin of an SRAM is on Metal2 at its channel edge, and only
+# Metal5 crosses an SRAM, so the east wing's channels open only at their two
+# ends. A net between two channels of one stack (the fill data and the way
+# bit to both SGL pairs, for instance) must leave by an end, go north or
+# south in the spine or the east strip, and enter the other channel. With
+# 0.3, 0.5, 0.15 and 0.15 the route after run 26's tree stalled at about
+# 3,000 overflow after 25 iterations, nearly all of it nets laid over the
+# tag and SGL macros because the channel mouths (Metal3) and the detours at
+# the stack ends (Metal2) were full. With 0.2, 0.1, 0.1 and 0.1 the same
+# database routed with no overflow in 5 minutes; 0.3, 0.2, 0.15 and 0.15
+# still had 203 after 10 iterations and did not converge in 25.
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 set_routing_layers -signal Metal2-Metal5
