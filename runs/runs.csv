@@ -31,3 +31,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 27,2026-12-20,c84f6f4,placement repair,-0.224,-1.3,0.094,,,2656536,pending carry into bit 32 of the host address; worst fc_rx_valid to the context address; tag to bank -0.007
 28,2026-12-20,6345f3e,placement repair,-0.739,-3.0,0.094,,,2659279,landing commit (flush count fix and testbench); entry host carry and fc_rx_ready worst; same paths 0.5 ns worse than run 27
 26,2026-12-20,0d23e91,global route (not finished),,,,3121,,,first route with the fixed scan order: 16542 after 5 iterations, 2819 after 10, 3121 after 25, all in the east wing's SGL and tag channels; second round of iterations not finished
+26,2026-12-21,0d23e91,global route (trial),,,,0,,,run 26's tree routed again with layer adjustments 0.2/0.1/0.1/0.1 (Metal2 to Metal5): 495 after 5 iterations and 0 at the end in 5 minutes; 0.3/0.2/0.15/0.15 had 203 after 10 and did not converge; the flow's own route with the new settings also 0 (8.50 m)
+29,2026-12-21,36b8c26,placement repair,-0.093,-1.2,0.093,,,2657617,carry-select entry sum and input terms at the last gate; worst paths all within 0.1 ns; tag to bank -0.012
+29,2026-12-21,36b8c26,clock tree,-0.443,-4.1,0.099,,,2865672,worst the translator's activation decision into active_usable from a late leaf; make check-clocks fails the core_clk spread (0.338 ns) and wr_ram1 B_CLK early branch (0.651 ns) at the slow corner
+29,2026-12-21,36b8c26,global route,,,,0,,,layer adjustments 0.2/0.1/0.1/0.1; 24212 after 5 iterations, 26 after 20, 0 after the router dropped one clock net's rule (8.81 m); make check-channels passes in all 7 channels and mouths
