@@ -171,3 +171,25 @@ the non-default rule of one SGL cache clock net and routed to no overflow
 their mouths on every layer. The congestion picture of this route is
 ``runs/congestion_run29.png`` (gcells over 50, 80 and 100% on their worst
 layer).
+
+Detailed route of run 29
+------------------------
+
+Run 29's global route went into the flow's detailed route at eight threads,
+the first detailed route of the full design. Its first pass took 49
+minutes and left 83,475 violations, nearly all on Metal2 and Metal3::
+
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Metal Spacing        0      0  13668      0   1431      0    361      0    178
+    Recheck            124      0   8206      0   5143      0   2076      0    881
+    Short                0     99  35925    169  13492     29    856     13    807
+
+The second pass (about 45 minutes) brought them to 47,928. The global
+router keeps a fifth of Metal2 over the whole core, which the east wing's
+channels need. Run 30 tried to give the detailed router more room where
+the channels are not, with half of Metal2 and 30% of Metal3 kept west of
+x = 1,250 um and the present reserve east of it, on run 29's tree. That
+route had 75,799 overflow after five iterations and 7,911 after ten, in the
+west wing's channels and along the through-bus corridor, whose 144 bits run
+from the north edge to the south edge, so it was stopped. The detailed route of
+run 29 was still running when this record was written.

@@ -35,3 +35,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 29,2026-12-21,36b8c26,placement repair,-0.093,-1.2,0.093,,,2657617,carry-select entry sum and input terms at the last gate; worst paths all within 0.1 ns; tag to bank -0.012
 29,2026-12-21,36b8c26,clock tree,-0.443,-4.1,0.099,,,2865672,worst the translator's activation decision into active_usable from a late leaf; make check-clocks fails the core_clk spread (0.338 ns) and wr_ram1 B_CLK early branch (0.651 ns) at the slow corner
 29,2026-12-21,36b8c26,global route,,,,0,,,layer adjustments 0.2/0.1/0.1/0.1; 24212 after 5 iterations, 26 after 20, 0 after the router dropped one clock net's rule (8.81 m); make check-channels passes in all 7 channels and mouths
+30,2026-12-21,36b8c26,global route (trial),,,,7911,,,run 29's tree with more reserve west of x = 1250 um (Metal2 0.5 and Metal3 0.3 there; 0.2 and 0.1 east) to ease detailed routing: 75799 after 5 iterations and 7911 after 10 in the west wing's channels and the through-bus corridor; stopped
+29,2026-12-21,36b8c26,detailed route (running),,,,,47928,,first detailed route of the full design, 8 threads: 83475 violations after the first pass (49 minutes; Metal2 shorts 35925 and spacing 13668), 47928 after the second

@@ -1,7 +1,7 @@
 Floorplan, power grid, clocks and scan
 ======================================
 
-The block is one flat rectangle, 2,586 x 1,852 um, with its long side east-west.
+The block is one flat rectangle, 2,609.87 x 1,869.17 um, with its long side east-west.
 Data enters at the west edge and leaves at the east edge. The fourteen SRAMs
 sit in two wings of facing pairs, and each pair shares a channel that its pins
 face. The middle of the block, the spine, carries the through-bus from the
@@ -102,6 +102,12 @@ and every dimension grew by about 11%. The stacks then fit with room to spare,
 and the extra width goes to the spine, because the strips beside the pins keep
 their widths. The flow sizes the core the same way at every synthesis, so the
 outline follows the RTL until it is frozen at RTL freeze.
+
+The RTL was frozen at commit 36b8c26. Its synthesis gives 124,655 cells, of
+which 66,596 are ABC buffers, so 58,059 cells with 12,402 flops reach the
+floorplan, and with 10,499 tie cells the same rule gives a core of
+2,589.6 x 1,844.6 um (1.404:1) and a die of 2,609.87 x 1,869.17 um, or
+4,878,291 um2 (run 29). This is the outline of the block from now on.
 
 The stacks set a floor under the core height. The east wing needs four pairs
 and its logic band: 2 x 337.6 um for the SGL pairs, 228.7 um for the tag pair,
@@ -358,6 +364,21 @@ and east to west in turn, and cut into chains of equal length. A chain that
 would end on a synchronizer's first stage starts with it instead. Each
 ``scan_in`` and ``scan_out`` pin has a buffer beside it, and ``scan_en`` drives
 every flop's scan enable and the test enable of every clock gate.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5. Every signal pin of an SRAM is on
+Metal2 at its channel edge, and only Metal5 crosses an SRAM, so the east
+wing's three upper channels open only at their ends. A net between two of
+them (the fill data into both SGL pairs, the way bit, the bank addresses)
+leaves its channel by an end, runs north or south in the spine or the east
+strip, and enters the other channel. The global router therefore keeps
+only a tenth of Metal3 to Metal5 and a fifth of Metal2 in reserve for the
+detailed router. With half of Metal3 and 30% of Metal2 kept, the route of
+run 26 laid about 115 such nets over the tag and SGL SRAMs and never
+converged, and with the present reserve it routed without overflow (runs
+26 and 29).
 
 Checks
 ------
