@@ -310,10 +310,23 @@ exists.
 
 The tree is built by the flow's tree builder to the kit's fanout limit of 8,
 with the SRAM clock pins and the SGL bank arbiter's flop taken off their nets
-first. Afterwards each SRAM clock pin is hung on the tree net whose arrival is
-nearest to the registers' mean less 0.8 ns, and the arbiter's flop gets a leaf
-of its own with at most three sinks, so that the B0 change can add its five
-flops there. On run 07's placement this gave the figures below
+first. The builder can hang a leaf buffer on a far parent while nearer ones
+have room. On run 29's placement the through-bus output stage at the south
+end of the spine hung 705 to 747 um from parents in the west parking
+channel, and its registers came 0.34 ns after the mean. A leaf buffer more than 400 um from its parent
+is therefore moved to the nearest net that drives leaf buffers and has a free
+load, and stays there if its arrival comes nearer the mean.
+
+Afterwards the arbiter's flop gets a leaf of its own with at most three
+sinks, so that the B0 change can add its five flops there, and each SRAM
+clock pin is hung on the tree net whose arrival is nearest to the registers'
+mean less 0.8 ns. A pin that no net brings within 50 ps of that arrival gets
+a buffer of its own in the channel beside it, and the buffer's input is hung
+the same way on a net that clocks no other SRAM. The ``wr_ram`` pair's
+``B_CLK`` pins need one, because the ``pcie_clk`` nets that are early enough
+lie 0.85 to 1.15 mm away in the east strip, and hung there directly the pins
+break their slew limit. On run 07's placement, before these two repairs, the
+tree gave the figures below
 (``make check-clocks``, which holds registers within 0.30 ns of their mean and
 the SRAM lead within 0.70 to 0.90 ns at the slow corner and 0.25 to 0.50 ns at
 the fast one).

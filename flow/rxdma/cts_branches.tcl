@@ -51,6 +51,35 @@ proc load_count {net} {
   return [expr {[llength [$net getITerms]] - ([net_driver $net] ne "" ? 1 : 0)}]
 }
 
+proc drives_registers {net} {
+  foreach load [$net getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[[$load getMTerm] getName] eq "CLK" && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Leaf buffers of a tree and the nets that drive them
+proc leaf_buffers {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_clock_buffer [$iterm getInst]]} continue
+    set out [[[$iterm getInst] findITerm X] getNet]
+    if {$out ne "NULL" && [drives_registers $out]} { lappend leaves $iterm }
+  }
+  return $leaves
+}
+
+proc leaf_parent_nets {root} {
+  set parents {}
+  foreach net [tree_nets $root] {
+    if {[llength [leaf_buffers $net]]} { lappend parents $net }
+  }
+  return $parents
+}
+
 # Mean late arrival of the register clock pins, SRAMs left out
 proc register_mean {clock} {
   set total 0.0
@@ -88,6 +117,72 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Detached clock sinks: [llength $sram_sinks] SRAM pins, [llength $arbiter_sinks] arbiter flops"
+set roots [lsort -unique [lmap entry [concat $sram_sinks $arbiter_sinks] {lindex $entry 1}]]
+
+# Long leaf wires
+# The tree builder can hang a leaf buffer on a far parent while nearer ones
+# have room. In run 29 the through-bus output stage at the south end of the
+# spine hung 705 to 747 um from parents in the west parking channel, and its
+# registers came 0.34 ns after the mean. Such a leaf is moved to the nearest
+# net that drives leaf buffers and has a free load, and kept there only if its
+# arrival comes nearer the registers' mean. Over 98% of the leaves sit within
+# 300 um of their parent.
+set long_leaf [expr {400 * $dbu}]
+set long_leaves {}
+foreach root $roots {
+  set mean [register_mean [root_clock $root]]
+  set parents [leaf_parent_nets $root]
+  foreach net $parents {
+    lassign [iterm_xy [net_driver $net]] dx dy
+    foreach leaf [leaf_buffers $net] {
+      lassign [iterm_xy $leaf] lx ly
+      set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+      if {$distance <= $long_leaf} continue
+      set before [late_arrival [[$leaf getInst] findITerm X]]
+      lappend long_leaves [list $leaf $net $distance $before $mean $parents]
+    }
+  }
+}
+
+set moves {}
+foreach item $long_leaves {
+  lassign $item leaf net distance before mean parents
+  lassign [iterm_xy $leaf] lx ly
+  set best ""
+  set best_distance $distance
+  foreach other $parents {
+    if {$other eq $net || [load_count $other] >= 8} continue
+    lassign [iterm_xy [net_driver $other]] ox oy
+    set near [expr {abs($lx - $ox) + abs($ly - $oy)}]
+    if {$near < $best_distance} {
+      set best $other
+      set best_distance $near
+    }
+  }
+  if {$best eq "" || $best_distance > $distance / 2} continue
+  $leaf disconnect
+  $leaf connect $best
+  lappend moves [list $leaf $net $best $before $mean $distance $best_distance]
+}
+if {[llength $moves]} {
+  estimate_parasitics -placement
+  set reverted 0
+  foreach move $moves {
+    lassign $move leaf old new before mean distance near
+    set out [[$leaf getInst] findITerm X]
+    set after [late_arrival $out]
+    set kept [expr {abs($after - $mean) < abs($before - $mean)}]
+    if {!$kept} {
+      $leaf disconnect
+      $leaf connect $old
+      incr reverted
+    }
+    puts [format "Leaf %s: %.0f um from %s, %s %s at %.0f um, arrival %.3f to %.3f, register mean %.3f" \
+      [[$leaf getInst] getName] [expr {$distance / double($dbu)}] [$old getName] \
+      [expr {$kept ? "moved to" : "left, not"}] [$new getName] [expr {$near / double($dbu)}] $before $after $mean]
+  }
+  if {$reverted} { estimate_parasitics -placement }
+}
 
 # Arbiter leaf
 # Revision B0 adds five flops to the SGL bank arbiter, and they must join an
@@ -97,23 +192,9 @@ puts "Detached clock sinks: [llength $sram_sinks] SRAM pins, [llength $arbiter_s
 set arbiter_leaf_size 3
 set leaf_parents {}
 foreach root [lsort -unique [lmap entry $arbiter_sinks {lindex $entry 1}]] {
-  foreach net [tree_nets $root] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![is_clock_buffer [$iterm getInst]]} continue
-      set out [[[$iterm getInst] findITerm X] getNet]
-      if {$out eq "NULL"} continue
-      set drives_registers 0
-      foreach load [$out getITerms] {
-        set master [[$load getInst] getMaster]
-        if {[[$load getMTerm] getName] eq "CLK" && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
-          set drives_registers 1
-        }
-      }
-      if {$drives_registers} {
-        dict set leaf_parents [$net getName] [list $net [[$iterm getInst] getMaster]]
-        break
-      }
-    }
+  foreach net [leaf_parent_nets $root] {
+    set leaf [lindex [leaf_buffers $net] 0]
+    dict set leaf_parents [$net getName] [list $net [[$leaf getInst] getMaster]]
   }
 }
 
@@ -189,16 +270,30 @@ foreach entry $sram_sinks {
   }
 }
 
-# Candidate nets with a free load, and their driver's arrival
-set candidates {}
-foreach root [lsort -unique [lmap entry $sram_sinks {lindex $entry 1}]] {
-  set nets {}
-  foreach net [tree_nets $root] {
-    set driver [net_driver $net]
-    if {$driver eq "" || [load_count $net] >= 8} continue
-    lappend nets [list $net [late_arrival $driver]]
+proc clocks_sram {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
   }
-  dict set candidates $root $nets
+  return 0
+}
+
+# Candidate nets with a free load, and their driver's arrival. Arbiter leaves
+# and SRAM branch buffers take no further load, and with sram_free set, nor
+# does a net that already clocks an SRAM.
+proc candidate_nets {roots {sram_free 0}} {
+  set candidates {}
+  foreach root $roots {
+    set nets {}
+    foreach net [tree_nets $root] {
+      if {[string match clknet_arbiter_* [$net getName]] || [string match clknet_sram_* [$net getName]]} continue
+      if {$sram_free && [clocks_sram $net]} continue
+      set driver [net_driver $net]
+      if {$driver eq "" || [load_count $net] >= 8} continue
+      lappend nets [list $net [late_arrival $driver]]
+    }
+    dict set candidates $root $nets
+  }
+  return $candidates
 }
 
 # Candidates for a pin, best estimate first, leaving out those tried
@@ -223,63 +318,131 @@ proc ranked_nets {pin root goal count tried} {
   return [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $item 1}]
 }
 
-set ::candidates $candidates
+proc pin_slew {iterm} {
+  return [get_property [sta_pin $iterm] slew_max]
+}
+
+# Trials in batches, all pins at once. Each entry moves a pin (an SRAM clock
+# pin or the input of its branch buffer) and times the SRAM pin. A pin whose
+# best trial still misses by more than 40 ps moves its goal by that miss for
+# the next batch.
+proc hang_trials {pins tries slew_limit} {
+  for {set batch 0} {$batch < 3} {incr batch} {
+    set queue {}
+    dict for {pin info} $pins {
+      set best [dict get $info best]
+      if {[llength $best] && [lindex $best 2] <= 0.04} continue
+      if {[llength $best]} {
+        dict set pins $pin goal [expr {[dict get $info goal] - [lindex $best 0]}]
+      }
+      set nets [ranked_nets $pin [dict get $info root] [dict get $pins $pin goal] $tries [dict get $info tried]]
+      dict set queue $pin $nets
+      dict set pins $pin tried [concat [dict get $info tried] $nets]
+    }
+    if {![dict size $queue]} break
+    for {set trial 0} {$trial < $tries} {incr trial} {
+      dict for {pin nets} $queue {
+        set net [lindex $nets $trial]
+        if {$net eq "" || [load_count $net] >= 8} continue
+        if {[$pin getNet] ne "NULL"} { $pin disconnect }
+        $pin connect $net
+      }
+      estimate_parasitics -placement
+      dict for {pin nets} $queue {
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+        set sink [dict get $pins $pin sink]
+        set miss [expr {[late_arrival $sink] - [dict get $pins $pin target]}]
+        set slew [pin_slew $sink]
+        set score [expr {abs($miss) + ($slew > $slew_limit ? 1.0 : 0.0)}]
+        set best [dict get $pins $pin best]
+        if {![llength $best] || $score < [lindex $best 2]} {
+          dict set pins $pin best [list $miss $net $score]
+        }
+      }
+    }
+    dict for {pin info} $pins {
+      if {![llength [dict get $info best]]} { error "no tree net within reach of [[$pin getInst] getName]" }
+      if {[$pin getNet] ne "NULL"} { $pin disconnect }
+      $pin connect [lindex [dict get $info best] 1]
+    }
+  }
+  return $pins
+}
+
+set sram_roots [lsort -unique [lmap entry $sram_sinks {lindex $entry 1}]]
+set ::candidates [candidate_nets $sram_roots]
 set pins {}
 foreach entry $sram_sinks {
   lassign $entry pin root
   set target [dict get $targets [root_clock $root]]
-  dict set pins $pin [dict create root $root target $target goal $target tried {} best {}]
+  dict set pins $pin [dict create sink $pin root $root target $target goal $target tried {} best {}]
+}
+set pins [hang_trials $pins $tries $sram_slew_limit]
+
+# SRAM branch buffers
+# The tree may have no net of the right arrival near a pin. In run 29 wr_ram1's
+# B_CLK ended on a leaf 0.13 ns late, since the pcie_clk nets early enough lie
+# 0.85 to 1.15 mm away in the east strip, and hung there directly the pin broke
+# the slew limit (0.37 to 0.43 ns). A pin that still misses its target by more
+# than 50 ps, half the check's window, therefore gets a buffer in the channel
+# beside it, and the buffer's input is hung by the same trials on a net that
+# clocks no other SRAM, so that the others keep their arrival. The input wire
+# can reach 1.2 mm, which loads a trunk net and does not shrink at the fast
+# corner, so a pin that only breaks the slew limit gets no buffer: park_bank2/3
+# so buffered led by 0.21 ns at the fast corner, and the trunk they loaded
+# moved park_bank0 by 0.135 ns.
+estimate_parasitics -placement
+set misses {}
+dict for {pin info} $pins {
+  set miss [expr {[late_arrival $pin] - [dict get $info target]}]
+  set slew [pin_slew $pin]
+  if {abs($miss) > 0.05} { lappend misses [list $pin $miss $slew] }
 }
 
-# Trials in batches, all pins at once. A pin whose best trial still misses
-# by more than 40 ps moves its goal by that miss for the next batch.
-for {set batch 0} {$batch < 3} {incr batch} {
-  set queue {}
-  dict for {pin info} $pins {
-    set best [dict get $info best]
-    if {[llength $best] && [lindex $best 2] <= 0.04} continue
-    if {[llength $best]} {
-      dict set pins $pin goal [expr {[dict get $info goal] - [lindex $best 0]}]
-    }
-    set nets [ranked_nets $pin [dict get $info root] [dict get $pins $pin goal] $tries [dict get $info tried]]
-    dict set queue $pin $nets
-    dict set pins $pin tried [concat [dict get $info tried] $nets]
+set buffered {}
+set buffer_index 0
+foreach item $misses {
+  lassign $item pin miss slew
+  set info [dict get $pins $pin]
+  set net [$pin getNet]
+  set box [[$pin getInst] getBBox]
+  lassign [iterm_xy $pin] px py
+  if {$py - [$box yMin] < [$box yMax] - $py} {
+    set y [expr {[$box yMin] - 20 * $dbu}]
+  } else {
+    set y [expr {[$box yMax] + 20 * $dbu}]
   }
-  if {![dict size $queue]} break
-  for {set trial 0} {$trial < $tries} {incr trial} {
-    dict for {pin nets} $queue {
-      set net [lindex $nets $trial]
-      if {$net eq "" || [load_count $net] >= 8} continue
-      if {[$pin getNet] ne "NULL"} { $pin disconnect }
-      $pin connect $net
-    }
-    estimate_parasitics -placement
-    dict for {pin nets} $queue {
-      set net [$pin getNet]
-      if {$net eq "NULL"} continue
-      set miss [expr {[late_arrival $pin] - [dict get $pins $pin target]}]
-      set slew [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max]
-      set score [expr {abs($miss) + ($slew > $sram_slew_limit ? 1.0 : 0.0)}]
-      set best [dict get $pins $pin best]
-      if {![llength $best] || $score < [lindex $best 2]} {
-        dict set pins $pin best [list $miss $net $score]
-      }
-    }
-  }
-  dict for {pin info} $pins {
-    if {![llength [dict get $info best]]} { error "no tree net within reach of [[$pin getInst] getName]" }
-    if {[$pin getNet] ne "NULL"} { $pin disconnect }
-    $pin connect [lindex [dict get $info best] 1]
-  }
+  set buffer [odb::dbInst_create $block [[[net_driver $net] getInst] getMaster] clkbuf_sram_$buffer_index]
+  $buffer setLocation $px $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block clknet_sram_$buffer_index]
+  $branch setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm X] connect $branch
+  $pin connect $branch
+  [$buffer findITerm A] connect $net
+  puts [format "SRAM clock %s/%s: %.3f from its target at %.3f ns of slew on %s, branch buffer %s" \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] $miss $slew [$net getName] [$buffer getName]]
+  dict set buffered [$buffer findITerm A] [dict create sink $pin root [dict get $info root] \
+    target [dict get $info target] goal {} tried {} best {}]
+  incr buffer_index
 }
-
-set hung {}
-dict for {pin info} $pins { lappend hung [list $pin [dict get $info target]] }
+if {[dict size $buffered]} {
+  estimate_parasitics -placement
+  dict for {input info} $buffered {
+    set delay [expr {[late_arrival [dict get $info sink]] - [late_arrival $input]}]
+    dict set buffered $input goal [expr {[dict get $info target] - $delay}]
+  }
+  set ::candidates [candidate_nets $sram_roots 1]
+  set buffered [hang_trials $buffered $tries $sram_slew_limit]
+}
 
 estimate_parasitics -placement
-foreach item $hung {
-  lassign $item pin target
-  puts [format "SRAM clock %s/%s: arrival %.3f, target %.3f, %.3f before the register mean" \
-    [[$pin getInst] getName] [[$pin getMTerm] getName] [late_arrival $pin] $target \
-    [expr {$target + $sram_early - [late_arrival $pin]}]]
+dict for {pin info} $pins {
+  set target [dict get $info target]
+  set arrival [late_arrival $pin]
+  puts [format "SRAM clock %s/%s: arrival %.3f, target %.3f, %.3f before the register mean, slew %.3f on %s" \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] $arrival $target \
+    [expr {$target + $sram_early - $arrival}] [pin_slew $pin] [[$pin getNet] getName]]
 }
