@@ -2,16 +2,20 @@
 SHELL := /bin/bash
 CONFIG := signoff/rxdma.toml
 
-.PHONY: help test bench model ci signoff
+.PHONY: help test coverage bench model ci signoff
 
 help:
 	@echo "make test      function checks (lock, design, bench, mutants)"
+	@echo "make coverage  line and branch coverage of the RTL by the bench"
 	@echo "make model     Murphi protocol models (outside CI)"
 	@echo "make ci        everything CI runs"
 	@echo "make signoff   full rebuild to GDS and sign-off"
 
 test:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/test
+
+coverage:
+	signoff run $(CONFIG) --only coverage -j 8 --out build/signoff/coverage
 
 bench:
 	signoff run $(CONFIG) --only design,bench -j 8 --out build/signoff/bench

@@ -150,7 +150,7 @@ lock,design,bench``) on commit 5ea5819, and the model states from
        speculatively.
      - Trial placement timing at the slow and fast corners (SRAM read paths,
        data-pin hold, the tag-to-bank path), kept as a run record
-     - Open: with the tree on run 17's placement the SRAM lead is 0.713 to 0.893 ns slow and 0.326 to 0.405 ns fast (``make check-clocks`` passes), and hold is met at both corners (+0.129, +0.100 ns) with 461 hold buffers, within the budget of about 900; the tag-to-bank path misses by 0.018 ns at placement (run 17, 0.28 to 0.46 ns in runs 07 to 09); the row stays open until the routed and extracted timing exists
+     - Open: on the frozen RTL (run 29) the tag-to-bank path is at -0.012 ns after placement, and after the tree hold is met at both corners (+0.182, +0.099 ns) but with 1,633 hold buffers, over the budget of about 900 (461 on run 17's tree); every SRAM lead is within 0.761 to 0.885 ns slow except ``wr_ram1`` ``B_CLK`` (0.651 ns), which the tree scripts since commit c41a0d0 bring to 0.807 ns (run 31, not routed); the row stays open until the routed and extracted timing exists
    * - 11
      - VDDARRAY! runs on Metal4 from 45 um (53 um on the two-clock RAM) to the
        far edge, so straps kept near the pin edge overlap it by only 1.6 to
