@@ -230,6 +230,13 @@ not delayed by the synchronizers and the units' reset copies, so
 ``fc_rx_ready`` rises three cycles sooner than after the same reset in
 functional operation.
 
+With the clocks stopped, the two reset pins must be pulsed together. The
+handshake that empties the crossings runs on both clocks, and it is reset
+only when both domains are in reset at once, so a pulse on ``pcie_rst_n``
+alone with the clocks stopped leaves the crossings waiting, and
+``fc_rx_ready`` stays low until ``pcie_rst_n`` is pulsed again with both
+clocks running.
+
 Frames
 ------
 

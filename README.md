@@ -103,11 +103,11 @@ a review or a failing test, named in its commit message. The outline that
   against: with the stall masked in a scratch copy, probes entered during
   the fill's probe in every run and all runs still passed.
 - In scan mode, a `pcie_rst_n` pulse alone with the clocks stopped leaves
-  the PCIe side's crossing handshake unreset. The interface allows a reset
-  only with both clocks running, so this is outside the stated conditions;
-  a probe in simulation showed `fc_rx_ready` held low after such a pulse,
-  and a PCIe reset with the clocks running brings the block back. The
-  interface does not yet say what a tester must do.
+  the crossings' handshake waiting, and `fc_rx_ready` stays low until
+  `pcie_rst_n` is pulsed again with both clocks running (a scratch probe
+  in simulation showed it). The interface now requires both pins to be
+  pulsed together with the clocks stopped; the bench has no run for this
+  case.
 - A configuration frame followed by a data frame whose header waits behind
   the configuration operation (the intake's resume path) is not counted as
   dropped if a PCIe-reset flush ends it there. Found by reading the RTL
