@@ -50,7 +50,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
-| Scan chains | eight, by location, shift | 8 chains, mean hop 23.3 um (limit 60); shifted on run 07's netlist only | `make check-floorplan`, `make check-scan` |
+| Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.3 um (limit 60); every chain shifts on run 29's placed netlist; not yet on a final netlist | `make check-floorplan`, `make check-scan`, run 29 |
 | Static IR drop | within 3% per rail | - (feed points at the chip's TopMetal2 crossings are generated; the check needs a routed database) | not run |
 | Global-route overflow in macro channels | zero | zero in all seven channels and their mouths | `make check-channels`, run 29 |
 | Macro pins reached without DRC | every pin | - (detailed route of run 29 in progress) | not run |
