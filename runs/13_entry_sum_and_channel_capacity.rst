@@ -184,12 +184,22 @@ minutes and left 83,475 violations, nearly all on Metal2 and Metal3::
     Recheck            124      0   8206      0   5143      0   2076      0    881
     Short                0     99  35925    169  13492     29    856     13    807
 
-The second pass (about 45 minutes) brought them to 47,928. The global
+The second pass (about 45 minutes) brought them to 47,928 and the third
+to 46,201, and then the fourth to 7,243 in 31 minutes::
+
+    Viol/Layer      Metal2   Via2 Metal3 Metal4 Metal5
+    Metal Spacing     2121      0    127     92     17
+    Short             3675      2    730    313    159
+ The global
 router keeps a fifth of Metal2 over the whole core, which the east wing's
 channels need. Run 30 tried to give the detailed router more room where
 the channels are not, with half of Metal2 and 30% of Metal3 kept west of
 x = 1,250 um and the present reserve east of it, on run 29's tree. That
 route had 75,799 overflow after five iterations and 7,911 after ten, in the
 west wing's channels and along the through-bus corridor, whose 144 bits run
-from the north edge to the south edge, so it was stopped. The detailed route of
-run 29 was still running when this record was written.
+from the north edge to the south edge, so it was stopped. Run 33 placed
+run 29's netlist at a density of 0.50 instead of 0.60, as a fallback in
+case the route did not converge: its wire grew from 4.99 m to 5.40 m and
+setup fell to -0.512 ns (TNS -10.3 ns), so it was not taken further once
+the fourth pass had run. The detailed route of run 29 was still running
+when this record was written.

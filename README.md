@@ -69,9 +69,9 @@ a review or a failing test, named in its commit message. The outline that
 ## What is open
 
 - Detailed routing. The first detailed route of the full design (run 29,
-  eight threads) started from a global route without overflow. After its
-  first pass it had 83,475 violations, most of them Metal2 shorts and
-  spacing, and at landing it was still in its second pass. The global
+  eight threads) started from a global route without overflow. Its passes
+  left 83,475, 47,928, 46,201 and 7,243 violations, most of them Metal2
+  shorts and spacing, and it was still running at landing. The global
   router keeps only a fifth of Metal2 in reserve over the whole core, which
   the channels of the east wing need. A route that kept half of Metal2 west
   of the east wing (run 30) overflowed in the west wing's channels and the
