@@ -190,6 +190,8 @@ to 46,201, and then the fourth to 7,243 in 31 minutes::
     Viol/Layer      Metal2   Via2 Metal3 Metal4 Metal5
     Metal Spacing     2121      0    127     92     17
     Short             3675      2    730    313    159
+
+The fifth pass took 16 minutes and left 4,217.
  The global
 router keeps a fifth of Metal2 over the whole core, which the east wing's
 channels need. Run 30 tried to give the detailed router more room where
