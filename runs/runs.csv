@@ -41,3 +41,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 29,2026-12-21,36b8c26,scan shift (placed netlist),,,,,,,make check-scan: all 8 chains shift on run 29's placed netlist (compile 11 s, shift 383 s)
 32,2026-12-21,36b8c26,clock tree,-0.443,-4.1,0.099,,,2866587,run 29's placement with the tree scripts of c41a0d0 at four threads; the same figures as run 31 at three threads
 33,2026-12-21,36b8c26,placement repair,-0.512,-10.3,0.103,,,2660228,placement density 0.50 instead of 0.60 on run 29's floorplan, as a fallback in case run 29's detailed route did not converge; HPWL 5.40 m against 4.99 m; not taken further
+32,2026-12-21,36b8c26,global route,,,,0,,,the new tree of run 32 routes globally with no overflow (8.82 m); the starting point for the next detailed route with the flow as committed
