@@ -191,7 +191,14 @@ to 46,201, and then the fourth to 7,243 in 31 minutes::
     Metal Spacing     2121      0    127     92     17
     Short             3675      2    730    313    159
 
-The fifth pass took 16 minutes and left 4,217.
+The fifth pass took 16 minutes and left 4,217, and the sixth 3,350. The
+router's report after the sixth pass places 3,258 of those 3,350 in one
+area of about 250 x 150 um, x = 1,150 to 1,400 um and y = 1,300 to
+1,450 um, in the spine just west of the tag channel's mouth, 2,614 of them
+on Metal2 (1,757 shorts, 857 spacing). The nets there are the SGL cache's
+line register (``entry_line``) and the buffers of the fill data and tag
+logic that serve the east stack's channels, so the spine is crowded where
+every channel of the east wing opens.
  The global
 router keeps a fifth of Metal2 over the whole core, which the east wing's
 channels need. Run 30 tried to give the detailed router more room where

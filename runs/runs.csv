@@ -36,7 +36,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 29,2026-12-21,36b8c26,clock tree,-0.443,-4.1,0.099,,,2865672,worst the translator's activation decision into active_usable from a late leaf; make check-clocks fails the core_clk spread (0.338 ns) and wr_ram1 B_CLK early branch (0.651 ns) at the slow corner
 29,2026-12-21,36b8c26,global route,,,,0,,,layer adjustments 0.2/0.1/0.1/0.1; 24212 after 5 iterations, 26 after 20, 0 after the router dropped one clock net's rule (8.81 m); make check-channels passes in all 7 channels and mouths
 30,2026-12-21,36b8c26,global route (trial),,,,7911,,,run 29's tree with more reserve west of x = 1250 um (Metal2 0.5 and Metal3 0.3 there; 0.2 and 0.1 east) to ease detailed routing: 75799 after 5 iterations and 7911 after 10 in the west wing's channels and the through-bus corridor; stopped
-29,2026-12-21,36b8c26,detailed route (running),,,,,4217,,first detailed route of the full design, 8 threads: 83475 violations after the first pass (49 minutes; Metal2 shorts 35925 and spacing 13668), 47928 after the second, 46201 after the third, 7243 after the fourth (31 minutes; Metal2 shorts 3675 and spacing 2121) and 4217 after the fifth (16 minutes)
+29,2026-12-21,36b8c26,detailed route (running),,,,,3350,,first detailed route of the full design, 8 threads: 83475 violations after the first pass (49 minutes; Metal2 shorts 35925 and spacing 13668), 47928 after the second, 46201 after the third, 7243 after the fourth (31 minutes; Metal2 shorts 3675 and spacing 2121) 4217 after the fifth (16 minutes) and 3350 after the sixth, 3258 of them within 250 x 150 um of the spine west of the tag channel's mouth
 31,2026-12-21,36b8c26,clock tree (trial),-0.443,-4.1,0.099,,,2866587,leaves over 400 um from their parent moved (through-bus output stage from 747 to 158 um) and branch buffers for both wr_ram B_CLK pins; make check-clocks passes: core_clk within 0.281 ns (0.338) and wr_ram1 B_CLK lead 0.807 ns (0.651); setup and hold unchanged
 29,2026-12-21,36b8c26,scan shift (placed netlist),,,,,,,make check-scan: all 8 chains shift on run 29's placed netlist (compile 11 s, shift 383 s)
 32,2026-12-21,36b8c26,clock tree,-0.443,-4.1,0.099,,,2866587,run 29's placement with the tree scripts of c41a0d0 at four threads; the same figures as run 31 at three threads

@@ -53,7 +53,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.3 um (limit 60); every chain shifts on run 29's placed netlist; not yet on a final netlist | `make check-floorplan`, `make check-scan`, run 29 |
 | Static IR drop | within 3% per rail | - (feed points at the chip's TopMetal2 crossings are generated; the check needs a routed database) | not run |
 | Global-route overflow in macro channels | zero | zero in all seven channels and their mouths | `make check-channels`, run 29 |
-| Macro pins reached without DRC | every pin | - (detailed route of run 29 in progress, 4,217 violations after five passes) | not run |
+| Macro pins reached without DRC | every pin | - (detailed route of run 29 in progress, 3,350 violations after six passes) | not run |
 | DRC, LVS, antennas | clean | - | not run |
 | Revision B0 ECO | at most 150 cells | - | not started |
 
@@ -70,8 +70,12 @@ a review or a failing test, named in its commit message. The outline that
 
 - Detailed routing. The first detailed route of the full design (run 29,
   eight threads) started from a global route without overflow. Its passes
-  left 83,475, 47,928, 46,201, 7,243 and 4,217 violations, most of them
-  Metal2 shorts and spacing, and it was still running at landing. The global
+  left 83,475, 47,928, 46,201, 7,243, 4,217 and 3,350 violations, most
+  of them Metal2 shorts and spacing, and it was still running at landing.
+  After the sixth pass 3,258 of the 3,350 lay in one area of the spine,
+  about 250 x 150 um just west of the tag channel's mouth, where the SGL
+  cache's line register and the fill and tag logic of the east stack
+  crowd. The global
   router keeps only a fifth of Metal2 in reserve over the whole core, which
   the channels of the east wing need. A route that kept half of Metal2 west
   of the east wing (run 30) overflowed in the west wing's channels and the
