@@ -67,8 +67,10 @@ check-floorplan:
 	  CHECK_CONFIG=$(FLOW_DIR)/rxdma/config.mk $(CHECK_FLOORPLAN)
 
 # The check must fail on a placed database with one SRAM flipped, on
-# settings that allow signal routing above Metal5, and on a placement whose
-# scan flops are scattered along their chains.
+# settings that allow signal routing above Metal5, on a placement whose
+# scan flops are scattered along their chains, on pins swapped across edges
+# and within the through-bus, and on a floorplan whose core is a quarter
+# shorter.
 check-floorplan-fault:
 	mkdir -p $(RXDMA_BUILD)/fault
 	printf '%s\n' 'read_db $(RXDMA_PLACED)' \
@@ -95,7 +97,27 @@ check-floorplan-fault:
 	if CHECK_DB=$(RXDMA_BUILD)/fault/scattered.odb CHECK_STAGE=global CHECK_CONFIG=$(FLOW_DIR)/rxdma/config.mk \
 	  $(CHECK_FLOORPLAN) > $(RXDMA_BUILD)/fault/scattered.log; then exit 1; fi
 	grep "^FAIL  scan_order " $(RXDMA_BUILD)/fault/scattered.log
-	@echo "check-floorplan-fault: all three faulty inputs were rejected"
+	printf '%s\n' 'read_db $(RXDMA_PLACED)' 'set block [ord::get_db_block]' \
+	  'proc swap {a b} {' \
+	  '  set first [$$::block findBTerm $$a]; set second [$$::block findBTerm $$b]' \
+	  '  $$first rename swap_temp; $$second rename $$a; $$first rename $$b' \
+	  '}' 'swap {txbus_in[0]} {txbus_in[1]}' 'swap fc_rx_valid pcie_wr_ready' \
+	  'write_db $(RXDMA_BUILD)/fault/swapped_pins.odb' > $(RXDMA_BUILD)/fault/swap.tcl
+	openroad -threads 1 -no_init -no_splash -exit $(RXDMA_BUILD)/fault/swap.tcl
+	if CHECK_DB=$(RXDMA_BUILD)/fault/swapped_pins.odb CHECK_STAGE=global CHECK_CONFIG=$(FLOW_DIR)/rxdma/config.mk \
+	  $(CHECK_FLOORPLAN) > $(RXDMA_BUILD)/fault/swapped_pins.log; then exit 1; fi
+	grep "^FAIL  pin_sides .*fc_rx_valid on the east edge" $(RXDMA_BUILD)/fault/swapped_pins.log
+	grep "^FAIL  txbus_order .*txbus_in\[1\] out of order" $(RXDMA_BUILD)/fault/swapped_pins.log
+	printf '%s\n' 'read_db $(RXDMA_RESULTS)/2_floorplan.odb' 'set block [ord::get_db_block]' \
+	  'set core [$$block getCoreArea]' 'set short [odb::Rect]' \
+	  '$$short init [$$core xMin] [$$core yMin] [$$core xMax] [expr {[$$core yMin] + [$$core dy] * 3 / 4}]' \
+	  '$$block setCoreArea $$short' 'write_db $(RXDMA_BUILD)/fault/short_core.odb' > $(RXDMA_BUILD)/fault/short_core.tcl
+	openroad -threads 1 -no_init -no_splash -exit $(RXDMA_BUILD)/fault/short_core.tcl
+	if CHECK_DB=$(RXDMA_BUILD)/fault/short_core.odb CHECK_STAGE=floorplan CHECK_CONFIG=$(FLOW_DIR)/rxdma/config.mk \
+	  $(CHECK_FLOORPLAN) > $(RXDMA_BUILD)/fault/short_core.log; then exit 1; fi
+	grep "^FAIL  aspect_ratio " $(RXDMA_BUILD)/fault/short_core.log
+	grep "^FAIL  utilization " $(RXDMA_BUILD)/fault/short_core.log
+	@echo "check-floorplan-fault: all five faulty inputs were rejected"
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing and finishing
@@ -182,3 +204,26 @@ RXDMA_FEED_DB ?= $(RXDMA_RESULTS)/3_place.odb
 ir-sources:
 	FEED_DB=$(RXDMA_FEED_DB) FEED_FILE=$(RXDMA_ROOT)/signoff/rxdma.sources.toml \
 	  openroad -threads 1 -no_init -no_splash -exit $(FLOW_DIR)/rxdma/feed_points.tcl
+
+# Hand-off views of the finished block: GDS, LEF, Liberty at each corner,
+# netlist, SPEF, the constraints of each mode and the pin order. Each timing
+# model is written in a session with its corner alone, and each mode's
+# constraints in a session of their own with both corners, as sign-off reads
+# them.
+RXDMA_HANDOFF ?= $(RXDMA_ROOT)/build/handoff/a0
+HANDOFF_VIEWS = rxdma.gds rxdma.lef rxdma_slow.lib rxdma_fast.lib rxdma.v rxdma.spef \
+  rxdma_func.sdc rxdma_shift.sdc rxdma_pins.csv
+
+.PHONY: handoff
+handoff:
+	rm -rf $(RXDMA_HANDOFF)
+	for step in slow fast func shift; do \
+	  corners=$$(case $$step in slow) echo slow;; fast) echo fast;; *) echo "slow fast";; esac); \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/rxdma/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$step \
+	    HANDOFF_STEP=$$step HANDOFF_DIR=$(RXDMA_HANDOFF) CORNERS="$$corners" >/dev/null || exit 1; \
+	done
+	cp $(RXDMA_RESULTS)/6_final.gds $(RXDMA_HANDOFF)/rxdma.gds
+	cp $(RXDMA_RESULTS)/6_final.v $(RXDMA_HANDOFF)/rxdma.v
+	cp $(RXDMA_RESULTS)/6_final.spef $(RXDMA_HANDOFF)/rxdma.spef
+	for view in $(HANDOFF_VIEWS); do test -s $(RXDMA_HANDOFF)/$$view || { echo "handoff: $$view missing"; exit 1; }; done
+	@echo "handoff: every view written to $(RXDMA_HANDOFF)"
