@@ -9,7 +9,8 @@ help:
 	@echo "make coverage  line and branch coverage of the RTL by the bench"
 	@echo "make model     Murphi protocol models (outside CI)"
 	@echo "make ci        everything CI runs"
-	@echo "make signoff   full rebuild to GDS and sign-off"
+	@echo "make signoff   full rebuild to GDS, hand-off views and sign-off"
+	@echo "make handoff   hand-off views of the finished block (build/handoff/a0)"
 
 test:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/test
@@ -37,6 +38,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(RXDMA_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(CONFIG) -j 8 --out build/signoff/full || status=1; \
 	exit $$status
 
