@@ -39,6 +39,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(RXDMA_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory congestion-image layout-image || status=1; \
 	signoff run $(CONFIG) -j 8 --out build/signoff/full || status=1; \
 	exit $$status
 

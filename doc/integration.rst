@@ -182,6 +182,37 @@ If the chip has to place the block at another offset, the offsets in
 again. The block's own drop changes little, because the feed pitch hardly
 matters to it.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the finished block into
+``build/handoff/a0`` (``RXDMA_HANDOFF`` moves it):
+
+========================  =====================================================
+File                      Contents
+========================  =====================================================
+``rxdma.gds``             Layout, with the SRAMs merged
+``rxdma.lef``             Abstract: outline, pins, and obstructions on the
+                          layers that the block uses
+``rxdma_slow.lib``        Timing model at the slow corner (1.08 V, 125 C)
+``rxdma_fast.lib``        Timing model at the fast corner (1.32 V, -40 C)
+``rxdma.v``               Netlist of the routed block
+``rxdma.spef``            Parasitics extracted from the routed block
+``rxdma_func.sdc``        Constraints of the functional mode
+``rxdma_shift.sdc``       Constraints of the scan shift mode
+``rxdma_pins.csv``        Every pin with its edge, layer and centre, in order
+                          along each edge
+========================  =====================================================
+
+Each timing model is written in a session with its corner alone, from the
+functional constraints and the extracted parasitics. The input arcs do not
+include the driving cell that the block's own constraints assume, because the
+chip's driver takes its place. The constraint files are the block's own, with
+the registers that the port budgets count from named in a small procedure at
+the top, so that they read in any Tcl-based timer without the sign-off
+tools' helper. Those registers are the ones whose clock arrival lies nearest
+each clock's mean in this layout.
+
 Revisions
 ---------
 

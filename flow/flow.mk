@@ -128,7 +128,7 @@ RXDMA_CTS_DB ?= $(RXDMA_RESULTS)/4_cts.odb
 RXDMA_GRT_DB ?= $(RXDMA_RESULTS)/5_1_grt.odb
 CHANNEL_OVERFLOW = openroad -threads 1 -no_init -no_splash -exit $(RXDMA_ROOT)/scripts/channel_overflow.tcl
 
-.PHONY: cts groute route finish check-clocks check-clocks-fault check-channels check-channels-fault congestion-image ir-sources
+.PHONY: cts groute route finish check-clocks check-clocks-fault check-channels check-channels-fault congestion-image layout-image ir-sources
 
 cts:
 	$(ORFS_ROUTE) cts
@@ -196,6 +196,13 @@ congestion-image:
 	test -s $(RXDMA_BUILD)/congestion.boxes
 	CHANNEL_BOXES=$(RXDMA_BUILD)/congestion.boxes CHANNEL_IMAGE=$(RXDMA_BUILD)/congestion.png \
 	  klayout -zz -r $(FLOW_DIR)/rxdma/congestion.py
+
+# Picture of the finished layout from the GDS: signal metals and TopMetal1
+layout-image:
+	LAYOUT_GDS=$(RXDMA_RESULTS)/6_final.gds LAYOUT_IMAGE=$(RXDMA_BUILD)/layout.png \
+	  LAYOUT_LYP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  klayout -zz -r $(FLOW_DIR)/rxdma/layout_image.py
+	test -s $(RXDMA_BUILD)/layout.png
 
 # Feed points for the drop check where the chip's TopMetal2 stripes cross the
 # TopMetal1 stripes, rewritten from the placed database whenever the outline moves

@@ -115,3 +115,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Filler without decap cells, placed before detailed routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/fill.tcl
+# Six passes of the detailed router take about three and a half hours at
+# eight threads. Run 29's fifth and sixth passes took 42% and then 21% off
+# the violations left, nearly all of them in one area of the spine, so the
+# route stops after six passes and what is left stays listed as a miss.
+export DETAILED_ROUTE_END_ITERATION = 6

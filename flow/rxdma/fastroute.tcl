@@ -17,3 +17,13 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
 set_routing_layers -signal Metal2-Metal5
+
+# Half the Metal2 capacity is held back over one area of the spine, x 1,100
+# to 1,425 um and y 1,250 to 1,500 um, where the through-bus corridor crosses
+# the SGL cache's entry and fill logic. Run 32's guides there carried 2.6
+# times the Metal2 length per area of the west wing's logic and ended run 29's
+# detailed route with 3,258 of its 3,350 violations. With the reserve the
+# global route of run 32's tree still had no overflow, Metal2 moved to
+# Metal3 and Metal4 in that area, and the detailed route's first two passes
+# ended with 81,098 and 43,732 violations against 82,620 and 47,581 (run 34).
+set_global_routing_region_adjustment {1100 1250 1425 1500} -layer Metal2 -adjustment 0.5
