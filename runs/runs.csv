@@ -42,3 +42,10 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 32,2026-12-21,36b8c26,clock tree,-0.443,-4.1,0.099,,,2866587,run 29's placement with the tree scripts of c41a0d0 at four threads; the same figures as run 31 at three threads
 33,2026-12-21,36b8c26,placement repair,-0.512,-10.3,0.103,,,2660228,placement density 0.50 instead of 0.60 on run 29's floorplan, as a fallback in case run 29's detailed route did not converge; HPWL 5.40 m against 4.99 m; not taken further
 32,2026-12-21,36b8c26,global route,,,,0,,,the new tree of run 32 routes globally with no overflow (8.82 m); the starting point for the next detailed route with the flow as committed
+32,2026-12-21,36b8c26,detailed route (cut off),,,,,6217,,8 threads with the flow as committed: 82620 after the first pass; 47581 after the second; 46038 after the third; 6217 after the fourth; about 3269 during the fifth when the machine was shut down; no routed database
+34,2026-12-21,36b8c26,global route (trial),,,,0,,,run 32's tree with half of Metal2 held back over x 1100-1425 um and y 1250-1500 um; 8.97 m; make check-channels passes; vertical Metal2 guides in the spine crossing 81700 um against 111500
+34,2026-12-21,36b8c26,detailed route (cut off),,,,,43732,,6 threads beside run 32: 81098 after the first pass and 43732 after the second (run 32: 82620 and 47581); cut off by the shutdown
+32,2026-12-21,36b8c26,sign-off size and gatesim,,,,,,,signoff --only size passes (58043 cells; 12402 registers); --only gatesim: all 12 bench runs pass on the synthesized netlist; the item errors for want of 6_final.odb
+35,2026-12-21,c3742eb,placement repair,-0.007,,,,,2580640,make signoff from a clean checkout; WNS is the resizer's last line after the second setup repair (not measured by the later timer); 79895 cells
+35,2026-12-21,c3742eb,clock tree,-0.443,-4.2,0.099,,,2837370,same tree and figures as run 32: worst the translator's active_usable; hold +0.182 slow and +0.099 fast; 1683 hold buffers
+35,2026-12-21,c3742eb,global route,,,,0,,,Metal2 half reserved over the spine crossing (as run 34); 0 overflow after the second round of extra iterations; 8.97 m; Metal2 41.1% and Metal4 11.8% used
