@@ -46,3 +46,4 @@ signoff:
 -include flow/flow.mk
 -include scripts/scan/scan.mk
 -include scripts/xcheck/xcheck.mk
+-include eco/eco.mk

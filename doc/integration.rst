@@ -219,3 +219,18 @@ Revisions
 Revisions A0 and B0 have the same outline, pins, macros, clock tree and power
 grid. They differ only in the SGL bank arbiter, so one set of pin files and
 constraints serves both.
+
+The B0 change is kept as a patch of the frozen RTL (``eco/b0/rtl.patch``),
+which ``make b0-rtl`` applies to a copy in ``build/b0/rtl``. It adds the
+wait counter of the SGL bank arbiter, five flip-flops and 19 cells when the
+arbiter is synthesized alone. The pipeline never refuses a fill beat for
+more than two cycles in a row, so the B0 rule does not act in any traffic
+that the ports can make, and the top-level bench gives the same results on
+both revisions. ``make b0-arbiter-bench`` tests the rule on the arbiter alone
+with its inputs driven, and ``make b0-arbiter-bench-fault`` shows that the A0
+arbiter fails that bench. ``tb/rxdma_sgl_bank_check.sv`` holds the bank
+rules (a beat refused at most two cycles in a row, no lost entry read, no
+write beside a read of the same pair) for binding into the top-level bench.
+The sign-off command does not accept the bind in the main bench, so it is
+not yet part of any configuration. The script that makes B0 on the routed
+A0 database has not been written.

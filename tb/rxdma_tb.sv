@@ -3079,6 +3079,129 @@ module rxdma_tb;
     end
   endtask
 
+  // Line fills that land while back-to-back hit frames read one bank pair. Each hit exchange keeps
+  // its cursor in entry 0 or entry 1, so every lookup reads the same pair. Frames parked on held lines
+  // are let go during the burst, so their fills, replays and walks fall inside it. At the ports the
+  // arbitration shows only in the data, so the wait bound is checked by the SGL bank check, which
+  // is bound into the SGL cache when the bench is built with it.
+  task automatic burst_with_fills(int hits[$], int walkers[$], longint unsigned lines[$], bit hold, int spacing,
+                                  int frames, string what);
+    frame_item sent[$];
+    longint opened;
+    longint closed;
+    int landed = 0;
+    if (hold) foreach (lines[i]) line_hold[lines[i]] = 1;
+    for (int n = 0; n < frames; n++) begin
+      frame_item f = next_data(hits[n % hits.size()], 8);
+      send(f);
+      sent.push_back(f);
+      if (walkers.size() > 0 && n % 2 == 1) send(next_data(walkers[(n / 2) % walkers.size()], 8, 0, 24));
+    end
+    wait_started(sent[0]);
+    opened = pcie_cycle;
+    if (hold) begin
+      foreach (lines[i]) begin
+        wait_started(sent[24 + spacing * i]);
+        line_hold[lines[i]] = 0;
+      end
+    end
+    wait_sent();
+    closed = pcie_cycle;
+    foreach (lines[i]) begin
+      if (line_filled.exists(lines[i]) && line_filled[lines[i]] > opened && line_filled[lines[i]] < closed) landed++;
+    end
+    note($sformatf("%s: %0d of %0d lines completed during the burst of %0d hit frames (pcie cycles %0d to %0d)",
+                   what, landed, lines.size(), frames, opened, closed));
+    if (hold ? landed < lines.size() : landed == 0) begin
+      fail($sformatf("%s: only %0d of %0d line fills fell inside the burst", what, landed, lines.size()));
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_fill_starve();
+    int lengths[$];
+    int hits[$];
+    int none[$];
+    int walkers[$];
+    longint unsigned lines[$];
+    write_register(16'h004, 0);
+
+    // Hit exchanges, cursor in entry 0 (1 to 8) or in entry 1 (9 to 16)
+    for (int x = 1; x <= 16; x++) begin
+      lengths = (x <= 8) ? '{8192, 16, 16, 16} : '{16, 8192, 16, 16};
+      make_exchange(x, lengths, 1);
+      send(context_for(x));
+      send(next_data(x, 8, 0, (x <= 8) ? 0 : 16));
+    end
+    wait_idle();
+
+    for (int round = 0; round < 6; round++) begin
+      int pair = round % 2;
+      bit walk = round >= 2;
+      hits.delete();
+      lines.delete();
+      for (int x = 1; x <= 8; x++) hits.push_back(x + 8 * pair);
+      for (int i = 0; i < 4; i++) begin
+        int v = 40 + 4 * round + i;
+        lengths.delete();
+        if (walk) for (int j = 0; j < 12; j++) lengths.push_back(32);
+        else lengths = '{512, 512, 512, 512};
+        make_exchange(v, lengths, 1);
+        send(context_for(v));
+        lines.push_back(entry_line(v, 0));
+      end
+      wait_idle();
+      foreach (lines[i]) line_hold[lines[i]] = 1;
+      for (int i = 0; i < 4; i++) begin
+        frame_item f = next_data(40 + 4 * round + i, walk ? pick(100, 300) : pick(8, 300));
+        f.must_miss = 1;
+        send(f);
+      end
+      foreach (lines[i]) wait_line_read(lines[i], 3000, "line of a parked frame");
+      burst_with_fills(hits, none, lines, 1, (round < 2) ? 0 : 16, 400,
+                       $sformatf("round %0d on pair %0d", round, pair));
+    end
+
+    // Walkers between the hits step over an entry in every frame and reach a prefetched line
+    // every second frame
+    write_register(16'h004, 1);
+    hits.delete();
+    lines.delete();
+    for (int x = 1; x <= 4; x++) hits.push_back(x);
+    for (int w = 0; w < 4; w++) begin
+      lengths.delete();
+      for (int j = 0; j < 48; j++) lengths.push_back(16);
+      make_exchange(60 + w, lengths, 1);
+      send(context_for(60 + w));
+      send(next_data(60 + w, 8));
+      walkers.push_back(60 + w);
+      for (int k = 1; k < 12; k++) lines.push_back(entry_line(60 + w, 4 * k));
+    end
+    wait_idle();
+    burst_with_fills(hits, walkers, lines, 0, 0, 160, "walkers between the hits");
+
+    // Back-to-back frames of one walker, each of which steps over an entry
+    for (int w = 0; w < 4; w++) begin
+      longint opened;
+      int landed = 0;
+      lengths.delete();
+      for (int j = 0; j < 48; j++) lengths.push_back(16);
+      make_exchange(70 + w, lengths, 1);
+      send(context_for(70 + w));
+      send(next_data(70 + w, 8));
+      wait_idle();
+      opened = pcie_cycle;
+      for (int n = 0; n < 22; n++) send(next_data(70 + w, 8, 0, 24));
+      wait_sent();
+      for (int k = 1; k < 12; k++) begin
+        longint unsigned walked = entry_line(70 + w, 4 * k);
+        if (line_filled.exists(walked) && line_filled[walked] > opened) landed++;
+      end
+      if (landed == 0) fail($sformatf("walker %0d: no line filled while its frames ran", w));
+      wait_idle();
+    end
+  endtask
+
   task automatic test_random();
     if (!$value$plusargs("responders=%d", responder_percent)) responder_percent = 50;
     fc_gap_percent = pick(0, 40);
@@ -3124,6 +3247,7 @@ module rxdma_tb;
       "races":       test_races();
       "pcie_stress": test_pcie_stress();
       "random":      test_random();
+      "fill_starve": test_fill_starve();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -374,7 +374,8 @@ Access slots
    * - ``sgl_bank0..3``
      - Entry read of the cycle-4 user on one pair, then a fill write on a
        bank of the other pair, or of the same pair in a cycle without a read
-     - The fill (revision A0 never lets it win)
+     - The fill. Revision A0 never lets it win, and revision B0 grants it
+       within 24 cycles
    * - ``park_bank0..3``
      - Park writes and replay reads of the bank's own record
      - Nothing, a bank belongs to one record at a time
@@ -403,6 +404,98 @@ user and the fill's pending bank write, and grants the fill only when that
 pair is not read. It also drives the lookup stall from the fill's tag-write
 request. Revision B0 adds a wait counter there, so that a fill that waited
 24 cycles stalls the next lookup and takes its bank.
+
+Revision B0 bank arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B0 bounds the wait of a fill write. The arbiter keeps a 5-bit wait
+counter of the cycles in which a fill beat asks for its bank
+(``fill_request``) and is refused. It reads zero in the cycle after one in
+which the beat is granted (``fill_grant``) or does not ask, so each of the
+eight beats of a line is counted from zero. The reset of the SGL cache
+clears it. A flush takes the fill engine back to idle, which drops
+``fill_request``, so the counter reads zero in the cycle after the flush.
+
+Let cycle W be the first cycle in which a beat asks. A beat that is refused
+in every cycle from W on goes through these steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Cycle
+     - Counter
+     - Arbiter
+   * - W to W+19
+     - 0 to 19
+     - The A0 rule alone. The beat is refused while the cycle-3 slot reads
+       its pair
+   * - W+20
+     - 20
+     - ``lookup_stall_next`` is raised
+   * - W+21
+     - 21
+     - ``lookup_stall`` is set. No lookup starts and no probe is injected
+   * - W+22
+     - 22
+     - ``lookup_stall_next`` is raised
+   * - W+23
+     - 23
+     - ``lookup_stall`` is set. No lookup starts and no probe is injected
+   * - W+24
+     - 24
+     - The cycle-3 slot is empty and the beat is granted. The bank's enable
+       and write enable are registered at the end of the cycle
+   * - W+25
+     - 0
+     - The bank is written at the end of the cycle
+
+A cycle-3 slot in cycle k is used either by a lookup that started in cycle
+k-3 or by a probe injected in cycle k-1. The stalls of W+21 and W+23 hold off
+both for the slot of W+24, so that slot is empty and the A0 rule grants the
+beat there. No term forces the grant. Every read placed before the stall
+(slots up to W+23) gets its own cycle at its pair, and the write follows in
+a cycle without a read on either pair, so no read is lost or corrupted. The
+counter never passes 24, so it needs no saturation, and the arbiter asserts
+that a beat is never refused while its counter reads 24.
+
+A beat that is granted earlier ends its count, and the stall cycles still
+ahead of it are not raised. The stall is raised in every cycle in which the
+counter reads 20 or 22, also when the beat is granted in that cycle.
+
+Starts and injections in W+20 and W+22 go ahead, because their slots fall
+before W+24 or after it. Each stall cycle therefore delays a lookup start or
+a probe by one cycle. The intake decides ``fc_rx_ready`` for a last header
+beat against ``lookup_stall_next`` a cycle earlier, so that ready is low for
+a last header beat in W+21 and W+23, while payload beats are still taken. A
+start held in W+21 goes in W+22, and one held in W+23 goes in W+24, so the
+next lookup is delayed by one cycle.
+
+The fill asks for a tag window and for a bank in different states, so the
+counter reads zero whenever a window is asked for. If the last beat is
+granted while the counter reads 20 or 22, the window of the tag write that
+follows finds ``lookup_stall`` already set and can be granted in its first
+cycle, one cycle earlier than in revision A0. The stall of that cycle holds
+off the same starts as a stall raised by the window itself, so the window
+keeps its rules.
+
+Note that the present pipeline reads one pair in at most two cycles in a
+row. Lookups start at least four cycles apart, the translator has one probe
+in flight at a time, and prefetch probes read no entry. A fill beat is
+therefore refused at most two cycles in a row, the counter stays below 20 in
+any traffic at the ports, and the B0 arbiter makes the same choices as the
+A0 arbiter. The B0 rule is a bound that holds whatever the slot traffic, and
+it can only be exercised on ``u_core.u_sgl_cache.u_arbiter`` with its inputs
+driven. Such a test must keep to the pipeline's side of the rule, which
+allows a read in cycle k only when ``lookup_stall`` was clear in cycle k-3
+(a start) or in cycle k-1 (a probe). These bounds can then be checked:
+
+- a beat is granted no later than 24 cycles after the first cycle of its
+  request,
+- the counter raises ``lookup_stall_next`` only in W+20 and W+22, so it
+  sets ``lookup_stall`` in at most two cycles for each beat,
+- a bank of ``sgl_bank0..3`` is never written in a cycle in which the other
+  bank of its pair is enabled, which holds in both revisions.
 
 Fetch table
 ~~~~~~~~~~~
