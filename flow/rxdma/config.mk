@@ -115,8 +115,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Filler without decap cells, placed before detailed routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/fill.tcl
-# Six passes of the detailed router take about three and a half hours at
-# eight threads. Run 29's fifth and sixth passes took 42% and then 21% off
-# the violations left, nearly all of them in one area of the spine, so the
-# route stops after six passes and what is left stays listed as a miss.
+# The route stops after its seventh pass (iteration 6), about two hours at
+# eight threads in run 35, and what is left stays listed as a miss. Run 35's
+# last four passes took 10, 7, 5 and 5 minutes and left 3,690, 1,218, 710
+# and 515 violations.
 export DETAILED_ROUTE_END_ITERATION = 6
+# The flow's own antenna loop after the route cannot place diodes among the
+# filler, so the repair runs in POST_DETAIL_ROUTE_TCL instead.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/route_antennas.tcl
