@@ -49,3 +49,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 35,2026-12-21,c3742eb,placement repair,-0.007,,,,,2580640,make signoff from a clean checkout; WNS is the resizer's last line after the second setup repair (not measured by the later timer); 79895 cells
 35,2026-12-21,c3742eb,clock tree,-0.443,-4.2,0.099,,,2837370,same tree and figures as run 32: worst the translator's active_usable; hold +0.182 slow and +0.099 fast; 1683 hold buffers
 35,2026-12-21,c3742eb,global route,,,,0,,,Metal2 half reserved over the spine crossing (as run 34); 0 overflow after the second round of extra iterations; 8.97 m; Metal2 41.1% and Metal4 11.8% used
+35,2026-12-21,c3742eb,detailed route (database lost),,,,,515,,8 threads; 81098 43732 41479 3690 1218 710 515 after passes 1 to 7 (2 h 04 min); 292 at ctx_ram1's south-east corner; 158 at the tag channel's west mouth; 51 in the east mouths; the flow's antenna loop could place none of its 290 diodes among the filler and the stage failed before writing 5_2_route.odb

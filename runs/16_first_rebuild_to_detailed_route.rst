@@ -1,0 +1,78 @@
+Run 35: the first rebuild from a clean checkout through detailed routing
+=========================================================================
+
+Run 35 is ``make signoff`` on a clean checkout of commit c3742eb (RTL of
+36b8c26), eight threads, with half of Metal2 held back over the spine
+crossing (record 15) and the detailed route stopped after iteration 6.
+
+Placement, tree and global route
+--------------------------------
+
+The placement and the tree gave the same figures as runs 29 and 32 after
+the tree's repair, -0.443 ns (TNS -4.2 ns) at the slow corner and +0.099
+ns hold at the fast corner, with 1,683 hold buffers. The global route had
+no overflow after its second round of extra iterations (8.97 m, Metal2 41.1%
+and Metal4 11.8% used), and its first two detailed passes matched run 34
+exactly, so the route repeats at a fixed thread count.
+
+Detailed route
+--------------
+
+=====  ==========  ==========  ============
+Pass   Run 29      Run 35      Run 35 time
+=====  ==========  ==========  ============
+1      83,475      81,098      31 min
+2      47,928      43,732      32 min
+3      46,201      41,479      33 min
+4      7,243       3,690       16 min
+5      4,217       1,218       10 min
+6      3,350       710         7 min
+7      not run     515         5 min
+=====  ==========  ==========  ============
+
+The route took 2 h 04 min. Its last report gives 344 shorts and 171
+spacing violations, 370 of them on Metal2::
+
+    [INFO DRT-0199]   Number of violations = 515.
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5
+    Metal Spacing      128     32     11      0
+    Short              242     62     33      7
+
+They sit in three places, all at an SRAM corner or channel mouth:
+
+=====================================  ==========  =================================
+Area (um)                              Violations  Next to
+=====================================  ==========  =================================
+x 906 to 981, y 1,461 to 1,525         292         south-east corner of ``ctx_ram1``
+x 1,432 to 1,472, y 1,374 to 1,438     158         west mouth of the tag channel
+x 2,265 to 2,372, y 1,209 to 1,545     51          east mouths of the SGL and tag
+                                                   channels
+=====================================  ==========  =================================
+
+The reserve ends at x = 1,425 um, so the tag channel's mouth, 80 um
+further east, kept its crowding; the reserve moved the rest of the spine's
+violations out of the crossing.
+
+The stage failure
+-----------------
+
+After the route the flow's own antenna loop found 132 violations and
+inserted 290 diodes, but legalization could place none of them, because
+the filler had been placed before the route::
+
+    [WARNING DPL-0037] Use remove_fillers before detailed placement.
+    [INFO DPL-0034] Detailed placement failed on the following 290 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The stage stopped before it wrote ``5_2_route.odb``, so the two hours of
+routing were lost, and ``make signoff`` went on to checks that all ended in
+errors for want of ``6_final.odb``. The antenna repair now runs in
+``POST_DETAIL_ROUTE_TCL``: it saves the route first, takes the filler out
+around the repair, puts it back, and routes the diodes' nets again. When
+the database already has wires, the router's first three iterations run in
+an incremental rip-up mode instead of ripping up every net, so that second
+route is not expected to start over.
+
+Run 35 was resumed at the detailed route with that change (commit 394b5d6).
+The placement, tree and global route databases were kept, because nothing
+that they depend on had changed.

@@ -16,12 +16,13 @@ Placement of run 29 (commit 36b8c26): SRAMs grey, `core_clk` flops blue,
 **Status.** Not signed off. The specification, interface, design review
 (both rounds), protocol models, full RTL, testbench and reference model are
 in, and every testbench run passes. The RTL is frozen at commit 36b8c26
-(see below). The flow places it on the designed floorplan at -0.093 ns
-slow-corner setup (run 29), within the goal for that stage, builds the
-clock tree (-0.443 ns after the tree's repair) and routes it globally with
-no overflow in any macro channel. Detailed routing, GDS and the whole
-sign-off run are the current work; their state is in the table and under
-"What is open".
+(see below). `make signoff` rebuilds the block from a clean checkout: it
+places it on the designed floorplan, builds the clock tree (-0.443 ns
+slow-corner setup after the tree's repair), routes it globally with no
+overflow in any macro channel, routes it in detail for six passes, fills it,
+writes the GDS and the hand-off views, and runs the project's own checks and
+the whole sign-off. Run 35 is the first such run; its state is in the table
+and under "What is open".
 
 ## Targets and results
 
