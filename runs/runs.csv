@@ -50,3 +50,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 35,2026-12-21,c3742eb,clock tree,-0.443,-4.2,0.099,,,2837370,same tree and figures as run 32: worst the translator's active_usable; hold +0.182 slow and +0.099 fast; 1683 hold buffers
 35,2026-12-21,c3742eb,global route,,,,0,,,Metal2 half reserved over the spine crossing (as run 34); 0 overflow after the second round of extra iterations; 8.97 m; Metal2 41.1% and Metal4 11.8% used
 35,2026-12-21,c3742eb,detailed route (database lost),,,,,515,,8 threads; 81098 43732 41479 3690 1218 710 515 after passes 1 to 7 (2 h 04 min); 292 at ctx_ram1's south-east corner; 158 at the tag channel's west mouth; 51 in the east mouths; the flow's antenna loop could place none of its 290 diodes among the filler and the stage failed before writing 5_2_route.odb
+35,2026-12-21,c3742eb,sign-off function checks,,,,,,,signoff --only lock design size bench coverage mutants --record: all pass; bench 16 of 16; coverage 97.1% lines 96.2% branches; mutants 26 of 30 and 17 of 20 (survivors 6 24 30 100 106 110 as before); 124641 cells synthesized
+36,2026-12-21,22bd922,sign-off bench,,,,,,,signoff --only bench on the commit with the fill_starve runs: 16 of 16
