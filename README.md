@@ -37,24 +37,24 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.944 GB/s | bench, workload run (e05db99) |
 | Cycles per minimum frame of one exchange | at most 4 | 4.000 | bench, b2b run (e05db99) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on e05db99 (the 12 runs, both scan-mode reset runs) | sign-off bench check |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 on e05db99 | mutation check |
-| Line and branch coverage | 90% each (from RTL freeze) | 97.1% of lines, 96.2% of branches on the RTL and bench of e05db99 | coverage check, in CI from this revision |
-| Cell count | about 32,000 (estimate) | 58,059 logic cells, 12,402 flops | synthesis of run 29 |
+| Testbench runs | all pass | 16 of 16 items on c3742eb and on 22bd922 (the 12 runs, both scan-mode reset runs) | sign-off bench check |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 on c3742eb | mutation check |
+| Line and branch coverage | 90% each (from RTL freeze) | 97.1% of lines, 96.2% of branches on c3742eb | coverage check, in CI from the freeze |
+| Cell count | about 32,000 (estimate) | 58,043 logic cells (buffers and ties aside), 12,402 flops; the sign-off size check passes against its ceiling of 96,000 | size check on c3742eb |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.14% | `make check-floorplan`, run 29 |
 | Outline | about 1.4:1, long side east-west | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um | same |
-| Setup, core_clk 7.518 ns, slow corner | no violation | -0.093 ns, TNS -1.2 ns after placement (goal for the stage about -0.38 ns); -0.443 ns, TNS -4.1 ns after the tree's repair; routed and extracted: not yet | run 29 (36b8c26) |
+| Setup, core_clk 7.518 ns, slow corner | no violation | -0.093 ns, TNS -1.2 ns after placement (run 29; goal for the stage about -0.38 ns); -0.443 ns, TNS -4.2 ns after the tree's repair (runs 29, 32, 35); routed and extracted: not yet | runs 29 and 35 |
 | Tag compare to SGL bank address | one cycle | -0.012 ns after placement | run 29 |
-| Hold, slow and fast corners | no violation | +0.182 ns slow, +0.099 ns fast after the tree (1,633 hold buffers) | run 29 |
+| Hold, slow and fast corners | no violation | +0.182 ns slow, +0.099 ns fast after the tree (1,683 hold buffers) | runs 29 and 35 |
 | Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | met by the flow's tree since c41a0d0 on run 29's placement (run 31, not routed): `core_clk` within 0.281 ns, `wr_ram1` `B_CLK` lead 0.807 ns; not met by run 29's own tree, which is being routed (0.338 ns, 0.651 ns) | `make check-clocks`, runs 29 and 31 |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
 | Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.3 um (limit 60); every chain shifts on run 29's placed netlist; not yet on a final netlist | `make check-floorplan`, `make check-scan`, run 29 |
 | Static IR drop | within 3% per rail | - (feed points at the chip's TopMetal2 crossings are generated; the check needs a routed database) | not run |
-| Global-route overflow in macro channels | zero | zero in all seven channels and their mouths | `make check-channels`, run 29 |
-| Macro pins reached without DRC | every pin | - (detailed route of run 29 in progress, 3,350 violations after six passes) | not run |
+| Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); per channel, zero in all seven channels and their mouths on run 29 | global route of run 35; `make check-channels`, run 29 |
+| Macro pins reached without DRC | every pin | 515 router violations after seven passes, 450 of them at two SRAM corners and channel mouths beside the spine | run 35 (router's report) |
 | DRC, LVS, antennas | clean | - | not run |
 | Revision B0 ECO | at most 150 cells | - | not started |
 
@@ -69,30 +69,35 @@ a review or a failing test, named in its commit message. The outline that
 
 ## What is open
 
-- Detailed routing. The first detailed route of the full design (run 29,
-  eight threads) started from a global route without overflow. Its passes
-  left 83,475, 47,928, 46,201, 7,243, 4,217 and 3,350 violations, most
-  of them Metal2 shorts and spacing, and it was still running at landing.
-  After the sixth pass 3,258 of the 3,350 lay in one area of the spine,
-  about 250 x 150 um just west of the tag channel's mouth, where the SGL
-  cache's line register and the fill and tag logic of the east stack
-  crowd. The global
-  router keeps only a fifth of Metal2 in reserve over the whole core, which
-  the channels of the east wing need. A route that kept half of Metal2 west
-  of the east wing (run 30) overflowed in the west wing's channels and the
-  through-bus corridor and was stopped. GDS, the whole sign-off run, the
-  power and drop checks and the scan shift on the final netlist follow the
-  route.
-- Setup after the tree is -0.443 ns (run 29), on the translator's
-  activation decision launched from a leaf 0.30 ns late. Repair on the
-  routed, extracted design is the planned next stage.
-- The clock tree of run 29, which is being routed, misses the project's
-  skew target at the slow corner (`core_clk` registers 0.338 ns from the
-  mean, `wr_ram1`'s `B_CLK` lead 0.651 ns). The flow's tree scripts since
-  c41a0d0 meet it on the same placement (run 31), with 19 ps left on the
-  early side, but that tree has not been routed. `park_bank2/3` clock pins
-  keep 0.38 ns of slew, over the tree script's own 0.33 ns aim.
-- Mutation survivors on e05db99: 6, 24, 30 (all) and 100, 106, 110
+- Detailed routing. `make signoff` on a clean checkout (run 35, eight
+  threads) routed the full design in detail for seven passes in two hours,
+  from a global route without overflow: 81,098, 43,732, 41,479, 3,690,
+  1,218, 710 and 515 violations, nearly all Metal2 shorts and spacing. The
+  515 sit in three places, each at an SRAM corner or channel mouth: the
+  south-east corner of `ctx_ram1` (292), the tag channel's west mouth (158)
+  and the east mouths of the SGL and tag channels (51). Half of Metal2 is
+  held back over the spine crossing since this run, which took the count
+  after six passes from 3,350 (run 29) to 710, but the reserve stops 80 um
+  short of the tag channel's mouth. A wider reserve over both mouths is
+  the next trial (run 37, global route only so far). The route stops after
+  seven passes so that a rebuild fits in a working session; the passes
+  after the fourth took 5 to 10 minutes each, so more passes are cheap once
+  the route is otherwise settled.
+- Run 35 lost its routed database once: the flow's antenna loop after the
+  route could place none of its 290 diodes among the filler, and the stage
+  failed before it wrote the route (record 16). The repair now runs in the
+  route stage's own hook with the filler taken out around it, and run 35
+  was resumed at the detailed route with that change. GDS, the project's
+  checks on the final database, the hand-off views and the layout-dependent
+  sign-off checks wait for that resumed run; their results, where they
+  came in before landing, are in the table.
+- Setup after the tree is -0.443 ns (runs 29, 32 and 35), on the
+  translator's activation decision launched from a leaf 0.30 ns late. A
+  repair on the routed, extracted design (`flow/rxdma/route_repair.tcl`) is
+  written but has not run yet.
+- `park_bank2/3` clock pins keep 0.38 ns of slew, over the tree script's
+  own 0.33 ns aim.
+- Mutation survivors on e05db99 and again on c3742eb: 6, 24, 30 (all) and 100, 106, 110
   (control). Survivor 110 (the fill's tag probe state taken out of the
   injection block) cannot be seen at any port, because the arbiter's stall
   always covers that cycle; a k-induction proof of `fill_state != F_PROBE ||
