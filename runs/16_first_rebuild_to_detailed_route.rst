@@ -76,3 +76,25 @@ route is not expected to start over.
 Run 35 was resumed at the detailed route with that change (commit 394b5d6).
 The placement, tree and global route databases were kept, because nothing
 that they depend on had changed.
+
+Next trial: a wider reserve (run 37)
+------------------------------------
+
+Run 37 routed run 35's tree globally with the reserve taken east to
+x = 1,490 um, just short of the tag macros' keep-out, and a second reserve
+of half of Metal2 below the south-east corner of ``ctx_ram1`` (x 880 to
+1,000 um, y 1,440 to 1,505 um). The route had no overflow, with 9.05 m
+against 8.97 m. The Metal2 guide area fell by 30% at the ``ctx_ram1``
+corner and by 23% at the tag channel's mouth, and stayed within 3% in the
+crossing and at the east mouths (a script outside the repository, summing
+guide areas by layer over each area). It has not been routed in detail.
+
+A first try of run 37 had the second area reach 22 um into ``ctx_ram1``.
+The router then reported more Metal2 after the adjustments than the layer
+has, so a region adjustment over a macro gives that macro's blocked
+capacity back::
+
+    Metal2     Vertical       980732       1356503          -38.32%
+
+That try was stopped, and a reserve must stay clear of every macro and its
+keep-out.
