@@ -53,3 +53,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 35,2026-12-21,c3742eb,sign-off function checks,,,,,,,signoff --only lock design size bench coverage mutants --record: all pass; bench 16 of 16; coverage 97.1% lines 96.2% branches; mutants 26 of 30 and 17 of 20 (survivors 6 24 30 100 106 110 as before); 124641 cells synthesized
 36,2026-12-21,22bd922,sign-off bench,,,,,,,signoff --only bench on the commit with the fill_starve runs: 16 of 16
 37,2026-12-21,f072a6f,global route (trial),,,,0,,,run 35's tree with the Metal2 reserve widened to x 1100-1490 um and a second one below ctx_ram1's corner (x 880-1000 and y 1440-1505 um); no overflow; 9.05 m; Metal2 guide area -30% at the ctx_ram1 corner and -23% at the tag channel's mouth; a first try whose second region overlapped ctx_ram1 raised the router's Metal2 capacity above the layer's own (1356503 against 980732) and was stopped
+36,2026-12-21,22bd922,sign-off coverage,,,,,,,signoff --only coverage with the fill_starve runs in the extra bench: passes; 97.1% lines and 96.2% branches
