@@ -98,3 +98,42 @@ capacity back::
 
 That try was stopped, and a reserve must stay clear of every macro and its
 keep-out.
+
+The routed timing
+-----------------
+
+The route saved by the hook (``5_2_route_drt.odb``, before the antenna
+repair) was extracted with the kit's rules and timed with the flow's
+constraints at both corners (a script outside the repository). It is far
+from the tree's figures:
+
+=======================  ==========  ==========
+Slack (ns)               Slow        Fast
+=======================  ==========  ==========
+Setup                    -5.058      +2.389
+Setup TNS                -2,676.9    0
+Hold                     -0.227      -0.479
+=======================  ==========  ==========
+
+1,553 endpoints miss setup. The worst path runs from ``flush_parking`` to
+``u_parking.bank_address[21]`` through a ``nand4_1`` that drives 0.228 pF
+with a 4.0 ns slew, then a ``nor2_1`` on 0.202 pF, so small gates now drive
+long routed nets that the placement estimate had short. The worst hold miss
+is at ``tag_ram0``'s address pins at the fast corner: the SRAM clock pin
+arrives 0.23 ns after the launching register instead of leading it, with
+0.262 ns on the last wire from its leaf buffer.
+
+The repair on the routed block (``flow/rxdma/route_repair.tcl``) was tried
+once on a copy of that database and stopped at the first setup move::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'fanout16936/X' and net 'net16936' at grid (853200, 1270800): found
+    route to 1 pins, expected 4
+
+The global routes are not in memory when the routed database is loaded, so
+the script must route globally again before it repairs. It is not part of
+the flow.
+
+The antenna repair in the route stage's hook placed all 290 diodes. The
+router's first incremental pass after it reported 9,984 violations, from
+515, and the later passes were still running at the time of writing.

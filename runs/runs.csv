@@ -54,3 +54,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 36,2026-12-21,22bd922,sign-off bench,,,,,,,signoff --only bench on the commit with the fill_starve runs: 16 of 16
 37,2026-12-21,f072a6f,global route (trial),,,,0,,,run 35's tree with the Metal2 reserve widened to x 1100-1490 um and a second one below ctx_ram1's corner (x 880-1000 and y 1440-1505 um); no overflow; 9.05 m; Metal2 guide area -30% at the ctx_ram1 corner and -23% at the tag channel's mouth; a first try whose second region overlapped ctx_ram1 raised the router's Metal2 capacity above the layer's own (1356503 against 980732) and was stopped
 36,2026-12-21,22bd922,sign-off coverage,,,,,,,signoff --only coverage with the fill_starve runs in the extra bench: passes; 97.1% lines and 96.2% branches
+35,2026-12-21,394b5d6,detailed route (extracted),-5.058,-2676.9,-0.479,,515,,route saved before the antenna repair; extracted and timed outside the flow: 1553 setup endpoints; worst flush_parking to bank_address[21] through a nand4_1 on 0.228 pF; hold -0.227 slow and -0.479 fast at tag_ram0's address pins (SRAM clock 0.23 ns late)
+35,2026-12-21,394b5d6,route repair (trial),,,,,,,flow/rxdma/route_repair.tcl on a copy of the saved route: RSZ-0074 at the first setup move (no global routes in memory); not in the flow
