@@ -91,10 +91,18 @@ a review or a failing test, named in its commit message. The outline that
   checks on the final database, the hand-off views and the layout-dependent
   sign-off checks wait for that resumed run; their results, where they
   came in before landing, are in the table.
-- Setup after the tree is -0.443 ns (runs 29, 32 and 35), on the
-  translator's activation decision launched from a leaf 0.30 ns late. A
-  repair on the routed, extracted design (`flow/rxdma/route_repair.tcl`) is
-  written but has not run yet.
+- Timing of the routed block. Extracted before the antenna repair (run 35,
+  timed outside the sign-off command), the route misses setup by 5.06 ns
+  at the slow corner on 1,553 endpoints, where small gates now drive long
+  routed nets (a `nand4_1` on 0.228 pF with a 4.0 ns slew on the worst
+  path), and hold by 0.48 ns at the fast corner on `tag_ram0`'s address
+  pins, whose clock pin arrives late on a 0.262 ns wire. After the tree the
+  same design read -0.443 ns. The repair on the routed block
+  (`flow/rxdma/route_repair.tcl`) stopped at its first move (RSZ-0074)
+  because the global routes are not loaded with the routed database, and it
+  is not part of the flow. A routed-block repair, and a look at why these
+  nets grew so long between the global and the detailed route, is the next
+  timing work.
 - `park_bank2/3` clock pins keep 0.38 ns of slew, over the tree script's
   own 0.33 ns aim.
 - Mutation survivors on e05db99 and again on c3742eb: 6, 24, 30 (all) and 100, 106, 110
