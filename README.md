@@ -47,7 +47,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Setup, core_clk 7.518 ns, slow corner | no violation | -0.093 ns, TNS -1.2 ns after placement (run 29; goal for the stage about -0.38 ns); -0.443 ns, TNS -4.2 ns after the tree's repair (runs 29, 32, 35); routed and extracted: not yet | runs 29 and 35 |
 | Tag compare to SGL bank address | one cycle | -0.012 ns after placement | run 29 |
 | Hold, slow and fast corners | no violation | +0.182 ns slow, +0.099 ns fast after the tree (1,683 hold buffers) | runs 29 and 35 |
-| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | met by the flow's tree since c41a0d0 on run 29's placement (run 31, not routed): `core_clk` within 0.281 ns, `wr_ram1` `B_CLK` lead 0.807 ns; not met by run 29's own tree, which is being routed (0.338 ns, 0.651 ns) | `make check-clocks`, runs 29 and 31 |
+| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | met on run 35's tree with placement parasitics: `core_clk` within 0.281 ns and `pcie_clk` within 0.177 ns of the mean, every SRAM lead 0.761 ns or more at the slow corner, 38 of 38 items; not yet measured with routed parasitics, where `tag_ram0`'s clock pin arrives late at the fast corner | `make check-clocks`, run 35 |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
