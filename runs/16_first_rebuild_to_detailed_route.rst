@@ -134,6 +134,16 @@ The global routes are not in memory when the routed database is loaded, so
 the script must route globally again before it repairs. It is not part of
 the flow.
 
-The antenna repair in the route stage's hook placed all 290 diodes. The
-router's first incremental pass after it reported 9,984 violations, from
-515, and the later passes were still running at the time of writing.
+The antenna repair in the route stage's hook placed all 290 diodes and
+left 12 nets (15 pins) with antenna violations, from 132. The router's
+second run, incremental, went 9,984, 2,536, 2,143, 1,085, 934, 817 and 812
+violations in 41 minutes, so the stage ended with more than the first
+run's 515 (355 Metal2 and 105 Metal3 shorts among them)::
+
+    [INFO DRT-0199]   Number of violations = 812.
+    [INFO ANT-0002] Found 12 net violations.
+    [INFO ANT-0001] Found 15 pin violations.
+
+The second run kept the first run's iteration limit, and its last passes
+gained little, so a longer limit there would not by itself clear the
+three crowded areas.

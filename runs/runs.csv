@@ -56,3 +56,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 36,2026-12-21,22bd922,sign-off coverage,,,,,,,signoff --only coverage with the fill_starve runs in the extra bench: passes; 97.1% lines and 96.2% branches
 35,2026-12-21,394b5d6,detailed route (extracted),-5.058,-2676.9,-0.479,,515,,route saved before the antenna repair; extracted and timed outside the flow: 1553 setup endpoints; worst flush_parking to bank_address[21] through a nand4_1 on 0.228 pF; hold -0.227 slow and -0.479 fast at tag_ram0's address pins (SRAM clock 0.23 ns late)
 35,2026-12-21,394b5d6,route repair (trial),,,,,,,flow/rxdma/route_repair.tcl on a copy of the saved route: RSZ-0074 at the first setup move (no global routes in memory); not in the flow
+35,2026-12-21,394b5d6,detailed route,,,,,812,,resumed at the route with the antenna repair in the stage's hook: the first route repeated exactly (515); 290 diodes placed; antenna violations 132 to 12 nets; the incremental re-route ended at 812 violations after 41 minutes; stage 2 h 39 min

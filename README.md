@@ -54,7 +54,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.3 um (limit 60); every chain shifts on run 29's placed netlist; not yet on a final netlist | `make check-floorplan`, `make check-scan`, run 29 |
 | Static IR drop | within 3% per rail | - (feed points at the chip's TopMetal2 crossings are generated; the check needs a routed database) | not run |
 | Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); per channel, zero in all seven channels and their mouths on run 29 | global route of run 35; `make check-channels`, run 29 |
-| Macro pins reached without DRC | every pin | 515 router violations after seven passes, 450 of them at two SRAM corners and channel mouths beside the spine | run 35 (router's report) |
+| Macro pins reached without DRC | every pin | 812 router violations at the end of the route stage (515 after the first seven passes, most at two SRAM corners and channel mouths beside the spine, then 812 after the antenna repair's re-route); 12 nets with antenna violations | run 35 (router's report) |
 | DRC, LVS, antennas | clean | - | not run |
 | Revision B0 ECO | at most 150 cells | - | not started |
 
