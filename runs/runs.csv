@@ -57,3 +57,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 35,2026-12-21,394b5d6,detailed route (extracted),-5.058,-2676.9,-0.479,,515,,route saved before the antenna repair; extracted and timed outside the flow: 1553 setup endpoints; worst flush_parking to bank_address[21] through a nand4_1 on 0.228 pF; hold -0.227 slow and -0.479 fast at tag_ram0's address pins (SRAM clock 0.23 ns late)
 35,2026-12-21,394b5d6,route repair (trial),,,,,,,flow/rxdma/route_repair.tcl on a copy of the saved route: RSZ-0074 at the first setup move (no global routes in memory); not in the flow
 35,2026-12-21,394b5d6,detailed route,,,,,812,,resumed at the route with the antenna repair in the stage's hook: the first route repeated exactly (515); 290 diodes placed; antenna violations 132 to 12 nets; the incremental re-route ended at 812 violations after 41 minutes; stage 2 h 39 min
+35,2026-12-21,3ca4bd3,sign-off structure and crossings,,,,,,,first run on a final database: structure failed on pcie_rd_addr[5:0] (tied to zero by the line alignment) and crossings on 3049 unlisted crossings; with the allow entry and seven crossing entries both pass (9 of 9 crossing items)

@@ -77,3 +77,59 @@ input_ns = [0.0, 3.6]
 output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# SGL line reads are 64-byte aligned, so the low six address bits are tied
+# to zero (interface, PCIe read requests).
+[[allow]]
+what = "constant_output"
+names = ["pcie_rd_addr[0]", "pcie_rd_addr[1]", "pcie_rd_addr[2]", "pcie_rd_addr[3]",
+         "pcie_rd_addr[4]", "pcie_rd_addr[5]"]
+reason = "pcie_rd_addr carries the host address of a 64-byte SGL line, whose bits 5:0 are zero"
+
+# Clock-domain crossings (specification, clocks and crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossings.u_completions.read_gray", "u_crossings.u_completions.write_gray",
+        "u_crossings.u_completions.read_binary[4]", "u_crossings.u_completions.write_binary[4]",
+        "u_crossings.u_descriptors.read_gray", "u_crossings.u_descriptors.write_gray",
+        "u_crossings.u_descriptors.read_binary[3]", "u_crossings.u_descriptors.write_binary[3]",
+        "u_crossings.u_releases.read_gray", "u_crossings.u_releases.write_gray",
+        "u_crossings.u_releases.read_binary[4]", "u_crossings.u_releases.write_binary[4]",
+        "u_crossings.u_requests.read_gray", "u_crossings.u_requests.write_gray",
+        "u_crossings.u_requests.read_binary[2]", "u_crossings.u_requests.write_binary[2]"]
+reason = "Gray read and write pointers of the four crossing FIFOs; the top bit of each Gray pointer equals the binary pointer's, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossings.u_core_control.request", "u_crossings.u_core_control.acknowledge",
+        "u_crossings.u_core_control.down", "u_crossings.u_pcie_control.request",
+        "u_crossings.u_pcie_control.acknowledge", "u_crossings.u_pcie_control.down"]
+reason = "request, acknowledge and down levels of the handshake that takes the crossings down and up around a reset of either domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pcie.busy", "u_pcie.u_reader.retired", "u_registers.cpl_timeout"]
+reason = "PCIe busy level and one level per retired read tag into the core; completion timeout bits into the PCIe side, taken after two equal samples"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_resets.u_core_sync.stage1", "u_resets.u_core_sync.stage2"]
+reason = "core reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pcie_rst_n"]
+to = ["u_resets.u_pcie_sync.stage1", "u_resets.u_pcie_sync.stage2"]
+reason = "PCIe reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_resets.u_core_sync.stage2", "u_resets.u_pcie_sync.stage2"]
+reason = "each domain sees the other's reset through a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossings.u_descriptors.g_entry[*].word", "u_crossings.u_requests.g_entry[*].word",
+        "u_crossings.u_completions.g_entry[*].word", "u_crossings.u_releases.g_entry[*].word"]
+reason = "FIFO entry words, held from their write until the read side's synchronized copy of the write pointer shows them"
