@@ -8,10 +8,14 @@ with 14 kit SRAMs, a 133 MHz core clock and a 125 MHz PCIe clock. Revision A0 is
 the base design; revision B0, a functional ECO on the routed A0 layout, is not
 made yet.
 
-![Placement](runs/placement.png)
+![Layout](runs/layout.png)
 
-Placement of run 29 (commit 36b8c26): SRAMs grey, `core_clk` flops blue,
-`pcie_clk` flops orange.
+Routed layout of run 35 (commit 394b5d6), from its GDS: Metal1 to Metal5
+and the TopMetal1 stripes. The 14 SRAMs are the four stacks crossed only by
+Metal5 (yellow bands); the spine and the through-bus corridor run north to
+south between them. The global-route congestion of the same run is in
+`runs/congestion_run35.png` and the placement of run 29 in
+`runs/placement.png`.
 
 **Status.** Not signed off. The specification, interface, design review
 (both rounds), protocol models, full RTL, testbench and reference model are
