@@ -12,7 +12,7 @@ made yet.
 
 Routed layout of run 35 (commit 394b5d6), from its GDS: Metal1 to Metal5
 and the TopMetal1 stripes. The 14 SRAMs are the four stacks crossed only by
-Metal5 (yellow bands); the spine and the through-bus corridor run north to
+Metal5; the spine and the through-bus corridor run north to
 south between them. The global-route congestion of the same run is in
 `runs/congestion_run35.png` and the placement of run 29 in
 `runs/placement.png`.
