@@ -48,14 +48,14 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.14% | `make check-floorplan`, run 29 |
 | Outline | about 1.4:1, long side east-west | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um | same |
-| Setup, core_clk 7.518 ns, slow corner | no violation | -0.093 ns, TNS -1.2 ns after placement (run 29; goal for the stage about -0.38 ns); -0.443 ns, TNS -4.2 ns after the tree's repair (runs 29, 32, 35); routed and extracted: not yet | runs 29 and 35 |
+| Setup, core_clk 7.518 ns, slow corner | no violation | -0.093 ns, TNS -1.2 ns after placement (run 29); -0.443 ns, TNS -4.2 ns after the tree's repair (runs 29, 32, 35); routed and extracted, with no repair after the route: -6.094 ns, 2,468 of 26,056 endpoints (func), -0.309 ns at the typical corner | sign-off slack check, run 35 |
 | Tag compare to SGL bank address | one cycle | -0.012 ns after placement | run 29 |
-| Hold, slow and fast corners | no violation | +0.182 ns slow, +0.099 ns fast after the tree (1,683 hold buffers) | runs 29 and 35 |
+| Hold, slow and fast corners | no violation | +0.182 ns slow, +0.099 ns fast after the tree (1,683 hold buffers); routed: -0.234 ns slow and -0.396 ns fast, both at `tag_ram0`'s pins; recovery in shift -1.158 ns from `core_rst_n` | sign-off slack check, run 35 |
 | Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | met on run 35's tree with placement parasitics: `core_clk` within 0.281 ns and `pcie_clk` within 0.177 ns of the mean, every SRAM lead 0.761 ns or more at the slow corner, 38 of 38 items; not yet measured with routed parasitics, where `tag_ram0`'s clock pin arrives late at the fast corner | `make check-clocks`, run 35 |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
-| Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.3 um (limit 60); every chain shifts on run 29's placed netlist; not yet on a final netlist | `make check-floorplan`, `make check-scan`, run 29 |
+| Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.3 um (limit 60); every chain shifts on run 35's final netlist | `make check-floorplan`, `make check-scan`, run 35 |
 | Static IR drop | within 3% per rail | - (feed points at the chip's TopMetal2 crossings are generated; the check needs a routed database) | not run |
 | Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); per channel, zero in all seven channels and their mouths on run 29 | global route of run 35; `make check-channels`, run 29 |
 | Macro pins reached without DRC | every pin | 812 router violations at the end of the route stage (515 after the first seven passes, most at two SRAM corners and channel mouths beside the spine, then 812 after the antenna repair's re-route); 12 nets with antenna violations | run 35 (router's report) |
@@ -90,11 +90,18 @@ a review or a failing test, named in its commit message. The outline that
 - Run 35 lost its routed database once: the flow's antenna loop after the
   route could place none of its 290 diodes among the filler, and the stage
   failed before it wrote the route (record 16). The repair now runs in the
-  route stage's own hook with the filler taken out around it, and run 35
-  was resumed at the detailed route with that change. GDS, the project's
-  checks on the final database, the hand-off views and the layout-dependent
-  sign-off checks wait for that resumed run; their results, where they
-  came in before landing, are in the table.
+  route stage's own hook with the filler taken out around it. Run 35 was
+  resumed at the detailed route with that change and finished: filled GDS,
+  `make check-floorplan`, `check-clocks`, `check-channels`, `check-xprop`
+  and `check-scan` (every chain shifts on the final netlist) pass, and
+  `make handoff` wrote every view. The sign-off groups that depend on the
+  layout then ran on it; their misses are in `signoff/pending` and the
+  table above.
+- The four-state reset check passes, but in it the translator's assertion
+  that the carry-select host sum equals the entry sum
+  (`rtl/rxdma_translator.sv`, line 559) reports 1,197 errors, because it
+  compares data registers without reset while they are still unknown. The
+  assertion holds in every two-state bench run. It has not been changed.
 - Timing of the routed block. Extracted before the antenna repair (run 35,
   timed outside the sign-off command), the route misses setup by 5.06 ns
   at the slow corner on 1,553 endpoints, where small gates now drive long
