@@ -147,3 +147,44 @@ run's 515 (355 Metal2 and 105 Metal3 shorts among them)::
 The second run kept the first run's iteration limit, and its last passes
 gained little, so a longer limit there would not by itself clear the
 three crowded areas.
+
+The finished block
+------------------
+
+With the route stage complete, ``make finish`` wrote the filled GDS at
+18:36, and ``make check-floorplan``, ``check-clocks`` (on the tree),
+``check-channels``, ``check-xprop`` and ``check-scan`` (all eight chains
+shift on the final netlist, 432 s) passed. ``make handoff`` wrote every
+view, and ``make congestion-image layout-image`` the two pictures in
+``runs/``.
+
+The sign-off groups that need the layout (``signoff run --only
+timing,layout,decks,logic``) then ran on it from the repository. Their
+results as far as they had come at the time of writing:
+
+===========  =========  ==============================================
+Check        Result     Figure
+===========  =========  ==============================================
+size         pass       58,043 cells
+placement    pass
+equiv        pass       functional mode only (scan held off)
+grid         pass
+parasitics   pass
+corners      pass       max and min RC from the nominal rules x 1.12
+                        and x 0.88
+structure    fail       pcie_rd_addr[5:0] constant (by design); passes
+                        with the allow entry added after this run
+crossings    fail       3,049 unlisted; passes with the seven crossing
+                        entries added after this run (9 of 9 items)
+antenna      fail       12 nets, worst ratio 337.5 against 200
+electrical   fail       530 pins over the slew limit and 280 over the
+                        capacitance limit at the slow corner
+slack        open       setup -6.094 ns (2,468 endpoints), hold -0.396
+                        ns fast at tag_ram0, recovery in shift -1.158 ns
+lvs          fail       23 shorts
+===========  =========  ==============================================
+
+The slew, capacitance and setup misses come from nets that the detailed
+route made much longer than the placement's estimate, with nothing
+repaired after the route. A routed-block repair (design and timing, with
+the global routes rebuilt first) is the next stage to add to the flow.
