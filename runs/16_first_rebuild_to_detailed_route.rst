@@ -184,7 +184,9 @@ slack        open       setup -6.094 ns (2,468 endpoints), hold -0.396
 lvs          fail       23 shorts
 ===========  =========  ==============================================
 
-The slew, capacitance and setup misses come from nets that the detailed
-route made much longer than the placement's estimate, with nothing
-repaired after the route. A routed-block repair (design and timing, with
+The worst setup path has small gates on nets of 0.2 pF, far more than
+the placement's estimate gave the same path, and nothing is repaired after
+the route, so long routed nets are the likely cause of the slew,
+capacitance and setup misses. The nets have not been compared one by one
+with their global routes yet. A routed-block repair (design and timing, with
 the global routes rebuilt first) is the next stage to add to the flow.
