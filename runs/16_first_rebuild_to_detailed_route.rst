@@ -182,6 +182,18 @@ electrical   fail       530 pins over the slew limit and 280 over the
 slack        open       setup -6.094 ns (2,468 endpoints), hold -0.396
                         ns fast at tag_ram0, recovery in shift -1.158 ns
 lvs          fail       23 shorts
+routing      fail       275 rule violations, 116 shorts
+clocks       fail       clock slew 219 ps at the typical corner on 30
+                        gated SGL line-buffer pins (limit 150)
+constrained  pass
+exceptions   pass
+sdc          pass
+macros       pass
+power        pass
+ir           pass       static drop within 3% on both rails
+rtl          pass       functional mode only (scan held off)
+drc          running    the kit's deck was still running at the time of
+                        writing
 ===========  =========  ==============================================
 
 The worst setup path has small gates on nets of 0.2 pF, far more than
