@@ -106,10 +106,14 @@ export RXDMA_CTS_REPAIR = setup hold
 # again before the route, together with the antenna diodes at the SRAM
 # boundary.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antennas.tcl
-# Timing is repaired once, after the tree at both corners. The estimate at
-# global route reads setup about 0.6 ns worse than extraction does, so a
-# second repair there would chase a pessimistic figure at great cost.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again after the global route, on its own parasitics.
+# Nets with pins in a macro channel must leave by a channel end, so the
+# global route lays 1,274 nets of run 35 more than 300 um beyond their
+# bounding box (a 432 um net at ctx_ram1's corner ran 2.9 mm), and the
+# detailed route followed those guides. The placement estimate cannot see
+# these detours, so run 35 read -0.443 ns after the tree and -5.058 ns once
+# extracted, with small gates driving 0.2 pF.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed route and finishing
 # Filler without decap cells, placed before detailed routing
