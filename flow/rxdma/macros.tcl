@@ -19,6 +19,11 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set west_strip 120.0
 set east_strip 300.0
 set channel 100.0
+# Stacked pairs meet back to back. Each SRAM's NWell runs to its outline, so
+# abutted SRAMs broke the kit's NWell spacing (NW.b1, 1.8 um between NWells
+# of different nets) and Metal2 spacing (M2.b, 0.05 um between the two
+# SRAMs' edge shapes) along every shared edge, 774 and 3,869 times in run 35.
+set back_gap 2.0
 set keep_out [lindex $::env(MACRO_PLACE_HALO) 0]
 set wing_width [expr {784.48 + 2 * $keep_out}]
 set west_center [expr {$core_left + $west_strip + $wing_width / 2}]
@@ -69,13 +74,13 @@ proc pair_height {upper lower channel} {
 set west_top [place_pair ctx_ram0 ctx_ram1 $west_center $core_top $channel]
 set west_bottom [expr {$core_bottom + [pair_height park_bank2 park_bank3 $channel]}]
 place_pair park_bank2 park_bank3 $west_center $west_bottom $channel
-set west_bottom [expr {$west_bottom + [pair_height park_bank0 park_bank1 $channel]}]
+set west_bottom [expr {$west_bottom + $back_gap + [pair_height park_bank0 park_bank1 $channel]}]
 place_pair park_bank0 park_bank1 $west_center $west_bottom $channel
 
 # East wing
 set east_top [place_pair sgl_bank0 sgl_bank1 $east_center $core_top $channel]
-set east_top [place_pair tag_ram0 tag_ram1 $east_center $east_top $channel]
-set east_top [place_pair sgl_bank2 sgl_bank3 $east_center $east_top $channel]
+set east_top [place_pair tag_ram0 tag_ram1 $east_center [expr {$east_top - $back_gap}] $channel]
+set east_top [place_pair sgl_bank2 sgl_bank3 $east_center [expr {$east_top - $back_gap}] $channel]
 set east_bottom [expr {$core_bottom + [pair_height wr_ram0 wr_ram1 $channel]}]
 place_pair wr_ram0 wr_ram1 $east_center $east_bottom $channel
 
