@@ -95,8 +95,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pcie_clk]
 set_false_path -hold -from [get_clocks pcie_clk] -to [get_clocks core_clk]
 
 # Asynchronous resets
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$pcie_outside 0 [get_ports pcie_rst_n]
+# The bound below counts from the pin, so the resets arrive at the clock's
+# edge and not at the registers' mean arrival. Taken at the mean arrival, the
+# 2.7 ns of tree latency was added to every pin-to-register path of run 35,
+# which then read -1.158 ns against 7.5 ns.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock pcie_clk 0 [get_ports pcie_rst_n]
 # Scan mode takes the resets straight to every register, and the tester holds
 # them released while it shifts, so the path from the pin is bounded.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n pcie_rst_n}]
