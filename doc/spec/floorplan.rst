@@ -120,11 +120,14 @@ SRAM placement
 
 Each pair has its upper SRAM in R0 and its lower one mirrored (MX), so both
 face the shared channel with their pin edges. Pairs in one wing stand back to
-back, 2 um apart. Each SRAM's NWell runs to its outline, so two SRAMs that
+back, 7.2 um apart. Each SRAM's NWell runs to its outline, so two SRAMs that
 touch break the kit's NWell spacing (1.8 um between NWells of different nets)
 and their Metal2 edge shapes come 0.05 um apart. Run 35 had them touching,
 and the kit's DRC found 774 NWell and 3,869 Metal2 spacing errors along the
-three shared edges. Each SRAM is centered in its wing, which is 784.5 um of SRAM plus a
+three shared edges. The gap is one global-route tile, so that the SRAM edges
+keep their places on the router's grid. A gap of 2 um (run 38) left one
+Metal5 tile at the tag channel's east mouth one track over, and the global
+route failed. Each SRAM is centered in its wing, which is 784.5 um of SRAM plus a
 10 um keep-out on each side.
 
 .. list-table::

@@ -23,7 +23,11 @@ set channel 100.0
 # abutted SRAMs broke the kit's NWell spacing (NW.b1, 1.8 um between NWells
 # of different nets) and Metal2 spacing (M2.b, 0.05 um between the two
 # SRAMs' edge shapes) along every shared edge, 774 and 3,869 times in run 35.
-set back_gap 2.0
+# The gap is one global-route tile (7.2 um), so that every SRAM edge keeps
+# its place on the router's grid. With 2 um, one Metal5 tile at the tag
+# channel's east mouth stayed one track over for 15 of the router's 30
+# extra iterations and the global route failed (run 38).
+set back_gap 7.2
 set keep_out [lindex $::env(MACRO_PLACE_HALO) 0]
 set wing_width [expr {784.48 + 2 * $keep_out}]
 set west_center [expr {$core_left + $west_strip + $wing_width / 2}]
