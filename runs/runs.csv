@@ -58,3 +58,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 35,2026-12-21,394b5d6,route repair (trial),,,,,,,flow/rxdma/route_repair.tcl on a copy of the saved route: RSZ-0074 at the first setup move (no global routes in memory); not in the flow
 35,2026-12-21,394b5d6,detailed route,,,,,812,,resumed at the route with the antenna repair in the stage's hook: the first route repeated exactly (515); 290 diodes placed; antenna violations 132 to 12 nets; the incremental re-route ended at 812 violations after 41 minutes; stage 2 h 39 min
 35,2026-12-21,3ca4bd3,sign-off structure and crossings,,,,,,,first run on a final database: structure failed on pcie_rd_addr[5:0] (tied to zero by the line alignment) and crossings on 3049 unlisted crossings; with the allow entry and seven crossing entries both pass (9 of 9 crossing items)
+35,2026-12-21,6102f89,route analysis,,,,,,,routed wire of run 35 against each net's bounding box and its global-route guides (own script outside the repository): 7.13 m routed against 5.55 m of bounding boxes; 1274 nets more than 300 um over their box (a 432 um net at ctx_ram1's corner routed 2.9 mm); no net more than 1.5 times its guides plus 300 um; so the detours come from the global route around the channel ends and the placement estimate cannot see them; timing repair after the global route turned on
+35,2026-12-21,6c26413,kit DRC (partial),,,,,,,signoff drc on run 35's GDS stopped by the session's end: NW.b1 774 and M2.b 3898 (3869 of them on the three lines where stacked SRAM pairs touch at y 348.9 1289.7 and 1518.4 um); M3.b to M5.b 19 and V4.b 1 near ctx_ram1's corner; front-end and five of six extra decks clean; the sixth unfinished; SRAMs set apart
+38,2026-12-21,6c26413,global route,,,,1,,,make signoff on a clean checkout with 2 um between stacked SRAMs the wider Metal2 reserve and timing repair after the global route: the first global route kept one Metal5 tile at the tag channel's east mouth (x 2290 y 1375 um) one track over from iteration 15 to 30 and the stage failed (GRT-0116); stopped
+35,2026-12-21,4663477,shift reset timing,,,,,,,own timing of run 35's final database with the flow's extraction at the slow corner: core_rst_n to the registers in shift -0.70 ns against 7.5 ns with the input delay at the registers' mean arrival (2.64 ns of tree latency added at the pin) and +1.94 ns with it at the clock edge; the shift constraints changed
