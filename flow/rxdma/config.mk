@@ -106,6 +106,12 @@ export RXDMA_CTS_REPAIR = setup hold
 # again before the route, together with the antenna diodes at the SRAM
 # boundary.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antennas.tcl
+# The route goes on when a few tiles stay over. Runs 38 and 39 ended with one
+# and two tiles one track over in the tag channel, where the placement now
+# puts 67% of the area in cells, and the stage stopped. What is left over is
+# measured per channel by make check-channels, which fails on any overflow,
+# and stays a listed miss.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Timing is repaired again after the global route, on its own parasitics.
 # Nets with pins in a macro channel must leave by a channel end, so the
 # global route lays 1,274 nets of run 35 more than 300 um beyond their
