@@ -62,3 +62,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 35,2026-12-21,6c26413,kit DRC (partial),,,,,,,signoff drc on run 35's GDS stopped by the session's end: NW.b1 774 and M2.b 3898 (3869 of them on the three lines where stacked SRAM pairs touch at y 348.9 1289.7 and 1518.4 um); M3.b to M5.b 19 and V4.b 1 near ctx_ram1's corner; front-end and five of six extra decks clean; the sixth unfinished; SRAMs set apart
 38,2026-12-21,6c26413,global route,,,,1,,,make signoff on a clean checkout with 2 um between stacked SRAMs the wider Metal2 reserve and timing repair after the global route: the first global route kept one Metal5 tile at the tag channel's east mouth (x 2290 y 1375 um) one track over from iteration 15 to 30 and the stage failed (GRT-0116); stopped
 35,2026-12-21,4663477,shift reset timing,,,,,,,own timing of run 35's final database with the flow's extraction at the slow corner: core_rst_n to the registers in shift -0.70 ns against 7.5 ns with the input delay at the registers' mean arrival (2.64 ns of tree latency added at the pin) and +1.94 ns with it at the clock edge; the shift constraints changed
+39,2026-12-21,0a74699,global route,,,,2,,,make signoff on a clean checkout with 7.2 um between stacked SRAMs: tree -0.265 ns setup and 1976 hold buffers (1683 in run 35); the tag channel now holds cells over 67% of its area (62% in run 35); the first global route kept 2 to 10 tiles one track over in the tag channel through 30 iterations and five rounds that dropped a clock net's non-default rule, and the stage failed (GRT-0116); resumed at the global route with 57bb6ce
