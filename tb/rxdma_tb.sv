@@ -2315,6 +2315,65 @@ module rxdma_tb;
     wait_idle();
     context_check(60);
     context_check(20);
+    stale_completions_in_sweep();
+  endtask
+
+  // Four reads are outstanding at a core reset, and their completions come back while the sweep
+  // runs, early or late in it. Their beats are discarded on the PCIe side, so nothing is left in
+  // flight and the first access after the reset, a STATUS read, finds the block idle.
+  task automatic stale_completions_in_sweep();
+    int lengths[$];
+    int release_after[3] = '{40, 100, 180};
+    longint unsigned held[$];
+    frame_item status_read;
+    bit [31:0] status;
+
+    foreach (release_after[round]) begin
+      lengths = '{512, 512, 512, 512};
+      held.delete();
+      for (int i = 0; i < 4; i++) begin
+        make_exchange(30 + i, lengths, 1);
+        send(context_for(30 + i));
+      end
+      wait_idle();
+      for (int i = 0; i < 4; i++) begin
+        held.push_back(entry_line(30 + i, 0));
+        line_hold[held[i]] = 1;
+        send(next_data(30 + i, 64));
+      end
+      foreach (held[i]) wait_line_read(held[i], 3000, "read outstanding at the core reset");
+      wait_core(20);
+      if ($countones({tag_busy[0], tag_busy[1], tag_busy[2], tag_busy[3], tag_busy[4], tag_busy[5], tag_busy[6],
+                      tag_busy[7]}) < 4) begin
+        fail("bench setup: fewer than four line reads outstanding before the core reset");
+      end
+
+      // The sweep lasts 256 core cycles from the release
+      core_reset_pulse(12);
+      fork
+        begin
+          wait_core(release_after[round]);
+          foreach (held[i]) line_hold[held[i]] = 0;
+        end
+      join_none
+      status_read = register_read_item(16'h010);
+      send(status_read);
+      expect_first_access($sformatf("after the core reset with completions let go %0d cycles into the sweep",
+                                    release_after[round]));
+      reads_epoch = 0;
+      writes_epoch = 0;
+      fetch_failures_epoch = 0;
+      model.forget_optional();
+
+      // Nothing parked, outstanding, retired or sweeping, and IDLE set
+      wait_response(status_read);
+      status = (status_read.rsp != null && status_read.rsp.got.size() > 1) ? status_read.rsp.got[1] : 32'hdead_beef;
+      note($sformatf("STATUS 0x%08x in the first access after the core reset", status));
+      if ((status & 32'h0000_ff73) != 32'h0000_0001) begin
+        fail($sformatf("first access after a core reset whose stale completions came %0d cycles into the sweep: STATUS 0x%08x, expected 0x00000001 under mask 0x0000ff73",
+                       release_after[round], status));
+      end
+    end
   endtask
 
   // Rewrites the SGLs of exchanges first to last at their own addresses with new buffers and
