@@ -1,6 +1,7 @@
 # Revision B0: the RTL change applied to a copy of the frozen RTL
 
 B0_BUILD ?= build/b0
+B0_HOME = $(abspath $(B0_BUILD))
 
 .PHONY: b0-rtl
 
@@ -45,3 +46,39 @@ b0-arbiter-bench-fault:
 .PHONY: arbiter-bench-a0
 arbiter-bench-a0:
 	$(call arbiter_bench,rtl,$(B0_BUILD)/arbiter_bench_a0)
+
+# Synthesis of the B0 RTL with A0's settings, on two threads. Its netlist is
+# what the ECO is proved against.
+B0_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/rxdma/config.mk NUM_CORES=2 TMPDIR=/tmp
+
+.PHONY: b0-synth
+
+b0-synth: b0-rtl
+	$(B0_ORFS) WORK_HOME=$(B0_HOME)/synth VERILOG_FILES="$$(echo $(B0_HOME)/rtl/*.sv)" synth
+
+# Functional patch and the ECO on the routed A0 database. The patch copies
+# the B0 netlist's new logic into the A0 netlist, down to the nets that A0
+# already has, and eco.tcl applies it, places and routes it, and writes the
+# B0 results with their GDS.
+B0_START ?= $(RXDMA_RESULTS)/6_final.odb
+B0_START_SDC ?= $(B0_START:.odb=.sdc)
+B0_START_NETLIST ?= $(B0_START:.odb=.v)
+B0_SYNTH_NETLIST = $(B0_HOME)/synth/results/ihp-sg13g2/rxdma/base/1_2_yosys.v
+B0_RESULTS = $(B0_HOME)/results/ihp-sg13g2/rxdma/base
+B0_LOGS = $(B0_HOME)/logs/ihp-sg13g2/rxdma/base
+
+.PHONY: b0-patch b0-eco
+
+b0-patch: b0-synth
+	python3 eco/b0/patch.py --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --a0 $(B0_START_NETLIST) --b0 $(B0_SYNTH_NETLIST) --changed 'u_arbiter\.wait_count' \
+	  --out $(B0_HOME)/patch.tcl
+
+b0-eco: b0-patch
+	$(B0_ORFS) WORK_HOME=$(B0_HOME) run RUN_SCRIPT=$(RXDMA_ROOT)/eco/b0/eco.tcl RUN_LOG_NAME_STEM=b0_eco \
+	  B0_START=$(abspath $(B0_START)) B0_START_SDC=$(abspath $(B0_START_SDC)) B0_PATCH=$(B0_HOME)/patch.tcl >/dev/null
+	grep "^ECO B0: " $(B0_LOGS)/b0_eco.log
+	$(B0_ORFS) WORK_HOME=$(B0_HOME) do-gds >/dev/null
+	test -s $(B0_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(B0_RESULTS)/6_final.odb SCAN_OUT=$(B0_HOME)/scan

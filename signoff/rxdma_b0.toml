@@ -1,0 +1,156 @@
+# Receive DMA block, revision B0: the wait counter of the SGL bank arbiter, as
+# an ECO on the routed A0 layout
+include = ["signoff/rxdma_b0.limits.toml", "signoff/rxdma.sources.toml"]
+design = "eco/b0/design.json"
+
+# Build folders of the A0 layout and of the ECO
+[vars]
+a0 = "build/rxdma/results/ihp-sg13g2/rxdma/base"
+b0 = "build/b0"
+
+[files]
+synth = "$b0/synth/results/ihp-sg13g2/rxdma/base/1_2_yosys.v"
+odb = "$b0/results/ihp-sg13g2/rxdma/base/6_final.odb"
+gds = "$b0/results/ihp-sg13g2/rxdma/base/6_final.gds"
+
+# Macros, clock tree, power grid and pins stay as A0 has them. TopMetal1 and
+# its vias carry only the grid.
+[frozen]
+start = "$a0/6_final.odb"
+keep = ["clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["u_core.u_sgl_cache.u_arbiter.wait_count*"]
+reason = "the five flops of the B0 wait counter are new sinks of the arbiter's clock leaf, which the A0 tree built with room for them"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxdma_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxdma_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Reset release with scan_mode set; the main bench holds scan_mode low
+[[extra_bench]]
+top = "rxdma_scan_reset_tb"
+files = ["tb/rxdma_scan_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# PCIe resets alone at random points of interleaved traffic, each followed by a
+# beat in the first cycle that fc_rx_ready is high again, and line fills
+# during long bursts of hits on one bank pair
+[[extra_bench]]
+top = "rxdma_tb"
+files = ["model/rxdma_model.sv", "tb/rxdma_handshake_check.sv", "tb/rxdma_tb.sv"]
+plusargs = ["+test=pcie_stress +seed=1", "+test=pcie_stress +seed=2", "+test=pcie_stress +seed=3",
+            "+test=pcie_stress +seed=4", "+test=pcie_stress +seed=7", "+test=pcie_stress +seed=15",
+            "+test=fill_starve +seed=1", "+test=fill_starve +seed=2", "+test=fill_starve +seed=3"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# Ports that the specification gives no budget: the scan ports sit on the west
+# edge beside the frame stream and take its budget in both modes.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Clock and reset pins are driven like the other inputs.
+[[timing.port]]
+name = "core_*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "pcie_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "pcie_rst_n"
+driver = "sg13g2_buf_2"
+
+# In scan shift the functional ports carry no traffic; their budgets are held
+# to the tightest functional one.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# SGL line reads are 64-byte aligned, so the low six address bits are tied
+# to zero (interface, PCIe read requests).
+[[allow]]
+what = "constant_output"
+names = ["pcie_rd_addr[0]", "pcie_rd_addr[1]", "pcie_rd_addr[2]", "pcie_rd_addr[3]",
+         "pcie_rd_addr[4]", "pcie_rd_addr[5]"]
+reason = "pcie_rd_addr carries the host address of a 64-byte SGL line, whose bits 5:0 are zero"
+
+# Clock-domain crossings (specification, clocks and crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossings.u_completions.read_gray", "u_crossings.u_completions.write_gray",
+        "u_crossings.u_completions.read_binary[4]", "u_crossings.u_completions.write_binary[4]",
+        "u_crossings.u_descriptors.read_gray", "u_crossings.u_descriptors.write_gray",
+        "u_crossings.u_descriptors.read_binary[3]", "u_crossings.u_descriptors.write_binary[3]",
+        "u_crossings.u_releases.read_gray", "u_crossings.u_releases.write_gray",
+        "u_crossings.u_releases.read_binary[4]", "u_crossings.u_releases.write_binary[4]",
+        "u_crossings.u_requests.read_gray", "u_crossings.u_requests.write_gray",
+        "u_crossings.u_requests.read_binary[2]", "u_crossings.u_requests.write_binary[2]"]
+reason = "Gray read and write pointers of the four crossing FIFOs; the top bit of each Gray pointer equals the binary pointer's, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossings.u_core_control.request", "u_crossings.u_core_control.acknowledge",
+        "u_crossings.u_core_control.down", "u_crossings.u_pcie_control.request",
+        "u_crossings.u_pcie_control.acknowledge", "u_crossings.u_pcie_control.down"]
+reason = "request, acknowledge and down levels of the handshake that takes the crossings down and up around a reset of either domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pcie.busy", "u_pcie.u_reader.retired", "u_registers.cpl_timeout"]
+reason = "PCIe busy level and one level per retired read tag into the core; completion timeout bits into the PCIe side, taken after two equal samples"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_resets.u_core_sync.stage1", "u_resets.u_core_sync.stage2"]
+reason = "core reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pcie_rst_n"]
+to = ["u_resets.u_pcie_sync.stage1", "u_resets.u_pcie_sync.stage2"]
+reason = "PCIe reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_resets.u_core_sync.stage2", "u_resets.u_pcie_sync.stage2"]
+reason = "each domain sees the other's reset through a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossings.u_descriptors.g_entry[*].word", "u_crossings.u_requests.g_entry[*].word",
+        "u_crossings.u_completions.g_entry[*].word", "u_crossings.u_releases.g_entry[*].word"]
+reason = "FIFO entry words, held from their write until the read side's synchronized copy of the write pointer shows them"
+
+# The specification's limit of 150 cells added or moved by the ECO
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 150
