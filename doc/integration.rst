@@ -232,5 +232,21 @@ arbiter fails that bench. ``tb/rxdma_sgl_bank_check.sv`` holds the bank
 rules (a beat refused at most two cycles in a row, no lost entry read, no
 write beside a read of the same pair) for binding into the top-level bench.
 The sign-off command does not accept the bind in the main bench, so it is
-not yet part of any configuration. The script that makes B0 on the routed
-A0 database has not been written.
+not yet part of any configuration.
+
+B0 is made on the routed A0 database by ``make b0-eco``. ``make b0-synth``
+synthesizes the patched RTL with A0's settings, and ``eco/b0/patch.py``
+takes from that netlist the gates that feed the new registers, stopping at
+nets whose function A0 already has, and the A0 loads that must take the new
+stall. ``eco/b0/eco.tcl`` adds them to the database next to the arbiter,
+hangs the five flip-flops on the arbiter's own clock leaf (one sink in A0,
+six in B0) and inserts them in scan chain 3 after the arbiter's flip-flop,
+legalizes only the new cells, routes the changed nets, and writes the B0
+database, netlist and GDS into ``build/b0``. Its sign-off configuration
+``signoff/rxdma_b0.toml`` holds the clock tree, placement, ports, pins and
+outline of A0 frozen, with the new flip-flops as the only exception on the
+clock tree. On run 35's layout the ECO added 27 cells and moved none, and
+the equivalence with the B0 netlist (every register, output and SRAM
+input) and the frozen checks passed. Its route left 50 faults within 40 um
+of the arbiter, where the new cells sit under A0's Metal2 wires, so that
+layout is not clean yet.

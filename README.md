@@ -5,8 +5,8 @@
 address through the per-exchange scatter-gather list, and writes the payload to
 host memory through a PCIe Gen1 x4 core. It is one flat block in IHP SG13G2,
 with 14 kit SRAMs, a 133 MHz core clock and a 125 MHz PCIe clock. Revision A0 is
-the base design; revision B0, a functional ECO on the routed A0 layout, is not
-made yet.
+the base design; revision B0, a functional ECO on the routed A0 layout, is
+made by a script on that layout and is not signed off either.
 
 ![Layout](runs/layout.png)
 
@@ -19,14 +19,18 @@ south between them. The global-route congestion of the same run is in
 
 **Status.** Not signed off. The specification, interface, design review
 (both rounds), protocol models, full RTL, testbench and reference model are
-in, and every testbench run passes. The RTL is frozen at commit 36b8c26
-(see below). `make signoff` rebuilds the block from a clean checkout: it
-places it on the designed floorplan, builds the clock tree (-0.443 ns
-slow-corner setup after the tree's repair), routes it globally with no
-overflow in any macro channel, routes it in detail for six passes, fills it,
-writes the GDS and the hand-off views, and runs the project's own checks and
-the whole sign-off. Run 35 is the first such run; its state is in the table
-and under "What is open".
+in, and every testbench run passes on the RTL and the synthesized netlist.
+The RTL is frozen at commit 36b8c26 (see below). `make signoff` rebuilds
+the block from a clean checkout, places it on the designed floorplan, builds
+the clock tree, routes it globally and in detail, fills it, writes the GDS
+and the hand-off views, and runs the project's own checks and the whole
+sign-off. Run 35 is the last run that went through all of it and through
+the layout's sign-off groups; its misses are in `signoff/pending`. Its
+results changed the floorplan (SRAMs that touched broke the kit's DRC),
+the global route (a repair on the router's own parasitics) and the shift
+constraints, and runs 38 and 39 rebuild with those changes (record 17).
+Revision B0 is an RTL patch with its own bench; its ECO script on the
+routed A0 database is described under "What is open".
 
 ## Targets and results
 
@@ -60,7 +64,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); per channel, zero in all seven channels and their mouths on run 29 | global route of run 35; `make check-channels`, run 29 |
 | Macro pins reached without DRC | every pin | 812 router violations at the end of the route stage (515 after the first seven passes, most at two SRAM corners and channel mouths beside the spine, then 812 after the antenna repair's re-route); 12 nets with antenna violations | run 35 (router's report) |
 | DRC, LVS, antennas | clean | LVS: 23 shorts; routing: 275 rule violations (258 along `ctx_ram1`'s east side and south-east corner) and 116 shorts; antennas: 12 nets; the kit's DRC deck was still running on the GDS at the time of writing | sign-off lvs, routing, antenna and drc checks, run 35 |
-| Revision B0 ECO | at most 150 cells | - | not started |
+| Revision B0 ECO | at most 150 cells | 27 added, none moved (ECO script on run 35's layout); frozen, equiv and structure pass; 50 router faults beside the arbiter; layout, timing and decks not run | `make b0-eco`, sign-off of `signoff/rxdma_b0.toml`, run 35 |
 
 ## RTL freeze
 
@@ -146,7 +150,15 @@ a review or a failing test, named in its commit message. The outline that
   tie of `scan_out` to zero is checked by no test.
 - The cell count is about 1.8 times the planned 32,000. Nothing was cut or
   added to move it; the plan's estimate is corrected by the synthesis figure.
-- The revision B0 ECO has not been started.
+- Revision B0. `make b0-eco` makes B0 on the routed A0 database (see
+  `doc/integration.rst`, Revisions). It has run only on run 35's layout,
+  where 27 cells were added, the frozen, equiv and structure checks of
+  `signoff/rxdma_b0.toml` passed and the scan chains shift. The route of
+  the changed nets left 50 Metal2 shorts and spacing faults within 40 um of
+  the arbiter, because the new cells sit under A0's Metal2 wires, and the
+  router reworked 372 nets where 45 changed. The layout, timing, decks and
+  function groups have not been run on B0, and B0 has not been made on run
+  39's layout.
 
 ## Records
 
