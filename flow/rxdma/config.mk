@@ -105,7 +105,7 @@ export RXDMA_CTS_REPAIR = setup hold
 # The layer adjustments come from FASTROUTE_TCL at the floorplan and are read
 # again before the route, together with the antenna diodes at the SRAM
 # boundary.
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_prepare.tcl
 # The route goes on when a few tiles stay over. Runs 38 and 39 ended with one
 # and two tiles one track over in the tag channel, where the placement now
 # puts 67% of the area in cells, and the stage stopped. What is left over is
