@@ -52,18 +52,18 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.14% | `make check-floorplan`, run 29 |
 | Outline | about 1.4:1, long side east-west | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um | same |
-| Setup, core_clk 7.518 ns, slow corner | no violation | -0.093 ns, TNS -1.2 ns after placement (run 29); -0.443 ns, TNS -4.2 ns after the tree's repair (runs 29, 32, 35); routed and extracted, with no repair after the route: -6.094 ns, 2,468 of 26,056 endpoints (func), -0.309 ns at the typical corner | sign-off slack check, run 35 |
+| Setup, core_clk 7.518 ns, slow corner | no violation | -0.093 ns, TNS -1.2 ns after placement (run 29); -0.443 ns, TNS -4.2 ns after the tree's repair (runs 29, 32, 35); routed and extracted, with no repair after the route: -6.094 ns, 2,468 of 26,056 endpoints (func), -0.309 ns at the typical corner (run 35); after the new repair at the global route, -0.634 ns and TNS -4.5 ns on the router's estimate (run 39, not routed) | sign-off slack check, run 35; run 39's log |
 | Tag compare to SGL bank address | one cycle | -0.012 ns after placement | run 29 |
-| Hold, slow and fast corners | no violation | +0.182 ns slow, +0.099 ns fast after the tree (1,683 hold buffers); routed: -0.234 ns slow and -0.396 ns fast, both at `tag_ram0`'s pins; recovery in shift -1.158 ns from `core_rst_n` | sign-off slack check, run 35 |
+| Hold, slow and fast corners | no violation | +0.182 ns slow, +0.099 ns fast after the tree (1,683 hold buffers); routed: -0.234 ns slow and -0.396 ns fast, both at `tag_ram0`'s pins; recovery in shift -1.158 ns from `core_rst_n`, which counted the tree's latency at the pin (own timing of the same database with the changed shift constraints: +1.94 ns) | sign-off slack check, run 35 |
 | Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | met on run 35's tree with placement parasitics: `core_clk` within 0.281 ns and `pcie_clk` within 0.177 ns of the mean, every SRAM lead 0.761 ns or more at the slow corner, 38 of 38 items; not yet measured with routed parasitics, where `tag_ram0`'s clock pin arrives late at the fast corner | `make check-clocks`, run 35 |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
 | Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.3 um (limit 60); every chain shifts on run 35's final netlist | `make check-floorplan`, `make check-scan`, run 35 |
 | Static IR drop | within 3% per rail | passes on both rails, with feeds at the 420 (VSS) and 442 (VDD) crossings of the chip's TopMetal2 stripes; the sign-off power check passes on the final netlist | sign-off ir and power checks, run 35 |
-| Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); per channel, zero in all seven channels and their mouths on run 29 | global route of run 35; `make check-channels`, run 29 |
+| Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); with the SRAMs set apart, 2 tiles one track over in the tag channel (run 39), and the route goes on | global route of runs 35 and 39; `make check-channels`, run 29 |
 | Macro pins reached without DRC | every pin | 812 router violations at the end of the route stage (515 after the first seven passes, most at two SRAM corners and channel mouths beside the spine, then 812 after the antenna repair's re-route); 12 nets with antenna violations | run 35 (router's report) |
-| DRC, LVS, antennas | clean | LVS: 23 shorts; routing: 275 rule violations (258 along `ctx_ram1`'s east side and south-east corner) and 116 shorts; antennas: 12 nets; the kit's DRC deck was still running on the GDS at the time of writing | sign-off lvs, routing, antenna and drc checks, run 35 |
+| DRC, LVS, antennas | clean | LVS: 23 shorts; routing: 275 rule violations (258 along `ctx_ram1`'s east side and south-east corner) and 116 shorts; antennas: 12 nets; the kit's DRC, stopped before its last deck: 774 NWell (NW.b1) and 3,898 Metal2 (M2.b) spacing errors, 3,869 of them on the three lines where stacked SRAMs touched, which now stand 7.2 um apart (not yet checked) | sign-off lvs, routing, antenna and drc checks, run 35 |
 | Revision B0 ECO | at most 150 cells | 27 added, none moved (ECO script on run 35's layout); frozen, equiv and structure pass; 50 router faults beside the arbiter; layout, timing and decks not run | `make b0-eco`, sign-off of `signoff/rxdma_b0.toml`, run 35 |
 
 ## RTL freeze
