@@ -80,61 +80,57 @@ a review or a failing test, named in its commit message. The outline that
 - Detailed routing. `make signoff` on a clean checkout (run 35, eight
   threads) routed the full design in detail for seven passes in two hours,
   from a global route without overflow: 81,098, 43,732, 41,479, 3,690,
-  1,218, 710 and 515 violations, nearly all Metal2 shorts and spacing. The
-  515 sit in three places, each at an SRAM corner or channel mouth: the
-  south-east corner of `ctx_ram1` (292), the tag channel's west mouth (158)
-  and the east mouths of the SGL and tag channels (51). Half of Metal2 is
-  held back over the spine crossing since this run, which took the count
-  after six passes from 3,350 (run 29) to 710, but the reserve stops 80 um
-  short of the tag channel's mouth. A wider reserve over both mouths is
-  the next trial (run 37, global route only so far). The route stops after
-  seven passes so that a rebuild fits in a working session; the passes
-  after the fourth took 5 to 10 minutes each, so more passes are cheap once
-  the route is otherwise settled.
-- Run 35 lost its routed database once: the flow's antenna loop after the
-  route could place none of its 290 diodes among the filler, and the stage
-  failed before it wrote the route (record 16). The repair now runs in the
-  route stage's own hook with the filler taken out around it. Run 35 was
-  resumed at the detailed route with that change and finished: filled GDS,
-  `make check-floorplan`, `check-clocks`, `check-channels`, `check-xprop`
-  and `check-scan` (every chain shifts on the final netlist) pass, and
-  `make handoff` wrote every view. The sign-off groups that depend on the
-  layout then ran on it; their misses are in `signoff/pending` and the
-  table above.
+  1,218, 710 and 515 violations, nearly all Metal2 shorts and spacing, at
+  the south-east corner of `ctx_ram1` (292), the tag channel's west mouth
+  (158) and the east mouths of the SGL and tag channels (51). The Metal2
+  reserve now covers the first two (run 37's global route), and the route
+  stage's antenna repair runs in its own hook. No route has been made
+  since with these changes (record 17).
+- Global route. With the stacked SRAMs 7.2 um apart (for the kit's DRC),
+  the placement puts cells over 67% of the tag channel's area, and the
+  first route leaves two tiles there one track over (runs 38 and 39). The
+  route is allowed to go on, and `make check-channels` fails on it. The
+  tag channel's cell density is the cause to work on.
+- Timing of the routed block. Run 35's global route detoured 1,274 nets
+  by more than 300 um around the channel ends, which the placement
+  estimate cannot see, so the route read -5.06 ns against -0.443 ns after
+  the tree (record 17). Design and setup are now repaired after the global
+  route on the router's parasitics (`flow/rxdma/grt_repair.tcl`). Hold is
+  repaired only after the tree, because the flow's hold repair at the
+  global route did not finish in the over-full tag channel. A repair on the
+  routed block (`flow/rxdma/route_repair.tcl`) runs on a copy of run 35's
+  route but is not part of the flow (record 17).
 - The four-state reset check passes, but in it the translator's assertion
   that the carry-select host sum equals the entry sum
   (`rtl/rxdma_translator.sv`, line 559) reports 1,197 errors, because it
   compares data registers without reset while they are still unknown. The
   assertion holds in every two-state bench run. It has not been changed.
-- Timing of the routed block. Extracted before the antenna repair (run 35,
-  timed outside the sign-off command), the route misses setup by 5.06 ns
-  at the slow corner on 1,553 endpoints, where small gates now drive long
-  routed nets (a `nand4_1` on 0.228 pF with a 4.0 ns slew on the worst
-  path), and hold by 0.48 ns at the fast corner on `tag_ram0`'s address
-  pins, whose clock pin arrives late on a 0.262 ns wire. After the tree the
-  same design read -0.443 ns. The repair on the routed block
-  (`flow/rxdma/route_repair.tcl`) stopped at its first move (RSZ-0074)
-  because the global routes are not loaded with the routed database, and it
-  is not part of the flow. A routed-block repair, and a look at why these
-  nets grew so long between the global and the detailed route, is the next
-  timing work.
 - `park_bank2/3` clock pins keep 0.38 ns of slew, over the tree script's
   own 0.33 ns aim.
-- Mutation survivors on e05db99 and again on c3742eb: 6, 24, 30 (all) and 100, 106, 110
-  (control). Survivor 110 (the fill's tag probe state taken out of the
-  injection block) cannot be seen at any port, because the arbiter's stall
-  always covers that cycle; a k-induction proof of `fill_state != F_PROBE ||
-  lookup_stall` (SymbiYosys, on the SGL cache and the arbiter, run outside
-  the repository) holds, and a simulation count shows the state reached
-  with a probe waiting in 18 runs and never without the stall. Survivors
-  6, 24, 30, 100 and 106 were traced earlier to changes that no port shows
-  (a read's stale mark held only during the core-reset drain, a replay
-  chosen in the cycle its exchange writes back, way 1 of the reset tag
-  sweep, a flag that is reset before every use, the fill line in `c4_line`
-  during a fill's tag window); these readings are not backed by a proof.
-  The bench also does not catch the hazard that the injection block guards
-  against: with the stall masked in a scratch copy, probes entered during
-  the fill's probe in every run and all runs still passed.
+- Mutation survivors on e05db99 and again on c3742eb: 6, 24, 30 (all) and
+  100, 106, 110 (control). The core-reset run now ends with stale
+  completions returning during the reset sweep and a STATUS read as the
+  first access, which must find the block idle. On a copy of the RTL with
+  mutant 6 applied by hand (a read's stale mark dropped), STATUS reads
+  0x00000000 instead of 0x00000001 and the run fails; the unchanged RTL
+  passes all 21 top-level runs. The kill rests on a margin of about two
+  cycles between the STATUS read and the end of the mutant's discard, by
+  reading of the RTL. The sign-off mutation check has not yet been run
+  with this test. The other five change nothing that a port shows, by the
+  following arguments, which are not proofs. 24: a replay of the exchange
+  that finishes in the same cycle is never selected, because a queued
+  replay stays valid until its own finish. 100: the flag is loaded in the
+  cycle the translator leaves idle, and every reset puts it in idle. 106:
+  `c4_line` is read only while a slot is valid or in the fill's compare,
+  where both designs hold the same line. 110: the fill's probe state always
+  has the lookup stall set, which already blocks injection; a k-induction
+  proof of `fill_state != F_PROBE || lookup_stall` (SymbiYosys, run outside
+  the repository) holds. 30: way-1 tags left by the reset sweep are never
+  read before a context write's own line sweep clears them. Monitors for
+  these invariants, bound into the 21 runs in a scratch copy, saw no
+  violation. The bench also does not catch the hazard that the injection
+  block guards against: with the stall masked in a scratch copy, probes
+  entered during the fill's probe in every run and all runs still passed.
 - In scan mode, a `pcie_rst_n` pulse alone with the clocks stopped leaves
   the crossings' handshake waiting, and `fc_rx_ready` stays low until
   `pcie_rst_n` is pulsed again with both clocks running (a scratch probe
