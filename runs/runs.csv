@@ -65,3 +65,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 39,2026-12-21,0a74699,global route,,,,2,,,make signoff on a clean checkout with 7.2 um between stacked SRAMs: tree -0.265 ns setup and 1976 hold buffers (1683 in run 35); the tag channel now holds cells over 67% of its area (62% in run 35); the first global route kept 2 to 10 tiles one track over in the tag channel through 30 iterations and five rounds that dropped a clock net's non-default rule, and the stage failed (GRT-0116); resumed at the global route with 57bb6ce
 39,2026-12-22,57bb6ce,global route (resumed),-0.634,-4.5,,2,,,first route 2 tiles over in the tag channel and allowed on; the flow's repair on the router's parasitics: 482 buffers on 375 nets then setup -0.634 ns TNS -4.5 ns on 19 endpoints (router's estimate); its hold repair (1222 endpoints within 0.1 ns) reached TNS -1.0 ns in 480 passes and then made no progress for 40 minutes in the router's maze search of the tag channel; stopped
 39,2026-12-22,28b654d,global route (resumed),,,,2,,,repair moved to the project's own hook; the stage stopped before it with GRT-0116 in the flow's incremental route after its power recovery, which does not take GLOBAL_ROUTE_ARGS
+39,2026-12-22,e84742d,early sign-off,,,,,,,signoff --early on run 39's global placement with the changed shift constraints: lock constrained exceptions sdc pass (62247 timed endpoints)
