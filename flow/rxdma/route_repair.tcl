@@ -1,9 +1,5 @@
-# Timing repair on the routed block, from extracted parasitics
+# Design and timing repair on the routed block
 
-# The tree's repair works on placement estimates, and the routed wires move
-# slack by some tenths of a nanosecond either way. The routed block is
-# extracted and repaired at both corners, and only the nets of cells that
-# the repair changed are routed again.
 set ::clock_tree_built 1
 source $::env(RXDMA_SDC)
 set_propagated_clock [all_clocks]
@@ -16,6 +12,8 @@ proc route_slack {label} {
       [sta::format_time [sta::worst_slack_scene $scene min] 3] \
       [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3]]
   }
+  puts [format "route_repair %-7s slew violations %d capacitance violations %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 proc extract {name} {
@@ -24,9 +22,19 @@ proc extract {name} {
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
-# Extraction
-define_process_corner -ext_model_index 0 X
-extract 5_2_route_before_repair
+# Global route again
+# The resizer estimates every net that it changes from the global route, so
+# the route is rebuilt from the guides in the database. This build refuses
+# both the router and the resizer once extracted parasitics are read
+# (EST-0104), so the repair works on the global route's estimate, which read
+# -3.648 ns where extraction read -5.017 ns on run 35's route. The setup
+# margin covers that difference on the worst paths. The filler comes out
+# first so that resized and new cells find room. Removing cells after the
+# estimate leaves it inconsistent (EST-0104).
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route
+estimate_parasitics -global_routing
 route_slack before
 
 # Cells before the repair
@@ -46,13 +54,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Fillers come out so that resized and new cells find room, and the global
-# route is kept incremental so that it follows the new cells. The margins are
-# given here because the route stage does not carry the placement settings.
-remove_fillers
+# The margins are given here because the route stage does not carry the
+# placement settings. As in the flow's own repair after the global route,
+# the resizer routes the nets that it changes as it goes, and the
+# incremental route is opened only for legalization.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(RXDMA_ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
 
 # Only new and resized cells move in legalization, so that the wires of
 # every other cell stay valid.
@@ -95,17 +104,26 @@ dict for {name net} $::touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_end.rpt
 
+# Route the changed nets
 filler_placement $::env(FILL_CELLS)
 global_connect
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
+
+remove_fillers
 if {[repair_antennas]} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   detailed_route {*}$route_args
+} else {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 }
 
 # Result
-extract 5_2_route_after_repair
+define_process_corner -ext_model_index 0 X
+extract 5_3_route_repaired
 route_slack after

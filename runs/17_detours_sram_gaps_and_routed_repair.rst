@@ -1,0 +1,163 @@
+Runs 38 and 39: global-route detours, SRAM gaps and the repair on the routed block
+=================================================================================
+
+Three findings on run 35's finished block changed the flow before the next
+rebuild. The routed timing was far worse than the tree's because the global
+route detours many nets around the channel ends, the kit's DRC found the
+stacked SRAM pairs touching, and the shift-mode reset bound counted the
+clock tree's latency. Runs 38 and 39 rebuilt the block with the fixes and
+both stopped in the global route. Run 39 was resumed there with the route
+allowed to go on over two tiles.
+
+Why the routed nets were long
+-----------------------------
+
+Run 35's saved route was compared, net by net, with each net's bounding box
+and with its global-route guides (a script outside the repository, reading
+the routed database and ``route.guide``)::
+
+    routed wire          7.129 m
+    bounding boxes       5.548 m
+    nets more than 300 um over their box       1,274
+    nets more than 1.5 x their guides + 300 um     0
+
+The worst are nets in or beside a channel. A 432 um net at the south-east
+corner of ``ctx_ram1`` was routed over 2.9 mm, and a 560 um net in the tag
+channel over 3.3 mm. The detailed route follows the guides closely, so the
+detours are the global route's. A net with pins in a channel can leave only
+by the channel's ends, and the placement estimate draws a Steiner tree
+straight across the SRAMs, so the repair after the tree never saw these
+loads. The worst setup path of run 35 (-5.058 ns) has a ``nand4_1`` on
+0.228 pF and a ``nor2_1`` on 0.202 pF for this reason.
+
+Fix: the flow's own repair after the global route, on the router's
+parasitics, is turned on (``SKIP_INCREMENTAL_REPAIR = 0``, commit 6102f89).
+On run 35's route the router's estimate read -3.648 ns where extraction read
+-5.017 ns, so it sees most of the loss.
+
+SRAMs that touch
+----------------
+
+The kit's DRC of run 35's GDS (the sign-off drc check, stopped by the end
+of the session before its last deck) found::
+
+    NW.b1    774    Min. PWell width between NWell regions (different net) 1.80 um
+    M2.b   3,898    Metal2 space
+
+3,869 of the Metal2 errors and every NWell error lie on three lines, y =
+348.9, 1,289.7 and 1,518.4 um, where two SRAM pairs of one stack meet back
+to back. Each SRAM's NWell runs to its outline and its Metal2 edge shapes
+stop 0.025 um short of it. The rest (19 on Metal3 to Metal5 and one via)
+are router violations at ``ctx_ram1``'s corner.
+
+Fix: 2 um between the pairs (run 38, commit 6c26413), then one
+global-route tile, 7.2 um (run 39, commit 0a74699).
+
+The global route of runs 38 and 39
+----------------------------------
+
+Run 38 (2 um gap) ended its first global route with one Metal5 tile one
+track over at the tag channel's east mouth, from the 15th extra iteration
+to the 30th::
+
+    comment: capacity:27 usage:28 overflow:1
+    bbox = (2289.6000, 1375.2000) - (2296.8000, 1382.4000)
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The gap moves the SRAM edges off the places they had on the router's 7.2 um
+grid, so run 39 used a gap of exactly one tile. Its placement differs from
+run 35's all the same: the tree took 1,976 hold buffers against 1,683, and
+the tag channel holds cells over 67% of its area against 62%. The first
+route then kept 2 to 10 tiles over inside the tag channel (x 2,246 and x
+1,505 to 1,541 um) through 30 iterations and five more rounds in which the
+router dropped one clock net's non-default rule each, and failed with two
+tiles one track over.
+
+========================  ========  ========  ========
+Tag channel               Run 35    Run 38    Run 39
+========================  ========  ========  ========
+Cell area / channel area  0.62      -         0.67
+Hold buffers (block)      1,683     -         1,976
+First route, overflow     0         1         2
+========================  ========  ========  ========
+
+Run 39 was resumed at the global route with ``-allow_congestion`` (commit
+57bb6ce). What stays over is a miss of the channel target, which ``make
+check-channels`` measures per channel and fails on. The cause to work on is
+the tag channel's cell density.
+
+The flow's repair after the global route then ran on the router's
+parasitics. Its design repair inserted 482 buffers on 375 nets (188 slew,
+15 fanout and 220 capacitance violations), and its setup repair took the
+router's estimate to -0.634 ns (TNS -4.5 ns, 19 endpoints, the tag compare
+into ``c5_way``)::
+
+    final |  9 | 511 | 379 | 0 | 253 | +0.2% | -0.634 | -3.6 | -4.5 | 19 | u_core.u_sgl_cache.c5_way$_DFFE_PP_/D
+
+Its hold repair then found 1,222 endpoints within the 0.1 ns margin, worked
+them down to -1.0 ns TNS in 480 passes, and stopped making progress in the
+router: every hold move sent the router's maze search back into the
+over-full tag channel. After 40 minutes without a line in the log, and
+with ``GRT-0232`` (routing congestion too high) printed, the stage was
+stopped. The setup and design repair moved into the project's own hook
+after the global route (``flow/rxdma/grt_repair.tcl``, commit 28b654d), and
+hold is left as the tree's repair made it. Run 39 was resumed at the global
+route a second time, and stopped again before the hook, in the flow's
+incremental route after its power recovery::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The router clears ``-allow_congestion`` at every call, and the flow passes
+``GLOBAL_ROUTE_ARGS`` to its first route only. ``flow/rxdma/grt_prepare.tcl``
+(before the route, commit e84742d) now gives the flag to every call, and run
+39 was resumed a third time.
+
+The shift-mode reset bound
+--------------------------
+
+In shift mode the reset pins reach every register through the scan-mode
+bypass, bounded by ``set_max_delay 7.5 -ignore_clock_latency``. The input
+delay was taken at the registers' mean clock arrival, which put 2.64 ns of
+tree latency at the pin, so sign-off read -1.158 ns on 2,316 endpoints.
+Timed on run 35's final database with the flow's extraction (outside the
+command)::
+
+    input delay at the mean arrival   core_rst_n to record_line[112]/RESET_B   -0.70 ns
+    input delay at the clock edge     same path                                +1.94 ns
+
+The shift constraints now take the reset pins at the clock edge (commit
+4663477). The functional constraints, where the pins reach only the
+synchronizers, are unchanged.
+
+The repair on the routed block
+------------------------------
+
+``flow/rxdma/route_repair.tcl`` was tried on a copy of run 35's route stage
+result (``5_route.odb``) at four threads, outside the flow. Three tries
+stopped at once with EST-0104 (inconsistent parasitics state): this build
+refuses both the router and the resizer once a SPEF has been read, and an
+estimate is left inconsistent when cells (the filler) are removed after it.
+The script therefore takes the filler out first, rebuilds the global route
+from the guides in the database (3 s), and repairs on the router's
+estimate with a setup margin of 0.3 ns. The fourth try ran through:
+
+================================  =============  ============
+Run 35's route                    Before         After
+================================  =============  ============
+Setup, slow (extracted)           -5.017 ns      -2.430 ns
+Setup TNS, slow                   -2,690.9 ns    -1,015.3 ns
+Hold, slow / fast                 -0.208 / -0.474  +0.004 / -0.327
+Slew / capacitance violations     350 / 217      75 / 28
+Router violations                 812            9,253
+================================  =============  ============
+
+The repair inserted 638 buffers for slew, capacitance and fanout, and 324
+buffers and 487 upsized cells for setup, and the router's estimate ended at
+-0.706 ns within the margin. But 18,130 nets lost their wires, and their
+route went 67,609, 26,996, 24,349, 8,447, 6,139, 5,409 and 4,889
+violations, then 9,253 after its antenna repair and a second route (3 h 44
+min in all). A repair of this size on a routed block spoils the route, and
+extraction read 1.7 ns worse than the router's estimate. The script is not
+part of the flow. It is meant for the last few violations once the repair
+after the global route has done the bulk.
