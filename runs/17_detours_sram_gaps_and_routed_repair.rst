@@ -111,7 +111,11 @@ incremental route after its power recovery::
 The router clears ``-allow_congestion`` at every call, and the flow passes
 ``GLOBAL_ROUTE_ARGS`` to its first route only. ``flow/rxdma/grt_prepare.tcl``
 (before the route, commit e84742d) now gives the flag to every call, and run
-39 was resumed a third time.
+39 was resumed a third time. Its first route again left the two tiles, and
+the flow's incremental route after the power recovery, now allowed to go
+on, spent its time in the router's overflow rounds, dropping a clock net's
+non-default rule at each (21 more in 10 minutes). Run 39 was stopped there,
+because its detailed route could no longer finish within the session.
 
 The shift-mode reset bound
 --------------------------
