@@ -28,7 +28,10 @@ sign-off. Run 35 is the last run that went through all of it and through
 the layout's sign-off groups; its misses are in `signoff/pending`. Its
 results changed the floorplan (SRAMs that touched broke the kit's DRC),
 the global route (a repair on the router's own parasitics) and the shift
-constraints, and runs 38 and 39 rebuild with those changes (record 17).
+constraints. Runs 38 and 39 rebuilt the block with those changes and both
+stopped in the global route, where the tag channel stays two tiles over
+and the router's incremental rounds then take far too long (record 17), so
+no route has been made since run 35.
 Revision B0 is an RTL patch with its own bench; its ECO script on the
 routed A0 database is described under "What is open".
 
