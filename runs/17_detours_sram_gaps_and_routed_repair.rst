@@ -117,6 +117,17 @@ on, spent its time in the router's overflow rounds, dropping a clock net's
 non-default rule at each (21 more in 10 minutes). Run 39 was stopped there,
 because its detailed route could no longer finish within the session.
 
+Run 40 tried the cause directly, with run 39's flow and a partial placement
+blockage that holds the placer to half of the tag channel's area (not
+committed). The channel's cells fell from 46% to 24% of its area at global
+placement, but the tag compare then lay outside the channel, and the
+one-cycle path from the tag RAMs to the SGL bank address missed by 2.479
+ns after placement and 2.294 ns after the tree (run 39: 0.045 and 0.265 ns).
+The global route was worse everywhere, with 9,649 and 5,025 tiles over
+after 5 and 10 iterations against 533 and 6, and the run was stopped. The
+compare logic must stay in the channel, so demand has to come out of the
+two tiles that stay over, not out of the whole channel.
+
 The shift-mode reset bound
 --------------------------
 

@@ -68,3 +68,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 39,2026-12-22,e84742d,early sign-off,,,,,,,signoff --early on run 39's global placement with the changed shift constraints: lock constrained exceptions sdc pass (62247 timed endpoints)
 35,2026-12-22,f6a0358,route repair (trial),-2.430,-1015.3,-0.327,,9253,,flow/rxdma/route_repair.tcl on a copy of run 35's route at four threads: from -5.017 ns setup (extracted) and 350 slew 217 capacitance violations to -2.430 ns and 75 and 28; hold +0.004 slow -0.327 fast; 18130 nets routed again and the router ended at 9253 violations against 812; 3 h 44 min; not in the flow
 39,2026-12-22,e84742d,global route (resumed),,,,2,,,every router call allowed to go on: the first route again left two tiles over and the incremental route after the power recovery spent its time in overflow rounds (31 clock nets' non-default rules dropped); stopped before the repair hook
+40,2026-12-22,3cf466b,global route (trial),-2.294,-18.9,,,,,run 39's flow with a 50% partial placement blockage over the tag channel (not committed): tag channel cell area at global placement 24% against 46%; placement timing -2.479 ns and -2.294 ns after the tree, all on the tag compare into the SGL bank address (run 39: -0.045 and -0.265); the first global route had 9649 and 5025 tiles over after 5 and 10 iterations (run 39: 533 and 6); stopped
