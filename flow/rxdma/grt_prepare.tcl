@@ -11,3 +11,19 @@ rename global_route rxdma_global_route
 proc global_route {args} {
   rxdma_global_route -allow_congestion {*}$args
 }
+
+# Clock nets below the clock gates route at normal spacing
+# The tree gives the upper levels of every gated sub-tree a double-spacing
+# rule. Two tiles at the east end of the tag channel, where the SGL cache's
+# gated line-buffer clocks cross, stayed one track over with 6 and 9 of
+# their 22 to 27 nets such clock nets, and the router dropped the rule from
+# one net per round without converging (run 39). Without the rule on the 176
+# gated sub-tree nets, the same tree routed with no overflow (run 41). The
+# main trunks keep it.
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {[string match *gated_clk* $name] || [string match *entry_clk* $name]} {
+    $net setNonDefaultRule NULL
+  }
+}
