@@ -69,3 +69,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 35,2026-12-22,f6a0358,route repair (trial),-2.430,-1015.3,-0.327,,9253,,flow/rxdma/route_repair.tcl on a copy of run 35's route at four threads: from -5.017 ns setup (extracted) and 350 slew 217 capacitance violations to -2.430 ns and 75 and 28; hold +0.004 slow -0.327 fast; 18130 nets routed again and the router ended at 9253 violations against 812; 3 h 44 min; not in the flow
 39,2026-12-22,e84742d,global route (resumed),,,,2,,,every router call allowed to go on: the first route again left two tiles over and the incremental route after the power recovery spent its time in overflow rounds (31 clock nets' non-default rules dropped); stopped before the repair hook
 40,2026-12-22,3cf466b,global route (trial),-2.294,-18.9,,,,,run 39's flow with a 50% partial placement blockage over the tag channel (not committed): tag channel cell area at global placement 24% against 46%; placement timing -2.479 ns and -2.294 ns after the tree, all on the tag compare into the SGL bank address (run 39: -0.045 and -0.265); the first global route had 9649 and 5025 tiles over after 5 and 10 iterations (run 39: 533 and 6); stopped
+39,2026-12-22,39a9f09,sign-off function checks,,,,,,,signoff --only design size bench coverage mutants --record (a clone at -j 3; lock from the main checkout): all pass; bench 16 of 16; coverage 97.1% lines 96.2% branches; mutants 27 of 30 and 17 of 20 (mutant 6 now caught; survivors 24 30 100 106 110); figures as before
+41,2026-12-22,57fccbf,global route (trial),,,,0,,,run 39's tree with the double-spacing rule taken off the 176 gated clock sub-tree nets: no overflow after 15 iterations (run 39: two tiles over after 30 and five rule-dropping rounds); usage 953340 against 987175

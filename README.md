@@ -48,9 +48,9 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.944 GB/s | bench, workload run (e05db99) |
 | Cycles per minimum frame of one exchange | at most 4 | 4.000 | bench, b2b run (e05db99) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on c3742eb and on 22bd922 (the 12 runs, both scan-mode reset runs) | sign-off bench check |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 on c3742eb | mutation check |
-| Line and branch coverage | 90% each (from RTL freeze) | 97.1% of lines, 96.2% of branches on c3742eb | coverage check, in CI from the freeze |
+| Testbench runs | all pass | 16 of 16 items on 39a9f09 (the 12 runs, both scan-mode reset runs), as on c3742eb and 22bd922 | sign-off bench check |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 27 of 30 and 17 of 20 on 39a9f09 (26 of 30 on c3742eb) | mutation check |
+| Line and branch coverage | 90% each (from RTL freeze) | 97.1% of lines, 96.2% of branches on 39a9f09 | coverage check, in CI from the freeze |
 | Cell count | about 32,000 (estimate) | 58,043 logic cells (buffers and ties aside), 12,402 flops; the sign-off size check passes against its ceiling of 96,000 | size check on c3742eb |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.14% | `make check-floorplan`, run 29 |
@@ -110,16 +110,15 @@ a review or a failing test, named in its commit message. The outline that
   assertion holds in every two-state bench run. It has not been changed.
 - `park_bank2/3` clock pins keep 0.38 ns of slew, over the tree script's
   own 0.33 ns aim.
-- Mutation survivors on e05db99 and again on c3742eb: 6, 24, 30 (all) and
-  100, 106, 110 (control). The core-reset run now ends with stale
+- Mutation survivors on 39a9f09: 24, 30 (all) and 100, 106, 110 (control);
+  6 survived on e05db99 and c3742eb. The core-reset run now ends with stale
   completions returning during the reset sweep and a STATUS read as the
-  first access, which must find the block idle. On a copy of the RTL with
+  first access, which must find the block idle. The sign-off mutation check
+  on 39a9f09 now catches mutant 6 (27 of 30). On a copy of the RTL with
   mutant 6 applied by hand (a read's stale mark dropped), STATUS reads
-  0x00000000 instead of 0x00000001 and the run fails; the unchanged RTL
-  passes all 21 top-level runs. The kill rests on a margin of about two
+  0x00000000 instead of 0x00000001. The kill rests on a margin of about two
   cycles between the STATUS read and the end of the mutant's discard, by
-  reading of the RTL. The sign-off mutation check has not yet been run
-  with this test. The other five change nothing that a port shows, by the
+  reading of the RTL. The other five change nothing that a port shows, by the
   following arguments, which are not proofs. 24: a replay of the exchange
   that finishes in the same cycle is never selected, because a queued
   replay stays valid until its own finish. 100: the flag is loaded in the
