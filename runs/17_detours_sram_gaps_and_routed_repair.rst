@@ -145,6 +145,28 @@ The shift constraints now take the reset pins at the clock edge (commit
 4663477). The functional constraints, where the pins reach only the
 synchronizers, are unchanged.
 
+Clock spacing in the tag channel (run 41)
+-----------------------------------------
+
+The two tiles that stayed over lie at the east end of the tag channel,
+where the SGL cache's gated line-buffer clocks cross it. Of their 27 and
+22 nets, 6 and 9 are clock nets, and the tree gives the upper levels of
+every gated sub-tree a double-spacing rule. The router itself dropped that
+rule from one such net per round in runs 39 and 40 without converging.
+
+Run 41 routed run 39's tree globally with the rule taken off the 176 nets
+of the gated sub-trees before the route (``flow/rxdma/grt_prepare.tcl``,
+commit 57fccbf). The main trunks keep it::
+
+    congestion after 5 / 10 iterations      357 / 5 tiles (run 39: 533 / 6)
+    Total          3691224        953340           25.83%             0 /  0 /  0
+
+So the overflow came from the clock rule, not from the channel's cells.
+The project's own repair hook after the route then stopped at its first
+estimate with EST-0104, once the flow had estimated and reported before
+it, so the hook was dropped and the flow's own repair (design, setup and
+hold) is on again. Run 41 repeats the stage with it.
+
 The repair on the routed block
 ------------------------------
 
