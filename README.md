@@ -29,9 +29,10 @@ the layout's sign-off groups; its misses are in `signoff/pending`. Its
 results changed the floorplan (SRAMs that touched broke the kit's DRC),
 the global route (a repair on the router's own parasitics) and the shift
 constraints. Runs 38 and 39 rebuilt the block with those changes and both
-stopped in the global route, where the tag channel stays two tiles over
-and the router's incremental rounds then take far too long (record 17), so
-no route has been made since run 35.
+stopped in the global route, where the tag channel stayed two tiles over
+and the router's incremental rounds then took far too long. The cause was
+the clock tree's spacing rule, and run 41 routed the same tree globally
+without overflow (record 17). No detailed route has been made since run 35.
 Revision B0 is an RTL patch with its own bench; its ECO script on the
 routed A0 database is described under "What is open".
 
@@ -64,7 +65,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
 | Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.3 um (limit 60); every chain shifts on run 35's final netlist | `make check-floorplan`, `make check-scan`, run 35 |
 | Static IR drop | within 3% per rail | passes on both rails, with feeds at the 420 (VSS) and 442 (VDD) crossings of the chip's TopMetal2 stripes; the sign-off power check passes on the final netlist | sign-off ir and power checks, run 35 |
-| Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); with the SRAMs set apart, 2 tiles one track over in the tag channel (run 39), and the route goes on | global route of runs 35 and 39; `make check-channels`, run 29 |
+| Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); with the SRAMs set apart, 2 tiles one track over in the tag channel (run 39), and none once the gated clock sub-trees lost their double-spacing rule (run 41, router's report) | global route of runs 35, 39 and 41; `make check-channels`, run 29 |
 | Macro pins reached without DRC | every pin | 812 router violations at the end of the route stage (515 after the first seven passes, most at two SRAM corners and channel mouths beside the spine, then 812 after the antenna repair's re-route); 12 nets with antenna violations | run 35 (router's report) |
 | DRC, LVS, antennas | clean | LVS: 23 shorts; routing: 275 rule violations (258 along `ctx_ram1`'s east side and south-east corner) and 116 shorts; antennas: 12 nets; the kit's DRC, stopped before its last deck: 774 NWell (NW.b1) and 3,898 Metal2 (M2.b) spacing errors, 3,869 of them on the three lines where stacked SRAMs touched, which now stand 7.2 um apart (not yet checked) | sign-off lvs, routing, antenna and drc checks, run 35 |
 | Revision B0 ECO | at most 150 cells | 27 added, none moved (ECO script on run 35's layout); frozen, equiv and structure pass; 50 router faults beside the arbiter; layout, timing and decks not run | `make b0-eco`, sign-off of `signoff/rxdma_b0.toml`, run 35 |
@@ -90,10 +91,12 @@ a review or a failing test, named in its commit message. The outline that
   stage's antenna repair runs in its own hook. No route has been made
   since with these changes (record 17).
 - Global route. With the stacked SRAMs 7.2 um apart (for the kit's DRC),
-  the placement puts cells over 67% of the tag channel's area, and the
-  first route leaves two tiles there one track over (runs 38 and 39). The
-  route is allowed to go on, and `make check-channels` fails on it. The
-  tag channel's cell density is the cause to work on.
+  the first route of runs 38 and 39 left one and two tiles one track over
+  at the east end of the tag channel, where the SGL cache's gated clocks
+  cross it with the tree's double-spacing rule. With the rule taken off
+  the gated sub-trees, run 39's tree routed without overflow (run 41). The
+  route is still allowed to go on over a few tiles, and `make
+  check-channels` fails if it does.
 - Timing of the routed block. Run 35's global route detoured 1,274 nets
   by more than 300 um around the channel ends, which the placement
   estimate cannot see, so the route read -5.06 ns against -0.443 ns after
