@@ -247,6 +247,9 @@ database, netlist and GDS into ``build/b0``. Its sign-off configuration
 outline of A0 frozen, with the new flip-flops as the only exception on the
 clock tree. On run 35's layout the ECO added 27 cells and moved none, and
 the equivalence with the B0 netlist (every register, output and SRAM
-input) and the frozen checks passed. Its route left 50 faults within 40 um
-of the arbiter, where the new cells sit under A0's Metal2 wires, so that
-layout is not clean yet.
+input) and the frozen checks passed. The new cells go on the nearest free
+sites that no A0 wire on Metal1 or over their pins on Metal2 crosses, and
+A0's nets keep their wires. The route still left 13 faults within 40 um of
+the arbiter (none in A0 there), 342 nets were rerouted, and the router's
+count for the whole block rose from 812 to 1,163, so that layout is not
+clean yet.

@@ -78,13 +78,15 @@ proc patch_net {connection} {
 
 # Fill beside the arbiter
 # Only the filler around the arbiter comes out, so that the rest of the
-# layout keeps its cells and names.
+# layout keeps its cells and names. The new cells are placed in that area,
+# and faults are judged within 40 um of the arbiter.
+set clearing [expr {60 * $dbu}]
 set window [expr {40 * $dbu}]
 set removed_fill 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $::env(FILL_CELLS)} continue
   lassign [$inst getLocation] x y
-  if {abs($x - $arbiter_x) < $window && abs($y - $arbiter_y) < $window} {
+  if {abs($x - $arbiter_x) < $clearing && abs($y - $arbiter_y) < $clearing} {
     odb::dbInst_destroy $inst
     incr removed_fill
   }
@@ -161,23 +163,241 @@ puts [format "Scan: %s, then %d new flops, then %s" [$arbiter getName] [llength 
 
 global_connect
 
-# Placement
-# Every A0 cell is locked, so that only the new cells move.
-set statuses {}
+# Wires beside the arbiter
+# A new cell under an A0 wire on Metal1 or Metal2 leaves its pins little
+# access, and the router then shorts the new nets to that wire. The shapes of
+# every A0 net on those layers are collected here, except those of the nets
+# that are routed again anyway. The router's patches are left out, as they
+# lie beside a via and within the margin below.
+set tech [[ord::get_db] getTech]
+set low_layers [list Metal1 Metal2]
+set clearing_box [list [expr {$arbiter_x - $clearing}] [expr {$arbiter_y - $clearing}] \
+  [expr {$arbiter_x + $clearing}] [expr {$arbiter_y + $clearing}]]
+
+proc add_box {layer x0 y0 x1 y1} {
+  if {[$layer getName] ni $::low_layers} return
+  lassign $::clearing_box wx0 wy0 wx1 wy1
+  if {$x1 < $wx0 || $x0 > $wx1 || $y1 < $wy0 || $y0 > $wy1} return
+  lappend ::wire_boxes [list [$layer getName] $x0 $y0 $x1 $y1]
+  lappend ::wire_owner $::wire_net
+}
+
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set point ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op <= $odb::dbWireDecoder_VWIRE} {
+      set layer [$decoder getLayer]
+      set point ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {$point ne ""} {
+        lassign $point px py
+        set half [expr {[$layer getWidth] / 2}]
+        add_box $layer [expr {min($x, $px) - $half}] [expr {min($y, $py) - $half}] \
+          [expr {max($x, $px) + $half}] [expr {max($y, $py) + $half}]
+      }
+      set point [list $x $y]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      lassign $point px py
+      foreach box [$via getBoxes] {
+        add_box [$box getTechLayer] [expr {$px + [$box xMin]}] [expr {$py + [$box yMin]}] \
+          [expr {$px + [$box xMax]}] [expr {$py + [$box yMax]}]
+      }
+      if {$layer eq [$via getBottomLayer]} { set layer [$via getTopLayer] } else { set layer [$via getBottomLayer] }
+    }
+  }
+}
+
+set wire_boxes {}
+set wire_owner {}
+set rerouted [dict create]
+foreach net $touched { dict set rerouted [$net getName] 1 }
+foreach net [$block getNets] {
+  if {[dict exists $rerouted [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set wire_net $net
+  wire_shapes $wire
+}
+puts "A0 wire shapes on Metal1 and Metal2 beside the arbiter: [llength $wire_boxes]"
+
+# Free sites
+# Each row beside the arbiter gets a state for every site (0 free, 1 taken
+# by an A0 cell, 2 by a new cell) and a weight for A0 wires over the site on
+# Metal1 and on Metal2, with the wire's spacing counted as cover. Metal2
+# weighs 3, since a wire over a pin takes that pin's access, and a clock
+# wire 20 times more, so that the router has no cause to move the tree.
+set margin [[$tech findLayer Metal2] getSpacing]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [lindex $clearing_box 1] || [$box yMax] > [lindex $clearing_box 3]} continue
+  if {[$box xMax] < [lindex $clearing_box 0] || [$box xMin] > [lindex $clearing_box 2]} continue
+  lappend rows $row
+}
+set row_state {}
+set row_metal1 {}
+set row_metal2 {}
+foreach row $rows {
+  dict set row_state $row [lrepeat [$row getSiteCount] 0]
+  dict set row_metal1 $row [lrepeat [$row getSiteCount] 0]
+  dict set row_metal2 $row [lrepeat [$row getSiteCount] 0]
+}
+
+proc site_span {row x0 x1} {
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set first [expr {max(0, ($x0 - [$box xMin]) / $site_width)}]
+  set last [expr {min([$row getSiteCount] - 1, ($x1 - 1 - [$box xMin]) / $site_width)}]
+  return [list $first $last]
+}
+
+proc mark_rows {x0 y0 x1 y1 dictionary value} {
+  upvar $dictionary sites
+  foreach row $::rows {
+    set box [$row getBBox]
+    if {$y1 <= [$box yMin] || $y0 >= [$box yMax]} continue
+    if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} continue
+    lassign [site_span $row $x0 $x1] first last
+    set list [dict get $sites $row]
+    for {set i $first} {$i <= $last} {incr i} { lset list $i [expr {max([lindex $list $i], $value)}] }
+    dict set sites $row $list
+  }
+}
+
 foreach inst $old_insts {
-  lappend statuses [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
+  set box [$inst getBBox]
+  if {[$box xMax] < [lindex $clearing_box 0] || [$box xMin] > [lindex $clearing_box 2]} continue
+  if {[$box yMax] < [lindex $clearing_box 1] || [$box yMin] > [lindex $clearing_box 3]} continue
+  mark_rows [$box xMin] [$box yMin] [$box xMax] [$box yMax] row_state 1
 }
-detailed_placement
-foreach inst $old_insts status $statuses {
-  $inst setPlacementStatus $status
+foreach box $wire_boxes net $wire_owner {
+  lassign $box layer x0 y0 x1 y1
+  set weight [expr {([$net getSigType] eq "CLOCK" ? 20 : 1) * ($layer eq "Metal2" ? 3 : 1)}]
+  mark_rows [expr {$x0 - $margin}] $y0 [expr {$x1 + $margin}] $y1 row_[string tolower $layer] $weight
 }
-check_placement -verbose
-foreach inst $added {
+
+# Sites of a master's signal pins, counted from its left edge
+proc pin_sites {master site_width} {
+  set sites {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "Metal1"} continue
+        for {set i [expr {([$box xMin] - $::margin) / $site_width}]} \
+            {$i <= ([$box xMax] + $::margin) / $site_width} {incr i} {
+          if {$i >= 0 && $i * $site_width < [$master getWidth]} { lappend sites $i }
+        }
+      }
+    }
+  }
+  return [lsort -integer -unique $sites]
+}
+
+# Placement
+# Each new cell takes the position nearest to its connections where no A0
+# wire runs on Metal1 across it or on Metal2 over its pins, with a free site
+# between it and the next new cell. Metal2 across the rest of a cell is
+# normal. A blocked site costs as much as 50 um of wire, so that a cell is
+# put under a wire only where no clear position is near. The flops go first,
+# as they need the longest runs of free sites.
+proc anchors {net inst} {
+  set points {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst} continue
+    if {$other in $::added && $other ni $::placed} continue
+    set box [$other getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $::arbiter_x) < 3 * $::clearing && abs($y - $::arbiter_y) < 3 * $::clearing} {
+      lappend points [list $x $y]
+    } else {
+      lappend far [list $x $y]
+    }
+  }
+  if {$points eq ""} { return [lrange $far 0 0] }
+  return $points
+}
+
+set placed {}
+set order {}
+foreach inst $added { if {[$inst getName] in [lmap name $patch_registers {odb_name $name}]} { lappend order $inst } }
+foreach inst $added { if {$inst ni $order} { lappend order $inst } }
+set blocked_sites 0
+foreach inst $order {
+  set master [$inst getMaster]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set points [anchors $net $inst]
+    if {$points ne ""} { lappend nets $points }
+  }
+  set best ""
+  set best_cost ""
+  foreach row $rows {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set width [expr {([$master getWidth] + $site_width - 1) / $site_width}]
+    set pins [pin_sites $master $site_width]
+    set state [dict get $row_state $row]
+    set metal1 [dict get $row_metal1 $row]
+    set metal2 [dict get $row_metal2 $row]
+    lassign [site_span $row [lindex $clearing_box 0] [lindex $clearing_box 2]] first last
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set site [expr {max(1, $first)}]} {$site + $width <= $last} {incr site} {
+      if {[lindex $state [expr {$site - 1}]] == 2 || [lindex $state [expr {$site + $width}]] == 2} continue
+      set taken 0
+      set blocked 0
+      for {set i $site} {$i < $site + $width} {incr i} {
+        if {[lindex $state $i]} { set taken 1; break }
+        incr blocked [lindex $metal1 $i]
+      }
+      if {$taken} continue
+      foreach i $pins {
+        if {![lindex $metal1 [expr {$site + $i}]]} { incr blocked [lindex $metal2 [expr {$site + $i}]] }
+      }
+      set x [expr {[$box xMin] + $site * $site_width + [$master getWidth] / 2}]
+      set cost [expr {$blocked * 50 * $::dbu}]
+      foreach points $nets {
+        set nearest ""
+        foreach point $points {
+          lassign $point px py
+          set distance [expr {abs($px - $x) + abs($py - $y)}]
+          if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        set cost [expr {$cost + $nearest}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best [list $row $site $width $blocked]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} { error "no free sites beside the arbiter for [$inst getName]" }
+  lassign $best row site width blocked
+  set box [$row getBBox]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {[$box xMin] + $site * [[$row getSite] getWidth]}] [$box yMin]
+  $inst setPlacementStatus PLACED
+  set state [dict get $row_state $row]
+  for {set i $site} {$i < $site + $width} {incr i} { lset state $i 2 }
+  dict set row_state $row $state
+  lappend placed $inst
+  incr blocked_sites $blocked
   lassign [$inst getLocation] x y
-  puts [format "Placed %s (%s) at %.2f %.2f um" [$inst getName] [[$inst getMaster] getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts [format "Placed %s (%s) at %.2f %.2f um, %d sites blocked by A0 wires" [$inst getName] \
+    [$master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $blocked]
 }
+puts "Sites of the new cells blocked by A0 wires: $blocked_sites"
+check_placement -verbose
 
 # Routing of the changed nets
 set touched [lsort -unique $touched]
@@ -190,44 +410,27 @@ global_route -end_incremental
 
 # The route stops after its third pass. The changed nets are routed in the
 # first, and every later pass works mostly on the violations that the A0
-# route left, at about eight minutes a pass on two threads.
+# route left, at about nine minutes a pass on two threads.
 set route_passes 2
 detailed_route -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt \
   -droute_end_iter $route_passes -verbose 1
 
-# Second route beside the arbiter
-# The new cells sit under A0 wires, and the first route left shorts and
-# spacing faults between those wires and the new nets (125 markers within
-# 40 um of the arbiter on run 35's layout, where A0 has none). Every net of
-# such a marker loses its wire and is routed again.
-set window_box [list [expr {$arbiter_x - $window}] [expr {$arbiter_y - $window}] \
-  [expr {$arbiter_x + $window}] [expr {$arbiter_y + $window}]]
-
-proc window_markers {file} {
-  drt::check_drc -box $::window_box -output_file $file
+# Faults beside the arbiter
+# The area is checked, not routed again. A second detailed_route in the same
+# session reports every marker of the first once more (2,499 for 1,270 on
+# run 35's layout).
+proc area_markers {box file} {
+  drt::check_drc -box $box -output_file $file
   set stream [open $file]
   set text [read $stream]
   close $stream
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] { dict set nets $name 1 }
-  return [list [regexp -all {violation type} $text] [dict keys $nets]]
+  return [regexp -all {violation type} $text]
 }
 
-lassign [window_markers $::env(REPORTS_DIR)/b0_window_drc_1.rpt] markers nets
-puts "Markers beside the arbiter after the first route: $markers"
-if {$markers} {
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    lappend touched $net
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt \
-    -droute_end_iter $route_passes -verbose 1
-  lassign [window_markers $::env(REPORTS_DIR)/b0_window_drc_2.rpt] markers nets
-  puts "Markers beside the arbiter after the second route: $markers"
-}
+set window_box [list [expr {$arbiter_x - $window}] [expr {$arbiter_y - $window}] \
+  [expr {$arbiter_x + $window}] [expr {$arbiter_y + $window}]]
+puts "Markers within 40 um of the arbiter: [area_markers $window_box $::env(REPORTS_DIR)/b0_window_drc.rpt]"
+puts "Markers in the cleared area: [area_markers $clearing_box $::env(REPORTS_DIR)/b0_clearing_drc.rpt]"
 
 # Antennas
 # Only the changed nets are judged, because A0 leaves a few nets of its own

@@ -68,7 +68,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); with the SRAMs set apart, 2 tiles one track over in the tag channel (run 39), and none once the gated clock sub-trees lost their double-spacing rule (run 41, router's report) | global route of runs 35, 39 and 41; `make check-channels`, run 29 |
 | Macro pins reached without DRC | every pin | 812 router violations at the end of the route stage (515 after the first seven passes, most at two SRAM corners and channel mouths beside the spine, then 812 after the antenna repair's re-route); 12 nets with antenna violations | run 35 (router's report) |
 | DRC, LVS, antennas | clean | LVS: 23 shorts; routing: 275 rule violations (258 along `ctx_ram1`'s east side and south-east corner) and 116 shorts; antennas: 12 nets; the kit's DRC, stopped before its last deck: 774 NWell (NW.b1) and 3,898 Metal2 (M2.b) spacing errors, 3,869 of them on the three lines where stacked SRAMs touched, which now stand 7.2 um apart (not yet checked) | sign-off lvs, routing, antenna and drc checks, run 35 |
-| Revision B0 ECO | at most 150 cells | 27 added, none moved (ECO script on run 35's layout); frozen, equiv and structure pass; 50 router faults beside the arbiter; layout, timing and decks not run | `make b0-eco`, sign-off of `signoff/rxdma_b0.toml`, run 35 |
+| Revision B0 ECO | at most 150 cells | 27 added, none moved (ECO script on run 35's layout); frozen, equiv and structure pass; 13 router faults within 40 um of the arbiter; layout, timing and decks not run | `make b0-eco`, sign-off of `signoff/rxdma_b0.toml`, run 35 |
 
 ## RTL freeze
 
@@ -154,10 +154,12 @@ a review or a failing test, named in its commit message. The outline that
 - Revision B0. `make b0-eco` makes B0 on the routed A0 database (see
   `doc/integration.rst`, Revisions). It has run only on run 35's layout,
   where 27 cells were added, the frozen, equiv and structure checks of
-  `signoff/rxdma_b0.toml` passed and the scan chains shift. The route of
-  the changed nets left 50 Metal2 shorts and spacing faults within 40 um of
-  the arbiter, because the new cells sit under A0's Metal2 wires, and the
-  router reworked 372 nets where 45 changed. The layout, timing, decks and
+  `signoff/rxdma_b0.toml` passed and the scan chains shift. The new cells
+  are placed on free sites clear of A0's wires, but the route of the
+  changed nets still left 13 Metal2 faults within 40 um of the arbiter,
+  and the router reworked 342 nets where 45 changed (its count for the
+  block 1,163 against A0's 812). The flip-flops find no site with nothing
+  over their pins. A route with A0's nets held, from the DEF, is not tried. The layout, timing, decks and
   function groups have not been run on B0, and B0 has not been made on run
   39's layout.
 
