@@ -112,16 +112,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_prepare.tcl
 # measured per channel by make check-channels, which fails on any overflow,
 # and stays a listed miss.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Design and setup are repaired again after the global route, on its own
-# parasitics, in POST_GLOBAL_ROUTE_TCL. Nets with pins in a macro channel
-# must leave by a channel end, so the global route laid 1,274 nets of run 35
-# more than 300 um beyond their bounding box (a 432 um net at ctx_ram1's
-# corner ran 2.9 mm), and the detailed route followed those guides. The
-# placement estimate cannot see these detours, so run 35 read -0.443 ns
-# after the tree and -5.058 ns once extracted. The flow's own repair there
-# also repairs hold, which did not finish in run 39, so it stays off.
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_repair.tcl
+# Timing is repaired again after the global route, on its own parasitics.
+# Nets with pins in a macro channel must leave by a channel end, so the
+# global route laid 1,274 nets of run 35 more than 300 um beyond their
+# bounding box (a 432 um net at ctx_ram1's corner ran 2.9 mm), and the
+# detailed route followed those guides. The placement estimate cannot see
+# these detours, so run 35 read -0.443 ns after the tree and -5.058 ns once
+# extracted. In run 39 the repair's hold step never finished while the tag
+# channel stayed over (record 17); run 41 routed without overflow.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed route and finishing
 # Filler without decap cells, placed before detailed routing
