@@ -71,3 +71,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 40,2026-12-22,3cf466b,global route (trial),-2.294,-18.9,,,,,run 39's flow with a 50% partial placement blockage over the tag channel (not committed): tag channel cell area at global placement 24% against 46%; placement timing -2.479 ns and -2.294 ns after the tree, all on the tag compare into the SGL bank address (run 39: -0.045 and -0.265); the first global route had 9649 and 5025 tiles over after 5 and 10 iterations (run 39: 533 and 6); stopped
 39,2026-12-22,39a9f09,sign-off function checks,,,,,,,signoff --only design size bench coverage mutants --record (a clone at -j 3; lock from the main checkout): all pass; bench 16 of 16; coverage 97.1% lines 96.2% branches; mutants 27 of 30 and 17 of 20 (mutant 6 now caught; survivors 24 30 100 106 110); figures as before
 41,2026-12-22,57fccbf,global route (trial),,,,0,,,run 39's tree with the double-spacing rule taken off the 176 gated clock sub-tree nets: no overflow after 15 iterations (run 39: two tiles over after 30 and five rule-dropping rounds); usage 953340 against 987175
+41,2026-12-22,ac601f6,global route,-0.57,-12.63,,0,,,run 39's tree (0a74699 placement) with the committed global-route stage: no overflow; the flow's repair on the router's parasitics put 395 buffers on 299 nets (92 slew 15 fanout 193 capacitance) and took setup to -0.549 ns on 24 endpoints (tag compare into c5_way) and hold to -0.095 ns within its 0.1 ns margin (1080 endpoints at the start); stage report -0.57 ns TNS -12.63 ns; make check-channels: no overflow in 7 channels and their mouths; 28 min; detailed route started
