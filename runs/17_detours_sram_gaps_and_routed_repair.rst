@@ -165,7 +165,23 @@ So the overflow came from the clock rule, not from the channel's cells.
 The project's own repair hook after the route then stopped at its first
 estimate with EST-0104, once the flow had estimated and reported before
 it, so the hook was dropped and the flow's own repair (design, setup and
-hold) is on again. Run 41 repeats the stage with it.
+hold) is on again (commit ac601f6). Run 41 repeated the stage with it, in
+28 minutes and with no overflow after the repair's incremental routes:
+
+==========================  ===============  ===============
+Router's estimate           Run 39 (stopped)  Run 41
+==========================  ===============  ===============
+Design repair buffers       482 on 375 nets  395 on 299 nets
+Setup after repair          -0.634 ns        -0.549 ns
+Setup TNS (stage report)    -4.5 ns          -12.63 ns
+Hold after repair           did not finish   -0.095 ns in a 0.1 ns margin
+Overflow                    2                0
+==========================  ===============  ===============
+
+``make check-channels`` on run 41's route finds no overflow in the seven
+channels and their mouths. The setup misses that remain are the tag
+compare into ``c5_way``. Run 41's detailed route was started at the end of
+the session.
 
 The repair on the routed block
 ------------------------------
