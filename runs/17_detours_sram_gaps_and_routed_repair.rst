@@ -44,6 +44,12 @@ of the session before its last deck) found::
     NW.b1    774    Min. PWell width between NWell regions (different net) 1.80 um
     M2.b   3,898    Metal2 space
 
+The sign-off check itself does not count these, because it takes the SRAMs
+as black boxes. Run again to its end on the same GDS after this session's
+route trials (48 minutes at four jobs), it reports only the 51 errors
+outside them (30 M2.b, 3 M3.b, 12 M4.b, one M4.e, 4 M5.b, one V4.b, at
+``ctx_ram1``'s corner and the tag channel's west mouth), with no density
+check. The decks' own reports in the check's folder hold the rest.
 3,869 of the Metal2 errors and every NWell error lie on three lines, y =
 348.9, 1,289.7 and 1,518.4 um, where two SRAM pairs of one stack meet back
 to back. Each SRAM's NWell runs to its outline and its Metal2 edge shapes

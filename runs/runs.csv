@@ -72,3 +72,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 39,2026-12-22,39a9f09,sign-off function checks,,,,,,,signoff --only design size bench coverage mutants --record (a clone at -j 3; lock from the main checkout): all pass; bench 16 of 16; coverage 97.1% lines 96.2% branches; mutants 27 of 30 and 17 of 20 (mutant 6 now caught; survivors 24 30 100 106 110); figures as before
 41,2026-12-22,57fccbf,global route (trial),,,,0,,,run 39's tree with the double-spacing rule taken off the 176 gated clock sub-tree nets: no overflow after 15 iterations (run 39: two tiles over after 30 and five rule-dropping rounds); usage 953340 against 987175
 41,2026-12-22,ac601f6,global route,-0.57,-12.63,,0,,,run 39's tree (0a74699 placement) with the committed global-route stage: no overflow; the flow's repair on the router's parasitics put 395 buffers on 299 nets (92 slew 15 fanout 193 capacitance) and took setup to -0.549 ns on 24 endpoints (tag compare into c5_way) and hold to -0.095 ns within its 0.1 ns margin (1080 endpoints at the start); stage report -0.57 ns TNS -12.63 ns; make check-channels: no overflow in 7 channels and their mouths; 28 min; detailed route started
+35,2026-12-22,140094f,kit DRC,,,,,51,,signoff --only drc on run 35's GDS run to its end (48 min at -j 4): OPEN with 51 errors outside the SRAMs (30 M2.b 3 M3.b 12 M4.b 1 M4.e 4 M5.b 1 V4.b) at ctx_ram1's corner and the tag channel's west mouth; density not checked; the SRAMs are black boxes to the check, so the 774 NW.b1 and 3869 M2.b errors where they touched are in the decks' reports only

@@ -123,8 +123,9 @@ face the shared channel with their pin edges. Pairs in one wing stand back to
 back, 7.2 um apart. Each SRAM's NWell runs to its outline, so two SRAMs that
 touch break the kit's NWell spacing (1.8 um between NWells of different nets)
 and their Metal2 edge shapes come 0.05 um apart. Run 35 had them touching,
-and the kit's DRC found 774 NWell and 3,869 Metal2 spacing errors along the
-three shared edges. The gap is one global-route tile, so that the SRAM edges
+and the kit's DRC decks reported 774 NWell and 3,869 Metal2 spacing errors
+along the three shared edges. The sign-off DRC check leaves these out,
+because it takes the SRAMs as black boxes, but the merged layout has them. The gap is one global-route tile, so that the SRAM edges
 keep their places on the router's grid. A gap of 2 um (run 38) left one
 Metal5 tile at the tag channel's east mouth one track over, and the global
 route failed. Each SRAM is centered in its wing, which is 784.5 um of SRAM plus a

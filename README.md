@@ -67,7 +67,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Static IR drop | within 3% per rail | passes on both rails, with feeds at the 420 (VSS) and 442 (VDD) crossings of the chip's TopMetal2 stripes; the sign-off power check passes on the final netlist | sign-off ir and power checks, run 35 |
 | Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); with the SRAMs set apart, 2 tiles one track over in the tag channel (run 39), and none once the gated clock sub-trees lost their double-spacing rule (run 41; `make check-channels`: no overflow in the 7 channels and their mouths) | global route of runs 35, 39 and 41; `make check-channels`, runs 29 and 41 |
 | Macro pins reached without DRC | every pin | 812 router violations at the end of the route stage (515 after the first seven passes, most at two SRAM corners and channel mouths beside the spine, then 812 after the antenna repair's re-route); 12 nets with antenna violations | run 35 (router's report) |
-| DRC, LVS, antennas | clean | LVS: 23 shorts; routing: 275 rule violations (258 along `ctx_ram1`'s east side and south-east corner) and 116 shorts; antennas: 12 nets; the kit's DRC, stopped before its last deck: 774 NWell (NW.b1) and 3,898 Metal2 (M2.b) spacing errors, 3,869 of them on the three lines where stacked SRAMs touched, which now stand 7.2 um apart (not yet checked) | sign-off lvs, routing, antenna and drc checks, run 35 |
+| DRC, LVS, antennas | clean | LVS: 23 shorts; routing: 275 rule violations (258 along `ctx_ram1`'s east side and south-east corner) and 116 shorts; antennas: 12 nets; the kit's DRC (run to its end after the session's route trials): 51 errors outside the SRAMs, all router violations at the same two places; its decks also report 774 NWell and 3,869 Metal2 spacing errors where stacked SRAMs touched, which the check leaves out as black boxes (the SRAMs now stand 7.2 um apart, not yet checked) | sign-off lvs, routing, antenna and drc checks, run 35 |
 | Revision B0 ECO | at most 150 cells | 27 added, none moved (ECO script on run 35's layout); frozen, equiv and structure pass; 13 router faults within 40 um of the arbiter; layout, timing and decks not run | `make b0-eco`, sign-off of `signoff/rxdma_b0.toml`, run 35 |
 
 ## RTL freeze
