@@ -186,8 +186,44 @@ Overflow                    2                0
 
 ``make check-channels`` on run 41's route finds no overflow in the seven
 channels and their mouths. The setup misses that remain are the tag
-compare into ``c5_way``. Run 41's detailed route was started at the end of
-the session.
+compare into ``c5_way``.
+
+Run 41's detailed route
+-----------------------
+
+Run 41's global route was then routed in detail at eight threads with the
+committed settings (the stage was started by hand on run 39's tree, not
+from a clean checkout):
+
+=====================  ==========  ==========
+Violations after pass  Run 35      Run 41
+=====================  ==========  ==========
+1                      81,098      53,882
+2                      43,732      35,658
+3                      41,479      35,495
+4                      3,690       2,840
+5                      1,218       395
+6                      710         155
+7                      515         73
+Time                   2 h 04 min  1 h 08 min
+=====================  ==========  ==========
+
+The hook then found 133 antenna violations and placed 254 diodes. Its
+second route did not finish before the session ended. The route saved
+before the antenna repair was extracted with the flow's rules and timed
+outside the sign-off command:
+
+==============================  ==================  ==================
+Routed, extracted               Run 35              Run 41
+==============================  ==================  ==================
+Setup, slow (TNS)               -5.058 (-2,676.9)   -2.093 (-282.9)
+Hold, slow / fast               -0.227 / -0.479     +0.082 / -0.061
+Slew / capacitance violations   350 / 217           133 / 67
+==============================  ==================  ==================
+
+The worst setup paths end at ``u_core.u_sgl_cache.bank_address[14]`` and the
+enables of the SGL line buffers' clock gates. Nothing of run 41 has been
+through the sign-off command.
 
 The repair on the routed block
 ------------------------------

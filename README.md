@@ -32,7 +32,9 @@ constraints. Runs 38 and 39 rebuilt the block with those changes and both
 stopped in the global route, where the tag channel stayed two tiles over
 and the router's incremental rounds then took far too long. The cause was
 the clock tree's spacing rule, and run 41 routed the same tree globally
-without overflow (record 17). No detailed route has been made since run 35.
+without overflow and then in detail to 73 router violations after seven
+passes (run 41, started by hand on run 39's tree, record 17). No run has
+gone from a clean checkout to GDS since run 35.
 Revision B0 is an RTL patch with its own bench; its ECO script on the
 routed A0 database is described under "What is open".
 
@@ -56,7 +58,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.14% | `make check-floorplan`, run 29 |
 | Outline | about 1.4:1, long side east-west | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um | same |
-| Setup, core_clk 7.518 ns, slow corner | no violation | -0.093 ns, TNS -1.2 ns after placement (run 29); -0.443 ns, TNS -4.2 ns after the tree's repair (runs 29, 32, 35); routed and extracted, with no repair after the route: -6.094 ns, 2,468 of 26,056 endpoints (func), -0.309 ns at the typical corner (run 35); after the repair at the global route, -0.57 ns and TNS -12.6 ns on the router's estimate (run 41, not yet routed in detail) | sign-off slack check, run 35; run 41's stage report |
+| Setup, core_clk 7.518 ns, slow corner | no violation | -0.093 ns, TNS -1.2 ns after placement (run 29); -0.443 ns, TNS -4.2 ns after the tree's repair (runs 29, 32, 35); routed and extracted, with no repair after the route: -6.094 ns, 2,468 of 26,056 endpoints (func), -0.309 ns at the typical corner (run 35); after the repair at the global route, -0.57 ns and TNS -12.6 ns on the router's estimate, and routed and extracted outside the sign-off command, before the antenna repair, -2.093 ns and TNS -282.9 ns (run 41) | sign-off slack check, run 35; own timing, run 41 |
 | Tag compare to SGL bank address | one cycle | -0.012 ns after placement | run 29 |
 | Hold, slow and fast corners | no violation | +0.182 ns slow, +0.099 ns fast after the tree (1,683 hold buffers); routed: -0.234 ns slow and -0.396 ns fast, both at `tag_ram0`'s pins; recovery in shift -1.158 ns from `core_rst_n`, which counted the tree's latency at the pin (own timing of the same database with the changed shift constraints: +1.94 ns) | sign-off slack check, run 35 |
 | Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | met on run 35's tree with placement parasitics: `core_clk` within 0.281 ns and `pcie_clk` within 0.177 ns of the mean, every SRAM lead 0.761 ns or more at the slow corner, 38 of 38 items; not yet measured with routed parasitics, where `tag_ram0`'s clock pin arrives late at the fast corner | `make check-clocks`, run 35 |
@@ -66,7 +68,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.3 um (limit 60); every chain shifts on run 35's final netlist | `make check-floorplan`, `make check-scan`, run 35 |
 | Static IR drop | within 3% per rail | passes on both rails, with feeds at the 420 (VSS) and 442 (VDD) crossings of the chip's TopMetal2 stripes; the sign-off power check passes on the final netlist | sign-off ir and power checks, run 35 |
 | Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); with the SRAMs set apart, 2 tiles one track over in the tag channel (run 39), and none once the gated clock sub-trees lost their double-spacing rule (run 41; `make check-channels`: no overflow in the 7 channels and their mouths) | global route of runs 35, 39 and 41; `make check-channels`, runs 29 and 41 |
-| Macro pins reached without DRC | every pin | 812 router violations at the end of the route stage (515 after the first seven passes, most at two SRAM corners and channel mouths beside the spine, then 812 after the antenna repair's re-route); 12 nets with antenna violations | run 35 (router's report) |
+| Macro pins reached without DRC | every pin | 73 router violations after seven passes in run 41 (its antenna repair's second route unfinished); 812 router violations at the end of run 35's route stage (515 after the first seven passes, most at two SRAM corners and channel mouths beside the spine, then 812 after the antenna repair's re-route); 12 nets with antenna violations | run 35 (router's report) |
 | DRC, LVS, antennas | clean | LVS: 23 shorts; routing: 275 rule violations (258 along `ctx_ram1`'s east side and south-east corner) and 116 shorts; antennas: 12 nets; the kit's DRC (run to its end after the session's route trials): 51 errors outside the SRAMs, all router violations at the same two places; its decks also report 774 NWell and 3,869 Metal2 spacing errors where stacked SRAMs touched, which the check leaves out as black boxes (the SRAMs now stand 7.2 um apart, not yet checked) | sign-off lvs, routing, antenna and drc checks, run 35 |
 | Revision B0 ECO | at most 150 cells | 27 added, none moved (ECO script on run 35's layout); frozen, equiv and structure pass; 13 router faults within 40 um of the arbiter; layout, timing and decks not run | `make b0-eco`, sign-off of `signoff/rxdma_b0.toml`, run 35 |
 
@@ -88,8 +90,10 @@ a review or a failing test, named in its commit message. The outline that
   the south-east corner of `ctx_ram1` (292), the tag channel's west mouth
   (158) and the east mouths of the SGL and tag channels (51). The Metal2
   reserve now covers the first two (run 37's global route), and the route
-  stage's antenna repair runs in its own hook. No route has been made
-  since with these changes (record 17).
+  stage's antenna repair runs in its own hook. With these changes, the
+  SRAMs set apart and the repair after the global route, run 41's seven
+  passes went from 53,882 to 73 violations in 68 minutes; its antenna
+  repair's second route did not finish in the session (record 17).
 - Global route. With the stacked SRAMs 7.2 um apart (for the kit's DRC),
   the first route of runs 38 and 39 left one and two tiles one track over
   at the east end of the tag channel, where the SGL cache's gated clocks
