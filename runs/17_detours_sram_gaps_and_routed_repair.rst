@@ -208,9 +208,11 @@ Violations after pass  Run 35      Run 41
 Time                   2 h 04 min  1 h 08 min
 =====================  ==========  ==========
 
-The hook then found 133 antenna violations and placed 254 diodes. Its
-second route did not finish before the session ended. The route saved
-before the antenna repair was extracted with the flow's rules and timed
+The hook then found 133 antenna violations and placed 254 diodes, and its
+second route went 7,340, 1,361, 1,102, 162, 136, 120 and 99 violations in
+18 minutes, so the stage ended with 99 (run 35: 812) after 1 h 30 min in
+all. Twelve nets (16 pins) still break the antenna rule, as in run 35. The
+route saved before the antenna repair was extracted with the flow's rules and timed
 outside the sign-off command:
 
 ==============================  ==================  ==================

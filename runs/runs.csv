@@ -74,3 +74,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 41,2026-12-22,ac601f6,global route,-0.57,-12.63,,0,,,run 39's tree (0a74699 placement) with the committed global-route stage: no overflow; the flow's repair on the router's parasitics put 395 buffers on 299 nets (92 slew 15 fanout 193 capacitance) and took setup to -0.549 ns on 24 endpoints (tag compare into c5_way) and hold to -0.095 ns within its 0.1 ns margin (1080 endpoints at the start); stage report -0.57 ns TNS -12.63 ns; make check-channels: no overflow in 7 channels and their mouths; 28 min; detailed route started
 35,2026-12-22,140094f,kit DRC,,,,,51,,signoff --only drc on run 35's GDS run to its end (48 min at -j 4): OPEN with 51 errors outside the SRAMs (30 M2.b 3 M3.b 12 M4.b 1 M4.e 4 M5.b 1 V4.b) at ctx_ram1's corner and the tag channel's west mouth; density not checked; the SRAMs are black boxes to the check, so the 774 NW.b1 and 3869 M2.b errors where they touched are in the decks' reports only
 41,2026-12-22,ac601f6,detailed route,-2.093,-282.9,-0.061,0,73,,run 41's global route routed in detail at eight threads (not from a clean checkout; the stage inputs equal the committed flow's): 53882 35658 35495 2840 395 155 73 violations after passes 1 to 7 in 1 h 08 min (run 35: 81098 to 515 in 2 h 04); the hook then found 133 antenna violations and placed 254 diodes, and its second route did not finish in the session; the route before the antenna repair extracted with the flow's rules and timed outside the sign-off command: setup -2.093 ns TNS -282.9 ns at the slow corner (run 35: -5.058 and -2676.9), hold +0.082 slow and -0.061 fast (run 35: -0.227 and -0.479), 133 slew and 67 capacitance violations (run 35: 350 and 217); worst setup into u_core.u_sgl_cache.bank_address[14] and the g_buffer clock gates
+41,2026-12-22,ac601f6,detailed route (antenna repair),,,,,99,,the route stage's hook placed 254 diodes for 133 antenna violations and routed again: 7340 1361 1102 162 136 120 99 violations in 18 min; stage 1 h 30 min; 12 nets (16 pins) still over the antenna rule (run 35: 812 violations and 12 nets)

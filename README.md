@@ -68,7 +68,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.3 um (limit 60); every chain shifts on run 35's final netlist | `make check-floorplan`, `make check-scan`, run 35 |
 | Static IR drop | within 3% per rail | passes on both rails, with feeds at the 420 (VSS) and 442 (VDD) crossings of the chip's TopMetal2 stripes; the sign-off power check passes on the final netlist | sign-off ir and power checks, run 35 |
 | Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); with the SRAMs set apart, 2 tiles one track over in the tag channel (run 39), and none once the gated clock sub-trees lost their double-spacing rule (run 41; `make check-channels`: no overflow in the 7 channels and their mouths) | global route of runs 35, 39 and 41; `make check-channels`, runs 29 and 41 |
-| Macro pins reached without DRC | every pin | 73 router violations after seven passes in run 41 (its antenna repair's second route unfinished); 812 router violations at the end of run 35's route stage (515 after the first seven passes, most at two SRAM corners and channel mouths beside the spine, then 812 after the antenna repair's re-route); 12 nets with antenna violations | run 35 (router's report) |
+| Macro pins reached without DRC | every pin | 99 router violations at the end of run 41's route stage (73 after the first seven passes, then the antenna repair's second route), 12 nets over the antenna rule; 812 router violations at the end of run 35's route stage (515 after the first seven passes, most at two SRAM corners and channel mouths beside the spine, then 812 after the antenna repair's re-route); 12 nets with antenna violations | run 35 (router's report) |
 | DRC, LVS, antennas | clean | LVS: 23 shorts; routing: 275 rule violations (258 along `ctx_ram1`'s east side and south-east corner) and 116 shorts; antennas: 12 nets; the kit's DRC (run to its end after the session's route trials): 51 errors outside the SRAMs, all router violations at the same two places; its decks also report 774 NWell and 3,869 Metal2 spacing errors where stacked SRAMs touched, which the check leaves out as black boxes (the SRAMs now stand 7.2 um apart, not yet checked) | sign-off lvs, routing, antenna and drc checks, run 35 |
 | Revision B0 ECO | at most 150 cells | 27 added, none moved (ECO script on run 35's layout); frozen, equiv and structure pass; 13 router faults within 40 um of the arbiter; layout, timing and decks not run | `make b0-eco`, sign-off of `signoff/rxdma_b0.toml`, run 35 |
 
@@ -92,8 +92,8 @@ a review or a failing test, named in its commit message. The outline that
   reserve now covers the first two (run 37's global route), and the route
   stage's antenna repair runs in its own hook. With these changes, the
   SRAMs set apart and the repair after the global route, run 41's seven
-  passes went from 53,882 to 73 violations in 68 minutes; its antenna
-  repair's second route did not finish in the session (record 17).
+  passes went from 53,882 to 73 violations in 68 minutes, and the stage
+  ended at 99 after its antenna repair (record 17).
 - Global route. With the stacked SRAMs 7.2 um apart (for the kit's DRC),
   the first route of runs 38 and 39 left one and two tiles one track over
   at the east end of the tag channel, where the SGL cache's gated clocks
