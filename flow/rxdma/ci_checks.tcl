@@ -12,7 +12,7 @@ foreach corner {slow fast} {
   foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $lib }
 }
 read_db $::env(CHECK_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Every mode's constraints; a name that matches nothing shows as an STA
 # warning, which the make target counts in this session's log.

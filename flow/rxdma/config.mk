@@ -121,6 +121,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # extracted. In run 39 the repair's hold step never finished while the tag
 # channel stayed over (record 17); run 41 routed without overflow.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Every stage estimates wires with layer values fitted to the extraction of
+# run 41's route. The platform's Metal5 capacitance is less than half of the
+# extracted one, so that route read -0.57 ns on the estimate after the repair
+# and -2.093 ns extracted (record 18).
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/layer_rc.tcl
 
 # Detailed route and finishing
 # Filler without decap cells, placed before detailed routing
