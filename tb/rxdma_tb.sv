@@ -338,16 +338,16 @@ module rxdma_tb;
       end
     end
   end
-
-  task automatic send(frame_item f);
+  // verilator lint_off IMPURE
+  task automatic send(frame_item f); /*verilator no_inline_task*/
     fc_items.push_back(f);
   endtask
 
-  task automatic wait_core(int cycles);
+  task automatic wait_core(int cycles); /*verilator no_inline_task*/
     repeat (cycles) @(posedge core_clk);
   endtask
 
-  task automatic wait_sent(int limit = 200000);
+  task automatic wait_sent(int limit = 200000); /*verilator no_inline_task*/
     int waited = 0;
     while (fc_items.size() > 0 || fc_current != null) begin
       @(posedge core_clk);
@@ -359,7 +359,7 @@ module rxdma_tb;
     end
   endtask
 
-  task automatic wait_started(frame_item f, int limit = 20000);
+  task automatic wait_started(frame_item f, int limit = 20000); /*verilator no_inline_task*/
     int waited = 0;
     while (!f.started) begin
       @(posedge core_clk);
@@ -371,7 +371,7 @@ module rxdma_tb;
     end
   endtask
 
-  task automatic wait_done(frame_item f, int limit = 20000);
+  task automatic wait_done(frame_item f, int limit = 20000); /*verilator no_inline_task*/
     int waited = 0;
     while (!f.done) begin
       @(posedge core_clk);
@@ -499,7 +499,7 @@ module rxdma_tb;
     cfg_rsp_ready <= !rsp_block && !chance(rsp_stall_percent);
   end
 
-  task automatic wait_response(frame_item f, int limit = 20000);
+  task automatic wait_response(frame_item f, int limit = 20000); /*verilator no_inline_task*/
     int waited = 0;
     wait_done(f, limit);
     while (f.rsp != null && !f.rsp.done) begin
@@ -513,14 +513,14 @@ module rxdma_tb;
     end
   endtask
 
-  task automatic read_register(bit [15:0] address, output bit [31:0] value);
+  task automatic read_register(bit [15:0] address, output bit [31:0] value); /*verilator no_inline_task*/
     frame_item f = register_read_item(address);
     send(f);
     wait_response(f);
     value = (f.rsp != null && f.rsp.got.size() > 1) ? f.rsp.got[1] : 32'hdead_beef;
   endtask
 
-  task automatic write_register(bit [15:0] address, bit [31:0] value);
+  task automatic write_register(bit [15:0] address, bit [31:0] value); /*verilator no_inline_task*/
     frame_item f = register_write_item(address, value);
     send(f);
     wait_response(f);
@@ -1031,7 +1031,7 @@ module rxdma_tb;
     end
   endfunction
 
-  task automatic start_resets();
+  task automatic start_resets(); /*verilator no_inline_task*/
     core_rst_n = 0;
     pcie_rst_n = 0;
     wait_core(8);
@@ -1042,7 +1042,7 @@ module rxdma_tb;
     wait_ready(4000, "after power-up");
   endtask
 
-  task automatic wait_ready(int limit, string when);
+  task automatic wait_ready(int limit, string when); /*verilator no_inline_task*/
     int waited = 0;
     while (!(fc_rx_ready && core_rst_n && pcie_rst_n)) begin
       @(posedge core_clk);
@@ -1055,7 +1055,7 @@ module rxdma_tb;
   endtask
 
   // Waits for the first edge at which fc_rx_ready is high and checks that a beat offered then is taken
-  task automatic expect_first_access(string when);
+  task automatic expect_first_access(string when); /*verilator no_inline_task*/
     int waited = 0;
     forever begin
       @(posedge core_clk);
@@ -1070,7 +1070,7 @@ module rxdma_tb;
     note($sformatf("fc_rx_ready rose %s after %0d cycles, beat taken in the first cycle", when, waited));
   endtask
 
-  task automatic core_reset_pulse(int cycles);
+  task automatic core_reset_pulse(int cycles); /*verilator no_inline_task*/
     #(core_period * 0.29);
     core_rst_n = 0;
     model.mark_stale();
@@ -1092,7 +1092,7 @@ module rxdma_tb;
     core_rst_n = 1;
   endtask
 
-  task automatic pcie_reset_pulse(int cycles);
+  task automatic pcie_reset_pulse(int cycles); /*verilator no_inline_task*/
     pcie_reset_seen = 1;
     pcie_resets_since++;
     #(pcie_period * 0.33);
@@ -1193,7 +1193,7 @@ module rxdma_tb;
 
   // Idle, counters and the final check
 
-  task automatic wait_idle(int limit = 400000);
+  task automatic wait_idle(int limit = 400000); /*verilator no_inline_task*/
     bit [31:0] status;
     longint started = core_cycle;
     wait_sent();
@@ -1214,7 +1214,7 @@ module rxdma_tb;
   endtask
 
   // Frames still queued or in progress count as unwritten, since the model takes a frame only at its first beat
-  task automatic wait_written(int limit, string what);
+  task automatic wait_written(int limit, string what); /*verilator no_inline_task*/
     longint started = core_cycle;
     while (fc_items.size() > 0 || fc_current != null || model.must_pending > 0) begin
       @(posedge core_clk);
@@ -1232,7 +1232,7 @@ module rxdma_tb;
   longint counter_read[COUNTERS];
 
   // Reads every counter once idle; resync adopts the values read where a range was allowed
-  task automatic check_counters(string phase, bit resync = 0);
+  task automatic check_counters(string phase, bit resync = 0); /*verilator no_inline_task*/
     frame_item reads[COUNTERS];
     wait_idle();
     model.settle_groups();
@@ -1285,7 +1285,7 @@ module rxdma_tb;
     end
   endtask
 
-  task automatic check_registers();
+  task automatic check_registers(); /*verilator no_inline_task*/
     bit [15:0] address[4] = '{16'h000, 16'h004, 16'h008, 16'h00c};
     foreach (address[i]) begin
       frame_item f = register_read_item(address[i]);
@@ -1294,7 +1294,7 @@ module rxdma_tb;
     end
   endtask
 
-  task automatic finish_run();
+  task automatic finish_run(); /*verilator no_inline_task*/
     check_counters("end");
     check_registers();
     wait_core(20);
@@ -1330,7 +1330,7 @@ module rxdma_tb;
     measure_bytes = 0;
   endfunction
 
-  task automatic wait_line_read(longint unsigned line, int limit, string what, int count = 1);
+  task automatic wait_line_read(longint unsigned line, int limit, string what, int count = 1); /*verilator no_inline_task*/
     int waited = 0;
     while (!line_reads.exists(line) || line_reads[line] < count) begin
       @(posedge core_clk);
@@ -1342,7 +1342,7 @@ module rxdma_tb;
     end
   endtask
 
-  task automatic wait_pending_at_most(int bytes, int limit, string what);
+  task automatic wait_pending_at_most(int bytes, int limit, string what); /*verilator no_inline_task*/
     longint started = core_cycle;
     while (model.must_pending > bytes) begin
       @(posedge core_clk);
@@ -1354,7 +1354,7 @@ module rxdma_tb;
     end
   endtask
 
-  task automatic check_status(bit [31:0] expected, bit [31:0] mask, string what);
+  task automatic check_status(bit [31:0] expected, bit [31:0] mask, string what); /*verilator no_inline_task*/
     bit [31:0] status;
     read_register(16'h010, status);
     if (((status ^ expected) & mask) != 0) begin
@@ -1362,14 +1362,14 @@ module rxdma_tb;
     end
   endtask
 
-  task automatic context_check(int x);
+  task automatic context_check(int x); /*verilator no_inline_task*/
     frame_item f = context_read_item(x);
     send(f);
     wait_response(f);
   endtask
 
   // Reads one counter once idle and compares it with the model
-  task automatic expect_counter(counter_e which, string what);
+  task automatic expect_counter(counter_e which, string what); /*verilator no_inline_task*/
     bit [31:0] value;
     wait_idle();
     read_register(16'h020 + 4 * which, value);
@@ -1385,7 +1385,7 @@ module rxdma_tb;
 
   // Exchange 5 ends and its SGL line at 0x1000 is rewritten for exchange 9 while the line is cached.
   // Then the same at 0x1800 with a prefetch of the line still in flight at the context write.
-  task automatic reused_sgl_line();
+  task automatic reused_sgl_line(); /*verilator no_inline_task*/
     int lengths[$];
     frame_item ended;
     int reads_before;
@@ -1432,7 +1432,7 @@ module rxdma_tb;
 
   // Open writes of exchange 5 at 0x10000 leave before the context write that cancels it is answered,
   // and nothing of them is written after it. The buffer is then reused.
-  task automatic cancel_after_open_writes();
+  task automatic cancel_after_open_writes(); /*verilator no_inline_task*/
     int lengths[$];
     frame_item cancel;
     write_register(16'h008, 16'hffff);
@@ -1467,7 +1467,7 @@ module rxdma_tb;
 
   // The HBA's own exchange 0x0005 and a remote-originated exchange with OX_ID 0x0005 that the HBA
   // answers as responder with RX_ID 0x0021
-  task automatic exchange_roles();
+  task automatic exchange_roles(); /*verilator no_inline_task*/
     int lengths[$];
     lengths = '{512, 512, 512, 512};
     make_exchange(5, lengths, 1);
@@ -1491,7 +1491,7 @@ module rxdma_tb;
   endtask
 
   // Entries of 2,048 bytes; a frame below the cursor's entry is dropped and changes nothing
-  task automatic offset_below_cursor();
+  task automatic offset_below_cursor(); /*verilator no_inline_task*/
     int lengths[$];
     int x = 15;
     lengths = '{2048, 2048, 2048, 2048};
@@ -1515,7 +1515,7 @@ module rxdma_tb;
 
   // A read times out, its tag stays retired while more reads are needed, and the completion that
   // comes afterwards with good status changes nothing
-  task automatic late_completion_after_timeout();
+  task automatic late_completion_after_timeout(); /*verilator no_inline_task*/
     int lengths[$];
     frame_item f;
     int silent_tag;
@@ -1586,7 +1586,7 @@ module rxdma_tb;
 
   // Five reads time out, so STATUS counts more than four retired tags, and their late completions then
   // come one at a time
-  task automatic retired_tag_count();
+  task automatic retired_tag_count(); /*verilator no_inline_task*/
     int lengths[$];
     frame_item f;
     int retired[$];
@@ -1639,7 +1639,7 @@ module rxdma_tb;
 
   // Interleaved frames over a set of exchanges; returns once all are queued
   task automatic random_traffic(int first, int count, int frames, int max_length, bit crowded,
-                                bit overlap);
+                                bit overlap); /*verilator no_inline_task*/
     int lengths[$];
     int active[$];
     for (int i = 0; i < count; i++) begin
@@ -1681,7 +1681,7 @@ module rxdma_tb;
   // The sustained window opens 4,000 cycles into the traffic. By then the write buffering is full
   // and the intake runs at the PCIe drain rate, so bytes that the buffers soak up at the start
   // do not inflate the figure.
-  task automatic test_workload();
+  task automatic test_workload(); /*verilator no_inline_task*/
     int lengths[$];
     real burst;
     real sustained;
@@ -1739,7 +1739,7 @@ module rxdma_tb;
     figure("sustained_gbps", sustained);
   endtask
 
-  task automatic test_back_to_back();
+  task automatic test_back_to_back(); /*verilator no_inline_task*/
     int lengths[$];
     longint cycles;
     int x;
@@ -1828,7 +1828,7 @@ module rxdma_tb;
     end
   endtask
 
-  task automatic test_parking();
+  task automatic test_parking(); /*verilator no_inline_task*/
     int lengths[$];
     frame_item g;
     frame_item fifth;
@@ -1993,7 +1993,7 @@ module rxdma_tb;
     end
   endtask
 
-  task automatic test_interleave();
+  task automatic test_interleave(); /*verilator no_inline_task*/
     int lengths[$];
     frame_item f;
     fc_gap_percent = 25;
@@ -2044,7 +2044,7 @@ module rxdma_tb;
     write_register(16'h008, 64);
   endtask
 
-  task automatic test_config();
+  task automatic test_config(); /*verilator no_inline_task*/
     int lengths[$];
     frame_item held_first;
     frame_item stalled[10];
@@ -2238,7 +2238,7 @@ module rxdma_tb;
     exchange_roles();
   endtask
 
-  task automatic test_core_reset();
+  task automatic test_core_reset(); /*verilator no_inline_task*/
     int lengths[$];
     frame_item long_frame;
     longint unsigned reused;
@@ -2321,7 +2321,7 @@ module rxdma_tb;
   // Four reads are outstanding at a core reset, and their completions come back while the sweep
   // runs, early or late in it. Their beats are discarded on the PCIe side, so nothing is left in
   // flight and the first access after the reset, a STATUS read, finds the block idle.
-  task automatic stale_completions_in_sweep();
+  task automatic stale_completions_in_sweep(); /*verilator no_inline_task*/
     int lengths[$];
     int release_after[3] = '{40, 100, 180};
     longint unsigned held[$];
@@ -2378,7 +2378,7 @@ module rxdma_tb;
 
   // Rewrites the SGLs of exchanges first to last at their own addresses with new buffers and
   // configures them again; a line cached from before a reset would show as writes to old buffers
-  task automatic rewrite_in_place(int first, int last);
+  task automatic rewrite_in_place(int first, int last); /*verilator no_inline_task*/
     int lengths[$];
     for (int x = first; x <= last; x++) begin
       lengths.delete();
@@ -2388,7 +2388,7 @@ module rxdma_tb;
     end
   endtask
 
-  task automatic test_pcie_reset();
+  task automatic test_pcie_reset(); /*verilator no_inline_task*/
     int lengths[$];
     frame_item long_frame;
     frame_item first;
@@ -2481,7 +2481,7 @@ module rxdma_tb;
   // A PCIe reset at a random phase of both clocks; 0 cycles gives a pulse shorter than a pcie cycle.
   // The model drops its contexts only after fc_rx_ready has fallen, because every frame taken before
   // that is flushed.
-  task automatic pcie_reset_anywhere(int cycles, int restart_edge = 0);
+  task automatic pcie_reset_anywhere(int cycles, int restart_edge = 0); /*verilator no_inline_task*/
     pcie_reset_seen = 1;
     pcie_resets_since++;
     #(core_period * real'(pick(0, 999)) / 1000.0);
@@ -2528,7 +2528,7 @@ module rxdma_tb;
 
   // Counts since the last check: every data frame ends in DATA_FRAMES or DROP_EXCHANGE, or in
   // DROP_RESET alone when the flush took it before its activation
-  task automatic check_reset_counts(string phase);
+  task automatic check_reset_counts(string phase); /*verilator no_inline_task*/
     longint previous[COUNTERS] = counter_read;
     longint processed;
     longint exchange_drops;
@@ -2606,7 +2606,7 @@ module rxdma_tb;
   endfunction
 
   // New buffers behind an exchange's list at its own address, and the context written again
-  task automatic renew_exchange(int x, bit first_time);
+  task automatic renew_exchange(int x, bit first_time); /*verilator no_inline_task*/
     int lengths[$];
     random_lengths(lengths, first_time ? pick(6, 14) : exchanges[x].entries, 17, 700);
     make_exchange(x, lengths, 1, chance(30) ? rand32() & 32'h00ff_ffff : 0, first_time ? 0 : exchanges[x].sgl);
@@ -2624,7 +2624,7 @@ module rxdma_tb;
   // Repeated PCIe resets alone, each at a random point of interleaved traffic with parked frames,
   // open writes and line reads outstanding, and each followed by a beat in the first cycle that
   // fc_rx_ready is high again
-  task automatic test_pcie_stress();
+  task automatic test_pcie_stress(); /*verilator no_inline_task*/
     int traffic[$];
     int spare[$];
     int rounds;
@@ -2827,7 +2827,7 @@ module rxdma_tb;
     doubt_tracking = 0;
   endtask
 
-  task automatic test_errors();
+  task automatic test_errors(); /*verilator no_inline_task*/
     int lengths[$];
     frame_item f;
 
@@ -2939,7 +2939,7 @@ module rxdma_tb;
     offset_below_cursor();
   endtask
 
-  task automatic test_races();
+  task automatic test_races(); /*verilator no_inline_task*/
     int lengths[$];
     longint unsigned base = 64'h0000_0045_0000_0000;
 
@@ -3144,7 +3144,7 @@ module rxdma_tb;
   // arbitration shows only in the data, so the wait bound is checked by the SGL bank check, which
   // is bound into the SGL cache when the bench is built with it.
   task automatic burst_with_fills(int hits[$], int walkers[$], longint unsigned lines[$], bit hold, int spacing,
-                                  int frames, string what);
+                                  int frames, string what); /*verilator no_inline_task*/
     frame_item sent[$];
     longint opened;
     longint closed;
@@ -3177,7 +3177,7 @@ module rxdma_tb;
     wait_idle();
   endtask
 
-  task automatic test_fill_starve();
+  task automatic test_fill_starve(); /*verilator no_inline_task*/
     int lengths[$];
     int hits[$];
     int none[$];
@@ -3261,7 +3261,7 @@ module rxdma_tb;
     end
   endtask
 
-  task automatic test_random();
+  task automatic test_random(); /*verilator no_inline_task*/
     if (!$value$plusargs("responders=%d", responder_percent)) responder_percent = 50;
     fc_gap_percent = pick(0, 40);
     rsp_stall_percent = pick(0, 50);
@@ -3278,6 +3278,7 @@ module rxdma_tb;
     if (chance(50)) write_register(16'h004, chance(50));
     random_traffic(pick(0, 255), pick(2, 6), 60, 300, 1, 0);
   endtask
+  // verilator lint_on IMPURE
 
   initial begin : watchdog
     realtime limit;
@@ -3289,6 +3290,11 @@ module rxdma_tb;
     $finish;
   end
 
+  // We keep every task out of line with no_inline_task. Inlined at each call, they made this block
+  // one C++ function of 420,000 lines that took over half an hour to compile. Verilator does not
+  // order logic after writes inside such tasks (IMPURE). Of the design's inputs the tasks drive only
+  // core_rst_n and pcie_rst_n, which the design takes at their edges while scan_mode is low, so we
+  // turn the warning off around the tasks.
   initial begin : main
     wait_core(1);
     note($sformatf("test %s, seed %0d, core_clk %0.3f ns, pcie_clk %0.3f ns", test_name, seed,
