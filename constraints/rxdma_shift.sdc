@@ -63,7 +63,10 @@ proc scan_port_clock {port} {
         set clocks [get_property $pin clocks]
         if {[llength $clocks]} { return [get_property [lindex $clocks 0] full_name] }
       }
-      if {[string match "sg13g2_buf*" [get_property [get_lib_cells -of_objects $cell] name]]} {
+      # The hold repair can put a delay cell between a port and its buffer
+      # (scan_in[3] in run 41), so the search passes through those as well.
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      if {[string match "sg13g2_buf*" $master] || [string match "sg13g2_dlygate*" $master]} {
         set through [expr {$direction eq "input" ? "X" : "A"}]
         set net [get_nets -of_objects [get_pins -of_objects $cell -filter "name == $through"]]
       }
