@@ -28,10 +28,11 @@ ci:
 	.ci/run
 
 # Full rebuild from an empty build folder to GDS, the project's own checks on
-# the result, and the whole sign-off. It takes hours and runs outside CI;
-# every step runs even after a failure, and the target fails if any did.
+# the result, and the whole sign-off, for A0 and then for the B0 ECO on A0's
+# routed database. It takes hours and runs outside CI. Every step runs even
+# after a failure, and the target fails if any did.
 signoff:
-	rm -rf $(RXDMA_BUILD) build/signoff/full
+	rm -rf $(RXDMA_BUILD) $(B0_BUILD) build/handoff build/signoff/full build/signoff/b0
 	status=0; \
 	$(ORFS) finish || status=1; \
 	for check in check-floorplan check-clocks check-channels check-xprop; do \
@@ -41,6 +42,10 @@ signoff:
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory congestion-image layout-image || status=1; \
 	signoff run $(CONFIG) -j 8 --out build/signoff/full || status=1; \
+	for step in b0-arbiter-bench b0-arbiter-bench-fault b0-eco b0-handoff; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	signoff run signoff/rxdma_b0.toml -j 8 --out build/signoff/b0 || status=1; \
 	exit $$status
 
 -include flow/flow.mk
