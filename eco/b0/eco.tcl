@@ -80,7 +80,7 @@ proc patch_net {connection} {
 # Only the filler around the arbiter comes out, so that the rest of the
 # layout keeps its cells and names. The new cells are placed in that area,
 # and faults are judged within 40 um of the arbiter.
-set clearing [expr {60 * $dbu}]
+set clearing [expr {90 * $dbu}]
 set window [expr {40 * $dbu}]
 set removed_fill 0
 foreach inst [$block getInsts] {
@@ -299,13 +299,34 @@ proc pin_sites {master site_width} {
   return [lsort -integer -unique $sites]
 }
 
+# Sites under each signal pin of a master, one list per pin
+proc pin_columns {master site_width} {
+  set columns {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set sites {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "Metal1"} continue
+        for {set i [expr {[$box xMin] / $site_width}]} {$i <= ([$box xMax] - 1) / $site_width} {incr i} {
+          lappend sites $i
+        }
+      }
+    }
+    lappend columns [lsort -integer -unique $sites]
+  }
+  return $columns
+}
+
 # Placement
 # Each new cell takes the position nearest to its connections where no A0
 # wire runs on Metal1 across it or on Metal2 over its pins, with a free site
 # between it and the next new cell. Metal2 across the rest of a cell is
 # normal. A blocked site costs as much as 50 um of wire, so that a cell is
-# put under a wire only where no clear position is near. The flops go first,
-# as they need the longest runs of free sites.
+# put under a wire only where no clear position is near. A pin with every
+# site under a wire costs 1 mm, because the held route cannot reach it, and
+# a pin that a wire crosses 200 um, since the router found no way out of
+# such a pin beside a flop's other pins. The flops go first, as they need the longest runs of free sites.
 proc anchors {net inst} {
   set points {}
   set far {}
@@ -347,6 +368,7 @@ foreach inst $order {
     set site_width [[$row getSite] getWidth]
     set width [expr {([$master getWidth] + $site_width - 1) / $site_width}]
     set pins [pin_sites $master $site_width]
+    set columns [pin_columns $master $site_width]
     set state [dict get $row_state $row]
     set metal1 [dict get $row_metal1 $row]
     set metal2 [dict get $row_metal2 $row]
@@ -364,8 +386,18 @@ foreach inst $order {
       foreach i $pins {
         if {![lindex $metal1 [expr {$site + $i}]]} { incr blocked [lindex $metal2 [expr {$site + $i}]] }
       }
+      set closed 0
+      set crossed 0
+      foreach pin $columns {
+        set open 0
+        foreach i $pin {
+          if {![lindex $metal1 [expr {$site + $i}]] && ![lindex $metal2 [expr {$site + $i}]]} { incr open }
+        }
+        if {$open == 0} { incr closed }
+        if {$open < [llength $pin]} { incr crossed }
+      }
       set x [expr {[$box xMin] + $site * $site_width + [$master getWidth] / 2}]
-      set cost [expr {$blocked * 50 * $::dbu}]
+      set cost [expr {($blocked * 50 + $crossed * 200 + $closed * 1000) * $::dbu}]
       foreach points $nets {
         set nearest ""
         foreach point $points {
@@ -376,13 +408,13 @@ foreach inst $order {
         set cost [expr {$cost + $nearest}]
       }
       if {$best_cost eq "" || $cost < $best_cost} {
-        set best [list $row $site $width $blocked]
+        set best [list $row $site $width $blocked $closed $crossed]
         set best_cost $cost
       }
     }
   }
   if {$best eq ""} { error "no free sites beside the arbiter for [$inst getName]" }
-  lassign $best row site width blocked
+  lassign $best row site width blocked closed crossed
   set box [$row getBBox]
   $inst setOrient [$row getOrient]
   $inst setLocation [expr {[$box xMin] + $site * [[$row getSite] getWidth]}] [$box yMin]
@@ -393,8 +425,8 @@ foreach inst $order {
   lappend placed $inst
   incr blocked_sites $blocked
   lassign [$inst getLocation] x y
-  puts [format "Placed %s (%s) at %.2f %.2f um, %d sites blocked by A0 wires" [$inst getName] \
-    [$master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $blocked]
+  puts [format "Placed %s (%s) at %.2f %.2f um, %d sites blocked by A0 wires, %d pins crossed, %d closed" \
+    [$inst getName] [$master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $blocked $crossed $closed]
 }
 puts "Sites of the new cells blocked by A0 wires: $blocked_sites"
 check_placement -verbose
@@ -408,17 +440,132 @@ foreach net $touched {
 puts "Nets whose wires were removed: [llength $touched]"
 global_route -end_incremental
 
-# The route stops after its third pass. The changed nets are routed in the
-# first, and every later pass works mostly on the violations that the A0
-# route left, at about nine minutes a pass on two threads.
-set route_passes 2
-detailed_route -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt \
-  -droute_end_iter $route_passes -verbose 1
+# Held route
+# The detailed router moves neighbouring wires and clock trunks when it
+# routes an ECO on the whole block, and neither wire type FIXED nor
+# dont_touch stops it. The changed nets are therefore routed in a scratch
+# session from the patched DEF, in which every other net is special with its
+# wires as fixed shapes (route_held.tcl), and their wiring is copied back
+# here. The scratch session starts from the DEF, whose text also gives it
+# the wires' patches.
+set held_dir $::env(OBJECTS_DIR)/b0_held
+file mkdir $held_dir
+set stream [open $held_dir/changed_nets.txt w]
+foreach net $touched {
+  puts $stream [list net [$net getName]]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via_layer [$guide getViaLayer]
+    puts $stream [list guide [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+}
+close $stream
+write_def $held_dir/patched.def
 
-# Faults beside the arbiter
-# The area is checked, not routed again. A second detailed_route in the same
-# session reports every marker of the first once more (2,499 for 1,270 on
-# run 35's layout).
+set ::env(B0_HELD_DEF) $held_dir/patched.def
+set ::env(B0_HELD_NETS) $held_dir/changed_nets.txt
+set ::env(B0_HELD_ROUTED) $held_dir/routed.def
+set ::env(B0_HELD_REPORT) $::env(REPORTS_DIR)/b0_held_route_drc.rpt
+set ::env(B0_HELD_THREADS) $::env(NUM_CORES)
+set ::env(B0_HELD_PASSES) 10
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit [file dirname [info script]]/route_held.tcl \
+  > $::env(LOG_DIR)/b0_held_route.log 2>@1
+puts [exec grep -E "^(Held route area|Cells outside|Nets held)|DRT-0199" $::env(LOG_DIR)/b0_held_route.log]
+
+# Wiring of the changed nets
+# Their statements in the scratch DEF are encoded here as the DEF reader
+# would do it: one path per layer run, with TAPER paths at the default width.
+proc splice_route {net statement} {
+  set tokens [split [string trim [regsub -all {\s+} $statement " "]] " "]
+  set rule [$net getNonDefaultRule]
+  set start [lsearch -exact $tokens ROUTED]
+  if {$start < 0} { error "[$net getName] has no route in the scratch DEF" }
+  set tokens [lrange $tokens [expr {$start + 1}] end]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set i 0
+  set x ""
+  set y ""
+  while {$i < [llength $tokens]} {
+    set token [lindex $tokens $i]
+    if {$token in {+ ;}} break
+    if {$token eq "NEW"} {
+      incr i
+      continue
+    }
+    if {$i == 0 || [lindex $tokens [expr {$i - 1}]] eq "NEW"} {
+      set layer [$::tech findLayer $token]
+      incr i
+      if {[lindex $tokens $i] eq "TAPER"} {
+        $encoder newPath $layer ROUTED
+        incr i
+      } elseif {$rule ne "NULL"} {
+        $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+      } else {
+        $encoder newPath $layer ROUTED
+      }
+      continue
+    }
+    switch -- $token {
+      ( {
+        set values [lrange $tokens [expr {$i + 1}] [expr {[lsearch -start $i -exact $tokens )] - 1}]]
+        lassign $values px py ext
+        if {$px ne "*"} { set x $px }
+        if {$py ne "*"} { set y $py }
+        if {$ext eq ""} { $encoder addPoint $x $y } else { $encoder addPoint $x $y $ext }
+        set i [expr {[lsearch -start $i -exact $tokens )] + 1}]
+      }
+      RECT {
+        $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
+        set i [expr {$i + 7}]
+      }
+      default {
+        set via [$::tech findVia $token]
+        if {$via ne "NULL"} {
+          $encoder addTechVia $via
+        } elseif {[set via [$::block findVia $token]] ne "NULL"} {
+          $encoder addVia $via
+        } else {
+          error "[$net getName]: route word $token is not understood"
+        }
+        incr i
+      }
+    }
+  }
+  $encoder end
+}
+
+set routed [dict create]
+foreach net $touched { dict set routed [$net getName] $net }
+set stream [open $held_dir/routed.def]
+set in_nets 0
+set statement ""
+set spliced 0
+while {[gets $stream line] >= 0} {
+  if {!$in_nets} {
+    if {[string match "NETS *" $line]} { set in_nets 1 }
+    continue
+  }
+  if {[string match "END NETS*" $line]} break
+  if {[string match "    - *" $line]} {
+    set name [lindex [split [string trim $line]] 1]
+    set statement ""
+  }
+  if {![dict exists $routed $name]} continue
+  append statement " " $line
+  if {[string match "*;" [string trimright $line]]} {
+    splice_route [dict get $routed $name] $statement
+    incr spliced
+  }
+}
+close $stream
+puts "Changed nets routed with A0's wires held: $spliced of [llength $touched]"
+if {$spliced != [llength $touched]} { error "the held route returned $spliced of [llength $touched] nets" }
+
+# Faults
+# The whole block is checked, with the same checker as the areas beside the
+# arbiter, so that its markers compare with those of A0's database.
 proc area_markers {box file} {
   drt::check_drc -box $box -output_file $file
   set stream [open $file]
@@ -427,6 +574,10 @@ proc area_markers {box file} {
   return [regexp -all {violation type} $text]
 }
 
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set block_markers [area_markers $die_box $::env(REPORTS_DIR)/b0_route_drc.rpt]
+puts "Markers in the block: $block_markers"
 set window_box [list [expr {$arbiter_x - $window}] [expr {$arbiter_y - $window}] \
   [expr {$arbiter_x + $window}] [expr {$arbiter_y + $window}]]
 puts "Markers within 40 um of the arbiter: [area_markers $window_box $::env(REPORTS_DIR)/b0_window_drc.rpt]"
@@ -434,19 +585,14 @@ puts "Markers in the cleared area: [area_markers $clearing_box $::env(REPORTS_DI
 
 # Antennas
 # Only the changed nets are judged, because A0 leaves a few nets of its own
-# over the rule. A repair needs free sites for its diodes, so the filler
-# comes out around it, as in the A0 route.
+# over the rule. A repair here would route the whole block again, so a
+# changed net over the rule stops the ECO.
 set antenna_nets 0
 foreach net $touched {
   if {[check_antennas -net [$net getName]]} { incr antenna_nets }
 }
 puts "Changed nets over the antenna rule: $antenna_nets"
-if {$antenna_nets} {
-  remove_fillers
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt \
-    -droute_end_iter $route_passes -verbose 1
-}
+if {$antenna_nets} { error "$antenna_nets changed nets are over the antenna rule" }
 
 # Filler and results
 filler_placement -prefix ECO_B0_FILL_ $::env(FILL_CELLS)
@@ -459,4 +605,5 @@ deleteRoutingObstructions
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
 file copy -force $::env(B0_START_SDC) $::env(RESULTS_DIR)/6_final.sdc
-puts [format "ECO B0: %d cells added, %d filler cells removed beside the arbiter" [llength $added] $removed_fill]
+puts [format "ECO B0: %d cells added, %d filler cells removed beside the arbiter, %d nets routed with A0's wires held, %d markers in the block" \
+  [llength $added] $removed_fill $spliced $block_markers]
