@@ -438,9 +438,110 @@ if {[dict size $buffered]} {
   set buffered [hang_trials $buffered $tries $sram_slew_limit]
 }
 
+# Late gated sub-trees
+# The tree builder balances each gated sub-tree below its gate, so the gate
+# and the sub-tree's own levels come on top of the leaf that clocks the gate.
+# With the fitted wire values the gated counters of the register file came
+# 0.36 ns after the register mean at the slow corner (run 45). A gate whose
+# latest register is more than 0.15 ns late is hung on an earlier tree net
+# by the same trials, aiming that register at 0.10 ns after the mean, on
+# nets that clock no SRAM.
+set gate_late 0.15
+set gate_aim 0.10
+set net_roots {}
+foreach root $sram_roots {
+  foreach net [tree_nets $root] { dict set net_roots [$net getName] $root }
+}
+estimate_parasitics -placement
+set means {}
+foreach clock [lsort -unique [lmap root $sram_roots {root_clock $root}]] {
+  dict set means $clock [register_mean $clock]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set input [$inst findITerm CLK]
+  set output [$inst findITerm GCLK]
+  set net [$input getNet]
+  if {$net eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {![dict exists $net_roots [$net getName]]} continue
+  set root [dict get $net_roots [$net getName]]
+  set latest ""
+  set latest_arrival -1e9
+  foreach sub [tree_nets [$output getNet]] {
+    foreach iterm [$sub getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} continue
+      set arrival [late_arrival $iterm]
+      if {$arrival > $latest_arrival} {
+        set latest $iterm
+        set latest_arrival $arrival
+      }
+    }
+  }
+  if {$latest eq ""} continue
+  set mean [dict get $means [root_clock $root]]
+  if {$latest_arrival - $mean <= $gate_late} continue
+  set target [expr {$mean + $gate_aim}]
+  set delay [expr {$latest_arrival - [late_arrival $input]}]
+  dict set gates $input [dict create sink $latest root $root target $target \
+    goal [expr {$target - $delay}] tried {} best {}]
+  puts [format "Clock gate %s: latest register %.3f ns after the mean on %s" \
+    [$inst getName] [expr {$latest_arrival - $mean}] [$net getName]]
+}
+if {[dict size $gates]} {
+  set ::candidates [candidate_nets $sram_roots 1]
+  set gates [hang_trials $gates $tries $sram_slew_limit]
+  estimate_parasitics -placement
+  dict for {input info} $gates {
+    set clock [root_clock [dict get $info root]]
+    puts [format "Clock gate %s: latest register %.3f ns after the mean, now on %s" \
+      [[$input getInst] getName] [expr {[late_arrival [dict get $info sink]] - [register_mean $clock]}] \
+      [[$input getNet] getName]]
+  }
+}
+
+# SRAM pins again
+# A branch buffer or a moved gate loads the trunk nets, and such loads moved
+# park_bank0 0.135 ns in run 29. Every SRAM pin, or its branch buffer's
+# input, that now misses the target from the new register mean by more than
+# 40 ps is tried again.
+estimate_parasitics -placement
+foreach clock [dict keys $targets] {
+  dict set targets $clock [expr {[register_mean $clock] - $sram_early}]
+}
+set again_pins {}
+set again_buffered {}
+dict for {pin info} [dict merge $pins $buffered] {
+  if {[string match clknet_sram_* [[$pin getNet] getName]]} continue
+  set sink [dict get $info sink]
+  set target [dict get $targets [root_clock [dict get $info root]]]
+  set miss [expr {[late_arrival $sink] - $target}]
+  if {abs($miss) <= 0.04} continue
+  set delay [expr {[late_arrival $sink] - [late_arrival $pin]}]
+  set entry [dict create sink $sink root [dict get $info root] target $target \
+    goal [expr {$target - $delay}] tried {} best {}]
+  if {$sink eq $pin} {
+    dict set again_pins $pin $entry
+  } else {
+    dict set again_buffered $pin $entry
+  }
+  puts [format "SRAM clock %s: %.3f from its target after the buffers and gates, tried again" \
+    [[[dict get $info sink] getInst] getName] $miss]
+}
+if {[dict size $again_pins]} {
+  set ::candidates [candidate_nets $sram_roots]
+  hang_trials $again_pins $tries $sram_slew_limit
+}
+if {[dict size $again_buffered]} {
+  set ::candidates [candidate_nets $sram_roots 1]
+  hang_trials $again_buffered $tries $sram_slew_limit
+}
+
 estimate_parasitics -placement
 dict for {pin info} $pins {
-  set target [dict get $info target]
+  set target [dict get $targets [root_clock [dict get $info root]]]
   set arrival [late_arrival $pin]
   puts [format "SRAM clock %s/%s: arrival %.3f, target %.3f, %.3f before the register mean, slew %.3f on %s" \
     [[$pin getInst] getName] [[$pin getMTerm] getName] $arrival $target \
