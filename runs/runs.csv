@@ -75,3 +75,12 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 35,2026-12-22,140094f,kit DRC,,,,,51,,signoff --only drc on run 35's GDS run to its end (48 min at -j 4): OPEN with 51 errors outside the SRAMs (30 M2.b 3 M3.b 12 M4.b 1 M4.e 4 M5.b 1 V4.b) at ctx_ram1's corner and the tag channel's west mouth; density not checked; the SRAMs are black boxes to the check, so the 774 NW.b1 and 3869 M2.b errors where they touched are in the decks' reports only
 41,2026-12-22,ac601f6,detailed route,-2.093,-282.9,-0.061,0,73,,run 41's global route routed in detail at eight threads (not from a clean checkout; the stage inputs equal the committed flow's): 53882 35658 35495 2840 395 155 73 violations after passes 1 to 7 in 1 h 08 min (run 35: 81098 to 515 in 2 h 04); the hook then found 133 antenna violations and placed 254 diodes, and its second route did not finish in the session; the route before the antenna repair extracted with the flow's rules and timed outside the sign-off command: setup -2.093 ns TNS -282.9 ns at the slow corner (run 35: -5.058 and -2676.9), hold +0.082 slow and -0.061 fast (run 35: -0.227 and -0.479), 133 slew and 67 capacitance violations (run 35: 350 and 217); worst setup into u_core.u_sgl_cache.bank_address[14] and the g_buffer clock gates
 41,2026-12-22,ac601f6,detailed route (antenna repair),,,,,99,,the route stage's hook placed 254 diodes for 133 antenna violations and routed again: 7340 1361 1102 162 136 120 99 violations in 18 min; stage 1 h 30 min; 12 nets (16 pins) still over the antenna rule (run 35: 812 violations and 12 nets)
+41,2026-12-22,eca5131,sign-off (layout and timing groups),-2.833,-830.2,-0.038,0,,,run 41's route finished by hand (fill final database GDS); signoff run without drc and lvs: slack electrical antenna routing clocks open and constrained FAIL (scan_in[3] behind a hold delay cell; fixed in 6791d78 and timed again: constrained +3.47 ns); 25 rule violations and 7 shorts in one area; record 18
+42,2026-12-22,eca5131,detailed route (stopped),-0.388,,0.099,,,,make signoff on a clean checkout; tree setup -0.388 ns hold +0.196 slow +0.099 fast; stopped in the detailed route when the fitted wire values landed
+43,2026-12-22,90c968f,global route (trial),-1.50,-19.89,,0,,,run 41's tree with the fitted wire values (by hand): 492 buffers on 361 nets; setup -2.350 ns on 1780 endpoints before repair_timing and -1.269 ns on 34 after; 557 hold buffers; detailed route finished at six threads and not read; record 18
+44,2026-12-22,f8141a3,detailed route,-0.74,-9.33,0.085,0,69,,make signoff on a clean checkout at eight threads: tree setup -0.189 ns hold +0.132 slow +0.085 fast; global route 389 buffers on 273 nets and setup -0.674 ns (stage report -0.74 ns TNS -9.33 ns); detailed route 36516 to 64 violations then 69 after the antenna repair; GDS written; lost with the machine during signoff run; record 18
+41,2026-12-22,f8141a3,B0 ECO,,,,,369,,make b0-eco on run 41's final database: 27 cells added (5 flops 22 gates); 45 nets rerouted; 369 router violations in the block against A0's 99 (11 within 40 um of the arbiter); scan shift passes; make b0-handoff wrote every view
+45,2026-12-22,f8141a3,sign-off (full),-1.230,-246.6,-0.024,0,2,,make signoff on a clean checkout at eight threads to GDS in 1 h 53 min; stages as run 44 (36516 to 64 router violations then 69 after the antenna repair); signoff run: LVS clean; open slack electrical antenna (12 nets) routing (3 Metal2 spacing) drc (2 M2.b) clocks (port skew 0.714 ns); record failed (run without --record); make check-clocks 5 misses (registers 0.365 ns after the mean; park_bank0/1 and 2/3 branch); check-channels check-scan check-xprop check-floorplan pass; record 18
+45,2026-12-22,f8141a3,B0 sign-off,-1.230,-319.9,-0.025,,2,,make b0-eco on run 45 (27 cells; whole-block route) and signoff run signoff/rxdma_b0.toml: frozen equiv bench pass; routing 9 Metal2 shorts at the arbiter and 2 more; LVS 5 shorts; the rest as A0
+46,2026-12-22,41e70e8,B0 ECO (held route),,,,,5,,B0 on run 45's final database with A0's wires held in a scratch session: 45 of 45 changed nets routed; 5 router markers in the block (2 within 40 um of the arbiter); no changed net over the antenna rule; scan shift passes; sign-off not run
+47,2026-12-22,2f8b404,clock tree (trial),-0.179,-1.201,0.098,,,,tree on run 45's placement with the changed branch script (by hand): 15 late clock gates moved; registers within 0.271 ns of the mean (run 45: 0.365); make check-clocks 1 miss (park_bank3 0.247 ns fast; limit 0.25) against 5; 2049 hold buffers

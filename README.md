@@ -10,11 +10,11 @@ made by a script on that layout and is not signed off either.
 
 ![Layout](runs/layout.png)
 
-Routed layout of run 35 (commit 394b5d6), from its GDS: Metal1 to Metal5
-and the TopMetal1 stripes. The 14 SRAMs are the four stacks crossed only by
+Routed layout of run 45 (commit f8141a3, `make signoff` on a clean
+checkout), from its GDS: Metal1 to Metal5 and the TopMetal1 stripes. The 14 SRAMs are the four stacks crossed only by
 Metal5; the spine and the through-bus corridor run north to
 south between them. The global-route congestion of the same run is in
-`runs/congestion_run35.png` and the placement of run 29 in
+`runs/congestion_run45.png` and the placement of run 29 in
 `runs/placement.png`.
 
 **Status.** Not signed off. The specification, interface, design review
@@ -23,20 +23,16 @@ in, and every testbench run passes on the RTL and the synthesized netlist.
 The RTL is frozen at commit 36b8c26 (see below). `make signoff` rebuilds
 the block from a clean checkout, places it on the designed floorplan, builds
 the clock tree, routes it globally and in detail, fills it, writes the GDS
-and the hand-off views, and runs the project's own checks and the whole
-sign-off. Run 35 is the last run that went through all of it and through
-the layout's sign-off groups; its misses are in `signoff/pending`. Its
-results changed the floorplan (SRAMs that touched broke the kit's DRC),
-the global route (a repair on the router's own parasitics) and the shift
-constraints. Runs 38 and 39 rebuilt the block with those changes and both
-stopped in the global route, where the tag channel stayed two tiles over
-and the router's incremental rounds then took far too long. The cause was
-the clock tree's spacing rule, and run 41 routed the same tree globally
-without overflow and then in detail to 73 router violations after seven
-passes (run 41, started by hand on run 39's tree, record 17). No run has
-gone from a clean checkout to GDS since run 35.
-Revision B0 is an RTL patch with its own bench; its ECO script on the
-routed A0 database is described under "What is open".
+and the hand-off views, runs the project's own checks and the whole
+sign-off, and then makes revision B0 on the routed A0 database and signs it
+off. Run 45 (commit f8141a3) went through all of it in about four and a half
+hours. A0's layout is LVS clean, with 3 router violations and 2 kit DRC
+errors, and its sign-off misses are setup (-1.230 ns), hold (-0.024 ns on
+two endpoints), slew and capacitance, 12 antenna nets, port register skew
+and clock slew; they are listed in `signoff/pending` (record 18). Two
+fixes came after run 45 and have not yet been through a clean rebuild: the
+B0 route with A0's wires held, and the clock tree's gate and SRAM branch
+trials.
 
 ## Targets and results
 
@@ -58,19 +54,19 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.14% | `make check-floorplan`, run 29 |
 | Outline | about 1.4:1, long side east-west | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um | same |
-| Setup, core_clk 7.518 ns, slow corner | no violation | -0.093 ns, TNS -1.2 ns after placement (run 29); -0.443 ns, TNS -4.2 ns after the tree's repair (runs 29, 32, 35); routed and extracted, with no repair after the route: -6.094 ns, 2,468 of 26,056 endpoints (func), -0.309 ns at the typical corner (run 35); after the repair at the global route, -0.57 ns and TNS -12.6 ns on the router's estimate, and routed and extracted outside the sign-off command, before the antenna repair, -2.093 ns and TNS -282.9 ns (run 41) | sign-off slack check, run 35; own timing, run 41 |
+| Setup, core_clk 7.518 ns, slow corner | no violation | after the tree -0.189 ns; after the repair at the global route -0.674 ns on the router's estimate; routed and extracted, with no repair after the route: -1.230 ns, 785 of 26,057 endpoints, TNS -246.6 ns in func (run 35: -6.094 ns) | sign-off slack check, run 45 |
 | Tag compare to SGL bank address | one cycle | -0.012 ns after placement | run 29 |
-| Hold, slow and fast corners | no violation | +0.182 ns slow, +0.099 ns fast after the tree (1,683 hold buffers); routed: -0.234 ns slow and -0.396 ns fast, both at `tag_ram0`'s pins; recovery in shift -1.158 ns from `core_rst_n`, which counted the tree's latency at the pin (own timing of the same database with the changed shift constraints: +1.94 ns) | sign-off slack check, run 35 |
-| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | met on run 35's tree with placement parasitics: `core_clk` within 0.281 ns and `pcie_clk` within 0.177 ns of the mean, every SRAM lead 0.761 ns or more at the slow corner, 38 of 38 items; not yet measured with routed parasitics, where `tag_ram0`'s clock pin arrives late at the fast corner | `make check-clocks`, run 35 |
+| Hold, slow and fast corners | no violation | -0.024 ns at the fast corner on 2 endpoints (`bank_write[1]` to `sgl_bank1` A_REN), both modes; the slow corner passes | sign-off slack check, run 45 |
+| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | run 45: `core_clk` registers up to 0.365 ns after the mean, `park_bank0/1` lead 0.659 and 0.666 ns (slow), `park_bank2/3` 0.241 and 0.238 ns (fast, limit 0.25), 5 misses; the changed branch script on the same placement: 0.271 ns, 0.799 and 0.784 ns, 1 miss (`park_bank3` 0.247 ns fast), not yet routed; sign-off port register skew 0.714 ns against 0.5 at the slow corner | `make check-clocks`, run 45 and trial 47; sign-off clocks check |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
-| Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.3 um (limit 60); every chain shifts on run 35's final netlist | `make check-floorplan`, `make check-scan`, run 35 |
-| Static IR drop | within 3% per rail | passes on both rails, with feeds at the 420 (VSS) and 442 (VDD) crossings of the chip's TopMetal2 stripes; the sign-off power check passes on the final netlist | sign-off ir and power checks, run 35 |
-| Global-route overflow in macro channels | zero | zero overflow anywhere (run 35); with the SRAMs set apart, 2 tiles one track over in the tag channel (run 39), and none once the gated clock sub-trees lost their double-spacing rule (run 41; `make check-channels`: no overflow in the 7 channels and their mouths) | global route of runs 35, 39 and 41; `make check-channels`, runs 29 and 41 |
-| Macro pins reached without DRC | every pin | 99 router violations at the end of run 41's route stage (73 after the first seven passes, then the antenna repair's second route), 12 nets over the antenna rule; 812 router violations at the end of run 35's route stage (515 after the first seven passes, most at two SRAM corners and channel mouths beside the spine, then 812 after the antenna repair's re-route); 12 nets with antenna violations | run 35 (router's report) |
-| DRC, LVS, antennas | clean | LVS: 23 shorts; routing: 275 rule violations (258 along `ctx_ram1`'s east side and south-east corner) and 116 shorts; antennas: 12 nets; the kit's DRC (run to its end after the session's route trials): 51 errors outside the SRAMs, all router violations at the same two places; its decks also report 774 NWell and 3,869 Metal2 spacing errors where stacked SRAMs touched, which the check leaves out as black boxes (the SRAMs now stand 7.2 um apart, not yet checked) | sign-off lvs, routing, antenna and drc checks, run 35 |
-| Revision B0 ECO | at most 150 cells | 27 added, none moved (ECO script on run 35's layout); frozen, equiv and structure pass; 13 router faults within 40 um of the arbiter; layout, timing and decks not run | `make b0-eco`, sign-off of `signoff/rxdma_b0.toml`, run 35 |
+| Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.5 um (limit 60); every chain shifts on run 45's final netlist and on its B0 netlist | `make check-floorplan`, `make check-scan`, run 45 |
+| Static IR drop | within 3% per rail | passes on both rails, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off power check passes on the final netlist | sign-off ir and power checks, run 45 |
+| Global-route overflow in macro channels | zero | no overflow anywhere; `make check-channels`: no overflow in the 7 channels and their mouths | global route and `make check-channels`, run 45 |
+| Macro pins reached without DRC | every pin | 69 router violations at the end of the route stage, 3 Metal2 spacing violations in the sign-off's routing check (coalescer slots, x 1,783 to 1,803 um), none at a macro pin | run 45 |
+| DRC, LVS, antennas | clean | LVS clean; the kit's DRC run to its end: 2 M2.b errors, the router's violations above; antennas: 12 nets (worst ratio 282.6 against 200) | sign-off lvs, drc and antenna checks, run 45 |
+| Revision B0 ECO | at most 150 cells | 27 added, none moved; with the whole-block route (run 45): frozen, equiv and bench pass, 9 Metal2 shorts at the arbiter and 5 LVS shorts; with A0's wires held (trial 46): 5 router markers in the block, sign-off not run | `make b0-eco`, sign-off of `signoff/rxdma_b0.toml`, run 45 |
 
 ## RTL freeze
 
@@ -83,33 +79,27 @@ a review or a failing test, named in its commit message. The outline that
 
 ## What is open
 
-- Detailed routing. `make signoff` on a clean checkout (run 35, eight
-  threads) routed the full design in detail for seven passes in two hours,
-  from a global route without overflow: 81,098, 43,732, 41,479, 3,690,
-  1,218, 710 and 515 violations, nearly all Metal2 shorts and spacing, at
-  the south-east corner of `ctx_ram1` (292), the tag channel's west mouth
-  (158) and the east mouths of the SGL and tag channels (51). The Metal2
-  reserve now covers the first two (run 37's global route), and the route
-  stage's antenna repair runs in its own hook. With these changes, the
-  SRAMs set apart and the repair after the global route, run 41's seven
-  passes went from 53,882 to 73 violations in 68 minutes, and the stage
-  ended at 99 after its antenna repair (record 17).
-- Global route. With the stacked SRAMs 7.2 um apart (for the kit's DRC),
-  the first route of runs 38 and 39 left one and two tiles one track over
-  at the east end of the tag channel, where the SGL cache's gated clocks
-  cross it with the tree's double-spacing rule. With the rule taken off
-  the gated sub-trees, run 39's tree routed without overflow (run 41). The
-  route is still allowed to go on over a few tiles, and `make
-  check-channels` fails if it does.
-- Timing of the routed block. Run 35's global route detoured 1,274 nets
-  by more than 300 um around the channel ends, which the placement
-  estimate cannot see, so the route read -5.06 ns against -0.443 ns after
-  the tree (record 17). Design and setup are now repaired after the global
-  route on the router's parasitics (`flow/rxdma/grt_repair.tcl`). Hold is
-  repaired only after the tree, because the flow's hold repair at the
-  global route did not finish in the over-full tag channel. A repair on the
-  routed block (`flow/rxdma/route_repair.tcl`) runs on a copy of run 35's
-  route but is not part of the flow (record 17).
+- Timing of the routed block. The estimates now use wire values fitted to
+  the extraction of run 41's route (`flow/rxdma/layer_rc.tcl`, record 18),
+  so the flow's repair after the global route sees the routed loads. Run
+  45 still loses about 0.5 ns between that repair (-0.674 ns on the
+  router's estimate) and extraction (-1.230 ns), and slew and capacitance
+  break the limits on nets that grew in the detailed route. A repair of
+  the routed block (`flow/rxdma/route_repair.tcl`) is being tried on a
+  copy of run 45's route (trial 46): on the router's estimate it took
+  setup from -0.740 to -0.339 ns and slew and capacitance misses from 26
+  and 23 to 5 and 0, and routed 1,761 changed nets down to 2 violations
+  before its antenna repair. It is not part of the flow.
+- Clock tree. With the fitted values, run 45's tree missed the project's
+  skew and SRAM branch limits (five misses in `make check-clocks`). The
+  branch script now moves late clock gates and tries the SRAM pins again
+  (commit 2f8b404); on run 45's placement one miss remains, `park_bank3`
+  leading by 0.247 ns at the fast corner against 0.25. The sign-off's port
+  register skew (0.714 ns on `u_context.ctx_write`) and the typical-corner
+  slew on the SGL cache's gated line buffers stay open.
+- Antennas. The route stage's repair leaves 12 nets over the rule.
+- The sign-off's record check fails, because `make signoff` runs the
+  command without `--record`.
 - The four-state reset check passes, but in it the translator's assertion
   that the carry-select host sum equals the entry sum
   (`rtl/rxdma_translator.sv`, line 559) reports 1,197 errors, because it
@@ -156,16 +146,13 @@ a review or a failing test, named in its commit message. The outline that
 - The cell count is about 1.8 times the planned 32,000. Nothing was cut or
   added to move it; the plan's estimate is corrected by the synthesis figure.
 - Revision B0. `make b0-eco` makes B0 on the routed A0 database (see
-  `doc/integration.rst`, Revisions). It has run only on run 35's layout,
-  where 27 cells were added, the frozen, equiv and structure checks of
-  `signoff/rxdma_b0.toml` passed and the scan chains shift. The new cells
-  are placed on free sites clear of A0's wires, but the route of the
-  changed nets still left 13 Metal2 faults within 40 um of the arbiter,
-  and the router reworked 342 nets where 45 changed (its count for the
-  block 1,163 against A0's 812). The flip-flops find no site with nothing
-  over their pins. A route with A0's nets held, from the DEF, is not tried. The layout, timing, decks and
-  function groups have not been run on B0, and B0 has not been made on run
-  39's layout.
+  `doc/integration.rst`, Revisions), and `make signoff` signs it off. In
+  run 45 the route of the changed nets over the whole block left 9 Metal2
+  shorts at the arbiter and 5 LVS shorts. The ECO now routes the 45
+  changed nets in a scratch session with every A0 wire held and copies
+  their wiring back (commit 41e70e8); on run 45's database that left 5
+  router markers in the block, 2 of them within 40 um of the arbiter. Its
+  sign-off has not been run.
 
 ## Records
 
