@@ -41,11 +41,11 @@ signoff:
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(RXDMA_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory congestion-image layout-image || status=1; \
-	signoff run $(CONFIG) -j 8 --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j 8 --record --out build/signoff/full || status=1; \
 	for step in b0-arbiter-bench b0-arbiter-bench-fault b0-eco b0-handoff; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
-	signoff run signoff/rxdma_b0.toml -j 8 --out build/signoff/b0 || status=1; \
+	signoff run signoff/rxdma_b0.toml -j 8 --record --out build/signoff/b0 || status=1; \
 	exit $$status
 
 -include flow/flow.mk

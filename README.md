@@ -98,8 +98,10 @@ a review or a failing test, named in its commit message. The outline that
   register skew (0.714 ns on `u_context.ctx_write`) and the typical-corner
   slew on the SGL cache's gated line buffers stay open.
 - Antennas. The route stage's repair leaves 12 nets over the rule.
-- The sign-off's record check fails, because `make signoff` runs the
-  command without `--record`.
+- The sign-off's record check failed in run 45, because `make signoff`
+  ran the command without `--record`. It now passes the flag, so the
+  figures of the next clean run land in `runs/signoff.csv` of that
+  checkout and are committed from there.
 - The four-state reset check passes, but in it the translator's assertion
   that the carry-select host sum equals the entry sum
   (`rtl/rxdma_translator.sv`, line 559) reports 1,197 errors, because it
