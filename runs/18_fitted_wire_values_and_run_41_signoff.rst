@@ -216,6 +216,26 @@ Tree setup / hold fast          -0.189 /  -0.179 /
 
 Trial 47 was not routed.
 
+The repair of the routed block (``flow/rxdma/route_repair.tcl``, trial 46)
+now keeps every wire whose net kept its terminals and cells, and routes
+only the rest. On a copy of run 45's route, with a setup margin of 0.3 ns,
+it read::
+
+    route_repair before    slow setup -0.740 hold 0.230 setup_tns -9.534
+    route_repair repaired  slow setup -0.339 hold 0.230 setup_tns -4.378
+    route_repair repaired  slew violations 5 capacitance violations 0
+    route_repair legalized 400 cells added, 302 resized, 210 moved, 0 removed, 1119 nets with new terminals, 1761 nets to route again
+
+Its route of the 1,761 nets went 12,741, 2,102, 1,871, 182, 45, 45 and 2
+violations (run 35's trial: 18,130 nets and 9,253 violations). The antenna
+repair then found 24 violations, and the route after it stopped::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+The diodes were placed after the incremental global route had ended, so
+the router had no fresh guides for their nets. Nothing was extracted, and
+the script stays out of the flow until its antenna step routes.
+
 What was not checked
 --------------------
 

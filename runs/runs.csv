@@ -84,3 +84,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 45,2026-12-22,f8141a3,B0 sign-off,-1.230,-319.9,-0.025,,2,,make b0-eco on run 45 (27 cells; whole-block route) and signoff run signoff/rxdma_b0.toml: frozen equiv bench pass; routing 9 Metal2 shorts at the arbiter and 2 more; LVS 5 shorts; the rest as A0
 46,2026-12-22,41e70e8,B0 ECO (held route),,,,,5,,B0 on run 45's final database with A0's wires held in a scratch session: 45 of 45 changed nets routed; 5 router markers in the block (2 within 40 um of the arbiter); no changed net over the antenna rule; scan shift passes; sign-off not run
 47,2026-12-22,2f8b404,clock tree (trial),-0.179,-1.201,0.098,,,,tree on run 45's placement with the changed branch script (by hand): 15 late clock gates moved; registers within 0.271 ns of the mean (run 45: 0.365); make check-clocks 1 miss (park_bank3 0.247 ns fast; limit 0.25) against 5; 2049 hold buffers
+46,2026-12-22,b3275ed,route repair (trial),-0.339,-4.378,0.069,,2,,flow/rxdma/route_repair.tcl on a copy of run 45's route at four threads (setup margin 0.3 ns): router's estimate -0.740 to -0.339 ns; slew and capacitance misses 26 and 23 to 5 and 0; 400 cells added 302 resized; 1761 nets routed again to 2 violations; then 24 antenna violations and the second route stopped with DRT-0352 (input route guides are congested); not extracted; not in the flow

@@ -88,8 +88,10 @@ a review or a failing test, named in its commit message. The outline that
   the routed block (`flow/rxdma/route_repair.tcl`) is being tried on a
   copy of run 45's route (trial 46): on the router's estimate it took
   setup from -0.740 to -0.339 ns and slew and capacitance misses from 26
-  and 23 to 5 and 0, and routed 1,761 changed nets down to 2 violations
-  before its antenna repair. It is not part of the flow.
+  and 23 to 5 and 0, and routed 1,761 changed nets down to 2 violations.
+  Its antenna repair then found 24 violations, and the second route
+  stopped with `DRT-0352` (input route guides are congested), so nothing
+  was extracted. It is not part of the flow.
 - Clock tree. With the fitted values, run 45's tree missed the project's
   skew and SRAM branch limits (five misses in `make check-clocks`). The
   branch script now moves late clock gates and tries the SRAM pins again
