@@ -232,8 +232,9 @@ repair then found 24 violations, and the route after it stopped::
 
     [ERROR DRT-0352] Input route guides are congested.
 
-The diodes were placed after the incremental global route had ended, so
-the router had no fresh guides for their nets. Nothing was extracted, and
+The script places the diodes after its incremental global route has
+ended, so their nets probably had no fresh guides, but this was not
+checked. Nothing was extracted, and
 the script stays out of the flow until its antenna step routes.
 
 What was not checked
