@@ -100,3 +100,9 @@ min = 0.85
 [[goal]]
 figure = "bench_frame_cycles"
 max = 4.0
+
+# Outline frozen at RTL freeze: the frozen netlist at 52% starting utilization,
+# 1.4:1, gives a die of 2,609.87 x 1,869.17 um
+[[goal]]
+figure = "die_area_um2"
+max = 4878300
