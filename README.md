@@ -197,7 +197,10 @@ benches, which the sign-off command runs with the mutation and coverage
 checks. `make coverage` runs the coverage check. CI (`.ci/run`) runs both,
 side by side, and also the flow through global placement, the floorplan
 check with its seeded faults, the four-state reset check and the early
-sign-off on the placed database. Outside CI, `make check-scan` shifts every
+sign-off on the placed database. It first installs the Debian packages
+that the checks call (make, patch, tcl, python3, git), after `apt-get
+update`, and runs with an empty `HOME`. CI aims at 20 minutes; its run on
+commit 5d85122 took 697 s. Outside CI, `make check-scan` shifts every
 scan chain of a placed netlist, `make check-clocks` measures skew and the
 SRAM branch on the clock tree, and `make check-channels` reads overflow per
 macro channel from the global route; each has a `-fault` target that must
