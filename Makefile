@@ -40,7 +40,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(RXDMA_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory congestion-image layout-image || status=1; \
+	$(MAKE) --no-print-directory congestion-image layout-image floorplan-image || status=1; \
 	signoff run $(CONFIG) -j 8 --record --out build/signoff/full || status=1; \
 	for step in b0-arbiter-bench b0-arbiter-bench-fault b0-eco b0-handoff; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \

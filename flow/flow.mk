@@ -128,7 +128,7 @@ RXDMA_CTS_DB ?= $(RXDMA_RESULTS)/4_cts.odb
 RXDMA_GRT_DB ?= $(RXDMA_RESULTS)/5_1_grt.odb
 CHANNEL_OVERFLOW = openroad -threads 1 -no_init -no_splash -exit $(RXDMA_ROOT)/scripts/channel_overflow.tcl
 
-.PHONY: cts groute route finish check-clocks check-clocks-fault check-channels check-channels-fault congestion-image layout-image ir-sources
+.PHONY: cts groute route finish check-clocks check-clocks-fault check-channels check-channels-fault congestion-image layout-image floorplan-image ir-sources
 
 cts:
 	$(ORFS_ROUTE) cts
@@ -204,6 +204,15 @@ layout-image:
 	  klayout -zz -r $(FLOW_DIR)/rxdma/layout_image.py
 	test -s $(RXDMA_BUILD)/layout.png
 
+# Floorplan picture of the finished block: SRAMs, hatched channels, spine and
+# through-bus corridor, TopMetal1 stripes, cells faint, pins by interface
+floorplan-image:
+	IMAGE_DB=$(RXDMA_RESULTS)/6_final.odb IMAGE_BOXES=$(RXDMA_BUILD)/floorplan.boxes \
+	  openroad -threads 1 -no_init -no_splash -exit $(FLOW_DIR)/rxdma/floorplan_image.tcl
+	IMAGE_BOXES=$(RXDMA_BUILD)/floorplan.boxes IMAGE_FILE=$(RXDMA_BUILD)/floorplan.png \
+	  klayout -zz -r $(FLOW_DIR)/rxdma/floorplan_image.py
+	test -s $(RXDMA_BUILD)/floorplan.png
+
 # Feed points for the drop check where the chip's TopMetal2 stripes cross the
 # TopMetal1 stripes, rewritten from the placed database whenever the outline moves
 RXDMA_FEED_DB ?= $(RXDMA_RESULTS)/3_place.odb
@@ -234,3 +243,19 @@ handoff:
 	cp $(RXDMA_RESULTS)/6_final.spef $(RXDMA_HANDOFF)/rxdma.spef
 	for view in $(HANDOFF_VIEWS); do test -s $(RXDMA_HANDOFF)/$$view || { echo "handoff: $$view missing"; exit 1; }; done
 	@echo "handoff: every view written to $(RXDMA_HANDOFF)"
+
+# The worst setup paths at the slow corner with their ends, span and class,
+# from the extracted route when CHECK_SPEF is given
+RXDMA_PATHS_DB ?= $(RXDMA_RESULTS)/6_final.odb
+RXDMA_PATHS_SPEF ?= $(RXDMA_PATHS_DB:.odb=.spef)
+
+.PHONY: worst-paths
+worst-paths:
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(RXDMA_ROOT)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
+	  CHECK_DB=$(RXDMA_PATHS_DB) CHECK_SDC=$(RXDMA_PATHS_DB:.odb=.sdc) CHECK_SPEF=$(RXDMA_PATHS_SPEF) >/dev/null
+	sed -n '/^worst_paths: /,$$p' $(RXDMA_LOGS)/worst_paths.log
+
+# Hold buffers of the tree stage: where they sit and what their chains end on
+.PHONY: hold-buffers
+hold-buffers:
+	CHECK_DB=$(RXDMA_CTS_DB) openroad -threads 1 -no_init -no_splash -exit $(RXDMA_ROOT)/scripts/hold_buffers.tcl | grep "^hold_buffers\|^  "
