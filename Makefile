@@ -52,3 +52,5 @@ signoff:
 -include scripts/scan/scan.mk
 -include scripts/xcheck/xcheck.mk
 -include eco/eco.mk
+-include proofs/proofs.mk
+-include tb/directed.mk

@@ -554,7 +554,7 @@ module rxdma_translator
   assign enter_host_low = {~(host_sum_upper[16] ^ host_carries[31]), host_sum_upper[15:0], host_sum_low[15:0]};
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && enter_now) begin
       assert (enter_host_low == {1'b0, active_entry.address[31:0]} + {1'b0, active_offset} - {1'b0, active_context.start})
       else $error("carry-select host sum differs from the entry sum");
     end

@@ -3278,6 +3278,70 @@ module rxdma_tb;
     if (chance(50)) write_register(16'h004, chance(50));
     random_traffic(pick(0, 255), pick(2, 6), 60, 300, 1, 0);
   endtask
+
+  // A configuration frame ended by the first beat of a data frame, whose header then waits in the
+  // intake behind the operation, caught there by a PCIe reset. The data frame counts in DROP_RESET
+  // alone and writes nothing.
+  task automatic test_resume_flush(); /*verilator no_inline_task*/
+    int lengths[$];
+    int depth;
+    frame_item probes[$];
+    frame_item cut;
+    frame_item resumed;
+
+    lengths = '{512, 512, 512, 512};
+    make_exchange(7, lengths, 1);
+    send(context_for(7));
+    send(next_data(7, 100));
+    check_counters("start", 1);
+
+    // Operations taken while the response port is held, found by sending reads one at a time
+    // until one leaves the stream stalled behind it
+    rsp_block = 1;
+    depth = -1;
+    for (int i = 0; i < 16 && depth < 0; i++) begin
+      frame_item f = register_read_item(16'h000);
+      probes.push_back(f);
+      send(f);
+      wait_done(f);
+      wait_core(60);
+      if (!fc_rx_ready) depth = i;
+    end
+    if (depth < 0) fail("the stream never stalled behind a configuration frame with responses held");
+    rsp_block = 0;
+    foreach (probes[i]) wait_response(probes[i]);
+    wait_idle();
+    note($sformatf("%0d configuration frames are taken while responses are held", depth));
+
+    rsp_block = 1;
+    for (int i = 0; i < depth; i++) send(register_read_item(16'h000));
+    cut = register_read_item(16'h000);
+    cut.eof[cut.eof.size() - 1] = 0;
+    send(cut);
+    resumed = next_data(7, 200);
+    resumed.to_model = 0;
+    send(resumed);
+    wait_started(resumed);
+    wait_core(60);
+    if (fc_rx_ready || resumed.done || cut.rsp.done) begin
+      fail($sformatf("data frame not held behind the operation (fc_rx_ready %b, frame accepted %b, read answered %b)",
+                     fc_rx_ready, resumed.done, cut.rsp.done));
+    end
+
+    model.count(DROP_RESET);
+    pcie_reset_pulse(20);
+    model.reset_contexts();
+    rsp_block = 0;
+    wait_response(cut);
+    wait_done(resumed);
+    check_counters("after the PCIe reset");
+
+    // The block takes frames again
+    make_exchange(7, lengths, 1);
+    send(context_for(7));
+    send(next_data(7, 300));
+  endtask
+
   // verilator lint_on IMPURE
 
   initial begin : watchdog
@@ -3313,6 +3377,7 @@ module rxdma_tb;
       "pcie_stress": test_pcie_stress();
       "random":      test_random();
       "fill_starve": test_fill_starve();
+      "resume_flush": test_resume_flush();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,0 +1,56 @@
+# Formal proofs (SymbiYosys) and their failure on seeded faults
+PROOF_OUT ?= build/proofs
+PROOF_NAMES := sgl_cache translator scan_tie
+
+# Each fault is a patch to the RTL and the proof that must fail on it.
+PROOF_FAULTS := probe_without_window:sgl_cache inject_in_fill_probe:sgl_cache c4_line_kept:sgl_cache \
+                bank_read_without_slot:sgl_cache c5_valid_held:sgl_cache translator_state_reset:translator \
+                scan_out_untied:scan_tie
+
+.PHONY: proofs proofs-fault
+
+# Passes only when every proof passes. A failed, undecided or broken run fails.
+proofs:
+	@mkdir -p $(PROOF_OUT); \
+	status=0; \
+	for name in $(PROOF_NAMES); do \
+	  sby -f -d $(PROOF_OUT)/$$name proofs/$$name.sby > $(PROOF_OUT)/$$name.log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q "DONE (PASS" $(PROOF_OUT)/$$name.log; then \
+	    echo "proofs: $$name passed"; \
+	  else \
+	    echo "proofs: $$name FAILED (sby exit $$code, see $(PROOF_OUT)/$$name.log)"; \
+	    grep "summary:" $(PROOF_OUT)/$$name.log | grep -v "Elapsed"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Passes only when every proof fails on its fault with a counterexample to one
+# of its own properties, not on an error or an undecided run.
+proofs-fault:
+	@mkdir -p $(PROOF_OUT)/fault; \
+	status=0; \
+	for pair in $(PROOF_FAULTS); do \
+	  fault=$${pair%%:*}; \
+	  name=$${pair##*:}; \
+	  tree=$(PROOF_OUT)/fault/$$fault; \
+	  rm -rf $$tree; \
+	  mkdir -p $$tree; \
+	  cp -r rtl proofs $$tree/; \
+	  if ! patch -s -d $$tree -p1 < proofs/faults/$$fault.patch; then \
+	    echo "proofs-fault: $$fault does not apply to the RTL"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  (cd $$tree && sby -f -d run proofs/$$name.sby > run.log 2>&1); \
+	  code=$$?; \
+	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_\(sgl_cache_props\|translator_props\|scan_tie\)\.sv" $$tree/run.log; then \
+	    echo "proofs-fault: $$name failed on $$fault as expected"; \
+	    grep "failed assertion" $$tree/run.log | head -1; \
+	  else \
+	    echo "proofs-fault: FAIL, $$name did not fail on $$fault (sby exit $$code, see $$tree/run.log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
