@@ -77,6 +77,7 @@ module rxdma_intake
   logic          drop_format_q;
   logic          drop_format_next;
   logic          resume_header;
+  logic          resume_flushed;
   logic [7:0]    resume_rctl;
 
   // FIFO storage
@@ -234,7 +235,7 @@ module rxdma_intake
 
     if (state == OP_WAIT && op_ready) begin
       state_next = BETWEEN;
-      if (resume_header) begin
+      if (resume_header && !resume_flushed) begin
         state_next = HEADER;
       end
       header_beats_next = 2'd1;
@@ -270,6 +271,11 @@ module rxdma_intake
       if (take && fc_rx_sof && state == CONFIG) begin
         resume_header <= !fc_rx_eof;
         resume_rctl <= fc_rx_data[7:0];
+      end
+      // A data frame waiting behind the operation is dropped by a flush,
+      // and its remaining beats arrive in BETWEEN, where they are ignored.
+      if (resume_flushed) begin
+        resume_header <= 1'b0;
       end
       if (state == OP_WAIT && op_ready) begin
         resume_header <= 1'b0;
@@ -486,7 +492,8 @@ module rxdma_intake
     end
   end
 
-  assign frame_partial = (state == HEADER) && is_data;
+  assign resume_flushed = flush && (state == OP_WAIT) && resume_header && (resume_rctl == RCTL_DATA);
+  assign frame_partial = ((state == HEADER) && is_data) || ((state == OP_WAIT) && resume_header && (resume_rctl == RCTL_DATA));
   // A data frame whose first beat is taken in this cycle. A flush that
   // starts now drops it in its header as well, so it is counted with the
   // frame in progress.
