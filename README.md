@@ -47,8 +47,8 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.944 GB/s | bench, workload run (e05db99) |
 | Cycles per minimum frame of one exchange | at most 4 | 4.000 | bench, b2b run (e05db99) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on 39a9f09 (the 12 runs, both scan-mode reset runs), as on c3742eb and 22bd922 | sign-off bench check |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 27 of 30 and 17 of 20 on 39a9f09 (26 of 30 on c3742eb) | mutation check |
+| Testbench runs | all pass | 16 of 16 items on e241beb (the 12 runs, both scan-mode reset runs), and every extra bench in the mutation check | sign-off bench check |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 on e241beb (survivors 24, 30, 100 and 106; 100, 106 and 110 are proved equivalent by `make proofs`) | mutation check |
 | Line and branch coverage | 90% each (from RTL freeze) | 97.1% of lines, 96.2% of branches on 39a9f09 | coverage check, in CI from the freeze |
 | Cell count | about 32,000 (estimate) | 58,043 logic cells (buffers and ties aside), 12,402 flops; the sign-off size check passes against its ceiling of 96,000 | size check on c3742eb |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
@@ -104,49 +104,77 @@ a review or a failing test, named in its commit message. The outline that
   ran the command without `--record`. It now passes the flag, so the
   figures of the next clean run land in `runs/signoff.csv` of that
   checkout and are committed from there.
-- The four-state reset check passes, but in it the translator's assertion
-  that the carry-select host sum equals the entry sum
-  (`rtl/rxdma_translator.sv`, line 559) reports 1,197 errors, because it
-  compares data registers without reset while they are still unknown. The
-  assertion holds in every two-state bench run. It has not been changed.
+- The translator's assertion that the carry-select host sum equals the
+  entry sum (`rtl/rxdma_translator.sv`, line 559) now checks only in the
+  cycles that enter an entry (`enter_now`), where the entry, offset and
+  start belong to a frame. The four-state reset check reports no error from
+  it (1,197 before, all on unknown data of the idle registers). On a scratch
+  copy with the low half's carry-in cleared, the assertion fired at 3,184 ns
+  in the b2b run.
 - `park_bank2/3` clock pins keep 0.38 ns of slew, over the tree script's
   own 0.33 ns aim.
-- Mutation survivors on 39a9f09: 24, 30 (all) and 100, 106, 110 (control);
-  6 survived on e05db99 and c3742eb. The core-reset run now ends with stale
-  completions returning during the reset sweep and a STATUS read as the
-  first access, which must find the block idle. The sign-off mutation check
-  on 39a9f09 now catches mutant 6 (27 of 30). On a copy of the RTL with
-  mutant 6 applied by hand (a read's stale mark dropped), STATUS reads
-  0x00000000 instead of 0x00000001. The kill rests on a margin of about two
-  cycles between the STATUS read and the end of the mutant's discard, by
-  reading of the RTL. The other five change nothing that a port shows, by the
-  following arguments, which are not proofs. 24: a replay of the exchange
-  that finishes in the same cycle is never selected, because a queued
-  replay stays valid until its own finish. 100: the flag is loaded in the
-  cycle the translator leaves idle, and every reset puts it in idle. 106:
-  `c4_line` is read only while a slot is valid or in the fill's compare,
-  where both designs hold the same line. 110: the fill's probe state always
-  has the lookup stall set, which already blocks injection; a k-induction
-  proof of `fill_state != F_PROBE || lookup_stall` (SymbiYosys, run outside
-  the repository) holds. 30: way-1 tags left by the reset sweep are never
-  read before a context write's own line sweep clears them. Monitors for
-  these invariants, bound into the 21 runs in a scratch copy, saw no
-  violation. The bench also does not catch the hazard that the injection
-  block guards against: with the stall masked in a scratch copy, probes
-  entered during the fill's probe in every run and all runs still passed.
+- Mutation survivors on a801130: 24, 30 (all) and 100, 106, 110 (control),
+  so 28 of 30 and 17 of 20 are caught. Mutant 6 (a read's stale mark
+  dropped) is caught by the STATUS read at the end of the core-reset run,
+  with a margin of about two cycles between that read and the end of the
+  mutant's discard, by reading of the RTL. Mutants 100, 106 and 110 are proved
+  equivalent by `make proofs` (SymbiYosys, `proofs/`), which fails on a
+  failed or undecided proof, and `make proofs-fault` shows every proof
+  failing on a seeded fault. The sign-off check's own analysis did not
+  decide them on a801130, so they count as survivors there. On the tree
+  with the proofs, whose RTL differs only in an assertion, its analysis
+  finished for 106 and set it aside as changing only a RAM's idle pins, and
+  the bench caught its replacement (28 of 30, 18 of 20).
+  - 110 drops the probe term from the injection block. The lookup stall,
+    which is in the same term list, is set in every cycle of the fill's
+    probe (k-induction on the SGL cache).
+  - 106 loads the fill's line into `c4_line` in every cycle without a slot.
+    We prove that a copy loaded that way equals `c4_line` whenever a slot is
+    in cycle 4 and in the fill's compare, that every enabled entry read has a
+    slot in cycle 4, and that every cycle-5 miss follows one. Those are the
+    only places where `c4_line` is read (tag compare, bank way bit,
+    `c5_line`, and the table compare of the next cycle).
+  - 100 drops the reset of `active_error_end`. We prove that after every
+    reset the translator stays idle until its first frame selection, which
+    writes the flag, and the flag is read only in DISCARD, FINISH and
+    WRITE_BACK.
+
+  The lists of readers in 106 and 100 come from the RTL text, not from the
+  proofs. Mutants 24 and 30 remain open, because their arguments span
+  several units and no proof of them is committed. 24: a replay of the
+  exchange that finishes in the same cycle is never selected, because a
+  queued replay stays valid until its own finish. 30: way-1 tags left by the
+  reset sweep are never read for a valid context, because every context is
+  invalid after the sweep and a context write's line sweep clears all tags
+  before its response. If these arguments hold, no test can catch either.
+- The hazard that the injection block guards against is proved absent on
+  the SGL cache: no injected probe is in cycle 3 while the fill reads its
+  tags, every injected probe reads the tags of its own set, and the fill
+  compares its own line. The proof assumes that cycle 3 holds a lookup only
+  after cycle 2 held one, as the context unit does. It fails with the stall
+  and grant terms removed from the injection block. With the stall term
+  alone removed it still holds, because the grant term blocks the grant
+  cycle.
 - In scan mode, a `pcie_rst_n` pulse alone with the clocks stopped leaves
   the crossings' handshake waiting, and `fc_rx_ready` stays low until
   `pcie_rst_n` is pulsed again with both clocks running (a scratch probe
   in simulation showed it). The interface now requires both pins to be
   pulsed together with the clocks stopped; the bench has no run for this
   case.
-- A configuration frame followed by a data frame whose header waits behind
-  the configuration operation (the intake's resume path) is not counted as
-  dropped if a PCIe-reset flush ends it there. Found by reading the RTL
-  while fixing the flush count; not simulated.
-- The testbench no longer checks `scan_out` in functional mode, because a
-  stitched netlist drives it from the last flop of each chain, so the RTL's
-  tie of `scan_out` to zero is checked by no test.
+- A configuration frame ended by the first beat of a data frame, whose
+  header then waits behind the operation in the intake, was not counted in
+  `DROP_RESET` when a PCIe-reset flush started there, and the frame was
+  later dropped for its exchange. The directed run `+test=resume_flush`
+  showed it on the frozen RTL (seeds 1 to 4 failed: `DROP_EXCHANGE` read 1
+  and `DROP_RESET` 0, where the counting rules give 0 and 1). The intake now
+  counts a waiting data frame with the frame in progress and drops it at the
+  flush, and seeds 1 to 4 pass. Seeds 1 and
+  2 are among the sign-off's extra benches; `make bench-directed` runs any
+  directed case on its own.
+- The RTL's tie of `scan_out` to zero is checked by a proof on the whole RTL
+  in `make proofs`, which fails with the tie replaced by `scan_in`. The
+  testbench still leaves `scan_out` unchecked, because a stitched netlist
+  drives it from the last flop of each chain.
 - The cell count is about 1.8 times the planned 32,000. Nothing was cut or
   added to move it; the plan's estimate is corrected by the synthesis figure.
 - Revision B0. `make b0-eco` makes B0 on the routed A0 database (see
