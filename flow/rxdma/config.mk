@@ -63,6 +63,9 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Scan input pins, whose paths are single wires between chain neighbours
+# (flow/rxdma/hold_margins.tcl)
+export RXDMA_SCAN_HOLD_MARGIN = 0.03
 # Repair works on every failing endpoint. The early SRAM clock branch is
 # already modelled at placement, so no path waits for the tree.
 export TNS_END_PERCENT = 100
@@ -121,6 +124,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # extracted. In run 39 the repair's hold step never finished while the tag
 # channel stayed over (record 17); run 41 routed without overflow.
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_repair.tcl
 # Every stage estimates wires with layer values fitted to the extraction of
 # run 41's route. The platform's Metal5 capacitance is less than half of the
 # extracted one, so that route read -0.57 ns on the estimate after the repair
@@ -140,3 +144,7 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # filler, so the repair runs in POST_DETAIL_ROUTE_TCL instead.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/route_antennas.tcl
+# Repair of the routed block (make route-repair) on the router's estimate,
+# which read -0.740 ns on run 45's route where extraction read -1.230 ns;
+# the setup margin takes up part of that difference.
+export RXDMA_ROUTE_SETUP_MARGIN = 0.3

@@ -1,6 +1,7 @@
 # Timing repair on the built tree, at the slow and fast corners
 
 source $::env(BLOCK_DIR)/cts_branches.tcl
+source $::env(BLOCK_DIR)/hold_margins.tcl
 
 # Timing with the tree built
 # The SDC is read again so that the port budgets count from the tree's mean

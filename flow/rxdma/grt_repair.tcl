@@ -1,0 +1,26 @@
+# Slew and capacitance again after the global route's timing repair
+
+# The flow repairs slew and capacitance before its timing repair, and the
+# timing repair can leave a long net on a small driver. In run 48 an
+# o21ai_1 in the spine drove 0.348 pF of wire to a fetch_line register of
+# the SGL cache, with 5.15 ns of slew and 2.9 ns of delay on the worst path
+# of the stage (-0.865 ns), and the stage ended with 31 slew and 21
+# capacitance misses, which the detailed route then kept.
+estimate_parasitics -global_routing
+puts "grt_repair: before, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+global_route -start_incremental
+repair_design_helper
+
+# The design repair also buffers nets over the fanout limit, with small
+# buffers that it does not time (three buf_1 on the fill_beat enables of the
+# SGL cache's line buffers took that path from about -0.6 to -1.744 ns in
+# trial 52), so setup is repaired once more. With this, trial 52b on trial
+# 51's tree ended the stage at -0.491 ns with 8 slew and 7 capacitance
+# misses, against -0.620 ns and 20 and 19 before this script.
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+estimate_parasitics -global_routing
+puts "grt_repair: after, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations,\
+  worst setup [format %.3f [sta::worst_slack -max]] ns"
