@@ -17,6 +17,9 @@ if {$tree} {
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set source "extracted"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set source "global route estimate"
 } else {
   estimate_parasitics -placement
   set source "placement estimate"
