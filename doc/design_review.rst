@@ -150,7 +150,7 @@ lock,design,bench``) on commit 5ea5819, and the model states from
        speculatively.
      - Trial placement timing at the slow and fast corners (SRAM read paths,
        data-pin hold, the tag-to-bank path), kept as a run record
-     - Open: on the frozen RTL (run 29) the tag-to-bank path is at -0.012 ns after placement, and after the tree hold is met at both corners (+0.182, +0.099 ns) but with 1,633 hold buffers, over the budget of about 900 (461 on run 17's tree); every SRAM lead is within 0.761 to 0.885 ns slow except ``wr_ram1`` ``B_CLK`` (0.651 ns), which the tree scripts since commit c41a0d0 bring to 0.807 ns (run 31, not routed); the row stays open until the routed and extracted timing exists
+     - Open: routed and extracted in run 48, data and address pins of every SRAM meet hold at the slow corner, and the enables are driven from registers. At the fast corner 20 endpoints miss hold by up to 0.082 ns, the worst ``bank_address[2]`` to ``sgl_bank0`` ``A_ADDR[2]``. The tree stage put in 2,049 hold buffers, of which 80 end on SRAM pins and about 1,500 on scan input pins, against the budget of about 900; the scan pins now take their own margin (1,385 buffers in trial 51, not yet through a clean rebuild). On run 48's unscaled extraction no tag-to-bank address path is among the 50 worst, and the tag read to the way register (``c5_way``) is 31st at -0.441 ns. The row stays open until hold passes at both corners and the count is within the budget
    * - 11
      - VDDARRAY! runs on Metal4 from 45 um (53 um on the two-clock RAM) to the
        far edge, so straps kept near the pin edge overlap it by only 1.6 to
@@ -160,7 +160,7 @@ lock,design,bench``) on commit 5ea5819, and the model states from
        counted against the signals that cross the macros.
      - Sign-off grid and IR-drop checks; the floorplan check in CI confirms
        straps over every VDDARRAY! pin
-     - Open: the floorplan check confirms straps over every VDDARRAY! pin; the sign-off grid and drop checks have not run
+     - Closed: the floorplan check confirms straps over every VDDARRAY! pin, and in run 48 the sign-off grid (7 of 7), IR-drop (both rails) and power checks pass on the routed block
    * - 12
      - 2,048 payload bytes fill the 256 rows of a parking bank, so the three
        header beats do not fit, and a 2,112-byte data field would need 267
