@@ -8,14 +8,18 @@ with 14 kit SRAMs, a 133 MHz core clock and a 125 MHz PCIe clock. Revision A0 is
 the base design; revision B0, a functional ECO on the routed A0 layout, is
 made by a script on that layout and is not signed off either.
 
-![Layout](runs/layout.png)
+![Floorplan](runs/floorplan.png)
 
-Routed layout of run 45 (commit f8141a3, `make signoff` on a clean
-checkout), from its GDS: Metal1 to Metal5 and the TopMetal1 stripes. The 14 SRAMs are the four stacks crossed only by
-Metal5; the spine and the through-bus corridor run north to
-south between them. The global-route congestion of the same run is in
-`runs/congestion_run45.png` and the placement of run 29 in
-`runs/placement.png`.
+Floorplan of run 48 (commit a801130, `make signoff` on a clean checkout),
+drawn from its final database by `make floorplan-image`. The 14 SRAMs
+(grey) stand in four stacks of facing pairs around their channels
+(hatched), with the spine between the wings and the through-bus corridor
+(darker) in its middle. Cells are light grey and the TopMetal1 stripes
+pink. Pins: frame stream and configuration port green and scan purple on
+the west edge, PCIe links orange on the east, through-bus blue on the
+north and south edges. The routed layout of the same run is in
+`runs/layout.png` and its global-route congestion in
+`runs/congestion_run48.png`.
 
 **Status.** Not signed off. The specification, interface, design review
 (both rounds), protocol models, full RTL, testbench and reference model are
