@@ -1,11 +1,12 @@
 # Formal proofs (SymbiYosys) and their failure on seeded faults
 PROOF_OUT ?= build/proofs
-PROOF_NAMES := sgl_cache translator scan_tie
+PROOF_NAMES := sgl_cache translator scan_tie replay tag_sweep context_sweep
 
 # Each fault is a patch to the RTL and the proof that must fail on it.
 PROOF_FAULTS := probe_without_window:sgl_cache inject_in_fill_probe:sgl_cache c4_line_kept:sgl_cache \
                 bank_read_without_slot:sgl_cache c5_valid_held:sgl_cache translator_state_reset:translator \
-                scan_out_untied:scan_tie
+                scan_out_untied:scan_tie replay_older_ignored:replay lookup_miss_unusable:tag_sweep \
+                start_in_sweep:context_sweep
 
 .PHONY: proofs proofs-fault
 
@@ -45,7 +46,7 @@ proofs-fault:
 	  fi; \
 	  (cd $$tree && sby -f -d run proofs/$$name.sby > run.log 2>&1); \
 	  code=$$?; \
-	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_\(sgl_cache_props\|translator_props\|scan_tie\)\.sv" $$tree/run.log; then \
+	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_\(sgl_cache_props\|translator_props\|scan_tie\|replay_check\|tag_sweep_props\|context_sweep_check\)\.sv" $$tree/run.log; then \
 	    echo "proofs-fault: $$name failed on $$fault as expected"; \
 	    grep "failed assertion" $$tree/run.log | head -1; \
 	  else \

@@ -144,13 +144,49 @@ a review or a failing test, named in its commit message. The outline that
     WRITE_BACK.
 
   The lists of readers in 106 and 100 come from the RTL text, not from the
-  proofs. Mutants 24 and 30 remain open, because their arguments span
-  several units and no proof of them is committed. 24: a replay of the
-  exchange that finishes in the same cycle is never selected, because a
-  queued replay stays valid until its own finish. 30: way-1 tags left by the
-  reset sweep are never read for a valid context, because every context is
-  invalid after the sweep and a context write's line sweep clears all tags
-  before its response. If these arguments hold, no test can catch either.
+  proofs. Mutants 24 and 30 have proofs of their own in `make proofs`, on
+  the units that their arguments span, with the rest of the block stated as
+  assumptions in the property files.
+  - 30 leaves the tags as the reset sweep found them. We prove on the
+    context unit, translator and parking together that from a reset or
+    flush until a context write leaves OP_DRAIN with no flush or sweep since
+    its OP_DATA, no lookup is usable, the translator never gets past
+    activation, probes nothing, prefetches nothing and opens no record, and
+    nothing is pinned while the operation runs. A model of the context
+    RAM's valid bits stands in for the RAM. On the SGL cache we prove that
+    under those inputs no fetch, fill or prefetch starts in that time, and
+    that a line sweep which runs whole clears both ways of every set. The
+    line sweep runs inside OP_DRAIN. Until it has run, the stale tags reach
+    only the hit, way and entry of frames that activation discards, and
+    their pins, which only fills and the line sweep read. The mutant
+    therefore changes no port. The composite proof assumes that a flush
+    lasts at least three cycles (the crossing control's clear, acknowledge
+    and settle states) and that a live start follows a cycle with
+    `start_open` (the intake's registered ready).
+  - 24 is proved on the translator and parking together, with models of
+    the lookup path and of configuration operations, but only up to the
+    first cycle in which a held frame's failed line read is reported as the
+    frame resumes. In that cycle the failure sets `held_drop` after the
+    resume has cleared it, so the flag outlives its frame, and the next
+    frame to be held is discarded at its turn as if its own line read had
+    failed. If that frame waited behind a parked frame of its exchange, its
+    finish can meet a queued replay of the same exchange, which is the
+    mutant's cycle. Covers on the two units, with the SGL cache's and
+    context unit's outputs free, show both. The stale flag comes 29 cycles
+    after reset, and with frames narrowed to two exchanges and one beat,
+    the mutant's cycle comes 38 cycles after reset (a frame of exchange 1,
+    held behind parked frames of exchange 1 with every record taken,
+    finishes while the replay of one of them is queued). A cycle later the RTL activates the replay with
+    the finished frame's cursor, which carries the error, and drops it for
+    its exchange. The mutant would take the clean cursor of the replay's
+    lookup instead and walk the frame. Whether the SGL cache can report a
+    read error in exactly the cycle a held frame resumes is not shown, and
+    no bench run makes the coincidence. Mutant 24 stays open until the flag
+    is settled in the RTL.
+
+  The sign-off's mutation check still counts 24 and 30 as survivors (28 of
+  30 and 18 of 20 on the tree with these proofs), because its own analysis
+  decides neither.
 - The hazard that the injection block guards against is proved absent on
   the SGL cache: no injected probe is in cycle 3 while the fill reads its
   tags, every injected probe reads the tags of its own set, and the fill
