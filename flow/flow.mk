@@ -142,6 +142,19 @@ route:
 finish:
 	$(ORFS_ROUTE) finish
 
+# Repair of the routed block, a stage between the route and the finishing.
+# It starts from the route's own result (5_3_fillcell.odb), repairs slew,
+# capacitance, setup and hold with the wires of every unchanged net kept,
+# routes the changed nets, repairs antennas in a session of its own, and
+# leaves 5_route.odb for the finishing steps.
+.PHONY: route-repair
+route-repair:
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/rxdma/route_repair_stage.tcl RUN_LOG_NAME_STEM=5_4_route_repair >/dev/null
+	grep "^route_repair" $(RXDMA_LOGS)/5_4_route_repair.log
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/rxdma/route_repair_antennas.tcl RUN_LOG_NAME_STEM=5_5_route_repair_antennas >/dev/null
+	grep "^route_antennas" $(RXDMA_LOGS)/5_5_route_repair_antennas.log
+	cp $(RXDMA_RESULTS)/5_5_route_repaired.odb $(RXDMA_RESULTS)/5_route.odb
+
 # Skew, insertion delay and the SRAM early branch at each corner, each in a
 # session of its own
 check-clocks:
@@ -251,7 +264,7 @@ RXDMA_PATHS_SPEF ?= $(RXDMA_PATHS_DB:.odb=.spef)
 
 .PHONY: worst-paths
 worst-paths:
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(RXDMA_ROOT)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
+	$(ORFS_ROUTE) NUM_CORES=4 run RUN_SCRIPT=$(RXDMA_ROOT)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
 	  CHECK_DB=$(RXDMA_PATHS_DB) CHECK_SDC=$(RXDMA_PATHS_DB:.odb=.sdc) CHECK_SPEF=$(RXDMA_PATHS_SPEF) >/dev/null
 	sed -n '/^worst_paths: /,$$p' $(RXDMA_LOGS)/worst_paths.log
 

@@ -1,7 +1,8 @@
 # Antenna repair on the routed block
 
 # The route is saved first, so that it survives a failure below.
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+set saved [expr {[info exists ::env(ANTENNA_SAVE_DB)] ? $::env(ANTENNA_SAVE_DB) : "5_2_route_drt.odb"}]
+orfs_write_db $::env(RESULTS_DIR)/$saved
 
 # The diodes need free sites, so the filler comes out around the repair and
 # goes back afterwards. With the filler in, legalization placed none of the
@@ -11,6 +12,19 @@ set repaired [repair_antennas]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# The router refuses guides that the global router marked as crossing an
+# overflowed edge (DRT-0352), so they are counted here, by net.
+set congested {}
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {[$guide isCongested]} { dict incr congested [$net getName] }
+  }
+}
+puts "route_antennas: [dict size $congested] nets with congested guides"
+foreach name [lrange [dict keys $congested] 0 19] {
+  puts "route_antennas:   $name [dict get $congested $name] guides"
+}
 
 if {$repaired} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \

@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 
 # The database does not keep the kit's dont-use list, so it is set again.
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(BLOCK_DIR)/padding.tcl
 
 proc route_slack {label} {
   foreach corner {slow fast} {
@@ -127,40 +128,57 @@ proc changed_nets {label} {
 # The margins are given here because the route stage does not carry the
 # placement settings. As in the flow's own repair after the global route,
 # the resizer routes the nets that it changes as it goes, and the
-# incremental route is opened only for legalization.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-changed_nets design
-# Buffer removal deletes nets, and the copy of a deleted net's wire would
-# be left behind without a net.
-repair_timing -setup -setup_margin $::env(RXDMA_ROUTE_SETUP_MARGIN) -repair_tns 100 \
-  -skip_buffer_removal -verbose
-changed_nets setup
-repair_timing -hold -hold_margin 0.05 -verbose
-changed_nets hold
-route_slack repaired
-global_route -start_incremental
+# incremental route is opened only for legalization. Legalization moves new
+# and resized cells, and their nets are routed again, so the repair is made
+# a second time on that route. In trial 50 a single round read -0.644 ns
+# before legalization and -1.647 ns on the guides it left, where an a21oi_2
+# of the translator drove 0.414 pF.
+proc repair_round {round} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  changed_nets design$round
+  # Buffer removal deletes nets, and the copy of a deleted net's wire would
+  # be left behind without a net.
+  repair_timing -setup -setup_margin $::env(RXDMA_ROUTE_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffer_removal -verbose
+  changed_nets setup$round
+  repair_timing -hold -hold_margin 0.05 -verbose
+  changed_nets hold$round
+  # The timing repair can leave a long net on a small driver, so slew and
+  # capacitance are repaired once more.
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  changed_nets redesign$round
+  route_slack repaired$round
+  global_route -start_incremental
 
-# Only new and resized cells move in legalization, so that the wires of
-# every other cell stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  # Only new and resized cells move in legalization, so that the wires of
+  # every other cell stay valid.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::cells_before $name]} continue
+    if {[lindex [dict get $::cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# The router clears -allow_congestion at each call, and a tile left one
-# track over by the new cells would stop the stage with GRT-0116. What is
-# left over goes to the detailed route.
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_end.rpt
+  # The router clears -allow_congestion at each call, and a tile left one
+  # track over by the new cells would stop the stage with GRT-0116. What is
+  # left over goes to the detailed route.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_$round.rpt
+  estimate_parasitics -global_routing
+  route_slack legalized$round
+}
+
+repair_round 1
+repair_round 2
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 3 > $::env(REPORTS_DIR)/5_4_route_repair_setup.rpt
 
 # Wires back on unchanged nets
 set reroute [changed_nets legalized]
@@ -194,16 +212,6 @@ global_connect
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
-
-remove_fillers
-if {[repair_antennas]} {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  detailed_route {*}$route_args
-} else {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-}
 
 # Result
 define_process_corner -ext_model_index 0 X
