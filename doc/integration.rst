@@ -253,3 +253,82 @@ A0's nets keep their wires. The route still left 13 faults within 40 um of
 the arbiter (none in A0 there), 342 nets were rerouted, and the router's
 count for the whole block rose from 812 to 1,163, so that layout is not
 clean yet.
+
+Checks of revision B0
+~~~~~~~~~~~~~~~~~~~~~
+
+Our own checks compare B0's final database with A0's routed database
+(``B0_CHECK_B0`` and ``B0_CHECK_A0``, by default the ECO's ``6_final.odb``
+and ``B0_START``). They run after ``make b0-eco``, and each one has a
+``-fault`` target that passes only when the check rejects a seeded fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Passes when
+     - Seeded fault
+   * - ``b0-check-cells``
+     - At most 150 cells are changed, counted as below
+     - A copy of A0 with 151 cells changed, at least one of each kind
+   * - ``b0-check-clock``
+     - The five wait-counter flops are on the arbiter's leaf, within the
+       register skew limit, and in the scan chains
+     - A copy of B0 with one new flop on another leaf and one left out of
+       its chain
+   * - ``b0-check-frozen``
+     - Macros, clock tree, power grid and pins are as in A0
+     - A copy of A0 with an SRAM moved, a clock buffer moved, a flop moved
+       to another leaf, a clock wire removed, a supply shape added and two
+       pins swapped
+   * - ``b0-arbiter-gates``
+     - The arbiter bench passes on the B0 arbiter synthesized alone to kit
+       cells
+     - The A0 arbiter's gates
+   * - ``b0-top-bench``
+     - The top-level runs pass on the B0 RTL with the SGL bank checks bound
+       in
+     - A copy of the B0 RTL that grants a fill beside a read of its pair
+
+A cell is counted once, by instance name, if it is in B0 and not in A0
+(added), in A0 and not in B0 (removed), or in both with another master
+(resized), another orientation (reoriented) or another location (moved).
+Filler cells are left out, because the ECO takes out and puts back filler
+beside the arbiter and they carry no logic. The kit has no tap cells.
+
+The arbiter's leaf is the clock net of the arbiter's A0 flop. It must keep
+its A0 driver (the same buffer, master and place) and its A0 sinks, and gain
+only the new flops, so no clock buffer is added. Each new flop's clock
+arrival must lie within 0.30 ns of the mean of the ``core_clk`` registers at
+the slow and the fast corner, the limit that ``make check-clocks`` holds
+every register to. The arrivals are estimated from the placement as in that
+check, unless ``B0_CHECK_SPEF`` names a SPEF file. The scan chains are
+traced in both databases. Every B0 chain must hold its A0 flops in A0's
+order, each new flop must be in exactly one chain whose flops share its
+clock, and its scan enable must be a net that already drives A0 scan flops.
+
+The clock tree is found from its sinks, tracing every flop and SRAM clock
+pin back through buffers, inverters and clock gates to a port. Its cells
+must keep master, place and orientation, and its nets their connections.
+The instances that ``[frozen]`` excepts in ``signoff/rxdma_b0.toml`` may be
+added as sinks, and only the nets that gained such a sink may be routed
+again. Every special net keeps its wires and vias on every layer, which
+also covers the Metal5 straps over the SRAMs, and every pin keeps its
+direction, net and shapes.
+
+The top-level bench cannot reach the B0 rule. A lookup reads the banks
+through the cycle-3 slot three cycles after it starts, and starts are at
+least four cycles apart, because a live start needs the start window of the
+cycle before, which is shut while a start or a lookup in cycle 1 or 2 is in
+flight, and a replay needs cycles 1 to 3 empty. The translator has one probe
+at a time, and its next probe follows the result of the last one in cycle 6,
+so its slots are at least five cycles apart. No probe is injected for a slot
+that a lookup takes, and prefetch probes read no entry. Any three cycles in
+a row therefore hold at most two entry reads, so a fill beat is refused at
+most two cycles in a row and the counter never reaches 20.
+``b0-top-bench`` checks this bound with the bank checks bound in, and prints
+the longest run of refusals (two, in the ``fill_starve`` runs). The rule
+itself is tested by the arbiter bench, on the RTL and on gates. The
+sign-off's own bench runs on ``signoff/rxdma_b0.toml`` use the A0 bench,
+whose results are the same on both revisions.
