@@ -8,7 +8,6 @@
 # Each detached instance keeps its net's name in a property, which survives a
 # write of the database.
 set block [ord::get_db_block]
-source $::env(BLOCK_DIR)/padding.tcl
 
 proc detach_clock_pin {iterm role} {
   set net [$iterm getNet]

@@ -2,7 +2,6 @@
 
 source $::env(BLOCK_DIR)/antennas.tcl
 source $::env(BLOCK_DIR)/hold_margins.tcl
-source $::env(BLOCK_DIR)/padding.tcl
 
 # Every call of the router takes -allow_congestion. The flow passes
 # GLOBAL_ROUTE_ARGS to its first route only, and the router clears the flag

@@ -6,7 +6,6 @@ set_propagated_clock [all_clocks]
 
 # The database does not keep the kit's dont-use list, so it is set again.
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(BLOCK_DIR)/padding.tcl
 
 proc route_slack {label} {
   foreach corner {slow fast} {
