@@ -85,3 +85,11 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 46,2026-12-22,41e70e8,B0 ECO (held route),,,,,5,,B0 on run 45's final database with A0's wires held in a scratch session: 45 of 45 changed nets routed; 5 router markers in the block (2 within 40 um of the arbiter); no changed net over the antenna rule; scan shift passes; sign-off not run
 47,2026-12-22,2f8b404,clock tree (trial),-0.179,-1.201,0.098,,,,tree on run 45's placement with the changed branch script (by hand): 15 late clock gates moved; registers within 0.271 ns of the mean (run 45: 0.365); make check-clocks 1 miss (park_bank3 0.247 ns fast; limit 0.25) against 5; 2049 hold buffers
 46,2026-12-22,b3275ed,route repair (trial),-0.339,-4.378,0.069,,2,,flow/rxdma/route_repair.tcl on a copy of run 45's route at four threads (setup margin 0.3 ns): router's estimate -0.740 to -0.339 ns; slew and capacitance misses 26 and 23 to 5 and 0; 400 cells added 302 resized; 1761 nets routed again to 2 violations; then 24 antenna violations and the second route stopped with DRT-0352 (input route guides are congested); not extracted; not in the flow
+48,2026-12-22,a801130,sign-off (full),-1.645,-296.3,-0.082,0,37,2916107,make signoff on a clean checkout at eight threads (GDS in about two hours): tree -0.179/+0.163/+0.098 and 2049 hold buffers; global route -0.865 on the estimate with 31 slew and 21 capacitance misses; route 37 violations and 11 antenna nets; check-clocks 1 miss (park_bank3 0.247 ns fast); A0 sign-off FAIL: lvs 4 shorts; drc clean; goals pass; open slack electrical antenna routing clocks; unscaled own extraction -1.022
+49,2026-12-22,a801130,hold repair (trial),,,,,,,run 48's tree with its hold buffers removed and hold repaired again at 0.1 ns on data and SRAM pins and 0.03 ns on scan input pins: 1456 buffers (2049 at 0.1 ns everywhere); without any buffer 334 scan pins and 5 D pins fail hold
+50,2026-12-22,12457bb,route repair (trial),-1.588,-44.1,-0.091,,7,,make route-repair (one round) on run 48's route at four threads with unscaled wire values: estimate -0.865 to -0.644 before legalization and -1.647 after it; 2115 nets routed again to 7 violations; unscaled extraction -1.588; antenna session 86 diodes then DRT-1010 non-orthogonal wires on 36 nets: stopped
+50b,2026-12-22,12457bb,route repair (trial),-0.814,-21.1,-0.085,,4,,two repair rounds on run 48's route: estimate -0.636 after the second legalization; 3428 nets routed again to 4 violations; unscaled extraction -0.814 (run 48 -1.022 on the same extraction)
+51,2026-12-22,cbac413,clock tree (trial),-0.179,-1.282,0.030,,,2838533,run 48's placement with the scan input hold margin of 0.03 ns: 1385 hold buffers (2049); setup as run 48
+52,2026-12-22,cbac413,global route (trial),-1.744,,,0,,,trial 51's tree with a design repair after the global route's timing repair: fanout buffers (buf_1) on the fill_beat enables took the line-buffer gate paths from about -0.62 to -1.744
+52b,2026-12-22,cbac413,global route (trial),-0.491,,,0,,2904402,as trial 52 with setup repaired once more after the design repair: -0.620 before the hook and -0.491 after; 8 slew and 7 capacitance misses (run 48: -0.865 with 31 and 21)
+53,2026-12-22,12457bb,clock tree (trial),-0.695,-6.09,0.029,,,,run 48's placement with scaled wire values and two sites of padding beside clock gates and buf_16: coalescer slot window still 1468 of 1575 um2 of cells; padding taken out (eb1ba40)

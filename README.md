@@ -24,19 +24,21 @@ north and south edges. The routed layout of the same run is in
 **Status.** Not signed off. The specification, interface, design review
 (both rounds), protocol models, full RTL, testbench and reference model are
 in, and every testbench run passes on the RTL and the synthesized netlist.
-The RTL is frozen at commit 36b8c26 (see below). `make signoff` rebuilds
-the block from a clean checkout, places it on the designed floorplan, builds
-the clock tree, routes it globally and in detail, fills it, writes the GDS
-and the hand-off views, runs the project's own checks and the whole
-sign-off, and then makes revision B0 on the routed A0 database and signs it
-off. Run 45 (commit f8141a3) went through all of it in about four and a half
-hours. A0's layout is LVS clean, with 3 router violations and 2 kit DRC
-errors, and its sign-off misses are setup (-1.230 ns), hold (-0.024 ns on
-two endpoints), slew and capacitance, 12 antenna nets, port register skew
-and clock slew; they are listed in `signoff/pending` (record 18). Two
-fixes came after run 45 and have not yet been through a clean rebuild: the
-B0 route with A0's wires held, and the clock tree's gate and SRAM branch
-trials.
+The RTL was frozen at commit 36b8c26 and has changed once since, in the
+intake, for a failing directed test (see below). `make signoff` rebuilds
+the block from a clean checkout, places it on the designed floorplan,
+builds the clock tree, routes it globally and in detail, fills it, writes
+the GDS and the hand-off views, runs the project's own checks and the
+whole sign-off, and then makes revision B0 on the routed A0 database,
+checks it and signs it off. Run 48 (commit a801130) went through all of it
+in about four hours. A0 passes DRC, the die area goal, grid, IR drop,
+power, equivalence, crossings and the function checks; it fails LVS on 4
+router shorts and misses setup (-1.645 ns), hold (-0.082 ns at the fast
+corner), slew and capacitance, 11 antenna nets, port register skew and
+clock slew, all listed in `signoff/pending` (record 19). The flow changes
+made after run 48 (scaled wire values, scan hold margin, second design
+repair at the global route, routed-block repair as a separate target) have
+not yet been through a clean rebuild.
 
 ## Targets and results
 
@@ -53,23 +55,23 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
 | Testbench runs | all pass | 16 of 16 items on e241beb (the 12 runs, both scan-mode reset runs), and every extra bench in the mutation check | sign-off bench check |
 | Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 on e241beb (survivors 24, 30, 100 and 106; 100, 106 and 110 are proved equivalent by `make proofs`) | mutation check |
-| Line and branch coverage | 90% each (from RTL freeze) | 97.1% of lines, 96.2% of branches on 39a9f09 | coverage check, in CI from the freeze |
+| Line and branch coverage | 90% each (from RTL freeze) | 97.1% of lines, 96.2% of branches | coverage check, run 48 (a801130) |
 | Cell count | about 32,000 (estimate) | 58,043 logic cells (buffers and ties aside), 12,402 flops; the sign-off size check passes against its ceiling of 96,000 | size check on c3742eb |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.14% | `make check-floorplan`, run 29 |
-| Outline | about 1.4:1, long side east-west | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um | same |
-| Setup, core_clk 7.518 ns, slow corner | no violation | after the tree -0.189 ns; after the repair at the global route -0.674 ns on the router's estimate; routed and extracted, with no repair after the route: -1.230 ns, 785 of 26,057 endpoints, TNS -246.6 ns in func (run 35: -6.094 ns) | sign-off slack check, run 45 |
+| Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
+| Setup, core_clk 7.518 ns, slow corner | no violation | run 48: after the tree -0.179 ns; after the repair at the global route -0.865 ns on the router's estimate; routed and extracted, with no repair after the route: -1.645 ns, 866 of 26,058 endpoints, TNS -296.3 ns in func. Trials after it (not a clean rebuild): global route -0.491 ns with the second design repair (trial 52b, unscaled wire values); the routed-block repair, one round, -1.588 ns on the unscaled extraction (trial 50) | sign-off slack check, run 48; record 19 |
 | Tag compare to SGL bank address | one cycle | -0.012 ns after placement | run 29 |
-| Hold, slow and fast corners | no violation | -0.024 ns at the fast corner on 2 endpoints (`bank_write[1]` to `sgl_bank1` A_REN), both modes; the slow corner passes | sign-off slack check, run 45 |
-| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | run 45: `core_clk` registers up to 0.365 ns after the mean, `park_bank0/1` lead 0.659 and 0.666 ns (slow), `park_bank2/3` 0.241 and 0.238 ns (fast, limit 0.25), 5 misses; the changed branch script on the same placement: 0.271 ns, 0.799 and 0.784 ns, 1 miss (`park_bank3` 0.247 ns fast), not yet routed; sign-off port register skew 0.714 ns against 0.5 at the slow corner | `make check-clocks`, run 45 and trial 47; sign-off clocks check |
+| Hold, slow and fast corners | no violation | -0.082 ns at the fast corner on 20 endpoints (`bank_address[2]` to `sgl_bank0` A_ADDR[2]), both modes; the slow corner passes | sign-off slack check, run 48 |
+| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | run 48: `core_clk` registers within 0.271 ns of the mean, every SRAM lead 0.762 to 0.822 ns slow, 1 miss: `park_bank3` leads by 0.247 ns at the fast corner (limit 0.25); sign-off port register skew 0.651 ns against 0.5 at the slow corner (`active_entry[37]`), typical clock slew 257.1 ps against 150 | `make check-clocks` and sign-off clocks check, run 48 |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
-| Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.5 um (limit 60); every chain shifts on run 45's final netlist and on its B0 netlist | `make check-floorplan`, `make check-scan`, run 45 |
-| Static IR drop | within 3% per rail | passes on both rails, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off power check passes on the final netlist | sign-off ir and power checks, run 45 |
-| Global-route overflow in macro channels | zero | no overflow anywhere; `make check-channels`: no overflow in the 7 channels and their mouths | global route and `make check-channels`, run 45 |
-| Macro pins reached without DRC | every pin | 69 router violations at the end of the route stage, 3 Metal2 spacing violations in the sign-off's routing check (coalescer slots, x 1,783 to 1,803 um), none at a macro pin | run 45 |
-| DRC, LVS, antennas | clean | LVS clean; the kit's DRC run to its end: 2 M2.b errors, the router's violations above; antennas: 12 nets (worst ratio 282.6 against 200) | sign-off lvs, drc and antenna checks, run 45 |
+| Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.5 um (limit 60); every chain shifts on run 48's final netlist | `make check-floorplan`, `make check-scan`, run 48 |
+| Static IR drop | within 3% per rail | passes on both rails, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off grid and power checks pass | sign-off ir, grid and power checks, run 48 |
+| Global-route overflow in macro channels | zero | no overflow anywhere; `make check-channels`: no overflow in the 7 channels and their mouths | global route and `make check-channels`, run 48 |
+| Macro pins reached without DRC | every pin | 37 router violations at the end of the route stage; the sign-off's routing check: 9 shorts (Metal2 at the coalescer slots, Metal5 in the east of the spine), none at a macro pin | run 48 |
+| DRC, LVS, antennas | clean | the kit's DRC run to its end: no error; LVS: 4 shorts, the router's; antennas: 11 nets (worst ratio 750.6 against 200) | sign-off drc, lvs and antenna checks, run 48 |
 | Revision B0 ECO | at most 150 cells | 27 added, none moved; with the whole-block route (run 45): frozen, equiv and bench pass, 9 Metal2 shorts at the arbiter and 5 LVS shorts; with A0's wires held (trial 46): 5 router markers in the block, sign-off not run | `make b0-eco`, sign-off of `signoff/rxdma_b0.toml`, run 45 |
 
 ## RTL freeze
@@ -83,31 +85,43 @@ a review or a failing test, named in its commit message. The outline that
 
 ## What is open
 
-- Timing of the routed block. The estimates now use wire values fitted to
-  the extraction of run 41's route (`flow/rxdma/layer_rc.tcl`, record 18),
-  so the flow's repair after the global route sees the routed loads. Run
-  45 still loses about 0.5 ns between that repair (-0.674 ns on the
-  router's estimate) and extraction (-1.230 ns), and slew and capacitance
-  break the limits on nets that grew in the detailed route. A repair of
-  the routed block (`flow/rxdma/route_repair.tcl`) is being tried on a
-  copy of run 45's route (trial 46): on the router's estimate it took
-  setup from -0.740 to -0.339 ns and slew and capacitance misses from 26
-  and 23 to 5 and 0, and routed 1,761 changed nets down to 2 violations.
-  Its antenna repair then found 24 violations, and the second route
-  stopped with `DRT-0352` (input route guides are congested), so nothing
-  was extracted. It is not part of the flow.
-- Clock tree. With the fitted values, run 45's tree missed the project's
-  skew and SRAM branch limits (five misses in `make check-clocks`). The
-  branch script now moves late clock gates and tries the SRAM pins again
-  (commit 2f8b404); on run 45's placement one miss remains, `park_bank3`
+- Timing of the routed block (record 19). Run 48 reads -1.645 ns in the
+  sign-off, -1.022 ns on the flow's own extraction of the same route and
+  -0.865 ns on the global route's estimate. Most of the gap was the
+  sign-off's slow corner, which scales every extracted capacitance by 1.12
+  (0.88 at the fast corner), while the wire values had been fitted to the
+  unscaled extraction; they are now scaled by corner, and run 48's global
+  route then reads -1.508 ns. The 50 worst routed paths start mostly at
+  four registers whose loads lie across the core or behind long control
+  paths (`u_intake.read_pointer[0]` into the translator's `word_beats`,
+  `flush_translator` across the west wing, the translator's
+  `queue_count`, and the SGL cache's fetch table into the 58-bit
+  `fetch_line`). They need registers moved or duplicated in the RTL, which
+  has not been done. The global route's design repair now runs again after
+  its timing repair (trial 52b: -0.491 ns and 8 slew and 7 capacitance
+  misses, against -0.865 ns, 31 and 21). The repair of the routed block
+  (`make route-repair`, two rounds) took run 48's route from -1.022 to
+  -0.814 ns on the unscaled extraction with 4 router violations (trial
+  50b), but its antenna step stops on `DRT-1010` (non-orthogonal wires on
+  36 nets, cause not found), so `make signoff` does not run it.
+- Clock tree. `make check-clocks` on run 48 has one miss, `park_bank3`
   leading by 0.247 ns at the fast corner against 0.25. The sign-off's port
-  register skew (0.714 ns on `u_context.ctx_write`) and the typical-corner
-  slew on the SGL cache's gated line buffers stay open.
-- Antennas. The route stage's repair leaves 12 nets over the rule.
-- The sign-off's record check failed in run 45, because `make signoff`
-  ran the command without `--record`. It now passes the flag, so the
-  figures of the next clean run land in `runs/signoff.csv` of that
-  checkout and are committed from there.
+  register skew (0.651 ns on `u_translator.active_entry[37]`) and the
+  typical-corner slew on the SGL cache's gated line buffers (257.1 ps
+  against 150) stay open, and the SRAM clock pins of `sgl_bank0/1` see
+  0.751 ns of slew at the fast corner against 0.38.
+- Hold buffers. The tree stage put 2,049 hold buffers into run 48, 449 of
+  them in macro channels; about 1,500 end on scan input pins and 80 on SRAM
+  pins. Scan input pins now take a hold margin of 0.03 ns instead of 0.1
+  (trial 51: 1,385 buffers). The count is still over the plan's budget of
+  about 900.
+- Routing and LVS. Run 48's route left 37 router violations and 9 shorts,
+  4 of which reach LVS. Two of them sit at the coalescer's slot clock
+  gates, where 8 gates, their root buffers and the slot enable logic fill
+  a 45 x 35 um window to 92%; padding the gates did not spread them (trial
+  53). The kit's DRC deck finds no error.
+- Antennas. The route stage's repair leaves 11 nets over the rule, the
+  worst at the through-bus output flops (ratio 750.6 on Metal4).
 - The translator's assertion that the carry-select host sum equals the
   entry sum (`rtl/rxdma_translator.sv`, line 559) now checks only in the
   cycles that enter an entry (`enter_now`), where the entry, offset and
