@@ -1,51 +1,121 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``rxdma`` between the FC-2
-layer and the PCIe core. The ports, formats and registers are in the
-interface document, and the reasons for the figures below are in the
-specification.
+``rxdma`` is one flat hard block in IHP SG13G2 that sits between the FC-2
+receive buffer manager and the PCIe core. Its signals are routed on Metal1 to
+Metal5, its supply pins are the TopMetal1 stripes, and the chip owns
+TopMetal2 above it. The ports, formats and registers are in the interface
+document, and the reasons for the figures below are in the specification.
+Figures without another source come from run 48 (``make signoff`` on a clean
+checkout of commit a801130) and from the hand-off views written from its
+databases.
 
-Placement and neighbours
-------------------------
+Outline and pins
+----------------
 
-The block is a rectangle with its long side east-west, about 1.4:1. The
-outline of the current netlist is given in the floorplan section of the
-specification and is fixed at RTL freeze. The FC-2 receive buffer manager
-abuts the west edge, the PCIe core lies about 1 mm to the east, and the
-transmit DMA's 144-bit bus enters at the north edge and leaves at the south
-edge in the same bit order, bit 0 furthest west.
+The die is 2,609.87 x 1,869.17 um with its origin at the lower-left corner,
+and the core sits 10 um inside it. The FC-2 receive buffer manager abuts the
+west edge, the PCIe core lies about 1 mm to the east, and the transmit DMA's
+144-bit bus enters at the north edge and leaves at the south edge. The
+abstract blocks Metal1 to TopMetal1 over the whole die, so the chip routes
+nothing across the block below TopMetal2.
 
-.. list-table::
+Pins on the west and east edges are on Metal3 at a pitch of 2.52 um, and the
+through-bus pins are on Metal2 at 0.96 um. Every bus runs bit 0 first, so bit
+0 is the northernmost bit on the west and east edges and the westernmost on
+the north and south edges. ``rxdma_pins.csv`` gives every pin with its centre.
+
+.. list-table:: Pin groups along each edge (y or x of the first and last pin centre)
    :header-rows: 1
 
    * - Edge
-     - Pins
-   * - West
-     - ``core_clk``, ``core_rst_n``, ``fc_rx_*``, ``cfg_rsp_*``, ``scan_*``
+     - Pins, in order
+     - Span (um)
+   * - West, north to south
+     - ``core_clk``, ``core_rst_n``, ``fc_rx_valid``, ``fc_rx_ready``,
+       ``fc_rx_sof``, ``fc_rx_eof``, ``fc_rx_keep[0:7]``, ``fc_rx_data[0:63]``
+     - y 1,269.66 to 1,075.62
+   * - West, continued
+     - ``cfg_rsp_valid``, ``cfg_rsp_ready``, ``cfg_rsp_last``,
+       ``cfg_rsp_data[0:31]``, ``scan_en``, ``scan_mode``, ``scan_in[0:7]``,
+       ``scan_out[0:7]``
+     - y 1,073.10 to 942.06
+   * - East, north to south
+     - ``pcie_cpl_valid``, ``pcie_cpl_ready``, ``pcie_cpl_last``,
+       ``pcie_cpl_tag[0:2]``, ``pcie_cpl_status[0:2]``, ``pcie_cpl_data[0:63]``
+     - y 1,777.86 to 1,596.42
    * - East
-     - ``pcie_clk``, ``pcie_rst_n``, ``pcie_wr_*``, ``pcie_rd_*``, ``pcie_cpl_*``
-   * - North
-     - ``txbus_in[0]`` to ``txbus_in[143]``, west to east
-   * - South
-     - ``txbus_out[0]`` to ``txbus_out[143]``, each below its input
+     - ``pcie_rd_valid``, ``pcie_rd_ready``, ``pcie_rd_tag[0:2]``,
+       ``pcie_rd_addr[0:63]``
+     - y 1,482.60 to 1,311.24
+   * - East
+     - ``pcie_clk``, ``pcie_rst_n``
+     - y 662.76 to 660.24
+   * - East
+     - ``pcie_wr_valid``, ``pcie_wr_ready``, ``pcie_wr_sop``, ``pcie_wr_eop``,
+       ``pcie_wr_len[0:5]``, ``pcie_wr_first_be[0:3]``,
+       ``pcie_wr_last_be[0:3]``, ``pcie_wr_data[0:63]``
+     - y 300.30 to 96.18
+   * - North, west to east
+     - ``txbus_in[0:143]``
+     - x 1,146.24 to 1,283.52
+   * - South, west to east
+     - ``txbus_out[0:143]``, each straight below its input
+     - x 1,146.24 to 1,283.52
 
-Timing budgets
---------------
+Clocks and port budgets
+-----------------------
 
-The block is timed with the port delays below, counted from the mean clock
-arrival at the block's own registers. The neighbour must meet the rest of the
-period.
+``core_clk`` (7.518 ns) and ``pcie_clk`` (8.0 ns) are asynchronous to each
+other and must not be timed together. Inside the block, every path between
+them passes a Gray-pointer FIFO or a two-stage synchronizer and is bounded by
+``set_max_delay 7.5`` with no hold check.
 
-.. list-table::
+Every port budget counts from the mean clock arrival at the block's own
+registers, not from the clock pin. The neighbour's registers must therefore
+be clocked as late as the block's registers, which is the arrival at the
+block's clock pin plus the insertion delay below. The timing models carry
+that delay as the clock pin's clock tree path, so a chip clock tree that
+reads them balances to it.
+
+.. list-table:: Clock insertion delay (run 48, hand-off parasitics)
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers' mean, slow
+     - Registers' mean, fast
+     - Model's clock tree path, slow
+     - Model's clock tree path, fast
+   * - ``core_clk``
+     - 7.518 ns
+     - 2.650 ns
+     - 1.159 ns
+     - 1.111 to 3.114 ns
+     - 0.557 to 1.579 ns
+   * - ``pcie_clk``
+     - 8.0 ns
+     - 1.664 ns
+     - 0.713 ns
+     - 0.504 to 1.624 ns
+     - 0.252 to 0.760 ns
+
+The models' range runs from the earliest to the latest sink of each tree,
+SRAMs and clock gates included. On run 48's clock tree database,
+``make check-clocks`` put every ``core_clk`` register within 0.271 ns of its
+mean at the slow corner (0.226 ns fast) and every ``pcie_clk`` register within
+0.145 ns (0.102 ns), against the project's 0.30 ns. The neighbour's own
+skew comes out of its budget.
+
+.. list-table:: Port budgets (time outside the block, input and output)
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside the block, input and output
+     - Budget
      - Driver and load assumed
-   * - ``fc_rx_*``, ``cfg_rsp_*``
-     - ``core_clk``
+   * - ``fc_rx_*``, ``cfg_rsp_*``, ``scan_in``, ``scan_out``
+     - ``core_clk``, or the chain's clock for scan
      - 2.6 ns
      - ``sg13g2_buf_2``, 10 fF
    * - ``pcie_wr_*``, ``pcie_rd_*``, ``pcie_cpl_*``
@@ -57,49 +127,94 @@ period.
      - 4.1 ns at each end
      - ``sg13g2_buf_2``, 20 fF
 
-``core_clk`` (7.518 ns) and ``pcie_clk`` (8.0 ns) are asynchronous to each
-other and must not be timed together. Inside the block, every path between
-them passes a Gray-pointer FIFO or a two-stage synchronizer and is bounded by
-``set_max_delay 7.5``. Both resets are asynchronous inputs; each is released
-through a synchronizer in its own domain.
+The neighbour meets the rest of the period. In scan shift the scan ports get
+8.0 ns of the 20 ns period and the functional ports keep their budgets.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. The path from the pin is bounded
+like a crossing (7.5 ns, no hold relation to either clock), so the chip may
+drive the pins from any clock or from none. Either reset may be asserted
+alone at any time, and the other domain then keeps working, as long as both
+clocks run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rule
+   * - ``core_rst_n`` or ``pcie_rst_n`` alone
+     - Both clocks must run while it is asserted. ``fc_rx_ready`` stays low
+       until the crossings have been emptied and the 256-cycle sweep has run.
+   * - Both resets, clocks running
+     - Allowed at any time.
+   * - Any reset with a clock stopped
+     - Only in scan mode (``scan_mode`` high), and both pins must be pulsed
+       together. A ``pcie_rst_n`` pulse alone leaves the crossings waiting
+       until ``pcie_rst_n`` is pulsed again with both clocks running.
+
+What each domain drops or keeps on a reset of the other is given in the
+interface document (Resets).
 
 Test
 ----
 
-The block has eight scan chains, none of which mixes the two clocks. In the
-``shift`` mode both clocks run at 20 ns, ``scan_en`` and ``scan_mode`` are
-high, and the resets come straight from their pins. ``scan_en`` also opens
-every clock gate. The SRAMs' BIST ports are tied off.
+.. list-table:: Modes and their case values
+   :header-rows: 1
 
-``make check-scan`` shows that every chain shifts. It writes the netlist of a
-placed database (``SCAN_DB``, by default the flow's ``3_place.odb``; give
-``6_final.odb`` for the routed block), finds the eight chains by tracing each
-``scan_out`` back to its ``scan_in`` in the database, and simulates shift mode
-in Icarus with the kit's cell and SRAM models. Both clocks run at 20 ns,
-``scan_en`` and ``scan_mode`` are high, and both resets are held released.
-Each chain gets its own pseudo-random stream, and ``scan_out`` must repeat it
-after exactly the chain's length in shifts, over the length plus 64 bits. A
-wrong or unknown bit, or a different length, gives a FAIL line that names the
-chain and its clock. The kit's flop models switch in zero time, so a run-time
-copy of them gives Q a delay of 100 ps, and no flop behind a clock buffer sees
-its neighbour's new value on the same edge. Shift timing is judged by static
-timing in the ``shift`` mode, not by this simulation. The check takes about
-seven minutes for 11,700 flops. ``make check-scan-fault`` leaves one flop out
-of chain 5 in a copy of the netlist and passes only when the check fails on
-that chain alone.
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 7.518 ns and 8.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 20 ns (50 MHz)
+
+In shift every flop takes its scan input and every clock gate is open, and
+the resets come straight from their pins. The SRAMs' BIST ports are tied off.
+
+.. list-table:: Scan chains (run 48)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 5
+     - ``scan_in[0:5]``, ``scan_out[0:5]``
+     - ``core_clk``
+     - 1,684 each (chain 5: 1,683)
+   * - 6, 7
+     - ``scan_in[6:7]``, ``scan_out[6:7]``
+     - ``pcie_clk``
+     - 1,150 and 1,149
+
+No chain mixes the two clocks, so no lockup latch is needed, and a chain
+shifts on the rising edge of its own clock pin. ``make check-scan`` shifts a
+pseudo-random stream through every chain of a netlist in Icarus with the
+kit's cell and SRAM models and fails on a wrong bit or length. On run 48's
+final netlist every chain shifted its stream out after exactly its length.
+Shift timing itself is judged by static timing in the ``shift`` mode. B0 adds
+five flops to chain 3, and its chains shift as well (run 48's B0 netlist).
 
 Power
 -----
 
 The block's supply pins are the ``VDD`` and ``VSS`` stripes on TopMetal1,
-which run north-south over the whole die at the pitch given in the power grid
-section of the specification. Metal5 carries straps over the SRAMs, and no
-signal is routed above Metal5. The block has no ring and nothing on
+2.2 um wide at 75.6 um, which run north-south over the whole die. Metal5
+carries straps over the SRAMs. The block has no ring and nothing on
 TopMetal2, so the chip feeds it from TopMetal2 stripes laid across it as
 below, with a TopVia2 array wherever a stripe crosses a TopMetal1 stripe of
 its own net.
 
-.. list-table:: TopMetal2 supply stripes over the block
+.. list-table:: TopMetal2 supply stripes that the drop figures assume
    :header-rows: 1
 
    * - Item
@@ -110,149 +225,317 @@ its own net.
      - 10 um
    * - Pitch
      - 150 um from one ``VDD`` stripe to the next, and the same for ``VSS``
-   * - Order
-     - ``VDD`` and ``VSS`` alternate, 75 um between centres
    * - Offset
      - ``VDD`` centres at 37.5 + 150k um and ``VSS`` centres at
-       112.5 + 150k um above the block's origin, the lower-left corner of its
-       die
+       112.5 + 150k um above the block's origin
+   * - Crossings (feed points)
+     - 442 on ``VDD`` and 420 on ``VSS``
 
 In other words, the chip places the block with its origin 37.5 um below the
-centre of one of its ``VDD`` stripes. The quarter-pitch offset puts whole
-stripes of both nets next to the south edge. Stripes that would hang over
-the north edge are left out of the feed points.
+centre of one of its ``VDD`` stripes. ``make ir-sources`` writes the
+crossings into the sign-off configuration as each net's supply sources, and
+must be run again if the outline or the offsets change.
 
-IR drop
-~~~~~~~
+The block's share of the chip's static drop is 3% of the supply on each rail
+(36 mV at 1.2 V), measured from those crossings. The drop in the chip's
+TopMetal2 grid and above comes on top and must fit the chip's own budget. In
+run 48 the sign-off put the block at 131 mW (typical corner, the bench's
+workload) and its worst static drop at 2.08 mV on ``VDD`` and 1.91 mV on
+``VSS`` (0.17% and 0.16%), so the block uses less than a tenth of its share.
 
-The specification's limit of 3% of the supply on each rail is the block's
-share of the chip's static drop. It is measured from the crossings of the
-stripes above, so the drop in the chip's own TopMetal2 grid and above it adds
-to the block's and must fit in the chip's budget. Sign-off takes the
-crossings as the supply sources of each net. ``make ir-sources`` reads the
-placed database (``RXDMA_FEED_DB``, by default the flow's ``3_place.odb``),
-finds the TopMetal1 stripes of ``VDD`` and ``VSS``, and writes one feed point
-at the centre of each crossing into the sign-off configuration. It must be run
-again whenever the outline changes. On run 20's die (2,612 x 1,870 um),
-13 ``VDD`` and 12 ``VSS`` stripes cross the block and give 442 and 420 feed
-points.
-
-We chose the pitch from an estimate of the block's current, made from its
-size before any power figure existed. At 133 MHz and the typical corner
-(1.2 V), the kit's Liberty gives these parts:
-
-.. list-table:: Current estimate
-   :header-rows: 1
-
-   * - Part
-     - Basis
-     - Power (mW)
-   * - 12,300 scan flops and their clock tree
-     - About 22 fJ a cycle at each flop's clock pin, 30 fJ with the tree
-     - 50
-   * - About 45,000 logic cells
-     - About 25 fJ a transition, 15 to 35% of the nets switching each cycle
-     - 20 to 50
-   * - 14 SRAMs
-     - 50 to 73 pJ an access, every SRAM accessed in every cycle
-     - 120
-
-The sum is at most 220 mW. We plan for 0.25 A on each rail (300 mW at 1.2 V),
-which leaves room for the repair buffers. This is an estimate, and the power check's figure on
-the routed block replaces it.
-
-Within the block the current spreads over 34 ``VDD`` stripes about 1,850 um
-long, so each stripe draws i = 4 uA for every um of its length. A TopMetal1
-stripe of 2.2 um has r = 9.5 mohm per um, and between two feed points a
-distance P apart its middle sags by r i P\ :sup:`2` / 8. That is 0.1 mV at
-150 um, and still only 1.7 mV (0.14%) at 600 um, so the feed pitch barely
-moves the block's own drop.
-
-The pitch is set by the chip's stripes instead. Each ``VDD`` stripe carries
-the current of a 150 um band of the block, about 20 mA. If the chip holds a
-stripe at its nominal voltage at the block's west and east edges, 2.6 mm
-apart, a 10 um stripe of TopMetal2 (14.5 mohm a square, 3.8 ohm across the
-block) sags by 9.6 mV in the middle, 0.8% of the supply. Twice the pitch
-would double that. At 150 um the two supplies take 13% of TopMetal2 over the
-block, and each crossing carries about 0.6 mA, well inside the current
-limits of TopMetal1 and of a single TopVia2 cut.
-
-If the chip has to place the block at another offset, the offsets in
-``flow/rxdma/feed_points.tcl`` change with it and the feed points are written
-again. The block's own drop changes little, because the feed pitch hardly
-matters to it.
+We chose the pitch from an estimate of the block's current made before any
+power figure existed: at 133 MHz and 1.2 V, about 50 mW for the flops and
+their tree, 20 to 50 mW of logic and 120 mW for the 14 SRAMs accessed every
+cycle, 220 mW at most, planned as 0.25 A a rail. A TopMetal1 stripe sags by
+only 0.1 mV between feed points 150 um apart, so the feed pitch barely moves
+the block's own drop. It is set by the chip's stripes instead: a 10 um
+TopMetal2 stripe held at its nominal voltage at the block's west and east
+edges and carrying a 150 um band's 20 mA sags by 9.6 mV (0.8%) in the middle.
+Twice the pitch would double that.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the finished block into
-``build/handoff/a0`` (``RXDMA_HANDOFF`` moves it):
+``make handoff`` writes the views of A0 into ``build/handoff/a0`` and
+``make b0-handoff`` those of B0 into ``build/handoff/b0``, each from its
+routed database:
 
 ========================  =====================================================
 File                      Contents
 ========================  =====================================================
 ``rxdma.gds``             Layout, with the SRAMs merged
-``rxdma.lef``             Abstract: outline, pins, and obstructions on the
-                          layers that the block uses
+``rxdma.lef``             Abstract: outline, signal pins, ``VDD`` (USE POWER)
+                          and ``VSS`` (USE GROUND) on TopMetal1, obstructions
+                          on Metal1 to TopMetal1
 ``rxdma_slow.lib``        Timing model at the slow corner (1.08 V, 125 C)
 ``rxdma_fast.lib``        Timing model at the fast corner (1.32 V, -40 C)
-``rxdma.v``               Netlist of the routed block
-``rxdma.spef``            Parasitics extracted from the routed block
+``rxdma.v``               Netlist without supply pins
+``rxdma_pg.v``            Netlist with ``VDD`` and ``VSS`` on every cell
+``rxdma_slow.spef``       Parasitics for the slow corner
+``rxdma_fast.spef``       Parasitics for the fast corner
+``rxdma_typ.spef``        Parasitics at the nominal rules
 ``rxdma_func.sdc``        Constraints of the functional mode
 ``rxdma_shift.sdc``       Constraints of the scan shift mode
-``rxdma_pins.csv``        Every pin with its edge, layer and centre, in order
-                          along each edge
+``rxdma_pins.csv``        Every signal pin with its edge, layer and centre, in
+                          order along each edge
 ========================  =====================================================
 
-Each timing model is written in a session with its corner alone, from the
-functional constraints and the extracted parasitics. The input arcs do not
-include the driving cell that the block's own constraints assume, because the
-chip's driver takes its place. The constraint files are the block's own, with
-the registers that the port budgets count from named in a small procedure at
-the top, so that they read in any Tcl-based timer without the sign-off
-tools' helper. Those registers are the ones whose clock arrival lies nearest
-each clock's mean in this layout.
+Parasitics
+~~~~~~~~~~
+
+The kit has one calibrated extraction rule file, the one that the flow uses,
+and it describes nominal wires. It also holds minimum, nominal and maximum
+decks made with open-source tools, but their nominal deck differs from the
+calibrated one by up to a factor of three in coupling capacitance, and the
+kit's own setup leaves them unused. The flow extracts one corner. The corner
+SPEFs therefore rest on one nominal extraction with the calibrated rules
+(``rxdma_typ.spef``, the same as the flow's own), with every capacitance
+scaled by 1.12 for the slow corner and by 0.88 for the fast one and the
+resistance left at its nominal value. This is how the sign-off extracts its
+corners, so the views time the block as it was signed off. They are not
+corner extractions, and a chip that has corner rules of its own should
+extract the block again from its GDS.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints of each mode are read on the final database with
+both corners and propagated clocks and written back by OpenSTA's
+``write_sdc``. The copy sources nothing and defines no procedure. Clocks,
+uncertainty, case values, loads, drivers, derates and exceptions carry their
+values, and every port delay names the register that it counts from
+(``-reference_pin``), the one whose clock arrival lies nearest its clock's
+mean at both corners. A netlist other than ``rxdma.v`` needs the constraints
+resolved again.
+
+The check reads each copy back in a fresh session with the corner SPEFs and
+compares the worst setup and hold slack of every path group, and of the paths
+from the inputs and to the outputs of each clock, at both corners. On run
+48's A0 all 40 figures of each mode came back equal, for example:
+
+.. list-table:: Worst slack with the hand-off views, A0 of run 48 (ns)
+   :header-rows: 1
+
+   * - Mode, group
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - ``func``, ``core_clk``
+     - -1.645
+     - 2.542
+     - 0.214
+     - -0.082
+   * - ``func``, ``pcie_clk``
+     - 0.069
+     - 2.672
+     - 0.320
+     - 0.083
+   * - ``func``, path delay
+     - 3.036
+     - 5.797
+     -
+     -
+   * - ``shift``, ``core_clk``
+     - 9.853
+     - 10.930
+     - 0.214
+     - -0.082
+
+These are the sign-off's own figures for run 48 (setup -1.645 ns at the slow
+corner, hold -0.082 ns at the fast one), so the views reproduce the timing
+that the block was signed off with, misses included.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session with
+its corner alone, from the functional constraints without the driving cell,
+since the chip's own driver takes its place. ``VDD`` and ``VSS`` appear as
+pins without arcs. The check places the model in a wrapper and times it and
+the block at the same corner with the same constraints, each port delayed
+0 ns from its clock pin, with no uncertainty and no driver. It fails where
+the model asks more than 10 ps less of the chip than the block needs: a lower
+setup or hold requirement, a shorter longest clock to output, or a longer
+shortest clock to output.
+
+On run 48's A0 the check fails on every sampled input and on several
+outputs. The table gives a few ports of each interface (``make handoff``,
+figures in ns, model less block).
+
+.. list-table:: Timing models against the block, A0 of run 48 (ns)
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - Block, slow
+     - Model less block, slow
+     - Block, fast
+     - Model less block, fast
+   * - ``fc_rx_valid``
+     - setup, hold
+     - 2.436, 1.155
+     - -0.311, -0.153
+     - 0.775, 0.593
+     - -0.125, -0.065
+   * - ``fc_rx_data[63]``
+     - setup, hold
+     - 0.379, 1.773
+     - -0.191, -0.129
+     - -0.091, 0.848
+     - -0.077, -0.059
+   * - ``fc_rx_ready``
+     - clock to output, longest and shortest
+     - 3.167, 2.816
+     - +0.017, +0.014
+     - 1.357, 1.209
+     - +0.006, +0.004
+   * - ``cfg_rsp_ready``
+     - setup, hold
+     - 2.235, 1.235
+     - -0.293, -0.148
+     - 0.759, 0.607
+     - -0.121, -0.065
+   * - ``cfg_rsp_data[31]``
+     - clock to output
+     - 3.007, 2.689
+     - +0.046, +0.035
+     - 1.295, 1.161
+     - +0.019, +0.014
+   * - ``txbus_in[0]``
+     - setup, hold
+     - -0.876, 1.283
+     - -0.144, -0.143
+     - -0.470, 0.636
+     - -0.064, -0.064
+   * - ``txbus_out[0]``
+     - clock to output
+     - 2.747, 2.471
+     - +0.007, +0.006
+     - 1.229, 1.107
+     - +0.002, +0.002
+   * - ``pcie_wr_ready``
+     - setup, hold
+     - 2.653, 0.328
+     - -0.237, -0.096
+     - 0.872, 0.226
+     - -0.092, -0.040
+   * - ``pcie_wr_valid``
+     - clock to output
+     - 2.846, 2.451
+     - +0.128, +0.099
+     - 1.209, 1.041
+     - +0.042, +0.032
+   * - ``pcie_rd_ready``
+     - setup, hold
+     - 1.966, 0.746
+     - -0.203, -0.089
+     - 0.678, 0.353
+     - -0.084, -0.039
+   * - ``pcie_rd_valid``
+     - clock to output
+     - 2.411, 2.142
+     - +0.080, +0.063
+     - 1.024, 0.912
+     - +0.034, +0.029
+   * - ``pcie_cpl_valid``
+     - setup, hold
+     - 1.288, 0.013
+     - -0.171, -0.130
+     - 0.383, 0.118
+     - -0.069, -0.054
+   * - ``pcie_cpl_ready``
+     - clock to output
+     - 4.685, 2.366
+     - +0.005, +1.695
+     - 1.898, 1.019
+     - +0.002, +0.645
+
+Two faults of the models account for the differences. First,
+``write_timing_model`` leaves out the 5% derates: a model written with them
+is the same file as one written without them (seen on the flow's gcd example).
+The chip's own derates scale the model's delay arcs, so clock to output
+comes out close, but nothing scales its setup and hold values, which miss
+the late derate on the block's input paths and the early derate on its clock
+tree. The inputs are therefore optimistic by up to 0.31 ns in setup and
+0.16 ns in hold at the slow corner, and by 0.13 ns and 0.07 ns at the fast
+one. Second, each output has one clock-to-output arc, taken from its longest
+path, so an output fed from registers at different depths keeps only its
+longest time (``pcie_cpl_ready``, whose shortest path is 1.7 ns shorter at
+the slow corner). Until the models are mended, the chip must time the
+block's ports flat, with ``rxdma.v``, the corner SPEFs and the hand-off
+constraints, and use the models only for planning.
+
+Checks
+~~~~~~
+
+``make handoff`` fails if a view is missing or a check fails.
+``make handoff-fault`` shows that the checks fail on constraints that still
+source the sign-off helper and count the budgets from the clock edge, on the
+fast model held to the slow corner's block timing, and on an abstract whose
+``VDD`` pin is a signal pin. All three were rejected on the views of both
+revisions of run 48.
+
+Estimates and abstract models
+-----------------------------
+
+These figures rest on a typical-only or abstract model and are estimates:
+
+- The drop and power figures are at the typical corner (1.2 V, 25 C), with
+  the SRAMs' current from the kit's typical Liberty and their grid as in the
+  LEF abstract, so the drop inside an SRAM is not included.
+- The current estimate behind the TopMetal2 pitch.
+- The corner SPEFs, which scale a nominal extraction (Parasitics above).
+- The block's timing models, whose error against the block is in the table
+  above.
+- The DRC and LVS results, because the sign-off takes the SRAMs as black
+  boxes and leaves their insides to the kit.
 
 Revisions
 ---------
 
 Revisions A0 and B0 have the same outline, pins, macros, clock tree and power
-grid. They differ only in the SGL bank arbiter, so one set of pin files and
-constraints serves both.
+grid. They differ only in the SGL bank arbiter, whose B0 wait counter lets a
+fill that has waited 24 cycles take the banks for one cycle. In run 48 the
+ECO added 27 cells beside the arbiter in place of filler, and routed its 45
+changed nets with A0's wires held, leaving 16 router markers in the block.
+
+.. list-table:: Hand-off views of A0 and B0, run 48
+   :header-rows: 1
+
+   * - Views
+     - B0 against A0
+   * - ``rxdma.lef``, ``rxdma_pins.csv``, ``rxdma_func.sdc``, ``rxdma_shift.sdc``
+     - The same files, byte for byte, so the chip's floorplan and
+       constraints serve both revisions
+   * - ``rxdma.gds``, ``rxdma.v``, ``rxdma_pg.v``, the SPEFs
+     - The 27 new cells and the rerouted nets
+   * - ``rxdma_slow.lib``, ``rxdma_fast.lib``
+     - Within 1 ps of A0's at every sampled port, with the same worst slack
+       (setup -1.645 ns, hold -0.082 ns)
+   * - Scan chain 3
+     - 1,689 flops, five more than in A0
 
 The B0 change is kept as a patch of the frozen RTL (``eco/b0/rtl.patch``),
-which ``make b0-rtl`` applies to a copy in ``build/b0/rtl``. It adds the
-wait counter of the SGL bank arbiter, five flip-flops and 19 cells when the
-arbiter is synthesized alone. The pipeline never refuses a fill beat for
-more than two cycles in a row, so the B0 rule does not act in any traffic
-that the ports can make, and the top-level bench gives the same results on
-both revisions. ``make b0-arbiter-bench`` tests the rule on the arbiter alone
-with its inputs driven, and ``make b0-arbiter-bench-fault`` shows that the A0
-arbiter fails that bench. ``tb/rxdma_sgl_bank_check.sv`` holds the bank
-rules (a beat refused at most two cycles in a row, no lost entry read, no
-write beside a read of the same pair) for binding into the top-level bench.
-The sign-off command does not accept the bind in the main bench, so it is
-not yet part of any configuration.
+which ``make b0-rtl`` applies to a copy in ``build/b0/rtl``. It adds five
+flip-flops and 19 cells when the arbiter is synthesized alone. The pipeline
+never refuses a fill beat for more than two cycles in a row, so the B0 rule
+does not act in any traffic that the ports can make, and the top-level bench
+gives the same results on both revisions. ``make b0-arbiter-bench`` tests the
+rule on the arbiter alone with its inputs driven, and
+``make b0-arbiter-bench-fault`` shows that the A0 arbiter fails that bench.
+``tb/rxdma_sgl_bank_check.sv`` holds the bank rules. The sign-off command
+does not accept the bind in its bench, so ``make b0-top-bench`` binds them
+(below).
 
-B0 is made on the routed A0 database by ``make b0-eco``. ``make b0-synth``
-synthesizes the patched RTL with A0's settings, and ``eco/b0/patch.py``
-takes from that netlist the gates that feed the new registers, stopping at
-nets whose function A0 already has, and the A0 loads that must take the new
-stall. ``eco/b0/eco.tcl`` adds them to the database next to the arbiter,
-hangs the five flip-flops on the arbiter's own clock leaf (one sink in A0,
-six in B0) and inserts them in scan chain 3 after the arbiter's flip-flop,
-legalizes only the new cells, routes the changed nets, and writes the B0
-database, netlist and GDS into ``build/b0``. Its sign-off configuration
-``signoff/rxdma_b0.toml`` holds the clock tree, placement, ports, pins and
-outline of A0 frozen, with the new flip-flops as the only exception on the
-clock tree. On run 35's layout the ECO added 27 cells and moved none, and
-the equivalence with the B0 netlist (every register, output and SRAM
-input) and the frozen checks passed. The new cells go on the nearest free
-sites that no A0 wire on Metal1 or over their pins on Metal2 crosses, and
-A0's nets keep their wires. The route still left 13 faults within 40 um of
-the arbiter (none in A0 there), 342 nets were rerouted, and the router's
-count for the whole block rose from 812 to 1,163, so that layout is not
-clean yet.
+B0 is made on the routed A0 database by ``make b0-eco``. The patch takes from
+the B0 synthesis the gates that feed the new registers, and ``eco/b0/eco.tcl``
+adds them beside the arbiter, hangs the five flip-flops on the arbiter's own
+clock leaf and inserts them in scan chain 3 after the arbiter's flip-flop.
+It legalizes only the new cells, routes the changed nets with every A0 wire
+held, and writes the B0 database, netlist and GDS into ``build/b0``. Its
+sign-off configuration ``signoff/rxdma_b0.toml`` holds the clock tree,
+placement, ports, pins and outline of A0 frozen.
 
 Checks of revision B0
 ~~~~~~~~~~~~~~~~~~~~~

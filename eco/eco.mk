@@ -114,13 +114,11 @@ b0-eco: b0-patch
 	test -s $(B0_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(B0_RESULTS)/6_final.odb SCAN_OUT=$(B0_HOME)/scan
 
-# Hand-off views of B0, written as A0's are, from the ECO's database with its
-# own extraction
+# Hand-off views of B0, written and checked as A0's are, from the ECO's
+# database, which the hand-off extracts at each corner itself
 .PHONY: b0-handoff
 
 b0-handoff:
-	$(B0_ORFS) WORK_HOME=$(B0_HOME) run RUN_SCRIPT=$(FLOW_DIR)/rxdma/extract.tcl RUN_LOG_NAME_STEM=b0_extract >/dev/null
-	test -s $(B0_RESULTS)/6_final.spef
 	$(MAKE) --no-print-directory handoff RXDMA_BUILD=$(B0_HOME) RXDMA_HANDOFF=$(RXDMA_ROOT)/build/handoff/b0
 
 # Project checks of the B0 database against A0's, for make signoff after

@@ -234,28 +234,93 @@ ir-sources:
 	FEED_DB=$(RXDMA_FEED_DB) FEED_FILE=$(RXDMA_ROOT)/signoff/rxdma.sources.toml \
 	  openroad -threads 1 -no_init -no_splash -exit $(FLOW_DIR)/rxdma/feed_points.tcl
 
-# Hand-off views of the finished block: GDS, LEF, Liberty at each corner,
-# netlist, SPEF, the constraints of each mode and the pin order. Each timing
-# model is written in a session with its corner alone, and each mode's
-# constraints in a session of their own with both corners, as sign-off reads
-# them.
+# Hand-off views of the finished block: GDS, LEF, Liberty and SPEF at each
+# corner, netlists with and without supply pins, the resolved constraints of
+# each mode and the pin order, with the checks on them. Sessions run a thread
+# each, two at a time.
 RXDMA_HANDOFF ?= $(RXDMA_ROOT)/build/handoff/a0
-HANDOFF_VIEWS = rxdma.gds rxdma.lef rxdma_slow.lib rxdma_fast.lib rxdma.v rxdma.spef \
-  rxdma_func.sdc rxdma_shift.sdc rxdma_pins.csv
+HANDOFF_WORK = $(RXDMA_BUILD)/objects/ihp-sg13g2/rxdma/base/handoff
+HANDOFF_VIEWS = rxdma.gds rxdma.lef rxdma_slow.lib rxdma_fast.lib rxdma.v rxdma_pg.v \
+  rxdma_slow.spef rxdma_fast.spef rxdma_typ.spef rxdma_func.sdc rxdma_shift.sdc rxdma_pins.csv
+HANDOFF_SESSION = $(ORFS) NUM_CORES=1 run HANDOFF_DIR=$(RXDMA_HANDOFF)
+# A timing model may ask up to 10 ps less of the chip than the block needs.
+HANDOFF_MODEL_MARGIN = 0.010
+HANDOFF_MODEL_CHECK = BLOCK_DIR=$(FLOW_DIR)/rxdma CHECK_WORK=$(HANDOFF_WORK) CHECK_MARGIN=$(HANDOFF_MODEL_MARGIN) \
+  sta -no_init -no_splash -exit $(FLOW_DIR)/rxdma/handoff_model_check.tcl
 
-.PHONY: handoff
+define handoff_step
+$(HANDOFF_SESSION) RUN_SCRIPT=$(FLOW_DIR)/rxdma/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(1) \
+  HANDOFF_STEP=$(1) CORNERS="$(2)" > /dev/null || { echo "handoff: step $(1) failed, see $(RXDMA_LOGS)/handoff_$(1).log"; exit 1; }
+endef
+
+define handoff_sdc_check
+$(HANDOFF_SESSION) RUN_SCRIPT=$(FLOW_DIR)/rxdma/handoff_sdc_check.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(1) \
+  CHECK_NAME=$(1) CHECK_MODE=$(2) CHECK_SDC=$(3) CORNERS="slow fast" > /dev/null
+endef
+
+.PHONY: handoff handoff-check handoff-fault
 handoff:
-	rm -rf $(RXDMA_HANDOFF)
-	for step in slow fast func shift; do \
-	  corners=$$(case $$step in slow) echo slow;; fast) echo fast;; *) echo "slow fast";; esac); \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/rxdma/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$step \
-	    HANDOFF_STEP=$$step HANDOFF_DIR=$(RXDMA_HANDOFF) CORNERS="$$corners" >/dev/null || exit 1; \
-	done
+	rm -rf $(RXDMA_HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(RXDMA_HANDOFF)
 	cp $(RXDMA_RESULTS)/6_final.gds $(RXDMA_HANDOFF)/rxdma.gds
-	cp $(RXDMA_RESULTS)/6_final.v $(RXDMA_HANDOFF)/rxdma.v
-	cp $(RXDMA_RESULTS)/6_final.spef $(RXDMA_HANDOFF)/rxdma.spef
+	$(call handoff_step,spef,slow)
+	( $(call handoff_step,func,slow fast) ) & func=$$!; \
+	( $(call handoff_step,shift,slow fast) ) & shift=$$!; \
+	wait $$func; first=$$?; wait $$shift; test $$first -eq 0 -a $$? -eq 0
+	( $(call handoff_step,slow,slow) ) & slow=$$!; \
+	( $(call handoff_step,fast,fast) ) & fast=$$!; \
+	wait $$slow; first=$$?; wait $$fast; test $$first -eq 0 -a $$? -eq 0
 	for view in $(HANDOFF_VIEWS); do test -s $(RXDMA_HANDOFF)/$$view || { echo "handoff: $$view missing"; exit 1; }; done
 	@echo "handoff: every view written to $(RXDMA_HANDOFF)"
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk handoff-check RXDMA_BUILD=$(RXDMA_BUILD) RXDMA_HANDOFF=$(RXDMA_HANDOFF)
+
+# Each mode's constraints read back in a fresh session give the slack of the
+# session that wrote them, each model gives the block's port timing at its
+# corner, and the abstract has every pin.
+handoff-check:
+	( $(call handoff_sdc_check,func,func,$(RXDMA_HANDOFF)/rxdma_func.sdc) ) & \
+	( $(call handoff_sdc_check,shift,shift,$(RXDMA_HANDOFF)/rxdma_shift.sdc) ) & \
+	wait
+	status=0; \
+	for mode in func shift; do \
+	  grep -E "^FAIL " $(RXDMA_LOGS)/handoff_sdc_$$mode.log; \
+	  grep -c "^PASS " $(RXDMA_LOGS)/handoff_sdc_$$mode.log | sed "s/^/handoff_sdc_check ($$mode): figures equal: /"; \
+	  grep "^handoff_sdc_check ($$mode): all passed" $(RXDMA_LOGS)/handoff_sdc_$$mode.log || status=1; \
+	done; \
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_MODEL=$(RXDMA_HANDOFF)/rxdma_$$corner.lib CHECK_BLOCK=$(HANDOFF_WORK)/block_$$corner.txt \
+	    $(HANDOFF_MODEL_CHECK) > $(HANDOFF_WORK)/model_check_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) " $(HANDOFF_WORK)/model_check_$$corner.log; \
+	  grep "^handoff_model_check ($$corner): all within" $(HANDOFF_WORK)/model_check_$$corner.log || status=1; \
+	done; \
+	CHECK_LEF=$(RXDMA_HANDOFF)/rxdma.lef CHECK_PINS=$(RXDMA_HANDOFF)/rxdma_pins.csv \
+	  tclsh $(FLOW_DIR)/rxdma/handoff_lef_check.tcl > $(HANDOFF_WORK)/lef_check.log || status=1; \
+	cat $(HANDOFF_WORK)/lef_check.log; \
+	grep -q "^handoff_lef_check: all passed" $(HANDOFF_WORK)/lef_check.log || status=1; \
+	exit $$status
+
+# The checks must fail on constraints that still source the sign-off helper
+# and count the port budgets from the clock edge instead of the registers'
+# mean, on the fast model held to the slow corner's block timing, and on an
+# abstract whose VDD pin is a signal.
+handoff-fault:
+	mkdir -p $(HANDOFF_WORK)/fault
+	( echo "source /opt/signoff/sdc.tcl"; sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(RXDMA_HANDOFF)/rxdma_func.sdc ) \
+	  > $(HANDOFF_WORK)/fault/rxdma_func_edge.sdc
+	$(call handoff_sdc_check,func_edge,func,$(HANDOFF_WORK)/fault/rxdma_func_edge.sdc) || true
+	if grep -q "^handoff_sdc_check (func_edge): all passed" $(RXDMA_LOGS)/handoff_sdc_func_edge.log; then exit 1; fi
+	grep "^FAIL  standalone (func_edge): source /opt/signoff/sdc.tcl" $(RXDMA_LOGS)/handoff_sdc_func_edge.log
+	grep -m2 "^FAIL  func_edge [a-z]* setup inputs core_clk" $(RXDMA_LOGS)/handoff_sdc_func_edge.log
+	CHECK_CORNER=fault CHECK_MODEL=$(RXDMA_HANDOFF)/rxdma_fast.lib CHECK_BLOCK=$(HANDOFF_WORK)/block_slow.txt \
+	  $(HANDOFF_MODEL_CHECK) > $(HANDOFF_WORK)/fault/model_check.log 2>&1 || true
+	if grep -q "^handoff_model_check (fault): all within" $(HANDOFF_WORK)/fault/model_check.log; then exit 1; fi
+	grep -m3 "^FAIL  .* setup " $(HANDOFF_WORK)/fault/model_check.log
+	sed '/PIN VDD/,/END VDD/s/USE POWER/USE SIGNAL/' $(RXDMA_HANDOFF)/rxdma.lef > $(HANDOFF_WORK)/fault/signal_vdd.lef
+	CHECK_LEF=$(HANDOFF_WORK)/fault/signal_vdd.lef CHECK_PINS=$(RXDMA_HANDOFF)/rxdma_pins.csv \
+	  tclsh $(FLOW_DIR)/rxdma/handoff_lef_check.tcl > $(HANDOFF_WORK)/fault/lef_check.log || true
+	if grep -q "^handoff_lef_check: all passed" $(HANDOFF_WORK)/fault/lef_check.log; then exit 1; fi
+	grep "^FAIL  supply VDD: not USE POWER" $(HANDOFF_WORK)/fault/lef_check.log
+	@echo "handoff-fault: the three faulty inputs were rejected"
 
 # The worst setup paths at the slow corner with their ends, span and class,
 # from the extracted route when CHECK_SPEF is given
