@@ -44,6 +44,22 @@ record        FAIL    only on its pending row: 16 figures written to
                       ``runs/signoff.csv``, so the row was removed
 ============  ======  =====================================================
 
+B0 of run 48 (``make b0-eco`` with A0's wires held) added 27 cells and
+left 16 router markers in the block::
+
+    ECO B0: 27 cells added, 1313 filler cells removed beside the arbiter, 45 nets routed with A0's wires held, 16 markers in the block
+
+Its sign-off first stopped with ``SIGNOFF ERROR`` on a pending row whose
+reason was two words long (``rxdma_b0:record``); the row was deleted in
+the clean checkout and ``signoff run signoff/rxdma_b0.toml --record`` run
+again there by hand. Frozen, equivalence, bench, gate simulation and the
+grid pass; the misses are A0's, with one more short from the ECO route
+(``clknet_arbiter_0`` against ``net24712`` on Metal2 at 1,100.6, 1,196.6
+um), so LVS has 5 shorts. The project's B0 checks, run on these databases
+outside ``make signoff``: 27 cells changed (limit 150), the five flops on
+``clknet_arbiter_0`` within 0.02 ns of the register mean and in chain 3,
+no change to macros, tree, grid or pins.
+
 Where the time goes
 -------------------
 
@@ -163,6 +179,16 @@ Worst setup                    -1.022 ns  -1.588 ns  -0.814 ns
 Router violations after        37         7          4
 Changed nets routed again      -          2,115      3,428
 =============================  =========  =========  =========
+
+The antenna session on trial 50b's database failed the same way, and so
+did two more tries on it: with diodes only (``repair_antennas
+-diode_only``, 104 diodes), and with every net whose database wire has a
+non-orthogonal step taken off before the route. No such wire was found
+(the ones that the router names, such as ``cfg_rsp_data[2]`` at x 0.48 to
+1.92 um, are orthogonal in the database before and after the repair), so
+the router makes them while it reads the design, and the cause is still
+not found. The route stage's own antenna repair, which runs in the session
+of its route, does not meet it.
 
 Trial 53 built the tree on run 48's placement with two sites of padding
 beside every clock gate and buf_16, to spread the coalescer's slot clock

@@ -72,7 +72,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Global-route overflow in macro channels | zero | no overflow anywhere; `make check-channels`: no overflow in the 7 channels and their mouths | global route and `make check-channels`, run 48 |
 | Macro pins reached without DRC | every pin | 37 router violations at the end of the route stage; the sign-off's routing check: 9 shorts (Metal2 at the coalescer slots, Metal5 in the east of the spine), none at a macro pin | run 48 |
 | DRC, LVS, antennas | clean | the kit's DRC run to its end: no error; LVS: 4 shorts, the router's; antennas: 11 nets (worst ratio 750.6 against 200) | sign-off drc, lvs and antenna checks, run 48 |
-| Revision B0 ECO | at most 150 cells | 27 added, none moved; with the whole-block route (run 45): frozen, equiv and bench pass, 9 Metal2 shorts at the arbiter and 5 LVS shorts; with A0's wires held (trial 46): 5 router markers in the block, sign-off not run | `make b0-eco`, sign-off of `signoff/rxdma_b0.toml`, run 45 |
+| Revision B0 ECO | at most 150 cells | 27 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen, equivalence and bench pass; the ECO route added one Metal2 short (`clknet_arbiter_0`) to A0's, so LVS has 5 shorts | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 48 |
 
 ## RTL freeze
 
@@ -231,14 +231,16 @@ a review or a failing test, named in its commit message. The outline that
   drives it from the last flop of each chain.
 - The cell count is about 1.8 times the planned 32,000. Nothing was cut or
   added to move it; the plan's estimate is corrected by the synthesis figure.
-- Revision B0. `make b0-eco` makes B0 on the routed A0 database (see
-  `doc/integration.rst`, Revisions), and `make signoff` signs it off. In
-  run 45 the route of the changed nets over the whole block left 9 Metal2
-  shorts at the arbiter and 5 LVS shorts. The ECO now routes the 45
-  changed nets in a scratch session with every A0 wire held and copies
-  their wiring back (commit 41e70e8); on run 45's database that left 5
-  router markers in the block, 2 of them within 40 um of the arbiter. Its
-  sign-off has not been run.
+- Revision B0. `make b0-eco` makes B0 on the routed A0 database with A0's
+  wires held (see `doc/integration.rst`, Revisions), and `make signoff`
+  checks it with the project's own B0 checks and signs it off. On run 48
+  the ECO added 27 cells and left 16 router markers in the block; its
+  sign-off has A0's misses and one more short, where the arbiter's clock
+  leaf meets a neighbouring net on Metal2 at (1,100.6, 1,196.6) um. A
+  top-level run cannot make a fill wait 24 cycles (entry reads take at
+  most two of any three cycles), so the rule is tested on the arbiter
+  alone, on its RTL and its gates; that bound is an argument from the RTL,
+  backed by the bank checks in `make b0-top-bench`, not a proof.
 
 ## Records
 
@@ -260,13 +262,14 @@ The design review table is `doc/design_review.rst`.
 | `scripts/` | The project's own checks that sign-off does not make |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `runs/` | Run table, run records, layout picture |
+| `proofs/` | SymbiYosys proofs of mutant equivalence and the SGL cache's hazards, with their seeded faults (`make proofs`, `make proofs-fault`) |
 | `tests/` | Test inputs: `cases/` written here, `fixtures/` taken from elsewhere, `faults/` seeded faults |
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off, installed on
 the machine), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`),
-Verilator 5, Icarus Verilog, KLayout, rumur (Debian package, for `make model`
+Verilator 5, Icarus Verilog, SymbiYosys (`sby`) with Yices, KLayout, rumur (Debian package, for `make model`
 only) and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Tests
@@ -281,8 +284,11 @@ side by side, and also the flow through global placement, the floorplan
 check with its seeded faults, the four-state reset check and the early
 sign-off on the placed database. It first installs the Debian packages
 that the checks call (make, patch, tcl, python3, git), after `apt-get
-update`, and runs with an empty `HOME`. CI aims at 20 minutes; its run on
-commit 5d85122 took 697 s. Outside CI, `make check-scan` shifts every
+update`, and runs with an empty `HOME`. CI also runs `make proofs`, the SymbiYosys proofs in `proofs/`, and
+`make proofs-fault`, which must see each proof fail on a seeded fault.
+CI aims at 20 minutes; its run on commit 5d85122 took 697 s, and
+`.ci/run` on commit 1e68820 took 16.8 minutes here beside a
+sign-off run. Outside CI, `make check-scan` shifts every
 scan chain of a placed netlist, `make check-clocks` measures skew and the
 SRAM branch on the clock tree, and `make check-channels` reads overflow per
 macro channel from the global route; each has a `-fault` target that must
