@@ -43,7 +43,10 @@ proc layer_values {scale args} {
 set corner_scales {slow 1.12 fast 0.88}
 set scenes 0
 dict for {corner scale} $corner_scales {
-  if {![catch {layer_values $scale -corner $corner}]} { incr scenes }
+  if {[sta::find_scene $corner] ne "NULL"} {
+    layer_values $scale -corner $corner
+    incr scenes
+  }
 }
 if {$scenes == 0} {
   set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
