@@ -195,7 +195,11 @@ beside every clock gate and buf_16, to spread the coalescer's slot clock
 gates and their root buffers: the 45 x 35 um window at x 1,770 um, y 645
 um kept 1,468 um2 of cells (1,442 in run 48), so the padding was taken out
 again. The hot spot holds the slot enable logic as well as the gates, and
-needs a density limit from global placement, not tried yet.
+needs a density limit from global placement, not tried yet. Trial 53 also
+used the scaled wire values, under which ``make check-clocks`` on its tree
+has one other miss: a ``core_clk`` register 0.320 ns from the mean at the
+slow corner (limit 0.30), while ``park_bank3`` now leads by 0.330 ns at the
+fast corner.
 
 What was not checked
 --------------------
