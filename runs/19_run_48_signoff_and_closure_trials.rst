@@ -55,7 +55,10 @@ the clean checkout and ``signoff run signoff/rxdma_b0.toml --record`` run
 again there by hand. Frozen, equivalence, bench, gate simulation and the
 grid pass; the misses are A0's, with one more short from the ECO route
 (``clknet_arbiter_0`` against ``net24712`` on Metal2 at 1,100.6, 1,196.6
-um), so LVS has 5 shorts. The project's B0 checks, run on these databases
+um), so LVS has 5 shorts. Its verdict was ``SIGNOFF FAIL rxdma_b0: 22 passed;
+failed: drc; open: routing, antenna, lvs, slack, clocks, electrical``, and
+the DRC failure was only its pending row: the kit's deck found no error,
+so the row was removed. The project's B0 checks, run on these databases
 outside ``make signoff``: 27 cells changed (limit 150), the five flops on
 ``clknet_arbiter_0`` within 0.02 ns of the register mean and in chain 3,
 no change to macros, tree, grid or pins.

@@ -93,3 +93,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 52,2026-12-22,cbac413,global route (trial),-1.744,,,0,,,trial 51's tree with a design repair after the global route's timing repair: fanout buffers (buf_1) on the fill_beat enables took the line-buffer gate paths from about -0.62 to -1.744
 52b,2026-12-22,cbac413,global route (trial),-0.491,,,0,,2904402,as trial 52 with setup repaired once more after the design repair: -0.620 before the hook and -0.491 after; 8 slew and 7 capacitance misses (run 48: -0.865 with 31 and 21)
 53,2026-12-22,12457bb,clock tree (trial),-0.695,-6.09,0.029,,,,run 48's placement with scaled wire values and two sites of padding beside clock gates and buf_16: coalescer slot window still 1468 of 1575 um2 of cells; padding taken out (eb1ba40)
+48,2026-12-22,a801130,B0 sign-off,-1.645,-374.2,-0.082,,,,make b0-eco on run 48 (27 cells; A0 wires held; 16 markers) and signoff run signoff/rxdma_b0.toml --record by hand after a pending-row error: SIGNOFF FAIL 22 pass; drc clean (row removed); frozen equiv bench goals pass; open: routing (A0 9 shorts + 1 ECO short at clknet_arbiter_0) lvs 5 shorts slack antenna clocks electrical

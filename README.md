@@ -72,7 +72,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Global-route overflow in macro channels | zero | no overflow anywhere; `make check-channels`: no overflow in the 7 channels and their mouths | global route and `make check-channels`, run 48 |
 | Macro pins reached without DRC | every pin | 37 router violations at the end of the route stage; the sign-off's routing check: 9 shorts (Metal2 at the coalescer slots, Metal5 in the east of the spine), none at a macro pin | run 48 |
 | DRC, LVS, antennas | clean | the kit's DRC run to its end: no error; LVS: 4 shorts, the router's; antennas: 11 nets (worst ratio 750.6 against 200) | sign-off drc, lvs and antenna checks, run 48 |
-| Revision B0 ECO | at most 150 cells | 27 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen, equivalence and bench pass; the ECO route added one Metal2 short (`clknet_arbiter_0`) to A0's, so LVS has 5 shorts | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 48 |
+| Revision B0 ECO | at most 150 cells | 27 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen, equivalence, bench, goals and the kit's DRC pass; the ECO route added one Metal2 short (`clknet_arbiter_0`) to A0's, so LVS has 5 shorts | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 48 |
 
 ## RTL freeze
 
