@@ -287,8 +287,8 @@ that the checks call (make, patch, tcl, python3, git), after `apt-get
 update`, and runs with an empty `HOME`. CI also runs `make proofs`, the SymbiYosys proofs in `proofs/`, and
 `make proofs-fault`, which must see each proof fail on a seeded fault.
 CI aims at 20 minutes; its run on commit 5d85122 took 697 s, and
-`.ci/run` on commit 1e68820 took 16.8 minutes here beside a
-sign-off run. Outside CI, `make check-scan` shifts every
+`.ci/run` with an empty `HOME` on commit 6cb1a65 took 12.6 minutes here
+(9 steps passed). Outside CI, `make check-scan` shifts every
 scan chain of a placed netlist, `make check-clocks` measures skew and the
 SRAM branch on the clock tree, and `make check-channels` reads overflow per
 macro channel from the global route; each has a `-fault` target that must
