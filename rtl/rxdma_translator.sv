@@ -1137,7 +1137,7 @@ module rxdma_translator
         active_counted <= !held_behind;
         active_progress <= held_progress;
         active_behind <= 1'b0;
-        active_drop <= held_drop;
+        active_drop <= held_drop || held_failing;
         active_long <= 1'b0;
         active_error_end <= 1'b0;
         active_pinned <= 1'b0;
@@ -1192,7 +1192,9 @@ module rxdma_translator
       if ((held_valid || hold_now) && retry_event) begin
         held_retry <= 1'b1;
       end
-      if (held_failing) begin
+      // A failure reported in the cycle the frame resumes goes with the frame,
+      // so that the emptied hold does not keep the flag for the next frame.
+      if (held_failing && !select_held) begin
         held_drop <= 1'b1;
         held_retry <= 1'b1;
       end

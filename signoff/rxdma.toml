@@ -42,6 +42,13 @@ plusargs = ["+test=pcie_stress +seed=1", "+test=pcie_stress +seed=2", "+test=pci
             "+test=fill_starve +seed=1", "+test=fill_starve +seed=2", "+test=fill_starve +seed=3",
             "+test=resume_flush +seed=1", "+test=resume_flush +seed=2"]
 
+# A held frame whose line read fails in the cycle it resumes, then the next
+# held frame, at two phases of the PCIe clock
+[[extra_bench]]
+top = "rxdma_held_drop_tb"
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_held_drop_tb.sv"]
+plusargs = ["+pcie_phase_ns=0.1", "+pcie_phase_ns=3.9"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -34,3 +34,61 @@ bench-directed:
 	  fi; \
 	done; \
 	exit $$status
+
+# Held frame whose line read fails in the cycle it resumes. The bench has its
+# own top and drives the ports directly, so that it can hold line completions
+# back and release them together.
+HELD_DROP_OUT ?= build/held_drop
+HELD_DROP_FAULT := tb/directed/held_drop_fault.patch
+
+# $$tree is the folder that holds rtl/, $$out the build folder. Exit 2 means the
+# bench did not build or did not finish.
+define held_drop_run
+rtl=$$(python3 -c "import json; print(' '.join('$$tree/' + f for f in json.load(open('design.json'))['files']))"); \
+mkdir -p $$out; \
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 2 --x-initial unique --x-assign unique \
+    --top-module rxdma_held_drop_tb --Mdir $$out/obj -o bench \
+    $(DIRECTED_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+    $(DIRECTED_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(DIRECTED_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/rxdma_cell_models.sv model/rxdma_model.sv \
+    $$rtl tb/directed/rxdma_held_drop_tb.sv > $$out/build.log 2>&1; then \
+  echo "held drop: the bench did not build (see $$out/build.log)"; \
+  result=2; \
+elif ! timeout 600 $$out/obj/bench > $$out/run.log 2>&1 || ! grep -q "^BENCH \(PASS\|FAIL\)" $$out/run.log; then \
+  echo "held drop: the bench did not finish (see $$out/run.log)"; \
+  result=2; \
+elif grep -q "^BENCH PASS" $$out/run.log && ! grep -q "BENCH FAIL\|%Error" $$out/run.log; then \
+  result=0; \
+else \
+  result=1; \
+fi
+endef
+
+.PHONY: bench-held-drop bench-held-drop-fault
+
+# Fails when the bench fails, including when the resume never meets the failure.
+bench-held-drop:
+	@tree=.; out=$(HELD_DROP_OUT)/rtl; \
+	$(held_drop_run); \
+	grep "resume and failure met\|^BENCH" $$out/run.log; \
+	if [ $$result -eq 0 ]; then echo "bench-held-drop: passed"; else echo "bench-held-drop: FAILED (see $$out/run.log)"; fi; \
+	grep "BENCH FAIL\|%Error" $$out/run.log | head -8; \
+	[ $$result -eq 0 ]
+
+# Passes only when the bench fails on a copy of the RTL whose held frame is
+# always discarded at its resume. A build error or hang does not count.
+bench-held-drop-fault:
+	@tree=$(HELD_DROP_OUT)/fault; out=$$tree/bench; \
+	rm -rf $$tree; mkdir -p $$tree; cp -r rtl $$tree/; \
+	if ! patch -s -d $$tree -p1 < $(HELD_DROP_FAULT); then \
+	  echo "bench-held-drop-fault: the fault does not apply to the RTL"; exit 1; \
+	fi; \
+	$(held_drop_run); \
+	if [ $$result -eq 1 ]; then \
+	  echo "bench-held-drop-fault: the bench failed on the fault as expected"; \
+	  grep "BENCH FAIL" $$out/run.log | head -3; \
+	else \
+	  echo "bench-held-drop-fault: FAIL, the bench did not fail on the fault (result $$result, see $$out/run.log)"; \
+	  exit 1; \
+	fi

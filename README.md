@@ -24,8 +24,8 @@ north and south edges. The routed layout of the same run is in
 **Status.** Not signed off. The specification, interface, design review
 (both rounds), protocol models, full RTL, testbench and reference model are
 in, and every testbench run passes on the RTL and the synthesized netlist.
-The RTL was frozen at commit 36b8c26 and has changed once since, in the
-intake, for a failing directed test (see below). `make signoff` rebuilds
+The RTL was frozen at commit 36b8c26 and has changed twice since, in the
+intake and in the translator, each for a failing directed test (see below). `make signoff` rebuilds
 the block from a clean checkout, places it on the designed floorplan,
 builds the clock tree, routes it globally and in detail, fills it, writes
 the GDS and the hand-off views, runs the project's own checks and the
@@ -193,10 +193,18 @@ a review or a failing test, named in its commit message. The outline that
     finishes while the replay of one of them is queued). A cycle later the RTL activates the replay with
     the finished frame's cursor, which carries the error, and drops it for
     its exchange. The mutant would take the clean cursor of the replay's
-    lookup instead and walk the frame. Whether the SGL cache can report a
-    read error in exactly the cycle a held frame resumes is not shown, and
-    no bench run makes the coincidence. Mutant 24 stays open until the flag
-    is settled in the RTL.
+    lookup instead and walk the frame. The whole block reaches that cycle:
+    a good completion queued just ahead of the held frame's error
+    completion makes the two fill notices come in consecutive cycles, and
+    the second meets the resume. The directed bench
+    `tb/directed/rxdma_held_drop_tb.sv` (`make -f tb/directed.mk
+    bench-held-drop`) drives that sequence at the ports and failed on the
+    frozen RTL in core cycle 1706: the next held frame, whose line was
+    good, was discarded, and `DROP_FETCH` read 3 where the counting rules
+    give 2. The translator now hands a failure reported in the cycle of the
+    resume to the resuming frame and leaves the emptied hold clean, and the
+    bench passes (its seeded fault, `bench-held-drop-fault`, still fails
+    it). The bench is among the sign-off's extra benches.
 
   The sign-off's mutation check still counts 24 and 30 as survivors (28 of
   30 and 18 of 20 on the tree with these proofs), because its own analysis
