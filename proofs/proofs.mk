@@ -55,3 +55,48 @@ proofs-fault:
 	  fi; \
 	done; \
 	exit $$status
+
+# Translator against its version before the timing rework of the frame
+# choice, renamed rxdma_translator_frozen and taken from git. The proof and
+# its fault run in a tree of their own, since the frozen copy is generated.
+TRANSLATOR_FROZEN := 456d5d8bf8ea6d82b99e79e89f72845f6cc52500
+TRANSLATOR_EQUIV_OUT = $(PROOF_OUT)/translator_equiv
+
+# $(1): tree, $(2): fault patch or nothing
+define translator_equiv_tree
+rm -rf $(1); \
+mkdir -p $(1)/frozen; \
+cp -r rtl proofs $(1)/; \
+git show $(TRANSLATOR_FROZEN):rtl/rxdma_translator.sv > $(1)/frozen/rxdma_translator_frozen.sv || exit 1; \
+sed -i 's/^module rxdma_translator$$/module rxdma_translator_frozen/' $(1)/frozen/rxdma_translator_frozen.sv; \
+grep -q "^module rxdma_translator_frozen$$" $(1)/frozen/rxdma_translator_frozen.sv || { echo "proof-translator-equiv: no frozen translator"; exit 1; }; \
+if [ -n "$(2)" ]; then patch -s -d $(1) -p1 -i $(CURDIR)/$(2) || { echo "proof-translator-equiv: $(2) does not apply"; exit 1; }; fi; \
+(cd $(1) && sby -f -d run proofs/translator_equiv.sby > run.log 2>&1); \
+code=$$?
+endef
+
+.PHONY: proof-translator-equiv proof-translator-equiv-fault
+
+# Passes only on a proof by k-induction. A failed, undecided or broken run fails.
+proof-translator-equiv:
+	@$(call translator_equiv_tree,$(TRANSLATOR_EQUIV_OUT)/tree,); \
+	if [ $$code -eq 0 ] && grep -q "successful proof by k-induction" $(TRANSLATOR_EQUIV_OUT)/tree/run.log \
+	   && grep -q "DONE (PASS" $(TRANSLATOR_EQUIV_OUT)/tree/run.log; then \
+	  echo "proof-translator-equiv: passed"; \
+	else \
+	  echo "proof-translator-equiv: FAILED (sby exit $$code, see $(TRANSLATOR_EQUIV_OUT)/tree/run.log)"; \
+	  grep "summary:" $(TRANSLATOR_EQUIV_OUT)/tree/run.log | grep -v "Elapsed"; \
+	  exit 1; \
+	fi
+
+# Passes only when the proof fails on the seeded difference with a
+# counterexample to the miter's own assertions.
+proof-translator-equiv-fault:
+	@$(call translator_equiv_tree,$(TRANSLATOR_EQUIV_OUT)/fault,proofs/faults/translator_flush_replay_select.patch); \
+	if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_translator_equiv\.sv" $(TRANSLATOR_EQUIV_OUT)/fault/run.log; then \
+	  echo "proof-translator-equiv-fault: failed on translator_flush_replay_select as expected"; \
+	  grep "failed assertion" $(TRANSLATOR_EQUIV_OUT)/fault/run.log | head -1; \
+	else \
+	  echo "proof-translator-equiv-fault: FAIL, the proof did not fail on translator_flush_replay_select (sby exit $$code, see $(TRANSLATOR_EQUIV_OUT)/fault/run.log)"; \
+	  exit 1; \
+	fi

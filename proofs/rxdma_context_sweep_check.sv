@@ -503,6 +503,15 @@ module rxdma_context_sweep_check
   assign translator_empty = (state == IDLE) && (u_translator.queue_count == 2'd0) && !u_translator.queue_replay_valid && !u_translator.replay_in_lookup && !u_translator.held_valid;
   assign write_zero = ctx_enable && ctx_write && ctx_write_mask[VALID] && !ctx_write_data[VALID];
 
+  // the translator's copies of its queue state
+  always @(*) begin
+    if (started && rst_n) begin
+      assert (u_translator.queue_empty == (u_translator.queue_count == 2'd0));
+      assert (u_translator.queue_empty_wide == u_translator.queue_empty);
+      assert (u_translator.queue_replay_wide == u_translator.queue_replay_valid);
+    end
+  end
+
   always @(*) begin
     if (started && rst_n && window) begin
       // before the sweep has ended nothing runs

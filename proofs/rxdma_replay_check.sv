@@ -395,6 +395,15 @@ module rxdma_replay_check
     end
   end
 
+  // the translator's copies of its queue state
+  always @(*) begin
+    if (started && rst_n) begin
+      assert (u_translator.queue_empty == (u_translator.queue_count == 2'd0));
+      assert (u_translator.queue_empty_wide == u_translator.queue_empty);
+      assert (u_translator.queue_replay_wide == u_translator.queue_replay_valid);
+    end
+  end
+
   always @(*) begin
     if (started && rst_n && !stale_drop) begin
       // the mutant's cycle never comes

@@ -151,8 +151,12 @@ module rxdma_translator
   queued_t       queue_first;
   queued_t       queue_second;
   logic [1:0]    queue_count;
+  logic [1:0]    queue_count_next;
+  logic          queue_empty;
+  logic          queue_empty_wide;
   queued_t       queue_replay;
   logic          queue_replay_valid;
+  logic          queue_replay_wide;
   logic          replay_in_lookup;
   queued_t       arriving;
 
@@ -263,6 +267,8 @@ module rxdma_translator
     end
   end
 
+  // kept, so that queue_replay_wide stays a copy of its own
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
@@ -283,12 +289,52 @@ module rxdma_translator
       if (select_replay) begin
         queue_replay_valid <= 1'b0;
       end
-      case ({push_live, pop_live})
-        2'b10: queue_count <= queue_count + 2'd1;
-        2'b01: queue_count <= queue_count - 2'd1;
-        default: begin
-        end
-      endcase
+      queue_count <= queue_count_next;
+    end
+  end
+
+  always_comb begin
+    case ({push_live, pop_live})
+      2'b10: queue_count_next = queue_count + 2'd1;
+      2'b01: queue_count_next = queue_count - 2'd1;
+      default: queue_count_next = queue_count;
+    endcase
+  end
+
+  // Empty queue as registers beside the counter, so that the frame choice
+  // does not start with a decode of the count. queue_empty steers the
+  // control bits. The wide multiplexer of the next frame and its load enable
+  // take copies of their own of it and of the replay flag, so that the
+  // control does not share their nets. Keep stops synthesis from merging the
+  // copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_empty <= 1'b1;
+      queue_empty_wide <= 1'b1;
+      queue_replay_wide <= 1'b0;
+    end else if (flush) begin
+      queue_empty <= 1'b1;
+      queue_empty_wide <= 1'b1;
+      queue_replay_wide <= 1'b0;
+    end else begin
+      queue_empty <= (queue_count_next == 2'd0);
+      queue_empty_wide <= (queue_count_next == 2'd0);
+      if (deliver_replay) begin
+        queue_replay_wide <= 1'b1;
+      end
+      if (select_replay) begin
+        queue_replay_wide <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (queue_empty == (queue_count == 2'd0) && queue_empty_wide == queue_empty)
+      else $error("empty queue flags differ from the frame count");
+      assert (queue_replay_wide == queue_replay_valid)
+      else $error("copy of the replay flag differs");
     end
   end
 
@@ -350,23 +396,39 @@ module rxdma_translator
   end
 
   // selection of the next frame, also in the cycle a frame finishes
+  // The take terms leave the flush out. The registers that they steer are
+  // cleared or held by the flush in their own blocks, so the choice of frame
+  // does not wait for it. The select terms add the flush for the queue and
+  // the ports. may_select and select_held drive no logic and are kept for
+  // the proofs, which read them.
+  logic          turn_free;
+  logic          take_replay;
+  logic          take_held;
+  logic          take_live;
+  logic          take_bypass;
   logic          may_select;
   context_t      newest_context;
 
-  assign may_select = ((state == IDLE) || (state == FINISH && wb_accept)) && !flush;
-  assign select_replay = may_select && queue_replay_valid;
-  assign select_held = may_select && !queue_replay_valid && held_valid && held_retry;
-  assign select_live = may_select && !queue_replay_valid && !held_valid && (queue_count != 2'd0);
-  assign pop_live = select_live;
+  assign turn_free = (state == IDLE) || (state == FINISH && wb_accept);
+  assign take_replay = turn_free && queue_replay_valid;
+  assign take_held = turn_free && !queue_replay_valid && held_valid && held_retry;
+  assign take_live = turn_free && !queue_replay_valid && !held_valid && !queue_empty;
 
   // a live frame arriving at an idle translator with an empty queue goes
   // straight to activation, so its first beat is read in cycle 8
-  assign bypass_live = may_select && !queue_replay_valid && !held_valid && (queue_count == 2'd0) && deliver_live;
+  assign take_bypass = turn_free && !queue_replay_valid && !held_valid && queue_empty && deliver_live;
+
+  assign may_select = turn_free && !flush;
+  assign select_replay = take_replay && !flush;
+  assign select_held = take_held && !flush;
+  assign select_live = take_live && !flush;
+  assign bypass_live = take_bypass && !flush;
+  assign pop_live = select_live;
   assign replay_activate = select_replay;
   assign replay_record = queue_replay.token.record;
 
-  // The wide active registers load under may_select alone, and their source
-  // is chosen from registers. The select terms themselves only steer the
+  // The wide active registers load under turn_free alone, and their source
+  // is chosen from registers. The take terms themselves only steer the
   // state and flag bits, so their fanout stays small.
   logic    pick_replay;
   logic    pick_held;
@@ -374,10 +436,10 @@ module rxdma_translator
   logic    pick_arriving;
   queued_t selected;
 
-  assign pick_replay = queue_replay_valid;
-  assign pick_held = !queue_replay_valid && held_valid && held_retry;
-  assign pick_fresh = !queue_replay_valid && !held_valid && ((queue_count != 2'd0) || deliver_live);
-  assign pick_arriving = (queue_count == 2'd0);
+  assign pick_replay = queue_replay_wide;
+  assign pick_held = !queue_replay_wide && held_valid && held_retry;
+  assign pick_fresh = !queue_replay_wide && !held_valid && (!queue_empty_wide || deliver_live);
+  assign pick_arriving = queue_empty_wide;
   assign selected = pick_replay ? queue_replay : (pick_arriving ? arriving : queue_first);
   assign newest_context = wb_taken ? wb_context : last_context;
 
@@ -386,8 +448,6 @@ module rxdma_translator
   logic [7:0] arriving_exchange;
   logic [2:0] last_match;
   logic [2:0] finish_match;
-  logic       head_last_match;
-  logic       head_finish_match;
 
   assign arriving_exchange = c6_token.oxid[7:0];
   assign last_match[0] = last_valid && (last_exchange == queue_exchange[0]);
@@ -397,42 +457,54 @@ module rxdma_translator
   assign finish_match[1] = (wb_exchange == arriving_exchange);
   assign finish_match[2] = (wb_exchange == replay_exchange);
 
-  always_comb begin
-    if (pick_replay) begin
-      head_last_match = last_match[2];
-      head_finish_match = finish_match[2];
-    end else if (pick_arriving) begin
-      head_last_match = last_match[1];
-      head_finish_match = finish_match[1];
-    end else begin
-      head_last_match = last_match[0];
-      head_finish_match = finish_match[0];
-    end
-    last_matches_head = wb_taken ? head_finish_match : head_last_match;
-  end
-
   // A frame that will walk from its queued entry pins that line from the
   // cycle it leaves the queue. The queue's pin ends with the pop, and a fill
   // that chose its victim during activation could otherwise take the way
   // before the walk reads the line's next entry.
-  // The entry compare is made against both newest cursors, the one being
-  // written back (the active context) and the last one, and the write-back
-  // handshake only picks the result. Ahead of the compare it was the start
-  // of run 23's slowest path.
-  logic selected_usable;
-  logic same_entry_finishing;
-  logic same_entry_last;
+  // The entry compare is made for every candidate (queue head, arriving
+  // lookup, replay) against both newest cursors, the one being written back
+  // (the active context) and the last one. The write-back handshake and the
+  // queue state only pick among the results. With the compare behind the
+  // frame multiplexer, the queue count started a long path into
+  // active_pinned and active_usable.
+  queued_t [2:0] candidate;
+  logic    [2:0] candidate_matches;
+  logic    [2:0] candidate_usable;
+  logic    [2:0] same_entry_finishing;
+  logic    [2:0] same_entry_last;
+  logic          selected_usable;
+  logic          selected_stale;
+  logic          last_matches_wide;
 
-  assign same_entry_finishing = (active_context.line == selected.cursor.line) && (active_context.index == selected.cursor.index);
-  assign same_entry_last = (last_context.line == selected.cursor.line) && (last_context.index == selected.cursor.index);
+  assign candidate[0] = queue_first;
+  assign candidate[1] = arriving;
+  assign candidate[2] = queue_replay;
+
+  for (genvar index = 0; index < 3; index++) begin : gen_candidate
+    assign candidate_matches[index] = wb_taken ? finish_match[index] : last_match[index];
+    assign same_entry_finishing[index] = (active_context.line == candidate[index].cursor.line) && (active_context.index == candidate[index].cursor.index);
+    assign same_entry_last[index] = (last_context.line == candidate[index].cursor.line) && (last_context.index == candidate[index].cursor.index);
+    assign candidate_usable[index] = candidate[index].hit && (candidate_matches[index] ? (wb_taken ? same_entry_finishing[index] : same_entry_last[index]) : !candidate[index].stale);
+  end
 
   always_comb begin
-    if (last_matches_head) begin
-      selected_usable = selected.hit && (wb_taken ? same_entry_finishing : same_entry_last);
+    if (queue_replay_valid) begin
+      last_matches_head = candidate_matches[2];
+      selected_usable = candidate_usable[2];
+      selected_stale = queue_replay.stale;
+    end else if (queue_empty) begin
+      last_matches_head = candidate_matches[1];
+      selected_usable = candidate_usable[1];
+      selected_stale = arriving.stale;
     end else begin
-      selected_usable = selected.hit && !selected.stale;
+      last_matches_head = candidate_matches[0];
+      selected_usable = candidate_usable[0];
+      selected_stale = queue_first.stale;
     end
   end
+
+  // the same choice for the active context's multiplexer
+  assign last_matches_wide = pick_replay ? candidate_matches[2] : (pick_arriving ? candidate_matches[1] : candidate_matches[0]);
 
   always @(posedge clk) begin
     if (rst_n && wb_taken) begin
@@ -456,9 +528,9 @@ module rxdma_translator
       window_replay <= 1'b0;
     end else if (flush) begin
       window_replay <= 1'b0;
-    end else if (may_select && (pick_replay || pick_fresh)) begin
+    end else if (turn_free && (pick_replay || pick_fresh)) begin
       window_replay <= selected.token.replay;
-    end else if (may_select && pick_held) begin
+    end else if (turn_free && pick_held) begin
       window_replay <= held_token.replay;
     end
   end
@@ -1110,27 +1182,27 @@ module rxdma_translator
       end
 
       // next frame
-      if (select_replay || select_live || bypass_live) begin
-        active_counted <= select_replay && !replay_behind;
+      if (take_replay || take_live || take_bypass) begin
+        active_counted <= take_replay && !replay_behind;
         active_progress <= 1'b0;
         active_behind <= 1'b0;
         active_drop <= 1'b0;
         active_long <= 1'b0;
         active_error_end <= 1'b0;
         active_pinned <= selected_usable;
-        active_position <= select_replay ? replay_skip : 3'd0;
+        active_position <= take_replay ? replay_skip : 3'd0;
         active_seek <= 1'b1;
         active_usable <= selected_usable;
         if (last_matches_head) begin
           state <= ACTIVATE;
         end else begin
-          if (selected.stale) begin
+          if (selected_stale) begin
             state <= CTX_READ;
           end else begin
             state <= ACTIVATE;
           end
         end
-      end else if (select_held) begin
+      end else if (take_held) begin
         held_valid <= 1'b0;
         held_retry <= 1'b0;
         held_drop <= 1'b0;
@@ -1154,10 +1226,10 @@ module rxdma_translator
       end
 
       // wide registers of the next frame
-      if (may_select) begin
+      if (turn_free) begin
         if (pick_replay || pick_fresh) begin
           active_token <= selected.token;
-          active_context <= last_matches_head ? newest_context : selected.cursor;
+          active_context <= last_matches_wide ? newest_context : selected.cursor;
           active_entry <= selected.entry;
           active_way <= selected.way;
           active_offset <= selected.token.offset;
@@ -1194,7 +1266,7 @@ module rxdma_translator
       end
       // A failure reported in the cycle the frame resumes goes with the frame,
       // so that the emptied hold does not keep the flag for the next frame.
-      if (held_failing && !select_held) begin
+      if (held_failing && !take_held) begin
         held_drop <= 1'b1;
         held_retry <= 1'b1;
       end
@@ -1205,7 +1277,7 @@ module rxdma_translator
         held_set <= done_set;
         held_way <= done_way;
       end
-      if (select_held || hold_now) begin
+      if (take_held || hold_now) begin
         held_pinned <= 1'b0;
       end
 
