@@ -100,3 +100,76 @@ proof-translator-equiv-fault:
 	  echo "proof-translator-equiv-fault: FAIL, the proof did not fail on translator_flush_replay_select (sby exit $$code, see $(TRANSLATOR_EQUIV_OUT)/fault/run.log)"; \
 	  exit 1; \
 	fi
+
+# Equivalence of the changed units with the frozen RTL. Both copies see the
+# clock gates as clock enables, and the frozen copy is taken from git.
+FROZEN_RTL ?= 6602fbc6f9c2bc0025d567e9cd48a9a8e607fd95
+EQUIV_UNITS := intake sgl_cache
+EQUIV_FAULTS := window_scan_load:intake pick_without_allocate:sgl_cache
+
+.PHONY: proof-units-equiv proof-units-equiv-fault
+
+# $(1) RTL folder, $(2) output folder, $(3) unit
+define equiv_sources
+mkdir -p $(2) && \
+sed -f proofs/clock_enable.sed $(1)/rxdma_$(3).sv > $(2)/rxdma_$(3).sv && \
+git -C $(CURDIR) show $(FROZEN_RTL):rtl/rxdma_$(3).sv | sed -f proofs/clock_enable.sed \
+  -e "s/^module rxdma_$(3)\b/module rxdma_$(3)_frozen/" > $(2)/rxdma_$(3)_frozen.sv && \
+grep -q "^module rxdma_$(3)_frozen" $(2)/rxdma_$(3)_frozen.sv && \
+! grep -q 'posedge [a-z_]*_clk\[' $(2)/rxdma_$(3).sv $(2)/rxdma_$(3)_frozen.sv
+endef
+
+proof-units-equiv:
+	@status=0; \
+	for unit in $(EQUIV_UNITS); do \
+	  dir=$(PROOF_OUT)/equiv/$$unit; \
+	  rm -rf $$dir; \
+	  if ! ( $(call equiv_sources,rtl,$$dir/sources,$${unit}) ); then \
+	    echo "proof-units-equiv: $$unit FAILED, sources not prepared"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  EQUIV_SOURCES=$$dir/sources sby -f -d $$dir/run proofs/$${unit}_equiv.sby > $$dir/run.log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q "DONE (PASS" $$dir/run.log; then \
+	    echo "proof-units-equiv: $$unit equals the frozen RTL"; \
+	  else \
+	    echo "proof-units-equiv: $$unit FAILED (sby exit $$code, see $$dir/run.log)"; \
+	    grep "summary:\|failed assertion" $$dir/run.log | grep -v "Elapsed" | head -5; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Passes only when every equivalence fails on its fault with a failed
+# assertion of its miter.
+proof-units-equiv-fault:
+	@status=0; \
+	for pair in $(EQUIV_FAULTS); do \
+	  fault=$${pair%%:*}; \
+	  unit=$${pair##*:}; \
+	  tree=$(PROOF_OUT)/equiv/fault/$$fault; \
+	  rm -rf $$tree; \
+	  mkdir -p $$tree; \
+	  cp -r rtl $$tree/; \
+	  if ! patch -s -d $$tree -p1 < proofs/faults/$$fault.patch; then \
+	    echo "proof-units-equiv-fault: $$fault does not apply to the RTL"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  if ! ( $(call equiv_sources,$$tree/rtl,$$tree/sources,$${unit}) ); then \
+	    echo "proof-units-equiv-fault: $$fault, sources not prepared"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  EQUIV_SOURCES=$$tree/sources sby -f -d $$tree/run proofs/$${unit}_equiv.sby > $$tree/run.log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_$${unit}_equiv\.sv" $$tree/run.log; then \
+	    echo "proof-units-equiv-fault: $$unit failed on $$fault as expected"; \
+	    grep "failed assertion" $$tree/run.log | head -1; \
+	  else \
+	    echo "proof-units-equiv-fault: FAIL, $$unit did not fail on $$fault (sby exit $$code, see $$tree/run.log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -397,9 +397,10 @@ module rxdma_intake
     assign fifo[slot] = stored;
   end
 
-  // The count, last and long flags of the two oldest entries are kept in
-  // registers of their own, so the translator's word logic does not wait for
-  // the read pointer's mux. Only the data goes through that mux.
+  // The two oldest entries are kept in registers of their own, so the
+  // translator's word logic does not wait for the read pointer's mux (run 48
+  // routed: read_pointer to the translator's word_beats -1.022 ns through
+  // the data mux).
   logic [5:0] first_flags;
   logic [5:0] second_flags;
   logic [5:0] push_flags;
@@ -430,9 +431,38 @@ module rxdma_intake
     end
   end
 
+  // The data registers have no reset, like the FIFO entries they copy. They
+  // follow the entry that the read pointer will select, also while a reset
+  // or flush returns the pointer to entry 0, and take push_beat wherever the
+  // entry itself is loaded (scan_en opens every entry gate).
+  logic [63:0] first_data;
+  logic [63:0] second_data;
+  logic [7:0]  entry_load;
+  logic [2:0]  second_pointer;
+  logic [2:0]  third_pointer;
+
+  assign entry_load = entry_enable | {8{scan_en}};
+  assign second_pointer = read_pointer + 3'd1;
+  assign third_pointer = read_pointer + 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      first_data <= entry_load[0] ? push_beat.data : fifo[0].data;
+      second_data <= entry_load[1] ? push_beat.data : fifo[1].data;
+    end else if (window_pop) begin
+      first_data <= entry_load[second_pointer] ? push_beat.data : second_data;
+      second_data <= entry_load[third_pointer] ? push_beat.data : third_beat.data;
+    end else begin
+      first_data <= entry_load[read_pointer] ? push_beat.data : first_data;
+      second_data <= entry_load[second_pointer] ? push_beat.data : second_data;
+    end
+  end
+
   always_comb begin
-    window_first = fifo[read_pointer];
-    window_second = fifo[read_pointer + 3'd1];
+    window_first = '0;
+    window_second = '0;
+    window_first.data = first_data;
+    window_second.data = second_data;
     {window_first.count, window_first.last, window_first.long_frame} = first_flags;
     {window_second.count, window_second.last, window_second.long_frame} = second_flags;
     window_first.valid = (fifo_count != 4'd0);

@@ -420,19 +420,28 @@ module rxdma_sgl_cache
   assign park_fetch_tag = request_found ? request_tag : free_tag;
 
   // read request register, held until taken
+  // The lowest valid unsent entry is picked a cycle ahead into a one-hot
+  // register, so that the load of fetch_line is a plain AND-OR of the entry
+  // lines (run 48 routed: entry_sent to fetch_line -0.963 ns through the
+  // priority pick and the 8:1 mux).
   logic        fetch_pick_valid;
   logic [2:0]  fetch_pick;
+  logic [7:0]  pick_onehot;
+  (* keep *) logic pick_any;
+  logic [57:0] pick_line;
 
   always_comb begin
-    fetch_pick_valid = 1'b0;
     fetch_pick = 3'd0;
-    for (int index = 7; index >= 0; index--) begin
-      if (entry_valid[index] && !entry_sent[index]) begin
-        fetch_pick_valid = 1'b1;
-        fetch_pick = 3'(index);
+    pick_line = 58'd0;
+    for (int index = 0; index < 8; index++) begin
+      if (pick_onehot[index]) begin
+        fetch_pick = fetch_pick | 3'(index);
       end
+      pick_line = pick_line | (entry_line[index] & {58{pick_onehot[index]}});
     end
   end
+
+  assign fetch_pick_valid = pick_any;
 
   assign event_line_read = fetch_valid & fetch_ready;
 
@@ -819,9 +828,101 @@ module rxdma_sgl_cache
       end else if (!fetch_valid && fetch_pick_valid && !clean_go) begin
         fetch_valid <= 1'b1;
         fetch_tag <= fetch_pick;
-        fetch_line <= entry_line[fetch_pick];
+        fetch_line <= pick_line;
         entry_sent[fetch_pick] <= 1'b1;
       end
+    end
+  end
+
+  // next pick, from the table as it will be after this cycle
+  // An allocation and a freed entry come late. Each changes one entry, so the
+  // lowest and second lowest pending entries are found without them, and
+  // they only choose among those at the end.
+  logic [7:0] valid_after_clean;
+  logic [7:0] fetch_cleared;
+  logic [7:0] free_onehot;
+  logic       free_error;
+  logic       free_discard;
+  logic       free_entry;
+  logic [7:0] pending_kept;
+  logic [7:0] pending_allocated;
+  logic [7:0] pick_kept;
+  logic [7:0] pick_allocated;
+  logic       any_kept;
+  logic       any_allocated;
+
+  function automatic logic [7:0] lowest_one(input logic [7:0] bits);
+    logic [7:0] below;
+    below[0] = 1'b0;
+    for (int index = 1; index < 8; index++) begin
+      below[index] = below[index - 1] | bits[index - 1];
+    end
+    lowest_one = bits & ~below;
+  endfunction
+
+  // the same cases as entry_free and entry_free_tag above
+  assign free_error = (fill_state == F_IDLE) && fill_valid && fill_ready && fill_error && entry_valid[fill_tag];
+  assign free_discard = start_buffer && entry_discard[buffer_entry];
+  assign free_entry = (fill_state == F_VALIDATE && tag_grant) || (fill_state == F_DROP && fill_valid && fill_last && fill_discard);
+
+  always_comb begin
+    valid_after_clean = entry_valid;
+    if (clean_go) begin
+      valid_after_clean = entry_valid & ~(entry_unwaited & ~entry_sent);
+    end
+
+    fetch_cleared = 8'd0;
+    if (fetch_valid && fetch_ready) begin
+      fetch_cleared[fetch_tag] = 1'b1;
+    end else if (!fetch_valid && fetch_pick_valid && !clean_go) begin
+      fetch_cleared = pick_onehot;
+    end
+
+    free_onehot = lowest_one(~entry_valid);
+    pending_kept = valid_after_clean & ~entry_sent & ~fetch_cleared;
+    pending_allocated = pending_kept | (free_onehot & ~fetch_cleared);
+  end
+
+  for (genvar choice = 0; choice < 2; choice++) begin : g_pick
+    logic [7:0] pending;
+    logic [7:0] lowest;
+    logic [7:0] others;
+    logic       lowest_freed;
+
+    assign pending = choice ? pending_allocated : pending_kept;
+    assign lowest = lowest_one(pending);
+    assign others = pending & ~lowest;
+    assign lowest_freed = free_discard ? lowest[buffer_entry] : free_error ? lowest[fill_tag] : free_entry && lowest[fill_entry];
+
+    if (choice) begin : g_allocated
+      assign pick_allocated = lowest_freed ? lowest_one(others) : lowest;
+      assign any_allocated = lowest_freed ? (others != 8'd0) : (pending != 8'd0);
+    end else begin : g_kept
+      assign pick_kept = lowest_freed ? lowest_one(others) : lowest;
+      assign any_kept = lowest_freed ? (others != 8'd0) : (pending != 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_onehot <= 8'd0;
+      pick_any <= 1'b0;
+    end else if (flush) begin
+      pick_onehot <= 8'd0;
+      pick_any <= 1'b0;
+    end else if (allocate) begin
+      pick_onehot <= pick_allocated;
+      pick_any <= any_allocated;
+    end else begin
+      pick_onehot <= pick_kept;
+      pick_any <= any_kept;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (pick_onehot == lowest_one(entry_valid & ~entry_sent) && pick_any == (pick_onehot != 8'd0))
+      else $error("read pick register differs from the fetch table");
     end
   end
 
