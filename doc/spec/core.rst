@@ -84,11 +84,11 @@ kept in a header register. The fields are taken from these lanes:
 Beats after the header of a data frame go into the payload FIFO (8 entries,
 each with 64 data bits, a byte count of 0 to 8, a last flag and a long flag).
 A beat that is not the last one counts 8 bytes. The FIFO is read by the
-translator, which may look at its two oldest entries at once. The count,
-last and long flags of these two entries are also kept in registers of their
-own, updated on every push and pop, so that the translator's word logic
-starts from flip-flops rather than from the read pointer's mux. The replay
-read buffer keeps the same two registers.
+translator, which may look at its two oldest entries at once. These two
+entries, data and flags, are also kept in registers of their own, updated on
+every push and pop, so that the translator's word logic starts from
+flip-flops rather than from the read pointer's mux. The replay read buffer
+keeps the same two registers for its flags.
 
 A frame ends at its ``fc_rx_eof`` beat, or at a beat with ``fc_rx_sof`` that
 starts the next frame. In the second case the intake pushes an end token (a
