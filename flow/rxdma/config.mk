@@ -98,6 +98,8 @@ export POST_CTS_TCL = $(BLOCK_DIR)/cts_repair.tcl
 # tree built, so that port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export RXDMA_SDC = $(SDC_FILE)
+# Least distance between clock gates after the tree (um, flow/rxdma/cts_spread.tcl)
+export RXDMA_GATE_SPACING = 25
 export RXDMA_ARBITER_CELLS = u_core.u_sgl_cache.u_arbiter.*
 # Early branch of the SRAM clock pins at the slow corner (ns)
 export RXDMA_SRAM_EARLY = 0.8
@@ -144,6 +146,7 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # filler, so the repair runs in POST_DETAIL_ROUTE_TCL instead.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/route_antennas.tcl
+export RXDMA_ANTENNA_ROUNDS = 3
 # Repair of the routed block (make route-repair) on the router's estimate,
 # which read -0.740 ns on run 45's route where extraction read -1.230 ns;
 # the setup margin takes up part of that difference.

@@ -119,6 +119,74 @@ foreach inst [$block getInsts] {
 puts "Detached clock sinks: [llength $sram_sinks] SRAM pins, [llength $arbiter_sinks] arbiter flops"
 set roots [lsort -unique [lmap entry [concat $sram_sinks $arbiter_sinks] {lindex $entry 1}]]
 
+# Wire length to a pin in a macro channel
+# Only Metal5 crosses the SRAMs, and it runs east-west, so a wire to a pin in
+# a channel enters by one of the channel's ends. The placement estimate draws
+# it straight over the macro: in run 48 sgl_bank0/1 A_CLK hung on a net 600 um
+# south of their channel, which the router took round by the spine (about
+# 1.5 mm), with 1.04 ns of slew at the slow corner against the 0.33 ns that the
+# trials had read. Lengths here go round by the nearer end.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set ::channel_width [expr {150 * $dbu}]
+
+# A point lies in a channel when macros face each other above and below it
+# less than 150 um apart. The channel's ends are those of the shorter macro.
+proc pin_channel {x y} {
+  # a pin on a macro's edge counts from just outside that edge
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set y [expr {$y - $y1 < $y2 - $y ? $y1 - 1 : $y2 + 1}]
+    }
+  }
+  set above {}
+  set below {}
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x <= $x1 || $x >= $x2} continue
+    if {$y1 >= $y && (![llength $above] || $y1 < [lindex $above 1])} { set above $box }
+    if {$y2 <= $y && (![llength $below] || $y2 > [lindex $below 3])} { set below $box }
+  }
+  if {![llength $above] || ![llength $below]} { return {} }
+  if {[lindex $above 1] - [lindex $below 3] > $::channel_width} { return {} }
+  return [list [expr {max([lindex $above 0], [lindex $below 0])}] \
+    [expr {min([lindex $above 2], [lindex $below 2])}] [lindex $below 3] [lindex $above 1]]
+}
+
+proc route_length {px py nx ny channel} {
+  set straight [expr {abs($nx - $px) + abs($ny - $py)}]
+  if {![llength $channel]} { return $straight }
+  lassign $channel x1 x2 y1 y2
+  if {$nx > $x1 && $nx < $x2 && $ny >= $y1 && $ny <= $y2} { return $straight }
+  set west [expr {abs($px - $x1) + abs($nx - $x1) + abs($ny - $py)}]
+  set east [expr {abs($px - $x2) + abs($nx - $x2) + abs($ny - $py)}]
+  return [expr {min($west, $east)}]
+}
+
+# Nearest point of a net, and the length from its driver, which sets the slew
+proc net_near {pin net} {
+  lassign [iterm_xy $pin] px py
+  set channel [pin_channel $px $py]
+  set near 1e12
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $pin} continue
+    lassign [iterm_xy $iterm] nx ny
+    set near [expr {min($near, [route_length $px $py $nx $ny $channel])}]
+  }
+  return $near
+}
+
+proc net_reach {pin net} {
+  lassign [iterm_xy $pin] px py
+  lassign [iterm_xy [net_driver $net]] dx dy
+  return [route_length $px $py $dx $dy [pin_channel $px $py]]
+}
+
 # Long leaf wires
 # The tree builder can hang a leaf buffer on a far parent while nearer ones
 # have room. In run 29 the through-bus output stage at the south end of the
@@ -136,7 +204,7 @@ foreach root $roots {
     lassign [iterm_xy [net_driver $net]] dx dy
     foreach leaf [leaf_buffers $net] {
       lassign [iterm_xy $leaf] lx ly
-      set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+      set distance [route_length $lx $ly $dx $dy [pin_channel $lx $ly]]
       if {$distance <= $long_leaf} continue
       set before [late_arrival [[$leaf getInst] findITerm X]]
       lappend long_leaves [list $leaf $net $distance $before $mean $parents]
@@ -150,10 +218,11 @@ foreach item $long_leaves {
   lassign [iterm_xy $leaf] lx ly
   set best ""
   set best_distance $distance
+  set own [[[$leaf getInst] findITerm X] getNet]
   foreach other $parents {
-    if {$other eq $net || [load_count $other] >= 8} continue
+    if {$other eq $net || $other eq $own || [load_count $other] >= 8} continue
     lassign [iterm_xy [net_driver $other]] ox oy
-    set near [expr {abs($lx - $ox) + abs($ly - $oy)}]
+    set near [route_length $lx $ly $ox $oy [pin_channel $lx $ly]]
     if {$near < $best_distance} {
       set best $other
       set best_distance $near
@@ -299,16 +368,11 @@ proc candidate_nets {roots {sram_free 0}} {
 # Candidates for a pin, best estimate first, leaving out those tried
 proc ranked_nets {pin root goal count tried} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [iterm_xy $pin] px py
   set ranked {}
   foreach candidate [dict get $::candidates $root] {
     lassign $candidate net arrival
     if {$net in $tried} continue
-    set near 1e12
-    foreach iterm [$net getITerms] {
-      lassign [iterm_xy $iterm] nx ny
-      set near [expr {min($near, abs($nx - $px) + abs($ny - $py))}]
-    }
+    set near [net_near $pin $net]
     if {$near > 1200 * $dbu} continue
     # Elmore delay of the clock wire (2.49 ohm and 0.145 fF a um), in ns
     set length [expr {$near / double($dbu)}]
@@ -326,7 +390,7 @@ proc pin_slew {iterm} {
 # pin or the input of its branch buffer) and times the SRAM pin. A pin whose
 # best trial still misses by more than 40 ps moves its goal by that miss for
 # the next batch.
-proc hang_trials {pins tries slew_limit} {
+proc hang_trials {pins tries slew_limit {reach_limit 1e12}} {
   for {set batch 0} {$batch < 3} {incr batch} {
     set queue {}
     dict for {pin info} $pins {
@@ -354,7 +418,8 @@ proc hang_trials {pins tries slew_limit} {
         set sink [dict get $pins $pin sink]
         set miss [expr {[late_arrival $sink] - [dict get $pins $pin target]}]
         set slew [pin_slew $sink]
-        set score [expr {abs($miss) + ($slew > $slew_limit ? 1.0 : 0.0)}]
+        set far [expr {[net_reach $pin $net] > $reach_limit}]
+        set score [expr {abs($miss) + ($slew > $slew_limit || $far ? 1.0 : 0.0)}]
         set best [dict get $pins $pin best]
         if {![llength $best] || $score < [lindex $best 2]} {
           dict set pins $pin best [list $miss $net $score]
@@ -378,7 +443,11 @@ foreach entry $sram_sinks {
   set target [dict get $targets [root_clock $root]]
   dict set pins $pin [dict create sink $pin root $root target $target goal $target tried {} best {}]
 }
-set pins [hang_trials $pins $tries $sram_slew_limit]
+# A pin more than 600 um of routed wire from its net's driver breaks the
+# slew limit after the route (run 48: 1,076 to 1,317 um gave 0.78 to 1.04 ns
+# at the slow corner), so such a net counts as a miss in the trials.
+set sram_reach [expr {600 * $dbu}]
+set pins [hang_trials $pins $tries $sram_slew_limit $sram_reach]
 
 # SRAM branch buffers
 # The tree may have no net of the right arrival near a pin. In run 29 wr_ram1's
@@ -391,13 +460,15 @@ set pins [hang_trials $pins $tries $sram_slew_limit]
 # can reach 1.2 mm, which loads a trunk net and does not shrink at the fast
 # corner, so a pin that only breaks the slew limit gets no buffer: park_bank2/3
 # so buffered led by 0.21 ns at the fast corner, and the trunk they loaded
-# moved park_bank0 by 0.135 ns.
+# moved park_bank0 by 0.135 ns. A pin whose net lies beyond the reach above
+# gets a buffer all the same, because its routed wire breaks the limit.
 estimate_parasitics -placement
 set misses {}
 dict for {pin info} $pins {
   set miss [expr {[late_arrival $pin] - [dict get $info target]}]
   set slew [pin_slew $pin]
-  if {abs($miss) > 0.05} { lappend misses [list $pin $miss $slew] }
+  set reach [net_reach $pin [$pin getNet]]
+  if {abs($miss) > 0.05 || $reach > $sram_reach} { lappend misses [list $pin $miss $slew] }
 }
 
 set buffered {}
@@ -532,7 +603,7 @@ dict for {pin info} [dict merge $pins $buffered] {
 }
 if {[dict size $again_pins]} {
   set ::candidates [candidate_nets $sram_roots]
-  hang_trials $again_pins $tries $sram_slew_limit
+  hang_trials $again_pins $tries $sram_slew_limit $sram_reach
 }
 if {[dict size $again_buffered]} {
   set ::candidates [candidate_nets $sram_roots 1]

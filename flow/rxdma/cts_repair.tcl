@@ -1,5 +1,6 @@
 # Timing repair on the built tree, at the slow and fast corners
 
+source $::env(BLOCK_DIR)/cts_spread.tcl
 source $::env(BLOCK_DIR)/cts_branches.tcl
 source $::env(BLOCK_DIR)/hold_margins.tcl
 
