@@ -94,3 +94,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 52b,2026-12-22,cbac413,global route (trial),-0.491,,,0,,2904402,as trial 52 with setup repaired once more after the design repair: -0.620 before the hook and -0.491 after; 8 slew and 7 capacitance misses (run 48: -0.865 with 31 and 21)
 53,2026-12-22,12457bb,clock tree (trial),-0.695,-6.09,0.029,,,,run 48's placement with scaled wire values and two sites of padding beside clock gates and buf_16: coalescer slot window still 1468 of 1575 um2 of cells; padding taken out (eb1ba40)
 48,2026-12-22,a801130,B0 sign-off,-1.645,-374.2,-0.082,,,,make b0-eco on run 48 (27 cells; A0 wires held; 16 markers) and signoff run signoff/rxdma_b0.toml --record by hand after a pending-row error: SIGNOFF FAIL 22 pass; drc clean (row removed); frozen equiv bench goals pass; open: routing (A0 9 shorts + 1 ECO short at clknet_arbiter_0) lvs 5 shorts slack antenna clocks electrical
+54,2026-12-22,6602fbc,clock tree (stopped),-1.590,-20.574,0.030,,,2862951,make signoff on a clean checkout at eight threads; tree -1.590 (queue_count to active_pinned through 13 cells) and 891 hold buffers; stopped at the global route to start run 55 with the RTL and tree changes
+55,2026-12-22,9c3f978,clock tree (trial),-0.719,-5.261,0.030,,,2860498,run 48's placement with clock gates spread after the tree (cts_spread.tcl at 25 um): 63 of 94 gates moved; coalescer slot window 76% -> 60% of cells; make check-clocks passes both corners
+56,2026-12-22,9c3f978,clock tree (trial),-0.402,-5.983,0.030,,,2876383,as trial 55 with SRAM clock wires and long leaves measured round the channels: 13 of 18 SRAM pins buffered (reach over 600 um); SRAM leads 0.72 to 0.87 ns slow and 0.27 to 0.37 ns fast; 1322 hold buffers; check-clocks passes
