@@ -47,7 +47,7 @@ define held_drop_run
 rtl=$$(python3 -c "import json; print(' '.join('$$tree/' + f for f in json.load(open('design.json'))['files']))"); \
 mkdir -p $$out; \
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 2 --x-initial unique --x-assign unique \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DHELD_DROP_PROBES -j 2 --x-initial unique --x-assign unique \
     --top-module rxdma_held_drop_tb --Mdir $$out/obj -o bench \
     $(DIRECTED_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
     $(DIRECTED_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

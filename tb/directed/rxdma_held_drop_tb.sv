@@ -365,12 +365,16 @@ module rxdma_held_drop_tb;
   // Translator watch
   // Observation only. It finds the cycle in which a held frame resumes while
   // the failure of its own line read is reported, and the frames held after it.
+  // It names translator internals, so it is built only with HELD_DROP_PROBES
+  // (make -f tb/directed.mk bench-held-drop); the sign-off's builds of this
+  // bench flatten the design and judge it at the ports alone.
   int     meetings = 0;
   longint meeting_cycle = -1;
   bit [7:0] meeting_exchange;
   bit     held_drop_at_hold[$];
   bit [7:0] held_exchange_at_hold[$];
 
+`ifdef HELD_DROP_PROBES
   always @(posedge core_clk) begin : translator_watch
     if (core_rst_n) begin
       if (dut.u_core.u_translator.select_held && dut.u_core.u_translator.held_failing) begin
@@ -404,6 +408,7 @@ module rxdma_held_drop_tb;
       end
     end
   end
+`endif
 
   // Exchanges
   localparam longint unsigned SGL_BASE = 64'h0000_4a3c_2100_0000;
@@ -489,16 +494,20 @@ module rxdma_held_drop_tb;
     end
   endtask
 
-  task automatic expect_held(int x, string what, int limit = 2000);
-    int waited = 0;
-    while (!(dut.u_core.u_translator.held_valid && dut.u_core.u_translator.held_token.oxid[7:0] == 8'(x))) begin
+  // The frame must be held at some cycle of the wait. The wait is the same in
+  // every build, so that the completions are released in the same cycle. A
+  // build without probes sees the hold only through its effect at the ports.
+  task automatic expect_held(int x, string what, int cycles = 300);
+`ifdef HELD_DROP_PROBES
+    bit seen = 0;
+    for (int k = 0; k < cycles; k++) begin
       @(posedge core_clk);
-      waited++;
-      if (waited == limit) begin
-        fail($sformatf("%s: the frame of exchange %0d was never held", what, x));
-        return;
-      end
+      if (dut.u_core.u_translator.held_valid && dut.u_core.u_translator.held_token.oxid[7:0] == 8'(x)) seen = 1;
     end
+    if (!seen) fail($sformatf("%s: the frame of exchange %0d was not held within %0d cycles", what, x, cycles));
+`else
+    wait_core(cycles);
+`endif
   endtask
 
   // Test
@@ -550,8 +559,12 @@ module rxdma_held_drop_tb;
     release_line(sgl_line(5), 1);
     release_line(sgl_line(2), 1);
     wait_core(600);
+`ifdef HELD_DROP_PROBES
     if (meetings == 0) fail("the held frame never resumed in the cycle its line read failed");
     else note($sformatf("resume and failure met in core cycle %0d", meeting_cycle));
+`else
+    note("the meeting of resume and failure is not observed in a build without probes");
+`endif
 
     // Records taken again, so that exchange 6 must be held
     for (int k = 0; k < FILLERS; k++) begin
