@@ -1,12 +1,14 @@
 # Formal proofs (SymbiYosys) and their failure on seeded faults
 PROOF_OUT ?= build/proofs
-PROOF_NAMES := sgl_cache translator scan_tie replay tag_sweep context_sweep
+PROOF_NAMES := sgl_cache translator scan_tie replay tag_sweep context_sweep read_pick replay_cursor \
+               lookup_cursor
 
 # Each fault is a patch to the RTL and the proof that must fail on it.
 PROOF_FAULTS := probe_without_window:sgl_cache inject_in_fill_probe:sgl_cache c4_line_kept:sgl_cache \
                 bank_read_without_slot:sgl_cache c5_valid_held:sgl_cache translator_state_reset:translator \
                 scan_out_untied:scan_tie replay_older_ignored:replay lookup_miss_unusable:tag_sweep \
-                start_in_sweep:context_sweep
+                start_in_sweep:context_sweep read_pick_allocation_hold:read_pick \
+                replay_last_exchange_kept:replay_cursor lookup_last_cursor_ignored:lookup_cursor
 
 .PHONY: proofs proofs-fault
 
@@ -46,7 +48,7 @@ proofs-fault:
 	  fi; \
 	  (cd $$tree && sby -f -d run proofs/$$name.sby > run.log 2>&1); \
 	  code=$$?; \
-	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_\(sgl_cache_props\|translator_props\|scan_tie\|replay_check\|tag_sweep_props\|context_sweep_check\)\.sv" $$tree/run.log; then \
+	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_\(sgl_cache_props\|translator_props\|scan_tie\|replay_check\|tag_sweep_props\|context_sweep_check\|read_pick_props\)\.sv" $$tree/run.log; then \
 	    echo "proofs-fault: $$name failed on $$fault as expected"; \
 	    grep "failed assertion" $$tree/run.log | head -1; \
 	  else \
@@ -173,3 +175,42 @@ proof-units-equiv-fault:
 	  fi; \
 	done; \
 	exit $$status
+
+# The read pick with the valid bit of an allocating cycle's pick stuck low
+# (read_pick_allocation_hold): reads still start from the lowest waiting
+# entry, and are held only in the cycle after an allocation. The fault adds
+# the pick that ignores allocations.
+READ_PICK_HOLD_OUT = $(PROOF_OUT)/read_pick_hold
+
+# $(1): tree, $(2): extra patch or nothing
+define read_pick_hold_tree
+rm -rf $(1); \
+mkdir -p $(1); \
+cp -r rtl proofs $(1)/; \
+patch -s -d $(1) -p1 < proofs/faults/read_pick_allocation_hold.patch || { echo "proof-read-pick-hold: the stuck pick does not apply"; exit 1; }; \
+if [ -n "$(2)" ]; then patch -s -d $(1) -p1 -i $(CURDIR)/$(2) || { echo "proof-read-pick-hold: $(2) does not apply"; exit 1; }; fi; \
+(cd $(1) && sby -f -d run proofs/read_pick_hold.sby > run.log 2>&1); \
+code=$$?
+endef
+
+.PHONY: proof-read-pick-hold proof-read-pick-hold-fault
+
+proof-read-pick-hold:
+	@$(call read_pick_hold_tree,$(READ_PICK_HOLD_OUT)/tree,); \
+	if [ $$code -eq 0 ] && grep -q "DONE (PASS" $(READ_PICK_HOLD_OUT)/tree/run.log; then \
+	  echo "proof-read-pick-hold: passed"; \
+	else \
+	  echo "proof-read-pick-hold: FAILED (sby exit $$code, see $(READ_PICK_HOLD_OUT)/tree/run.log)"; \
+	  grep "summary:" $(READ_PICK_HOLD_OUT)/tree/run.log | grep -v "Elapsed"; \
+	  exit 1; \
+	fi
+
+proof-read-pick-hold-fault:
+	@$(call read_pick_hold_tree,$(READ_PICK_HOLD_OUT)/fault,proofs/faults/pick_without_allocate.patch); \
+	if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_read_pick_props\.sv" $(READ_PICK_HOLD_OUT)/fault/run.log; then \
+	  echo "proof-read-pick-hold-fault: failed on pick_without_allocate as expected"; \
+	  grep "failed assertion" $(READ_PICK_HOLD_OUT)/fault/run.log | head -1; \
+	else \
+	  echo "proof-read-pick-hold-fault: FAIL, the proof did not fail on pick_without_allocate (sby exit $$code, see $(READ_PICK_HOLD_OUT)/fault/run.log)"; \
+	  exit 1; \
+	fi

@@ -476,6 +476,7 @@ module rxdma_context_sweep_check
     end
   end
 
+`ifndef LOOKUP_CURSOR
   // what the SGL cache proof assumes
   always @(*) begin
     if (started && rst_n && window) begin
@@ -486,6 +487,7 @@ module rxdma_context_sweep_check
       if (op_state != OP_IDLE) assert (translator_pins == 5'd0 && parking_pins == 4'd0);
     end
   end
+`endif
 
   // translator state codes
   localparam logic [3:0] IDLE = 4'd0;
@@ -512,6 +514,7 @@ module rxdma_context_sweep_check
     end
   end
 
+`ifndef LOOKUP_CURSOR
   always @(*) begin
     if (started && rst_n && window) begin
       // before the sweep has ended nothing runs
@@ -579,5 +582,15 @@ module rxdma_context_sweep_check
       assert (!u_parking.copy_active);
     end
   end
+`else
+  // A lookup that is not stale in cycle 6 carries the cursor that the
+  // translator last wrote back, when its exchange is the one last written
+  // back.
+  always @(*) begin
+    if (started && rst_n && stage_valid[6] && !lookup_stale && last_valid && last_exchange == c3_token.oxid[7:0]) begin
+      assert (lookup_context.line == last_context.line && lookup_context.index == last_context.index);
+    end
+  end
+`endif
 
 endmodule

@@ -1,4 +1,4 @@
-// Translator and parking together, for the choice of a replay in a finish cycle
+// Translator and parking together, for the choice of a replay
 module rxdma_replay_check
   import rxdma_core_pkg::*;
 (
@@ -377,24 +377,6 @@ module rxdma_replay_check
     end
   end
 
-  // A held frame whose failed line read is reported in the cycle it resumes
-  // leaves held_drop set with no frame held, because the failure sets the
-  // flag after the resume has cleared it. The next held frame then resumes
-  // with active_drop and finishes through DISCARD, even if it waited behind
-  // a parked frame of its exchange. Everything below is claimed only up to
-  // the first such cycle since the last reset or flush.
-  logic stale_drop;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stale_drop <= 1'b0;
-    end else if (flush) begin
-      stale_drop <= 1'b0;
-    end else if (u_translator.select_held && u_translator.held_failing) begin
-      stale_drop <= 1'b1;
-    end
-  end
-
   // the translator's copies of its queue state
   always @(*) begin
     if (started && rst_n) begin
@@ -405,8 +387,8 @@ module rxdma_replay_check
   end
 
   always @(*) begin
-    if (started && rst_n && !stale_drop) begin
-      // the mutant's cycle never comes
+    if (started && rst_n) begin
+      // no replay is chosen as a frame of its exchange finishes
       assert (!(u_translator.may_select && u_translator.wb_taken && queued && u_translator.finish_match[2]));
 
       // record age order
@@ -518,5 +500,39 @@ module rxdma_replay_check
       end
     end
   end
+
+`ifdef REPLAY_CURSOR
+  // The context unit marks a lookup stale when a write-back of its exchange
+  // comes after its context read, so a lookup that is not stale carries the
+  // cursor that the translator last wrote back for its exchange. The
+  // lookup_cursor proof shows this on the context unit.
+  always @(*) begin
+    if (started && rst_n && stage_valid[6] && stage_token[6].replay && !c6_stale
+        && u_translator.last_valid && u_translator.last_exchange == stage_token[6].oxid[7:0]) begin
+      assume (c6_context.line == u_translator.last_context.line && c6_context.index == u_translator.last_context.index);
+    end
+  end
+
+  // the queued replay keeps that cursor until it is chosen
+  always @(*) begin
+    if (started && rst_n && queued && !u_translator.queue_replay.stale
+        && u_translator.last_valid && u_translator.last_exchange == queued_token.oxid[7:0]) begin
+      assert (u_translator.same_entry_last[2]);
+    end
+  end
+
+  // The replay's usable bit with its exchange match inverted. Where it is set
+  // and the translator's own bit is clear, the replay reads its context again
+  // and enters no entry from its lookup.
+  logic inverted_usable;
+
+  assign inverted_usable = u_translator.queue_replay.hit && (u_translator.candidate_matches[2] ? !u_translator.queue_replay.stale : (u_translator.wb_taken ? u_translator.same_entry_finishing[2] : u_translator.same_entry_last[2]));
+
+  always @(*) begin
+    if (started && rst_n && u_translator.select_replay && inverted_usable && !u_translator.candidate_usable[2]) begin
+      assert (!u_translator.last_matches_head && u_translator.selected_stale);
+    end
+  end
+`endif
 
 endmodule

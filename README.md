@@ -131,18 +131,22 @@ a review or a failing test, named in its commit message. The outline that
   in the b2b run.
 - `park_bank2/3` clock pins keep 0.38 ns of slew, over the tree script's
   own 0.33 ns aim.
-- Mutation survivors on a801130: 24, 30 (all) and 100, 106, 110 (control),
-  so 28 of 30 and 17 of 20 are caught. Mutant 6 (a read's stale mark
-  dropped) is caught by the STATUS read at the end of the core-reset run,
-  with a margin of about two cycles between that read and the end of the
-  mutant's discard, by reading of the RTL. Mutants 100, 106 and 110 are proved
-  equivalent by `make proofs` (SymbiYosys, `proofs/`), which fails on a
-  failed or undecided proof, and `make proofs-fault` shows every proof
-  failing on a seeded fault. The sign-off check's own analysis did not
-  decide them on a801130, so they count as survivors there. On the tree
-  with the proofs, whose RTL differs only in an assertion, its analysis
-  finished for 106 and set it aside as changing only a RAM's idle pins, and
-  the bench caught its replacement (28 of 30, 18 of 20).
+- Mutation survivors on 85028e4: 24, 27, 30 (all) and 100, 104, 106
+  (control), so 26 of 30 and 17 of 20 are caught. Mutants 27 and 104 came
+  with the timing reworks of the SGL cache's read pick and the translator's
+  frame choice, and 110 was set aside by the check's own rule. On a801130
+  the survivors were 24, 30, 100, 106 and 110 (28 of 30, 17 of 20). Mutant 6
+  (a read's stale mark dropped) is caught by the STATUS read at the end of
+  the core-reset run, with a margin of about two cycles between that read
+  and the end of the mutant's discard, by reading of the RTL. Mutants 100,
+  106 and 110 are proved equivalent by `make proofs` (SymbiYosys,
+  `proofs/`), which fails on a failed or undecided proof, and `make
+  proofs-fault` shows every proof failing on a seeded fault. The sign-off
+  check's own analysis did not decide them on a801130, so they count as
+  survivors there. On the tree with the proofs, whose RTL differs only in an
+  assertion, its analysis finished for 106 and set it aside as changing only
+  a RAM's idle pins, and the bench caught its replacement (28 of 30, 18 of
+  20).
   - 110 drops the probe term from the injection block. The lookup stall,
     which is in the same term list, is set in every cycle of the fill's
     probe (k-induction on the SGL cache).
@@ -178,37 +182,80 @@ a review or a failing test, named in its commit message. The outline that
     and settle states) and that a live start follows a cycle with
     `start_open` (the intake's registered ready).
   - 24 is proved on the translator and parking together, with models of
-    the lookup path and of configuration operations, but only up to the
-    first cycle in which a held frame's failed line read is reported as the
-    frame resumes. In that cycle the failure sets `held_drop` after the
-    resume has cleared it, so the flag outlives its frame, and the next
-    frame to be held is discarded at its turn as if its own line read had
-    failed. If that frame waited behind a parked frame of its exchange, its
-    finish can meet a queued replay of the same exchange, which is the
-    mutant's cycle. Covers on the two units, with the SGL cache's and
-    context unit's outputs free, show both. The stale flag comes 29 cycles
-    after reset, and with frames narrowed to two exchanges and one beat,
-    the mutant's cycle comes 38 cycles after reset (a frame of exchange 1,
-    held behind parked frames of exchange 1 with every record taken,
-    finishes while the replay of one of them is queued). A cycle later the RTL activates the replay with
-    the finished frame's cursor, which carries the error, and drops it for
-    its exchange. The mutant would take the clean cursor of the replay's
-    lookup instead and walk the frame. The whole block reaches that cycle:
-    a good completion queued just ahead of the held frame's error
-    completion makes the two fill notices come in consecutive cycles, and
-    the second meets the resume. The directed bench
+    the lookup path and of configuration operations. No replay is chosen
+    in a cycle in which a frame of its exchange finishes, and that is the
+    only cycle in which the mutant's term is used. Before commit 456d5d8
+    the proof held only up to the first cycle in which a held frame's
+    failed line read was reported as the frame resumed. The failure then
+    set `held_drop` after the resume had cleared it, so the flag outlived
+    its frame and the next held frame was discarded at its turn. If that
+    frame waited behind a parked frame of its exchange, its finish could
+    meet a queued replay of the same exchange, which is the mutant's cycle
+    (38 cycles after reset on the two units, with frames narrowed to two
+    exchanges and one beat). The directed bench
     `tb/directed/rxdma_held_drop_tb.sv` (`make -f tb/directed.mk
     bench-held-drop`) drives that sequence at the ports and failed on the
     frozen RTL in core cycle 1706: the next held frame, whose line was
     good, was discarded, and `DROP_FETCH` read 3 where the counting rules
     give 2. The translator now hands a failure reported in the cycle of the
-    resume to the resuming frame and leaves the emptied hold clean, and the
-    bench passes (its seeded fault, `bench-held-drop-fault`, still fails
-    it). The bench is among the sign-off's extra benches.
+    resume to the resuming frame and leaves the emptied hold clean. The
+    bench passes, its seeded fault (`bench-held-drop-fault`) still fails
+    it, and it is among the sign-off's extra benches. The proof now holds
+    from every reset with no such limit (`replay` in `make proofs`), and
+    its seeded fault still fails it.
+  - 27 clears the read pick's valid bit after every cycle that allocates a
+    fetch entry, unless that cycle also frees the lowest waiting entry. The
+    bit only starts a line read, and it is set again from the table in the
+    next cycle without an allocation. A read that would have started in the
+    cycle after an allocation therefore starts a cycle later, and
+    allocations in consecutive cycles hold it for the whole run, so a read
+    allocated meanwhile with a lower tag can go first. This is seen on
+    `pcie_rd`, so the mutant is not equivalent. The interface states no
+    latency from a miss to its line read and no order among reads, so no
+    test can require the earlier cycle. We prove on the SGL cache what still
+    holds with the mutant's change applied (`make proof-read-pick-hold`):
+    the pick is always the lowest waiting entry, a waiting read starts as
+    soon as the request register is empty except in the first cycle of the
+    line sweep and in the cycle after an allocation, and it carries its
+    entry's tag and line. On the RTL the same proof holds without the
+    allocation exception (`read_pick` in `make proofs`), and the mutant's
+    change is its seeded fault. The length of a run of allocations is not
+    bounded by a proof. A counter of the waiting cycles, with completions
+    only for sent reads assumed, did not close by induction at depth 24,
+    and PDR did not decide it in five minutes.
+  - 104 inverts the exchange match in the usable bit of the queued replay at
+    its choice. A replay whose exchange is not the one last written back
+    then enters the entry that its lookup read only if that entry equals the
+    other exchange's last cursor, and otherwise reads it again through a
+    probe of the same line and index. A replay of the exchange last written
+    back trusts its stale bit instead of comparing its entry with the last
+    cursor. We prove on the translator and parking (`replay_cursor` in `make
+    proofs`) that the second case changes nothing, because a queued replay
+    of the exchange last written back that is not stale holds the last
+    cursor's entry. The proof assumes that a lookup that is not stale
+    carries the cursor last written back for its exchange, and that is
+    proved on the context unit, translator and parking together
+    (`lookup_cursor`, with the reset sweep's counter left free so that
+    lookups may start early). It also shows that wherever the mutant's bit
+    is set and the translator's is clear, the replay reads its context
+    again, which ignores the bit, and by reading of the RTL the bit then
+    only pins the replay's own line until activation. What remains is the
+    probe, which enters the same entry some cycles later. The interface
+    states no latency for a replay, so no test can require the earlier
+    cycle. Between the choice and the probe's hit the line is pinned only by
+    the replay's park record, and a record parked behind its exchange pins
+    nothing. A fill could take the line in those cycles, and the replay
+    would then park again, with one more `MISSES` and line read, which the
+    interface allows. This case has not been produced in simulation. In the
+    testbench's twelve runs the probe case comes at 449 of 539 replay
+    choices (a scratch count, not kept), and the runs pass because none of
+    them judges when a replay is written. The seeded faults leave
+    `last_exchange` unchanged on a write-back (`replay_cursor`) and take the
+    cycle-3 cursor from the RAM alone (`lookup_cursor`).
 
-  The sign-off's mutation check still counts 24 and 30 as survivors (28 of
-  30 and 18 of 20 on the tree with these proofs), because its own analysis
-  decides neither.
+  The sign-off's mutation check still counts 24, 27, 30, 100, 104 and 106
+  as survivors on 85028e4, because its own analysis decides none of them,
+  and 27 and 104 change the timing at the ports.
 - The hazard that the injection block guards against is proved absent on
   the SGL cache: no injected probe is in cycle 3 while the fill reads its
   tags, every injected probe reads the tags of its own set, and the fill
