@@ -127,6 +127,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # channel stayed over (record 17); run 41 routed without overflow.
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_repair.tcl
+# Antennas are repaired at the end of POST_GLOBAL_ROUTE_TCL, not by the
+# stage, whose repair left no global route in run 57 (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
 # Every stage estimates wires with layer values fitted to the extraction of
 # run 41's route. The platform's Metal5 capacitance is less than half of the
 # extracted one, so that route read -0.57 ns on the estimate after the repair

@@ -24,3 +24,20 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 puts "grt_repair: after, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations,\
   worst setup [format %.3f [sta::worst_slack -max]] ns"
+
+# Antennas
+# The stage's own antenna repair runs before this script and may insert
+# jumpers as well as diodes. In run 57 it inserted 12 jumpers and 132 diodes
+# and left no global route behind it, so the stage stopped at its next
+# estimate (EST-0005). The repair runs here instead, after the last timing
+# repair, with diodes only. Should the route still be gone, the nets are
+# routed again so that the guides written after this script are whole.
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -diode_only
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "grt_repair: no global route after the antenna repair ($message), routing again"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
+  estimate_parasitics -global_routing
+}
+puts "grt_repair: after antennas, worst setup [format %.3f [sta::worst_slack -max]] ns"
