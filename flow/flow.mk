@@ -152,7 +152,7 @@ route-repair:
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/rxdma/route_repair_stage.tcl RUN_LOG_NAME_STEM=5_4_route_repair >/dev/null
 	grep "^route_repair" $(RXDMA_LOGS)/5_4_route_repair.log
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/rxdma/route_repair_antennas.tcl RUN_LOG_NAME_STEM=5_5_route_repair_antennas >/dev/null
-	grep "^route_antennas" $(RXDMA_LOGS)/5_5_route_repair_antennas.log
+	grep -E "^route_antennas|GRT-0012|GRT-0015|ANT-0002" $(RXDMA_LOGS)/5_5_route_repair_antennas.log
 	cp $(RXDMA_RESULTS)/5_5_route_repaired.odb $(RXDMA_RESULTS)/5_route.odb
 
 # Skew, insertion delay and the SRAM early branch at each corner, each in a

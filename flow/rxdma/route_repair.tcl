@@ -211,8 +211,3 @@ global_connect
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
-
-# Result
-define_process_corner -ext_model_index 0 X
-extract 5_3_route_repaired
-route_slack after

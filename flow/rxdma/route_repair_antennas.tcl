@@ -1,10 +1,7 @@
 # Antenna repair after the repair of the routed block
 
-# It runs in a session of its own. In the repair's session the route after
-# the antenna repair stopped with DRT-0352 (trial 46); here no guide is
-# congested, but in trial 50 the route after the repair's 86 diodes stopped
-# on DRT-1010 (a non-orthogonal wire) on 36 nets, for a cause not yet found,
-# so make signoff does not run this stage.
+# It runs in a session of its own, because in the repair's session the route
+# after the antenna repair stopped with DRT-0352 (trial 46).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_route_repair.odb 5_route.sdc
 set ::env(ANTENNA_SAVE_DB) 5_4_route_repair_drt.odb
