@@ -20,10 +20,18 @@ repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+
+# The router clears -allow_congestion at each call. In run 57 this route left
+# single tracks over at the east end of the SGL line buffers (x 2,290 um, y
+# 1,380 to 1,460 um), and the antenna repair's own route then stopped the
+# stage with GRT-0232. What is left over goes to the detailed route, and
+# make check-channels measures it per channel.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 estimate_parasitics -global_routing
 puts "grt_repair: after, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations,\
   worst setup [format %.3f [sta::worst_slack -max]] ns"
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 \
+  > $::env(REPORTS_DIR)/5_1_grt_repair_setup.rpt
 
 # Antennas
 # The stage's own antenna repair runs before this script and may insert
@@ -32,7 +40,7 @@ puts "grt_repair: after, [sta::max_slew_violation_count] slew and [sta::max_capa
 # estimate (EST-0005). The repair runs here instead, after the last timing
 # repair, with diodes only. Should the route still be gone, the nets are
 # routed again so that the guides written after this script are whole.
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -diode_only
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -diode_only -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 if {[catch {estimate_parasitics -global_routing} message]} {
