@@ -97,3 +97,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 54,2026-12-22,6602fbc,clock tree (stopped),-1.590,-20.574,0.030,,,2862951,make signoff on a clean checkout at eight threads; tree -1.590 (queue_count to active_pinned through 13 cells) and 891 hold buffers; stopped at the global route to start run 55 with the RTL and tree changes
 55,2026-12-22,9c3f978,clock tree (trial),-0.719,-5.261,0.030,,,2860498,run 48's placement with clock gates spread after the tree (cts_spread.tcl at 25 um): 63 of 94 gates moved; coalescer slot window 76% -> 60% of cells; make check-clocks passes both corners
 56,2026-12-22,9c3f978,clock tree (trial),-0.402,-5.983,0.030,,,2876383,as trial 55 with SRAM clock wires and long leaves measured round the channels: 13 of 18 SRAM pins buffered (reach over 600 um); SRAM leads 0.72 to 0.87 ns slow and 0.27 to 0.37 ns fast; 1322 hold buffers; check-clocks passes
+57,2026-12-23,85028e4,placement,-0.319,-3.588,0.093,,,2681770,make signoff on a clean checkout at eight threads; worst the tag compare to sgl_bank0 A_ADDR[7]
+57,2026-12-23,85028e4,clock tree,-0.739,-119.048,0.029,,,2889953,coalescer input_mask to descriptor (33 cells); fc_rx_valid to the intake window registers -0.702 (new with ac618f5); 1401 hold buffers; check-clocks 2 misses (park_bank0 0.617 and wr_ram0 B_CLK 0.693 ns slow)
+57,2026-12-23,85028e4,global route (stopped),-1.375,-252.3,,,,,before repair -2.466 (bank_address) then parking fetch_line -1.944 and entry_line -1.399; stage's antenna repair (12 jumpers 132 diodes) left no global route: EST-0005; no 5_1_grt.odb
+57b,2026-12-23,7e45d54,global route (stopped),-3.851,,,1,,,run 57's tree again with antennas in grt_repair.tcl: stage report -1.66; grt_repair setup repair -1.470 then legalization and incremental route with congestion (1 track over at x 2290 um) -3.851; antenna repair's route GRT-0232
