@@ -24,21 +24,22 @@ north and south edges. The routed layout of the same run is in
 **Status.** Not signed off. The specification, interface, design review
 (both rounds), protocol models, full RTL, testbench and reference model are
 in, and every testbench run passes on the RTL and the synthesized netlist.
-The RTL was frozen at commit 36b8c26 and has changed twice since, in the
-intake and in the translator, each for a failing directed test (see below). `make signoff` rebuilds
-the block from a clean checkout, places it on the designed floorplan,
-builds the clock tree, routes it globally and in detail, fills it, writes
-the GDS and the hand-off views, runs the project's own checks and the
-whole sign-off, and then makes revision B0 on the routed A0 database,
-checks it and signs it off. Run 48 (commit a801130) went through all of it
-in about four hours. A0 passes DRC, the die area goal, grid, IR drop,
-power, equivalence, crossings and the function checks; it fails LVS on 4
-router shorts and misses setup (-1.645 ns), hold (-0.082 ns at the fast
-corner), slew and capacitance, 11 antenna nets, port register skew and
-clock slew, all listed in `signoff/pending` (record 19). The flow changes
-made after run 48 (scaled wire values, scan hold margin, second design
-repair at the global route, routed-block repair as a separate target) have
-not yet been through a clean rebuild.
+The RTL was frozen at commit 36b8c26 and has changed since for two failing
+directed tests and for routed timing paths (see RTL freeze). `make signoff`
+rebuilds the block from a clean checkout, places it on the designed
+floorplan, builds the clock tree, routes it globally and in detail, fills
+it, writes the GDS and the hand-off views, runs the project's own checks
+and the whole sign-off, and then makes revision B0 on the routed A0
+database, checks it and signs it off. The last run that went through all of
+it is run 48 (commit a801130, about four hours). A0 passes DRC, the die area
+goal, grid, IR drop, power, equivalence, crossings and the function checks;
+it fails LVS on 4 router shorts and misses setup (-1.645 ns), hold (-0.082
+ns at the fast corner), slew and capacitance, 11 antenna nets, port
+register skew and clock slew, all listed in `signoff/pending` (record 19).
+Run 57 (commit 85028e4), the first clean run with the register moves and
+the tree changes made since, stopped twice in the global route (record 21),
+so it has no sign-off figures. The flow fixes for both stops are in, but no
+clean run has been through them yet.
 
 ## Targets and results
 
@@ -53,14 +54,14 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.944 GB/s | bench, workload run (e05db99) |
 | Cycles per minimum frame of one exchange | at most 4 | 4.000 | bench, b2b run (e05db99) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on e241beb (the 12 runs, both scan-mode reset runs), and every extra bench in the mutation check | sign-off bench check |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 on e241beb (survivors 24, 30, 100 and 106; 100, 106 and 110 are proved equivalent by `make proofs`) | mutation check |
+| Testbench runs | all pass | 16 of 16 items on 85028e4 (the 12 runs, both scan-mode reset runs), and every extra bench in the mutation check | sign-off bench check |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 on 85028e4 (survivors 24, 27, 30, 100, 104 and 106; 24, 30, 100 and 106 are proved equivalent and 27 and 104 proved to change only timing that the interface leaves free, by `make proofs`) | mutation check |
 | Line and branch coverage | 90% each (from RTL freeze) | 97.1% of lines, 96.2% of branches | coverage check, run 48 (a801130) |
 | Cell count | about 32,000 (estimate) | 58,043 logic cells (buffers and ties aside), 12,402 flops; the sign-off size check passes against its ceiling of 96,000 | size check on c3742eb |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.14% | `make check-floorplan`, run 29 |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
-| Setup, core_clk 7.518 ns, slow corner | no violation | run 48: after the tree -0.179 ns; after the repair at the global route -0.865 ns on the router's estimate; routed and extracted, with no repair after the route: -1.645 ns, 866 of 26,058 endpoints, TNS -296.3 ns in func. Trials after it (not a clean rebuild): global route -0.491 ns with the second design repair (trial 52b, unscaled wire values); the routed-block repair, one round, -1.588 ns on the unscaled extraction (trial 50) | sign-off slack check, run 48; record 19 |
+| Setup, core_clk 7.518 ns, slow corner | no violation | run 48: after the tree -0.179 ns; after the repair at the global route -0.865 ns on the router's estimate; routed and extracted, with no repair after the route: -1.645 ns, 866 of 26,058 endpoints, TNS -296.3 ns in func. Trials after it (not a clean rebuild): global route -0.491 ns with the second design repair (trial 52b, unscaled wire values); the routed-block repair, one round, -1.588 ns on the unscaled extraction (trial 50). Run 57 (85028e4, stopped in the global route): placement -0.319 ns, tree -0.739 ns, global route -1.66 ns on the estimate | sign-off slack check, run 48; records 19 and 21 |
 | Tag compare to SGL bank address | one cycle | -0.012 ns after placement | run 29 |
 | Hold, slow and fast corners | no violation | -0.082 ns at the fast corner on 20 endpoints (`bank_address[2]` to `sgl_bank0` A_ADDR[2]), both modes; the slow corner passes | sign-off slack check, run 48 |
 | Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | run 48: `core_clk` registers within 0.271 ns of the mean, every SRAM lead 0.762 to 0.822 ns slow, 1 miss: `park_bank3` leads by 0.247 ns at the fast corner (limit 0.25); sign-off port register skew 0.651 ns against 0.5 at the slow corner (`active_entry[37]`), typical clock slew 257.1 ps against 150 | `make check-clocks` and sign-off clocks check, run 48 |
@@ -76,36 +77,55 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 
 ## RTL freeze
 
-The RTL is frozen at commit 36b8c26. The runs after it found no function
-fault, and its placement meets the stage's timing goal. Coverage joins CI
-from this revision. A later change to `rtl/` needs a reason from a report,
-a review or a failing test, named in its commit message. The outline that
-52% starting utilization gives for this netlist is in
-`doc/spec/floorplan.rst` (Core size).
+The RTL is frozen at commit 36b8c26. Coverage joins CI from this revision.
+A later change to `rtl/` needs a reason from a report, a review or a
+failing test, named in its commit message. The outline that 52% starting
+utilization gives for this netlist is in `doc/spec/floorplan.rst` (Core
+size). The RTL has changed four times since:
+
+| Commit | Unit | Reason | Check |
+|---|---|---|---|
+| e241beb | intake | directed run `resume_flush` failed (a data frame waiting behind a configuration operation was not counted at a PCIe-reset flush) | the run passes; seeds 1 and 2 are extra benches |
+| 456d5d8 | translator | directed bench `rxdma_held_drop_tb` failed (a failure reported in the cycle a held frame resumes was left on the emptied hold) | the bench passes and fails on its seeded fault |
+| 2740b9a | translator | run 48's routed paths from `flush_translator` and `queue_count` | `make proof-translator-equiv` (equal to 456d5d8) |
+| ac618f5 | intake, SGL cache | run 48's routed paths from `read_pointer` and the fetch table | `make proof-units-equiv` (equal to 6602fbc) |
 
 ## What is open
 
-- Timing of the routed block (record 19). Run 48 reads -1.645 ns in the
-  sign-off, -1.022 ns on the flow's own extraction of the same route and
-  -0.865 ns on the global route's estimate. Most of the gap was the
-  sign-off's slow corner, which scales every extracted capacitance by 1.12
-  (0.88 at the fast corner), while the wire values had been fitted to the
-  unscaled extraction; they are now scaled by corner, and run 48's global
-  route then reads -1.508 ns. The 50 worst routed paths start mostly at
-  four registers whose loads lie across the core or behind long control
-  paths (`u_intake.read_pointer[0]` into the translator's `word_beats`,
-  `flush_translator` across the west wing, the translator's
-  `queue_count`, and the SGL cache's fetch table into the 58-bit
-  `fetch_line`). They need registers moved or duplicated in the RTL, which
-  has not been done. The global route's design repair now runs again after
-  its timing repair (trial 52b: -0.491 ns and 8 slew and 7 capacitance
-  misses, against -0.865 ns, 31 and 21). The repair of the routed block
-  (`make route-repair`, two rounds) took run 48's route from -1.022 to
-  -0.814 ns on the unscaled extraction with 4 router violations (trial
-  50b), but its antenna step stops on `DRT-1010` (non-orthogonal wires on
-  36 nets, cause not found), so `make signoff` does not run it.
+- Timing of the routed block (records 19 and 21). Run 48 reads -1.645 ns
+  in the sign-off, -1.022 ns on the flow's own extraction of the same route
+  and -0.865 ns on the global route's estimate. The gap to the sign-off was
+  its slow corner, which scales every extracted capacitance by 1.12, and
+  the wire values are now scaled by corner. The four register faults of
+  run 48's worst paths are fixed in the RTL (record 20). Run 57 then read
+  -0.739 ns after the tree and -1.66 ns after the global route's repairs on
+  the estimate, with three new classes at the top: the parking unit's line
+  request through the SGL cache's table compares and back (-1.944 ns before
+  the repair), the one-cycle tag compare to the bank address (-2.466 ns
+  before the repair), and the frame stream's valid into the intake's window
+  registers (-0.702 ns after the tree, made by the register move of
+  ac618f5). The first is now registered in the SGL cache; the others have
+  no fix yet.
+- Global route stage. In run 57 the stage's own antenna repair left no
+  global route (EST-0005), and with the antennas repaired in the project's
+  script instead, the incremental route after that script's setup repair
+  left single tracks over beside the SGL line buffers, read -3.851 ns, and
+  stopped in the antenna repair's route (GRT-0232). Both calls now allow
+  congestion, which leaves the overflow to the detailed route and to `make
+  check-channels`. Which path read -3.851 ns is not known.
+- Routed-block repair. `make route-repair` took run 48's route from -1.022
+  to -0.814 ns on the unscaled extraction with 4 router violations (trial
+  50b). Its antenna step stopped on `DRT-1010` because the database was
+  written after the extraction, which rewrites every wire as one ordered
+  path that the router's reader misreads at port pins. It is now written
+  before the extraction; on the flow's example design that ends the stop,
+  but this block has not been through it, so `make signoff` does not run
+  the stage.
 - Clock tree. `make check-clocks` on run 48 has one miss, `park_bank3`
-  leading by 0.247 ns at the fast corner against 0.25. The sign-off's port
+  leading by 0.247 ns at the fast corner against 0.25. On run 57's tree it
+  has two at the slow corner, `park_bank0` leading by 0.617 ns and
+  `wr_ram0` B_CLK by 0.693 ns against at least 0.70; the branch script's
+  retry left `park_bank0` 0.154 ns late. The sign-off's port
   register skew (0.651 ns on `u_translator.active_entry[37]`) and the
   typical-corner slew on the SGL cache's gated line buffers (257.1 ps
   against 150) stay open, and the SRAM clock pins of `sgl_bank0/1` see
@@ -113,8 +133,8 @@ a review or a failing test, named in its commit message. The outline that
 - Hold buffers. The tree stage put 2,049 hold buffers into run 48, 449 of
   them in macro channels; about 1,500 end on scan input pins and 80 on SRAM
   pins. Scan input pins now take a hold margin of 0.03 ns instead of 0.1
-  (trial 51: 1,385 buffers). The count is still over the plan's budget of
-  about 900.
+  (trial 51: 1,385 buffers; run 57's tree: 1,401). The count is still over
+  the plan's budget of about 900.
 - Routing and LVS. Run 48's route left 37 router violations and 9 shorts,
   4 of which reach LVS. Two of them sit at the coalescer's slot clock
   gates, where 8 gates, their root buffers and the slot enable logic fill
