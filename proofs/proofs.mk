@@ -1,14 +1,15 @@
 # Formal proofs (SymbiYosys) and their failure on seeded faults
 PROOF_OUT ?= build/proofs
 PROOF_NAMES := sgl_cache translator scan_tie replay tag_sweep context_sweep read_pick replay_cursor \
-               lookup_cursor
+               lookup_cursor park_fetch
 
 # Each fault is a patch to the RTL and the proof that must fail on it.
 PROOF_FAULTS := probe_without_window:sgl_cache inject_in_fill_probe:sgl_cache c4_line_kept:sgl_cache \
                 bank_read_without_slot:sgl_cache c5_valid_held:sgl_cache translator_state_reset:translator \
                 scan_out_untied:scan_tie replay_older_ignored:replay lookup_miss_unusable:tag_sweep \
                 start_in_sweep:context_sweep read_pick_allocation_hold:read_pick \
-                replay_last_exchange_kept:replay_cursor lookup_last_cursor_ignored:lookup_cursor
+                replay_last_exchange_kept:replay_cursor lookup_last_cursor_ignored:lookup_cursor \
+                park_request_first_cycle:park_fetch park_compare_unallocated:park_fetch
 
 .PHONY: proofs proofs-fault
 
@@ -48,7 +49,7 @@ proofs-fault:
 	  fi; \
 	  (cd $$tree && sby -f -d run proofs/$$name.sby > run.log 2>&1); \
 	  code=$$?; \
-	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_\(sgl_cache_props\|translator_props\|scan_tie\|replay_check\|tag_sweep_props\|context_sweep_check\|read_pick_props\)\.sv" $$tree/run.log; then \
+	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_\(sgl_cache_props\|translator_props\|scan_tie\|replay_check\|tag_sweep_props\|context_sweep_check\|read_pick_props\|park_fetch_props\)\.sv" $$tree/run.log; then \
 	    echo "proofs-fault: $$name failed on $$fault as expected"; \
 	    grep "failed assertion" $$tree/run.log | head -1; \
 	  else \

@@ -344,6 +344,11 @@ module rxdma_sgl_cache
   logic              prefetch_refused;
   logic [7:0][57:0]  entry_line;
   logic              miss_request;
+  logic              park_request;
+  logic              park_request_q;
+  logic [57:0]       park_line_q;
+  logic [7:0]        park_line_equal_q;
+  logic              park_equal_allocated;
   logic [57:0]       request_line;
   logic              request_valid;
   logic [7:0]        request_match;
@@ -358,17 +363,16 @@ module rxdma_sgl_cache
   // A lookup asks only when its context is valid, matches and is not in error,
   // because activation will discard any other frame.
   assign miss_request = c5_valid && !c5_hit && (c5_kind != PROBE_READ) && c5_usable;
-  assign request_valid = miss_request || park_fetch_request;
-  assign request_line = miss_request ? c5_line : park_fetch_line;
+  assign request_valid = miss_request || park_request;
+  assign request_line = miss_request ? c5_line : park_line_q;
 
   // The cycle-5 line is compared with the table a cycle early, against the
   // entry lines as they will be after this cycle's allocation. This takes the
   // 58-bit compares out of the path from the miss to the allocation.
   logic [7:0] c5_line_equal;
-  logic [7:0] park_line_equal;
   logic       request_equal_c4;
 
-  assign request_equal_c4 = miss_request ? (c5_line == c4_line) : (park_fetch_line == c4_line);
+  assign request_equal_c4 = miss_request ? (c5_line == c4_line) : (park_line_q == c4_line);
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 8; index++) begin
@@ -380,9 +384,39 @@ module rxdma_sgl_cache
     end
   end
 
-  always_comb begin
+  // park request, registered
+  // The parking unit sits in the other wing (run 57 global route: -1.944 ns
+  // into its request register and -1.399 ns into entry_line, both from its
+  // line through the table compares). Its line is registered here and
+  // compared with the table a cycle early, as the cycle-5 line is, and a
+  // request is served only from its second cycle on. The parking unit keeps
+  // its line while a request waits, so the registered line is still its own.
+  assign park_request = park_fetch_request && park_request_q;
+  assign park_equal_allocated = miss_request ? (c5_line == park_fetch_line) : (park_line_q == park_fetch_line);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      park_request_q <= 1'b0;
+    end else begin
+      park_request_q <= park_fetch_request && !park_fetch_accept && !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_line_q <= park_fetch_line;
     for (int index = 0; index < 8; index++) begin
-      park_line_equal[index] = (entry_line[index] == park_fetch_line);
+      if (allocate && free_tag == 3'(index)) begin
+        park_line_equal_q[index] <= park_equal_allocated;
+      end else begin
+        park_line_equal_q[index] <= (entry_line[index] == park_fetch_line);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && park_request) begin
+      assert (park_line_q == park_fetch_line)
+      else $error("park line request changed while it waited");
     end
   end
 
@@ -392,7 +426,7 @@ module rxdma_sgl_cache
     free_found = 1'b0;
     free_tag = 3'd0;
     for (int index = 7; index >= 0; index--) begin
-      request_match[index] = entry_valid[index] && !entry_discard[index] && (miss_request ? c5_line_equal[index] : park_line_equal[index]);
+      request_match[index] = entry_valid[index] && !entry_discard[index] && (miss_request ? c5_line_equal[index] : park_line_equal_q[index]);
       if (request_match[index]) begin
         request_found = 1'b1;
         request_tag = 3'(index);
@@ -416,7 +450,7 @@ module rxdma_sgl_cache
   assign prefetch_refused = miss_request && (c5_kind == PROBE_PREFETCH) && (prefetches >= 4'd3);
   assign allocate = request_valid && !request_found && free_found && !prefetch_refused && !flush && !sweep_active && !clean_busy;
   assign request_accept = request_valid && (request_found || (free_found && !prefetch_refused)) && !flush && !sweep_active && !clean_busy;
-  assign park_fetch_accept = park_fetch_request && !miss_request && request_accept;
+  assign park_fetch_accept = park_request && !miss_request && request_accept;
   assign park_fetch_tag = request_found ? request_tag : free_tag;
 
   // read request register, held until taken

@@ -534,8 +534,11 @@ a cycle early and registered. In cycle 4 the probe's line is compared with
 each entry's line as it will be after that cycle's allocation (for the entry
 being allocated, with the line being written). In cycle 5 the miss then only
 selects these eight registered results, and the allocation of the free entry
-follows without a wide compare in front of it. A record's request has no
-cycle 4, so its line is compared with the entries directly.
+follows without a wide compare in front of it. A record's request comes
+from the parking unit in the other wing. The cache registers it with its
+line and compares that line with the entries in the same way, a cycle
+ahead, so a request is served no earlier than the second cycle in which it
+is offered. The parking unit holds the line while its request waits.
 
 Line fills
 ~~~~~~~~~~
@@ -822,15 +825,16 @@ beats are written, and becomes ready when the line is installed. The
 records' requests leave the parking unit from a request register, loaded
 from the lowest waiting record without an entry whenever no request is
 pending, so a record's request reaches the fetch table one cycle after its
-beats are written at the earliest. The register stops offering a request as
-soon as its record leaves the waiting state or is linked. If the line
-is installed while the frame's beats are still being written (the seek read
-it), the translator matches the end-of-read report with the parking frame's
-line, and the record takes the line's set and way from it, pins it and
-becomes ready when its copy ends, without a second read. A failed read
-during the copy is not taken this way, and the record asks again. A record
-may replay when it is ready and no older record has the same exchange. Of
-those, the oldest starts its lookup in a free start cycle.
+beats are written at the earliest, and it is linked a cycle later (see Fetch
+table). The register stops offering a request as soon as its record leaves
+the waiting state or is linked. If the line is installed while the frame's
+beats are still being written (the seek read it), the translator matches the
+end-of-read report with the parking frame's line, and the record takes the
+line's set and way from it, pins it and becomes ready when its copy ends,
+without a second read. A failed read during the copy is not taken this way,
+and the record asks again. A record may replay when it is ready and no older
+record has the same exchange. Of those, the oldest starts its lookup in a
+free start cycle.
 
 A record's line request can merge with a fetch entry in the cycle in which
 that entry's line is installed and the entry is freed. The record then takes
