@@ -81,14 +81,15 @@ The RTL is frozen at commit 36b8c26. Coverage joins CI from this revision.
 A later change to `rtl/` needs a reason from a report, a review or a
 failing test, named in its commit message. The outline that 52% starting
 utilization gives for this netlist is in `doc/spec/floorplan.rst` (Core
-size). The RTL has changed four times since:
+size). The RTL has changed five times since:
 
 | Commit | Unit | Reason | Check |
 |---|---|---|---|
 | e241beb | intake | directed run `resume_flush` failed (a data frame waiting behind a configuration operation was not counted at a PCIe-reset flush) | the run passes; seeds 1 and 2 are extra benches |
 | 456d5d8 | translator | directed bench `rxdma_held_drop_tb` failed (a failure reported in the cycle a held frame resumes was left on the emptied hold) | the bench passes and fails on its seeded fault |
 | 2740b9a | translator | run 48's routed paths from `flush_translator` and `queue_count` | `make proof-translator-equiv` (equal to 456d5d8) |
-| ac618f5 | intake, SGL cache | run 48's routed paths from `read_pointer` and the fetch table | `make proof-units-equiv` (equal to 6602fbc) |
+| ac618f5 | intake, SGL cache | run 48's routed paths from `read_pointer` and the fetch table | `make proof-units-equiv` (equal to 6602fbc; the SGL cache until 84c6008) |
+| 84c6008 | SGL cache | run 57's global route: the parking unit's line request through the table compares and back (-1.944 ns) | `park_fetch` in `make proofs`; trial 58 (record 22) |
 
 ## What is open
 
