@@ -86,6 +86,11 @@ check-floorplan-fault:
 	if CHECK_DB=$(RXDMA_PLACED) CHECK_STAGE=global CHECK_CONFIG=$(RXDMA_BUILD)/fault/config.mk \
 	  $(CHECK_FLOORPLAN) > $(RXDMA_BUILD)/fault/layers.log; then exit 1; fi
 	grep "^FAIL  settings_layers .*TopMetal1" $(RXDMA_BUILD)/fault/layers.log
+	sed 's/^export DIE_AREA = .*/export DIE_AREA = 0 0 2618.76 1875.515/' \
+	  $(FLOW_DIR)/rxdma/config.mk > $(RXDMA_BUILD)/fault/outline.mk
+	if CHECK_DB=$(RXDMA_PLACED) CHECK_STAGE=global CHECK_CONFIG=$(RXDMA_BUILD)/fault/outline.mk \
+	  $(CHECK_FLOORPLAN) > $(RXDMA_BUILD)/fault/outline.log; then exit 1; fi
+	grep "^FAIL  settings_outline .*2618.76" $(RXDMA_BUILD)/fault/outline.log
 	printf '%s\n' 'read_db $(RXDMA_PLACED)' 'set flops {}' \
 	  'foreach inst [[ord::get_db_block] getInsts] { if {[$$inst findITerm SCD] ne "NULL"} { lappend flops $$inst } }' \
 	  'set count [llength $$flops]' \
@@ -117,7 +122,7 @@ check-floorplan-fault:
 	  $(CHECK_FLOORPLAN) > $(RXDMA_BUILD)/fault/short_core.log; then exit 1; fi
 	grep "^FAIL  aspect_ratio " $(RXDMA_BUILD)/fault/short_core.log
 	grep "^FAIL  utilization " $(RXDMA_BUILD)/fault/short_core.log
-	@echo "check-floorplan-fault: all five faulty inputs were rejected"
+	@echo "check-floorplan-fault: all six faulty inputs were rejected"
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing and finishing

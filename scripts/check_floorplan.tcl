@@ -28,10 +28,9 @@ proc setting {key} {
   return [dict get $settings $key]
 }
 
-verdict settings_utilization [expr {[setting CORE_UTILIZATION] eq "52"}] "CORE_UTILIZATION [setting CORE_UTILIZATION]"
-set aspect [setting CORE_ASPECT_RATIO]
-verdict settings_aspect [expr {[string is double -strict $aspect] && $aspect > 1 / 1.45 && $aspect < 1 / 1.35}] \
-  "CORE_ASPECT_RATIO $aspect (height over width)"
+# The outline frozen at RTL freeze (specification, Floorplan, Core size)
+verdict settings_outline [expr {[setting DIE_AREA] eq "0 0 2609.87 1869.17" && [setting CORE_AREA] eq "10 10 2599.87 1859.17"}] \
+  "DIE_AREA [setting DIE_AREA], CORE_AREA [setting CORE_AREA]"
 set signal_layers "[setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]"
 verdict settings_layers [expr {[setting MIN_ROUTING_LAYER] in {Metal1 Metal2} && [setting MAX_ROUTING_LAYER] eq "Metal5"}] \
   "signal routing $signal_layers"

@@ -34,9 +34,13 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.714
-export CORE_MARGIN = 10
+# The outline is the one frozen at RTL freeze (run 29): the core that 52%
+# starting utilization gave for the frozen netlist at 1.404:1, 10 um inside
+# the die, with its origin snapped to the row grid at (10.08, 11.34) um.
+# Sized from utilization instead, run 57's later RTL grew the die to
+# 2,618.76 x 1,875.52 um, over the frozen die area.
+export DIE_AREA = 0 0 2609.87 1869.17
+export CORE_AREA = 10 10 2599.87 1859.17
 export MAKE_TRACKS = $(BLOCK_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/netlist.tcl

@@ -9,8 +9,9 @@ set_dft_config -max_chains 8 -clock_mixing no_mix
 scan_replace
 
 # The floorplan step gives every tied pin a tie cell of its own after the
-# core is sized (more than ten thousand here, on the unused reset pins and
-# SRAM test ports), so the target is scaled to leave room for them.
+# core is placed (more than ten thousand here, on the unused reset pins and
+# SRAM test ports). Their area is reported, because the starting
+# utilization of the frozen outline counts them.
 set cell_area 0.0
 set tie_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -26,6 +27,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-set ::env(CORE_UTILIZATION) [expr {$::env(CORE_UTILIZATION) * $cell_area / ($cell_area + $tie_area)}]
-puts [format "Core sized for %.2f%% before tie cells, %.0f um2 of tie cells to come" \
-  $::env(CORE_UTILIZATION) [expr {$tie_area / 1e6}]]
+puts [format "Cells %.0f um2 before tie cells, %.0f um2 of tie cells to come" \
+  [expr {$cell_area / 1e6}] [expr {$tie_area / 1e6}]]
