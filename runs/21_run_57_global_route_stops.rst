@@ -102,6 +102,15 @@ Fixes that followed
   50 and 50b). The flow's example design showed the same stop and its end
   after the change; this block has not yet been through it.
 
+Outline
+-------
+
+The floorplan step still sized the core from 52% utilization, and the RTL
+changes since the freeze (137 flops among them) grew the die to 2,618.76 x
+1,875.52 um, 4,911,540 um2, over the frozen die area goal of 4,878,300 um2,
+so the sign-off's goals check would have failed on this run. The flow now
+gives the frozen die and core directly (3d3e762).
+
 What was not checked
 --------------------
 

@@ -108,6 +108,10 @@ which 66,596 are ABC buffers, so 58,059 cells with 12,402 flops reach the
 floorplan, and with 10,499 tie cells the same rule gives a core of
 2,589.6 x 1,844.6 um (1.404:1) and a die of 2,609.87 x 1,869.17 um, or
 4,878,291 um2 (run 29). This is the outline of the block from now on.
+The flow gives this die and core to the floorplan step directly
+(``DIE_AREA`` and ``CORE_AREA``), so later RTL changes raise the starting
+utilization a little instead of the outline. Run 57, still sized from
+utilization, had grown the die to 2,618.76 x 1,875.52 um.
 
 The stacks set a floor under the core height. The east wing needs four pairs
 and its logic band: 2 x 337.6 um for the SGL pairs, 228.7 um for the tag pair,
