@@ -101,3 +101,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 57,2026-12-23,85028e4,clock tree,-0.739,-119.048,0.029,,,2889953,coalescer input_mask to descriptor (33 cells); fc_rx_valid to the intake window registers -0.702 (new with ac618f5); 1401 hold buffers; check-clocks 2 misses (park_bank0 0.617 and wr_ram0 B_CLK 0.693 ns slow)
 57,2026-12-23,85028e4,global route (stopped),-1.375,-252.3,,,,,before repair -2.466 (bank_address) then parking fetch_line -1.944 and entry_line -1.399; stage's antenna repair (12 jumpers 132 diodes) left no global route: EST-0005; no 5_1_grt.odb
 57b,2026-12-23,7e45d54,global route (stopped),-3.851,,,1,,,run 57's tree again with antennas in grt_repair.tcl: stage report -1.66; grt_repair setup repair -1.470 then legalization and incremental route with congestion (1 track over at x 2290 um) -3.851; antenna repair's route GRT-0232
+58,2026-12-23,84c6008,placement (trial),-0.893,-13.003,0.093,,,2690058,registered park request; six threads; outline still sized from utilization; worst translator park_offset increment
+58,2026-12-23,84c6008,clock tree (trial),-1.206,-37.520,0.030,,,2892921,TNS -37.5 against run 57's -119.0
+58,2026-12-23,84c6008,global route (stopped),-1.535,-82.9,,,,,before repair -1.929 (TNS -242.8; 1454 endpoints) against run 57's -2.466 (-442.3; 2139); no parking path among the worst; stage report -1.60; second repair stopped with GRT-0229 (edge usage 65535)
