@@ -54,8 +54,8 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.944 GB/s | bench, workload run (e05db99) |
 | Cycles per minimum frame of one exchange | at most 4 | 4.000 | bench, b2b run (e05db99) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on 85028e4 (the 12 runs, both scan-mode reset runs), and every extra bench in the mutation check | sign-off bench check |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 on 85028e4 (survivors 24, 27, 30, 100, 104 and 106; 24, 30, 100 and 106 are proved equivalent and 27 and 104 proved to change only timing that the interface leaves free, by `make proofs`) | mutation check |
+| Testbench runs | all pass | 16 of 16 items on 84c6008 (the 12 runs, both scan-mode reset runs), and every extra bench in the mutation check | sign-off bench check |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 26 of 30 and 16 of 20 on 84c6008 (survivors 24, 27, 30, 100, 104, 106 and 107; 24, 30, 100, 106 and 107 are proved equivalent and 27 and 104 proved to change only timing that the interface leaves free, by `make proofs`) | mutation check |
 | Line and branch coverage | 90% each (from RTL freeze) | 97.1% of lines, 96.2% of branches | coverage check, run 48 (a801130) |
 | Cell count | about 32,000 (estimate) | 58,043 logic cells (buffers and ties aside), 12,402 flops; the sign-off size check passes against its ceiling of 96,000 | size check on c3742eb |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
@@ -273,9 +273,23 @@ size). The RTL has changed five times since:
     them judges when a replay is written. The seeded faults leave
     `last_exchange` unchanged on a write-back (`replay_cursor`) and take the
     cycle-3 cursor from the RAM alone (`lookup_cursor`).
+  - 107 is new on 84c6008, where the sign-off's mutation check ran out of
+    time in its own analysis of it. Before that commit the check set it
+    aside by its own rule. The mutant clears `active_behind` in activation
+    when the frame fails its context or generation check, where the RTL
+    holds the flag. We prove on the translator alone, from reset with every
+    input free, that the flag is clear in every cycle of CTX_READ and
+    ACTIVATE (`active_behind` in `make proofs`), so the cleared value equals
+    the held one. Every frame selection clears the flag, and only activation
+    sets it, as a frame parks behind its exchange. The seeded fault keeps
+    the flag across the selection of the next frame
+    (`behind_kept_on_select`), and the proof fails on it at step 5. On a
+    scratch copy of the translator with the mutant's change, a miter against
+    the RTL with this property as a lemma closed by k-induction in about
+    four minutes. That miter is not kept.
 
   The sign-off's mutation check still counts 24, 27, 30, 100, 104 and 106
-  as survivors on 85028e4, because its own analysis decides none of them,
+  as survivors on 85028e4, and 107 as well on 84c6008, because its own analysis decides none of them,
   and 27 and 104 change the timing at the ports.
 - The hazard that the injection block guards against is proved absent on
   the SGL cache: no injected probe is in cycle 3 while the fill reads its
