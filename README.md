@@ -108,12 +108,13 @@ size). The RTL has changed five times since:
   ac618f5). The first is now registered in the SGL cache; the others have
   no fix yet.
 - Global route stage. In run 57 the stage's own antenna repair left no
-  global route (EST-0005), and with the antennas repaired in the project's
-  script instead, the incremental route after that script's setup repair
-  left single tracks over beside the SGL line buffers, read -3.851 ns, and
-  stopped in the antenna repair's route (GRT-0232). Both calls now allow
-  congestion, which leaves the overflow to the detailed route and to `make
-  check-channels`. Which path read -3.851 ns is not known.
+  global route (EST-0005). With the antennas repaired by the project's
+  script instead, the incremental route after that script's second setup
+  repair left single tracks over beside the SGL line buffers, read -3.851
+  ns, and stopped in the antenna repair's route (GRT-0232); in trial 58 the
+  same repair stopped inside the router (GRT-0229). The second repair is
+  taken out, the antennas are repaired with diodes only and with congestion
+  allowed, and trial 58b is the first run of that stage (record 22).
 - Routed-block repair. `make route-repair` took run 48's route from -1.022
   to -0.814 ns on the unscaled extraction with 4 router violations (trial
   50b). Its antenna step stopped on `DRT-1010` because the database was
