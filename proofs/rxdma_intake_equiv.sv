@@ -133,28 +133,35 @@ module rxdma_intake_equiv
     assert (new_frame_starting == frozen_frame_starting);
     assert (new_intake_idle == frozen_intake_idle);
 
-    // The new copy's window data comes from registers without a reset, which
-    // take the entry at the reset read pointer at the first clock edge of a
-    // reset, so the data is compared outside reset only.
+    // The window registers of the new copy take push_beat while their entry
+    // is empty, so the window's data and flags are compared only where the
+    // entry is valid. The frozen copy underflows its count on a pop of an
+    // empty FIFO, which the translator never asks for.
+    assume (!window_pop || frozen_window_first.valid);
+
     assert (new_window_first.valid == frozen_window_first.valid);
-    assert (new_window_first.count == frozen_window_first.count);
-    assert (new_window_first.last == frozen_window_first.last);
-    assert (new_window_first.long_frame == frozen_window_first.long_frame);
     assert (new_window_second.valid == frozen_window_second.valid);
-    assert (new_window_second.count == frozen_window_second.count);
-    assert (new_window_second.last == frozen_window_second.last);
-    assert (new_window_second.long_frame == frozen_window_second.long_frame);
-    if (rst_n) begin
+    if (frozen_window_first.valid) begin
       assert (new_window_first.data == frozen_window_first.data);
+      assert (new_window_first.count == frozen_window_first.count);
+      assert (new_window_first.last == frozen_window_first.last);
+      assert (new_window_first.long_frame == frozen_window_first.long_frame);
+    end
+    if (frozen_window_second.valid) begin
       assert (new_window_second.data == frozen_window_second.data);
+      assert (new_window_second.count == frozen_window_second.count);
+      assert (new_window_second.last == frozen_window_second.last);
+      assert (new_window_second.long_frame == frozen_window_second.long_frame);
     end
 
-    // data registers of the new copy
-    if (!started) begin
-      assume (u_new.first_data == u_new.fifo[0].data);
-      assume (u_new.second_data == u_new.fifo[1].data);
-    end else if (rst_n) begin
+    // FIFO bookkeeping and the data registers of the new copy
+    assert (u_new.fifo_count <= 4'd8);
+    assert (u_new.write_pointer - u_new.read_pointer == u_new.fifo_count[2:0]);
+    assert (!u_new.ready_q || u_new.fifo_count != 4'd8);
+    if (u_new.fifo_count != 4'd0) begin
       assert (u_new.first_data == u_new.fifo[u_new.read_pointer].data);
+    end
+    if (u_new.fifo_count > 4'd1) begin
       assert (u_new.second_data == u_new.fifo[u_new.read_pointer + 3'd1].data);
     end
 
@@ -177,8 +184,6 @@ module rxdma_intake_equiv
     `SAME(write_pointer)
     `SAME(read_pointer)
     `SAME(fifo_count)
-    `SAME(first_flags)
-    `SAME(second_flags)
     `SAME(ready_q)
     `SAME(g_fifo[0].stored)
     `SAME(g_fifo[1].stored)

@@ -406,55 +406,63 @@ module rxdma_intake
   logic [5:0] push_flags;
   logic [5:0] third_flags;
   beat_t      third_beat;
-  logic [2:0] read_pointer_next;
 
   assign push_flags = {push_beat.count, push_beat.last, push_beat.long_frame};
   assign third_beat = fifo[read_pointer + 3'd2];
   assign third_flags = {third_beat.count, third_beat.last, third_beat.long_frame};
-  assign read_pointer_next = read_pointer + {2'd0, window_pop};
+
+  // A window register whose entry is empty after this cycle's pop takes
+  // push_beat whether or not there is a push. Its contents only count once
+  // the entry is valid, and the entry can only fill by a push into exactly
+  // that slot, so the registers wait for the count and the pop but not for
+  // the push decision (run 57: fc_rx_valid to first_data -0.702 ns).
+  logic first_open;
+  logic second_open;
+
+  always_comb begin
+    if (window_pop) begin
+      first_open = (fifo_count <= 4'd1);
+      second_open = (fifo_count <= 4'd2);
+    end else begin
+      first_open = (fifo_count == 4'd0);
+      second_open = (fifo_count <= 4'd1);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_flags <= 6'd0;
       second_flags <= 6'd0;
+    end else if (window_pop) begin
+      first_flags <= first_open ? push_flags : second_flags;
+      second_flags <= second_open ? push_flags : third_flags;
     end else begin
-      if (window_pop) begin
-        first_flags <= second_flags;
-        second_flags <= third_flags;
-      end
-      if (push && write_pointer == read_pointer_next) begin
-        first_flags <= push_flags;
-      end
-      if (push && write_pointer == read_pointer_next + 3'd1) begin
-        second_flags <= push_flags;
-      end
+      first_flags <= first_open ? push_flags : first_flags;
+      second_flags <= second_open ? push_flags : second_flags;
     end
   end
 
-  // The data registers have no reset, like the FIFO entries they copy. They
-  // follow the entry that the read pointer will select, also while a reset
-  // or flush returns the pointer to entry 0, and take push_beat wherever the
-  // entry itself is loaded (scan_en opens every entry gate).
+  // The data registers have no reset, like the FIFO entries they copy.
+  // scan_en opens every entry gate, so they take push_beat then as well.
   logic [63:0] first_data;
   logic [63:0] second_data;
-  logic [7:0]  entry_load;
-  logic [2:0]  second_pointer;
-  logic [2:0]  third_pointer;
-
-  assign entry_load = entry_enable | {8{scan_en}};
-  assign second_pointer = read_pointer + 3'd1;
-  assign third_pointer = read_pointer + 3'd2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      first_data <= entry_load[0] ? push_beat.data : fifo[0].data;
-      second_data <= entry_load[1] ? push_beat.data : fifo[1].data;
-    end else if (window_pop) begin
-      first_data <= entry_load[second_pointer] ? push_beat.data : second_data;
-      second_data <= entry_load[third_pointer] ? push_beat.data : third_beat.data;
+    if (window_pop) begin
+      first_data <= (first_open || scan_en) ? push_beat.data : second_data;
+      second_data <= (second_open || scan_en) ? push_beat.data : third_beat.data;
     end else begin
-      first_data <= entry_load[read_pointer] ? push_beat.data : first_data;
-      second_data <= entry_load[second_pointer] ? push_beat.data : second_data;
+      first_data <= (first_open || scan_en) ? push_beat.data : first_data;
+      second_data <= (second_open || scan_en) ? push_beat.data : second_data;
+    end
+  end
+
+  // The translator pops only a valid first entry. The open terms above
+  // rely on it.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!window_pop || fifo_count != 4'd0)
+      else $error("payload FIFO popped while empty");
     end
   end
 

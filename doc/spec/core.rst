@@ -87,7 +87,10 @@ A beat that is not the last one counts 8 bytes. The FIFO is read by the
 translator, which may look at its two oldest entries at once. These two
 entries, data and flags, are also kept in registers of their own, updated on
 every push and pop, so that the translator's word logic starts from
-flip-flops rather than from the read pointer's mux. The replay read buffer
+flip-flops rather than from the read pointer's mux. A register whose entry
+is empty takes the incoming beat in every cycle, pushed or not, so its load
+waits for the FIFO count and the pop but not for the push decision, and its
+contents are only defined while the entry is valid. The replay read buffer
 keeps the same two registers for its flags.
 
 A frame ends at its ``fc_rx_eof`` beat, or at a beat with ``fc_rx_sof`` that
