@@ -54,8 +54,8 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.944 GB/s | bench, workload run (e05db99) |
 | Cycles per minimum frame of one exchange | at most 4 | 4.000 | bench, b2b run (e05db99) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on 84c6008 (the 12 runs, both scan-mode reset runs), and every extra bench in the mutation check | sign-off bench check |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 26 of 30 and 16 of 20 on 84c6008 (survivors 24, 27, 30, 100, 104, 106 and 107; 24, 30, 100, 106 and 107 are proved equivalent and 27 and 104 proved to change only timing that the interface leaves free, by `make proofs`) | mutation check |
+| Testbench runs | all pass | 16 of 16 items on 84c6008 and 9a16ed3 (the 12 runs, both scan-mode reset runs), and every extra bench in the mutation check | sign-off bench check |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 26 of 30 and 16 of 20 on 84c6008 and on 9a16ed3 (survivors 24, 27, 30, 100, 104, 106 and 107; 24, 30, 100, 106 and 107 are proved equivalent and 27 and 104 proved to change only timing that the interface leaves free, by `make proofs`) | mutation check |
 | Line and branch coverage | 90% each (from RTL freeze) | 97.1% of lines, 96.2% of branches | coverage check, run 48 (a801130) |
 | Cell count | about 32,000 (estimate) | 58,043 logic cells (buffers and ties aside), 12,402 flops; the sign-off size check passes against its ceiling of 96,000 | size check on c3742eb |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
@@ -81,7 +81,7 @@ The RTL is frozen at commit 36b8c26. Coverage joins CI from this revision.
 A later change to `rtl/` needs a reason from a report, a review or a
 failing test, named in its commit message. The outline that 52% starting
 utilization gives for this netlist is in `doc/spec/floorplan.rst` (Core
-size). The RTL has changed five times since:
+size). The RTL has changed six times since:
 
 | Commit | Unit | Reason | Check |
 |---|---|---|---|
@@ -90,6 +90,7 @@ size). The RTL has changed five times since:
 | 2740b9a | translator | run 48's routed paths from `flush_translator` and `queue_count` | `make proof-translator-equiv` (equal to 456d5d8) |
 | ac618f5 | intake, SGL cache | run 48's routed paths from `read_pointer` and the fetch table | `make proof-units-equiv` (equal to 6602fbc; the SGL cache until 84c6008) |
 | 84c6008 | SGL cache | run 57's global route: the parking unit's line request through the table compares and back (-1.944 ns) | `park_fetch` in `make proofs`; trial 58 (record 22) |
+| 9a16ed3 | intake | run 57's tree: `fc_rx_valid` into the window registers (-0.702 ns), made by ac618f5 | `make proof-units-equiv` (equal to 6602fbc wherever the window is valid); not yet placed |
 
 ## What is open
 
@@ -105,8 +106,9 @@ size). The RTL has changed five times since:
   the repair), the one-cycle tag compare to the bank address (-2.466 ns
   before the repair), and the frame stream's valid into the intake's window
   registers (-0.702 ns after the tree, made by the register move of
-  ac618f5). The first is now registered in the SGL cache; the others have
-  no fix yet.
+  ac618f5). The first is now registered in the SGL cache, and the window
+  registers no longer wait for the push decision (9a16ed3, not yet
+  placed); the tag compare has no fix yet.
 - Global route stage. In run 57 the stage's own antenna repair left no
   global route (EST-0005). With the antennas repaired by the project's
   script instead, the incremental route after that script's second setup
@@ -377,9 +379,8 @@ sign-off on the placed database. It first installs the Debian packages
 that the checks call (make, patch, tcl, python3, git), after `apt-get
 update`, and runs with an empty `HOME`. CI also runs `make proofs`, the SymbiYosys proofs in `proofs/`, and
 `make proofs-fault`, which must see each proof fail on a seeded fault.
-CI aims at 20 minutes; its run on commit 5d85122 took 697 s, and
-`.ci/run` with an empty `HOME` on commit 6cb1a65 took 12.6 minutes here
-(9 steps passed). Outside CI, `make check-scan` shifts every
+CI aims at 20 minutes. `.ci/run` with an empty `HOME` on commit c0b1f68
+took 1,089 s here (9 steps passed), beside a flow run at eight threads. Outside CI, `make check-scan` shifts every
 scan chain of a placed netlist, `make check-clocks` measures skew and the
 SRAM branch on the clock tree, and `make check-channels` reads overflow per
 macro channel from the global route; each has a `-fault` target that must
