@@ -80,9 +80,28 @@ Together with run 57's -3.851 ns after the same repair, this took the
 second repair out of the flow (89ee5cf). Trial 58b continues from trial
 58's tree with the antenna repair alone.
 
+Trial 58b
+---------
+
+Trial 58b ran the global route again from trial 58's tree with the stage's
+own repairs and then only the diode antenna repair (89ee5cf), at eight
+threads. The stage ended without a stop::
+
+    grt_repair: before, 7 slew and 8 capacitance violations, worst setup -1.602 ns
+    [INFO GRT-0015] Inserted 532 diodes.
+    [INFO GRT-0012] Found 17 antenna violations.
+    [INFO GRT-0015] Inserted 58 diodes.
+    [INFO GRT-0012] Found 0 antenna violations.
+    grt_repair: after antennas, worst setup -1.618 ns
+
+``make check-channels`` on its database: ``no overflow in 7 channels and
+their mouths``. Its detailed route started with 70,087 violations after
+the first pass and 37,058 after the second, and had not ended when this
+record was written, so nothing after the global route is measured.
+
 What was not checked
 --------------------
 
-Trial 58 was not routed in detail, extracted or signed off, and used the
+Trials 58 and 58b were not extracted or signed off, and used the
 outline sized from utilization (a die larger than the frozen one), so its
 figures are estimates on a slightly larger core.

@@ -104,3 +104,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 58,2026-12-23,84c6008,placement (trial),-0.893,-13.003,0.093,,,2690058,registered park request; six threads; outline still sized from utilization; worst translator park_offset increment
 58,2026-12-23,84c6008,clock tree (trial),-1.206,-37.520,0.030,,,2892921,TNS -37.5 against run 57's -119.0
 58,2026-12-23,84c6008,global route (stopped),-1.535,-82.9,,,,,before repair -1.929 (TNS -242.8; 1454 endpoints) against run 57's -2.466 (-442.3; 2139); no parking path among the worst; stage report -1.60; second repair stopped with GRT-0229 (edge usage 65535)
+58b,2026-12-23,89ee5cf,global route (trial),-1.618,,,0,,,trial 58's tree; stage repairs then diode antenna repair only (590 diodes; 0 antenna violations); 7 slew 8 cap left; check-channels no overflow; detailed route 37058 violations after its second pass when the session ended
