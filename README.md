@@ -116,7 +116,8 @@ size). The RTL has changed six times since:
   ns, and stopped in the antenna repair's route (GRT-0232); in trial 58 the
   same repair stopped inside the router (GRT-0229). The second repair is
   taken out, the antennas are repaired with diodes only and with congestion
-  allowed, and trial 58b is the first run of that stage (record 22).
+  allowed. Trial 58b ran the stage that way to its end at -1.618 ns on the
+  estimate, with no antenna violation and no channel overflow (record 22).
 - Routed-block repair. `make route-repair` took run 48's route from -1.022
   to -0.814 ns on the unscaled extraction with 4 router violations (trial
   50b). Its antenna step stopped on `DRT-1010` because the database was
