@@ -105,3 +105,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 58,2026-12-23,84c6008,clock tree (trial),-1.206,-37.520,0.030,,,2892921,TNS -37.5 against run 57's -119.0
 58,2026-12-23,84c6008,global route (stopped),-1.535,-82.9,,,,,before repair -1.929 (TNS -242.8; 1454 endpoints) against run 57's -2.466 (-442.3; 2139); no parking path among the worst; stage report -1.60; second repair stopped with GRT-0229 (edge usage 65535)
 58b,2026-12-23,89ee5cf,global route (trial),-1.618,,,0,,,trial 58's tree; stage repairs then diode antenna repair only (590 diodes; 0 antenna violations); 7 slew 8 cap left; check-channels no overflow; detailed route 37058 violations after its second pass when the session ended
+59,2026-12-23,199a9a5,placement (trial),-0.861,-4.515,0.095,,,2688233,current RTL and frozen outline (die 2609.87 x 1869.17); six threads; tag to bank +0.013; worst tag_ram1 to c5_way
+59,2026-12-23,199a9a5,clock tree (trial),-1.612,-115.339,0.030,,,2889051,SRAM reads lead (tag_ram1 to c5_way); check-clocks 5 misses (sgl_bank2 0.652 tag_ram1 0.647 wr_ram0/1 A 0.689/0.685 slow; register 0.306); 930 hold buffers; no fc_rx_valid path among the worst
