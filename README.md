@@ -90,7 +90,7 @@ size). The RTL has changed six times since:
 | 2740b9a | translator | run 48's routed paths from `flush_translator` and `queue_count` | `make proof-translator-equiv` (equal to 456d5d8) |
 | ac618f5 | intake, SGL cache | run 48's routed paths from `read_pointer` and the fetch table | `make proof-units-equiv` (equal to 6602fbc; the SGL cache until 84c6008) |
 | 84c6008 | SGL cache | run 57's global route: the parking unit's line request through the table compares and back (-1.944 ns) | `park_fetch` in `make proofs`; trial 58 (record 22) |
-| 9a16ed3 | intake | run 57's tree: `fc_rx_valid` into the window registers (-0.702 ns), made by ac618f5 | `make proof-units-equiv` (equal to 6602fbc wherever the window is valid); not yet placed |
+| 9a16ed3 | intake | run 57's tree: `fc_rx_valid` into the window registers (-0.702 ns), made by ac618f5 | `make proof-units-equiv` (equal to 6602fbc wherever the window is valid); trial 59 (record 23) |
 
 ## What is open
 
@@ -107,8 +107,9 @@ size). The RTL has changed six times since:
   before the repair), and the frame stream's valid into the intake's window
   registers (-0.702 ns after the tree, made by the register move of
   ac618f5). The first is now registered in the SGL cache, and the window
-  registers no longer wait for the push decision (9a16ed3, not yet
-  placed); the tag compare has no fix yet.
+  registers no longer wait for the push decision (9a16ed3; no path from
+  `fc_rx_valid` among trial 59's worst); the tag compare met at trial 59's
+  placement (+0.013 ns) and has no fix beyond it.
 - Global route stage. In run 57 the stage's own antenna repair left no
   global route (EST-0005). With the antennas repaired by the project's
   script instead, the incremental route after that script's second setup
@@ -130,7 +131,11 @@ size). The RTL has changed six times since:
   leading by 0.247 ns at the fast corner against 0.25. On run 57's tree it
   has two at the slow corner, `park_bank0` leading by 0.617 ns and
   `wr_ram0` B_CLK by 0.693 ns against at least 0.70; the branch script's
-  retry left `park_bank0` 0.154 ns late. The sign-off's port
+  retry left `park_bank0` 0.154 ns late. On trial 59's tree (current RTL,
+  frozen outline) five miss, `tag_ram1` leading by 0.647 ns where the
+  branch script had seen 0.733 ns, and the SRAM reads from `tag_ram1` lead
+  the tree at -1.612 ns (record 23). What moves the lead after the script
+  is not yet found. The sign-off's port
   register skew (0.651 ns on `u_translator.active_entry[37]`) and the
   typical-corner slew on the SGL cache's gated line buffers (257.1 ps
   against 150) stay open, and the SRAM clock pins of `sgl_bank0/1` see
