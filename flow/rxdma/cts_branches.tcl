@@ -322,9 +322,14 @@ foreach group $groups {
 # the six best estimates are each tried and timed, and the pin stays on the
 # best of them (see the batches below). A tree of buffers alone shrinks the branch at the fast corner
 # with the cells, as that derivation assumes. Arrivals here are late ones at
-# the slow corner. Their differences came within 10 ps of the mean of early
-# and late that the clock report reads, so the branch needs no scaling.
+# the slow corner, which carry the SDC's late derate of 5% on every cell and
+# wire of the tree, while the clock check reads the mean of early and late.
+# The branch is therefore aimed at 1.05 times the early offset in late
+# arrivals. Without that, trial 59's tag_ram1 led by 0.680 ns late and 0.647
+# ns in the check.
 set sram_early $::env(RXDMA_SRAM_EARLY)
+set late_derate 1.05
+set sram_lead [expr {$sram_early * $late_derate}]
 # The SRAM clock pins allow 0.38 ns of slew. A net that meets the arrival
 # but breaks the slew limit (ctx_ram0/1 hung 900 um from their driver at
 # 0.65 ns in run 10) counts as a miss of 1 ns.
@@ -335,7 +340,7 @@ foreach entry $sram_sinks {
   lassign $entry pin root
   set clock [root_clock $root]
   if {![dict exists $targets $clock]} {
-    dict set targets $clock [expr {[register_mean $clock] - $sram_early}]
+    dict set targets $clock [expr {[register_mean $clock] - $sram_lead}]
   }
 }
 
@@ -577,44 +582,54 @@ if {[dict size $gates]} {
 # A branch buffer or a moved gate loads the trunk nets, and such loads moved
 # park_bank0 0.135 ns in run 29. Every SRAM pin, or its branch buffer's
 # input, that now misses the target from the new register mean by more than
-# 40 ps is tried again.
-estimate_parasitics -placement
-foreach clock [dict keys $targets] {
-  dict set targets $clock [expr {[register_mean $clock] - $sram_early}]
-}
-set again_pins {}
-set again_buffered {}
-dict for {pin info} [dict merge $pins $buffered] {
-  if {[string match clknet_sram_* [[$pin getNet] getName]]} continue
-  set sink [dict get $info sink]
-  set target [dict get $targets [root_clock [dict get $info root]]]
-  set miss [expr {[late_arrival $sink] - $target}]
-  if {abs($miss) <= 0.04} continue
-  set delay [expr {[late_arrival $sink] - [late_arrival $pin]}]
-  set entry [dict create sink $sink root [dict get $info root] target $target \
-    goal [expr {$target - $delay}] tried {} best {}]
-  if {$sink eq $pin} {
-    dict set again_pins $pin $entry
-  } else {
-    dict set again_buffered $pin $entry
+# 40 ps is tried again. These moves shift the register mean in turn: in
+# trial 59 a single round moved it 54 ps earlier after its targets were set,
+# and tag_ram1 and sgl_bank2 ended 0.65 ns ahead in the clock check. Rounds
+# therefore repeat from the new mean until no pin misses, four at most.
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  foreach clock [dict keys $targets] {
+    dict set targets $clock [expr {[register_mean $clock] - $sram_lead}]
   }
-  puts [format "SRAM clock %s: %.3f from its target after the buffers and gates, tried again" \
-    [[[dict get $info sink] getInst] getName] $miss]
-}
-if {[dict size $again_pins]} {
-  set ::candidates [candidate_nets $sram_roots]
-  hang_trials $again_pins $tries $sram_slew_limit $sram_reach
-}
-if {[dict size $again_buffered]} {
-  set ::candidates [candidate_nets $sram_roots 1]
-  hang_trials $again_buffered $tries $sram_slew_limit
+  set again_pins {}
+  set again_buffered {}
+  dict for {pin info} [dict merge $pins $buffered] {
+    if {[string match clknet_sram_* [[$pin getNet] getName]]} continue
+    set sink [dict get $info sink]
+    set target [dict get $targets [root_clock [dict get $info root]]]
+    set miss [expr {[late_arrival $sink] - $target}]
+    if {abs($miss) <= 0.04} continue
+    set delay [expr {[late_arrival $sink] - [late_arrival $pin]}]
+    set entry [dict create sink $sink root [dict get $info root] target $target \
+      goal [expr {$target - $delay}] tried {} best {}]
+    if {$sink eq $pin} {
+      dict set again_pins $pin $entry
+    } else {
+      dict set again_buffered $pin $entry
+    }
+    puts [format "SRAM clock %s: %.3f from its target in round %d, tried again" \
+      [[[dict get $info sink] getInst] getName] $miss $round]
+  }
+  if {![dict size $again_pins] && ![dict size $again_buffered]} break
+  if {[dict size $again_pins]} {
+    set ::candidates [candidate_nets $sram_roots]
+    hang_trials $again_pins $tries $sram_slew_limit $sram_reach
+  }
+  if {[dict size $again_buffered]} {
+    set ::candidates [candidate_nets $sram_roots 1]
+    hang_trials $again_buffered $tries $sram_slew_limit
+  }
 }
 
 estimate_parasitics -placement
+foreach clock [dict keys $targets] {
+  dict set targets $clock [expr {[register_mean $clock] - $sram_lead}]
+}
 dict for {pin info} $pins {
   set target [dict get $targets [root_clock [dict get $info root]]]
   set arrival [late_arrival $pin]
-  puts [format "SRAM clock %s/%s: arrival %.3f, target %.3f, %.3f before the register mean, slew %.3f on %s" \
+  set lead [expr {$target + $sram_lead - $arrival}]
+  puts [format "SRAM clock %s/%s: arrival %.3f, target %.3f, %.3f before the register mean (%.3f without the derate), slew %.3f on %s" \
     [[$pin getInst] getName] [[$pin getMTerm] getName] $arrival $target \
-    [expr {$target + $sram_early - $arrival}] [pin_slew $pin] [[$pin getNet] getName]]
+    $lead [expr {$lead / $late_derate}] [pin_slew $pin] [[$pin getNet] getName]]
 }
