@@ -73,6 +73,10 @@ export RXDMA_SCAN_HOLD_MARGIN = 0.03
 # Repair works on every failing endpoint. The early SRAM clock branch is
 # already modelled at placement, so no path waits for the tree.
 export TNS_END_PERCENT = 100
+# Electrical repair keeps 20% below each pin's capacitance limit, since nets
+# that grew in the detailed route broke the limits in run 45 (79 capacitance
+# misses). The slew limit of the flow is set in flow.sdc.
+export CAP_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_repair.tcl
 
 # Routing layers
