@@ -107,3 +107,10 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 58b,2026-12-23,89ee5cf,global route (trial),-1.618,,,0,,,trial 58's tree; stage repairs then diode antenna repair only (590 diodes; 0 antenna violations); 7 slew 8 cap left; check-channels no overflow; detailed route 37058 violations after its second pass when the session ended
 59,2026-12-23,199a9a5,placement (trial),-0.861,-4.515,0.095,,,2688233,current RTL and frozen outline (die 2609.87 x 1869.17); six threads; tag to bank +0.013; worst tag_ram1 to c5_way
 59,2026-12-23,199a9a5,clock tree (trial),-1.612,-115.339,0.030,,,2889051,SRAM reads lead (tag_ram1 to c5_way); check-clocks 5 misses (sgl_bank2 0.652 tag_ram1 0.647 wr_ram0/1 A 0.689/0.685 slow; register 0.306); 930 hold buffers; no fc_rx_valid path among the worst
+60,2026-12-23,0dff37b,placement,-0.861,-4.515,0.095,,,2688233,clean make signoff at eight threads; placement and tree equal to trial 59's
+60,2026-12-23,0dff37b,clock tree,-1.612,-115.339,0.030,,,2889051,equal to trial 59 (check-clocks 5 misses)
+60,2026-12-23,0dff37b,global route (stopped in detailed route),-1.799,-65.9,,0,,2928095,setup repair -1.786 (TNS -73.9); 1437 hold buffers in all; antennas 0 after 567 diodes; detailed route stopped by intent in its third pass (36771 violations after the second) once run 61's tree was better
+61,2026-12-23,c68e4a0,placement,-0.186,-1.109,0.095,,,2716405,clean checkout; slew limit 1.0 ns and capacitance margin 20%; six threads to the tree; 12725 repair buffers against 11167; tag to bank -0.018
+61,2026-12-23,c68e4a0,clock tree,-0.749,-22.889,0.030,,,2919293,SRAM branch retried until the mean settles; check-clocks 1 miss (core_clk register 0.307 from the mean); every SRAM lead passes both corners; 1037 hold buffers
+61,2026-12-23,c68e4a0,global route,-1.275,-26.1,,44,,2961565,eight threads from here; setup repair -0.994 (TNS -7.0); hold repair to -1.405; 737 diodes; check-channels fails on the tag channel and its mouths only (44 in all; channel Metal3 24 Metal5 16)
+63,2026-12-23,c68e4a0+,placement (trial; stopped),-2.652,-15.279,0.108,,,2714297,tag channel held to 50% cell area by a partial blockage; tag to bank -1.735; not taken
