@@ -52,9 +52,11 @@ set_output_delay {*}$pcie_outside -min 0 $pcie_outputs
 proc scan_port_clock {port} {
   set direction [get_property $port direction]
   # The net on a port need not have the port's name once a buffer is added.
+  # The search passes up to 16 buffers. Run 61 put more than four on the wires
+  # of scan_out[0], [5], [6] and [7], and a limit of four left them untimed.
   set net [[[sta::find_pin [get_full_name $port]] term] net]
   if {$net eq "NULL"} { return "" }
-  for {set depth 0} {$depth < 4 && [llength $net]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $net]} {incr depth} {
     set side [expr {$direction eq "input" ? "input" : "output"}]
     set cells [get_cells -of_objects [get_pins -of_objects $net -filter "direction == $side"]]
     set net {}
