@@ -132,3 +132,82 @@ The placer honoured it (25.8% of the channel in cells after the resize
 step, against 50.7%), and the tag compare paid for it: tag to bank address
 -1.735 ns at placement against -0.018 ns, worst -2.652 ns. It was stopped
 there and the blockage is not in the flow.
+
+Trial 62: early gated sub-trees
+-------------------------------
+
+The earliest registers of run 61's tree sit behind clock gates (the
+register file's capture registers at -0.262 ns, several SGL line buffers
+near -0.2 ns). Trial 62 extended the branch script's handling of late
+gated sub-trees to early ones and rebuilt the tree on run 61's placement.
+Nine gates moved, the large SGL line buffers among them, and the spread got
+wider instead of narrower::
+
+    run 61:    FAIL  register_spread (core_clk)  0.307 ns from the mean of 2.978, limit 0.30
+    trial 62:  FAIL  register_spread (core_clk)  0.410 ns from the mean of 3.014, limit 0.30
+
+The worst slack after the tree was -0.520 ns against -0.749 ns, but the
+TNS was -38.8 ns against -22.9 ns and the hold repair put in 1,380 buffers
+against 1,037. A 512-register line buffer moved as a whole shifts the mean
+as well as its own registers, so the change was not taken.
+
+Run 61's route and sign-off
+---------------------------
+
+Run 61's detailed route ended with the ORFS default passes, and the body of
+``make signoff`` went on to the sign-off at eight threads. The sign-off
+(``signoff run signoff/rxdma.toml --record``, figures in
+``runs/signoff.csv``) ended::
+
+    SIGNOFF FAIL rxdma (not signed off): 20 passed; failed: antenna, drc, constrained;
+      open: routing, lvs, slack, clocks, electrical
+
+=======================================  ==========================  ==========================
+Sign-off item                            Run 48 (a801130)            Run 61 (c68e4a0)
+=======================================  ==========================  ==========================
+Setup, slow corner, func                 -1.645 ns, 866 endpoints,   -1.347 ns, 34 endpoints,
+                                         TNS -296.3 ns               TNS -11.2 ns
+Hold, fast corner                        -0.082 ns, 20 endpoints     -0.260 ns, 162 endpoints
+Port register skew, slow                 0.651 ns (limit 0.5)        0.322 ns, passes
+Clock slew, typical                      257.1 ps on 16 pins         485.5 ps on 10 pins
+Slew / capacitance misses, slow          139 / 62                    52 / 1 (SRAM data pins)
+Antenna nets                             11                          0
+Router shorts / LVS shorts               9 / 4                       33 / 16
+Kit DRC                                  clean                       27 markers
+=======================================  ==========================  ==========================
+
+The worst setup path is still the tag compare (``tag_ram1`` to
+``c5_way``), and the worst hold paths end on ``tag_ram1``'s address pins
+at the fast corner. The router's shorts, the kit's DRC markers and the LVS
+shorts sit almost all at the tag channel's west mouth and the spine beside
+it (x 1,229 to 1,280 um, y 1,381 to 1,452 um), where ``make
+check-channels`` had found the tag channel over after the global route.
+The antenna check passes for the first time. The constrained check failed
+on four scan outputs whose wires now carry more than four buffers, which
+the constraints' clock search did not pass; 648dc18 lets it pass up to 16.
+
+``make check-scan`` passes on the final netlist. ``make b0-eco`` stopped
+after its held route with ``u_core.lookup_stall_next has no route in the
+scratch DEF``, so revision B0 has no database from this run, and its
+sign-off failed on every check that reads one. That is a new fault of the
+ECO script on this database and is not yet diagnosed.
+
+Trial 64: tag RAMs ahead of the SGL banks
+-----------------------------------------
+
+Trial 64 rebuilt run 61's tree with the tag RAMs aimed at a lead of 0.86 ns
+and the SGL banks at 0.74 ns, the plan's first step for the tag compare.
+The tree read -0.647 ns (TNS -17.4 ns) against -0.749 ns, but ``make
+check-clocks`` found nine misses, among them ``sgl_bank0/1`` at 0.227 and
+0.229 ns at the fast corner (limit 0.25) and ``sgl_bank2`` at 0.906 ns
+slow, because ``sgl_bank2`` shares a branch net with the tag RAMs. The
+change was not taken. Its global route had not ended when this record was
+written.
+
+What was not checked
+--------------------
+
+The routed-block repair (``make route-repair``) was not run on run 61's
+database. The layout pictures in ``runs/`` were not redrawn from run 61
+(the congestion picture's step failed and the others were not reached in
+this record's time). B0 was not signed off.
