@@ -30,16 +30,17 @@ rebuilds the block from a clean checkout, places it on the designed
 floorplan, builds the clock tree, routes it globally and in detail, fills
 it, writes the GDS and the hand-off views, runs the project's own checks
 and the whole sign-off, and then makes revision B0 on the routed A0
-database, checks it and signs it off. The last run that went through all of
-it is run 48 (commit a801130, about four hours). A0 passes DRC, the die area
-goal, grid, IR drop, power, equivalence, crossings and the function checks;
-it fails LVS on 4 router shorts and misses setup (-1.645 ns), hold (-0.082
-ns at the fast corner), slew and capacitance, 11 antenna nets, port
-register skew and clock slew, all listed in `signoff/pending` (record 19).
-Run 57 (commit 85028e4), the first clean run with the register moves and
-the tree changes made since, stopped twice in the global route (record 21),
-so it has no sign-off figures. The flow fixes for both stops are in, but no
-clean run has been through them yet.
+database, checks it and signs it off. The last run from a clean checkout
+is run 61 (commit c68e4a0, record 24), made by the steps of `make signoff`
+with six threads up to the clock tree and eight after it. Its A0
+sign-off passes the function checks, equivalence, crossings, grid, IR
+drop, power, antennas, port register skew and the die area goal, and
+fails on setup (-1.347 ns on 34 endpoints), hold (-0.260 ns at the fast
+corner), 33 router shorts with 27 DRC markers and 16 LVS shorts at the tag
+channel's west mouth, SRAM pin slew, typical clock slew, and four scan
+outputs left without an output delay (fixed since, 648dc18). Its B0 step
+stopped in the ECO script, so B0 has no figures from it; the last B0
+figures are run 48's. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -61,18 +62,18 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.14% | `make check-floorplan`, run 29 |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
-| Setup, core_clk 7.518 ns, slow corner | no violation | run 48: after the tree -0.179 ns; after the repair at the global route -0.865 ns on the router's estimate; routed and extracted, with no repair after the route: -1.645 ns, 866 of 26,058 endpoints, TNS -296.3 ns in func. Trials after it (not a clean rebuild): global route -0.491 ns with the second design repair (trial 52b, unscaled wire values); the routed-block repair, one round, -1.588 ns on the unscaled extraction (trial 50). Run 57 (85028e4, stopped in the global route): placement -0.319 ns, tree -0.739 ns, global route -1.66 ns on the estimate | sign-off slack check, run 48; records 19 and 21 |
-| Tag compare to SGL bank address | one cycle | -0.012 ns after placement | run 29 |
-| Hold, slow and fast corners | no violation | -0.082 ns at the fast corner on 20 endpoints (`bank_address[2]` to `sgl_bank0` A_ADDR[2]), both modes; the slow corner passes | sign-off slack check, run 48 |
-| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | run 48: `core_clk` registers within 0.271 ns of the mean, every SRAM lead 0.762 to 0.822 ns slow, 1 miss: `park_bank3` leads by 0.247 ns at the fast corner (limit 0.25); sign-off port register skew 0.651 ns against 0.5 at the slow corner (`active_entry[37]`), typical clock slew 257.1 ps against 150 | `make check-clocks` and sign-off clocks check, run 48 |
+| Setup, core_clk 7.518 ns, slow corner | no violation | run 61 (c68e4a0): placement -0.186 ns, tree -0.749 ns, global route -1.275 ns on the estimate; routed and extracted, with no repair after the route: -1.347 ns, 34 of 26,470 endpoints, TNS -11.2 ns in func (`tag_ram1` to `c5_way`). Run 48 (a801130) read -1.645 ns on 866 endpoints, TNS -296.3 ns | sign-off slack check, run 61; record 24 |
+| Tag compare to SGL bank address | one cycle | -0.018 ns after placement; -1.40 ns after the global route (`tag_ram1` to `sgl_bank1` A_ADDR[7], the tag clock 0.37 ns after the bank clock) | run 61, record 24 |
+| Hold, slow and fast corners | no violation | -0.260 ns at the fast corner on 162 endpoints (`tag_address_q[0]` to `tag_ram1` A_ADDR[0]), -0.152 ns typical on 23, -0.080 ns slow on 4, both modes | sign-off slack check, run 61 |
+| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | run 61: every SRAM lead passes at both corners (0.706 to 0.875 ns slow), 1 miss: a `core_clk` register 0.307 ns from the mean; sign-off port register skew passes (0.322 ns against 0.5); typical clock slew 485.5 ps against 150 on 10 pins | `make check-clocks` and sign-off clocks check, run 61 |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
 | Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.5 um (limit 60); every chain shifts on run 48's final netlist | `make check-floorplan`, `make check-scan`, run 48 |
 | Static IR drop | within 3% per rail | passes on both rails, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off grid and power checks pass | sign-off ir, grid and power checks, run 48 |
-| Global-route overflow in macro channels | zero | no overflow anywhere; `make check-channels`: no overflow in the 7 channels and their mouths | global route and `make check-channels`, run 48 |
-| Macro pins reached without DRC | every pin | 37 router violations at the end of the route stage; the sign-off's routing check: 9 shorts (Metal2 at the coalescer slots, Metal5 in the east of the spine), none at a macro pin | run 48 |
-| DRC, LVS, antennas | clean | the kit's DRC run to its end: no error; LVS: 4 shorts, the router's; antennas: 11 nets (worst ratio 750.6 against 200) | sign-off drc, lvs and antenna checks, run 48 |
+| Global-route overflow in macro channels | zero | run 61: the tag channel is over by 44 after the global route's repairs (Metal3 24, Metal5 16, 4 at its mouths); every other channel has none. Run 48 had none | `make check-channels`, run 61 |
+| Macro pins reached without DRC | every pin | run 61: the sign-off's routing check finds 33 shorts and 30 spacing violations, nearly all at the tag channel's west mouth and the spine beside it | sign-off routing check, run 61 |
+| DRC, LVS, antennas | clean | run 61: the kit's DRC finds 27 markers (M2.a, M2.b, M3.b, M4.b) at the router's violations; LVS: 16 shorts, the router's; antennas: none | sign-off drc, lvs and antenna checks, run 61 |
 | Revision B0 ECO | at most 150 cells | 27 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen, equivalence, bench, goals and the kit's DRC pass; the ECO route added one Metal2 short (`clknet_arbiter_0`) to A0's, so LVS has 5 shorts | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 48 |
 
 ## RTL freeze
@@ -127,19 +128,26 @@ size). The RTL has changed six times since:
   before the extraction; on the flow's example design that ends the stop,
   but this block has not been through it, so `make signoff` does not run
   the stage.
-- Clock tree. `make check-clocks` on run 48 has one miss, `park_bank3`
-  leading by 0.247 ns at the fast corner against 0.25. On run 57's tree it
-  has two at the slow corner, `park_bank0` leading by 0.617 ns and
-  `wr_ram0` B_CLK by 0.693 ns against at least 0.70; the branch script's
-  retry left `park_bank0` 0.154 ns late. On trial 59's tree (current RTL,
-  frozen outline) five miss, `tag_ram1` leading by 0.647 ns where the
-  branch script had seen 0.733 ns, and the SRAM reads from `tag_ram1` lead
-  the tree at -1.612 ns (record 23). What moves the lead after the script
-  is not yet found. The sign-off's port
-  register skew (0.651 ns on `u_translator.active_entry[37]`) and the
-  typical-corner slew on the SGL cache's gated line buffers (257.1 ps
-  against 150) stay open, and the SRAM clock pins of `sgl_bank0/1` see
-  0.751 ns of slew at the fast corner against 0.38.
+- Clock tree. The SRAM lead drift after the branch script is found and
+  fixed (2cede2b, record 24): the script's last retry moved the register
+  mean after its targets were set, and it aimed late arrivals against a
+  check that reads the mean of early and late. On run 61's tree every SRAM
+  lead passes at both corners and one `core_clk` register is 0.307 ns from
+  the mean (limit 0.30). The tag RAM clocks still reach the routed tag
+  compare 0.37 ns after the SGL bank clocks. Aiming the tag RAMs ahead of
+  the banks (trial 64) broke the fast-corner window of `sgl_bank0/1`, and
+  moving early gated sub-trees later (trial 62) widened the spread, so
+  neither is in the flow. The typical-corner clock slew on the SGL cache's
+  line buffers (485.5 ps against 150 in run 61) stays open.
+- Tag channel. The flow's 1.0 ns slew limit (c68e4a0) took 0.3 to 0.9 ns
+  off the placement and tree estimates, but the global route's repairs put
+  more wire buffers into the tag channel (70.9% of it in cells), which then
+  overflowed, and run 61's route left its shorts and DRC markers at that
+  channel's west mouth. Holding the channel to half its area (trial 63)
+  cost the tag compare 1.7 ns at placement and was not taken.
+- Revision B0. `make b0-eco` stopped on run 61's database after its held
+  route (`u_core.lookup_stall_next has no route in the scratch DEF`); not
+  yet diagnosed.
 - Hold buffers. The tree stage put 2,049 hold buffers into run 48, 449 of
   them in macro channels; about 1,500 end on scan input pins and 80 on SRAM
   pins. Scan input pins now take a hold margin of 0.03 ns instead of 0.1
