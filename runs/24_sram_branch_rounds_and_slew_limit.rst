@@ -189,8 +189,11 @@ the constraints' clock search did not pass; 648dc18 lets it pass up to 16.
 ``make check-scan`` passes on the final netlist. ``make b0-eco`` stopped
 after its held route with ``u_core.lookup_stall_next has no route in the
 scratch DEF``, so revision B0 has no database from this run, and its
-sign-off failed on every check that reads one. That is a new fault of the
-ECO script on this database and is not yet diagnosed.
+sign-off failed on every check that reads one. The patch file shows why: it
+moved ``lookup_stall``'s D pin to the new logic, which left
+``u_core.lookup_stall_next`` with its A0 driver (``_128862_``) and no load,
+and the held route routes nothing on a net with one pin. The ECO script
+handles neither such a net nor the dead driver yet.
 
 Trial 64: tag RAMs ahead of the SGL banks
 -----------------------------------------

@@ -146,8 +146,10 @@ size). The RTL has changed six times since:
   channel's west mouth. Holding the channel to half its area (trial 63)
   cost the tag compare 1.7 ns at placement and was not taken.
 - Revision B0. `make b0-eco` stopped on run 61's database after its held
-  route (`u_core.lookup_stall_next has no route in the scratch DEF`); not
-  yet diagnosed.
+  route (`u_core.lookup_stall_next has no route in the scratch DEF`). The
+  patch moved `lookup_stall`'s D pin to the new logic and left that net
+  with its A0 driver and no load, so the held route had nothing to route;
+  the script handles neither such a net nor the dead driver yet.
 - Hold buffers. The tree stage put 2,049 hold buffers into run 48, 449 of
   them in macro channels; about 1,500 end on scan input pins and 80 on SRAM
   pins. Scan input pins now take a hold margin of 0.03 ns instead of 0.1
