@@ -203,9 +203,18 @@ and the SGL banks at 0.74 ns, the plan's first step for the tag compare.
 The tree read -0.647 ns (TNS -17.4 ns) against -0.749 ns, but ``make
 check-clocks`` found nine misses, among them ``sgl_bank0/1`` at 0.227 and
 0.229 ns at the fast corner (limit 0.25) and ``sgl_bank2`` at 0.906 ns
-slow, because ``sgl_bank2`` shares a branch net with the tag RAMs. The
-change was not taken. Its global route had not ended when this record was
-written.
+slow, because ``sgl_bank2`` shares a branch net with the tag RAMs. Its
+global route, though, shows what the skew buys::
+
+    run 61:    wns max -1.40  (tag_ram1 -> sgl_bank1 A_ADDR[7]), tns max -26.11
+    trial 64:  wns max -0.78  (tag_ram0 -> duplicate_way[0]),   tns max -10.34
+
+The tag compare to the bank address is no longer the worst path. The tag
+channel overflows as in run 61 (``make check-channels``: Metal3 24, Metal5
+17). The change was not taken because of the clock check's misses, which
+come from a shared branch net and from the fast corner's narrow window
+on the SGL banks, and not from the aim itself. Giving the tag RAMs a
+branch of their own, apart from ``sgl_bank2``, is the next step.
 
 What was not checked
 --------------------
