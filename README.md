@@ -135,7 +135,9 @@ size). The RTL has changed six times since:
   lead passes at both corners and one `core_clk` register is 0.307 ns from
   the mean (limit 0.30). The tag RAM clocks still reach the routed tag
   compare 0.37 ns after the SGL bank clocks. Aiming the tag RAMs ahead of
-  the banks (trial 64) broke the fast-corner window of `sgl_bank0/1`, and
+  the banks (trial 64) took the global route from -1.40 to -0.78 ns but
+  broke the fast-corner window of `sgl_bank0/1` (and `sgl_bank2`, which
+  shares the tag RAMs' branch net, led too far), and
   moving early gated sub-trees later (trial 62) widened the spread, so
   neither is in the flow. The typical-corner clock slew on the SGL cache's
   line buffers (485.5 ps against 150 in run 61) stays open.
