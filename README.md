@@ -398,8 +398,8 @@ that the checks call (make, patch, tcl, python3, git), after `apt-get
 update`, and runs with an empty `HOME`. CI also runs `make proofs`, the SymbiYosys proofs in `proofs/`, and
 `make proofs-fault`, which must see each proof fail on a seeded fault.
 CI aims at 20 minutes. `.ci/run` with an empty `HOME` took 1,089 s on
-commit c0b1f68 and 1,027 s on 199a9a5 here (9 steps passed each time),
-beside a flow run at eight threads. Outside CI, `make check-scan` shifts every
+commit c0b1f68, 1,027 s on 199a9a5 and 757 s on d8f4f2f here (9 steps
+passed each time), beside flow runs. Outside CI, `make check-scan` shifts every
 scan chain of a placed netlist, `make check-clocks` measures skew and the
 SRAM branch on the clock tree, and `make check-channels` reads overflow per
 macro channel from the global route; each has a `-fault` target that must
