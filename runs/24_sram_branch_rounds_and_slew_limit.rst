@@ -216,10 +216,31 @@ come from a shared branch net and from the fast corner's narrow window
 on the SGL banks, and not from the aim itself. Giving the tag RAMs a
 branch of their own, apart from ``sgl_bank2``, is the next step.
 
+Routed-block repair on run 61
+----------------------------
+
+``make route-repair`` ran on a copy of run 61's filled database (its own
+extraction, eight threads). Each round's repair met its aims before the
+legalization, and the legalization then undid them, far more than on run
+48's database (trial 50b)::
+
+    route_repair before      slow setup -1.275 hold -0.229 setup_tns -40.107
+    route_repair repaired1   slow setup -1.256 hold 0.184 setup_tns -16.862
+    route_repair legalized1  slow setup -14.266 hold 0.184 setup_tns -78.599
+    route_repair repaired2   slow setup -2.747 hold 0.184 setup_tns -48.679
+    route_repair legalized2  slow setup -5.928 hold 0.184 setup_tns -134.530
+    route_repair after       slow setup -4.537 hold 0.168 setup_tns -83.654
+    route_repair after       fast setup 2.044 hold -0.149 setup_tns 0.000
+
+The 941 cells that the first round added had to be legalized into a block
+whose busy regions (the tag channel among them) have no free sites near
+the paths, so cells moved far and their wires went with them. The stage
+stays out of ``make signoff``. Its antenna step was not reached in this
+record's time.
+
 What was not checked
 --------------------
 
-The routed-block repair (``make route-repair``) was not run on run 61's
-database. The layout pictures in ``runs/`` were not redrawn from run 61
+The layout pictures in ``runs/`` were not redrawn from run 61
 (the congestion picture's step failed and the others were not reached in
 this record's time). B0 was not signed off.

@@ -117,3 +117,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 62,2026-12-23,c68e4a0+,clock tree (trial),-0.520,-38.842,0.025,,,2925495,run 61's placement; early gated sub-trees hung later as well as late ones; core_clk register 0.410 from the mean; 1380 hold buffers; not taken
 61,2026-12-23,c68e4a0,sign-off,-1.347,-11.22,-0.260,44,27,1741300,extracted; 34 endpoints miss setup; hold 162 endpoints fast; port register skew passes (0.322); antennas 0; 33 router shorts and 16 LVS shorts at the tag channel's west mouth; constrained fails on 4 scan outputs (fixed in 648dc18); make b0-eco stopped (no B0 database)
 64,2026-12-23,c68e4a0+,clock tree (trial),-0.647,-17.414,0.028,,,2925382,run 61's placement; tag RAMs aimed at 0.86 ns lead and SGL banks at 0.74; check-clocks 9 misses (sgl_bank0/1 0.227/0.229 fast; sgl_bank2 0.906 slow); global route -0.78 (TNS -10.3) against run 61 -1.40; tag channel over as in run 61; not taken
+61r,2026-12-23,c68e4a0,routed-block repair (trial),-4.537,-83.654,-0.149,,,,make route-repair on run 61's filled database; the repair met -1.256 (TNS -16.9) and each legalization undid it (-14.266 after the first); not in the flow
