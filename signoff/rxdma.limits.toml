@@ -8,7 +8,9 @@ kit = "ihp-sg13g2"
 cells = 64000
 
 [limits]
-ir_drop_pct = 3
+# 3% per rail from the chip's supply to the cells, shared between the levels:
+# half for this block from its TopMetal1 feed points, half for the chip's grid above
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "Metal5"
