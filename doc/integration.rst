@@ -236,12 +236,11 @@ centre of one of its ``VDD`` stripes. ``make ir-sources`` writes the
 crossings into the sign-off configuration as each net's supply sources, and
 must be run again if the outline or the offsets change.
 
-The block's share of the chip's static drop is 3% of the supply on each rail
-(36 mV at 1.2 V), measured from those crossings. The drop in the chip's
-TopMetal2 grid and above comes on top and must fit the chip's own budget. In
-run 48 the sign-off put the block at 131 mW (typical corner, the bench's
-workload) and its worst static drop at 2.08 mV on ``VDD`` and 1.91 mV on
-``VSS`` (0.17% and 0.16%), so the block uses less than a tenth of its share.
+The block's share of the chip's 3% static drop is 1.5% on each rail (18 mV),
+measured from those crossings; the chip's grid above them must keep to the
+other 1.5%. In run 48 the sign-off put the block at 131 mW (typical corner,
+the bench's workload) and its worst static drop at 2.08 mV on ``VDD`` and
+1.91 mV on ``VSS`` (0.17% and 0.16%), about a ninth of its share.
 
 We chose the pitch from an estimate of the block's current made before any
 power figure existed: at 133 MHz and 1.2 V, about 50 mW for the flops and

@@ -261,7 +261,8 @@ beat is exact. Byte ``b`` of a frame is in beat ``b / 8``, lane ``b % 8``.
        (End_Sequence) closes the write that holds the frame's last byte
    * - 13
      - DF_CTL
-     - Must be zero; optional headers are not supported
+     - Must be zero in a data frame; ignored in a configuration frame.
+       Optional headers are not supported
    * - 16 to 17
      - OX_ID
      - Exchange ID of the originator (byte 16 is bits 15:8)
@@ -345,7 +346,9 @@ bytes) and start offset 0 sends a frame with relative offset 96 and 8 payload
 bytes to host bytes ``0x1060`` to ``0x1063`` and ``0x8004`` to ``0x8007``.
 
 The context holds a cursor, the entry that holds the last payload byte of the
-latest processed frame of the exchange (entry 0 after a context write). A
+latest processed frame of the exchange (entry 0 after a context write, and,
+while a frame that walked into a missing line is parked, entry 0 of that
+line). A
 frame is translated from the cursor onwards, so:
 
 - A frame whose relative offset lies below the start of the cursor's entry is
@@ -359,7 +362,8 @@ frame is translated from the cursor onwards, so:
   ``DROP_LONG``, and the exchange is marked in error. The first 2,048 bytes are
   processed as usual.
 
-A data frame with no payload changes nothing but the count.
+A data frame with no payload changes no context. Its lookup may still read
+the cursor's line (``LINE_READS``, and ``FETCH_ERRORS`` if that read fails).
 
 Host writes and their order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,10 +404,13 @@ SGL line reads and completions
 The block reads SGL lines of 64 bytes with ``pcie_rd`` requests, each with a
 tag from 0 to 7 that is neither outstanding nor retired. A tag is outstanding from its request
 until its completion's last beat, or until the completion timeout
-(``CPL_TIMEOUT`` pcie cycles after the request) expires. The block reads a line
+(``CPL_TIMEOUT`` pcie cycles after the request) expires. A completion whose
+first beat is taken ``CPL_TIMEOUT`` or more pcie cycles after its request is
+late. The block reads a line
 when a frame needs it and it is not cached, and prefetches the next line when
 an exchange reaches the last entry of a line, unless that entry has the LAST
-flag or ``CONTROL.PREFETCH`` is clear.
+flag or ``CONTROL.PREFETCH`` is clear. At most three prefetches are in flight,
+and a prefetch beyond them is dropped.
 
 A successful completion (status 0) has eight beats, beat ``k`` holding line
 bytes ``8k`` to ``8k+7``, the last with ``pcie_cpl_last``. An error completion
@@ -562,7 +569,7 @@ is exact whenever ``STATUS.IDLE`` is set; while frames are in flight it may lag.
      - ``STATUS``
      - RO
      -
-     - Bit 0 IDLE: nothing parked, in flight, outstanding or waiting to be written; bit 1 SWEEP: the context sweep runs; bits 6:4 parked frames; bits 11:8 outstanding line reads; bits 15:12 retired tags (timed out, late completion not yet seen), which IDLE ignores
+     - Bit 0 IDLE: nothing parked, in flight, outstanding or waiting to be written, and clear while a completion beat is being taken, a late one included; bit 1 SWEEP: the context sweep runs; bits 6:4 parked frames; bits 11:8 outstanding line reads; bits 15:12 retired tags (timed out, late completion not yet seen), which IDLE ignores
    * - ``0x020``
      - ``DATA_FRAMES``
      - RO
@@ -643,7 +650,8 @@ Counting rules
   also counts in that drop counter. A frame parked or held behind an earlier
   frame of its exchange is checked when its own turn comes, so if the frame
   ahead of it marks the exchange in error, it counts only in
-  ``DROP_EXCHANGE``.
+  ``DROP_EXCHANGE``. A frame without payload never parks; it is checked and
+  counted when it reaches the translator.
 - A frame that reaches the translator with an offset below its cursor's entry
   and no payload counts only in ``DATA_FRAMES``.
 - ``MISSES`` counts every park: a frame that misses, a frame parked behind an
@@ -666,13 +674,17 @@ Counting rules
   ``FETCH_ERRORS``. A configuration frame in progress is still executed and
   answered. A context write that is not yet answered when the reset starts
   may take effect before the context sweep (which then clears it) or after
-  it, so the order is free, and a context read tells which.
+  it, so the order is free, and a context read tells which. A context read
+  not yet answered likewise sees the context before or after the sweep.
 
 In a context read, words 3 and 4 give the address of the cursor's entry in the
 SGL (line address plus 16 times the entry index), not the buffer address.
 After reset every context reads as zero, generation included, and each
-context write advances the generation by one, modulo 16. A partial last beat
-counts as a payload beat when the operation's beat count is checked.
+context write advances the generation by one, modulo 16. While the error
+mark is set, the entry, start offset and entry address are free. A partial
+last beat counts as a payload beat when the operation's beat count is
+checked, and its lanes beyond ``fc_rx_keep`` are taken as they are on the
+bus.
 
 Where requests meet
 -------------------
@@ -683,7 +695,7 @@ Where requests meet
    * - Requests
      - Outcome
    * - Two frames of one exchange
-     - Translated in arrival order; a frame parked for its line holds back every later frame of that exchange, which parks behind it
+     - Translated in arrival order; a frame parked for its line holds back every later frame of that exchange, which parks behind it. A frame without payload never parks; it is checked and counted when it reaches the translator
    * - A context write and a data frame of one exchange
      - Frame order: the earlier frame uses the old context, the later one the new; frames parked at the write are cancelled
    * - A register write and a later read of it
@@ -731,7 +743,9 @@ its own domain. Either reset alone leaves the other domain running.
      -
 
 ``fc_rx_ready`` falls within four core cycles of ``pcie_rst_n`` being
-asserted, and at once with ``core_rst_n``. It is low while either domain is
+asserted, and may rise in those cycles when a core reset's recovery ends
+then; a frame whose first beat is taken in them counts in ``DROP_RESET``.
+It falls at once with ``core_rst_n``. It is low while either domain is
 in reset, while the crossings are emptied after a reset, while the sweep runs,
 and after a core reset until the PCIe side reports no read outstanding and no
 write request in progress (retired tags are not waited for). ``cfg_rsp_valid`` is low during the core reset.
@@ -762,6 +776,10 @@ Throughput
 ----------
 
 With every SGL line cached, the block takes one beat every core cycle and a
-new frame every four cycles (one-beat payloads), 1.064 GB/s of stream. The PCIe
+new frame every four cycles (one-beat payloads), 1.064 GB/s of stream.
+After a miss, every later frame of that exchange parks behind the parked one,
+so a back-to-back stream of one exchange goes through the parking banks while
+its frames keep coming: about 16 core cycles a minimum frame, and 0.53 GB/s
+with 2,048-byte frames. Line traffic is still taken. The PCIe
 side sends 128-byte writes with one header beat at up to 0.94 GB/s of payload.
 Line traffic of 0.85 GB/s is sustained with at least 16 exchanges interleaved.

@@ -70,7 +70,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
 | Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.5 um (limit 60); every chain shifts on run 48's final netlist | `make check-floorplan`, `make check-scan`, run 48 |
-| Static IR drop | within 3% per rail | passes on both rails, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off grid and power checks pass | sign-off ir, grid and power checks, run 48 |
+| Static IR drop | the block's share, 1.5% per rail (half of the chip's 3%) | 0.17% on `VDD` and 0.16% on `VSS` in run 48 (held then to 3%), with feeds at the crossings of the chip's TopMetal2 stripes; not yet judged by a sign-off run against 1.5% | sign-off ir, grid and power checks, run 48 |
 | Global-route overflow in macro channels | zero | run 61: the tag channel is over by 44 after the global route's repairs (Metal3 24, Metal5 16, 4 at its mouths); every other channel has none. Run 48 had none | `make check-channels`, run 61 |
 | Macro pins reached without DRC | every pin | run 61: the sign-off's routing check finds 33 shorts and 30 spacing violations, nearly all at the tag channel's west mouth and the spine beside it | sign-off routing check, run 61 |
 | DRC, LVS, antennas | clean | run 61: the kit's DRC finds 27 markers (M2.a, M2.b, M3.b, M4.b) at the router's violations; LVS: 16 shorts, the router's; antennas: none | sign-off drc, lvs and antenna checks, run 61 |
