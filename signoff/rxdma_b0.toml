@@ -46,14 +46,23 @@ files = ["tb/rxdma_scan_reset_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
 # PCIe resets alone at random points of interleaved traffic, each followed by a
-# beat in the first cycle that fc_rx_ready is high again, and line fills
-# during long bursts of hits on one bank pair
+# beat in the first cycle that fc_rx_ready is high again, line fills during
+# long bursts of hits on one bank pair, and a PCIe reset while a data frame
+# waits behind a configuration operation
 [[extra_bench]]
 top = "rxdma_tb"
 files = ["model/rxdma_model.sv", "tb/rxdma_handshake_check.sv", "tb/rxdma_tb.sv"]
 plusargs = ["+test=pcie_stress +seed=1", "+test=pcie_stress +seed=2", "+test=pcie_stress +seed=3",
             "+test=pcie_stress +seed=4", "+test=pcie_stress +seed=7", "+test=pcie_stress +seed=15",
-            "+test=fill_starve +seed=1", "+test=fill_starve +seed=2", "+test=fill_starve +seed=3"]
+            "+test=fill_starve +seed=1", "+test=fill_starve +seed=2", "+test=fill_starve +seed=3",
+            "+test=resume_flush +seed=1", "+test=resume_flush +seed=2"]
+
+# A held frame whose line read fails in the cycle it resumes, then the next
+# held frame, at two phases of the PCIe clock
+[[extra_bench]]
+top = "rxdma_held_drop_tb"
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_held_drop_tb.sv"]
+plusargs = ["+pcie_phase_ns=0.1", "+pcie_phase_ns=3.9"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
