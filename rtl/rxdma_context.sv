@@ -267,7 +267,9 @@ module rxdma_context
     end
   end
 
-  assign read_issue = read_request && !read_issued && !read_wait && !any_start && !sweep_active && (op_state == OP_IDLE) && !wb_issue;
+  // The translator still asks in the cycle its data returns, so that cycle
+  // must not start a second read.
+  assign read_issue = read_request && !read_issued && !read_wait && !read_valid && !any_start && !sweep_active && (op_state == OP_IDLE) && !wb_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -520,7 +522,7 @@ module rxdma_context
 
   assign replay_held = replay_request && !c1_valid && !c2_valid && !c3_valid && replay_slot_free && !lookup_stall && !replay_busy && !flush;
   assign wb_held = wb_valid && !wb_issued && !replay_held && !sweep_active;
-  assign read_held = read_request && !read_issued && !read_wait && !replay_held && !sweep_active && (op_state == OP_IDLE) && !wb_held;
+  assign read_held = read_request && !read_issued && !read_wait && !read_valid && !replay_held && !sweep_active && (op_state == OP_IDLE) && !wb_held;
 
   always_comb begin
     held_enable = 1'b1;

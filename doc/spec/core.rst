@@ -226,6 +226,10 @@ A write-back of the same exchange that is taken after cycle 2 marks the
 lookup stale, and so does one taken while the frame waits in the queue. A
 stale frame whose exchange is not the translator's last cursor reads the
 context again at activation through a free cycle of the context port.
+The translator keeps asking until the data returns, so the context unit
+starts such a read only when none is in flight and none returns in that
+cycle. A second read would return three cycles later, and a frame that reads
+its own context by then would take it, whatever its exchange.
 
 The park decision is forwarded at activation. A live frame of an exchange
 that has a parked frame is parked behind it, whatever its lookup found.
