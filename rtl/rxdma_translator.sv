@@ -1243,9 +1243,21 @@ module rxdma_translator
         end
       end
 
-      // error mark of the active frame's exchange
-      if (mark_apply && active_token.oxid[7:0] == mark_exchange) begin
-        active_context.error <= 1'b1;
+      // Error mark of the active frame's exchange. In a cycle that loads the
+      // next frame, active_token still names the frame that leaves, so the
+      // mark is compared with the frame being loaded instead.
+      if (mark_apply) begin
+        if (turn_free && (pick_replay || pick_fresh)) begin
+          if (selected.token.oxid[7:0] == mark_exchange) begin
+            active_context.error <= 1'b1;
+          end
+        end else if (turn_free && pick_held) begin
+          if (held_token.oxid[7:0] == mark_exchange) begin
+            active_context.error <= 1'b1;
+          end
+        end else if (active_token.oxid[7:0] == mark_exchange) begin
+          active_context.error <= 1'b1;
+        end
       end
 
       // hold the live frame and give the translator to replays

@@ -348,6 +348,9 @@ the translator does not ask for the register.
 The same mark is applied at once to the translator's last cursor, to the
 frames in its queue, to the active frame and to a held frame of that
 exchange, so that no later write-back clears it.
+In a cycle in which the translator takes its next frame, the active frame
+is the one being taken, and the mark is compared with its exchange rather
+than with that of the frame leaving.
 
 SGL cache
 ---------
