@@ -534,8 +534,10 @@ module rxdma_intake
   assign frame_partial = ((state == HEADER) && is_data) || ((state == OP_WAIT) && resume_header && (resume_rctl == RCTL_DATA));
   // A data frame whose first beat is taken in this cycle. A flush that
   // starts now drops it in its header as well, so it is counted with the
-  // frame in progress.
-  assign frame_starting = take && fc_rx_sof && (state != OP_WAIT) && (state != CONFIG) && (fc_rx_data[7:0] == RCTL_DATA);
+  // frame in progress. One that ends a configuration frame counts here too,
+  // because frame_partial sees it only from OP_WAIT, a cycle after the flush
+  // has taken its count. A first beat with fc_rx_eof there is a format drop.
+  assign frame_starting = take && fc_rx_sof && (state != OP_WAIT) && (state != CONFIG || !fc_rx_eof) && (fc_rx_data[7:0] == RCTL_DATA);
   assign intake_idle = (state == BETWEEN || state == DISCARD) && (fifo_count == 4'd0);
 
 endmodule
