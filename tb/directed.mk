@@ -92,3 +92,44 @@ bench-held-drop-fault:
 	  echo "bench-held-drop-fault: FAIL, the bench did not fail on the fault (result $$result, see $$out/run.log)"; \
 	  exit 1; \
 	fi
+
+# Payload lost when another exchange's line read fails as a replay is taken,
+# a frame that takes another exchange's context after a repeated context read,
+# and DROP_RESET for a data frame that ends a configuration frame as the flush
+# starts. EXCHANGE_TREE names the folder that holds rtl/, so that the same runs
+# can be made on another revision of the RTL.
+EXCHANGE_TREE ?= .
+EXCHANGE_OUT ?= build/exchange_cases
+EXCHANGE_RUNS := "+case=failed_read" "+case=failed_read +pcie_phase_ns=5.7" "+case=failed_read_timeout" \
+                 "+case=failed_read_second_frame" "+case=failed_read_first_byte" "+case=context_read" \
+                 "+case=reset_flush"
+
+.PHONY: bench-exchange-cases
+
+# Fails when any run fails, does not finish or prints no verdict.
+bench-exchange-cases:
+	@tree=$(EXCHANGE_TREE); out=$(EXCHANGE_OUT); mkdir -p $$out; \
+	rtl=$$(python3 -c "import json; print(' '.join('$$tree/' + f for f in json.load(open('design.json'))['files']))"); \
+	if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 3 --x-initial unique --x-assign unique \
+	    --top-module rxdma_exchange_cases_tb --Mdir $$out/obj -o bench \
+	    $(DIRECTED_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	    $(DIRECTED_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(DIRECTED_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/rxdma_cell_models.sv model/rxdma_model.sv \
+	    $$rtl tb/directed/rxdma_exchange_cases_tb.sv > $$out/build.log 2>&1; then \
+	  echo "bench-exchange-cases: the bench did not build (see $$out/build.log)"; \
+	  exit 1; \
+	fi; \
+	status=0; \
+	for run in $(EXCHANGE_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+	  timeout 60 $$out/obj/bench $$run +period_ns=7.518 > $$out/$$name.log 2>&1; \
+	  if grep -q "^BENCH PASS" $$out/$$name.log && ! grep -q "BENCH FAIL\|%Error" $$out/$$name.log; then \
+	    echo "bench-exchange-cases: $$name passed"; \
+	  else \
+	    echo "bench-exchange-cases: $$name FAILED (see $$out/$$name.log)"; \
+	    grep "BENCH FAIL\|%Error\|failing" $$out/$$name.log | head -8; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
