@@ -64,6 +64,16 @@ top = "rxdma_held_drop_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_held_drop_tb.sv"]
 plusargs = ["+pcie_phase_ns=0.1", "+pcie_phase_ns=3.9"]
 
+# A failed line read beside another exchange's replay, a repeated context
+# read, and a data frame that ends a configuration frame at the edge of a
+# PCIe-reset flush
+[[extra_bench]]
+top = "rxdma_exchange_cases_tb"
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_exchange_cases_tb.sv"]
+plusargs = ["+case=failed_read", "+case=failed_read +pcie_phase_ns=5.7", "+case=failed_read_timeout",
+            "+case=failed_read_second_frame", "+case=failed_read_first_byte", "+case=context_read",
+            "+case=reset_flush"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
