@@ -762,6 +762,12 @@ Throughput
 ----------
 
 With every SGL line cached, the block takes one beat every core cycle and a
-new frame every four cycles (one-beat payloads), 1.064 GB/s of stream. The PCIe
+new frame every four cycles (one-beat payloads), 1.064 GB/s of stream. This
+holds where frames cross SGL entries too, while an entry holds at least two
+one-beat frames, or 48 bytes of a longer frame. With an 8-byte entry for
+every one-beat frame, a frame takes six cycles. A buffer that does not
+continue the previous one starts a new write window, and a window that finds
+every slot open costs a cycle, so 2,048-byte frames over separate 64-byte
+buffers run at 0.89 beats a cycle. The PCIe
 side sends 128-byte writes with one header beat at up to 0.94 GB/s of payload.
 Line traffic of 0.85 GB/s is sustained with at least 16 exchanges interleaved.

@@ -192,6 +192,7 @@ module rxdma_core
   logic [57:0]   probe_line;
   logic [1:0]    probe_index;
   logic          probe_way;
+  logic          probe_ahead;
   logic          probe_accept;
   logic          probe_result;
   logic          probe_hit;
@@ -454,6 +455,7 @@ module rxdma_core
     .probe_line         (probe_line),
     .probe_index        (probe_index),
     .probe_way          (probe_way),
+    .probe_ahead        (probe_ahead),
     .probe_accept       (probe_accept),
     .probe_result       (probe_result),
     .probe_hit          (probe_hit),
@@ -529,6 +531,7 @@ module rxdma_core
     .probe_line          (probe_line),
     .probe_index         (probe_index),
     .probe_way           (probe_way),
+    .probe_ahead         (probe_ahead),
     .probe_accept        (probe_accept),
     .probe_result        (probe_result),
     .probe_hit           (probe_hit),

@@ -33,6 +33,7 @@ module rxdma_sgl_cache
   input  logic [57:0]   probe_line,
   input  logic [1:0]    probe_index,
   input  logic          probe_way,
+  input  logic          probe_ahead,
   output logic          probe_accept,
   output logic          probe_result,
   output logic          probe_hit,
@@ -134,6 +135,7 @@ module rxdma_sgl_cache
   logic [57:0]   inject_line;
   logic [1:0]    inject_index;
   logic          inject_way;
+  logic          inject_ahead;
   logic          inject_block;
   logic          inject_translator;
   logic          inject_prefetch;
@@ -154,6 +156,7 @@ module rxdma_sgl_cache
   logic [57:0]   fill_line;
   logic [1:0]    c4_index;
   logic          c4_given_way;
+  logic          c4_ahead;
   logic [1:0]    tag_valid;
   logic [1:0][51:0] stored_tag;
   logic [1:0]    tag_hit;
@@ -210,6 +213,7 @@ module rxdma_sgl_cache
       inject_line <= 58'd0;
       inject_index <= 2'd0;
       inject_way <= 1'b0;
+      inject_ahead <= 1'b0;
       prefetch_pending <= 1'b0;
       prefetch_pending_line <= 58'd0;
     end else begin
@@ -219,10 +223,12 @@ module rxdma_sgl_cache
         inject_line <= probe_line;
         inject_index <= probe_index;
         inject_way <= probe_way;
+        inject_ahead <= probe_ahead;
       end else if (inject_prefetch) begin
         inject_kind <= PROBE_PREFETCH;
         inject_line <= prefetch_pending_line;
         inject_index <= 2'd0;
+        inject_ahead <= 1'b0;
       end
       if (inject_prefetch) begin
         prefetch_pending <= 1'b0;
@@ -263,6 +269,7 @@ module rxdma_sgl_cache
     if (slot_valid) begin
       c4_kind <= slot_kind;
       c4_live <= c3_valid & !c3_replay;
+      c4_ahead <= !c3_valid && inject_ahead;
       c4_line <= slot_line;
       c4_index <= slot_index;
       c4_given_way <= inject_way;
@@ -276,7 +283,8 @@ module rxdma_sgl_cache
       c5_way <= c4_way;
       c5_line <= c4_line;
       c5_pair <= c4_index[0];
-      c5_usable <= (c4_kind != PROBE_LOOKUP) || lookup_usable;
+      // a translator's read ahead asks for no line when it misses
+      c5_usable <= ((c4_kind != PROBE_LOOKUP) || lookup_usable) && !c4_ahead;
     end
     if (c5_valid) begin
       c6_kind <= c5_kind;

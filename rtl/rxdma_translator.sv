@@ -1,9 +1,10 @@
 // Translator: relative offset to host address, one frame at a time.
 // Lookup results wait in a queue of two live frames and one replay. At
 // activation the frame's context is checked again against the last cursor
-// this unit wrote back, because a lookup may have read the context before an
-// earlier frame of the exchange finished. The walk steps across entries and
-// lines through free probe slots, and payload bytes are realigned to host
+// this unit wrote back, and the entry kept with it, because a lookup may have
+// read the context before an earlier frame of the exchange finished. The walk
+// reads the next entry ahead through free probe slots and steps into it in
+// the cycle that empties the current one. Payload bytes are realigned to host
 // lanes through a 16-byte window over the two oldest beats of the source,
 // in a word stage one cycle after each word is decided.
 module rxdma_translator
@@ -33,6 +34,7 @@ module rxdma_translator
   output logic [57:0]   probe_line,
   output logic [1:0]    probe_index,
   output logic          probe_way,
+  output logic          probe_ahead,
   input  logic          probe_accept,
   input  logic          probe_result,
   input  logic          probe_hit,
@@ -177,6 +179,22 @@ module rxdma_translator
   logic [2:0]    active_position;
   logic [63:0]   active_host;
   logic [31:0]   active_remaining;
+  logic          walk_verified;
+
+  // next entry of the cursor, read ahead
+  logic          ahead_valid;
+  logic          ahead_pending;
+  logic          ahead_stale;
+  logic          ahead_tried;
+  entry_t        ahead_entry;
+  logic          ahead_way;
+  logic          ahead_small;
+  logic          ahead_one;
+  logic          ahead_empty;
+  logic [31:0]   step_start;
+
+  // the active entry still belongs to the last cursor
+  logic          kept_valid;
 
   // held live frame
   logic          held_valid;
@@ -470,41 +488,57 @@ module rxdma_translator
   queued_t [2:0] candidate;
   logic    [2:0] candidate_matches;
   logic    [2:0] candidate_usable;
+  logic    [2:0] candidate_kept;
   logic    [2:0] same_entry_finishing;
   logic    [2:0] same_entry_last;
   logic          selected_usable;
+  logic          selected_verified;
   logic          selected_stale;
   logic          last_matches_wide;
+  logic          kept_now;
+  logic          kept_wide;
+  context_t      finished_context;
 
   assign candidate[0] = queue_first;
   assign candidate[1] = arriving;
   assign candidate[2] = queue_replay;
+
+  // A frame whose exchange matches the newest cursor walks from the entry that
+  // the translator still holds for that cursor, whatever its own lookup read.
+  // Its line may have been refilled meanwhile, so the walk is not verified and
+  // its next read in that line compares the tag.
+  assign kept_now = wb_taken ? !finished_context.error : kept_valid;
 
   for (genvar index = 0; index < 3; index++) begin : gen_candidate
     assign candidate_matches[index] = wb_taken ? finish_match[index] : last_match[index];
     assign same_entry_finishing[index] = (active_context.line == candidate[index].cursor.line) && (active_context.index == candidate[index].cursor.index);
     assign same_entry_last[index] = (last_context.line == candidate[index].cursor.line) && (last_context.index == candidate[index].cursor.index);
     assign candidate_usable[index] = candidate[index].hit && (candidate_matches[index] ? (wb_taken ? same_entry_finishing[index] : same_entry_last[index]) : !candidate[index].stale);
+    assign candidate_kept[index] = candidate_matches[index] && kept_now;
   end
 
   always_comb begin
     if (queue_replay_valid) begin
       last_matches_head = candidate_matches[2];
-      selected_usable = candidate_usable[2];
+      selected_usable = candidate_usable[2] || candidate_kept[2];
+      selected_verified = candidate_usable[2];
       selected_stale = queue_replay.stale;
     end else if (queue_empty) begin
       last_matches_head = candidate_matches[1];
-      selected_usable = candidate_usable[1];
+      selected_usable = candidate_usable[1] || candidate_kept[1];
+      selected_verified = candidate_usable[1];
       selected_stale = arriving.stale;
     end else begin
       last_matches_head = candidate_matches[0];
-      selected_usable = candidate_usable[0];
+      selected_usable = candidate_usable[0] || candidate_kept[0];
+      selected_verified = candidate_usable[0];
       selected_stale = queue_first.stale;
     end
   end
 
   // the same choice for the active context's multiplexer
   assign last_matches_wide = pick_replay ? candidate_matches[2] : (pick_arriving ? candidate_matches[1] : candidate_matches[0]);
+  assign kept_wide = last_matches_wide && kept_now;
 
   always @(posedge clk) begin
     if (rst_n && wb_taken) begin
@@ -727,6 +761,42 @@ module rxdma_translator
   assign position_next = {2'b00, active_position} + {1'b0, take};
   assign final_piece = frame_in_window && ({1'b0, take} == available);
 
+  // A piece that empties its entry while the frame goes on moves the walk
+  // into the entry read ahead in the same cycle. The new entry starts exactly
+  // at the offset, so its address and length load as they are.
+  logic entry_finishing;
+  logic step_now;
+  logic step_direct;
+  logic enter_ahead;
+
+  // The piece empties the entry when fewer than eight bytes are left and all
+  // of them fit, or when exactly eight are left and a whole aligned word goes.
+  assign entry_finishing = (remaining_small && ({1'b0, active_remaining[2:0]} <= word_room) && ({2'b00, active_remaining[2:0]} <= available))
+                           || (remaining_one_q && (active_remaining[2:0] == 3'd0) && (active_host[2:0] == 3'd0) && available[4:3] != 2'b00);
+  assign step_now = emit && entry_finishing && !final_piece && ahead_valid && !entry_last;
+
+  // A step over the whole entry lands on the next entry's first byte when the
+  // frame starts there, as the next frame of an exchange usually does, and
+  // goes straight to the walk.
+  assign step_direct = (state == STEP) && !ahead_pending && ahead_valid && (active_offset == step_start);
+  assign enter_ahead = step_now || step_direct;
+
+  always @(posedge clk) begin
+    if (rst_n && step_now) begin
+      assert ({28'd0, take} == (remaining_borrow_pending ? active_remaining - 32'd8 : active_remaining))
+      else $error("entry step on a piece that does not empty the entry");
+    end
+    if (rst_n && enter_ahead) begin
+      assert (step_start == active_context.start + active_entry.length)
+      else $error("start of the next entry not settled at the step");
+    end
+  end
+
+  // start of the next entry, settled one cycle after the entry changes
+  always_ff @(posedge clk) begin
+    step_start <= active_context.start + active_entry.length;
+  end
+
   always @(posedge clk) begin
     if (rst_n && state == RUN && first.valid) begin
       assert ({1'b0, active_position} <= first.count)
@@ -772,7 +842,6 @@ module rxdma_translator
   assign park_context = active_context;
 
   // write-back of the cursor
-  context_t finished_context;
 
   always_comb begin
     finished_context = active_context;
@@ -784,18 +853,32 @@ module rxdma_translator
   assign wb_request = (state == FINISH) || (state == WRITE_BACK);
 
   // probes
+  // The walk has one probe in flight at a time. Its next entry is read ahead
+  // with a tag compare while the cursor stays put, and a walk probe waits for
+  // that read to return. In activation the next line pointer is not settled
+  // yet, so a read ahead into the next line waits for the following cycle.
+  // A frame that fails its exchange check reads nothing ahead.
+  logic ahead_open;
+  logic ahead_request;
+  logic walk_request;
+
+  assign ahead_open = (state == ENTER) || (state == RUN) || (state == ACTIVATE && active_usable && context_ok && !at_line_end) || (state == IDLE && kept_valid && last_valid);
+  assign ahead_request = ahead_open && !ahead_valid && !ahead_pending && !ahead_tried && !entry_last;
+  assign walk_request = (state == NEXT) && !ahead_pending;
+
   always_comb begin
-    if (active_seek) begin
-      probe_kind = PROBE_SEEK;
-    end else begin
+    if (walk_request && !active_seek) begin
       probe_kind = PROBE_READ;
+    end else begin
+      probe_kind = PROBE_SEEK;
     end
   end
 
-  assign probe_line = active_context.line;
-  assign probe_index = active_context.index;
+  assign probe_line = (ahead_request && at_line_end) ? following_line : active_context.line;
+  assign probe_index = ahead_request ? active_context.index + 2'd1 : active_context.index;
   assign probe_way = active_way;
-  assign probe_request = (state == NEXT);
+  assign probe_ahead = ahead_request;
+  assign probe_request = walk_request || ahead_request;
 
   assign ctx_read_request = (state == CTX_READ);
   assign ctx_read_exchange = active_token.oxid[7:0];
@@ -888,7 +971,7 @@ module rxdma_translator
     if (!rst_n) begin
       prefetch_armed <= 1'b0;
     end else begin
-      prefetch_armed <= enter_now && entry_covers && at_line_end && !entry_last && prefetch_enable && !flush;
+      prefetch_armed <= ((enter_now && entry_covers && at_line_end && !entry_last) || (enter_ahead && active_context.index == 2'd2 && !ahead_empty && !ahead_entry.flags[0])) && prefetch_enable && !flush;
     end
   end
 
@@ -984,6 +1067,17 @@ module rxdma_translator
       offset_carry_pending <= 1'b0;
       active_remaining <= 32'd0;
       active_way <= 1'b0;
+      walk_verified <= 1'b0;
+      ahead_valid <= 1'b0;
+      ahead_pending <= 1'b0;
+      ahead_stale <= 1'b0;
+      ahead_tried <= 1'b0;
+      ahead_entry <= '0;
+      ahead_way <= 1'b0;
+      ahead_small <= 1'b1;
+      ahead_one <= 1'b0;
+      ahead_empty <= 1'b1;
+      kept_valid <= 1'b0;
       held_context <= '0;
       held_offset <= 32'd0;
       held_position <= 3'd0;
@@ -1000,6 +1094,11 @@ module rxdma_translator
       held_drop <= 1'b0;
       held_pinned <= 1'b0;
       last_valid <= 1'b0;
+      ahead_valid <= 1'b0;
+      ahead_pending <= 1'b0;
+      ahead_stale <= 1'b0;
+      ahead_tried <= 1'b0;
+      kept_valid <= 1'b0;
     end else begin
       case (state)
         ACTIVATE: begin
@@ -1047,8 +1146,10 @@ module rxdma_translator
           if (frame_done) begin
             active_long <= first.long_frame;
             state <= FINISH;
-          end else if (first.valid && remaining_zero) begin
+          end else if (first.valid && remaining_zero && entry_last) begin
             state <= ENTER;
+          end else if (first.valid && remaining_zero) begin
+            state <= STEP;
           end else if (emit) begin
             active_progress <= 1'b1;
             active_offset <= offset_step;
@@ -1084,6 +1185,7 @@ module rxdma_translator
               active_entry <= probe_entry;
               active_way <= probe_result_way;
               active_pinned <= 1'b1;
+              walk_verified <= 1'b1;
               state <= ENTER;
             end else if (active_token.replay) begin
               state <= WRITE_BACK;
@@ -1129,18 +1231,34 @@ module rxdma_translator
           end
         end
 
+        // The step waits for a read ahead in flight, which is the entry it
+        // steps into, and takes it without a probe of its own.
         STEP: begin
-          active_progress <= 1'b1;
-          active_context.start <= active_context.start + active_entry.length;
-          active_context.index <= active_context.index + 2'd1;
-          if (at_line_end) begin
-            active_context.line <= following_line;
-            active_seek <= 1'b1;
-            active_pinned <= 1'b0;
-          end else begin
-            active_seek <= 1'b0;
+          if (!ahead_pending) begin
+            active_progress <= 1'b1;
+            active_context.start <= active_context.start + active_entry.length;
+            active_context.index <= active_context.index + 2'd1;
+            if (at_line_end) begin
+              active_context.line <= following_line;
+              walk_verified <= 1'b0;
+            end
+            if (ahead_valid) begin
+              active_pinned <= 1'b1;
+              if (step_direct) begin
+                state <= RUN;
+              end else begin
+                active_entry <= ahead_entry;
+                active_way <= ahead_way;
+                state <= ENTER;
+              end
+            end else begin
+              active_seek <= at_line_end || !walk_verified;
+              if (at_line_end) begin
+                active_pinned <= 1'b0;
+              end
+              state <= NEXT;
+            end
           end
-          state <= NEXT;
         end
 
         WRITE_BACK: begin
@@ -1164,6 +1282,25 @@ module rxdma_translator
         remaining_borrow_pending <= 1'b0;
         remaining_small_q <= enter_room_8[33];
         remaining_one_q <= !enter_room_8[33] && enter_room_16[33];
+      end
+
+      // entering the entry read ahead at its first byte
+      if (enter_ahead) begin
+        active_entry <= ahead_entry;
+        active_way <= ahead_way;
+        active_context.start <= step_start;
+        active_context.index <= active_context.index + 2'd1;
+        if (at_line_end) begin
+          active_context.line <= following_line;
+          walk_verified <= 1'b0;
+        end
+        active_host <= ahead_entry.address;
+        host_carry_pending <= 1'b0;
+        host_high_pending <= 1'b0;
+        active_remaining <= ahead_entry.length;
+        remaining_borrow_pending <= 1'b0;
+        remaining_small_q <= ahead_small;
+        remaining_one_q <= ahead_one;
       end
 
       // Entering an entry, or stepping over it in the next cycle. The step
@@ -1193,6 +1330,7 @@ module rxdma_translator
         active_position <= take_replay ? replay_skip : 3'd0;
         active_seek <= 1'b1;
         active_usable <= selected_usable;
+        walk_verified <= selected_verified;
         if (last_matches_head) begin
           state <= ACTIVATE;
         end else begin
@@ -1216,6 +1354,7 @@ module rxdma_translator
         active_position <= held_position;
         active_usable <= 1'b0;
         active_seek <= 1'b1;
+        walk_verified <= 1'b0;
         state <= CTX_READ;
       end
 
@@ -1230,8 +1369,10 @@ module rxdma_translator
         if (pick_replay || pick_fresh) begin
           active_token <= selected.token;
           active_context <= last_matches_wide ? newest_context : selected.cursor;
-          active_entry <= selected.entry;
-          active_way <= selected.way;
+          if (!kept_wide) begin
+            active_entry <= selected.entry;
+            active_way <= selected.way;
+          end
           active_offset <= selected.token.offset;
           offset_carry_pending <= 1'b0;
           active_generation <= replay_generation;
@@ -1293,6 +1434,58 @@ module rxdma_translator
       if (mark_apply && last_exchange == mark_exchange) begin
         last_context.error <= 1'b1;
       end
+
+      // read ahead
+      if (ahead_request && probe_accept) begin
+        ahead_pending <= 1'b1;
+      end
+      if (ahead_pending && probe_result) begin
+        ahead_pending <= 1'b0;
+        ahead_stale <= 1'b0;
+        if (!ahead_stale) begin
+          ahead_valid <= probe_hit;
+          ahead_tried <= !probe_hit;
+          ahead_entry <= probe_entry;
+          ahead_way <= probe_result_way;
+          ahead_small <= (probe_entry.length[31:3] == 29'd0);
+          ahead_one <= (probe_entry.length[31:3] == 29'd1);
+          ahead_empty <= (probe_entry.length == 32'd0);
+        end
+      end
+      if (enter_ahead || (state == STEP && !ahead_pending)) begin
+        ahead_valid <= 1'b0;
+        ahead_tried <= 1'b0;
+      end
+
+      // A frame that does not walk on from the kept entry drops the read
+      // ahead, and a read still in flight is ignored when it returns.
+      if (turn_free && (((pick_replay || pick_fresh) && !kept_wide) || pick_held)) begin
+        ahead_valid <= 1'b0;
+        ahead_tried <= 1'b0;
+        ahead_stale <= (ahead_pending && !probe_result) || (ahead_request && probe_accept);
+      end
+
+      // kept entry of the last cursor
+      if (wb_taken && state == FINISH) begin
+        kept_valid <= !finished_context.error;
+      end
+      if (turn_free && (pick_replay || pick_fresh || pick_held)) begin
+        kept_valid <= 1'b0;
+      end
+      if (context_written) begin
+        kept_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !flush) begin
+      assert (!(ahead_pending && (state == WAIT_PROBE || walk_request)))
+      else $error("walk probe and read ahead in flight together");
+      assert (!(ahead_valid && ahead_pending))
+      else $error("read ahead in flight while one is held");
+      assert (!(probe_accept && ahead_request && at_line_end) || following_line == active_context.line + 58'd1)
+      else $error("read ahead into a line other than the next");
     end
   end
 

@@ -192,9 +192,10 @@ the same way from its park record, in a cycle in which no live frame starts.
      -
 
 Cycles 3 to 5 form the probe pipeline of the SGL cache. A cycle-3 slot that
-no lookup uses is given to the translator (a seek to another line, or an
-entry read in its current line) or, with the lowest priority, to a prefetch
-probe. Every user of a slot gets its hit, way and entry in cycle 6.
+no lookup uses is given to the translator (a seek to another line, an
+entry read in its current line, or the read ahead of its next entry) or,
+with the lowest priority, to a prefetch probe. Every user of a slot gets its
+hit, way and entry in cycle 6.
 
 The pipeline never stalls after cycle 0. Everything that could delay a
 lookup (a tag window of a fill, a replay, a full queue) is settled before the
@@ -203,9 +204,9 @@ queue (activation, below), whether the lookup result is still right. A
 lookup therefore only has to be right in the usual case, and the rare races
 are caught at activation. For example, frame N of exchange X
 that walks into a new entry finishes after frame N+1 of X has read the
-context in its cycle 1. N+1 then carries N's old cursor, the activation sees
-that it differs from the translator's last cursor of X, and N+1 seeks the
-right entry before it is translated.
+context in its cycle 1. N+1 then carries N's old cursor and entry, and the
+activation replaces both with the translator's last cursor of X and the
+entry kept with it.
 
 Forwarding
 ~~~~~~~~~~
@@ -218,9 +219,17 @@ activation, so a frame always starts from the newest cursor of its exchange.
 
 With minimum frames four cycles apart, frame N writes back in its cycle 9,
 after frame N+1 has passed cycle 3. N+1 then takes N's cursor at its
-activation. When N stayed in its entry the cursor is unchanged, N+1's own
-lookup still matches it, and N+1 is translated from its queued entry with no
-extra cycle. When N moved the cursor, N+1 seeks the new entry.
+activation, and with it the entry that N ended in, which the translator
+keeps beside its last cursor. N+1 therefore starts from the right entry
+whether or not N moved the cursor, and needs no probe. When N+1 starts past
+that entry, as it does when N ended on the entry's last byte, the step takes
+the next entry from the read ahead (see Walk and realignment) and lands on
+its first byte, so N+1 takes four translator cycles instead of three.
+
+The kept entry is valid from a write-back without an error mark until the
+next frame is chosen or a context is written. Its line is not pinned in
+between and may be refilled, so a walk that starts from it compares the tag
+at its next read in that line, rather than reading by way.
 
 A write-back of the same exchange that is taken after cycle 2 marks the
 lookup stale, and so does one taken while the frame waits in the queue. A
@@ -591,7 +600,8 @@ compared by set and way:
 - a cycle-5 or cycle-6 probe that hit,
 - a frame in the translator's queue whose lookup hit,
 - the frame that the translator has chosen next, from the cycle of the
-  choice, when it will walk from the entry that its lookup read,
+  choice, when it will walk from the entry that its lookup read or from the
+  entry kept with the last cursor,
 - the line in which the translator is walking,
 - a park record whose line has been installed, until its replay ends or it
   parks again,
@@ -699,6 +709,8 @@ the lookup is stale, and otherwise uses the lookup's. It then checks in this ord
      - Parked behind it, or held when no bank is free
    * - Offset below the cursor's entry start
      - Discarded, ``DROP_OFFSET``, context unchanged
+   * - Same exchange as the last cursor, with its entry kept
+     - Translated from the kept entry
    * - Lookup hit on the same cursor
      - Translated from the queued entry
    * - Otherwise
@@ -724,14 +736,36 @@ Walk and realignment
 On entering an entry the translator computes the byte count left in the
 entry and the host address of the next byte,
 ``H = A(j) + x - S(j)``. If ``x`` lies beyond the entry, the entry is stepped
-over: in the next cycle the cursor moves to the next entry, which is read
-through a cycle-3 slot, or at entry 3 the next line is sought. The step
-takes its own cycle so that the cover test, a 34-bit carry chain, decides
-only the translator's state, and the host address and byte count are
-loaded in every cycle that may enter an entry. An entry with the LAST flag
-ends the walk. The
+over: in the next cycle the cursor moves to the next entry. The step takes
+its own cycle so that the cover test, a 34-bit carry chain, decides only the
+translator's state, and the host address and byte count are loaded in every
+cycle that may enter an entry. An entry with the LAST flag ends the walk. The
 rest of the frame is discarded, counted in ``DROP_SGL_END``, and the
 exchange is marked in error at write-back.
+
+While the walk is in an entry without the LAST flag, the translator reads
+the next entry ahead through a free cycle-3 slot: entry ``j + 1`` of the
+same line, or entry 0 of the next line at entry 3. The read ahead is a seek,
+with a tag compare, and on a miss it asks for no line. One translator probe
+is in flight at a time, so a seek of the walk waits for a read ahead that has
+not returned, and a step waits for it too, since it reads the entry being
+stepped into. The next entry then costs no cycle in these cases:
+
+- A word that empties the entry while the frame goes on moves the walk into
+  the next entry in the same cycle. The walk is then at the new entry's first
+  byte, so ``H = A(j + 1)`` and the byte count is its length, both loaded
+  as they are.
+- A step whose offset equals the next entry's start goes straight to the
+  walk in the same way, without a cycle of entry set-up.
+- Any other step takes the entry and goes through entry set-up.
+
+A step without a read ahead (it missed, or the entry was entered too late
+for it) reads the entry through its own probe as before: an entry read in
+the current line, or a seek at entry 3 and whenever the line has not been
+pinned since its last tag compare. A seek that misses parks or holds the
+frame. The read ahead returns five cycles after it is placed, so an entry
+inside a frame costs no cycle when it takes at least six words (48 bytes of
+an aligned stream).
 
 Each cycle the translator emits one host word with up to
 ``min(8 - H[2:0], bytes left in the entry, bytes available)`` bytes. The
@@ -981,7 +1015,7 @@ that a failing check can be traced.
    * - Walks over several entries
      - The next frame of the exchange is not held in cycle 3. Its stale
        cursor is caught at activation and the walk starts from the last
-       cursor, at the cost of a seek.
+       cursor and the entry kept with it, without a seek.
 
 Sizes and margins
 -----------------
@@ -997,7 +1031,10 @@ queued by then and the eighth place absorbs the
 registered ready. Long hit frames therefore run at one beat per cycle, and
 minimum frames take the translator three cycles (activation with entry
 set-up, one word, write-back with the next choice) within the four between
-them.
+them. A minimum frame that starts in the next entry takes a fourth cycle for
+its step, so minimum frames keep their rate while an entry holds at least
+two of them. With an entry for every minimum frame (8 bytes) the read ahead
+is late and a frame takes six cycles.
 
 Two queue places cover the latency argument of the intake. Eight fetch
 entries match the eight PCIe read tags, with at most three of them used for
