@@ -420,11 +420,16 @@ interleaved with those of another. A completion whose tag is not outstanding
 A tag whose read timed out is retired. It is not requested again until its
 late completion has been discarded or the PCIe side is reset, because a late
 completion carries no line address and would otherwise be taken as the next
-read's line. While every tag is outstanding or retired, line reads wait.
+read's line. While every tag is outstanding or retired, line reads wait. Once
+every read requested before it has been sent or has failed, a read waits at
+most ``CPL_TIMEOUT`` pcie cycles more for a free tag. It then fails without
+being sent, as a timed-out read does, so the block keeps going when the link
+has lost every tag.
 
-When a read fails, by error status or timeout, its line stays invalid, the
-frames waiting for it are discarded and counted in ``DROP_FETCH``, their
-exchanges are marked in error, and ``FETCH_ERRORS`` counts the failure.
+When a read fails, by error status, timeout or for want of a tag, its line
+stays invalid, the frames waiting for it are discarded and counted in
+``DROP_FETCH``, their exchanges are marked in error, and ``FETCH_ERRORS``
+counts the failure.
 ``pcie_cpl_ready`` is low only while the block's completion buffer of 16 beats
 could be full, or while the PCIe side is in reset. The room is decided a
 cycle early, from the beats held in the previous cycle plus the beats that
@@ -639,7 +644,7 @@ is exact whenever ``STATUS.IDLE`` is set; while frames are in flight it may lag.
      - ``FETCH_ERRORS``
      - RO
      - 0
-     - Line reads that failed by status or timeout
+     - Line reads that failed by status, timeout or for want of a tag
 
 Counting rules
 ~~~~~~~~~~~~~~
@@ -666,6 +671,9 @@ Counting rules
   status. A read of it returns the count before the reading frame.
 - ``HOST_WRITES`` counts write requests when they pass to the PCIe side, so
   it includes writes that a later PCIe-side reset drops.
+- ``LINE_READS`` likewise counts line reads when they pass to the PCIe side,
+  so it includes a read that fails for want of a tag and never appears on
+  ``pcie_rd``.
 - A PCIe-side reset counts in ``DROP_RESET`` every parked frame, every data
   frame between the intake and the translator, the frame being translated or
   held, and a data frame whose header has been received in part or whole but

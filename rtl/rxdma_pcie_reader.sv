@@ -5,7 +5,8 @@
 // tag, and beats of unknown or stale tags are accepted and dropped. A timed-out
 // tag gets a single error beat, placed between completions so that the core
 // never sees them interleaved, and is then retired until its late completion
-// has been discarded.
+// has been discarded. A request that finds no free tag for a whole timeout at
+// the head of the queue fails in the same way, without being sent.
 module rxdma_pcie_reader (
   input  logic        clk,
   input  logic        rst_n,
@@ -82,9 +83,20 @@ module rxdma_pcie_reader (
   logic [5:0]  buffered;
   logic        completion_room;
 
-  // error beats for timeouts
+  // head of the request queue without a tag
+  logic        head_waiting;
+  logic        head_late;
+  logic [19:0] head_deadline;
+  logic        head_fail;
+  logic        refused;
+  logic [2:0]  refused_owner;
+
+  // error beats for timeouts and refused requests
   logic [2:0]  timeout_tag;
+  logic        error_pending;
   logic        timeout_push;
+  logic        refused_push;
+  logic [2:0]  error_owner;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,7 +129,45 @@ module rxdma_pcie_reader (
 
   assign read_accept = pcie_rd_valid & pcie_rd_ready;
   assign read_load = request_valid & (~pcie_rd_valid | pcie_rd_ready) & (|tag_free);
-  assign request_ready = read_load;
+  assign request_ready = read_load | head_fail;
+
+  // While every tag is outstanding or retired, the head of the queue could
+  // wait without end for late completions that never come. After a whole
+  // timeout at the head with no free tag, it is taken from the queue and
+  // failed with an error beat, as a timed-out read would be.
+  assign head_fail = request_valid & head_late & ~(|tag_free) & ~refused & ~flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_waiting <= 1'b0;
+      head_late <= 1'b0;
+      head_deadline <= 20'd0;
+    end else begin
+      if (!request_valid || request_ready || flush) begin
+        head_waiting <= 1'b0;
+        head_late <= 1'b0;
+      end else if (!head_waiting) begin
+        head_waiting <= 1'b1;
+        head_deadline <= new_deadline;
+      end else if (head_deadline == timer) begin
+        head_late <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+      refused_owner <= 3'd0;
+    end else begin
+      if (head_fail) begin
+        refused <= 1'b1;
+        refused_owner <= request[2:0];
+      end else if (refused_push || flush) begin
+        refused <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,12 +272,16 @@ module rxdma_pcie_reader (
     end
   end
 
-  assign timeout_push = |timed_out & ~beat_push & ~mid_completion & fill_ready & ~flush;
+  // timed-out tags go first
+  assign error_pending = |timed_out | refused;
+  assign timeout_push = error_pending & ~beat_push & ~mid_completion & fill_ready & ~flush;
+  assign refused_push = timeout_push & ~(|timed_out);
+  assign error_owner = (|timed_out) ? owner[timeout_tag] : refused_owner;
 
   // An error completion is passed on as one beat with last set, whatever the
   // link marked, so the core always sees it end.
   assign fill_push = beat_push | timeout_push;
-  assign fill_word = beat_push ? {owner[beat_tag], beat_last | beat_error, beat_error, beat_data} : {owner[timeout_tag], 1'b1, 1'b1, 64'd0};
+  assign fill_word = beat_push ? {owner[beat_tag], beat_last | beat_error, beat_error, beat_data} : {error_owner, 1'b1, 1'b1, 64'd0};
 
   // tag table
   for (genvar tag = 0; tag < 8; tag++) begin : g_tag
@@ -309,7 +363,7 @@ module rxdma_pcie_reader (
 
   // Retired tags leave the block idle, because their completions may never
   // come.
-  assign busy = |outstanding | |timed_out | pcie_rd_valid | beat_valid | mid_completion;
+  assign busy = |outstanding | |timed_out | refused | pcie_rd_valid | beat_valid | mid_completion;
 
 `ifndef SYNTHESIS
   // A link tag is never sent again before a completion has ended it, so a

@@ -592,10 +592,23 @@ has been discarded, or after a PCIe reset, which clears the tag table because
 the PCIe core drops its own outstanding requests. A stale tag that times out
 is retired in the same way. The core is not involved, because it frees its
 fetch tag on the error beat as before and the reader simply picks another
-link tag. While every link tag is outstanding or retired, the head of the
-read request FIFO waits, and the requests behind it wait too. This only
-happens when every tag has been lost to the link, and then the reads wait for
-a PCIe reset.
+link tag.
+
+Over the life of the card, lost completions can retire every link tag with no
+PCIe reset in between. The head of the read request FIFO would then wait
+forever, and with it the frames parked on its line and, once the banks are full,
+the whole stream. So the head of the queue gets a deadline of its own,
+``CPL_TIMEOUT`` pcie cycles after it becomes the head. If it has not been
+loaded by then and no link tag is free, the reader takes it from the FIFO
+without sending it and writes one beat with error and last under its fetch
+tag, in the same way and with the same priority as a timeout beat (timed-out
+tags go first). The core handles it as a failed read. The next request then
+becomes the head and gets a deadline of its own, so with every tag retired
+each request fails ``CPL_TIMEOUT`` cycles after the one ahead of it. A
+refused request uses no link tag, so no retired tag is ever sent again.
+For example, with ``CPL_TIMEOUT`` at 100 and all eight tags retired, five
+misses fail about 100, 200, 300, 400 and 500 pcie cycles after the first
+reaches the head, and each failure frees a parking bank.
 
 ``pcie_busy`` leaves retired tags out, because no read is outstanding on the
 link and their completions may never come, so neither ``STATUS.IDLE`` nor the
@@ -682,7 +695,8 @@ are in use again. Meanwhile, and until the write in progress has ended:
   discarded, and its timeout retires it without an error beat.
 
 ``pcie_busy`` is registered in the pcie domain as any tag outstanding, any
-request or beat in the writer, a read request on ``pcie_rd``, or ``flush``.
+request or beat in the writer, a read request on ``pcie_rd``, an error beat
+not yet written, or ``flush``.
 Its synchronizer in the core domain resets to 1, and the core also takes
 ``pcie_busy`` as set while its own crossing halves are not in use. The core
 thus sees it busy from the start of its reset until the handshake is over and
