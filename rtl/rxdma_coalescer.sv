@@ -115,8 +115,14 @@ module rxdma_coalescer #(
   logic [3:0]           word_region;
   logic [6:0]           word_descriptor_first;
 
+  // The reset is synchronous throughout. host_ready goes to core units that a
+  // PCIe reset leaves running, and descriptors to a crossing half that a core
+  // reset leaves running, so our outputs may change only at an edge. In the
+  // edge that the reset falls into, a register either clears or takes its
+  // normal value, and one edge later every register is clear.
+
   // accept only once the PCIe side has let go of every region after a reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       enabled <= 1'b0;
     end else if (!pcie_busy) begin
@@ -127,7 +133,7 @@ module rxdma_coalescer #(
   assign host_ready = enabled & ~skid_valid;
   assign host_fire = host_valid & host_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -212,7 +218,7 @@ module rxdma_coalescer #(
 
   assign incoming_match = skid_valid ? skid_match : host_match;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit <= '0;
     end else begin
@@ -282,7 +288,7 @@ module rxdma_coalescer #(
   // Room for a descriptor is registered to keep the FIFO count out of the
   // decision. It is computed a cycle early and allows for one more push, so
   // it can only be pessimistic by one entry.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 1'b0;
     end else begin
@@ -363,7 +369,7 @@ module rxdma_coalescer #(
   assign word_descriptor_first = do_open ? word_first : hit_first;
   assign word_descriptor = {word_window, word_region, word_descriptor_first, word_last};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       descriptor_valid <= 1'b0;
     end else begin
@@ -407,7 +413,7 @@ module rxdma_coalescer #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_valid[slot] <= 1'b0;
         slot_expired[slot] <= 1'b0;
@@ -472,7 +478,7 @@ module rxdma_coalescer #(
   end
 
   // round-robin victim
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim <= '0;
     end else if (do_evict) begin
@@ -481,7 +487,7 @@ module rxdma_coalescer #(
   end
 
   // regions
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       region_free <= '1;
     end else begin
@@ -496,7 +502,7 @@ module rxdma_coalescer #(
   end
 
   // port A write, one cycle after the decision
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_write_low <= 1'b0;
       ram_write_high <= 1'b0;

@@ -826,15 +826,10 @@ module rxdma_sgl_cache
       entry_sent <= 8'd0;
       entry_prefetch <= 8'd0;
       entry_discard <= 8'd0;
-      entry_line <= '0;
-      fetch_valid <= 1'b0;
-      fetch_tag <= 3'd0;
-      fetch_line <= 58'd0;
     end else if (flush) begin
       entry_valid <= 8'd0;
       entry_sent <= 8'd0;
       entry_discard <= 8'd0;
-      fetch_valid <= 1'b0;
     end else begin
       // Start of the line sweep: a read that no record waits for is dropped
       // if unsent, and otherwise its completion is discarded.
@@ -847,7 +842,6 @@ module rxdma_sgl_cache
         entry_sent[free_tag] <= 1'b0;
         entry_discard[free_tag] <= 1'b0;
         entry_prefetch[free_tag] <= miss_request && (c5_kind == PROBE_PREFETCH);
-        entry_line[free_tag] <= request_line;
       end
       // a demand for a prefetched line makes it a demand read
       if (request_valid && request_found && !(miss_request && c5_kind == PROBE_PREFETCH)) begin
@@ -857,14 +851,39 @@ module rxdma_sgl_cache
         entry_valid[entry_free_tag] <= 1'b0;
       end
       if (fetch_valid && fetch_ready) begin
-        fetch_valid <= 1'b0;
         entry_sent[fetch_tag] <= 1'b1;
       end else if (!fetch_valid && fetch_pick_valid && !clean_go) begin
-        fetch_valid <= 1'b1;
-        fetch_tag <= fetch_pick;
-        fetch_line <= pick_line;
         entry_sent[fetch_pick] <= 1'b1;
       end
+    end
+  end
+
+  // line request registers
+  // A core reset leaves the request crossing running, so the request and the
+  // pick and entry lines behind it have no asynchronous reset, and
+  // fetch_valid clears at an edge. In the edge that the reset falls into, a
+  // push can only carry a whole line, and whatever the other registers catch
+  // from the cleared table is never pushed.
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      entry_line[free_tag] <= request_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      fetch_valid <= 1'b0;
+    end else if (fetch_valid && fetch_ready) begin
+      fetch_valid <= 1'b0;
+    end else if (!fetch_valid && fetch_pick_valid && !clean_go) begin
+      fetch_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!fetch_valid) begin
+      fetch_tag <= fetch_pick;
+      fetch_line <= pick_line;
     end
   end
 
@@ -937,11 +956,8 @@ module rxdma_sgl_cache
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pick_onehot <= 8'd0;
-      pick_any <= 1'b0;
-    end else if (flush) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
       pick_onehot <= 8'd0;
       pick_any <= 1'b0;
     end else if (allocate) begin

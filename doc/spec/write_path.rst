@@ -440,8 +440,15 @@ and ``pcie_cpl_ready`` low until its crossings are back.
 Both clocks must run while either reset is asserted, since each handshake
 needs both. The assertion of a reset is itself asynchronous, so a push or pop
 in the very cycle in which a reset pin falls is the one case that the
-handshake does not cover. We accept this because the interface defines resets
-that assert asynchronously.
+handshake does not cover. A register that the reset clears in the setup and
+hold window of an edge can leave a crossing half, which keeps running, with a
+pointer or an entry made of old and cleared bits. The core side's pushes are
+therefore made from registers that change only at an edge (Reset-domain
+crossings below). The pops of the core's completion half and the pushes and
+pops of the PCIe side still follow registers that their own reset clears at
+once, because the interface wants those ports low straight away. Their
+crossing halves are cleared by the handshake, and what the other side takes
+from them meanwhile is discarded, with one narrow exception given there.
 
 Checks in simulation
 ~~~~~~~~~~~~~~~~~~~~
@@ -714,10 +721,76 @@ crossing halves are in use again. The retired tags are cleared with the tag
 table. In the core domain ``pcie_in_reset`` is set two core cycles after the
 reset asserts (the PCIe side's ``down``), so ``fc_rx_ready`` falls within
 four core cycles, and it stays set until the handshake is over. The core
-pipeline does its own flush on it. The coalescer is reset at once, which
-drops its open slots and frees every region, and stays in reset until the
-core halves are in use again. The closed slots still in the descriptor FIFO
+pipeline does its own flush on it. The coalescer is reset at the next core
+clock edge, which drops its open slots and frees every region, and stays in
+reset until the core halves are in use again. The closed slots still in the descriptor FIFO
 are dropped when the core halves are cleared.
+
+Reset-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+A reset clears most registers of its domain at once, at any point of the
+clock cycle. A register that the reset leaves running and that loads from a
+cleared one in the edge that the reset falls into can keep a mix of old and
+cleared bits. Inside a unit that the same reset clears this does no harm, but
+a crossing half or a unit that the reset leaves running would keep the mix.
+For example, a line request pushed in that edge could carry the upper bits of
+its line address and zeros below them, and the PCIe side would read the host
+at that address before it sees the reset. The paths into halves and units
+that a reset leaves running therefore start at registers without an
+asynchronous reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Path
+     - Reset
+     - Registers
+   * - SGL cache line requests into the read request FIFO
+     - core
+     - ``fetch_valid`` is cleared synchronously. ``fetch_line``,
+       ``fetch_tag``, the pick register and the entry lines have no reset
+   * - Coalescer descriptors into the descriptor FIFO
+     - core or PCIe
+     - Every coalescer register is reset synchronously
+   * - Coalescer ``host_ready`` into the translator, intake and parking unit
+     - PCIe
+     - As above
+
+The line and tag registers load only while ``fetch_valid`` is clear, from the
+pick register and the entry lines, which the reset does not touch in that
+edge. A push in the cycle after the reset edge thus carries the request held
+before it, or a whole pick, or nothing. Whatever the cleared table gives the
+pick register in the reset edge reaches the line register one edge later,
+when ``fetch_valid`` is certainly clear, so it is never pushed. The coalescer
+sees its reset in its next edge at the latest, and a descriptor or
+``host_ready`` that it gives in between comes from registers that were set
+before the reset.
+
+Some paths still start at registers that their reset clears at once, because
+the ports behind them must go low at once, and each crossing half on them is
+cleared by the handshake:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Path
+     - Reset
+     - Why it is left
+   * - SGL cache ``fill_ready`` into the pops of the completion FIFO
+     - core
+     - The core discards what it pops while in reset, and the PCIe side sees
+       ``down`` no later than a changed read pointer and then pushes nothing
+   * - Reader and writer into the PCIe halves of all four FIFOs
+     - PCIe
+     - The core sees ``down`` no later than a changed pointer and stops within
+       a cycle, and everything that crossed before the reset is dropped. If
+       ``down`` is caught one edge after a changed completion pointer, the
+       SGL cache can take one beat of a mixed completion before its flush, and
+       a wrong line install or ``FETCH_ERRORS`` count can follow. The sweep
+       after the reset invalidates such a line
 
 Registers
 ---------
