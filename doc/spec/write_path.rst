@@ -440,8 +440,15 @@ and ``pcie_cpl_ready`` low until its crossings are back.
 Both clocks must run while either reset is asserted, since each handshake
 needs both. The assertion of a reset is itself asynchronous, so a push or pop
 in the very cycle in which a reset pin falls is the one case that the
-handshake does not cover. We accept this because the interface defines resets
-that assert asynchronously.
+handshake does not cover. A register that the reset clears in the setup and
+hold window of an edge can leave a crossing half, which keeps running, with a
+pointer or an entry made of old and cleared bits. The core side's pushes are
+therefore made from registers that change only at an edge (Reset-domain
+crossings below). The pops of the core's completion half and the pushes and
+pops of the PCIe side still follow registers that their own reset clears at
+once, because the interface wants those ports low straight away. Their
+crossing halves are cleared by the handshake, and what the other side takes
+from them meanwhile is discarded, with one narrow exception given there.
 
 Checks in simulation
 ~~~~~~~~~~~~~~~~~~~~
@@ -592,10 +599,23 @@ has been discarded, or after a PCIe reset, which clears the tag table because
 the PCIe core drops its own outstanding requests. A stale tag that times out
 is retired in the same way. The core is not involved, because it frees its
 fetch tag on the error beat as before and the reader simply picks another
-link tag. While every link tag is outstanding or retired, the head of the
-read request FIFO waits, and the requests behind it wait too. This only
-happens when every tag has been lost to the link, and then the reads wait for
-a PCIe reset.
+link tag.
+
+Over the life of the card, lost completions can retire every link tag with no
+PCIe reset in between. The head of the read request FIFO would then wait
+forever, and with it the frames parked on its line and, once the banks are full,
+the whole stream. So the head of the queue gets a deadline of its own,
+``CPL_TIMEOUT`` pcie cycles after it becomes the head. If it has not been
+loaded by then and no link tag is free, the reader takes it from the FIFO
+without sending it and writes one beat with error and last under its fetch
+tag, in the same way and with the same priority as a timeout beat (timed-out
+tags go first). The core handles it as a failed read. The next request then
+becomes the head and gets a deadline of its own, so with every tag retired
+each request fails ``CPL_TIMEOUT`` cycles after the one ahead of it. A
+refused request uses no link tag, so no retired tag is ever sent again.
+For example, with ``CPL_TIMEOUT`` at 100 and all eight tags retired, five
+misses fail about 100, 200, 300, 400 and 500 pcie cycles after the first
+reaches the head, and each failure frees a parking bank.
 
 ``pcie_busy`` leaves retired tags out, because no read is outstanding on the
 link and their completions may never come, so neither ``STATUS.IDLE`` nor the
@@ -682,7 +702,8 @@ are in use again. Meanwhile, and until the write in progress has ended:
   discarded, and its timeout retires it without an error beat.
 
 ``pcie_busy`` is registered in the pcie domain as any tag outstanding, any
-request or beat in the writer, a read request on ``pcie_rd``, or ``flush``.
+request or beat in the writer, a read request on ``pcie_rd``, an error beat
+not yet written, or ``flush``.
 Its synchronizer in the core domain resets to 1, and the core also takes
 ``pcie_busy`` as set while its own crossing halves are not in use. The core
 thus sees it busy from the start of its reset until the handshake is over and
@@ -700,10 +721,76 @@ crossing halves are in use again. The retired tags are cleared with the tag
 table. In the core domain ``pcie_in_reset`` is set two core cycles after the
 reset asserts (the PCIe side's ``down``), so ``fc_rx_ready`` falls within
 four core cycles, and it stays set until the handshake is over. The core
-pipeline does its own flush on it. The coalescer is reset at once, which
-drops its open slots and frees every region, and stays in reset until the
-core halves are in use again. The closed slots still in the descriptor FIFO
+pipeline does its own flush on it. The coalescer is reset at the next core
+clock edge, which drops its open slots and frees every region, and stays in
+reset until the core halves are in use again. The closed slots still in the descriptor FIFO
 are dropped when the core halves are cleared.
+
+Reset-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+A reset clears most registers of its domain at once, at any point of the
+clock cycle. A register that the reset leaves running and that loads from a
+cleared one in the edge that the reset falls into can keep a mix of old and
+cleared bits. Inside a unit that the same reset clears this does no harm, but
+a crossing half or a unit that the reset leaves running would keep the mix.
+For example, a line request pushed in that edge could carry the upper bits of
+its line address and zeros below them, and the PCIe side would read the host
+at that address before it sees the reset. The paths into halves and units
+that a reset leaves running therefore start at registers without an
+asynchronous reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Path
+     - Reset
+     - Registers
+   * - SGL cache line requests into the read request FIFO
+     - core
+     - ``fetch_valid`` is cleared synchronously. ``fetch_line``,
+       ``fetch_tag``, the pick register and the entry lines have no reset
+   * - Coalescer descriptors into the descriptor FIFO
+     - core or PCIe
+     - Every coalescer register is reset synchronously
+   * - Coalescer ``host_ready`` into the translator, intake and parking unit
+     - PCIe
+     - As above
+
+The line and tag registers load only while ``fetch_valid`` is clear, from the
+pick register and the entry lines, which the reset does not touch in that
+edge. A push in the cycle after the reset edge thus carries the request held
+before it, or a whole pick, or nothing. Whatever the cleared table gives the
+pick register in the reset edge reaches the line register one edge later,
+when ``fetch_valid`` is certainly clear, so it is never pushed. The coalescer
+sees its reset in its next edge at the latest, and a descriptor or
+``host_ready`` that it gives in between comes from registers that were set
+before the reset.
+
+Some paths still start at registers that their reset clears at once, because
+the ports behind them must go low at once, and each crossing half on them is
+cleared by the handshake:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Path
+     - Reset
+     - Why it is left
+   * - SGL cache ``fill_ready`` into the pops of the completion FIFO
+     - core
+     - The core discards what it pops while in reset, and the PCIe side sees
+       ``down`` no later than a changed read pointer and then pushes nothing
+   * - Reader and writer into the PCIe halves of all four FIFOs
+     - PCIe
+     - The core sees ``down`` no later than a changed pointer and stops within
+       a cycle, and everything that crossed before the reset is dropped. If
+       ``down`` is caught one edge after a changed completion pointer, the
+       SGL cache can take one beat of a mixed completion before its flush, and
+       a wrong line install or ``FETCH_ERRORS`` count can follow. The sweep
+       after the reset invalidates such a line
 
 Registers
 ---------
