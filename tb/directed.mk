@@ -92,3 +92,52 @@ bench-held-drop-fault:
 	  echo "bench-held-drop-fault: FAIL, the bench did not fail on the fault (result $$result, see $$out/run.log)"; \
 	  exit 1; \
 	fi
+
+# Port-level benches with their own tops. RTL_TREE is the folder that holds
+# rtl/, so that a bench can be run on another tree's RTL. Exit 2 means the
+# bench did not build or did not finish.
+RTL_TREE ?= .
+
+define port_bench_run
+rtl=$$(python3 -c "import json; print(' '.join('$(RTL_TREE)/' + f for f in json.load(open('design.json'))['files']))"); \
+mkdir -p $$out; \
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 3 --x-initial unique --x-assign unique \
+    --top-module $$top --Mdir $$out/obj -o bench \
+    $(DIRECTED_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+    $(DIRECTED_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(DIRECTED_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/rxdma_cell_models.sv model/rxdma_model.sv \
+    $$rtl tb/directed/$$top.sv > $$out/build.log 2>&1; then \
+  echo "$$top: the bench did not build (see $$out/build.log)"; \
+  result=2; \
+else \
+  result=0; \
+  for run in $$runs; do \
+    log=$$out/$$(echo $$run | tr -d '+' | tr '=' '_').log; \
+    if ! timeout 300 $$out/obj/bench $$run +period_ns=7.518 > $$log 2>&1 || ! grep -q "^BENCH \(PASS\|FAIL\)" $$log; then \
+      echo "$$top $$run: did not finish (see $$log)"; \
+      result=2; \
+    elif grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+      echo "$$top $$run: passed"; \
+    else \
+      echo "$$top $$run: FAILED (see $$log)"; \
+      [ $$result -eq 0 ] && result=1; \
+    fi; \
+    grep "^FIGURE\|BENCH FAIL\|%Error" $$log | head -12; \
+  done; \
+fi
+endef
+
+.PHONY: bench-lost-reads bench-entry-rate
+
+# Every link tag lost to the link, then five misses and a STATUS read
+bench-lost-reads:
+	@top=rxdma_lost_reads_tb; out=build/lost_reads; runs="+pcie_phase_ns=0.1 +pcie_phase_ns=3.9"; \
+	$(port_bench_run); \
+	[ $$result -eq 0 ]
+
+# Frame rate and beat rate on hits where frames change SGL entries
+bench-entry-rate:
+	@top=rxdma_entry_rate_tb; out=build/entry_rate; runs="+pcie_phase_ns=1.3"; \
+	$(port_bench_run); \
+	[ $$result -eq 0 ]
