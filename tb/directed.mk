@@ -123,7 +123,7 @@ else \
       echo "$$top $$run: FAILED (see $$log)"; \
       [ $$result -eq 0 ] && result=1; \
     fi; \
-    grep "^FIGURE\|BENCH FAIL\|%Error" $$log | head -12; \
+    grep "^FIGURE\|BENCH FAIL\|%Error" $$log | head -20; \
   done; \
 fi
 endef
