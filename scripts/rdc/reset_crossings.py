@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Reset-domain crossings in the flattened RTL of rxdma.
-
-A flop G that one reset pin clears or sets asynchronously, and whose value
-reaches a flop F of the same clock through logic alone, is a hazard when F has
-an asynchronous reset that the same pin does not assert. The pin can fall in
-the setup and hold window of F's edge, and F then keeps a mix of old and
-cleared bits after the reset. Every such register pair is a finding.
-"""
+"""Reset-domain crossings in the flattened RTL of rxdma"""
 
 import argparse
 import json
@@ -445,6 +438,10 @@ def main():
     print(f"{len(netlist.flops)} flops, {len(netlist.async_flops)} with an asynchronous reset")
     print()
 
+    # A flop that the reset clears and that reaches, through logic, a flop of
+    # the same clock that the reset leaves running is a finding. The pin can
+    # fall in the window of that flop's edge, which then keeps a mix of old
+    # and cleared bits.
     findings = {}
     synchronized = {}
     skipped = {}
