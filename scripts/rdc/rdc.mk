@@ -1,13 +1,15 @@
 # Reset-domain crossings of the RTL. Yosys reads the design twice, once with
 # its hierarchy for register names and once flattened to single-bit cells.
+# RDC_TREE is the folder that holds rtl/.
 RDC_OUT ?= build/rdc
+RDC_TREE ?= .
 RDC_CELLS := scripts/rdc/rxdma_rdc_cells.sv
 
 .PHONY: check-rdc
 
 check-rdc:
 	@mkdir -p $(RDC_OUT); \
-	rtl=$$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"); \
+	rtl=$$(python3 -c "import json; print(' '.join('$(RDC_TREE)/' + f for f in json.load(open('design.json'))['files']))"); \
 	if ! yosys -q -l $(RDC_OUT)/hierarchy.log -p "read_slang --keep-hierarchy $$rtl $(RDC_CELLS) --top rxdma; \
 	    hierarchy -top rxdma; write_json $(RDC_OUT)/rxdma_hierarchy.json" > /dev/null 2>&1 \
 	  || ! yosys -q -l $(RDC_OUT)/flat.log -p "read_slang $$rtl $(RDC_CELLS) --top rxdma; chformal -remove; \
