@@ -411,6 +411,9 @@ module rxdma_lost_reads_tb;
 
   // Counters once idle, against the model and the reads and writes seen at the
   // ports. Every failed read belongs to one frame, since no line is prefetched.
+  // A read that fails for want of a tag counts in LINE_READS without
+  // appearing on pcie_rd, and the good lines are answered well inside the
+  // timeout, so every dropped frame beyond the lost reads is such a read.
   task automatic check_counters(string what);
     for (int i = 0; i < COUNTERS; i++) begin
       frame f;
@@ -427,8 +430,8 @@ module rxdma_lost_reads_tb;
       low = f.rsp.counter_low;
       high = f.rsp.counter_high;
       if (i == LINE_READS) begin
-        low = reads_seen;
-        high = reads_seen;
+        low = reads_seen + model.count_low[DROP_FETCH] - lost_reads;
+        high = reads_seen + model.count_high[DROP_FETCH] - lost_reads;
       end else if (i == HOST_WRITES) begin
         low = writes_seen;
         high = writes_seen;
@@ -452,14 +455,15 @@ module rxdma_lost_reads_tb;
   // in the stream until a parked frame is served or fails.
   //
   // Bounds, with T = CPL_TIMEOUT pcie cycles (100 x 8.0 ns = 107 core cycles).
-  // A line request either gets a link tag or fails within T of its miss, and a
-  // read that is sent ends within T, so the first parked frame is served or
-  // dropped within 2T. The STATUS read is then taken and answered. We allow
-  // 300 core cycles for the crossings, the parking unit, the pipeline and the
-  // response, so the STATUS read must be answered within 2T + 300 = 514 core
-  // cycles of being queued. The fifth frame parks by then and ends within 2T
-  // more, and the other four requests, queued behind the first, within 4T of
-  // their misses, so STATUS.IDLE must be set within 6T + 1000 = 1642 cycles.
+  // Once every earlier read has been sent or has failed, a read waits at most
+  // T for a free tag and then fails unsent, and a read that is sent ends
+  // within T. The first new read follows only failed ones, so the first
+  // parked frame is served or dropped within 2T and the STATUS read is then
+  // taken and answered. We allow 300 core cycles for the crossings, the
+  // parking unit, the pipeline and the response, so the STATUS read must be
+  // answered within 2T + 300 = 514 core cycles of being queued. Each later
+  // read ends within 2T of the one ahead of it, so STATUS.IDLE must be set
+  // within 6T + 1000 = 1642 cycles after that answer.
   localparam int LOST = 8;
   localparam int FRESH = 5;
   localparam int CPL_TIMEOUT = 100;
