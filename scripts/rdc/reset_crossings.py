@@ -2,6 +2,7 @@
 """Reset-domain crossings in the flattened RTL of rxdma"""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -408,7 +409,7 @@ def read_waivers(path):
             if len(fields) < 4:
                 raise SystemExit(f"reset crossings: waiver line {number} needs a pin, two registers and a reason")
             waivers.append({"pin": fields[0], "source": fields[1], "sink": fields[2], "reason": fields[3],
-                            "used": False})
+                            "used": 0})
     return waivers
 
 
@@ -416,7 +417,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("hierarchy", help="JSON of a read that keeps the hierarchy, for register names")
     parser.add_argument("netlist", help="JSON of the flattened, fine-grained netlist")
-    parser.add_argument("--waivers", help="pin, source register, sink register and reason per line")
+    parser.add_argument("--waivers", help="pin, source and sink register patterns, and a reason, per line")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as handle:
@@ -489,11 +490,11 @@ def main():
     for pin in RESET_PINS:
         open_pairs = []
         for (source, sink), bits in sorted(findings[pin].items(), key=lambda item: (item[0][1], item[0][0])):
-            waiver = next((entry for entry in waivers if entry["pin"] == pin and entry["source"] == source
-                           and entry["sink"] == sink), None)
+            waiver = next((entry for entry in waivers if entry["pin"] == pin
+                           and fnmatch.fnmatchcase(source, entry["source"])
+                           and fnmatch.fnmatchcase(sink, entry["sink"])), None)
             if waiver:
-                waiver["used"] = True
-                print(f"Waived at {pin}: {source} into {sink} ({waiver['reason']})")
+                waiver["used"] += 1
             else:
                 open_pairs.append((source, sink, bits))
         print(f"Crossings at {pin} alone: {len(open_pairs)} register pairs")
@@ -510,6 +511,10 @@ def main():
         print()
         total += len(open_pairs)
 
+    for entry in waivers:
+        if entry["used"]:
+            print(f"Waived at {entry['pin']}: {entry['used']} pairs from {entry['source']} into {entry['sink']}. "
+                  f"{entry['reason']}")
     stale = [entry for entry in waivers if not entry["used"]]
     for entry in stale:
         print(f"Waiver matches nothing: {entry['pin']} {entry['source']} {entry['sink']}")
