@@ -35,7 +35,7 @@ signoff:
 	rm -rf $(RXDMA_BUILD) $(B0_BUILD) build/handoff build/signoff/full build/signoff/b0
 	status=0; \
 	$(ORFS) finish || status=1; \
-	for check in check-floorplan check-clocks check-channels check-xprop; do \
+	for check in check-floorplan check-clocks check-channels check-xprop check-rdc; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(RXDMA_RESULTS)/6_final.odb || status=1; \
@@ -55,3 +55,4 @@ signoff:
 -include eco/eco.mk
 -include proofs/proofs.mk
 -include tb/directed.mk
+-include scripts/rdc/rdc.mk

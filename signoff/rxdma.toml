@@ -59,6 +59,19 @@ plusargs = ["+case=failed_read", "+case=failed_read +pcie_phase_ns=5.7", "+case=
             "+case=failed_read_second_frame", "+case=failed_read_first_byte", "+case=context_read",
             "+case=reset_flush"]
 
+# Every link tag lost to reads that are never answered, then five misses and
+# a STATUS read, at two phases of the PCIe clock
+[[extra_bench]]
+top = "rxdma_lost_reads_tb"
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_lost_reads_tb.sv"]
+plusargs = ["+pcie_phase_ns=0.1", "+pcie_phase_ns=3.9"]
+
+# Frame and beat rates on hits where frames change SGL entries
+[[extra_bench]]
+top = "rxdma_entry_rate_tb"
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_entry_rate_tb.sv"]
+plusargs = ["+pcie_phase_ns=1.3"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

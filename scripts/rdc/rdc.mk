@@ -27,3 +27,24 @@ check-rdc:
 	cat $(RDC_OUT)/report.txt; \
 	if [ $$status -ne 0 ] && ! grep -q "^RDC FAIL" $(RDC_OUT)/report.txt; then echo "RDC FAIL: the analysis stopped"; fi; \
 	exit $$status
+
+# Passes only when the check fails on a copy whose fetch_valid is cleared by
+# the core reset asynchronously again, and names that register.
+RDC_FAULT := tests/faults/rdc_fetch_valid_async.patch
+
+.PHONY: check-rdc-fault
+
+check-rdc-fault:
+	@rm -rf $(RDC_OUT)/fault; \
+	mkdir -p $(RDC_OUT)/fault; \
+	cp -r rtl $(RDC_OUT)/fault/rtl; \
+	patch -s -d $(RDC_OUT)/fault -p1 < $(RDC_FAULT) || exit 1; \
+	$(MAKE) --no-print-directory -f scripts/rdc/rdc.mk check-rdc RDC_TREE=$(RDC_OUT)/fault RDC_OUT=$(RDC_OUT)/fault/run > /dev/null; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^RDC FAIL" $(RDC_OUT)/fault/run/report.txt && \
+	    grep -q "u_sgl_cache.fetch_valid" $(RDC_OUT)/fault/run/report.txt; then \
+	  echo "check-rdc-fault: the check failed on the asynchronous fetch_valid as expected"; \
+	else \
+	  echo "check-rdc-fault: FAIL, expected the check to report fetch_valid (check exit $$status)"; \
+	  exit 1; \
+	fi
