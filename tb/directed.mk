@@ -182,3 +182,14 @@ bench-entry-rate:
 	@top=rxdma_entry_rate_tb; out=build/entry_rate; runs="+pcie_phase_ns=1.3"; \
 	$(port_bench_run); \
 	[ $$result -eq 0 ]
+
+.PHONY: bench-ahead-miss
+
+# Frame rate over entry changes on a new exchange after a read ahead that
+# missed, with and without a core reset in between
+AHEAD_MISS_OUT ?= build/ahead_miss
+
+bench-ahead-miss:
+	@top=rxdma_ahead_miss_tb; out=$(AHEAD_MISS_OUT); runs="+case=exchange_change +case=core_reset"; \
+	$(port_bench_run); \
+	[ $$result -eq 0 ]

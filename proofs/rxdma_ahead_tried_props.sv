@@ -1,0 +1,62 @@
+// Read-ahead miss flag of the translator after a reset, bound into rxdma_translator
+module rxdma_ahead_tried_props (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       flush,
+  input logic [3:0] state,
+  input logic       turn_free,
+  input logic       pick_replay,
+  input logic       pick_fresh,
+  input logic       pick_held,
+  input logic       kept_wide,
+  input logic       kept_valid,
+  input logic       ahead_open,
+  input logic       ahead_tried
+);
+
+  // codes of translator_state_t
+  localparam logic [3:0] IDLE = 4'd0;
+
+  // reset in the first cycle
+  logic started = 1'b0;
+
+  always @(posedge clk) started <= 1'b1;
+
+  always @(*) begin
+    if (!started) assume (!rst_n);
+  end
+
+  // A flush, or a frame selection that does not walk on from a kept entry,
+  // clears ahead_tried in the RTL. Other writes are left out, so fresh may
+  // stay set longer than needed, which only makes the claim stronger.
+  logic overwrite;
+  logic fresh;
+  logic overwritten = 1'b0;
+
+  assign overwrite = flush || (turn_free && (pick_replay || pick_fresh || pick_held) && !kept_wide);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+    end else if (overwrite) begin
+      fresh <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) overwritten <= rst_n && overwrite;
+
+  // The flag is read only through ahead_open. From every reset until it is
+  // first overwritten, the translator is idle with no kept entry, so that
+  // gate is shut and the value held through the reset is never used.
+  always @(*) begin
+    if (started && fresh) begin
+      assert (state == IDLE);
+      assert (!kept_valid);
+      assert (!ahead_open);
+    end
+    if (started && overwritten) assert (!ahead_tried);
+  end
+
+endmodule
+
+bind rxdma_translator rxdma_ahead_tried_props u_ahead_tried (.*, .state(4'(state)));

@@ -1,0 +1,510 @@
+`timescale 1ns/1ps
+// Frame rate over SGL entry changes after a read ahead that missed
+module rxdma_ahead_miss_tb;
+  import rxdma_model_pkg::*;
+
+  // Clocks and resets
+  realtime core_period = 7.518;
+  realtime pcie_period = 8.0;
+  logic core_clk = 0;
+  logic pcie_clk = 0;
+  logic core_rst_n = 0;
+  logic pcie_rst_n = 0;
+
+  // Ports
+  logic         fc_rx_valid = 0;
+  logic         fc_rx_ready;
+  logic [63:0]  fc_rx_data = 0;
+  logic         fc_rx_sof = 0;
+  logic         fc_rx_eof = 0;
+  logic [7:0]   fc_rx_keep = 0;
+  logic         cfg_rsp_valid;
+  logic         cfg_rsp_ready = 1;
+  logic [31:0]  cfg_rsp_data;
+  logic         cfg_rsp_last;
+  logic         pcie_wr_valid;
+  logic         pcie_wr_ready = 1;
+  logic [63:0]  pcie_wr_data;
+  logic         pcie_wr_sop;
+  logic         pcie_wr_eop;
+  logic [5:0]   pcie_wr_len;
+  logic [3:0]   pcie_wr_first_be;
+  logic [3:0]   pcie_wr_last_be;
+  logic         pcie_rd_valid;
+  logic         pcie_rd_ready = 1;
+  logic [63:0]  pcie_rd_addr;
+  logic [2:0]   pcie_rd_tag;
+  logic         pcie_cpl_valid = 0;
+  logic         pcie_cpl_ready;
+  logic [63:0]  pcie_cpl_data = 0;
+  logic [2:0]   pcie_cpl_tag = 0;
+  logic [2:0]   pcie_cpl_status = 0;
+  logic         pcie_cpl_last = 0;
+  logic [143:0] txbus_in = 0;
+  logic [143:0] txbus_out;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [7:0]   scan_in = 0;
+  logic [7:0]   scan_out;
+
+  rxdma dut (.*);
+
+  rxdma_model  model = new();
+  int          errors = 0;
+  longint      core_cycle = 0;
+  longint      pcie_cycle = 0;
+  int unsigned rng = 32'h1f83_d9ab;
+
+  initial begin
+    realtime period;
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+  end
+
+  always #(core_period / 2) core_clk = ~core_clk;
+
+  initial begin
+    realtime phase = 2.7;
+    void'($value$plusargs("pcie_phase_ns=%f", phase));
+    #(phase);
+    forever #(pcie_period / 2) pcie_clk = ~pcie_clk;
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge pcie_clk) pcie_cycle <= pcie_cycle + 1;
+
+  function automatic int unsigned rand32();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function automatic void fail(string why);
+    $display("BENCH FAIL: %s (%0.1f ns, core cycle %0d)", why, $realtime, core_cycle);
+    errors++;
+  endfunction
+
+  function automatic void note(string what);
+    $display("[%0.1f ns, core cycle %0d] %s", $realtime, core_cycle, what);
+  endfunction
+
+  // Frame stream
+
+  class frame;
+    byte unsigned bytes[$];
+    logic [63:0]  data[$];
+    bit [7:0]     keep[$];
+    response      rsp;
+    longint       first_cycle;
+    longint       last_cycle;
+    bit           done;
+  endclass
+
+  frame stream[$];
+  frame current;
+  int   beat = 0;
+  response rsp_expected[$];
+
+  function automatic frame make_frame(byte unsigned bytes[$]);
+    frame f = new();
+    int n = bytes.size();
+    f.bytes = bytes;
+    for (int b = 0; b < (n + 7) / 8; b++) begin
+      logic [63:0] word = {rand32(), rand32()};
+      int valid = (n - 8 * b >= 8) ? 8 : n - 8 * b;
+      for (int i = 0; i < valid; i++) word[8*i +: 8] = bytes[8*b + i];
+      f.data.push_back(word);
+      f.keep.push_back(8'(int'((1 << valid) - 1)));
+    end
+    return f;
+  endfunction
+
+  function automatic void header(ref byte unsigned f[$], input byte unsigned r_ctl, bit [15:0] ox_id,
+                                 bit [31:0] offset);
+    f.delete();
+    for (int i = 0; i < 24; i++) f.push_back(byte'(rand32()));
+    f[0] = r_ctl;
+    f[9][7] = 1;
+    f[9][3] = 0;
+    f[13] = 0;
+    f[16] = ox_id[15:8];
+    f[17] = ox_id[7:0];
+    f[20] = offset[31:24];
+    f[21] = offset[23:16];
+    f[22] = offset[15:8];
+    f[23] = offset[7:0];
+  endfunction
+
+  function automatic frame data_frame(bit [15:0] id, int length, bit [31:0] offset);
+    byte unsigned f[$];
+    header(f, 8'h01, id, offset);
+    for (int i = 0; i < length; i++) f.push_back(byte'(rand32()));
+    return make_frame(f);
+  endfunction
+
+  function automatic frame config_frame(byte unsigned r_ctl, longint unsigned beat0, longint unsigned beat1 = 0,
+                                        int beats = 1);
+    byte unsigned f[$];
+    header(f, r_ctl, 16'(rand32()), rand32());
+    for (int i = 0; i < 8 * beats; i++) begin
+      if (i < 8) f.push_back(beat0[8*i +: 8]);
+      else f.push_back(beat1[8*i - 64 +: 8]);
+    end
+    return make_frame(f);
+  endfunction
+
+  // The model takes a frame when its first beat is accepted
+  always @(posedge core_clk) begin : fc_source
+    if (fc_rx_valid && fc_rx_ready && core_rst_n) begin
+      if (beat == 0) begin
+        current.first_cycle = core_cycle;
+        current.rsp = model.take_frame(current.bytes);
+        if (current.rsp != null) rsp_expected.push_back(current.rsp);
+      end
+      beat++;
+      if (beat == current.data.size()) begin
+        current.last_cycle = core_cycle;
+        current.done = 1;
+        current = null;
+      end
+    end
+    if (!(fc_rx_valid && !(fc_rx_ready && core_rst_n))) begin
+      if (current == null && stream.size() > 0) begin
+        current = stream.pop_front();
+        beat = 0;
+      end
+      if (current != null) begin
+        fc_rx_valid <= 1;
+        fc_rx_data <= current.data[beat];
+        fc_rx_sof <= (beat == 0);
+        fc_rx_eof <= (beat == current.data.size() - 1);
+        fc_rx_keep <= current.keep[beat];
+      end else begin
+        fc_rx_valid <= 0;
+      end
+    end
+  end
+
+  // Responses
+  bit [31:0] rsp_words[$];
+
+  always @(posedge core_clk) begin : response_sink
+    if (cfg_rsp_valid && cfg_rsp_ready && core_rst_n) begin
+      rsp_words.push_back(cfg_rsp_data);
+      if (cfg_rsp_last) begin
+        if (rsp_expected.size() == 0) begin
+          fail("response with no configuration frame to answer");
+        end else begin
+          response r;
+          string why;
+          r = rsp_expected.pop_front();
+          r.got = rsp_words;
+          r.done = 1;
+          why = model.check_response(r);
+          if (why != "") fail(why);
+        end
+        rsp_words.delete();
+      end
+    end
+  end
+
+  // verilator lint_off IMPURE
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic send_and_wait(frame f, int limit = 20000);
+    int waited = 0;
+    stream.push_back(f);
+    while (!f.done || (f.rsp != null && !f.rsp.done)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("frame of R_CTL 0x%02x not taken and answered in %0d cycles", f.bytes[0], limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_register(bit [15:0] address, output bit [31:0] value);
+    frame f;
+    f = config_frame(8'hf1, {32'(rand32()), 16'(rand32()), address});
+    send_and_wait(f);
+    value = (f.rsp != null && f.rsp.got.size() > 1) ? f.rsp.got[1] : 32'hdead_beef;
+  endtask
+
+  task automatic write_register(bit [15:0] address, bit [31:0] value);
+    send_and_wait(config_frame(8'hf0, {value, 16'(rand32()), address}));
+  endtask
+
+  // Host reads, each answered 20 pcie cycles after its request
+  typedef struct {
+    longint unsigned address;
+    int              tag;
+    longint          due;
+  } completion_t;
+
+  completion_t cpl_queue[$];
+  completion_t cpl_now;
+  bit          cpl_active = 0;
+  int          cpl_beat = 0;
+  int          reads_seen = 0;
+
+  function automatic void take_read(longint unsigned address, int tag);
+    completion_t c;
+    reads_seen++;
+    if (address[5:0] != 0 || !model.allowed_line.exists(address)) begin
+      fail($sformatf("line read 0x%0h is no line of a configured SGL", address));
+    end
+    c.address = address;
+    c.tag = tag;
+    c.due = pcie_cycle + 20;
+    cpl_queue.push_back(c);
+  endfunction
+
+  always @(posedge pcie_clk) begin : host_reads
+    if (pcie_rst_n) begin
+      if (pcie_rd_valid && pcie_rd_ready) take_read(pcie_rd_addr, pcie_rd_tag);
+      if (pcie_cpl_valid && pcie_cpl_ready) begin
+        cpl_beat++;
+        if (pcie_cpl_last) begin
+          cpl_active = 0;
+          model.resident[cpl_now.address] = 1;
+        end
+      end
+      if (!(pcie_cpl_valid && !pcie_cpl_ready)) begin
+        if (!cpl_active && cpl_queue.size() > 0 && cpl_queue[0].due <= pcie_cycle) begin
+          cpl_now = cpl_queue.pop_front();
+          cpl_active = 1;
+          cpl_beat = 0;
+        end
+        if (cpl_active) begin
+          pcie_cpl_valid <= 1;
+          pcie_cpl_tag <= 3'(cpl_now.tag);
+          pcie_cpl_status <= 3'd0;
+          pcie_cpl_data <= model.get_word(cpl_now.address + 8 * cpl_beat, 8);
+          pcie_cpl_last <= cpl_beat == 7;
+        end else begin
+          pcie_cpl_valid <= 0;
+        end
+      end
+    end
+  end
+
+  // Host writes, with pcie_wr_ready held high
+  bit              wr_in_request = 0;
+  int              wr_beats_left = 0;
+  longint unsigned wr_address = 0;
+  int              wr_length = 0;
+  bit [3:0]        wr_first_be = 0;
+  bit [3:0]        wr_last_be = 0;
+  bit [31:0]       wr_dwords[$];
+  int              writes_seen = 0;
+
+  function automatic void write_apply();
+    for (int k = 0; k < wr_length; k++) begin
+      bit [3:0] be = (k == 0) ? wr_first_be : (k == wr_length - 1) ? wr_last_be : 4'hf;
+      for (int i = 0; i < 4; i++) begin
+        if (be[i]) begin
+          string why;
+          why = model.host_write(wr_address + 4 * k + i, wr_dwords[k][8*i +: 8]);
+          if (why != "") fail(why);
+        end
+      end
+    end
+    writes_seen++;
+    wr_in_request = 0;
+  endfunction
+
+  always @(posedge pcie_clk) begin : host_writes
+    if (pcie_rst_n && pcie_wr_valid && pcie_wr_ready) begin
+      if (!wr_in_request) begin
+        if (!pcie_wr_sop) fail("write data beat without a header beat");
+        wr_address = pcie_wr_data;
+        wr_length = pcie_wr_len;
+        wr_first_be = pcie_wr_first_be;
+        wr_last_be = pcie_wr_last_be;
+        wr_beats_left = (wr_length + 1) / 2;
+        wr_dwords.delete();
+        wr_in_request = 1;
+      end else begin
+        wr_dwords.push_back(pcie_wr_data[31:0]);
+        wr_dwords.push_back(pcie_wr_data[63:32]);
+        wr_beats_left--;
+        if (pcie_wr_eop != (wr_beats_left == 0)) fail("write eop on the wrong beat");
+        if (wr_beats_left == 0) write_apply();
+      end
+    end
+  end
+
+  task automatic wait_idle(int limit = 20000);
+    bit [31:0] status;
+    longint started = core_cycle;
+    forever begin
+      read_register(16'h010, status);
+      if (status[0] && !status[1]) return;
+      if (core_cycle - started > limit) begin
+        fail($sformatf("STATUS.IDLE not set within %0d cycles (STATUS 0x%08x)", limit, status));
+        return;
+      end
+      wait_core(20);
+    end
+  endtask
+
+  string counter_names[COUNTERS] = '{"DATA_FRAMES", "CONFIG_FRAMES", "DROP_FORMAT", "DROP_EXCHANGE",
+    "DROP_OFFSET", "DROP_SGL_END", "DROP_LONG", "DROP_FETCH", "DROP_CANCEL", "DROP_RESET", "MISSES",
+    "LINE_READS", "HOST_WRITES", "FETCH_ERRORS"};
+
+  task automatic check_counters();
+    wait_idle();
+    for (int i = 0; i < COUNTERS; i++) begin
+      frame f;
+      bit [31:0] value;
+      longint low;
+      longint high;
+      f = config_frame(8'hf1, {32'(rand32()), 16'(rand32()), 16'h020 + 16'(4 * i)});
+      send_and_wait(f);
+      if (f.rsp == null || f.rsp.got.size() < 2) begin
+        fail($sformatf("no value read for %s", counter_names[i]));
+        continue;
+      end
+      value = f.rsp.got[1];
+      low = f.rsp.counter_low;
+      high = f.rsp.counter_high;
+      if (i == LINE_READS) begin
+        low = reads_seen;
+        high = reads_seen;
+      end else if (i == HOST_WRITES) begin
+        low = writes_seen;
+        high = writes_seen;
+      end else if (i == FETCH_ERRORS) begin
+        low = 0;
+        high = 0;
+      end
+      if (value < low || value > high) begin
+        if (low == high) fail($sformatf("%s is %0d, expected %0d", counter_names[i], value, low));
+        else fail($sformatf("%s is %0d, expected %0d to %0d", counter_names[i], value, low, high));
+      end
+    end
+  endtask
+  // Core reset alone, with both clocks running and the block idle. The bench
+  // counts line reads and host writes from zero again, as the counters do.
+  task automatic core_reset_pulse();
+    #(core_period * 0.29);
+    core_rst_n = 0;
+    model.reset_core();
+    wait_core(12);
+    #(core_period * 0.41);
+    core_rst_n = 1;
+    reads_seen = 0;
+    writes_seen = 0;
+    wait_core(300);
+    wait_idle();
+  endtask
+
+  // One 8-byte frame every four cycles is the stream's limit, and the
+  // interface keeps that rate over entry changes while an entry holds two
+  // such frames.
+  localparam real MAX_CYCLES_PER_FRAME = 4.0;
+
+  localparam longint unsigned OLD_SGL = 64'h0000_52e0_4400_0000;
+  localparam longint unsigned NEW_SGL = 64'h0000_52e0_4410_0000;
+  localparam longint unsigned OLD_BUFFER = 64'h0000_0c90_0000_0000;
+  localparam longint unsigned NEW_BUFFER = 64'h0000_0c90_0100_0000;
+  localparam bit [15:0] OLD_EXCHANGE = 16'h3e21;
+  localparam bit [15:0] NEW_EXCHANGE = 16'h3e42;
+
+  // The old exchange walks into entry 3 of its first line, so that the read
+  // ahead of entry 0 of the next line misses. The frame ends inside entry 3,
+  // so the walk never steps after that miss.
+  task automatic leave_ahead_miss();
+    for (int j = 0; j < 5; j++) begin
+      model.put_entry(OLD_SGL, j, OLD_BUFFER + 64'(j) * 64'h1000, 16, j == 4);
+    end
+    send_and_wait(config_frame(8'hf2, {32'd0, 15'd0, 1'b1, OLD_EXCHANGE}, OLD_SGL, 2));
+    send_and_wait(data_frame(OLD_EXCHANGE, 56, 0));
+    wait_idle();
+  endtask
+
+  // The new exchange's first frame reads its line and stays in entry 0.
+  // Seven more frames then walk entries 0 to 3 back to back, on hits.
+  task automatic measure_new_exchange(string name);
+    int        frames = 7;
+    frame      run[$];
+    frame      f;
+    bit [31:0] misses_before;
+    bit [31:0] misses_after;
+    int        reads_before;
+    longint    cycles;
+    real       per_frame;
+
+    for (int j = 0; j < 4; j++) begin
+      model.put_entry(NEW_SGL, j, NEW_BUFFER + 64'(j) * 64'h1000, 16, j == 3);
+    end
+    send_and_wait(config_frame(8'hf2, {32'd0, 15'd0, 1'b1, NEW_EXCHANGE}, NEW_SGL, 2));
+    send_and_wait(data_frame(NEW_EXCHANGE, 8, 0));
+    wait_idle();
+    read_register(16'h048, misses_before);
+    reads_before = reads_seen;
+
+    for (int n = 1; n <= frames; n++) begin
+      f = data_frame(NEW_EXCHANGE, 8, 8 * n);
+      run.push_back(f);
+      stream.push_back(f);
+    end
+    while (!run[frames - 1].done) @(posedge core_clk);
+    cycles = run[frames - 1].last_cycle - run[0].first_cycle + 1;
+    wait_idle();
+    read_register(16'h048, misses_after);
+    if (misses_after != misses_before || reads_seen != reads_before) begin
+      fail($sformatf("%s: %0d misses and %0d line reads during the run, so the line was not cached", name,
+                     misses_after - misses_before, reads_seen - reads_before));
+    end
+
+    per_frame = real'(cycles) / frames;
+    note($sformatf("%s: %0d frames of 8 bytes over entries 0 to 3 in %0d cycles", name, frames, cycles));
+    $display("FIGURE %s_cycles_per_frame %0.2f", name, per_frame);
+    if (per_frame > MAX_CYCLES_PER_FRAME) begin
+      fail($sformatf("%s: %0.2f cycles a frame, limit %0.1f", name, per_frame, MAX_CYCLES_PER_FRAME));
+    end
+  endtask
+
+  // Test
+  initial begin : main
+    string test_case = "exchange_change";
+    void'($value$plusargs("case=%s", test_case));
+
+    wait_core(8);
+    #(core_period * 0.37);
+    pcie_rst_n = 1;
+    #(core_period * 1.71);
+    core_rst_n = 1;
+    wait_core(300);
+    wait_idle();
+
+    leave_ahead_miss();
+    case (test_case)
+      "exchange_change": ;
+      "core_reset": core_reset_pulse();
+      default: fail($sformatf("unknown case %s", test_case));
+    endcase
+    measure_new_exchange(test_case);
+
+    check_counters();
+    model.check_all_written();
+    foreach (model.errors[i]) fail(model.errors[i]);
+    if (rsp_expected.size() != 0) fail($sformatf("%0d responses never arrived", rsp_expected.size()));
+    note($sformatf("%0d line reads, %0d write requests since the last core reset", reads_seen, writes_seen));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+  // verilator lint_on IMPURE
+
+  initial begin : watchdog
+    #(500_000);
+    $display("BENCH FAIL: watchdog expired");
+    $finish;
+  end
+
+endmodule
