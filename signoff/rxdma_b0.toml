@@ -87,6 +87,13 @@ top = "rxdma_entry_rate_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_entry_rate_tb.sv"]
 plusargs = ["+pcie_phase_ns=1.3"]
 
+# A read ahead that misses, then back-to-back frames of another exchange,
+# with and without a core reset between them
+[[extra_bench]]
+top = "rxdma_ahead_miss_tb"
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_ahead_miss_tb.sv"]
+plusargs = ["+case=exchange_change", "+case=core_reset"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
