@@ -95,14 +95,16 @@ bench-held-drop-fault:
 
 # Payload lost when another exchange's line read fails as a replay is taken,
 # a frame that takes another exchange's context after a repeated context read,
-# and DROP_RESET for a data frame that ends a configuration frame as the flush
-# starts. EXCHANGE_TREE names the folder that holds rtl/, so that the same runs
+# DROP_RESET for a data frame that ends a configuration frame as the flush
+# starts, DROP_FORMAT alone for a data frame of one or two beats that ends
+# there, and both for a short data frame ended there by the next data frame.
+# EXCHANGE_TREE names the folder that holds rtl/, so that the same runs
 # can be made on another revision of the RTL.
 EXCHANGE_TREE ?= .
 EXCHANGE_OUT ?= build/exchange_cases
 EXCHANGE_RUNS := "+case=failed_read" "+case=failed_read +pcie_phase_ns=5.7" "+case=failed_read_timeout" \
                  "+case=failed_read_second_frame" "+case=failed_read_first_byte" "+case=context_read" \
-                 "+case=reset_flush"
+                 "+case=reset_flush" "+case=reset_flush_short" "+case=reset_flush_ended"
 
 .PHONY: bench-exchange-cases
 

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Failed line reads beside a replay, repeated context reads, and a frame caught by the PCIe-reset flush
+// Failed line reads beside a replay, repeated context reads, and frames caught by the PCIe-reset flush
 module rxdma_exchange_cases_tb;
   import rxdma_model_pkg::*;
 
@@ -103,6 +103,7 @@ module rxdma_exchange_cases_tb;
     bit           started;
     bit           done;
     longint       first_edge = -1;
+    longint       last_edge = -1;
   endclass
 
   frame    stream[$];
@@ -118,6 +119,13 @@ module rxdma_exchange_cases_tb;
   always @(posedge core_clk) begin
     if (!pcie_rst_n) edges_low <= edges_low + 1;
     else edges_low <= 0;
+  end
+
+  // Last edge after the fall with fc_rx_ready high
+  int      ready_last_edge = 0;
+
+  always @(posedge core_clk) begin
+    if (!pcie_rst_n && fc_rx_ready) ready_last_edge <= edges_low + 1;
   end
 
   function automatic frame make_frame(byte unsigned bytes[$]);
@@ -189,6 +197,7 @@ module rxdma_exchange_cases_tb;
       beat++;
       if (beat == current.data.size()) begin
         current.done = 1;
+        current.last_edge = pcie_rst_n ? 0 : edges_low + 1;
         in_frame = 0;
       end
     end
@@ -870,6 +879,119 @@ module rxdma_exchange_cases_tb;
     if (failed != "") note($sformatf("reset flush: failing cases:%s", failed));
   endtask
 
+  // Data frame shorter than its header at the flush edge
+  //
+  // A data frame of one beat (sof and eof together) or of two beats ends
+  // before its header is complete, so it is a format drop even when its last
+  // beat is taken on edge k after pcie_rst_n falls. It must count in
+  // DROP_FORMAT alone, never in DROP_RESET as well. The one-beat frame is sent
+  // with nothing in progress before it, and again as the end of a ten-beat
+  // register read without eof, which must still be answered. In the last
+  // variant a two-beat data frame without eof is ended on edge k by the first
+  // beat of a full data frame, which counts in DROP_RESET alone.
+
+  function automatic frame short_data_frame(bit [15:0] id, int beats);
+    byte unsigned f[$];
+    header(f, 8'h01, id, 0);
+    f = f[0 : 8 * beats - 1];
+    return make_frame(f);
+  endfunction
+
+  task automatic short_frame_trial(int edge_index, string variant);
+    frame register_read;
+    frame opening;
+    frame data;
+    int wrong;
+    int beats = (variant == "two_beats") ? 2 : (variant == "ended") ? 3 : 1;
+    realtime fall = core_period * (0.2 + 0.15 * edge_index);
+    string phase;
+    case (variant)
+      "after_config": phase = $sformatf("one-beat frame after a register read, last beat on edge %0d", edge_index);
+      "two_beats": phase = $sformatf("two-beat frame, last beat on edge %0d", edge_index);
+      "ended": phase = $sformatf("two-beat frame ended by a data frame on edge %0d", edge_index);
+      default: phase = $sformatf("one-beat frame between frames, last beat on edge %0d", edge_index);
+    endcase
+
+    model.put_entry(line_of(0, 9), 0, BUFFER_BASE + 64'h4000_0000, 4096, 1);
+    write_context(EXCHANGE_R, line_of(0, 9));
+    check_counters({phase, ", before"}, wrong);
+
+    if (variant == "after_config") begin
+      register_read = config_frame(8'hf1, {32'(rand32()), 16'(rand32()), 16'h000}, 0, 7);
+      register_read.open_end = 1;
+      send(register_read);
+      while (!register_read.done) @(posedge core_clk);
+    end
+    fc_pause = 1;
+    wait_core(4);
+
+    // The first beat is offered from the edge before its own, and the later
+    // beats follow it at once. Edges before the fall are numbered 0.
+    if (variant == "ended") begin
+      opening = short_data_frame(EXCHANGE_R, 2);
+      opening.open_end = 1;
+      send(opening);
+      data = data_frame(EXCHANGE_R, 16, 40);
+      data.modeled = 0;
+    end else begin
+      data = short_data_frame(EXCHANGE_R, beats);
+    end
+    send(data);
+    ready_last_edge = 0;
+    @(posedge core_clk);
+    fork
+      begin
+        #(core_period * (edge_index + 2.5 - beats));
+        fc_pause = 0;
+      end
+      begin
+        #(3 * core_period + fall);
+        pcie_rst_n = 0;
+      end
+    join
+    wait_core(8);
+    if (fc_rx_ready) fail($sformatf("%s: fc_rx_ready high eight core cycles after pcie_rst_n fell", phase));
+    if (variant == "ended") begin
+      if (!opening.done || opening.last_edge != edge_index - 1 || data.first_edge != edge_index) begin
+        fail($sformatf("%s: the open frame ended on edge %0d and the data frame started on edge %0d", phase,
+                       opening.last_edge, data.first_edge));
+      end
+    end else if (!data.done) begin
+      fail($sformatf("%s: the frame was not taken whole before fc_rx_ready fell", phase));
+    end else if (data.last_edge != edge_index || data.first_edge != ((edge_index >= beats) ? edge_index + 1 - beats : 0)) begin
+      fail($sformatf("%s: the beats were taken on edges %0d to %0d after pcie_rst_n fell", phase, data.first_edge,
+                     data.last_edge));
+    end
+    repeat (20) @(posedge pcie_clk);
+    #(pcie_period * 0.4);
+    pcie_rst_n = 1;
+    if (variant == "ended") model.count(DROP_RESET);
+    model.reset_contexts();
+
+    while (!data.done) @(posedge core_clk);
+    if (variant == "after_config") wait_taken(register_read);
+    check_counters(phase, wrong);
+    settle_bytes(phase);
+    note($sformatf("%s (fc_rx_ready last high on edge %0d):%s", phase, ready_last_edge, counter_rises()));
+  endtask
+
+  task automatic test_reset_flush_short(string variants[$]);
+    int edge_first = 1;
+    int edge_last = 4;
+    string failed = "";
+    void'($value$plusargs("edge_first=%d", edge_first));
+    void'($value$plusargs("edge_last=%d", edge_last));
+    foreach (variants[v]) begin
+      for (int k = edge_first; k <= edge_last; k++) begin
+        int errors_before = errors;
+        short_frame_trial(k, variants[v]);
+        if (errors != errors_before) failed = {failed, $sformatf(" %s edge %0d", variants[v], k)};
+      end
+    end
+    if (failed != "") note($sformatf("short frames at the flush: failing cases:%s", failed));
+    else note($sformatf("short frames at the flush: every case passed, edges %0d to %0d", edge_first, edge_last));
+  endtask
+
   // Test
 
   initial begin : main
@@ -889,6 +1011,8 @@ module rxdma_exchange_cases_tb;
       "failed_read_first_byte": test_failed_read("first_byte");
       "context_read": test_context_read();
       "reset_flush": test_reset_flush();
+      "reset_flush_short": test_reset_flush_short('{"between", "after_config", "two_beats"});
+      "reset_flush_ended": test_reset_flush_short('{"ended"});
       default: fail($sformatf("unknown case '%s'", case_name));
     endcase
 
