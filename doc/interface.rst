@@ -678,7 +678,9 @@ Counting rules
   frame between the intake and the translator, the frame being translated or
   held, and a data frame whose header has been received in part or whole but
   not yet looked up, including one whose first beat is taken in the first
-  cycle of the flush (``fc_rx_ready`` falls a cycle later). Reads abandoned by the reset do not count in
+  cycle of the flush (``fc_rx_ready`` falls a cycle later). A data frame that
+  ends before its header is complete counts only in ``DROP_FORMAT``, also
+  when the flush starts on its last beat. Reads abandoned by the reset do not count in
   ``FETCH_ERRORS``. A configuration frame in progress is still executed and
   answered. A context write that is not yet answered when the reset starts
   may take effect before the context sweep (which then clears it) or after

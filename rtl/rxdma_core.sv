@@ -132,6 +132,7 @@ module rxdma_core
   logic [63:0]   op_payload1;
   logic          frame_partial;
   logic          frame_starting;
+  logic          header_cut;
   logic          intake_idle;
 
   // context
@@ -345,6 +346,7 @@ module rxdma_core
     .event_drop_format (event_drop_format),
     .frame_partial     (frame_partial),
     .frame_starting    (frame_starting),
+    .header_cut        (header_cut),
     .intake_idle       (intake_idle)
   );
 
@@ -798,16 +800,17 @@ module rxdma_core
   logic [3:0] reset_drops;
   logic [3:0] flushed_frames;
 
-  // The frame whose first beat is on the input is added last, after a kept
+  // The frames whose beats are on the input are added last, after a kept
   // sum of the registered terms, so that the input does not enter the
-  // adder tree (run 28: fc_rx_valid to reset_drops -0.16 ns).
+  // adder tree (run 28: fc_rx_valid to reset_drops -0.16 ns). A header cut
+  // short by this beat is a format drop, so it leaves frame_partial's count.
   (* keep *) logic [3:0] flushed_registered;
 
   always_comb begin
     flushed_registered = {3'd0, frame_partial} + {1'b0, live_frames} + {1'b0, parked_frames};
     flushed_registered = flushed_registered + {3'd0, c1_live} + {3'd0, c2_live} + {3'd0, c3_valid & !c3_token.replay};
     flushed_registered = flushed_registered + {3'd0, stage_live[0]} + {3'd0, stage_live[1]} + {3'd0, stage_live[2]};
-    flushed_frames = flushed_registered + {3'd0, frame_starting};
+    flushed_frames = flushed_registered + {3'd0, frame_starting} - {3'd0, header_cut};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

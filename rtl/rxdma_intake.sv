@@ -45,6 +45,7 @@ module rxdma_intake
   output logic         event_drop_format,
   output logic         frame_partial,
   output logic         frame_starting,
+  output logic         header_cut,
   output logic         intake_idle
 );
 
@@ -536,8 +537,12 @@ module rxdma_intake
   // starts now drops it in its header as well, so it is counted with the
   // frame in progress. One that ends a configuration frame counts here too,
   // because frame_partial sees it only from OP_WAIT, a cycle after the flush
-  // has taken its count. A first beat with fc_rx_eof there is a format drop.
-  assign frame_starting = take && fc_rx_sof && (state != OP_WAIT) && (state != CONFIG || !fc_rx_eof) && (fc_rx_data[7:0] == RCTL_DATA);
+  // has taken its count. A first beat with fc_rx_eof is a format drop.
+  assign frame_starting = take && fc_rx_sof && !fc_rx_eof && (state != OP_WAIT) && (fc_rx_data[7:0] == RCTL_DATA);
+
+  // A data frame in its header that this beat ends short, so that it counts
+  // as a format drop and not also in frame_partial's reset count
+  assign header_cut = take && (state == HEADER) && is_data && (fc_rx_sof || (fc_rx_eof && !live_start));
   assign intake_idle = (state == BETWEEN || state == DISCARD) && (fifo_count == 4'd0);
 
 endmodule

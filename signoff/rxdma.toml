@@ -57,7 +57,7 @@ top = "rxdma_exchange_cases_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_exchange_cases_tb.sv"]
 plusargs = ["+case=failed_read", "+case=failed_read +pcie_phase_ns=5.7", "+case=failed_read_timeout",
             "+case=failed_read_second_frame", "+case=failed_read_first_byte", "+case=context_read",
-            "+case=reset_flush"]
+            "+case=reset_flush", "+case=reset_flush_short", "+case=reset_flush_ended"]
 
 # Every link tag lost to reads that are never answered, then five misses and
 # a STATUS read, at two phases of the PCIe clock
