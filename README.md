@@ -82,16 +82,31 @@ The RTL is frozen at commit 36b8c26. Coverage joins CI from this revision.
 A later change to `rtl/` needs a reason from a report, a review or a
 failing test, named in its commit message. The outline that 52% starting
 utilization gives for this netlist is in `doc/spec/floorplan.rst` (Core
-size). The RTL has changed six times since:
+size). The RTL has changed since as below. The last seven rows change
+function, so the layout of the block must be made again (a new run of the
+flow, not an ECO).
 
 | Commit | Unit | Reason | Check |
 |---|---|---|---|
 | e241beb | intake | directed run `resume_flush` failed (a data frame waiting behind a configuration operation was not counted at a PCIe-reset flush) | the run passes; seeds 1 and 2 are extra benches |
 | 456d5d8 | translator | directed bench `rxdma_held_drop_tb` failed (a failure reported in the cycle a held frame resumes was left on the emptied hold) | the bench passes and fails on its seeded fault |
-| 2740b9a | translator | run 48's routed paths from `flush_translator` and `queue_count` | `make proof-translator-equiv` (equal to 456d5d8) |
-| ac618f5 | intake, SGL cache | run 48's routed paths from `read_pointer` and the fetch table | `make proof-units-equiv` (equal to 6602fbc; the SGL cache until 84c6008) |
+| 2740b9a | translator | run 48's routed paths from `flush_translator` and `queue_count` | `make proof-translator-equiv` (equal to 456d5d8, at commits up to 4ed323f) |
+| ac618f5 | intake, SGL cache | run 48's routed paths from `read_pointer` and the fetch table | `make proof-units-equiv` (equal to 6602fbc, at commits up to 4ed323f; the SGL cache until 84c6008) |
 | 84c6008 | SGL cache | run 57's global route: the parking unit's line request through the table compares and back (-1.944 ns) | `park_fetch` in `make proofs`; trial 58 (record 22) |
-| 9a16ed3 | intake | run 57's tree: `fc_rx_valid` into the window registers (-0.702 ns), made by ac618f5 | `make proof-units-equiv` (equal to 6602fbc wherever the window is valid); trial 59 (record 23) |
+| 9a16ed3 | intake | run 57's tree: `fc_rx_valid` into the window registers (-0.702 ns), made by ac618f5 | `make proof-units-equiv` (equal to 6602fbc wherever the window is valid, at commits up to 4ed323f); trial 59 (record 23) |
+| 563cbd5 | context | a second context read started in the cycle the first returned, and a later frame took the other exchange's context | `rxdma_exchange_cases_tb` `+case=context_read` |
+| 6db1f20 | translator | an error mark in a frame-load cycle went to the frame loaded, discarding another exchange's replay | `rxdma_exchange_cases_tb` `+case=failed_read*` (five runs) |
+| 4db0c1c | intake | a data frame ending a configuration frame in the first flush cycle was not counted in `DROP_RESET` | `rxdma_exchange_cases_tb` `+case=reset_flush` |
+| aea5494 | PCIe reader | with every link tag retired, queued line reads waited until a PCIe reset and the block stopped | `rxdma_lost_reads_tb` (two phases) |
+| 35764b1 | SGL cache, coalescer | registers cleared asynchronously by one domain's reset fed crossing halves that run on through it | `make check-rdc` and `make check-rdc-fault` |
+| 6077d7a | translator, SGL cache | a change of SGL entry cost 9 to 16 cycles on hits | `rxdma_entry_rate_tb`, `rxdma_ahead_miss_tb`; `ahead_tried` in `make proofs` |
+| 2045d83 | intake | a data frame cut short in its header at the first flush cycle counted in `DROP_FORMAT` and `DROP_RESET` | `rxdma_exchange_cases_tb` `+case=reset_flush_short`, `+case=reset_flush_ended` |
+
+Each of the benches in the last seven rows failed on the RTL before its
+commit and passes after it, and each is an extra bench of both sign-off
+configurations. The two equivalence proofs compare a unit with an older
+copy of itself, so they hold up to 4ed323f and no longer after the
+functional changes above; they stay in the tree outside CI.
 
 ## What is open
 
