@@ -8,7 +8,7 @@ PROTO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR ?= $(abspath $(PROTO_DIR)/../build/proto)
 
 # run name, model, constant overrides
-RUNS := messages_walks messages_errors pipeline_walks pipeline_held pipeline_config
+RUNS := messages_walks messages_errors pipeline_walks pipeline_kept pipeline_held pipeline_config
 
 messages_walks_MODEL := rxdma_messages
 messages_walks_SET :=
@@ -16,6 +16,8 @@ messages_errors_MODEL := rxdma_messages
 messages_errors_SET := DATA_FRAMES=3 BANKS=2 CONFIG_WRITES=1 FETCH_FAILURES=1
 pipeline_walks_MODEL := rxdma_pipeline
 pipeline_walks_SET :=
+pipeline_kept_MODEL := rxdma_pipeline
+pipeline_kept_SET := SKIP=1 MAX_STEPS=1 BANKS=2
 pipeline_held_MODEL := rxdma_pipeline
 pipeline_held_SET := BANKS=2
 pipeline_config_MODEL := rxdma_pipeline
@@ -25,7 +27,7 @@ pipeline_config_SET := DATA_FRAMES=2 BANKS=1 CONFIG_WRITES=1
 FAULTS := messages_evict_pinned messages_late_invalidate messages_no_preempt \
           messages_no_park_behind messages_no_cancel_no_generation \
           pipeline_no_stale_fix pipeline_no_park_behind pipeline_tag_write_unguarded \
-          pipeline_no_walk_pin \
+          pipeline_no_walk_pin pipeline_kept_verified pipeline_ahead_not_stale \
           pipeline_held_stored_cursor pipeline_replay_waits_for_config
 
 messages_evict_pinned_BASE := messages_walks
@@ -46,6 +48,10 @@ pipeline_tag_write_unguarded_BASE := pipeline_walks
 pipeline_tag_write_unguarded_SET := FAULT_TAG_WRITE_UNGUARDED=1
 pipeline_no_walk_pin_BASE := pipeline_walks
 pipeline_no_walk_pin_SET := FAULT_NO_WALK_PIN=1
+pipeline_kept_verified_BASE := pipeline_walks
+pipeline_kept_verified_SET := FAULT_KEPT_VERIFIED=1
+pipeline_ahead_not_stale_BASE := pipeline_walks
+pipeline_ahead_not_stale_SET := FAULT_AHEAD_NOT_STALE=1
 pipeline_held_stored_cursor_BASE := pipeline_held
 pipeline_held_stored_cursor_SET := FAULT_HELD_STORED_CURSOR=1
 pipeline_replay_waits_for_config_BASE := pipeline_config

@@ -12,6 +12,7 @@ const
   MAX_STEPS: 2;
   SPACING: 4;
   PREFETCH: 1;
+  SKIP: 0;
 
   -- planted faults, all 0 for the real run
   FAULT_NO_STALE_FIX: 0;
@@ -21,6 +22,8 @@ const
   FAULT_NO_WRITE_BACK_MUX: 0;
   FAULT_HELD_STORED_CURSOR: 0;
   FAULT_REPLAY_WAITS_FOR_CONFIG: 0;
+  FAULT_KEPT_VERIFIED: 0;
+  FAULT_AHEAD_NOT_STALE: 0;
 
 type
   exchange_t: 0..EXCHANGES-1;
@@ -35,6 +38,8 @@ type
   generation_t: 0..CONFIG_WRITES;
   stage_t: 1..6;
   place_t: 0..1;
+  -- an entry's identity, line * 2 + index within the line
+  data_t: 0..LINES*2-1;
 
   context_t: record
     cursor: entry_t;
@@ -52,16 +57,18 @@ type
   end;
 
   -- first is the entry that holds the frame's first byte, steps the entry
-  -- boundaries that its payload crosses after it
+  -- boundaries that its payload crosses after it. A frame with skip starts
+  -- at the first byte of the entry after its exchange's cursor.
   frame_t: record
     exchange: exchange_t;
     seq: count_t;
     generation: generation_t;
     first: entry_t;
     steps: step_t;
+    skip: boolean;
   end;
 
-  user_t: enum { USER_LIVE, USER_REPLAY, USER_SEEK, USER_ENTRY, USER_PREFETCH };
+  user_t: enum { USER_LIVE, USER_REPLAY, USER_SEEK, USER_ENTRY, USER_AHEAD, USER_PREFETCH };
 
   slot_t: record
     valid: boolean;
@@ -74,7 +81,7 @@ type
     entry: entry_t;
     hit: boolean;
     way: way_t;
-    data: line_t;
+    data: data_t;
   end;
 
   pipe_t: array [stage_t] of slot_t;
@@ -87,7 +94,8 @@ type
   end;
 
   walk_state_t: enum { WALK_IDLE, WALK_READ, WALK_CHECK, WALK_SLOT, WALK_RESULT,
-                       WALK_EMIT, WALK_WRITE_BACK, WALK_PARK };
+                       WALK_ACTIVATE, WALK_ENTER, WALK_EMIT, WALK_EMPTY, WALK_STEP,
+                       WALK_WRITE_BACK, WALK_PARK };
   walk_kind_t: enum { KIND_LIVE, KIND_REPLAY, KIND_HELD };
 
   walk_t: record
@@ -102,15 +110,34 @@ type
     holding: boolean;
     way: way_t;
     line: line_t;
-    data: line_t;
+    data: data_t;
     seek: boolean;
+    verified: boolean;
+    kept: boolean;
     lookup_hit: boolean;
     lookup_cursor: entry_t;
     lookup_way: way_t;
-    lookup_data: line_t;
+    lookup_data: data_t;
     ran_past: boolean;
     bank: bank_t;
     behind: boolean;
+  end;
+
+  -- next entry of the cursor, read with a tag compare
+  ahead_state_t: enum { AHEAD_NONE, AHEAD_PENDING, AHEAD_VALID, AHEAD_TRIED };
+
+  ahead_t: record
+    state: ahead_state_t;
+    stale: boolean;
+    way: way_t;
+    data: data_t;
+  end;
+
+  -- entry of the last cursor, kept between frames without a pin
+  kept_t: record
+    valid: boolean;
+    way: way_t;
+    data: data_t;
   end;
 
   held_t: record
@@ -141,7 +168,7 @@ type
   cache_way_t: record
     valid: boolean;
     line: line_t;
-    data: array [place_t] of line_t;
+    data: array [place_t] of data_t;
   end;
 
   tag_state_t: enum { TAG_FREE, TAG_SENT, TAG_TAKEN };
@@ -191,6 +218,8 @@ var
   write_back: cursor_register_t;
   last: cursor_register_t;
   walk: walk_t;
+  ahead: ahead_t;
+  kept: kept_t;
   held: held_t;
   park: array [bank_t] of park_t;
   cache: array [way_t] of cache_way_t;
@@ -210,6 +239,11 @@ var
 function sgl_line(x: exchange_t; e: entry_t): line_t;
 begin
   return (x + e / 2) % LINES;
+end;
+
+function entry_data(l: line_t; e: entry_t): data_t;
+begin
+  return l * 2 + e % 2;
 end;
 
 function resident(l: line_t): boolean;
@@ -242,7 +276,7 @@ function pinned(w: way_t): boolean;
 begin
   for s: stage_t do
     if s >= 5 & pipe[s].valid then
-      if pipe[s].user != USER_ENTRY & pipe[s].hit & pipe[s].way = w then
+      if pipe[s].user != USER_PREFETCH & pipe[s].hit & pipe[s].way = w then
         return true;
       endif;
     endif;
@@ -410,6 +444,18 @@ begin
   last := write_back;
 end;
 
+procedure clear_ahead();
+begin
+  undefine ahead;
+  ahead.state := AHEAD_NONE;
+end;
+
+procedure clear_kept();
+begin
+  undefine kept;
+  kept.valid := false;
+end;
+
 procedure drop_frame();
 begin
   finish(walk.frame);
@@ -474,6 +520,22 @@ begin
   endif;
 end;
 
+-- entry set-up, then the first word. A frame that starts past the entry
+-- steps over it first.
+procedure enter_entry();
+begin
+  if walk.frame.skip then
+    if walk.context.cursor = ENTRIES - 1 then
+      walk.ran_past := true;
+      walk.state := WALK_WRITE_BACK;
+    else
+      walk.state := WALK_STEP;
+    endif;
+  else
+    walk.state := WALK_EMIT;
+  endif;
+end;
+
 -- activation checks, in the order of the design
 procedure check();
 var x: exchange_t;
@@ -485,22 +547,56 @@ begin
     drop_frame();
   elsif walk.kind != KIND_REPLAY & has_parked(x) & FAULT_NO_PARK_BEHIND = 0 then
     park_rest(true);
+  elsif walk.kept then
+    -- The kept entry's line may have been refilled since, so the walk counts
+    -- as verified only when its own lookup hit on the same entry.
+    walk.holding := true;
+    walk.way := kept.way;
+    walk.data := kept.data;
+    walk.verified := (walk.lookup_hit & walk.lookup_cursor = walk.context.cursor)
+                     | FAULT_KEPT_VERIFIED = 1;
+    walk.line := sgl_line(x, walk.context.cursor);
+    walk.state := WALK_ACTIVATE;
   elsif walk.kind != KIND_HELD & walk.lookup_hit & walk.lookup_cursor = walk.context.cursor then
     walk.holding := true;
     walk.way := walk.lookup_way;
     walk.data := walk.lookup_data;
+    walk.verified := true;
     walk.line := sgl_line(x, walk.context.cursor);
-    walk.state := WALK_EMIT;
+    walk.state := WALK_ACTIVATE;
   else
     start_seek();
+  endif;
+  undefine walk.kept;
+  undefine walk.lookup_hit;
+  undefine walk.lookup_cursor;
+  undefine walk.lookup_way;
+  undefine walk.lookup_data;
+  undefine walk.fresh;
+end;
+
+-- A frame that does not walk on from the kept entry drops the read ahead. One
+-- still in flight is ignored when it returns.
+procedure choose(walk_kept: boolean);
+begin
+  if !walk_kept then
+    if ahead.state = AHEAD_PENDING then
+      if FAULT_AHEAD_NOT_STALE = 0 then
+        ahead.stale := true;
+      endif;
+    else
+      clear_ahead();
+    endif;
   endif;
 end;
 
 procedure activate_slot(q: slot_t; kind: walk_kind_t);
 var x: exchange_t;
+    walk_kept: boolean;
 begin
   undefine walk;
   x := q.frame.exchange;
+  walk_kept := kept.valid & last.valid & last.exchange = x & FAULT_NO_STALE_FIX = 0;
   walk.kind := kind;
   walk.frame := q.frame;
   if kind = KIND_REPLAY then
@@ -509,6 +605,7 @@ begin
   walk.moved := 0;
   walk.started := false;
   walk.holding := false;
+  walk.kept := walk_kept;
   walk.ran_past := false;
   walk.lookup_hit := q.hit;
   walk.lookup_cursor := q.context.cursor;
@@ -516,6 +613,7 @@ begin
     walk.lookup_way := q.way;
     walk.lookup_data := q.data;
   endif;
+  choose(walk_kept);
   if FAULT_NO_STALE_FIX = 1 then
     walk.context := q.context;
     check();
@@ -523,11 +621,16 @@ begin
     walk.context := last.context;
     check();
   elsif q.stale then
+    -- the context read again at activation leaves the lookup unusable
+    walk.lookup_hit := false;
+    undefine walk.lookup_way;
+    undefine walk.lookup_data;
     walk.state := WALK_READ;
   else
     walk.context := q.context;
     check();
   endif;
+  clear_kept();
 end;
 
 -- A waiting replay goes first, then a held frame that may retry, then the
@@ -545,10 +648,13 @@ begin
     walk.moved := 0;
     walk.started := held.started;
     walk.holding := false;
+    walk.kept := false;
     walk.ran_past := false;
     walk.lookup_hit := false;
     undefine held;
     held.valid := false;
+    choose(false);
+    clear_kept();
     if last.valid & last.exchange = walk.frame.exchange then
       walk.fresh := last.context;
       walk.state := WALK_CHECK;
@@ -563,6 +669,42 @@ begin
   endif;
 end;
 
+-- into the next entry, from the read ahead when it has returned
+procedure step_cursor();
+var x: exchange_t;
+    e: entry_t;
+begin
+  x := walk.frame.exchange;
+  e := walk.context.cursor;
+  walk.started := true;
+  if walk.frame.skip then
+    walk.frame.skip := false;
+  else
+    walk.moved := walk.moved + 1;
+  endif;
+  walk.context.cursor := e + 1;
+  walk.line := sgl_line(x, e + 1);
+  if e % 2 = 1 then
+    walk.verified := false;
+  endif;
+  if ahead.state = AHEAD_VALID then
+    walk.holding := true;
+    walk.way := ahead.way;
+    walk.data := ahead.data;
+    walk.state := WALK_EMIT;
+  else
+    -- its own probe: an entry read by way in a verified line, else a seek
+    walk.seek := e % 2 = 1 | !walk.verified;
+    if e % 2 = 1 then
+      walk.holding := false;
+      undefine walk.way;
+    endif;
+    undefine walk.data;
+    walk.state := WALK_SLOT;
+  endif;
+  clear_ahead();
+end;
+
 -- one word from the current entry, then the next entry or the write-back
 procedure emit();
 var x: exchange_t;
@@ -573,7 +715,7 @@ begin
   assert reference[x].done = walk.frame.seq "frame translated ahead of an earlier frame of its exchange";
   assert walk.context.generation = walk.frame.generation "frame translated with a context written after it";
   assert e = walk.frame.first + walk.moved "frame translated from another entry than arrival order gives";
-  assert walk.data = sgl_line(x, e) "entry read from another line";
+  assert walk.data = entry_data(sgl_line(x, e), e) "entry read from another line";
   walk.started := true;
 
   if PREFETCH = 1 & e % 2 = 1 & e != ENTRIES - 1 then
@@ -586,27 +728,54 @@ begin
   elsif e = ENTRIES - 1 then
     walk.ran_past := true;
     walk.state := WALK_WRITE_BACK;
+  elsif ahead.state = AHEAD_VALID then
+    -- the word empties the entry and the walk moves into the next one with it
+    step_cursor();
   else
-    walk.moved := walk.moved + 1;
-    walk.context.cursor := e + 1;
-    if e % 2 = 0 then
-      walk.seek := false;
-      walk.state := WALK_SLOT;
-    else
-      start_seek();
-    endif;
+    walk.state := WALK_EMPTY;
   endif;
 end;
 
--- write-back, park, slot results and activation; returns the exchange written back
+-- write-back, park, slot results, read ahead and activation; returns the
+-- exchange written back
 procedure translator(old_pipe: pipe_t; asked: boolean; wb_free: boolean; var wrote: boolean;
                      var wrote_exchange: exchange_t; var slot: slot_t; var popped: boolean);
 var free: boolean;
     x: exchange_t;
     r: slot_t;
     f: frame_t;
+    ahead_exchange: exchange_t;
+    ahead_entry: entry_t;
+    ahead_open: boolean;
 begin
   free := false;
+
+  -- read ahead of the entry the walk is in, or of the kept entry between frames
+  ahead_open := false;
+  -- In activation the next line is not settled yet, so a read ahead into it
+  -- waits a cycle.
+  if ahead.state = AHEAD_NONE & !old_pipe[2].valid & !asked then
+    if walk.state = WALK_ENTER | walk.state = WALK_EMIT | walk.state = WALK_EMPTY
+       | (walk.state = WALK_ACTIVATE & walk.context.cursor % 2 = 0) then
+      ahead_open := true;
+      ahead_exchange := walk.frame.exchange;
+      ahead_entry := walk.context.cursor;
+    elsif walk.state = WALK_IDLE & kept.valid & last.valid then
+      ahead_open := true;
+      ahead_exchange := last.exchange;
+      ahead_entry := last.context.cursor;
+    endif;
+  endif;
+  if ahead_open & ahead_entry != ENTRIES - 1 then
+    undefine slot;
+    slot.valid := true;
+    slot.user := USER_AHEAD;
+    slot.line := sgl_line(ahead_exchange, ahead_entry + 1);
+    slot.entry := ahead_entry + 1;
+    ahead.state := AHEAD_PENDING;
+    ahead.stale := false;
+  endif;
+
   switch walk.state
   case WALK_IDLE:
     free := true;
@@ -628,7 +797,8 @@ begin
     check();
 
   case WALK_SLOT:
-    if !old_pipe[2].valid & !asked then
+    -- one translator probe in flight, so a read ahead is waited for
+    if !old_pipe[2].valid & !asked & ahead.state != AHEAD_PENDING then
       undefine slot;
       slot.valid := true;
       slot.line := walk.line;
@@ -640,6 +810,7 @@ begin
         slot.way := walk.way;
         slot.hit := true;
       endif;
+      undefine walk.seek;
       walk.state := WALK_RESULT;
     endif;
 
@@ -650,14 +821,26 @@ begin
         walk.holding := true;
         walk.way := r.way;
         walk.data := r.data;
-        walk.state := WALK_EMIT;
+        walk.verified := true;
+        walk.state := WALK_ENTER;
       else
         park_rest(false);
       endif;
     endif;
 
+  case WALK_ACTIVATE, WALK_ENTER:
+    enter_entry();
+
   case WALK_EMIT:
     emit();
+
+  case WALK_EMPTY:
+    walk.state := WALK_STEP;
+
+  case WALK_STEP:
+    if ahead.state != AHEAD_PENDING then
+      step_cursor();
+    endif;
 
   case WALK_WRITE_BACK:
     if wb_free then
@@ -668,6 +851,13 @@ begin
       load_write_back(x, walk.context);
       wrote := true;
       wrote_exchange := x;
+      if walk.ran_past then
+        clear_kept();
+      else
+        kept.valid := true;
+        kept.way := walk.way;
+        kept.data := walk.data;
+      endif;
       finish(walk.frame);
       if walk.kind = KIND_REPLAY then
         release(walk.home);
@@ -703,6 +893,21 @@ begin
 
   else
   endswitch;
+
+  -- result of the read ahead, seen from the next cycle on
+  r := old_pipe[6];
+  if r.valid & r.user = USER_AHEAD then
+    assert ahead.state = AHEAD_PENDING "read ahead returned with none in flight";
+    if ahead.stale then
+      clear_ahead();
+    elsif r.hit then
+      ahead.state := AHEAD_VALID;
+      ahead.way := r.way;
+      ahead.data := r.data;
+    else
+      ahead.state := AHEAD_TRIED;
+    endif;
+  endif;
 
   if free then
     activate(popped);
@@ -818,12 +1023,12 @@ begin
     fill.state := FILL_DATA0;
   case FILL_DATA0:
     if !reads_pair(old_pipe[4], 0) then
-      cache[fill.way].data[0] := fetch[fill.tag].line;
+      cache[fill.way].data[0] := entry_data(fetch[fill.tag].line, 0);
       fill.state := FILL_DATA1;
     endif;
   case FILL_DATA1:
     if !reads_pair(old_pipe[4], 1) then
-      cache[fill.way].data[1] := fetch[fill.tag].line;
+      cache[fill.way].data[1] := entry_data(fetch[fill.tag].line, 1);
       if FAULT_TAG_WRITE_UNGUARDED = 1 then
         fill.state := FILL_VALIDATE;
       else
@@ -865,7 +1070,7 @@ begin
   endif;
   if s.hit & s.user != USER_PREFETCH then
     s.data := cache[s.way].data[s.entry % 2];
-    assert s.data = s.line "entry read from another line";
+    assert s.data = entry_data(s.line, s.entry) "entry read from another line";
   endif;
 end;
 
@@ -916,6 +1121,8 @@ begin
   buffer.valid := false;
   undefine prefetch;
   prefetch.valid := false;
+  clear_ahead();
+  clear_kept();
   undefine config;
   config.pending := false;
   offered := 0;
@@ -984,7 +1191,7 @@ end;
 
 -- One firing is one clock cycle. The parameters are the cycle's inputs: a last
 -- header beat or a configuration frame, and what the fill engine receives.
-procedure cycle(enter: enter_t; x: exchange_t; steps: step_t; input: fill_input_t);
+procedure cycle(enter: enter_t; x: exchange_t; steps: step_t; skip: boolean; input: fill_input_t);
 var old_pipe: pipe_t;
     old_last: cursor_register_t;
     old_write_back: cursor_register_t;
@@ -1089,7 +1296,8 @@ begin
   s := old_pipe[4];
   if s.valid then
     entry_read(s);
-    if !s.hit then
+    -- a read ahead asks for no line when it misses
+    if !s.hit & s.user != USER_AHEAD then
       request_line(s.line);
     endif;
   endif;
@@ -1219,9 +1427,14 @@ begin
     c.cursor := 0;
     c.generation := c.generation + 1;
     c.in_error := false;
-    load_write_back(config.exchange, c);
-    undefine last;
-    last.valid := false;
+    write_back.valid := true;
+    write_back.exchange := config.exchange;
+    write_back.context := c;
+    if last.valid & last.exchange = config.exchange then
+      undefine last;
+      last.valid := false;
+    endif;
+    clear_kept();
     for b: bank_t do
       if live_record(b) & park[b].frame.exchange = config.exchange then
         park[b].state := RECORD_CANCELLED;
@@ -1252,8 +1465,12 @@ begin
     pipe[1].frame.exchange := x;
     pipe[1].frame.seq := reference[x].arrived;
     pipe[1].frame.generation := reference[x].generation;
-    pipe[1].frame.first := reference[x].cursor;
     pipe[1].frame.steps := steps;
+    pipe[1].frame.skip := skip;
+    if skip then
+      reference[x].cursor := reference[x].cursor + 1;
+    endif;
+    pipe[1].frame.first := reference[x].cursor;
     reference[x].arrived := reference[x].arrived + 1;
     offered := offered + 1;
     if !reference[x].ended then
@@ -1306,16 +1523,19 @@ ruleset input: fill_input_t do
     inputs_ok(input)
   ==>
   begin
-    cycle(ENTER_NONE, 0, 0, input);
+    cycle(ENTER_NONE, 0, 0, false, input);
   end;
 endruleset;
 
-ruleset x: exchange_t; steps: step_t; input: fill_input_t do
+-- A frame may start at the first byte of the entry after the cursor, as it
+-- does when the frame before it ended on its entry's last byte.
+ruleset x: exchange_t; steps: step_t; skip: boolean; input: fill_input_t do
   rule "last header beat"
     inputs_ok(input) & intake_ready(ENTER_DATA)
+    & (!skip | (SKIP = 1 & !reference[x].ended & reference[x].cursor < ENTRIES - 1))
   ==>
   begin
-    cycle(ENTER_DATA, x, steps, input);
+    cycle(ENTER_DATA, x, steps, skip, input);
   end;
 endruleset;
 
@@ -1324,7 +1544,7 @@ ruleset x: exchange_t; input: fill_input_t do
     inputs_ok(input) & intake_ready(ENTER_CONFIG)
   ==>
   begin
-    cycle(ENTER_CONFIG, x, 0, input);
+    cycle(ENTER_CONFIG, x, 0, false, input);
   end;
 endruleset;
 
@@ -1349,6 +1569,13 @@ invariant "a parking bank holds one frame"
     (b1 != b2 & live_record(b1) & live_record(b2))
     -> !(park[b1].frame.exchange = park[b2].frame.exchange & park[b1].frame.seq = park[b2].frame.seq)
   endforall endforall;
+
+invariant "one translator probe in flight"
+  (forall s1: stage_t do forall s2: stage_t do
+    (s1 < s2 & pipe[s1].valid & pipe[s2].valid)
+    -> !((pipe[s1].user = USER_SEEK | pipe[s1].user = USER_ENTRY | pipe[s1].user = USER_AHEAD)
+         & (pipe[s2].user = USER_SEEK | pipe[s2].user = USER_ENTRY | pipe[s2].user = USER_AHEAD))
+  endforall endforall);
 
 invariant "a waiting frame is the oldest of its exchange"
   forall b: bank_t do

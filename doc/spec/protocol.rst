@@ -282,13 +282,14 @@ Two models were written in Murphi and checked with Rumur. The message model
 takes every unit as a process that acts on its own, so that any order of
 events is tried. The pipeline model fires one rule per core clock cycle and
 follows the core pipeline as designed: the lookup stages, the frame queue,
-activation, the walk with its cycle-3 slots, the write-back register and last
-cursor, the parking records with their age order, the hold register, the fetch
+activation, the walk with its cycle-3 slots and the read ahead of its next
+entry, the write-back register and last cursor with the entry kept beside it,
+the parking records with their age order, the hold register, the fetch
 table, the fill engine with its windows and fill buffer, and the prefetch
 probe. Its inputs in each cycle are whether a last header beat or a
-configuration frame arrives (with the frame's exchange and the entries it
-crosses), which outstanding read completes, and when the fill buffer tries
-again. ``make model`` runs both, and ``make model-faults`` runs the planted
+configuration frame arrives (with the frame's exchange, the entries it
+crosses and whether it starts in the entry after the cursor), which
+outstanding read completes, and when the fill buffer tries again. ``make model`` runs both, and ``make model-faults`` runs the planted
 faults below, each of which must make its run fail. Neither runs in CI.
 
 Both models are held to the same properties:
@@ -296,11 +297,12 @@ Both models are held to the same properties:
 * Ownership. A parking bank holds one frame, a replay frees only its own bank,
   a waiting frame is always the oldest parked frame of its exchange, and a
   line in use by a walk stays in its way. The pipeline model also checks that
-  the tag RAM has one access a cycle and that the frame queue always has a
-  place for a hit in cycle 6.
-* Data. Every entry read returns an entry of the line that the frame looked
-  up, from a way whose fill has finished, and every entry that the translator
-  uses is the one that translation in arrival order gives.
+  the tag RAM has one access a cycle, that the translator has one probe in
+  flight, and that the frame queue always has a place for a hit in cycle 6.
+* Data. Every entry read returns the entry asked for, of the line that the
+  frame looked up, from a way whose fill has finished. Every entry that the
+  translator uses, whether from its lookup, its own probe, the read ahead or
+  the kept entry, is the one that translation in arrival order gives.
 * Order. Frames of one exchange finish in arrival order, no frame is
   translated with a context written after it arrived, and nothing writes back
   an older context over a newer one. When every frame is done, each context
@@ -317,7 +319,13 @@ entries. The pipeline model has the same exchanges, lines, ways and tags,
 with two entries a line and four an exchange. Its frames have one payload
 beat and cross zero, one or two entry boundaries, so a frame can walk into the
 next entry, into the next line (a partial park when that line is missing) and
-past the SGL end. The message model's figures were taken with four threads,
+past the SGL end. In ``pipeline_kept`` a frame may also start at the first
+byte of the entry after the cursor, as it does when the frame before it ended
+on its entry's last byte, so that its walk steps over the kept entry at
+activation. That run has two banks and frames that cross at most one
+boundary, because with the full size it ran past five minutes (more than 19
+million states with two banks, and 18,227,626 states in 286 s with three
+banks and one boundary, too close to the limit). The message model's figures were taken with four threads,
 the pipeline model's with two (the default of the makefile). No run reported
 an error.
 
@@ -340,16 +348,21 @@ an error.
      - 93 (2 threads)
    * - ``pipeline_walks``
      - 3 frames, 3 banks
-     - 7,372,240
-     - 143
+     - 11,376,337
+     - 204
+   * - ``pipeline_kept``
+     - 3 frames, 2 banks, frames that start in the entry after the cursor
+       and cross at most one boundary
+     - 13,260,142
+     - 182
    * - ``pipeline_held``
      - 3 frames, 2 banks
-     - 5,428,870
-     - 91
+     - 8,336,479
+     - 129
    * - ``pipeline_config``
      - 2 frames, 1 bank, a context write
-     - 679,591
-     - 12
+     - 921,754
+     - 14
 
 The message model with four frames, two banks, a context write and a failed
 read was also run once outside ``make model``: 45,693,922 states in 212 s, no
@@ -365,15 +378,25 @@ What the models leave out
   for two frames to hit back to back after a miss. The pending write-back
   replacing the context in cycle 2 (R18) is therefore never needed in these
   runs: with that path removed, ``pipeline_walks`` still finds no error
-  (7,376,857 states, 273 s on one thread). The case needs a write-back of X
+  (7,376,857 states, 273 s on one thread, measured before the model had
+  the read ahead and the kept entry). The case needs a write-back of X
   that waits one cycle behind the lookup read of the next frame of X, and a
   write-back of another exchange in the cycle that it passes, so that the last
   cursor no longer holds X in the frame's cycle 3. It is a testbench scenario
   below.
-* A frame leaves the queue and is activated in one step, so the queue's pin
-  passes straight to the walk. The RTL activates a frame in the cycle after
-  its choice and keeps the line pinned over that cycle (Core pipeline,
-  Pinning). The model cannot show a gap there.
+* A frame is chosen and passes its activation checks in one step. A frame
+  that walks from its queued or kept entry then spends the activation cycle
+  in that entry, as in the RTL, and its pin is taken at the choice, so the
+  model cannot show a gap there (Core pipeline, Pinning). A frame that seeks
+  asks for its slot one cycle earlier than the RTL does.
+* Lines have two entries, so the only read by way is of a line's second
+  entry. The RTL reads entries 1 to 3 by way after a read ahead that missed,
+  so a stale way of the kept entry or of a read ahead is only checked for
+  that one entry.
+* Every entry takes one word, so a read ahead made inside a frame always
+  returns after the word that empties its entry, and the walk waits for it in
+  its step. The step in the cycle of that word is reached only with a read
+  ahead made between frames from the kept entry.
 * A held frame needs all banks parked, so it is checked with two banks and
   three frames (``pipeline_held``). Three banks with a held frame (four
   frames) ran past five minutes and are not checked.
@@ -442,34 +465,56 @@ result column quotes the verifier.
      - Activation keeps the lookup's context, so a stale cursor is not
        corrected (R19)
      - ``Assertion failed: frame translated from another entry than arrival
-       order gives`` (1,090,055 states, 39 s)
+       order gives`` (1,219,719 states, 40 s)
    * - Pipeline
      - No park-behind decision at activation (R20)
      - ``invariant "a waiting frame is the oldest of its exchange" failed``
-       (341,307 states, 11 s)
+       (341,307 states, 10 s)
    * - Pipeline
      - The fill's valid tag write is not a window, so it may fall on a lookup
        in cycles 1 to 3 (R21)
      - ``Assertion failed: two accesses to the tag RAM in one cycle``
-       (197,490 states, 7 s)
+       (197,490 states, 6 s)
    * - Pipeline
      - The line in which the translator walks is not pinned (R8)
      - ``Assertion failed: a line in use by a walk left its way``
-       (3,822,634 states, 139 s)
+       (4,916,687 states, 165 s)
+   * - Pipeline
+     - A walk that starts from the kept entry reads the rest of that line by
+       way, as if its line had stayed pinned between frames
+     - ``Assertion failed: a line in use by a walk left its way``
+       (6,373,152 states, 215 s)
+   * - Pipeline
+     - A read ahead still in flight when a frame of another exchange is chosen
+       is taken by that frame when it returns
+     - ``Assertion failed: entry read from another line``
+       (1,790,138 states, 59 s)
    * - Pipeline
      - A held frame that has not started walks from the cursor it stored when
        it was held (R23)
      - ``Assertion failed: frame translated from another entry than arrival
-       order gives`` (1,342,176 states, 42 s, trace C6)
+       order gives`` (1,510,127 states, 46 s, trace C6)
    * - Pipeline
      - Replays wait while a configuration frame waits for an empty pipeline
        (R25)
      - ``deadlock`` (135,138 states, 4 s, trace C7)
 
-Times of the pipeline faults are on one thread. Two faults do not make the
-message model fail, and this is expected. Without the cancel of R15, the
-generation check of R7 drops the old frames, and without the generation
-check, the cancel leaves no replay for it to catch (``messages_errors`` with
+Times of the pipeline faults are on one thread. In the trace of the kept
+entry fault, a frame of exchange 1 ends in entry 0 of its first line, a fill
+for another exchange evicts that line while the translator is idle, and the
+next frame of exchange 1 walks from the kept entry. Its read ahead misses, and
+the read by way of entry 1 returns an entry of the line that took the way.
+
+A kept entry that survives a context write does not make ``pipeline_config``
+fail (906,586 states, no error), and this is expected. The kept entry is used
+only by a frame of the last cursor's exchange, a context write of that
+exchange clears the last cursor, and a write of another exchange leaves this
+exchange's list as it was. The line sweep, which would make a kept entry of a
+rewritten list stale, is not in the pipeline model.
+
+Two faults do not make the message model fail, and this is expected.
+Without the cancel of R15, the generation check of R7 drops the old frames,
+and without the generation check, the cancel leaves no replay for it to catch (``messages_errors`` with
 no cancel: 7,142,710 states, no error). The generation check stays, as a
 second line of defence behind the cancel.
 
