@@ -118,3 +118,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 61,2026-12-23,c68e4a0,sign-off,-1.347,-11.22,-0.260,44,27,1741300,extracted; 34 endpoints miss setup; hold 162 endpoints fast; port register skew passes (0.322); antennas 0; 33 router shorts and 16 LVS shorts at the tag channel's west mouth; constrained fails on 4 scan outputs (fixed in 648dc18); make b0-eco stopped (no B0 database)
 64,2026-12-23,c68e4a0+,clock tree (trial),-0.647,-17.414,0.028,,,2925382,run 61's placement; tag RAMs aimed at 0.86 ns lead and SGL banks at 0.74; check-clocks 9 misses (sgl_bank0/1 0.227/0.229 fast; sgl_bank2 0.906 slow); global route -0.78 (TNS -10.3) against run 61 -1.40; tag channel over as in run 61; not taken
 61r,2026-12-23,c68e4a0,routed-block repair (trial),-4.537,-83.654,-0.149,,,,make route-repair on run 61's filled database; the repair met -1.256 (TNS -16.9) and each legalization undid it (-14.266 after the first); not in the flow
+65,2026-12-24,4ed323f,clock tree (stopped),,,,,,,clean checkout of 4ed323f with eight threads; stopped in the tree by intent once trial 66 and run 67 covered it (the machine had been replaced and held no database)
+66,2026-12-24,4ed323f+,placement (trial),0.002,0.0,,,,2641077,run 65's resized placement; tag RAM lead 1.0 ns and SGL banks 0.8 ns at the slow corner (latency at placement and tree targets); the tag RAMs share no tree net with other SRAMs
+66,2026-12-24,4ed323f+,clock tree (trial),-0.400,-7.9,,,,2895075,tag leads 0.979/0.983 slow and 0.421/0.423 fast; SGL banks 0.789 to 0.868 slow; check-clocks 1 miss (core_clk register 0.314 from the mean); 377 hold buffers
+66,2026-12-24,4ed323f+,global route (trial),-0.594,-9.4,0.030,30,,2961055,setup repair -1.489 to -0.591 and hold repair left it there; 350 hold buffers (727 in all against 1387 in run 61); check-channels: tag channel over by 30 (Metal3 14 Metal5 9 Metal2 2 and 5 at the west mouth); 108 request-FIFO and 34 completion-FIFO flops and 520 tie cells of the tag RAMs' constant pins in that channel

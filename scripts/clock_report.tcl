@@ -6,10 +6,12 @@
 # register. The SRAM clock pins must lead that mean by the early branch of
 # the floorplan specification (Clocks): 0.8 ns at the slow corner, where
 # data-pin hold needs at least 0.63 ns, and about 0.36 ns at the fast corner,
-# where it needs at least 0.23 ns.
+# where it needs at least 0.23 ns. The tag RAMs lead by 1.0 ns at the slow
+# corner and about 0.45 ns at the fast one, which lends time to the tag
+# compare.
 set limits {
-  slow {register_spread 0.30 early_min 0.70 early_max 0.90}
-  fast {register_spread 0.30 early_min 0.25 early_max 0.50}
+  slow {register_spread 0.30 early_min 0.70 early_max 0.90 tag_min 0.90 tag_max 1.10}
+  fast {register_spread 0.30 early_min 0.25 early_max 0.50 tag_min 0.30 tag_max 0.60}
 }
 # Revision B0 adds five flops to the SGL bank arbiter on its existing leaves.
 set arbiter_leaf_max 3
@@ -102,9 +104,14 @@ foreach pin $sram_pins {
     continue
   }
   set early [expr {[dict get $summary $clock] - $time}]
+  set low [dict get $limit early_min]
+  set high [dict get $limit early_max]
+  if {[string match $::env(RXDMA_TAG_RAMS) [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+    set low [dict get $limit tag_min]
+    set high [dict get $limit tag_max]
+  }
   puts "sram $name clock $clock corner $corner arrival [ns $time] early [ns $early]"
-  verdict [expr {$early >= [dict get $limit early_min] && $early <= [dict get $limit early_max]}] \
-    "sram_early $name" "[ns $early] ns, limit [dict get $limit early_min] to [dict get $limit early_max]"
+  verdict [expr {$early >= $low && $early <= $high}] "sram_early $name" "[ns $early] ns, limit $low to $high"
 }
 
 # Arbiter leaves

@@ -309,13 +309,21 @@ The offset costs MEN and WEN 0.8 ns of setup, which still leaves them over
 a register. A read launches at -0.8 ns, its data is out 5.41 ns later at the
 slow corner with the late derate, and the capturing scan flop needs about
 0.36 ns of setup and 0.2 ns of uncertainty, so 2.35 ns are left for logic and
-wire. The tag-to-bank path starts and ends on the early branch and gets
-nothing lent: from the 7.52 ns period, the tag read's 5.41 ns, the bank
-address pin's setup of -0.6 ns and the uncertainty leave 2.5 ns for the compare,
-the way select and about 1 mm of wire.
+wire. The tag-to-bank path starts and ends on the early branch. With equal
+leads it gets nothing lent: from the 7.52 ns period, the tag read's 5.41 ns,
+the bank address pin's setup of -0.6 ns and the uncertainty leave 2.5 ns for
+the compare, the way select and about 1 mm of wire. Routed, that was not
+enough (run 61: -1.40 ns after the global route, with the tag clocks 0.37 ns
+after the bank clocks), so the two tag RAMs take a longer branch of 1.0 ns at
+the slow corner (about 0.45 ns at the fast one). It lends 0.2 ns to the tag
+compare and to every other tag read, and costs the tag RAMs' own inputs the
+same 0.2 ns of setup, which their address and data paths from registers have
+to spare. It also adds 0.2 ns of hold margin on those inputs, where run 61
+missed by 0.26 ns at the fast corner.
 
 Until the tree is built, the flow models the branch as a latency of -0.8 ns on
-the SRAM clock pins, so that placement repairs the right paths. That value
+the SRAM clock pins (-1.0 ns on the tag RAMs), so that placement repairs the
+right paths. That value
 holds at the slow corner. At the fast corner it is 0.44 ns optimistic for hold
 on SRAM inputs, so those pins are judged at the fast corner only once the tree
 exists.
@@ -332,7 +340,8 @@ load, and stays there if its arrival comes nearer the mean.
 Afterwards the arbiter's flop gets a leaf of its own with at most three
 sinks, so that the B0 change can add its five flops there, and each SRAM
 clock pin is hung on the tree net whose arrival is nearest to the registers'
-mean less 0.8 ns. A pin that no net brings within 50 ps of that arrival gets
+mean less its lead. A net never clocks both a tag RAM and another SRAM, so
+that one group's moves leave the other's arrival alone. A pin that no net brings within 50 ps of that arrival gets
 a buffer of its own in the channel beside it, and the buffer's input is hung
 the same way on a net that clocks no other SRAM. The ``wr_ram`` pair's
 ``B_CLK`` pins need one, because the ``pcie_clk`` nets that are early enough
@@ -341,7 +350,7 @@ break their slew limit. On run 07's placement, before these two repairs, the
 tree gave the figures below
 (``make check-clocks``, which holds registers within 0.30 ns of their mean and
 the SRAM lead within 0.70 to 0.90 ns at the slow corner and 0.25 to 0.50 ns at
-the fast one).
+the fast one, 0.90 to 1.10 ns and 0.30 to 0.60 ns for the tag RAMs).
 
 .. list-table:: Clock tree on run 07's placement
    :header-rows: 1

@@ -109,8 +109,11 @@ export RXDMA_SDC = $(SDC_FILE)
 # Least distance between clock gates after the tree (um, flow/rxdma/cts_spread.tcl)
 export RXDMA_GATE_SPACING = 25
 export RXDMA_ARBITER_CELLS = u_core.u_sgl_cache.u_arbiter.*
-# Early branch of the SRAM clock pins at the slow corner (ns)
+# Early branch of the SRAM clock pins at the slow corner (ns), longer for the
+# tag RAMs, whose compare drives the SGL bank address in one cycle
 export RXDMA_SRAM_EARLY = 0.8
+export RXDMA_TAG_EARLY = 1.0
+export RXDMA_TAG_RAMS = *tag_ram?.macro
 # Repairs after the tree, in order
 export RXDMA_CTS_REPAIR = setup hold
 

@@ -327,22 +327,48 @@ foreach group $groups {
 # The branch is therefore aimed at 1.05 times the early offset in late
 # arrivals. Without that, trial 59's tag_ram1 led by 0.680 ns late and 0.647
 # ns in the check.
-set sram_early $::env(RXDMA_SRAM_EARLY)
-set late_derate 1.05
-set sram_lead [expr {$sram_early * $late_derate}]
+set ::late_derate 1.05
+
+# The tag RAMs lead further than the other SRAMs. The tag compare drives the
+# SGL bank address in one cycle, and with equal leads it has no time lent
+# (run 61: -1.40 ns after the global route, the tag clocks 0.37 ns after the
+# bank clocks). A tree net that clocks one group never clocks the other, so
+# that moving one group's pins leaves the other's arrival alone.
+proc sram_group {iterm} {
+  return [expr {[string match $::env(RXDMA_TAG_RAMS) [[$iterm getInst] getName]] ? "tag" : "sram"}]
+}
+
+proc sram_lead {iterm} {
+  set early [expr {[sram_group $iterm] eq "tag" ? $::env(RXDMA_TAG_EARLY) : $::env(RXDMA_SRAM_EARLY)}]
+  return [expr {$early * $::late_derate}]
+}
+
+proc sram_target {sink root} {
+  return [expr {[dict get $::sram_means [root_clock $root]] - [sram_lead $sink]}]
+}
+
+proc update_means {roots} {
+  set ::sram_means {}
+  foreach root $roots {
+    dict set ::sram_means [root_clock $root] [register_mean [root_clock $root]]
+  }
+}
+
+proc clocks_other_group {net pin} {
+  if {![[[$pin getInst] getMaster] isBlock]} { return 0 }
+  set group [sram_group $pin]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $pin || ![[[$iterm getInst] getMaster] isBlock]} continue
+    if {[sram_group $iterm] ne $group} { return 1 }
+  }
+  return 0
+}
 # The SRAM clock pins allow 0.38 ns of slew. A net that meets the arrival
 # but breaks the slew limit (ctx_ram0/1 hung 900 um from their driver at
 # 0.65 ns in run 10) counts as a miss of 1 ns.
 set sram_slew_limit 0.33
 set tries 6
-set targets {}
-foreach entry $sram_sinks {
-  lassign $entry pin root
-  set clock [root_clock $root]
-  if {![dict exists $targets $clock]} {
-    dict set targets $clock [expr {[register_mean $clock] - $sram_lead}]
-  }
-}
+update_means [lsort -unique [lmap entry $sram_sinks {lindex $entry 1}]]
 
 proc clocks_sram {net} {
   foreach iterm [$net getITerms] {
@@ -376,7 +402,7 @@ proc ranked_nets {pin root goal count tried} {
   set ranked {}
   foreach candidate [dict get $::candidates $root] {
     lassign $candidate net arrival
-    if {$net in $tried} continue
+    if {$net in $tried || [clocks_other_group $net $pin]} continue
     set near [net_near $pin $net]
     if {$near > 1200 * $dbu} continue
     # Elmore delay of the clock wire (2.49 ohm and 0.145 fF a um), in ns
@@ -412,7 +438,7 @@ proc hang_trials {pins tries slew_limit {reach_limit 1e12}} {
     for {set trial 0} {$trial < $tries} {incr trial} {
       dict for {pin nets} $queue {
         set net [lindex $nets $trial]
-        if {$net eq "" || [load_count $net] >= 8} continue
+        if {$net eq "" || [load_count $net] >= 8 || [clocks_other_group $net $pin]} continue
         if {[$pin getNet] ne "NULL"} { $pin disconnect }
         $pin connect $net
       }
@@ -445,7 +471,7 @@ set ::candidates [candidate_nets $sram_roots]
 set pins {}
 foreach entry $sram_sinks {
   lassign $entry pin root
-  set target [dict get $targets [root_clock $root]]
+  set target [sram_target $pin $root]
   dict set pins $pin [dict create sink $pin root $root target $target goal $target tried {} best {}]
 }
 # A pin more than 600 um of routed wire from its net's driver breaks the
@@ -588,15 +614,13 @@ if {[dict size $gates]} {
 # therefore repeat from the new mean until no pin misses, four at most.
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
-  foreach clock [dict keys $targets] {
-    dict set targets $clock [expr {[register_mean $clock] - $sram_lead}]
-  }
+  update_means $sram_roots
   set again_pins {}
   set again_buffered {}
   dict for {pin info} [dict merge $pins $buffered] {
     if {[string match clknet_sram_* [[$pin getNet] getName]]} continue
     set sink [dict get $info sink]
-    set target [dict get $targets [root_clock [dict get $info root]]]
+    set target [sram_target $sink [dict get $info root]]
     set miss [expr {[late_arrival $sink] - $target}]
     if {abs($miss) <= 0.04} continue
     set delay [expr {[late_arrival $sink] - [late_arrival $pin]}]
@@ -622,14 +646,12 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 estimate_parasitics -placement
-foreach clock [dict keys $targets] {
-  dict set targets $clock [expr {[register_mean $clock] - $sram_lead}]
-}
+update_means $sram_roots
 dict for {pin info} $pins {
-  set target [dict get $targets [root_clock [dict get $info root]]]
+  set target [sram_target $pin [dict get $info root]]
   set arrival [late_arrival $pin]
-  set lead [expr {$target + $sram_lead - $arrival}]
+  set lead [expr {$target + [sram_lead $pin] - $arrival}]
   puts [format "SRAM clock %s/%s: arrival %.3f, target %.3f, %.3f before the register mean (%.3f without the derate), slew %.3f on %s" \
     [[$pin getInst] getName] [[$pin getMTerm] getName] $arrival $target \
-    $lead [expr {$lead / $late_derate}] [pin_slew $pin] [[$pin getNet] getName]]
+    $lead [expr {$lead / $::late_derate}] [pin_slew $pin] [[$pin getNet] getName]]
 }

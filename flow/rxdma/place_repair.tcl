@@ -3,16 +3,19 @@
 # SRAM clock pins take an early branch of the tree. Until the tree is built
 # its offset is modelled as a negative latency on those pins, so that hold
 # repair does not pad every SRAM data pin for a skew that the tree removes.
-set sram_early_branch 0.8
 set sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set early $::env(RXDMA_SRAM_EARLY)
+  if {[string match $::env(RXDMA_TAG_RAMS) [$inst getName]]} { set early $::env(RXDMA_TAG_EARLY) }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {[regexp {^[AB]_CLK$} $pin]} { lappend sram_clock_pins [get_pins [$inst getName]/$pin] }
+    if {[regexp {^[AB]_CLK$} $pin]} {
+      set_clock_latency -$early [get_pins [$inst getName]/$pin]
+      lappend sram_clock_pins $pin
+    }
   }
 }
-set_clock_latency -$sram_early_branch $sram_clock_pins
 puts "SRAM clock pins on the early branch: [llength $sram_clock_pins]"
 
 # Max-fanout buffers
