@@ -182,3 +182,33 @@ bench-entry-rate:
 	@top=rxdma_entry_rate_tb; out=build/entry_rate; runs="+pcie_phase_ns=1.3"; \
 	$(port_bench_run); \
 	[ $$result -eq 0 ]
+
+.PHONY: bench-entry-walk
+
+# SGL walks across frames: context writes, evictions and resets between frames,
+# read-ahead misses, the SGL end, shared lists, small and empty entries. The
+# plusargs of one run are joined by commas.
+ENTRY_WALK_RUNS := +case=context_write +case=evict +case=ahead_miss +case=sgl_end +case=resets +case=shared \
+                   +case=small +case=random,+seed=1 +case=random,+seed=2 +case=random,+seed=3 +case=random,+seed=4
+
+ENTRY_WALK_OUT ?= build/entry_walk
+
+bench-entry-walk:
+	@top=rxdma_entry_walk_tb; out=$(ENTRY_WALK_OUT); runs=""; \
+	$(port_bench_run); \
+	[ $$result -eq 0 ] || exit 1; \
+	for run in $(ENTRY_WALK_RUNS); do \
+	  log=$$out/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+	  if ! timeout 300 $$out/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=7.518 > $$log 2>&1 \
+	      || ! grep -q "^BENCH \(PASS\|FAIL\)" $$log; then \
+	    echo "$$top $$run: did not finish (see $$log)"; \
+	    result=2; \
+	  elif grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	    echo "$$top $$run: passed"; \
+	  else \
+	    echo "$$top $$run: FAILED (see $$log)"; \
+	    [ $$result -eq 0 ] && result=1; \
+	  fi; \
+	  grep "BENCH FAIL\|%Error" $$log | head -12; \
+	done; \
+	[ $$result -eq 0 ]
