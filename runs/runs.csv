@@ -122,3 +122,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 66,2026-12-24,4ed323f+,placement (trial),0.002,0.0,,,,2641077,run 65's resized placement; tag RAM lead 1.0 ns and SGL banks 0.8 ns at the slow corner (latency at placement and tree targets); the tag RAMs share no tree net with other SRAMs
 66,2026-12-24,4ed323f+,clock tree (trial),-0.400,-7.9,,,,2895075,tag leads 0.979/0.983 slow and 0.421/0.423 fast; SGL banks 0.789 to 0.868 slow; check-clocks 1 miss (core_clk register 0.314 from the mean); 377 hold buffers
 66,2026-12-24,4ed323f+,global route (trial),-0.594,-9.4,0.030,30,,2961055,setup repair -1.489 to -0.591 and hold repair left it there; 350 hold buffers (727 in all against 1387 in run 61); check-channels: tag channel over by 30 (Metal3 14 Metal5 9 Metal2 2 and 5 at the west mouth); 108 request-FIFO and 34 completion-FIFO flops and 520 tie cells of the tag RAMs' constant pins in that channel
+67,2026-12-24,5b332b9+,placement,-0.076,-0.2,,,,2672123,RTL with the seven functional fixes and read ahead of 6077d7a; tag lead as e68f38e; eight threads from a copy of the working tree
+67,2026-12-24,5b332b9+,clock tree,-0.423,-43.7,,,,2929927,tag leads 1.036/1.032 slow and 0.460/0.456 fast; SGL banks 0.715 to 0.816 slow; check-clocks 1 miss (core_clk register 0.323 from the mean)
+67,2026-12-24,5b332b9+,global route,-0.850,-42.4,0.000,0,,2996725,before the stage's repair -3.127 (bank_address); setup repair to -0.496 and back to -0.850 after hold repair and legalization; no channel overflow; worst paths coalescer input_mask to g_slot last (-0.85) and translator host_high_pending to active_host (-0.69) each through a series of about 50 single-load rebuffer cells left by the stage's setup repair; intake window registers -0.54
+68,2026-12-24,5b332b9+,placement (trial; failed),,,,,,,run 67's netlist with the request FIFO held to a region at the tag channel's east mouth; detailed placement failed its region check in three tries (fence over the strip: 19 pin buffers unplaced; fence 150 by 250 um: 12 cells outside; guide 200 by 350 um: 3 cells outside); not taken
