@@ -495,6 +495,7 @@ module rxdma_translator
   logic          selected_verified;
   logic          selected_stale;
   logic          last_matches_wide;
+  logic          verified_wide;
   logic          kept_now;
   logic          kept_wide;
   context_t      finished_context;
@@ -505,8 +506,9 @@ module rxdma_translator
 
   // A frame whose exchange matches the newest cursor walks from the entry that
   // the translator still holds for that cursor, whatever its own lookup read.
-  // Its line may have been refilled meanwhile, so the walk is not verified and
-  // its next read in that line compares the tag.
+  // Its line may have been refilled into the other way meanwhile, so the kept
+  // way is never trusted. A lookup hit on the same entry supplies the way, and
+  // without one the walk is not verified and its next read compares the tag.
   assign kept_now = wb_taken ? !finished_context.error : kept_valid;
 
   for (genvar index = 0; index < 3; index++) begin : gen_candidate
@@ -538,6 +540,7 @@ module rxdma_translator
 
   // the same choice for the active context's multiplexer
   assign last_matches_wide = pick_replay ? candidate_matches[2] : (pick_arriving ? candidate_matches[1] : candidate_matches[0]);
+  assign verified_wide = pick_replay ? candidate_usable[2] : (pick_arriving ? candidate_usable[1] : candidate_usable[0]);
   assign kept_wide = last_matches_wide && kept_now;
 
   always @(posedge clk) begin
@@ -768,6 +771,7 @@ module rxdma_translator
   logic step_now;
   logic step_direct;
   logic enter_ahead;
+  logic step_way;
 
   // The piece empties the entry when fewer than eight bytes are left and all
   // of them fit, or when exactly eight are left and a whole aligned word goes.
@@ -780,6 +784,12 @@ module rxdma_translator
   // goes straight to the walk.
   assign step_direct = (state == STEP) && !ahead_pending && ahead_valid && (active_offset == step_start);
   assign enter_ahead = step_now || step_direct;
+
+  // A read ahead placed between frames, while the line was not pinned, may
+  // carry a way that the line has since left. Inside a verified line the walk
+  // therefore keeps its own way, and only a step into the next line, which is
+  // never verified, takes the way of the read ahead.
+  assign step_way = (walk_verified && !at_line_end) ? active_way : ahead_way;
 
   always @(posedge clk) begin
     if (rst_n && step_now) begin
@@ -1248,7 +1258,7 @@ module rxdma_translator
                 state <= RUN;
               end else begin
                 active_entry <= ahead_entry;
-                active_way <= ahead_way;
+                active_way <= step_way;
                 state <= ENTER;
               end
             end else begin
@@ -1287,7 +1297,7 @@ module rxdma_translator
       // entering the entry read ahead at its first byte
       if (enter_ahead) begin
         active_entry <= ahead_entry;
-        active_way <= ahead_way;
+        active_way <= step_way;
         active_context.start <= step_start;
         active_context.index <= active_context.index + 2'd1;
         if (at_line_end) begin
@@ -1371,6 +1381,8 @@ module rxdma_translator
           active_context <= last_matches_wide ? newest_context : selected.cursor;
           if (!kept_wide) begin
             active_entry <= selected.entry;
+          end
+          if (!kept_wide || verified_wide) begin
             active_way <= selected.way;
           end
           active_offset <= selected.token.offset;

@@ -228,8 +228,13 @@ its first byte, so N+1 takes four translator cycles instead of three.
 
 The kept entry is valid from a write-back without an error mark until the
 next frame is chosen or a context is written. Its line is not pinned in
-between and may be refilled, so a walk that starts from it compares the tag
-at its next read in that line, rather than reading by way.
+between and may be evicted and read again into the other way, so the way
+kept with the entry is not used for reads. When the frame's own lookup hit
+the same entry, the walk takes the way of that hit, which the queue has kept
+pinned, and reads by way. Otherwise the walk compares the tag at its next
+read in that line. A read ahead placed between frames can carry an old way
+too, so a step inside a line whose way the walk has taken from a tag compare
+keeps that way and uses only the entry of the read ahead.
 
 A write-back of the same exchange that is taken after cycle 2 marks the
 lookup stale, and so does one taken while the frame waits in the queue. A
