@@ -94,6 +94,16 @@ top = "rxdma_ahead_miss_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_ahead_miss_tb.sv"]
 plusargs = ["+case=exchange_change", "+case=core_reset"]
 
+# SGL walks across frames: context writes, evictions and resets between
+# frames, read-ahead misses, the SGL end, shared lists, small and empty
+# entries
+[[extra_bench]]
+top = "rxdma_entry_walk_tb"
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_entry_walk_tb.sv"]
+plusargs = ["+case=context_write", "+case=evict", "+case=ahead_miss", "+case=sgl_end", "+case=resets",
+            "+case=shared", "+case=small", "+case=random +seed=1", "+case=random +seed=2",
+            "+case=random +seed=3", "+case=random +seed=4"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
