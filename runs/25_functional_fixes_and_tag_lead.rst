@@ -79,12 +79,11 @@ nets routed again::
     grt_repair: after the chains, worst setup -3.411 ns, worst hold -0.000 ns
     grt_repair: after antennas, worst setup -2.811 ns
 
-At this stage the series are repeaters on long wires, not the stalled
-side paths that the placement and tree repairs leave, so the change is not
-taken. The cause is the length of those wires: the coalescer's input mask
-drives the slot registers, and the translator's host sum its register,
-across a good part of the spine. That is the next thing to read at
-placement.
+The change is not taken. The series themselves are short in space (run
+67's worst one, ``rebuffer28918`` to ``rebuffer29006``, lies within 40 um at
+about (1,700, 470) um, and the translator's within 15 um), so they are not
+repeaters on long wires. Which path reads -3.411 ns once they are gone, and
+why, was not read in this session.
 
 Not checked
 -----------
