@@ -82,8 +82,10 @@ nets routed again::
 The change is not taken. The series themselves are short in space (run
 67's worst one, ``rebuffer28918`` to ``rebuffer29006``, lies within 40 um at
 about (1,700, 470) um, and the translator's within 15 um), so they are not
-repeaters on long wires. Which path reads -3.411 ns once they are gone, and
-why, was not read in this session.
+repeaters on long wires. Once they are gone, the same two classes of path lead
+on the final estimate (translator ``active_host[63]`` -2.81 ns, coalescer
+``descriptor[19]`` -2.74 ns), so the series did carry those paths, and
+why a local series helps them was not read in this session.
 
 Not checked
 -----------
