@@ -247,12 +247,15 @@ only) and the IHP SG13G2 kit in `$PDK_ROOT`.
 The test command is `make test`. It runs `signoff run signoff/rxdma.toml --only
 lock,design,bench,mutants` (the locked limits, the design description, every
 run of the testbench and of the scan-mode reset bench, and the mutation
-check). The scan-mode reset runs and the PCIe reset stress runs are extra
-benches, which the sign-off command runs with the mutation and coverage
-checks. `make coverage` runs the coverage check. CI (`.ci/run`) runs both,
+check). The scan-mode reset runs, the PCIe reset stress runs and the
+directed benches in `tb/directed/` (held drop, exchange cases, lost reads,
+entry rate, read-ahead miss, entry walk) are extra benches, which the
+sign-off command runs with the mutation and coverage checks; `make -f
+tb/directed.mk bench-NAME` runs one of them on its own. `make coverage` runs the coverage check. CI (`.ci/run`) runs both,
 side by side, and also the flow through global placement, the floorplan
-check with its seeded faults, the four-state reset check and the early
-sign-off on the placed database. It first installs the Debian packages
+check with its seeded faults, the four-state reset check, the
+reset-domain crossing check (`make check-rdc`, with `make check-rdc-fault`)
+and the early sign-off on the placed database. It first installs the Debian packages
 that the checks call (make, patch, tcl, python3, git), after `apt-get
 update`, and runs with an empty `HOME`. CI also runs `make proofs`, the SymbiYosys proofs in `proofs/`, and
 `make proofs-fault`, which must see each proof fail on a seeded fault.
