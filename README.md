@@ -49,27 +49,27 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Burst intake on hits | at least 1.06 GB/s | 1.064 GB/s | bench, workload run (e05db99) |
-| Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.944 GB/s | bench, workload run (e05db99) |
-| Cycles per minimum frame of one exchange | at most 4 | 4.000 | bench, b2b run (e05db99) |
+| Burst intake on hits | at least 1.06 GB/s | 1.064 GB/s (one large entry); 1.061 to 1.063 GB/s over 4,096-, 512- and 64-byte entries | bench, workload run (a7c8cad); `rxdma_entry_rate_tb` |
+| Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.945 GB/s | bench, workload run (a7c8cad) |
+| Cycles per minimum frame of one exchange | at most 4 | 4.000, also over 16-byte entries; 5.96 with an 8-byte entry for every frame (`signoff/pending`) | bench, b2b run (a7c8cad); `rxdma_entry_rate_tb` |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on 84c6008 and 9a16ed3 (the 12 runs, both scan-mode reset runs), and every extra bench in the mutation check | sign-off bench check |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 26 of 30 and 16 of 20 on 84c6008 and on 9a16ed3 (survivors 24, 27, 30, 100, 104, 106 and 107; 24, 30, 100, 106 and 107 are proved equivalent and 27 and 104 proved to change only timing that the interface leaves free, by `make proofs`) | mutation check |
+| Testbench runs | all pass | 16 of 16 items on a7c8cad (the 12 runs and the bench's checks), and every extra bench in the mutation check, for A0 and for B0's patched RTL | sign-off bench and mutation checks |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 on a7c8cad (survivors 24, 28, 30, 90, 101, 106, 108 and 109, each answered by a proof, see What is open) | mutation check |
 | Line and branch coverage | 90% each (from RTL freeze) | 97.1% of lines, 96.2% of branches | coverage check, run 48 (a801130) |
 | Cell count | about 32,000 (estimate) | 58,043 logic cells (buffers and ties aside), 12,402 flops; the sign-off size check passes against its ceiling of 96,000 | size check on c3742eb |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.14% | `make check-floorplan`, run 29 |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
-| Setup, core_clk 7.518 ns, slow corner | no violation | run 61 (c68e4a0): placement -0.186 ns, tree -0.749 ns, global route -1.275 ns on the estimate; routed and extracted, with no repair after the route: -1.347 ns, 34 of 26,470 endpoints, TNS -11.2 ns in func (`tag_ram1` to `c5_way`). Run 48 (a801130) read -1.645 ns on 866 endpoints, TNS -296.3 ns | sign-off slack check, run 61; record 24 |
-| Tag compare to SGL bank address | one cycle | -0.018 ns after placement; -1.40 ns after the global route (`tag_ram1` to `sgl_bank1` A_ADDR[7], the tag clock 0.37 ns after the bank clock) | run 61, record 24 |
+| Setup, core_clk 7.518 ns, slow corner | no violation | run 61 (c68e4a0, the RTL before the functional fixes): routed and extracted, -1.347 ns on 34 of 26,470 endpoints, TNS -11.2 ns in func (`tag_ram1` to `c5_way`). Run 67 (the changed RTL, up to 6077d7a): placement -0.076 ns, tree -0.423 ns, global route -0.850 ns on the estimate (TNS -42.4), not routed further | sign-off slack check, run 61; run 67; records 24 and 25 |
+| Tag compare to SGL bank address | one cycle | trial 66 (tag RAMs 1.0 ns ahead, banks 0.8 ns): +0.029 ns after placement; run 61 with equal leads: -1.40 ns after the global route | trial 66, run 61, records 24 and 25 |
 | Hold, slow and fast corners | no violation | -0.260 ns at the fast corner on 162 endpoints (`tag_address_q[0]` to `tag_ram1` A_ADDR[0]), -0.152 ns typical on 23, -0.080 ns slow on 4, both modes | sign-off slack check, run 61 |
-| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow | run 61: every SRAM lead passes at both corners (0.706 to 0.875 ns slow), 1 miss: a `core_clk` register 0.307 ns from the mean; sign-off port register skew passes (0.322 ns against 0.5); typical clock slew 485.5 ps against 150 on 10 pins | `make check-clocks` and sign-off clocks check, run 61 |
+| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow (tag RAMs 0.9 to 1.1) | run 67: every SRAM lead inside its window at both corners (tag RAMs 1.032 to 1.036 ns slow), 1 miss: a `core_clk` register 0.323 ns from the mean; run 61's sign-off: port register skew passes (0.322 ns against 0.5), typical clock slew 485.5 ps against 150 on 10 pins | `make check-clocks`, run 67; sign-off clocks check, run 61 |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
 | Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.5 um (limit 60); every chain shifts on run 48's final netlist | `make check-floorplan`, `make check-scan`, run 48 |
 | Static IR drop | the block's share, 1.5% per rail (half of the chip's 3%) | 0.17% on `VDD` and 0.16% on `VSS` in run 48 (held then to 3%), with feeds at the crossings of the chip's TopMetal2 stripes; not yet judged by a sign-off run against 1.5% | sign-off ir, grid and power checks, run 48 |
-| Global-route overflow in macro channels | zero | run 61: the tag channel is over by 44 after the global route's repairs (Metal3 24, Metal5 16, 4 at its mouths); every other channel has none. Run 48 had none | `make check-channels`, run 61 |
+| Global-route overflow in macro channels | zero | run 67: none in any channel. Run 61: the tag channel over by 44 (Metal3 24, Metal5 16, 4 at its mouths) | `make check-channels`, runs 61 and 67 |
 | Macro pins reached without DRC | every pin | run 61: the sign-off's routing check finds 33 shorts and 30 spacing violations, nearly all at the tag channel's west mouth and the spine beside it | sign-off routing check, run 61 |
 | DRC, LVS, antennas | clean | run 61: the kit's DRC finds 27 markers (M2.a, M2.b, M3.b, M4.b) at the router's violations; LVS: 16 shorts, the router's; antennas: none | sign-off drc, lvs and antenna checks, run 61 |
 | Revision B0 ECO | at most 150 cells | 27 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen, equivalence, bench, goals and the kit's DRC pass; the ECO route added one Metal2 short (`clknet_arbiter_0`) to A0's, so LVS has 5 shorts | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 48 |
