@@ -223,16 +223,18 @@ module rxdma_entry_walk_tb;
     end
   end
 
+  // Every task is kept out of line. Verilator otherwise inlines them all into
+  // the main initial block, whose single coroutine took over half an hour to compile.
   // verilator lint_off IMPURE
-  task automatic wait_core(int cycles);
+  task automatic wait_core(int cycles); /*verilator no_inline_task*/
     repeat (cycles) @(posedge core_clk);
   endtask
 
-  task automatic send(frame f);
+  task automatic send(frame f); /*verilator no_inline_task*/
     stream.push_back(f);
   endtask
 
-  task automatic wait_taken(frame f, int limit = 20000);
+  task automatic wait_taken(frame f, int limit = 20000); /*verilator no_inline_task*/
     int waited = 0;
     while (!f.done || (f.rsp != null && !f.rsp.done)) begin
       @(posedge core_clk);
@@ -244,24 +246,24 @@ module rxdma_entry_walk_tb;
     end
   endtask
 
-  task automatic send_and_wait(frame f, int limit = 20000);
+  task automatic send_and_wait(frame f, int limit = 20000); /*verilator no_inline_task*/
     send(f);
     wait_taken(f, limit);
   endtask
 
-  task automatic read_register(bit [15:0] address, output bit [31:0] value);
+  task automatic read_register(bit [15:0] address, output bit [31:0] value); /*verilator no_inline_task*/
     frame f;
     f = config_frame(8'hf1, {32'(rand32()), 16'(rand32()), address});
     send_and_wait(f);
     value = (f.rsp != null && f.rsp.got.size() > 1) ? f.rsp.got[1] : 32'hdead_beef;
   endtask
 
-  task automatic write_register(bit [15:0] address, bit [31:0] value);
+  task automatic write_register(bit [15:0] address, bit [31:0] value); /*verilator no_inline_task*/
     send_and_wait(config_frame(8'hf0, {value, 16'(rand32()), address}));
   endtask
 
   // The model checks every word of the answer against its own context
-  task automatic read_context(bit [15:0] id);
+  task automatic read_context(bit [15:0] id); /*verilator no_inline_task*/
     send_and_wait(config_frame(8'hf3, {48'(rand32()), id[7:0]}));
   endtask
 
@@ -269,7 +271,7 @@ module rxdma_entry_walk_tb;
     return config_frame(8'hf2, {start, 15'd0, valid, id}, sgl, 2);
   endfunction
 
-  task automatic write_context(bit [15:0] id, longint unsigned sgl, bit [31:0] start = 0);
+  task automatic write_context(bit [15:0] id, longint unsigned sgl, bit [31:0] start = 0); /*verilator no_inline_task*/
     send_and_wait(context_write(id, sgl, start));
   endtask
 
@@ -394,7 +396,8 @@ module rxdma_entry_walk_tb;
     end
   end
 
-  task automatic wait_read(longint unsigned address, string what, output int index, input int limit = 3000);
+  task automatic wait_read(longint unsigned address, string what, output int index,
+                           input int limit = 3000); /*verilator no_inline_task*/
     int waited = 0;
     index = -1;
     while (waited < limit) begin
@@ -407,7 +410,7 @@ module rxdma_entry_walk_tb;
     fail($sformatf("%s: no read of line 0x%0h within %0d cycles", what, address, limit));
   endtask
 
-  task automatic release_line(longint unsigned address, string what);
+  task automatic release_line(longint unsigned address, string what); /*verilator no_inline_task*/
     int index;
     wait_read(address, what, index);
     if (index < 0) return;
@@ -465,7 +468,7 @@ module rxdma_entry_walk_tb;
 
   // Idle and counters
 
-  task automatic wait_idle(int limit = 20000);
+  task automatic wait_idle(int limit = 20000); /*verilator no_inline_task*/
     bit [31:0] status;
     longint started = core_cycle;
     forever begin
@@ -490,7 +493,7 @@ module rxdma_entry_walk_tb;
   // Counters once idle, against the model and the reads and writes seen at the
   // ports. A counter found wrong is taken over, so that the next step is judged
   // on its own.
-  task automatic check_counters(string phase);
+  task automatic check_counters(string phase); /*verilator no_inline_task*/
     counter_before = counter_value;
     wait_idle();
     for (int i = 0; i < COUNTERS; i++) begin
@@ -569,7 +572,7 @@ module rxdma_entry_walk_tb;
     model.errors.delete();
   endfunction
 
-  task automatic close_step(string phase);
+  task automatic close_step(string phase); /*verilator no_inline_task*/
     check_counters(phase);
     settle_bytes(phase);
     note($sformatf("%s:%s", phase, counter_rises()));
@@ -577,7 +580,7 @@ module rxdma_entry_walk_tb;
 
   // Resets between frames. The bench's own counts of line reads, writes and
   // failed reads restart with the core's counters.
-  task automatic wait_ready(string when, int limit = 6000);
+  task automatic wait_ready(string when, int limit = 6000); /*verilator no_inline_task*/
     int waited = 0;
     while (!(fc_rx_ready && core_rst_n && pcie_rst_n)) begin
       @(posedge core_clk);
@@ -589,7 +592,7 @@ module rxdma_entry_walk_tb;
     end
   endtask
 
-  task automatic pcie_reset();
+  task automatic pcie_reset(); /*verilator no_inline_task*/
     #(pcie_period * 0.33);
     pcie_rst_n = 0;
     model.mark_stale();
@@ -599,7 +602,7 @@ module rxdma_entry_walk_tb;
     model.reset_contexts();
   endtask
 
-  task automatic core_reset();
+  task automatic core_reset(); /*verilator no_inline_task*/
     #(core_period * 0.29);
     core_rst_n = 0;
     model.mark_stale();
@@ -636,7 +639,7 @@ module rxdma_entry_walk_tb;
   endfunction
 
   // A list of the given entry lengths from base; the entry marked by last gets LAST
-  task automatic make_list(longint unsigned base, int lengths[$], int last = -1);
+  task automatic make_list(longint unsigned base, int lengths[$], int last = -1); /*verilator no_inline_task*/
     foreach (lengths[j]) model.put_entry(base, j, new_buffer(lengths[j]), lengths[j], j == last);
   endtask
 
@@ -665,7 +668,7 @@ module rxdma_entry_walk_tb;
   // configures another exchange. N+1 must start from entry 0 of the new
   // context, never from the entry that N ended in.
 
-  task automatic context_write_trial(string variant);
+  task automatic context_write_trial(string variant); /*verilator no_inline_task*/
     longint unsigned list_a = new_page() + 64 * 5;
     longint unsigned list_b = new_page() + 64 * 9;
     int lengths_a[$] = '{64, 64, 64, 64, 64, 64, 64, 64};
@@ -732,7 +735,7 @@ module rxdma_entry_walk_tb;
     note($sformatf("%s:%s", phase, counter_rises()));
   endtask
 
-  task automatic test_context_write();
+  task automatic test_context_write(); /*verilator no_inline_task*/
     context_write_trial("new list");
     context_write_trial("same list");
     context_write_trial("same list, new start");
@@ -751,7 +754,7 @@ module rxdma_entry_walk_tb;
   // while L is missing, and asks for L through its lookup. After L is back,
   // N+2 walks from entry 1 into entry 2 and on into entry 3.
 
-  task automatic evict_trial(int evictions, string shape);
+  task automatic evict_trial(int evictions, string shape); /*verilator no_inline_task*/
     longint unsigned page_x = new_page();
     longint unsigned line_x = page_x + 64 * 20;
     longint unsigned lines[3];
@@ -815,7 +818,7 @@ module rxdma_entry_walk_tb;
     note($sformatf("%s: L read %0d times:%s", phase, reads_of[line_x], counter_rises()));
   endtask
 
-  task automatic test_evict();
+  task automatic test_evict(); /*verilator no_inline_task*/
     for (int evictions = 1; evictions <= 3; evictions++) begin
       evict_trial(evictions, "walk on");
       evict_trial(evictions, "inside");
@@ -830,7 +833,7 @@ module rxdma_entry_walk_tb;
   // L1 once and resume. With prefetch on, L1's prefetch is held or fails, and
   // N1 waits for it.
 
-  task automatic ahead_trial(string variant);
+  task automatic ahead_trial(string variant); /*verilator no_inline_task*/
     longint unsigned list = new_page() + 64 * 33;
     int lengths[$] = '{16, 16, 16, 16, 16, 16, 16, 16, 40, 40, 40, 40};
     string phase = $sformatf("read ahead miss, %s", variant);
@@ -918,7 +921,7 @@ module rxdma_entry_walk_tb;
     write_register(16'h004, 1);
   endtask
 
-  task automatic test_ahead_miss();
+  task automatic test_ahead_miss(); /*verilator no_inline_task*/
     ahead_trial("prefetch off");
     ahead_trial("kept entry 3");
     ahead_trial("prefetch held");
@@ -932,7 +935,7 @@ module rxdma_entry_walk_tb;
   // or the kept entry's read ahead between frames. A frame that runs past the
   // end is dropped from there and its exchange marked.
 
-  task automatic sgl_end_trial(string variant);
+  task automatic sgl_end_trial(string variant); /*verilator no_inline_task*/
     longint unsigned list = new_page() + 64 * 41;
     int lengths[$];
     int last;
@@ -998,7 +1001,7 @@ module rxdma_entry_walk_tb;
     end
   endtask
 
-  task automatic test_sgl_end();
+  task automatic test_sgl_end(); /*verilator no_inline_task*/
     sgl_end_trial("LAST at entry 1");
     sgl_end_trial("LAST at entry 3");
     sgl_end_trial("empty LAST in the next line");
@@ -1013,7 +1016,7 @@ module rxdma_entry_walk_tb;
   // cycle after fc_rx_ready rises and is dropped for its exchange. A context
   // write and a frame from entry 0 follow.
 
-  task automatic reset_trial(bit core, int delay);
+  task automatic reset_trial(bit core, int delay); /*verilator no_inline_task*/
     longint unsigned list = new_page() + 64 * 50;
     int lengths[$] = '{40, 40, 40, 40, 40, 40, 40, 40};
     string phase = $sformatf("%s reset %0d cycles after N", core ? "core" : "PCIe", delay);
@@ -1052,7 +1055,7 @@ module rxdma_entry_walk_tb;
     note($sformatf("%s:%s", phase, counter_rises()));
   endtask
 
-  task automatic test_resets();
+  task automatic test_resets(); /*verilator no_inline_task*/
     int delays[$] = '{0, 3, 9, 40};
     foreach (delays[i]) begin
       reset_trial(0, delays[i]);
@@ -1067,7 +1070,7 @@ module rxdma_entry_walk_tb;
   // a list of 64-byte entries whose lines fall into the same sets, so the
   // shared lines are filled and evicted as they go.
 
-  task automatic shared_trial(int trial);
+  task automatic shared_trial(int trial); /*verilator no_inline_task*/
     longint unsigned list = new_page() + 64 * 60;
     longint unsigned list_z = new_page() + 64 * 60;
     longint unsigned list_w = new_page() + 64 * 60;
@@ -1117,7 +1120,7 @@ module rxdma_entry_walk_tb;
     note($sformatf("%s:%s", phase, counter_rises()));
   endtask
 
-  task automatic test_shared();
+  task automatic test_shared(); /*verilator no_inline_task*/
     for (int trial = 0; trial < 6; trial++) shared_trial(trial);
   endtask
 
@@ -1128,7 +1131,7 @@ module rxdma_entry_walk_tb;
   // unaligned offsets and end anywhere, back to back, so that most frames
   // start from a kept entry and step through read-ahead entries.
 
-  task automatic small_trial(int pattern[$], string name, int gap_every);
+  task automatic small_trial(int pattern[$], string name, int gap_every); /*verilator no_inline_task*/
     longint unsigned list = new_page() + 64 * pick(0, 40);
     string phase = $sformatf("small entries, %s", name);
     int lengths[$];
@@ -1164,7 +1167,7 @@ module rxdma_entry_walk_tb;
     note($sformatf("%s:%s", phase, counter_rises()));
   endtask
 
-  task automatic test_small();
+  task automatic test_small(); /*verilator no_inline_task*/
     small_trial('{8}, "8 bytes", 0);
     small_trial('{16}, "16 bytes", 0);
     small_trial('{24}, "24 bytes", 5);
@@ -1181,7 +1184,7 @@ module rxdma_entry_walk_tb;
   // skipped offsets, frames below the cursor's entry, frames without payload,
   // context reads and CONTROL.PREFETCH changes among them.
 
-  task automatic random_round(int round);
+  task automatic random_round(int round); /*verilator no_inline_task*/
     bit [15:0] ids[3] = '{EXCHANGE_X, EXCHANGE_Y, EXCHANGE_Z};
     longint unsigned lists[3];
     longint next[3];
@@ -1248,7 +1251,7 @@ module rxdma_entry_walk_tb;
     write_register(16'h004, 1);
   endtask
 
-  task automatic test_random();
+  task automatic test_random(); /*verilator no_inline_task*/
     for (int round = 0; round < 4; round++) random_round(round);
   endtask
 
