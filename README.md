@@ -53,9 +53,9 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.945 GB/s | bench, workload run (a7c8cad) |
 | Cycles per minimum frame of one exchange | at most 4 | 4.000, also over 16-byte entries; 5.96 with an 8-byte entry for every frame (`signoff/pending`) | bench, b2b run (a7c8cad); `rxdma_entry_rate_tb` |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on a7c8cad (the 12 runs and the bench's checks), and every extra bench in the mutation check, for A0 and for B0's patched RTL | sign-off bench and mutation checks |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 on a7c8cad (survivors 24, 28, 30, 90, 101, 106, 108 and 109, each answered by a proof, see What is open) | mutation check |
-| Line and branch coverage | 90% each (from RTL freeze) | 97.1% of lines, 96.2% of branches | coverage check, run 48 (a801130) |
+| Testbench runs | all pass | 16 of 16 items on a7c8cad (the 12 runs and the bench's checks), and every extra bench in the mutation check, for A0 (a7c8cad) and for B0's patched RTL (db2b7e4) | sign-off bench and mutation checks |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 on a7c8cad, and the same for B0 on db2b7e4 (survivors 24, 28, 30, 90, 101, 106, 108 and 109, each answered by a proof, see What is open) | mutation check |
+| Line and branch coverage | 90% each (from RTL freeze) | 97.7% of lines, 97.1% of branches (96.9% and 95.6% by the main bench alone) | coverage check on db2b7e4 |
 | Cell count | about 32,000 (estimate) | 58,043 logic cells (buffers and ties aside), 12,402 flops; the sign-off size check passes against its ceiling of 96,000 | size check on c3742eb |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.14% | `make check-floorplan`, run 29 |
@@ -170,8 +170,9 @@ stay in the tree outside CI.
 - Line reads with no free tag. A queued read that finds no tag for a whole
   `CPL_TIMEOUT` fails unsent (aea5494). It can also fail so when all eight
   tags are busy with slow but healthy reads for that long.
-- Mutation survivors on 2045d83 (A0): 24, 28, 30 (all) and 90, 101, 106,
-  108 (control), so 27 of 30 and 16 of 20 are caught; B0 adds 109. The
+- Mutation survivors on a7c8cad (A0) and db2b7e4 (B0): 24, 28, 30 (all)
+  and 90, 101, 106, 108, 109 (control), so 27 of 30 and 15 of 20 are
+  caught. The
   check's own analysis decides none of them. Each is answered by a proof
   (`make proofs` unless named), which fails on a failed or undecided
   proof, and each proof fails on its seeded fault (`make proofs-fault`).
