@@ -172,8 +172,7 @@ stay in the tree outside CI.
   tags are busy with slow but healthy reads for that long.
 - Mutation survivors on a7c8cad (A0) and db2b7e4 (B0): 24, 28, 30 (all)
   and 90, 101, 106, 108, 109 (control), so 27 of 30 and 15 of 20 are
-  caught. The
-  check's own analysis decides none of them. Each is answered by a proof
+  caught. The check's own analysis decides none of them. Each is answered by a proof
   (`make proofs` unless named), which fails on a failed or undecided
   proof, and each proof fails on its seeded fault (`make proofs-fault`).
 
