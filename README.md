@@ -185,7 +185,7 @@ stay in the tree outside CI.
   | 101 | `active_error_end` not reset | `translator`: written at the first frame selection before any read |
   | 106 | the exchange match of a queued replay inverted | `replay_cursor`, `lookup_cursor`: only a later probe of the same entry |
   | 108 | the fill's line loaded into `c4_line` in every free cycle | `sgl_cache`: equal wherever `c4_line` is read |
-  | 109 (B0) | `active_behind` cleared in activation | `active_behind`: the flag is clear there anyway |
+  | 109 | `active_behind` cleared in activation | `active_behind`: the flag is clear there anyway |
 
 - Equivalence proofs. `make proof-translator-equiv` and `make
   proof-units-equiv` compare a unit with an older copy of itself and hold
