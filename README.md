@@ -174,7 +174,8 @@ stay in the tree outside CI.
   and 90, 101, 106, 108, 109 (control), so 27 of 30 and 15 of 20 are
   caught. The check's own analysis decides none of them. Each is answered by a proof
   (`make proofs` unless named), which fails on a failed or undecided
-  proof, and each proof fails on its seeded fault (`make proofs-fault`).
+  proof, and each proof fails on its seeded fault (`make proofs-fault`,
+  `make proof-read-pick-hold-fault`).
 
   | Mutant | Change | Answer |
   |---|---|---|
