@@ -197,8 +197,9 @@ stay in the tree outside CI.
   to fit five minutes (`doc/spec/protocol.rst`).
 - Routed-block repair. `make route-repair` is not in `make signoff`: on run
   61 each legalization undid its repair (-1.275 to -4.537 ns, record 24).
-- Starting utilization. The functional fixes added about 51,000 um2 of
-  cells, so the frozen outline now starts at 53.21%, over the floorplan
+- Starting utilization. The RTL changes since run 29 added about 51,000
+  um2 of cells, about 28,000 of them with the functional fixes, so the
+  frozen outline now starts at 53.21%, over the floorplan
   check's window of 52% within a point, and CI's floorplan step fails on
   it. Nothing was cut; which fix adds the most area has not been read.
 - Static IR drop. The block's share is now 1.5% per rail; run 48 read
