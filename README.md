@@ -267,7 +267,9 @@ update`, and runs with an empty `HOME`. CI also runs `make proofs`, the SymbiYos
 `make proofs-fault`, which must see each proof fail on a seeded fault.
 CI aims at 20 minutes. `.ci/run` with an empty `HOME` took 1,089 s on
 commit c0b1f68, 1,027 s on 199a9a5 and 757 s on d8f4f2f here (9 steps
-passed each time), beside flow runs. Outside CI, `make check-scan` shifts every
+passed each time), beside flow runs. On d8cb32c it took about 28 minutes
+with 10 of its 11 steps passed: the flow step fails on the starting
+utilization (53.21%, see What is open). Outside CI, `make check-scan` shifts every
 scan chain of a placed netlist, `make check-clocks` measures skew and the
 SRAM branch on the clock tree, and `make check-channels` reads overflow per
 macro channel from the global route; each has a `-fault` target that must
