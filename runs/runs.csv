@@ -127,3 +127,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 67,2026-12-24,5b332b9+,global route,-0.850,-42.4,0.000,0,,2996725,before the stage's repair -3.127 (bank_address); setup repair to -0.496 and back to -0.850 after hold repair and legalization; no channel overflow; worst paths coalescer input_mask to g_slot last (-0.85) and translator host_high_pending to active_host (-0.69) each through a series of about 50 single-load rebuffer cells left by the stage's setup repair; intake window registers -0.54
 68,2026-12-24,5b332b9+,placement (trial; failed),,,,,,,run 67's netlist with the request FIFO held to a region at the tag channel's east mouth; detailed placement failed its region check in three tries (fence over the strip: 19 pin buffers unplaced; fence 150 by 250 um: 12 cells outside; guide 200 by 350 um: 3 cells outside); not taken
 69,2026-12-24,a421924+,global route (trial),-2.811,,0.000,,,,run 67's tree; the 185 rebuffer cells in series of four or more taken out after the stage's repairs and the touched nets routed again; -0.850 before and -3.411 after; the same classes lead after (translator active_host -2.81 and coalescer descriptor -2.74 on the final estimate); not taken
+70,2026-12-24,40faed5+,floorplan (trial),,,,,,2469966,RTL of 40faed5; each tie cell shared by eight tied pins in name order (1,427 tie cells in place of 11,311); starting utilization 51.71% in the frozen outline against 53.21%

@@ -113,6 +113,13 @@ The flow gives this die and core to the floorplan step directly
 utilization a little instead of the outline. Run 57, still sized from
 utilization, had grown the die to 2,618.76 x 1,875.52 um.
 
+The floorplan step gives a tie cell to every eight tied pins, taken in name
+order so that one register's reset pins share it, and no longer one to each
+pin. Eight is the kit's fanout limit. This takes about 71,000 um2 of tie
+cells off the count (1,427 tie cells in place of 11,311), so the RTL with the
+functional fixes starts at 51.71% in the frozen outline (trial 70), where one
+tie cell for each pin gave 53.21%.
+
 The stacks set a floor under the core height. The east wing needs four pairs
 and its logic band: 2 x 337.6 um for the SGL pairs, 228.7 um for the tag pair,
 374 um for the ``wr_ram`` pair and about 360 um of logic, 1,638 um in all. The

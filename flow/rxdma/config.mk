@@ -44,6 +44,8 @@ export CORE_AREA = 10 10 2599.87 1859.17
 export MAKE_TRACKS = $(BLOCK_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/netlist.tcl
+# netlist.tcl shares each tie cell among eight tied pins in its place.
+export SKIP_REPAIR_TIE_FANOUT = 1
 export POST_MACRO_PLACE_TCL = $(BLOCK_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 # Keep-out around each SRAM, used by macros.tcl and rows.tcl
