@@ -199,10 +199,12 @@ bench-ahead-miss:
 .PHONY: bench-entry-walk
 
 # SGL walks across frames: context writes, evictions and resets between frames,
-# read-ahead misses, the SGL end, shared lists, small and empty entries. The
-# plusargs of one run are joined by commas.
-ENTRY_WALK_RUNS := +case=context_write +case=evict +case=ahead_miss +case=sgl_end +case=resets +case=shared \
-                   +case=small +case=random,+seed=1 +case=random,+seed=2 +case=random,+seed=3 +case=random,+seed=4
+# a read ahead kept while its line changes way, read-ahead misses, the SGL end,
+# shared lists, small and empty entries. The plusargs of one run are joined by
+# commas.
+ENTRY_WALK_RUNS := +case=context_write +case=evict +case=ahead_way +case=ahead_miss +case=sgl_end +case=resets \
+                   +case=shared +case=small +case=random,+seed=1 +case=random,+seed=2 +case=random,+seed=3 \
+                   +case=random,+seed=4
 
 ENTRY_WALK_OUT ?= build/entry_walk
 

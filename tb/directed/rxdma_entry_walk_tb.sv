@@ -428,14 +428,23 @@ module rxdma_entry_walk_tb;
   bit [31:0]       wr_dwords[$];
   int              writes_seen = 0;
 
+  // pcie cycle of the first write into each watched buffer
+  longint unsigned watch_low[2] = '{default: 0};
+  longint unsigned watch_high[2] = '{default: 0};
+  longint          watch_seen[2] = '{default: -1};
+
   function automatic void write_apply();
     for (int k = 0; k < wr_length; k++) begin
       bit [3:0] be = (k == 0) ? wr_first_be : (k == wr_length - 1) ? wr_last_be : 4'hf;
       for (int i = 0; i < 4; i++) begin
         if (be[i]) begin
           string why;
-          why = model.host_write(wr_address + 4 * k + i, wr_dwords[k][8*i +: 8]);
+          longint unsigned address = wr_address + 4 * k + i;
+          why = model.host_write(address, wr_dwords[k][8*i +: 8]);
           if (why != "") fail(why);
+          foreach (watch_seen[w]) begin
+            if (watch_seen[w] < 0 && address >= watch_low[w] && address < watch_high[w]) watch_seen[w] = pcie_cycle;
+          end
         end
       end
     end
@@ -823,6 +832,108 @@ module rxdma_entry_walk_tb;
       evict_trial(evictions, "walk on");
       evict_trial(evictions, "inside");
     end
+  endtask
+
+  // The read ahead kept across frames while its line changes way
+  //
+  // X's list is line L in set 20, with a long entry 1. Frame N ends inside
+  // entry 0, and its read ahead of entry 1 finds L in way 0. Held prefetches
+  // of Y and Z then fill set 20, the second one over L. N+1 stays in entry 0
+  // and reads L back into way 1 through its lookup, while the read ahead is
+  // kept. N+2 hits L in way 1 and steps into entry 1 with that read ahead,
+  // inside the frame or, when N+1 ends on the last byte of entry 0, at its
+  // first byte. W's held prefetch is released once N+2 writes into entry 1,
+  // and its fill must take way 0, because the walk pins L by the way of its
+  // lookup. Had the walk taken the read ahead's way, the fill would evict L,
+  // and entry 3 would be read by way from W's line.
+
+  task automatic ahead_way_trial(string shape); /*verilator no_inline_task*/
+    longint unsigned line_x = new_page() + 64 * 20;
+    longint unsigned lines[3];
+    bit [15:0] ids[3] = '{EXCHANGE_Y, EXCHANGE_Z, EXCHANGE_W};
+    int lengths_x[$] = '{64, 1200, 48, 64};
+    int lengths_y[$] = '{16, 16, 16, 16, 64, 64, 64, 64};
+    int length = (shape == "inside") ? 10 : 34;
+    longint end_offset = start_of(lengths_x, 3) + 32;
+    string phase = $sformatf("read ahead across a change of way, %s", shape);
+    int reads_before;
+    int index;
+    int refill;
+    int waited = 0;
+    longint walk_start;
+    frame walk;
+
+    make_list(line_x, lengths_x, 3);
+    write_context(EXCHANGE_X, line_x);
+    for (int i = 0; i < 3; i++) begin
+      lines[i] = new_page() + 64 * 19;
+      make_list(lines[i], lengths_y, 7);
+      answer_of[lines[i] + 64] = HOLD;
+      write_context(ids[i], lines[i]);
+    end
+
+    // three prefetches into set 20 held
+    for (int i = 0; i < 3; i++) begin
+      send_and_wait(data_frame(ids[i], 0, 56));
+      wait_read(lines[i] + 64, {phase, ", held prefetch"}, index);
+    end
+    wait_core(100);
+
+    // N misses, so L is the first line of set 20
+    send_and_wait(data_frame(EXCHANGE_X, 0, 30));
+    wait_core(60);
+
+    // Y's line takes the free way and Z's line takes L's
+    release_line(lines[0] + 64, {phase, ", first prefetch"});
+    wait_core(20);
+    release_line(lines[1] + 64, {phase, ", second prefetch"});
+    wait_core(20);
+
+    // N+1 walks from the kept entry, and its lookup reads L again
+    reads_before = reads_seen;
+    send_and_wait(data_frame(EXCHANGE_X, 30, length));
+    wait_core(300);
+
+    // N+2 from entry 0 into entry 3
+    for (int j = 0; j < 2; j++) begin
+      watch_low[j] = model.get_word(line_x + 16 * (j + 1), 8);
+      watch_high[j] = watch_low[j] + 64'(lengths_x[j + 1]);
+      watch_seen[j] = -1;
+    end
+    walk = data_frame(EXCHANGE_X, 30 + length, int'(end_offset) - 30 - length);
+    send(walk);
+    while (!walk.started) @(posedge core_clk);
+    walk_start = pcie_cycle;
+    while (watch_seen[0] < 0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    release_line(lines[2] + 64, {phase, ", third prefetch"});
+    wait_taken(walk);
+    check_counters(phase);
+
+    // The case tests nothing unless L is back before N+2 and W's line fills
+    // while N+2 is in entry 1
+    refill = find_read(line_x);
+    index = find_read(lines[2] + 64);
+    if (refill < 0 || !reads[refill].done || reads[refill].last_beat >= walk_start) begin
+      fail($sformatf("%s: L was not read again before N+2", phase));
+    end
+    if (index < 0 || watch_seen[0] < 0 || watch_seen[1] < 0 || reads[index].last_beat >= watch_seen[1]) begin
+      fail($sformatf("%s: W's line did not fill while N+2 was in entry 1", phase));
+    end
+    if (reads_of[line_x] != 2 || reads_seen != reads_before + 1) begin
+      fail($sformatf("%s: L read %0d times in all and %0d lines read from N+1 on, expected 2 and 1", phase,
+                     reads_of[line_x], reads_seen - reads_before));
+    end
+    settle_bytes(phase);
+    read_context(EXCHANGE_X);
+    note($sformatf("%s:%s", phase, counter_rises()));
+  endtask
+
+  task automatic test_ahead_way(); /*verilator no_inline_task*/
+    ahead_way_trial("inside");
+    ahead_way_trial("at the entry start");
   endtask
 
   // Read ahead into a line that is not cached
@@ -1270,6 +1381,7 @@ module rxdma_entry_walk_tb;
     case (case_name)
       "context_write": test_context_write();
       "evict": test_evict();
+      "ahead_way": test_ahead_way();
       "ahead_miss": test_ahead_miss();
       "sgl_end": test_sgl_end();
       "resets": test_resets();
