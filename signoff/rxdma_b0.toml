@@ -102,7 +102,7 @@ top = "rxdma_entry_walk_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_entry_walk_tb.sv"]
 plusargs = ["+case=context_write", "+case=evict", "+case=ahead_miss", "+case=sgl_end", "+case=resets",
             "+case=shared", "+case=small", "+case=random +seed=1", "+case=random +seed=2",
-            "+case=random +seed=3", "+case=random +seed=4"]
+            "+case=random +seed=3", "+case=random +seed=4", "+case=ahead_way"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

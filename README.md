@@ -99,7 +99,7 @@ flow, not an ECO).
 | 35764b1 | SGL cache, coalescer | registers cleared asynchronously by one domain's reset fed crossing halves that run on through it | `make check-rdc` and `make check-rdc-fault` |
 | 6077d7a | translator, SGL cache | a change of SGL entry cost 9 to 16 cycles on hits | `rxdma_entry_rate_tb`, `rxdma_ahead_miss_tb`; `ahead_tried` in `make proofs` |
 | 2045d83 | intake | a data frame cut short in its header at the first flush cycle counted in `DROP_FORMAT` and `DROP_RESET` | `rxdma_exchange_cases_tb` `+case=reset_flush_short`, `+case=reset_flush_ended` |
-| 138cb49 | translator | a walk from the kept entry read by a way that no longer held its line, after an eviction between frames | `rxdma_entry_walk_tb` `+case=evict` |
+| 138cb49 | translator | a walk from the kept entry read by a way that no longer held its line, after an eviction between frames | `rxdma_entry_walk_tb` `+case=evict`, `+case=ahead_way` |
 
 Each check named in the last eight rows failed on the RTL before its
 commit and passes after it, except `rxdma_ahead_miss_tb` and the
@@ -158,8 +158,11 @@ stay in the tree outside CI.
   one-beat frames or 48 bytes of a longer frame. Smaller entries and
   separate 64-byte buffers are slower (`signoff/pending`, `entry_rate`).
   The second half of 138cb49 (a step inside a verified line keeps the
-  walk's way, not the way of a read ahead placed between frames) rests on
-  reading of the RTL; no bench run reaches that case.
+  walk's way, not the way of an older read ahead) is run by
+  `rxdma_entry_walk_tb` `+case=ahead_way`, which fails when the step takes
+  the read ahead's way. That run places the read ahead during the frame
+  before the change of way; a read ahead placed between frames, and a
+  step out of that entry without a read ahead, are not reached by any run.
 - Reset-domain crossings. `make check-rdc` passes with 82 register pairs
   waived in `scripts/rdc/waivers.txt`, each with its reason. For one of
   them, if the core sees the PCIe reset one edge after a changed
