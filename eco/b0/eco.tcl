@@ -161,54 +161,26 @@ $next connect $previous
 puts [format "Scan: %s, then %d new flops, then %s" [$arbiter getName] [llength $patch_registers] \
   [[$next getInst] getName]]
 
-# Logic left without a load
-# A moved load can leave its old net with a driver and nothing else. On run
-# 61's database the patch moved the arbiter flop's D pin, the only load of
-# lookup_stall_next, and the held route then had nothing to route on that
-# net. Such a driver is removed with its output net, and so is any cell
-# whose outputs end up without a load in turn. B0's netlist has none of
-# this logic, and a flop is never removed, since its output feeds the next
-# scan input.
-proc signal_loads {net} {
-  set loads [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr loads }
+# Nets left without a load
+# A moved load can leave its A0 net with nothing but the driver (run 61: the
+# arbiter flop's D pin, the only load of lookup_stall_next). The driver stays
+# where it is, because the frozen placement allows no A0 cell to go, and only
+# the net and its wires are removed, so that the held route gets no net with
+# one pin.
+set dead_nets {}
+set live {}
+foreach net [lsort -unique $touched] {
+  if {[load_count $net] > 0} {
+    lappend live $net
+    continue
   }
-  return $loads
+  lappend dead_nets [$net getName]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  odb::dbNet_destroy $net
 }
-set touched_names [lmap net $touched {$net getName}]
-set queue $touched_names
-set removed_cells {}
-while {[llength $queue]} {
-  set net [$block findNet [lindex $queue 0]]
-  set queue [lrange $queue 1 end]
-  if {$net eq "NULL" || [signal_loads $net] > 0} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq "" || [[$driver getMaster] isBlock] || $driver in $added} continue
-  set outputs {}
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    set pin_net [$iterm getNet]
-    if {$pin_net eq "NULL"} continue
-    if {[$iterm isOutputSignal]} { lappend outputs $pin_net }
-    if {[$iterm isInputSignal]} { lappend inputs [$pin_net getName] }
-  }
-  if {[llength [lsearch -all -inline -not [lmap out $outputs {signal_loads $out}] 0]]} continue
-  lappend removed_cells [$driver getName]
-  odb::dbInst_destroy $driver
-  foreach out $outputs { odb::dbNet_destroy $out }
-  lappend queue {*}$inputs
-  lappend touched_names {*}$inputs
-}
-set touched {}
-foreach name [lsort -unique $touched_names] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} { lappend touched $net }
-}
-puts "Cells removed with no load left: [llength $removed_cells] [join $removed_cells { }]"
+set touched $live
+puts "A0 nets removed with no load left: [llength $dead_nets] [join $dead_nets { }]"
 
 global_connect
 
@@ -654,5 +626,5 @@ deleteRoutingObstructions
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
 file copy -force $::env(B0_START_SDC) $::env(RESULTS_DIR)/6_final.sdc
-puts [format "ECO B0: %d cells added, %d removed with no load left, %d filler cells removed beside the arbiter, %d nets routed with A0's wires held, %d markers in the block" \
-  [llength $added] [llength $removed_cells] $removed_fill $spliced $block_markers]
+puts [format "ECO B0: %d cells added, %d A0 nets removed with no load left, %d filler cells removed beside the arbiter, %d nets routed with A0's wires held, %d markers in the block" \
+  [llength $added] [llength $dead_nets] $removed_fill $spliced $block_markers]
