@@ -101,10 +101,20 @@ B0_LOGS = $(B0_HOME)/logs/ihp-sg13g2/rxdma/base
 
 .PHONY: b0-patch b0-eco
 
+B0_PATCH_COMMAND = python3 eco/b0/patch.py --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --a0 $(B0_START_NETLIST) --b0 $(B0_SYNTH_NETLIST) --changed 'u_arbiter\.wait_count'
+
 b0-patch: b0-synth
-	python3 eco/b0/patch.py --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --a0 $(B0_START_NETLIST) --b0 $(B0_SYNTH_NETLIST) --changed 'u_arbiter\.wait_count' \
-	  --out $(B0_HOME)/patch.tcl
+	$(B0_PATCH_COMMAND) --out $(B0_HOME)/patch.tcl
+
+# The proved patch with only its first moved register pin, as run 61's patch
+# was, whose proof must fail
+.PHONY: b0-patch-fault
+
+b0-patch-fault:
+	set -o pipefail; $(B0_PATCH_COMMAND) --fault --out $(B0_HOME)/patch_fault.tcl | tee $(B0_HOME)/patch_fault.log
+	grep -q "^fault differs: endpoint" $(B0_HOME)/patch_fault.log
+	@echo "b0-patch-fault: the patch without its other moved pins was rejected"
 
 b0-eco: b0-patch
 	$(B0_ORFS) WORK_HOME=$(B0_HOME) run RUN_SCRIPT=$(RXDMA_ROOT)/eco/b0/eco.tcl RUN_LOG_NAME_STEM=b0_eco \

@@ -2,8 +2,11 @@
 """Functional patch that takes the A0 layout netlist to the B0 synthesized netlist."""
 
 import argparse
+import os
 import random
 import re
+import shutil
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -255,19 +258,78 @@ class Simulation:
         return nets
 
 
+class Miter:
+    """Cones of B0 nets and of patched A0 nets in kit cells, cut at the state and the ports."""
+
+    def __init__(self, cuts):
+        self.cuts = cuts
+        self.wires = {}
+        self.lines = []
+
+    def cut(self, key):
+        if key not in self.cuts:
+            self.cuts[key] = "cut_%d" % len(self.cuts)
+        return self.cuts[key]
+
+    def wire(self, netlist, side, net, key_of):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in ("1'b0", "1'b1") or (side, current) in self.wires:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                self.wires[(side, current)] = self.cut(("port", current)) if current in netlist.inputs else "1'b0"
+                stack.pop()
+                continue
+            name, pin = driver
+            master, pins = netlist.cells[name]
+            if holds_state(master):
+                self.wires[(side, current)] = self.cut(key_of(name, pin))
+                stack.pop()
+                continue
+            inputs = netlist.inputs_of(name)
+            missing = [n for n in inputs.values() if n not in ("1'b0", "1'b1") and (side, n) not in self.wires]
+            if missing:
+                if len(stack) > len(netlist.cells):
+                    sys.exit("patch: combinational loop through %s" % current)
+                stack.extend(missing)
+                continue
+            look = lambda n: n if n in ("1'b0", "1'b1") else self.wires[(side, n)]
+            if master == "assign":
+                self.wires[(side, current)] = look(inputs["A"])
+            else:
+                output = "%s_%d" % (side, len(self.wires))
+                self.wires[(side, current)] = output
+                connections = ["." + p + "(" + look(n) + ")" for p, n in sorted(inputs.items())]
+                connections.append("." + pin + "(" + output + ")")
+                self.lines.append("  wire %s;" % output)
+                self.lines.append("  %s cell_%d (%s);" % (master, len(self.lines), ", ".join(connections)))
+            stack.pop()
+        return net if net in ("1'b0", "1'b1") else self.wires[(side, net)]
+
+    def module(self, name, pairs):
+        differs = ["(%s ^ %s)" % pair for pair in pairs]
+        ports = ["input " + cut for cut in sorted(self.cuts.values(), key=lambda c: int(c[4:]))]
+        return "module %s(%s, output differ);\n%s\n  assign differ = %s;\nendmodule\n" % (
+            name, ", ".join(ports), "\n".join(self.lines), " | ".join(differs))
+
+
 class Patch:
-    def __init__(self, a0, b0, changed, inserted, patterns):
+    def __init__(self, a0, b0, changed, inserted, patterns, counterexamples=()):
         self.a0 = a0
         self.b0 = b0
         self.inserted = inserted
-        self.patterns = patterns
-        self.mask = (1 << patterns) - 1
+        self.patterns = patterns + len(counterexamples)
+        self.mask = (1 << self.patterns) - 1
         self.new_registers = sorted(name for name in b0.registers() if changed.search(name))
         if not self.new_registers:
             sys.exit("patch: no B0 register is new")
         self.renamed = self.pair_registers(changed)
         self.added = []
         self.moved = []
+        self.claims = []
         self.count = 0
 
         # Random values of the state and the inputs, shared by both netlists
@@ -278,6 +340,17 @@ class Patch:
                 for pin in pins:
                     if b0.is_output(master, pin):
                         anchors[(name, pin)] = random.getrandbits(patterns)
+
+        # Counterexamples of earlier proofs follow as patterns of their own.
+        # A difference that random values almost never show (the wait counter
+        # reaches fc_rx_ready's register in none of 4,096) then splits the
+        # nets that looked equal.
+        filler = random.Random(2)
+        for index, example in enumerate(counterexamples):
+            bit = 1 << (patterns + index)
+            for key in anchors:
+                if example.get(key, filler.getrandbits(1)):
+                    anchors[key] |= bit
         self.anchors = anchors
         self.b0_values = Simulation(b0, anchors, self.mask)
         quiet = dict(anchors)
@@ -351,9 +424,11 @@ class Patch:
         if usable:
             roots = sorted(self.roots(netlist, usable))
             memo[net] = ["a0"] + roots + sorted(set(usable) - set(roots))
+            self.claims.append((net, memo[net][1:]))
             return memo[net]
         if driver is None:
             memo[net] = ["a0", net]
+            self.claims.append((net, [net]))
             return memo[net]
         name, pin = driver
         master, pins = self.b0.cells[name]
@@ -489,6 +564,90 @@ class Patch:
                 self.rewire(netlist, table, b0_net, a0_net)
         sys.exit("patch: endpoints still differ after seven rounds")
 
+    def points(self, netlist):
+        """Endpoints that the new state or the patch can reach, each with its A0 net."""
+        b0_reach = set()
+        for name in self.new_registers:
+            master, pins = self.b0.cells[name]
+            for pin, net in pins.items():
+                if self.b0.is_output(master, pin):
+                    b0_reach |= self.b0.fanout(net)
+        a0_reach = set()
+        for name, master, pins in self.added:
+            for pin, connection in pins.items():
+                if connection and self.b0.is_output(master, pin):
+                    a0_reach |= netlist.fanout(connection[1])
+        for name, pin, connection in self.moved:
+            master, pins = netlist.cells[name]
+            for p, n in pins.items():
+                if netlist.is_output(master, p):
+                    a0_reach |= netlist.fanout(n)
+        names = {new: old for old, new in self.renamed.items()}
+        points = []
+        for (name, pin), net in self.b0.endpoints():
+            if name == "port":
+                if re.search(self.inserted, pin):
+                    continue
+                a0_net = net
+            else:
+                a0_net = netlist.cells.get(names.get(name, name), (None, {}))[1].get(pin)
+                if a0_net is None:
+                    sys.exit("patch: B0 endpoint %s/%s has no A0 pin" % (name, pin))
+            if net in b0_reach or a0_net in a0_reach:
+                points.append(("%s/%s" % (name, pin), net, a0_net))
+        return points
+
+    def prove(self, liberty, folder):
+        """Proves every A0 net taken as equal to a B0 net, and every endpoint that the
+        change reaches, and returns the counterexamples of those that fail."""
+        netlist, values = self.patched()
+        b0_key = lambda name, pin: (name, pin)
+        a0_key = lambda name, pin: (self.renamed.get(name, name), pin)
+        items = []
+        seen = set()
+        for net, names in self.claims:
+            if (net, tuple(names)) not in seen:
+                seen.add((net, tuple(names)))
+                items.append(("B0 net %s as A0 %s" % (net, " ".join(names)), [(net, a0) for a0 in names]))
+        for label, net, a0_net in self.points(netlist):
+            items.append(("endpoint " + label, [(net, a0_net)]))
+
+        shutil.rmtree(folder, ignore_errors=True)
+        os.makedirs(folder)
+        script = ["read_liberty -ignore_miss_func %s" % liberty, "read_verilog %s/proofs.v" % folder,
+                  "hierarchy", "flatten", "opt_clean"]
+        modules = []
+        for index, (label, pairs) in enumerate(items):
+            miter = Miter({})
+            wires = [(miter.wire(self.b0, "b", b, b0_key), miter.wire(netlist, "a", a, a0_key)) for b, a in pairs]
+            modules.append((miter, miter.module("proof_%d" % index, wires)))
+            script.append("tee -q -o %s/proof_%d.txt sat -prove differ 0 -show-inputs -timeout 600 proof_%d"
+                          % (folder, index, index))
+        with open(os.path.join(folder, "proofs.v"), "w") as out:
+            out.write("".join(text for miter, text in modules))
+        with open(os.path.join(folder, "proofs.ys"), "w") as out:
+            out.write("\n".join(script) + "\n")
+        result = subprocess.run(["yosys", "-q", "-l", os.path.join(folder, "yosys.log"), "-s",
+                                 os.path.join(folder, "proofs.ys")], capture_output=True, text=True)
+        if result.returncode:
+            sys.exit("patch: the proofs did not run (%s)" % os.path.join(folder, "yosys.log"))
+
+        failed = []
+        for index, (label, pairs) in enumerate(items):
+            path = os.path.join(folder, "proof_%d.txt" % index)
+            text = open(path).read() if os.path.exists(path) else ""
+            if "SUCCESS!" in text:
+                continue
+            if "FAIL!" not in text:
+                sys.exit("patch: proof of %s undecided (%s)" % (label, path))
+            names = {cut: key for key, cut in modules[index][0].cuts.items()}
+            example = {}
+            for match in re.finditer(r"^\s*\\(cut_\d+)\s+\S+\s+\S+\s+([01])\s*$", text, re.M):
+                example[names[match.group(1)]] = int(match.group(2))
+            failed.append((label, example))
+        print("proof: %d of %d points differ (%s)" % (len(failed), len(items), folder))
+        return failed
+
     def write(self, path, sources):
         braced = lambda items: " ".join("{%s}" % item for item in items)
         with open(path, "w") as out:
@@ -518,15 +677,47 @@ def main():
     parser.add_argument("--changed", required=True, help="pattern of the new registers' names")
     parser.add_argument("--inserted", default="^scan_out", help="output ports that scan insertion rewired")
     parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--attempts", type=int, default=10, help="patches tried before giving up")
+    parser.add_argument("--fault", action="store_true",
+                        help="keep only the first moved register pin of the proved patch, and prove that")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
     a0 = Netlist(library).read(arguments.a0)
     b0 = Netlist(library).read(arguments.b0)
-    patch = Patch(a0, b0, re.compile(arguments.changed), arguments.inserted, arguments.patterns)
-    patch.run()
-    patch.write(arguments.out, (arguments.a0, arguments.b0))
+
+    # Each failed proof adds its counterexample to the patterns, and the
+    # patch is made again.
+    counterexamples = []
+    for attempt in range(1, arguments.attempts + 1):
+        print("attempt %d, %d counterexamples" % (attempt, len(counterexamples)))
+        patch = Patch(a0, b0, re.compile(arguments.changed), arguments.inserted, arguments.patterns, counterexamples)
+        patch.run()
+        failed = patch.prove(arguments.liberty, "%s.proofs/%d" % (arguments.out, attempt))
+        if not failed:
+            break
+        for label, example in failed:
+            print("  differs: %s" % label)
+            counterexamples.append(example)
+    if failed:
+        sys.exit("patch: not proved after %d attempts" % arguments.attempts)
+    if not arguments.fault:
+        patch.write(arguments.out, (arguments.a0, arguments.b0))
+        return
+
+    # Run 61's patch moved the arbiter flop's D pin alone. Random patterns
+    # cannot tell such a patch from the right one, and the proof must.
+    kept = [move for move in patch.moved if holds_state(patch.a0.cells[move[0]][0])][:1]
+    if kept == patch.moved:
+        kept = []
+    print("fault: %d of %d moved pins kept" % (len(kept), len(patch.moved)))
+    patch.moved = kept
+    failed = patch.prove(arguments.liberty, "%s.proofs/fault" % arguments.out)
+    for label, example in failed:
+        print("fault differs: %s" % label)
+    if not failed:
+        sys.exit("patch: the patch without its other moved pins was proved")
 
 
 if __name__ == "__main__":
