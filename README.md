@@ -146,13 +146,17 @@ stay in the tree outside CI.
   pins keep 0.38 ns of slew, over the tree script's own 0.33 ns aim.
 - Hold buffers. Trial 66 used 727 (377 at the tree, 350 after the global
   route) against the plan's budget of about 900; run 61 used 1,387.
-- Revision B0. `make b0-eco` on run 61's database ends only with the dead
-  A0 driver of `lookup_stall_next` removed, which B0's frozen check
-  rejects, and B0's equivalence check then finds `fc_rx_ready`'s next state
-  differing from B0's synthesized netlist. The dead driver must stay with
-  only its wire removed, and the difference is not diagnosed. B0's function
-  checks (every extra bench of A0, the RTL's new benches included) pass on
-  the patched RTL.
+- Revision B0. The ECO keeps an A0 cell that the patch leaves without a
+  load (run 61: the driver of `lookup_stall_next`) and removes only its
+  net and wires. The patch proves every A0 net that it takes as equal to a
+  B0 net, and every endpoint that the change reaches, with a SAT proof, and
+  `make b0-patch-fault` must see run 61's patch (the arbiter flop's D pin
+  moved alone) fail that proof at `fc_rx_ready`'s register, the difference
+  that B0's equivalence check found then. On run 67's global-routed
+  database as a stand-in, B0's frozen, equivalence, structure and RTL
+  checks pass; the held route has been tried on no routed A0 database
+  yet. B0's function checks (every extra bench of A0) pass on the patched
+  RTL.
 - Entry changes on hits. The read ahead (6077d7a, 138cb49) keeps four
   cycles a frame and a beat a cycle while an entry holds at least two
   one-beat frames or 48 bytes of a longer frame. Smaller entries and
