@@ -128,3 +128,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 68,2026-12-24,5b332b9+,placement (trial; failed),,,,,,,run 67's netlist with the request FIFO held to a region at the tag channel's east mouth; detailed placement failed its region check in three tries (fence over the strip: 19 pin buffers unplaced; fence 150 by 250 um: 12 cells outside; guide 200 by 350 um: 3 cells outside); not taken
 69,2026-12-24,a421924+,global route (trial),-2.811,,0.000,,,,run 67's tree; the 185 rebuffer cells in series of four or more taken out after the stage's repairs and the touched nets routed again; -0.850 before and -3.411 after; the same classes lead after (translator active_host -2.81 and coalescer descriptor -2.74 on the final estimate); not taken
 70,2026-12-24,40faed5+,floorplan (trial),,,,,,2469966,RTL of 40faed5; each tie cell shared by eight tied pins in name order (1,427 tie cells in place of 11,311); starting utilization 51.71% in the frozen outline against 53.21%
+72,2026-12-24,40faed5+,global route (trial),-0.651,-39.3,,0,,,run 67's routed database; the 185 rebuffer cells in series of four or more taken out and the whole block routed again from scratch (not incrementally); no net loops; worst translator active_host[63] (ripple of the 32-bit increment) and intake first_data from park_token
+73,2026-12-24,40faed5+,global route (trial),-0.481,-8.0,0.023,0,,,trial 72 then setup repair by sizing and pin swaps only (-0.498 on the incremental estimate); legalized and routed again from scratch; hold on the slow corner only
+74,2026-12-24,eab583d+,placement (trial),-0.532,-2.9,0.093,,,2649788,ABC's delay script in place of its area script (ABC_AREA 0); starting utilization 51.52% against 51.71%; worst the tag compare (tag_ram1 to c5_way) through nand4 and nor4 cells against -0.191 (park_token to park_context) with the area script on the same RTL; not taken
