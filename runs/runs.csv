@@ -131,3 +131,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 72,2026-12-24,40faed5+,global route (trial),-0.651,-39.3,,0,,,run 67's routed database; the 185 rebuffer cells in series of four or more taken out and the whole block routed again from scratch (not incrementally); no net loops; worst translator active_host[63] (ripple of the 32-bit increment) and intake first_data from park_token
 73,2026-12-24,40faed5+,global route (trial),-0.481,-8.0,0.023,0,,,trial 72 then setup repair by sizing and pin swaps only (-0.498 on the incremental estimate); legalized and routed again from scratch; hold on the slow corner only
 74,2026-12-24,eab583d+,placement (trial),-0.532,-2.9,0.093,,,2649788,ABC's delay script in place of its area script (ABC_AREA 0); starting utilization 51.52% against 51.71%; worst the tag compare (tag_ram1 to c5_way) through nand4 and nor4 cells against -0.191 (park_token to park_context) with the area script on the same RTL; not taken
+75,2026-12-24,b77fa19,global route (trial),-0.575,-11.1,-0.050,0,,,run 67's routed database through the post-route script of b77fa19 (series out; full route; sizing-only setup repair; hold repair; legalization; full route; antenna diodes); 238 slew violations on the estimate against 63; taken
+76,2026-12-24,b77fa19+,global route (trial),-0.628,-18.0,-0.070,0,,,as trial 75 with a slew and capacitance repair after the first full route and a hold repair and full route after the last; 341 slew violations; not taken
+77,2026-12-24,b77fa19+,global route (trial),-1.342,-199.0,0.030,0,,,as trial 75 with a slew and capacitance repair and a hold repair on the last route and an incremental route of their nets; loops again; not taken
