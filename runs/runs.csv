@@ -134,3 +134,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 75,2026-12-24,b77fa19,global route (trial),-0.575,-11.1,-0.050,0,,,run 67's routed database through the post-route script of b77fa19 (series out; full route; sizing-only setup repair; hold repair; legalization; full route; antenna diodes); 238 slew violations on the estimate against 63; taken
 76,2026-12-24,b77fa19+,global route (trial),-0.628,-18.0,-0.070,0,,,as trial 75 with a slew and capacitance repair after the first full route and a hold repair and full route after the last; 341 slew violations; not taken
 77,2026-12-24,b77fa19+,global route (trial),-1.342,-199.0,0.030,0,,,as trial 75 with a slew and capacitance repair and a hold repair on the last route and an incremental route of their nets; loops again; not taken
+80,2026-12-24,eab583d+,placement (trial),-0.179,-2.1,0.093,,,2655612,ABC's delay script with sg13g2_nand4_1 and sg13g2_nor4_1 kept out of the mapping; starting utilization 51.65%; against -0.191 and -5.1 with the area script (run 71's placement) and -0.532 and -2.9 with the delay script alone (trial 74); not yet taken to the tree or the global route
