@@ -154,6 +154,9 @@ clocks run:
      - Only in scan mode (``scan_mode`` high), and both pins must be pulsed
        together. A ``pcie_rst_n`` pulse alone leaves the crossings waiting
        until ``pcie_rst_n`` is pulsed again with both clocks running.
+       Afterwards ``scan_mode`` must be low when the clocks start, or the
+       pins must stay low until ``core_clk`` has given an edge, because the
+       line request and the coalescer clear only at a ``core_clk`` edge.
 
 What each domain drops or keeps on a reset of the other is given in the
 interface document (Resets).

@@ -224,8 +224,12 @@ Ports
 chains are stitched after synthesis, so ``scan_out`` is tied low in the RTL.
 
 With ``scan_mode`` set, every reset reaches the registers straight from its
-pin. A pulse on both reset pins then resets every register even while the
-clocks are stopped, and the block starts as after power-up. The release is
+pin. A pulse on both reset pins then resets the block even while the clocks
+are stopped, except the SGL cache's line request and the coalescer, which
+clear only at a ``core_clk`` edge while the reset is asserted. So after a
+pulse with the clocks stopped, ``scan_mode`` must be low when the clocks
+start, or the pins must stay low until ``core_clk`` has given an edge. The
+release is
 not delayed by the synchronizers and the units' reset copies, so
 ``fc_rx_ready`` rises three cycles sooner than after the same reset in
 functional operation.
