@@ -23,24 +23,24 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 17,2026-12-20,97fd442,global route (stopped),,,,67800,,,full route after the tree; about 68000 at iterations 5 and 10; stopped unconverged for the landing
 21,2026-12-20,dd64f85,global placement (trial),,,,70008,,,parking pairs stacked at the south edge (old west pin centre); worst horizontal cut 0.96 nets per vertical track against 1.55 for run 20; full global route of the global placement 70008 after 30 iterations (8021 s)
 22,2026-12-20,5511575,setup repair (stopped),,,,,,,entry sums a cycle ahead behind the frame select mux; repair started at -7.65 ns and held at -3.18 ns (enter_host); stopped
-23,2026-12-20,f3f4f70,placement repair,-0.871,-4.6,0.094,,,2660709,parking pairs south (floorplan of 66090ca, then uncommitted); entry sums in the entry cycle; worst the queued entry compare behind the write-back handshake; fc_rx_sof to ctx_address -0.543; tag to bank -0.353
+23,2026-12-20,f3f4f70,placement repair,-0.871,-4.6,0.094,,,2660709,"parking pairs south (floorplan of 66090ca, then uncommitted); entry sums in the entry cycle; worst the queued entry compare behind the write-back handshake; fc_rx_sof to ctx_address -0.543; tag to bank -0.353"
 24,2026-12-20,66090ca,placement repair,-0.728,-8.9,0.141,,,2663635,entry compare against both cursors; worst the offset carry chain behind the piece size (park_offset); coalescer descriptor -0.444 (nand4_1 on a long wire); tag to bank -0.299
 25,2026-12-20,0d23e91,setup repair (stopped),,,,,,,stopped when the scan order was found
 26,2026-12-20,0d23e91,placement repair,-0.513,-6.8,0.106,,,2654625,scan chains ordered by location (placed HPWL 5.1 m against 9.8 m); worst the 61-bit host address increment
 26,2026-12-20,0d23e91,clock tree,-0.662,,,,,,repair after the tree ends on the host address increment
 27,2026-12-20,c84f6f4,placement repair,-0.224,-1.3,0.094,,,2656536,pending carry into bit 32 of the host address; worst fc_rx_valid to the context address; tag to bank -0.007
 28,2026-12-20,6345f3e,placement repair,-0.739,-3.0,0.094,,,2659279,landing commit (flush count fix and testbench); entry host carry and fc_rx_ready worst; same paths 0.5 ns worse than run 27
-26,2026-12-20,0d23e91,global route (not finished),,,,3121,,,first route with the fixed scan order: 16542 after 5 iterations, 2819 after 10, 3121 after 25, all in the east wing's SGL and tag channels; second round of iterations not finished
+26,2026-12-20,0d23e91,global route (not finished),,,,3121,,,"first route with the fixed scan order: 16542 after 5 iterations, 2819 after 10, 3121 after 25, all in the east wing's SGL and tag channels; second round of iterations not finished"
 26,2026-12-21,0d23e91,global route (trial),,,,0,,,run 26's tree routed again with layer adjustments 0.2/0.1/0.1/0.1 (Metal2 to Metal5): 495 after 5 iterations and 0 at the end in 5 minutes; 0.3/0.2/0.15/0.15 had 203 after 10 and did not converge; the flow's own route with the new settings also 0 (8.50 m)
 29,2026-12-21,36b8c26,placement repair,-0.093,-1.2,0.093,,,2657617,carry-select entry sum and input terms at the last gate; worst paths all within 0.1 ns; tag to bank -0.012
 29,2026-12-21,36b8c26,clock tree,-0.443,-4.1,0.099,,,2865672,worst the translator's activation decision into active_usable from a late leaf; make check-clocks fails the core_clk spread (0.338 ns) and wr_ram1 B_CLK early branch (0.651 ns) at the slow corner
-29,2026-12-21,36b8c26,global route,,,,0,,,layer adjustments 0.2/0.1/0.1/0.1; 24212 after 5 iterations, 26 after 20, 0 after the router dropped one clock net's rule (8.81 m); make check-channels passes in all 7 channels and mouths
+29,2026-12-21,36b8c26,global route,,,,0,,,"layer adjustments 0.2/0.1/0.1/0.1; 24212 after 5 iterations, 26 after 20, 0 after the router dropped one clock net's rule (8.81 m); make check-channels passes in all 7 channels and mouths"
 30,2026-12-21,36b8c26,global route (trial),,,,7911,,,run 29's tree with more reserve west of x = 1250 um (Metal2 0.5 and Metal3 0.3 there; 0.2 and 0.1 east) to ease detailed routing: 75799 after 5 iterations and 7911 after 10 in the west wing's channels and the through-bus corridor; stopped
-29,2026-12-21,36b8c26,detailed route (running),,,,,3350,,first detailed route of the full design, 8 threads: 83475 violations after the first pass (49 minutes; Metal2 shorts 35925 and spacing 13668), 47928 after the second, 46201 after the third, 7243 after the fourth (31 minutes; Metal2 shorts 3675 and spacing 2121) 4217 after the fifth (16 minutes) and 3350 after the sixth, 3258 of them within 250 x 150 um of the spine west of the tag channel's mouth
+29,2026-12-21,36b8c26,detailed route (running),,,,,3350,,"first detailed route of the full design, 8 threads: 83475 violations after the first pass (49 minutes; Metal2 shorts 35925 and spacing 13668), 47928 after the second, 46201 after the third, 7243 after the fourth (31 minutes; Metal2 shorts 3675 and spacing 2121) 4217 after the fifth (16 minutes) and 3350 after the sixth, 3258 of them within 250 x 150 um of the spine west of the tag channel's mouth"
 31,2026-12-21,36b8c26,clock tree (trial),-0.443,-4.1,0.099,,,2866587,leaves over 400 um from their parent moved (through-bus output stage from 747 to 158 um) and branch buffers for both wr_ram B_CLK pins; make check-clocks passes: core_clk within 0.281 ns (0.338) and wr_ram1 B_CLK lead 0.807 ns (0.651); setup and hold unchanged
-29,2026-12-21,36b8c26,scan shift (placed netlist),,,,,,,make check-scan: all 8 chains shift on run 29's placed netlist (compile 11 s, shift 383 s)
+29,2026-12-21,36b8c26,scan shift (placed netlist),,,,,,,"make check-scan: all 8 chains shift on run 29's placed netlist (compile 11 s, shift 383 s)"
 32,2026-12-21,36b8c26,clock tree,-0.443,-4.1,0.099,,,2866587,run 29's placement with the tree scripts of c41a0d0 at four threads; the same figures as run 31 at three threads
-33,2026-12-21,36b8c26,placement repair,-0.512,-10.3,0.103,,,2660228,placement density 0.50 instead of 0.60 on run 29's floorplan, as a fallback in case run 29's detailed route did not converge; HPWL 5.40 m against 4.99 m; not taken further
+33,2026-12-21,36b8c26,placement repair,-0.512,-10.3,0.103,,,2660228,"placement density 0.50 instead of 0.60 on run 29's floorplan, as a fallback in case run 29's detailed route did not converge; HPWL 5.40 m against 4.99 m; not taken further"
 32,2026-12-21,36b8c26,global route,,,,0,,,the new tree of run 32 routes globally with no overflow (8.82 m); the starting point for the next detailed route with the flow as committed
 32,2026-12-21,36b8c26,detailed route (cut off),,,,,6217,,8 threads with the flow as committed: 82620 after the first pass; 47581 after the second; 46038 after the third; 6217 after the fourth; about 3269 during the fifth when the machine was shut down; no routed database
 34,2026-12-21,36b8c26,global route (trial),,,,0,,,run 32's tree with half of Metal2 held back over x 1100-1425 um and y 1250-1500 um; 8.97 m; make check-channels passes; vertical Metal2 guides in the spine crossing 81700 um against 111500
@@ -62,18 +62,18 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 35,2026-12-21,6c26413,kit DRC (partial),,,,,,,signoff drc on run 35's GDS stopped by the session's end: NW.b1 774 and M2.b 3898 (3869 of them on the three lines where stacked SRAM pairs touch at y 348.9 1289.7 and 1518.4 um); M3.b to M5.b 19 and V4.b 1 near ctx_ram1's corner; front-end and five of six extra decks clean; the sixth unfinished; SRAMs set apart
 38,2026-12-21,6c26413,global route,,,,1,,,make signoff on a clean checkout with 2 um between stacked SRAMs the wider Metal2 reserve and timing repair after the global route: the first global route kept one Metal5 tile at the tag channel's east mouth (x 2290 y 1375 um) one track over from iteration 15 to 30 and the stage failed (GRT-0116); stopped
 35,2026-12-21,4663477,shift reset timing,,,,,,,own timing of run 35's final database with the flow's extraction at the slow corner: core_rst_n to the registers in shift -0.70 ns against 7.5 ns with the input delay at the registers' mean arrival (2.64 ns of tree latency added at the pin) and +1.94 ns with it at the clock edge; the shift constraints changed
-39,2026-12-21,0a74699,global route,,,,2,,,make signoff on a clean checkout with 7.2 um between stacked SRAMs: tree -0.265 ns setup and 1976 hold buffers (1683 in run 35); the tag channel now holds cells over 67% of its area (62% in run 35); the first global route kept 2 to 10 tiles one track over in the tag channel through 30 iterations and five rounds that dropped a clock net's non-default rule, and the stage failed (GRT-0116); resumed at the global route with 57bb6ce
+39,2026-12-21,0a74699,global route,,,,2,,,"make signoff on a clean checkout with 7.2 um between stacked SRAMs: tree -0.265 ns setup and 1976 hold buffers (1683 in run 35); the tag channel now holds cells over 67% of its area (62% in run 35); the first global route kept 2 to 10 tiles one track over in the tag channel through 30 iterations and five rounds that dropped a clock net's non-default rule, and the stage failed (GRT-0116); resumed at the global route with 57bb6ce"
 39,2026-12-22,57bb6ce,global route (resumed),-0.634,-4.5,,2,,,first route 2 tiles over in the tag channel and allowed on; the flow's repair on the router's parasitics: 482 buffers on 375 nets then setup -0.634 ns TNS -4.5 ns on 19 endpoints (router's estimate); its hold repair (1222 endpoints within 0.1 ns) reached TNS -1.0 ns in 480 passes and then made no progress for 40 minutes in the router's maze search of the tag channel; stopped
-39,2026-12-22,28b654d,global route (resumed),,,,2,,,repair moved to the project's own hook; the stage stopped before it with GRT-0116 in the flow's incremental route after its power recovery, which does not take GLOBAL_ROUTE_ARGS
+39,2026-12-22,28b654d,global route (resumed),,,,2,,,"repair moved to the project's own hook; the stage stopped before it with GRT-0116 in the flow's incremental route after its power recovery, which does not take GLOBAL_ROUTE_ARGS"
 39,2026-12-22,e84742d,early sign-off,,,,,,,signoff --early on run 39's global placement with the changed shift constraints: lock constrained exceptions sdc pass (62247 timed endpoints)
 35,2026-12-22,f6a0358,route repair (trial),-2.430,-1015.3,-0.327,,9253,,flow/rxdma/route_repair.tcl on a copy of run 35's route at four threads: from -5.017 ns setup (extracted) and 350 slew 217 capacitance violations to -2.430 ns and 75 and 28; hold +0.004 slow -0.327 fast; 18130 nets routed again and the router ended at 9253 violations against 812; 3 h 44 min; not in the flow
 39,2026-12-22,e84742d,global route (resumed),,,,2,,,every router call allowed to go on: the first route again left two tiles over and the incremental route after the power recovery spent its time in overflow rounds (31 clock nets' non-default rules dropped); stopped before the repair hook
-40,2026-12-22,3cf466b,global route (trial),-2.294,-18.9,,,,,run 39's flow with a 50% partial placement blockage over the tag channel (not committed): tag channel cell area at global placement 24% against 46%; placement timing -2.479 ns and -2.294 ns after the tree, all on the tag compare into the SGL bank address (run 39: -0.045 and -0.265); the first global route had 9649 and 5025 tiles over after 5 and 10 iterations (run 39: 533 and 6); stopped
+40,2026-12-22,3cf466b,global route (trial),-2.294,-18.9,,,,,"run 39's flow with a 50% partial placement blockage over the tag channel (not committed): tag channel cell area at global placement 24% against 46%; placement timing -2.479 ns and -2.294 ns after the tree, all on the tag compare into the SGL bank address (run 39: -0.045 and -0.265); the first global route had 9649 and 5025 tiles over after 5 and 10 iterations (run 39: 533 and 6); stopped"
 39,2026-12-22,39a9f09,sign-off function checks,,,,,,,signoff --only design size bench coverage mutants --record (a clone at -j 3; lock from the main checkout): all pass; bench 16 of 16; coverage 97.1% lines 96.2% branches; mutants 27 of 30 and 17 of 20 (mutant 6 now caught; survivors 24 30 100 106 110); figures as before
 41,2026-12-22,57fccbf,global route (trial),,,,0,,,run 39's tree with the double-spacing rule taken off the 176 gated clock sub-tree nets: no overflow after 15 iterations (run 39: two tiles over after 30 and five rule-dropping rounds); usage 953340 against 987175
 41,2026-12-22,ac601f6,global route,-0.57,-12.63,,0,,,run 39's tree (0a74699 placement) with the committed global-route stage: no overflow; the flow's repair on the router's parasitics put 395 buffers on 299 nets (92 slew 15 fanout 193 capacitance) and took setup to -0.549 ns on 24 endpoints (tag compare into c5_way) and hold to -0.095 ns within its 0.1 ns margin (1080 endpoints at the start); stage report -0.57 ns TNS -12.63 ns; make check-channels: no overflow in 7 channels and their mouths; 28 min; detailed route started
-35,2026-12-22,140094f,kit DRC,,,,,51,,signoff --only drc on run 35's GDS run to its end (48 min at -j 4): OPEN with 51 errors outside the SRAMs (30 M2.b 3 M3.b 12 M4.b 1 M4.e 4 M5.b 1 V4.b) at ctx_ram1's corner and the tag channel's west mouth; density not checked; the SRAMs are black boxes to the check, so the 774 NW.b1 and 3869 M2.b errors where they touched are in the decks' reports only
-41,2026-12-22,ac601f6,detailed route,-2.093,-282.9,-0.061,0,73,,run 41's global route routed in detail at eight threads (not from a clean checkout; the stage inputs equal the committed flow's): 53882 35658 35495 2840 395 155 73 violations after passes 1 to 7 in 1 h 08 min (run 35: 81098 to 515 in 2 h 04); the hook then found 133 antenna violations and placed 254 diodes, and its second route did not finish in the session; the route before the antenna repair extracted with the flow's rules and timed outside the sign-off command: setup -2.093 ns TNS -282.9 ns at the slow corner (run 35: -5.058 and -2676.9), hold +0.082 slow and -0.061 fast (run 35: -0.227 and -0.479), 133 slew and 67 capacitance violations (run 35: 350 and 217); worst setup into u_core.u_sgl_cache.bank_address[14] and the g_buffer clock gates
+35,2026-12-22,140094f,kit DRC,,,,,51,,"signoff --only drc on run 35's GDS run to its end (48 min at -j 4): OPEN with 51 errors outside the SRAMs (30 M2.b 3 M3.b 12 M4.b 1 M4.e 4 M5.b 1 V4.b) at ctx_ram1's corner and the tag channel's west mouth; density not checked; the SRAMs are black boxes to the check, so the 774 NW.b1 and 3869 M2.b errors where they touched are in the decks' reports only"
+41,2026-12-22,ac601f6,detailed route,-2.093,-282.9,-0.061,0,73,,"run 41's global route routed in detail at eight threads (not from a clean checkout; the stage inputs equal the committed flow's): 53882 35658 35495 2840 395 155 73 violations after passes 1 to 7 in 1 h 08 min (run 35: 81098 to 515 in 2 h 04); the hook then found 133 antenna violations and placed 254 diodes, and its second route did not finish in the session; the route before the antenna repair extracted with the flow's rules and timed outside the sign-off command: setup -2.093 ns TNS -282.9 ns at the slow corner (run 35: -5.058 and -2676.9), hold +0.082 slow and -0.061 fast (run 35: -0.227 and -0.479), 133 slew and 67 capacitance violations (run 35: 350 and 217); worst setup into u_core.u_sgl_cache.bank_address[14] and the g_buffer clock gates"
 41,2026-12-22,ac601f6,detailed route (antenna repair),,,,,99,,the route stage's hook placed 254 diodes for 133 antenna violations and routed again: 7340 1361 1102 162 136 120 99 violations in 18 min; stage 1 h 30 min; 12 nets (16 pins) still over the antenna rule (run 35: 812 violations and 12 nets)
 41,2026-12-22,eca5131,sign-off (layout and timing groups),-2.833,-830.2,-0.038,0,,,run 41's route finished by hand (fill final database GDS); signoff run without drc and lvs: slack electrical antenna routing clocks open and constrained FAIL (scan_in[3] behind a hold delay cell; fixed in 6791d78 and timed again: constrained +3.47 ns); 25 rule violations and 7 shorts in one area; record 18
 42,2026-12-22,eca5131,detailed route (stopped),-0.388,,0.099,,,,make signoff on a clean checkout; tree setup -0.388 ns hold +0.196 slow +0.099 fast; stopped in the detailed route when the fitted wire values landed
@@ -127,11 +127,13 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 67,2026-12-24,5b332b9+,global route,-0.850,-42.4,0.000,0,,2996725,before the stage's repair -3.127 (bank_address); setup repair to -0.496 and back to -0.850 after hold repair and legalization; no channel overflow; worst paths coalescer input_mask to g_slot last (-0.85) and translator host_high_pending to active_host (-0.69) each through a series of about 50 single-load rebuffer cells left by the stage's setup repair; intake window registers -0.54
 68,2026-12-24,5b332b9+,placement (trial; failed),,,,,,,run 67's netlist with the request FIFO held to a region at the tag channel's east mouth; detailed placement failed its region check in three tries (fence over the strip: 19 pin buffers unplaced; fence 150 by 250 um: 12 cells outside; guide 200 by 350 um: 3 cells outside); not taken
 69,2026-12-24,a421924+,global route (trial),-2.811,,0.000,,,,run 67's tree; the 185 rebuffer cells in series of four or more taken out after the stage's repairs and the touched nets routed again; -0.850 before and -3.411 after; the same classes lead after (translator active_host -2.81 and coalescer descriptor -2.74 on the final estimate); not taken
-70,2026-12-24,40faed5+,floorplan (trial),,,,,,2469966,RTL of 40faed5; each tie cell shared by eight tied pins in name order (1,427 tie cells in place of 11,311); starting utilization 51.71% in the frozen outline against 53.21%
+70,2026-12-24,40faed5+,floorplan (trial),,,,,,2469966,"RTL of 40faed5; each tie cell shared by eight tied pins in name order (1,427 tie cells in place of 11,311); starting utilization 51.71% in the frozen outline against 53.21%"
 72,2026-12-24,40faed5+,global route (trial),-0.651,-39.3,,0,,,run 67's routed database; the 185 rebuffer cells in series of four or more taken out and the whole block routed again from scratch (not incrementally); no net loops; worst translator active_host[63] (ripple of the 32-bit increment) and intake first_data from park_token
 73,2026-12-24,40faed5+,global route (trial),-0.481,-8.0,0.023,0,,,trial 72 then setup repair by sizing and pin swaps only (-0.498 on the incremental estimate); legalized and routed again from scratch; hold on the slow corner only
 74,2026-12-24,eab583d+,placement (trial),-0.532,-2.9,0.093,,,2649788,ABC's delay script in place of its area script (ABC_AREA 0); starting utilization 51.52% against 51.71%; worst the tag compare (tag_ram1 to c5_way) through nand4 and nor4 cells against -0.191 (park_token to park_context) with the area script on the same RTL; not taken
 75,2026-12-24,b77fa19,global route (trial),-0.575,-11.1,-0.050,0,,,run 67's routed database through the post-route script of b77fa19 (series out; full route; sizing-only setup repair; hold repair; legalization; full route; antenna diodes); 238 slew violations on the estimate against 63; taken
 76,2026-12-24,b77fa19+,global route (trial),-0.628,-18.0,-0.070,0,,,as trial 75 with a slew and capacitance repair after the first full route and a hold repair and full route after the last; 341 slew violations; not taken
 77,2026-12-24,b77fa19+,global route (trial),-1.342,-199.0,0.030,0,,,as trial 75 with a slew and capacitance repair and a hold repair on the last route and an incremental route of their nets; loops again; not taken
-80,2026-12-24,eab583d+,placement (trial),-0.179,-2.1,0.093,,,2655612,ABC's delay script with sg13g2_nand4_1 and sg13g2_nor4_1 kept out of the mapping; starting utilization 51.65%; against -0.191 and -5.1 with the area script (run 71's placement) and -0.532 and -2.9 with the delay script alone (trial 74); not yet taken to the tree or the global route
+71,2026-12-24,eab583d/b77fa19,detailed route,-1.313,-209.0,0.028,1396,911,,"make signoff on a clean checkout of eab583d, moved to b77fa19 during its global route before the post-route script was read; placement -0.191 (TNS -5.1), tree -0.686 (TNS -120.7); the first global route already 703 over (Metal4 427); post-route script: 110 series cells out, routed again -1.296 (934 over), last route -1.346 (1,396 over, Metal4 761), after antennas -1.313 with 425 slew and 9 capacitance violations; detailed route stopped at its sixth iteration with 911 violations, most in the tag channel and east wing between y 1,300 and 1,500 um; the antenna rounds rose to 2,131 and the run ended with the session"
+78,2026-12-24,eab583d,detailed route (trial),-1.141,-226.1,-0.387,703,2072,,"run 71's tree with the post-route script of eab583d (the stage's own repairs on the incremental route, then antenna diodes): -1.381 before the diodes, -1.141 after, hold -0.387 on the estimate; detailed route at 2,072 violations in its antenna rounds when the session ended"
+80,2026-12-24,eab583d+,global route (trial),-1.196,-9.1,0.084,30,,,"ABC's delay script with sg13g2_nand4_1 and sg13g2_nor4_1 kept out of the mapping; starting utilization 51.65%; placement -0.179 (TNS -2.1) against -0.191 (-5.1) with the area script (run 71) and -0.532 (-2.9) with the delay script alone (trial 74); tree -0.637 (TNS -4.3) against run 71's -0.686 (-120.7); first global route 0 overflow against run 71's 703; post-route script of b77fa19: routed again -0.991, sizing repair -0.910, last route -1.199, 197 slew and 5 capacitance violations; worst tag_ram1 to sgl_bank0 A_ADDR[7], then reset_drops from fc_rx_keep; taken (ABC_AREA 0 and the two cells as dont-use)"

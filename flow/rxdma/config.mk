@@ -30,7 +30,15 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(BLOCK_DIR)/flow.sdc
-export ABC_AREA = 1
+# ABC's delay script, without the four-input NAND and NOR cells. Mapped by
+# the area script, the translator's next-frame choice and its 32-bit host
+# increment came out as long ripple chains (run 71: placement -0.191 ns,
+# tree TNS -120.7 ns). The delay script alone sent the tag compare through
+# nand4_1 and nor4_1, whose weak stacks drive the bank address late (trial
+# 74: -0.532 ns). Without those two cells the delay script gave -0.179 ns at
+# placement and -0.637 ns with TNS -4.3 ns at the tree (trial 80).
+export ABC_AREA = 0
+export DONT_USE_CELLS = sg13g2_nand4_1 sg13g2_nor4_1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
