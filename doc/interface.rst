@@ -780,7 +780,8 @@ Parameter
 
 ``COALESCE_SLOTS`` (8 in this design, 8 to 12 usable) is the number of writes
 that can be open at once. A new window that finds every slot open closes one
-of them.
+of them, unless its first bytes also close it (they reach the end of the
+window or of the sequence).
 
 Throughput
 ----------
@@ -790,9 +791,11 @@ new frame every four cycles (one-beat payloads), 1.064 GB/s of stream. This
 holds where frames cross SGL entries too, while an entry holds at least two
 one-beat frames, or 48 bytes of a longer frame. With an 8-byte entry for
 every one-beat frame, a frame takes six cycles. A buffer that does not
-continue the previous one starts a new write window, and a window that finds
-every slot open costs a cycle, so 2,048-byte frames over separate 64-byte
-buffers run at 0.89 beats a cycle. After a miss, every later frame of that
+continue the previous one starts a new write window, and a 64-byte write takes
+nine pcie cycles on ``pcie_wr`` (0.89 GB/s of payload). One 2,048-byte frame
+over separate 64-byte buffers runs at one beat a cycle, but four of them back
+to back run at 0.89 beats a cycle once the write regions are full of such
+writes. After a miss, every later frame of that
 exchange parks behind the parked one, so a back-to-back stream of one
 exchange goes through the parking banks while its frames keep coming: about
 16 core cycles a minimum frame, and 0.53 GB/s with 2,048-byte frames. Line

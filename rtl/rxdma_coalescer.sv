@@ -102,6 +102,7 @@ module rxdma_coalescer #(
   logic                 do_merge;
   logic                 do_open;
   logic                 do_evict;
+  logic                 do_replace;
   logic                 do_split;
   logic                 write_row;
   logic                 close_word_slot;
@@ -296,11 +297,15 @@ module rxdma_coalescer #(
     end
   end
 
-  // actions on the word
+  // Actions on the word. With every slot open and a region free, the victim
+  // closes and the word opens in its slot in the same cycle, or, if the word
+  // closes its own window, it needs no slot and nothing is evicted. Without a
+  // free region the victim closes alone, so that its region comes back sooner.
   always_comb begin
     do_merge = 1'b0;
     do_open = 1'b0;
     do_evict = 1'b0;
+    do_replace = 1'b0;
     do_split = 1'b0;
     if (input_valid && !word_empty) begin
       if (any_hit) begin
@@ -311,14 +316,19 @@ module rxdma_coalescer #(
         end
       end else if (any_free_slot) begin
         do_open = any_free_region & (room | ~word_closes);
+      end else if (!any_free_region) begin
+        do_evict = room;
+      end else if (word_closes) begin
+        do_open = room;
       end else begin
         do_evict = room;
+        do_replace = room;
       end
     end
   end
 
-  assign consume = input_valid & (word_empty | do_merge | do_open);
-  assign write_row = do_merge | do_open;
+  assign consume = input_valid & (word_empty | do_merge | do_open | do_replace);
+  assign write_row = do_merge | do_open | do_replace;
   assign close_word_slot = write_row & word_closes;
   always_comb begin
     if (do_open) begin
@@ -365,8 +375,9 @@ module rxdma_coalescer #(
     end
   end
 
-  assign word_region = do_open ? free_region : hit_region;
-  assign word_descriptor_first = do_open ? word_first : hit_first;
+  // Only a merge writes with a hit, so the registered hit selects.
+  assign word_region = any_hit ? hit_region : free_region;
+  assign word_descriptor_first = any_hit ? hit_first : word_first;
   assign word_descriptor = {word_window, word_region, word_descriptor_first, word_last};
 
   always_ff @(posedge clk) begin
@@ -400,7 +411,7 @@ module rxdma_coalescer #(
     logic [6:0]  last;
     logic [15:0] idle_count;
 
-    assign opens = do_open & free_onehot[slot] & ~word_closes;
+    assign opens = (do_open & free_onehot[slot] & ~word_closes) | (do_replace & victim_onehot[slot]);
     assign merges = do_merge & hit[slot] & ~word_closes;
     assign closes = close_onehot[slot] | (close_word_slot & hit[slot]);
     assign load = opens | merges;
@@ -453,10 +464,10 @@ module rxdma_coalescer #(
     assign slot_last[slot] = last;
 
     // Idle count. The gate opens on registered state only (a word that may
-    // open or merge into this slot, or a slot still counting), because load
-    // comes late from the decision. Extra counts on a free or expired slot
-    // are harmless, as the next load restarts the count.
-    assign count_enable = (slot_valid[slot] & ~slot_expired[slot]) | (input_valid & (hit[slot] | ~slot_valid[slot]));
+    // open, merge into or replace this slot, or a slot still counting),
+    // because load comes late from the decision. Extra counts on a free or
+    // expired slot are harmless, as the next load restarts the count.
+    assign count_enable = (slot_valid[slot] & ~slot_expired[slot]) | (input_valid & (hit[slot] | ~slot_valid[slot] | (victim_onehot[slot] & ~any_free_slot)));
 
     rxdma_clock_gate u_count_gate (
       .clk         (clk),
@@ -492,7 +503,7 @@ module rxdma_coalescer #(
       region_free <= '1;
     end else begin
       for (int region = 0; region < 16; region++) begin
-        if (do_open && free_region == 4'(region)) begin
+        if ((do_open || do_replace) && free_region == 4'(region)) begin
           region_free[region] <= 1'b0;
         end else if (release_valid && release_region == 4'(region)) begin
           region_free[region] <= 1'b1;

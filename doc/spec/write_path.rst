@@ -135,28 +135,39 @@ a close). The decision then starts from registered match and slot fields.
      - Close the slot. The word stays and opens a slot in the next cycle
    * - No match, a slot is free
      - Open the lowest free slot with a new region
-   * - No match, all slots open
-     - Evict (close) the slot under the round-robin victim pointer. The word
-       stays and opens that slot in the next cycle
+   * - No match, all slots open, a region is free
+     - Evict (close) the slot under the round-robin victim pointer, and open
+       the word's window in that slot in the same cycle
+   * - No match, all slots open, no region is free
+     - Evict the victim alone. The word stays until a region is released
 
 After the word is written, the slot closes in the same cycle when its last
 byte is 127 (a full window, or the last byte of the window) or the word has
 the close flag. A full window is therefore handed on in the cycle of its last
-word. A word with no enabled lane is taken and ignored.
+word. A word that opens a window and closes it at once takes no slot, so when
+every slot is open it evicts nothing and only needs a free region. A word
+with no enabled lane is taken and ignored.
 
-Only one descriptor can leave per cycle, so a gap or an eviction costs the
-word one cycle. An open needs a free region, and any close needs room for a
-descriptor. Without them the word waits in the input stage, and
-``host_ready`` falls when the input register and its skid register are both
-full. ``host_ready`` comes from a register, so the core pipeline never sees a
-combinational path through the coalescer.
+Only one descriptor can leave per cycle, so a gap costs the word one cycle.
+An eviction costs none while a region is free, because the victim's
+descriptor is the only one of that cycle and the victim's slot is loaded with
+the new window at the same edge. Without a free region the victim closes
+first, because its region can come back only after its write has left. With
+16 slots this is always the case once every slot is open. An open needs a
+free region, and any close needs room for a descriptor. Without them the word
+waits in the input stage, and ``host_ready`` falls when the input register
+and its skid register are both full. ``host_ready`` comes from a register, so
+the core pipeline never sees a combinational path through the coalescer.
 
 For example, with slot 3 open on window ``0x1234_0080`` for bytes 8 to 23,
 a word at host address ``0x1234_0098`` with lanes 0 to 7 merges (bytes 24 to
 31). A word at ``0x1234_00A0`` instead closes slot 3 (bytes 8 to 23), and in
 the next cycle opens a slot with a new region for bytes 32 to 39. A word at ``0x1234_00F8``
 with lanes 0 to 7 and no earlier slot opens a slot and closes it in the same
-cycle, because its last byte is 127.
+cycle, because its last byte is 127. With all eight slots open, the victim
+pointer at slot 5 and region 9 free, a word at ``0x1234_1000`` with lanes 0
+to 7 closes slot 5, opens slot 5 on window ``0x1234_1000`` with region 9 in
+the same cycle, and moves the victim pointer on to slot 6.
 
 Idle close
 ~~~~~~~~~~
@@ -179,8 +190,9 @@ over the next cycles, one per cycle while the descriptor FIFO has room.
 The count stops once the slot has expired and restarts only when a word
 joins. It is at most 0xFFFF when its compare fires, so it never wraps before
 then. The clock gate of the count opens on registered state only (an open
-slot that has not expired, or a word in the decision stage that may open or
-join the slot), because the load itself is decided late in the cycle.
+slot that has not expired, or a word in the decision stage that may open,
+join or replace the slot), because the load itself is decided late in the
+cycle.
 
 An expired slot closes in the first cycle in which the word in the decision
 stage neither closes a slot nor writes this slot, and the descriptor FIFO has
