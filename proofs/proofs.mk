@@ -10,7 +10,8 @@ PROOF_FAULTS := probe_without_window:sgl_cache inject_in_fill_probe:sgl_cache c4
                 start_in_sweep:context_sweep read_pick_allocation_hold:read_pick \
                 replay_last_exchange_kept:replay_cursor lookup_last_cursor_ignored:lookup_cursor \
                 park_request_first_cycle:park_fetch park_compare_unallocated:park_fetch \
-                behind_kept_on_select:active_behind read_ahead_miss_kept_on_select:ahead_tried
+                behind_kept_on_select:active_behind read_ahead_miss_kept_on_select:ahead_tried \
+                read_ahead_past_depth:ahead_tried
 
 .PHONY: proofs proofs-fault
 

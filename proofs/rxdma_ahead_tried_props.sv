@@ -1,4 +1,4 @@
-// Read-ahead miss flag of the translator after a reset, bound into rxdma_translator
+// Read-ahead window of the translator after a reset, bound into rxdma_translator
 module rxdma_ahead_tried_props (
   input logic       clk,
   input logic       rst_n,
@@ -11,7 +11,9 @@ module rxdma_ahead_tried_props (
   input logic       kept_wide,
   input logic       kept_valid,
   input logic       ahead_open,
-  input logic       ahead_tried
+  input logic       ahead_tried,
+  input logic [2:0] ahead_count,
+  input logic [2:0] ahead_flight
 );
 
   // codes of translator_state_t
@@ -54,7 +56,20 @@ module rxdma_ahead_tried_props (
       assert (!kept_valid);
       assert (!ahead_open);
     end
-    if (started && overwritten) assert (!ahead_tried);
+    if (started && overwritten) begin
+      assert (!ahead_tried);
+      assert (ahead_count == 3'd0);
+      assert (ahead_flight == 3'd0);
+    end
+  end
+
+  // The window never holds more entries than the buffer, and nothing is read
+  // ahead past its end.
+  always @(*) begin
+    if (started && rst_n) begin
+      assert ({1'b0, ahead_count} + {1'b0, ahead_flight} <= 4'd5);
+      assert (!ahead_tried || ahead_flight == 3'd0);
+    end
   end
 
 endmodule

@@ -3,8 +3,9 @@
 // activation the frame's context is checked again against the last cursor
 // this unit wrote back, and the entry kept with it, because a lookup may have
 // read the context before an earlier frame of the exchange finished. The walk
-// reads the next entry ahead through free probe slots and steps into it in
-// the cycle that empties the current one. Payload bytes are realigned to host
+// reads the next entries ahead through free probe slots, several in flight,
+// and steps into the next one in the cycle that empties the current one.
+// Payload bytes are realigned to host
 // lanes through a 16-byte window over the two oldest beats of the source,
 // in a word stage one cycle after each word is decided.
 module rxdma_translator
@@ -181,11 +182,20 @@ module rxdma_translator
   logic [31:0]   active_remaining;
   logic          walk_verified;
 
-  // next entry of the cursor, read ahead
-  logic          ahead_valid;
-  logic          ahead_pending;
-  logic          ahead_stale;
+  // next entries of the cursor, read ahead
+  localparam int AHEAD_DEPTH = 5;
+
+  logic [2:0]    ahead_count;
+  logic [2:0]    ahead_flight;
+  logic [2:0]    ahead_skip;
+  logic [2:0]    ahead_read;
+  logic [2:0]    ahead_write;
   logic          ahead_tried;
+  logic [AHEAD_DEPTH-1:0][63:0] ahead_address;
+  logic [AHEAD_DEPTH-1:0][31:0] ahead_length;
+  logic [AHEAD_DEPTH-1:0]       ahead_last;
+  logic [AHEAD_DEPTH-1:0]       ahead_slot_way;
+  logic          ahead_valid;
   entry_t        ahead_entry;
   logic          ahead_way;
   logic          ahead_small;
@@ -586,7 +596,7 @@ module rxdma_translator
     second.data = window_replay ? replay_second.data : fifo_second.data;
   end
 
-  // next line pointer
+  // next line pointers
   // The 58-bit increment came out of synthesis as one ripple of about 55
   // gates, whether written as a sum, a prefix tree or parts with carry
   // select (runs 11, 17 and 19), because the logic optimizer shares the low
@@ -594,24 +604,44 @@ module rxdma_translator
   // summed into registers, and following_line only selects among them. It is
   // right from the second cycle after the line changes. Its earliest use is
   // a line step in STEP right after activation, which is that cycle.
+  // A step into the next line loads the low part of the line after that
+  // instead, so that following_line is also right in the cycle after the
+  // step, where a deep read ahead already needs it. The upper parts need no
+  // such load, because they are only selected when the new line's low part
+  // is all ones. second_line, two lines on, is right from the second cycle
+  // after any change, and the read ahead only reaches it at entry 3.
   logic [57:0] following_line;
+  logic [57:0] second_line;
   logic [19:0] low_plus;
+  logic [19:0] low_plus_two;
   logic [19:0] middle_plus;
   logic [17:0] high_plus;
   logic        low_ones;
+  logic        low_carry_two;
   logic        middle_ones;
+  logic        line_step;
 
   always_ff @(posedge clk) begin
-    low_plus <= active_context.line[19:0] + 20'd1;
+    if (line_step) begin
+      low_plus <= active_context.line[19:0] + 20'd2;
+      low_ones <= (active_context.line[19:0] == 20'hffffe);
+    end else begin
+      low_plus <= active_context.line[19:0] + 20'd1;
+      low_ones <= &active_context.line[19:0];
+    end
+    low_plus_two <= active_context.line[19:0] + 20'd2;
+    low_carry_two <= &active_context.line[19:1];
     middle_plus <= active_context.line[39:20] + 20'd1;
     high_plus <= active_context.line[57:40] + 18'd1;
-    low_ones <= &active_context.line[19:0];
     middle_ones <= &active_context.line[39:20];
   end
 
   assign following_line[19:0] = low_plus;
   assign following_line[39:20] = low_ones ? middle_plus : active_context.line[39:20];
   assign following_line[57:40] = (low_ones && middle_ones) ? high_plus : active_context.line[57:40];
+  assign second_line[19:0] = low_plus_two;
+  assign second_line[39:20] = low_carry_two ? middle_plus : active_context.line[39:20];
+  assign second_line[57:40] = (low_carry_two && middle_ones) ? high_plus : active_context.line[57:40];
 
   // activation checks
   logic context_ok;
@@ -770,6 +800,7 @@ module rxdma_translator
   logic entry_finishing;
   logic step_now;
   logic step_direct;
+  logic step_late;
   logic enter_ahead;
   logic step_way;
 
@@ -782,8 +813,12 @@ module rxdma_translator
   // A step over the whole entry lands on the next entry's first byte when the
   // frame starts there, as the next frame of an exchange usually does, and
   // goes straight to the walk.
-  assign step_direct = (state == STEP) && !ahead_pending && ahead_valid && (active_offset == step_start);
-  assign enter_ahead = step_now || step_direct;
+  assign step_direct = (state == STEP) && ahead_valid && (active_offset == step_start);
+
+  // an entry emptied before its successor arrived is left when it comes
+  assign step_late = (state == RUN) && first.valid && !frame_done && remaining_zero && !entry_last && ahead_valid;
+  assign enter_ahead = step_now || step_direct || step_late;
+  assign line_step = at_line_end && (enter_ahead || (state == STEP && (ahead_valid || ahead_flight == 3'd0)));
 
   // A read ahead placed between frames, while the line was not pinned, may
   // carry a way that the line has since left. Inside a verified line the walk
@@ -800,11 +835,21 @@ module rxdma_translator
       assert (step_start == active_context.start + active_entry.length)
       else $error("start of the next entry not settled at the step");
     end
+    if (rst_n && step_late) begin
+      assert ((offset_carry_pending ? {active_offset[31:3] + 29'd1, active_offset[2:0]} : active_offset) == step_start)
+      else $error("late step away from the next entry's first byte");
+    end
   end
 
-  // start of the next entry, settled one cycle after the entry changes
+  // Start of the next entry, settled one cycle after the entry changes. A
+  // step into the read-ahead entry adds that entry's length at once, because
+  // the walk may step again in the next cycle.
   always_ff @(posedge clk) begin
-    step_start <= active_context.start + active_entry.length;
+    if (enter_ahead) begin
+      step_start <= step_start + ahead_entry.length;
+    end else begin
+      step_start <= active_context.start + active_entry.length;
+    end
   end
 
   always @(posedge clk) begin
@@ -863,18 +908,112 @@ module rxdma_translator
   assign wb_request = (state == FINISH) || (state == WRITE_BACK);
 
   // probes
-  // The walk has one probe in flight at a time. Its next entry is read ahead
-  // with a tag compare while the cursor stays put, and a walk probe waits for
-  // that read to return. In activation the next line pointer is not settled
-  // yet, so a read ahead into the next line waits for the following cycle.
-  // A frame that fails its exchange check reads nothing ahead.
-  logic ahead_open;
-  logic ahead_request;
-  logic walk_request;
+  // The walk reads the entries after its own ahead, with a tag compare, one
+  // per free cycle-3 slot, while the cursor stays put. Up to AHEAD_DEPTH of
+  // them are in flight or waiting in the buffer, which covers the five
+  // cycles from a read to its use at one entry per cycle. Results return in
+  // order, and the first miss or LAST ends the window until the walk has
+  // caught up. A walk probe waits until no read ahead is in flight. In
+  // activation the next line pointers are not settled yet, so the window
+  // stays in the cursor's line for that cycle. A frame that fails its
+  // exchange check reads nothing ahead. A step that reads its entry itself
+  // places nothing, so that the window starts again behind that entry.
+  // The window goes past the next entry only in the last 48 bytes of the
+  // current one, or in a step, so that a walk over long entries probes no
+  // more than one entry ahead and leaves the banks to line fills.
+  logic       ahead_open;
+  logic       ahead_near;
+  logic       ahead_wanted;
+  logic       ahead_request;
+  logic       walk_request;
+  logic [2:0] ahead_depth;
+  logic [3:0] ahead_position;
+  logic       ahead_stored;
+  logic       ahead_busy;
+  logic       ahead_arrival;
+  logic       ahead_skipped;
+  logic       ahead_bypass;
+  logic       ahead_end;
+  logic       ahead_placed;
+  logic       ahead_take;
+  logic       ahead_keep;
+  logic       ahead_drop;
+  logic [2:0] ahead_read_next;
+  logic [2:0] ahead_write_next;
+  logic [2:0] flight_after;
+  logic [2:0] skip_after;
+  logic [57:0] ahead_line;
 
-  assign ahead_open = (state == ENTER) || (state == RUN) || (state == ACTIVATE && active_usable && context_ok && !at_line_end) || (state == IDLE && kept_valid && last_valid);
-  assign ahead_request = ahead_open && !ahead_valid && !ahead_pending && !ahead_tried && !entry_last;
-  assign walk_request = (state == NEXT) && !ahead_pending;
+  assign ahead_depth = ahead_count + ahead_flight;
+  assign ahead_position = {2'b00, active_context.index} + 4'd1 + {1'b0, ahead_depth};
+  assign ahead_open = (state == ENTER) || (state == RUN) || (state == STEP && (ahead_valid || ahead_flight != 3'd0)) || (state == ACTIVATE && active_usable && context_ok && ahead_position[3:2] == 2'd0) || (state == IDLE && kept_valid && last_valid);
+  assign ahead_near = (active_remaining[31:6] == 26'd0) && (active_remaining[5:3] < 3'd6);
+  assign ahead_wanted = (ahead_depth == 3'd0) || ahead_near || (state == STEP);
+  assign ahead_request = ahead_open && ahead_wanted && (ahead_depth < 3'(AHEAD_DEPTH)) && !ahead_tried && !entry_last;
+  assign walk_request = (state == NEXT) && !ahead_busy;
+
+  always_comb begin
+    case (ahead_position[3:2])
+      2'd0: ahead_line = active_context.line;
+      2'd1: ahead_line = following_line;
+      default: ahead_line = second_line;
+    endcase
+  end
+
+  // Every result that returns while the window has reads in flight is a read
+  // ahead, because walk probes wait for them. The oldest ones may be left
+  // from a window that was dropped.
+  assign ahead_stored = (ahead_count != 3'd0);
+  assign ahead_busy = (ahead_flight != 3'd0) || (ahead_skip != 3'd0);
+  assign ahead_skipped = probe_result && (ahead_skip != 3'd0);
+  assign ahead_arrival = probe_result && (ahead_skip == 3'd0) && (ahead_flight != 3'd0);
+  assign ahead_end = ahead_arrival && (!probe_hit || probe_entry.flags[0]);
+  assign ahead_placed = ahead_request && probe_accept;
+
+  // An empty buffer hands on the entry that returns in this cycle.
+  assign ahead_bypass = !ahead_stored && ahead_arrival && probe_hit;
+  assign ahead_valid = ahead_stored || ahead_bypass;
+
+  always_comb begin
+    ahead_entry = '0;
+    if (ahead_stored) begin
+      ahead_entry.address = ahead_address[ahead_read];
+      ahead_entry.length = ahead_length[ahead_read];
+      ahead_entry.flags[0] = ahead_last[ahead_read];
+      ahead_way = ahead_slot_way[ahead_read];
+    end else begin
+      ahead_entry.address = probe_entry.address;
+      ahead_entry.length = probe_entry.length;
+      ahead_entry.flags[0] = probe_entry.flags[0];
+      ahead_way = probe_result_way;
+    end
+  end
+
+  assign ahead_small = (ahead_entry.length[31:3] == 29'd0);
+  assign ahead_one = (ahead_entry.length[31:3] == 29'd1);
+  assign ahead_empty = (ahead_entry.length == 32'd0);
+
+  // A frame that does not walk on from the kept entry drops the window, and
+  // so does a context write. Reads still in flight are dropped as they return.
+  assign ahead_drop = (turn_free && (((pick_replay || pick_fresh) && !kept_wide) || pick_held)) || context_written;
+  assign ahead_take = enter_ahead || (state == STEP && ahead_valid);
+  assign ahead_keep = ahead_arrival && probe_hit && !(ahead_take && !ahead_stored) && !ahead_drop;
+  assign ahead_read_next = (ahead_read == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : ahead_read + 3'd1;
+  assign ahead_write_next = (ahead_write == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : ahead_write + 3'd1;
+  assign flight_after = ahead_flight + {2'b00, ahead_placed} - {2'b00, ahead_arrival};
+  assign skip_after = ahead_skip - {2'b00, ahead_skipped};
+
+  // Every hit is written to the place after the buffered entries, which is
+  // always free, and only ahead_keep counts it. The write enable therefore
+  // comes from registers alone, not from the step.
+  always_ff @(posedge clk) begin
+    if (ahead_arrival && probe_hit) begin
+      ahead_address[ahead_write] <= probe_entry.address;
+      ahead_length[ahead_write] <= probe_entry.length;
+      ahead_last[ahead_write] <= probe_entry.flags[0];
+      ahead_slot_way[ahead_write] <= probe_result_way;
+    end
+  end
 
   always_comb begin
     if (walk_request && !active_seek) begin
@@ -884,8 +1023,8 @@ module rxdma_translator
     end
   end
 
-  assign probe_line = (ahead_request && at_line_end) ? following_line : active_context.line;
-  assign probe_index = ahead_request ? active_context.index + 2'd1 : active_context.index;
+  assign probe_line = ahead_request ? ahead_line : active_context.line;
+  assign probe_index = ahead_request ? ahead_position[1:0] : active_context.index;
   assign probe_way = active_way;
   assign probe_ahead = ahead_request;
   assign probe_request = walk_request || ahead_request;
@@ -1078,15 +1217,12 @@ module rxdma_translator
       active_remaining <= 32'd0;
       active_way <= 1'b0;
       walk_verified <= 1'b0;
-      ahead_valid <= 1'b0;
-      ahead_pending <= 1'b0;
-      ahead_stale <= 1'b0;
+      ahead_count <= 3'd0;
+      ahead_flight <= 3'd0;
+      ahead_skip <= 3'd0;
+      ahead_read <= 3'd0;
+      ahead_write <= 3'd0;
       ahead_tried <= 1'b0;
-      ahead_entry <= '0;
-      ahead_way <= 1'b0;
-      ahead_small <= 1'b1;
-      ahead_one <= 1'b0;
-      ahead_empty <= 1'b1;
       kept_valid <= 1'b0;
       held_context <= '0;
       held_offset <= 32'd0;
@@ -1104,9 +1240,11 @@ module rxdma_translator
       held_drop <= 1'b0;
       held_pinned <= 1'b0;
       last_valid <= 1'b0;
-      ahead_valid <= 1'b0;
-      ahead_pending <= 1'b0;
-      ahead_stale <= 1'b0;
+      ahead_count <= 3'd0;
+      ahead_flight <= 3'd0;
+      ahead_skip <= 3'd0;
+      ahead_read <= 3'd0;
+      ahead_write <= 3'd0;
       ahead_tried <= 1'b0;
       kept_valid <= 1'b0;
     end else begin
@@ -1158,6 +1296,8 @@ module rxdma_translator
             state <= FINISH;
           end else if (first.valid && remaining_zero && entry_last) begin
             state <= ENTER;
+          end else if (step_late) begin
+            active_progress <= 1'b1;
           end else if (first.valid && remaining_zero) begin
             state <= STEP;
           end else if (emit) begin
@@ -1241,10 +1381,10 @@ module rxdma_translator
           end
         end
 
-        // The step waits for a read ahead in flight, which is the entry it
-        // steps into, and takes it without a probe of its own.
+        // The step takes the next entry of the window, waiting while it is
+        // still in flight, and reads it itself when the window has ended.
         STEP: begin
-          if (!ahead_pending) begin
+          if (ahead_valid || ahead_flight == 3'd0) begin
             active_progress <= 1'b1;
             active_context.start <= active_context.start + active_entry.length;
             active_context.index <= active_context.index + 2'd1;
@@ -1459,34 +1599,35 @@ module rxdma_translator
         last_context.error <= 1'b1;
       end
 
-      // read ahead
-      if (ahead_request && probe_accept) begin
-        ahead_pending <= 1'b1;
+      // read-ahead window
+      if (ahead_drop || ahead_end) begin
+        ahead_flight <= 3'd0;
+        ahead_skip <= skip_after + flight_after;
+      end else begin
+        ahead_flight <= flight_after;
+        ahead_skip <= skip_after;
       end
-      if (ahead_pending && probe_result) begin
-        ahead_pending <= 1'b0;
-        ahead_stale <= 1'b0;
-        if (!ahead_stale) begin
-          ahead_valid <= probe_hit;
-          ahead_tried <= !probe_hit;
-          ahead_entry <= probe_entry;
-          ahead_way <= probe_result_way;
-          ahead_small <= (probe_entry.length[31:3] == 29'd0);
-          ahead_one <= (probe_entry.length[31:3] == 29'd1);
-          ahead_empty <= (probe_entry.length == 32'd0);
-        end
+      if (ahead_take && ahead_stored) begin
+        ahead_read <= ahead_read_next;
       end
-      if (enter_ahead || (state == STEP && !ahead_pending)) begin
-        ahead_valid <= 1'b0;
-        ahead_tried <= 1'b0;
+      if (ahead_keep) begin
+        ahead_write <= ahead_write_next;
       end
+      ahead_count <= ahead_count + {2'b00, ahead_keep} - {2'b00, ahead_take && ahead_stored};
 
-      // A frame that does not walk on from the kept entry drops the read
-      // ahead, and a read still in flight is ignored when it returns.
-      if (turn_free && (((pick_replay || pick_fresh) && !kept_wide) || pick_held)) begin
-        ahead_valid <= 1'b0;
+      // Once the walk has taken the last entry before a miss it reads that
+      // entry ahead again, as it does after its own probe.
+      if ((ahead_take && ahead_count == 3'd1) || (state == STEP && !ahead_valid && ahead_flight == 3'd0)) begin
         ahead_tried <= 1'b0;
-        ahead_stale <= (ahead_pending && !probe_result) || (ahead_request && probe_accept);
+      end
+      if (ahead_end) begin
+        ahead_tried <= 1'b1;
+      end
+      if (ahead_drop) begin
+        ahead_count <= 3'd0;
+        ahead_read <= 3'd0;
+        ahead_write <= 3'd0;
+        ahead_tried <= 1'b0;
       end
 
       // kept entry of the last cursor
@@ -1504,12 +1645,16 @@ module rxdma_translator
 
   always @(posedge clk) begin
     if (rst_n && !flush) begin
-      assert (!(ahead_pending && (state == WAIT_PROBE || walk_request)))
+      assert (!(ahead_busy && (state == WAIT_PROBE || walk_request)))
       else $error("walk probe and read ahead in flight together");
-      assert (!(ahead_valid && ahead_pending))
-      else $error("read ahead in flight while one is held");
-      assert (!(probe_accept && ahead_request && at_line_end) || following_line == active_context.line + 58'd1)
-      else $error("read ahead into a line other than the next");
+      assert (ahead_depth <= 3'(AHEAD_DEPTH) && ahead_flight + ahead_skip <= 3'd5)
+      else $error("read-ahead window of %0d entries and %0d reads", ahead_depth, ahead_flight + ahead_skip);
+      assert (!ahead_tried || ahead_flight == 3'd0)
+      else $error("read ahead in flight past the end of the window");
+      assert (!(ahead_arrival && probe_hit) || ahead_count < 3'(AHEAD_DEPTH))
+      else $error("read ahead returned to a full buffer");
+      assert (!(probe_accept && ahead_request) || ahead_line == active_context.line + 58'(ahead_position[3:2]))
+      else $error("read ahead into the wrong line");
     end
   end
 
