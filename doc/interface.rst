@@ -787,9 +787,15 @@ Throughput
 
 With every SGL line cached, the block takes one beat every core cycle and a
 new frame every four cycles (one-beat payloads), 1.064 GB/s of stream. This
-holds where frames cross SGL entries too, while an entry holds at least two
-one-beat frames, or 48 bytes of a longer frame. With an 8-byte entry for
-every one-beat frame, a frame takes six cycles. A buffer that does not
+holds where frames cross SGL entries too, down to an 8-byte entry for every
+one-beat frame, as long as entry addresses and lengths are multiples of 8
+bytes. A host word never spans two entries, so other entries cost a word
+for each piece (12-byte entries give 0.75 beats a cycle). A walk that
+starts from a frame's own lookup rather than the previous frame of its
+exchange loses up to three cycles at its start while its entries are under
+four words, so two back-to-back 2,048-byte frames of a new exchange run at
+0.992 beats a cycle over 8-byte entries, 0.994 over 16-byte, 0.998 over 24
+and 32-byte and 1.000 from 40 bytes. A buffer that does not
 continue the previous one starts a new write window, and a window that finds
 every slot open costs a cycle, so 2,048-byte frames over separate 64-byte
 buffers run at 0.89 beats a cycle. After a miss, every later frame of that

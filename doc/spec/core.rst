@@ -193,7 +193,7 @@ the same way from its park record, in a cycle in which no live frame starts.
 
 Cycles 3 to 5 form the probe pipeline of the SGL cache. A cycle-3 slot that
 no lookup uses is given to the translator (a seek to another line, an
-entry read in its current line, or the read ahead of its next entry) or,
+entry read in its current line, or a read ahead of its next entries) or,
 with the lowest priority, to a prefetch probe. Every user of a slot gets its
 hit, way and entry in cycle 6.
 
@@ -227,7 +227,8 @@ the next entry from the read ahead (see Walk and realignment) and lands on
 its first byte, so N+1 takes four translator cycles instead of three.
 
 The kept entry is valid from a write-back without an error mark until the
-next frame is chosen or a context is written. Its line is not pinned in
+next frame is chosen or a context is written. The read-ahead window behind
+it lives and ends with it. Its line is not pinned in
 between and may be evicted and read again into the other way, so the way
 kept with the entry is not used for reads. When the frame's own lookup hit
 the same entry, the walk takes the way of that hit, which the queue has kept
@@ -503,10 +504,13 @@ cycle, one cycle earlier than in revision A0. The stall of that cycle holds
 off the same starts as a stall raised by the window itself, so the window
 keeps its rules.
 
-Note that the present pipeline reads one pair in at most two cycles in a
-row. Lookups start at least four cycles apart, the translator has one probe
-in flight at a time, and prefetch probes read no entry. A fill beat is
-therefore refused at most two cycles in a row, the counter stays below 20 in
+Note that the present pipeline reads one pair in at most three cycles in a
+row. Lookups start at least four cycles apart, the translator's read aheads
+go to consecutive entries, which alternate pairs, its own probes wait until
+no read ahead is in flight, and prefetch probes read no entry. The longest
+run is the last read ahead of a dropped window, the first read ahead of the
+next frame and a lookup. A fill beat is therefore refused at most three
+cycles in a row, the counter stays below 20 in
 any traffic at the ports, and the B0 arbiter makes the same choices as the
 A0 arbiter. The B0 rule is a bound that holds whatever the slot traffic, and
 it can only be exercised on ``u_core.u_sgl_cache.u_arbiter`` with its inputs
@@ -756,12 +760,25 @@ rest of the frame is discarded, counted in ``DROP_SGL_END``, and the
 exchange is marked in error at write-back.
 
 While the walk is in an entry without the LAST flag, the translator reads
-the next entry ahead through a free cycle-3 slot: entry ``j + 1`` of the
-same line, or entry 0 of the next line at entry 3. The read ahead is a seek,
-with a tag compare, and on a miss it asks for no line. One translator probe
-is in flight at a time, so a seek of the walk waits for a read ahead that has
-not returned, and a step waits for it too, since it reads the entry being
-stepped into. The next entry then costs no cycle in these cases:
+the entries after it ahead, one per free cycle-3 slot: entries ``j + 1``,
+``j + 2`` and on, into the next line and the one after. Each read ahead is
+a seek, with a tag compare, and on a miss it asks for no line. A read
+returns four cycles after it is placed, and the results come back in order.
+Up to five entries are in flight or waiting in a buffer of five places,
+which is enough for a step in every cycle. An entry that returns while the
+buffer is empty is used in that same cycle. The window goes deeper than
+one entry only in the last 48 bytes of the current entry or while the walk
+steps, so a walk over long entries uses no more slots than a single read
+ahead would, and the banks stay free for line fills. In activation the
+window stays in the cursor's line, because the next line pointers are only
+settled from the second cycle after the cursor is loaded.
+
+The first miss, or the first entry with LAST, ends the window. Reads placed
+behind it are dropped when they return, and nothing more is read ahead
+until the walk has taken the entries in front of the end. Up to four reads
+past an entry with LAST can therefore be in flight when it returns, but
+none of them is ever used. A seek of the walk waits until no read ahead is
+in flight. The next entry then costs no cycle in these cases:
 
 - A word that empties the entry while the frame goes on moves the walk into
   the next entry in the same cycle. The walk is then at the new entry's first
@@ -771,13 +788,17 @@ stepped into. The next entry then costs no cycle in these cases:
   walk in the same way, without a cycle of entry set-up.
 - Any other step takes the entry and goes through entry set-up.
 
-A step without a read ahead (it missed, or the entry was entered too late
-for it) reads the entry through its own probe as before: an entry read in
-the current line, or a seek at entry 3 and whenever the line has not been
-pinned since its last tag compare. A seek that misses parks or holds the
-frame. The read ahead returns five cycles after it is placed, so an entry
-inside a frame costs no cycle when it takes at least six words (48 bytes of
-an aligned stream).
+When the word that empties an entry finds the next one still in flight,
+the walk moves into it in the cycle it returns, and the frame loses the
+cycles in between. This happens at the start of a walk from a frame's own
+lookup, whose first read ahead is placed at activation, when its first
+entry holds fewer than four words.
+
+A step without a read ahead (the window ended at a miss, or the entry was
+entered too late for it) reads the entry through its own probe as before:
+an entry read in the current line, or a seek at entry 3 and whenever the
+line has not been pinned since its last tag compare. A seek that misses
+parks or holds the frame. The window then starts again behind that entry.
 
 Each cycle the translator emits one host word with up to
 ``min(8 - H[2:0], bytes left in the entry, bytes available)`` bytes. The
@@ -1044,9 +1065,11 @@ registered ready. Long hit frames therefore run at one beat per cycle, and
 minimum frames take the translator three cycles (activation with entry
 set-up, one word, write-back with the next choice) within the four between
 them. A minimum frame that starts in the next entry takes a fourth cycle for
-its step, so minimum frames keep their rate while an entry holds at least
-two of them. With an entry for every minimum frame (8 bytes) the read ahead
-is late and a frame takes six cycles.
+its step, and the read-ahead window has that entry ready, so minimum frames
+keep their rate with an entry of their own (8 bytes) too. The window's five
+places cover the four cycles from a read ahead to its use and the cycle in
+which its place is counted free again, which is what a step in every cycle
+needs over 8-byte entries.
 
 Two queue places cover the latency argument of the intake. Eight fetch
 entries match the eight PCIe read tags, with at most three of them used for
