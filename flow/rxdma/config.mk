@@ -161,11 +161,12 @@ export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/layer_rc.tcl
 # Filler without decap cells, placed before detailed routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/fill.tcl
-# The route stops after its seventh pass (iteration 6), about two hours at
-# eight threads in run 35, and what is left stays listed as a miss. Run 35's
-# last four passes took 10, 7, 5 and 5 minutes and left 3,690, 1,218, 710
-# and 515 violations.
-export DETAILED_ROUTE_END_ITERATION = 6
+# The route stops after iteration 16. Stopped after iteration 6, runs 71
+# and 78 left 911 and 780 violations with each pass still taking 15 to 30%
+# of them, and the antenna rounds, which route with the same limit, left
+# 2,131 and 2,072. Run 35's passes 3 to 6 had taken 10, 7, 5 and 5 minutes
+# at eight threads.
+export DETAILED_ROUTE_END_ITERATION = 16
 # The flow's own antenna loop after the route cannot place diodes among the
 # filler, so the repair runs in POST_DETAIL_ROUTE_TCL instead.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
