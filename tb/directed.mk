@@ -171,7 +171,7 @@ else \
 fi
 endef
 
-.PHONY: bench-lost-reads bench-entry-rate
+.PHONY: bench-lost-reads bench-entry-rate bench-entry-rate-slots
 
 # Every link tag lost to the link, then five misses and a STATUS read
 bench-lost-reads:
@@ -179,11 +179,45 @@ bench-lost-reads:
 	$(port_bench_run); \
 	[ $$result -eq 0 ]
 
-# Frame rate and beat rate on hits where frames change SGL entries
+# Frame rate and beat rate on hits where frames change SGL entries, one run
+# for each group of cases. The plusargs of one run are joined by commas.
+ENTRY_RATE_RUNS := +case=entry_change,+pcie_phase_ns=1.3 +case=frame_per_entry,+pcie_phase_ns=1.3 \
+                   +case=short_entry,+pcie_phase_ns=1.3 +case=separate_buffer,+pcie_phase_ns=1.3
+ENTRY_RATE_OUT ?= build/entry_rate
+
 bench-entry-rate:
-	@top=rxdma_entry_rate_tb; out=build/entry_rate; runs="+pcie_phase_ns=1.3"; \
+	@top=rxdma_entry_rate_tb; out=$(ENTRY_RATE_OUT); runs=""; \
 	$(port_bench_run); \
+	[ $$result -eq 0 ] || exit 1; \
+	for run in $(ENTRY_RATE_RUNS); do \
+	  log=$$out/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+	  if ! timeout 60 $$out/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=7.518 > $$log 2>&1 \
+	      || ! grep -q "^BENCH \(PASS\|FAIL\)" $$log; then \
+	    echo "$$top $$run: did not finish (see $$log)"; \
+	    result=2; \
+	  elif grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	    echo "$$top $$run: passed"; \
+	  else \
+	    echo "$$top $$run: FAILED (see $$log)"; \
+	    [ $$result -eq 0 ] && result=1; \
+	  fi; \
+	  grep "^FIGURE\|BENCH FAIL\|%Error" $$log | head -20; \
+	done; \
 	[ $$result -eq 0 ]
+
+# The same runs with another number of coalescing slots. The bench cannot set
+# the parameter (Verilator's -G reaches only the bench's own top), so the RTL
+# is copied with a new default.
+COALESCE_SLOTS ?= 12
+
+bench-entry-rate-slots:
+	@tree=build/entry_rate_slots_$(COALESCE_SLOTS); \
+	rm -rf $$tree; mkdir -p $$tree; cp -r $(RTL_TREE)/rtl $$tree/; \
+	sed -i 's/parameter int COALESCE_SLOTS = [0-9]*/parameter int COALESCE_SLOTS = $(COALESCE_SLOTS)/' $$tree/rtl/rxdma.sv; \
+	if ! grep -q "parameter int COALESCE_SLOTS = $(COALESCE_SLOTS)$$" $$tree/rtl/rxdma.sv; then \
+	  echo "bench-entry-rate-slots: COALESCE_SLOTS not found in rxdma.sv"; exit 1; \
+	fi; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-entry-rate RTL_TREE=$$tree ENTRY_RATE_OUT=$$tree/bench
 
 .PHONY: bench-ahead-miss
 

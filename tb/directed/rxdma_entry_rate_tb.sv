@@ -406,13 +406,17 @@ module rxdma_entry_rate_tb;
   endfunction
 
   // The list of case k starts at its own line, with every entry of the same
-  // length, and its buffers follow each other in host memory. The primer
-  // shares the list and walks it whole, so that the measured exchange finds
-  // every line cached. Both context writes come before the priming, because
-  // a context write invalidates the lines that no frame uses.
-  task automatic run_case(int k, string name, int entry_length, int frame_length, int frames);
+  // length. Its buffers follow each other in host memory, or start
+  // buffer_step bytes apart when that is given. The primer shares the list
+  // and walks it whole, so that the measured exchange finds every line
+  // cached. Both context writes come before the priming, because a context
+  // write invalidates the lines that no frame uses. That also leaves every
+  // way free, so a list of 128 lines fits the cache.
+  task automatic run_case(int k, string name, int entry_length, int frame_length, int frames,
+                          int buffer_step = 0);
     longint unsigned sgl = SGL_BASE + 64'(k) * 64'h10_0000;
     longint unsigned buffer = BUFFER_BASE + 64'(k) * 64'h100_0000;
+    longint unsigned step = (buffer_step > 0) ? 64'(buffer_step) : 64'(entry_length);
     int              total = frame_length * frames;
     int              entries = (total + entry_length - 1) / entry_length;
     int              measured = 2 * k + 1;
@@ -429,7 +433,7 @@ module rxdma_entry_rate_tb;
     real             rate;
 
     for (int j = 0; j < entries; j++) begin
-      model.put_entry(sgl, j, buffer + 64'(j) * 64'(entry_length), entry_length, j == entries - 1);
+      model.put_entry(sgl, j, buffer + 64'(j) * step, entry_length, j == entries - 1);
     end
     send_and_wait(config_frame(8'hf2, {32'd0, 15'd0, 1'b1, exchange_id(measured)}, sgl, 2));
     send_and_wait(config_frame(8'hf2, {32'd0, 15'd0, 1'b1, exchange_id(primer)}, sgl, 2));
@@ -461,8 +465,8 @@ module rxdma_entry_rate_tb;
     per_frame = real'(cycles) / frames;
     per_cycle = real'(beats) / cycles;
     rate = per_cycle * 8.0 / core_period;
-    note($sformatf("%s: %0d frames of %0d bytes over %0d entries of %0d bytes, %0d beats in %0d cycles", name,
-                   frames, frame_length, entries, entry_length, beats, cycles));
+    note($sformatf("%s: %0d frames of %0d bytes over %0d entries of %0d bytes %0d bytes apart, %0d beats in %0d cycles",
+                   name, frames, frame_length, entries, entry_length, step, beats, cycles));
     if (frame_length <= 8) begin
       $display("FIGURE %s_cycles_per_frame %0.2f", name, per_frame);
       if (per_frame > MAX_CYCLES_PER_FRAME) begin
@@ -478,8 +482,17 @@ module rxdma_entry_rate_tb;
   endtask
 
   // Test
-  // The large-entry runs are the controls, with no entry change at all.
+  // Each group keeps its case numbers, so a case builds the same list and
+  // exchanges whether it runs alone or with the others. With no +case every
+  // group runs.
   initial begin : main
+    string group = "all";
+    void'($value$plusargs("case=%s", group));
+    if (!(group inside {"all", "entry_change", "frame_per_entry", "short_entry", "separate_buffer"})) begin
+      $display("BENCH FAIL: no case named %s", group);
+      $finish;
+    end
+
     wait_core(8);
     #(core_period * 0.37);
     pcie_rst_n = 1;
@@ -488,12 +501,37 @@ module rxdma_entry_rate_tb;
     wait_core(300);
     wait_idle();
 
-    run_case(0, "small_entry_4096", 4096, 8, 250);
-    run_case(1, "small_entry_16", 16, 8, 250);
-    run_case(2, "long_entry_8192", 8192, 2048, 4);
-    run_case(3, "long_entry_4096", 4096, 2048, 4);
-    run_case(4, "long_entry_512", 512, 2048, 4);
-    run_case(5, "long_entry_64", 64, 2048, 4);
+    // Entry changes every 16 bytes and more, with the large entries as controls
+    if (group inside {"all", "entry_change"}) begin
+      run_case(0, "small_entry_4096", 4096, 8, 250);
+      run_case(1, "small_entry_16", 16, 8, 250);
+      run_case(2, "long_entry_8192", 8192, 2048, 4);
+      run_case(3, "long_entry_4096", 4096, 2048, 4);
+      run_case(4, "long_entry_512", 512, 2048, 4);
+      run_case(5, "long_entry_64", 64, 2048, 4);
+    end
+
+    // A new entry for every one-beat frame
+    if (group inside {"all", "frame_per_entry"}) begin
+      run_case(6, "small_entry_8", 8, 8, 250);
+      run_case(7, "small_entry_12", 12, 8, 250);
+    end
+
+    // Long frames over entries shorter than a write window
+    if (group inside {"all", "short_entry"}) begin
+      run_case(8, "short_entry_8", 8, 2048, 2);
+      run_case(9, "short_entry_16", 16, 2048, 2);
+      run_case(10, "short_entry_24", 24, 2048, 2);
+      run_case(11, "short_entry_32", 32, 2048, 2);
+      run_case(12, "short_entry_40", 40, 2048, 2);
+      run_case(13, "short_entry_48", 48, 2048, 2);
+    end
+
+    // Every buffer in a window of its own, 4 KB apart
+    if (group inside {"all", "separate_buffer"}) begin
+      run_case(14, "separate_buffer_64", 64, 2048, 4, 4096);
+      run_case(15, "separate_buffer_128", 128, 2048, 4, 4096);
+    end
 
     check_counters();
     model.check_all_written();
