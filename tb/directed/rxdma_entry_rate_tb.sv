@@ -97,11 +97,16 @@ module rxdma_entry_rate_tb;
     response      rsp;
     longint       first_cycle;
     longint       last_cycle;
+    longint       first_write_beats;
+    longint       last_write_beats;
+    longint       first_pcie_cycle;
+    longint       last_pcie_cycle;
     bit           done;
   endclass
 
-  frame stream[$];
-  frame current;
+  frame   stream[$];
+  frame   current;
+  longint write_beats = 0;
   int   beat = 0;
   response rsp_expected[$];
 
@@ -158,12 +163,16 @@ module rxdma_entry_rate_tb;
     if (fc_rx_valid && fc_rx_ready && core_rst_n) begin
       if (beat == 0) begin
         current.first_cycle = core_cycle;
+        current.first_write_beats = write_beats;
+        current.first_pcie_cycle = pcie_cycle;
         current.rsp = model.take_frame(current.bytes);
         if (current.rsp != null) rsp_expected.push_back(current.rsp);
       end
       beat++;
       if (beat == current.data.size()) begin
         current.last_cycle = core_cycle;
+        current.last_write_beats = write_beats;
+        current.last_pcie_cycle = pcie_cycle;
         current.done = 1;
         current = null;
       end
@@ -318,6 +327,7 @@ module rxdma_entry_rate_tb;
 
   always @(posedge pcie_clk) begin : host_writes
     if (pcie_rst_n && pcie_wr_valid && pcie_wr_ready) begin
+      write_beats++;
       if (!wr_in_request) begin
         if (!pcie_wr_sop) fail("write data beat without a header beat");
         wr_address = pcie_wr_data;
@@ -465,8 +475,11 @@ module rxdma_entry_rate_tb;
     per_frame = real'(cycles) / frames;
     per_cycle = real'(beats) / cycles;
     rate = per_cycle * 8.0 / core_period;
-    note($sformatf("%s: %0d frames of %0d bytes over %0d entries of %0d bytes %0d bytes apart, %0d beats in %0d cycles",
+    note($sformatf("%s: %0d frames of %0d bytes over %0d entries of %0d bytes, buffers %0d bytes apart, %0d beats in %0d cycles",
                    name, frames, frame_length, entries, entry_length, step, beats, cycles));
+    note($sformatf("%s: pcie_wr took %0d beats in the %0d pcie cycles of the run", name,
+                   run[frames - 1].last_write_beats - run[0].first_write_beats,
+                   run[frames - 1].last_pcie_cycle - run[0].first_pcie_cycle + 1));
     if (frame_length <= 8) begin
       $display("FIGURE %s_cycles_per_frame %0.2f", name, per_frame);
       if (per_frame > MAX_CYCLES_PER_FRAME) begin
