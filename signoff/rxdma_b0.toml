@@ -81,11 +81,14 @@ top = "rxdma_lost_reads_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_lost_reads_tb.sv"]
 plusargs = ["+pcie_phase_ns=0.1", "+pcie_phase_ns=3.9"]
 
-# Frame and beat rates on hits where frames change SGL entries
+# Frame and beat rates on hits where frames change SGL entries: entries of
+# 16 bytes and more, an 8- or 12-byte entry for every one-beat frame, long
+# frames over 8- to 48-byte entries, and buffers 4 KB apart
 [[extra_bench]]
 top = "rxdma_entry_rate_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_entry_rate_tb.sv"]
-plusargs = ["+pcie_phase_ns=1.3"]
+plusargs = ["+case=entry_change +pcie_phase_ns=1.3", "+case=frame_per_entry +pcie_phase_ns=1.3",
+            "+case=short_entry +pcie_phase_ns=1.3", "+case=separate_buffer +pcie_phase_ns=1.3"]
 
 # A read ahead that misses, then back-to-back frames of another exchange,
 # with and without a core reset between them

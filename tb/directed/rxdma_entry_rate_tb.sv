@@ -540,10 +540,12 @@ module rxdma_entry_rate_tb;
       run_case(13, "short_entry_48", 48, 2048, 2);
     end
 
-    // Every buffer in a window of its own, 4 KB apart
+    // Every buffer in a window of its own, 4 KB apart. One frame over 64-byte
+    // buffers fits the write regions, four of them do not.
     if (group inside {"all", "separate_buffer"}) begin
       run_case(14, "separate_buffer_64", 64, 2048, 4, 4096);
       run_case(15, "separate_buffer_128", 128, 2048, 4, 4096);
+      run_case(16, "separate_buffer_64_one", 64, 2048, 1, 4096);
     end
 
     check_counters();
