@@ -22,23 +22,24 @@ north and south edges. The routed layout of the same run is in
 `runs/congestion_run48.png`.
 
 **Status.** Not signed off. The specification, interface, design review,
-protocol models, full RTL, testbench and reference model are in, and every
-testbench run passes on the RTL. The RTL was frozen at commit 36b8c26 and
-has changed since for failing directed tests, routed timing paths and
-eight functional faults found at the ports (see RTL freeze). `make
-signoff` rebuilds the block from a clean checkout, places it on the
-designed floorplan, builds the clock tree, routes it globally and in
-detail, fills it, writes the GDS and the hand-off views, runs the
-project's own checks and the whole sign-off, and then makes revision B0 on
-the routed A0 database, checks it and signs it off. The last run from a
-clean checkout to the sign-off is run 61 (commit c68e4a0, record 24), on
-the RTL before the functional fixes: its A0 sign-off fails on setup
-(-1.347 ns on 34 endpoints), hold (-0.260 ns at the fast corner), router
-shorts, DRC markers and LVS shorts at the tag channel's west mouth, SRAM
-pin slew and typical clock slew, and its B0 step stopped in the ECO
-script. The changed RTL has been taken to the global route only (run 67,
-record 25), so A0 and B0 must be laid out and signed off again. Every miss
-is listed in `signoff/pending`.
+protocol models, full RTL, testbench and reference model are in. The RTL
+was frozen at commit 36b8c26 and has changed since for failing directed
+tests, routed timing paths and ten functional faults found at the ports
+(see RTL freeze). `make signoff` rebuilds the block from a clean checkout,
+places it on the designed floorplan, builds the clock tree, routes it
+globally and in detail, fills it, writes the GDS and the hand-off views,
+runs the project's own checks and the whole sign-off, and then makes
+revision B0 on the routed A0 database, checks it and signs it off. The
+present RTL (read-ahead window and coalescer eviction, 2686f2d and 16d460b)
+has not been laid out to the end yet: run 83, `make signoff` on a clean
+checkout of 4a0d4f8, was started for it and is recorded in `runs/` as far
+as it got. The latest sign-off is trial 81 (record 27), run 71's detailed
+route of the RTL up to 138cb49 taken through the sign-off: setup -1.584 ns
+on 422 endpoints, hold -0.022 ns, 920 router violations, 137 DRC markers
+and 54 LVS shorts, mostly in the tag channel, which the global route left
+over. Three throughput cases of the entry rate bench fail (see What is
+open), so the mutation and coverage checks take no baseline. Every miss is
+listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -49,29 +50,29 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Burst intake on hits | at least 1.06 GB/s | 1.064 GB/s (one large entry); 1.061 to 1.063 GB/s over 4,096-, 512- and 64-byte entries | bench, workload run (a7c8cad); `rxdma_entry_rate_tb` |
-| Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.945 GB/s | bench, workload run (a7c8cad) |
-| Cycles per minimum frame of one exchange | at most 4 | 4.000, also over 16-byte entries; 5.96 with an 8-byte entry for every frame (`signoff/pending`) | bench, b2b run (a7c8cad); `rxdma_entry_rate_tb` |
+| Burst intake on hits | at least 1.06 GB/s | 1.064 GB/s (one large entry); two or four 2,048-byte frames over entries of 4,096, 512 and 64 bytes 1.063, 1.061 and 1.061 GB/s, over 24- to 48-byte entries 1.062 to 1.064 GB/s, over separate 128-byte buffers 1.061 GB/s and one frame over separate 64-byte buffers 1.064 GB/s. Misses: 1.056 and 1.058 GB/s over 8- and 16-byte entries (a new walk starts three cycles late), 0.952 GB/s for four frames over separate 64-byte buffers (the write link drains 64-byte writes at 0.89 GB/s) | bench, workload run (8962945); `rxdma_entry_rate_tb` (d555f5d) |
+| Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.945 GB/s | bench, workload run (8962945) |
+| Cycles per minimum frame of one exchange | at most 4 | 4.000, also over 16-, 12- and 8-byte entries (an entry for every frame) | bench, b2b run (8962945); `rxdma_entry_rate_tb` (d555f5d) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on a7c8cad (the 12 runs and the bench's checks), and every extra bench in the mutation check, for A0 (a7c8cad) and for B0's patched RTL (db2b7e4) | sign-off bench and mutation checks |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 on a7c8cad, and the same for B0 on db2b7e4 (survivors 24, 28, 30, 90, 101, 106, 108 and 109, each answered by a proof, see What is open) | mutation check |
-| Line and branch coverage | 90% each (from RTL freeze) | 97.7% of lines, 97.1% of branches (96.9% and 95.6% by the main bench alone) | coverage check on db2b7e4 |
-| Cell count | about 32,000 (estimate) | 58,043 logic cells (buffers and ties aside), 12,402 flops; the sign-off size check passes against its ceiling of 96,000 | size check on c3742eb |
+| Testbench runs | all pass | 16 of 16 items on 8962945 (the 12 runs and the bench's checks); of the extra benches, the entry rate bench's `short_entry` and `separate_buffer` runs fail on the three misses above, and every other run passes | sign-off bench check; `make -f tb/directed.mk` bench targets |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on d555f5d, because two extra bench runs fail. Trial 81 (RTL up to 138cb49): 27 of 30 and 15 of 20 | mutation check |
+| Line and branch coverage | 90% each (from RTL freeze) | no baseline on d555f5d, for the same reason. Trial 81: 97.7% of lines, 97.1% of branches | coverage check |
+| Cell count | about 32,000 (estimate) | 60,242 logic cells (buffers and ties aside), 12,776 flops in trial 81 (RTL up to 138cb49, area script); the sign-off size check passes | size check, trial 81 |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
-| Starting utilization | 52% | 51.71% in the frozen outline with a tie cell for every eight tied pins (52.14% in run 29 on the frozen RTL, one tie cell for each pin) | `make check-floorplan`, trial 70 |
+| Starting utilization | 52% | 52.55% in the frozen outline (run 83, present RTL, 2,510,063 um2 of cells and SRAMs); 51.71% before the read-ahead window (trial 70) | floorplan stage of run 83; `make check-floorplan`, trial 70 |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
-| Setup, core_clk 7.518 ns, slow corner | no violation | run 61 (c68e4a0, the RTL before the functional fixes): routed and extracted, -1.347 ns on 34 of 26,470 endpoints, TNS -11.2 ns in func (`tag_ram1` to `c5_way`). Run 67 (the changed RTL, up to 6077d7a): placement -0.076 ns, tree -0.423 ns, global route -0.850 ns on the estimate (TNS -42.4), not routed further | sign-off slack check, run 61; run 67; records 24 and 25 |
-| Tag compare to SGL bank address | one cycle | trial 66 (tag RAMs 1.0 ns ahead, banks 0.8 ns): +0.029 ns after placement; run 61 with equal leads: -1.40 ns after the global route | trial 66, run 61, records 24 and 25 |
-| Hold, slow and fast corners | no violation | -0.260 ns at the fast corner on 162 endpoints (`tag_address_q[0]` to `tag_ram1` A_ADDR[0]), -0.152 ns typical on 23, -0.080 ns slow on 4, both modes | sign-off slack check, run 61 |
-| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow (tag RAMs 0.9 to 1.1) | run 67: every SRAM lead inside its window at both corners (tag RAMs 1.032 to 1.036 ns slow), 1 miss: a `core_clk` register 0.323 ns from the mean; run 61's sign-off: port register skew passes (0.322 ns against 0.5), typical clock slew 485.5 ps against 150 on 10 pins | `make check-clocks`, run 67; sign-off clocks check, run 61 |
+| Setup, core_clk 7.518 ns, slow corner | no violation | trial 81 (RTL up to 138cb49, run 71's route, extracted): -1.584 ns on 422 of 26,805 endpoints, TNS -113.1 ns in func (`fetch_line[55]` to `park_line_equal_q[5]`); -0.783 ns in shift on one crossing path. Trial 80 (delay script, the present mapping) read -1.196 ns (TNS -9.1) on the global route's estimate | sign-off slack check, trial 81; trial 80; record 27 |
+| Tag compare to SGL bank address | one cycle | trial 80: -1.196 ns after the global route (`tag_ram1` to `sgl_bank0` A_ADDR[7]); the tree had the tag RAM 0.17 ns ahead of the bank and the global route's parasitics put it 0.21 ns behind | trial 80, record 27 |
+| Hold, slow and fast corners | no violation | trial 81: -0.022 ns at the fast corner on 12 endpoints (SGL line buffer scan pins), both modes | sign-off slack check, trial 81 |
+| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow (tag RAMs 0.9 to 1.1) | run 71's tree: 2 misses, a `core_clk` register 0.395 ns from the mean and `sgl_bank0` 0.239 ns ahead at the fast corner (limit 0.25); trial 80's tree: every SRAM lead inside its window at the slow corner, a register 0.332 ns from the mean. Trial 81's sign-off: port register skew passes (0.359 ns against 0.5), typical clock slew 507.1 ps against 150 on 5 pins | `make check-clocks`, run 71 and trial 80; sign-off clocks check, trial 81 |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
 | Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.5 um (limit 60); every chain shifts on run 48's final netlist | `make check-floorplan`, `make check-scan`, run 48 |
-| Static IR drop | the block's share, 1.5% per rail (half of the chip's 3%) | 0.17% on `VDD` and 0.16% on `VSS` in run 48 (held then to 3%), with feeds at the crossings of the chip's TopMetal2 stripes; not yet judged by a sign-off run against 1.5% | sign-off ir, grid and power checks, run 48 |
-| Global-route overflow in macro channels | zero | run 67: none in any channel. Run 61: the tag channel over by 44 (Metal3 24, Metal5 16, 4 at its mouths) | `make check-channels`, runs 61 and 67 |
-| Macro pins reached without DRC | every pin | run 61: the sign-off's routing check finds 33 shorts and 30 spacing violations, nearly all at the tag channel's west mouth and the spine beside it | sign-off routing check, run 61 |
-| DRC, LVS, antennas | clean | run 61: the kit's DRC finds 27 markers (M2.a, M2.b, M3.b, M4.b) at the router's violations; LVS: 16 shorts, the router's; antennas: none | sign-off drc, lvs and antenna checks, run 61 |
+| Static IR drop | the block's share, 1.5% per rail (half of the chip's 3%) | 0.176% in trial 81, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off ir check passes against 1.5% | sign-off ir, grid and power checks, trial 81 |
+| Global-route overflow in macro channels | zero | trial 80: none after the first route, the tag channel over by 24 after the repairs; run 71 (area script): the tag channel over by 168 and its mouths by 43 | `make check-channels`, trial 80 and run 71 |
+| Macro pins reached without DRC | every pin | trial 81: 920 router violations (230 shorts), nearly all in the tag channel and the east wing between y 1,300 and 1,500 um | sign-off routing check, trial 81 |
+| DRC, LVS, antennas | clean | trial 81: the kit's DRC finds 137 markers at the router's violations; LVS 54 shorts; 75 nets over the antenna rule with the antenna rounds skipped | sign-off drc, lvs and antenna checks, trial 81 |
 | Revision B0 ECO | at most 150 cells | 27 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen, equivalence, bench, goals and the kit's DRC pass; the ECO route added one Metal2 short (`clknet_arbiter_0`) to A0's, so LVS has 5 shorts | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 48 |
 
 ## RTL freeze
@@ -80,7 +81,7 @@ The RTL is frozen at commit 36b8c26. Coverage joins CI from this revision.
 A later change to `rtl/` needs a reason from a report, a review or a
 failing test, named in its commit message. The outline that 52% starting
 utilization gives for this netlist is in `doc/spec/floorplan.rst` (Core
-size). The RTL has changed since as below. The last eight rows change
+size). The RTL has changed since as below. The last ten rows change
 function, so the layout of the block must be made again (a new run of the
 flow, not an ECO).
 
@@ -100,10 +101,14 @@ flow, not an ECO).
 | 6077d7a | translator, SGL cache | a change of SGL entry cost 9 to 16 cycles on hits | `rxdma_entry_rate_tb`, `rxdma_ahead_miss_tb`; `ahead_tried` in `make proofs` |
 | 2045d83 | intake | a data frame cut short in its header at the first flush cycle counted in `DROP_FORMAT` and `DROP_RESET` | `rxdma_exchange_cases_tb` `+case=reset_flush_short`, `+case=reset_flush_ended` |
 | 138cb49 | translator | a walk from the kept entry read by a way that no longer held its line, after an eviction between frames | `rxdma_entry_walk_tb` `+case=evict`, `+case=ahead_way` |
+| 2686f2d | translator | entries under six words cost cycles on hits: 5.96 cycles a frame with an 8-byte entry for every frame, 0.17 to 0.73 beats a cycle over 8- to 40-byte entries | `rxdma_entry_rate_tb` `+case=frame_per_entry`, `+case=short_entry` (8- and 16-byte entries still fail); `ahead_tried` in `make proofs` with two seeded faults |
+| 16d460b | coalescer | a new write window that found every slot open cost a cycle (0.959 beats a cycle for one frame over separate 64-byte buffers) | `rxdma_entry_rate_tb` `+case=separate_buffer` (`separate_buffer_64_one`) |
 
-Each check named in the last eight rows failed on the RTL before its
+Each check named in the last ten rows failed on the RTL before its
 commit and passes after it, except `rxdma_ahead_miss_tb` and the
-`ahead_tried` proof, which guard the read ahead that 6077d7a added. The
+`ahead_tried` proof, which guard the read ahead that 6077d7a added, and
+the entry rate bench's runs over 8- and 16-byte entries, which still fail
+after 2686f2d (0.992 and 0.994 beats a cycle). The
 benches are extra benches of both sign-off configurations. The two
 equivalence proofs compare a unit with an older copy of itself, so they
 hold up to 4ed323f and no longer after the functional changes above; they
@@ -111,39 +116,33 @@ stay in the tree outside CI.
 
 ## What is open
 
-- A new layout. The RTL changed in function after run 61 (the last eight
+- A new layout. The RTL changed in function after run 61 (the last ten
   rows of the RTL freeze table), so A0 and B0 must be laid out again by
-  `make signoff` and signed off. The sign-off figures in the table above
-  and in `signoff/pending` are run 61's, on the RTL of c68e4a0. Run 67 took
-  the changed RTL (up to 6077d7a) to the global route: placement -0.076 ns,
-  tree -0.423 ns, global route -0.850 ns on the estimate (TNS -42.4), no
-  channel overflow, hold met on the estimate (record 25).
-- Timing after the global route. In run 67 the two worst paths each ran
-  through a series of about 50 single-load rebuffer cells that the stage's
-  setup repair strings and nothing took out: the coalescer's `input_mask`
-  to a slot's `last` (-0.85 ns) and the translator's `host_high_pending` to
-  `active_host` (-0.69 ns). Each series lies within about 40 um. Taking
-  them out after the global route made the same paths worse (-2.81 ns
-  on `active_host`, trial 69, record 25), so the series carry something
-  that is not yet understood. The intake's window registers (`first_data`, `second_data`, from
-  the translator's `park_token`) follow at -0.54 ns, and the read ahead's
-  wide loads in the translator stand among the worst.
-- Tag compare. The tag RAMs lead by 1.0 ns and the other SRAMs by 0.8 ns
-  (e68f38e). In trial 66 the tag-to-bank path met at placement (+0.029 ns),
-  and the global route read -0.594 ns (worst `c5_hit`, a tag read) against
-  run 61's -1.275 ns on nearly the same RTL.
-- Tag channel. Run 61's global route left the channel over by 44 tracks
-  and its route left the shorts, DRC markers and LVS shorts listed in
-  `signoff/pending` at the channel's west mouth. Trial 66 was over by 30
-  and run 67 by none. Holding the request FIFO to a region beside the
-  channel failed detailed placement's region check three times (trial 68),
-  so it is not in the flow. Until trial 70 the channel also held about 520
-  tie cells of the tag RAMs' constant pins, one for each pin; they are now
-  shared by eight pins each.
-- Clock tree. One `core_clk` register is 0.323 ns from the mean in run 67
-  (limit 0.30). The typical-corner clock slew on the SGL cache's line
-  buffers (485.5 ps against 150 in run 61) is open. `park_bank2/3` clock
-  pins keep 0.38 ns of slew, over the tree script's own 0.33 ns aim.
+  `make signoff` and signed off. Run 83 (`make signoff` on a clean
+  checkout of 4a0d4f8, the present RTL) was started for that. Trial 81
+  (record 27) is the latest sign-off, of run 71's route of the RTL up to
+  138cb49, with the antenna rounds skipped.
+- Timing. In trial 81 the worst routed paths are the parking unit's
+  `fetch_line` into the SGL cache's `park_line_equal_q` (-1.584 ns), the
+  fill beat into `bank_write_data` (-1.361 ns) and the translator's
+  `park_token` into `active_host` (-1.199 ns). With the present mapping
+  (ABC's delay script, trial 80) the global route's worst paths are the
+  tag compare into the SGL bank address (-1.196 ns), `reset_drops` from
+  `fc_rx_keep` through the flush count (-0.900 ns) and `c5_hit` from the
+  tag RAMs (-0.78 ns). On the tag path the tree had the tag RAM 0.17 ns
+  ahead of `sgl_bank0`, and the global route's parasitics put it 0.21 ns
+  behind; the branch script sets the leads on the tree's estimate only.
+- Tag channel. The first global route of trial 80 has no overflow, but the
+  timing and hold repairs leave the tag channel over by about 25 tracks
+  (trials 80 and 82), and run 71's route, over by 211, left the router's
+  violations, DRC markers and LVS shorts of trial 81 there. Holding the
+  request FIFO to a region beside the channel failed detailed placement's
+  region check three times (trial 68), so it is not in the flow.
+- Clock tree. A `core_clk` register is 0.395 ns from the mean on run 71's
+  tree and 0.332 ns on trial 80's (limit 0.30), and `sgl_bank0` leads by
+  only 0.239 ns at the fast corner on run 71's (limit 0.25). The typical
+  clock slew on the SGL cache's line buffers is open (507.1 ps against 150
+  in trial 81).
 - Hold buffers. Trial 66 used 727 (377 at the tree, 350 after the global
   route) against the plan's budget of about 900; run 61 used 1,387.
 - Revision B0. The ECO keeps an A0 cell that the patch leaves without a
@@ -157,16 +156,30 @@ stay in the tree outside CI.
   checks pass; the held route has been tried on no routed A0 database
   yet. B0's function checks (every extra bench of A0) pass on the patched
   RTL.
-- Entry changes on hits. The read ahead (6077d7a, 138cb49) keeps four
-  cycles a frame and a beat a cycle while an entry holds at least two
-  one-beat frames or 48 bytes of a longer frame. Smaller entries and
-  separate 64-byte buffers are slower (`signoff/pending`, `entry_rate`).
-  The second half of 138cb49 (a step inside a verified line keeps the
-  walk's way, not the way of an older read ahead) is run by
-  `rxdma_entry_walk_tb` `+case=ahead_way`, which fails when the step takes
-  the read ahead's way. That run places the read ahead during the frame
-  before the change of way; a read ahead placed between frames, and a
-  step out of that entry without a read ahead, are not reached by any run.
+- Entry changes on hits. The read-ahead window (2686f2d) keeps up to five
+  entries ahead of the walk, so minimum frames take four cycles with an
+  8-byte entry each, and long frames run at one beat a cycle over entries
+  of 24 bytes and more. A walk that starts from a frame's own lookup
+  places its first read ahead at activation, so over 8- and 16-byte
+  entries two 2,048-byte frames of a new exchange run at 0.992 and 0.994
+  beats a cycle (1.056 and 1.058 GB/s against 1.06; `entry_rate` in
+  `signoff/pending`). Reading the rest of the lookup's line right after
+  the lookup is the likely cure; it was not tried. The second half of 138cb49
+  (a step inside a verified line keeps the walk's way) is run by
+  `rxdma_entry_walk_tb` `+case=ahead_way`, with the read ahead placed
+  during the frame before the change of way; a read ahead placed between
+  frames is not reached by any run.
+- Separate write buffers. A 64-byte write takes nine pcie cycles on
+  `pcie_wr` (0.89 GB/s of payload), and the 16 write regions hold only 16
+  such writes, so four back-to-back 2,048-byte frames over separate 64-byte
+  buffers run at 0.895 beats a cycle (0.952 GB/s) once the regions are
+  full, also with 12 or 16 slots. One such frame runs at one beat a cycle
+  since 16d460b. Regions of 64 bytes for windows that stay in one half
+  would double the buffering for such writes; that was not tried.
+- Mutation and coverage checks. With the three entry rate runs above
+  failing, both checks stop at their baseline (`signoff/pending`). With
+  those runs left out of a scratch copy of the configuration, not
+  committed, they read as given in `signoff/pending`.
 - Reset-domain crossings. `make check-rdc` passes with 82 register pairs
   waived in `scripts/rdc/waivers.txt`, each with its reason. For one of
   them, if the core sees the PCIe reset one edge after a changed
@@ -205,8 +218,10 @@ stay in the tree outside CI.
   to fit five minutes (`doc/spec/protocol.rst`).
 - Routed-block repair. `make route-repair` is not in `make signoff`: on run
   61 each legalization undid its repair (-1.275 to -4.537 ns, record 24).
-- Static IR drop. The block's share is now 1.5% per rail; run 48 read
-  0.17% and 0.16%, but no sign-off has judged it against 1.5%.
+- A reset pulse on both pins with the clocks stopped in scan mode leaves
+  the SGL cache's line request and the coalescer to the next `core_clk`
+  edge, so `scan_mode` must be low when the clocks start, or the pins must
+  stay low until `core_clk` has given an edge (interface, Scan).
 - In scan mode, a `pcie_rst_n` pulse alone with the clocks stopped leaves
   the crossings' handshake waiting, and `fc_rx_ready` stays low until
   `pcie_rst_n` is pulsed again with both clocks running. The interface
