@@ -176,10 +176,12 @@ stay in the tree outside CI.
   full, also with 12 or 16 slots. One such frame runs at one beat a cycle
   since 16d460b. Regions of 64 bytes for windows that stay in one half
   would double the buffering for such writes; that was not tried.
-- Mutation and coverage checks. With the three entry rate runs above
-  failing, both checks stop at their baseline (`signoff/pending`). With
-  those runs left out of a scratch copy of the configuration, not
-  committed, they read as given in `signoff/pending`.
+- Mutation and coverage checks. With the entry rate bench's `short_entry`
+  and `separate_buffer` runs failing, both checks stop at their baseline
+  (`signoff/pending`). With those two runs left out of a scratch copy of
+  the configuration, not committed, d555f5d catches 27 of 30 and 15 of 20
+  mutants (the survivors below) and covers 97.7% of lines and 97.2% of
+  branches. Every other extra bench run passes there with no mutant on.
 - Reset-domain crossings. `make check-rdc` passes with 82 register pairs
   waived in `scripts/rdc/waivers.txt`, each with its reason. For one of
   them, if the core sees the PCIe reset one edge after a changed
@@ -191,7 +193,7 @@ stay in the tree outside CI.
 - Line reads with no free tag. A queued read that finds no tag for a whole
   `CPL_TIMEOUT` fails unsent (aea5494). It can also fail so when all eight
   tags are busy with slow but healthy reads for that long.
-- Mutation survivors on a7c8cad (A0) and db2b7e4 (B0): 24, 28, 30 (all)
+- Mutation survivors on a7c8cad (A0), db2b7e4 (B0) and d555f5d (scratch copy, above): 24, 28, 30 (all)
   and 90, 101, 106, 108, 109 (control), so 27 of 30 and 15 of 20 are
   caught. The check's own analysis decides none of them. Each is answered by a proof
   (`make proofs` unless named), which fails on a failed or undecided
