@@ -170,12 +170,17 @@ stay in the tree outside CI.
   during the frame before the change of way; a read ahead placed between
   frames is not reached by any run.
 - Separate write buffers. A 64-byte write takes nine pcie cycles on
-  `pcie_wr` (0.89 GB/s of payload), and the 16 write regions hold only 16
-  such writes, so four back-to-back 2,048-byte frames over separate 64-byte
-  buffers run at 0.895 beats a cycle (0.952 GB/s) once the regions are
-  full, also with 12 or 16 slots. One such frame runs at one beat a cycle
-  since 16d460b. Regions of 64 bytes for windows that stay in one half
-  would double the buffering for such writes; that was not tried.
+  `pcie_wr` (0.89 GB/s of payload), and every waiting write holds a
+  128-byte region and a place in the 8-place descriptor queue, so four
+  back-to-back 2,048-byte frames over separate 64-byte buffers run at 0.895
+  beats a cycle (0.952 GB/s) once those are full, also with 12 or 16
+  slots. One such frame runs at one beat a cycle since 16d460b. A scratch
+  version with the write buffer managed in 64-byte halves read 0.906; it
+  reached 0.997 only with a 16-place descriptor queue and 12 slots, or a
+  32-place queue, at 114,500 to 146,400 um2 more cells in synthesis,
+  beyond what the frozen outline leaves below the floorplan check's 53%
+  (about 20,000 um2). The case stays a listed miss (`entry_rate` in
+  `signoff/pending`).
 - Mutation and coverage checks. With the entry rate bench's `short_entry`
   and `separate_buffer` runs failing, both checks stop at their baseline
   (`signoff/pending`). With those two runs left out of a scratch copy of
