@@ -13,7 +13,8 @@ module rxdma_ahead_tried_props (
   input logic       ahead_open,
   input logic       ahead_tried,
   input logic [2:0] ahead_count,
-  input logic [2:0] ahead_flight
+  input logic [2:0] ahead_flight,
+  input logic [1:0] ahead_lead
 );
 
   // codes of translator_state_t
@@ -59,16 +60,18 @@ module rxdma_ahead_tried_props (
     if (started && overwritten) begin
       assert (!ahead_tried);
       assert (ahead_count == 3'd0);
-      assert (ahead_flight == 3'd0);
+      assert (ahead_flight == {1'b0, ahead_lead});
     end
   end
 
-  // The window never holds more entries than the buffer, and nothing is read
-  // ahead past its end.
+  // The window never holds more entries than the buffer, nothing is read
+  // ahead past its end, and the lead reads it took are among its reads in
+  // flight. A dropped window keeps only the lead reads of the new frame.
   always @(*) begin
     if (started && rst_n) begin
       assert ({1'b0, ahead_count} + {1'b0, ahead_flight} <= 4'd5);
       assert (!ahead_tried || ahead_flight == 3'd0);
+      assert ({1'b0, ahead_lead} <= ahead_flight);
     end
   end
 

@@ -262,6 +262,9 @@ module rxdma_context_sweep_check
     .probe_result        (probe_result),
     .probe_hit           (probe_hit),
     .probe_result_way    (probe_result_way),
+    .lead_wanted         (),
+    .lead_result         (1'b0),
+    .lead_flight         (2'd0),
     .prefetch_valid      (prefetch_valid),
     .prefetch_line       (),
     .fifo_first          (fifo_first),
@@ -480,7 +483,7 @@ module rxdma_context_sweep_check
   // what the SGL cache proof assumes
   always @(*) begin
     if (started && rst_n && window) begin
-      if (stage_valid[4]) assert (!lookup_usable);
+      if (c3_valid || stage_valid[4]) assert (!lookup_usable);
       assert (!probe_request);
       assert (!prefetch_valid);
       assert (!park_fetch_request);

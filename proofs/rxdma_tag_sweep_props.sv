@@ -6,6 +6,7 @@ module rxdma_tag_sweep_props
   input logic        rst_n,
   input logic        flush,
   input logic        sweep_active,
+  input logic        c3_valid,
   input logic        c4_valid,
   input logic [1:0]  c4_kind,
   input logic        lookup_usable,
@@ -96,7 +97,7 @@ module rxdma_tag_sweep_props
   // proof of the context unit, translator and parking shows these.
   always @(*) begin
     if (started && rst_n && unknown) begin
-      if (c4_valid && c4_kind == PROBE_LOOKUP) assume (!lookup_usable);
+      if (c3_valid || (c4_valid && c4_kind == PROBE_LOOKUP)) assume (!lookup_usable);
       assume (!probe_request);
       assume (!prefetch_valid);
       assume (!park_fetch_request);

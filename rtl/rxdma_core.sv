@@ -202,6 +202,9 @@ module rxdma_core
   logic          c6_hit;
   logic          c6_way;
   entry_t        probe_entry;
+  logic          lead_wanted;
+  logic          lead_result;
+  logic [1:0]    lead_flight;
   logic          prefetch_valid;
   logic [57:0]   prefetch_line;
   logic          park_fetch_request;
@@ -466,6 +469,9 @@ module rxdma_core
     .c6_hit             (c6_hit),
     .c6_way             (c6_way),
     .probe_entry        (probe_entry),
+    .lead_wanted        (lead_wanted),
+    .lead_result        (lead_result),
+    .lead_flight        (lead_flight),
     .prefetch_valid     (prefetch_valid),
     .prefetch_line      (prefetch_line),
     .park_fetch_request (park_fetch_request),
@@ -538,6 +544,9 @@ module rxdma_core
     .probe_result        (probe_result),
     .probe_hit           (probe_hit),
     .probe_result_way    (probe_result_way),
+    .lead_wanted         (lead_wanted),
+    .lead_result         (lead_result),
+    .lead_flight         (lead_flight),
     .prefetch_valid      (prefetch_valid),
     .prefetch_line       (prefetch_line),
     .fifo_first          (fifo_first),

@@ -1,7 +1,8 @@
 // SGL cache: probe pipeline (cycles 3 to 6), fetch table and line fills.
 // Each cycle-3 slot reads both tags and, speculatively, one bank pair; in
 // cycle 4 the tag compare drives the way bit of the bank address. Slots that
-// no lookup uses go to translator probes and prefetch probes. A fill chooses
+// no lookup uses go to translator probes, lead reads of the entries after a
+// live lookup's own, and prefetch probes. A fill chooses
 // its victim in a tag window that no other tag read can enter, invalidates
 // it, writes the beats as banks come free, and then writes the tag valid.
 // After a context write a tag-only sweep invalidates every line that no
@@ -42,6 +43,9 @@ module rxdma_sgl_cache
   output logic          c6_hit,
   output logic          c6_way,
   output entry_t        probe_entry,
+  input  logic          lead_wanted,
+  output logic          lead_result,
+  output logic [1:0]    lead_flight,
   input  logic          prefetch_valid,
   input  logic [57:0]   prefetch_line,
 
@@ -139,6 +143,10 @@ module rxdma_sgl_cache
   logic          inject_block;
   logic          inject_translator;
   logic          inject_prefetch;
+  logic          inject_lead;
+  logic          lead_next;
+  logic          lead_place;
+  logic          lead_slot;
   logic          prefetch_pending;
   logic [57:0]   prefetch_pending_line;
 
@@ -157,6 +165,7 @@ module rxdma_sgl_cache
   logic [1:0]    c4_index;
   logic          c4_given_way;
   logic          c4_ahead;
+  logic          c4_lead;
   logic [1:0]    tag_valid;
   logic [1:0][51:0] stored_tag;
   logic [1:0]    tag_hit;
@@ -172,6 +181,7 @@ module rxdma_sgl_cache
   logic [57:0]   c5_line;
   logic          c5_pair;
   logic          c5_usable;
+  logic          c5_lead;
   logic          c6_valid;
   probe_kind_t   c6_kind;
   logic          c6_live;
@@ -179,6 +189,7 @@ module rxdma_sgl_cache
   logic          c6_way_q;
   logic [5:0]    c6_set;
   logic          c6_pair;
+  logic          c6_lead;
 
   // arbiter
   logic          fill_request;
@@ -188,8 +199,8 @@ module rxdma_sgl_cache
   logic          tag_grant;
 
   assign slot_valid = c3_valid | inject_valid;
-  assign slot_line = c3_valid ? c3_cursor.line : inject_line;
-  assign slot_index = c3_valid ? c3_cursor.index : inject_index;
+  assign slot_line = c3_valid ? c3_cursor.line : (lead_slot ? c4_line : inject_line);
+  assign slot_index = c3_valid ? c3_cursor.index : (lead_slot ? c4_index + 2'd1 : inject_index);
   assign slot_reads_entry = slot_valid && (slot_kind != PROBE_PREFETCH);
 
   always_comb begin
@@ -202,8 +213,20 @@ module rxdma_sgl_cache
 
   // injection for the next cycle; a lookup in cycle 2 takes the slot
   assign inject_block = c2_valid || lookup_stall || tag_grant || fill_state == F_PROBE || fill_state == F_COMPARE || fill_state == F_CHOOSE || sweep_active || clean_busy || flush;
-  assign inject_translator = probe_request && !inject_block;
-  assign inject_prefetch = prefetch_pending && !probe_request && !inject_block;
+
+  // Lead reads
+  // A live lookup of a usable context that the translator will not walk on
+  // from its kept entry is followed by seeks of the next entries of its line, one per slot, in
+  // the slots right after it. They read the line and index of the slot before
+  // from the cycle-4 registers, so a lead ends at the first slot it does not
+  // get. They come after the walk's own probes and before its read aheads,
+  // whose window is deep enough by then to wait three cycles. A frame that
+  // reaches an idle translator has its first entries in flight at activation.
+  assign lead_slot = inject_valid && inject_lead;
+  assign lead_next = ((c3_valid && !c3_replay && lookup_usable && lead_wanted) || lead_slot) && (slot_index != 2'd3);
+  assign lead_place = lead_next && !inject_block && !(probe_request && !probe_ahead);
+  assign inject_translator = probe_request && !inject_block && !lead_place;
+  assign inject_prefetch = prefetch_pending && !probe_request && !inject_block && !lead_place;
   assign probe_accept = inject_translator;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -214,11 +237,16 @@ module rxdma_sgl_cache
       inject_index <= 2'd0;
       inject_way <= 1'b0;
       inject_ahead <= 1'b0;
+      inject_lead <= 1'b0;
       prefetch_pending <= 1'b0;
       prefetch_pending_line <= 58'd0;
     end else begin
-      inject_valid <= inject_translator | inject_prefetch;
-      if (inject_translator) begin
+      inject_valid <= inject_translator | inject_prefetch | lead_place;
+      inject_lead <= lead_place;
+      if (lead_place) begin
+        inject_kind <= PROBE_SEEK;
+        inject_ahead <= 1'b1;
+      end else if (inject_translator) begin
         inject_kind <= probe_kind;
         inject_line <= probe_line;
         inject_index <= probe_index;
@@ -270,6 +298,7 @@ module rxdma_sgl_cache
       c4_kind <= slot_kind;
       c4_live <= c3_valid & !c3_replay;
       c4_ahead <= !c3_valid && inject_ahead;
+      c4_lead <= !c3_valid && lead_slot;
       c4_line <= slot_line;
       c4_index <= slot_index;
       c4_given_way <= inject_way;
@@ -285,6 +314,7 @@ module rxdma_sgl_cache
       c5_pair <= c4_index[0];
       // a translator's read ahead asks for no line when it misses
       c5_usable <= ((c4_kind != PROBE_LOOKUP) || lookup_usable) && !c4_ahead;
+      c5_lead <= c4_lead;
     end
     if (c5_valid) begin
       c6_kind <= c5_kind;
@@ -293,6 +323,7 @@ module rxdma_sgl_cache
       c6_way_q <= c5_way;
       c6_set <= c5_line[5:0];
       c6_pair <= c5_pair;
+      c6_lead <= c5_lead;
     end
   end
 
@@ -336,7 +367,11 @@ module rxdma_sgl_cache
   assign c6_lookup = c6_valid && (c6_kind == PROBE_LOOKUP);
   assign c6_hit = c6_hit_q;
   assign c6_way = c6_way_q;
-  assign probe_result = c6_valid && (c6_kind == PROBE_SEEK || c6_kind == PROBE_READ);
+  assign probe_result = c6_valid && (c6_kind == PROBE_SEEK || c6_kind == PROBE_READ) && !c6_lead;
+  assign lead_result = c6_valid && c6_lead;
+
+  // lead reads in cycles 3 to 5, which return in the next three cycles
+  assign lead_flight = {1'b0, lead_slot && !c3_valid} + {1'b0, c4_valid && c4_lead} + {1'b0, c5_valid && c5_lead};
   assign probe_hit = c6_hit_q;
   assign probe_result_way = c6_way_q;
   assign stage_live = {c6_valid & c6_live, c5_valid & c5_live, c4_valid & c4_live};
@@ -1085,7 +1120,7 @@ module rxdma_sgl_cache
   logic        probe_next;
   logic        slot_next;
 
-  assign slot_next = c2_valid | inject_translator | inject_prefetch;
+  assign slot_next = c2_valid | inject_translator | inject_prefetch | lead_place;
   assign probe_next = (fill_state == F_WINDOW) && tag_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -40,6 +40,9 @@ module rxdma_translator
   input  logic          probe_result,
   input  logic          probe_hit,
   input  logic          probe_result_way,
+  output logic          lead_wanted,
+  input  logic          lead_result,
+  input  logic [1:0]    lead_flight,
   output logic          prefetch_valid,
   output logic [57:0]   prefetch_line,
 
@@ -191,6 +194,8 @@ module rxdma_translator
   logic [2:0]    ahead_read;
   logic [2:0]    ahead_write;
   logic          ahead_tried;
+  logic [1:0]    ahead_lead;
+  logic          lead_line;
   logic [AHEAD_DEPTH-1:0][63:0] ahead_address;
   logic [AHEAD_DEPTH-1:0][31:0] ahead_length;
   logic [AHEAD_DEPTH-1:0]       ahead_last;
@@ -610,6 +615,12 @@ module rxdma_translator
   // such load, because they are only selected when the new line's low part
   // is all ones. second_line, two lines on, is right from the second cycle
   // after any change, and the read ahead only reaches it at entry 3.
+  // A frame that arrives at a free translator with an empty queue is taken in
+  // that cycle, so the sums start from its lookup's line there, and
+  // following_line is right in its activation already. The window only uses
+  // that when the frame walks from its own lookup (lead_line).
+  logic [57:0] line_source;
+  logic        line_preload;
   logic [57:0] following_line;
   logic [57:0] second_line;
   logic [19:0] low_plus;
@@ -621,19 +632,22 @@ module rxdma_translator
   logic        middle_ones;
   logic        line_step;
 
+  assign line_preload = turn_free && pick_fresh && pick_arriving;
+  assign line_source = line_preload ? arriving.cursor.line : active_context.line;
+
   always_ff @(posedge clk) begin
     if (line_step) begin
       low_plus <= active_context.line[19:0] + 20'd2;
       low_ones <= (active_context.line[19:0] == 20'hffffe);
     end else begin
-      low_plus <= active_context.line[19:0] + 20'd1;
-      low_ones <= &active_context.line[19:0];
+      low_plus <= line_source[19:0] + 20'd1;
+      low_ones <= &line_source[19:0];
     end
     low_plus_two <= active_context.line[19:0] + 20'd2;
     low_carry_two <= &active_context.line[19:1];
-    middle_plus <= active_context.line[39:20] + 20'd1;
-    high_plus <= active_context.line[57:40] + 18'd1;
-    middle_ones <= &active_context.line[39:20];
+    middle_plus <= line_source[39:20] + 20'd1;
+    high_plus <= line_source[57:40] + 18'd1;
+    middle_ones <= &line_source[39:20];
   end
 
   assign following_line[19:0] = low_plus;
@@ -921,6 +935,10 @@ module rxdma_translator
   // The window goes past the next entry only in the last 48 bytes of the
   // current one, or in a step, so that a walk over long entries probes no
   // more than one entry ahead and leaves the banks to line fills.
+  // A frame that walks from its own lookup takes the lead reads of the SGL
+  // cache into its window when they are still in flight at its selection.
+  // They are the entries after its own in its line, so the window starts
+  // behind them, in the next line already in activation.
   logic       ahead_open;
   logic       ahead_near;
   logic       ahead_wanted;
@@ -943,10 +961,14 @@ module rxdma_translator
   logic [2:0] flight_after;
   logic [2:0] skip_after;
   logic [57:0] ahead_line;
+  logic       lead_adopt;
+  logic       lead_arrival;
+  logic [1:0] lead_after;
+  logic [2:0] own_after;
 
   assign ahead_depth = ahead_count + ahead_flight;
   assign ahead_position = {2'b00, active_context.index} + 4'd1 + {1'b0, ahead_depth};
-  assign ahead_open = (state == ENTER) || (state == RUN) || (state == STEP && (ahead_valid || ahead_flight != 3'd0)) || (state == ACTIVATE && active_usable && context_ok && ahead_position[3:2] == 2'd0) || (state == IDLE && kept_valid && last_valid);
+  assign ahead_open = (state == ENTER) || (state == RUN) || (state == STEP && (ahead_valid || ahead_flight != 3'd0)) || (state == ACTIVATE && active_usable && context_ok && (ahead_position[3:2] == 2'd0 || (lead_line && ahead_position[3:2] == 2'd1))) || (state == IDLE && kept_valid && last_valid);
   assign ahead_near = (active_remaining[31:6] == 26'd0) && (active_remaining[5:3] < 3'd6);
   assign ahead_wanted = (ahead_depth == 3'd0) || ahead_near || (state == STEP);
   assign ahead_request = ahead_open && ahead_wanted && (ahead_depth < 3'(AHEAD_DEPTH)) && !ahead_tried && !entry_last;
@@ -962,11 +984,13 @@ module rxdma_translator
 
   // Every result that returns while the window has reads in flight is a read
   // ahead, because walk probes wait for them. The oldest ones may be left
-  // from a window that was dropped.
+  // from a window that was dropped. Lead reads come back on lead_result, and
+  // those of a frame that did not take them are ignored.
   assign ahead_stored = (ahead_count != 3'd0);
   assign ahead_busy = (ahead_flight != 3'd0) || (ahead_skip != 3'd0);
   assign ahead_skipped = probe_result && (ahead_skip != 3'd0);
-  assign ahead_arrival = probe_result && (ahead_skip == 3'd0) && (ahead_flight != 3'd0);
+  assign lead_arrival = lead_result && (ahead_lead != 2'd0);
+  assign ahead_arrival = (probe_result && (ahead_skip == 3'd0) && (ahead_flight != {1'b0, ahead_lead})) || lead_arrival;
   assign ahead_end = ahead_arrival && (!probe_hit || probe_entry.flags[0]);
   assign ahead_placed = ahead_request && probe_accept;
 
@@ -1002,6 +1026,20 @@ module rxdma_translator
   assign ahead_write_next = (ahead_write == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : ahead_write + 3'd1;
   assign flight_after = ahead_flight + {2'b00, ahead_placed} - {2'b00, ahead_arrival};
   assign skip_after = ahead_skip - {2'b00, ahead_skipped};
+  assign lead_after = ahead_lead - {1'b0, lead_arrival};
+  assign own_after = flight_after - {1'b0, lead_after};
+
+  // lead reads go to a frame that arrives at a free translator, walks from its
+  // own lookup's entry and has not reached LAST there
+  assign lead_adopt = turn_free && pick_fresh && pick_arriving && verified_wide && !kept_wide && !arriving.entry.flags[0];
+
+  // A frame whose exchange the translator holds in its last cursor, active
+  // frame or queue will usually walk on from the kept entry. c6_token holds
+  // the lookup's token from cycle 3 on.
+  assign lead_wanted = !(last_valid && last_exchange == c6_token.oxid[7:0])
+                       && !(state != IDLE && active_token.oxid[7:0] == c6_token.oxid[7:0])
+                       && !(queue_count != 2'd0 && queue_exchange[0] == c6_token.oxid[7:0])
+                       && !(queue_count == 2'd2 && queue_exchange[1] == c6_token.oxid[7:0]);
 
   // Every hit is written to the place after the buffered entries, which is
   // always free, and only ahead_keep counts it. The write enable therefore
@@ -1223,6 +1261,8 @@ module rxdma_translator
       ahead_read <= 3'd0;
       ahead_write <= 3'd0;
       ahead_tried <= 1'b0;
+      ahead_lead <= 2'd0;
+      lead_line <= 1'b0;
       kept_valid <= 1'b0;
       held_context <= '0;
       held_offset <= 32'd0;
@@ -1246,6 +1286,8 @@ module rxdma_translator
       ahead_read <= 3'd0;
       ahead_write <= 3'd0;
       ahead_tried <= 1'b0;
+      ahead_lead <= 2'd0;
+      lead_line <= 1'b0;
       kept_valid <= 1'b0;
     end else begin
       case (state)
@@ -1601,12 +1643,15 @@ module rxdma_translator
 
       // read-ahead window
       if (ahead_drop || ahead_end) begin
-        ahead_flight <= 3'd0;
-        ahead_skip <= skip_after + flight_after;
+        ahead_flight <= lead_adopt ? {1'b0, lead_flight} : 3'd0;
+        ahead_lead <= lead_adopt ? lead_flight : 2'd0;
+        ahead_skip <= skip_after + own_after;
       end else begin
         ahead_flight <= flight_after;
+        ahead_lead <= lead_after;
         ahead_skip <= skip_after;
       end
+      lead_line <= lead_adopt;
       if (ahead_take && ahead_stored) begin
         ahead_read <= ahead_read_next;
       end
@@ -1655,6 +1700,10 @@ module rxdma_translator
       else $error("read ahead returned to a full buffer");
       assert (!(probe_accept && ahead_request) || ahead_line == active_context.line + 58'(ahead_position[3:2]))
       else $error("read ahead into the wrong line");
+      assert ({1'b0, ahead_lead} <= ahead_flight)
+      else $error("more lead reads than reads in flight");
+      assert (!lead_adopt || lead_after == 2'd0)
+      else $error("lead reads of an earlier frame still in flight");
     end
   end
 
