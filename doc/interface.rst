@@ -797,10 +797,13 @@ one-beat frame, as long as entry addresses and lengths are multiples of 8
 bytes. A host word never spans two entries, so other entries cost a word
 for each piece (12-byte entries give 0.75 beats a cycle). A walk that
 starts from a frame's own lookup rather than the previous frame of its
-exchange loses up to three cycles at its start while its entries are under
-four words, so two back-to-back 2,048-byte frames of a new exchange run at
-0.992 beats a cycle over 8-byte entries, 0.994 over 16-byte, 0.998 over 24
-and 32-byte and 1.000 from 40 bytes. A buffer that does not
+exchange has the rest of its first entry's line read ahead during the
+lookup when the translator is free, so two back-to-back 2,048-byte frames of
+a new exchange run at 0.998 beats a cycle over 8, 16 and 32-byte entries
+(the second frame starts on a new entry) and 1.000 over 24, 40 and 48-byte
+entries. Such a walk still loses up to three cycles at its start over
+entries under four words when its frame waits behind another or starts late
+in its line. A buffer that does not
 continue the previous one starts a new write window, and a 64-byte write takes
 nine pcie cycles on ``pcie_wr`` (0.89 GB/s of payload). One 2,048-byte frame
 over separate 64-byte buffers runs at one beat a cycle, but four of them back

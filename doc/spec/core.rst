@@ -192,10 +192,11 @@ the same way from its park record, in a cycle in which no live frame starts.
      -
 
 Cycles 3 to 5 form the probe pipeline of the SGL cache. A cycle-3 slot that
-no lookup uses is given to the translator (a seek to another line, an
-entry read in its current line, or a read ahead of its next entries) or,
-with the lowest priority, to a prefetch probe. Every user of a slot gets its
-hit, way and entry in cycle 6.
+no lookup uses goes, in this order, to a walk probe of the translator (a seek
+to another line or an entry read in its current line), to a lead read after
+a live lookup (see Walk and realignment), to a read ahead of the walk's next
+entries, and last to a prefetch probe. Every user of a slot gets its hit, way
+and entry in cycle 6.
 
 The pipeline never stalls after cycle 0. Everything that could delay a
 lookup (a tag window of a fill, a replay, a full queue) is settled before the
@@ -392,10 +393,10 @@ Access slots
      - The write-back, at most a cycle
    * - ``tag_ram0/1``
      - Fill window (probe, victim invalidation, tag write), lookup read
-       (cycle 3), translator probe, prefetch probe. The reset sweep and the
-       line sweep have the port alone
-     - New lookups while a fill window is asked for, and translator and
-       prefetch probes for free cycle-3 slots
+       (cycle 3), walk probe, lead read, read ahead, prefetch probe. The
+       reset sweep and the line sweep have the port alone
+     - New lookups while a fill window is asked for, and the other probes
+       for free cycle-3 slots
    * - ``sgl_bank0..3``
      - Entry read of the cycle-4 user on one pair, then a fill write on a
        bank of the other pair, or of the same pair in a cycle without a read
@@ -506,8 +507,9 @@ keeps its rules.
 
 Note that the present pipeline reads one pair in at most three cycles in a
 row. Lookups start at least four cycles apart, the translator's read aheads
-go to consecutive entries, which alternate pairs, its own probes wait until
-no read ahead is in flight, and prefetch probes read no entry. The longest
+go to consecutive entries, which alternate pairs, and so do the lead reads
+that follow a lookup's own entry. The walk's own probes wait until no read
+ahead is in flight, and prefetch probes read no entry. The longest
 run is the last read ahead of a dropped window, the first read ahead of the
 next frame and a lookup. A fill beat is therefore refused at most three
 cycles in a row, the counter stays below 20 in
@@ -790,9 +792,35 @@ in flight. The next entry then costs no cycle in these cases:
 
 When the word that empties an entry finds the next one still in flight,
 the walk moves into it in the cycle it returns, and the frame loses the
-cycles in between. This happens at the start of a walk from a frame's own
-lookup, whose first read ahead is placed at activation, when its first
-entry holds fewer than four words.
+cycles in between.
+
+A walk that starts from a frame's own lookup could place its first read
+ahead only at activation, and over entries under four words it would then
+wait up to three cycles. The SGL cache therefore reads the first entries
+ahead for it while the frame is still in the lookup pipeline. After a live
+lookup in cycle 3 whose context is usable and whose exchange the translator
+does not hold (in its last cursor, active frame or queue), the cache places
+lead reads in the slots right after it, one per slot: seeks of the next
+entries of the same line, up to entry 3. Each takes the line and index of
+the slot before it from the cycle-4 registers, so the run ends at the first
+slot that goes to another user. Like read aheads, lead reads ask for no
+line when they miss. Their results are flagged apart from the walk's.
+
+A frame that arrives at a free translator with an empty queue, and will walk
+from its own lookup's hit (no kept entry, no LAST in that entry), takes the
+lead reads still in flight into its window when it is chosen in cycle 6. They
+return in cycles 7 to 9 and count as the window's first reads. In the same
+cycle the next line sums are loaded from the arriving frame's line, so the
+window's first own read may go to the next line already in activation. Any
+other frame ignores the lead reads when they return.
+
+For example, a frame that starts at entry 0 of a line of 8-byte entries gets
+entries 1 to 3 in cycles 7 to 9, and its read of entry 0 of the next line,
+placed in activation (cycle 7), returns in cycle 11. The walk emits its first
+word in cycle 8 and steps in every cycle from there. A frame whose first
+entry is further into its line gets fewer lead reads, and a frame that waits
+in the queue gets none, so these still lose up to three cycles at their start
+over entries under four words.
 
 A step without a read ahead (the window ended at a miss, or the entry was
 entered too late for it) reads the entry through its own probe as before:
