@@ -28,6 +28,8 @@ FAULTS := messages_evict_pinned messages_late_invalidate messages_no_preempt \
           messages_no_park_behind messages_no_cancel_no_generation \
           pipeline_no_stale_fix pipeline_no_park_behind pipeline_tag_write_unguarded \
           pipeline_no_walk_pin pipeline_kept_verified pipeline_ahead_not_stale \
+          pipeline_window_kept pipeline_read_past_last pipeline_read_past_miss \
+          pipeline_probe_ignores_dropped \
           pipeline_held_stored_cursor pipeline_replay_waits_for_config
 
 messages_evict_pinned_BASE := messages_walks
@@ -52,6 +54,14 @@ pipeline_kept_verified_BASE := pipeline_walks
 pipeline_kept_verified_SET := FAULT_KEPT_VERIFIED=1
 pipeline_ahead_not_stale_BASE := pipeline_walks
 pipeline_ahead_not_stale_SET := FAULT_AHEAD_NOT_STALE=1
+pipeline_window_kept_BASE := pipeline_walks
+pipeline_window_kept_SET := FAULT_WINDOW_KEPT=1
+pipeline_read_past_last_BASE := pipeline_walks
+pipeline_read_past_last_SET := FAULT_READ_PAST_LAST=1
+pipeline_read_past_miss_BASE := pipeline_walks
+pipeline_read_past_miss_SET := FAULT_READ_PAST_MISS=1
+pipeline_probe_ignores_dropped_BASE := pipeline_walks
+pipeline_probe_ignores_dropped_SET := FAULT_PROBE_IGNORES_DROPPED=1
 pipeline_held_stored_cursor_BASE := pipeline_held
 pipeline_held_stored_cursor_SET := FAULT_HELD_STORED_CURSOR=1
 pipeline_replay_waits_for_config_BASE := pipeline_config

@@ -13,6 +13,7 @@ const
   SPACING: 4;
   PREFETCH: 1;
   SKIP: 0;
+  AHEAD_DEPTH: 5;
 
   -- planted faults, all 0 for the real run
   FAULT_NO_STALE_FIX: 0;
@@ -24,6 +25,10 @@ const
   FAULT_REPLAY_WAITS_FOR_CONFIG: 0;
   FAULT_KEPT_VERIFIED: 0;
   FAULT_AHEAD_NOT_STALE: 0;
+  FAULT_WINDOW_KEPT: 0;
+  FAULT_READ_PAST_LAST: 0;
+  FAULT_READ_PAST_MISS: 0;
+  FAULT_PROBE_IGNORES_DROPPED: 0;
 
 type
   exchange_t: 0..EXCHANGES-1;
@@ -40,6 +45,10 @@ type
   place_t: 0..1;
   -- an entry's identity, line * 2 + index within the line
   data_t: 0..LINES*2-1;
+  -- entry of a read, which a read ahead may place past the SGL end
+  position_t: 0..ENTRIES+AHEAD_DEPTH-1;
+  depth_t: 0..AHEAD_DEPTH;
+  window_place_t: 0..AHEAD_DEPTH-1;
 
   context_t: record
     cursor: entry_t;
@@ -78,7 +87,7 @@ type
     context: context_t;
     stale: boolean;
     line: line_t;
-    entry: entry_t;
+    entry: position_t;
     hit: boolean;
     way: way_t;
     data: data_t;
@@ -123,14 +132,29 @@ type
     behind: boolean;
   end;
 
-  -- next entry of the cursor, read with a tag compare
-  ahead_state_t: enum { AHEAD_NONE, AHEAD_PENDING, AHEAD_VALID, AHEAD_TRIED };
-
-  ahead_t: record
-    state: ahead_state_t;
-    stale: boolean;
+  -- Entries after the cursor, read with a tag compare and taken in order.
+  -- Results return in order, so counts tell a read of the window (flight)
+  -- from one of a dropped window (skip).
+  ahead_entry_t: record
     way: way_t;
     data: data_t;
+  end;
+
+  ahead_t: record
+    count: depth_t;
+    flight: depth_t;
+    skip: depth_t;
+    tried: boolean;
+    entries: array [window_place_t] of ahead_entry_t;
+  end;
+
+  -- the window's head in this cycle, and what the walk did with it
+  offer_t: record
+    valid: boolean;
+    way: way_t;
+    data: data_t;
+    taken: boolean;
+    probe: boolean;
   end;
 
   -- entry of the last cursor, kept between frames without a pin
@@ -236,12 +260,12 @@ var
 
 -- SGL layout: two entries a line, two lines an exchange, every line in one set
 
-function sgl_line(x: exchange_t; e: entry_t): line_t;
+function sgl_line(x: exchange_t; e: position_t): line_t;
 begin
   return (x + e / 2) % LINES;
 end;
 
-function entry_data(l: line_t; e: entry_t): data_t;
+function entry_data(l: line_t; e: position_t): data_t;
 begin
   return l * 2 + e % 2;
 end;
@@ -444,10 +468,30 @@ begin
   last := write_back;
 end;
 
+function translator_probe(s: slot_t): boolean;
+begin
+  return s.valid & (s.user = USER_SEEK | s.user = USER_ENTRY | s.user = USER_AHEAD);
+end;
+
 procedure clear_ahead();
 begin
   undefine ahead;
-  ahead.state := AHEAD_NONE;
+  ahead.count := 0;
+  ahead.flight := 0;
+  ahead.skip := 0;
+  ahead.tried := false;
+end;
+
+-- reads of a dropped window are skipped as they return
+procedure drop_window();
+begin
+  if FAULT_AHEAD_NOT_STALE = 0 then
+    ahead.skip := ahead.skip + ahead.flight;
+    ahead.flight := 0;
+  endif;
+  ahead.count := 0;
+  undefine ahead.entries;
+  ahead.tried := false;
 end;
 
 procedure clear_kept();
@@ -575,18 +619,11 @@ begin
   undefine walk.fresh;
 end;
 
--- A frame that does not walk on from the kept entry drops the read ahead. One
--- still in flight is ignored when it returns.
+-- a frame that does not walk on from the kept entry drops the window
 procedure choose(walk_kept: boolean);
 begin
   if !walk_kept then
-    if ahead.state = AHEAD_PENDING then
-      if FAULT_AHEAD_NOT_STALE = 0 then
-        ahead.stale := true;
-      endif;
-    else
-      clear_ahead();
-    endif;
+    drop_window();
   endif;
 end;
 
@@ -613,7 +650,7 @@ begin
     walk.lookup_way := q.way;
     walk.lookup_data := q.data;
   endif;
-  choose(walk_kept);
+  choose(walk_kept | FAULT_WINDOW_KEPT = 1);
   if FAULT_NO_STALE_FIX = 1 then
     walk.context := q.context;
     check();
@@ -669,8 +706,8 @@ begin
   endif;
 end;
 
--- into the next entry, from the read ahead when it has returned
-procedure step_cursor();
+-- into the next entry, from the window's head when it is there
+procedure step_cursor(var offer: offer_t);
 var x: exchange_t;
     e: entry_t;
 begin
@@ -687,10 +724,15 @@ begin
   if e % 2 = 1 then
     walk.verified := false;
   endif;
-  if ahead.state = AHEAD_VALID then
+  if offer.valid then
+    -- Inside a verified line the walk keeps its own way, because a read ahead
+    -- placed between frames may carry a way that the line has since left.
+    if !walk.verified | e % 2 = 1 then
+      walk.way := offer.way;
+    endif;
     walk.holding := true;
-    walk.way := ahead.way;
-    walk.data := ahead.data;
+    walk.data := offer.data;
+    offer.taken := true;
     walk.state := WALK_EMIT;
   else
     -- its own probe: an entry read by way in a verified line, else a seek
@@ -700,13 +742,13 @@ begin
       undefine walk.way;
     endif;
     undefine walk.data;
+    offer.probe := true;
     walk.state := WALK_SLOT;
   endif;
-  clear_ahead();
 end;
 
 -- one word from the current entry, then the next entry or the write-back
-procedure emit();
+procedure emit(var offer: offer_t);
 var x: exchange_t;
     e: entry_t;
 begin
@@ -728,9 +770,9 @@ begin
   elsif e = ENTRIES - 1 then
     walk.ran_past := true;
     walk.state := WALK_WRITE_BACK;
-  elsif ahead.state = AHEAD_VALID then
+  elsif offer.valid then
     -- the word empties the entry and the walk moves into the next one with it
-    step_cursor();
+    step_cursor(offer);
   else
     walk.state := WALK_EMPTY;
   endif;
@@ -747,16 +789,61 @@ var free: boolean;
     ahead_exchange: exchange_t;
     ahead_entry: entry_t;
     ahead_open: boolean;
+    depth: 0..2*AHEAD_DEPTH;
+    position: position_t;
+    placed: boolean;
+    busy: boolean;
+    skipped: boolean;
+    arrival: boolean;
+    ended: boolean;
+    keep: boolean;
+    clear_tried: boolean;
+    offer: offer_t;
+    n: depth_t;
 begin
   free := false;
+  depth := ahead.count + ahead.flight;
+  busy := ahead.flight != 0 | ahead.skip != 0;
 
-  -- read ahead of the entry the walk is in, or of the kept entry between frames
+  -- translator probe result, told apart by the window's counts
+  r := old_pipe[6];
+  skipped := false;
+  arrival := false;
+  if translator_probe(r) then
+    if ahead.skip != 0 then
+      skipped := true;
+    elsif ahead.flight != 0 then
+      arrival := true;
+    endif;
+  endif;
+  ended := arrival & ((!r.hit & FAULT_READ_PAST_MISS = 0)
+                      | (r.entry = ENTRIES - 1 & FAULT_READ_PAST_LAST = 0));
+
+  -- the head of the window, or a hit that returns to an empty buffer
+  undefine offer;
+  offer.taken := false;
+  offer.probe := false;
+  if ahead.count != 0 then
+    offer.valid := true;
+    offer.way := ahead.entries[0].way;
+    offer.data := ahead.entries[0].data;
+  elsif arrival & r.hit then
+    offer.valid := true;
+    offer.way := r.way;
+    offer.data := r.data;
+  else
+    offer.valid := false;
+  endif;
+
+  -- next read of the window, for the entry the walk is in or the kept entry
+  -- between frames. In activation the next line is not settled yet, so the
+  -- window stays in the cursor's line.
   ahead_open := false;
-  -- In activation the next line is not settled yet, so a read ahead into it
-  -- waits a cycle.
-  if ahead.state = AHEAD_NONE & !old_pipe[2].valid & !asked then
+  if !old_pipe[2].valid & !asked & depth < AHEAD_DEPTH & !ahead.tried then
     if walk.state = WALK_ENTER | walk.state = WALK_EMIT | walk.state = WALK_EMPTY
-       | (walk.state = WALK_ACTIVATE & walk.context.cursor % 2 = 0) then
+       | (walk.state = WALK_STEP & (offer.valid | ahead.flight != 0))
+       | (walk.state = WALK_ACTIVATE
+          & (walk.context.cursor + 1 + depth) / 2 = walk.context.cursor / 2) then
       ahead_open := true;
       ahead_exchange := walk.frame.exchange;
       ahead_entry := walk.context.cursor;
@@ -766,14 +853,14 @@ begin
       ahead_entry := last.context.cursor;
     endif;
   endif;
-  if ahead_open & ahead_entry != ENTRIES - 1 then
+  placed := ahead_open & ahead_entry != ENTRIES - 1;
+  if placed then
+    position := ahead_entry + 1 + depth;
     undefine slot;
     slot.valid := true;
     slot.user := USER_AHEAD;
-    slot.line := sgl_line(ahead_exchange, ahead_entry + 1);
-    slot.entry := ahead_entry + 1;
-    ahead.state := AHEAD_PENDING;
-    ahead.stale := false;
+    slot.line := sgl_line(ahead_exchange, position);
+    slot.entry := position;
   endif;
 
   switch walk.state
@@ -797,8 +884,9 @@ begin
     check();
 
   case WALK_SLOT:
-    -- one translator probe in flight, so a read ahead is waited for
-    if !old_pipe[2].valid & !asked & ahead.state != AHEAD_PENDING then
+    -- results come back in order, so every read ahead is waited for
+    if !old_pipe[2].valid & !asked
+       & (!busy | (FAULT_PROBE_IGNORES_DROPPED = 1 & ahead.flight = 0)) then
       undefine slot;
       slot.valid := true;
       slot.line := walk.line;
@@ -815,8 +903,7 @@ begin
     endif;
 
   case WALK_RESULT:
-    r := old_pipe[6];
-    if r.valid & (r.user = USER_SEEK | r.user = USER_ENTRY) then
+    if translator_probe(r) then
       if r.hit then
         walk.holding := true;
         walk.way := r.way;
@@ -832,14 +919,19 @@ begin
     enter_entry();
 
   case WALK_EMIT:
-    emit();
+    emit(offer);
 
   case WALK_EMPTY:
-    walk.state := WALK_STEP;
+    -- an entry emptied before its successor arrived is left when it comes
+    if offer.valid then
+      step_cursor(offer);
+    else
+      walk.state := WALK_STEP;
+    endif;
 
   case WALK_STEP:
-    if ahead.state != AHEAD_PENDING then
-      step_cursor();
+    if offer.valid | ahead.flight = 0 then
+      step_cursor(offer);
     endif;
 
   case WALK_WRITE_BACK:
@@ -894,19 +986,48 @@ begin
   else
   endswitch;
 
-  -- result of the read ahead, seen from the next cycle on
-  r := old_pipe[6];
-  if r.valid & r.user = USER_AHEAD then
-    assert ahead.state = AHEAD_PENDING "read ahead returned with none in flight";
-    if ahead.stale then
-      clear_ahead();
-    elsif r.hit then
-      ahead.state := AHEAD_VALID;
-      ahead.way := r.way;
-      ahead.data := r.data;
-    else
-      ahead.state := AHEAD_TRIED;
-    endif;
+  -- window update: a hit that the walk did not take joins the buffer
+  if arrival & r.hit then
+    assert r.entry < ENTRIES "read ahead past the SGL end taken into the window";
+  endif;
+  keep := arrival & r.hit & !(offer.taken & ahead.count = 0);
+  clear_tried := (offer.taken & ahead.count = 1) | offer.probe;
+  n := ahead.count;
+  if offer.taken & n != 0 then
+    for i: window_place_t do
+      if i < n - 1 then
+        ahead.entries[i] := ahead.entries[i + 1];
+      endif;
+    endfor;
+    undefine ahead.entries[n - 1];
+    n := n - 1;
+  endif;
+  if keep then
+    ahead.entries[n].way := r.way;
+    ahead.entries[n].data := r.data;
+    n := n + 1;
+  endif;
+  ahead.count := n;
+  if placed then
+    ahead.flight := ahead.flight + 1;
+  endif;
+  if arrival then
+    ahead.flight := ahead.flight - 1;
+  endif;
+  if skipped then
+    ahead.skip := ahead.skip - 1;
+  endif;
+
+  -- After the last entry in front of a miss the walk reads that entry ahead
+  -- again. The first miss or LAST ends the window, and the reads behind it
+  -- are skipped.
+  if clear_tried then
+    ahead.tried := false;
+  endif;
+  if ended then
+    ahead.tried := true;
+    ahead.skip := ahead.skip + ahead.flight;
+    ahead.flight := 0;
   endif;
 
   if free then
@@ -1435,6 +1556,7 @@ begin
       last.valid := false;
     endif;
     clear_kept();
+    drop_window();
     for b: bank_t do
       if live_record(b) & park[b].frame.exchange = config.exchange then
         park[b].state := RECORD_CANCELLED;
@@ -1570,12 +1692,32 @@ invariant "a parking bank holds one frame"
     -> !(park[b1].frame.exchange = park[b2].frame.exchange & park[b1].frame.seq = park[b2].frame.seq)
   endforall endforall;
 
-invariant "one translator probe in flight"
-  (forall s1: stage_t do forall s2: stage_t do
-    (s1 < s2 & pipe[s1].valid & pipe[s2].valid)
-    -> !((pipe[s1].user = USER_SEEK | pipe[s1].user = USER_ENTRY | pipe[s1].user = USER_AHEAD)
-         & (pipe[s2].user = USER_SEEK | pipe[s2].user = USER_ENTRY | pipe[s2].user = USER_AHEAD))
-  endforall endforall);
+function reads_ahead(): 0..4;
+var n: 0..4;
+begin
+  n := 0;
+  for s: stage_t do
+    if pipe[s].valid & pipe[s].user = USER_AHEAD then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+invariant "a walk probe is alone in the pipeline"
+  forall s1: stage_t do forall s2: stage_t do
+    (s1 != s2 & pipe[s1].valid & (pipe[s1].user = USER_SEEK | pipe[s1].user = USER_ENTRY))
+    -> !translator_probe(pipe[s2])
+  endforall endforall;
+
+invariant "the window counts every read ahead in flight"
+  reads_ahead() = ahead.flight + ahead.skip;
+
+invariant "the window holds at most its depth"
+  ahead.count + ahead.flight <= AHEAD_DEPTH;
+
+invariant "nothing is read ahead past the end of the window"
+  ahead.tried -> ahead.flight = 0;
 
 invariant "a waiting frame is the oldest of its exchange"
   forall b: bank_t do

@@ -282,8 +282,8 @@ Two models were written in Murphi and checked with Rumur. The message model
 takes every unit as a process that acts on its own, so that any order of
 events is tried. The pipeline model fires one rule per core clock cycle and
 follows the core pipeline as designed: the lookup stages, the frame queue,
-activation, the walk with its cycle-3 slots and the read ahead of its next
-entry, the write-back register and last cursor with the entry kept beside it,
+activation, the walk with its cycle-3 slots and its window of read aheads,
+the write-back register and last cursor with the entry kept beside it,
 the parking records with their age order, the hold register, the fetch
 table, the fill engine with its windows and fill buffer, and the prefetch
 probe. Its inputs in each cycle are whether a last header beat or a
@@ -297,12 +297,16 @@ Both models are held to the same properties:
 * Ownership. A parking bank holds one frame, a replay frees only its own bank,
   a waiting frame is always the oldest parked frame of its exchange, and a
   line in use by a walk stays in its way. The pipeline model also checks that
-  the tag RAM has one access a cycle, that the translator has one probe in
-  flight, and that the frame queue always has a place for a hit in cycle 6.
+  the tag RAM has one access a cycle, that the frame queue always has a place
+  for a hit in cycle 6, and that a probe of the walk never shares the lookup
+  pipeline with another translator probe. Of the read-ahead window it checks
+  that its counts match the reads in flight, that it never holds more than
+  five entries and that nothing is read ahead past its end.
 * Data. Every entry read returns the entry asked for, of the line that the
   frame looked up, from a way whose fill has finished. Every entry that the
-  translator uses, whether from its lookup, its own probe, the read ahead or
-  the kept entry, is the one that translation in arrival order gives.
+  translator uses, whether from its lookup, its own probe, the read-ahead
+  window or the kept entry, is the one that translation in arrival order
+  gives, and no read past the SGL end enters the window.
 * Order. Frames of one exchange finish in arrival order, no frame is
   translated with a context written after it arrived, and nothing writes back
   an older context over a newer one. When every frame is done, each context
@@ -322,12 +326,17 @@ next entry, into the next line (a partial park when that line is missing) and
 past the SGL end. In ``pipeline_kept`` a frame may also start at the first
 byte of the entry after the cursor, as it does when the frame before it ended
 on its entry's last byte, so that its walk steps over the kept entry at
-activation. That run has two banks and frames that cross at most one
-boundary, because with the full size it ran past five minutes (more than 19
-million states with two banks, and 18,227,626 states in 286 s with three
-banks and one boundary, too close to the limit). The message model's figures were taken with four threads,
-the pipeline model's with two (the default of the makefile). No run reported
-an error.
+activation. The read-ahead window has the depth of the RTL, five entries.
+With four entries an exchange, the reads behind the last one are placed past
+the SGL end, into a line of another exchange, so reads past LAST are in
+flight and dropped in the runs. ``pipeline_kept`` has two banks and frames
+that cross at most one boundary, because with the full size it ran past five
+minutes (more than 19 million states with two banks, and 18,227,626 states
+in 286 s with three banks and one boundary, too close to the limit). All figures below were
+taken with two threads, the default of the makefile. No run reported an
+error. The window adds 9% to the states of ``pipeline_walks``, which took
+220 s for 11,376,337 states without it on the same machine, and leaves that
+run about 35 s inside the limit.
 
 .. list-table:: Runs of ``make model``
    :header-rows: 1
@@ -340,29 +349,29 @@ an error.
    * - ``messages_walks``
      - 4 frames, 3 banks
      - 3,155,791
-     - 17
+     - 28
    * - ``messages_errors``
      - 3 frames, 2 banks, a context write with its line sweep, a failed read
        (error completion or timeout)
      - 10,891,096
-     - 93 (2 threads)
+     - 78
    * - ``pipeline_walks``
      - 3 frames, 3 banks
-     - 11,376,337
-     - 204
+     - 12,436,732
+     - 264
    * - ``pipeline_kept``
      - 3 frames, 2 banks, frames that start in the entry after the cursor
        and cross at most one boundary
-     - 13,260,142
-     - 182
+     - 14,163,634
+     - 245
    * - ``pipeline_held``
      - 3 frames, 2 banks
-     - 8,336,479
-     - 129
+     - 9,073,648
+     - 175
    * - ``pipeline_config``
      - 2 frames, 1 bank, a context write
-     - 921,754
-     - 14
+     - 952,582
+     - 18
 
 The message model with four frames, two banks, a context write and a failed
 read was also run once outside ``make model``: 45,693,922 states in 212 s, no
@@ -393,10 +402,21 @@ What the models leave out
   entry. The RTL reads entries 1 to 3 by way after a read ahead that missed,
   so a stale way of the kept entry or of a read ahead is only checked for
   that one entry.
-* Every entry takes one word, so a read ahead made inside a frame always
-  returns after the word that empties its entry, and the walk waits for it in
-  its step. The step in the cycle of that word is reached only with a read
-  ahead made between frames from the kept entry.
+* Every entry takes one word, so the window may always reach past the next
+  entry, and the rule that keeps it to one entry outside the last 48 bytes of
+  an entry is not checked. A frame crosses at most two boundaries, so it
+  takes at most two entries from the window.
+* The window's buffer is modelled as a list taken from its head, without the
+  RTL's read and write pointers, and the line of every read is computed from
+  its entry, without the next-line sums. With two lines an exchange, the
+  window reaches two lines ahead only with reads past the SGL end. The RTL's
+  own assertions cover the pointers and the sums.
+* In the model, a frame that parks behind its exchange or is dropped at
+  activation places no read ahead. The RTL may place one in that activation
+  cycle, because its gate leaves out the park-behind, generation, offset and
+  empty-frame checks, and the next choice of frame drops it. Such a read only
+  takes a cycle-3 slot and makes the next seek of the walk wait until it has
+  returned.
 * A held frame needs all banks parked, so it is checked with two banks and
   three frames (``pipeline_held``). Three banks with a held frame (four
   frames) ran past five minutes and are not checked.
@@ -465,45 +485,71 @@ result column quotes the verifier.
      - Activation keeps the lookup's context, so a stale cursor is not
        corrected (R19)
      - ``Assertion failed: frame translated from another entry than arrival
-       order gives`` (1,219,719 states, 40 s)
+       order gives`` (460,083 states, 9 s)
    * - Pipeline
      - No park-behind decision at activation (R20)
      - ``invariant "a waiting frame is the oldest of its exchange" failed``
-       (341,307 states, 10 s)
+       (83,158 states, 1 s)
    * - Pipeline
      - The fill's valid tag write is not a window, so it may fall on a lookup
        in cycles 1 to 3 (R21)
      - ``Assertion failed: two accesses to the tag RAM in one cycle``
-       (197,490 states, 6 s)
+       (52,186 states, 1 s)
    * - Pipeline
      - The line in which the translator walks is not pinned (R8)
      - ``Assertion failed: a line in use by a walk left its way``
-       (4,916,687 states, 165 s)
+       (1,461,446 states, 29 s)
    * - Pipeline
      - A walk that starts from the kept entry reads the rest of that line by
        way, as if its line had stayed pinned between frames
      - ``Assertion failed: a line in use by a walk left its way``
-       (6,373,152 states, 215 s)
+       (2,957,311 states, 59 s)
    * - Pipeline
-     - A read ahead still in flight when a frame of another exchange is chosen
-       is taken by that frame when it returns
+     - Reads ahead still in flight when a frame of another exchange is chosen
+       stay in the count of the window, so that frame takes them when they
+       return
      - ``Assertion failed: entry read from another line``
-       (1,790,138 states, 59 s)
+       (910,023 states, 18 s)
+   * - Pipeline
+     - A frame of another exchange is chosen and the window stays, with its
+       buffer and its reads in flight
+     - ``Assertion failed: entry read from another line``
+       (707,843 states, 14 s)
+   * - Pipeline
+     - An entry with LAST does not end the window
+     - ``Assertion failed: read ahead past the SGL end taken into the
+       window`` (1,877,955 states, 37 s)
+   * - Pipeline
+     - A miss does not end the window, so the entry behind it is taken in its
+       place
+     - ``Assertion failed: entry read from another line``
+       (304,709 states, 7 s)
+   * - Pipeline
+     - A seek of the walk waits for the reads of its own window only, not for
+       those of a dropped window
+     - ``invariant "a walk probe is alone in the pipeline" failed``
+       (247,869 states, 5 s)
    * - Pipeline
      - A held frame that has not started walks from the cursor it stored when
        it was held (R23)
      - ``Assertion failed: frame translated from another entry than arrival
-       order gives`` (1,510,127 states, 46 s, trace C6)
+       order gives`` (466,085 states, 8 s, trace C6)
    * - Pipeline
      - Replays wait while a configuration frame waits for an empty pipeline
        (R25)
-     - ``deadlock`` (135,138 states, 4 s, trace C7)
+     - ``deadlock`` (229,928 states, 4 s, trace C7)
 
-Times of the pipeline faults are on one thread. In the trace of the kept
-entry fault, a frame of exchange 1 ends in entry 0 of its first line, a fill
-for another exchange evicts that line while the translator is idle, and the
-next frame of exchange 1 walks from the kept entry. Its read ahead misses, and
-the read by way of entry 1 returns an entry of the line that took the way.
+The pipeline faults ran with two threads, so the number of states before
+the error varies from run to run. With the LAST fault no entry past the SGL
+end is ever used, because the walk never steps out of an entry with LAST.
+The model therefore checks that no such read enters the window.
+
+In the trace of the kept entry fault (one thread, 8,300,774 states), a frame
+of exchange 0 ends in entry 0 of its first line, a prefetch for exchange 1
+evicts that line while the translator is idle, and the next frame of
+exchange 0 walks from the kept entry. Its window ends at once with a miss of
+entry 1, and the read by way of entry 1 returns an entry of the line that
+took the way.
 
 A kept entry that survives a context write does not make ``pipeline_config``
 fail (906,586 states, no error), and this is expected. The kept entry is used
