@@ -8,7 +8,8 @@ PROTO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR ?= $(abspath $(PROTO_DIR)/../build/proto)
 
 # run name, model, constant overrides
-RUNS := messages_walks messages_errors pipeline_walks pipeline_kept pipeline_held pipeline_config
+RUNS := messages_walks messages_errors pipeline_walks pipeline_shallow pipeline_kept pipeline_held \
+        pipeline_config
 
 messages_walks_MODEL := rxdma_messages
 messages_walks_SET :=
@@ -16,6 +17,8 @@ messages_errors_MODEL := rxdma_messages
 messages_errors_SET := DATA_FRAMES=3 BANKS=2 CONFIG_WRITES=1 FETCH_FAILURES=1
 pipeline_walks_MODEL := rxdma_pipeline
 pipeline_walks_SET :=
+pipeline_shallow_MODEL := rxdma_pipeline
+pipeline_shallow_SET := AHEAD_DEPTH=2
 pipeline_kept_MODEL := rxdma_pipeline
 pipeline_kept_SET := SKIP=1 MAX_STEPS=1 BANKS=2
 pipeline_held_MODEL := rxdma_pipeline

@@ -593,12 +593,17 @@ begin
     park_rest(true);
   elsif walk.kept then
     -- The kept entry's line may have been refilled since, so the walk counts
-    -- as verified only when its own lookup hit on the same entry.
+    -- as verified, and takes the way of its lookup, only when that lookup hit
+    -- on the same entry.
     walk.holding := true;
-    walk.way := kept.way;
     walk.data := kept.data;
-    walk.verified := (walk.lookup_hit & walk.lookup_cursor = walk.context.cursor)
-                     | FAULT_KEPT_VERIFIED = 1;
+    if walk.lookup_hit & walk.lookup_cursor = walk.context.cursor then
+      walk.way := walk.lookup_way;
+      walk.verified := true;
+    else
+      walk.way := kept.way;
+      walk.verified := FAULT_KEPT_VERIFIED = 1;
+    endif;
     walk.line := sgl_line(x, walk.context.cursor);
     walk.state := WALK_ACTIVATE;
   elsif walk.kind != KIND_HELD & walk.lookup_hit & walk.lookup_cursor = walk.context.cursor then

@@ -329,14 +329,19 @@ on its entry's last byte, so that its walk steps over the kept entry at
 activation. The read-ahead window has the depth of the RTL, five entries.
 With four entries an exchange, the reads behind the last one are placed past
 the SGL end, into a line of another exchange, so reads past LAST are in
-flight and dropped in the runs. ``pipeline_kept`` has two banks and frames
+flight and dropped in the runs. Over long entries the RTL keeps the window
+to one entry until the last 48 bytes, which the model's one-word entries
+never do, so ``pipeline_shallow`` repeats ``pipeline_walks`` with a window
+of two entries, where the walk more often waits for its next entry. ``pipeline_kept`` has two banks and frames
 that cross at most one boundary, because with the full size it ran past five
 minutes (more than 19 million states with two banks, and 18,227,626 states
 in 286 s with three banks and one boundary, too close to the limit). All figures below were
 taken with two threads, the default of the makefile. No run reported an
 error. The window adds 9% to the states of ``pipeline_walks``, which took
-220 s for 11,376,337 states without it on the same machine, and leaves that
-run about 35 s inside the limit.
+220 s for 11,376,337 states without it on the same machine. That run now
+ends less than 20 s inside the limit when the machine is busy, and the
+depth of its window is what to cut first if it runs past (two entries save
+about 12% of its states).
 
 .. list-table:: Runs of ``make model``
    :header-rows: 1
@@ -357,21 +362,25 @@ run about 35 s inside the limit.
      - 78
    * - ``pipeline_walks``
      - 3 frames, 3 banks
-     - 12,436,732
-     - 264
+     - 12,436,720
+     - 281
+   * - ``pipeline_shallow``
+     - 3 frames, 3 banks, a window of two entries
+     - 10,971,424
+     - 242
    * - ``pipeline_kept``
      - 3 frames, 2 banks, frames that start in the entry after the cursor
        and cross at most one boundary
-     - 14,163,634
-     - 245
+     - 14,163,610
+     - 256
    * - ``pipeline_held``
      - 3 frames, 2 banks
-     - 9,073,648
-     - 175
+     - 9,073,636
+     - 183
    * - ``pipeline_config``
      - 2 frames, 1 bank, a context write
      - 952,582
-     - 18
+     - 20
 
 The message model with four frames, two banks, a context write and a failed
 read was also run once outside ``make model``: 45,693,922 states in 212 s, no
@@ -404,8 +413,10 @@ What the models leave out
   that one entry.
 * Every entry takes one word, so the window may always reach past the next
   entry, and the rule that keeps it to one entry outside the last 48 bytes of
-  an entry is not checked. A frame crosses at most two boundaries, so it
-  takes at most two entries from the window.
+  an entry is not checked as such. ``pipeline_shallow`` stands in for it with
+  a window of two entries. A window held to one entry, as over a long entry,
+  is not run. A frame crosses at most two boundaries, so it takes at most two
+  entries from the window.
 * The window's buffer is modelled as a list taken from its head, without the
   RTL's read and write pointers, and the line of every read is computed from
   its entry, without the next-line sums. With two lines an exchange, the
@@ -485,71 +496,70 @@ result column quotes the verifier.
      - Activation keeps the lookup's context, so a stale cursor is not
        corrected (R19)
      - ``Assertion failed: frame translated from another entry than arrival
-       order gives`` (460,083 states, 9 s)
+       order gives`` (434,993 states, 9 s)
    * - Pipeline
      - No park-behind decision at activation (R20)
      - ``invariant "a waiting frame is the oldest of its exchange" failed``
-       (83,158 states, 1 s)
+       (79,724 states, 1 s)
    * - Pipeline
      - The fill's valid tag write is not a window, so it may fall on a lookup
        in cycles 1 to 3 (R21)
      - ``Assertion failed: two accesses to the tag RAM in one cycle``
-       (52,186 states, 1 s)
+       (52,354 states, 1 s)
    * - Pipeline
      - The line in which the translator walks is not pinned (R8)
      - ``Assertion failed: a line in use by a walk left its way``
-       (1,461,446 states, 29 s)
+       (965,776 states, 22 s)
    * - Pipeline
      - A walk that starts from the kept entry reads the rest of that line by
        way, as if its line had stayed pinned between frames
      - ``Assertion failed: a line in use by a walk left its way``
-       (2,957,311 states, 59 s)
+       (2,355,512 states, 48 s)
    * - Pipeline
      - Reads ahead still in flight when a frame of another exchange is chosen
        stay in the count of the window, so that frame takes them when they
        return
      - ``Assertion failed: entry read from another line``
-       (910,023 states, 18 s)
+       (916,972 states, 20 s)
    * - Pipeline
      - A frame of another exchange is chosen and the window stays, with its
        buffer and its reads in flight
      - ``Assertion failed: entry read from another line``
-       (707,843 states, 14 s)
+       (23,387 states, 0 s)
    * - Pipeline
      - An entry with LAST does not end the window
      - ``Assertion failed: read ahead past the SGL end taken into the
-       window`` (1,877,955 states, 37 s)
+       window`` (1,196,358 states, 24 s)
    * - Pipeline
      - A miss does not end the window, so the entry behind it is taken in its
        place
      - ``Assertion failed: entry read from another line``
-       (304,709 states, 7 s)
+       (315,872 states, 7 s)
    * - Pipeline
      - A seek of the walk waits for the reads of its own window only, not for
        those of a dropped window
      - ``invariant "a walk probe is alone in the pipeline" failed``
-       (247,869 states, 5 s)
+       (255,278 states, 5 s)
    * - Pipeline
      - A held frame that has not started walks from the cursor it stored when
        it was held (R23)
      - ``Assertion failed: frame translated from another entry than arrival
-       order gives`` (466,085 states, 8 s, trace C6)
+       order gives`` (403,856 states, 8 s, trace C6)
    * - Pipeline
      - Replays wait while a configuration frame waits for an empty pipeline
        (R25)
-     - ``deadlock`` (229,928 states, 4 s, trace C7)
+     - ``deadlock`` (23,303 states, 0 s, trace C7)
 
 The pipeline faults ran with two threads, so the number of states before
 the error varies from run to run. With the LAST fault no entry past the SGL
 end is ever used, because the walk never steps out of an entry with LAST.
 The model therefore checks that no such read enters the window.
 
-In the trace of the kept entry fault (one thread, 8,300,774 states), a frame
-of exchange 0 ends in entry 0 of its first line, a prefetch for exchange 1
-evicts that line while the translator is idle, and the next frame of
-exchange 0 walks from the kept entry. Its window ends at once with a miss of
-entry 1, and the read by way of entry 1 returns an entry of the line that
-took the way.
+In the trace of the kept entry fault (one thread), a frame of exchange 0
+ends in entry 0 of its first line, a prefetch for exchange 1 evicts that
+line while the translator is idle, and the next frame of exchange 0 walks
+from the kept entry. Its window ends at once with a miss of entry 1, and the
+read by way of entry 1 returns an entry of the line that took the way.
 
 A kept entry that survives a context write does not make ``pipeline_config``
 fail (906,586 states, no error), and this is expected. The kept entry is used
@@ -630,6 +640,18 @@ model of the core found C6.
        configuration operation is pending, and the held frame waits for the
        replay. Nothing moves.
      - R25 (a waiting configuration operation holds off live frames only)
+
+The pipeline model with the read-ahead window found no fault in the design.
+Its run with a window of two entries found one in the model itself. A frame
+of exchange 0 ends in entry 2, whose line then leaves way 0 and is filled
+again into way 1. The kept window reads entry 3 while the line is missing,
+so it ends at that miss. The next frame of exchange 0 hits entry 2 in way 1
+and walks from the kept entry. The model gave the walk the kept way 0 and
+marked it verified, so the walk read entry 3 by way from the line that had
+taken way 0. The RTL takes the way of the lookup whenever that lookup hit
+the same entry (core pipeline specification, Forwarding), and the model now
+does the same. The run with the full window did not reach this case with
+three frames.
 
 Testbench scenarios
 ~~~~~~~~~~~~~~~~~~~
