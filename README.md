@@ -30,15 +30,15 @@ places it on the designed floorplan, builds the clock tree, routes it
 globally and in detail, fills it, writes the GDS and the hand-off views,
 runs the project's own checks and the whole sign-off, and then makes
 revision B0 on the routed A0 database, checks it and signs it off. The
-present RTL (read-ahead window and coalescer eviction, 2686f2d and 16d460b)
-has not been laid out to the end yet: run 83, `make signoff` on a clean
-checkout of 4a0d4f8, was started for it and is recorded in `runs/` as far
-as it got. The latest sign-off is trial 81 (record 27), run 71's detailed
+present RTL (read-ahead window, lead reads and coalescer eviction,
+2686f2d, 2117a64 and 16d460b) has not been laid out to the end yet: run
+84, `make signoff` on a clean checkout of cab0f68, was started for it and
+is recorded in `runs/` as far as it got. The latest sign-off is trial 81 (record 27), run 71's detailed
 route of the RTL up to 138cb49 taken through the sign-off: setup -1.584 ns
 on 422 endpoints, hold -0.022 ns, 920 router violations, 137 DRC markers
 and 54 LVS shorts, mostly in the tag channel, which the global route left
-over. Three throughput cases of the entry rate bench fail (see What is
-open), so the mutation and coverage checks take no baseline. Every miss is
+over. One throughput case of the entry rate bench fails (see What is open),
+so the mutation and coverage checks take no baseline. Every miss is
 listed in `signoff/pending`.
 
 ## Targets and results
@@ -50,16 +50,16 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Burst intake on hits | at least 1.06 GB/s | 1.064 GB/s (one large entry); two or four 2,048-byte frames over entries of 4,096, 512 and 64 bytes 1.063, 1.061 and 1.061 GB/s, over 24- to 48-byte entries 1.062 to 1.064 GB/s, over separate 128-byte buffers 1.061 GB/s and one frame over separate 64-byte buffers 1.064 GB/s. Misses: 1.056 and 1.058 GB/s over 8- and 16-byte entries (a new walk starts three cycles late), 0.952 GB/s for four frames over separate 64-byte buffers (the write link drains 64-byte writes at 0.89 GB/s) | bench, workload run (8962945); `rxdma_entry_rate_tb` (d555f5d) |
+| Burst intake on hits | at least 1.06 GB/s | 1.064 GB/s (one large entry); two or four 2,048-byte frames over entries of 4,096, 512 and 64 bytes 1.063, 1.061 and 1.061 GB/s, two over 8- to 48-byte entries 1.062 to 1.064 GB/s, four over separate 128-byte buffers 1.061 GB/s and one over separate 64-byte buffers 1.064 GB/s. Miss: 0.952 GB/s for four frames over separate 64-byte buffers (the write link drains 64-byte writes at 0.89 GB/s, and the waiting writes fill the write buffer) | bench, workload run (8962945); `rxdma_entry_rate_tb` (cab0f68) |
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.945 GB/s | bench, workload run (8962945) |
-| Cycles per minimum frame of one exchange | at most 4 | 4.000, also over 16-, 12- and 8-byte entries (an entry for every frame) | bench, b2b run (8962945); `rxdma_entry_rate_tb` (d555f5d) |
+| Cycles per minimum frame of one exchange | at most 4 | 4.000, also over 16-, 12- and 8-byte entries (an entry for every frame) | bench, b2b run (8962945); `rxdma_entry_rate_tb` (cab0f68) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on 8962945 (the 12 runs and the bench's checks); of the extra benches, the entry rate bench's `short_entry` and `separate_buffer` runs fail on the three misses above, and every other run passes | sign-off bench check; `make -f tb/directed.mk` bench targets |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on d555f5d, because two extra bench runs fail. Trial 81 (RTL up to 138cb49): 27 of 30 and 15 of 20 | mutation check |
-| Line and branch coverage | 90% each (from RTL freeze) | no baseline on d555f5d, for the same reason. Trial 81: 97.7% of lines, 97.1% of branches | coverage check |
+| Testbench runs | all pass | 16 of 16 items on 8962945 (the 12 runs and the bench's checks); of the extra benches, the entry rate bench's `separate_buffer` run fails on the miss above, and every other run passes on cab0f68 | sign-off bench check; `make -f tb/directed.mk` bench targets |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on cab0f68, because an extra bench run fails; 27 of 30 and 16 of 20 with that run left out (scratch configuration). Trial 81 (RTL up to 138cb49): 27 of 30 and 15 of 20 | mutation check |
+| Line and branch coverage | 90% each (from RTL freeze) | no baseline on cab0f68, for the same reason; 97.8% of lines and 97.3% of branches with that run left out. Trial 81: 97.7% of lines, 97.1% of branches | coverage check |
 | Cell count | about 32,000 (estimate) | 60,242 logic cells (buffers and ties aside), 12,776 flops in trial 81 (RTL up to 138cb49, area script); the sign-off size check passes | size check, trial 81 |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
-| Starting utilization | 52% | 52.55% in the frozen outline (run 83, present RTL, 2,510,063 um2 of cells and SRAMs); 51.71% before the read-ahead window (trial 70) | floorplan stage of run 83; `make check-floorplan`, trial 70 |
+| Starting utilization | 52% | 52.55% in the frozen outline (run 83, RTL of 4a0d4f8 before 2117a64, 2,510,063 um2 of cells and SRAMs); 51.71% before the read-ahead window (trial 70) | floorplan stage of run 83; `make check-floorplan`, trial 70 |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
 | Setup, core_clk 7.518 ns, slow corner | no violation | trial 81 (RTL up to 138cb49, run 71's route, extracted): -1.584 ns on 422 of 26,805 endpoints, TNS -113.1 ns in func (`fetch_line[55]` to `park_line_equal_q[5]`); -0.783 ns in shift on one crossing path. Trial 80 (delay script, the present mapping) read -1.196 ns (TNS -9.1) on the global route's estimate | sign-off slack check, trial 81; trial 80; record 27 |
 | Tag compare to SGL bank address | one cycle | trial 80: -1.196 ns after the global route (`tag_ram1` to `sgl_bank0` A_ADDR[7]); the tree had the tag RAM 0.17 ns ahead of the bank and the global route's parasitics put it 0.21 ns behind | trial 80, record 27 |
@@ -81,7 +81,7 @@ The RTL is frozen at commit 36b8c26. Coverage joins CI from this revision.
 A later change to `rtl/` needs a reason from a report, a review or a
 failing test, named in its commit message. The outline that 52% starting
 utilization gives for this netlist is in `doc/spec/floorplan.rst` (Core
-size). The RTL has changed since as below. The last ten rows change
+size). The RTL has changed since as below. The last eleven rows change
 function, so the layout of the block must be made again (a new run of the
 flow, not an ECO).
 
@@ -101,14 +101,15 @@ flow, not an ECO).
 | 6077d7a | translator, SGL cache | a change of SGL entry cost 9 to 16 cycles on hits | `rxdma_entry_rate_tb`, `rxdma_ahead_miss_tb`; `ahead_tried` in `make proofs` |
 | 2045d83 | intake | a data frame cut short in its header at the first flush cycle counted in `DROP_FORMAT` and `DROP_RESET` | `rxdma_exchange_cases_tb` `+case=reset_flush_short`, `+case=reset_flush_ended` |
 | 138cb49 | translator | a walk from the kept entry read by a way that no longer held its line, after an eviction between frames | `rxdma_entry_walk_tb` `+case=evict`, `+case=ahead_way` |
-| 2686f2d | translator | entries under six words cost cycles on hits: 5.96 cycles a frame with an 8-byte entry for every frame, 0.17 to 0.73 beats a cycle over 8- to 40-byte entries | `rxdma_entry_rate_tb` `+case=frame_per_entry`, `+case=short_entry` (8- and 16-byte entries still fail); `ahead_tried` in `make proofs` with two seeded faults |
+| 2686f2d | translator | entries under six words cost cycles on hits: 5.96 cycles a frame with an 8-byte entry for every frame, 0.17 to 0.73 beats a cycle over 8- to 40-byte entries | `rxdma_entry_rate_tb` `+case=frame_per_entry`, `+case=short_entry` (8- and 16-byte entries until 2117a64); `ahead_tried` in `make proofs` with two seeded faults |
 | 16d460b | coalescer | a new write window that found every slot open cost a cycle (0.959 beats a cycle for one frame over separate 64-byte buffers) | `rxdma_entry_rate_tb` `+case=separate_buffer` (`separate_buffer_64_one`) |
+| 2117a64 | SGL cache, translator | a walk starting from its frame's own lookup waited up to three cycles for its first reads ahead (0.992 and 0.994 beats a cycle over 8- and 16-byte entries) | `rxdma_entry_rate_tb` `+case=short_entry`; `ahead_tried` in `make proofs` with the seeded fault `lead_kept_on_end` |
 
-Each check named in the last ten rows failed on the RTL before its
+Each check named in the last eleven rows failed on the RTL before its
 commit and passes after it, except `rxdma_ahead_miss_tb` and the
 `ahead_tried` proof, which guard the read ahead that 6077d7a added, and
-the entry rate bench's runs over 8- and 16-byte entries, which still fail
-after 2686f2d (0.992 and 0.994 beats a cycle). The
+the entry rate bench's runs over 8- and 16-byte entries, which passed only
+from 2117a64. The
 benches are extra benches of both sign-off configurations. The two
 equivalence proofs compare a unit with an older copy of itself, so they
 hold up to 4ed323f and no longer after the functional changes above; they
@@ -116,10 +117,11 @@ stay in the tree outside CI.
 
 ## What is open
 
-- A new layout. The RTL changed in function after run 61 (the last ten
+- A new layout. The RTL changed in function after run 61 (the last eleven
   rows of the RTL freeze table), so A0 and B0 must be laid out again by
-  `make signoff` and signed off. Run 83 (`make signoff` on a clean
-  checkout of 4a0d4f8, the present RTL) was started for that. Trial 81
+  `make signoff` and signed off. Run 84 (`make signoff` on a clean
+  checkout of cab0f68, the present RTL) was started for that; run 83 (of
+  4a0d4f8, before 2117a64) was stopped in its tree stage. Trial 81
   (record 27) is the latest sign-off, of run 71's route of the RTL up to
   138cb49, with the antenna rounds skipped.
 - Timing. In trial 81 the worst routed paths are the parking unit's
@@ -157,18 +159,18 @@ stay in the tree outside CI.
   yet. B0's function checks (every extra bench of A0) pass on the patched
   RTL.
 - Entry changes on hits. The read-ahead window (2686f2d) keeps up to five
-  entries ahead of the walk, so minimum frames take four cycles with an
-  8-byte entry each, and long frames run at one beat a cycle over entries
-  of 24 bytes and more. A walk that starts from a frame's own lookup
-  places its first read ahead at activation, so over 8- and 16-byte
-  entries two 2,048-byte frames of a new exchange run at 0.992 and 0.994
-  beats a cycle (1.056 and 1.058 GB/s against 1.06; `entry_rate` in
-  `signoff/pending`). Reading the rest of the lookup's line right after
-  the lookup is the likely cure; it was not tried. The second half of 138cb49
-  (a step inside a verified line keeps the walk's way) is run by
-  `rxdma_entry_walk_tb` `+case=ahead_way`, with the read ahead placed
-  during the frame before the change of way; a read ahead placed between
-  frames is not reached by any run.
+  entries ahead of the walk, and a live lookup that starts a new walk has
+  the rest of its line read ahead before activation (2117a64), so minimum
+  frames take four cycles with an 8-byte entry each and long frames run at
+  one beat a cycle over 8-byte entries and more (0.998 to 1.000 in the
+  entry rate bench). A frame that waits in the queue behind another, or
+  starts late in its line, gets no such early reads, and over entries under
+  four words it loses up to three cycles at its start; no bench measures
+  that case. Neither change has been through placement yet (run 84). The
+  second half of 138cb49 (a step inside a verified line keeps the walk's
+  way) is run by `rxdma_entry_walk_tb` `+case=ahead_way`, with the read
+  ahead placed during the frame before the change of way; a read ahead
+  placed between frames is not reached by any run.
 - Separate write buffers. A 64-byte write takes nine pcie cycles on
   `pcie_wr` (0.89 GB/s of payload), and every waiting write holds a
   128-byte region and a place in the 8-place descriptor queue, so four
@@ -181,12 +183,14 @@ stay in the tree outside CI.
   beyond what the frozen outline leaves below the floorplan check's 53%
   (about 20,000 um2). The case stays a listed miss (`entry_rate` in
   `signoff/pending`).
-- Mutation and coverage checks. With the entry rate bench's `short_entry`
-  and `separate_buffer` runs failing, both checks stop at their baseline
-  (`signoff/pending`). With those two runs left out of a scratch copy of
-  the configuration, not committed, d555f5d catches 27 of 30 and 15 of 20
-  mutants (the survivors below) and covers 97.7% of lines and 97.2% of
-  branches. Every other extra bench run passes there with no mutant on.
+- Mutation and coverage checks. With the entry rate bench's
+  `separate_buffer` run failing, both checks stop at their baseline
+  (`signoff/pending`). With that run left out of a scratch copy of the
+  configuration, not committed, cab0f68 catches 27 of 30 and 16 of 20
+  mutants and covers 97.8% of lines and 97.3% of branches. Every other
+  extra bench run passes there with no mutant on. The draw on cab0f68
+  numbers the survivors 24, 28 and 30 below as 25, 29 and 31, and catches
+  109.
 - Reset-domain crossings. `make check-rdc` passes with 82 register pairs
   waived in `scripts/rdc/waivers.txt`, each with its reason. For one of
   them, if the core sees the PCIe reset one edge after a changed
@@ -198,7 +202,7 @@ stay in the tree outside CI.
 - Line reads with no free tag. A queued read that finds no tag for a whole
   `CPL_TIMEOUT` fails unsent (aea5494). It can also fail so when all eight
   tags are busy with slow but healthy reads for that long.
-- Mutation survivors on a7c8cad (A0), db2b7e4 (B0) and d555f5d (scratch copy, above): 24, 28, 30 (all)
+- Mutation survivors on a7c8cad (A0) and db2b7e4 (B0): 24, 28, 30 (all)
   and 90, 101, 106, 108, 109 (control), so 27 of 30 and 15 of 20 are
   caught. The check's own analysis decides none of them. Each is answered by a proof
   (`make proofs` unless named), which fails on a failed or undecided
@@ -220,9 +224,12 @@ stay in the tree outside CI.
   proof-units-equiv` compare a unit with an older copy of itself and hold
   up to 4ed323f; the functional fixes end that, and they stay in the tree
   outside CI.
-- Protocol models. The pipeline model has the read ahead and the kept
-  entry; its run with a frame that steps over the kept entry is cut down
-  to fit five minutes (`doc/spec/protocol.rst`).
+- Protocol models. The pipeline model has the read-ahead window of five
+  entries (2686f2d) and the kept entry, and passes every run, the longest
+  in 281 s of the five minutes allowed; what it leaves out is listed in
+  `doc/spec/protocol.rst`. It does not yet have the lead reads of 2117a64
+  (a new user of the cycle-3 slots, ranked between walk probes and reads
+  ahead, and the window started with the leads in flight).
 - Routed-block repair. `make route-repair` is not in `make signoff`: on run
   61 each legalization undid its repair (-1.275 to -4.537 ns, record 24).
 - A reset pulse on both pins with the clocks stopped in scan mode leaves
