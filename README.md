@@ -59,7 +59,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Line and branch coverage | 90% each (from RTL freeze) | no baseline on cab0f68, for the same reason; 97.8% of lines and 97.3% of branches with that run left out. Trial 81: 97.7% of lines, 97.1% of branches | coverage check |
 | Cell count | about 32,000 (estimate) | 60,242 logic cells (buffers and ties aside), 12,776 flops in trial 81 (RTL up to 138cb49, area script); the sign-off size check passes | size check, trial 81 |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
-| Starting utilization | 52% | 52.55% in the frozen outline (run 83, RTL of 4a0d4f8 before 2117a64, 2,510,063 um2 of cells and SRAMs); 51.71% before the read-ahead window (trial 70) | floorplan stage of run 83; `make check-floorplan`, trial 70 |
+| Starting utilization | 52% | 52.72% in the frozen outline (1,293,217 um2 of cells and 1,225,317 um2 of SRAMs, present RTL with ABC's delay script); 51.71% before the read-ahead window (trial 70) | `make check-floorplan` in CI's flow step on 0a835cf; trial 70 |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
 | Setup, core_clk 7.518 ns, slow corner | no violation | trial 81 (RTL up to 138cb49, run 71's route, extracted): -1.584 ns on 422 of 26,805 endpoints, TNS -113.1 ns in func (`fetch_line[55]` to `park_line_equal_q[5]`); -0.783 ns in shift on one crossing path. Trial 80 (delay script, the present mapping) read -1.196 ns (TNS -9.1) on the global route's estimate | sign-off slack check, trial 81; trial 80; record 27 |
 | Tag compare to SGL bank address | one cycle | trial 80: -1.196 ns after the global route (`tag_ram1` to `sgl_bank0` A_ADDR[7]); the tree had the tag RAM 0.17 ns ahead of the bank and the global route's parasitics put it 0.21 ns behind | trial 80, record 27 |
@@ -301,7 +301,10 @@ CI aims at 20 minutes. `.ci/run` with an empty `HOME` took 1,089 s on
 commit c0b1f68, 1,027 s on 199a9a5 and 757 s on d8f4f2f here (9 steps
 passed each time), beside flow runs. On d8cb32c it took about 28 minutes
 with 10 of its 11 steps passed: the flow step failed on the starting
-utilization (53.21%, with a tie cell for each tied pin). Outside CI, `make check-scan` shifts every
+utilization (53.21%, with a tie cell for each tied pin). On 0a835cf it
+passed all 11 steps in 22 min 26 s beside a flow run; `make test` and
+`make coverage` end SIGNOFF PARTIAL with the mutation and coverage checks
+open on their pending rows. Outside CI, `make check-scan` shifts every
 scan chain of a placed netlist, `make check-clocks` measures skew and the
 SRAM branch on the clock tree, and `make check-channels` reads overflow per
 macro channel from the global route; each has a `-fault` target that must
