@@ -139,3 +139,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 80,2026-12-24,eab583d+,global route (trial),-1.196,-9.1,0.084,30,,,"ABC's delay script with sg13g2_nand4_1 and sg13g2_nor4_1 kept out of the mapping; starting utilization 51.65%; placement -0.179 (TNS -2.1) against -0.191 (-5.1) with the area script (run 71) and -0.532 (-2.9) with the delay script alone (trial 74); tree -0.637 (TNS -4.3) against run 71's -0.686 (-120.7); first global route 0 overflow against run 71's 703; post-route script of b77fa19: routed again -0.991, sizing repair -0.910, last route -1.199, 197 slew and 5 capacitance violations; worst tag_ram1 to sgl_bank0 A_ADDR[7], then reset_drops from fc_rx_keep; taken (ABC_AREA 0 and the two cells as dont-use)"
 81,2026-12-24,eab583d/b77fa19,sign-off (trial),-1.584,-113.1,-0.022,,137,,"run 71's detailed route before its antenna rounds (skipped), then finishing, own checks, hand-off and the A0 sign-off: SIGNOFF FAIL, 20 passed; failed antenna (75 nets) and constrained (its pending row had nothing left); open routing (920 router violations, 230 shorts), drc (137), lvs (54 shorts), slack (setup -1.584 on 422 endpoints, fetch_line to park_line_equal_q; shift -0.783; hold -0.022 fast), clocks (typical slew 507.1 ps on 5 pins; port skew 0.359 passes), electrical; IR 0.176%"
 82,2026-12-24,ba96dca+,global route (trial),-1.303,-23.7,0.053,26,,,"trial 80's tree with the post-route script of eab583d (the stage's repairs on the incremental route, then antenna diodes): against -1.196 (TNS -9.1) with the script of b77fa19 on the same tree; tag channel over by 26; not taken"
+81,2026-12-24,eab583d/b77fa19,B0 sign-off (trial),-2.441,-307.1,-0.023,,138,,"make b0-eco and B0's checks and sign-off on trial 81's routed A0: 73 cells added, 126 nets routed with A0's wires held; frozen, equiv, structure, cells, clock leaf and scan pass; SIGNOFF FAIL rxdma_b0, 22 passed; failed drc (A0's 137 markers and one at the ECO); open routing (924), antenna, lvs (56 shorts), slack (fc_rx_sof through eleven unsized ECO cells to fc_rx_ready, -2.441 on 846 endpoints), clocks, electrical"
+83,2026-12-24,4a0d4f8,tree (stopped),-0.265,-14.6,0.102,,,2710071,"make signoff on a clean checkout of 4a0d4f8 (read-ahead window and coalescer eviction, ABC's delay script, route limit 16): starting utilization 52.55%; placement worst park_token[52] to park_context; stopped in the tree stage when 2117a64 changed the RTL again"

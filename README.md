@@ -73,7 +73,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Global-route overflow in macro channels | zero | trial 80: none after the first route, the tag channel over by 24 after the repairs; run 71 (area script): the tag channel over by 168 and its mouths by 43 | `make check-channels`, trial 80 and run 71 |
 | Macro pins reached without DRC | every pin | trial 81: 920 router violations (230 shorts), nearly all in the tag channel and the east wing between y 1,300 and 1,500 um | sign-off routing check, trial 81 |
 | DRC, LVS, antennas | clean | trial 81: the kit's DRC finds 137 markers at the router's violations; LVS 54 shorts; 75 nets over the antenna rule with the antenna rounds skipped | sign-off drc, lvs and antenna checks, trial 81 |
-| Revision B0 ECO | at most 150 cells | 27 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen, equivalence, bench, goals and the kit's DRC pass; the ECO route added one Metal2 short (`clknet_arbiter_0`) to A0's, so LVS has 5 shorts | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 48 |
+| Revision B0 ECO | at most 150 cells | trial 81 (on run 71's routed A0): 73 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen, equivalence, structure, bench and goals pass; setup -2.441 ns through the ECO's rebuilt `fc_rx_ready` cone, and A0's routing, DRC and LVS misses plus one ECO short | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, trial 81 |
 
 ## RTL freeze
 
@@ -148,16 +148,15 @@ stay in the tree outside CI.
 - Hold buffers. Trial 66 used 727 (377 at the tree, 350 after the global
   route) against the plan's budget of about 900; run 61 used 1,387.
 - Revision B0. The ECO keeps an A0 cell that the patch leaves without a
-  load (run 61: the driver of `lookup_stall_next`) and removes only its
-  net and wires. The patch proves every A0 net that it takes as equal to a
-  B0 net, and every endpoint that the change reaches, with a SAT proof, and
-  `make b0-patch-fault` must see run 61's patch (the arbiter flop's D pin
-  moved alone) fail that proof at `fc_rx_ready`'s register, the difference
-  that B0's equivalence check found then. On run 67's global-routed
-  database as a stand-in, B0's frozen, equivalence, structure and RTL
-  checks pass; the held route has been tried on no routed A0 database
-  yet. B0's function checks (every extra bench of A0) pass on the patched
-  RTL.
+  load and removes only its net and wires, and proves every A0 net that it
+  takes as equal to a B0 net, and every endpoint that the change reaches,
+  with a SAT proof (`make b0-patch-fault` must see run 61's patch fail it).
+  On trial 81's routed A0 it added 73 cells and held A0's wires, and B0's
+  frozen, equivalence, structure, cell, clock-leaf and scan checks pass.
+  Its sign-off fails on setup: the patch rebuilds `fc_rx_ready`'s next
+  state beside the arbiter with unsized cells, 11 levels from `fc_rx_sof`
+  (-2.441 ns against A0's -1.584 ns). The ECO script needs to size that
+  cone and place it near the intake.
 - Entry changes on hits. The read-ahead window (2686f2d) keeps up to five
   entries ahead of the walk, and a live lookup that starts a new walk has
   the rest of its line read ahead before activation (2117a64), so minimum
