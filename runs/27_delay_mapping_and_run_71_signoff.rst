@@ -119,6 +119,38 @@ The constrained check failed only because its pending row had nothing left
 under it: the scan port search of 648dc18 gives every ``scan_out`` port its
 output delay. The row is removed.
 
+B0 on the routed A0
+-------------------
+
+``make b0-eco`` then ran on trial 81's final database. It is the first
+time the proved patch has met a routed A0::
+
+    ECO B0: 73 cells added, 1 A0 nets removed with no load left, 1313 filler
+      cells removed beside the arbiter, 126 nets routed with A0's wires held
+    PASS  eco_cells 73 cells changed (73 added, 0 moved, ...), limit 150
+    SIGNOFF FAIL rxdma_b0 (not signed off): 22 passed; failed: drc;
+      open: routing, antenna, lvs, slack, clocks, electrical
+
+Frozen, equivalence, structure, scan and the clock leaf pass. Setup reads
+-2.441 ns against A0's -1.584 ns. The patch rebuilds the next state of
+``fc_rx_ready``, which the B0 stall reaches, as a cone of unsized cells
+beside the arbiter, and the path from ``fc_rx_sof`` runs through eleven of
+them, the last an ``and3_2`` on 199 fF of wire back to the intake. The ECO
+script must size that cone and place it near the intake.
+
+What sits in the tag channel
+----------------------------
+
+A count of trial 80's tree inside the tag channel (x 1,505 to 2,290 um, y
+1,347 to 1,447 um) finds 1,868 cells on 54,837 um2, 70% of the channel,
+and 230 antenna diodes more after the global route. Of its 432 flops, 232
+are the entries of the line-request crossing (``u_crossings.u_requests``),
+which the placer strings along the channel between the SGL cache and the
+reader in the east strip. They also make trial 81's shift-mode miss (a
+request word into the reader's ``read_line``, -0.783 ns). Trial 68 had
+tried to hold them beside the channel with a region and failed detailed
+placement's region check.
+
 What was not checked
 --------------------
 
