@@ -124,7 +124,13 @@ stay in the tree outside CI.
   4a0d4f8, before 2117a64) was stopped in its tree stage. Trial 81
   (record 27) is the latest sign-off, of run 71's route of the RTL up to
   138cb49, with the antenna rounds skipped.
-- Timing. In trial 81 the worst routed paths are the parking unit's
+- Timing. Run 84's tree (the present RTL) reads -1.069 ns, TNS -147.9
+  ns, and every worst path runs from the translator's `park_token[52]`
+  through the choice of the next frame into `park_context` and
+  `active_host`; trial 80's tree of the RTL before the read-ahead window
+  read -0.637 ns, TNS -4.3 ns. The activation logic that the window and
+  the lead reads widened needs a register stage or a precomputed compare.
+  In trial 81 the worst routed paths are the parking unit's
   `fetch_line` into the SGL cache's `park_line_equal_q` (-1.584 ns), the
   fill beat into `bank_write_data` (-1.361 ns) and the translator's
   `park_token` into `active_host` (-1.199 ns). With the present mapping
