@@ -128,8 +128,10 @@ stay in the tree outside CI.
   ns, and every worst path runs from the translator's `park_token[52]`
   through the choice of the next frame into `park_context` and
   `active_host`; trial 80's tree of the RTL before the read-ahead window
-  read -0.637 ns, TNS -4.3 ns. The activation logic that the window and
-  the lead reads widened needs a register stage or a precomputed compare.
+  read -0.637 ns, TNS -4.3 ns. The same path led run 71's and run 83's
+  placements (-0.191 and -0.252 ns); it needs a register stage or a
+  precomputed compare, and what lengthened it at run 84's tree is not yet
+  traced.
   In trial 81 the worst routed paths are the parking unit's
   `fetch_line` into the SGL cache's `park_line_equal_q` (-1.584 ns), the
   fill beat into `bank_write_data` (-1.361 ns) and the translator's
