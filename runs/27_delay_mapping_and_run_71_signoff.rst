@@ -46,6 +46,12 @@ Delay script, no nand4/nor4 (trial 80)   -0.179 ns   -0.637 ns    0 over     -1.
 The flow now maps with the delay script and the two cells as dont-use
 (7e96ae8). Starting utilization was 51.65% against 51.71%.
 
+Trial 80's global route then went through the detailed route with the old
+limit of iteration 6, and the router converged where run 71's had not::
+
+    run 71    42131  40314  3880  1457  1063  911  (iterations 1 to 6)
+    trial 80  23448  22115   983    43    24   16
+
 Post-route scripts compared
 ---------------------------
 
@@ -154,7 +160,8 @@ placement's region check.
 What was not checked
 --------------------
 
-Trials 78 and 82 were not routed in detail. Trial 81 skipped the antenna
+Trials 78 and 82 were not routed in detail, and trial 80's antenna rounds
+and sign-off were not run to the end. Trial 81 skipped the antenna
 rounds, so its antenna figure is not the flow's. Run 71's and trial 81's
 figures are of the RTL before 2686f2d and 16d460b (read-ahead window and
 coalescer eviction), which change the translator and the coalescer.
