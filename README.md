@@ -71,7 +71,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.5 um (limit 60); every chain shifts on run 48's final netlist | `make check-floorplan`, `make check-scan`, run 48 |
 | Static IR drop | the block's share, 1.5% per rail (half of the chip's 3%) | 0.176% in trial 81, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off ir check passes against 1.5% | sign-off ir, grid and power checks, trial 81 |
 | Global-route overflow in macro channels | zero | trial 80: none after the first route, the tag channel over by 24 after the repairs; run 71 (area script): the tag channel over by 168 and its mouths by 43 | `make check-channels`, trial 80 and run 71 |
-| Macro pins reached without DRC | every pin | trial 81: 920 router violations (230 shorts), nearly all in the tag channel and the east wing between y 1,300 and 1,500 um | sign-off routing check, trial 81 |
+| Macro pins reached without DRC | every pin | trial 81: 920 router violations (230 shorts), nearly all in the tag channel and the east wing between y 1,300 and 1,500 um; trial 80 (the present mapping, RTL before the read-ahead window): 16 router violations after the detailed route, not signed off | sign-off routing check, trial 81; trial 80 |
 | DRC, LVS, antennas | clean | trial 81: the kit's DRC finds 137 markers at the router's violations; LVS 54 shorts; 75 nets over the antenna rule with the antenna rounds skipped | sign-off drc, lvs and antenna checks, trial 81 |
 | Revision B0 ECO | at most 150 cells | trial 81 (on run 71's routed A0): 73 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen, equivalence, structure, bench and goals pass; setup -2.441 ns through the ECO's rebuilt `fc_rx_ready` cone, and A0's routing, DRC and LVS misses plus one ECO short | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, trial 81 |
 
@@ -145,7 +145,9 @@ stay in the tree outside CI.
 - Tag channel. The first global route of trial 80 has no overflow, but the
   timing and hold repairs leave the tag channel over by about 25 tracks
   (trials 80 and 82), and run 71's route, over by 211, left the router's
-  violations, DRC markers and LVS shorts of trial 81 there. Holding the
+  violations, DRC markers and LVS shorts of trial 81 there. Trial 80's
+  detailed route, with the present mapping, ended at 16 violations after
+  iteration 6 against run 71's 911. Holding the
   request FIFO to a region beside the channel failed detailed placement's
   region check three times (trial 68), so it is not in the flow.
 - Clock tree. A `core_clk` register is 0.395 ns from the mean on run 71's
