@@ -73,7 +73,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Global-route overflow in macro channels | zero | trial 80: none after the first route, the tag channel over by 24 after the repairs; run 71 (area script): the tag channel over by 168 and its mouths by 43 | `make check-channels`, trial 80 and run 71 |
 | Macro pins reached without DRC | every pin | trial 81: 920 router violations (230 shorts), nearly all in the tag channel and the east wing between y 1,300 and 1,500 um; trial 80 (the present mapping, RTL before the read-ahead window): 16 router violations after the detailed route, not signed off | sign-off routing check, trial 81; trial 80 |
 | DRC, LVS, antennas | clean | trial 81: the kit's DRC finds 137 markers at the router's violations; LVS 54 shorts; 75 nets over the antenna rule with the antenna rounds skipped | sign-off drc, lvs and antenna checks, trial 81 |
-| Revision B0 ECO | at most 150 cells | trial 81 (on run 71's routed A0): 73 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen, equivalence, structure, bench and goals pass; setup -2.441 ns through the ECO's rebuilt `fc_rx_ready` cone, and A0's routing, DRC and LVS misses plus one ECO short | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, trial 81 |
+| Revision B0 ECO | at most 150 cells | trial 85 (ECO of d4cd009 on trial 81's routed A0): 119 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen and equivalence pass; setup -1.585 ns as A0's -1.584 ns, but the rebuilt `fc_rx_ready` cone at -0.354 ns (A0 +0.098 ns). Trial 81 with the earlier ECO: 73 cells, -2.441 ns, A0's routing, DRC and LVS misses plus one ECO short | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml` (slack, frozen, equiv), trials 81 and 85 |
 
 ## RTL freeze
 
@@ -163,10 +163,15 @@ stay in the tree outside CI.
   with a SAT proof (`make b0-patch-fault` must see run 61's patch fail it).
   On trial 81's routed A0 it added 73 cells and held A0's wires, and B0's
   frozen, equivalence, structure, cell, clock-leaf and scan checks pass.
-  Its sign-off fails on setup: the patch rebuilds `fc_rx_ready`'s next
-  state beside the arbiter with unsized cells, 11 levels from `fc_rx_sof`
-  (-2.441 ns against A0's -1.584 ns). The ECO script needs to size that
-  cone and place it near the intake.
+  Its sign-off read -2.441 ns: the patch rebuilds `fc_rx_ready`'s next
+  state with 11 gates (A0 has 4), and they stood beside the arbiter,
+  unsized, on A0 drivers sized without their wires. Since d4cd009 the ECO
+  places each new gate beside its connections, buffers every A0 net that
+  new gates read, and sizes only the new gates (trial 85: 119 cells, setup
+  -1.585 ns as A0's, `fc_rx_ready` still -0.354 ns through an unsized
+  `buf_1`). The patch rebuilds the whole cone because `start_ok` never
+  toggles under its random patterns, so it finds no cut point there. DRC,
+  LVS, routing, antennas, gates and bench were not rerun on trial 85's B0.
 - Entry changes on hits. The read-ahead window (2686f2d) keeps up to five
   entries ahead of the walk, and a live lookup that starts a new walk has
   the rest of its line read ahead before activation (2117a64), so minimum
