@@ -52,6 +52,9 @@ limit of iteration 6, and the router converged where run 71's had not::
     run 71    42131  40314  3880  1457  1063  911  (iterations 1 to 6)
     trial 80  23448  22115   983    43    24   16
 
+Its three antenna rounds then ended at 21 violations, with no net left
+over the antenna rule (run 71's rounds had risen to 2,131).
+
 Post-route scripts compared
 ---------------------------
 
@@ -160,8 +163,7 @@ placement's region check.
 What was not checked
 --------------------
 
-Trials 78 and 82 were not routed in detail, and trial 80's antenna rounds
-and sign-off were not run to the end. Trial 81 skipped the antenna
+Trials 78 and 82 were not routed in detail, and trial 80 was not signed off. Trial 81 skipped the antenna
 rounds, so its antenna figure is not the flow's. Run 71's and trial 81's
 figures are of the RTL before 2686f2d and 16d460b (read-ahead window and
 coalescer eviction), which change the translator and the coalescer.

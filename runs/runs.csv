@@ -136,7 +136,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 77,2026-12-24,b77fa19+,global route (trial),-1.342,-199.0,0.030,0,,,as trial 75 with a slew and capacitance repair and a hold repair on the last route and an incremental route of their nets; loops again; not taken
 71,2026-12-24,eab583d/b77fa19,detailed route,-1.313,-209.0,0.028,1396,911,,"make signoff on a clean checkout of eab583d, moved to b77fa19 during its global route before the post-route script was read; placement -0.191 (TNS -5.1), tree -0.686 (TNS -120.7); the first global route already 703 over (Metal4 427); post-route script: 110 series cells out, routed again -1.296 (934 over), last route -1.346 (1,396 over, Metal4 761), after antennas -1.313 with 425 slew and 9 capacitance violations; detailed route stopped at its sixth iteration with 911 violations, most in the tag channel and east wing between y 1,300 and 1,500 um; the antenna rounds rose to 2,131 and the run ended with the session"
 78,2026-12-24,eab583d,detailed route (trial),-1.141,-226.1,-0.387,703,2072,,"run 71's tree with the post-route script of eab583d (the stage's own repairs on the incremental route, then antenna diodes): -1.381 before the diodes, -1.141 after, hold -0.387 on the estimate; detailed route at 2,072 violations in its antenna rounds when the session ended"
-80,2026-12-24,eab583d+,detailed route (trial),-1.196,-9.1,0.084,30,16,,"ABC's delay script with sg13g2_nand4_1 and sg13g2_nor4_1 kept out of the mapping; starting utilization 51.65%; placement -0.179 (TNS -2.1) against -0.191 (-5.1) with the area script (run 71) and -0.532 (-2.9) with the delay script alone (trial 74); tree -0.637 (TNS -4.3) against run 71's -0.686 (-120.7); first global route 0 overflow against run 71's 703; post-route script of b77fa19: routed again -0.991, sizing repair -0.910, last route -1.199, 197 slew and 5 capacitance violations; worst tag_ram1 to sgl_bank0 A_ADDR[7], then reset_drops from fc_rx_keep; its detailed route, with the old limit of iteration 6, ended at 16 violations against run 71's 911; taken (ABC_AREA 0 and the two cells as dont-use)"
+80,2026-12-24,eab583d+,detailed route (trial),-1.196,-9.1,0.084,30,21,,"ABC's delay script with sg13g2_nand4_1 and sg13g2_nor4_1 kept out of the mapping; starting utilization 51.65%; placement -0.179 (TNS -2.1) against -0.191 (-5.1) with the area script (run 71) and -0.532 (-2.9) with the delay script alone (trial 74); tree -0.637 (TNS -4.3) against run 71's -0.686 (-120.7); first global route 0 overflow against run 71's 703; post-route script of b77fa19: routed again -0.991, sizing repair -0.910, last route -1.199, 197 slew and 5 capacitance violations; worst tag_ram1 to sgl_bank0 A_ADDR[7], then reset_drops from fc_rx_keep; its detailed route, with the old limit of iteration 6, ended at 16 violations against run 71's 911, and its three antenna rounds at 21 with no net over the antenna rule; taken (ABC_AREA 0 and the two cells as dont-use)"
 81,2026-12-24,eab583d/b77fa19,sign-off (trial),-1.584,-113.1,-0.022,,137,,"run 71's detailed route before its antenna rounds (skipped), then finishing, own checks, hand-off and the A0 sign-off: SIGNOFF FAIL, 20 passed; failed antenna (75 nets) and constrained (its pending row had nothing left); open routing (920 router violations, 230 shorts), drc (137), lvs (54 shorts), slack (setup -1.584 on 422 endpoints, fetch_line to park_line_equal_q; shift -0.783; hold -0.022 fast), clocks (typical slew 507.1 ps on 5 pins; port skew 0.359 passes), electrical; IR 0.176%"
 82,2026-12-24,ba96dca+,global route (trial),-1.303,-23.7,0.053,26,,,"trial 80's tree with the post-route script of eab583d (the stage's repairs on the incremental route, then antenna diodes): against -1.196 (TNS -9.1) with the script of b77fa19 on the same tree; tag channel over by 26; not taken"
 81,2026-12-24,eab583d/b77fa19,B0 sign-off (trial),-2.441,-307.1,-0.023,,138,,"make b0-eco and B0's checks and sign-off on trial 81's routed A0: 73 cells added, 126 nets routed with A0's wires held; frozen, equiv, structure, cells, clock leaf and scan pass; SIGNOFF FAIL rxdma_b0, 22 passed; failed drc (A0's 137 markers and one at the ECO); open routing (924), antenna, lvs (56 shorts), slack (fc_rx_sof through eleven unsized ECO cells to fc_rx_ready, -2.441 on 846 endpoints), clocks, electrical"
