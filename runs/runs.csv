@@ -141,5 +141,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 82,2026-12-24,ba96dca+,global route (trial),-1.303,-23.7,0.053,26,,,"trial 80's tree with the post-route script of eab583d (the stage's repairs on the incremental route, then antenna diodes): against -1.196 (TNS -9.1) with the script of b77fa19 on the same tree; tag channel over by 26; not taken"
 81,2026-12-24,eab583d/b77fa19,B0 sign-off (trial),-2.441,-307.1,-0.023,,138,,"make b0-eco and B0's checks and sign-off on trial 81's routed A0: 73 cells added, 126 nets routed with A0's wires held; frozen, equiv, structure, cells, clock leaf and scan pass; SIGNOFF FAIL rxdma_b0, 22 passed; failed drc (A0's 137 markers and one at the ECO); open routing (924), antenna, lvs (56 shorts), slack (fc_rx_sof through eleven unsized ECO cells to fc_rx_ready, -2.441 on 846 endpoints), clocks, electrical"
 83,2026-12-24,4a0d4f8,tree (stopped),-0.265,-14.6,0.102,,,2710071,"make signoff on a clean checkout of 4a0d4f8 (read-ahead window and coalescer eviction, ABC's delay script, route limit 16): starting utilization 52.55%; placement worst park_token[52] to park_context; stopped in the tree stage when 2117a64 changed the RTL again"
-84,2026-12-24,cab0f68,tree (running),-1.069,-147.9,0.030,,,2921886,"make signoff on a clean checkout of cab0f68 (the present RTL, with the lead reads): starting utilization 52.72%; placement -0.197 (TNS -0.8); tree -1.069 (TNS -147.9), every worst path from the translator's park_token[52] into park_context and active_host, against -0.637 (TNS -4.3) on trial 80's RTL before the read-ahead window; global route running at the end of the session"
+84,2026-12-24,cab0f68,global route (running),-1.069,-147.9,0.030,,,2921886,"make signoff on a clean checkout of cab0f68 (the present RTL, with the lead reads): starting utilization 52.72%; placement -0.197 (TNS -0.8); tree -1.069 (TNS -147.9), every worst path from the translator's park_token[52] into park_context and active_host, against -0.637 (TNS -4.3) on trial 80's RTL before the read-ahead window; global route: 19 series cells out and the block routed again from scratch at -1.019, the rest of the post-route script still running at the end of the session"
 85,2026-12-24,d4cd009,B0 ECO (trial),-1.585,-113.3,-0.022,,,,"the ECO of d4cd009 (new gates placed beside their connections, A0 nets read by new gates buffered, new gates sized with every A0 cell dont-touch) on trial 81's routed A0: 119 cells added, none moved; sign-off slack, frozen and equiv: setup -1.585 on 425 endpoints as A0's -1.584 on 422, fc_rx_ready -0.354 (A0 +0.098) through an unsized buf_1; held route 1 marker in its area; make b0-check-cells, b0-check-frozen, b0-check-clock and check-scan pass; DRC, LVS, routing, antenna, gatesim and bench not rerun"

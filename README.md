@@ -131,7 +131,11 @@ stay in the tree outside CI.
   read -0.637 ns, TNS -4.3 ns. The same path led run 71's and run 83's
   placements (-0.191 and -0.252 ns); it needs a register stage or a
   precomputed compare, and what lengthened it at run 84's tree is not yet
-  traced.
+  traced. A restructure that makes the emit and step decisions per payload
+  source, with copies of the replay flag, is proved equal to the present
+  translator (k-induction) and passes every bench, but at placement it
+  moved the translator's worst path only from -0.080 to -0.052 ns and it
+  has not been through a tree; it is not merged.
   In trial 81 the worst routed paths are the parking unit's
   `fetch_line` into the SGL cache's `park_line_equal_q` (-1.584 ns), the
   fill beat into `bank_write_data` (-1.361 ns) and the translator's
