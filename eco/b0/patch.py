@@ -196,6 +196,20 @@ class Netlist:
         points.extend((("port", port), port) for port in self.outputs)
         return points
 
+    def fanin(self, start):
+        reached = set()
+        stack = [start]
+        while stack:
+            net = stack.pop()
+            if net in reached:
+                continue
+            driver = self.driver.get(net)
+            if driver is None or holds_state(self.cells[driver[0]][0]):
+                continue
+            reached.add(net)
+            stack.extend(self.inputs_of(driver[0]).values())
+        return reached
+
     def fanout(self, start):
         reached = set()
         stack = [start]
@@ -259,10 +273,12 @@ class Simulation:
 
 
 class Miter:
-    """Cones of B0 nets and of patched A0 nets in kit cells, cut at the state and the ports."""
+    """Cones of B0 nets and of patched A0 nets in kit cells, cut at the state and the ports.
+    The state in tied is held at zero."""
 
-    def __init__(self, cuts):
+    def __init__(self, cuts, tied=frozenset()):
         self.cuts = cuts
+        self.tied = tied
         self.wires = {}
         self.lines = []
 
@@ -286,7 +302,8 @@ class Miter:
             name, pin = driver
             master, pins = netlist.cells[name]
             if holds_state(master):
-                self.wires[(side, current)] = self.cut(key_of(name, pin))
+                key = key_of(name, pin)
+                self.wires[(side, current)] = "1'b0" if key in self.tied else self.cut(key)
                 stack.pop()
                 continue
             inputs = netlist.inputs_of(name)
@@ -317,7 +334,7 @@ class Miter:
 
 
 class Patch:
-    def __init__(self, a0, b0, changed, inserted, patterns, counterexamples=()):
+    def __init__(self, a0, b0, changed, inserted, patterns, counterexamples, liberty, folder):
         self.a0 = a0
         self.b0 = b0
         self.inserted = inserted
@@ -331,6 +348,14 @@ class Patch:
         self.moved = []
         self.claims = []
         self.count = 0
+        self.liberty = liberty
+        self.folder = folder
+        self.quiet_cache = {}
+        self.tied = frozenset((name, pin) for name in self.new_registers
+                              for pin in b0.cells[name][1] if b0.is_output(b0.cells[name][0], pin))
+        self.b0_reach = set()
+        for name, pin in self.tied:
+            self.b0_reach |= b0.fanout(b0.cells[name][1][pin])
 
         # Random values of the state and the inputs, shared by both netlists
         random.seed(1)
@@ -476,39 +501,153 @@ class Patch:
                     sys.exit("patch: B0 endpoint %s has no A0 cell" % name)
                 a0_net = netlist.cells[a0_name][1].get(pin)
             if self.b0_values.value(net) != values.value(a0_net):
-                differ.append((name, pin, net))
+                differ.append((name, pin, net, a0_net))
         return differ
 
-    def rewiring_points(self, table, differ):
-        # The B0 nets nearest the new state whose function, with that state
-        # at zero, is an A0 net's: that A0 net then takes the B0 function.
-        points = []
+    def support(self, netlist, net, key_of):
+        found = set()
         seen = set()
-        for name, pin, start in differ:
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = netlist.driver.get(current)
+            if driver is None:
+                if current in netlist.inputs:
+                    found.add(("port", current))
+                continue
+            name, pin = driver
+            if holds_state(netlist.cells[name][0]):
+                found.add(key_of(name, pin))
+                continue
+            stack.extend(netlist.inputs_of(name).values())
+        return frozenset(found)
+
+    def quiet_nets(self, net, netlist, values, table, cone):
+        """A0 nets of the function that a B0 net has with the new state at zero."""
+        quiet = self.b0_quiet.value(net)
+        if self.reliable(quiet):
+            return table.get(quiet, [])
+        if net not in self.b0_reach:
+            return []
+
+        # A net that random values almost never set (start_ok, in none of
+        # 4,096 patterns) matches hundreds of A0 nets by value. The A0 nets in
+        # the endpoint's cone with the same value and the same state and ports
+        # behind them are tried, and each is taken only if proved.
+        key = (net, len(self.added), len(self.moved))
+        if key not in self.quiet_cache:
+            support = self.support(self.b0, net, lambda name, pin: (name, pin)) - self.tied
+            a0_key = lambda name, pin: (self.renamed.get(name, name), pin)
+            candidates = [n for n in cone if values.value(n) == quiet and self.support(netlist, n, a0_key) == support]
+            proved = []
+            if candidates:
+                results = self.solve([("quiet %s as A0 %s" % (net, n), [(net, n)]) for n in candidates],
+                                     netlist, "quiet_%d" % len(self.quiet_cache), self.tied)
+                proved = [n for n, (label, state, example) in zip(candidates, results) if state == "proved"]
+                print("  %s with the new state at zero: %d of %d A0 nets proved equal %s" % (
+                    net, len(proved), len(candidates), " ".join(proved)))
+            self.quiet_cache[key] = proved
+        return self.quiet_cache[key]
+
+    def rewiring_points(self, netlist, values, table, differ):
+        # The B0 nets nearest the new state whose function, with that state
+        # at zero, is an A0 net's: that A0 net then takes the B0 function. A
+        # net with such a net below it in the changed cone waits for a later
+        # round, so that the change goes in where it starts and A0's logic
+        # above it stays.
+        points = []
+        for name, pin, start, a0_end in differ:
+            cone = sorted(netlist.fanin(a0_end))
+            below = {}
+            matched = {}
             stack = [start]
             while stack:
                 net = stack.pop()
-                if net in seen:
+                if net in below:
                     continue
-                seen.add(net)
                 if self.known(self.b0_values.value(net), table):
                     continue
                 driver = self.b0.driver.get(net)
                 inputs = []
                 if driver and not holds_state(self.b0.cells[driver[0]][0]):
                     inputs = list(self.b0.inputs_of(driver[0]).values())
-                changed = [n for n in inputs if not self.known(self.b0_values.value(n), table)]
-                stack.extend(changed)
-                if any(self.known(self.b0_quiet.value(n), table) for n in changed):
+                below[net] = [n for n in inputs if not self.known(self.b0_values.value(n), table)]
+                stack.extend(below[net])
+                nets = self.quiet_nets(net, netlist, values, table, cone)
+                if nets:
+                    matched[net] = nets
+            for net, nets in sorted(matched.items()):
+                deeper = set()
+                stack = list(below[net])
+                while stack:
+                    current = stack.pop()
+                    if current not in deeper:
+                        deeper.add(current)
+                        stack.extend(below.get(current, []))
+                if deeper & set(matched):
                     continue
-                quiet = self.b0_quiet.value(net)
-                if self.known(quiet, table):
-                    points.extend((net, a0_net) for a0_net in table[quiet] if (net, a0_net) not in points)
+                for a0_net in sorted(self.roots(netlist, nets)):
+                    if (net, a0_net) not in points:
+                        points.append((net, a0_net))
         return points
 
-    def rewire(self, netlist, table, b0_net, a0_net):
+    def entries(self, net, table):
+        """The known B0 nets through which the new state reaches a B0 net."""
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current != net and self.known(self.b0_values.value(current), table):
+                found.add(current)
+                continue
+            driver = self.b0.driver.get(current)
+            if driver is None or holds_state(self.b0.cells[driver[0]][0]):
+                return None
+            stack.extend(n for n in self.b0.inputs_of(driver[0]).values() if n in self.b0_reach)
+        return sorted(found)
+
+    def gated(self, b0_net, a0_net, netlist, values, table, banned):
+        """The B0 net as its A0 net gated by the one net that brings the change."""
+        entries = self.entries(b0_net, table)
+        if not entries or len(entries) != 1:
+            return None
+        entry = entries[0]
+        forced = {}
+        for level in (0, self.mask):
+            simulation = Simulation(self.b0, self.anchors, self.mask)
+            simulation.values[entry] = level
+            forced[level] = simulation.value(b0_net)
+        if forced[self.mask] not in (0, self.mask):
+            return None
+        if (forced[0] ^ values.value(a0_net)) & ~self.b0_values.value(entry) & self.mask:
+            return None
+        source = self.copy(entry, netlist, table, {}, banned)
+        self.count += 1
+        cell = "eco_b0_cell_%d" % self.count
+        output = "eco_b0_net_%d" % self.count
+        if forced[self.mask]:
+            self.added.append((cell, "sg13g2_or2_1", {"A": source, "B": ["a0", a0_net], "X": ["new", output]}))
+        else:
+            self.added.append((cell, "sg13g2_nor2b_1", {"A": source, "B_N": ["a0", a0_net], "Y": ["new", output]}))
+        self.claims.append((b0_net, [output]))
+        print("  %s is A0 %s gated by %s (%s)" % (b0_net, a0_net, entry, cell))
+        return ["new", output]
+
+    def rewire(self, netlist, values, table, b0_net, a0_net):
         # The copy must not read anything behind the net that it replaces.
-        source = self.copy(b0_net, netlist, table, {}, frozenset(netlist.fanout(a0_net)))
+        # Where one net brings the change and fixes the value while it is
+        # set, one gate in front of the A0 net does instead.
+        banned = frozenset(netlist.fanout(a0_net))
+        source = self.gated(b0_net, a0_net, netlist, values, table, banned)
+        if source is None:
+            source = self.copy(b0_net, netlist, table, {}, banned)
 
         # A load moves only where every register that it reaches is reached by
         # the B0 net as well. Other loads keep the A0 function.
@@ -554,14 +693,14 @@ class Patch:
             if not differ:
                 return
             print("round %d: %d endpoints differ" % (round_number, len(differ)))
-            for name, pin, net in differ[:10]:
+            for name, pin, net, a0_net in differ[:10]:
                 print("  %s/%s" % (name, pin))
             table = values.table()
-            points = self.rewiring_points(table, differ)
+            points = self.rewiring_points(netlist, values, table, differ)
             if not points:
                 sys.exit("patch: no rewiring point found")
             for b0_net, a0_net in points:
-                self.rewire(netlist, table, b0_net, a0_net)
+                self.rewire(netlist, values, table, b0_net, a0_net)
         sys.exit("patch: endpoints still differ after seven rounds")
 
     def points(self, netlist):
@@ -597,28 +736,19 @@ class Patch:
                 points.append(("%s/%s" % (name, pin), net, a0_net))
         return points
 
-    def prove(self, liberty, folder):
-        """Proves every A0 net taken as equal to a B0 net, and every endpoint that the
-        change reaches, and returns the counterexamples of those that fail."""
-        netlist, values = self.patched()
+    def solve(self, items, netlist, folder, tied=frozenset()):
+        """Each item's pairs of B0 and patched A0 nets, proved equal by SAT: proved,
+        failed with its counterexample, or undecided."""
         b0_key = lambda name, pin: (name, pin)
         a0_key = lambda name, pin: (self.renamed.get(name, name), pin)
-        items = []
-        seen = set()
-        for net, names in self.claims:
-            if (net, tuple(names)) not in seen:
-                seen.add((net, tuple(names)))
-                items.append(("B0 net %s as A0 %s" % (net, " ".join(names)), [(net, a0) for a0 in names]))
-        for label, net, a0_net in self.points(netlist):
-            items.append(("endpoint " + label, [(net, a0_net)]))
-
+        folder = os.path.join(self.folder, folder)
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
-        script = ["read_liberty -ignore_miss_func %s" % liberty, "read_verilog %s/proofs.v" % folder,
+        script = ["read_liberty -ignore_miss_func %s" % self.liberty, "read_verilog %s/proofs.v" % folder,
                   "hierarchy", "flatten", "opt_clean"]
         modules = []
         for index, (label, pairs) in enumerate(items):
-            miter = Miter({})
+            miter = Miter({}, tied)
             wires = [(miter.wire(self.b0, "b", b, b0_key), miter.wire(netlist, "a", a, a0_key)) for b, a in pairs]
             modules.append((miter, miter.module("proof_%d" % index, wires)))
             script.append("tee -q -o %s/proof_%d.txt sat -prove differ 0 -show-inputs -timeout 600 proof_%d"
@@ -632,20 +762,43 @@ class Patch:
         if result.returncode:
             sys.exit("patch: the proofs did not run (%s)" % os.path.join(folder, "yosys.log"))
 
-        failed = []
+        results = []
         for index, (label, pairs) in enumerate(items):
             path = os.path.join(folder, "proof_%d.txt" % index)
             text = open(path).read() if os.path.exists(path) else ""
             if "SUCCESS!" in text:
+                results.append((label, "proved", None))
                 continue
             if "FAIL!" not in text:
-                sys.exit("patch: proof of %s undecided (%s)" % (label, path))
+                results.append((label, "undecided", path))
+                continue
             names = {cut: key for key, cut in modules[index][0].cuts.items()}
             example = {}
             for match in re.finditer(r"^\s*\\(cut_\d+)\s+\S+\s+\S+\s+([01])\s*$", text, re.M):
                 example[names[match.group(1)]] = int(match.group(2))
-            failed.append((label, example))
-        print("proof: %d of %d points differ (%s)" % (len(failed), len(items), folder))
+            results.append((label, "failed", example))
+        return results
+
+    def prove(self, folder):
+        """Proves every A0 net taken as equal to a B0 net, and every endpoint that the
+        change reaches, and returns the counterexamples of those that fail."""
+        netlist, values = self.patched()
+        items = []
+        seen = set()
+        for net, names in self.claims:
+            if (net, tuple(names)) not in seen:
+                seen.add((net, tuple(names)))
+                items.append(("B0 net %s as A0 %s" % (net, " ".join(names)), [(net, a0) for a0 in names]))
+        for label, net, a0_net in self.points(netlist):
+            items.append(("endpoint " + label, [(net, a0_net)]))
+
+        failed = []
+        for label, state, example in self.solve(items, netlist, folder):
+            if state == "undecided":
+                sys.exit("patch: proof of %s undecided (%s)" % (label, example))
+            if state == "failed":
+                failed.append((label, example))
+        print("proof: %d of %d points differ (%s)" % (len(failed), len(items), os.path.join(self.folder, folder)))
         return failed
 
     def write(self, path, sources):
@@ -692,9 +845,10 @@ def main():
     counterexamples = []
     for attempt in range(1, arguments.attempts + 1):
         print("attempt %d, %d counterexamples" % (attempt, len(counterexamples)))
-        patch = Patch(a0, b0, re.compile(arguments.changed), arguments.inserted, arguments.patterns, counterexamples)
+        patch = Patch(a0, b0, re.compile(arguments.changed), arguments.inserted, arguments.patterns, counterexamples,
+                      arguments.liberty, "%s.proofs/%d" % (arguments.out, attempt))
         patch.run()
-        failed = patch.prove(arguments.liberty, "%s.proofs/%d" % (arguments.out, attempt))
+        failed = patch.prove("endpoints")
         if not failed:
             break
         for label, example in failed:
@@ -713,7 +867,7 @@ def main():
         kept = []
     print("fault: %d of %d moved pins kept" % (len(kept), len(patch.moved)))
     patch.moved = kept
-    failed = patch.prove(arguments.liberty, "%s.proofs/fault" % arguments.out)
+    failed = patch.prove("fault")
     for label, example in failed:
         print("fault differs: %s" % label)
     if not failed:
