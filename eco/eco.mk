@@ -89,10 +89,11 @@ b0-synth: b0-rtl
 
 # Functional patch and the ECO on the routed A0 database. The patch copies
 # the B0 netlist's new logic into the A0 netlist, down to the nets that A0
-# already has, and eco.tcl applies it, buffers the A0 nets that it reads,
-# places and sizes the new cells beside their connections, routes the changed
-# nets with every A0 wire held in a scratch session (route_held.tcl), and
-# writes the B0 results with their GDS.
+# already has, or puts one gate in front of an A0 net where a single net
+# brings the change. eco.tcl applies it, buffers the A0 nets that it reads
+# and that keep A0 loads, places and sizes the new cells beside their
+# connections, routes the changed nets with every A0 wire held in a scratch
+# session (route_held.tcl), and writes the B0 results with their GDS.
 B0_START ?= $(RXDMA_RESULTS)/6_final.odb
 B0_START_SDC ?= $(B0_START:.odb=.sdc)
 B0_START_NETLIST ?= $(B0_START:.odb=.v)

@@ -212,10 +212,21 @@ puts "A0 nets removed with no load left: [llength $dead_nets] [join $dead_nets {
 # therefore reaches them through a buffer of their own, which is placed
 # beside the driver and sized with the gates. The new flops' reset and scan
 # enable nets are left as they are, as those flops stand beside their
-# drivers.
+# drivers. An A0 net whose every load moved to new gates gets no buffer,
+# because no A0 load is left to shield and the buffer would only add a
+# stage (the gate in front of start_ok's A0 net on fc_rx_ready's path).
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 set buffers {}
 set buffered [dict create]
+
+proc a0_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $::added} { incr count }
+  }
+  return $count
+}
+
 foreach inst $added {
   if {![string match eco_b0_cell_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
@@ -224,6 +235,7 @@ foreach inst $added {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [$driver getInst] in $added} continue
+    if {![dict exists $buffered [$net getName]] && [a0_loads $net] == 0} continue
     if {![dict exists $buffered [$net getName]]} {
       set buffer [odb::dbInst_create $block $buffer_master eco_b0_cell_buffer_[expr {[llength $buffers] + 1}]]
       set output [odb::dbNet_create $block eco_b0_net_buffer_[expr {[llength $buffers] + 1}]]
@@ -680,8 +692,7 @@ place_new_cells
 
 # Sizes of the new cells
 # The patch brings the cells of the synthesized B0 netlist at their first
-# sizes, and the cone that it rebuilds for fc_rx_ready is eleven cells deep
-# from fc_rx_sof. The new gates are sized on the placement estimate with
+# sizes. The new gates are sized on the placement estimate with
 # every other cell held, so that no A0 cell changes, and the cells are then
 # placed again, since a larger cell may not fit where the smaller one stood.
 # Only sizing is allowed, because a buffer or a swapped pin could land on an
@@ -697,7 +708,7 @@ proc report_new_paths {stage} {
   puts [format "Worst setup through the new cells, %s: %.3f ns (design %.3f ns, TNS %.1f ns)" \
     $stage $worst [sta::worst_slack -max] [sta::total_negative_slack -max]]
   report_checks -path_delay max -through $::gate_outputs -fields {cap slew fanout} -digits 3
-  return [expr {min(0, $worst) + [sta::total_negative_slack -max] / 100}]
+  return [expr {min(0.3, $worst) + [sta::total_negative_slack -max] / 100}]
 }
 
 proc pin_slack {pin} {
@@ -743,7 +754,10 @@ foreach pass {1 2 3} {
 
 # The best pass is kept. A pass scores its worst slack through the new cells
 # plus a hundredth of the design's TNS, so that one that slows A0 paths
-# loses.
+# loses. Slack counts up to 0.3 ns, not 0, so that a pass placed better is
+# kept when every new path already passes. The estimate can read 0.2 ns
+# above the sign-off (trial 81's A0: fc_rx_ready +0.298 ns against
+# +0.098 ns).
 foreach entry $best_cells {
   lassign $entry inst master location orient
   if {[[$inst getMaster] getName] ne $master} { $inst swapMaster [[ord::get_db] findMaster $master] }
