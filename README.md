@@ -73,7 +73,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Global-route overflow in macro channels | zero | trial 80: none after the first route, the tag channel over by 24 after the repairs; run 71 (area script): the tag channel over by 168 and its mouths by 43 | `make check-channels`, trial 80 and run 71 |
 | Macro pins reached without DRC | every pin | trial 81: 920 router violations (230 shorts), nearly all in the tag channel and the east wing between y 1,300 and 1,500 um; trial 80 (the present mapping, RTL before the read-ahead window): 16 router violations after the detailed route, not signed off | sign-off routing check, trial 81; trial 80 |
 | DRC, LVS, antennas | clean | trial 81: the kit's DRC finds 137 markers at the router's violations; LVS 54 shorts; 75 nets over the antenna rule with the antenna rounds skipped | sign-off drc, lvs and antenna checks, trial 81 |
-| Revision B0 ECO | at most 150 cells | trial 85 (ECO of d4cd009 on trial 81's routed A0): 119 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen and equivalence pass; setup -1.585 ns as A0's -1.584 ns, but the rebuilt `fc_rx_ready` cone at -0.354 ns (A0 +0.098 ns). Trial 81 with the earlier ECO: 73 cells, -2.441 ns, A0's routing, DRC and LVS misses plus one ECO short | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml` (slack, frozen, equiv), trials 81 and 85 |
+| Revision B0 ECO | at most 150 cells | trial 86 (ECO of 7e3cded on trial 81's routed A0): 32 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen and equivalence pass; setup -1.584 ns as A0's, and `fc_rx_ready` +0.098 ns as A0's (trial 85, ECO of d4cd009: 119 cells, -0.354 ns). DRC, LVS, routing and antennas not rerun on it | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml` (slack, frozen, equiv), trials 85 and 86 |
 
 ## RTL freeze
 
@@ -165,17 +165,15 @@ stay in the tree outside CI.
   load and removes only its net and wires, and proves every A0 net that it
   takes as equal to a B0 net, and every endpoint that the change reaches,
   with a SAT proof (`make b0-patch-fault` must see run 61's patch fail it).
-  On trial 81's routed A0 it added 73 cells and held A0's wires, and B0's
-  frozen, equivalence, structure, cell, clock-leaf and scan checks pass.
-  Its sign-off read -2.441 ns: the patch rebuilds `fc_rx_ready`'s next
-  state with 11 gates (A0 has 4), and they stood beside the arbiter,
-  unsized, on A0 drivers sized without their wires. Since d4cd009 the ECO
-  places each new gate beside its connections, buffers every A0 net that
-  new gates read, and sizes only the new gates (trial 85: 119 cells, setup
-  -1.585 ns as A0's, `fc_rx_ready` still -0.354 ns through an unsized
-  `buf_1`). The patch rebuilds the whole cone because `start_ok` never
-  toggles under its random patterns, so it finds no cut point there. DRC,
-  LVS, routing, antennas, gates and bench were not rerun on trial 85's B0.
+  A net that random patterns never set (`start_ok`) is matched to an A0 net
+  of the endpoint's cone only by a SAT proof with the new wait counter at
+  zero, and where one net brings the change, one gate in front of the A0
+  net takes it, so A0's own cone of `fc_rx_ready` stays. On trial 81's
+  routed A0 (trial 86) the ECO adds 32 cells, setup reads -1.584 ns as A0's
+  and `fc_rx_ready` +0.098 ns as A0's; `lookup_stall`'s input loses 0.79 ns
+  and keeps 3.87 ns. The held route can slow A0 paths by coupling, and
+  nothing in the ECO bounds that. DRC, LVS, routing, antennas, gates and
+  bench were not rerun on trial 86's B0.
 - Entry changes on hits. The read-ahead window (2686f2d) keeps up to five
   entries ahead of the walk, and a live lookup that starts a new walk has
   the rest of its line read ahead before activation (2117a64), so minimum
