@@ -18,7 +18,7 @@ messages_errors_SET := DATA_FRAMES=3 BANKS=2 CONFIG_WRITES=1 FETCH_FAILURES=1
 pipeline_walks_MODEL := rxdma_pipeline
 pipeline_walks_SET :=
 pipeline_shallow_MODEL := rxdma_pipeline
-pipeline_shallow_SET := AHEAD_DEPTH=2
+pipeline_shallow_SET := AHEAD_REACH=2
 pipeline_kept_MODEL := rxdma_pipeline
 pipeline_kept_SET := SKIP=1 MAX_STEPS=1 BANKS=2
 pipeline_held_MODEL := rxdma_pipeline
@@ -32,7 +32,7 @@ FAULTS := messages_evict_pinned messages_late_invalidate messages_no_preempt \
           pipeline_no_stale_fix pipeline_no_park_behind pipeline_tag_write_unguarded \
           pipeline_no_walk_pin pipeline_kept_verified pipeline_ahead_not_stale \
           pipeline_window_kept pipeline_read_past_last pipeline_read_past_miss \
-          pipeline_probe_ignores_dropped \
+          pipeline_probe_ignores_dropped pipeline_lead_not_flagged pipeline_lead_kept_on_end \
           pipeline_held_stored_cursor pipeline_replay_waits_for_config
 
 messages_evict_pinned_BASE := messages_walks
@@ -65,6 +65,10 @@ pipeline_read_past_miss_BASE := pipeline_walks
 pipeline_read_past_miss_SET := FAULT_READ_PAST_MISS=1
 pipeline_probe_ignores_dropped_BASE := pipeline_walks
 pipeline_probe_ignores_dropped_SET := FAULT_PROBE_IGNORES_DROPPED=1
+pipeline_lead_not_flagged_BASE := pipeline_walks
+pipeline_lead_not_flagged_SET := FAULT_LEAD_NOT_FLAGGED=1
+pipeline_lead_kept_on_end_BASE := pipeline_walks
+pipeline_lead_kept_on_end_SET := FAULT_LEAD_KEPT_ON_END=1
 pipeline_held_stored_cursor_BASE := pipeline_held
 pipeline_held_stored_cursor_SET := FAULT_HELD_STORED_CURSOR=1
 pipeline_replay_waits_for_config_BASE := pipeline_config

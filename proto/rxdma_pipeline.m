@@ -9,11 +9,14 @@ const
   DATA_FRAMES: 3;
   CONFIG_WRITES: 0;
   ENTRIES: 4;
+  LINE_ENTRIES: 4;
+  FIRST_INDEX: 2;
   MAX_STEPS: 2;
   SPACING: 4;
   PREFETCH: 1;
   SKIP: 0;
   AHEAD_DEPTH: 5;
+  AHEAD_REACH: 5;
 
   -- planted faults, all 0 for the real run
   FAULT_NO_STALE_FIX: 0;
@@ -29,6 +32,8 @@ const
   FAULT_READ_PAST_LAST: 0;
   FAULT_READ_PAST_MISS: 0;
   FAULT_PROBE_IGNORES_DROPPED: 0;
+  FAULT_LEAD_KEPT_ON_END: 0;
+  FAULT_LEAD_NOT_FLAGGED: 0;
 
 type
   exchange_t: 0..EXCHANGES-1;
@@ -43,8 +48,9 @@ type
   generation_t: 0..CONFIG_WRITES;
   stage_t: 1..6;
   place_t: 0..1;
-  -- an entry's identity, line * 2 + index within the line
-  data_t: 0..LINES*2-1;
+  index_t: 0..LINE_ENTRIES-1;
+  -- an entry's identity, line * LINE_ENTRIES + index within the line
+  data_t: 0..LINES*LINE_ENTRIES-1;
   -- entry of a read, which a read ahead may place past the SGL end
   position_t: 0..ENTRIES+AHEAD_DEPTH-1;
   depth_t: 0..AHEAD_DEPTH;
@@ -77,7 +83,8 @@ type
     skip: boolean;
   end;
 
-  user_t: enum { USER_LIVE, USER_REPLAY, USER_SEEK, USER_ENTRY, USER_AHEAD, USER_PREFETCH };
+  user_t: enum { USER_LIVE, USER_REPLAY, USER_SEEK, USER_ENTRY, USER_AHEAD, USER_LEAD,
+                 USER_PREFETCH };
 
   slot_t: record
     valid: boolean;
@@ -134,7 +141,9 @@ type
 
   -- Entries after the cursor, read with a tag compare and taken in order.
   -- Results return in order, so counts tell a read of the window (flight)
-  -- from one of a dropped window (skip).
+  -- from one of a dropped window (skip). The lead reads that the window took
+  -- at its frame's choice are counted in flight and again in lead, because
+  -- they return on their own result flag.
   ahead_entry_t: record
     way: way_t;
     data: data_t;
@@ -144,6 +153,8 @@ type
     count: depth_t;
     flight: depth_t;
     skip: depth_t;
+    lead: depth_t;
+    lead_line: boolean;
     tried: boolean;
     entries: array [window_place_t] of ahead_entry_t;
   end;
@@ -189,10 +200,11 @@ type
     way: way_t;
   end;
 
+  -- the line whose entries each bank pair holds
   cache_way_t: record
     valid: boolean;
     line: line_t;
-    data: array [place_t] of data_t;
+    filled: array [place_t] of line_t;
   end;
 
   tag_state_t: enum { TAG_FREE, TAG_SENT, TAG_TAKEN };
@@ -258,16 +270,28 @@ var
   offered: count_t;
   configs: 0..CONFIG_WRITES;
 
--- SGL layout: two entries a line, two lines an exchange, every line in one set
+-- SGL layout: every line in one set. An exchange's list starts at index 2 of
+-- its own line, so the walk leaves that line after two entries and a lookup
+-- in the next line gets up to three lead reads.
+
+function line_index(e: position_t): index_t;
+begin
+  return (FIRST_INDEX + e) % LINE_ENTRIES;
+end;
+
+function line_end(e: position_t): boolean;
+begin
+  return line_index(e) = LINE_ENTRIES - 1;
+end;
 
 function sgl_line(x: exchange_t; e: position_t): line_t;
 begin
-  return (x + e / 2) % LINES;
+  return (x + (FIRST_INDEX + e) / LINE_ENTRIES) % LINES;
 end;
 
 function entry_data(l: line_t; e: position_t): data_t;
 begin
-  return l * 2 + e % 2;
+  return l * LINE_ENTRIES + line_index(e);
 end;
 
 function resident(l: line_t): boolean;
@@ -473,21 +497,40 @@ begin
   return s.valid & (s.user = USER_SEEK | s.user = USER_ENTRY | s.user = USER_AHEAD);
 end;
 
+-- a result on probe_result, which leaves out the lead reads
+function probe_result(s: slot_t): boolean;
+begin
+  return translator_probe(s) | (FAULT_LEAD_NOT_FLAGGED = 1 & s.valid & s.user = USER_LEAD);
+end;
+
 procedure clear_ahead();
 begin
   undefine ahead;
   ahead.count := 0;
   ahead.flight := 0;
   ahead.skip := 0;
+  ahead.lead := 0;
+  ahead.lead_line := false;
   ahead.tried := false;
 end;
 
--- reads of a dropped window are skipped as they return
+-- Reads of a dropped window are skipped as they return. Its lead reads
+-- return on their own flag and are ignored.
+procedure drop_reads();
+begin
+  ahead.skip := ahead.skip + ahead.flight - ahead.lead;
+  if FAULT_LEAD_KEPT_ON_END = 1 then
+    ahead.flight := ahead.lead;
+  else
+    ahead.flight := 0;
+    ahead.lead := 0;
+  endif;
+end;
+
 procedure drop_window();
 begin
   if FAULT_AHEAD_NOT_STALE = 0 then
-    ahead.skip := ahead.skip + ahead.flight;
-    ahead.flight := 0;
+    drop_reads();
   endif;
   ahead.count := 0;
   undefine ahead.entries;
@@ -675,9 +718,48 @@ begin
   clear_kept();
 end;
 
+-- The window takes the lead reads in flight for a frame that will walk from
+-- its own lookup's hit. The kept entry and LAST in the hit entry rule it out.
+function lead_adopt(q: slot_t): boolean;
+begin
+  if !q.hit | q.entry = ENTRIES - 1 then
+    return false;
+  elsif last.valid & last.exchange = q.frame.exchange then
+    return !kept.valid & q.entry = last.context.cursor;
+  else
+    return !q.stale;
+  endif;
+end;
+
+-- lead reads in cycles 3 to 5, which return in the next three cycles
+function lead_flight(old_pipe: pipe_t): depth_t;
+var n: depth_t;
+begin
+  n := 0;
+  for s: stage_t do
+    if s >= 3 & s <= 5 & old_pipe[s].valid then
+      if old_pipe[s].user = USER_LEAD then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+procedure take_leads(old_pipe: pipe_t);
+var n: depth_t;
+begin
+  n := lead_flight(old_pipe);
+  ahead.flight := ahead.flight + n;
+  ahead.lead := ahead.lead + n;
+  ahead.lead_line := true;
+end;
+
 -- A waiting replay goes first, then a held frame that may retry, then the
--- oldest live frame.
-procedure activate(var popped: boolean);
+-- oldest live frame. A live frame in cycle 6 goes straight to the translator
+-- when the queue is empty.
+procedure activate(old_pipe: pipe_t; var popped: boolean; var bypassed: boolean);
+var adopt: boolean;
 begin
   if queue_replay.valid then
     activate_slot(queue_replay, KIND_REPLAY);
@@ -708,6 +790,14 @@ begin
     queue[0] := queue[1];
     clear_slot(queue[1]);
     popped := true;
+  elsif !held.valid & old_pipe[6].valid & old_pipe[6].user = USER_LIVE then
+    -- the lead reads are taken where the window is dropped
+    adopt := lead_adopt(old_pipe[6]) & FAULT_WINDOW_KEPT = 0;
+    activate_slot(old_pipe[6], KIND_LIVE);
+    if adopt then
+      take_leads(old_pipe);
+    endif;
+    bypassed := true;
   endif;
 end;
 
@@ -726,13 +816,13 @@ begin
   endif;
   walk.context.cursor := e + 1;
   walk.line := sgl_line(x, e + 1);
-  if e % 2 = 1 then
+  if line_end(e) then
     walk.verified := false;
   endif;
   if offer.valid then
     -- Inside a verified line the walk keeps its own way, because a read ahead
     -- placed between frames may carry a way that the line has since left.
-    if !walk.verified | e % 2 = 1 then
+    if !walk.verified | line_end(e) then
       walk.way := offer.way;
     endif;
     walk.holding := true;
@@ -741,8 +831,8 @@ begin
     walk.state := WALK_EMIT;
   else
     -- its own probe: an entry read by way in a verified line, else a seek
-    walk.seek := e % 2 = 1 | !walk.verified;
-    if e % 2 = 1 then
+    walk.seek := line_end(e) | !walk.verified;
+    if line_end(e) then
       walk.holding := false;
       undefine walk.way;
     endif;
@@ -765,7 +855,7 @@ begin
   assert walk.data = entry_data(sgl_line(x, e), e) "entry read from another line";
   walk.started := true;
 
-  if PREFETCH = 1 & e % 2 = 1 & e != ENTRIES - 1 then
+  if PREFETCH = 1 & line_end(e) & e != ENTRIES - 1 then
     prefetch.valid := true;
     prefetch.line := sgl_line(x, e + 1);
   endif;
@@ -785,8 +875,9 @@ end;
 
 -- write-back, park, slot results, read ahead and activation; returns the
 -- exchange written back
-procedure translator(old_pipe: pipe_t; asked: boolean; wb_free: boolean; var wrote: boolean;
-                     var wrote_exchange: exchange_t; var slot: slot_t; var popped: boolean);
+procedure translator(old_pipe: pipe_t; asked: boolean; lead_place: boolean; wb_free: boolean;
+                     var wrote: boolean; var wrote_exchange: exchange_t; var slot: slot_t;
+                     var popped: boolean; var bypassed: boolean);
 var free: boolean;
     x: exchange_t;
     r: slot_t;
@@ -800,6 +891,7 @@ var free: boolean;
     busy: boolean;
     skipped: boolean;
     arrival: boolean;
+    lead_arrival: boolean;
     ended: boolean;
     keep: boolean;
     clear_tried: boolean;
@@ -810,16 +902,21 @@ begin
   depth := ahead.count + ahead.flight;
   busy := ahead.flight != 0 | ahead.skip != 0;
 
-  -- translator probe result, told apart by the window's counts
+  -- translator probe result, told apart by the window's counts, and a lead
+  -- read's result, which only a window that took lead reads uses
   r := old_pipe[6];
   skipped := false;
   arrival := false;
-  if translator_probe(r) then
+  if probe_result(r) then
     if ahead.skip != 0 then
       skipped := true;
-    elsif ahead.flight != 0 then
+    elsif ahead.flight != ahead.lead then
       arrival := true;
     endif;
+  endif;
+  lead_arrival := r.valid & r.user = USER_LEAD & ahead.lead != 0;
+  if lead_arrival then
+    arrival := true;
   endif;
   ended := arrival & ((!r.hit & FAULT_READ_PAST_MISS = 0)
                       | (r.entry = ENTRIES - 1 & FAULT_READ_PAST_LAST = 0));
@@ -842,13 +939,15 @@ begin
 
   -- next read of the window, for the entry the walk is in or the kept entry
   -- between frames. In activation the next line is not settled yet, so the
-  -- window stays in the cursor's line.
+  -- window stays in the cursor's line, unless the frame took lead reads and
+  -- the next line was loaded at its choice. A lead read takes the slot first.
   ahead_open := false;
-  if !old_pipe[2].valid & !asked & depth < AHEAD_DEPTH & !ahead.tried then
+  if !old_pipe[2].valid & !asked & !lead_place & depth < AHEAD_REACH & !ahead.tried then
     if walk.state = WALK_ENTER | walk.state = WALK_EMIT | walk.state = WALK_EMPTY
        | (walk.state = WALK_STEP & (offer.valid | ahead.flight != 0))
        | (walk.state = WALK_ACTIVATE
-          & (walk.context.cursor + 1 + depth) / 2 = walk.context.cursor / 2) then
+          & (line_index(walk.context.cursor) + 1 + depth) / LINE_ENTRIES
+            <= (ahead.lead_line ? 1 : 0)) then
       ahead_open := true;
       ahead_exchange := walk.frame.exchange;
       ahead_entry := walk.context.cursor;
@@ -908,7 +1007,7 @@ begin
     endif;
 
   case WALK_RESULT:
-    if translator_probe(r) then
+    if probe_result(r) then
       if r.hit then
         walk.holding := true;
         walk.way := r.way;
@@ -1019,9 +1118,13 @@ begin
   if arrival then
     ahead.flight := ahead.flight - 1;
   endif;
+  if lead_arrival then
+    ahead.lead := ahead.lead - 1;
+  endif;
   if skipped then
     ahead.skip := ahead.skip - 1;
   endif;
+  ahead.lead_line := false;
 
   -- After the last entry in front of a miss the walk reads that entry ahead
   -- again. The first miss or LAST ends the window, and the reads behind it
@@ -1031,12 +1134,11 @@ begin
   endif;
   if ended then
     ahead.tried := true;
-    ahead.skip := ahead.skip + ahead.flight;
-    ahead.flight := 0;
+    drop_reads();
   endif;
 
   if free then
-    activate(popped);
+    activate(old_pipe, popped, bypassed);
   endif;
 end;
 
@@ -1105,7 +1207,7 @@ begin
   if !s.valid | s.user = USER_PREFETCH then
     return false;
   endif;
-  return s.entry % 2 = p;
+  return line_index(s.entry) % 2 = p;
 end;
 
 procedure fill_cycle(old_pipe: pipe_t; var invalidate: boolean; var validate: boolean);
@@ -1149,12 +1251,12 @@ begin
     fill.state := FILL_DATA0;
   case FILL_DATA0:
     if !reads_pair(old_pipe[4], 0) then
-      cache[fill.way].data[0] := entry_data(fetch[fill.tag].line, 0);
+      cache[fill.way].filled[0] := fetch[fill.tag].line;
       fill.state := FILL_DATA1;
     endif;
   case FILL_DATA1:
     if !reads_pair(old_pipe[4], 1) then
-      cache[fill.way].data[1] := entry_data(fetch[fill.tag].line, 1);
+      cache[fill.way].filled[1] := fetch[fill.tag].line;
       if FAULT_TAG_WRITE_UNGUARDED = 1 then
         fill.state := FILL_VALIDATE;
       else
@@ -1195,7 +1297,7 @@ begin
     assert cache[s.way].valid & cache[s.way].line = s.line "a line in use by a walk left its way";
   endif;
   if s.hit & s.user != USER_PREFETCH then
-    s.data := cache[s.way].data[s.entry % 2];
+    s.data := entry_data(cache[s.way].filled[line_index(s.entry) % 2], s.entry);
     assert s.data = entry_data(s.line, s.entry) "entry read from another line";
   endif;
 end;
@@ -1315,6 +1417,46 @@ begin
   endif;
 end;
 
+-- The walk asks for a slot of its own, which a lead read leaves to it.
+function walk_asks(): boolean;
+begin
+  return walk.state = WALK_SLOT
+         & (!(ahead.flight != 0 | ahead.skip != 0)
+            | (FAULT_PROBE_IGNORES_DROPPED = 1 & ahead.flight = 0));
+end;
+
+-- A frame whose exchange the translator holds (last cursor, walk or queue)
+-- will usually walk on from the kept entry.
+function lead_wanted(x: exchange_t): boolean;
+begin
+  return !(last.valid & last.exchange = x)
+         & !(walk.state != WALK_IDLE & walk.frame.exchange = x)
+         & !(exists p: place_t do queue[p].valid & queue[p].frame.exchange = x endexists);
+end;
+
+-- Lead reads follow a live lookup of a usable context in cycle 3 in the slots
+-- right after it, up to the end of its line, and end at the first slot they
+-- do not get.
+function lead_next(old_pipe: pipe_t): boolean;
+var s: slot_t;
+    c: context_t;
+begin
+  s := old_pipe[3];
+  if !s.valid then
+    return false;
+  elsif s.user = USER_LIVE then
+    c := s.context;
+    if last.valid & last.exchange = s.frame.exchange then
+      c := last.context;
+    endif;
+    return !c.in_error & lead_wanted(s.frame.exchange) & !line_end(c.cursor);
+  elsif s.user = USER_LEAD then
+    return !line_end(old_pipe[4].entry + 1);
+  else
+    return false;
+  endif;
+end;
+
 -- One firing is one clock cycle. The parameters are the cycle's inputs: a last
 -- header beat or a configuration frame, and what the fill engine receives.
 procedure cycle(enter: enter_t; x: exchange_t; steps: step_t; skip: boolean; input: fill_input_t);
@@ -1340,10 +1482,13 @@ var old_pipe: pipe_t;
     asked: boolean;
     live_before: 0..4;
     config_go: boolean;
+    lead_place: boolean;
+    bypassed: boolean;
 begin
   old_pipe := pipe;
   asked := window_asked();
   live_before := live_in_flight();
+  lead_place := lead_next(old_pipe) & !old_pipe[2].valid & !asked & !walk_asks();
 
   -- the oldest ready record, if the replay place is free
   replay_start := false;
@@ -1397,13 +1542,14 @@ begin
   -- translator
   wrote := false;
   popped := false;
+  bypassed := false;
   undefine wrote_exchange;
   clear_slot(slot);
-  translator(old_pipe, asked, wb_free, wrote, wrote_exchange, slot, popped);
+  translator(old_pipe, asked, lead_place, wb_free, wrote, wrote_exchange, slot, popped, bypassed);
 
   -- cycle 6 into the frame queue
   s := old_pipe[6];
-  if s.valid then
+  if s.valid & !bypassed then
     if s.user = USER_LIVE then
       if queue[0].valid then
         assert !queue[1].valid "frame queue full when a hit arrives";
@@ -1422,16 +1568,22 @@ begin
   s := old_pipe[4];
   if s.valid then
     entry_read(s);
-    -- a read ahead asks for no line when it misses
-    if !s.hit & s.user != USER_AHEAD then
+    -- read aheads and lead reads ask for no line when they miss
+    if !s.hit & s.user != USER_AHEAD & s.user != USER_LEAD then
       request_line(s.line);
     endif;
   endif;
   pipe[5] := s;
 
-  -- cycle 3: forwarded cursor and tag read
+  -- cycle 3: forwarded cursor and tag read. A lead read takes the line and
+  -- index of the slot before it from the cycle-4 registers.
   s := old_pipe[3];
   if s.valid then
+    if s.user = USER_LEAD then
+      assert old_pipe[4].valid "lead read without a slot before it";
+      s.line := old_pipe[4].line;
+      s.entry := old_pipe[4].entry + 1;
+    endif;
     if s.user = USER_LIVE | s.user = USER_REPLAY then
       if old_last.valid & old_last.exchange = s.frame.exchange then
         s.context := old_last.context;
@@ -1456,6 +1608,11 @@ begin
     pipe[3] := s;
   elsif slot.valid then
     pipe[3] := slot;
+  elsif lead_place then
+    undefine s;
+    s.valid := true;
+    s.user := USER_LEAD;
+    pipe[3] := s;
   elsif prefetch.valid & !asked then
     undefine s;
     s.valid := true;
@@ -1715,8 +1872,23 @@ invariant "a walk probe is alone in the pipeline"
     -> !translator_probe(pipe[s2])
   endforall endforall;
 
+function reads_lead(): 0..6;
+var n: 0..6;
+begin
+  n := 0;
+  for s: stage_t do
+    if pipe[s].valid & pipe[s].user = USER_LEAD then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
 invariant "the window counts every read ahead in flight"
-  reads_ahead() = ahead.flight + ahead.skip;
+  reads_ahead() + ahead.lead = ahead.flight + ahead.skip;
+
+invariant "the lead reads of the window are in flight"
+  ahead.lead <= ahead.flight & ahead.lead <= reads_lead();
 
 invariant "the window holds at most its depth"
   ahead.count + ahead.flight <= AHEAD_DEPTH;

@@ -281,12 +281,13 @@ Model checking
 Two models were written in Murphi and checked with Rumur. The message model
 takes every unit as a process that acts on its own, so that any order of
 events is tried. The pipeline model fires one rule per core clock cycle and
-follows the core pipeline as designed: the lookup stages, the frame queue,
-activation, the walk with its cycle-3 slots and its window of read aheads,
-the write-back register and last cursor with the entry kept beside it,
-the parking records with their age order, the hold register, the fetch
-table, the fill engine with its windows and fill buffer, and the prefetch
-probe. Its inputs in each cycle are whether a last header beat or a
+follows the core pipeline as designed: the lookup stages, the lead reads
+after a live lookup, the frame queue with the direct choice of a frame that
+reaches a free translator, activation, the walk with its cycle-3 slots and
+its window of read aheads, the write-back register and last cursor with the
+entry kept beside it, the parking records with their age order, the hold
+register, the fetch table, the fill engine with its windows and fill
+buffer, and the prefetch probe. Its inputs in each cycle are whether a last header beat or a
 configuration frame arrives (with the frame's exchange, the entries it
 crosses and whether it starts in the entry after the cursor), which
 outstanding read completes, and when the fill buffer tries again. ``make model`` runs both, and ``make model-faults`` runs the planted
@@ -300,13 +301,15 @@ Both models are held to the same properties:
   the tag RAM has one access a cycle, that the frame queue always has a place
   for a hit in cycle 6, and that a probe of the walk never shares the lookup
   pipeline with another translator probe. Of the read-ahead window it checks
-  that its counts match the reads in flight, that it never holds more than
-  five entries and that nothing is read ahead past its end.
+  that its counts match the reads in flight, that the lead reads it took
+  are among them, that it never holds more than five entries and that
+  nothing is read ahead past its end.
 * Data. Every entry read returns the entry asked for, of the line that the
   frame looked up, from a way whose fill has finished. Every entry that the
   translator uses, whether from its lookup, its own probe, the read-ahead
-  window or the kept entry, is the one that translation in arrival order
-  gives, and no read past the SGL end enters the window.
+  window (lead reads included) or the kept entry, is the one that
+  translation in arrival order gives, and no read past the SGL end enters
+  the window.
 * Order. Frames of one exchange finish in arrival order, no frame is
   translated with a context written after it arrived, and nothing writes back
   an older context over a newer one. When every frame is done, each context
@@ -320,28 +323,32 @@ three SGL lines that all fall into one set of two ways, three parking banks,
 two read tags, and an SGL of two lines per exchange (the lines of the
 exchanges overlap). Frames advance their exchange's cursor by one or two
 entries. The pipeline model has the same exchanges, lines, ways and tags,
-with two entries a line and four an exchange. Its frames have one payload
-beat and cross zero, one or two entry boundaries, so a frame can walk into the
-next entry, into the next line (a partial park when that line is missing) and
-past the SGL end. In ``pipeline_kept`` a frame may also start at the first
-byte of the entry after the cursor, as it does when the frame before it ended
-on its entry's last byte, so that its walk steps over the kept entry at
-activation. The read-ahead window has the depth of the RTL, five entries.
-With four entries an exchange, the reads behind the last one are placed past
-the SGL end, into a line of another exchange, so reads past LAST are in
-flight and dropped in the runs. Over long entries the RTL keeps the window
-to one entry until the last 48 bytes, which the model's one-word entries
-never do, so ``pipeline_shallow`` repeats ``pipeline_walks`` with a window
-of two entries, where the walk more often waits for its next entry. ``pipeline_kept`` has two banks and frames
-that cross at most one boundary, because with the full size it ran past five
+with four entries a line as in the RTL and four entries an exchange. An
+exchange's list starts at the third entry of its own line, so a walk leaves
+that line after two entries, and a lookup of entry 0, 2 or 3 is followed by
+one, three or two lead reads. Its frames have one payload beat and cross
+zero, one or two entry boundaries, so a frame can walk into the next entry, into the next line (a
+partial park when that line is missing) and past the SGL end. In
+``pipeline_kept`` a frame may also start at the first byte of the entry
+after the cursor, as it does when the frame before it ended on its entry's
+last byte, so that its walk steps over the kept entry at activation. The
+read-ahead window has the depth of the RTL, five entries. With four entries
+an exchange, the reads behind the last one, and the last two lead reads
+after entry 2, are placed past the SGL end, into entries of another
+exchange, so reads past LAST are in flight and dropped in the runs. Over
+long entries the RTL keeps the window to one entry until the last 48 bytes,
+which the model's one-word entries never do, so ``pipeline_shallow`` repeats
+``pipeline_walks`` with a window that reads at most two entries ahead by
+itself, where the walk more often waits for its next entry. Lead reads
+still take it to three. ``pipeline_kept`` has two banks and frames that
+cross at most one boundary, because with the full size it ran past five
 minutes (more than 19 million states with two banks, and 18,227,626 states
-in 286 s with three banks and one boundary, too close to the limit). All figures below were
-taken with two threads, the default of the makefile. No run reported an
-error. The window adds 9% to the states of ``pipeline_walks``, which took
-220 s for 11,376,337 states without it on the same machine. That run now
-ends less than 20 s inside the limit when the machine is busy, and the
-depth of its window is what to cut first if it runs past (two entries save
-about 12% of its states).
+in 286 s with three banks and one boundary, too close to the limit, both
+measured before the lead reads). All figures below were taken with two
+threads, the default of the makefile. No run reported an error.
+``pipeline_walks`` ends about 30 s inside the limit, and it ran 12,436,720
+states in 259 s on the same machine before the lead reads and the direct
+choice, which take fewer states than the queued choice they replace. The depth of its window is what to cut first if it runs past.
 
 .. list-table:: Runs of ``make model``
    :header-rows: 1
@@ -362,24 +369,24 @@ about 12% of its states).
      - 78
    * - ``pipeline_walks``
      - 3 frames, 3 banks
-     - 12,436,720
-     - 281
+     - 11,828,083
+     - 271
    * - ``pipeline_shallow``
-     - 3 frames, 3 banks, a window of two entries
-     - 10,971,424
-     - 242
+     - 3 frames, 3 banks, own reads two entries ahead
+     - 10,675,072
+     - 239
    * - ``pipeline_kept``
      - 3 frames, 2 banks, frames that start in the entry after the cursor
        and cross at most one boundary
-     - 14,163,610
-     - 256
+     - 13,506,352
+     - 257
    * - ``pipeline_held``
      - 3 frames, 2 banks
-     - 9,073,636
-     - 183
+     - 8,621,659
+     - 180
    * - ``pipeline_config``
      - 2 frames, 1 bank, a context write
-     - 952,582
+     - 912,133
      - 20
 
 The message model with four frames, two banks, a context write and a failed
@@ -406,22 +413,37 @@ What the models leave out
   that walks from its queued or kept entry then spends the activation cycle
   in that entry, as in the RTL, and its pin is taken at the choice, so the
   model cannot show a gap there (Core pipeline, Pinning). A frame that seeks
-  asks for its slot one cycle earlier than the RTL does.
-* Lines have two entries, so the only read by way is of a line's second
-  entry. The RTL reads entries 1 to 3 by way after a read ahead that missed,
-  so a stale way of the kept entry or of a read ahead is only checked for
-  that one entry.
+  asks for its slot one cycle earlier than the RTL does. A frame that parks,
+  is held or is dropped at activation frees the translator one cycle earlier
+  than in the RTL, so the next choice of frame can come a cycle sooner.
+* An exchange uses two entries of each of its lines, so the only reads by
+  way are of entry 1 (index 3) and entry 3 (index 1). The RTL reads indexes
+  1 to 3 by way after a read ahead that missed, so a stale way of the kept
+  entry or of a read ahead is only checked for those two.
 * Every entry takes one word, so the window may always reach past the next
   entry, and the rule that keeps it to one entry outside the last 48 bytes of
   an entry is not checked as such. ``pipeline_shallow`` stands in for it with
-  a window of two entries. A window held to one entry, as over a long entry,
-  is not run. A frame crosses at most two boundaries, so it takes at most two
-  entries from the window.
+  a window that reads two entries ahead. A window held to one entry, as over
+  a long entry, is not run. A frame crosses at most two boundaries, so it
+  takes at most two entries from the window.
 * The window's buffer is modelled as a list taken from its head, without the
   RTL's read and write pointers, and the line of every read is computed from
   its entry, without the next-line sums. With two lines an exchange, the
   window reaches two lines ahead only with reads past the SGL end. The RTL's
-  own assertions cover the pointers and the sums.
+  own assertions cover the pointers and the sums. The load of the sums from
+  the arriving frame's line at its choice is therefore not checked either.
+  The model only lets the window read into the next line in activation when
+  the frame took lead reads, as the RTL does.
+* The lists limit what the lead reads do. The only lookup with three lead
+  reads is of entry 2, whose next entry carries LAST, so a window that takes
+  them ends at the first and drops the other two, and a walk takes at most
+  one lead read. No walk in ``pipeline_walks`` steps while a lead read of its
+  own is still in flight. Lookups start at least four cycles apart (R16), so
+  the lead reads of a chosen frame return before any frame of another
+  exchange can be chosen, and no choice in ``pipeline_walks`` drops a window
+  with lead reads of its own in flight. Such choices meet only lead reads
+  that no window took, which are ignored. A window that ends at LAST with
+  lead reads behind it is reached.
 * In the model, a frame that parks behind its exchange or is dropped at
   activation places no read ahead. The RTL may place one in that activation
   cycle, because its gate leaves out the park-behind, generation, offset and
@@ -496,66 +518,78 @@ result column quotes the verifier.
      - Activation keeps the lookup's context, so a stale cursor is not
        corrected (R19)
      - ``Assertion failed: frame translated from another entry than arrival
-       order gives`` (434,993 states, 9 s)
+       order gives`` (435,213 states, 9 s)
    * - Pipeline
      - No park-behind decision at activation (R20)
      - ``invariant "a waiting frame is the oldest of its exchange" failed``
-       (79,724 states, 1 s)
+       (68,758 states, 1 s)
    * - Pipeline
      - The fill's valid tag write is not a window, so it may fall on a lookup
        in cycles 1 to 3 (R21)
      - ``Assertion failed: two accesses to the tag RAM in one cycle``
-       (52,354 states, 1 s)
+       (201,927 states, 5 s)
    * - Pipeline
      - The line in which the translator walks is not pinned (R8)
      - ``Assertion failed: a line in use by a walk left its way``
-       (965,776 states, 22 s)
+       (1,672,950 states, 34 s)
    * - Pipeline
      - A walk that starts from the kept entry reads the rest of that line by
        way, as if its line had stayed pinned between frames
      - ``Assertion failed: a line in use by a walk left its way``
-       (2,355,512 states, 48 s)
+       (2,825,522 states, 62 s)
    * - Pipeline
      - Reads ahead still in flight when a frame of another exchange is chosen
        stay in the count of the window, so that frame takes them when they
        return
      - ``Assertion failed: entry read from another line``
-       (916,972 states, 20 s)
+       (29,092 states, 1 s)
    * - Pipeline
      - A frame of another exchange is chosen and the window stays, with its
        buffer and its reads in flight
      - ``Assertion failed: entry read from another line``
-       (23,387 states, 0 s)
+       (482,258 states, 10 s)
    * - Pipeline
      - An entry with LAST does not end the window
      - ``Assertion failed: read ahead past the SGL end taken into the
-       window`` (1,196,358 states, 24 s)
+       window`` (343,521 states, 7 s)
    * - Pipeline
      - A miss does not end the window, so the entry behind it is taken in its
        place
      - ``Assertion failed: entry read from another line``
-       (315,872 states, 7 s)
+       (303,133 states, 6 s)
    * - Pipeline
      - A seek of the walk waits for the reads of its own window only, not for
        those of a dropped window
      - ``invariant "a walk probe is alone in the pipeline" failed``
-       (255,278 states, 5 s)
+       (10,007 states, 0 s)
+   * - Pipeline
+     - Lead reads return on the translator's probe result instead of their
+       own flag, so a walking frame of another exchange counts them as its
+       reads
+     - ``invariant "the window counts every read ahead in flight" failed``
+       (211,153 states, 4 s)
+   * - Pipeline
+     - A window that ends or is dropped keeps its lead reads in flight, and
+       takes them when they return
+     - ``invariant "nothing is read ahead past the end of the window"
+       failed`` (944,626 states, 18 s)
    * - Pipeline
      - A held frame that has not started walks from the cursor it stored when
        it was held (R23)
      - ``Assertion failed: frame translated from another entry than arrival
-       order gives`` (403,856 states, 8 s, trace C6)
+       order gives`` (489,978 states, 9 s, trace C6)
    * - Pipeline
      - Replays wait while a configuration frame waits for an empty pipeline
        (R25)
-     - ``deadlock`` (23,303 states, 0 s, trace C7)
+     - ``deadlock`` (19,755 states, 1 s, trace C7)
 
 The pipeline faults ran with two threads, so the number of states before
 the error varies from run to run. With the LAST fault no entry past the SGL
 end is ever used, because the walk never steps out of an entry with LAST.
 The model therefore checks that no such read enters the window.
 
-In the trace of the kept entry fault (one thread), a frame of exchange 0
+In the trace of the kept entry fault (one thread, taken before the lead
+reads), a frame of exchange 0
 ends in entry 0 of its first line, a prefetch for exchange 1 evicts that
 line while the translator is idle, and the next frame of exchange 0 walks
 from the kept entry. Its window ends at once with a miss of entry 1, and the
@@ -573,6 +607,21 @@ Without the cancel of R15, the generation check of R7 drops the old frames,
 and without the generation check, the cancel leaves no replay for it to catch (``messages_errors`` with
 no cancel: 7,142,710 states, no error). The generation check stays, as a
 second line of defence behind the cancel.
+
+The two lead faults are first caught by the window's counts. With the
+window's invariants taken out, other checks catch them as well (one
+thread): the kept lead reads give ``Assertion failed: read ahead past the
+SGL end taken into the window`` (3,238,836 states, 141 s), because the
+window that ends at LAST in entry 3 takes the lead read of entry 4, and the
+unflagged results give ``invariant "a walk probe is alone in the pipeline"
+failed`` (1,478,397 states, 61 s). A third fault, in which a frame chosen
+from the queue also takes the lead reads in flight, does not make
+``pipeline_walks`` fail (11,817,574 states, no error), nor a run with four
+frames and two banks within five minutes. It is not among the planted
+faults. For such a frame to take an entry of another exchange, it must
+have hit while the frame ahead of it still walks, a third exchange's lookup
+must pass cycle 3 then, and that lead read must hit. Why the runs do not
+reach this was not traced.
 
 Counterexamples and the rules they led to
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -652,6 +701,13 @@ taken way 0. The RTL takes the way of the lookup whenever that lookup hit
 the same entry (core pipeline specification, Forwarding), and the model now
 does the same. The run with the full window did not reach this case with
 three frames.
+
+The model with the lead reads found no fault in the design. Writing it
+showed that the model had queued every hit and chosen it a cycle after its
+cycle 6, so a frame that found the translator free started its walk a cycle
+later than in the RTL. The RTL chooses a frame that reaches a free
+translator with an empty queue in its cycle 6, and it counts the lead reads
+in flight in that cycle, so the model now does the same.
 
 Testbench scenarios
 ~~~~~~~~~~~~~~~~~~~
