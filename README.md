@@ -241,11 +241,12 @@ stay in the tree outside CI.
   up to 4ed323f; the functional fixes end that, and they stay in the tree
   outside CI.
 - Protocol models. The pipeline model has the read-ahead window of five
-  entries (2686f2d) and the kept entry, and passes every run, the longest
-  in 281 s of the five minutes allowed; what it leaves out is listed in
-  `doc/spec/protocol.rst`. It does not yet have the lead reads of 2117a64
-  (a new user of the cycle-3 slots, ranked between walk probes and reads
-  ahead, and the window started with the leads in flight).
+  entries (2686f2d), the lead reads of 2117a64 and the kept entry, and
+  passes every run, the longest in 271 s of the five minutes allowed; what
+  it leaves out is listed in `doc/spec/protocol.rst`. A seeded fault in
+  which a frame chosen from the queue also takes the lead reads in flight
+  is not found by any run, and only one lead read reaches a walk in the
+  model's SGL layout.
 - Routed-block repair. `make route-repair` is not in `make signoff`: on run
   61 each legalization undid its repair (-1.275 to -4.537 ns, record 24).
 - A reset pulse on both pins with the clocks stopped in scan mode leaves
