@@ -13,12 +13,40 @@ PROOF_FAULTS := probe_without_window:sgl_cache inject_in_fill_probe:sgl_cache c4
                 behind_kept_on_select:active_behind read_ahead_miss_kept_on_select:ahead_tried \
                 read_ahead_past_depth:ahead_tried lead_kept_on_end:ahead_tried
 
+# Translator against its version before the step decisions were made per
+# payload source, renamed rxdma_translator_frozen and taken from git. Every
+# output and register must agree in every cycle from reset.
+TRANSLATOR_SOURCE_FROZEN := 18e2e80a6dd28b0754954174d4e46f0c30c5232b
+TRANSLATOR_SOURCE_OUT = $(PROOF_OUT)/translator_source
+
+# $(1): tree, $(2): fault patch or nothing, $(3): task
+define translator_source_tree
+rm -rf $(1); \
+mkdir -p $(1)/frozen; \
+cp -r rtl proofs $(1)/; \
+git show $(TRANSLATOR_SOURCE_FROZEN):rtl/rxdma_translator.sv > $(1)/frozen/rxdma_translator_frozen.sv || exit 1; \
+sed -i 's/^module rxdma_translator$$/module rxdma_translator_frozen/' $(1)/frozen/rxdma_translator_frozen.sv; \
+grep -q "^module rxdma_translator_frozen$$" $(1)/frozen/rxdma_translator_frozen.sv || { echo "translator_source: no frozen translator"; exit 1; }; \
+if [ -n "$(2)" ]; then patch -s -d $(1) -p1 -i $(CURDIR)/$(2) || { echo "translator_source: $(2) does not apply"; exit 1; }; fi; \
+(cd $(1) && sby -f -d run proofs/translator_source_equiv.sby $(3) > run.log 2>&1); \
+code=$$?
+endef
+
 .PHONY: proofs proofs-fault
 
 # Passes only when every proof passes. A failed, undecided or broken run fails.
 proofs:
 	@mkdir -p $(PROOF_OUT); \
 	status=0; \
+	$(call translator_source_tree,$(TRANSLATOR_SOURCE_OUT)/tree,,prove); \
+	if [ $$code -eq 0 ] && grep -q "successful proof by k-induction" $(TRANSLATOR_SOURCE_OUT)/tree/run.log \
+	   && grep -q "DONE (PASS" $(TRANSLATOR_SOURCE_OUT)/tree/run.log; then \
+	  echo "proofs: translator_source passed"; \
+	else \
+	  echo "proofs: translator_source FAILED (sby exit $$code, see $(TRANSLATOR_SOURCE_OUT)/tree/run.log)"; \
+	  grep "summary:" $(TRANSLATOR_SOURCE_OUT)/tree/run.log | grep -v "Elapsed"; \
+	  status=1; \
+	fi; \
 	for name in $(PROOF_NAMES); do \
 	  sby -f -d $(PROOF_OUT)/$$name proofs/$$name.sby > $(PROOF_OUT)/$$name.log 2>&1; \
 	  code=$$?; \
@@ -37,6 +65,14 @@ proofs:
 proofs-fault:
 	@mkdir -p $(PROOF_OUT)/fault; \
 	status=0; \
+	$(call translator_source_tree,$(TRANSLATOR_SOURCE_OUT)/fault,proofs/faults/emit_source_swapped.patch,fault); \
+	if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_translator_source_equiv\.sv" $(TRANSLATOR_SOURCE_OUT)/fault/run.log; then \
+	  echo "proofs-fault: translator_source failed on emit_source_swapped as expected"; \
+	  grep "failed assertion" $(TRANSLATOR_SOURCE_OUT)/fault/run.log | head -1; \
+	else \
+	  echo "proofs-fault: FAIL, translator_source did not fail on emit_source_swapped (sby exit $$code, see $(TRANSLATOR_SOURCE_OUT)/fault/run.log)"; \
+	  status=1; \
+	fi; \
 	for pair in $(PROOF_FAULTS); do \
 	  fault=$${pair%%:*}; \
 	  name=$${pair##*:}; \

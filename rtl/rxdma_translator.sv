@@ -594,6 +594,30 @@ module rxdma_translator
     end
   end
 
+  // Copy of the replay flag that only picks the walk's decisions made for
+  // each source, loaded exactly where active_token is.
+  logic decision_replay;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_replay <= 1'b0;
+    end else if (flush) begin
+      decision_replay <= 1'b0;
+    end else if (turn_free && (pick_replay || pick_fresh)) begin
+      decision_replay <= selected.token.replay;
+    end else if (turn_free && pick_held) begin
+      decision_replay <= held_token.replay;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (decision_replay == active_token.replay)
+      else $error("decision copy differs from the active frame's replay flag");
+    end
+  end
+
   always_comb begin
     first = active_token.replay ? replay_first : fifo_first;
     second = active_token.replay ? replay_second : fifo_second;
@@ -785,7 +809,6 @@ module rxdma_translator
   assign word_room = 4'd8 - {1'b0, active_host[2:0]};
   assign entry_room = remaining_small ? {1'b0, active_remaining[2:0]} : 4'd8;
   assign limit = (word_room < entry_room) ? word_room : entry_room;
-  assign frame_done = first.valid && first.last && (first.count == {1'b0, active_position});
 
   always_comb begin
     available = {1'b0, available_first};
@@ -799,30 +822,61 @@ module rxdma_translator
   // available >= limit, and the piece empties the first beat exactly when
   // the first beat's rest fits in the limit. Both are decided from the
   // operands, in parallel with take, because take is too late for the pop.
-  logic full_piece;
   logic first_emptied;
 
-  assign full_piece = {1'b0, limit} <= available;
   assign first_emptied = available_first <= limit;
-  assign emit = (state == RUN) && first.valid && !frame_done && !remaining_zero && (available != 5'd0) && (limit != 4'd0) && (full_piece || frame_in_window) && output_free;
   assign position_next = {2'b00, active_position} + {1'b0, take};
   assign final_piece = frame_in_window && ({1'b0, take} == available);
 
   // A piece that empties its entry while the frame goes on moves the walk
   // into the entry read ahead in the same cycle. The new entry starts exactly
   // at the offset, so its address and length load as they are.
-  logic entry_finishing;
   logic step_now;
   logic step_direct;
   logic step_late;
   logic enter_ahead;
   logic step_way;
 
+  // The emit, frame end and step decisions are made for both sources from
+  // their own beat flags, and decision_replay only picks the results. With
+  // the replay flag ahead of the position compare, its buffering and the
+  // source multiplexer began the path into the 300 flops that an entry step
+  // loads. A final piece is one whose take is all that is available.
+  beat_t [1:0]       source_first;
+  beat_t [1:0]       source_second;
+  logic  [1:0][3:0]  source_available_first;
+  logic  [1:0][4:0]  source_available;
+  logic  [1:0]       source_frame_done;
+  logic  [1:0]       source_in_window;
+  logic  [1:0]       source_final_piece;
+  logic  [1:0]       source_emit;
+  logic  [1:0]       source_finishing;
+  logic  [1:0]       source_step_now;
+  logic  [1:0]       source_step_late;
+
+  assign source_first[0] = fifo_first;
+  assign source_first[1] = replay_first;
+  assign source_second[0] = fifo_second;
+  assign source_second[1] = replay_second;
+
   // The piece empties the entry when fewer than eight bytes are left and all
   // of them fit, or when exactly eight are left and a whole aligned word goes.
-  assign entry_finishing = (remaining_small && ({1'b0, active_remaining[2:0]} <= word_room) && ({2'b00, active_remaining[2:0]} <= available))
-                           || (remaining_one_q && (active_remaining[2:0] == 3'd0) && (active_host[2:0] == 3'd0) && available[4:3] != 2'b00);
-  assign step_now = emit && entry_finishing && !final_piece && ahead_valid && !entry_last;
+  for (genvar source = 0; source < 2; source++) begin : gen_source
+    assign source_available_first[source] = source_first[source].count - {1'b0, active_position};
+    assign source_available[source] = {1'b0, source_available_first[source]} + ((!source_first[source].last && source_second[source].valid) ? {1'b0, source_second[source].count} : 5'd0);
+    assign source_frame_done[source] = source_first[source].valid && source_first[source].last && (source_first[source].count == {1'b0, active_position});
+    assign source_in_window[source] = source_first[source].last || (source_second[source].valid && source_second[source].last);
+    assign source_final_piece[source] = source_in_window[source] && (source_available[source] <= {1'b0, limit});
+    assign source_emit[source] = (state == RUN) && source_first[source].valid && !source_frame_done[source] && !remaining_zero && (source_available[source] != 5'd0) && (limit != 4'd0) && (({1'b0, limit} <= source_available[source]) || source_in_window[source]) && output_free;
+    assign source_finishing[source] = (remaining_small && ({1'b0, active_remaining[2:0]} <= word_room) && ({2'b00, active_remaining[2:0]} <= source_available[source]))
+                                      || (remaining_one_q && (active_remaining[2:0] == 3'd0) && (active_host[2:0] == 3'd0) && source_available[source][4:3] != 2'b00);
+    assign source_step_now[source] = source_emit[source] && source_finishing[source] && !source_final_piece[source] && ahead_valid && !entry_last;
+    assign source_step_late[source] = (state == RUN) && source_first[source].valid && !source_frame_done[source] && remaining_zero && !entry_last && ahead_valid;
+  end
+
+  assign frame_done = decision_replay ? source_frame_done[1] : source_frame_done[0];
+  assign emit = decision_replay ? source_emit[1] : source_emit[0];
+  assign step_now = decision_replay ? source_step_now[1] : source_step_now[0];
 
   // A step over the whole entry lands on the next entry's first byte when the
   // frame starts there, as the next frame of an exchange usually does, and
@@ -830,7 +884,7 @@ module rxdma_translator
   assign step_direct = (state == STEP) && ahead_valid && (active_offset == step_start);
 
   // an entry emptied before its successor arrived is left when it comes
-  assign step_late = (state == RUN) && first.valid && !frame_done && remaining_zero && !entry_last && ahead_valid;
+  assign step_late = decision_replay ? source_step_late[1] : source_step_late[0];
   assign enter_ahead = step_now || step_direct || step_late;
   assign line_step = at_line_end && (enter_ahead || (state == STEP && (ahead_valid || ahead_flight == 3'd0)));
 
@@ -1342,7 +1396,12 @@ module rxdma_translator
             active_progress <= 1'b1;
           end else if (first.valid && remaining_zero) begin
             state <= STEP;
-          end else if (emit) begin
+          end
+
+          // An emit excludes every branch above, since it needs bytes left in
+          // the entry and a frame that goes on. It stands alone, so that its
+          // loads do not wait for the frame end compare of the old chain.
+          if (emit) begin
             active_progress <= 1'b1;
             active_offset <= offset_step;
             offset_carry_pending <= offset_low_sum[3];
