@@ -307,8 +307,10 @@ module rxdma_translator_source_equiv
     assert (gold.ahead_read < 3'd5);
     assert (gold.ahead_write < 3'd5);
 
-    // register of the new version alone
+    // registers of the new version alone
     assert (gate.decision_replay == gate.active_token.replay);
+    assert (gate.host_replay == gate.active_token.replay);
+    assert (gate.entry_replay == gate.active_token.replay);
   end
 
 endmodule

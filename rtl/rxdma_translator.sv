@@ -594,27 +594,40 @@ module rxdma_translator
     end
   end
 
-  // Copy of the replay flag that only picks the walk's decisions made for
-  // each source, loaded exactly where active_token is.
+  // Copies of the replay flag that only pick the walk's decisions made for
+  // each source, loaded exactly where active_token is. Each copy serves one
+  // group of wide registers (control and context, host address and bytes
+  // left, entry and word stage), so that each decision drives a third of
+  // the load.
   logic decision_replay;
+  logic host_replay;
+  logic entry_replay;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision_replay <= 1'b0;
+      host_replay <= 1'b0;
+      entry_replay <= 1'b0;
     end else if (flush) begin
       decision_replay <= 1'b0;
+      host_replay <= 1'b0;
+      entry_replay <= 1'b0;
     end else if (turn_free && (pick_replay || pick_fresh)) begin
       decision_replay <= selected.token.replay;
+      host_replay <= selected.token.replay;
+      entry_replay <= selected.token.replay;
     end else if (turn_free && pick_held) begin
       decision_replay <= held_token.replay;
+      host_replay <= held_token.replay;
+      entry_replay <= held_token.replay;
     end
   end
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (decision_replay == active_token.replay)
-      else $error("decision copy differs from the active frame's replay flag");
+      assert (decision_replay == active_token.replay && host_replay == active_token.replay && entry_replay == active_token.replay)
+      else $error("decision copies differ from the active frame's replay flag");
     end
   end
 
@@ -835,13 +848,17 @@ module rxdma_translator
   logic step_direct;
   logic step_late;
   logic enter_ahead;
+  logic enter_ahead_host;
+  logic enter_ahead_entry;
+  logic emit_host;
+  logic emit_word;
   logic step_way;
 
   // The emit, frame end and step decisions are made for both sources from
-  // their own beat flags, and decision_replay only picks the results. With
-  // the replay flag ahead of the position compare, its buffering and the
-  // source multiplexer began the path into the 300 flops that an entry step
-  // loads. A final piece is one whose take is all that is available.
+  // their own beat flags, and the copies of the replay flag pick the results.
+  // With the replay flag ahead of the position compare, its buffering and
+  // the source multiplexer began the path into the 300 flops that an entry
+  // step loads. A final piece is one whose take is all that is available.
   beat_t [1:0]       source_first;
   beat_t [1:0]       source_second;
   logic  [1:0][3:0]  source_available_first;
@@ -876,6 +893,8 @@ module rxdma_translator
 
   assign frame_done = decision_replay ? source_frame_done[1] : source_frame_done[0];
   assign emit = decision_replay ? source_emit[1] : source_emit[0];
+  assign emit_host = host_replay ? source_emit[1] : source_emit[0];
+  assign emit_word = entry_replay ? source_emit[1] : source_emit[0];
   assign step_now = decision_replay ? source_step_now[1] : source_step_now[0];
 
   // A step over the whole entry lands on the next entry's first byte when the
@@ -886,6 +905,8 @@ module rxdma_translator
   // an entry emptied before its successor arrived is left when it comes
   assign step_late = decision_replay ? source_step_late[1] : source_step_late[0];
   assign enter_ahead = step_now || step_direct || step_late;
+  assign enter_ahead_host = (host_replay ? (source_step_now[1] || source_step_late[1]) : (source_step_now[0] || source_step_late[0])) || step_direct;
+  assign enter_ahead_entry = (entry_replay ? (source_step_now[1] || source_step_late[1]) : (source_step_now[0] || source_step_late[0])) || step_direct;
   assign line_step = at_line_end && (enter_ahead || (state == STEP && (ahead_valid || ahead_flight == 3'd0)));
 
   // A read ahead placed between frames, while the line was not pinned, may
@@ -1400,9 +1421,8 @@ module rxdma_translator
 
           // An emit excludes every branch above, since it needs bytes left in
           // the entry and a frame that goes on. It stands alone, so that its
-          // loads do not wait for the frame end compare of the old chain.
-          if (emit) begin
-            active_progress <= 1'b1;
+          // loads do not wait for the frame end compare.
+          if (emit_host) begin
             active_offset <= offset_step;
             offset_carry_pending <= offset_low_sum[3];
             active_host <= host_step;
@@ -1412,6 +1432,10 @@ module rxdma_translator
             remaining_borrow_pending <= remaining_borrow;
             remaining_small_q <= remaining_borrow ? remaining_one_q : remaining_small_q;
             remaining_one_q <= remaining_borrow ? remaining_two : remaining_one_q;
+          end
+
+          if (emit) begin
+            active_progress <= 1'b1;
             if (position_next >= {1'b0, first.count}) begin
               active_position <= 3'(position_next - {1'b0, first.count});
               if (first.last) begin
@@ -1535,25 +1559,6 @@ module rxdma_translator
         remaining_one_q <= !enter_room_8[33] && enter_room_16[33];
       end
 
-      // entering the entry read ahead at its first byte
-      if (enter_ahead) begin
-        active_entry <= ahead_entry;
-        active_way <= step_way;
-        active_context.start <= step_start;
-        active_context.index <= active_context.index + 2'd1;
-        if (at_line_end) begin
-          active_context.line <= following_line;
-          walk_verified <= 1'b0;
-        end
-        active_host <= ahead_entry.address;
-        host_carry_pending <= 1'b0;
-        host_high_pending <= 1'b0;
-        active_remaining <= ahead_entry.length;
-        remaining_borrow_pending <= 1'b0;
-        remaining_small_q <= ahead_small;
-        remaining_one_q <= ahead_one;
-      end
-
       // Entering an entry, or stepping over it in the next cycle. The step
       // waits for STEP so that the cover test does not also steer the
       // context's start, index and line.
@@ -1635,6 +1640,33 @@ module rxdma_translator
           active_offset <= held_offset;
           offset_carry_pending <= 1'b0;
         end
+      end
+
+      // Entering the entry read ahead at its first byte. This comes after
+      // the frame load, which never meets a step, so that the late step
+      // decision drives the last multiplexer ahead of each register.
+      if (enter_ahead) begin
+        active_context.start <= step_start;
+        active_context.index <= active_context.index + 2'd1;
+        if (at_line_end) begin
+          active_context.line <= following_line;
+          walk_verified <= 1'b0;
+        end
+      end
+
+      if (enter_ahead_entry) begin
+        active_entry <= ahead_entry;
+        active_way <= step_way;
+      end
+
+      if (enter_ahead_host) begin
+        active_host <= ahead_entry.address;
+        host_carry_pending <= 1'b0;
+        host_high_pending <= 1'b0;
+        active_remaining <= ahead_entry.length;
+        remaining_borrow_pending <= 1'b0;
+        remaining_small_q <= ahead_small;
+        remaining_one_q <= ahead_one;
       end
 
       // Error mark of the active frame's exchange. In a cycle that loads the
@@ -1807,7 +1839,7 @@ module rxdma_translator
       if (word_move) begin
         word_valid <= 1'b0;
       end
-      if (emit) begin
+      if (emit_word) begin
         word_valid <= 1'b1;
         word_beats <= {second.data, first.data};
         word_shift <= lane_shift;
