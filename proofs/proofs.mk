@@ -32,6 +32,25 @@ if [ -n "$(2)" ]; then patch -s -d $(1) -p1 -i $(CURDIR)/$(2) || { echo "transla
 code=$$?
 endef
 
+# Core against its run 84 version (05ed6d6), renamed rxdma_core_frozen. The
+# units are cut in both copies: their outputs are assumed equal and their
+# inputs, the core's outputs and its registers must agree in every cycle.
+CORE_FROZEN := 05ed6d6
+CORE_EQUIV_OUT = $(PROOF_OUT)/core_equiv
+
+# $(1): tree, $(2): fault patch or nothing, $(3): task
+define core_equiv_tree
+rm -rf $(1); \
+mkdir -p $(1)/frozen; \
+cp -r rtl proofs $(1)/; \
+git show $(CORE_FROZEN):rtl/rxdma_core.sv > $(1)/frozen/rxdma_core_frozen.sv || exit 1; \
+sed -i 's/^module rxdma_core$$/module rxdma_core_frozen/' $(1)/frozen/rxdma_core_frozen.sv; \
+grep -q "^module rxdma_core_frozen$$" $(1)/frozen/rxdma_core_frozen.sv || { echo "core_equiv: no frozen core"; exit 1; }; \
+if [ -n "$(2)" ]; then patch -s -d $(1) -p1 -i $(CURDIR)/$(2) || { echo "core_equiv: $(2) does not apply"; exit 1; }; fi; \
+(cd $(1) && sby -f -d run proofs/core_equiv.sby $(3) > run.log 2>&1); \
+code=$$?
+endef
+
 .PHONY: proofs proofs-fault
 
 # Passes only when every proof passes. A failed, undecided or broken run fails.
@@ -45,6 +64,15 @@ proofs:
 	else \
 	  echo "proofs: translator_source FAILED (sby exit $$code, see $(TRANSLATOR_SOURCE_OUT)/tree/run.log)"; \
 	  grep "summary:" $(TRANSLATOR_SOURCE_OUT)/tree/run.log | grep -v "Elapsed"; \
+	  status=1; \
+	fi; \
+	$(call core_equiv_tree,$(CORE_EQUIV_OUT)/tree,,prove); \
+	if [ $$code -eq 0 ] && grep -q "successful proof by k-induction" $(CORE_EQUIV_OUT)/tree/run.log \
+	   && grep -q "DONE (PASS" $(CORE_EQUIV_OUT)/tree/run.log; then \
+	  echo "proofs: core_equiv passed"; \
+	else \
+	  echo "proofs: core_equiv FAILED (sby exit $$code, see $(CORE_EQUIV_OUT)/tree/run.log)"; \
+	  grep "summary:" $(CORE_EQUIV_OUT)/tree/run.log | grep -v "Elapsed"; \
 	  status=1; \
 	fi; \
 	for name in $(PROOF_NAMES); do \
@@ -71,6 +99,14 @@ proofs-fault:
 	  grep "failed assertion" $(TRANSLATOR_SOURCE_OUT)/fault/run.log | head -1; \
 	else \
 	  echo "proofs-fault: FAIL, translator_source did not fail on emit_source_swapped (sby exit $$code, see $(TRANSLATOR_SOURCE_OUT)/fault/run.log)"; \
+	  status=1; \
+	fi; \
+	$(call core_equiv_tree,$(CORE_EQUIV_OUT)/fault,proofs/faults/reset_drop_cut_ignored.patch,fault); \
+	if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_core_equiv\.sv" $(CORE_EQUIV_OUT)/fault/run.log; then \
+	  echo "proofs-fault: core_equiv failed on reset_drop_cut_ignored as expected"; \
+	  grep "failed assertion" $(CORE_EQUIV_OUT)/fault/run.log | head -1; \
+	else \
+	  echo "proofs-fault: FAIL, core_equiv did not fail on reset_drop_cut_ignored (sby exit $$code, see $(CORE_EQUIV_OUT)/fault/run.log)"; \
 	  status=1; \
 	fi; \
 	for pair in $(PROOF_FAULTS); do \

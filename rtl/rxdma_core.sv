@@ -808,35 +808,44 @@ module rxdma_core
   logic       flush_seen;
   logic [3:0] reset_drops;
   logic [3:0] flushed_frames;
+  logic       late_starting;
+  logic       late_cut;
+  logic [3:0] drops_left;
 
-  // The frames whose beats are on the input are added last, after a kept
-  // sum of the registered terms, so that the input does not enter the
-  // adder tree (run 28: fc_rx_valid to reset_drops -0.16 ns). A header cut
-  // short by this beat is a format drop, so it leaves frame_partial's count.
-  (* keep *) logic [3:0] flushed_registered;
-
+  // The flush's first cycle loads the registered terms alone. The frame
+  // whose first beat is on the input, and a header this beat cuts short,
+  // are kept in flops and applied in the next cycle, so that fc_rx_valid
+  // reaches no adder (run 84: fc_rx_valid to reset_drops -1.07 ns). A header
+  // cut short is a format drop, so it leaves frame_partial's count.
   always_comb begin
-    flushed_registered = {3'd0, frame_partial} + {1'b0, live_frames} + {1'b0, parked_frames};
-    flushed_registered = flushed_registered + {3'd0, c1_live} + {3'd0, c2_live} + {3'd0, c3_valid & !c3_token.replay};
-    flushed_registered = flushed_registered + {3'd0, stage_live[0]} + {3'd0, stage_live[1]} + {3'd0, stage_live[2]};
-    flushed_frames = flushed_registered + {3'd0, frame_starting} - {3'd0, header_cut};
+    flushed_frames = {3'd0, frame_partial} + {1'b0, live_frames} + {1'b0, parked_frames};
+    flushed_frames = flushed_frames + {3'd0, c1_live} + {3'd0, c2_live} + {3'd0, c3_valid & !c3_token.replay};
+    flushed_frames = flushed_frames + {3'd0, stage_live[0]} + {3'd0, stage_live[1]} + {3'd0, stage_live[2]};
   end
+
+  assign drops_left = reset_drops + {3'd0, late_starting} - {3'd0, late_cut};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_seen <= 1'b0;
+      late_starting <= 1'b0;
+      late_cut <= 1'b0;
       reset_drops <= 4'd0;
     end else begin
       flush_seen <= flush;
+      late_starting <= flush && !flush_seen && frame_starting;
+      late_cut <= flush && !flush_seen && header_cut;
       if (flush && !flush_seen) begin
         reset_drops <= flushed_frames;
-      end else if (reset_drops != 4'd0) begin
-        reset_drops <= reset_drops - 4'd1;
+      end else if (drops_left != 4'd0) begin
+        reset_drops <= drops_left - 4'd1;
+      end else begin
+        reset_drops <= 4'd0;
       end
     end
   end
 
-  assign event_drop_reset = (reset_drops != 4'd0);
+  assign event_drop_reset = (drops_left != 4'd0);
 
   // Frames parked or held behind their exchange have not been counted yet, so
   // the flush counts them in DATA_FRAMES too, one per cycle.
