@@ -14,10 +14,12 @@ PROOF_FAULTS := probe_without_window:sgl_cache inject_in_fill_probe:sgl_cache c4
                 read_ahead_past_depth:ahead_tried lead_kept_on_end:ahead_tried
 
 # Translator against its version before the step decisions were made per
-# payload source, renamed rxdma_translator_frozen and taken from git. Every
-# output and register must agree in every cycle from reset.
+# payload source and the host address took a load enable of its own,
+# renamed rxdma_translator_frozen and taken from git. Every output and
+# register must agree in every cycle from reset. Each fault must fail it.
 TRANSLATOR_SOURCE_FROZEN := 18e2e80a6dd28b0754954174d4e46f0c30c5232b
 TRANSLATOR_SOURCE_OUT = $(PROOF_OUT)/translator_source
+TRANSLATOR_SOURCE_FAULTS := emit_source_swapped context_late_step_swapped host_load_without_direct_step
 
 # $(1): tree, $(2): fault patch or nothing, $(3): task
 define translator_source_tree
@@ -93,14 +95,16 @@ proofs:
 proofs-fault:
 	@mkdir -p $(PROOF_OUT)/fault; \
 	status=0; \
-	$(call translator_source_tree,$(TRANSLATOR_SOURCE_OUT)/fault,proofs/faults/emit_source_swapped.patch,fault); \
-	if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_translator_source_equiv\.sv" $(TRANSLATOR_SOURCE_OUT)/fault/run.log; then \
-	  echo "proofs-fault: translator_source failed on emit_source_swapped as expected"; \
-	  grep "failed assertion" $(TRANSLATOR_SOURCE_OUT)/fault/run.log | head -1; \
-	else \
-	  echo "proofs-fault: FAIL, translator_source did not fail on emit_source_swapped (sby exit $$code, see $(TRANSLATOR_SOURCE_OUT)/fault/run.log)"; \
-	  status=1; \
-	fi; \
+	for fault in $(TRANSLATOR_SOURCE_FAULTS); do \
+	  $(call translator_source_tree,$(TRANSLATOR_SOURCE_OUT)/fault/$$fault,proofs/faults/$$fault.patch,fault); \
+	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_translator_source_equiv\.sv" $(TRANSLATOR_SOURCE_OUT)/fault/$$fault/run.log; then \
+	    echo "proofs-fault: translator_source failed on $$fault as expected"; \
+	    grep "failed assertion" $(TRANSLATOR_SOURCE_OUT)/fault/$$fault/run.log | head -1; \
+	  else \
+	    echo "proofs-fault: FAIL, translator_source did not fail on $$fault (sby exit $$code, see $(TRANSLATOR_SOURCE_OUT)/fault/$$fault/run.log)"; \
+	    status=1; \
+	  fi; \
+	done; \
 	$(call core_equiv_tree,$(CORE_EQUIV_OUT)/fault,proofs/faults/reset_drop_cut_ignored.patch,fault); \
 	if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_core_equiv\.sv" $(CORE_EQUIV_OUT)/fault/run.log; then \
 	  echo "proofs-fault: core_equiv failed on reset_drop_cut_ignored as expected"; \

@@ -1,4 +1,4 @@
-// Translator against its version before the per-source step decisions
+// Translator against its run 84 version, before the step decisions were restructured
 module rxdma_translator_source_equiv
   import rxdma_core_pkg::*;
 (
@@ -309,6 +309,7 @@ module rxdma_translator_source_equiv
 
     // registers of the new version alone
     assert (gate.decision_replay == gate.active_token.replay);
+    assert (gate.context_replay == gate.active_token.replay);
     assert (gate.host_replay == gate.active_token.replay);
     assert (gate.entry_replay == gate.active_token.replay);
   end

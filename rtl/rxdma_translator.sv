@@ -596,10 +596,11 @@ module rxdma_translator
 
   // Copies of the replay flag that only pick the walk's decisions made for
   // each source, loaded exactly where active_token is. Each copy serves one
-  // group of wide registers (control and context, host address and bytes
-  // left, entry and word stage), so that each decision drives a third of
+  // group of wide registers (control, context, host address and bytes
+  // left, entry and word stage), so that each decision drives a quarter of
   // the load.
   logic decision_replay;
+  logic context_replay;
   logic host_replay;
   logic entry_replay;
 
@@ -607,18 +608,22 @@ module rxdma_translator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision_replay <= 1'b0;
+      context_replay <= 1'b0;
       host_replay <= 1'b0;
       entry_replay <= 1'b0;
     end else if (flush) begin
       decision_replay <= 1'b0;
+      context_replay <= 1'b0;
       host_replay <= 1'b0;
       entry_replay <= 1'b0;
     end else if (turn_free && (pick_replay || pick_fresh)) begin
       decision_replay <= selected.token.replay;
+      context_replay <= selected.token.replay;
       host_replay <= selected.token.replay;
       entry_replay <= selected.token.replay;
     end else if (turn_free && pick_held) begin
       decision_replay <= held_token.replay;
+      context_replay <= held_token.replay;
       host_replay <= held_token.replay;
       entry_replay <= held_token.replay;
     end
@@ -626,7 +631,7 @@ module rxdma_translator
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (decision_replay == active_token.replay && host_replay == active_token.replay && entry_replay == active_token.replay)
+      assert (decision_replay == active_token.replay && context_replay == active_token.replay && host_replay == active_token.replay && entry_replay == active_token.replay)
       else $error("decision copies differ from the active frame's replay flag");
     end
   end
@@ -848,6 +853,7 @@ module rxdma_translator
   logic step_direct;
   logic step_late;
   logic enter_ahead;
+  logic enter_ahead_context;
   logic enter_ahead_host;
   logic enter_ahead_entry;
   logic emit_host;
@@ -905,6 +911,7 @@ module rxdma_translator
   // an entry emptied before its successor arrived is left when it comes
   assign step_late = decision_replay ? source_step_late[1] : source_step_late[0];
   assign enter_ahead = step_now || step_direct || step_late;
+  assign enter_ahead_context = (context_replay ? (source_step_now[1] || source_step_late[1]) : (source_step_now[0] || source_step_late[0])) || step_direct;
   assign enter_ahead_host = (host_replay ? (source_step_now[1] || source_step_late[1]) : (source_step_now[0] || source_step_late[0])) || step_direct;
   assign enter_ahead_entry = (entry_replay ? (source_step_now[1] || source_step_late[1]) : (source_step_now[0] || source_step_late[0])) || step_direct;
   assign line_step = at_line_end && (enter_ahead || (state == STEP && (ahead_valid || ahead_flight == 3'd0)));
@@ -1225,6 +1232,81 @@ module rxdma_translator
     end
   end
 
+  // host address and bytes left
+  // The load enable leaves the entry step out, since an emit covers every
+  // step in RUN, and the step only picks the last multiplexer. With the step
+  // inside the enable, its buffer tree fed a second one for the enable, in
+  // series ahead of about a hundred flops (run 84). The host address and
+  // bytes left load in every cycle that may enter an entry, so that the
+  // cover test steers only the state. Only RUN reads them, and RUN always
+  // follows an entry. Keep holds the enable apart, so that synthesis does
+  // not merge the step back into it. The values take no keep, because a kept
+  // multiplexer behind the entry sum added 0.3 ns to that path at placement.
+  logic        host_entering;
+  logic        host_step_late;
+  (* keep *) logic host_load;
+  logic [63:0] host_rest;
+  logic        host_carry_rest;
+  logic        host_high_rest;
+  logic [31:0] remaining_rest;
+  logic        remaining_borrow_rest;
+  logic        remaining_small_rest;
+  logic        remaining_one_rest;
+
+  assign host_entering = (state == ENTER || state == ACTIVATE);
+  assign host_step_late = host_replay ? source_step_late[1] : source_step_late[0];
+  assign host_load = !flush && (emit_host || host_step_late || step_direct || host_entering);
+
+  always_comb begin
+    if (host_entering) begin
+      host_rest = {active_entry.address[63:32], enter_host_low[31:0]};
+      host_carry_rest = 1'b0;
+      host_high_rest = enter_host_low[32];
+      remaining_rest = enter_remaining;
+      remaining_borrow_rest = 1'b0;
+      remaining_small_rest = enter_room_8[33];
+      remaining_one_rest = !enter_room_8[33] && enter_room_16[33];
+    end else begin
+      host_rest = host_step;
+      host_carry_rest = host_low_sum[3];
+      host_high_rest = host_low_wrap;
+      remaining_rest = remaining_step;
+      remaining_borrow_rest = remaining_borrow;
+      remaining_small_rest = remaining_borrow ? remaining_one_q : remaining_small_q;
+      remaining_one_rest = remaining_borrow ? remaining_two : remaining_one_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_host <= 64'd0;
+      host_carry_pending <= 1'b0;
+      host_high_pending <= 1'b0;
+      active_remaining <= 32'd0;
+      remaining_borrow_pending <= 1'b0;
+      remaining_small_q <= 1'b1;
+      remaining_one_q <= 1'b0;
+    end else if (host_load) begin
+      if (enter_ahead_host) begin
+        active_host <= ahead_entry.address;
+        host_carry_pending <= 1'b0;
+        host_high_pending <= 1'b0;
+        active_remaining <= ahead_entry.length;
+        remaining_borrow_pending <= 1'b0;
+        remaining_small_q <= ahead_small;
+        remaining_one_q <= ahead_one;
+      end else begin
+        active_host <= host_rest;
+        host_carry_pending <= host_carry_rest;
+        host_high_pending <= host_high_rest;
+        active_remaining <= remaining_rest;
+        remaining_borrow_pending <= remaining_borrow_rest;
+        remaining_small_q <= remaining_small_rest;
+        remaining_one_q <= remaining_one_rest;
+      end
+    end
+  end
+
   // The prefetch leaves one cycle after the entry was entered, from a flag
   // register, because the cursor stays in that line while the walk runs.
   logic prefetch_armed;
@@ -1319,15 +1401,8 @@ module rxdma_translator
       active_context <= '0;
       active_entry <= '0;
       active_generation <= 4'd0;
-      active_host <= 64'd0;
-      host_carry_pending <= 1'b0;
-      host_high_pending <= 1'b0;
-      remaining_borrow_pending <= 1'b0;
-      remaining_small_q <= 1'b1;
-      remaining_one_q <= 1'b0;
       active_offset <= 32'd0;
       offset_carry_pending <= 1'b0;
-      active_remaining <= 32'd0;
       active_way <= 1'b0;
       walk_verified <= 1'b0;
       ahead_count <= 3'd0;
@@ -1425,13 +1500,6 @@ module rxdma_translator
           if (emit_host) begin
             active_offset <= offset_step;
             offset_carry_pending <= offset_low_sum[3];
-            active_host <= host_step;
-            host_carry_pending <= host_low_sum[3];
-            host_high_pending <= host_low_wrap;
-            active_remaining <= remaining_step;
-            remaining_borrow_pending <= remaining_borrow;
-            remaining_small_q <= remaining_borrow ? remaining_one_q : remaining_small_q;
-            remaining_one_q <= remaining_borrow ? remaining_two : remaining_one_q;
           end
 
           if (emit) begin
@@ -1546,19 +1614,6 @@ module rxdma_translator
         end
       endcase
 
-      // The host address and bytes left load in every cycle that may enter
-      // an entry, so that the cover test steers only the state. Only RUN
-      // reads them, and RUN always follows an entry.
-      if (state == ENTER || state == ACTIVATE) begin
-        active_host <= {active_entry.address[63:32], enter_host_low[31:0]};
-        host_carry_pending <= 1'b0;
-        host_high_pending <= enter_host_low[32];
-        active_remaining <= enter_remaining;
-        remaining_borrow_pending <= 1'b0;
-        remaining_small_q <= enter_room_8[33];
-        remaining_one_q <= !enter_room_8[33] && enter_room_16[33];
-      end
-
       // Entering an entry, or stepping over it in the next cycle. The step
       // waits for STEP so that the cover test does not also steer the
       // context's start, index and line.
@@ -1645,7 +1700,7 @@ module rxdma_translator
       // Entering the entry read ahead at its first byte. This comes after
       // the frame load, which never meets a step, so that the late step
       // decision drives the last multiplexer ahead of each register.
-      if (enter_ahead) begin
+      if (enter_ahead_context) begin
         active_context.start <= step_start;
         active_context.index <= active_context.index + 2'd1;
         if (at_line_end) begin
@@ -1657,16 +1712,6 @@ module rxdma_translator
       if (enter_ahead_entry) begin
         active_entry <= ahead_entry;
         active_way <= step_way;
-      end
-
-      if (enter_ahead_host) begin
-        active_host <= ahead_entry.address;
-        host_carry_pending <= 1'b0;
-        host_high_pending <= 1'b0;
-        active_remaining <= ahead_entry.length;
-        remaining_borrow_pending <= 1'b0;
-        remaining_small_q <= ahead_small;
-        remaining_one_q <= ahead_one;
       end
 
       // Error mark of the active frame's exchange. In a cycle that loads the
