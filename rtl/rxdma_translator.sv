@@ -594,6 +594,48 @@ module rxdma_translator
     end
   end
 
+  // Copies of the replay flag that only pick the walk's decisions made for
+  // each source, loaded exactly where active_token is. Each copy serves one
+  // group of wide registers (control, context, host address and bytes
+  // left, entry and word stage), so that each decision drives a quarter of
+  // the load.
+  logic decision_replay;
+  logic context_replay;
+  logic host_replay;
+  logic entry_replay;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_replay <= 1'b0;
+      context_replay <= 1'b0;
+      host_replay <= 1'b0;
+      entry_replay <= 1'b0;
+    end else if (flush) begin
+      decision_replay <= 1'b0;
+      context_replay <= 1'b0;
+      host_replay <= 1'b0;
+      entry_replay <= 1'b0;
+    end else if (turn_free && (pick_replay || pick_fresh)) begin
+      decision_replay <= selected.token.replay;
+      context_replay <= selected.token.replay;
+      host_replay <= selected.token.replay;
+      entry_replay <= selected.token.replay;
+    end else if (turn_free && pick_held) begin
+      decision_replay <= held_token.replay;
+      context_replay <= held_token.replay;
+      host_replay <= held_token.replay;
+      entry_replay <= held_token.replay;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (decision_replay == active_token.replay && context_replay == active_token.replay && host_replay == active_token.replay && entry_replay == active_token.replay)
+      else $error("decision copies differ from the active frame's replay flag");
+    end
+  end
+
   always_comb begin
     first = active_token.replay ? replay_first : fifo_first;
     second = active_token.replay ? replay_second : fifo_second;
@@ -785,7 +827,6 @@ module rxdma_translator
   assign word_room = 4'd8 - {1'b0, active_host[2:0]};
   assign entry_room = remaining_small ? {1'b0, active_remaining[2:0]} : 4'd8;
   assign limit = (word_room < entry_room) ? word_room : entry_room;
-  assign frame_done = first.valid && first.last && (first.count == {1'b0, active_position});
 
   always_comb begin
     available = {1'b0, available_first};
@@ -799,30 +840,68 @@ module rxdma_translator
   // available >= limit, and the piece empties the first beat exactly when
   // the first beat's rest fits in the limit. Both are decided from the
   // operands, in parallel with take, because take is too late for the pop.
-  logic full_piece;
   logic first_emptied;
 
-  assign full_piece = {1'b0, limit} <= available;
   assign first_emptied = available_first <= limit;
-  assign emit = (state == RUN) && first.valid && !frame_done && !remaining_zero && (available != 5'd0) && (limit != 4'd0) && (full_piece || frame_in_window) && output_free;
   assign position_next = {2'b00, active_position} + {1'b0, take};
   assign final_piece = frame_in_window && ({1'b0, take} == available);
 
   // A piece that empties its entry while the frame goes on moves the walk
   // into the entry read ahead in the same cycle. The new entry starts exactly
   // at the offset, so its address and length load as they are.
-  logic entry_finishing;
   logic step_now;
   logic step_direct;
   logic step_late;
   logic enter_ahead;
+  logic enter_ahead_context;
+  logic enter_ahead_host;
+  logic enter_ahead_entry;
+  logic emit_host;
+  logic emit_word;
   logic step_way;
+
+  // The emit, frame end and step decisions are made for both sources from
+  // their own beat flags, and the copies of the replay flag pick the results.
+  // With the replay flag ahead of the position compare, its buffering and
+  // the source multiplexer began the path into the 300 flops that an entry
+  // step loads. A final piece is one whose take is all that is available.
+  beat_t [1:0]       source_first;
+  beat_t [1:0]       source_second;
+  logic  [1:0][3:0]  source_available_first;
+  logic  [1:0][4:0]  source_available;
+  logic  [1:0]       source_frame_done;
+  logic  [1:0]       source_in_window;
+  logic  [1:0]       source_final_piece;
+  logic  [1:0]       source_emit;
+  logic  [1:0]       source_finishing;
+  logic  [1:0]       source_step_now;
+  logic  [1:0]       source_step_late;
+
+  assign source_first[0] = fifo_first;
+  assign source_first[1] = replay_first;
+  assign source_second[0] = fifo_second;
+  assign source_second[1] = replay_second;
 
   // The piece empties the entry when fewer than eight bytes are left and all
   // of them fit, or when exactly eight are left and a whole aligned word goes.
-  assign entry_finishing = (remaining_small && ({1'b0, active_remaining[2:0]} <= word_room) && ({2'b00, active_remaining[2:0]} <= available))
-                           || (remaining_one_q && (active_remaining[2:0] == 3'd0) && (active_host[2:0] == 3'd0) && available[4:3] != 2'b00);
-  assign step_now = emit && entry_finishing && !final_piece && ahead_valid && !entry_last;
+  for (genvar source = 0; source < 2; source++) begin : gen_source
+    assign source_available_first[source] = source_first[source].count - {1'b0, active_position};
+    assign source_available[source] = {1'b0, source_available_first[source]} + ((!source_first[source].last && source_second[source].valid) ? {1'b0, source_second[source].count} : 5'd0);
+    assign source_frame_done[source] = source_first[source].valid && source_first[source].last && (source_first[source].count == {1'b0, active_position});
+    assign source_in_window[source] = source_first[source].last || (source_second[source].valid && source_second[source].last);
+    assign source_final_piece[source] = source_in_window[source] && (source_available[source] <= {1'b0, limit});
+    assign source_emit[source] = (state == RUN) && source_first[source].valid && !source_frame_done[source] && !remaining_zero && (source_available[source] != 5'd0) && (limit != 4'd0) && (({1'b0, limit} <= source_available[source]) || source_in_window[source]) && output_free;
+    assign source_finishing[source] = (remaining_small && ({1'b0, active_remaining[2:0]} <= word_room) && ({2'b00, active_remaining[2:0]} <= source_available[source]))
+                                      || (remaining_one_q && (active_remaining[2:0] == 3'd0) && (active_host[2:0] == 3'd0) && source_available[source][4:3] != 2'b00);
+    assign source_step_now[source] = source_emit[source] && source_finishing[source] && !source_final_piece[source] && ahead_valid && !entry_last;
+    assign source_step_late[source] = (state == RUN) && source_first[source].valid && !source_frame_done[source] && remaining_zero && !entry_last && ahead_valid;
+  end
+
+  assign frame_done = decision_replay ? source_frame_done[1] : source_frame_done[0];
+  assign emit = decision_replay ? source_emit[1] : source_emit[0];
+  assign emit_host = host_replay ? source_emit[1] : source_emit[0];
+  assign emit_word = entry_replay ? source_emit[1] : source_emit[0];
+  assign step_now = decision_replay ? source_step_now[1] : source_step_now[0];
 
   // A step over the whole entry lands on the next entry's first byte when the
   // frame starts there, as the next frame of an exchange usually does, and
@@ -830,8 +909,11 @@ module rxdma_translator
   assign step_direct = (state == STEP) && ahead_valid && (active_offset == step_start);
 
   // an entry emptied before its successor arrived is left when it comes
-  assign step_late = (state == RUN) && first.valid && !frame_done && remaining_zero && !entry_last && ahead_valid;
+  assign step_late = decision_replay ? source_step_late[1] : source_step_late[0];
   assign enter_ahead = step_now || step_direct || step_late;
+  assign enter_ahead_context = (context_replay ? (source_step_now[1] || source_step_late[1]) : (source_step_now[0] || source_step_late[0])) || step_direct;
+  assign enter_ahead_host = (host_replay ? (source_step_now[1] || source_step_late[1]) : (source_step_now[0] || source_step_late[0])) || step_direct;
+  assign enter_ahead_entry = (entry_replay ? (source_step_now[1] || source_step_late[1]) : (source_step_now[0] || source_step_late[0])) || step_direct;
   assign line_step = at_line_end && (enter_ahead || (state == STEP && (ahead_valid || ahead_flight == 3'd0)));
 
   // A read ahead placed between frames, while the line was not pinned, may
@@ -1150,6 +1232,81 @@ module rxdma_translator
     end
   end
 
+  // host address and bytes left
+  // The load enable leaves the entry step out, since an emit covers every
+  // step in RUN, and the step only picks the last multiplexer. With the step
+  // inside the enable, its buffer tree fed a second one for the enable, in
+  // series ahead of about a hundred flops (run 84). The host address and
+  // bytes left load in every cycle that may enter an entry, so that the
+  // cover test steers only the state. Only RUN reads them, and RUN always
+  // follows an entry. Keep holds the enable apart, so that synthesis does
+  // not merge the step back into it. The values take no keep, because a kept
+  // multiplexer behind the entry sum added 0.3 ns to that path at placement.
+  logic        host_entering;
+  logic        host_step_late;
+  (* keep *) logic host_load;
+  logic [63:0] host_rest;
+  logic        host_carry_rest;
+  logic        host_high_rest;
+  logic [31:0] remaining_rest;
+  logic        remaining_borrow_rest;
+  logic        remaining_small_rest;
+  logic        remaining_one_rest;
+
+  assign host_entering = (state == ENTER || state == ACTIVATE);
+  assign host_step_late = host_replay ? source_step_late[1] : source_step_late[0];
+  assign host_load = !flush && (emit_host || host_step_late || step_direct || host_entering);
+
+  always_comb begin
+    if (host_entering) begin
+      host_rest = {active_entry.address[63:32], enter_host_low[31:0]};
+      host_carry_rest = 1'b0;
+      host_high_rest = enter_host_low[32];
+      remaining_rest = enter_remaining;
+      remaining_borrow_rest = 1'b0;
+      remaining_small_rest = enter_room_8[33];
+      remaining_one_rest = !enter_room_8[33] && enter_room_16[33];
+    end else begin
+      host_rest = host_step;
+      host_carry_rest = host_low_sum[3];
+      host_high_rest = host_low_wrap;
+      remaining_rest = remaining_step;
+      remaining_borrow_rest = remaining_borrow;
+      remaining_small_rest = remaining_borrow ? remaining_one_q : remaining_small_q;
+      remaining_one_rest = remaining_borrow ? remaining_two : remaining_one_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_host <= 64'd0;
+      host_carry_pending <= 1'b0;
+      host_high_pending <= 1'b0;
+      active_remaining <= 32'd0;
+      remaining_borrow_pending <= 1'b0;
+      remaining_small_q <= 1'b1;
+      remaining_one_q <= 1'b0;
+    end else if (host_load) begin
+      if (enter_ahead_host) begin
+        active_host <= ahead_entry.address;
+        host_carry_pending <= 1'b0;
+        host_high_pending <= 1'b0;
+        active_remaining <= ahead_entry.length;
+        remaining_borrow_pending <= 1'b0;
+        remaining_small_q <= ahead_small;
+        remaining_one_q <= ahead_one;
+      end else begin
+        active_host <= host_rest;
+        host_carry_pending <= host_carry_rest;
+        host_high_pending <= host_high_rest;
+        active_remaining <= remaining_rest;
+        remaining_borrow_pending <= remaining_borrow_rest;
+        remaining_small_q <= remaining_small_rest;
+        remaining_one_q <= remaining_one_rest;
+      end
+    end
+  end
+
   // The prefetch leaves one cycle after the entry was entered, from a flag
   // register, because the cursor stays in that line while the walk runs.
   logic prefetch_armed;
@@ -1244,15 +1401,8 @@ module rxdma_translator
       active_context <= '0;
       active_entry <= '0;
       active_generation <= 4'd0;
-      active_host <= 64'd0;
-      host_carry_pending <= 1'b0;
-      host_high_pending <= 1'b0;
-      remaining_borrow_pending <= 1'b0;
-      remaining_small_q <= 1'b1;
-      remaining_one_q <= 1'b0;
       active_offset <= 32'd0;
       offset_carry_pending <= 1'b0;
-      active_remaining <= 32'd0;
       active_way <= 1'b0;
       walk_verified <= 1'b0;
       ahead_count <= 3'd0;
@@ -1342,17 +1492,18 @@ module rxdma_translator
             active_progress <= 1'b1;
           end else if (first.valid && remaining_zero) begin
             state <= STEP;
-          end else if (emit) begin
-            active_progress <= 1'b1;
+          end
+
+          // An emit excludes every branch above, since it needs bytes left in
+          // the entry and a frame that goes on. It stands alone, so that its
+          // loads do not wait for the frame end compare.
+          if (emit_host) begin
             active_offset <= offset_step;
             offset_carry_pending <= offset_low_sum[3];
-            active_host <= host_step;
-            host_carry_pending <= host_low_sum[3];
-            host_high_pending <= host_low_wrap;
-            active_remaining <= remaining_step;
-            remaining_borrow_pending <= remaining_borrow;
-            remaining_small_q <= remaining_borrow ? remaining_one_q : remaining_small_q;
-            remaining_one_q <= remaining_borrow ? remaining_two : remaining_one_q;
+          end
+
+          if (emit) begin
+            active_progress <= 1'b1;
             if (position_next >= {1'b0, first.count}) begin
               active_position <= 3'(position_next - {1'b0, first.count});
               if (first.last) begin
@@ -1463,38 +1614,6 @@ module rxdma_translator
         end
       endcase
 
-      // The host address and bytes left load in every cycle that may enter
-      // an entry, so that the cover test steers only the state. Only RUN
-      // reads them, and RUN always follows an entry.
-      if (state == ENTER || state == ACTIVATE) begin
-        active_host <= {active_entry.address[63:32], enter_host_low[31:0]};
-        host_carry_pending <= 1'b0;
-        host_high_pending <= enter_host_low[32];
-        active_remaining <= enter_remaining;
-        remaining_borrow_pending <= 1'b0;
-        remaining_small_q <= enter_room_8[33];
-        remaining_one_q <= !enter_room_8[33] && enter_room_16[33];
-      end
-
-      // entering the entry read ahead at its first byte
-      if (enter_ahead) begin
-        active_entry <= ahead_entry;
-        active_way <= step_way;
-        active_context.start <= step_start;
-        active_context.index <= active_context.index + 2'd1;
-        if (at_line_end) begin
-          active_context.line <= following_line;
-          walk_verified <= 1'b0;
-        end
-        active_host <= ahead_entry.address;
-        host_carry_pending <= 1'b0;
-        host_high_pending <= 1'b0;
-        active_remaining <= ahead_entry.length;
-        remaining_borrow_pending <= 1'b0;
-        remaining_small_q <= ahead_small;
-        remaining_one_q <= ahead_one;
-      end
-
       // Entering an entry, or stepping over it in the next cycle. The step
       // waits for STEP so that the cover test does not also steer the
       // context's start, index and line.
@@ -1576,6 +1695,23 @@ module rxdma_translator
           active_offset <= held_offset;
           offset_carry_pending <= 1'b0;
         end
+      end
+
+      // Entering the entry read ahead at its first byte. This comes after
+      // the frame load, which never meets a step, so that the late step
+      // decision drives the last multiplexer ahead of each register.
+      if (enter_ahead_context) begin
+        active_context.start <= step_start;
+        active_context.index <= active_context.index + 2'd1;
+        if (at_line_end) begin
+          active_context.line <= following_line;
+          walk_verified <= 1'b0;
+        end
+      end
+
+      if (enter_ahead_entry) begin
+        active_entry <= ahead_entry;
+        active_way <= step_way;
       end
 
       // Error mark of the active frame's exchange. In a cycle that loads the
@@ -1748,7 +1884,7 @@ module rxdma_translator
       if (word_move) begin
         word_valid <= 1'b0;
       end
-      if (emit) begin
+      if (emit_word) begin
         word_valid <= 1'b1;
         word_beats <= {second.data, first.data};
         word_shift <= lane_shift;
