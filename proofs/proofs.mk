@@ -59,24 +59,6 @@ endef
 proofs:
 	@mkdir -p $(PROOF_OUT); \
 	status=0; \
-	$(call translator_source_tree,$(TRANSLATOR_SOURCE_OUT)/tree,,prove); \
-	if [ $$code -eq 0 ] && grep -q "successful proof by k-induction" $(TRANSLATOR_SOURCE_OUT)/tree/run.log \
-	   && grep -q "DONE (PASS" $(TRANSLATOR_SOURCE_OUT)/tree/run.log; then \
-	  echo "proofs: translator_source passed"; \
-	else \
-	  echo "proofs: translator_source FAILED (sby exit $$code, see $(TRANSLATOR_SOURCE_OUT)/tree/run.log)"; \
-	  grep "summary:" $(TRANSLATOR_SOURCE_OUT)/tree/run.log | grep -v "Elapsed"; \
-	  status=1; \
-	fi; \
-	$(call core_equiv_tree,$(CORE_EQUIV_OUT)/tree,,prove); \
-	if [ $$code -eq 0 ] && grep -q "successful proof by k-induction" $(CORE_EQUIV_OUT)/tree/run.log \
-	   && grep -q "DONE (PASS" $(CORE_EQUIV_OUT)/tree/run.log; then \
-	  echo "proofs: core_equiv passed"; \
-	else \
-	  echo "proofs: core_equiv FAILED (sby exit $$code, see $(CORE_EQUIV_OUT)/tree/run.log)"; \
-	  grep "summary:" $(CORE_EQUIV_OUT)/tree/run.log | grep -v "Elapsed"; \
-	  status=1; \
-	fi; \
 	for name in $(PROOF_NAMES); do \
 	  sby -f -d $(PROOF_OUT)/$$name proofs/$$name.sby > $(PROOF_OUT)/$$name.log 2>&1; \
 	  code=$$?; \
@@ -95,24 +77,6 @@ proofs:
 proofs-fault:
 	@mkdir -p $(PROOF_OUT)/fault; \
 	status=0; \
-	for fault in $(TRANSLATOR_SOURCE_FAULTS); do \
-	  $(call translator_source_tree,$(TRANSLATOR_SOURCE_OUT)/fault/$$fault,proofs/faults/$$fault.patch,fault); \
-	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_translator_source_equiv\.sv" $(TRANSLATOR_SOURCE_OUT)/fault/$$fault/run.log; then \
-	    echo "proofs-fault: translator_source failed on $$fault as expected"; \
-	    grep "failed assertion" $(TRANSLATOR_SOURCE_OUT)/fault/$$fault/run.log | head -1; \
-	  else \
-	    echo "proofs-fault: FAIL, translator_source did not fail on $$fault (sby exit $$code, see $(TRANSLATOR_SOURCE_OUT)/fault/$$fault/run.log)"; \
-	    status=1; \
-	  fi; \
-	done; \
-	$(call core_equiv_tree,$(CORE_EQUIV_OUT)/fault,proofs/faults/reset_drop_cut_ignored.patch,fault); \
-	if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_core_equiv\.sv" $(CORE_EQUIV_OUT)/fault/run.log; then \
-	  echo "proofs-fault: core_equiv failed on reset_drop_cut_ignored as expected"; \
-	  grep "failed assertion" $(CORE_EQUIV_OUT)/fault/run.log | head -1; \
-	else \
-	  echo "proofs-fault: FAIL, core_equiv did not fail on reset_drop_cut_ignored (sby exit $$code, see $(CORE_EQUIV_OUT)/fault/run.log)"; \
-	  status=1; \
-	fi; \
 	for pair in $(PROOF_FAULTS); do \
 	  fault=$${pair%%:*}; \
 	  name=$${pair##*:}; \
@@ -295,3 +259,55 @@ proof-read-pick-hold-fault:
 	  echo "proof-read-pick-hold-fault: FAIL, the proof did not fail on pick_without_allocate (sby exit $$code, see $(READ_PICK_HOLD_OUT)/fault/run.log)"; \
 	  exit 1; \
 	fi
+
+# The timing restructures of the translator and the core against their
+# versions before them. The translator's proof takes about ten minutes and
+# its faults as long again, so these run outside CI, as the other proofs
+# against older copies do, and they take the older copies from git.
+.PHONY: proof-timing-equiv proof-timing-equiv-fault
+
+proof-timing-equiv:
+	@mkdir -p $(PROOF_OUT); \
+	status=0; \
+	$(call translator_source_tree,$(TRANSLATOR_SOURCE_OUT)/tree,,prove); \
+	if [ $$code -eq 0 ] && grep -q "successful proof by k-induction" $(TRANSLATOR_SOURCE_OUT)/tree/run.log \
+	   && grep -q "DONE (PASS" $(TRANSLATOR_SOURCE_OUT)/tree/run.log; then \
+	  echo "proof-timing-equiv: translator_source passed"; \
+	else \
+	  echo "proof-timing-equiv: translator_source FAILED (sby exit $$code, see $(TRANSLATOR_SOURCE_OUT)/tree/run.log)"; \
+	  grep "summary:" $(TRANSLATOR_SOURCE_OUT)/tree/run.log | grep -v "Elapsed"; \
+	  status=1; \
+	fi; \
+	$(call core_equiv_tree,$(CORE_EQUIV_OUT)/tree,,prove); \
+	if [ $$code -eq 0 ] && grep -q "successful proof by k-induction" $(CORE_EQUIV_OUT)/tree/run.log \
+	   && grep -q "DONE (PASS" $(CORE_EQUIV_OUT)/tree/run.log; then \
+	  echo "proof-timing-equiv: core_equiv passed"; \
+	else \
+	  echo "proof-timing-equiv: core_equiv FAILED (sby exit $$code, see $(CORE_EQUIV_OUT)/tree/run.log)"; \
+	  grep "summary:" $(CORE_EQUIV_OUT)/tree/run.log | grep -v "Elapsed"; \
+	  status=1; \
+	fi; \
+	exit $$status
+
+proof-timing-equiv-fault:
+	@mkdir -p $(PROOF_OUT)/fault; \
+	status=0; \
+	for fault in $(TRANSLATOR_SOURCE_FAULTS); do \
+	  $(call translator_source_tree,$(TRANSLATOR_SOURCE_OUT)/fault/$$fault,proofs/faults/$$fault.patch,fault); \
+	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_translator_source_equiv\.sv" $(TRANSLATOR_SOURCE_OUT)/fault/$$fault/run.log; then \
+	    echo "proof-timing-equiv-fault: translator_source failed on $$fault as expected"; \
+	    grep "failed assertion" $(TRANSLATOR_SOURCE_OUT)/fault/$$fault/run.log | head -1; \
+	  else \
+	    echo "proof-timing-equiv-fault: FAIL, translator_source did not fail on $$fault (sby exit $$code, see $(TRANSLATOR_SOURCE_OUT)/fault/$$fault/run.log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	$(call core_equiv_tree,$(CORE_EQUIV_OUT)/fault,proofs/faults/reset_drop_cut_ignored.patch,fault); \
+	if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_core_equiv\.sv" $(CORE_EQUIV_OUT)/fault/run.log; then \
+	  echo "proof-timing-equiv-fault: core_equiv failed on reset_drop_cut_ignored as expected"; \
+	  grep "failed assertion" $(CORE_EQUIV_OUT)/fault/run.log | head -1; \
+	else \
+	  echo "proof-timing-equiv-fault: FAIL, core_equiv did not fail on reset_drop_cut_ignored (sby exit $$code, see $(CORE_EQUIV_OUT)/fault/run.log)"; \
+	  status=1; \
+	fi; \
+	exit $$status

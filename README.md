@@ -81,9 +81,10 @@ The RTL is frozen at commit 36b8c26. Coverage joins CI from this revision.
 A later change to `rtl/` needs a reason from a report, a review or a
 failing test, named in its commit message. The outline that 52% starting
 utilization gives for this netlist is in `doc/spec/floorplan.rst` (Core
-size). The RTL has changed since as below. The last eleven rows change
-function, so the layout of the block must be made again (a new run of the
-flow, not an ECO).
+size). The RTL has changed since as below. The eleven rows from 563cbd5 to
+2117a64 change function, so the layout of the block must be made again (a
+new run of the flow, not an ECO). The last two rows restructure the two
+worst paths of run 84's tree and keep the function.
 
 | Commit | Unit | Reason | Check |
 |---|---|---|---|
@@ -104,16 +105,21 @@ flow, not an ECO).
 | 2686f2d | translator | entries under six words cost cycles on hits: 5.96 cycles a frame with an 8-byte entry for every frame, 0.17 to 0.73 beats a cycle over 8- to 40-byte entries | `rxdma_entry_rate_tb` `+case=frame_per_entry`, `+case=short_entry` (8- and 16-byte entries until 2117a64); `ahead_tried` in `make proofs` with two seeded faults |
 | 16d460b | coalescer | a new write window that found every slot open cost a cycle (0.959 beats a cycle for one frame over separate 64-byte buffers) | `rxdma_entry_rate_tb` `+case=separate_buffer` (`separate_buffer_64_one`) |
 | 2117a64 | SGL cache, translator | a walk starting from its frame's own lookup waited up to three cycles for its first reads ahead (0.992 and 0.994 beats a cycle over 8- and 16-byte entries) | `rxdma_entry_rate_tb` `+case=short_entry`; `ahead_tried` in `make proofs` with the seeded fault `lead_kept_on_end` |
+| 2c50256, f448816, b517877 | translator | run 84's tree: `park_token[52]` through the choice of the next frame into `park_context` and `active_host` (-0.959 ns, with about 300 endpoints of the translator failing) | `make proof-timing-equiv` (`translator_source`, equal to 18e2e80 by k-induction, three seeded faults); every bench run as before |
+| fd16657 | core | run 84's tree: `fc_rx_valid` through the flush count into `reset_drops` (-1.069 ns) | `make proof-timing-equiv` (`core_equiv`, equal to 05ed6d6 by k-induction, one seeded fault); every bench run as before |
 
-Each check named in the last eleven rows failed on the RTL before its
-commit and passes after it, except `rxdma_ahead_miss_tb` and the
+Each check named in the eleven rows from 563cbd5 to 2117a64 failed on the
+RTL before its commit and passes after it, except `rxdma_ahead_miss_tb` and the
 `ahead_tried` proof, which guard the read ahead that 6077d7a added, and
 the entry rate bench's runs over 8- and 16-byte entries, which passed only
 from 2117a64. The
 benches are extra benches of both sign-off configurations. The two
-equivalence proofs compare a unit with an older copy of itself, so they
-hold up to 4ed323f and no longer after the functional changes above; they
-stay in the tree outside CI.
+equivalence proofs of 2740b9a to 9a16ed3 compare a unit with an older copy
+of itself, so they hold up to 4ed323f and no longer after the functional
+changes above; they stay in the tree outside CI. `make
+proof-timing-equiv` and its fault target compare the translator with
+18e2e80's and the core with 05ed6d6's, and run outside CI too, because the
+translator's proof and its faults take about 25 minutes.
 
 ## What is open
 
