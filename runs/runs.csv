@@ -144,3 +144,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 84,2026-12-24,cab0f68,global route (running),-1.069,-147.9,0.030,,,2921886,"make signoff on a clean checkout of cab0f68 (the present RTL, with the lead reads): starting utilization 52.72%; placement -0.197 (TNS -0.8); tree -1.069 (TNS -147.9), every worst path from the translator's park_token[52] into park_context and active_host, against -0.637 (TNS -4.3) on trial 80's RTL before the read-ahead window; global route: 19 series cells out and the block routed again from scratch at -1.019, the rest of the post-route script still running at the end of the session"
 85,2026-12-24,d4cd009,B0 ECO (trial),-1.585,-113.3,-0.022,,,,"the ECO of d4cd009 (new gates placed beside their connections, A0 nets read by new gates buffered, new gates sized with every A0 cell dont-touch) on trial 81's routed A0: 119 cells added, none moved; sign-off slack, frozen and equiv: setup -1.585 on 425 endpoints as A0's -1.584 on 422, fc_rx_ready -0.354 (A0 +0.098) through an unsized buf_1; held route 1 marker in its area; make b0-check-cells, b0-check-frozen, b0-check-clock and check-scan pass; DRC, LVS, routing, antenna, gatesim and bench not rerun"
 86,2026-12-24,7e3cded,B0 ECO (trial),-1.584,-113.3,,,,,"the ECO of 7e3cded (the patch matches start_ok's A0 net by a SAT proof with the new wait counter at zero and gates it with the stall in front of A0's cone; no buffer on an A0 net left without A0 loads) on trial 81's routed A0: 32 cells added (119 in trial 85), patch 21 gates; sign-off slack, frozen and equiv: setup -1.584 on 424 endpoints as A0's, fc_rx_ready +0.098 as A0's (trial 85 -0.354), 75 endpoints more than 20 ps slower than A0 (791 in trial 85), lookup_stall D 0.79 ns slower with 3.87 ns left; frozen 9 of 9, equiv 6 of 6; make b0-check-cells, b0-check-frozen, b0-check-clock and check-scan pass, and their fault targets fail; DRC, LVS, routing, antenna, gatesim and bench not rerun"
+87,2026-12-24,fd16657,tree (trial),-0.303,-1.5,0.134,,,2921093,"synthesis, placement and tree of the RTL with the translator's emit and step decisions per payload source (2c50256, f448816) and the flush's input terms of the reset drop count applied a cycle later (fd16657), three threads: placement -0.053 (TNS -0.4); tree -0.303 against run 84's -1.069 (TNS -147.9); reset_drops no longer among the failing endpoints, translator endpoints down to -0.057; worst now the entry cover sum into event_drop_sgl_end with 0.56 ns of clock skew"
+88,2026-12-24,b517877,tree (trial),-0.315,-2.3,0.140,,,2915147,"as trial 87 with the host address and bytes left on a load enable of their own and a replay-flag copy for the context (b517877): placement -0.066 (TNS -0.2); tree -0.315; the translator's only listed endpoint remaining_small_q -0.047; worst now tag_ram1 into c5_way, c5_hit and the SGL bank address (-0.315 to -0.087) and the coalescer's descriptor (-0.077); 107 slew and capacitance pins after the tree (run 84: 88)"
