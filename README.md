@@ -123,35 +123,26 @@ translator's proof and its faults take about 25 minutes.
 
 ## What is open
 
-- A new layout. The RTL changed in function after run 61 (the last eleven
-  rows of the RTL freeze table), so A0 and B0 must be laid out again by
-  `make signoff` and signed off. Run 84 (`make signoff` on a clean
-  checkout of cab0f68, the present RTL) was started for that; run 83 (of
-  4a0d4f8, before 2117a64) was stopped in its tree stage. Trial 81
-  (record 27) is the latest sign-off, of run 71's route of the RTL up to
-  138cb49, with the antenna rounds skipped.
-- Timing. Run 84's tree (the present RTL) reads -1.069 ns, TNS -147.9
-  ns, and every worst path runs from the translator's `park_token[52]`
-  through the choice of the next frame into `park_context` and
-  `active_host`; trial 80's tree of the RTL before the read-ahead window
-  read -0.637 ns, TNS -4.3 ns. The same path led run 71's and run 83's
-  placements (-0.191 and -0.252 ns); it needs a register stage or a
-  precomputed compare, and what lengthened it at run 84's tree is not yet
-  traced. A restructure that makes the emit and step decisions per payload
-  source, with copies of the replay flag, is proved equal to the present
-  translator (k-induction) and passes every bench, but at placement it
-  moved the translator's worst path only from -0.080 to -0.052 ns and it
-  has not been through a tree; it is not merged.
-  In trial 81 the worst routed paths are the parking unit's
-  `fetch_line` into the SGL cache's `park_line_equal_q` (-1.584 ns), the
-  fill beat into `bank_write_data` (-1.361 ns) and the translator's
-  `park_token` into `active_host` (-1.199 ns). With the present mapping
-  (ABC's delay script, trial 80) the global route's worst paths are the
-  tag compare into the SGL bank address (-1.196 ns), `reset_drops` from
-  `fc_rx_keep` through the flush count (-0.900 ns) and `c5_hit` from the
-  tag RAMs (-0.78 ns). On the tag path the tree had the tag RAM 0.17 ns
-  ahead of `sgl_bank0`, and the global route's parasitics put it 0.21 ns
-  behind; the branch script sets the leads on the tree's estimate only.
+- A new layout. The RTL changed in function after run 61 (the eleven
+  rows from 563cbd5 to 2117a64 of the RTL freeze table), so A0 and B0 must
+  be laid out again by `make signoff` and signed off. Run 84 (`make
+  signoff` of cab0f68, the function of the present RTL before the two
+  timing restructures) is being taken through the detailed route and the
+  sign-off of both revisions. Run 89 (`make signoff` on a clean checkout of
+  7fe9a59, the present RTL) was started for the layout that is to be signed
+  off.
+- Timing. Run 84's tree read -1.069 ns, TNS -147.9 ns, with every worst
+  path in the translator's choice and load of the next frame and in the
+  flush count from `fc_rx_valid`; its global route ended at -1.178 ns with
+  212 slew and 2 capacitance misses. The restructures of 2c50256 to
+  b517877 and fd16657 (proved equal) took the tree to -0.315 ns, TNS -2.3
+  ns (trial 88), where the tag compare into the SGL bank address and the
+  coalescer's descriptor lead. On the tag path the tree had the tag RAM
+  0.17 ns ahead of `sgl_bank0` in trial 80, and the global route's
+  parasitics put it 0.21 ns behind; the branch script sets the leads on
+  the tree's estimate only. In trial 81 the worst routed paths were the
+  parking unit's `fetch_line` into the SGL cache's `park_line_equal_q`
+  (-1.584 ns) and the fill beat into `bank_write_data` (-1.361 ns).
 - Tag channel. The first global route of trial 80 has no overflow, but the
   timing and hold repairs leave the tag channel over by about 25 tracks
   (trials 80 and 82), and run 71's route, over by 211, left the router's
