@@ -10,7 +10,7 @@ made by a script on that layout and is not signed off either.
 
 ![Floorplan](runs/floorplan.png)
 
-Floorplan of run 48 (commit a801130, `make signoff` on a clean checkout),
+Floorplan of run 84 (commit cab0f68, `make signoff` on a clean checkout),
 drawn from its final database by `make floorplan-image`. The 14 SRAMs
 (grey) stand in four stacks of facing pairs around their channels
 (hatched), with the spine between the wings and the through-bus corridor
@@ -19,7 +19,7 @@ pink. Pins: frame stream and configuration port green and scan purple on
 the west edge, PCIe links orange on the east, through-bus blue on the
 north and south edges. The routed layout of the same run is in
 `runs/layout.png` and its global-route congestion in
-`runs/congestion_run48.png`.
+`runs/congestion_run84.png`.
 
 **Status.** Not signed off. The specification, interface, design review,
 protocol models, full RTL, testbench and reference model are in. The RTL
@@ -29,17 +29,16 @@ tests, routed timing paths and ten functional faults found at the ports
 places it on the designed floorplan, builds the clock tree, routes it
 globally and in detail, fills it, writes the GDS and the hand-off views,
 runs the project's own checks and the whole sign-off, and then makes
-revision B0 on the routed A0 database, checks it and signs it off. The
-present RTL (read-ahead window, lead reads and coalescer eviction,
-2686f2d, 2117a64 and 16d460b) has not been laid out to the end yet: run
-84, `make signoff` on a clean checkout of cab0f68, was started for it and
-is recorded in `runs/` as far as it got. The latest sign-off is trial 81 (record 27), run 71's detailed
-route of the RTL up to 138cb49 taken through the sign-off: setup -1.584 ns
-on 422 endpoints, hold -0.022 ns, 920 router violations, 137 DRC markers
-and 54 LVS shorts, mostly in the tag channel, which the global route left
-over. One throughput case of the entry rate bench fails (see What is open),
-so the mutation and coverage checks take no baseline. Every miss is
-listed in `signoff/pending`.
+revision B0 on the routed A0 database, checks it and signs it off. Run 84
+(record 28) is that command on cab0f68, whose function is the present
+RTL's: its A0 sign-off fails on setup (-1.055 ns on 261 endpoints, the
+translator path that the later restructures take apart), hold (-0.159 ns
+on 62 scan pins), electrical limits, clock slew at the typical corner and
+one Metal4 short, and DRC and antennas pass. The present RTL, 7fe9a59 with
+the two timing restructures, read -0.315 ns after its tree; run 89, `make
+signoff` on it, was started and has not finished. One throughput case of
+the entry rate bench fails (see What is open), so the mutation and coverage
+checks take no baseline. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -54,25 +53,25 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.945 GB/s | bench, workload run (8962945) |
 | Cycles per minimum frame of one exchange | at most 4 | 4.000, also over 16-, 12- and 8-byte entries (an entry for every frame) | bench, b2b run (8962945); `rxdma_entry_rate_tb` (cab0f68) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on 8962945 (the 12 runs and the bench's checks); of the extra benches, the entry rate bench's `separate_buffer` run fails on the miss above, and every other run passes on cab0f68 | sign-off bench check; `make -f tb/directed.mk` bench targets |
+| Testbench runs | all pass | 16 of 16 items on run 84's RTL (the 12 runs and the bench's checks), and 24 of 24 gate-level runs on its netlist; of the extra benches, the entry rate bench's `separate_buffer` run fails on the miss above, and every other run passes on cab0f68 and on 7fe9a59 | sign-off bench and gatesim checks, run 84; `make -f tb/directed.mk` bench targets |
 | Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on cab0f68, because an extra bench run fails; 27 of 30 and 16 of 20 with that run left out (scratch configuration). Trial 81 (RTL up to 138cb49): 27 of 30 and 15 of 20 | mutation check |
 | Line and branch coverage | 90% each (from RTL freeze) | no baseline on cab0f68, for the same reason; 97.8% of lines and 97.3% of branches with that run left out. Trial 81: 97.7% of lines, 97.1% of branches | coverage check |
-| Cell count | about 32,000 (estimate) | 60,242 logic cells (buffers and ties aside), 12,776 flops in trial 81 (RTL up to 138cb49, area script); the sign-off size check passes | size check, trial 81 |
+| Cell count | about 32,000 (estimate) | 50,985 logic cells and 13,206 registers in run 84 (cab0f68); the sign-off size check passes | size check, run 84 |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.72% in the frozen outline (1,293,217 um2 of cells and 1,225,317 um2 of SRAMs, present RTL with ABC's delay script); 51.71% before the read-ahead window (trial 70) | `make check-floorplan` in CI's flow step on 0a835cf; trial 70 |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
-| Setup, core_clk 7.518 ns, slow corner | no violation | trial 81 (RTL up to 138cb49, run 71's route, extracted): -1.584 ns on 422 of 26,805 endpoints, TNS -113.1 ns in func (`fetch_line[55]` to `park_line_equal_q[5]`); -0.783 ns in shift on one crossing path. Trial 80 (delay script, the present mapping) read -1.196 ns (TNS -9.1) on the global route's estimate | sign-off slack check, trial 81; trial 80; record 27 |
-| Tag compare to SGL bank address | one cycle | trial 80: -1.196 ns after the global route (`tag_ram1` to `sgl_bank0` A_ADDR[7]); the tree had the tag RAM 0.17 ns ahead of the bank and the global route's parasitics put it 0.21 ns behind | trial 80, record 27 |
-| Hold, slow and fast corners | no violation | trial 81: -0.022 ns at the fast corner on 12 endpoints (SGL line buffer scan pins), both modes | sign-off slack check, trial 81 |
-| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow (tag RAMs 0.9 to 1.1) | run 71's tree: 2 misses, a `core_clk` register 0.395 ns from the mean and `sgl_bank0` 0.239 ns ahead at the fast corner (limit 0.25); trial 80's tree: every SRAM lead inside its window at the slow corner, a register 0.332 ns from the mean. Trial 81's sign-off: port register skew passes (0.359 ns against 0.5), typical clock slew 507.1 ps against 150 on 5 pins | `make check-clocks`, run 71 and trial 80; sign-off clocks check, trial 81 |
+| Setup, core_clk 7.518 ns, slow corner | no violation | run 84 (cab0f68, extracted): -1.055 ns on 261 of 27,665 endpoints, TNS -54.4 ns in func (`park_token[52]` to `park_context[38]`); shift passes (+1.944 ns). The present RTL (timing restructures of 2c50256 to b517877 and fd16657) read -0.315 ns, TNS -2.3 ns after its tree (trial 88), against run 84's -1.069 ns, TNS -147.9 ns | sign-off slack check, run 84; trial 88; record 28 |
+| Tag compare to SGL bank address | one cycle | run 84: -0.716 ns (`tag_ram1` to `sgl_bank3`), the third worst path; trial 88 (present RTL) -0.315 ns after the tree, the worst path there | sign-off slack check, run 84; trial 88 |
+| Hold, slow and fast corners | no violation | run 84: -0.159 ns at the fast corner on 62 endpoints and -0.020 ns at the typical corner on 5 (SGL line buffer into `bank_write_data` scan pins), both modes; +0.012 ns at the slow corner | sign-off slack check, run 84 |
+| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow (tag RAMs 0.9 to 1.1) | run 84's final database: a `core_clk` register 0.447 ns from the mean at the slow corner, `tag_ram0` 0.878 ns ahead, `wr_ram0` and `wr_ram1` port B 0.674 and 0.670 ns ahead, every other SRAM inside its window. Sign-off: port register skew passes (0.337 ns against 0.5), typical clock slew 392.1 ps against 150 on 13 pins (SGL line buffer) | `make check-clocks` and sign-off clocks check, run 84 |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
-| Scan chains | eight, by location, shift | 8 chains (6 of 1,683 to 1,684 core_clk flops, 2 of 1,149 to 1,150 pcie_clk flops), mean hop 23.5 um (limit 60); every chain shifts on run 48's final netlist | `make check-floorplan`, `make check-scan`, run 48 |
-| Static IR drop | the block's share, 1.5% per rail (half of the chip's 3%) | 0.176% in trial 81, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off ir check passes against 1.5% | sign-off ir, grid and power checks, trial 81 |
-| Global-route overflow in macro channels | zero | trial 80: none after the first route, the tag channel over by 24 after the repairs; run 71 (area script): the tag channel over by 168 and its mouths by 43 | `make check-channels`, trial 80 and run 71 |
-| Macro pins reached without DRC | every pin | trial 81: 920 router violations (230 shorts), nearly all in the tag channel and the east wing between y 1,300 and 1,500 um; trial 80 (the present mapping, RTL before the read-ahead window): 16 router violations after the detailed route, not signed off | sign-off routing check, trial 81; trial 80 |
-| DRC, LVS, antennas | clean | trial 81: the kit's DRC finds 137 markers at the router's violations; LVS 54 shorts; 75 nets over the antenna rule with the antenna rounds skipped | sign-off drc, lvs and antenna checks, trial 81 |
+| Scan chains | eight, by location, shift | 8 chains (6 of 1,811 to 1,814 core_clk flops, 2 of 1,162 and 1,163 pcie_clk flops), mean hop 22.6 um (limit 60); every chain shifts on run 84's final netlist | `make check-floorplan`, `make check-scan`, run 84 |
+| Static IR drop | the block's share, 1.5% per rail (half of the chip's 3%) | 0.200% (2.4 mV) in run 84, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off ir check passes against 1.5% | sign-off ir, grid and power checks, run 84 |
+| Global-route overflow in macro channels | zero | run 84: none after the first route; after the timing repairs the tag channel over by 2, 22 and 33 on Metal2, Metal3 and Metal5, and its mouths by 1 to 7 | `make check-channels`, run 84 |
+| Macro pins reached without DRC | every pin | run 84: 2 router violations left, one Metal4 short of VDD with a clock net in the tag channel (trial 81: 920) | sign-off routing check, run 84 |
+| DRC, LVS, antennas | clean | run 84: DRC clean (the kit's deck and the sign-off's extra rules, density not checked), antennas pass after the flow's two antenna rounds, LVS one short (the router's) | sign-off drc, lvs and antenna checks, run 84 |
 | Revision B0 ECO | at most 150 cells | trial 86 (ECO of 7e3cded on trial 81's routed A0): 32 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen and equivalence pass; setup -1.584 ns as A0's, and `fc_rx_ready` +0.098 ns as A0's (trial 85, ECO of d4cd009: 119 cells, -0.354 ns). DRC, LVS, routing and antennas not rerun on it | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml` (slack, frozen, equiv), trials 85 and 86 |
 
 ## RTL freeze
