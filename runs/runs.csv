@@ -141,8 +141,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 82,2026-12-24,ba96dca+,global route (trial),-1.303,-23.7,0.053,26,,,"trial 80's tree with the post-route script of eab583d (the stage's repairs on the incremental route, then antenna diodes): against -1.196 (TNS -9.1) with the script of b77fa19 on the same tree; tag channel over by 26; not taken"
 81,2026-12-24,eab583d/b77fa19,B0 sign-off (trial),-2.441,-307.1,-0.023,,138,,"make b0-eco and B0's checks and sign-off on trial 81's routed A0: 73 cells added, 126 nets routed with A0's wires held; frozen, equiv, structure, cells, clock leaf and scan pass; SIGNOFF FAIL rxdma_b0, 22 passed; failed drc (A0's 137 markers and one at the ECO); open routing (924), antenna, lvs (56 shorts), slack (fc_rx_sof through eleven unsized ECO cells to fc_rx_ready, -2.441 on 846 endpoints), clocks, electrical"
 83,2026-12-24,4a0d4f8,tree (stopped),-0.265,-14.6,0.102,,,2710071,"make signoff on a clean checkout of 4a0d4f8 (read-ahead window and coalescer eviction, ABC's delay script, route limit 16): starting utilization 52.55%; placement worst park_token[52] to park_context; stopped in the tree stage when 2117a64 changed the RTL again"
-84,2026-12-24,cab0f68,global route (running),-1.069,-147.9,0.030,,,2921886,"make signoff on a clean checkout of cab0f68 (the present RTL, with the lead reads): starting utilization 52.72%; placement -0.197 (TNS -0.8); tree -1.069 (TNS -147.9), every worst path from the translator's park_token[52] into park_context and active_host, against -0.637 (TNS -4.3) on trial 80's RTL before the read-ahead window; global route: 19 series cells out and the block routed again from scratch at -1.019, the rest of the post-route script still running at the end of the session"
+84,2026-12-24,cab0f68/4d0d0fa,sign-off,-1.055,-54.4,-0.159,82,0,2975230,"make signoff on a clean checkout of cab0f68 (the function of the present RTL), taken on from its tree database after a session stop, checkout moved to 4d0d0fa before the B0 steps: starting utilization 52.72%; placement -0.197 (TNS -0.8); tree -1.069 (TNS -147.9), park_token[52] into park_context and fc_rx_valid into reset_drops; global route: first route 0 over, -1.178 with 212 slew misses and the tag channel over by 82 after the repairs; detailed route 0 violations at iteration 11, two antenna rounds to 0 nets over the rule and 4 violations; finish -0.685; A0 SIGNOFF FAIL, 19 passed; failed antenna and drc only on their stale pending rows (both pass); open routing (2 violations, one Metal4 short of VDD with a clock net), lvs (that short), slack (setup -1.055 on 261 endpoints, park_token[52] to park_context[38]; shift passes; hold -0.159 fast on 62 SGL line buffer scan pins), clocks (typical slew 392.1 ps on 13 pins; port skew 0.337 passes), electrical (91 slew, 6 capacitance, 5 fanout pins at the slow corner), mutants and coverage (entry_rate); IR 0.200%; bench 16/16, gatesim 24/24"
 85,2026-12-24,d4cd009,B0 ECO (trial),-1.585,-113.3,-0.022,,,,"the ECO of d4cd009 (new gates placed beside their connections, A0 nets read by new gates buffered, new gates sized with every A0 cell dont-touch) on trial 81's routed A0: 119 cells added, none moved; sign-off slack, frozen and equiv: setup -1.585 on 425 endpoints as A0's -1.584 on 422, fc_rx_ready -0.354 (A0 +0.098) through an unsized buf_1; held route 1 marker in its area; make b0-check-cells, b0-check-frozen, b0-check-clock and check-scan pass; DRC, LVS, routing, antenna, gatesim and bench not rerun"
 86,2026-12-24,7e3cded,B0 ECO (trial),-1.584,-113.3,,,,,"the ECO of 7e3cded (the patch matches start_ok's A0 net by a SAT proof with the new wait counter at zero and gates it with the stall in front of A0's cone; no buffer on an A0 net left without A0 loads) on trial 81's routed A0: 32 cells added (119 in trial 85), patch 21 gates; sign-off slack, frozen and equiv: setup -1.584 on 424 endpoints as A0's, fc_rx_ready +0.098 as A0's (trial 85 -0.354), 75 endpoints more than 20 ps slower than A0 (791 in trial 85), lookup_stall D 0.79 ns slower with 3.87 ns left; frozen 9 of 9, equiv 6 of 6; make b0-check-cells, b0-check-frozen, b0-check-clock and check-scan pass, and their fault targets fail; DRC, LVS, routing, antenna, gatesim and bench not rerun"
 87,2026-12-24,fd16657,tree (trial),-0.303,-1.5,0.134,,,2921093,"synthesis, placement and tree of the RTL with the translator's emit and step decisions per payload source (2c50256, f448816) and the flush's input terms of the reset drop count applied a cycle later (fd16657), three threads: placement -0.053 (TNS -0.4); tree -0.303 against run 84's -1.069 (TNS -147.9); reset_drops no longer among the failing endpoints, translator endpoints down to -0.057; worst now the entry cover sum into event_drop_sgl_end with 0.56 ns of clock skew"
 88,2026-12-24,b517877,tree (trial),-0.315,-2.3,0.140,,,2915147,"as trial 87 with the host address and bytes left on a load enable of their own and a replay-flag copy for the context (b517877): placement -0.066 (TNS -0.2); tree -0.315; the translator's only listed endpoint remaining_small_q -0.047; worst now tag_ram1 into c5_way, c5_hit and the SGL bank address (-0.315 to -0.087) and the coalescer's descriptor (-0.077); 107 slew and capacitance pins after the tree (run 84: 88)"
+89,2026-12-24,7fe9a59,global route (running),-0.868,-8.5,,1,,2915147,"make signoff on a clean checkout of 7fe9a59 (the present RTL with the timing restructures): placement -0.066 (TNS -0.2) and tree -0.315 (TNS -2.3), equal to trial 88 at eight threads; first global route 1 over; its first setup repair began at -2.163 (word_address[60]) and ended at -0.868 on c5_way with 25 failing endpoints, TNS -8.5; the post-route script still running when this row was written"
