@@ -142,19 +142,19 @@ translator's proof and its faults take about 25 minutes.
   the tree's estimate only. In trial 81 the worst routed paths were the
   parking unit's `fetch_line` into the SGL cache's `park_line_equal_q`
   (-1.584 ns) and the fill beat into `bank_write_data` (-1.361 ns).
-- Tag channel. The first global route of trial 80 has no overflow, but the
-  timing and hold repairs leave the tag channel over by about 25 tracks
-  (trials 80 and 82), and run 71's route, over by 211, left the router's
-  violations, DRC markers and LVS shorts of trial 81 there. Trial 80's
-  detailed route, with the present mapping, ended at 16 violations after
-  iteration 6 against run 71's 911. Holding the
+- Tag channel. The first global route has no overflow (trial 80, run 84),
+  but the timing and hold repairs leave the tag channel over again (run
+  84: by 2, 22 and 33 tracks on Metal2, Metal3 and Metal5). With the
+  present mapping the detailed route converges all the same (run 84: no
+  violation at iteration 11, two left after the antenna rounds, one of
+  them a Metal4 short of a clock net with VDD in that channel). Holding the
   request FIFO to a region beside the channel failed detailed placement's
   region check three times (trial 68), so it is not in the flow.
-- Clock tree. A `core_clk` register is 0.395 ns from the mean on run 71's
-  tree and 0.332 ns on trial 80's (limit 0.30), and `sgl_bank0` leads by
-  only 0.239 ns at the fast corner on run 71's (limit 0.25). The typical
-  clock slew on the SGL cache's line buffers is open (507.1 ps against 150
-  in trial 81).
+- Clock tree. On run 84's final database a `core_clk` register is 0.447 ns
+  from the mean (limit 0.30), `tag_ram0` leads by 0.878 ns (window 0.90 to
+  1.10) and the two-clock RAMs' port B by 0.67 ns (window 0.70 to 0.90).
+  The typical clock slew on the SGL cache's line buffers is open (392.1 ps
+  against 150 on 13 pins).
 - Hold buffers. Trial 66 used 727 (377 at the tree, 350 after the global
   route) against the plan's budget of about 900; run 61 used 1,387.
 - Revision B0. The ECO keeps an A0 cell that the patch leaves without a
@@ -178,7 +178,7 @@ translator's proof and its faults take about 25 minutes.
   entry rate bench). A frame that waits in the queue behind another, or
   starts late in its line, gets no such early reads, and over entries under
   four words it loses up to three cycles at its start; no bench measures
-  that case. Neither change has been through placement yet (run 84). The
+  that case. Run 84 laid both out. The
   second half of 138cb49 (a step inside a verified line keeps the walk's
   way) is run by `rxdma_entry_walk_tb` `+case=ahead_way`, with the read
   ahead placed during the frame before the change of way; a read ahead
