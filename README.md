@@ -72,7 +72,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Global-route overflow in macro channels | zero | run 84: none after the first route; after the timing repairs the tag channel over by 2, 22 and 33 on Metal2, Metal3 and Metal5, and its mouths by 1 to 7 | `make check-channels`, run 84 |
 | Macro pins reached without DRC | every pin | run 84: 2 router violations left, one Metal4 short of VDD with a clock net in the tag channel (trial 81: 920) | sign-off routing check, run 84 |
 | DRC, LVS, antennas | clean | run 84: DRC clean (the kit's deck and the sign-off's extra rules, density not checked), antennas pass after the flow's two antenna rounds, LVS one short (the router's) | sign-off drc, lvs and antenna checks, run 84 |
-| Revision B0 ECO | at most 150 cells | trial 86 (ECO of 7e3cded on trial 81's routed A0): 32 added, none moved (`make b0-check-cells`); the five new flops on the arbiter's A0 leaf and in scan chain 3; frozen and equivalence pass; setup -1.584 ns as A0's, and `fc_rx_ready` +0.098 ns as A0's (trial 85, ECO of d4cd009: 119 cells, -0.354 ns). DRC, LVS, routing and antennas not rerun on it | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml` (slack, frozen, equiv), trials 85 and 86 |
+| Revision B0 ECO | at most 150 cells | run 84 (ECO of 7e3cded on run 84's routed A0): 36 added, none moved; patch proved (0 of 264 points differ); the five new flops on the arbiter's A0 leaf and in a scan chain; frozen, equivalence, bench and gate-level checks pass; setup -1.054 ns as A0's -1.055 ns, hold -0.160 ns as A0's -0.159 ns; DRC and antennas pass; one Metal2 short from the ECO's held route (LVS 2 shorts with A0's). Trial 86 on trial 81's A0: 32 cells, `fc_rx_ready` +0.098 ns as A0's | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 84; trial 86 |
 
 ## RTL freeze
 
@@ -166,10 +166,11 @@ translator's proof and its faults take about 25 minutes.
   zero, and where one net brings the change, one gate in front of the A0
   net takes it, so A0's own cone of `fc_rx_ready` stays. On trial 81's
   routed A0 (trial 86) the ECO adds 32 cells, setup reads -1.584 ns as A0's
-  and `fc_rx_ready` +0.098 ns as A0's; `lookup_stall`'s input loses 0.79 ns
-  and keeps 3.87 ns. The held route can slow A0 paths by coupling, and
-  nothing in the ECO bounds that. DRC, LVS, routing, antennas, gates and
-  bench were not rerun on trial 86's B0.
+  and `fc_rx_ready` +0.098 ns as A0's. On run 84's A0 it adds 36 cells,
+  setup and hold read as A0's, and DRC and antennas pass, but its held
+  route leaves one Metal2 short (`net3625` with the new `wait_count[3]` at
+  1,122.2, 1,244.9 um) whose cause is not traced. The held route can slow
+  A0 paths by coupling, and nothing in the ECO bounds that.
 - Entry changes on hits. The read-ahead window (2686f2d) keeps up to five
   entries ahead of the walk, and a live lookup that starts a new walk has
   the rest of its line read ahead before activation (2117a64), so minimum
