@@ -165,8 +165,22 @@ RTL. Its placement and tree equal trial 88's to the picosecond (-0.066 and
 repair began at -2.163 ns (``word_address[60]``) and was at -0.868 ns on
 ``c5_way`` with 25 failing endpoints (TNS -8.5 ns) at the end of that repair,
 against run 84's 941. The post-route script then took 39 rebuffer cells
-out and routed again at -0.923 ns. The run was still in its global route
-when this record was written.
+out and routed again from scratch, and that route came out congested where
+run 84's had not::
+
+    Total   3691224   930331   25.20%    1 / 0 /    1   (first route)
+    Total   3691224   951183   25.77%    5 / 4 /  852   (routed again, -0.923 ns)
+    Total   3691224   968262   26.23%   11 / 9 / 2098   (after the repairs, -0.972 ns)
+    grt_repair: after the repairs, 373 slew and 25 capacitance violations, worst setup -0.972 ns
+    grt_repair: after antennas, worst setup -2.474 ns
+    FAIL  channel_overflow tag_ram0/tag_ram1 channel Metal5: overflow 93
+    FAIL  channel_overflow tag_ram0/tag_ram1 west_mouth Metal5: overflow 24
+
+Run 84 had gone from 0 to 22 and 82 over on the same script. The tag
+channel is again the place, as in run 71, and the route after the antenna
+diodes reads 1.5 ns worse than before them, which points at detours round
+the full channel. Run 89 was in its detailed route when this record was
+written; a route from this global route is not expected to converge.
 
 What was not checked
 --------------------

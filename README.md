@@ -36,7 +36,8 @@ translator path that the later restructures take apart), hold (-0.159 ns
 on 62 scan pins), electrical limits, clock slew at the typical corner and
 one Metal4 short, and DRC and antennas pass. The present RTL, 7fe9a59 with
 the two timing restructures, read -0.315 ns after its tree; run 89, `make
-signoff` on it, was started and has not finished. One throughput case of
+signoff` on it, has not finished, and its global route left the tag channel
+over by about 270 tracks (2,098 in all) after the post-route repairs. One throughput case of
 the entry rate bench fails (see What is open), so the mutation and coverage
 checks take no baseline. Every miss is listed in `signoff/pending`.
 
@@ -129,7 +130,9 @@ translator's proof and its faults take about 25 minutes.
   timing restructures) is being taken through the detailed route and the
   sign-off of both revisions. Run 89 (`make signoff` on a clean checkout of
   7fe9a59, the present RTL) was started for the layout that is to be signed
-  off.
+  off; its post-route script routed the block again 852 over and ended 2,098
+  over, with the tag channel over on every layer, so its detailed route is
+  not expected to converge (record 28).
 - Timing. Run 84's tree read -1.069 ns, TNS -147.9 ns, with every worst
   path in the translator's choice and load of the next frame and in the
   flush count from `fc_rx_valid`; its global route ended at -1.178 ns with
