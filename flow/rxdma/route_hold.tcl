@@ -5,6 +5,10 @@
 # into this session, because the router and the resizer refuse to work once
 # they are (EST-0104), and the extraction rewrites the wires that the router
 # reads back.
+
+# The flow sources this file inside a procedure, so the settings that the
+# procedures below read are made global first.
+global hold_dir hold_modes hold_corners hold_margin hold_setup_margin hold_openroad hold_cells
 set hold_dir $::env(RESULTS_DIR)/route_hold
 file mkdir $hold_dir
 set hold_modes $::env(RXDMA_ROUTE_HOLD_MODES)
