@@ -42,7 +42,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory congestion-image layout-image floorplan-image || status=1; \
 	signoff run $(CONFIG) -j 8 --record --out build/signoff/full || status=1; \
-	for step in b0-arbiter-bench b0-arbiter-bench-fault b0-patch-fault b0-eco b0-check-cells b0-check-clock b0-check-frozen \
+	for step in b0-arbiter-bench b0-arbiter-bench-fault b0-eco b0-patch-fault b0-check-cells b0-check-clock b0-check-frozen \
 	  b0-check-cells-fault b0-check-clock-fault b0-check-frozen-fault b0-arbiter-gates b0-arbiter-gates-fault b0-handoff; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \

@@ -110,7 +110,8 @@ b0-patch: b0-synth
 	$(B0_PATCH_COMMAND) --out $(B0_HOME)/patch.tcl
 
 # The proved patch with only its first moved register pin, as run 61's patch
-# was, whose proof must fail
+# was, whose proof must fail. It reads the netlists that b0-eco leaves, so it
+# runs after b0-eco.
 .PHONY: b0-patch-fault
 
 b0-patch-fault:
