@@ -10,39 +10,35 @@ made by a script on that layout and is not signed off either.
 
 ![Floorplan](runs/floorplan.png)
 
-Floorplan of run 84 (commit cab0f68, `make signoff` on a clean checkout),
-drawn from its final database by `make floorplan-image`. The 14 SRAMs
-(grey) stand in four stacks of facing pairs around their channels
+Floorplan of run 98 (`make signoff` on a clean checkout of 7709303, the
+present RTL), drawn from its final database by `make floorplan-image`. The
+14 SRAMs (grey) stand in four stacks of facing pairs around their channels
 (hatched), with the spine between the wings and the through-bus corridor
 (darker) in its middle. Cells are light grey and the TopMetal1 stripes
 pink. Pins: frame stream and configuration port green and scan purple on
 the west edge, PCIe links orange on the east, through-bus blue on the
 north and south edges. The routed layout of the same run is in
 `runs/layout.png` and its global-route congestion in
-`runs/congestion_run84.png`.
+`runs/congestion_run98.png`.
 
-**Status.** Not signed off. The specification, interface, design review,
-protocol models, full RTL, testbench and reference model are in. The RTL
-was frozen at commit 36b8c26 and has changed since for failing directed
-tests, routed timing paths and functional faults found at the ports (see
-RTL freeze). `make signoff` rebuilds the block from a clean checkout,
-places it on the designed floorplan, builds the clock tree, routes it
-globally and in detail, fills it, writes the GDS and the hand-off views,
-runs the project's own checks and the whole sign-off, and then makes
-revision B0 on the routed A0 database, checks it and signs it off. Run 84
-(record 28) is that command on cab0f68: its A0 sign-off fails on setup
-(-1.055 ns on 261 endpoints), hold (-0.159 ns on 62 scan pins), electrical
-limits, clock slew at the typical corner and one Metal4 short, and DRC and
-antennas pass. The RTL has changed in function since (frames of several
-exchanges in turn, entries off the 8-byte grid, and a deadlock when hits
-of other exchanges pinned both ways of a set behind a held frame), so the
-layout must be made again. Run 89 (7fe9a59) was stopped in its detailed
-route at 895 violations in and beside the tag channel (record 29). Run 95,
-`make signoff` of 1f47b49, routed globally with 20 tracks over and -0.302 ns
-and in detail with no violation left; run 96, `make signoff` of the present RTL
-(41ea31e, with one entry kept for the exchange that left), has not
-finished. Five throughput runs of the directed benches fail (see What is
-open), so the mutation and coverage checks take no baseline. Every miss is listed in
+**Status.** Not signed off. `make signoff` rebuilds the block from a clean
+checkout, places it on the designed floorplan, builds the clock tree,
+routes it globally and in detail, fixes hold on the routed block, fills
+it, writes the GDS and the hand-off views, runs the project's own checks
+and the whole sign-off, and then makes revision B0 on the routed A0
+database, checks it and signs it off. Run 98 is that command on a clean
+checkout of 7709303, whose RTL is the present one (record 30). Its flow
+reached GDS in 4 h 29 min at eight threads, with no global-route overflow
+in any macro channel and no router violation. In its A0 sign-off setup
+misses by 0.707 ns on 17 endpoints (the tag compare), and the electrical
+limits, the typical clock slew, the mutation and coverage checks miss;
+hold, LVS, antennas, IR drop, equivalence, crossings and the gate-level
+runs pass. Its DRC and its revision B0 had not finished at this commit
+(record 30). Five throughput runs
+of the directed benches fail (see What is open), so the mutation and
+coverage checks take no baseline. `runs/signoff.csv` holds the figures
+that the sign-off command recorded in run 84 (cab0f68, an older RTL), until
+run 98's sign-off ends. Every miss is listed in
 `signoff/pending`.
 
 ## Targets and results
@@ -58,25 +54,25 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.945 GB/s | bench, workload run (8962945) |
 | Cycles per minimum frame | at most 4 | one exchange 4.000, also over 16-, 12- and 8-byte entries (an entry for every frame) and over 16-byte entries 4 bytes off the grid; two exchanges in turn 4.00 over 16-, 8- and 512-byte entries and one large entry each, also after a write stall (one large entry or 4 KB entries) or a context write. Miss: four exchanges in turn 5.95 over 16-byte entries | bench, b2b run (8962945); `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (41ea31e) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on 41ea31e (the 12 runs and the bench's checks); 24 of 24 gate-level runs on run 84's netlist; of the extra benches, five throughput runs of the entry rate and turn rate benches fail on the misses above, and every other run passes on 41ea31e | sign-off bench and gatesim checks, run 84; `make -f tb/directed.mk` bench targets |
+| Testbench runs | all pass | 16 of 16 items on 41ea31e and in run 98 (the 12 runs and the bench's checks); 24 of 24 gate-level runs on run 98's netlist; of the extra benches, five throughput runs of the entry rate and turn rate benches fail on the misses above, and every other run passes on 41ea31e | sign-off bench and gatesim checks, run 98; `make -f tb/directed.mk` bench targets |
 | Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on 41ea31e, because extra bench runs fail; on cab0f68, 27 of 30 and 16 of 20 with that run left out (scratch configuration). Trial 81 (RTL up to 138cb49): 27 of 30 and 15 of 20 | mutation check |
 | Line and branch coverage | 90% each (from RTL freeze) | no baseline on 41ea31e, for the same reason; on cab0f68, 97.8% of lines and 97.3% of branches with that run left out. Trial 81: 97.7% of lines, 97.1% of branches | coverage check |
 | Cell count | about 32,000 (estimate) | 50,985 logic cells and 13,206 registers in run 84 (cab0f68); the sign-off size check passes | size check, run 84 |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.87% in the frozen outline (1,300,246 um2 of cells and 1,225,317 um2 of SRAMs, 41ea31e); 52.72% on 0a835cf; 51.71% before the read-ahead window (trial 70) | `make check-floorplan` on 41ea31e and in CI's flow step on 0a835cf; trial 70 |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
-| Setup, core_clk 7.518 ns, slow corner | no violation | run 84 (cab0f68, extracted): -1.055 ns on 261 of 27,665 endpoints, TNS -54.4 ns in func (`park_token[52]` to `park_context[38]`); shift passes (+1.944 ns). The present RTL (timing restructures of 2c50256 to b517877 and fd16657) read -0.315 ns, TNS -2.3 ns after its tree (trial 88), against run 84's -1.069 ns, TNS -147.9 ns | sign-off slack check, run 84; trial 88; record 28 |
-| Tag compare to SGL bank address | one cycle | run 84: -0.716 ns (`tag_ram1` to `sgl_bank3`), the third worst path; trial 88 (present RTL) -0.315 ns after the tree, the worst path there | sign-off slack check, run 84; trial 88 |
-| Hold, slow and fast corners | no violation | run 84: -0.159 ns at the fast corner on 62 endpoints and -0.020 ns at the typical corner on 5 (SGL line buffer into `bank_write_data` scan pins), both modes; +0.012 ns at the slow corner. The hold fix on the routed block (45d6c98), run alone on a copy of run 84's route: -0.072 ns at the fast corner on 9 endpoints, typical and slow pass, 122 delay cells, setup -1.041 ns; the sign-off's timing check on that database agrees and finds one removal miss of 0.027 ps | sign-off slack check, run 84; `make route-hold` and the sign-off's timing check on a copy of run 84's route |
-| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow (tag RAMs 0.9 to 1.1) | run 84's final database: a `core_clk` register 0.447 ns from the mean at the slow corner, `tag_ram0` 0.878 ns ahead, `wr_ram0` and `wr_ram1` port B 0.674 and 0.670 ns ahead, every other SRAM inside its window. Sign-off: port register skew passes (0.337 ns against 0.5), typical clock slew 392.1 ps against 150 on 13 pins (SGL line buffer) | `make check-clocks` and sign-off clocks check, run 84 |
+| Setup, core_clk 7.518 ns, slow corner | no violation | run 98 (7709303, extracted): -0.707 ns on 17 of 27,520 endpoints, TNS -4.32 ns in func (`tag_ram0` `A_DOUT[50]` through the tag compare into `c5_hit`); shift passes | sign-off slack check, run 98 |
+| Tag compare to SGL bank address | one cycle | run 98: the five worst paths start at the tag RAMs, -0.707 ns into the hit register `c5_hit`, -0.694 ns into `duplicate_way[0]`, -0.647 ns into `sgl_bank1`'s address and -0.522 ns into `c5_way` | sign-off slack check, run 98 |
+| Hold, slow and fast corners | no violation | run 98: passes at the slow, typical and fast corners in both modes, after the hold fix on the routed block put 35 delay cells in (before it, -0.033 ns at the fast corner on 16 endpoints) | sign-off slack check, run 98; hold fix log, run 98 |
+| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow (tag RAMs 0.9 to 1.1) | run 98's tree: a `core_clk` register 0.369 ns from the mean at the slow corner (0.253 ns fast); 15 of 16 SRAM clock pins outside their window at the slow corner (`ctx_ram0`, the parking, SGL and two-clock RAMs 0.56 to 0.68 ns ahead, the tag RAMs 0.87 ns, `sgl_bank3` 1.031 ns). Sign-off: port register skew passes, typical clock slew 341.1 ps against 150 on 2 pins (`bank_address[4]`) | `make check-clocks` and sign-off clocks check, run 98 |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
-| Scan chains | eight, by location, shift | 8 chains (6 of 1,811 to 1,814 core_clk flops, 2 of 1,162 and 1,163 pcie_clk flops), mean hop 22.6 um (limit 60); every chain shifts on run 84's final netlist | `make check-floorplan`, `make check-scan`, run 84 |
-| Static IR drop | the block's share, 1.5% per rail (half of the chip's 3%) | 0.200% (2.4 mV) in run 84, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off ir check passes against 1.5% | sign-off ir, grid and power checks, run 84 |
-| Global-route overflow in macro channels | zero | run 84: none after the first route; after the timing repairs the tag channel over by 2, 22 and 33 on Metal2, Metal3 and Metal5, and its mouths by 1 to 7 | `make check-channels`, run 84 |
-| Macro pins reached without DRC | every pin | run 84: 2 router violations left, one Metal4 short of VDD with a clock net in the tag channel (trial 81: 920) | sign-off routing check, run 84 |
-| DRC, LVS, antennas | clean | run 84: DRC clean (the kit's deck and the sign-off's extra rules, density not checked), antennas pass after the flow's two antenna rounds, LVS one short (the router's) | sign-off drc, lvs and antenna checks, run 84 |
+| Scan chains | eight, by location, shift | 8 chains (5 of 1,802 and one of 1,799 core_clk flops, 2 of 1,163 and 1,162 pcie_clk flops), mean hop 22.8 um (limit 60); every chain shifts on run 98's final netlist | `make check-floorplan`, `make check-scan`, run 98 |
+| Static IR drop | the block's share, 1.5% per rail (half of the chip's 3%) | 0.17% on VDD (2.0 mV) and 0.18% on VSS (2.2 mV) in run 98, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off ir check passes against 1.5% | sign-off ir, grid and power checks, run 98 |
+| Global-route overflow in macro channels | zero | run 98: none after the first route and none after the timing repairs, in every channel and mouth | `make check-channels`, run 98 |
+| Macro pins reached without DRC | every pin | run 98: no router violation left; the sign-off routing check passes | sign-off routing check, run 98 |
+| DRC, LVS, antennas | clean | run 98: LVS and antennas pass (two antenna rounds after the route); DRC not finished at this commit; run 84: DRC clean | sign-off drc, lvs and antenna checks, run 98 |
 | Revision B0 ECO | at most 150 cells | run 84 (ECO of 7e3cded on run 84's routed A0): 36 added, none moved; patch proved (0 of 264 points differ); the five new flops on the arbiter's A0 leaf and in a scan chain; frozen, equivalence, bench and gate-level checks pass; setup -1.054 ns as A0's -1.055 ns, hold -0.160 ns as A0's -0.159 ns; DRC and antennas pass; one Metal2 short from the ECO's held route (LVS 2 shorts with A0's). Trial 86 on trial 81's A0: 32 cells, `fc_rx_ready` +0.098 ns as A0's | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 84; trial 86 |
 
 ## RTL freeze
@@ -137,49 +133,24 @@ outside CI, because each takes 7 to 25 minutes.
 
 ## What is open
 
-- A new layout. The RTL changed in function after run 61 and again after
-  run 89 (the functional rows of the RTL freeze table), so A0 and B0 must
-  be laid out again by `make signoff` and signed off. Run 84 (cab0f68)
-  went through both sign-offs. Run 89 (7fe9a59) was stopped in its
-  detailed route at 895 violations, most of them Metal4 shorts where its
-  global route had left nets over the tag RAMs (record 29). Run 95, `make
-  signoff` of 1f47b49, and run 96, `make signoff` of 41ea31e (the present
-  RTL), were started and have not finished.
-- Clock tree on the route. The tree is built on the placement estimate
-  with `-no_obstruction_aware`, which draws its wires straight over the
-  SRAMs; the router takes them round by the channel ends. On run 89's
-  global route the `core_clk` registers spread 1.477 ns at the slow corner
-  and the tag RAMs led by 0.75 ns, and the post-route hold repair added
-  364 buffers. Hanging the SRAM branches again on the route's parasitics
-  made the spread and hold worse, because every trial routes a trunk net
-  again (record 29), so it is not in the flow.
-- Timing. Run 84's tree read -1.069 ns, TNS -147.9 ns, with every worst
-  path in the translator's choice and load of the next frame and in the
-  flush count from `fc_rx_valid`; its global route ended at -1.178 ns with
-  212 slew and 2 capacitance misses. The restructures of 2c50256 to
-  b517877 and fd16657 (proved equal) took the tree to -0.315 ns, TNS -2.3
-  ns (trial 88), where the tag compare into the SGL bank address and the
-  coalescer's descriptor lead. On the tag path the tree had the tag RAM
-  0.17 ns ahead of `sgl_bank0` in trial 80, and the global route's
-  parasitics put it 0.21 ns behind; the branch script sets the leads on
-  the tree's estimate only. In trial 81 the worst routed paths were the
-  parking unit's `fetch_line` into the SGL cache's `park_line_equal_q`
-  (-1.584 ns) and the fill beat into `bank_write_data` (-1.361 ns).
-- Tag channel. The first global route has no overflow (trial 80, run 84),
-  but the timing and hold repairs leave the tag channel over again (run
-  84: by 2, 22 and 33 tracks on Metal2, Metal3 and Metal5). With the
-  present mapping the detailed route converges all the same (run 84: no
-  violation at iteration 11, two left after the antenna rounds, one of
-  them a Metal4 short of a clock net with VDD in that channel). Holding the
-  request FIFO to a region beside the channel failed detailed placement's
-  region check three times (trial 68), so it is not in the flow.
-- Clock tree. On run 84's final database a `core_clk` register is 0.447 ns
-  from the mean (limit 0.30), `tag_ram0` leads by 0.878 ns (window 0.90 to
-  1.10) and the two-clock RAMs' port B by 0.67 ns (window 0.70 to 0.90).
-  The typical clock slew on the SGL cache's line buffers is open (392.1 ps
-  against 150 on 13 pins).
-- Hold buffers. Trial 66 used 727 (377 at the tree, 350 after the global
-  route) against the plan's budget of about 900; run 61 used 1,387.
+- Timing. Run 98 misses setup by 0.707 ns on 17 endpoints at the slow
+  corner, and its five worst paths all start at the tag RAMs (the tag
+  compare into `c5_hit`, `duplicate_way[0]`, `c5_way` and the SGL banks'
+  address). The tree left the tag RAMs 0.87 ns ahead of the mean register
+  against the 0.90 to 1.10 ns planned for this path.
+- Clock tree. The tree is built on the placement estimate with
+  `-no_obstruction_aware`, which draws its wires straight over the SRAMs,
+  and its SRAM branches are set on that estimate only. In run 98 a
+  `core_clk` register is 0.369 ns from the mean at the slow corner (limit
+  0.30), and 15 of the 16 SRAM clock pins are outside their window (`make
+  check-clocks`). Hanging the SRAM branches again on the global route's
+  parasitics made the spread and hold worse, because every trial routes a
+  trunk net again (record 29), so it is not in the flow. The typical clock
+  slew is over on 2 pins (341.1 ps against 150).
+- Electrical limits. Run 98 has 38 pins over the slew limit at the slow
+  corner (the parking banks' BIST address pins the worst), 5 over the
+  capacitance limit (`tag_ram0` data outputs) and 5 clock buffer outputs
+  over the fanout limit of 8.
 - Revision B0. The ECO keeps an A0 cell that the patch leaves without a
   load and removes only its net and wires, and proves every A0 net that it
   takes as equal to a B0 net, and every endpoint that the change reaches,
@@ -356,18 +327,10 @@ and the early sign-off on the placed database. It first installs the Debian pack
 that the checks call (make, patch, tcl, python3, git), after `apt-get
 update`, and runs with an empty `HOME`. CI also runs `make proofs`, the SymbiYosys proofs in `proofs/`, and
 `make proofs-fault`, which must see each proof fail on a seeded fault.
-CI aims at 20 minutes. `.ci/run` with an empty `HOME` took 1,089 s on
-commit c0b1f68, 1,027 s on 199a9a5 and 757 s on d8f4f2f here (9 steps
-passed each time), beside flow runs. On d8cb32c it took about 28 minutes
-with 10 of its 11 steps passed: the flow step failed on the starting
-utilization (53.21%, with a tie cell for each tied pin). On 0a835cf it
-passed all 11 steps in 22 min 26 s beside a flow run; `make test` and
-`make coverage` end SIGNOFF PARTIAL with the mutation and coverage checks
-open on their pending rows. On e0a01fa it took 18 min 50 s beside a flow
-run and passed 9 of 11 steps: the four-state check and its fault target
-failed, because Icarus refused an enum assignment from a conditional
-expression in the translator; f5e8162 writes it as an if, and both pass.
-On 1e14d2a it passed all 11 steps in 20 min 38 s beside two flow runs. Outside CI, `make check-scan` shifts every
+CI aims at 20 minutes. On 1e14d2a `.ci/run` with an empty `HOME` passed
+all 11 steps in 20 min 38 s beside two flow runs; `make test` and `make
+coverage` end SIGNOFF PARTIAL with the mutation and coverage checks open
+on their pending rows. Outside CI, `make check-scan` shifts every
 scan chain of a placed netlist, `make check-clocks` measures skew and the
 SRAM branch on the clock tree, and `make check-channels` reads overflow per
 macro channel from the global route; each has a `-fault` target that must
