@@ -118,8 +118,9 @@ Sign-off of A0
 The A0 sign-off of run 98 (``signoff run signoff/rxdma.toml``, eight
 cores) passes design, size, structure, antenna, placement, grid, equiv,
 crossings, bench, parasitics, corners, power, constrained, exceptions,
-sdc, macros, gatesim (24 of 24 runs), ir, rtl and, with its stale pending
-rows removed, routing and lvs. It misses::
+sdc, macros, gatesim (24 of 24 runs), ir and rtl. Routing and lvs found
+nothing and failed only because the pending rows of run 84's router short
+were still listed. It misses::
 
     OPEN  slack   fail setup/func/slow_1p08V_125C: -0.70687 ns (at least 0),
                   u_core.tag_ram0.macro/A_DOUT[50] to u_core.u_sgl_cache.c5_hit$_SDFFCE_PP1P_/D;
@@ -133,8 +134,17 @@ The five worst setup paths all start at the tag RAMs (-0.707 ns into
 ``c5_hit``, -0.694 ns into ``duplicate_way[0]``, -0.647 ns into
 ``sgl_bank1``'s address, -0.522 ns into ``c5_way``). Static IR drop is
 0.17% on VDD and 0.18% on VSS. The routing check found no violation, and
-LVS matched, so the pending rows of run 84's router short were removed,
-as was the channel overflow row, since ``make check-channels`` passes.
+LVS matched, so those rows were removed, as was the channel overflow
+row, since ``make check-channels`` passes.
 
-The DRC decks and the B0 steps had not finished when this record was
-written.
+DRC is clean in every deck (3 of 3 items, 66 minutes). The sign-off's
+verdict was::
+
+    SIGNOFF FAIL rxdma (not signed off): 21 passed; failed: routing, lvs;
+    open: coverage, mutants, slack, clocks, electrical
+
+With the two stale rows removed, every failure left is on the pending
+list. ``runs/signoff.csv`` holds the figures it recorded (setup
+-0.707 ns, hold +0.020 ns, 114,239 synthesized cells, 137.7 mW).
+
+The B0 steps had not finished when this record was written.

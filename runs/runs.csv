@@ -156,4 +156,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 95,2026-12-25,1f47b49,antenna rounds (stopped),-0.302,,0.128,20,0,,"make signoff on a clean checkout of 1f47b49 (the RTL mends of record 29 up to the one-hot read place, and the global route from scratch after a costly antenna repair), eight threads: placement -0.054 (TNS -0.135); tree -0.035 (TNS -0.181), hold +0.128 slow, +0.029 fast; first global route 0 over, routed again by grt_repair.tcl 13 over at -0.440, 20 over with 152 slew and no capacitance misses at -0.302 after the repairs, unchanged after the antenna repair; detailed route 0 violations at iteration 12 (61172 26376 25358 1163 201 182 172 146 92 37 18 18 0); antenna rounds started Stopped at the session end in its antenna rounds; its build folder was lost."
 96,2026-12-25,41ea31e,tree (stopped),-0.036,-0.3,0.093,,,,"make signoff on a clean checkout of 41ea31e (run 95's RTL with one entry kept for the exchange that left, the one-hot read place following the window base and the context's zero field cleared; starting utilization 52.87%), eight threads, beside run 95: placement -0.036 (TNS -0.346), hold +0.111 slow, +0.093 fast Stopped at the session end in its tree; its build folder was lost."
 97,2026-12-26,6396e33,synthesis (stopped),,,,,,,"make signoff on a clean checkout of 6396e33, stopped in synthesis once the hold fix's settings were found to be locals of the flow's hook procedure, which stops the detailed-route step (record 30)"
-98,2026-12-26,7709303,sign-off,-0.707,-4.32,0.020,0,0,2971133,"make signoff on a clean checkout of 7709303 (the RTL of 41ea31e; the hold fix's settings global), eight threads: placement -0.016; tree -0.303 (TNS -1.0); global route without overflow, after the repairs too (make check-channels), -0.611 after antennas, 101 slew and 2 capacitance misses; detailed route 0 violations at iteration 12; antenna rounds 7 nets then 0; hold fix 35 delay cells, fast hold -0.033 on 16 endpoints to +0.020; GDS after 4 h 29 min; A0 sign-off: setup, electrical, typical clock slew, mutants and coverage open, every other finished check passes; DRC and B0 not finished at this row"
+98,2026-12-26,7709303,sign-off,-0.707,-4.32,0.020,0,0,2971133,"make signoff on a clean checkout of 7709303 (the RTL of 41ea31e; the hold fix's settings global), eight threads: placement -0.016; tree -0.303 (TNS -1.0); global route without overflow, after the repairs too (make check-channels), -0.611 after antennas, 101 slew and 2 capacitance misses; detailed route 0 violations at iteration 12; antenna rounds 7 nets then 0; hold fix 35 delay cells, fast hold -0.033 on 16 endpoints to +0.020; GDS after 4 h 29 min; A0 sign-off: setup, electrical, typical clock slew, mutants and coverage open, routing and lvs failed only on stale pending rows, DRC clean and every other check passes; B0 not finished at this row"

@@ -1,20 +1,20 @@
 name,figure,value
 rxdma,bench_burst_gbps,1.064
 rxdma,bench_frame_cycles,4
-rxdma,bench_sustained_gbps,0.944
-rxdma,cell_area_um2,1.7413e+06
+rxdma,bench_sustained_gbps,0.945
+rxdma,cell_area_um2,1.74582e+06
 rxdma,core_area_um2,4.77688e+06
 rxdma,die_area_um2,4.87829e+06
-rxdma,excepted_endpoints,11238
+rxdma,excepted_endpoints,10132
 rxdma,exceptions,16
-rxdma,hold_slack_ns,-0.259887
+rxdma,hold_slack_ns,0.020148
 rxdma,max_delays_ns,7.5
 rxdma,period_ns,7.518
-rxdma,power_mw,134.549
-rxdma,setup_slack_ns,-1.34742
-rxdma,synth_cells,126249
-rxdma,timed_endpoints,63125
-rxdma,wire_length_um,7.26855e+06
+rxdma,power_mw,137.722
+rxdma,setup_slack_ns,-0.706868
+rxdma,synth_cells,114239
+rxdma,timed_endpoints,64046
+rxdma,wire_length_um,6.83679e+06
 rxdma_b0,bench_burst_gbps,1.064
 rxdma_b0,bench_frame_cycles,4
 rxdma_b0,bench_sustained_gbps,0.944

@@ -33,12 +33,14 @@ in any macro channel and no router violation. In its A0 sign-off setup
 misses by 0.707 ns on 17 endpoints (the tag compare), and the electrical
 limits, the typical clock slew, the mutation and coverage checks miss;
 hold, LVS, antennas, IR drop, equivalence, crossings and the gate-level
-runs pass. Its DRC and its revision B0 had not finished at this commit
-(record 30). Five throughput runs
+runs pass, and DRC is clean. Routing and LVS found nothing, and the
+sign-off's verdict was SIGNOFF FAIL only because the pending rows of an
+older run's router short were still listed; they are removed. Revision B0
+of run 98 had not finished at this commit (record 30). Five throughput runs
 of the directed benches fail (see What is open), so the mutation and
 coverage checks take no baseline. `runs/signoff.csv` holds the figures
-that the sign-off command recorded in run 84 (cab0f68, an older RTL), until
-run 98's sign-off ends. Every miss is listed in
+that the sign-off command recorded, for A0 in run 98 and for B0 in run 84
+(cab0f68, an older RTL) until run 98's B0 sign-off ends. Every miss is listed in
 `signoff/pending`.
 
 ## Targets and results
@@ -57,14 +59,14 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Testbench runs | all pass | 16 of 16 items on 41ea31e and in run 98 (the 12 runs and the bench's checks); 24 of 24 gate-level runs on run 98's netlist; of the extra benches, five throughput runs of the entry rate and turn rate benches fail on the misses above, and every other run passes on 41ea31e | sign-off bench and gatesim checks, run 98; `make -f tb/directed.mk` bench targets |
 | Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on 41ea31e, because extra bench runs fail; on cab0f68, 27 of 30 and 16 of 20 with that run left out (scratch configuration). Trial 81 (RTL up to 138cb49): 27 of 30 and 15 of 20 | mutation check |
 | Line and branch coverage | 90% each (from RTL freeze) | no baseline on 41ea31e, for the same reason; on cab0f68, 97.8% of lines and 97.3% of branches with that run left out. Trial 81: 97.7% of lines, 97.1% of branches | coverage check |
-| Cell count | about 32,000 (estimate) | 50,985 logic cells and 13,206 registers in run 84 (cab0f68); the sign-off size check passes | size check, run 84 |
+| Cell count | about 32,000 (estimate) | 52,515 logic cells and 13,134 registers in run 98 (7709303); the sign-off size check passes | size check, run 98 |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
 | Starting utilization | 52% | 52.87% in the frozen outline (1,300,246 um2 of cells and 1,225,317 um2 of SRAMs, 41ea31e); 52.72% on 0a835cf; 51.71% before the read-ahead window (trial 70) | `make check-floorplan` on 41ea31e and in CI's flow step on 0a835cf; trial 70 |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
 | Setup, core_clk 7.518 ns, slow corner | no violation | run 98 (7709303, extracted): -0.707 ns on 17 of 27,520 endpoints, TNS -4.32 ns in func (`tag_ram0` `A_DOUT[50]` through the tag compare into `c5_hit`); shift passes | sign-off slack check, run 98 |
 | Tag compare to SGL bank address | one cycle | run 98: the five worst paths start at the tag RAMs, -0.707 ns into the hit register `c5_hit`, -0.694 ns into `duplicate_way[0]`, -0.647 ns into `sgl_bank1`'s address and -0.522 ns into `c5_way` | sign-off slack check, run 98 |
 | Hold, slow and fast corners | no violation | run 98: passes at the slow, typical and fast corners in both modes, after the hold fix on the routed block put 35 delay cells in (before it, -0.033 ns at the fast corner on 16 endpoints) | sign-off slack check, run 98; hold fix log, run 98 |
-| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow (tag RAMs 0.9 to 1.1) | run 98's tree: a `core_clk` register 0.369 ns from the mean at the slow corner (0.253 ns fast); 15 of 16 SRAM clock pins outside their window at the slow corner (`ctx_ram0`, the parking, SGL and two-clock RAMs 0.56 to 0.68 ns ahead, the tag RAMs 0.87 ns, `sgl_bank3` 1.031 ns). Sign-off: port register skew passes, typical clock slew 341.1 ps against 150 on 2 pins (`bank_address[4]`) | `make check-clocks` and sign-off clocks check, run 98 |
+| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow (tag RAMs 0.9 to 1.1) | run 98's tree: a `core_clk` register 0.369 ns from the mean at the slow corner (0.253 ns fast); 15 of 16 SRAM clock pins outside their window at the slow corner (`ctx_ram0`, the parking, SGL and two-clock RAMs 0.56 to 0.68 ns ahead, the tag RAMs 0.87 ns, `sgl_bank3` 1.031 ns). Sign-off: port register skew passes (0.343 ns against 0.5), typical clock slew 341.1 ps against 150 on 2 pins (`bank_address[4]`) | `make check-clocks` and sign-off clocks check, run 98 |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
@@ -72,7 +74,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Static IR drop | the block's share, 1.5% per rail (half of the chip's 3%) | 0.17% on VDD (2.0 mV) and 0.18% on VSS (2.2 mV) in run 98, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off ir check passes against 1.5% | sign-off ir, grid and power checks, run 98 |
 | Global-route overflow in macro channels | zero | run 98: none after the first route and none after the timing repairs, in every channel and mouth | `make check-channels`, run 98 |
 | Macro pins reached without DRC | every pin | run 98: no router violation left; the sign-off routing check passes | sign-off routing check, run 98 |
-| DRC, LVS, antennas | clean | run 98: LVS and antennas pass (two antenna rounds after the route); DRC not finished at this commit; run 84: DRC clean | sign-off drc, lvs and antenna checks, run 98 |
+| DRC, LVS, antennas | clean | run 98: DRC clean (the kit's deck and the sign-off's extra rules), LVS and antennas pass (two antenna rounds after the route) | sign-off drc, lvs and antenna checks, run 98 |
 | Revision B0 ECO | at most 150 cells | run 84 (ECO of 7e3cded on run 84's routed A0): 36 added, none moved; patch proved (0 of 264 points differ); the five new flops on the arbiter's A0 leaf and in a scan chain; frozen, equivalence, bench and gate-level checks pass; setup -1.054 ns as A0's -1.055 ns, hold -0.160 ns as A0's -0.159 ns; DRC and antennas pass; one Metal2 short from the ECO's held route (LVS 2 shorts with A0's). Trial 86 on trial 81's A0: 32 cells, `fc_rx_ready` +0.098 ns as A0's | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 84; trial 86 |
 
 ## RTL freeze
@@ -274,8 +276,9 @@ outside CI, because each takes 7 to 25 minutes.
 - The testbench leaves `scan_out` unchecked, because a stitched netlist
   drives it from the last flop of each chain; the RTL's tie to zero is
   proved in `make proofs`.
-- The cell count is about 1.8 times the planned 32,000. Nothing was cut or
-  added to move it; the plan's estimate is corrected by the synthesis figure.
+- The cell count, 52,515 logic cells and 13,134 registers in run 98, is
+  well over the planned 32,000. Nothing was cut or added to move it; the
+  plan's estimate is corrected by the synthesis figure.
 - The hand-off Liberty models are optimistic against the block (pending
   row `handoff_models`); the integration notes tell chip integration to
   time the ports flat.
