@@ -147,4 +147,34 @@ With the two stale rows removed, every failure left is on the pending
 list. ``runs/signoff.csv`` holds the figures it recorded (setup
 -0.707 ns, hold +0.020 ns, 114,239 synthesized cells, 137.7 mW).
 
-The B0 steps had not finished when this record was written.
+Revision B0
+-----------
+
+The B0 steps of run 98 ran on its routed A0. ``b0-patch-fault`` failed
+first, on the old order described above::
+
+    FileNotFoundError: [Errno 2] No such file or directory: '.../build/b0/synth/results/ihp-sg13g2/rxdma/base/1_2_yosys.v'
+
+Run by hand after ``b0-eco`` in the same folder, it passes (the patch
+without its second moved pin differs at ``fc_rx_ready``). The ECO itself
+proved its patch and routed it with A0's wires held::
+
+    proof: 0 of 266 points differ
+    ECO B0: 31 cells added, 1 A0 nets removed with no load left, 61 filler cells removed
+    under the new cells, 44 nets routed with A0's wires held, 0 markers in the block
+
+``make check-scan`` shifts all eight chains of the B0 netlist (chain 3
+with the five new flops), and ``b0-check-cells`` (31 cells changed, none
+moved), ``b0-check-clock`` at both corners, ``b0-check-frozen`` and the
+three fault targets pass. The arbiter's benches pass on B0's RTL and gates
+and fail on A0's, as they must.
+
+The B0 sign-off was started by hand beside the one in ``make signoff``, to
+have its figures sooner. Up to this record it passes design, size,
+structure, frozen, bench, equiv, crossings, placement, antenna, grid,
+power, parasitics and corners. Routing and LVS found nothing and failed
+only on their pending rows from run 84's held-route short, which are
+removed with the ``b0_eco`` row. Setup reads -0.706 ns on 17 of 27,530
+endpoints (A0: -0.707 ns on 17 of 27,520), hold passes, and the
+electrical misses are A0's with 7 fanout pins in func against A0's 5. Its
+DRC and the rest had not ended when this record was written.

@@ -35,12 +35,14 @@ limits, the typical clock slew, the mutation and coverage checks miss;
 hold, LVS, antennas, IR drop, equivalence, crossings and the gate-level
 runs pass, and DRC is clean. Routing and LVS found nothing, and the
 sign-off's verdict was SIGNOFF FAIL only because the pending rows of an
-older run's router short were still listed; they are removed. Revision B0
-of run 98 had not finished at this commit (record 30). Five throughput runs
+older run's router short were still listed; they are removed. In its revision B0
+the ECO adds 31 cells, and the B0 checks and the B0 sign-off's checks
+that had ended at this commit give the same misses as A0 (record 30). Five throughput runs
 of the directed benches fail (see What is open), so the mutation and
 coverage checks take no baseline. `runs/signoff.csv` holds the figures
 that the sign-off command recorded, for A0 in run 98 and for B0 in run 84
-(cab0f68, an older RTL) until run 98's B0 sign-off ends. Every miss is listed in
+(cab0f68, an older RTL), since run 98's B0 sign-off had not ended at this
+commit. Every miss is listed in
 `signoff/pending`.
 
 ## Targets and results
@@ -75,7 +77,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Global-route overflow in macro channels | zero | run 98: none after the first route and none after the timing repairs, in every channel and mouth | `make check-channels`, run 98 |
 | Macro pins reached without DRC | every pin | run 98: no router violation left; the sign-off routing check passes | sign-off routing check, run 98 |
 | DRC, LVS, antennas | clean | run 98: DRC clean (the kit's deck and the sign-off's extra rules), LVS and antennas pass (two antenna rounds after the route) | sign-off drc, lvs and antenna checks, run 98 |
-| Revision B0 ECO | at most 150 cells | run 84 (ECO of 7e3cded on run 84's routed A0): 36 added, none moved; patch proved (0 of 264 points differ); the five new flops on the arbiter's A0 leaf and in a scan chain; frozen, equivalence, bench and gate-level checks pass; setup -1.054 ns as A0's -1.055 ns, hold -0.160 ns as A0's -0.159 ns; DRC and antennas pass; one Metal2 short from the ECO's held route (LVS 2 shorts with A0's). Trial 86 on trial 81's A0: 32 cells, `fc_rx_ready` +0.098 ns as A0's | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 84; trial 86 |
+| Revision B0 ECO | at most 150 cells | run 98 (the ECO on run 98's routed A0): 31 added, none moved; patch proved (0 of 266 points differ); the five new flops on the arbiter's A0 leaf and in scan chain 3; `make b0-check-cells`, `b0-check-clock`, `b0-check-frozen`, `check-scan` and their fault targets pass; the sign-off's frozen, equivalence, bench, routing and LVS checks pass; setup -0.706 ns on 17 endpoints as A0's -0.707 ns; hold passes as A0's | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 98 |
 
 ## RTL freeze
 
@@ -160,13 +162,10 @@ outside CI, because each takes 7 to 25 minutes.
   A net that random patterns never set (`start_ok`) is matched to an A0 net
   of the endpoint's cone only by a SAT proof with the new wait counter at
   zero, and where one net brings the change, one gate in front of the A0
-  net takes it, so A0's own cone of `fc_rx_ready` stays. On trial 81's
-  routed A0 (trial 86) the ECO adds 32 cells, setup reads -1.584 ns as A0's
-  and `fc_rx_ready` +0.098 ns as A0's. On run 84's A0 it adds 36 cells,
-  setup and hold read as A0's, and DRC and antennas pass, but its held
-  route leaves one Metal2 short (`net3625` with the new `wait_count[3]` at
-  1,122.2, 1,244.9 um) whose cause is not traced. The held route can slow
-  A0 paths by coupling, and nothing in the ECO bounds that.
+  net takes it, so A0's own cone of `fc_rx_ready` stays. On run 98's A0
+  the ECO adds 31 cells and routes 44 nets with A0's wires held, without a
+  router violation, and setup and hold read as A0's. The held route can
+  slow A0 paths by coupling, and nothing in the ECO bounds that.
 - Entry changes on hits. The read-ahead window (2686f2d) keeps up to five
   entries ahead of the walk, a live lookup that starts a new walk has the
   rest of its line read ahead before activation (2117a64), a frame that
