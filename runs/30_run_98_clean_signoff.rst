@@ -176,5 +176,12 @@ power, parasitics and corners. Routing and LVS found nothing and failed
 only on their pending rows from run 84's held-route short, which are
 removed with the ``b0_eco`` row. Setup reads -0.706 ns on 17 of 27,530
 endpoints (A0: -0.707 ns on 17 of 27,520), hold passes, and the
-electrical misses are A0's with 7 fanout pins in func against A0's 5. Its
-DRC and the rest had not ended when this record was written.
+electrical misses are A0's with 7 fanout pins in func against A0's 5.
+DRC is clean (3 of 3 items), and the verdict was::
+
+    SIGNOFF FAIL rxdma_b0 (not signed off): 22 passed; failed: routing, lvs;
+    open: coverage, mutants, slack, clocks, electrical
+
+With the stale rows removed, every failure left in A0 and B0 is on the
+pending list. ``make signoff`` has not been run again at the commit with
+the new step order and pending rows to show that end to end.

@@ -157,4 +157,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 96,2026-12-25,41ea31e,tree (stopped),-0.036,-0.3,0.093,,,,"make signoff on a clean checkout of 41ea31e (run 95's RTL with one entry kept for the exchange that left, the one-hot read place following the window base and the context's zero field cleared; starting utilization 52.87%), eight threads, beside run 95: placement -0.036 (TNS -0.346), hold +0.111 slow, +0.093 fast Stopped at the session end in its tree; its build folder was lost."
 97,2026-12-26,6396e33,synthesis (stopped),,,,,,,"make signoff on a clean checkout of 6396e33, stopped in synthesis once the hold fix's settings were found to be locals of the flow's hook procedure, which stops the detailed-route step (record 30)"
 98,2026-12-26,7709303,sign-off,-0.707,-4.32,0.020,0,0,2971133,"make signoff on a clean checkout of 7709303 (the RTL of 41ea31e; the hold fix's settings global), eight threads: placement -0.016; tree -0.303 (TNS -1.0); global route without overflow, after the repairs too (make check-channels), -0.611 after antennas, 101 slew and 2 capacitance misses; detailed route 0 violations at iteration 12; antenna rounds 7 nets then 0; hold fix 35 delay cells, fast hold -0.033 on 16 endpoints to +0.020; GDS after 4 h 29 min; A0 sign-off: setup, electrical, typical clock slew, mutants and coverage open, routing and lvs failed only on stale pending rows, DRC clean and every other check passes; B0 not finished at this row"
-98,2026-12-26,7709303,B0 sign-off (running),-0.706,-4.32,,,0,,"make b0-eco and B0's checks in run 98's make signoff on its routed A0: patch proved (0 of 266 points differ), 31 cells added, 44 nets routed with A0's wires held, no router violation; check-scan, b0-check-cells, b0-check-clock, b0-check-frozen and the fault targets pass; b0-patch-fault failed on the old step order and passes after b0-eco; B0 sign-off: routing and LVS find nothing, hold passes, setup as A0; DRC not ended at this row"
+98,2026-12-26,7709303,B0 sign-off,-0.706,-4.32,0.020,,0,,"make b0-eco and B0's checks in run 98's make signoff on its routed A0: patch proved (0 of 266 points differ), 31 cells added, 44 nets routed with A0's wires held, no router violation; check-scan, b0-check-cells, b0-check-clock, b0-check-frozen and the fault targets pass; b0-patch-fault failed on the old step order and passes after b0-eco; B0 sign-off: routing and LVS find nothing, hold passes, setup as A0; DRC clean; SIGNOFF FAIL only on the stale routing and lvs rows, the rest open on pending rows"

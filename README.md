@@ -36,13 +36,12 @@ hold, LVS, antennas, IR drop, equivalence, crossings and the gate-level
 runs pass, and DRC is clean. Routing and LVS found nothing, and the
 sign-off's verdict was SIGNOFF FAIL only because the pending rows of an
 older run's router short were still listed; they are removed. In its revision B0
-the ECO adds 31 cells, and the B0 checks and the B0 sign-off's checks
-that had ended at this commit give the same misses as A0 (record 30). Five throughput runs
+the ECO adds 31 cells, the B0 checks pass, DRC is clean, and its sign-off
+gives A0's misses and failed routing and LVS only on stale rows in the
+same way (record 30). Five throughput runs
 of the directed benches fail (see What is open), so the mutation and
 coverage checks take no baseline. `runs/signoff.csv` holds the figures
-that the sign-off command recorded, for A0 in run 98 and for B0 in run 84
-(cab0f68, an older RTL), since run 98's B0 sign-off had not ended at this
-commit. Every miss is listed in
+that the sign-off command recorded, for A0 and B0 in run 98. Every miss is listed in
 `signoff/pending`.
 
 ## Targets and results
