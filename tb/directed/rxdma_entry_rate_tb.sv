@@ -503,9 +503,9 @@ module rxdma_entry_rate_tb;
   initial begin : main
     string group = "all";
     void'($value$plusargs("case=%s", group));
-    if (!(group inside {"all", "entry_change", "frame_per_entry", "short_entry", "separate_buffer", "late_start_16",
-                        "late_start_8", "unaligned_buffer_4096", "unaligned_buffer_512", "odd_entry_12",
-                        "unaligned_entry_16"})) begin
+    if (!(group inside {"all", "entry_change", "frame_per_entry", "short_entry", "separate_buffer",
+                        "separate_buffer_264", "late_start_16", "late_start_8", "unaligned_buffer_4096",
+                        "unaligned_buffer_512", "odd_entry_12", "unaligned_entry_16"})) begin
       $display("BENCH FAIL: no case named %s", group);
       $finish;
     end
@@ -551,6 +551,10 @@ module rxdma_entry_rate_tb;
       run_case(15, "separate_buffer_128", 128, 2048, 4, 4096);
       run_case(16, "separate_buffer_64_one", 64, 2048, 1, 4096);
     end
+
+    // Buffers of two full windows and 8 bytes, 4 KB apart, so that every
+    // buffer ends in a write of one host word
+    if (group inside {"all", "separate_buffer_264"}) run_case(23, "separate_buffer_264", 264, 2048, 4, 4096);
 
     // A first frame that starts in the last entry of its line, so its walk
     // leaves that line within a few words
