@@ -183,7 +183,7 @@ bench-lost-reads:
 # for each group of cases. The plusargs of one run are joined by commas.
 ENTRY_RATE_RUNS := +case=entry_change,+pcie_phase_ns=1.3 +case=frame_per_entry,+pcie_phase_ns=1.3 \
                    +case=short_entry,+pcie_phase_ns=1.3 +case=separate_buffer,+pcie_phase_ns=1.3 \
-                   +case=separate_buffer_264,+pcie_phase_ns=1.3 \
+                   +case=separate_buffer_264,+pcie_phase_ns=1.3 +case=separate_buffer_4128,+pcie_phase_ns=1.3 \
                    +case=late_start_16,+pcie_phase_ns=1.3 +case=late_start_8,+pcie_phase_ns=1.3 \
                    +case=unaligned_buffer_4096,+pcie_phase_ns=1.3 +case=unaligned_buffer_512,+pcie_phase_ns=1.3 \
                    +case=odd_entry_12,+pcie_phase_ns=1.3 +case=unaligned_entry_16,+pcie_phase_ns=1.3
@@ -269,11 +269,13 @@ bench-entry-walk:
 .PHONY: bench-turn-rate bench-turn-rate-slots
 
 # Frame and beat rates on hits with frames of several exchanges in turn: back
-# to back, and at line rate after a write stall or a context write. The
-# plusargs of one run are joined by commas.
+# to back, a long frame that starts late in its line behind another exchange's
+# frame, and at line rate after a write stall or a context write. The plusargs
+# of one run are joined by commas.
 TURN_RATE_RUNS := +case=turn_entry_16 +case=turn_entry_8 +case=turn_entry_512 +case=turn_large_entry \
-                  +case=long_turns +case=four_turns +case=write_stall +case=write_stall_4096 \
-                  +case=write_stall_four +case=context_write +case=context_write_four
+                  +case=long_turns +case=four_turns +case=three_turns +case=four_turns_8 +case=late_turn_16 \
+                  +case=late_turn_8 +case=write_stall +case=write_stall_4096 +case=write_stall_four \
+                  +case=context_write +case=context_write_four
 TURN_RATE_OUT ?= build/turn_rate
 
 bench-turn-rate:

@@ -101,12 +101,15 @@ module rxdma_entry_rate_tb;
     longint       last_write_beats;
     longint       first_pcie_cycle;
     longint       last_pcie_cycle;
+    longint       first_valid_gaps;
+    longint       last_valid_gaps;
     bit           done;
   endclass
 
   frame   stream[$];
   frame   current;
   longint write_beats = 0;
+  longint valid_gaps = 0;
   int   beat = 0;
   response rsp_expected[$];
 
@@ -160,11 +163,13 @@ module rxdma_entry_rate_tb;
 
   // The model takes a frame when its first beat is accepted
   always @(posedge core_clk) begin : fc_source
+    if (!fc_rx_valid) valid_gaps++;
     if (fc_rx_valid && fc_rx_ready && core_rst_n) begin
       if (beat == 0) begin
         current.first_cycle = core_cycle;
         current.first_write_beats = write_beats;
         current.first_pcie_cycle = pcie_cycle;
+        current.first_valid_gaps = valid_gaps;
         current.rsp = model.take_frame(current.bytes);
         if (current.rsp != null) rsp_expected.push_back(current.rsp);
       end
@@ -173,6 +178,7 @@ module rxdma_entry_rate_tb;
         current.last_cycle = core_cycle;
         current.last_write_beats = write_beats;
         current.last_pcie_cycle = pcie_cycle;
+        current.last_valid_gaps = valid_gaps;
         current.done = 1;
         current = null;
       end
@@ -403,8 +409,11 @@ module rxdma_entry_rate_tb;
   // every 4 cycles, which is exactly the 3 header beats and 1 payload beat of
   // an 8-byte frame. A run of 8-byte frames of one exchange may therefore take
   // at most 4.0 cycles a frame. A 2,048-byte frame is 3 header beats and 256
-  // payload beats, and a run of them must reach 1.06 GB/s of stream, so at
-  // least 0.9962 beats a cycle (1.06 / 1.064).
+  // payload beats, and a run of them into buffers on the 8-byte grid must take
+  // a beat in every cycle, so its cycles may not exceed its beats. A frame
+  // that starts inside a host word needs one word more than it has beats, so
+  // runs into buffers off that grid are held to 1.06 GB/s of stream instead,
+  // at least 0.9962 beats a cycle (1.06 / 1.064).
   localparam real MAX_CYCLES_PER_FRAME = 4.0;
   localparam real MIN_GBPS = 1.06;
 
@@ -466,6 +475,10 @@ module rxdma_entry_rate_tb;
     end
     while (!run[frames - 1].done) @(posedge core_clk);
     cycles = run[frames - 1].last_cycle - run[0].first_cycle + 1;
+    if (run[frames - 1].last_valid_gaps != run[0].first_valid_gaps) begin
+      fail($sformatf("%s: fc_rx_valid was low in %0d cycles of the run", name,
+                     run[frames - 1].last_valid_gaps - run[0].first_valid_gaps));
+    end
     wait_idle();
     read_register(16'h048, misses_after);
     if (misses_after != misses_before || reads_seen != reads_before) begin
@@ -488,9 +501,15 @@ module rxdma_entry_rate_tb;
         fail($sformatf("%s: %0.2f cycles a frame, limit %0.1f", name, per_frame, MAX_CYCLES_PER_FRAME));
       end
     end else begin
+      $display("FIGURE %s_cycles %0d", name, cycles);
       $display("FIGURE %s_beats_per_cycle %0.3f", name, per_cycle);
       $display("FIGURE %s_gbps %0.3f", name, rate);
-      if (rate < MIN_GBPS) begin
+      if (buffer_skew % 8 == 0) begin
+        if (cycles > beats) begin
+          fail($sformatf("%s: %0d beats in %0d cycles (%0.3f beats a cycle), limit one beat a cycle", name, beats,
+                         cycles, per_cycle));
+        end
+      end else if (rate < MIN_GBPS) begin
         fail($sformatf("%s: %0.3f GB/s (%0.3f beats a cycle), limit %0.2f GB/s", name, rate, per_cycle, MIN_GBPS));
       end
     end
@@ -504,7 +523,7 @@ module rxdma_entry_rate_tb;
     string group = "all";
     void'($value$plusargs("case=%s", group));
     if (!(group inside {"all", "entry_change", "frame_per_entry", "short_entry", "separate_buffer",
-                        "separate_buffer_264", "late_start_16", "late_start_8", "unaligned_buffer_4096",
+                        "separate_buffer_264", "separate_buffer_4128", "late_start_16", "late_start_8", "unaligned_buffer_4096",
                         "unaligned_buffer_512", "odd_entry_12", "unaligned_entry_16"})) begin
       $display("BENCH FAIL: no case named %s", group);
       $finish;
@@ -555,6 +574,10 @@ module rxdma_entry_rate_tb;
     // Buffers of two full windows and 8 bytes, 4 KB apart, so that every
     // buffer ends in a write of one host word
     if (group inside {"all", "separate_buffer_264"}) run_case(23, "separate_buffer_264", 264, 2048, 4, 4096);
+
+    // 64-byte buffers 4,128 bytes apart, so that they start at every 32-byte
+    // place of a write window in turn and one in four crosses into the next
+    if (group inside {"all", "separate_buffer_4128"}) run_case(24, "separate_buffer_4128", 64, 2048, 4, 4128);
 
     // A first frame that starts in the last entry of its line, so its walk
     // leaves that line within a few words

@@ -101,6 +101,8 @@ module rxdma_turn_rate_tb;
     longint       last_write_beats;
     longint       first_pcie_cycle;
     longint       last_pcie_cycle;
+    longint       first_valid_gaps;
+    longint       last_valid_gaps;
     longint       due;
     longint       offer_cycle;
     bit           in_run;
@@ -116,6 +118,7 @@ module rxdma_turn_rate_tb;
   int     end_backlog = -1;
   frame   last_offer = null;
   longint write_beats = 0;
+  longint valid_gaps = 0;
   int   beat = 0;
   response rsp_expected[$];
 
@@ -179,12 +182,14 @@ module rxdma_turn_rate_tb;
       if (offered.in_run) run_offered++;
       if (offered == last_offer) end_backlog = run_offered - 1 - run_taken;
     end
+    if (!fc_rx_valid) valid_gaps++;
     if (fc_rx_valid && fc_rx_ready && core_rst_n) begin
       if (beat == 0) begin
         if (current.in_run) run_taken++;
         current.first_cycle = core_cycle;
         current.first_write_beats = write_beats;
         current.first_pcie_cycle = pcie_cycle;
+        current.first_valid_gaps = valid_gaps;
         current.rsp = model.take_frame(current.bytes);
         if (current.rsp != null) rsp_expected.push_back(current.rsp);
       end
@@ -193,6 +198,7 @@ module rxdma_turn_rate_tb;
         current.last_cycle = core_cycle;
         current.last_write_beats = write_beats;
         current.last_pcie_cycle = pcie_cycle;
+        current.last_valid_gaps = valid_gaps;
         current.done = 1;
         current = null;
       end
@@ -422,10 +428,9 @@ module rxdma_turn_rate_tb;
   // 8 bytes in 7.518 ns (1.064 GB/s), and a new frame every 4 cycles, which is
   // exactly the 3 header beats and 1 payload beat of an 8-byte frame, whatever
   // the exchange. Back-to-back 8-byte frames may therefore take at most 4.0
-  // cycles a frame, and a run of 2,048-byte frames must reach 1.06 GB/s of
-  // stream (0.9962 beats a cycle).
+  // cycles a frame, and a run of 2,048-byte frames must take a beat in every
+  // cycle, so its cycles may not exceed its beats.
   localparam real MAX_CYCLES_PER_FRAME = 4.0;
-  localparam real MIN_GBPS = 1.06;
 
   // Line rate. Two 4GFC ports deliver an 8-byte frame about every 10.6 core
   // cycles between them, so a frame is offered every 11 cycles and waits while
@@ -513,8 +518,10 @@ module rxdma_turn_rate_tb;
     wait_idle();
   endtask
 
-  // Frames of every exchange in turn, all queued at once, so back to back
-  task automatic run_turns(string name, int exchanges, int entry_length, int frame_length, int frames_each);
+  // Frames of every exchange in turn, all queued at once, so back to back.
+  // The frames of every exchange but the first start late_offset bytes later.
+  task automatic run_turns(string name, int exchanges, int entry_length, int frame_length, int frames_each,
+                           int late_offset = 0);
     frame      run[$];
     frame      f;
     bit [31:0] misses_before;
@@ -527,13 +534,13 @@ module rxdma_turn_rate_tb;
     real       per_cycle;
     real       rate;
 
-    set_up(name, exchanges, entry_length, frame_length * frames_each);
+    set_up(name, exchanges, entry_length, frame_length * frames_each + late_offset);
     read_register(16'h048, misses_before);
     reads_before = reads_seen;
 
     for (int n = 0; n < frames_each; n++) begin
       for (int m = 0; m < exchanges; m++) begin
-        f = data_frame(exchange_id(1 + m), frame_length, n * frame_length);
+        f = data_frame(exchange_id(1 + m), frame_length, (m > 0 ? late_offset : 0) + n * frame_length);
         beats += f.data.size();
         run.push_back(f);
         stream.push_back(f);
@@ -541,6 +548,10 @@ module rxdma_turn_rate_tb;
     end
     while (!run[frames - 1].done) @(posedge core_clk);
     cycles = run[frames - 1].last_cycle - run[0].first_cycle + 1;
+    if (run[frames - 1].last_valid_gaps != run[0].first_valid_gaps) begin
+      fail($sformatf("%s: fc_rx_valid was low in %0d cycles of the run", name,
+                     run[frames - 1].last_valid_gaps - run[0].first_valid_gaps));
+    end
     wait_idle();
     read_register(16'h048, misses_after);
     if (misses_after != misses_before || reads_seen != reads_before) begin
@@ -551,18 +562,20 @@ module rxdma_turn_rate_tb;
     per_frame = real'(cycles) / frames;
     per_cycle = real'(beats) / cycles;
     rate = per_cycle * 8.0 / core_period;
-    note($sformatf("%s: %0d exchanges in turn, %0d frames of %0d bytes each over entries of %0d bytes, %0d beats in %0d cycles",
-                   name, exchanges, frames_each, frame_length, entry_length, beats, cycles));
+    note($sformatf("%s: %0d exchanges in turn, %0d frames of %0d bytes each over entries of %0d bytes, later exchanges from offset %0d, %0d beats in %0d cycles",
+                   name, exchanges, frames_each, frame_length, entry_length, late_offset, beats, cycles));
     if (frame_length <= 8) begin
       $display("FIGURE %s_cycles_per_frame %0.2f", name, per_frame);
       if (per_frame > MAX_CYCLES_PER_FRAME) begin
         fail($sformatf("%s: %0.2f cycles a frame, limit %0.1f", name, per_frame, MAX_CYCLES_PER_FRAME));
       end
     end else begin
+      $display("FIGURE %s_cycles %0d", name, cycles);
       $display("FIGURE %s_beats_per_cycle %0.3f", name, per_cycle);
       $display("FIGURE %s_gbps %0.3f", name, rate);
-      if (rate < MIN_GBPS) begin
-        fail($sformatf("%s: %0.3f GB/s (%0.3f beats a cycle), limit %0.2f GB/s", name, rate, per_cycle, MIN_GBPS));
+      if (cycles > beats) begin
+        fail($sformatf("%s: %0d beats in %0d cycles (%0.3f beats a cycle), limit one beat a cycle", name, beats,
+                       cycles, per_cycle));
       end
     end
   endtask
@@ -701,8 +714,8 @@ module rxdma_turn_rate_tb;
     string name = "";
     void'($value$plusargs("case=%s", name));
     if (!(name inside {"turn_entry_16", "turn_entry_8", "turn_entry_512", "turn_large_entry", "long_turns",
-                       "four_turns", "write_stall", "write_stall_4096", "write_stall_four", "context_write",
-                       "context_write_four"})) begin
+                       "four_turns", "three_turns", "four_turns_8", "late_turn_16", "late_turn_8", "write_stall",
+                       "write_stall_4096", "write_stall_four", "context_write", "context_write_four"})) begin
       $display("BENCH FAIL: no case named '%s'", name);
       $finish;
     end
@@ -722,9 +735,17 @@ module rxdma_turn_rate_tb;
       "turn_entry_512": run_turns(name, 2, 512, 8, 125);
       "turn_large_entry": run_turns(name, 2, 65536, 8, 125);
 
-      // Long frames of two exchanges in turn, and minimum frames of four
+      // Long frames of two exchanges in turn, and minimum frames of three or four
       "long_turns": run_turns(name, 2, 16, 2048, 2);
-      "four_turns": run_turns(name, 4, 16, 8, 64);
+      "four_turns": run_turns(name, 4, 16, 8, 62);
+      "three_turns": run_turns(name, 3, 16, 8, 84);
+      "four_turns_8": run_turns(name, 4, 8, 8, 62);
+
+      // A long frame that waits behind another exchange's frame and starts in
+      // entry 3 or entry 2 of its line. Over 8-byte entries two lists of
+      // 2,048 bytes and more would not fit the cache together.
+      "late_turn_16": run_turns(name, 2, 16, 2048, 1, 48);
+      "late_turn_8": run_turns(name, 2, 8, 1024, 1, 16);
 
       // Line rate with a write stall or a context write at frame 300
       "write_stall": run_line_rate(name, 2, 65536, 4000, 0);
