@@ -348,12 +348,16 @@ of length zero covers nothing and is stepped over.
 For example, an SGL with entries (``0x1000``, 100 bytes) and (``0x8004``, 4,000
 bytes) and start offset 0 sends a frame with relative offset 96 and 8 payload
 bytes to host bytes ``0x1060`` to ``0x1063`` and ``0x8004`` to ``0x8007``.
+A frame at offset 0 with 100 payload bytes leaves the cursor on the second
+entry (start offset 100), so a later frame at offset 96 is discarded.
 
 The context holds a cursor, the entry that holds the last payload byte of the
 latest processed frame of the exchange (entry 0 after a context write, and,
 while a frame that walked into a missing line is parked, entry 0 of that
-line). A
-frame is translated from the cursor onwards, so:
+line). When that byte is the last one of its entry and the entry does not
+have the LAST flag, the cursor is the next entry instead, which after entry
+3 is entry 0 of the next line. A frame is translated from the cursor
+onwards, so:
 
 - A frame whose relative offset lies below the start of the cursor's entry is
   discarded and counted in ``DROP_OFFSET``. The context does not change.
@@ -813,12 +817,12 @@ start (two 2,048-byte frames over 16-byte entries from offset 48 run at
 0.994). A walk still loses up to three cycles at its start over entries
 under four words when its frame waits behind another. Minimum frames of two
 exchanges in turn keep one frame every four cycles over entries of 8 bytes
-and more, also after a write stall. Four exchanges in turn over 16-byte
-entries take about six cycles a minimum frame, because an entry is kept only
-for the exchange that left last. Two exchanges in turn with 2,048-byte
-frames over 16-byte entries run at 0.992 beats a cycle (1.056 GB/s), because
-the long window of one exchange overwrites the entry kept for the other,
-whose next frame then waits for the first entry of a new line. A buffer that does not
+and more, also after a write stall, and so do minimum frames of four
+exchanges in turn over 16-byte entries, because a frame that ends on the
+last byte of its entry leaves the cursor on the next one (see Scatter-gather
+lists), where the next frame's lookup finds it. Two exchanges in turn with
+2,048-byte frames over 16-byte entries run at 0.996 beats a cycle (1.060
+GB/s), because each frame after the first two waits behind another. A buffer that does not
 continue the previous one starts a new write window, and a 64-byte write takes
 nine pcie cycles on ``pcie_wr`` (0.89 GB/s of payload). One 2,048-byte frame
 over separate 64-byte buffers runs at one beat a cycle, but four of them back

@@ -495,6 +495,26 @@ package rxdma_model_pkg;
         last_entry = entry;
         contexts[x].entry = entry;
         contexts[x].entry_start = entry_start;
+        if (b == length - 1) advance_cursor(x, at);
+      end
+    endfunction
+
+    // A frame whose last byte is the last one of an entry without LAST leaves the cursor on the next
+    // entry. The walk may have read that entry ahead and stepped into it, and a step into entry 3 of a
+    // line prefetches the line after, so those lines may be read but need not be.
+    function void advance_cursor(int x, longint unsigned last_byte);
+      longint unsigned where = entry_address(x, contexts[x].entry);
+      longint length = get_word(where + 8, 4);
+      byte unsigned flags = get_byte(where + 12);
+      if (last_byte + 1 != contexts[x].entry_start + length || flags[0]) return;
+      contexts[x].entry++;
+      contexts[x].entry_start += length;
+      where = entry_address(x, contexts[x].entry);
+      flags = get_byte(where + 12);
+      allowed_line[where & ~64'h3f] = 1;
+      if (contexts[x].entry % 4 == 3 && !flags[0] && prefetch_seen_on) begin
+        allowed_line[(where & ~64'h3f) + 64] = 1;
+        prefetch_line[(where & ~64'h3f) + 64] = 1;
       end
     endfunction
 

@@ -193,6 +193,9 @@ module rxdma_translator
   logic          walk_verified;
   logic          active_kept;
   logic          active_saved;
+  logic          active_advanced;
+  logic          advance_now;
+  logic          final_emitted;
 
   // next entries of the cursor, read ahead
   localparam int AHEAD_DEPTH = 5;
@@ -223,6 +226,11 @@ module rxdma_translator
 
   // the active entry still belongs to the last cursor
   logic          kept_valid;
+
+  // the last cursor moved past the active entry without taking the next one
+  logic          advanced_valid;
+  logic          advanced_now;
+  logic          saveable_now;
 
   // entry kept for the exchange that left, in a read-ahead place
   logic          saved_valid;
@@ -614,7 +622,9 @@ module rxdma_translator
   // Its line may have been refilled into the other way meanwhile, so the kept
   // way is never trusted. A lookup hit on the same entry supplies the way, and
   // without one the walk is not verified and its next read compares the tag.
-  assign kept_now = wb_taken ? !finished_context.error : kept_valid;
+  assign kept_now = wb_taken ? (!finished_context.error && !active_advanced) : kept_valid;
+  assign advanced_now = wb_taken ? active_advanced : advanced_valid;
+  assign saveable_now = wb_taken ? !finished_context.error : (kept_valid || advanced_valid);
 
   for (genvar index = 0; index < 3; index++) begin : gen_candidate
     assign candidate_matches[index] = wb_taken ? finish_match[index] : last_match[index];
@@ -886,7 +896,7 @@ module rxdma_translator
       assert (following_line == active_context.line + 58'd1)
       else $error("prefetch line is not the line after the cursor's");
     end
-    if (rst_n && (state == STEP || enter_ahead) && at_line_end) begin
+    if (rst_n && (state == STEP || enter_ahead || advance_now) && at_line_end) begin
       assert (following_line == active_context.line + 58'd1)
       else $error("line step to a line other than the next");
     end
@@ -991,6 +1001,7 @@ module rxdma_translator
   logic  [1:0]       source_step_now;
   logic  [1:0]       source_step_late;
   logic  [1:0]       source_spill;
+  logic  [1:0]       source_advance;
 
   assign source_first[0] = fifo_first;
   assign source_first[1] = replay_first;
@@ -1009,8 +1020,9 @@ module rxdma_translator
     assign source_finishing[source] = (remaining_small && ({1'b0, active_remaining[2:0]} <= word_room) && ({2'b00, active_remaining[2:0]} <= source_available[source]))
                                       || (remaining_one_q && (active_remaining[2:0] == 3'd0) && (active_host[2:0] == 3'd0) && source_available[source][4:3] != 2'b00);
     assign source_spill[source] = span_ready && remaining_small && ({1'b0, active_remaining[2:0]} < word_room) && ({2'b00, active_remaining[2:0]} < source_available[source]);
-    assign source_step_now[source] = source_emit[source] && source_finishing[source] && (!source_final_piece[source] || source_spill[source]) && ahead_valid && !entry_last;
-    assign source_step_late[source] = (state == RUN) && source_first[source].valid && !source_frame_done[source] && remaining_zero && !entry_last && ahead_valid;
+    assign source_step_now[source] = source_emit[source] && source_finishing[source] && ahead_valid && !entry_last;
+    assign source_step_late[source] = (state == RUN) && source_first[source].valid && remaining_zero && !entry_last && ahead_valid && !(source_frame_done[source] && final_emitted);
+    assign source_advance[source] = ((source_emit[source] && source_finishing[source] && source_final_piece[source]) || ((state == RUN) && source_frame_done[source] && remaining_zero && !final_emitted)) && !ahead_valid && !entry_last;
   end
 
   assign frame_done = decision_replay ? source_frame_done[1] : source_frame_done[0];
@@ -1026,14 +1038,25 @@ module rxdma_translator
   // checks, because a frame that fails them writes back no cursor.
   assign step_direct = ((state == STEP) || (state == ACTIVATE && active_kept && !entry_last) || (state == ACTIVATE && active_saved && !at_line_end)) && ahead_valid && (active_offset == step_start);
 
+  // A final piece that ends in the second beat leaves the end of the frame
+  // for the next cycle, and its step has been made already.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_emitted <= 1'b0;
+    end else begin
+      final_emitted <= emit && final_piece && !flush;
+    end
+  end
+
   // an entry emptied before its successor arrived is left when it comes
   assign step_late = decision_replay ? source_step_late[1] : source_step_late[0];
   assign enter_ahead = step_now || step_direct || step_late;
-  assign enter_ahead_context = (context_replay ? (source_step_now[1] || source_step_late[1]) : (source_step_now[0] || source_step_late[0])) || step_direct;
+  assign enter_ahead_context = (context_replay ? (source_step_now[1] || source_step_late[1] || source_advance[1]) : (source_step_now[0] || source_step_late[0] || source_advance[0])) || step_direct;
   assign enter_ahead_host = (host_replay ? ((source_step_now[1] && !source_spill[1]) || source_step_late[1]) : ((source_step_now[0] && !source_spill[0]) || source_step_late[0])) || step_direct;
   assign host_span = host_replay ? (source_step_now[1] && source_spill[1]) : (source_step_now[0] && source_spill[0]);
   assign enter_ahead_entry = (entry_replay ? (source_step_now[1] || source_step_late[1]) : (source_step_now[0] || source_step_late[0])) || step_direct;
-  assign line_step = at_line_end && (enter_ahead || (state == STEP && (ahead_valid || ahead_flight == 3'd0)));
+  assign advance_now = decision_replay ? source_advance[1] : source_advance[0];
+  assign line_step = at_line_end && (enter_ahead || advance_now || (state == STEP && (ahead_valid || ahead_flight == 3'd0)));
 
   // A read ahead placed between frames, while the line was not pinned, may
   // carry a way that the line has since left. Inside a verified line the walk
@@ -1056,6 +1079,10 @@ module rxdma_translator
     if (rst_n && enter_ahead && state == ACTIVATE && active_saved) begin
       assert (step_start >= active_context.start && active_offset == step_start)
       else $error("kept next entry does not start after the cursor's entry");
+    end
+    if (rst_n && advance_now) begin
+      assert (step_start == active_context.start + active_entry.length)
+      else $error("start of the next entry not settled at the frame's end");
     end
     if (rst_n && step_late) begin
       assert ((offset_carry_pending ? {active_offset[31:3] + 29'd1, active_offset[2:0]} : active_offset) == step_start)
@@ -1357,9 +1384,12 @@ module rxdma_translator
   logic [2:0] saved_place_before;
   logic [2:0] saved_place_after;
   logic [2:0] write_place;
+  logic [7:0] next_exchange;
+
+  assign next_exchange = pick_held ? held_token.oxid[7:0] : selected.token.oxid[7:0];
 
   assign frame_drop = turn_free && (((pick_replay || pick_fresh) && !kept_wide) || pick_held);
-  assign save_allowed = frame_drop && kept_now && !entry_last && !context_written && !mark_apply;
+  assign save_allowed = frame_drop && saveable_now && !entry_last && !context_written && !mark_apply && !(advanced_now && next_exchange == active_token.oxid[7:0]);
   assign save_entry = save_allowed && !remaining_zero && taken_valid;
   assign save_now = save_allowed && remaining_zero && ((ahead_count != 3'd0) || (ahead_arrival && probe_hit));
   assign save_later = save_allowed && remaining_zero && (ahead_count == 3'd0) && !ahead_arrival && (ahead_lead == 2'd0) && (flight_after != 3'd0) && (skip_after == 3'd0);
@@ -1388,7 +1418,7 @@ module rxdma_translator
     end else if (frame_drop) begin
       saved_valid <= save_now || save_entry;
       saved_pending <= save_later;
-      saved_current <= save_entry;
+      saved_current <= save_entry || advanced_now;
       saved_exchange <= active_token.oxid[7:0];
       if (save_entry) begin
         saved_place <= taken_place;
@@ -1413,7 +1443,7 @@ module rxdma_translator
 
   always_ff @(posedge clk) begin
     if (frame_drop) begin
-      saved_start <= remaining_zero ? step_start : active_context.start;
+      saved_start <= (remaining_zero && !advanced_now) ? step_start : active_context.start;
     end
   end
 
@@ -1734,6 +1764,7 @@ module rxdma_translator
       active_kept <= 1'b0;
       active_saved <= 1'b0;
       active_adopt <= 1'b0;
+      active_advanced <= 1'b0;
       ahead_count <= 3'd0;
       ahead_flight <= 3'd0;
       ahead_skip <= 3'd0;
@@ -1743,6 +1774,7 @@ module rxdma_translator
       ahead_lead <= 2'd0;
       lead_line <= 1'b0;
       kept_valid <= 1'b0;
+      advanced_valid <= 1'b0;
       held_context <= '0;
       held_offset <= 32'd0;
       held_position <= 3'd0;
@@ -1762,6 +1794,7 @@ module rxdma_translator
       active_kept <= 1'b0;
       active_saved <= 1'b0;
       active_adopt <= 1'b0;
+      active_advanced <= 1'b0;
       ahead_count <= 3'd0;
       ahead_flight <= 3'd0;
       ahead_skip <= 3'd0;
@@ -1771,6 +1804,7 @@ module rxdma_translator
       ahead_lead <= 2'd0;
       lead_line <= 1'b0;
       kept_valid <= 1'b0;
+      advanced_valid <= 1'b0;
     end else begin
       case (state)
         ACTIVATE: begin
@@ -2022,6 +2056,16 @@ module rxdma_translator
         offset_carry_pending <= 1'b0;
       end
 
+      // A frame that ends on the last byte of an entry without LAST leaves its
+      // cursor on the next entry. When that entry has not come back yet, only
+      // the cursor moves, and the walk no longer holds the cursor's entry.
+      if (advance_now) begin
+        active_advanced <= 1'b1;
+      end
+      if (turn_free && (pick_replay || pick_fresh || pick_held)) begin
+        active_advanced <= 1'b0;
+      end
+
       // wide registers of the next frame
       if (turn_free) begin
         if (pick_replay || pick_fresh) begin
@@ -2171,13 +2215,16 @@ module rxdma_translator
 
       // kept entry of the last cursor
       if (wb_taken && state == FINISH) begin
-        kept_valid <= !finished_context.error;
+        kept_valid <= !finished_context.error && !active_advanced;
+        advanced_valid <= !finished_context.error && active_advanced;
       end
       if (turn_free && (pick_replay || pick_fresh || pick_held)) begin
         kept_valid <= 1'b0;
+        advanced_valid <= 1'b0;
       end
       if (context_written) begin
         kept_valid <= 1'b0;
+        advanced_valid <= 1'b0;
       end
     end
   end

@@ -223,9 +223,11 @@ after frame N+1 has passed cycle 3. N+1 then takes N's cursor at its
 activation, and with it the entry that N ended in, which the translator
 keeps beside its last cursor. N+1 therefore starts from the right entry
 whether or not N moved the cursor, and needs no probe. When N+1 starts at
-the first byte of the next entry, as it does when N ended on the entry's
-last byte, it takes that entry from the read ahead (see Walk and
-realignment) in its activation, so it still takes three translator cycles.
+the first byte of the entry after that one, it takes that entry from the
+read ahead (see Walk and realignment) in its activation, so it still takes
+three translator cycles. When N ended on the last byte of its entry, its
+cursor already names the next entry (see Write-back), and N+1 starts in
+the kept entry itself.
 
 The kept entry is valid from a write-back without an error mark until the
 next frame is chosen or a context is written. The read-ahead window behind
@@ -278,19 +280,25 @@ the exchange of the frame that leaves, in a place of the read-ahead buffer
 rather than in registers of its own. Which entry depends on where that frame
 ended:
 
-- At the last byte of its entry, the next entry is kept, so the next frame
-  can start in it. This is the first entry of the window, which stays in
-  its place, or is written into a free place when its read returns. A read
-  still in flight is kept only when no read of an older window is still to
-  return, so that it is the first result after the choice.
-- Inside an entry that it stepped into, that entry is kept, because the
-  next frame's lookup has usually read the cursor before the write-back and
-  hit the entry before it. The walk took it from the window, so it is still
-  in its place.
+- Inside an entry that it stepped into, or in the entry that its last word
+  stepped into, that entry is kept, because the next frame's lookup has
+  usually read the cursor before the write-back and hit the entry before
+  it. The walk took it from the window, so it is still in its place.
+- On the last byte of its entry, with the next entry not yet returned, the
+  cursor was moved on alone and the next entry is kept as the cursor's own
+  entry. This is the first entry of the window, which stays in its place,
+  or is written into a free place when its read returns. A read still in
+  flight is kept only when no read of an older window is still to return,
+  so that it is the first result after the choice.
+- In the entry of length zero that its last word stepped into, the entry
+  after it is kept as the next entry.
 
 The exchange, the place and the entry's start offset (the next entry's
-start, or the entry's own) are kept with it. Every frame choice that drops
-a window keeps the entry of the frame that leaves, or none, and a context
+start, or the entry's own) are kept with it. An entry that the cursor
+moved onto alone is not kept when the next frame belongs to the same
+exchange, because that frame is chosen in the same cycle. Every frame
+choice that drops a window keeps the entry of the frame that leaves, or
+none, and a context
 write, an error mark of the exchange or a write into the place ends it. The
 next window starts behind the kept place, so a short frame of another
 exchange leaves it alone, while a long one whose window goes round the
@@ -313,13 +321,15 @@ between frames. A frame whose exchange arrives with lead reads in flight
 takes the kept entry and ignores the lead reads.
 
 For example, exchanges X and Y take turns with 8-byte frames over 16-byte
-entries. X1 ends on the last byte of X's entry 1 and Y1 is chosen, so X1's
-read of entry 2 returns while Y1 runs and is written into the kept place.
-X2 starts at entry 2's first byte and steps into it in its activation. X2
-ends inside entry 2, which stays kept in its place when Y2 is chosen. X3's
-lookup read the context before X2's write-back and hit entry 1, so X3 takes
-entry 2 in its activation. Neither frame waits for a seek, which takes
-about seven cycles.
+entries. X1 ends on the last byte of X's entry 1, before its read of entry 2
+has returned, and writes back entry 2 as its cursor. X2's lookup takes that
+cursor by forwarding and hits entry 2, so X2 walks from its own entry. X2
+ends inside entry 2, and X3 finds entry 2 in the same way. The kept entry
+serves a frame whose lookup read the context before that write-back could
+be forwarded, which would otherwise wait for a seek of about seven cycles.
+With four exchanges in turn, each lookup reads the context long after the
+write-back of its exchange's previous frame, so every frame finds its own
+entry although only one entry is kept.
 
 Context
 -------
@@ -879,10 +889,10 @@ past an entry with LAST can therefore be in flight when it returns, but
 none of them is ever used. A seek of the walk waits until no read ahead is
 in flight. The next entry then costs no cycle in these cases:
 
-- A word that empties the entry while the frame goes on moves the walk into
-  the next entry in the same cycle. The walk is then at the new entry's first
-  byte, so ``H = A(j + 1)`` and the byte count is its length, both loaded
-  as they are.
+- A word that empties the entry moves the walk into the next entry in the
+  same cycle, also when it is the frame's last word. The walk is then at
+  the new entry's first byte, so ``H = A(j + 1)`` and the byte count is its
+  length, both loaded as they are.
 - A step whose offset equals the next entry's start goes straight to the
   walk in the same way, without a cycle of entry set-up.
 - A frame that walks on from the kept entry and starts at the next entry's
@@ -949,20 +959,20 @@ offset 100 with 16 payload bytes give a word at ``0x8000`` with lanes 4 to 7
 
 A word may also run on into the next entry, when the first entry in the
 read-ahead buffer starts exactly where the active one ends in host memory
-(``A(j + 1) = A(j) + L(j)``), holds at least 8 bytes, and the active entry
-has no LAST flag. The bytes left in the entry then do not bound the word. The
-word that empties the entry steps into the next one in the same cycle, even
-when it is the frame's last word, because the cursor must name the entry
-that holds the last byte. The host address just carries on, and the new
+(``A(j + 1) = A(j) + L(j)``), holds at least 8 bytes, and the active entry has
+no LAST flag. The bytes left in the entry then do not bound the word. The word
+that empties the entry steps into the next one in the same cycle, even when it
+is the frame's last word, because the cursor must name the entry that holds
+the byte after the frame. The host address just carries on, and the new
 entry's byte count is its length less the bytes that spilled into it, which
 leaves it at least one byte. The test is kept in a flag register. It is
 computed without a carry chain from the active entry and the buffer's first
 place, so a pair of entries can share a word from the second cycle in which
 both are in place. An entry that ends across a 4 GB boundary of host memory
-never shares one. A boundary inside a host word therefore still costs a
-word where the entries do not continue each other, where the next entry is
-shorter than 8 bytes, or where the walk reaches it in the word right after
-it entered the entry (a bypassed read counts as not yet in place).
+never shares one. A boundary inside a host word therefore still costs a word
+where the entries do not continue each other, where the next entry is shorter
+than 8 bytes, or where the walk reaches it in the word right after it entered
+the entry (a bypassed read counts as not yet in place).
 
 For example, over 12-byte entries at ``0x1000``, ``0x100c``, ``0x1018`` and
 on, the walk emits a full word at ``0x1000`` from entry 0. The word at
@@ -994,9 +1004,17 @@ stage as output still pending, in the same way as ``host_valid``.
 Write-back
 ~~~~~~~~~~
 
-At the end of a frame the translator writes back the cursor (the entry that
-holds the frame's last processed byte) and the error mark, and keeps it as
-its last cursor. A discarded frame and a frame without payload write
+At the end of a frame the translator writes back the cursor and the error
+mark, and keeps it as its last cursor. The cursor is the entry that holds
+the frame's last processed byte, or the entry after it when that byte is
+the entry's last one and the entry has no LAST flag. The next frame of the
+exchange usually starts there, and its own lookup then reads that entry
+instead of the one before, which it could only leave through the read
+ahead of an earlier walk. When the next entry has been read ahead by the
+last word, the walk steps into it as within a frame. Otherwise only the
+cursor moves (start offset ``S(j) + L(j)``, index plus one, and the next
+line pointer after entry 3), and the translator no longer holds the
+cursor's entry. A discarded frame and a frame without payload write
 nothing.
 
 Holding a live frame
