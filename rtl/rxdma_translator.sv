@@ -631,8 +631,11 @@ module rxdma_translator
     assign same_entry_finishing[index] = (active_context.line == candidate[index].cursor.line) && (active_context.index == candidate[index].cursor.index);
     assign same_entry_last[index] = (last_context.line == candidate[index].cursor.line) && (last_context.index == candidate[index].cursor.index);
     assign candidate_usable[index] = candidate[index].hit && (candidate_matches[index] ? (wb_taken ? same_entry_finishing[index] : same_entry_last[index]) : !candidate[index].stale);
+    // The head's copy of a kept entry is older than the newest cursor of its
+    // exchange, which may have moved past it, so it counts only while the
+    // newest cursor belongs to another exchange.
     if (index == 0) begin : gen_head
-      assign candidate_kept[index] = (candidate_matches[index] && kept_now) || (first_kept && !queue_first.stale);
+      assign candidate_kept[index] = candidate_matches[index] ? kept_now : (first_kept && !queue_first.stale);
     end else begin : gen_other
       assign candidate_kept[index] = candidate_matches[index] && kept_now;
     end

@@ -254,7 +254,12 @@ frame of the last cursor's exchange would. For example, frames X1, Y1, X2
 and Y2 wait while X1 writes back. Y1 is chosen, X2 becomes the head and takes
 X1's cursor and the entry X1 ended in, and is translated from them when Y1
 has written back, without a context read or a seek. A head that took the
-cursor without an entry seeks at activation.
+cursor without an entry seeks at activation. The entry in the head's place
+counts only while the newest cursor belongs to another exchange. When its
+own exchange writes back again in the cycle that chooses the head, that
+cursor may have moved past the entry, so the head walks from the
+translator's kept entry, from its own lookup when that hit the new entry,
+or else from a seek.
 
 A stale frame that gets no copy (the second place of the queue, the queued
 replay, or a frame that arrives after another exchange has written back)
