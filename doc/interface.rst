@@ -805,24 +805,27 @@ the boundary (two 2,048-byte frames over 12-byte entries run at 1.000 beats
 a cycle). Any other entry boundary inside a host word costs a word, and so
 can one that the walk reaches in the word right after it entered the entry.
 A frame that starts inside a host word needs one word more than it has
-beats, so back-to-back 2,048-byte frames into buffers 3 or 5 bytes past a
-multiple of 8 run at 0.996 beats a cycle (1.060 GB/s). A walk that
-starts from a frame's own lookup rather than the previous frame of its
-exchange has the rest of its first entry's line read ahead during the
-lookup when the translator is free, so two back-to-back 2,048-byte frames of
-a new exchange run at 1.000 beats a cycle over 8 to 48-byte entries. Such a
-walk steps over one entry a cycle as those reads return, so a frame whose
-first byte lies in entry 3 of the cursor's line loses three cycles at its
-start (two 2,048-byte frames over 16-byte entries from offset 48 run at
-0.994). A walk still loses up to three cycles at its start over entries
-under four words when its frame waits behind another. Minimum frames of two
-exchanges in turn keep one frame every four cycles over entries of 8 bytes
-and more, also after a write stall, and so do minimum frames of four
-exchanges in turn over 16-byte entries, because a frame that ends on the
-last byte of its entry leaves the cursor on the next one (see Scatter-gather
-lists), where the next frame's lookup finds it. Two exchanges in turn with
-2,048-byte frames over 16-byte entries run at 0.996 beats a cycle (1.060
-GB/s), because each frame after the first two waits behind another. A buffer that does not
+beats, which the payload FIFO absorbs, so four back-to-back 2,048-byte frames
+into buffers 3 or 5 bytes past a multiple of 8 run at 1.000 beats a cycle. A
+walk that starts from a frame's own lookup rather than the previous frame of
+its exchange has the rest of its first entry's line read ahead during the
+lookup when the translator is free. Such a walk steps over one entry a cycle
+as those reads return, and a walk of a frame that waits behind another reads
+its next entries only from its activation, so either can start up to three
+cycles late over entries under four words. The payload FIFO holds three
+beats more than an undelayed walk needs, so such a late start does not stall
+the stream. Two back-to-back 2,048-byte frames of a new exchange run at
+1.000 beats a cycle over 8 to 48-byte entries, also from entry 3 of the
+cursor's line (offset 48 over 16-byte entries), and so does one frame from
+offset 24 over 8-byte entries. The translator wins back one cycle during
+each 2,048-byte frame, so a long run of frames that each start two or three
+cycles late loses the rest. Minimum frames of two exchanges in turn keep one
+frame every four cycles over entries of 8 bytes and more, also after a write
+stall, and so do minimum frames of four exchanges in turn over 16-byte
+entries, because a frame that ends on the last byte of its entry leaves the
+cursor on the next one (see Scatter-gather lists), where the next frame's
+lookup finds it. Two exchanges in turn with 2,048-byte frames over 16-byte
+entries run at 1.000 beats a cycle. A buffer that does not
 continue the previous one starts a new write window, and a 64-byte write takes
 nine pcie cycles on ``pcie_wr`` (0.89 GB/s of payload). One 2,048-byte frame
 over separate 64-byte buffers runs at one beat a cycle, but four of them back

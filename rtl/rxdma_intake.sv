@@ -82,13 +82,18 @@ module rxdma_intake
   logic [7:0]    resume_rctl;
 
   // FIFO storage
-  beat_t [7:0]   fifo;
-  logic [2:0]    write_pointer;
-  logic [2:0]    read_pointer;
+  // Three places beyond the eight that a walk starting in cycle 8 fills, so
+  // that a walk which starts up to three cycles later does not stall fc_rx.
+  localparam int FIFO_DEPTH = 11;
+
+  beat_t [FIFO_DEPTH-1:0] fifo;
+  logic [3:0]    write_pointer;
+  logic [3:0]    read_pointer;
+  logic [3:0]    third_pointer;
   logic [3:0]    fifo_count;
   logic [3:0]    fifo_count_next;
-  logic [7:0]    entry_enable;
-  logic [7:0]    entry_clk;
+  logic [FIFO_DEPTH-1:0] entry_enable;
+  logic [FIFO_DEPTH-1:0] entry_clk;
 
   assign fc_rx_ready = ready_q;
   assign take = fc_rx_valid & ready_q;
@@ -361,26 +366,26 @@ module rxdma_intake
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
       fifo_count <= 4'd0;
     end else if (flush) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
       fifo_count <= 4'd0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= (write_pointer == 4'(FIFO_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
       end
       if (window_pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= (read_pointer == 4'(FIFO_DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
       end
       fifo_count <= fifo_count_next;
     end
   end
 
-  for (genvar slot = 0; slot < 8; slot++) begin : g_fifo
-    assign entry_enable[slot] = push & (write_pointer == 3'(slot));
+  for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : g_fifo
+    assign entry_enable[slot] = push & (write_pointer == 4'(slot));
 
     rxdma_clock_gate u_gate (
       .clk         (clk),
@@ -409,7 +414,8 @@ module rxdma_intake
   beat_t      third_beat;
 
   assign push_flags = {push_beat.count, push_beat.last, push_beat.long_frame};
-  assign third_beat = fifo[read_pointer + 3'd2];
+  assign third_pointer = (read_pointer >= 4'(FIFO_DEPTH - 2)) ? read_pointer - 4'(FIFO_DEPTH - 2) : read_pointer + 4'd2;
+  assign third_beat = fifo[third_pointer];
   assign third_flags = {third_beat.count, third_beat.last, third_beat.long_frame};
 
   // A window register whose entry is empty after this cycle's pop takes
@@ -495,7 +501,7 @@ module rxdma_intake
   assign enter_op_wait = (state == OP_WAIT && !op_ready) || (take && state == CONFIG && (fc_rx_sof || fc_rx_eof)) || (take && state == HEADER && header_beats == 2'd2 && !fc_rx_sof && is_config && fc_rx_eof && header_complete_at_eof);
 
   always_comb begin
-    ready_next = base_ok && (fifo_count_next < 4'd8) && !enter_op_wait && (!expect_start_beat || start_ok);
+    ready_next = base_ok && (fifo_count_next < 4'(FIFO_DEPTH)) && !enter_op_wait && (!expect_start_beat || start_ok);
   end
 
   // the same terms from the next state
@@ -507,7 +513,7 @@ module rxdma_intake
     if (take && !fc_rx_sof && state == HEADER && header_beats == 2'd1) begin
       data_class_next = is_data && (fc_rx_data[47:40] == 8'd0);
     end
-    ready_reference = !flush && !hold_off && (fifo_count_next < 4'd8);
+    ready_reference = !flush && !hold_off && (fifo_count_next < 4'(FIFO_DEPTH));
     if (state_next == OP_WAIT && !(state == OP_WAIT && op_ready)) begin
       ready_reference = 1'b0;
     end

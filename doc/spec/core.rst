@@ -81,7 +81,7 @@ kept in a header register. The fields are taken from these lanes:
      - 2
      - ``{[39:32], [47:40], [55:48], [63:56]}``
 
-Beats after the header of a data frame go into the payload FIFO (8 entries,
+Beats after the header of a data frame go into the payload FIFO (11 entries,
 each with 64 data bits, a byte count of 0 to 8, a last flag and a long flag).
 A beat that is not the last one counts 8 bytes. The FIFO is read by the
 translator, which may look at its two oldest entries at once. These two
@@ -941,7 +941,9 @@ byte lies further into its line steps over one entry per cycle as the lead
 reads return, so a frame that starts in entry 3 of a line whose cursor is
 entry 0 enters it in cycle 10 and emits its first word in cycle 11, three
 cycles late. A frame that waits in the queue gets no lead reads and loses up
-to three cycles at its start over entries under four words.
+to three cycles at its start over entries under four words. The three
+payload FIFO places beyond eight absorb either loss (see Sizes and
+margins).
 
 A step without a read ahead (the window ended at a miss, or the entry was
 entered too late for it) reads the entry through its own probe as before:
@@ -1240,30 +1242,39 @@ Sizes and margins
 A park bank holds 256 beats of 8 bytes, exactly the 2,048-byte limit, so a
 parked frame always fits and its header stays in the record.
 
-The payload FIFO holds 8 beats. A live frame's beats arrive from cycle 1.
+The payload FIFO holds 11 beats. A live frame's beats arrive from cycle 1.
 When the translator is idle, a frame that arrives in cycle 6 with an empty
 queue goes straight to activation (cycle 7) and its first word is emitted
 in cycle 8 (and reaches ``host_*`` at the end of cycle 9), so 7 beats are
-queued by then and the eighth place absorbs the
-registered ready. Long hit frames therefore run at one beat per cycle, and
-minimum frames take the translator three cycles (activation with entry
-set-up, one word, write-back with the next choice) within the four between
-them. A minimum frame that starts in the next entry takes it from the
-read-ahead window in its activation, so minimum frames keep their rate with
-an entry of their own (8 bytes) too, also with two exchanges in turn through
-the entry kept for the exchange that left, and so do minimum frames whose 8 bytes
-fall into two host words, as over entries that are not 8-byte aligned
-(activation, two words, write-back). The window's five
-places cover the four cycles from a read ahead to its use and the cycle in
-which its place is counted free again, which is what a step in every cycle
-needs over 8-byte entries.
+queued by then and the eighth place absorbs the registered ready. Long hit
+frames therefore run at one beat per cycle, and minimum frames take the
+translator three cycles (activation with entry set-up, one word, write-back
+with the next choice) within the four between them. A minimum frame that
+starts in the next entry takes it from the read-ahead window in its
+activation, so minimum frames keep their rate with an entry of their own (8
+bytes) too, also with two exchanges in turn through the entry kept for the
+exchange that left, and so do minimum frames whose 8 bytes fall into two
+host words, as over entries that are not 8-byte aligned (activation, two
+words, write-back). The window's five places cover the four cycles from a
+read ahead to its use and the cycle in which its place is counted free
+again, which is what a step in every cycle needs over 8-byte entries.
+
+The other three FIFO places let a walk start up to three cycles late
+without stalling the stream. That is the loss of a walk that steps over the
+entries before its first byte one a cycle as its lead reads return, and of
+a walk from a frame that waited in the queue over entries under four words.
+The translator needs 258 cycles for a 2,048-byte frame against the stream's
+259, so it wins one place back during each such frame. Two 2,048-byte
+frames of a new exchange from entry 3 of its line, and two each of two
+exchanges in turn over 16-byte entries, therefore run at one beat a cycle.
+A long run of frames that each start two or three cycles late still loses
+the rest.
 
 A frame whose first byte lies inside a host word needs one word more than it
 has beats, and each of its words waits for the beat after the one it starts
-in. The FIFO then needs one place more than its eight for the whole frame,
-so the stream waits a cycle for each such frame, and four back-to-back
-2,048-byte frames take 1,036 beats in 1,040 cycles (0.996 beats a cycle,
-1.060 GB/s).
+in. Such a frame takes the translator 259 cycles, as long as the stream
+takes, and the places beyond eight hold the extra word, so four
+back-to-back 2,048-byte frames take 1,036 beats in 1,036 cycles.
 
 Two queue places cover the latency argument of the intake. Eight fetch
 entries match the eight PCIe read tags, with at most three of them used for
