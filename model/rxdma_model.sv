@@ -512,8 +512,8 @@ package rxdma_model_pkg;
       where = entry_address(x, contexts[x].entry);
       flags = get_byte(where + 12);
       allowed_line[where & ~64'h3f] = 1;
-      // A next frame parked behind a frame of the exchange counts that park, and its replay then finds the
-      // new line missing, where it used to hit the cursor's old line first.
+      // A next frame parked behind its exchange counts that park, and its replay then looks up the new
+      // line, which no walk has read yet.
       if (contexts[x].entry % 4 == 0) count(MISSES, 0, 1);
       if (contexts[x].entry % 4 == 3 && !flags[0] && prefetch_seen_on) begin
         allowed_line[(where & ~64'h3f) + 64] = 1;
