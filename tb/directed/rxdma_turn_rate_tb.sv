@@ -471,9 +471,12 @@ module rxdma_turn_rate_tb;
   endfunction
 
   // Lists 0 and 1 start half the sets apart, and lists 2 and 3 take the
-  // other way of the same sets
+  // other way of the same sets. A list longer than half the sets starts a
+  // whole list after the one before, so that no two lists share a line.
+  longint unsigned list_stride = 64'h800;
+
   function automatic longint unsigned list_base(int m);
-    return SGL_BASE + 64'(m) * 64'h800;
+    return SGL_BASE + 64'(m) * list_stride;
   endfunction
 
   function automatic longint unsigned buffer_base(int m);
@@ -488,6 +491,9 @@ module rxdma_turn_rate_tb;
     int entries = (bytes_each + entry_length - 1) / entry_length;
     int lines = (entries + 3) / 4;
     int in_set[64];
+
+    list_stride = 64'h800;
+    while (list_stride < 64'(lines) * 64) list_stride += 64'h800;
 
     foreach (in_set[s]) in_set[s] = 0;
     for (int m = 0; m < exchanges; m++) begin
