@@ -820,10 +820,9 @@ frames over 16-byte entries run at 0.992 beats a cycle (1.056 GB/s), because
 the long window of one exchange overwrites the entry kept for the other,
 whose next frame then waits for the first entry of a new line. A buffer that does not
 continue the previous one starts a new write window, and a 64-byte write takes
-nine pcie cycles on ``pcie_wr`` (0.89 GB/s of payload). One 2,048-byte frame
-over separate 64-byte buffers runs at one beat a cycle, but four of them back
-to back run at 0.89 beats a cycle once the 16 write regions and the
-8-place descriptor queue hold waiting writes. After a miss, every later frame of that
+nine pcie cycles on ``pcie_wr`` (0.89 GB/s of payload). Four 2,048-byte frames
+back to back over separate 64-byte or 264-byte buffers still run at one beat
+a cycle, because the waiting writes fit the write buffer. After a miss, every later frame of that
 exchange parks behind the parked one, so a back-to-back stream of one
 exchange goes through the parking banks while its frames keep coming: about
 16 core cycles a minimum frame, and 0.53 GB/s with 2,048-byte frames. Line

@@ -112,10 +112,11 @@ module rxdma #(
 
   // coalescer and wr_ram0/1
   logic         descriptor_push;
-  logic [74:0]  descriptor_in;
-  logic [3:0]   descriptor_count;
-  logic         release_valid;
-  logic [3:0]   release_region;
+  logic         descriptor_space;
+  logic [33:0]  descriptor_in;
+  logic [5:0]   descriptor_count;
+  logic         retired_valid;
+  logic [33:0]  retired_entry;
   logic         ram_write_low;
   logic         ram_write_high;
   logic [7:0]   ram_write_address;
@@ -130,9 +131,8 @@ module rxdma #(
   // PCIe side of the crossings
   logic         descriptor_valid;
   logic         descriptor_ready;
-  logic [74:0]  descriptor_out;
-  logic         release_push;
-  logic [3:0]   release_in;
+  logic [33:0]  descriptor_out;
+  logic         descriptor_retire;
   logic         request_valid;
   logic         request_ready;
   logic [60:0]  request;
@@ -248,7 +248,7 @@ module rxdma #(
 
   rxdma_coalescer #(
     .SLOTS            (COALESCE_SLOTS),
-    .DESCRIPTOR_DEPTH (8)
+    .DESCRIPTOR_DEPTH (32)
   ) u_coalescer (
     .clk              (core_clk),
     .rst_n            (coalescer_reset_n),
@@ -262,11 +262,12 @@ module rxdma #(
     .idle_close       (idle_close),
     .pcie_busy        (pcie_busy_core),
     .drain            (write_drain),
-    .descriptor_valid (descriptor_push),
-    .descriptor       (descriptor_in),
-    .descriptor_count (descriptor_count),
-    .release_valid    (release_valid),
-    .release_region   (release_region),
+    .entry_valid      (descriptor_push),
+    .entry_ready      (descriptor_space),
+    .entry            (descriptor_in),
+    .entry_count      (descriptor_count),
+    .retired_valid    (retired_valid),
+    .retired          (retired_entry),
     .ram_write_low    (ram_write_low),
     .ram_write_high   (ram_write_high),
     .ram_address      (ram_write_address),
@@ -310,15 +311,15 @@ module rxdma #(
     .pcie_reset_n      (pcie_reset_n),
     .pcie_fifo_reset_n (pcie_fifo_reset_n),
     .descriptor_push   (descriptor_push),
+    .descriptor_space  (descriptor_space),
     .descriptor_in     (descriptor_in),
     .descriptor_count  (descriptor_count),
+    .retired_valid     (retired_valid),
+    .retired_entry     (retired_entry),
     .descriptor_valid  (descriptor_valid),
     .descriptor_ready  (descriptor_ready),
     .descriptor_out    (descriptor_out),
-    .release_push      (release_push),
-    .release_in        (release_in),
-    .release_valid     (release_valid),
-    .release_out       (release_region),
+    .retire            (descriptor_retire),
     .fetch_valid       (fetch_valid),
     .fetch_ready       (fetch_ready),
     .fetch_line        (fetch_line),
@@ -357,8 +358,7 @@ module rxdma #(
     .descriptor_valid (descriptor_valid),
     .descriptor_ready (descriptor_ready),
     .descriptor       (descriptor_out),
-    .release_valid    (release_push),
-    .release_region   (release_in),
+    .retire           (descriptor_retire),
     .ram_read         (ram_read),
     .ram_address_low  (ram_read_address_low),
     .ram_address_high (ram_read_address_high),

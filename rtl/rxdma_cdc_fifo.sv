@@ -2,12 +2,16 @@
 // storage, the reading half selects from it with its own pointer, and each
 // side only trusts entries that its synchronized copy of the other pointer
 // shows. Each half works only while enabled and is emptied by a synchronous
-// clear, so a reset of one domain never disturbs the other half.
+// clear, so a reset of one domain never disturbs the other half. With RETIRE
+// set, the reading half takes entries at a fetch pointer and moves its Gray
+// pointer only when it retires them, and the writing half hands every retired
+// entry back before it reuses the place.
 module rxdma_cdc_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
   parameter bit GATED = 1'b0,
   parameter bit OUTPUT_REGISTER = 1'b0,
+  parameter bit RETIRE = 1'b0,
   localparam int ADDR_BITS = $clog2(DEPTH)
 ) (
   input  logic                 scan_en,
@@ -21,6 +25,8 @@ module rxdma_cdc_fifo #(
   input  logic [WIDTH-1:0]     write_data,
   output logic [ADDR_BITS:0]   write_count,
   output logic                 write_partner_zero,
+  output logic                 write_retired_valid,
+  output logic [WIDTH-1:0]     write_retired_data,
 
   input  logic                 read_clk,
   input  logic                 read_rst_n,
@@ -29,7 +35,8 @@ module rxdma_cdc_fifo #(
   output logic                 read_valid,
   input  logic                 read_ready,
   output logic [WIDTH-1:0]     read_data,
-  output logic                 read_partner_zero
+  output logic                 read_partner_zero,
+  input  logic                 read_retire
 );
 
   logic [ADDR_BITS:0] write_binary;
@@ -41,6 +48,10 @@ module rxdma_cdc_fifo #(
   logic [ADDR_BITS:0] read_binary_seen;
   logic [ADDR_BITS:0] write_binary_next;
   logic [ADDR_BITS:0] read_binary_next;
+  logic [ADDR_BITS:0] write_free;
+  logic [ADDR_BITS:0] write_free_gray;
+  logic [ADDR_BITS:0] read_fetch;
+  logic [ADDR_BITS:0] read_fetch_gray;
   logic               full;
   logic               empty;
   logic               push;
@@ -50,7 +61,6 @@ module rxdma_cdc_fifo #(
   logic               unused_scan_en;
 
   // write half
-  assign full = (write_gray == {~read_gray_seen[ADDR_BITS:ADDR_BITS-1], read_gray_seen[ADDR_BITS-2:0]});
   assign write_ready = write_enable & ~full;
   assign push = write_valid & write_ready;
   assign write_binary_next = write_binary + (ADDR_BITS+1)'(push);
@@ -75,7 +85,6 @@ module rxdma_cdc_fifo #(
     end
   end
 
-  assign write_count = write_binary - read_binary_seen;
   assign write_partner_zero = (read_gray_seen == '0);
 
   // storage
@@ -129,9 +138,6 @@ module rxdma_cdc_fifo #(
   end
 
   // read half
-  assign empty = (read_gray == write_gray_seen);
-  assign head = storage[read_binary[ADDR_BITS-1:0]];
-  assign read_binary_next = read_binary + (ADDR_BITS+1)'(pop);
   assign read_partner_zero = (write_gray_seen == '0);
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
@@ -145,6 +151,70 @@ module rxdma_cdc_fifo #(
       read_binary <= read_binary_next;
       read_gray <= read_binary_next ^ (read_binary_next >> 1);
     end
+  end
+
+  if (RETIRE) begin : g_retire
+    logic               hand_back;
+    logic [ADDR_BITS:0] write_free_next;
+    logic [ADDR_BITS:0] read_fetch_next;
+
+    // A place is free again only once the writing half has handed its entry
+    // back, which follows the retirement by the synchronizer delay. Both
+    // local pointers keep a Gray copy, so that the compares with the
+    // synchronized pointers need no conversion.
+    assign full = (write_binary[ADDR_BITS] != write_free[ADDR_BITS]) && (write_binary[ADDR_BITS-1:0] == write_free[ADDR_BITS-1:0]);
+    assign write_count = write_binary - write_free;
+    assign hand_back = write_enable & (write_free_gray != read_gray_seen);
+    assign write_retired_valid = hand_back;
+    assign write_retired_data = storage[write_free[ADDR_BITS-1:0]];
+    assign write_free_next = write_free + (ADDR_BITS+1)'(hand_back);
+
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        write_free <= '0;
+        write_free_gray <= '0;
+      end else if (write_clear) begin
+        write_free <= '0;
+        write_free_gray <= '0;
+      end else begin
+        write_free <= write_free_next;
+        write_free_gray <= write_free_next ^ (write_free_next >> 1);
+      end
+    end
+
+    // entries are taken at the fetch pointer and retired in order behind it
+    assign empty = (read_fetch_gray == write_gray_seen);
+    assign head = storage[read_fetch[ADDR_BITS-1:0]];
+    assign read_binary_next = read_binary + (ADDR_BITS+1)'(read_retire & read_enable);
+    assign read_fetch_next = read_fetch + (ADDR_BITS+1)'(pop);
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+      if (!read_rst_n) begin
+        read_fetch <= '0;
+        read_fetch_gray <= '0;
+      end else if (read_clear) begin
+        read_fetch <= '0;
+        read_fetch_gray <= '0;
+      end else begin
+        read_fetch <= read_fetch_next;
+        read_fetch_gray <= read_fetch_next ^ (read_fetch_next >> 1);
+      end
+    end
+  end else begin : g_direct_retire
+    logic unused_retire;
+
+    assign full = (write_gray == {~read_gray_seen[ADDR_BITS:ADDR_BITS-1], read_gray_seen[ADDR_BITS-2:0]});
+    assign write_count = write_binary - read_binary_seen;
+    assign write_retired_valid = 1'b0;
+    assign write_retired_data = '0;
+    assign empty = (read_gray == write_gray_seen);
+    assign head = storage[read_binary[ADDR_BITS-1:0]];
+    assign read_binary_next = read_binary + (ADDR_BITS+1)'(pop);
+    assign unused_retire = read_retire;
+    assign write_free = '0;
+    assign write_free_gray = '0;
+    assign read_fetch = '0;
+    assign read_fetch_gray = '0;
   end
 
   if (OUTPUT_REGISTER) begin : g_output
@@ -240,8 +310,10 @@ module rxdma_cdc_fifo #(
         assert ((ADDR_BITS+1)'(write_binary_seen - read_binary) <= (ADDR_BITS+1)'(DEPTH))
         else $error("read pointer ahead of the seen write pointer");
       end
-      assert (!pop || entry_epoch[read_binary[ADDR_BITS-1:0]] == write_epoch)
+      assert (!pop || entry_epoch[RETIRE ? read_fetch[ADDR_BITS-1:0] : read_binary[ADDR_BITS-1:0]] == write_epoch)
       else $error("popped an entry written before the write half was last cleared");
+      assert (!RETIRE || !read_enable || !read_retire || read_binary != read_fetch)
+      else $error("retired an entry that was not taken");
     end
     read_used <= read_rst_n & read_enable & ~read_clear;
     write_seen_last <= write_binary_seen;

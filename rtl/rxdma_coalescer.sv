@@ -1,12 +1,14 @@
 // Write coalescer. Host words from the translator are merged into open slots,
-// one aligned 128-byte window each, and written straight into the slot's
-// region of wr_ram0/1 on port A. A slot closes when its window is full, on a
-// gap, on eviction, on End_Sequence or after IDLE_CLOSE idle cycles, and its
-// descriptor then goes to the PCIe side, which returns the region later.
-// While drain is set every open slot counts as expired, so all of them close.
+// one aligned 128-byte window each, and written straight into wr_ram0/1 on
+// port A, in one 64-byte half region for every eight rows that the slot's
+// bytes reach from its first row. A slot closes when its window is full, on
+// a gap, on eviction, on End_Sequence or after IDLE_CLOSE idle cycles, and
+// its descriptor then goes to the PCIe side. The halves come back when the
+// PCIe side retires the descriptor. While drain is set every open slot counts
+// as expired, so all of them close.
 module rxdma_coalescer #(
   parameter int SLOTS = 8,
-  parameter int DESCRIPTOR_DEPTH = 8,
+  parameter int DESCRIPTOR_DEPTH = 32,
   localparam int SLOT_BITS = $clog2(SLOTS),
   localparam int COUNT_BITS = $clog2(DESCRIPTOR_DEPTH) + 1
 ) (
@@ -27,14 +29,13 @@ module rxdma_coalescer #(
   input  logic                  pcie_busy,
   input  logic                  drain,
 
-  // descriptors to the PCIe side
-  output logic                  descriptor_valid,
-  output logic [74:0]           descriptor,
-  input  logic [COUNT_BITS-1:0] descriptor_count,
-
-  // regions back from the PCIe side
-  input  logic                  release_valid,
-  input  logic [3:0]            release_region,
+  // descriptor entries to the PCIe side, and the entries it has retired
+  output logic                  entry_valid,
+  input  logic                  entry_ready,
+  output logic [33:0]           entry,
+  input  logic [COUNT_BITS-1:0] entry_count,
+  input  logic                  retired_valid,
+  input  logic [33:0]           retired,
 
   // port A of wr_ram0 and wr_ram1
   output logic                  ram_write_low,
@@ -65,10 +66,11 @@ module rxdma_coalescer #(
   // slots
   logic [SLOTS-1:0] slot_valid;
   logic [SLOTS-1:0] slot_expired;
-  logic [56:0]      slot_window   [SLOTS];
-  logic [3:0]       slot_region   [SLOTS];
-  logic [6:0]       slot_first    [SLOTS];
-  logic [6:0]       slot_last     [SLOTS];
+  logic [56:0]      slot_window    [SLOTS];
+  logic [4:0]       slot_low_half  [SLOTS];
+  logic [4:0]       slot_high_half [SLOTS];
+  logic [6:0]       slot_first     [SLOTS];
+  logic [6:0]       slot_last      [SLOTS];
 
   // decision
   logic [56:0]          word_window;
@@ -83,21 +85,27 @@ module rxdma_coalescer #(
   logic [SLOTS-1:0]     hit_next;
   logic [SLOTS-1:0]     incoming_match;
   logic                 incoming_same;
-  logic [3:0]           incoming_region;
+  logic [4:0]           incoming_low_half;
+  logic [4:0]           incoming_high_half;
   logic [6:0]           incoming_first;
   logic [6:0]           incoming_last;
   logic                 any_hit;
-  logic [3:0]           hit_region;
+  logic [4:0]           hit_low_half;
+  logic [4:0]           hit_high_half;
   logic [6:0]           hit_first;
   logic [6:0]           hit_last;
   logic                 contiguous;
+  logic [3:0]           word_offset;
+  logic [3:0]           last_offset;
+  logic                 crossing;
   logic                 any_free_slot;
   logic [SLOTS-1:0]     free_onehot;
   logic [SLOT_BITS-1:0] victim;
   logic [SLOTS-1:0]     victim_onehot;
-  logic [15:0]          region_free;
-  logic                 any_free_region;
-  logic [3:0]           free_region;
+  logic [31:0]          half_free;
+  logic                 any_free_half;
+  logic [4:0]           free_half;
+  logic                 allocate;
   logic                 room;
   logic                 do_merge;
   logic                 do_open;
@@ -111,10 +119,29 @@ module rxdma_coalescer #(
   logic                 idle_close_fire;
   logic [SLOTS-1:0]     close_onehot;
   logic                 close_fire;
-  logic [74:0]          slot_descriptor;
-  logic [74:0]          word_descriptor;
-  logic [3:0]           word_region;
+  logic [80:0]          slot_descriptor;
+  logic [80:0]          word_descriptor;
+  logic [4:0]           word_half;
+  logic [4:0]           word_low_half;
+  logic [4:0]           word_high_half;
   logic [6:0]           word_descriptor_first;
+
+  // descriptor register and its entries
+  logic                 descriptor_valid;
+  logic [56:0]          descriptor_window;
+  logic [4:0]           descriptor_low_half;
+  logic [4:0]           descriptor_high_half;
+  logic [6:0]           descriptor_first;
+  logic [6:0]           descriptor_last;
+  logic                 sent_high_valid;
+  logic                 sent_low_valid;
+  logic [23:0]          sent_high;
+  logic [23:0]          sent_low;
+  logic                 need_high;
+  logic                 need_low;
+  logic                 entry_taken;
+  logic                 write_taken;
+  logic                 descriptor_busy;
 
   // The reset is synchronous throughout. host_ready goes to core units that a
   // PCIe reset leaves running, and descriptors to a crossing half that a core
@@ -228,11 +255,13 @@ module rxdma_coalescer #(
   end
 
   always_comb begin
-    incoming_region = 4'd0;
+    incoming_low_half = 5'd0;
+    incoming_high_half = 5'd0;
     incoming_first = 7'd0;
     incoming_last = 7'd0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      incoming_region = incoming_region | ({4{incoming_match[slot]}} & slot_region[slot]);
+      incoming_low_half = incoming_low_half | ({5{incoming_match[slot]}} & slot_low_half[slot]);
+      incoming_high_half = incoming_high_half | ({5{incoming_match[slot]}} & slot_high_half[slot]);
       incoming_first = incoming_first | ({7{incoming_match[slot]}} & slot_first[slot]);
       incoming_last = incoming_last | ({7{incoming_match[slot]}} & slot_last[slot]);
     end
@@ -242,11 +271,13 @@ module rxdma_coalescer #(
   always_ff @(posedge clk) begin
     if (!input_valid || consume) begin
       if (write_row && incoming_same) begin
-        hit_region <= word_region;
+        hit_low_half <= word_low_half;
+        hit_high_half <= word_high_half;
         hit_first <= word_descriptor_first;
         hit_last <= word_last;
       end else begin
-        hit_region <= incoming_region;
+        hit_low_half <= incoming_low_half;
+        hit_high_half <= incoming_high_half;
         hit_first <= incoming_first;
         hit_last <= incoming_last;
       end
@@ -255,6 +286,12 @@ module rxdma_coalescer #(
 
   assign any_hit = |hit;
   assign contiguous = (hit_last + 7'd1) == word_first;
+
+  // A write keeps its rows from its own first row on, eight to a half
+  // region, so a merge that reaches its ninth row needs a second half.
+  assign word_offset = any_hit ? (word_row - hit_first[6:3]) : 4'd0;
+  assign last_offset = hit_last[6:3] - hit_first[6:3];
+  assign crossing = word_offset[3] & ~last_offset[3];
 
   // lowest free slot
   always_comb begin
@@ -274,33 +311,36 @@ module rxdma_coalescer #(
     victim_onehot[victim] = 1'b1;
   end
 
-  // lowest free region
+  // lowest free half region
   always_comb begin
-    free_region = 4'd0;
-    for (int region = 15; region >= 0; region--) begin
-      if (region_free[region]) begin
-        free_region = 4'(region);
+    free_half = 5'd0;
+    for (int half = 31; half >= 0; half--) begin
+      if (half_free[half]) begin
+        free_half = 5'(half);
       end
     end
   end
 
-  assign any_free_region = |region_free;
+  assign any_free_half = |half_free;
 
-  // Room for a descriptor is registered to keep the FIFO count out of the
-  // decision. It is computed a cycle early and allows for one more push, so
-  // it can only be pessimistic by one entry.
+  // Room for a close is registered to keep the FIFO count and the address
+  // compare out of the decision. It needs a place in the FIFO beyond the
+  // entry that may be pushed now, and the descriptor register empty in the
+  // next cycle. Whether a descriptor that has just closed needs address
+  // entries is known only a cycle later, so a close is never followed by
+  // another in the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 1'b0;
     end else begin
-      room <= ({1'b0, descriptor_count} + {{COUNT_BITS{1'b0}}, descriptor_valid}) < (COUNT_BITS+1)'(DESCRIPTOR_DEPTH - 1);
+      room <= ~close_fire & ~descriptor_busy & (({1'b0, entry_count} + {{COUNT_BITS{1'b0}}, entry_valid}) < (COUNT_BITS+1)'(DESCRIPTOR_DEPTH - 1));
     end
   end
 
-  // Actions on the word. With every slot open and a region free, the victim
+  // Actions on the word. With every slot open and a half free, the victim
   // closes and the word opens in its slot in the same cycle, or, if the word
   // closes its own window, it needs no slot and nothing is evicted. Without a
-  // free region the victim closes alone, so that its region comes back sooner.
+  // free half the victim closes alone, so that its halves come back sooner.
   always_comb begin
     do_merge = 1'b0;
     do_open = 1'b0;
@@ -310,13 +350,13 @@ module rxdma_coalescer #(
     if (input_valid && !word_empty) begin
       if (any_hit) begin
         if (contiguous) begin
-          do_merge = room | ~word_closes;
+          do_merge = (room | ~word_closes) & (~crossing | any_free_half);
         end else begin
           do_split = room;
         end
       end else if (any_free_slot) begin
-        do_open = any_free_region & (room | ~word_closes);
-      end else if (!any_free_region) begin
+        do_open = any_free_half & (room | ~word_closes);
+      end else if (!any_free_half) begin
         do_evict = room;
       end else if (word_closes) begin
         do_open = room;
@@ -371,30 +411,77 @@ module rxdma_coalescer #(
   always_comb begin
     slot_descriptor = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_descriptor = slot_descriptor | ({75{close_onehot[slot]}} & {slot_window[slot], slot_region[slot], slot_first[slot], slot_last[slot]});
+      slot_descriptor = slot_descriptor | ({81{close_onehot[slot]}} & {slot_window[slot], slot_low_half[slot], slot_high_half[slot], slot_first[slot], slot_last[slot]});
     end
   end
 
-  // Only a merge writes with a hit, so the registered hit selects.
-  assign word_region = any_hit ? hit_region : free_region;
+  // Only a merge writes with a hit, so the registered hit selects. A slot
+  // with one half keeps it in both fields, so that every row the PCIe side
+  // reads for the write lies in a half that the write owns.
+  assign word_low_half = any_hit ? hit_low_half : free_half;
+  assign word_high_half = (any_hit && !crossing) ? hit_high_half : free_half;
+  assign word_half = word_offset[3] ? word_high_half : word_low_half;
   assign word_descriptor_first = any_hit ? hit_first : word_first;
-  assign word_descriptor = {word_window, word_region, word_descriptor_first, word_last};
+  assign word_descriptor = {word_window, word_low_half, word_high_half, word_descriptor_first, word_last};
+
+  // The descriptor register sends a window's upper address bits ahead of its
+  // write entry whenever they differ from the last ones sent, so that the
+  // FIFO entry carries only window bits 8:0 (host address bits 15:7). Each
+  // address entry takes a cycle, and the register holds the write meanwhile.
+  assign need_high = ~sent_high_valid | (descriptor_window[56:33] != sent_high);
+  assign need_low = ~sent_low_valid | (descriptor_window[32:9] != sent_low);
+
+  always_comb begin
+    if (need_high) begin
+      entry = {2'b11, 8'd0, descriptor_window[56:33]};
+    end else if (need_low) begin
+      entry = {2'b10, 8'd0, descriptor_window[32:9]};
+    end else begin
+      entry = {1'b0, descriptor_window[8:0], descriptor_low_half, descriptor_high_half, descriptor_first, descriptor_last};
+    end
+  end
+
+  assign entry_valid = descriptor_valid;
+  assign entry_taken = descriptor_valid & entry_ready;
+  assign write_taken = entry_taken & ~need_high & ~need_low;
+  assign descriptor_busy = descriptor_valid & ~write_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       descriptor_valid <= 1'b0;
+      sent_high_valid <= 1'b0;
+      sent_low_valid <= 1'b0;
     end else begin
-      descriptor_valid <= close_fire;
+      if (close_fire) begin
+        descriptor_valid <= 1'b1;
+      end else if (write_taken) begin
+        descriptor_valid <= 1'b0;
+      end
+      if (entry_taken && need_high) begin
+        sent_high_valid <= 1'b1;
+      end
+      if (entry_taken && !need_high && need_low) begin
+        sent_low_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_taken && need_high) begin
+      sent_high <= descriptor_window[56:33];
+    end
+    if (entry_taken && !need_high && need_low) begin
+      sent_low <= descriptor_window[32:9];
     end
   end
 
   always_ff @(posedge clk) begin
     if (close_fire) begin
-      descriptor <= close_word_slot ? word_descriptor : slot_descriptor;
+      {descriptor_window, descriptor_low_half, descriptor_high_half, descriptor_first, descriptor_last} <= close_word_slot ? word_descriptor : slot_descriptor;
     end
   end
 
-  assign event_host_write = descriptor_valid;
+  assign event_host_write = write_taken;
 
   // slot state
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
@@ -406,7 +493,8 @@ module rxdma_coalescer #(
     logic        slot_clk;
     logic        count_clk;
     logic [56:0] window;
-    logic [3:0]  region;
+    logic [4:0]  low_half;
+    logic [4:0]  high_half;
     logic [6:0]  first;
     logic [6:0]  last;
     logic [15:0] idle_count;
@@ -453,13 +541,17 @@ module rxdma_coalescer #(
       last <= word_last;
       if (opens) begin
         window <= word_window;
-        region <= free_region;
+        low_half <= free_half;
         first <= word_first;
+      end
+      if (opens || crossing) begin
+        high_half <= free_half;
       end
     end
 
     assign slot_window[slot] = window;
-    assign slot_region[slot] = region;
+    assign slot_low_half[slot] = low_half;
+    assign slot_high_half[slot] = high_half;
     assign slot_first[slot] = first;
     assign slot_last[slot] = last;
 
@@ -497,16 +589,19 @@ module rxdma_coalescer #(
     end
   end
 
-  // regions
+  // Half regions. A retired write entry returns both of its halves, which
+  // are the same half when the write has only one.
+  assign allocate = do_open | do_replace | (do_merge & crossing);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      region_free <= '1;
+      half_free <= '1;
     end else begin
-      for (int region = 0; region < 16; region++) begin
-        if ((do_open || do_replace) && free_region == 4'(region)) begin
-          region_free[region] <= 1'b0;
-        end else if (release_valid && release_region == 4'(region)) begin
-          region_free[region] <= 1'b1;
+      for (int half = 0; half < 32; half++) begin
+        if (allocate && free_half == 5'(half)) begin
+          half_free[half] <= 1'b0;
+        end else if (retired_valid && !retired[33] && (retired[23:19] == 5'(half) || retired[18:14] == 5'(half))) begin
+          half_free[half] <= 1'b1;
         end
       end
     end
@@ -525,7 +620,7 @@ module rxdma_coalescer #(
 
   always_ff @(posedge clk) begin
     if (write_row) begin
-      ram_address <= {word_region, word_row};
+      ram_address <= {word_half, word_offset[2:0]};
       ram_data <= input_data;
     end
   end
@@ -543,6 +638,6 @@ module rxdma_coalescer #(
     end
   end
 
-  assign idle = ~input_valid & ~skid_valid & ~descriptor_valid & ~|slot_valid & &region_free;
+  assign idle = ~input_valid & ~skid_valid & ~descriptor_valid & ~|slot_valid & &half_free;
 
 endmodule

@@ -9,19 +9,17 @@ module rxdma_crossings (
   input  logic        pcie_reset_n,
   input  logic        pcie_fifo_reset_n,
 
-  // descriptors, core to pcie
+  // descriptors, core to pcie, and their retirement back
   input  logic        descriptor_push,
-  input  logic [74:0] descriptor_in,
-  output logic [3:0]  descriptor_count,
+  output logic        descriptor_space,
+  input  logic [33:0] descriptor_in,
+  output logic [5:0]  descriptor_count,
+  output logic        retired_valid,
+  output logic [33:0] retired_entry,
   output logic        descriptor_valid,
   input  logic        descriptor_ready,
-  output logic [74:0] descriptor_out,
-
-  // releases, pcie to core
-  input  logic        release_push,
-  input  logic [3:0]  release_in,
-  output logic        release_valid,
-  output logic [3:0]  release_out,
+  output logic [33:0] descriptor_out,
+  input  logic        retire,
 
   // read requests, core to pcie
   input  logic        fetch_valid,
@@ -70,11 +68,8 @@ module rxdma_crossings (
   logic        pcie_run;
   logic        pcie_clear;
   logic        pcie_zero;
-  logic [3:0]  zero_core_side;
-  logic [3:0]  zero_pcie_side;
-  logic        unused_descriptor_ready;
-  logic        unused_release_ready;
-  logic [4:0]  unused_release_count;
+  logic [2:0]  zero_core_side;
+  logic [2:0]  zero_pcie_side;
   logic [2:0]  unused_request_count;
   logic [68:0] fill_out;
   logic [19:0] timeout_seen;
@@ -120,55 +115,35 @@ module rxdma_crossings (
   assign pcie_zero = &zero_pcie_side;
   assign fill_active = pcie_run;
 
-  // descriptors
+  // Descriptors stay in their place until the PCIe side retires them, and the
+  // coalescer frees their write regions as the places come back.
   rxdma_cdc_fifo #(
-    .WIDTH (75),
-    .DEPTH (8),
-    .GATED (1'b1)
+    .WIDTH  (34),
+    .DEPTH  (32),
+    .GATED  (1'b1),
+    .RETIRE (1'b1)
   ) u_descriptors (
-    .scan_en            (scan_en),
-    .write_clk          (core_clk),
-    .write_rst_n        (core_fifo_reset_n),
-    .write_enable       (core_run),
-    .write_clear        (core_clear),
-    .write_valid        (descriptor_push),
-    .write_ready        (unused_descriptor_ready),
-    .write_data         (descriptor_in),
-    .write_count        (descriptor_count),
-    .write_partner_zero (zero_core_side[0]),
-    .read_clk           (pcie_clk),
-    .read_rst_n         (pcie_fifo_reset_n),
-    .read_enable        (pcie_run),
-    .read_clear         (pcie_clear),
-    .read_valid         (descriptor_valid),
-    .read_ready         (descriptor_ready),
-    .read_data          (descriptor_out),
-    .read_partner_zero  (zero_pcie_side[0])
-  );
-
-  // Sixteen entries hold every region, so a release never waits.
-  rxdma_cdc_fifo #(
-    .WIDTH (4),
-    .DEPTH (16)
-  ) u_releases (
-    .scan_en            (scan_en),
-    .write_clk          (pcie_clk),
-    .write_rst_n        (pcie_fifo_reset_n),
-    .write_enable       (pcie_run),
-    .write_clear        (pcie_clear),
-    .write_valid        (release_push),
-    .write_ready        (unused_release_ready),
-    .write_data         (release_in),
-    .write_count        (unused_release_count),
-    .write_partner_zero (zero_pcie_side[1]),
-    .read_clk           (core_clk),
-    .read_rst_n         (core_fifo_reset_n),
-    .read_enable        (core_run),
-    .read_clear         (core_clear),
-    .read_valid         (release_valid),
-    .read_ready         (1'b1),
-    .read_data          (release_out),
-    .read_partner_zero  (zero_core_side[1])
+    .scan_en             (scan_en),
+    .write_clk           (core_clk),
+    .write_rst_n         (core_fifo_reset_n),
+    .write_enable        (core_run),
+    .write_clear         (core_clear),
+    .write_valid         (descriptor_push),
+    .write_ready         (descriptor_space),
+    .write_data          (descriptor_in),
+    .write_count         (descriptor_count),
+    .write_partner_zero  (zero_core_side[0]),
+    .write_retired_valid (retired_valid),
+    .write_retired_data  (retired_entry),
+    .read_clk            (pcie_clk),
+    .read_rst_n          (pcie_fifo_reset_n),
+    .read_enable         (pcie_run),
+    .read_clear          (pcie_clear),
+    .read_valid          (descriptor_valid),
+    .read_ready          (descriptor_ready),
+    .read_data           (descriptor_out),
+    .read_partner_zero   (zero_pcie_side[0]),
+    .read_retire         (retire)
   );
 
   // read requests
@@ -177,24 +152,27 @@ module rxdma_crossings (
     .DEPTH (4),
     .GATED (1'b1)
   ) u_requests (
-    .scan_en            (scan_en),
-    .write_clk          (core_clk),
-    .write_rst_n        (core_fifo_reset_n),
-    .write_enable       (core_run),
-    .write_clear        (core_clear),
-    .write_valid        (fetch_valid),
-    .write_ready        (fetch_ready),
-    .write_data         ({fetch_line, fetch_tag}),
-    .write_count        (unused_request_count),
-    .write_partner_zero (zero_core_side[2]),
-    .read_clk           (pcie_clk),
-    .read_rst_n         (pcie_fifo_reset_n),
-    .read_enable        (pcie_run),
-    .read_clear         (pcie_clear),
-    .read_valid         (request_valid),
-    .read_ready         (request_ready),
-    .read_data          (request),
-    .read_partner_zero  (zero_pcie_side[2])
+    .scan_en             (scan_en),
+    .write_clk           (core_clk),
+    .write_rst_n         (core_fifo_reset_n),
+    .write_enable        (core_run),
+    .write_clear         (core_clear),
+    .write_valid         (fetch_valid),
+    .write_ready         (fetch_ready),
+    .write_data          ({fetch_line, fetch_tag}),
+    .write_count         (unused_request_count),
+    .write_partner_zero  (zero_core_side[1]),
+    .write_retired_valid (),
+    .write_retired_data  (),
+    .read_clk            (pcie_clk),
+    .read_rst_n          (pcie_fifo_reset_n),
+    .read_enable         (pcie_run),
+    .read_clear          (pcie_clear),
+    .read_valid          (request_valid),
+    .read_ready          (request_ready),
+    .read_data           (request),
+    .read_partner_zero   (zero_pcie_side[1]),
+    .read_retire         (1'b0)
   );
 
   // completion buffer
@@ -204,24 +182,27 @@ module rxdma_crossings (
     .GATED           (1'b1),
     .OUTPUT_REGISTER (1'b1)
   ) u_completions (
-    .scan_en            (scan_en),
-    .write_clk          (pcie_clk),
-    .write_rst_n        (pcie_fifo_reset_n),
-    .write_enable       (pcie_run),
-    .write_clear        (pcie_clear),
-    .write_valid        (fill_push),
-    .write_ready        (fill_push_ready),
-    .write_data         (fill_word),
-    .write_count        (fill_count),
-    .write_partner_zero (zero_pcie_side[3]),
-    .read_clk           (core_clk),
-    .read_rst_n         (core_fifo_reset_n),
-    .read_enable        (core_run),
-    .read_clear         (core_clear),
-    .read_valid         (fill_valid),
-    .read_ready         (fill_ready),
-    .read_data          (fill_out),
-    .read_partner_zero  (zero_core_side[3])
+    .scan_en             (scan_en),
+    .write_clk           (pcie_clk),
+    .write_rst_n         (pcie_fifo_reset_n),
+    .write_enable        (pcie_run),
+    .write_clear         (pcie_clear),
+    .write_valid         (fill_push),
+    .write_ready         (fill_push_ready),
+    .write_data          (fill_word),
+    .write_count         (fill_count),
+    .write_partner_zero  (zero_pcie_side[2]),
+    .write_retired_valid (),
+    .write_retired_data  (),
+    .read_clk            (core_clk),
+    .read_rst_n          (core_fifo_reset_n),
+    .read_enable         (core_run),
+    .read_clear          (core_clear),
+    .read_valid          (fill_valid),
+    .read_ready          (fill_ready),
+    .read_data           (fill_out),
+    .read_partner_zero   (zero_core_side[2]),
+    .read_retire         (1'b0)
   );
 
   assign fill_tag = fill_out[68:66];

@@ -6,12 +6,11 @@ module rxdma_pcie_side (
   input  logic        flush,
   input  logic [19:0] timeout,
 
-  // descriptors and releases
+  // descriptor entries
   input  logic        descriptor_valid,
   output logic        descriptor_ready,
-  input  logic [74:0] descriptor,
-  output logic        release_valid,
-  output logic [3:0]  release_region,
+  input  logic [33:0] descriptor,
+  output logic        retire,
 
   // port B of wr_ram0 and wr_ram1
   output logic        ram_read,
@@ -65,13 +64,12 @@ module rxdma_pcie_side (
     .descriptor_valid (descriptor_valid),
     .descriptor_ready (descriptor_ready),
     .descriptor       (descriptor),
+    .retire           (retire),
     .ram_read         (ram_read),
     .ram_address_low  (ram_address_low),
     .ram_address_high (ram_address_high),
     .ram_data_low     (ram_data_low),
     .ram_data_high    (ram_data_high),
-    .release_valid    (release_valid),
-    .release_region   (release_region),
     .pcie_wr_valid    (pcie_wr_valid),
     .pcie_wr_ready    (pcie_wr_ready),
     .pcie_wr_data     (pcie_wr_data),

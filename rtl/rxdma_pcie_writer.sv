@@ -1,18 +1,22 @@
-// Memory write requests. A descriptor gives a window, its region and the
-// first and last byte. The writer reads the region on port B of wr_ram0/1,
-// swapping the two dwords when the request starts on an odd dword, and sends
-// one header beat and the data beats. Reads run ahead into a small beat
-// buffer, so a full window leaves in 17 back-to-back beats.
+// Memory write requests. A write entry gives the low window bits, the half
+// regions that hold its rows and the first and last byte, and address
+// entries ahead of it give the upper window bits. The writer reads the
+// halves on port B of wr_ram0/1, swapping the two dwords when the request
+// starts on an odd dword, and sends one header beat and the data beats. Reads
+// run ahead into a small beat buffer, so a full window leaves in 17
+// back-to-back beats. Entries are retired in order, a write entry once its
+// last beat has been taken.
 module rxdma_pcie_writer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        flush,
 
-  // descriptors
+  // descriptor entries
   input  logic        descriptor_valid,
   output logic        descriptor_ready,
-  input  logic [74:0] descriptor,
+  input  logic [33:0] descriptor,
+  output logic        retire,
 
   // port B of wr_ram0 and wr_ram1
   output logic        ram_read,
@@ -20,10 +24,6 @@ module rxdma_pcie_writer (
   output logic [7:0]  ram_address_high,
   input  logic [31:0] ram_data_low,
   input  logic [31:0] ram_data_high,
-
-  // regions back to the coalescer
-  output logic        release_valid,
-  output logic [3:0]  release_region,
 
   // memory write requests
   output logic        pcie_wr_valid,
@@ -38,9 +38,14 @@ module rxdma_pcie_writer (
   output logic        busy
 );
 
-  // descriptor fields
-  logic [56:0] window;
-  logic [3:0]  region;
+  // entry fields
+  logic        address_entry;
+  logic        absorb;
+  logic [23:0] upper_high;
+  logic [23:0] upper_low;
+  logic [8:0]  window_low;
+  logic [4:0]  low_half;
+  logic [4:0]  high_half;
   logic [6:0]  first_byte;
   logic [6:0]  last_byte;
   logic [5:0]  length;
@@ -48,11 +53,13 @@ module rxdma_pcie_writer (
   logic [3:0]  start_enables;
   logic [3:0]  end_enables;
   logic        single;
-  logic        load;
+  logic        issue_load;
+  logic        header_load;
 
   // issue stage
   logic        issue_valid;
-  logic [3:0]  issue_region;
+  logic [4:0]  issue_low_half;
+  logic [4:0]  issue_high_half;
   logic [3:0]  issue_row_low;
   logic [3:0]  issue_row_high;
   logic        issue_swap;
@@ -74,23 +81,28 @@ module rxdma_pcie_writer (
   logic        read_swap;
   logic        read_eop;
   logic        read_release;
-  logic [3:0]  read_region;
   logic        data_valid;
   logic        data_swap;
   logic        data_eop;
   logic        data_release;
-  logic [3:0]  data_region;
-  logic [69:0] beat_in;
+  logic [65:0] beat_in;
 
   // beat buffer
-  logic [69:0] beat_storage [4];
+  logic [65:0] beat_storage [4];
   logic [1:0]  beat_write;
   logic [1:0]  beat_read;
   logic [2:0]  beat_count;
-  logic [69:0] beat_head;
+  logic [65:0] beat_head;
   logic        out_release;
-  logic [3:0]  out_region;
   logic        beat_pop;
+
+  // retirement
+  logic        write_done;
+  logic [1:0]  leading;
+  logic [1:0]  group_leading [4];
+  logic [1:0]  group_write;
+  logic [1:0]  group_read;
+  logic [2:0]  owed;
 
   // output
   logic        in_write;
@@ -105,9 +117,10 @@ module rxdma_pcie_writer (
   // so that the crossing's read pointer and head mux do not reach the header
   // registers in the same cycle (run 11, -1.07 ns).
   logic        staged_valid;
-  logic [74:0] staged;
+  logic        staged_issued;
+  logic [33:0] staged;
 
-  assign descriptor_ready = (!staged_valid || load) && !discard && !flush;
+  assign descriptor_ready = (!staged_valid || header_load || absorb) && !discard && !flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,8 +138,10 @@ module rxdma_pcie_writer (
     end
   end
 
-  assign window = staged[74:18];
-  assign region = staged[17:14];
+  assign address_entry = staged[33];
+  assign window_low = staged[32:24];
+  assign low_half = staged[23:19];
+  assign high_half = staged[18:14];
   assign first_byte = staged[13:7];
   assign last_byte = staged[6:0];
   assign length = {1'b0, last_byte[6:2]} - {1'b0, first_byte[6:2]} + 6'd1;
@@ -135,12 +150,40 @@ module rxdma_pcie_writer (
   assign end_enables = 4'b1111 >> (2'd3 - last_byte[1:0]);
   assign single = (length == 6'd1);
 
-  // descriptor load
-  assign load = staged_valid & ~issue_valid & ~header_valid & ~discard & ~flush;
+  // An address entry sets window bits 56:33 or 32:9 for the writes behind it
+  // and leaves the stage at once.
+  assign absorb = staged_valid & address_entry & ~flush;
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      header_address <= {window, first_byte[6:2]};
+    if (absorb && staged[32]) begin
+      upper_high <= staged[23:0];
+    end
+    if (absorb && !staged[32]) begin
+      upper_low <= staged[23:0];
+    end
+  end
+
+  // Descriptor load. The issue stage takes a write as soon as the write ahead
+  // has issued its last read, and the stage keeps it until the header
+  // register is free as well. A short write thus waits for its header behind
+  // a long one while the next write's reads are already under way, and the
+  // link sees no gap after it.
+  assign issue_load = staged_valid & ~address_entry & ~staged_issued & ~issue_valid & ~discard & ~flush;
+  assign header_load = staged_valid & ~address_entry & (staged_issued | issue_load) & ~header_valid & ~discard & ~flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_issued <= 1'b0;
+    end else if (flush || header_load) begin
+      staged_issued <= 1'b0;
+    end else if (issue_load) begin
+      staged_issued <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_load) begin
+      header_address <= {upper_high, upper_low, window_low, first_byte[6:2]};
       header_length <= length;
       header_first_be <= single ? (start_enables & end_enables) : start_enables;
       header_last_be <= single ? 4'b0000 : end_enables;
@@ -159,19 +202,19 @@ module rxdma_pcie_writer (
       issue_orphan <= 1'b0;
       header_valid <= 1'b0;
     end else begin
-      if (load) begin
+      if (issue_load) begin
         issue_valid <= 1'b1;
       end else if (abort || (issue && issue_beats == 5'd1)) begin
         issue_valid <= 1'b0;
       end
 
-      if (load) begin
+      if (issue_load) begin
         issue_orphan <= 1'b0;
       end else if (flush && issue_valid) begin
         issue_orphan <= 1'b1;
       end
 
-      if (load) begin
+      if (header_load) begin
         header_valid <= 1'b1;
       end else if (abort || take_header) begin
         header_valid <= 1'b0;
@@ -180,10 +223,11 @@ module rxdma_pcie_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      issue_region <= region;
-      issue_row_high <= first_byte[6:3];
-      issue_row_low <= first_byte[6:3] + {3'b000, first_byte[2]};
+    if (issue_load) begin
+      issue_low_half <= low_half;
+      issue_high_half <= high_half;
+      issue_row_high <= 4'd0;
+      issue_row_low <= {3'b000, first_byte[2]};
       issue_swap <= first_byte[2];
       issue_beats <= beats;
     end else if (issue) begin
@@ -193,7 +237,10 @@ module rxdma_pcie_writer (
     end
   end
 
-  // port B read, then data registered after the dword swap
+  // Port B read, then data registered after the dword swap. The rows count
+  // from the write's first row, and bit 3 picks its half region. A write with
+  // one half carries it twice, so a row past its last one still reads a half
+  // that it owns.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_read <= 1'b0;
@@ -208,12 +255,11 @@ module rxdma_pcie_writer (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      ram_address_low <= {issue_region, issue_row_low};
-      ram_address_high <= {issue_region, issue_row_high};
+      ram_address_low <= {issue_row_low[3] ? issue_high_half : issue_low_half, issue_row_low[2:0]};
+      ram_address_high <= {issue_row_high[3] ? issue_high_half : issue_low_half, issue_row_high[2:0]};
       read_swap <= issue_swap;
       read_eop <= (issue_beats == 5'd1);
       read_release <= (issue_beats == 5'd1) & ~issue_orphan & ~flush;
-      read_region <= issue_region;
     end
   end
 
@@ -222,28 +268,63 @@ module rxdma_pcie_writer (
       data_swap <= read_swap;
       data_eop <= read_eop;
       data_release <= read_release;
-      data_region <= read_region;
     end
   end
 
-  assign beat_in = data_swap ? {data_release, data_region, data_eop, ram_data_low, ram_data_high} : {data_release, data_region, data_eop, ram_data_high, ram_data_low};
+  assign beat_in = data_swap ? {data_release, data_eop, ram_data_low, ram_data_high} : {data_release, data_eop, ram_data_high, ram_data_low};
 
-  // The region goes back once the request's last beat has been taken, so
-  // that a released region means its bytes have left the block.
+  // Retirement. A write entry is retired once the request's last beat has
+  // been taken, so that halves back in the coalescer mean their bytes have
+  // left the block, and the address entries just ahead of it go with it.
+  // Each write keeps their number in a small queue from its issue load to its
+  // last beat, which at most three writes share, and the entries owed are
+  // retired one per cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_valid <= 1'b0;
-      release_region <= 4'd0;
+      write_done <= 1'b0;
     end else begin
-      release_valid <= pcie_wr_valid & pcie_wr_ready & pcie_wr_eop & out_release & ~flush;
-      release_region <= out_region;
+      write_done <= pcie_wr_valid & pcie_wr_ready & pcie_wr_eop & out_release & ~flush;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leading <= 2'd0;
+    end else if (flush || issue_load) begin
+      leading <= 2'd0;
+    end else if (absorb) begin
+      leading <= leading + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      group_leading[group_write] <= leading;
+    end
+  end
+
+  assign retire = (owed != 3'd0) & ~flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_write <= 2'd0;
+      group_read <= 2'd0;
+      owed <= 3'd0;
+    end else if (flush) begin
+      group_write <= 2'd0;
+      group_read <= 2'd0;
+      owed <= 3'd0;
+    end else begin
+      group_write <= group_write + {1'b0, issue_load};
+      group_read <= group_read + {1'b0, write_done};
+      owed <= owed + (write_done ? {1'b0, group_leading[group_read]} + 3'd1 : 3'd0) - {2'b00, retire};
     end
   end
 
   // beat buffer
   for (genvar entry = 0; entry < 4; entry++) begin : g_beat
     logic        entry_clk;
-    logic [69:0] word;
+    logic [65:0] word;
 
     rxdma_clock_gate u_gate (
       .clk         (clk),
@@ -331,12 +412,10 @@ module rxdma_pcie_writer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_release <= 1'b0;
-      out_region <= 4'd0;
     end else if (take_header) begin
       out_release <= 1'b0;
     end else if (take_beat) begin
-      out_release <= beat_head[69];
-      out_region <= beat_head[68:65];
+      out_release <= beat_head[65];
     end
   end
 
@@ -353,5 +432,22 @@ module rxdma_pcie_writer (
   end
 
   assign busy = staged_valid | issue_valid | header_valid | read_valid | data_valid | (beat_count != 3'd0) | pcie_wr_valid | in_write | discard;
+
+`ifndef SYNTHESIS
+  // The queue holds every write from its issue load to its last beat, and a
+  // write has at most two address entries ahead of it.
+  always @(posedge clk) begin
+    if (rst_n && !flush) begin
+      assert (!issue_load || 2'(group_write - group_read) != 2'd3)
+      else $error("more than three writes between issue load and last beat");
+      assert (!absorb || leading != 2'd2)
+      else $error("a third address entry ahead of one write");
+      assert (!write_done || group_write != group_read)
+      else $error("a write completed that was never loaded");
+      assert (owed <= 3'd4)
+      else $error("retirement fell behind");
+    end
+  end
+`endif
 
 endmodule

@@ -165,12 +165,10 @@ scheme = "synchroniser"
 from = ["u_crossings.u_completions.read_gray", "u_crossings.u_completions.write_gray",
         "u_crossings.u_completions.read_binary[4]", "u_crossings.u_completions.write_binary[4]",
         "u_crossings.u_descriptors.read_gray", "u_crossings.u_descriptors.write_gray",
-        "u_crossings.u_descriptors.read_binary[3]", "u_crossings.u_descriptors.write_binary[3]",
-        "u_crossings.u_releases.read_gray", "u_crossings.u_releases.write_gray",
-        "u_crossings.u_releases.read_binary[4]", "u_crossings.u_releases.write_binary[4]",
+        "u_crossings.u_descriptors.read_binary[5]", "u_crossings.u_descriptors.write_binary[5]",
         "u_crossings.u_requests.read_gray", "u_crossings.u_requests.write_gray",
         "u_crossings.u_requests.read_binary[2]", "u_crossings.u_requests.write_binary[2]"]
-reason = "Gray read and write pointers of the four crossing FIFOs; the top bit of each Gray pointer equals the binary pointer's, and synthesis keeps one register for both"
+reason = "Gray read and write pointers of the three crossing FIFOs; the top bit of each Gray pointer equals the binary pointer's, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -204,5 +202,5 @@ reason = "each domain sees the other's reset through a synchronizer of its own"
 [[crossing]]
 scheme = "qualified"
 from = ["u_crossings.u_descriptors.g_entry[*].word", "u_crossings.u_requests.g_entry[*].word",
-        "u_crossings.u_completions.g_entry[*].word", "u_crossings.u_releases.g_entry[*].word"]
+        "u_crossings.u_completions.g_entry[*].word"]
 reason = "FIFO entry words, held from their write until the read side's synchronized copy of the write pointer shows them"

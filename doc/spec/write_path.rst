@@ -3,14 +3,15 @@ Write path, crossings and block services
 
 The write path takes 8-byte host words from the translator, gathers
 contiguous bytes of one aligned 128-byte window of host memory in a
-coalescer slot, and stores them straight into a region of the two-clock
-RAMs wr_ram0 and wr_ram1. When a slot closes, its descriptor crosses to the
-PCIe clock, and the PCIe side reads the region back on port B and sends it
-as one memory write request. The region then returns to the core side. The
-same PCIe side sends the SGL line reads of the core pipeline and buffers
-their completions. This part of the specification also covers the four
-clock-domain crossings, the resets of the two domains, the registers and
-counters, clock gating and scan, and the transmit through-bus.
+coalescer slot, and stores them straight into one or two 64-byte half
+regions of the two-clock RAMs wr_ram0 and wr_ram1. When a slot closes, its
+descriptor crosses to the PCIe clock, and the PCIe side reads the halves back
+on port B and sends them as one memory write request. When the request has
+left, the PCIe side retires the descriptor and the halves return to the core
+side. The same PCIe side sends the SGL line reads of the core pipeline and
+buffers their completions. This part of the specification also covers the
+three clock-domain crossing FIFOs, the resets of the two domains, the
+registers and counters, clock gating and scan, and the transmit through-bus.
 
 The behaviour seen at the ports is given in the interface document
 (sections Host writes and their order, Memory write requests, SGL line reads
@@ -30,11 +31,11 @@ Units and clocks
    * - ``u_coalescer``
      - ``rxdma_coalescer``
      - core
-     - Slots, region allocation, port A of wr_ram0/1, descriptors
+     - Slots, half region allocation, port A of wr_ram0/1, descriptors
    * - ``wr_ram0``, ``wr_ram1``
      - ``rxdma_sram_2p_256x32``
      - both
-     - 16 regions of 128 bytes (low and high dwords)
+     - 32 half regions of 64 bytes (low and high dwords)
    * - ``u_pcie``
      - ``rxdma_pcie_side``
      - pcie
@@ -43,7 +44,7 @@ Units and clocks
    * - ``u_crossings``
      - ``rxdma_crossings``
      - both
-     - Four Gray-pointer FIFOs (``rxdma_cdc_fifo``), the level
+     - Three Gray-pointer FIFOs (``rxdma_cdc_fifo``), the level
        synchronizers and the reset handshake (``rxdma_crossing_control``,
        one per domain)
    * - ``u_registers``
@@ -62,21 +63,33 @@ Units and clocks
 Coalescer
 ---------
 
-Regions
-~~~~~~~
+Half regions
+~~~~~~~~~~~~
 
 wr_ram0 holds the low dword and wr_ram1 the high dword of every 8-byte row.
-A region is 16 consecutive rows, so the 256 rows of the pair give 16 regions
-of 128 bytes. Byte ``b`` (0 to 127) of a window is kept at row
-``{region, b[6:3]}``, in wr_ram0 when ``b[2]`` is 0 and in wr_ram1 when it is
-1, in byte lane ``b[1:0]`` of that RAM. A region therefore mirrors its window
-byte for byte, and only the bytes between the slot's first and last byte are
-ever sent.
+A half region is 8 consecutive rows, so the 256 rows of the pair give 32
+halves of 64 bytes. A slot keeps its rows from its own first row on: the
+first eight rows of the write go to its low half and the next eight to its
+high half. Byte ``b`` (0 to 127) of a window whose first written byte is
+``F`` is kept in offset row ``o = b[6:3] - F[6:3]``, at row
+``{half, o[2:0]}`` where ``half`` is the slot's low half when ``o[3]`` is 0
+and its high half when it is 1. It is in wr_ram0 when ``b[2]`` is 0 and in
+wr_ram1 when it is 1, in byte lane ``b[1:0]`` of that RAM. Only the bytes
+between the slot's first and last byte are ever sent.
+
+A slot takes its low half when it opens and its high half only when a merge
+reaches its ninth row. A write of up to eight rows therefore holds one half,
+whatever its alignment in the window (bytes 8 to 71 of a window take rows 1
+to 8, which are offset rows 0 to 7), and only a write of more than eight
+rows holds two. A slot with one half keeps that half in both fields, so
+every row that the PCIe side reads for the write lies in a half that the
+write owns.
 
 Port A of both RAMs belongs to the coalescer and port B to the PCIe side.
-A region belongs to exactly one side at a time: to the coalescer from its
+A half belongs to exactly one side at a time: to the coalescer from its
 allocation until its slot closes, and to the PCIe side from then until its
-release comes back. The two ports therefore never meet on one row.
+descriptor is retired and handed back. The two ports therefore never meet on
+one row.
 
 Slots
 ~~~~~
@@ -96,9 +109,9 @@ derived under Sizes). Each slot holds:
    * - window
      - 57
      - Host address bits 63:7
-   * - region
-     - 4
-     - Region in wr_ram0/1
+   * - low half, high half
+     - 5 + 5
+     - Half regions of offset rows 0 to 7 and 8 to 15 in wr_ram0/1
    * - first, last
      - 7 + 7
      - Window offsets of the first and last byte written
@@ -130,44 +143,51 @@ a close). The decision then starts from registered match and slot fields.
    * - Case
      - Action
    * - Match, first byte is the slot's last byte plus 1
-     - Merge: write the row, set last, restart the idle count
+     - Merge: write the row, set last, restart the idle count. A merge into
+       offset row 8 also takes the lowest free half as the high half, and
+       waits while no half is free
    * - Match, not contiguous
      - Close the slot. The word stays and opens a slot in the next cycle
    * - No match, a slot is free
-     - Open the lowest free slot with a new region
-   * - No match, all slots open, a region is free
+     - Open the lowest free slot with the lowest free half
+   * - No match, all slots open, a half is free
      - Evict (close) the slot under the round-robin victim pointer, and open
        the word's window in that slot in the same cycle
-   * - No match, all slots open, no region is free
-     - Evict the victim alone. The word stays until a region is released
+   * - No match, all slots open, no half is free
+     - Evict the victim alone. The word stays until a half is handed back
 
 After the word is written, the slot closes in the same cycle when its last
 byte is 127 (a full window, or the last byte of the window) or the word has
 the close flag. A full window is therefore handed on in the cycle of its last
 word. A word that opens a window and closes it at once takes no slot, so when
-every slot is open it evicts nothing and only needs a free region. A word
+every slot is open it evicts nothing and only needs a free half. A word
 with no enabled lane is taken and ignored.
 
-Only one descriptor can leave per cycle, so a gap costs the word one cycle.
-An eviction costs none while a region is free, because the victim's
-descriptor is the only one of that cycle and the victim's slot is loaded with
-the new window at the same edge. Without a free region the victim closes
-first, because its region can come back only after its write has left. With
-16 slots this is always the case once every slot is open. An open needs a
-free region, and any close needs room for a descriptor. Without them the word
-waits in the input stage, and ``host_ready`` falls when the input register
-and its skid register are both full. ``host_ready`` comes from a register, so
-the core pipeline never sees a combinational path through the coalescer.
+Only one descriptor can leave per cycle, and no close follows another in the
+next cycle (Descriptors and half regions), so a gap costs the word one
+cycle. An eviction costs none while a half is free and no slot closed in the
+cycle before, because the victim's descriptor is the only one of that cycle
+and the victim's slot is loaded with the new window at the same edge. Without a free half the victim closes
+first, because its halves can come back only after its write has left. An
+open needs a free half, and any close needs room for a descriptor. Without
+them the word waits in the input stage, and ``host_ready`` falls when the
+input register and its skid register are both full. ``host_ready`` comes from
+a register, so the core pipeline never sees a combinational path through the
+coalescer.
 
 For example, with slot 3 open on window ``0x1234_0080`` for bytes 8 to 23,
 a word at host address ``0x1234_0098`` with lanes 0 to 7 merges (bytes 24 to
 31). A word at ``0x1234_00A0`` instead closes slot 3 (bytes 8 to 23), and in
-the next cycle opens a slot with a new region for bytes 32 to 39. A word at ``0x1234_00F8``
-with lanes 0 to 7 and no earlier slot opens a slot and closes it in the same
-cycle, because its last byte is 127. With all eight slots open, the victim
-pointer at slot 5 and region 9 free, a word at ``0x1234_1000`` with lanes 0
-to 7 closes slot 5, opens slot 5 on window ``0x1234_1000`` with region 9 in
-the same cycle, and moves the victim pointer on to slot 6.
+the next cycle opens a slot with a free half for bytes 32 to 39. A word at
+``0x1234_00F8`` with lanes 0 to 7 and no earlier slot opens a slot and closes
+it in the same cycle, because its last byte is 127. With all eight slots
+open, the victim pointer at slot 5 and half 9 the lowest free one, a word at
+``0x1234_1000`` with lanes 0 to 7 closes slot 5, opens slot 5 on window
+``0x1234_1000`` with half 9 in the same cycle, and moves the victim pointer
+on to slot 6. If slot 2 is open on window ``0x1234_0000`` for bytes 16 to 79
+(offset rows 0 to 7 in its low half), a word at ``0x1234_0050`` with lanes 0
+to 7 is offset row 8, so it takes the lowest free half as slot 2's high half
+and is written to row 0 of that half.
 
 Idle close
 ~~~~~~~~~~
@@ -185,7 +205,8 @@ when its count reaches the new value.
 For example, with ``IDLE_CLOSE`` at 0xFFFF, eight slots receive their last
 words and stay open. When ``IDLE_CLOSE`` is written to 20 some 500 cycles
 later, every slot expires in the next cycle, and the eight descriptors leave
-over the next cycles, one per cycle while the descriptor FIFO has room.
+over the next cycles, one every second cycle while the descriptor FIFO has
+room.
 
 The count stops once the slot has expired and restarts only when a word
 joins. It is at most 0xFFFF when its compare fires, so it never wraps before
@@ -205,39 +226,74 @@ Drain for a context write
 While the core pipeline holds ``write_drain`` (from the cycle after a context
 write is taken until its response is offered), every open slot is marked
 expired at the next edge, whatever its count. The slots then close through
-the idle-close path, one per cycle while the descriptor FIFO has room. No new
-word arrives meanwhile, because the pipeline is empty, and a word still on its
-way from the translator merges, clears the mark and is marked again a cycle
-later.
+the idle-close path, one every second cycle while the descriptor FIFO has
+room. No new word arrives meanwhile, because the pipeline is empty, and a
+word still on its way from the translator merges, clears the mark and is
+marked again a cycle later.
 
 The coalescer's ``idle`` output (no word in the input or skid register, no
-descriptor in its register, no open slot and every region free) tells the
-core when the drain is complete. A closed slot's region is free again only
-when the release FIFO returns it, and the PCIe side must return a region only
-after the last beat of its write request has been taken on ``pcie_wr``.
-Then an idle coalescer means that every byte written before the context write
-has left the block. The cost is the PCIe side's time to send the queued
-requests plus about 25 pcie cycles for the last region's round trip, and
+descriptor in its register, no open slot and every half free) tells the
+core when the drain is complete. A closed slot's halves are free again only
+when the descriptor FIFO hands its write entry back, and the PCIe side
+retires a write entry only after the last beat of its request has been taken
+on ``pcie_wr``. Then an idle coalescer means that every byte written before
+the context write has left the block. The cost is the PCIe side's time to
+send the queued requests plus about 25 pcie cycles for the last write's
+round trip, and
 ``pcie_wr_ready`` held low stretches it without limit. A PCIe-side reset
 resets the coalescer, which is idle straight afterwards, so the wait ends and
 the queued writes are dropped.
 
-Descriptors and regions
-~~~~~~~~~~~~~~~~~~~~~~~
+Descriptors and half regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Closing a slot registers its descriptor (window, region, first and last byte)
-for one cycle and then writes it into the descriptor FIFO. The coalescer
-counts the write into that FIFO as one ``HOST_WRITES`` event. A slot may close
-only while the FIFO has at least two free entries, which covers the
-descriptor in the register.
+Closing a slot loads its descriptor (window, low and high half, first and
+last byte) into the descriptor register, which hands it to the descriptor
+FIFO as entries of 34 bits, one per cycle. A write entry carries only window
+bits 8:0 (host address bits 15:7). The upper window bits go in address
+entries ahead of it, and only when they differ from the bits sent last. The
+register compares its window with its copy of the last high part (window
+bits 56:33) and low part (bits 32:9), and sends whichever part differs, high
+first, before the write entry. The PCIe side keeps the last value of each
+part and builds the header address from them. Every reset that empties the
+FIFO halves also resets the coalescer, which clears its copies, so both
+parts go out again ahead of the first write after it. Buffers 4 KB apart,
+for example, cross a 64 KB boundary every 16 buffers, so one write in 16
+carries a low address entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Entry
+     - Bit 33
+     - Bits 32:0
+   * - Write
+     - 0
+     - Window bits 8:0 (32:24), low half (23:19), high half (18:14), first
+       byte (13:7), last byte (6:0)
+   * - Address
+     - 1
+     - Bit 32 set for window bits 56:33 and clear for bits 32:9, the value in
+       bits 23:0, bits 31:24 zero
+
+The coalescer counts each write entry that the FIFO takes as one
+``HOST_WRITES`` event. Room for a close is a register, computed a cycle
+early, so that neither the FIFO count nor the address compare reaches the
+decision. A slot may close only while the FIFO count leaves at least two free
+places and the descriptor register will be empty in that cycle. Whether a
+descriptor that has just closed needs address entries is known only in the
+next cycle, so a close is never followed by another in the next cycle, and
+each address entry delays the next close by one more cycle.
 
 Each bit-mask pin of ``wr_ram0/1`` has a register of its own, loaded with its
 lane's bit, because one register for eight pins along the macro's edge broke
 the slew limit once hold padding was added.
 
-Free regions are kept in a 16-bit mask that the core reset and the PCIe reset
-set to all free. An open takes the lowest free region. The release FIFO
-returns one region index per cycle, which sets its bit again.
+Free halves are kept in a 32-bit mask that the core reset and the PCIe reset
+set to all free. An open, a replacement and a merge into offset row 8 take
+the lowest free half. The descriptor FIFO hands back one retired entry per
+cycle, and a write entry sets the bits of its low and high half again.
 
 The RAM write of a word is issued from registers in the cycle after its
 decision, and the RAM takes it on the following edge. The descriptor of a
@@ -267,14 +323,9 @@ domain.
      - Contents
    * - Descriptors
      - core, pcie
-     - 8
-     - 75
-     - Window, region, first and last byte
-   * - Releases
-     - pcie, core
-     - 16
-     - 4
-     - Region index
+     - 32
+     - 34
+     - Write and address entries, kept until retired
    * - Read requests
      - core, pcie
      - 4
@@ -286,8 +337,18 @@ domain.
      - 69
      - Line data, tag, last, error
 
-The release FIFO can hold every region, so a release never waits. The
-completion FIFO is the completion buffer of 16 beats, two successful
+The descriptor FIFO keeps every entry in its place until the PCIe side
+retires it. Its reading half takes entries at a fetch pointer of its own and
+moves its Gray pointer only when it retires the oldest entry. The writing
+half follows that pointer with a free pointer, and hands each retired entry
+back to the coalescer before the place can be written again, which is how
+the halves come back without a crossing of their own. The count that the
+coalescer sees thus includes the entries that the PCIe side holds or is
+sending. The PCIe side reads the storage only at its fetch pointer, as the
+other FIFOs do at their read pointer, and counts the entries it may retire
+on its own.
+
+The completion FIFO is the completion buffer of 16 beats, two successful
 completions. The read request FIFO needs only to cover the crossing, since
 there are eight tags in all.
 
@@ -475,6 +536,9 @@ The RTL carries these checks, left out of synthesis:
   sees stays between zero and the depth.
 - A popped entry was written after the writing half was last cleared. Every
   entry records the number of clears of its writing half at its push.
+- The descriptor FIFO retires only entries that its reading half has taken.
+  At most three writes are between their issue load and their last beat,
+  and at most two address entries come ahead of one write.
 - A PCIe tag is never sent again before a completion has ended its earlier
   read.
 
@@ -484,8 +548,11 @@ PCIe side
 Write requests
 ~~~~~~~~~~~~~~
 
-The writer takes one descriptor at a time, through a register that holds the next descriptor while the current one is sent. For a descriptor with first byte
-``F`` and last byte ``L`` the request is:
+The writer takes the descriptor FIFO's entries one at a time into a stage
+register. An address entry sets the high or low part of the upper window bits
+and leaves the stage at once. A write entry goes on to the issue stage, which
+counts its row reads, and to the header register. For a write entry with
+first byte ``F`` and last byte ``L`` the request is:
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +560,7 @@ The writer takes one descriptor at a time, through a register that holds the nex
    * - Field
      - Value
    * - Address (header beat)
-     - ``{window, F[6:2], 2'b00}``
+     - ``{high part, low part, window bits 8:0, F[6:2], 2'b00}``
    * - ``pcie_wr_len``
      - ``L[6:2] - F[6:2] + 1``
    * - ``pcie_wr_first_be``
@@ -503,19 +570,23 @@ The writer takes one descriptor at a time, through a register that holds the nex
    * - Data beats
      - ``(len + 1) / 2``
 
-Payload dword ``k`` is window dword ``d = F[6:2] + k``. When ``F[6:2]`` is even,
-data beat ``j`` is row ``F[6:3] + j`` of both RAMs in their natural halves.
-When it is odd, the beat starts with a high dword, so the writer reads
-wr_ram1 at row ``F[6:3] + j`` and wr_ram0 at row ``F[6:3] + j + 1``, and puts
-the wr_ram1 dword in bits 31:0 and the wr_ram0 dword in bits 63:32. The two
-RAMs have separate addresses for exactly this. The row number wraps within
-the region, so the extra dword read for a last beat with odd length never
-touches another region.
+Payload dword ``k`` is window dword ``d = F[6:2] + k``. When ``F[6:2]`` is
+even, data beat ``j`` is offset row ``j`` of both RAMs in their natural
+halves. When it is odd, the beat starts with a high dword, so the writer
+reads wr_ram1 at offset row ``j`` and wr_ram0 at offset row ``j + 1``, and
+puts the wr_ram1 dword in bits 31:0 and the wr_ram0 dword in bits 63:32. The
+two RAMs have separate addresses for exactly this. Offset rows 0 to 7 are in
+the low half and 8 to 15 in the high half, and the offset wraps from 15 to 0.
+The extra dword read for a last beat with odd length therefore lands in the
+low half after offset row 15, or in the high half after offset row 7, which
+for a write of one half is that half again. It never touches a half that the
+write does not own.
 
 For example, bytes 6 to 21 of a window give ``F[6:2]`` = 1, a length of 5
 dwords (bytes 4 to 23), first byte enables ``4'b1100`` and last byte enables
-``4'b0011``. Beat 0 is {wr_ram0 row 1, wr_ram1 row 0}, beat 1 {wr_ram0 row 2,
-wr_ram1 row 1} and beat 2 {don't care, wr_ram1 row 2}.
+``4'b0011``. The window's rows 0 to 2 are offset rows 0 to 2 of the low half.
+Beat 0 is {wr_ram0 row 1, wr_ram1 row 0}, beat 1 {wr_ram0 row 2, wr_ram1
+row 1} and beat 2 {don't care, wr_ram1 row 2}.
 
 Port B reads are issued from registers. The RAM takes the address on the next
 edge, and its data (5.25 ns after the clock at the slow corner) is registered
@@ -528,11 +599,26 @@ and goes out right after the last data beat of the request before, so a full
 window takes 17 beats and back-to-back full windows leave at 125 MHz x 128 /
 17 = 0.94 GB/s while ``pcie_wr_ready`` stays high.
 
-The region is released in the cycle after the request's last beat has been
-taken on ``pcie_wr``. Its index travels with the beats through the beat
-buffer. A released region therefore means that its bytes have left the
-block, which is what a context write waits for. The release index goes into
-the release FIFO.
+The issue stage takes a write entry as soon as the write ahead of it has
+issued its last read, even while the header register still holds that
+write's header, and the stage register keeps the entry until the header
+register is free as well. We do this because a short write waits for its
+header behind a long one, and if the reads of the write after it started
+only once that header had left, the link would idle for two cycles after
+every short write. For 264-byte buffers (writes of 128, 128 and 8 bytes)
+those gaps alone cost 5% of the link.
+
+A write entry is retired once the request's last beat has been taken on
+``pcie_wr``. A flag for the last beat travels with the beats through the
+beat buffer. Halves handed back to the coalescer therefore mean that their
+bytes have left the block, which is what a context write waits for. The
+address entries just ahead of a write are retired with it, because their
+values are already in the writer's registers. The writer counts them for
+each write at its issue load, keeps the count in a queue of four until the
+write's last beat, and then retires the count plus one entry, one per
+cycle. For example, a write behind a low address entry retires two entries
+in the two cycles after its last beat, and the coalescer gets its halves
+back about six core cycles later.
 
 Line reads and tags
 ~~~~~~~~~~~~~~~~~~~
@@ -704,8 +790,8 @@ asserts, and keeps it until the handshake is over and its own crossing halves
 are in use again. Meanwhile, and until the write in progress has ended:
 
 - The write whose header is in the output register, or has been sent, is
-  finished, with its remaining row reads. Its region is not released, because
-  the coalescer has restarted with all regions free.
+  finished, with its remaining row reads. Its entry is not retired, because
+  the coalescer has restarted with all halves free.
 - No descriptor is taken, so the queued ones are lost when the halves are
   cleared. Beats of later requests that were already read are discarded.
 - A read request on ``pcie_rd`` stays until it is accepted, and no new one is
@@ -721,7 +807,7 @@ Its synchronizer in the core domain resets to 1, and the core also takes
 thus sees it busy from the start of its reset until the handshake is over and
 the PCIe side has finished all of the above, but not for retired tags. The
 coalescer also holds ``host_ready`` low until ``pcie_busy`` has been low once
-after its reset, so no region that the PCIe side is still reading can be
+after its reset, so no half that the PCIe side is still reading can be
 rewritten.
 
 A PCIe reset alone
@@ -734,7 +820,7 @@ table. In the core domain ``pcie_in_reset`` is set two core cycles after the
 reset asserts (the PCIe side's ``down``), so ``fc_rx_ready`` falls within
 four core cycles, and it stays set until the handshake is over. The core
 pipeline does its own flush on it. The coalescer is reset at the next core
-clock edge, which drops its open slots and frees every region, and stays in
+clock edge, which drops its open slots and frees every half, and stays in
 reset until the core halves are in use again. The closed slots still in the descriptor FIFO
 are dropped when the core halves are cleared.
 
@@ -795,7 +881,7 @@ cleared by the handshake:
      - core
      - The core discards what it pops while in reset, and the PCIe side sees
        ``down`` no later than a changed read pointer and then pushes nothing
-   * - Reader and writer into the PCIe halves of all four FIFOs
+   * - Reader and writer into the PCIe halves of all three FIFOs
      - PCIe
      - The core sees ``down`` no later than a changed pointer and stops within
        a cycle, and everything that crossed before the reset is dropped. If
@@ -816,8 +902,8 @@ a register write to a read-only register. Only ``CONTROL`` bit 0,
 other bits of those registers read as 0.
 
 ``STATUS.IDLE`` is the AND of the core pipeline's idle, an idle coalescer (no
-open slot, no word in its input, no descriptor in its register, every region
-free) and ``pcie_busy`` clear. A region comes back free only after the PCIe
+open slot, no word in its input, no descriptor in its register, every half
+free) and ``pcie_busy`` clear. A half comes back free only after the PCIe
 side has read it, and the PCIe side stays busy until the request's last beat
 has gone, so ``IDLE`` cannot be set while a write is still on its way.
 Retired tags leave ``IDLE`` set, and their number is in ``STATUS`` bits
@@ -873,21 +959,25 @@ Sizes
    * - Quantity
      - Value
      - Derivation
-   * - Regions
-     - 16
-     - 2 x 256 rows of 32 bits = 16 x 128 bytes
+   * - Half regions
+     - 32
+     - 2 x 256 rows of 32 bits = 32 x 64 bytes
    * - ``COALESCE_SLOTS``
      - 8
      - The smallest count that the slot rule allows (see below)
    * - PCIe drain
      - 0.94 GB/s
      - 128 bytes every 17 cycles of 8.0 ns
-   * - Region round trip
+   * - Drain of 64-byte writes
+     - 0.89 GB/s
+     - 64 bytes every 9 cycles of 8.0 ns
+   * - Write round trip
      - about 25 pcie cycles
      - 17 beats, two synchronizer stages each way and the pipeline
    * - Descriptor FIFO
-     - 8
-     - Holds the closed windows of a burst while four regions drain
+     - 32 x 34 bits
+     - Holds the writes that wait at the end of a burst of 64-byte writes
+       (below)
    * - Completion buffer
      - 16 beats
      - Two full completions
@@ -895,15 +985,16 @@ Sizes
      - 4
      - Two reads in flight, one beat registered, one leaving
 
-The slot count follows one rule: within the range that the 16 regions allow,
+The slot count follows one rule: within the range that the 32 halves allow,
 take the count that brings the block nearest its planned size of 32,000
-cells. With 16 slots every region can be held by an open window, so writes
-wait for releases and the sustained rate falls to about 0.42 GB/s. About
-four regions are draining or crossing at full rate, so at most 12 slots are
-useful, and the specification (Sizing the coalescer) takes 8 as the lower
-bound. The usable range is therefore 8 to 12. The first synthesis of the
-whole block gave about 55,000 cells (ABC buffers not counted) against the
-planned 32,000, so the count is the smallest in the range, 8. The RTL is
+cells. With 16 slots every half can be held by an open window, so writes
+wait for the halves to come back and the sustained rate falls to about 0.42
+GB/s. About four full windows (eight halves) are draining or crossing at full
+rate, so at most 12 slots are useful, and the specification (Sizing the
+coalescer) takes 8 as the lower bound. The usable range is therefore 8 to
+12. The first synthesis of the whole block gave about 55,000 cells (ABC
+buffers not counted) against the planned 32,000, so the count is the
+smallest in the range, 8. The RTL is
 correct for any count from 8 to 16, because the only width that depends on
 it, the victim pointer, is ``$clog2(COALESCE_SLOTS)`` bits and wraps at the
 last slot.
@@ -939,4 +1030,36 @@ slots with the same script.
 These figures come from a plain synthesis script and are lower than the
 flow's count, so they are only comparable with each other. Going from 12 to 8
 slots saves about 1,500 cells in the coalescer, a small part of the gap to
-32,000.
+32,000. They predate the half regions and the 32-place descriptor FIFO.
+
+Waiting writes
+~~~~~~~~~~~~~~
+
+The descriptor FIFO and the half regions are sized for a burst of small
+writes that no later byte continues. Four 2,048-byte frames back to back
+over 64-byte buffers 4 KB apart are 1,036 beats, 7.8 us at one beat a cycle,
+and make 128 writes of 64 bytes. Each takes 9 pcie cycles (a header beat and
+eight data beats), so the link drains 0.89 GB/s of the 1.06 GB/s that
+arrives. The first write closes only when the ninth buffer evicts it from
+the eight slots, about 67 cycles into the burst, and by the last beat the
+link has sent about 100 writes. About 28 writes are then still in the block:
+8 in open slots and 20 closed, with the write being sent and about two whose
+retirement is crossing back on top. The closed writes and their address
+entries take up to 23 of the 32 places, and every waiting write holds one
+half, so up to 29 of the 32 halves are in use. With a 128-byte region and a
+75-bit FIFO entry per write, as before, the same burst would need 3.6 KB of
+regions and about 30 FIFO entries of 75 bits.
+
+Over 264-byte buffers 4 KB apart each buffer makes writes of 128, 128 and 8
+bytes, 36 pcie cycles in all. The 8-byte write holds a half of its own, so
+five halves hold 264 bytes, and the burst takes up to 28 halves and 15
+places. This case also needs the issue stage to take each write early
+(Write requests), because a short write otherwise leaves the link idle for
+two cycles.
+
+The bound is the 2 KB of the two RAMs. Writes of 96 bytes, or buffers of
+136 bytes (writes of 128 and 8 bytes), hold 128 bytes of halves for 96 bytes
+and 192 bytes for 136, and an 8 KB burst of them still fills the halves
+before its end. Writes of 48 bytes leave at only 0.86 GB/s, and an 8 KB
+burst of them leaves nearly 2 KB of data waiting, more than the halves can
+hold at 64 bytes each.
