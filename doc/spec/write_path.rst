@@ -280,11 +280,12 @@ carries a low address entry.
 The coalescer counts each write entry that the FIFO takes as one
 ``HOST_WRITES`` event. Room for a close is a register, computed a cycle
 early, so that neither the FIFO count nor the address compare reaches the
-decision. A slot may close only while the FIFO count leaves at least two free
-places and the descriptor register will be empty in that cycle. Whether a
-descriptor that has just closed needs address entries is known only in the
-next cycle, so a close is never followed by another in the next cycle, and
-each address entry delays the next close by one more cycle.
+decision. A slot may close only if, in the cycle before, no slot closed, the
+descriptor register was empty or handed on its write entry, and the FIFO
+count left at least two free places. Whether a descriptor that has just
+closed needs address entries is known only in the next cycle, so a close is
+never followed by another in the next cycle, and each address entry delays
+the next close by one more cycle.
 
 Each bit-mask pin of ``wr_ram0/1`` has a register of its own, loaded with its
 lane's bit, because one register for eight pins along the macro's edge broke
@@ -296,9 +297,10 @@ the lowest free half. The descriptor FIFO hands back one retired entry per
 cycle, and a write entry sets the bits of its low and high half again.
 
 The RAM write of a word is issued from registers in the cycle after its
-decision, and the RAM takes it on the following edge. The descriptor of a
-slot that closes with that word reaches the FIFO on the same edge, so the
-PCIe side sees it at least two pcie cycles after the last row was written.
+decision, and the RAM takes it on the following edge. The write entry of a
+slot that closes with that word reaches the FIFO on the same edge, or later
+behind its address entries, so the PCIe side sees it at least two pcie
+cycles after the last row was written.
 
 Crossings
 ---------
