@@ -1050,7 +1050,10 @@ retirement is crossing back on top. The closed writes and their address
 entries take up to 23 of the 32 places, and every waiting write holds one
 half, so up to 29 of the 32 halves are in use. With a 128-byte region and a
 75-bit FIFO entry per write, as before, the same burst would need 3.6 KB of
-regions and about 30 FIFO entries of 75 bits.
+regions and about 30 FIFO entries of 75 bits. In the flow's synthesis the
+half regions, the 32 places of 34 bits and the address entries took the
+block from 13,134 to 13,692 flip-flops and added about 69,000 um2 of cells,
+of which 21,000 um2 are buffers that placement builds again.
 
 Over 264-byte buffers 4 KB apart each buffer makes writes of 128, 128 and 8
 bytes, 36 pcie cycles in all. The 8-byte write holds a half of its own, so
