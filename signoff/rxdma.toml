@@ -88,7 +88,8 @@ plusargs = ["+case=entry_change +pcie_phase_ns=1.3", "+case=frame_per_entry +pci
 top = "rxdma_turn_rate_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_turn_rate_tb.sv"]
 plusargs = ["+case=turn_entry_16", "+case=turn_entry_8", "+case=turn_entry_512", "+case=turn_large_entry",
-            "+case=long_turns", "+case=four_turns", "+case=three_turns", "+case=four_turns_8",
+            "+case=long_turns", "+case=long_turns_24", "+case=long_turns_20", "+case=four_turns", "+case=three_turns",
+            "+case=four_turns_8",
             "+case=late_turn_16", "+case=late_turn_8", "+case=write_stall", "+case=write_stall_4096",
             "+case=write_stall_four", "+case=context_write", "+case=context_write_four"]
 

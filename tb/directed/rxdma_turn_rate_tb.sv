@@ -719,7 +719,7 @@ module rxdma_turn_rate_tb;
   initial begin : main
     string name = "";
     void'($value$plusargs("case=%s", name));
-    if (!(name inside {"turn_entry_16", "turn_entry_8", "turn_entry_512", "turn_large_entry", "long_turns",
+    if (!(name inside {"turn_entry_16", "turn_entry_8", "turn_entry_512", "turn_large_entry", "long_turns", "long_turns_24", "long_turns_20",
                        "four_turns", "three_turns", "four_turns_8", "late_turn_16", "late_turn_8", "write_stall",
                        "write_stall_4096", "write_stall_four", "context_write", "context_write_four"})) begin
       $display("BENCH FAIL: no case named '%s'", name);
@@ -743,6 +743,8 @@ module rxdma_turn_rate_tb;
 
       // Long frames of two exchanges in turn, and minimum frames of three or four
       "long_turns": run_turns(name, 2, 16, 2048, 2);
+      "long_turns_24": run_turns(name, 2, 24, 2048, 3);
+      "long_turns_20": run_turns(name, 2, 20, 2048, 2);
       "four_turns": run_turns(name, 4, 16, 8, 62);
       "three_turns": run_turns(name, 3, 16, 8, 84);
       "four_turns_8": run_turns(name, 4, 8, 8, 62);
