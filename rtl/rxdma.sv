@@ -74,6 +74,7 @@ module rxdma #(
   logic [63:0]  host_data;
   logic [7:0]   host_mask;
   logic         host_close;
+  logic         host_end;
   logic         fetch_valid;
   logic         fetch_ready;
   logic [57:0]  fetch_line;
@@ -175,6 +176,7 @@ module rxdma #(
     .host_data           (host_data),
     .host_mask           (host_mask),
     .host_close          (host_close),
+    .host_end            (host_end),
     .fetch_valid         (fetch_valid),
     .fetch_ready         (fetch_ready),
     .fetch_line          (fetch_line),
@@ -259,6 +261,7 @@ module rxdma #(
     .host_data        (host_data),
     .host_mask        (host_mask),
     .host_close       (host_close),
+    .host_end         (host_end),
     .idle_close       (idle_close),
     .pcie_busy        (pcie_busy_core),
     .drain            (write_drain),

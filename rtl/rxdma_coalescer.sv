@@ -2,8 +2,9 @@
 // one aligned 128-byte window each, and written straight into wr_ram0/1 on
 // port A, in one 64-byte half region for every eight rows that the slot's
 // bytes reach from its first row. A slot closes when its window is full, on
-// a gap, on eviction, on End_Sequence or after IDLE_CLOSE idle cycles, and
-// its descriptor then goes to the PCIe side. The halves come back when the
+// a gap, on eviction, on End_Sequence, after the last word of a run that the
+// walk continues elsewhere, or after IDLE_CLOSE idle cycles, and its
+// descriptor then goes to the PCIe side. The halves come back when the
 // PCIe side retires the descriptor. While drain is set every open slot counts
 // as expired, so all of them close.
 module rxdma_coalescer #(
@@ -23,6 +24,7 @@ module rxdma_coalescer #(
   input  logic [63:0]           host_data,
   input  logic [7:0]            host_mask,
   input  logic                  host_close,
+  input  logic                  host_end,
 
   // settings and state
   input  logic [15:0]           idle_close,
@@ -54,11 +56,13 @@ module rxdma_coalescer #(
   logic [63:0] input_data;
   logic [7:0]  input_mask;
   logic        input_close;
+  logic        input_end;
   logic        skid_valid;
   logic [60:0] skid_word;
   logic [63:0] skid_data;
   logic [7:0]  skid_mask;
   logic        skid_close;
+  logic        skid_end;
   logic        enabled;
   logic        host_fire;
   logic        consume;
@@ -180,11 +184,13 @@ module rxdma_coalescer #(
         input_data <= skid_data;
         input_mask <= skid_mask;
         input_close <= skid_close;
+        input_end <= skid_end;
       end else begin
         input_word <= host_word;
         input_data <= host_data;
         input_mask <= host_mask;
         input_close <= host_close;
+        input_end <= host_end;
       end
     end
   end
@@ -195,6 +201,7 @@ module rxdma_coalescer #(
       skid_data <= host_data;
       skid_mask <= host_mask;
       skid_close <= host_close;
+      skid_end <= host_end;
     end
   end
 
@@ -223,7 +230,11 @@ module rxdma_coalescer #(
 
   assign word_first = {word_row, first_lane};
   assign word_last = {word_row, last_lane};
-  assign word_closes = input_close | (word_last == 7'd127);
+  // A word that ends its run closes the slot only when a close may be made
+  // in this cycle. Otherwise it is written as usual and marks its slot
+  // expired, and the slot closes on the idle-close path a cycle or two later,
+  // so that the word does not wait for room behind the close before it.
+  assign word_closes = input_close | (word_last == 7'd127) | (input_end & room);
 
   // The lookup is done as a word enters the input register, and corrected
   // for what the word ahead of it does to the slots, so the decision starts
@@ -522,7 +533,9 @@ module rxdma_coalescer #(
         end else if (closes) begin
           slot_valid[slot] <= 1'b0;
         end
-        if (load || closes) begin
+        if (load) begin
+          slot_expired[slot] <= input_end;
+        end else if (closes) begin
           slot_expired[slot] <= 1'b0;
         end else if (slot_valid[slot] && (idle_count >= idle_close || drain)) begin
           slot_expired[slot] <= 1'b1;

@@ -21,6 +21,7 @@ module rxdma_core
   output logic [63:0]  host_data,
   output logic [7:0]   host_mask,
   output logic         host_close,
+  output logic         host_end,
 
   // SGL line reads
   output logic         fetch_valid,
@@ -601,6 +602,7 @@ module rxdma_core
     .host_data           (host_data),
     .host_mask           (host_mask),
     .host_close          (host_close),
+    .host_end            (host_end),
     .pin_valid           (pin_valid[4:0]),
     .pin_set             (pin_set[4:0]),
     .pin_way             (pin_way[4:0]),

@@ -104,6 +104,7 @@ module rxdma_translator
   output logic [63:0]   host_data,
   output logic [7:0]    host_mask,
   output logic          host_close,
+  output logic          host_end,
   output logic          host_busy,
 
   // pins, compared by set and way
@@ -1340,6 +1341,28 @@ module rxdma_translator
     end
   end
 
+  // The next entry is in place and starts elsewhere in host memory, so a
+  // word that empties the active entry is the last one of its run and closes
+  // its coalescer slot. Registered under the same conditions as span_ready.
+  // An entry that ends across a 4 GB boundary also counts as apart, which
+  // only splits that write.
+  logic next_apart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_apart <= 1'b0;
+    end else begin
+      next_apart <= !(join_low && active_entry.address[63:32] == ahead_head.address[63:32]) && ahead_stored && !ahead_take && !ahead_drop && state != WAIT_PROBE && !flush;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && next_apart) begin
+      assert (ahead_stored && (ahead_entry.address != active_entry.address + {32'd0, active_entry.length} || join_carry[31]))
+      else $error("run closed before an entry that continues it in host memory");
+    end
+  end
+
   // A frame that does not walk on from the kept entry drops the window, and
   // so does a context write. Reads still in flight are dropped as they return.
   assign ahead_drop = (turn_free && (((pick_replay || pick_fresh) && !kept_wide) || pick_held)) || context_written;
@@ -2271,6 +2294,7 @@ module rxdma_translator
   logic          word_wrap;
   logic [7:0]    word_mask;
   logic          word_close;
+  logic          word_end;
   logic          word_move;
 
   assign window = {word_beats, 64'd0};
@@ -2286,6 +2310,7 @@ module rxdma_translator
       word_wrap <= 1'b0;
       word_mask <= 8'd0;
       word_close <= 1'b0;
+      word_end <= 1'b0;
     end else if (flush) begin
       word_valid <= 1'b0;
     end else begin
@@ -2300,6 +2325,7 @@ module rxdma_translator
         word_wrap <= host_low_wrap;
         word_mask <= lane_mask;
         word_close <= final_piece & active_token.end_sequence;
+        word_end <= next_apart & (entry_replay ? source_step_now[1] : source_step_now[0]);
       end
     end
   end
@@ -2312,6 +2338,7 @@ module rxdma_translator
       host_data <= 64'd0;
       host_mask <= 8'd0;
       host_close <= 1'b0;
+      host_end <= 1'b0;
     end else if (flush) begin
       host_valid <= 1'b0;
     end else begin
@@ -2324,6 +2351,7 @@ module rxdma_translator
         host_data <= aligned;
         host_mask <= word_mask;
         host_close <= word_close;
+        host_end <= word_end;
       end
     end
   end
