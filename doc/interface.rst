@@ -392,7 +392,14 @@ A write holds the bytes of a window for a bounded time only. It leaves when its
 window is full, when the next byte produced for that window does not follow
 its last byte, when the block needs its slot for another window, at the end of
 a frame with End_Sequence set, or when no byte has joined it for ``IDLE_CLOSE``
-core cycles. Once the block is idle, every processed byte has been written.
+core cycles. It also leaves, without waiting for ``IDLE_CLOSE`` or for its
+slot to be needed, when its last byte ends an SGL entry and the next entry of
+the list, already read by the block, starts elsewhere in host memory. Whether
+the next entry has been read by then depends on the walk's timing (it usually
+has when the walk has spent two words or more in the entry), and where it has
+not, the write stays open as described above. A byte that a later entry or another exchange then
+places right after such a write starts a new write. Once the block is idle,
+every processed byte has been written.
 
 Memory write requests
 ~~~~~~~~~~~~~~~~~~~~~
@@ -827,9 +834,15 @@ cursor on the next one (see Scatter-gather lists), where the next frame's
 lookup finds it. Two exchanges in turn with 2,048-byte frames over 16-byte
 entries run at 1.000 beats a cycle. A buffer that does not
 continue the previous one starts a new write window, and a 64-byte write takes
-nine pcie cycles on ``pcie_wr`` (0.89 GB/s of payload). Four 2,048-byte frames
-back to back over separate 64-byte or 264-byte buffers still run at one beat
-a cycle, because the waiting writes fit the write buffer. After a miss, every later frame of that
+nine pcie cycles on ``pcie_wr`` (0.89 GB/s of payload). A buffer's last write
+leaves as soon as the block has read the next entry, so four 2,048-byte frames
+back to back over separate buffers of 64, 96 or 264 bytes, 4 KB apart, still
+run at one beat a cycle, because the waiting writes fit the write buffer.
+Over 136-byte buffers (writes of 128 and 8 bytes) they take 1,042 cycles for
+1,036 beats (0.994 beats a cycle), and over 64-byte buffers 4,128 bytes apart
+(writes of 64, or 32 and 32 bytes) 1,039 cycles (0.997), because the link
+drains 0.89 and 0.86 GB/s of payload and the writes left at the last beat
+need more than the 2 KB of the write buffer, which is taken 64 bytes at a time. After a miss, every later frame of that
 exchange parks behind the parked one, so a back-to-back stream of one
 exchange goes through the parking banks while its frames keep coming: about
 16 core cycles a minimum frame, and 0.53 GB/s with 2,048-byte frames. Line

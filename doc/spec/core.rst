@@ -987,7 +987,23 @@ on, the walk emits a full word at ``0x1000`` from entry 0. The word at
 steps into entry 1 with 8 bytes left. The word at ``0x1010`` empties entry 1
 and steps into entry 2, and so on, one word per beat.
 
-The last word of a frame with End_Sequence carries ``host_close``.
+The last word of a frame with End_Sequence carries ``host_close``. A word
+that empties its entry and steps into a read-ahead entry that does not start
+where the active one ends in host memory carries ``host_end``, because no
+later byte of the walk follows it there. The coalescer closes the word's
+write window after it, as for ``host_close``, but never holds the word back
+to do so (see the write path's Host words). The test
+compares the same operands as the shared-word test (only the address part,
+without the 8-byte length bound) and is kept in a register under the same
+conditions, so it holds from the second cycle in which both entries are in
+place. A word that empties its entry before then, or before the next entry
+has returned, carries no ``host_end``, and its window closes as before. An
+entry that ends across a 4 GB boundary counts as apart, which only splits
+that write.
+
+For example, over 64-byte buffers 4 KB apart, the eighth word of every
+buffer carries ``host_end``, and the buffer's write leaves without waiting
+for an eviction or ``IDLE_CLOSE``.
 
 The walk keeps the offset, host address and bytes left split at bit 3.
 A step adds at most 8 bytes to the low three bits and only records their

@@ -120,13 +120,17 @@ derived under Sizes). Each slot holds:
      - Cycles since the last word joined the slot
    * - expired
      - 1
-     - The slot has been idle for ``IDLE_CLOSE`` cycles and waits to close
+     - The slot has been idle for ``IDLE_CLOSE`` cycles, or its last word
+       had the end flag, and it waits to close
 
 Host words
 ~~~~~~~~~~
 
 Every host word carries host address bits 63:3, eight byte lanes with a
-contiguous mask, and a close flag (End_Sequence). The word's window is bits
+contiguous mask, a close flag (End_Sequence) and an end flag. The translator
+sets the end flag on a word after which the walk goes on elsewhere in host
+memory, because the word empties its SGL entry and the next entry starts
+somewhere else (Core pipeline, Walk and realignment). The word's window is bits
 63:7, its row bits 6:3, and its first and last byte the row joined to the
 first and last enabled lane. The word is compared with the window of every
 open slot. A closed slot keeps its old window, so its valid bit is part of
@@ -162,6 +166,19 @@ the close flag. A full window is therefore handed on in the cycle of its last
 word. A word that opens a window and closes it at once takes no slot, so when
 every slot is open it evicts nothing and only needs a free half. A word
 with no enabled lane is taken and ignored.
+
+A word with the end flag closes its slot in the same way when a close may be
+made in its cycle (room, below). Otherwise it is written like any other word
+and marks its slot expired, so the slot closes on the idle-close path, usually
+one or two cycles later. The end flag therefore never holds a word back. We
+do this because a buffer's last write often follows a close at once (a
+136-byte buffer ends with a full window and then one word), and waiting for
+room behind that close would cost a cycle per buffer. Before the end flag, a
+slot whose buffer had ended stayed open with its halves until an eviction or
+``IDLE_CLOSE``, and over separate buffers every open slot held such a write.
+A word that later joins an expired slot clears the mark as usual, so the end
+flag ends merging only once the slot has closed. Bytes are never lost or
+reordered by it, because the close is an ordinary close.
 
 Only one descriptor can leave per cycle, and no close follows another in the
 next cycle (Descriptors and half regions), so a gap costs the word one
@@ -218,7 +235,8 @@ cycle.
 An expired slot closes in the first cycle in which the word in the decision
 stage neither closes a slot nor writes this slot, and the descriptor FIFO has
 room. A word that joins an expired slot clears the mark and restarts the
-count.
+count, unless the word has the end flag and could not close the slot itself,
+in which case it sets the mark again (Host words).
 
 Drain for a context write
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1042,14 +1060,14 @@ writes that no later byte continues. Four 2,048-byte frames back to back
 over 64-byte buffers 4 KB apart are 1,036 beats, 7.8 us at one beat a cycle,
 and make 128 writes of 64 bytes. Each takes 9 pcie cycles (a header beat and
 eight data beats), so the link drains 0.89 GB/s of the 1.06 GB/s that
-arrives. The first write closes only when the ninth buffer evicts it from
-the eight slots, about 67 cycles into the burst, and by the last beat the
-link has sent about 100 writes. About 28 writes are then still in the block:
-8 in open slots and 20 closed, with the write being sent and about two whose
-retirement is crossing back on top. The closed writes and their address
-entries take up to 23 of the 32 places, and every waiting write holds one
-half, so up to 29 of the 32 halves are in use. With a 128-byte region and a
-75-bit FIFO entry per write, as before, the same burst would need 3.6 KB of
+arrives. Each write closes with its buffer's last word, which has the end
+flag, so the first write is handed on about 11 cycles into the burst. At
+the last beat 184 data beats (1,472 bytes) wait in 23 closed writes, which
+hold 23 halves and 23 places, and no slot is open. Before the end flag a
+write closed only when the ninth buffer evicted it from the eight slots,
+the first about 67 cycles into the burst, and about 28 writes waited, 8 of
+them in open slots. With a 128-byte region and a 75-bit FIFO entry per
+write, as before the half regions, the same burst would need 3.6 KB of
 regions and about 30 FIFO entries of 75 bits. In the flow's synthesis the
 half regions, the 32 places of 34 bits and the address entries took the
 block from 13,134 to 13,692 flip-flops and added about 69,000 um2 of cells,
@@ -1057,14 +1075,56 @@ of which 21,000 um2 are buffers that placement builds again.
 
 Over 264-byte buffers 4 KB apart each buffer makes writes of 128, 128 and 8
 bytes, 36 pcie cycles in all. The 8-byte write holds a half of its own, so
-five halves hold 264 bytes, and the burst takes up to 28 halves and 15
-places. This case also needs the issue stage to take each write early
+five halves hold 264 bytes, and at the last beat the burst holds 26 halves
+and 15 places. This case also needs the issue stage to take each write early
 (Write requests), because a short write otherwise leaves the link idle for
-two cycles.
+two cycles. Its 8-byte write comes in the cycle after the close of the full
+window before it, which is why a word with the end flag that finds no room
+does not wait (Host words).
 
-The bound is the 2 KB of the two RAMs. Writes of 96 bytes, or buffers of
-136 bytes (writes of 128 and 8 bytes), hold 128 bytes of halves for 96 bytes
-and 192 bytes for 136, and an 8 KB burst of them still fills the halves
-before its end. Writes of 48 bytes leave at only 0.86 GB/s, and an 8 KB
-burst of them leaves nearly 2 KB of data waiting, more than the halves can
-hold at 64 bytes each.
+The bound is the 2 KB of the two RAMs, taken 64 bytes at a time. The table
+gives the state at the last beat of four back-to-back 2,048-byte frames, as
+measured with the entry rate testbench. In every case the link drains less
+than the 1.06 GB/s that arrives, so the bytes that it has not sent by the
+last beat wait in halves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers, 4 KB apart
+     - Writes per buffer
+     - Link drain
+     - Waiting at the last beat
+     - Cycles for 1,036 beats
+   * - 64 bytes
+     - 64
+     - 0.89 GB/s
+     - 1,472 bytes, 23 halves, 23 places
+     - 1,036
+   * - 96 bytes
+     - 96
+     - 0.92 GB/s
+     - 1,248 bytes, 25 halves, 13 places
+     - 1,036
+   * - 136 bytes
+     - 128 and 8
+     - 0.89 GB/s
+     - 1,440 bytes, 31 halves, 20 places
+     - 1,042
+   * - 64 bytes, 4,128 apart
+     - 64, or 32 and 32 where a buffer crosses a window
+     - 0.86 GB/s
+     - 1,632 bytes, 31 halves, 30 places
+     - 1,039
+
+The 136-byte buffers hold 192 bytes of halves for every 136 bytes. Over the
+4,128-byte step, four buffers make five writes in 37 pcie cycles, so the
+8 KB need 1,184 beats on ``pcie_wr`` against the 977 pcie cycles of the run.
+Even a link that never idles would leave more than 200 beats, about 28
+writes of 32 or 64 bytes, waiting at the last beat. Each of them holds a
+half and a place, with the write being sent and the retirements crossing
+back on top, and a close needs two free places, so both the halves and the
+places run out and the stream waits 3 cycles. The 136-byte case waits 6
+cycles for halves in the same way. Writes of 48 bytes leave at only 0.86
+GB/s, and an 8 KB burst of them leaves nearly 2 KB of data waiting, more
+than the halves can hold at 64 bytes each.
