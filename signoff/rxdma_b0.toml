@@ -83,15 +83,16 @@ plusargs = ["+pcie_phase_ns=0.1", "+pcie_phase_ns=3.9"]
 
 # Frame and beat rates on hits where frames change SGL entries: entries of
 # 16 bytes and more, an 8- or 12-byte entry for every one-beat frame, long
-# frames over 8- to 48-byte entries, buffers 4 KB apart (64, 128 and 264
-# bytes long) and 64-byte buffers 4,128 bytes apart, a first frame in the last
-# entry of its line, and buffers or entries that are no multiple of 8
+# frames over 8- to 48-byte entries, buffers of 64, 96, 128, 136 and 264
+# bytes 4 KB apart and 64-byte buffers 4,128 bytes apart, a first frame in
+# the last entry of its line, and buffers or entries that are no multiple of 8
 [[extra_bench]]
 top = "rxdma_entry_rate_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_entry_rate_tb.sv"]
 plusargs = ["+case=entry_change +pcie_phase_ns=1.3", "+case=frame_per_entry +pcie_phase_ns=1.3",
             "+case=short_entry +pcie_phase_ns=1.3", "+case=separate_buffer +pcie_phase_ns=1.3",
             "+case=separate_buffer_264 +pcie_phase_ns=1.3", "+case=separate_buffer_4128 +pcie_phase_ns=1.3",
+            "+case=separate_buffer_96 +pcie_phase_ns=1.3", "+case=separate_buffer_136 +pcie_phase_ns=1.3",
             "+case=late_start_16 +pcie_phase_ns=1.3", "+case=late_start_8 +pcie_phase_ns=1.3",
             "+case=unaligned_buffer_4096 +pcie_phase_ns=1.3", "+case=unaligned_buffer_512 +pcie_phase_ns=1.3",
             "+case=odd_entry_12 +pcie_phase_ns=1.3", "+case=unaligned_entry_16 +pcie_phase_ns=1.3"]

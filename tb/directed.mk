@@ -184,6 +184,7 @@ bench-lost-reads:
 ENTRY_RATE_RUNS := +case=entry_change,+pcie_phase_ns=1.3 +case=frame_per_entry,+pcie_phase_ns=1.3 \
                    +case=short_entry,+pcie_phase_ns=1.3 +case=separate_buffer,+pcie_phase_ns=1.3 \
                    +case=separate_buffer_264,+pcie_phase_ns=1.3 +case=separate_buffer_4128,+pcie_phase_ns=1.3 \
+                   +case=separate_buffer_96,+pcie_phase_ns=1.3 +case=separate_buffer_136,+pcie_phase_ns=1.3 \
                    +case=late_start_16,+pcie_phase_ns=1.3 +case=late_start_8,+pcie_phase_ns=1.3 \
                    +case=unaligned_buffer_4096,+pcie_phase_ns=1.3 +case=unaligned_buffer_512,+pcie_phase_ns=1.3 \
                    +case=odd_entry_12,+pcie_phase_ns=1.3 +case=unaligned_entry_16,+pcie_phase_ns=1.3

@@ -523,7 +523,8 @@ module rxdma_entry_rate_tb;
     string group = "all";
     void'($value$plusargs("case=%s", group));
     if (!(group inside {"all", "entry_change", "frame_per_entry", "short_entry", "separate_buffer",
-                        "separate_buffer_264", "separate_buffer_4128", "late_start_16", "late_start_8", "unaligned_buffer_4096",
+                        "separate_buffer_264", "separate_buffer_4128", "separate_buffer_96", "separate_buffer_136",
+                        "late_start_16", "late_start_8", "unaligned_buffer_4096",
                         "unaligned_buffer_512", "odd_entry_12", "unaligned_entry_16"})) begin
       $display("BENCH FAIL: no case named %s", group);
       $finish;
@@ -563,13 +564,17 @@ module rxdma_entry_rate_tb;
       run_case(13, "short_entry_48", 48, 2048, 2);
     end
 
-    // Every buffer in a window of its own, 4 KB apart. One frame over 64-byte
-    // buffers fits the write regions, four of them do not.
+    // Every buffer in a window of its own, 4 KB apart
     if (group inside {"all", "separate_buffer"}) begin
       run_case(14, "separate_buffer_64", 64, 2048, 4, 4096);
       run_case(15, "separate_buffer_128", 128, 2048, 4, 4096);
       run_case(16, "separate_buffer_64_one", 64, 2048, 1, 4096);
     end
+
+    // Buffers of one and a half windows, and of a window and 8 bytes, 4 KB
+    // apart, whose writes take more halves of the write buffer than bytes
+    if (group inside {"all", "separate_buffer_96"}) run_case(25, "separate_buffer_96", 96, 2048, 4, 4096);
+    if (group inside {"all", "separate_buffer_136"}) run_case(26, "separate_buffer_136", 136, 2048, 4, 4096);
 
     // Buffers of two full windows and 8 bytes, 4 KB apart, so that every
     // buffer ends in a write of one host word
