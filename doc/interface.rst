@@ -809,8 +809,9 @@ beats, which the payload FIFO absorbs, so four back-to-back 2,048-byte frames
 into buffers 3 or 5 bytes past a multiple of 8 run at 1.000 beats a cycle. A
 walk that starts from a frame's own lookup rather than the previous frame of
 its exchange has the rest of its first entry's line read ahead during the
-lookup when the translator is free. Such a walk steps over one entry a cycle
-as those reads return, and a walk of a frame that waits behind another reads
+lookup when the translator is free, also when the frame before it was of
+another exchange. Such a walk steps over one entry a cycle as those reads
+return, and a walk of a frame that waits in the queue behind another reads
 its next entries only from its activation, so either can start up to three
 cycles late over entries under four words. The payload FIFO holds three
 beats more than an undelayed walk needs, so such a late start does not stall
@@ -819,13 +820,15 @@ the stream. Two back-to-back 2,048-byte frames of a new exchange run at
 cursor's line (offset 48 over 16-byte entries), and so does one frame from
 offset 24 over 8-byte entries. The translator wins back one cycle during
 each 2,048-byte frame, so a long run of frames that each start two or three
-cycles late loses the rest. Minimum frames of two exchanges in turn keep one
-frame every four cycles over entries of 8 bytes and more, also after a write
-stall, and so do minimum frames of four exchanges in turn over 16-byte
-entries, because a frame that ends on the last byte of its entry leaves the
-cursor on the next one (see Scatter-gather lists), where the next frame's
-lookup finds it. Two exchanges in turn with 2,048-byte frames over 16-byte
-entries run at 1.000 beats a cycle. A buffer that does not
+cycles late loses the rest. Two exchanges in turn with 2,048-byte frames run
+at 1.000 beats a cycle over 16, 20 and 24-byte entries (six frames over
+24-byte entries take 1,554 cycles for 1,554 beats), because each frame
+reaches a free translator with its lead reads in flight. Minimum frames of
+two exchanges in turn keep one frame every four cycles over entries of 8
+bytes and more, also after a write stall, and so do minimum frames of four
+exchanges in turn over 16-byte entries, because a frame that ends on the
+last byte of its entry leaves the cursor on the next one (see Scatter-gather
+lists), where the next frame's lookup finds it. A buffer that does not
 continue the previous one starts a new write window, and a 64-byte write takes
 nine pcie cycles on ``pcie_wr`` (0.89 GB/s of payload). Four 2,048-byte frames
 back to back over separate 64-byte or 264-byte buffers still run at one beat

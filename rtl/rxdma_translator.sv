@@ -1357,9 +1357,11 @@ module rxdma_translator
   assign lead_adopt = turn_free && pick_fresh && pick_arriving && verified_wide && !kept_wide && !arriving.entry.flags[0] && !(saved_select && !saved_current);
 
   // A frame whose exchange the translator holds in its last cursor, active
-  // frame or queue will usually walk on from the kept entry. c6_token holds
-  // the lookup's token from cycle 3 on.
-  assign lead_wanted = !(last_valid && last_exchange == c6_token.oxid[7:0])
+  // frame or queue will usually walk on from the kept entry. The last cursor
+  // counts only while its entry is kept, because once a frame of another
+  // exchange has been chosen the next frame of this one walks from its own
+  // lookup. c6_token holds the lookup's token from cycle 3 on.
+  assign lead_wanted = !(last_valid && last_exchange == c6_token.oxid[7:0] && (kept_valid || advanced_valid))
                        && !(state != IDLE && active_token.oxid[7:0] == c6_token.oxid[7:0])
                        && !(queue_count != 2'd0 && queue_exchange[0] == c6_token.oxid[7:0])
                        && !(queue_count == 2'd2 && queue_exchange[1] == c6_token.oxid[7:0]);

@@ -918,12 +918,23 @@ ahead only at activation, and over entries under four words it would then
 wait up to three cycles. The SGL cache therefore reads the first entries
 ahead for it while the frame is still in the lookup pipeline. After a live
 lookup in cycle 3 whose context is usable and whose exchange the translator
-does not hold (in its last cursor, active frame or queue), the cache places
-lead reads in the slots right after it, one per slot: seeks of the next
-entries of the same line, up to entry 3. Each takes the line and index of
-the slot before it from the cycle-4 registers, so the run ends at the first
-slot that goes to another user. Like read aheads, lead reads ask for no
-line when they miss. Their results are flagged apart from the walk's.
+does not hold, the cache places lead reads in the slots right after it, one
+per slot: seeks of the next entries of the same line, up to entry 3. The
+translator holds an exchange while a frame of it is active or queued, and
+while the last cursor is of that exchange and still keeps its entry (or has
+moved past it). That ends when the next frame of any exchange is chosen and
+at a context write, and a cursor written back in error keeps nothing. Each
+lead read takes the line and index of the slot before it from the cycle-4
+registers, so the run ends at the first slot that goes to another user. Like
+read aheads, lead reads ask for no line when they miss. Their results are
+flagged apart from the walk's.
+
+For example, with two exchanges X and Y in turn, the last cursor is still
+Y's while X2 runs after Y1, but the choice of X2 has dropped the entry kept
+for Y1, so Y2 walks from its own lookup, and that lookup gets lead reads.
+Over 24-byte entries a 2,048-byte frame ends 8 or 16 bytes into an entry,
+so Y2 needs its next entry one or two words after its start, and the lead
+reads have it in the window by then.
 
 A frame that arrives at a free translator with an empty queue, and will walk
 from its own lookup's hit (no kept entry, no LAST in that entry), takes the
@@ -1265,10 +1276,13 @@ entries before its first byte one a cycle as its lead reads return, and of
 a walk from a frame that waited in the queue over entries under four words.
 The translator needs 258 cycles for a 2,048-byte frame against the stream's
 259, so it wins one place back during each such frame. Two 2,048-byte
-frames of a new exchange from entry 3 of its line, and two each of two
-exchanges in turn over 16-byte entries, therefore run at one beat a cycle.
-A long run of frames that each start two or three cycles late still loses
-the rest.
+frames of a new exchange from entry 3 of its line, and two or three each of
+two exchanges in turn over 16, 20 and 24-byte entries, therefore run at one
+beat a cycle. A long run of frames that each start two or three cycles late
+still loses the rest. With exchanges in turn, a frame that reaches a free
+translator has the rest of its first line in flight from its lead reads
+(see Walk and realignment), so the late starts that add up are mainly those
+of frames that wait in the queue.
 
 A frame whose first byte lies inside a host word needs one word more than it
 has beats, and each of its words waits for the beat after the one it starts
