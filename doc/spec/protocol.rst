@@ -542,6 +542,11 @@ What the models leave out
   reads only after a lookup of entry 0, one read each. The planted fault of
   lead reads kept when a window ends passes ``pipeline_walks`` (2,664,745
   states, no error), so it is planted in ``pipeline_steps``.
+  The model refuses lead reads to every lookup of the last cursor's
+  exchange. The RTL refuses them only while that cursor still keeps its
+  entry, so it also places them for a lookup whose exchange's entry was
+  dropped by the choice of another exchange's frame. Those lead reads are
+  not modelled, and the RTL's own assertions and the benches cover them.
 * In the model, a frame that parks behind its exchange or is dropped at
   activation places no read ahead. The RTL may place one in that activation
   cycle, because its gate leaves out the park-behind, generation, offset and
