@@ -108,6 +108,14 @@ plusargs = ["+case=turn_entry_16", "+case=turn_entry_8", "+case=turn_entry_512",
             "+case=late_turn_16", "+case=late_turn_8", "+case=write_stall", "+case=write_stall_4096",
             "+case=write_stall_four", "+case=context_write", "+case=context_write_four"]
 
+# Host addresses of writes whose upper address bits change: across a core
+# reset alone, behind long writes on a slowed link, and with a core reset at
+# each of 24 points after two short writes
+[[extra_bench]]
+top = "rxdma_write_address_tb"
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_write_address_tb.sv"]
+plusargs = ["+case=reset_parts", "+case=early_issue", "+case=reset_retire"]
+
 # A read ahead that misses, then back-to-back frames of another exchange,
 # with and without a core reset between them
 [[extra_bench]]

@@ -320,3 +320,15 @@ bench-set-conflict:
 	@top=rxdma_set_conflict_tb; out=$(SET_CONFLICT_OUT); runs="+case=queued_hits +case=turns"; \
 	$(port_bench_run); \
 	[ $$result -eq 0 ]
+
+.PHONY: bench-write-address
+
+# Host addresses and data of writes whose upper address bits change: a write
+# before and after a core reset alone, short writes behind long ones on a
+# slowed link, and a core reset at each of 24 points after two short writes
+WRITE_ADDRESS_OUT ?= build/write_address
+
+bench-write-address:
+	@top=rxdma_write_address_tb; out=$(WRITE_ADDRESS_OUT); runs="+case=reset_parts +case=early_issue +case=reset_retire"; \
+	$(port_bench_run); \
+	[ $$result -eq 0 ]

@@ -1,0 +1,622 @@
+`timescale 1ns/1ps
+// Host addresses and data of writes whose upper address bits change, across core resets and a slowed link
+module rxdma_write_address_tb;
+  import rxdma_model_pkg::*;
+
+  // Clocks and resets
+  realtime core_period = 7.518;
+  realtime pcie_period = 8.0;
+  logic core_clk = 0;
+  logic pcie_clk = 0;
+  logic core_rst_n = 0;
+  logic pcie_rst_n = 0;
+
+  // Ports
+  logic         fc_rx_valid = 0;
+  logic         fc_rx_ready;
+  logic [63:0]  fc_rx_data = 0;
+  logic         fc_rx_sof = 0;
+  logic         fc_rx_eof = 0;
+  logic [7:0]   fc_rx_keep = 0;
+  logic         cfg_rsp_valid;
+  logic         cfg_rsp_ready = 1;
+  logic [31:0]  cfg_rsp_data;
+  logic         cfg_rsp_last;
+  logic         pcie_wr_valid;
+  logic         pcie_wr_ready = 1;
+  logic [63:0]  pcie_wr_data;
+  logic         pcie_wr_sop;
+  logic         pcie_wr_eop;
+  logic [5:0]   pcie_wr_len;
+  logic [3:0]   pcie_wr_first_be;
+  logic [3:0]   pcie_wr_last_be;
+  logic         pcie_rd_valid;
+  logic         pcie_rd_ready = 1;
+  logic [63:0]  pcie_rd_addr;
+  logic [2:0]   pcie_rd_tag;
+  logic         pcie_cpl_valid = 0;
+  logic         pcie_cpl_ready;
+  logic [63:0]  pcie_cpl_data = 0;
+  logic [2:0]   pcie_cpl_tag = 0;
+  logic [2:0]   pcie_cpl_status = 0;
+  logic         pcie_cpl_last = 0;
+  logic [143:0] txbus_in = 0;
+  logic [143:0] txbus_out;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [7:0]   scan_in = 0;
+  logic [7:0]   scan_out;
+
+  rxdma dut (.*);
+
+  rxdma_model  model = new();
+  int          errors = 0;
+  longint      core_cycle = 0;
+  longint      pcie_cycle = 0;
+  int unsigned rng = 32'h6a09_e667;
+
+  initial begin
+    realtime period;
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+  end
+
+  always #(core_period / 2) core_clk = ~core_clk;
+
+  initial begin
+    realtime phase = 2.3;
+    void'($value$plusargs("pcie_phase_ns=%f", phase));
+    #(phase);
+    forever #(pcie_period / 2) pcie_clk = ~pcie_clk;
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge pcie_clk) pcie_cycle <= pcie_cycle + 1;
+
+  function automatic int unsigned rand32();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function automatic void fail(string why);
+    $display("BENCH FAIL: %s (%0.1f ns, core cycle %0d)", why, $realtime, core_cycle);
+    errors++;
+  endfunction
+
+  function automatic void note(string what);
+    $display("[%0.1f ns, core cycle %0d] %s", $realtime, core_cycle, what);
+  endfunction
+
+  // Frame stream
+
+  class frame;
+    byte unsigned bytes[$];
+    logic [63:0]  data[$];
+    bit [7:0]     keep[$];
+    response      rsp;
+    longint       first_cycle;
+    longint       last_cycle;
+    bit           done;
+  endclass
+
+  frame    stream[$];
+  frame    current;
+  int      beat = 0;
+  response rsp_expected[$];
+
+  function automatic frame make_frame(byte unsigned bytes[$]);
+    frame f = new();
+    int n = bytes.size();
+    f.bytes = bytes;
+    for (int b = 0; b < (n + 7) / 8; b++) begin
+      logic [63:0] word = {rand32(), rand32()};
+      int valid = (n - 8 * b >= 8) ? 8 : n - 8 * b;
+      for (int i = 0; i < valid; i++) word[8*i +: 8] = bytes[8*b + i];
+      f.data.push_back(word);
+      f.keep.push_back(8'(int'((1 << valid) - 1)));
+    end
+    return f;
+  endfunction
+
+  function automatic void header(ref byte unsigned f[$], input byte unsigned r_ctl, bit [15:0] ox_id,
+                                 bit [31:0] offset, bit end_sequence);
+    f.delete();
+    for (int i = 0; i < 24; i++) f.push_back(byte'(rand32()));
+    f[0] = r_ctl;
+    f[9][7] = 1;
+    f[9][3] = end_sequence;
+    f[13] = 0;
+    f[16] = ox_id[15:8];
+    f[17] = ox_id[7:0];
+    f[20] = offset[31:24];
+    f[21] = offset[23:16];
+    f[22] = offset[15:8];
+    f[23] = offset[7:0];
+  endfunction
+
+  // Every data frame ends its sequence, so that its write leaves at once
+  function automatic frame data_frame(bit [15:0] id, int length, bit [31:0] offset);
+    byte unsigned f[$];
+    header(f, 8'h01, id, offset, 1);
+    for (int i = 0; i < length; i++) f.push_back(byte'(rand32()));
+    return make_frame(f);
+  endfunction
+
+  function automatic frame config_frame(byte unsigned r_ctl, longint unsigned beat0, longint unsigned beat1 = 0,
+                                        int beats = 1);
+    byte unsigned f[$];
+    header(f, r_ctl, 16'(rand32()), rand32(), 0);
+    for (int i = 0; i < 8 * beats; i++) begin
+      if (i < 8) f.push_back(beat0[8*i +: 8]);
+      else f.push_back(beat1[8*i - 64 +: 8]);
+    end
+    return make_frame(f);
+  endfunction
+
+  always @(posedge core_clk) begin : fc_source
+    if (fc_rx_valid && fc_rx_ready && core_rst_n) begin
+      if (beat == 0) begin
+        current.first_cycle = core_cycle;
+        current.rsp = model.take_frame(current.bytes);
+        if (current.rsp != null) rsp_expected.push_back(current.rsp);
+      end
+      beat++;
+      if (beat == current.data.size()) begin
+        current.last_cycle = core_cycle;
+        current.done = 1;
+        current = null;
+      end
+    end
+    if (!(fc_rx_valid && !(fc_rx_ready && core_rst_n))) begin
+      if (current == null && stream.size() > 0) begin
+        current = stream.pop_front();
+        beat = 0;
+      end
+      if (current != null) begin
+        fc_rx_valid <= 1;
+        fc_rx_data <= current.data[beat];
+        fc_rx_sof <= (beat == 0);
+        fc_rx_eof <= (beat == current.data.size() - 1);
+        fc_rx_keep <= current.keep[beat];
+      end else begin
+        fc_rx_valid <= 0;
+      end
+    end
+  end
+
+  // Responses
+  bit [31:0] rsp_words[$];
+
+  always @(posedge core_clk) begin : response_sink
+    if (cfg_rsp_valid && cfg_rsp_ready && core_rst_n) begin
+      rsp_words.push_back(cfg_rsp_data);
+      if (cfg_rsp_last) begin
+        if (rsp_expected.size() == 0) begin
+          fail("response with no configuration frame to answer");
+        end else begin
+          response r;
+          string why;
+          r = rsp_expected.pop_front();
+          r.got = rsp_words;
+          r.done = 1;
+          why = model.check_response(r);
+          if (why != "") fail(why);
+        end
+        rsp_words.delete();
+      end
+    end
+  end
+
+  // verilator lint_off IMPURE
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic send_and_wait(frame f, int limit = 20000);
+    int waited = 0;
+    stream.push_back(f);
+    while (!f.done || (f.rsp != null && !f.rsp.done)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("frame of R_CTL 0x%02x not taken and answered in %0d cycles", f.bytes[0], limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_taken(frame f, string phase, int limit = 20000);
+    int waited = 0;
+    while (!f.done && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!f.done) fail($sformatf("%s: frames not taken within %0d cycles", phase, limit));
+  endtask
+
+  task automatic write_context(bit [15:0] id, longint unsigned list);
+    send_and_wait(config_frame(8'hf2, {32'd0, 15'd0, 1'b1, id}, list, 2));
+  endtask
+
+  // Host reads, each answered 20 pcie cycles after its request
+  typedef struct {
+    longint unsigned address;
+    int              tag;
+    longint          due;
+  } completion_t;
+
+  completion_t cpl_queue[$];
+  completion_t cpl_now;
+  bit          cpl_active = 0;
+  int          cpl_beat = 0;
+
+  always @(posedge pcie_clk) begin : host_reads
+    if (!pcie_rst_n) begin
+      cpl_queue.delete();
+      cpl_active = 0;
+      pcie_cpl_valid <= 0;
+    end else begin
+      if (pcie_rd_valid && pcie_rd_ready) begin
+        completion_t c;
+        if (pcie_rd_addr[5:0] != 0 || !model.allowed_line.exists(pcie_rd_addr)) begin
+          fail($sformatf("line read 0x%0h is no line of a configured SGL", pcie_rd_addr));
+        end
+        c.address = pcie_rd_addr;
+        c.tag = pcie_rd_tag;
+        c.due = pcie_cycle + 20;
+        cpl_queue.push_back(c);
+      end
+      if (pcie_cpl_valid && pcie_cpl_ready) begin
+        cpl_beat++;
+        if (pcie_cpl_last) cpl_active = 0;
+      end
+      if (!(pcie_cpl_valid && !pcie_cpl_ready)) begin
+        if (!cpl_active && cpl_queue.size() > 0 && cpl_queue[0].due <= pcie_cycle) begin
+          cpl_now = cpl_queue.pop_front();
+          cpl_active = 1;
+          cpl_beat = 0;
+        end
+        if (cpl_active) begin
+          pcie_cpl_valid <= 1;
+          pcie_cpl_tag <= 3'(cpl_now.tag);
+          pcie_cpl_status <= 3'd0;
+          pcie_cpl_data <= model.get_word(cpl_now.address + 8 * cpl_beat, 8);
+          pcie_cpl_last <= cpl_beat == 7;
+        end else begin
+          pcie_cpl_valid <= 0;
+        end
+      end
+    end
+  end
+
+  // pcie_wr_ready is high in ready_high of every ready_period pcie cycles, and
+  // low throughout while ready_hold is set. It is driven on the falling edge,
+  // away from the edge where the block and the write monitor sample it.
+  int ready_high = 1;
+  int ready_period = 1;
+  bit ready_hold = 0;
+  int ready_count = 0;
+
+  always @(negedge pcie_clk) begin : write_ready
+    pcie_wr_ready <= !ready_hold && (ready_count % ready_period) < ready_high;
+    ready_count++;
+  end
+
+  // Host writes. A byte written from before the latest core reset must not
+  // follow a byte written after it.
+  bit              wr_in_request = 0;
+  int              wr_beats_left = 0;
+  longint unsigned wr_address = 0;
+  int              wr_length = 0;
+  bit [3:0]        wr_first_be = 0;
+  bit [3:0]        wr_last_be = 0;
+  bit [31:0]       wr_dwords[$];
+  int              writes_seen = 0;
+  longint          write_end_cycle[$];
+  int              fresh_bytes = 0;
+  int              stale_bytes = 0;
+
+  function automatic void write_apply();
+    int bad = 0;
+    for (int k = 0; k < wr_length; k++) begin
+      bit [3:0] be = (k == 0) ? wr_first_be : (k == wr_length - 1) ? wr_last_be : 4'hf;
+      for (int i = 0; i < 4; i++) begin
+        if (be[i]) begin
+          string why;
+          why = model.host_write(wr_address + 4 * k + i, wr_dwords[k][8*i +: 8]);
+          if (why != "") begin
+            if (bad < 2) fail(why);
+            bad++;
+          end else if (model.stale_hit) begin
+            stale_bytes++;
+            if (fresh_bytes > 0) fail($sformatf("byte 0x%0h from before the core reset written after a later write", wr_address + 4 * k + i));
+          end else begin
+            fresh_bytes++;
+          end
+        end
+      end
+    end
+    if (bad > 0) fail($sformatf("write of %0d dwords to 0x%0h has %0d bytes that were not expected there", wr_length, wr_address, bad));
+    writes_seen++;
+    write_end_cycle.push_back(core_cycle);
+    wr_in_request = 0;
+  endfunction
+
+  always @(posedge pcie_clk) begin : host_writes
+    if (!pcie_rst_n) begin
+      wr_in_request = 0;
+    end else if (pcie_wr_valid && pcie_wr_ready) begin
+      if (!wr_in_request) begin
+        if (!pcie_wr_sop) fail("write data beat without a header beat");
+        wr_address = pcie_wr_data;
+        wr_length = pcie_wr_len;
+        wr_first_be = pcie_wr_first_be;
+        wr_last_be = pcie_wr_last_be;
+        wr_beats_left = (wr_length + 1) / 2;
+        wr_dwords.delete();
+        wr_in_request = 1;
+      end else begin
+        if (pcie_wr_sop) fail("header beat inside a write request");
+        wr_dwords.push_back(pcie_wr_data[31:0]);
+        wr_dwords.push_back(pcie_wr_data[63:32]);
+        wr_beats_left--;
+        if (pcie_wr_eop != (wr_beats_left == 0)) fail("write eop on the wrong beat");
+        if (wr_beats_left == 0) write_apply();
+      end
+    end
+  end
+
+  // Bytes that must be written are waited for, then everything still
+  // expected is dropped, so that a late or repeated write fails as unexpected
+  task automatic settle(string phase, int limit = 20000);
+    int waited = 0;
+    while (model.must_pending > 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_core(200);
+    if (model.must_pending > 0) begin
+      longint unsigned address;
+      string first = "";
+      if (model.pending.first(address)) begin
+        do begin
+          foreach (model.pending[address][i]) begin
+            if (!model.pending[address][i].optional && first == "") first = $sformatf("0x%0h", address);
+          end
+        end while (model.pending.next(address));
+      end
+      fail($sformatf("%s: %0d host bytes never written, the first at %s", phase, model.must_pending, first));
+    end
+    model.pending.delete();
+    model.must_pending = 0;
+    foreach (model.errors[i]) fail($sformatf("%s: %s", phase, model.errors[i]));
+    model.errors.delete();
+  endtask
+
+  // Resets
+  task automatic wait_ready(string when, int limit = 6000);
+    int waited = 0;
+    while (!(fc_rx_ready && core_rst_n && pcie_rst_n)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("fc_rx_ready never rose %s", when));
+        return;
+      end
+    end
+  endtask
+
+  task automatic core_reset();
+    #(core_period * 0.29);
+    core_rst_n = 0;
+    model.mark_stale();
+    model.reset_core();
+    fresh_bytes = 0;
+    stale_bytes = 0;
+    wait_core(6);
+    #(core_period * 0.41);
+    core_rst_n = 1;
+  endtask
+
+  // Host addresses
+  // A write's header carries the high part (address bits 63:40) and the low
+  // part (address bits 39:16) of its window beside window bits 8:0.
+  localparam longint unsigned SGL_BASE = 64'h0000_3b70_2400_0000;
+  localparam bit [15:0] EXCHANGE_X = 16'h4c21;
+
+  function automatic longint unsigned host_address(int high, int low, int rest);
+    return (64'(high) << 40) | (64'(low) << 16) | 64'(rest);
+  endfunction
+
+  localparam int GROUPS = 6;
+
+  int list_count = 0;
+
+  function automatic longint unsigned new_list();
+    list_count++;
+    return SGL_BASE + 64'(list_count) * 64'h1000;
+  endfunction
+
+  // One 8-byte write before a core reset alone and one after it, each from a
+  // new context. The write after the reset has a part of value 0 that the
+  // write before it did not have, so only a header that was sent both parts
+  // again is right.
+  task automatic test_reset_parts();
+    longint unsigned earlier[$] = '{host_address(0, 1, 16'h0000), host_address(1, 0, 16'h4000),
+                                   host_address(1, 1, 16'h0080), host_address(24'h00_0300, 5, 16'h0000),
+                                   host_address(24'hab_cdef, 24'h12_3456, 16'h7f80)};
+    longint unsigned later[$] = '{host_address(0, 0, 16'h2000), host_address(0, 0, 16'h6000),
+                                  host_address(0, 0, 16'h0100), host_address(24'h00_0300, 5, 16'h0200),
+                                  host_address(0, 24'h12_3456, 16'h0040)};
+    foreach (earlier[i]) begin
+      string phase = $sformatf("write to 0x%0h, core reset, write to 0x%0h", earlier[i], later[i]);
+      longint unsigned list = new_list();
+      model.put_entry(list, 0, earlier[i], 8, 1);
+      write_context(EXCHANGE_X, list);
+      send_and_wait(data_frame(EXCHANGE_X, 8, 0));
+      settle({phase, ", before the reset"});
+
+      core_reset();
+      wait_ready({phase, ", after the core reset"});
+      list = new_list();
+      model.put_entry(list, 0, later[i], 8, 1);
+      write_context(EXCHANGE_X, list);
+      send_and_wait(data_frame(EXCHANGE_X, 8, 0));
+      settle({phase, ", after the reset"});
+      note($sformatf("%s: %0d writes so far", phase, writes_seen));
+    end
+  endtask
+
+  // Groups of a 128-byte write and two 8-byte writes, every write in a window
+  // with other high and low parts than the write before it, while the link
+  // takes a beat in ready_high of every ready_period cycles. The short
+  // writes' headers wait behind the long write while the next entries are
+  // taken.
+  task automatic test_early_issue();
+    int patterns[7][2] = '{'{1, 1}, '{1, 2}, '{1, 3}, '{2, 3}, '{1, 4}, '{3, 4}, '{1, 6}};
+    foreach (patterns[p]) begin
+      string phase = $sformatf("pcie_wr_ready high %0d of %0d cycles", patterns[p][0], patterns[p][1]);
+      longint unsigned list = new_list();
+      frame run[$];
+      int entry = 0;
+      int offset = 0;
+      int writes_before = writes_seen;
+      for (int g = 0; g < GROUPS; g++) begin
+        int salt = 16 * p + g;
+        model.put_entry(list, entry++, host_address(16'h20 + salt, 16'h100 + salt, 16'h3000 + 128 * g), 128, 0);
+        model.put_entry(list, entry++, host_address(16'h60 + salt, 16'h300 + salt, 16'h5048 + 128 * g), 8, 0);
+        model.put_entry(list, entry++, host_address(16'ha0 + salt, 16'h500 + salt, 16'h7010 + 128 * g), 8,
+                        g == GROUPS - 1);
+      end
+      write_context(EXCHANGE_X, list);
+      ready_high = patterns[p][0];
+      ready_period = patterns[p][1];
+      for (int g = 0; g < GROUPS; g++) begin
+        run.push_back(data_frame(EXCHANGE_X, 128, offset));
+        run.push_back(data_frame(EXCHANGE_X, 8, offset + 128));
+        run.push_back(data_frame(EXCHANGE_X, 8, offset + 136));
+        offset += 144;
+      end
+      foreach (run[i]) stream.push_back(run[i]);
+      wait_taken(run[run.size() - 1], phase);
+      settle(phase);
+      if (writes_seen - writes_before != 3 * GROUPS) begin
+        fail($sformatf("%s: %0d write requests, expected %0d", phase, writes_seen - writes_before, 3 * GROUPS));
+      end
+      note($sformatf("%s: %0d write requests checked", phase, writes_seen - writes_before));
+      ready_high = 1;
+      ready_period = 1;
+    end
+  endtask
+
+  // Two 8-byte writes, each behind a high and a low address entry, leave back
+  // to back, and core_rst_n is asserted `delay` core cycles after the first
+  // one's last beat. Writes after the reset wait for the link, so that halves
+  // handed back too early are written again before their bytes have left.
+  // Before the reset, a write may be dropped whole but not cut or repeated.
+  task automatic test_reset_retire();
+    for (int delay = 0; delay < 24; delay++) begin
+      string phase = $sformatf("core reset %0d core cycles after the first write", delay);
+      longint unsigned list = new_list();
+      frame run[$];
+      int writes_before;
+      int at_reset;
+      int waited = 0;
+
+      model.put_entry(list, 0, host_address(16'h11 + delay, 16'h2200 + delay, 16'h1008), 8, 0);
+      model.put_entry(list, 1, host_address(16'h33 + delay, 16'h4400 + delay, 16'h6010), 8, 1);
+      write_context(EXCHANGE_X, list);
+      ready_hold = 1;
+      run.push_back(data_frame(EXCHANGE_X, 8, 0));
+      run.push_back(data_frame(EXCHANGE_X, 8, 8));
+      foreach (run[i]) stream.push_back(run[i]);
+      wait_taken(run[1], phase);
+      wait_core(300);
+      writes_before = writes_seen;
+      ready_hold = 0;
+      while (writes_seen == writes_before && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (writes_seen == writes_before) fail({phase, ": the first write never left"});
+      wait_core(delay);
+      at_reset = writes_seen - writes_before;
+      core_reset();
+      wait_ready({phase, ", after the core reset"});
+      ready_hold = 1;
+      note($sformatf("%s: %0d writes had left when core_rst_n fell, %0d when fc_rx_ready rose", phase, at_reset,
+                     writes_seen - writes_before));
+
+      list = new_list();
+      run.delete();
+      for (int j = 0; j < 10; j++) begin
+        int length = (j % 4 == 3) ? 64 : 8;
+        model.put_entry(list, j, host_address(16'h50 + 16 * delay + j, 16'h7700 + j, 16'h2000 + 16'h100 * j), length,
+                        j == 9);
+      end
+      write_context(EXCHANGE_X, list);
+      begin
+        int offset = 0;
+        for (int j = 0; j < 10; j++) begin
+          int length = (j % 4 == 3) ? 64 : 8;
+          run.push_back(data_frame(EXCHANGE_X, length, offset));
+          offset += length;
+        end
+      end
+      writes_before = writes_seen;
+      foreach (run[i]) stream.push_back(run[i]);
+      wait_taken(run[run.size() - 1], phase);
+      wait_core(300);
+      ready_high = 1;
+      ready_period = 2;
+      ready_hold = 0;
+      settle(phase);
+      if (writes_seen - writes_before != 10) begin
+        fail($sformatf("%s: %0d write requests after the reset, expected 10", phase, writes_seen - writes_before));
+      end
+      ready_period = 1;
+    end
+  endtask
+
+  // Test
+  initial begin : main
+    string name = "";
+    void'($value$plusargs("case=%s", name));
+    if (!(name inside {"reset_parts", "early_issue", "reset_retire"})) begin
+      $display("BENCH FAIL: no case named '%s'", name);
+      $finish;
+    end
+
+    wait_core(8);
+    #(core_period * 0.37);
+    pcie_rst_n = 1;
+    #(core_period * 1.71);
+    core_rst_n = 1;
+    wait_ready("after the first reset");
+
+    case (name)
+      "reset_parts": test_reset_parts();
+      "early_issue": test_early_issue();
+      "reset_retire": test_reset_retire();
+      default: ;
+    endcase
+
+    model.check_all_written();
+    foreach (model.errors[i]) fail(model.errors[i]);
+    if (rsp_expected.size() != 0) fail($sformatf("%0d responses never arrived", rsp_expected.size()));
+    note($sformatf("%0d write requests", writes_seen));
+    $display("FIGURE %s_writes %0d", name, writes_seen);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+  // verilator lint_on IMPURE
+
+  initial begin : watchdog
+    #(20_000_000);
+    $display("BENCH FAIL: watchdog expired");
+    $finish;
+  end
+
+endmodule
