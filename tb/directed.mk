@@ -270,12 +270,16 @@ bench-entry-walk:
 
 # Frame and beat rates on hits with frames of several exchanges in turn: back
 # to back, a long frame that starts late in its line behind another exchange's
-# frame, and at line rate after a write stall or a context write. The plusargs
-# of one run are joined by commas.
+# frame, and at line rate after a write stall or a context write. Then two
+# new exchanges that both start in entry 3, pairs of short frames queued
+# behind another exchange's long frame, and a cursor that reaches a line's
+# last entry with no walk reading it. The plusargs of one run are joined by
+# commas.
 TURN_RATE_RUNS := +case=turn_entry_16 +case=turn_entry_8 +case=turn_entry_512 +case=turn_large_entry \
                   +case=long_turns +case=long_turns_24 +case=long_turns_20 +case=four_turns +case=three_turns +case=four_turns_8 +case=late_turn_16 \
                   +case=late_turn_8 +case=write_stall +case=write_stall_4096 +case=write_stall_four \
-                  +case=context_write +case=context_write_four
+                  +case=context_write +case=context_write_four +case=late_both_16 +case=queued_pairs \
+                  +case=skipped_prefetch
 TURN_RATE_OUT ?= build/turn_rate
 
 bench-turn-rate:

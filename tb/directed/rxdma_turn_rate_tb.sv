@@ -284,10 +284,12 @@ module rxdma_turn_rate_tb;
   bit          cpl_active = 0;
   int          cpl_beat = 0;
   int          reads_seen = 0;
+  longint      line_read_cycle[longint unsigned];
 
   function automatic void take_read(longint unsigned address, int tag);
     completion_t c;
     reads_seen++;
+    if (!line_read_cycle.exists(address)) line_read_cycle[address] = core_cycle;
     if (address[5:0] != 0 || !model.allowed_line.exists(address)) begin
       fail($sformatf("line read 0x%0h is no line of a configured SGL", address));
     end
@@ -487,7 +489,9 @@ module rxdma_turn_rate_tb;
   // (index 11 + m) shares and walks whole, so that the measured frames find
   // every line cached. Every context write comes before the priming, because
   // a context write invalidates the lines that no frame uses.
-  task automatic set_up(string name, int exchanges, int entry_length, int bytes_each);
+  // Exchanges 21 on (shared of them) also take list 0, and are written before
+  // the priming with the rest.
+  task automatic set_up(string name, int exchanges, int entry_length, int bytes_each, int shared = 0);
     int entries = (bytes_each + entry_length - 1) / entry_length;
     int lines = (entries + 3) / 4;
     int in_set[64];
@@ -513,6 +517,9 @@ module rxdma_turn_rate_tb;
       send_and_wait(config_frame(8'hf2, {32'd0, 15'd0, 1'b1, exchange_id(1 + m)}, list_base(m), 2));
       send_and_wait(config_frame(8'hf2, {32'd0, 15'd0, 1'b1, exchange_id(11 + m)}, list_base(m), 2));
     end
+    for (int k = 0; k < shared; k++) begin
+      send_and_wait(config_frame(8'hf2, {32'd0, 15'd0, 1'b1, exchange_id(21 + k)}, list_base(0), 2));
+    end
 
     // Priming
     for (int m = 0; m < exchanges; m++) begin
@@ -527,7 +534,7 @@ module rxdma_turn_rate_tb;
   // Frames of every exchange in turn, all queued at once, so back to back.
   // The frames of every exchange but the first start late_offset bytes later.
   task automatic run_turns(string name, int exchanges, int entry_length, int frame_length, int frames_each,
-                           int late_offset = 0);
+                           int late_offset = 0, bit late_all = 0);
     frame      run[$];
     frame      f;
     bit [31:0] misses_before;
@@ -546,7 +553,7 @@ module rxdma_turn_rate_tb;
 
     for (int n = 0; n < frames_each; n++) begin
       for (int m = 0; m < exchanges; m++) begin
-        f = data_frame(exchange_id(1 + m), frame_length, (m > 0 ? late_offset : 0) + n * frame_length);
+        f = data_frame(exchange_id(1 + m), frame_length, (m > 0 || late_all ? late_offset : 0) + n * frame_length);
         beats += f.data.size();
         run.push_back(f);
         stream.push_back(f);
@@ -568,8 +575,9 @@ module rxdma_turn_rate_tb;
     per_frame = real'(cycles) / frames;
     per_cycle = real'(beats) / cycles;
     rate = per_cycle * 8.0 / core_period;
-    note($sformatf("%s: %0d exchanges in turn, %0d frames of %0d bytes each over entries of %0d bytes, later exchanges from offset %0d, %0d beats in %0d cycles",
-                   name, exchanges, frames_each, frame_length, entry_length, late_offset, beats, cycles));
+    note($sformatf("%s: %0d exchanges in turn, %0d frames of %0d bytes each over entries of %0d bytes, %s from offset %0d, %0d beats in %0d cycles",
+                   name, exchanges, frames_each, frame_length, entry_length, late_all ? "every exchange" : "later exchanges",
+                   late_offset, beats, cycles));
     if (frame_length <= 8) begin
       $display("FIGURE %s_cycles_per_frame %0.2f", name, per_frame);
       if (per_frame > MAX_CYCLES_PER_FRAME) begin
@@ -583,6 +591,147 @@ module rxdma_turn_rate_tb;
         fail($sformatf("%s: %0d beats in %0d cycles (%0.3f beats a cycle), limit one beat a cycle", name, beats,
                        cycles, per_cycle));
       end
+    end
+  endtask
+
+  // A 2,048-byte frame of a Y exchange, then two 8-byte frames of exchange X
+  // queued behind it, the first ending on the last byte of its entry and the
+  // second in the entry after, over 16-byte entries. The Y exchanges share
+  // list 0, so that every Y frame starts from offset 0 on cached lines. Each
+  // pair of X frames must take 8 cycles, and the whole run a beat a cycle.
+  task automatic run_queued_pairs(string name, int pairs);
+    frame      run[$];
+    frame      f;
+    bit [31:0] misses_before;
+    bit [31:0] misses_after;
+    int        reads_before;
+    int        beats = 0;
+    longint    cycles;
+    longint    pair_cycles;
+    longint    worst_pair = 0;
+
+    set_up(name, 2, 16, 2048, pairs);
+    read_register(16'h048, misses_before);
+    reads_before = reads_seen;
+
+    for (int k = 0; k < pairs; k++) begin
+      run.push_back(data_frame(exchange_id(21 + k), 2048, 0));
+      run.push_back(data_frame(exchange_id(2), 8, 8 + 16 * k));
+      run.push_back(data_frame(exchange_id(2), 8, 16 + 16 * k));
+    end
+    foreach (run[i]) begin
+      beats += run[i].data.size();
+      stream.push_back(run[i]);
+    end
+    while (!run[run.size() - 1].done) @(posedge core_clk);
+    cycles = run[run.size() - 1].last_cycle - run[0].first_cycle + 1;
+    if (run[run.size() - 1].last_valid_gaps != run[0].first_valid_gaps) begin
+      fail($sformatf("%s: fc_rx_valid was low in %0d cycles of the run", name,
+                     run[run.size() - 1].last_valid_gaps - run[0].first_valid_gaps));
+    end
+    for (int k = 0; k < pairs; k++) begin
+      pair_cycles = run[3 * k + 2].last_cycle - run[3 * k + 1].first_cycle + 1;
+      if (pair_cycles > worst_pair) worst_pair = pair_cycles;
+      note($sformatf("%s: group %0d, %0d cycles for the long frame, %0d for the pair", name, k,
+                     run[3 * k].last_cycle - run[3 * k].first_cycle + 1, pair_cycles));
+    end
+    wait_idle();
+    read_register(16'h048, misses_after);
+    if (misses_after != misses_before || reads_seen != reads_before) begin
+      fail($sformatf("%s: %0d misses and %0d line reads during the run, so a line was not cached", name,
+                     misses_after - misses_before, reads_seen - reads_before));
+    end
+
+    note($sformatf("%s: %0d times a 2,048-byte frame and two 8-byte frames of another exchange over 16-byte entries, %0d beats in %0d cycles",
+                   name, pairs, beats, cycles));
+    $display("FIGURE %s_cycles %0d", name, cycles);
+    $display("FIGURE %s_beats_per_cycle %0.3f", name, real'(beats) / cycles);
+    $display("FIGURE %s_worst_cycles_per_frame %0.2f", name, real'(worst_pair) / 2.0);
+    if (real'(worst_pair) / 2.0 > MAX_CYCLES_PER_FRAME) begin
+      fail($sformatf("%s: a pair of 8-byte frames took %0d cycles, limit %0.1f a frame", name, worst_pair,
+                     MAX_CYCLES_PER_FRAME));
+    end
+    if (cycles > beats) begin
+      fail($sformatf("%s: %0d beats in %0d cycles (%0.3f beats a cycle), limit one beat a cycle", name, beats,
+                     cycles, real'(beats) / cycles));
+    end
+  endtask
+
+  // Exchange X has 16-byte entries and only its first line cached, by a
+  // primer frame that stays inside entry 2. Two 8-byte frames of X wait
+  // behind a 2,048-byte frame of Y, and the second ends on the last byte of
+  // entry 2, so the cursor reaches entry 3 with no walk reading it. The next
+  // line must then be prefetched. After PREFETCH_WAIT cycles, four 8-byte
+  // frames walk through entry 3 into the next line, and none may park.
+  // The interface gives no time for the prefetch, so the bench's wait is 15
+  // times the completion latency it answers reads with.
+  localparam int PREFETCH_WAIT = 300;
+
+  task automatic run_skipped_prefetch(string name);
+    frame            run[$];
+    bit [31:0]       misses_start;
+    bit [31:0]       misses_between;
+    bit [31:0]       misses_end;
+    longint unsigned next_line;
+    longint          reached;
+    int              parks;
+
+    list_stride = 64'h800;
+    for (int j = 0; j < 128; j++) model.put_entry(list_base(0), j, buffer_base(0) + 64'(j) * 16, 16, j == 127);
+    for (int j = 0; j < 32; j++) model.put_entry(list_base(1), j, buffer_base(1) + 64'(j) * 16, 16, j == 31);
+    next_line = list_base(1) + 64;
+    for (int m = 0; m < 2; m++) begin
+      send_and_wait(config_frame(8'hf2, {32'd0, 15'd0, 1'b1, exchange_id(1 + m)}, list_base(m), 2));
+      send_and_wait(config_frame(8'hf2, {32'd0, 15'd0, 1'b1, exchange_id(11 + m)}, list_base(m), 2));
+    end
+
+    // Priming
+    send_and_wait(data_frame(exchange_id(11), 2048, 0));
+    send_and_wait(data_frame(exchange_id(12), 40, 0));
+    wait_idle();
+    if (line_read_cycle.exists(next_line)) begin
+      fail($sformatf("%s: line 0x%0h was read during the priming, so the run cannot show a skipped prefetch", name,
+                     next_line));
+    end
+    read_register(16'h048, misses_start);
+
+    // Cursor reaches entry 3 behind Y
+    run.push_back(data_frame(exchange_id(1), 2048, 0));
+    run.push_back(data_frame(exchange_id(2), 8, 32));
+    run.push_back(data_frame(exchange_id(2), 8, 40));
+    foreach (run[i]) stream.push_back(run[i]);
+    while (!run[2].done) @(posedge core_clk);
+    reached = run[2].last_cycle;
+    wait_core(PREFETCH_WAIT);
+    read_register(16'h048, misses_between);
+    if (line_read_cycle.exists(next_line)) begin
+      note($sformatf("%s: line 0x%0h read %0d cycles after the last beat of the frame that ended entry 2", name,
+                     next_line, line_read_cycle[next_line] - reached));
+      $display("FIGURE %s_prefetch_cycles %0d", name, line_read_cycle[next_line] - reached);
+    end else begin
+      note($sformatf("%s: line 0x%0h not read within %0d cycles after the cursor reached entry 3", name, next_line,
+                     PREFETCH_WAIT));
+      $display("FIGURE %s_prefetch_cycles none", name);
+    end
+
+    // Walk into the next line
+    run.delete();
+    for (int k = 0; k < 4; k++) run.push_back(data_frame(exchange_id(2), 8, 48 + 8 * k));
+    foreach (run[i]) stream.push_back(run[i]);
+    while (!run[3].done) @(posedge core_clk);
+    wait_idle();
+    read_register(16'h048, misses_end);
+    parks = misses_end - misses_between;
+    note($sformatf("%s: %0d misses while the cursor reached entry 3, %0d while the walk entered the next line",
+                   name, misses_between - misses_start, parks));
+    $display("FIGURE %s_parks %0d", name, parks);
+    if (misses_between != misses_start) begin
+      fail($sformatf("%s: %0d misses before the walk into the next line, on lines that were cached", name,
+                     misses_between - misses_start));
+    end
+    if (parks != 0) begin
+      fail($sformatf("%s: %0d parks as the walk entered line 0x%0h, %0d cycles after the cursor reached entry 3",
+                     name, parks, next_line, PREFETCH_WAIT));
     end
   endtask
 
@@ -721,7 +870,8 @@ module rxdma_turn_rate_tb;
     void'($value$plusargs("case=%s", name));
     if (!(name inside {"turn_entry_16", "turn_entry_8", "turn_entry_512", "turn_large_entry", "long_turns", "long_turns_24", "long_turns_20",
                        "four_turns", "three_turns", "four_turns_8", "late_turn_16", "late_turn_8", "write_stall",
-                       "write_stall_4096", "write_stall_four", "context_write", "context_write_four"})) begin
+                       "write_stall_4096", "write_stall_four", "context_write", "context_write_four", "queued_pairs",
+                       "late_both_16", "skipped_prefetch"})) begin
       $display("BENCH FAIL: no case named '%s'", name);
       $finish;
     end
@@ -754,6 +904,13 @@ module rxdma_turn_rate_tb;
       // 2,048 bytes and more would not fit the cache together.
       "late_turn_16": run_turns(name, 2, 16, 2048, 1, 48);
       "late_turn_8": run_turns(name, 2, 8, 1024, 1, 16);
+
+      // Two new exchanges whose 2,048-byte frames both start in entry 3
+      "late_both_16": run_turns(name, 2, 16, 2048, 1, 48, 1);
+
+      // Frames of one exchange queued behind another exchange's long frame
+      "queued_pairs": run_queued_pairs(name, 6);
+      "skipped_prefetch": run_skipped_prefetch(name);
 
       // Line rate with a write stall or a context write at frame 300
       "write_stall": run_line_rate(name, 2, 65536, 4000, 0);
