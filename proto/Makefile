@@ -8,11 +8,14 @@ PROTO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR ?= $(abspath $(PROTO_DIR)/../build/proto)
 
 # run name, model, constant overrides
-RUNS := messages_walks messages_errors pipeline_walks pipeline_steps pipeline_shallow pipeline_kept \
-        pipeline_held pipeline_config pipeline_sets pipeline_passed
+RUNS := messages_walks messages_ends messages_errors pipeline_walks pipeline_steps pipeline_shallow pipeline_kept \
+        pipeline_held pipeline_config pipeline_sets pipeline_passed pipeline_ends \
+        pipeline_ends_steps
 
 messages_walks_MODEL := rxdma_messages
 messages_walks_SET :=
+messages_ends_MODEL := rxdma_messages
+messages_ends_SET := FRAME_ENDS=1 BANKS=2
 messages_errors_MODEL := rxdma_messages
 messages_errors_SET := DATA_FRAMES=3 BANKS=2 CONFIG_WRITES=1 FETCH_FAILURES=1
 pipeline_walks_MODEL := rxdma_pipeline
@@ -31,6 +34,10 @@ pipeline_sets_MODEL := rxdma_pipeline
 pipeline_sets_SET := DATA_FRAMES=4 BANKS=1 MAX_STEPS=0 WARM=1
 pipeline_passed_MODEL := rxdma_pipeline
 pipeline_passed_SET := SKIP=2 MAX_STEPS=0 BANKS=1
+pipeline_ends_MODEL := rxdma_pipeline
+pipeline_ends_SET := ENDS=1 MAX_STEPS=0
+pipeline_ends_steps_MODEL := rxdma_pipeline
+pipeline_ends_steps_SET := ENDS=1 EXCHANGES=2 MAX_STEPS=1
 
 # planted faults, each of which must make its run fail
 FAULTS := messages_evict_pinned messages_late_invalidate messages_no_preempt \
@@ -41,7 +48,8 @@ FAULTS := messages_evict_pinned messages_late_invalidate messages_no_preempt \
           pipeline_probe_ignores_dropped pipeline_lead_not_flagged pipeline_lead_kept_on_end \
           pipeline_held_stored_cursor pipeline_replay_waits_for_config \
           pipeline_forward_keeps_hit pipeline_bypass_any_offset pipeline_pass_last \
-          pipeline_queue_pins_while_held
+          pipeline_queue_pins_while_held pipeline_cursor_stays pipeline_head_kept_any \
+          pipeline_advanced_kept pipeline_save_same_exchange
 
 messages_evict_pinned_BASE := messages_walks
 messages_evict_pinned_SET := FAULT_EVICT_PINNED=1
@@ -89,6 +97,14 @@ pipeline_pass_last_BASE := pipeline_passed
 pipeline_pass_last_SET := FAULT_PASS_LAST=1
 pipeline_queue_pins_while_held_BASE := pipeline_sets
 pipeline_queue_pins_while_held_SET := FAULT_QUEUE_PINS_WHILE_HELD=1
+pipeline_cursor_stays_BASE := pipeline_ends
+pipeline_cursor_stays_SET := FAULT_CURSOR_STAYS=1
+pipeline_head_kept_any_BASE := pipeline_ends_steps
+pipeline_head_kept_any_SET := FAULT_HEAD_KEPT_ANY=1
+pipeline_advanced_kept_BASE := pipeline_ends
+pipeline_advanced_kept_SET := FAULT_ADVANCED_KEPT=1
+pipeline_save_same_exchange_BASE := pipeline_ends_steps
+pipeline_save_same_exchange_SET := FAULT_SAVE_SAME_EXCHANGE=1
 
 .PHONY: model model-faults clean $(RUNS) $(FAULTS)
 

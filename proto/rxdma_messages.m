@@ -11,6 +11,8 @@ const
   FETCH_FAILURES: 0;
   ENTRIES: 4;
   FRAME_STEPS: 2;
+  -- frames may end on the last byte of an entry
+  FRAME_ENDS: 0;
   PREFETCH: 1;
 
   -- planted faults, all 0 for the real run
@@ -33,7 +35,9 @@ type
   count_t: 0..DATA_FRAMES;
   generation_t: 0..CONFIG_WRITES;
 
-  -- last = ENTRIES means the frame runs past the LAST entry
+  -- last = ENTRIES means the frame runs past the LAST entry. A frame with
+  -- at_end ends on the last byte of the entry before last, and its cursor
+  -- moves on to last without reading it.
   frame_t: record
     exchange: exchange_t;
     seq: count_t;
@@ -41,6 +45,7 @@ type
     first: entry_t;
     last: reach_t;
     at: entry_t;
+    at_end: boolean;
   end;
 
   context_t: record
@@ -114,6 +119,7 @@ type
     kind: head_kind_t;
     exchange: exchange_t;
     steps: step_t;
+    ends: boolean;
   end;
 
 var
@@ -384,8 +390,8 @@ begin
     prefetch(sgl_line(f.exchange, f.at + 1));
   endif;
 
-  if f.at = f.last | f.at = ENTRIES - 1 then
-    write_back(f, f.at, f.at != f.last);
+  if f.at = f.last | f.at = ENTRIES - 1 | (f.at_end & f.at + 1 = f.last) then
+    write_back(f, f.last < ENTRIES ? f.last : f.at, f.last = ENTRIES);
     finish(f);
     if replaying then
       assert park[walk.bank].state = PARK_REPLAY "replay frees a bank it does not own";
@@ -487,11 +493,12 @@ begin
          & (!parked(x) | free_bank_exists() | FAULT_NO_PARK_BEHIND = 1);
 end;
 
-procedure look_up(x: exchange_t; steps: step_t);
+procedure look_up(x: exchange_t; steps: step_t; ends: boolean);
 var f: frame_t;
     l: line_t;
 begin
   f.exchange := x;
+  f.at_end := ends;
   f.seq := reference[x].arrived;
   f.generation := reference[x].generation;
   f.first := reference[x].cursor;
@@ -534,24 +541,32 @@ begin
   endif;
 end;
 
-ruleset x: exchange_t; steps: step_t do
+-- A frame that ends on an entry's last byte needs an entry without LAST there.
+function ends_ok(x: exchange_t; steps: step_t; ends: boolean): boolean;
+begin
+  return !ends | (FRAME_ENDS = 1 & !reference[x].ended & reference[x].cursor + steps <= ENTRIES - 1);
+end;
+
+ruleset x: exchange_t; steps: step_t; ends: boolean do
   rule "data frame looked up"
-    head.kind = HEAD_NONE & offered < DATA_FRAMES & can_look_up(x)
+    head.kind = HEAD_NONE & offered < DATA_FRAMES & can_look_up(x) & ends_ok(x, steps, ends)
   ==>
   begin
     offered := offered + 1;
-    look_up(x, steps);
+    look_up(x, steps, ends);
   end;
 
   rule "data frame held at the intake"
     head.kind = HEAD_NONE & offered < DATA_FRAMES
     & live.state = WALK_NONE & replay.state = WALK_NONE & !can_look_up(x)
+    & ends_ok(x, steps, ends)
   ==>
   begin
     offered := offered + 1;
     head.kind := HEAD_DATA;
     head.exchange := x;
     head.steps := steps;
+    head.ends := ends;
   end;
 endruleset;
 
@@ -560,12 +575,14 @@ rule "held frame looked up"
 ==>
 var x: exchange_t;
     steps: step_t;
+    ends: boolean;
 begin
   x := head.exchange;
   steps := head.steps;
+  ends := head.ends;
   undefine head;
   head.kind := HEAD_NONE;
-  look_up(x, steps);
+  look_up(x, steps, ends);
 end;
 
 -- configuration write, ordered with the frames of its exchange

@@ -15,6 +15,8 @@ const
   SPACING: 4;
   PREFETCH: 1;
   SKIP: 0;
+  -- frames may end on the last byte of their entry
+  ENDS: 0;
   AHEAD_DEPTH: 5;
   AHEAD_REACH: 5;
   -- lines of exchanges 1 and 2 resident at reset
@@ -40,6 +42,10 @@ const
   FAULT_BYPASS_ANY_OFFSET: 0;
   FAULT_PASS_LAST: 0;
   FAULT_QUEUE_PINS_WHILE_HELD: 0;
+  FAULT_CURSOR_STAYS: 0;
+  FAULT_HEAD_KEPT_ANY: 0;
+  FAULT_ADVANCED_KEPT: 0;
+  FAULT_SAVE_SAME_EXCHANGE: 0;
 
 type
   exchange_t: 0..EXCHANGES-1;
@@ -80,7 +86,8 @@ type
 
   -- first is the entry that holds the frame's first byte, steps the entry
   -- boundaries that its payload crosses after it. A frame with skip n starts
-  -- at the first byte of the n-th entry after its exchange's cursor.
+  -- at the first byte of the n-th entry after its exchange's cursor. A frame
+  -- with at_end ends on the last byte of its entry, which never has LAST.
   frame_t: record
     exchange: exchange_t;
     seq: count_t;
@@ -88,6 +95,7 @@ type
     first: entry_t;
     steps: step_t;
     skip: skip_t;
+    at_end: boolean;
   end;
 
   user_t: enum { USER_LIVE, USER_REPLAY, USER_SEEK, USER_ENTRY, USER_AHEAD, USER_LEAD,
@@ -145,6 +153,9 @@ type
     ran_past: boolean;
     bank: bank_t;
     behind: boolean;
+    taken: boolean;
+    advanced: boolean;
+    saved: boolean;
   end;
 
   -- Entries after the cursor, read with a tag compare and taken in order.
@@ -176,9 +187,23 @@ type
     probe: boolean;
   end;
 
-  -- entry of the last cursor, kept between frames without a pin
+  -- entry of the last cursor, kept between frames without a pin. taken:
+  -- the walk took it from the window, so it is still in its buffer place.
   kept_t: record
     valid: boolean;
+    way: way_t;
+    data: data_t;
+    taken: boolean;
+  end;
+
+  -- The cursor's own entry, kept in a buffer place for the exchange of the
+  -- frame that left when another frame drops the window. pending: the read
+  -- is still in flight and is the first result after the choice. The place
+  -- itself is not modelled, so no later write into it ends the entry.
+  saved_t: record
+    valid: boolean;
+    pending: boolean;
+    exchange: exchange_t;
     way: way_t;
     data: data_t;
   end;
@@ -264,6 +289,8 @@ var
   walk: walk_t;
   ahead: ahead_t;
   kept: kept_t;
+  advanced: boolean;
+  saved: saved_t;
   held: held_t;
   park: array [bank_t] of park_t;
   cache: array [way_t] of cache_way_t;
@@ -558,6 +585,43 @@ begin
   kept.valid := false;
 end;
 
+procedure clear_saved();
+begin
+  undefine saved;
+  saved.valid := false;
+  saved.pending := false;
+end;
+
+-- Every choice that drops the window keeps the entry of the frame that
+-- leaves, or none. That is the entry the walk took from the window and ended
+-- in, or, when the cursor moved on alone, the window's first entry. The
+-- latter is not kept for a next frame of the same exchange.
+procedure save_entry(next: exchange_t);
+begin
+  clear_saved();
+  if !last.valid then
+    return;
+  endif;
+  if kept.valid then
+    if kept.taken & last.context.cursor != ENTRIES - 1 then
+      saved.valid := true;
+      saved.exchange := last.exchange;
+      saved.way := kept.way;
+      saved.data := kept.data;
+    endif;
+  elsif advanced & (next != last.exchange | FAULT_SAVE_SAME_EXCHANGE = 1) then
+    if ahead.count != 0 then
+      saved.valid := true;
+      saved.exchange := last.exchange;
+      saved.way := ahead.entries[0].way;
+      saved.data := ahead.entries[0].data;
+    elsif ahead.flight != 0 & ahead.skip = 0 & ahead.lead = 0 then
+      saved.pending := true;
+      saved.exchange := last.exchange;
+    endif;
+  endif;
+end;
+
 procedure drop_frame();
 begin
   finish(walk.frame);
@@ -570,6 +634,7 @@ end;
 procedure start_seek();
 begin
   walk.holding := false;
+  walk.taken := false;
   undefine walk.way;
   undefine walk.data;
   walk.seek := true;
@@ -662,19 +727,30 @@ begin
       walk.way := kept.way;
       walk.verified := FAULT_KEPT_VERIFIED = 1;
     endif;
+    walk.taken := kept.taken;
     walk.line := sgl_line(x, walk.context.cursor);
     walk.state := WALK_ACTIVATE;
+  elsif walk.saved then
+    -- The entry kept when the exchange left is set up in the next cycle
+    -- instead of a seek. Its way is not trusted and its line is not pinned.
+    walk.holding := false;
+    walk.verified := false;
+    walk.taken := true;
+    walk.line := sgl_line(x, walk.context.cursor);
+    walk.state := WALK_ENTER;
   elsif walk.kind != KIND_HELD & walk.lookup_hit & walk.lookup_cursor = walk.context.cursor then
     walk.holding := true;
     walk.way := walk.lookup_way;
     walk.data := walk.lookup_data;
     walk.verified := true;
+    walk.taken := false;
     walk.line := sgl_line(x, walk.context.cursor);
     walk.state := WALK_ACTIVATE;
   else
     start_seek();
   endif;
   undefine walk.kept;
+  undefine walk.saved;
   if walk.state != WALK_ACTIVATE then
     undefine walk.continues;
   endif;
@@ -686,20 +762,32 @@ begin
 end;
 
 -- a frame that does not walk on from the kept entry drops the window
-procedure choose(walk_kept: boolean);
+procedure choose(walk_kept: boolean; next: exchange_t);
 begin
   if !walk_kept then
+    save_entry(next);
     drop_window();
   endif;
+  advanced := false;
 end;
 
 procedure activate_slot(q: slot_t; kind: walk_kind_t; head_kept: boolean);
 var x: exchange_t;
+    matches: boolean;
     walk_kept: boolean;
+    head_used: boolean;
+    usable: boolean;
 begin
   undefine walk;
   x := q.frame.exchange;
-  walk_kept := kept.valid & last.valid & last.exchange = x & FAULT_NO_STALE_FIX = 0;
+  matches := last.valid & last.exchange = x;
+  walk_kept := kept.valid & matches & FAULT_NO_STALE_FIX = 0;
+  -- The head's copy is older than the newest cursor of its exchange, which
+  -- may have moved past it, so it counts only while that cursor belongs to
+  -- another exchange.
+  head_used := head_kept & (!matches | FAULT_HEAD_KEPT_ANY = 1);
+  usable := head_used
+            | (q.hit & (matches ? q.context.cursor = last.context.cursor : !q.stale));
   walk.kind := kind;
   walk.continues := walk_kept;
   walk.frame := q.frame;
@@ -709,21 +797,30 @@ begin
   walk.moved := 0;
   walk.started := false;
   walk.holding := false;
-  walk.kept := walk_kept | head_kept;
+  walk.kept := walk_kept | head_used;
   walk.ran_past := false;
+  walk.advanced := false;
+  walk.taken := false;
   walk.lookup_hit := q.hit;
   walk.lookup_cursor := q.context.cursor;
   if q.hit then
     walk.lookup_way := q.way;
     walk.lookup_data := q.data;
   endif;
-  choose(walk_kept | FAULT_WINDOW_KEPT = 1);
+  -- a live frame whose lookup is not usable takes its exchange's saved entry
+  walk.saved := kind = KIND_LIVE & !walk_kept & !usable & saved.valid & saved.exchange = x;
+  if walk.saved then
+    walk.way := saved.way;
+    walk.data := saved.data;
+  endif;
+  choose(walk_kept | FAULT_WINDOW_KEPT = 1, x);
   -- The head's copy of an entry kept for an earlier cursor stands in for the
   -- kept entry, whose window has just been dropped.
-  if head_kept & !walk_kept then
+  if head_used & !walk_kept then
     kept.valid := true;
     kept.way := q.way;
     kept.data := q.data;
+    kept.taken := false;
   endif;
   if FAULT_NO_STALE_FIX = 1 then
     walk.context := q.context;
@@ -799,12 +896,15 @@ begin
     walk.started := held.started;
     walk.holding := false;
     walk.kept := false;
+    walk.saved := false;
     walk.continues := false;
     walk.ran_past := false;
+    walk.advanced := false;
+    walk.taken := false;
     walk.lookup_hit := false;
     undefine held;
     held.valid := false;
-    choose(false);
+    choose(false, walk.frame.exchange);
     clear_kept();
     if last.valid & last.exchange = walk.frame.exchange then
       walk.fresh := last.context;
@@ -855,6 +955,7 @@ begin
     endif;
     walk.holding := true;
     walk.data := offer.data;
+    walk.taken := true;
     offer.taken := true;
     -- An entry that ends before the frame's first byte is stepped over in
     -- the next cycle, without entry set-up, unless it carries LAST.
@@ -878,6 +979,36 @@ begin
   endif;
 end;
 
+-- A frame that ends on its entry's last byte leaves the cursor on the next
+-- entry. Its last word steps into that entry when the window has it.
+-- Otherwise only the cursor moves, and the walk lets go of its entry.
+procedure final_step(var offer: offer_t);
+var e: entry_t;
+begin
+  e := walk.context.cursor;
+  walk.context.cursor := e + 1;
+  walk.line := sgl_line(walk.frame.exchange, e + 1);
+  if line_end(e) then
+    walk.verified := false;
+  endif;
+  if offer.valid then
+    if !walk.verified then
+      walk.way := offer.way;
+    endif;
+    walk.holding := true;
+    walk.data := offer.data;
+    walk.taken := true;
+    offer.taken := true;
+  else
+    walk.holding := false;
+    walk.advanced := true;
+    if FAULT_ADVANCED_KEPT = 0 then
+      undefine walk.way;
+      undefine walk.data;
+    endif;
+  endif;
+end;
+
 -- one word from the current entry, then the next entry or the write-back
 procedure emit(var offer: offer_t);
 var x: exchange_t;
@@ -897,6 +1028,9 @@ begin
   endif;
 
   if walk.moved = walk.frame.steps then
+    if walk.frame.at_end & e != ENTRIES - 1 & FAULT_CURSOR_STAYS = 0 then
+      final_step(offer);
+    endif;
     walk.state := WALK_WRITE_BACK;
   elsif e = ENTRIES - 1 then
     walk.ran_past := true;
@@ -1049,6 +1183,7 @@ begin
         walk.way := r.way;
         walk.data := r.data;
         walk.verified := true;
+        walk.taken := false;
         walk.state := WALK_ENTER;
       else
         park_rest(false);
@@ -1094,12 +1229,17 @@ begin
       load_write_back(x, walk.context);
       wrote := true;
       wrote_exchange := x;
+      advanced := false;
       if walk.ran_past then
         clear_kept();
+      elsif walk.advanced & FAULT_ADVANCED_KEPT = 0 then
+        clear_kept();
+        advanced := true;
       else
         kept.valid := true;
         kept.way := walk.way;
         kept.data := walk.data;
+        kept.taken := walk.taken;
       endif;
       finish(walk.frame);
       if walk.kind = KIND_REPLAY then
@@ -1170,6 +1310,15 @@ begin
   endif;
   if skipped then
     ahead.skip := ahead.skip - 1;
+    -- the first result after the choice fills the saved entry
+    if saved.pending then
+      saved.pending := false;
+      saved.valid := r.hit;
+      if r.hit then
+        saved.way := r.way;
+        saved.data := r.data;
+      endif;
+    endif;
   endif;
   ahead.lead_line := false;
 
@@ -1406,6 +1555,8 @@ begin
   prefetch.valid := false;
   clear_ahead();
   clear_kept();
+  advanced := false;
+  clear_saved();
   undefine config;
   config.pending := false;
   offered := 0;
@@ -1551,7 +1702,8 @@ end;
 
 -- One firing is one clock cycle. The parameters are the cycle's inputs: a last
 -- header beat or a configuration frame, and what the fill engine receives.
-procedure cycle(enter: enter_t; x: exchange_t; steps: step_t; skip: skip_t; input: fill_input_t);
+procedure cycle(enter: enter_t; x: exchange_t; steps: step_t; skip: skip_t; ends: boolean;
+                input: fill_input_t);
 var old_pipe: pipe_t;
     old_last: cursor_register_t;
     old_write_back: cursor_register_t;
@@ -1836,6 +1988,8 @@ begin
       last.valid := false;
     endif;
     clear_kept();
+    advanced := false;
+    clear_saved();
     drop_window();
     for b: bank_t do
       if live_record(b) & park[b].frame.exchange = config.exchange then
@@ -1863,6 +2017,7 @@ begin
     pipe[1].frame.generation := reference[x].generation;
     pipe[1].frame.steps := steps;
     pipe[1].frame.skip := skip;
+    pipe[1].frame.at_end := ends;
     -- a frame that starts past the entry with LAST runs past the SGL end
     if reference[x].cursor + skip > ENTRIES - 1 then
       reference[x].ended := true;
@@ -1878,7 +2033,7 @@ begin
         reference[x].ended := true;
         reference[x].cursor := ENTRIES - 1;
       else
-        reference[x].cursor := reference[x].cursor + steps;
+        reference[x].cursor := reference[x].cursor + steps + (ends ? 1 : 0);
       endif;
     endif;
   elsif replay_start then
@@ -1935,20 +2090,21 @@ ruleset input: fill_input_t do
     inputs_ok(input)
   ==>
   begin
-    cycle(ENTER_NONE, 0, 0, 0, input);
+    cycle(ENTER_NONE, 0, 0, 0, false, input);
   end;
 endruleset;
 
--- A frame may start at the first byte of the entry after the cursor, as it
--- does when the frame before it ended on its entry's last byte, or one entry
--- further on.
-ruleset x: exchange_t; steps: step_t; skip: skip_t; input: fill_input_t do
+-- A frame may start at the first byte of the entry after the cursor, or one
+-- entry further on, and may end on the last byte of an entry without LAST.
+ruleset x: exchange_t; steps: step_t; skip: skip_t; ends: boolean; input: fill_input_t do
   rule "last header beat"
     inputs_ok(input) & intake_ready(ENTER_DATA)
     & (skip = 0 | (skip <= SKIP & !reference[x].ended & reference[x].cursor < ENTRIES - 1))
+    & (!ends | (ENDS = 1 & !reference[x].ended
+                & reference[x].cursor + skip + steps < ENTRIES - 1))
   ==>
   begin
-    cycle(ENTER_DATA, x, steps, skip, input);
+    cycle(ENTER_DATA, x, steps, skip, ends, input);
   end;
 endruleset;
 
@@ -1957,7 +2113,7 @@ ruleset x: exchange_t; input: fill_input_t do
     inputs_ok(input) & intake_ready(ENTER_CONFIG)
   ==>
   begin
-    cycle(ENTER_CONFIG, x, 0, 0, input);
+    cycle(ENTER_CONFIG, x, 0, 0, false, input);
   end;
 endruleset;
 
