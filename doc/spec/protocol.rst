@@ -91,7 +91,12 @@ and waits for a bank.
 R4. A walk that leaves a line and finds the next line missing writes back the
 cursor of the part it has done, and parks the rest with its resume point. A
 replay parks the rest in its own bank. A live frame takes a free bank, or
-becomes the stalled live frame when none is free.
+becomes the stalled live frame when none is free. A frame whose last byte is
+the last one of an entry without LAST writes back the next entry as its
+cursor (core pipeline specification, Write-back). When that entry is the
+first of the next line, the cursor moves into that line without a read of
+it, so the frame never parks for it, and the next frame of the exchange
+looks the line up.
 
 R5. Replays are ordered within each exchange only. Any head may replay, the
 oldest parked frame of its exchange, when one of these holds:
@@ -296,20 +301,38 @@ follows the core pipeline as designed: the lookup stages, the lead reads
 after a live lookup, the frame queue with the direct choice of a frame that
 reaches a free translator, activation, the walk with its cycle-3 slots and
 its window of read aheads, the write-back register and last cursor with the
-entry kept beside it, the copy of the newest cursor in the queue head, the
-parking records with their age order, the hold register, the fetch table,
-the fill engine with its windows and fill buffer, and the prefetch probe.
+entry kept beside it, the cursor's own entry kept for the exchange that
+left, the copy of the newest cursor in the queue head, the parking records
+with their age order, the hold register, the fetch table, the fill engine
+with its windows and fill buffer, and the prefetch probe.
 The queue places pin their ways as in the RTL, and they drop their hits
 while a frame is held. The intake's ready is a register, as in R26, so a
 frame held or a record made eligible in one cycle stops the intake only from
 the next. A frame that walks on from the kept entry and starts
 at the next entry's first byte takes that entry from the window in
 activation, and an entry from the window that ends before the frame's first
-byte is stepped over in the next cycle. Its inputs in each cycle are
-whether a last header beat or a configuration frame arrives (with the
-frame's exchange, the entries it crosses and whether it starts one or two
-entries after the cursor), which outstanding read completes, and when the
-fill buffer tries again. ``make model`` runs both, and ``make model-faults`` runs the planted
+byte is stepped over in the next cycle.
+
+A frame that ends on the last byte of an entry without LAST leaves the
+cursor on the next entry. Its last word steps into that entry when the
+window has it. Otherwise only the cursor moves, the walk lets go of its
+entry and pin, and no entry is kept beside the last cursor. When a frame of
+another exchange is then chosen, the window's first entry, in the buffer or
+still in flight with no read of an older window ahead of it, is kept for
+the exchange as the cursor's own entry, and a read in flight fills it when
+it returns. When the next frame belongs to the same exchange, nothing is
+kept. A frame that ended inside an entry it took from the window keeps that
+entry in the same way. A live frame of that exchange takes the kept entry
+at activation only when its own lookup is not usable, and then sets it up in
+the next cycle, unverified and without a pin, instead of seeking. The queue
+head's copy of a kept entry counts only while the newest cursor belongs to
+another exchange.
+
+Its inputs in each cycle are whether a last header beat or a configuration
+frame arrives (with the frame's exchange, the entries it crosses, whether
+it starts one or two entries after the cursor and whether it ends on its
+entry's last byte), which outstanding read completes, and when the fill
+buffer tries again. ``make model`` runs both, and ``make model-faults`` runs the planted
 faults below, each of which must make its run fail. Neither runs in CI.
 
 Both models are held to the same properties:
@@ -345,7 +368,10 @@ The message model's size is the one of the reviewed cases: three exchanges,
 three SGL lines that all fall into one set of two ways, three parking banks,
 two read tags, and an SGL of two lines per exchange (the lines of the
 exchanges overlap). Frames advance their exchange's cursor by one or two
-entries. The pipeline model has the same exchanges, lines, ways and tags,
+entries. In ``messages_ends`` a frame may also end on the last byte of the
+entry before its new cursor, so it does not read the cursor's entry, and a
+cursor that moves into the next line leaves that line unread, missing or
+not. The pipeline model has the same exchanges, lines, ways and tags,
 with four entries a line as in the RTL and four entries an exchange. An
 exchange's list starts at the third entry of its own line, so a walk leaves
 that line after two entries, and a lookup of entry 0, 2 or 3 is followed by
@@ -353,9 +379,13 @@ one, three or two lead reads. Its frames have one payload beat and cross
 zero, one or two entry boundaries, so a frame can walk into the next entry,
 into the next line (a partial park when that line is missing) and past the
 SGL end. In ``pipeline_kept`` a frame may also start at the first byte of
-the entry after the cursor, as it does when the frame before it ended on its
-entry's last byte, so that its walk steps over the kept entry at
-activation. The read-ahead window has the depth of the RTL, five entries.
+the entry after the cursor, so that its walk steps over the kept entry at
+activation. Because a frame that ends on its entry's last byte now leaves
+the cursor on the next entry, such a frame is one whose offset passes over
+the rest of the cursor's entry. In ``pipeline_ends`` and
+``pipeline_ends_steps`` a frame may end on the last byte of an entry
+without LAST, from entry 1 into the next line as well. The read-ahead
+window has the depth of the RTL, five entries.
 With four entries an exchange, the reads behind the last one, and the last
 two lead reads after entry 2, are placed past the SGL end, into entries of
 another exchange, so reads past LAST are in flight and dropped in the runs.
@@ -415,48 +445,67 @@ first entry.
    * - ``messages_walks``
      - 4 frames, 3 banks
      - 3,155,791
-     - 29
+     - 33
+   * - ``messages_ends``
+     - 4 frames, 2 banks, frames that may end on an entry's last byte
+     - 4,095,655
+     - 32
    * - ``messages_errors``
      - 3 frames, 2 banks, a context write with its line sweep, a failed read
        (error completion or timeout)
      - 10,891,096
-     - 79
+     - 93
    * - ``pipeline_walks``
      - 3 frames, 3 banks, frames that cross at most one boundary
-     - 2,664,745
-     - 60
+     - 2,969,572
+     - 95
    * - ``pipeline_steps``
      - 2 exchanges, 3 frames, 3 banks
-     - 2,890,467
-     - 65
+     - 3,157,159
+     - 101
    * - ``pipeline_shallow``
      - 3 frames, 3 banks, frames that cross at most one boundary, own reads
        two entries ahead
-     - 2,361,037
-     - 53
+     - 2,618,479
+     - 84
    * - ``pipeline_kept``
      - 2 exchanges, 3 frames, 2 banks, frames that start in the entry after
        the cursor and cross at most one boundary
-     - 4,911,544
-     - 99
+     - 5,515,510
+     - 142
    * - ``pipeline_held``
      - 3 frames, 2 banks, frames that cross at most one boundary
-     - 2,581,423
-     - 52
+     - 2,892,946
+     - 86
    * - ``pipeline_config``
      - 2 frames, 1 bank, a context write
-     - 1,237,984
-     - 30
+     - 1,333,801
+     - 49
    * - ``pipeline_sets``
      - 4 frames, 1 bank, frames that cross no boundary, the lines of two
        exchanges resident at reset
-     - 288,033
-     - 5
+     - 286,967
+     - 6
    * - ``pipeline_passed``
      - 3 frames, 1 bank, frames that start up to two entries after the
        cursor and cross no boundary
-     - 6,776,941
-     - 116
+     - 7,999,765
+     - 178
+   * - ``pipeline_ends``
+     - 3 frames, 3 banks, frames that cross no boundary and may end on
+       their entry's last byte
+     - 1,613,626
+     - 41
+   * - ``pipeline_ends_steps``
+     - 2 exchanges, 3 frames, 3 banks, frames that cross at most one
+       boundary and may end on their entry's last byte
+     - 3,541,236
+     - 96
+
+The message model with frames that end on an entry's last byte and three
+banks was also run once outside ``make model``: 20,325,967 states in 233 s,
+no error. ``messages_ends`` has two banks because that run comes close to
+the limit of five minutes.
 
 The message model with four frames, two banks, a context write and a failed
 read was also run once outside ``make model``: 45,693,922 states in 212 s, no
@@ -468,12 +517,23 @@ minutes, after more than 41 million states without an error.
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The entry kept for the exchange that left (1215036) is not modelled: a
-  choice of frame in the model drops the whole window, so a frame of that
-  exchange never starts its window with the kept entry, never steps into a
-  kept next entry in activation and never takes a kept own entry instead of
-  seeking. The turn rate and entry walk benches and the ``ahead_tried``
-  proof run it.
+* Of the entry kept for the exchange that left, only the cursor's own
+  entry is modelled. The next entry kept after an entry of length zero is
+  not, because the model has no entries of length zero, so a frame never
+  starts its window with a kept next entry or steps into one in
+  activation. The kept entry's buffer place is not modelled either, so a
+  window of another exchange never ends the entry by writing into that
+  place, and the model cannot show a walk that takes an overwritten place.
+  The turn rate and entry walk benches and the ``ahead_tried`` proof cover
+  these.
+* Frames that end on the last byte of their entry are checked only in
+  ``pipeline_ends`` (three exchanges, frames that stay in their first
+  entry) and ``pipeline_ends_steps`` (two exchanges, frames that cross at
+  most one boundary), both with three banks, so no such frame is held and
+  none meets a context write. With frames that cross one boundary and three
+  exchanges, as in ``pipeline_walks``, the run did not end within five
+  minutes (9,820,000 states in 299 s). A frame that ends on an entry's
+  last byte and also starts past its cursor is not run.
 * Every pipeline run except ``pipeline_sets`` starts from an empty cache,
   and three frames are too few for two frames to hit back to back after a
   miss. The pending write-back
@@ -721,11 +781,35 @@ result column quotes the verifier.
        the RTL before the rule of C8
      - ``invariant "a waiting fill is not blocked by frames queued behind
        the frame that waits for it" failed`` (42,569 states, 1 s, trace C8)
+   * - Pipeline
+     - A frame that ends on its entry's last byte writes back that entry as
+       its cursor, the write-back rule before the next-entry cursor
+     - ``Assertion failed: frame translated from another entry than arrival
+       order gives`` (108,021 states, 3 s)
+   * - Pipeline
+     - A frame whose cursor moved on alone still keeps its entry beside the
+       last cursor for the next frame of its exchange
+     - ``Assertion failed: entry read from another line``
+       (21,096 states, 1 s)
+   * - Pipeline
+     - The queue head walks from its own copy of a kept entry also when its
+       own exchange writes back in the cycle that chooses it, the rule
+       before the next-entry cursor
+     - ``Assertion failed: entry read from another line``
+       (1,546,339 states, 41 s)
+   * - Pipeline
+     - The window's first entry is kept after a cursor moved on alone also
+       when the next frame belongs to the same exchange
+     - ``Assertion failed: entry read from another line``
+       (1,544,549 states, 39 s)
 
 The pipeline faults are planted in ``pipeline_walks``, except the held
 cursor (``pipeline_held``), the configuration wait (``pipeline_config``),
-LAST passed (``pipeline_passed``), the queue pins (``pipeline_sets``) and
-the lead reads kept when a window ends (``pipeline_steps``). They ran with
+LAST passed (``pipeline_passed``), the queue pins (``pipeline_sets``), the
+lead reads kept when a window ends (``pipeline_steps``), the cursor left on
+the entry and the entry kept after the cursor moved alone
+(``pipeline_ends``), and the queue head's copy and the entry kept for the
+same exchange (``pipeline_ends_steps``). They ran with
 two threads, so the number of states before the error varies from run to
 run. With the LAST fault no entry past the SGL end is ever used, because
 the walk never steps out of an entry with LAST. The model therefore checks
@@ -869,6 +953,30 @@ cycle 6, so a frame that found the translator free started its walk a cycle
 later than in the RTL. The RTL chooses a frame that reaches a free
 translator with an empty queue in its cycle 6, and it counts the lead reads
 in flight in that cycle, so the model now does the same.
+
+The model with the next-entry cursor found no fault in the design. Two of
+its planted faults show cases that the rules must cover. With the queue
+head's copy counted whatever the newest cursor, as before the cursor could
+move on alone, ``pipeline_ends_steps`` fails with three frames of one
+exchange. The first misses at entry 0, parks, and its replay walks from
+entry 0 into entry 1 while the second (which ends on the last byte of
+entry 1) and the third (which starts in entry 2) wait in the queue. The
+replay writes back entry 1, the second frame walks on from the kept entry,
+and the third becomes the head and takes that cursor with a copy of entry
+1. The second frame ends before its read of entry 2 has returned, so its
+cursor moves to entry 2 alone, and the third frame, chosen in that cycle,
+walks from its copy of entry 1. The set conflict bench had found the same
+fault at the ports (``+case=turns``).
+
+Keeping the window's first entry when the next frame belongs to the same
+exchange fails too, and the reason goes beyond that frame being chosen in
+the same cycle. Frame 0 of X ends on the last byte of entry 0 and its
+cursor moves on alone. Frame 1 of X is chosen, and the window's first
+entry, entry 1, would be kept for X. Frame 1 ends on the last byte of entry
+1 and moves the cursor to entry 2 alone, so nothing is kept beside the last
+cursor. Frame 2 of X, whose lookup read cursor 1 before that write-back, is
+then chosen without a usable lookup and would take the kept entry 1 for
+cursor 2.
 
 Testbench scenarios
 ~~~~~~~~~~~~~~~~~~~

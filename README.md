@@ -250,16 +250,19 @@ outside CI, because each takes 7 to 25 minutes.
   outside CI.
 - Protocol models. The pipeline model has the read-ahead window of five
   entries, the lead reads, the kept entry, the queue head forward of
-  cb11f69, the activation bypass and passed entries of 5cddf57, and the
-  set-conflict run of 212d538 (counterexample C8 with the rule before it).
-  All ten runs pass, the longest in 116 s of the five minutes allowed, and
-  each of the 23 seeded faults fails its run. To stay within the time,
-  frames cross at most one entry boundary where three exchanges meet, and
-  two boundaries only with two exchanges; this and the rest of what the
-  models leave out is listed in `doc/spec/protocol.rst`. A seeded fault in
-  which a frame chosen from the queue also takes the lead reads in flight
-  is not found by any run, and the entry kept for the exchange that left
-  (1215036) is not in the model.
+  cb11f69, the activation bypass and passed entries of 5cddf57, the
+  set-conflict run of 212d538 (counterexample C8 with the rule before it),
+  and the cursor that a frame ending on its entry's last byte leaves on the
+  next entry, with the queue head rule of f6c235f. All thirteen runs pass,
+  the longest in 178 s of the five minutes allowed, and each of the 27
+  seeded faults fails its run. To stay within the time, frames cross at
+  most one entry boundary where three exchanges meet, two boundaries only
+  with two exchanges, and frames that end on an entry's last byte meet a
+  third exchange only while they stay in one entry; this and the rest of
+  what the models leave out is listed in `doc/spec/protocol.rst`. A seeded
+  fault in which a frame chosen from the queue also takes the lead reads in
+  flight is not found by any run. Of the entry kept for the exchange that
+  left, only the cursor's own entry is in the model.
 - Routed-block repair. `make route-repair` is not in `make signoff`: on run
   61 each legalization undid its repair (-1.275 to -4.537 ns, record 24).
 - A reset pulse on both pins with the clocks stopped in scan mode leaves
