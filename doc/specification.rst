@@ -49,7 +49,7 @@ A frame passes through these units, from west to east on the floorplan:
      - park_bank0..3 (256x64)
    * - Coalescer
      - core
-     - ``COALESCE_SLOTS`` open writes over 16 regions of 128 bytes
+     - ``COALESCE_SLOTS`` open writes over 32 half regions of 64 bytes
      - wr_ram0, wr_ram1 (two-clock 256x32), port A
    * - PCIe side
      - pcie
@@ -72,8 +72,8 @@ A data frame is looked up once its header is in. The context read gives the
 SGL position of the exchange, the tag RAMs say whether that line is cached,
 and one pair of SGL banks gives the 128-bit entry. The translator then maps
 each payload beat to host words, and the coalescer merges the words into open
-writes. A closed write crosses to the PCIe side as a descriptor of its region,
-and the PCIe side reads the region and sends it. A frame whose line is not
+writes. A closed write crosses to the PCIe side as a descriptor of its half
+regions, and the PCIe side reads them and sends it. A frame whose line is not
 cached is parked in a bank of its own until the line arrives.
 
 The units of the core pipeline are specified in :doc:`spec/core`, the protocol
@@ -103,21 +103,26 @@ The PCIe side sends one header beat and sixteen data beats for a full
 128-byte write, so at 125 MHz it drains 128 bytes every 17 cycles, or 0.94
 GB/s of payload. With 2,048-byte frames the payload is 98.8% of the stream,
 so the line rate of 0.85 GB/s needs 0.84 GB/s of writes and leaves 11% of
-margin at the PCIe side. A burst of hits above 0.94 GB/s fills the write
-buffer (16 regions of 128 bytes, 2 KB) before the stream has to wait.
+margin at the PCIe side. A burst of hits above what the link drains fills the
+write buffer (32 half regions of 64 bytes, 2 KB) before the stream has to
+wait. Short writes drain slower, a 64-byte write in nine cycles (0.89 GB/s),
+so the buffer is taken 64 bytes at a time and the descriptor FIFO has 32
+places, enough for four back-to-back 2,048-byte frames over separate 64-byte
+buffers (the write path section, Waiting writes).
 
 Sizing the coalescer
 --------------------
 
-The two-clock RAMs hold 256 words of 64 bits, that is 16 regions of 128
-bytes. A region is written by one slot from opening to closing, then belongs
-to the PCIe side until its write has left. About four regions are always
-draining or in flight at full rate (a write takes 17 pcie cycles and the
-descriptor and release crossings add about 8 more cycles each way), so with 16
-slots every region could be held open by interleaved exchanges and the stream
-would wait for every release. The slot count ``COALESCE_SLOTS`` is therefore
-kept within 8 to 12, and set in that range from the cell count of the first
-full synthesis.
+The two-clock RAMs hold 256 words of 64 bits, that is 32 half regions of 64
+bytes, or 16 windows of 128 bytes. A write takes one half, and a second one
+when it reaches its ninth 8-byte row, from its slot's opening to its closing,
+and its halves then belong to the PCIe side until the write has left and the
+retired descriptor comes back. About four windows' worth are always draining
+or in flight at full rate (a 128-byte write takes 17 pcie cycles and the
+crossing adds about 8 more cycles each way), so with 16 slots every half could
+be held open by interleaved exchanges and the stream would wait for every
+return. The slot count ``COALESCE_SLOTS`` is therefore kept within 8 to 12,
+and set in that range from the cell count of the first full synthesis.
 
 Clocks, resets and modes
 ------------------------
@@ -139,7 +144,8 @@ Clocks, resets and modes
      - eight scan chains, none mixing the clocks
 
 The two domains meet only in the crossings: Gray-pointer FIFOs for write
-descriptors, region release, line read requests and completions, and two-stage
+descriptors (which come back as they retire), line read requests and
+completions, and two-stage
 synchronizers for status levels. The paths between the domains are bounded by
 ``set_max_delay`` of 7.5 ns with no hold check. Each domain has its own reset,
 asserted asynchronously and released through a synchronizer; what a reset of

@@ -437,10 +437,11 @@ two cycles after the write is taken, its request of 6 beats goes out on
 ``pcie_wr``, its half region comes back, and the response follows. The line sweep
 takes 64 cycles, which is usually the longer of the two. With
 ``pcie_wr_ready`` held low, the response waits for as long as the request
-does. The drained writes count in ``HOST_WRITES`` when their slots close, and
-the cancelled frames in ``DROP_CANCEL``, as before. A PCIe-side reset in the meantime resets the coalescer, which drops
-the queued writes and is then idle, and it also ends the line sweep, so the
-response then leaves without those writes.
+does. The drained writes count in ``HOST_WRITES`` when the descriptor FIFO
+takes their write entries, and the cancelled frames in ``DROP_CANCEL``. A
+PCIe-side reset in the meantime resets the coalescer, which drops the queued
+writes and is then idle, and it also ends the line sweep, so the response then
+leaves without those writes.
 
 Error marks
 ~~~~~~~~~~~

@@ -273,9 +273,10 @@ entries ahead of it, and only when they differ from the bits sent last. The
 register compares its window with its copy of the last high part (window
 bits 56:33) and low part (bits 32:9), and sends whichever part differs, high
 first, before the write entry. The PCIe side keeps the last value of each
-part and builds the header address from them. Every reset that empties the
-FIFO halves also resets the coalescer, which clears its copies, so both
-parts go out again ahead of the first write after it. Buffers 4 KB apart,
+part and builds the header address from them. Each copy has a valid bit.
+Every reset that empties the FIFO halves also resets the coalescer, which
+clears both valid bits, so both parts go out again ahead of the first write
+after it, whatever their values. Buffers 4 KB apart,
 for example, cross a 64 KB boundary every 16 buffers, so one write in 16
 carries a low address entry.
 
