@@ -822,7 +822,10 @@ return, and a walk of a frame that waits in the queue behind another reads
 its next entries only from its activation, so either can start up to three
 cycles late over entries under four words. The payload FIFO holds three
 beats more than an undelayed walk needs, so such a late start does not stall
-the stream. Two back-to-back 2,048-byte frames of a new exchange run at
+the stream. A queued frame that starts in entry 3 of its cursor's line
+starts six cycles late, so two 2,048-byte frames of two new exchanges that
+both start at offset 48 over 16-byte entries take 525 cycles for 518 beats
+(0.987 beats a cycle). Two back-to-back 2,048-byte frames of a new exchange run at
 1.000 beats a cycle over 8 to 48-byte entries, also from entry 3 of the
 cursor's line (offset 48 over 16-byte entries), and so does one frame from
 offset 24 over 8-byte entries. The translator wins back one cycle during
@@ -835,7 +838,11 @@ two exchanges in turn keep one frame every four cycles over entries of 8
 bytes and more, also after a write stall, and so do minimum frames of four
 exchanges in turn over 16-byte entries, because a frame that ends on the
 last byte of its entry leaves the cursor on the next one (see Scatter-gather
-lists), where the next frame's lookup finds it. A buffer that does not
+lists), where the next frame's lookup finds it. Two minimum frames of one
+exchange queued behind a 2,048-byte frame of another take 8 cycles, also
+when the first ends on its entry's last byte before the next entry has been
+read, and six such groups over 16-byte entries take 1,602 cycles for 1,602
+beats. A buffer that does not
 continue the previous one starts a new write window, and a 64-byte write takes
 nine pcie cycles on ``pcie_wr`` (0.89 GB/s of payload). A buffer's last write
 leaves as soon as the block has read the next entry, so four 2,048-byte frames

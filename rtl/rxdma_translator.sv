@@ -448,6 +448,8 @@ module rxdma_translator
   logic       first_same_entry;
   logic [7:0] newest_exchange;
   logic       kept_now;
+  logic       window_wide;
+  logic       adopt_wait;
   context_t   newest_context;
   logic [2:0] candidate_matches;
 
@@ -665,6 +667,12 @@ module rxdma_translator
   assign last_matches_wide = pick_replay ? candidate_matches[2] : (pick_arriving ? candidate_matches[1] : candidate_matches[0]);
   assign verified_wide = pick_replay ? candidate_usable[2] : (pick_arriving ? candidate_usable[1] : candidate_usable[0]);
   assign kept_wide = last_matches_wide && kept_now;
+
+  // A frame of the exchange whose cursor moved on alone, and whose own lookup
+  // did not read the new entry, keeps the window instead of dropping it. The
+  // window's first read is the cursor's entry, which the frame takes in its
+  // activation, waiting there while the read is in flight.
+  assign window_wide = last_matches_wide && !verified_wide && (wb_taken ? (active_advanced && !finished_context.error) : advanced_valid);
 
   assign newest_exchange = wb_taken ? wb_exchange : last_exchange;
   assign second_matches = wb_taken ? (queue_exchange[1] == wb_exchange) : (last_valid && last_exchange == queue_exchange[1]);
@@ -1365,7 +1373,7 @@ module rxdma_translator
 
   // A frame that does not walk on from the kept entry drops the window, and
   // so does a context write. Reads still in flight are dropped as they return.
-  assign ahead_drop = (turn_free && (((pick_replay || pick_fresh) && !kept_wide) || pick_held)) || context_written;
+  assign ahead_drop = (turn_free && (((pick_replay || pick_fresh) && !kept_wide && !window_wide) || pick_held)) || context_written;
   assign ahead_take = enter_ahead || (state == STEP && ahead_valid) || adopt_now;
   assign ahead_keep = ahead_arrival && probe_hit && !(ahead_take && !ahead_stored) && !ahead_drop;
   assign ahead_read_next = (ahead_read == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : ahead_read + 3'd1;
@@ -1416,7 +1424,7 @@ module rxdma_translator
 
   assign next_exchange = pick_held ? held_token.oxid[7:0] : selected.token.oxid[7:0];
 
-  assign frame_drop = turn_free && (((pick_replay || pick_fresh) && !kept_wide) || pick_held);
+  assign frame_drop = turn_free && (((pick_replay || pick_fresh) && !kept_wide && !window_wide) || pick_held);
   assign save_allowed = frame_drop && saveable_now && !entry_last && !context_written && !mark_apply && !(advanced_now && next_exchange == active_token.oxid[7:0]);
   assign save_entry = save_allowed && !remaining_zero && taken_valid;
   assign save_now = save_allowed && remaining_zero && ((ahead_count != 3'd0) || (ahead_arrival && probe_hit));
@@ -1426,8 +1434,9 @@ module rxdma_translator
   assign saved_match[0] = (queue_exchange[0] == saved_exchange);
   assign saved_match[1] = (arriving_exchange == saved_exchange);
   assign saved_select = saved_valid && (pick_arriving ? saved_match[1] : saved_match[0]);
-  assign saved_take = turn_free && pick_fresh && !kept_wide && !context_written && !saved_overwrite && saved_select && !(saved_current && selected_usable);
-  assign adopt_now = (state == ACTIVATE) && active_adopt && !active_usable && ahead_stored;
+  assign saved_take = turn_free && pick_fresh && !kept_wide && !window_wide && !context_written && !saved_overwrite && saved_select && !(saved_current && selected_usable);
+  assign adopt_now = (state == ACTIVATE) && active_adopt && !active_usable && ahead_valid;
+  assign adopt_wait = (state == ACTIVATE) && active_adopt && !active_usable && !ahead_valid && (ahead_flight != 3'd0) && (ahead_skip == 3'd0);
   assign saved_place_before = (saved_place == 3'd0) ? 3'(AHEAD_DEPTH - 1) : saved_place - 3'd1;
   assign saved_place_after = (saved_place == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : saved_place + 3'd1;
   assign window_base = saved_take ? saved_place : ahead_read_next;
@@ -1862,6 +1871,8 @@ module rxdma_translator
             state <= ENTER;
           end else if (adopt_now) begin
             state <= ENTER;
+          end else if (adopt_wait) begin
+            state <= ACTIVATE;
           end else begin
             active_seek <= 1'b1;
             state <= NEXT;
@@ -2100,7 +2111,7 @@ module rxdma_translator
           active_token <= selected.token;
           active_kept <= kept_wide;
           active_saved <= saved_take && !saved_current;
-          active_adopt <= saved_take && saved_current;
+          active_adopt <= (saved_take && saved_current) || window_wide;
           active_context <= last_matches_wide ? newest_context : selected.cursor;
           if (!kept_wide) begin
             active_entry <= selected.entry;

@@ -301,7 +301,8 @@ ended:
 The exchange, the place and the entry's start offset (the next entry's
 start, or the entry's own) are kept with it. An entry that the cursor
 moved onto alone is not kept when the next frame belongs to the same
-exchange, because that frame is chosen in the same cycle. Every frame
+exchange, because that frame is chosen in the same cycle. That frame keeps
+the window instead (below). Every frame
 choice that drops a window keeps the entry of the frame that leaves, or
 none, and a context
 write, an error mark of the exchange or a write into the place ends it. The
@@ -324,6 +325,19 @@ of a seek. The kept way is not trusted, so the walk is not verified and its
 next read in that line compares the tag, as after any read ahead placed
 between frames. A frame whose exchange arrives with lead reads in flight
 takes the kept entry and ignores the lead reads.
+
+A frame of the same exchange that is chosen while the cursor has moved on
+alone, and whose own lookup did not read the cursor's new entry, keeps the
+window rather than dropping it. The window's first read is that entry, so
+the frame takes it in its activation as a kept own entry and sets it up in
+the next cycle. While that read is still in flight the frame stays in
+activation, and it seeks only when the window has ended without the entry.
+For example, over 16-byte entries, X1 at offset 72 waits in the queue behind
+a long frame of another exchange and gets no lead reads. Its only word
+empties entry 0 of its line before the read of entry 1 returns, so the
+cursor moves on alone. X2 at offset 80, chosen at X1's write-back, takes
+entry 1 from the window when it returns instead of seeking it for about
+seven cycles.
 
 For example, exchanges X and Y take turns with 8-byte frames over 16-byte
 entries. X1 ends on the last byte of X's entry 1, before its read of entry 2
@@ -840,6 +854,8 @@ the lookup is stale, and otherwise uses the lookup's. It then checks in this ord
      - Translated from the kept entry
    * - Exchange whose entry was kept when its last frame left
      - Translated from that entry (see Forwarding)
+   * - Same exchange as the last cursor, which moved on alone
+     - Translated from the window's first entry (see Forwarding)
    * - Queue head that took a forwarded cursor with its entry
      - Translated from the entry in its queue place
    * - Lookup hit on the same cursor
@@ -952,10 +968,14 @@ word in cycle 8 and steps in every cycle from there. A frame whose first
 byte lies further into its line steps over one entry per cycle as the lead
 reads return, so a frame that starts in entry 3 of a line whose cursor is
 entry 0 enters it in cycle 10 and emits its first word in cycle 11, three
-cycles late. A frame that waits in the queue gets no lead reads and loses up
-to three cycles at its start over entries under four words. The three
-payload FIFO places beyond eight absorb either loss (see Sizes and
-margins).
+cycles late. A frame that waits in the queue ignores its lead reads, which
+have usually returned by its choice, so its window starts in activation and
+its first read returns four cycles later. Over entries under four words it
+loses up to three cycles when it starts in the cursor's entry. When it
+starts in entry 3 of a line whose cursor is entry 0, it steps over entries
+1 and 2 as those reads return and emits its first word six cycles late. The
+three payload FIFO places beyond eight absorb a loss of three cycles (see
+Sizes and margins).
 
 A step without a read ahead (the window ended at a miss, or the entry was
 entered too late for it) reads the entry through its own probe as before:
@@ -1295,7 +1315,9 @@ The translator needs 258 cycles for a 2,048-byte frame against the stream's
 259, so it wins one place back during each such frame. Two 2,048-byte
 frames of a new exchange from entry 3 of its line, and two or three each of
 two exchanges in turn over 16, 20 and 24-byte entries, therefore run at one
-beat a cycle. A long run of frames that each start two or three cycles late
+beat a cycle. When 2,048-byte frames of two new exchanges both start in entry
+3 over 16-byte entries, the second waits in the queue and starts six cycles
+late, so the pair takes 525 cycles for 518 beats. A long run of frames that each start two or three cycles late
 still loses the rest. With exchanges in turn, a frame that reaches a free
 translator has the rest of its first line in flight from its lead reads
 (see Walk and realignment), so the late starts that add up are mainly those
