@@ -9,6 +9,7 @@ module rxdma_ahead_tried_props (
   input logic       pick_fresh,
   input logic       pick_held,
   input logic       kept_wide,
+  input logic       window_wide,
   input logic       kept_valid,
   input logic       saved_take,
   input logic       saved_select,
@@ -57,7 +58,8 @@ module rxdma_ahead_tried_props (
     end
   end
 
-  always @(posedge clk) overwritten <= rst_n && overwrite;
+  // A frame that keeps the window of a cursor that moved on alone is not a drop.
+  always @(posedge clk) overwritten <= rst_n && overwrite && !(window_wide && !pick_held && !flush);
   always @(posedge clk) saved_taken <= rst_n && !flush && saved_take;
 
   // The flag is read only through ahead_open. From every reset until it is
