@@ -271,3 +271,124 @@ crossing checks failing in the reset runs).
      - Run ``config``, phase ``exchange_roles``; the random runs give half
        their exchanges the responder role
      - Closed: run config and the random runs pass; before the fix the bit-23-clear frame for 0x0021 was written through context 5
+
+Review of the throughput mends
+------------------------------
+
+The mends for the hit rates (the cursor left on the next entry, three more
+payload FIFO places, the write buffer in half regions with a 32-place
+descriptor FIFO, the end flag on host words) change the architecture, so
+they were reviewed in the same way: a reviewer with no part in them read the
+requirements and the changed specification, worked cases through it and
+reported ten findings, without reading the RTL. Each case that concerns
+behaviour at the ports was then written as a directed run from the
+interface document and run on the RTL, and where the RTL passed, the run
+was seen to fail once on a copy of the RTL with the fault put in by hand.
+The states below come from the directed benches on commit 1f1ddf0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 27 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - T1
+     - A write to window ``0x0001_0000`` sends low address part 1. After a
+       core reset alone the coalescer's copies read 0, so the next write to
+       ``0x0000_2000`` sends no address entry and goes out as
+       ``0x0001_2000``.
+     - Serious
+     - None in the RTL, whose copies have valid bits that the reset clears;
+       the write path section now says so.
+     - ``rxdma_write_address_tb`` ``+case=reset_parts``
+     - Closed: passes; fails with the valid bits taken out
+   * - T2
+     - No protocol model has the cursor that moves on alone, the read in
+       flight kept as the cursor's own entry, the same-exchange exclusion or
+       the new queue head rule.
+     - Serious
+     - Both Murphi models follow the new write-back rule, with two new
+       pipeline runs, a new message run and four seeded faults.
+     - ``make model`` and ``make model-faults``
+     - Closed: 13 runs pass, each of the 27 seeded faults fails its run
+   * - T3
+     - Frames X1 (offset 8) and X2 (offset 16) over 16-byte entries wait
+       behind a 2,048-byte frame of Y. X1's word empties entry 0 before its
+       read of entry 1 returns, so the cursor moves on alone, and X2, of the
+       same exchange, is excluded from the kept place and seeks.
+     - Moderate
+     - The next frame of an exchange whose cursor moved on alone keeps the
+       window and takes that entry when its read returns, rather than
+       seeking it.
+     - ``rxdma_turn_rate_tb`` ``+case=queued_pairs``
+     - Closed: 1,602 beats in 1,602 cycles (1,614 before the fix)
+   * - T4
+     - A core reset alone two pcie cycles after two short writes leave, with
+       retirements still pending. If the retire count survived the reset,
+       entries pushed after it would be retired unsent and their halves
+       rewritten while the PCIe side reads them.
+     - Moderate
+     - None in the RTL, whose writer flush clears the count.
+     - ``rxdma_write_address_tb`` ``+case=reset_retire`` (reset 0 to 23
+       core cycles after the first write's last beat)
+     - Closed: passes; fails with the count kept through the flush
+   * - T5
+     - The 264-byte buffer burst was sized at 28 halves and 15 places; the
+       reviewer's count gives 31 to 32 halves and about 18 places.
+     - Moderate
+     - The sizing table in the write path section gives the state measured
+       at the last beat.
+     - ``rxdma_entry_rate_tb`` ``+case=separate_buffer_264``
+     - Closed: 1,036 beats in 1,036 cycles
+   * - T6
+     - A frame ends on entry 2's last byte before entry 3 returns, so the
+       cursor moves on alone to entry 3. If the next-line prefetch fired only
+       on a walk into entry 3, the next line would never be read and the
+       walk into it would miss and park.
+     - Moderate
+     - None in the RTL. The next frame of the exchange starts its walk in
+       entry 3 from its own lookup, enters it at activation and places the
+       probe then; the core pipeline section says so.
+     - ``rxdma_turn_rate_tb`` ``+case=skipped_prefetch``
+     - Closed: passes (line read 24 cycles later, no park); fails with the
+       probe placed only on a step into entry 3
+   * - T7
+     - The mends add cells after the outline was frozen, so the starting
+       utilization moves past the floorplan target.
+     - Moderate
+     - None within the frozen outline without taking function out; the
+       figure is listed as a miss.
+     - ``make check-floorplan``
+     - Open: 54.41% against 52% (run 101)
+   * - T8
+     - New exchanges X and Y, 2,048-byte frames over 16-byte entries, both
+       from offset 48. X1 starts three cycles late and Y1, which waited in
+       the queue, later still, so the late starts add up past the three
+       spare FIFO places.
+     - Minor
+     - None yet. Y1 is chosen from the queue after its lead reads began to
+       return and ignores them, so it starts six cycles late. Keeping the
+       queue head's lead results while it waits would mend it.
+     - ``rxdma_turn_rate_tb`` ``+case=late_both_16``
+     - Open: 518 beats in 525 cycles (``turn_rate`` in the pending list)
+   * - T9
+     - With the writer's early issue, write N+1's address entries are taken
+       while N's header waits. A header address built from the part
+       registers at send time would carry N+1's parts.
+     - Minor
+     - None in the RTL, which loads the header's address when the write is
+       taken; the write path section says so.
+     - ``rxdma_write_address_tb`` ``+case=early_issue``
+     - Closed: passes; fails with the address built at send time
+   * - T10
+     - The overview still gave 16 regions of 128 bytes and a release
+       crossing, and the drain example counted ``HOST_WRITES`` at the slot
+       close.
+     - Minor
+     - Text corrected.
+     - Reading
+     - Closed

@@ -803,59 +803,81 @@ Throughput
 
 With every SGL line cached, the block takes one beat every core cycle and a
 new frame every four cycles (one-beat payloads), 1.064 GB/s of stream. This
-holds where frames cross SGL entries too, down to an 8-byte entry for every
-one-beat frame, and one-beat frames keep it whatever the alignment of their
-entries. Long frames keep it over entries whose address or length is no
-multiple of 8 bytes as long as every entry starts where the one before ends
-in host memory and holds at least 8 bytes, because a host word then spans
-the boundary (two 2,048-byte frames over 12-byte entries run at 1.000 beats
-a cycle). Any other entry boundary inside a host word costs a word, and so
-can one that the walk reaches in the word right after it entered the entry.
-A frame that starts inside a host word needs one word more than it has
-beats, which the payload FIFO absorbs, so four back-to-back 2,048-byte frames
-into buffers 3 or 5 bytes past a multiple of 8 run at 1.000 beats a cycle. A
-walk that starts from a frame's own lookup rather than the previous frame of
-its exchange has the rest of its first entry's line read ahead during the
-lookup when the translator is free, also when the frame before it was of
-another exchange. Such a walk steps over one entry a cycle as those reads
-return, and a walk of a frame that waits in the queue behind another reads
-its next entries only from its activation, so either can start up to three
-cycles late over entries under four words. The payload FIFO holds three
-beats more than an undelayed walk needs, so such a late start does not stall
-the stream. A queued frame that starts in entry 3 of its cursor's line
-starts six cycles late, so two 2,048-byte frames of two new exchanges that
-both start at offset 48 over 16-byte entries take 525 cycles for 518 beats
-(0.987 beats a cycle). Two back-to-back 2,048-byte frames of a new exchange run at
-1.000 beats a cycle over 8 to 48-byte entries, also from entry 3 of the
-cursor's line (offset 48 over 16-byte entries), and so does one frame from
-offset 24 over 8-byte entries. The translator wins back one cycle during
-each 2,048-byte frame, so a long run of frames that each start two or three
-cycles late loses the rest. Two exchanges in turn with 2,048-byte frames run
-at 1.000 beats a cycle over 16, 20 and 24-byte entries (six frames over
-24-byte entries take 1,554 cycles for 1,554 beats), because each frame
-reaches a free translator with its lead reads in flight. Minimum frames of
-two exchanges in turn keep one frame every four cycles over entries of 8
-bytes and more, also after a write stall, and so do minimum frames of four
-exchanges in turn over 16-byte entries, because a frame that ends on the
-last byte of its entry leaves the cursor on the next one (see Scatter-gather
-lists), where the next frame's lookup finds it. Two minimum frames of one
-exchange queued behind a 2,048-byte frame of another take 8 cycles, also
-when the first ends on its entry's last byte before the next entry has been
-read, and six such groups over 16-byte entries take 1,602 cycles for 1,602
-beats. A buffer that does not
-continue the previous one starts a new write window, and a 64-byte write takes
-nine pcie cycles on ``pcie_wr`` (0.89 GB/s of payload). A buffer's last write
-leaves as soon as the block has read the next entry, so four 2,048-byte frames
-back to back over separate buffers of 64, 96 or 264 bytes, 4 KB apart, still
-run at one beat a cycle, because the waiting writes fit the write buffer.
-Over 136-byte buffers (writes of 128 and 8 bytes) they take 1,042 cycles for
-1,036 beats (0.994 beats a cycle), and over 64-byte buffers 4,128 bytes apart
-(writes of 64, or 32 and 32 bytes) 1,039 cycles (0.997), because the link
-drains 0.89 and 0.86 GB/s of payload and the writes left at the last beat
-need more than the 2 KB of the write buffer, which is taken 64 bytes at a time. After a miss, every later frame of that
-exchange parks behind the parked one, so a back-to-back stream of one
-exchange goes through the parking banks while its frames keep coming: about
-16 core cycles a minimum frame, and 0.53 GB/s with 2,048-byte frames. Line
-traffic is still taken. The PCIe
-side sends 128-byte writes with one header beat at up to 0.94 GB/s of payload.
-Line traffic of 0.85 GB/s is sustained with at least 16 exchanges interleaved.
+holds where frames cross SGL entries too. A host word spans an entry
+boundary when the next entry starts where the one before ends in host
+memory and holds at least 8 bytes, so such entries cost nothing whatever
+their length or alignment. Any other entry boundary inside a host word
+costs a word, and so can one that the walk reaches in the word right after
+it entered the entry. A frame that starts inside a host word needs one word
+more than it has beats.
+
+A walk that starts from a frame's own lookup has the rest of its first
+entry's line read ahead during the lookup when the translator is free, and
+steps over one entry a cycle as those reads return. A frame that waits in
+the queue reads its next entries only from its activation. Either can start
+a few cycles late over entries under four words, and the payload FIFO holds
+three beats more than an undelayed walk needs, so a late start of up to
+three cycles does not stall the stream. The translator needs 258 cycles for
+a 2,048-byte frame against the stream's 259, so it wins one place back
+during each such frame, and a long run of frames that each start two or
+three cycles late still loses the rest. A frame that ends on the last byte of its entry
+leaves the cursor on the next entry (see Scatter-gather lists), where the
+next frame's lookup finds it.
+
+A buffer that does not continue the previous one starts a new write window.
+A 64-byte write takes nine pcie cycles on ``pcie_wr`` (0.89 GB/s of
+payload), and the PCIe side sends 128-byte writes with one header beat at up
+to 0.94 GB/s. Writes that wait are held in the write buffer, 2 KB taken 64
+bytes at a time, and a buffer's last write leaves as soon as the block has
+read the next entry.
+
+The table gives the measured rates of back-to-back traffic on hits, with
+``pcie_wr_ready`` high (the entry rate and turn rate testbenches).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Traffic
+     - Rate
+   * - One exchange, minimum frames, 8-byte and longer entries, also 4 bytes
+       off the 8-byte grid
+     - 4.00 cycles a frame
+   * - Two exchanges in turn, minimum frames over 8-, 16- and 512-byte
+       entries, also after a write stall or a context write; three or four
+       in turn over 16-byte entries, four over 8-byte entries
+     - 4.00 cycles a frame
+   * - Two minimum frames of one exchange behind a 2,048-byte frame of
+       another, over 16-byte entries
+     - 8 cycles for the pair, one beat a cycle overall
+   * - 2,048-byte frames over 8- to 48-byte and 12-byte entries, from entry
+       3 of a line, or two exchanges in turn over 16-, 20- and 24-byte
+       entries
+     - one beat a cycle
+   * - Four 2,048-byte frames over separate buffers of 64, 96, 128 and 264
+       bytes, 4 KB apart
+     - one beat a cycle
+   * - Four 2,048-byte frames into buffers 3 or 5 bytes past a multiple of 8
+     - one beat a cycle
+   * - Two 2,048-byte frames of two new exchanges, both from entry 3 of
+       their line over 16-byte entries
+     - 518 beats in 525 cycles (0.987)
+   * - Four 2,048-byte frames over separate 136-byte buffers 4 KB apart
+       (writes of 128 and 8 bytes)
+     - 1,036 beats in 1,042 cycles (0.994)
+   * - Four 2,048-byte frames over 64-byte buffers 4,128 bytes apart
+       (writes of 64, or 32 and 32 bytes)
+     - 1,036 beats in 1,039 cycles (0.997)
+
+The last three rows fall short of one beat a cycle. In the first, the second
+frame is chosen from the queue after its lead reads have begun to return,
+ignores them and starts six cycles late. In the other two, the link drains
+0.89 and 0.86 GB/s of payload, and the writes left at the last beat need
+more than the write buffer, because a write of 8 or 32 bytes takes a whole
+64 bytes of it.
+
+After a miss, every later frame of that exchange parks behind the parked
+one, so a back-to-back stream of one exchange goes through the parking banks
+while its frames keep coming: about 16 core cycles a minimum frame, and 0.53
+GB/s with 2,048-byte frames. Line traffic is still taken. Line traffic of
+0.85 GB/s is sustained with at least 16 exchanges interleaved.

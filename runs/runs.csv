@@ -158,3 +158,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 97,2026-12-26,6396e33,synthesis (stopped),,,,,,,"make signoff on a clean checkout of 6396e33, stopped in synthesis once the hold fix's settings were found to be locals of the flow's hook procedure, which stops the detailed-route step (record 30)"
 98,2026-12-26,7709303,sign-off,-0.707,-4.32,0.020,0,0,2971133,"make signoff on a clean checkout of 7709303 (the RTL of 41ea31e; the hold fix's settings global), eight threads: placement -0.016; tree -0.303 (TNS -1.0); global route without overflow, after the repairs too (make check-channels), -0.611 after antennas, 101 slew and 2 capacitance misses; detailed route 0 violations at iteration 12; antenna rounds 7 nets then 0; hold fix 35 delay cells, fast hold -0.033 on 16 endpoints to +0.020; GDS after 4 h 29 min; A0 sign-off: setup, electrical, typical clock slew, mutants and coverage open, routing and lvs failed only on stale pending rows, DRC clean and every other check passes; B0 not finished at this row"
 98,2026-12-26,7709303,B0 sign-off,-0.706,-4.32,0.020,,0,,"make b0-eco and B0's checks in run 98's make signoff on its routed A0: patch proved (0 of 266 points differ), 31 cells added, 44 nets routed with A0's wires held, no router violation; check-scan, b0-check-cells, b0-check-clock, b0-check-frozen and the fault targets pass; b0-patch-fault failed on the old step order and passes after b0-eco; B0 sign-off: routing and LVS find nothing, hold passes, setup as A0; DRC clean; SIGNOFF FAIL only on the stale routing and lvs rows, the rest open on pending rows"
+99,2026-12-27,bc0d609,clock tree,-0.273,-1.313,0.030,,,2999670,"the RTL with the hit-rate mends (every one but 1f9c260 and f04f740) in the frozen outline, eight threads beside other work: placement -0.086 (TNS -0.168), tree -0.273 (TNS -1.313), worst path into the PCIe reader's stale register; an earlier attempt on 91c1069 stopped after placement (-0.059, TNS -0.448) when its RTL changed under it (record 31)"
+100,2026-12-27,c6c975c,floorplan,,,,,,,"make floorplan and check-floorplan of the mended RTL: starting utilization 54.36% in the frozen outline (1,371,568 um2 of cells), against 52.87% on 41ea31e; listed as a miss (record 31)"
+101,2026-12-27,1f1ddf0,floorplan,,,,,,,"make floorplan and check-floorplan of the mended RTL with the lead-read and window changes: starting utilization 54.41% (1,373,965 um2 of cells); listed as a miss (record 31)"

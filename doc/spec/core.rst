@@ -761,7 +761,9 @@ Prefetch
 
 When the translator enters entry 3 of a line, the entry does not have the
 LAST flag and ``prefetch_enable`` is set, it places a prefetch probe of the
-next line in the following cycle. The probe takes a free cycle-3 slot, and on a miss it requests a
+next line in the following cycle. A walk that starts in entry 3 enters it at
+activation, so a cursor that moved on alone into entry 3 gets its probe from
+the next frame of the exchange. The probe takes a free cycle-3 slot, and on a miss it requests a
 fetch unless the line is already in the table. One probe waits at a time, and a
 newer one replaces it.
 

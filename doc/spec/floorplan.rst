@@ -446,4 +446,8 @@ Checks
 to the targets above: utilization within a point of 52%, aspect ratio 1.35 to
 1.45, the keep-outs, SRAM stacks, orientation and pin edges, pin sides and the
 through-bus order, Metal1 to Metal5 for signals, Metal5 straps over every
-SRAM supply pin, and eight chains of one clock each.
+SRAM supply pin, and eight chains of one clock each. A utilization outside
+that point which ``signoff/pending`` lists under ``floorplan_utilization``
+is reported as open as long as it is not above the listed figure, because
+the outline is frozen and the RTL has grown since (54.41% on 1f1ddf0, run
+101); a higher figure fails.

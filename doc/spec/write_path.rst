@@ -627,7 +627,9 @@ register is free as well. We do this because a short write waits for its
 header behind a long one, and if the reads of the write after it started
 only once that header had left, the link would idle for two cycles after
 every short write. For 264-byte buffers (writes of 128, 128 and 8 bytes)
-those gaps alone cost 5% of the link.
+those gaps alone cost 5% of the link. The header register takes the high and
+low parts when it is loaded, so the address entries of a later write never
+change a header that waits.
 
 A write entry is retired once the request's last beat has been taken on
 ``pcie_wr``. A flag for the last beat travels with the beats through the

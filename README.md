@@ -21,28 +21,29 @@ north and south edges. The routed layout of the same run is in
 `runs/layout.png` and its global-route congestion in
 `runs/congestion_run98.png`.
 
-**Status.** Not signed off. `make signoff` rebuilds the block from a clean
-checkout, places it on the designed floorplan, builds the clock tree,
-routes it globally and in detail, fixes hold on the routed block, fills
-it, writes the GDS and the hand-off views, runs the project's own checks
-and the whole sign-off, and then makes revision B0 on the routed A0
-database, checks it and signs it off. Run 98 is that command on a clean
-checkout of 7709303, whose RTL is the present one (record 30). Its flow
-reached GDS in 4 h 29 min at eight threads, with no global-route overflow
-in any macro channel and no router violation. In its A0 sign-off setup
-misses by 0.707 ns on 17 endpoints (the tag compare), and the electrical
-limits, the typical clock slew, the mutation and coverage checks miss;
-hold, LVS, antennas, IR drop, equivalence, crossings and the gate-level
-runs pass, and DRC is clean. Routing and LVS found nothing, and the
-sign-off's verdict was SIGNOFF FAIL only because the pending rows of an
-older run's router short were still listed; they are removed. In its revision B0
-the ECO adds 31 cells, the B0 checks pass, DRC is clean, and its sign-off
-gives A0's misses and failed routing and LVS only on stale rows in the
-same way (record 30). Five throughput runs
-of the directed benches fail (see What is open), so the mutation and
-coverage checks take no baseline. `runs/signoff.csv` holds the figures
-that the sign-off command recorded, for A0 and B0 in run 98. Every miss is listed in
-`signoff/pending`.
+**Status.** Not signed off, and the present RTL is not laid out.
+`make signoff` rebuilds the block from a clean checkout, places it on the
+designed floorplan, builds the clock tree, routes it globally and in
+detail, fixes hold on the routed block, fills it, writes the GDS and the
+hand-off views, runs the project's own checks and the whole sign-off, and
+then makes revision B0 on the routed A0 database, checks it and signs it
+off. The last such run is run 98, on a clean checkout of 7709303, whose RTL
+is that of 41ea31e (record 30). Its flow reached GDS in 4 h 29 min at eight
+threads, with no global-route overflow in any macro channel and no router
+violation. In its A0 sign-off setup misses by 0.707 ns on 17 endpoints (the
+tag compare), and the electrical limits, the typical clock slew, the
+mutation and coverage checks miss; hold, LVS, antennas, IR drop,
+equivalence, crossings and the gate-level runs pass, and DRC is clean. Its
+revision B0 adds 31 cells, and B0's sign-off gives A0's misses (record 30).
+Since then the RTL has the hit-rate mends from 512ffd3 on (RTL freeze
+table), which take the requirement's cases to one beat a cycle and four
+cycles a minimum frame, and which the layout must be made again for. The
+mended RTL starts at 54.41% in the frozen outline, above the 52% target,
+and was placed and given its tree in run 99 (record 31), not routed. Three
+throughput runs of the directed benches still fail (see What is open), so
+the mutation and coverage checks take no baseline. `runs/signoff.csv`
+holds the figures that the sign-off command recorded, for A0 and B0 in run
+98. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -53,16 +54,16 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Burst intake on hits | at least 1.06 GB/s | 1.064 GB/s (one large entry); two or four 2,048-byte frames over entries of 4,096, 512 and 64 bytes 1.063, 1.061 and 1.061 GB/s, two over 8- to 48-byte entries 1.062 to 1.064 GB/s, four over separate 128-byte buffers 1.061 GB/s and one over separate 64-byte buffers 1.064 GB/s; two over 12-byte entries 1.064 GB/s and four over buffers 3 or 5 bytes off the 8-byte grid 1.060 GB/s. Misses: 0.952 GB/s for four frames over separate 64-byte buffers (the write link drains 64-byte writes at 0.89 GB/s, and the waiting writes fill the write buffer); 1.058 and 1.052 GB/s when the first frame starts in the last entry of its line (16- and 8-byte entries); 1.056 GB/s for two 2,048-byte frames each of two exchanges in turn over 16-byte entries | bench, workload run (8962945); `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (41ea31e) |
+| Burst intake on hits, one beat a cycle | at least 1.06 GB/s, one beat a cycle | 1.064 GB/s, one beat a cycle, in every run of the entry rate and turn rate benches but three: long frames over 8- to 48-byte entries, from entry 3 of a line, two exchanges in turn over 16-, 20- and 24-byte entries, separate buffers of 64, 96, 128 and 264 bytes 4 KB apart; buffers 3 or 5 bytes off the 8-byte grid 1.060 GB/s (a frame that starts inside a host word needs one word more than its beats). Misses: separate 136-byte buffers 0.994 beats a cycle, 64-byte buffers 4,128 bytes apart 0.997, two new exchanges both from entry 3 0.987 (518 beats in 525 cycles) | bench, workload run; `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (1f1ddf0) |
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.945 GB/s | bench, workload run (8962945) |
-| Cycles per minimum frame | at most 4 | one exchange 4.000, also over 16-, 12- and 8-byte entries (an entry for every frame) and over 16-byte entries 4 bytes off the grid; two exchanges in turn 4.00 over 16-, 8- and 512-byte entries and one large entry each, also after a write stall (one large entry or 4 KB entries) or a context write. Miss: four exchanges in turn 5.95 over 16-byte entries | bench, b2b run (8962945); `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (41ea31e) |
+| Cycles per minimum frame | at most 4 | 4.00 in every run: one exchange over 8-byte and longer entries and off the grid, two exchanges in turn over 8-, 16- and 512-byte entries, also after a write stall or a context write, three and four exchanges in turn over 16-byte entries, four over 8-byte entries, pairs of minimum frames behind a long frame | bench, b2b run; `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (1f1ddf0) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on 41ea31e and in run 98 (the 12 runs and the bench's checks); 24 of 24 gate-level runs on run 98's netlist; of the extra benches, five throughput runs of the entry rate and turn rate benches fail on the misses above, and every other run passes on 41ea31e | sign-off bench and gatesim checks, run 98; `make -f tb/directed.mk` bench targets |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on 41ea31e, because extra bench runs fail; on cab0f68, 27 of 30 and 16 of 20 with that run left out (scratch configuration). Trial 81 (RTL up to 138cb49): 27 of 30 and 15 of 20 | mutation check |
-| Line and branch coverage | 90% each (from RTL freeze) | no baseline on 41ea31e, for the same reason; on cab0f68, 97.8% of lines and 97.3% of branches with that run left out. Trial 81: 97.7% of lines, 97.1% of branches | coverage check |
-| Cell count | about 32,000 (estimate) | 52,515 logic cells and 13,134 registers in run 98 (7709303); the sign-off size check passes | size check, run 98 |
+| Testbench runs | all pass | 16 of 16 items on 1f1ddf0; 24 of 24 gate-level runs on run 98's netlist (RTL before the mends); of the extra benches, the three throughput runs above fail and every other run passes on 1f1ddf0 | sign-off bench check; gatesim check, run 98; `make -f tb/directed.mk` bench targets |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on 1f1ddf0, because extra bench runs fail; on e28c785, with the failing runs left out of a scratch copy of the configuration, 27 of 30 and 17 of 20 (26 and 16 by the design's own bench alone) | mutation check |
+| Line and branch coverage | 90% each (from RTL freeze) | no baseline on 1f1ddf0, for the same reason; on e28c785 with those runs left out, 98.3% of lines and 97.9% of branches | coverage check |
+| Cell count | about 32,000 (estimate) | 52,515 logic cells and 13,134 registers in run 98 (7709303); the sign-off size check passes. The mended RTL has 13,912 registers in synthesis (run 100) | size check, run 98; synthesis, run 100 |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
-| Starting utilization | 52% | 52.87% in the frozen outline (1,300,246 um2 of cells and 1,225,317 um2 of SRAMs, 41ea31e); 52.72% on 0a835cf; 51.71% before the read-ahead window (trial 70) | `make check-floorplan` on 41ea31e and in CI's flow step on 0a835cf; trial 70 |
+| Starting utilization | 52% | 54.41% in the frozen outline on 1f1ddf0 (1,373,965 um2 of cells and 1,225,317 um2 of SRAMs), a miss, after the hit-rate mends; 52.87% on 41ea31e, which run 98 laid out | `make check-floorplan`, run 101 |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
 | Setup, core_clk 7.518 ns, slow corner | no violation | run 98 (7709303, extracted): -0.707 ns on 17 of 27,520 endpoints, TNS -4.32 ns in func (`tag_ram0` `A_DOUT[50]` through the tag compare into `c5_hit`); shift passes | sign-off slack check, run 98 |
 | Tag compare to SGL bank address | one cycle | run 98: the five worst paths start at the tag RAMs, -0.707 ns into the hit register `c5_hit`, -0.694 ns into `duplicate_way[0]`, -0.647 ns into `sgl_bank1`'s address and -0.522 ns into `c5_way` | sign-off slack check, run 98 |
@@ -85,9 +86,11 @@ A later change to `rtl/` needs a reason from a report, a review or a
 failing test, named in its commit message. The outline that 52% starting
 utilization gives for this netlist is in `doc/spec/floorplan.rst` (Core
 size). The RTL has changed since as below. The rows from 563cbd5 to
-2117a64 and from cb11f69 to 0fd3f4a change function, so the layout of the
-block must be made again (a new run of the flow, not an ECO). The other
-rows restructure timing paths or area and keep the function.
+2117a64, from cb11f69 to 0fd3f4a, 1215036 and the rows from 512ffd3 on
+change function, so the layout of the block must be made again (a new run
+of the flow, not an ECO). The other rows restructure timing paths or area
+and keep the function. Run 98 laid out the RTL up to 21d98ed; the rows
+from 512ffd3 on are not laid out yet.
 
 | Commit | Unit | Reason | Check |
 |---|---|---|---|
@@ -119,6 +122,11 @@ rows restructure timing paths or area and keep the function.
 | 1215036, c6b90c4, b339644 | translator | a frame that started in the next entry waited for that entry's read, which a frame of another exchange had dropped (two exchanges in turn at 5.97, 7.93 and 4.05 cycles a frame over 16-, 8- and 512-byte entries); one entry is now kept for the exchange that left | `rxdma_turn_rate_tb` `+case=turn_entry_16`, `_8`, `_512`, `+case=write_stall_4096`; `ahead_tried` in `make proofs` with two new seeded faults |
 | 367f8fc | translator | the one-hot read place went back to place 0 on a window drop while the read pointer moved to the window base (the merge of 2a6d643 and 1215036; every bench run stopped at the copy's assertion) | every bench run; `ahead_place` in `make proofs` |
 | 21d98ed | translator | the kept entry took the starting utilization to 53.06%; the context's zero field, never read, is cleared where the translator takes a context in | `make proof-translator-zero` (equal to 367f8fc by k-induction, one seeded fault); every bench run as before |
+| 512ffd3, f6c235f | translator, model | a frame that started in its exchange's next entry waited for that entry's read unless its exchange had left last (four exchanges in turn at 5.96 cycles a minimum frame over 16-byte entries, three at 5.81, four over 8-byte entries at 7.72); a frame that ends on its entry's last byte now leaves the cursor on the next entry | `rxdma_turn_rate_tb` `+case=four_turns`, `three_turns`, `four_turns_8`; Murphi runs `pipeline_ends`, `pipeline_ends_steps`, `messages_ends` with four seeded faults |
+| c9aa9fa | intake | a walk that started up to three cycles late stalled the stream, because the payload FIFO was full by then (a first frame in entry 3 of its line, 259 beats in 262 cycles over 8-byte entries and 518 in 521 over 16-byte entries; two exchanges in turn with 2,048-byte frames, 1,036 in 1,044); the FIFO has 11 places | `rxdma_entry_rate_tb` `+case=late_start_8`, `late_start_16`; `rxdma_turn_rate_tb` `+case=long_turns`, `late_turn_16`, `late_turn_8` |
+| d940a01 | coalescer, crossings, PCIe writer | every waiting write held a 128-byte region and one of eight 75-bit descriptor places, so four 2,048-byte frames over separate 64-byte buffers ran at 0.895 beats a cycle and over 264-byte buffers at 0.903; the write buffer is now 32 half regions of 64 bytes, the descriptor FIFO 32 places of 34 bits that return as they retire, and the writer issues the next write's reads early | `rxdma_entry_rate_tb` `+case=separate_buffer`, `separate_buffer_264`; `rxdma_write_address_tb` (three runs, each failing on its seeded fault) |
+| da80c9e | translator, coalescer | a slot whose buffer had ended held its halves until it was evicted (96-byte buffers 0.976 beats a cycle, 64-byte buffers 4,128 bytes apart 0.972); a word that empties an entry that the next one does not continue now closes its slot | `rxdma_entry_rate_tb` `+case=separate_buffer_96`, `separate_buffer_4128` (still a miss) |
+| 1f9c260 | translator | a lookup of the exchange of the last cursor got no lead reads after a frame of another exchange had dropped that cursor's entry (two exchanges in turn with 2,048-byte frames over 24-byte entries, 1,554 beats in 1,558 cycles, over 20-byte entries 1,036 in 1,038) | `rxdma_turn_rate_tb` `+case=long_turns_24`, `long_turns_20` |
 
 Each check named in the functional rows failed on the RTL before its
 commit and passes after it, except `rxdma_ahead_miss_tb` and the
@@ -165,48 +173,35 @@ outside CI, because each takes 7 to 25 minutes.
   the ECO adds 31 cells and routes 44 nets with A0's wires held, without a
   router violation, and setup and hold read as A0's. The held route can
   slow A0 paths by coupling, and nothing in the ECO bounds that.
-- Entry changes on hits. The read-ahead window (2686f2d) keeps up to five
-  entries ahead of the walk, a live lookup that starts a new walk has the
-  rest of its line read ahead before activation (2117a64), a frame that
-  starts at the next entry's first byte takes it in activation (5cddf57),
-  and a host word runs on into the next entry when that one continues it
-  in host memory (0fd3f4a). Two cases still miss: a first frame that
-  starts in the last entry of its line runs at 1.058 GB/s over 16-byte
-  entries and 1.052 GB/s over 8-byte entries, because its lead reads return
-  one entry a cycle (entry 3 in cycle 9), and reading entry 3 by cycle 8
-  needs a second entry register and bus or two to three more payload FIFO
-  places (about 8,000 or 4,400 um2 a place, beyond what the frozen outline
-  leaves below 53%). Four frames over buffers 3 or 5 bytes off the grid
-  run at 1.060 GB/s, at the limit, because each frame still needs one word
-  more than its beats. The second half of 138cb49 (a step inside a
-  verified line keeps the walk's way) is run by `rxdma_entry_walk_tb`
-  `+case=ahead_way`, with the read ahead placed during the frame before the
-  change of way; a read ahead placed between frames is not reached by any
-  run.
-- Exchanges in turn. A queued frame of an exchange that has just written
-  back takes the newest cursor and the kept entry (cb11f69), and one entry
-  is kept for the exchange that left, in a place of the read-ahead buffer
-  (1215036), so two exchanges in turn run at 4.00 cycles a minimum frame
-  over 16-, 8- and 512-byte entries and work off a backlog after a write
-  stall or a context write. Two cases still miss: four exchanges in turn
-  take 5.95 cycles a frame over 16-byte entries, because only the exchange
-  that left last has an entry kept, and two 2,048-byte frames each of two
-  exchanges in turn run at 1.056 GB/s, because the other exchange's window
-  goes round all five places and overwrites the kept entry. A kept entry
-  for each exchange, or a window that skips the kept place, needs area that
-  the frozen outline no longer has below 53% (52.87% now).
-- Separate write buffers. A 64-byte write takes nine pcie cycles on
-  `pcie_wr` (0.89 GB/s of payload), and every waiting write holds a
-  128-byte region and a place in the 8-place descriptor queue, so four
-  back-to-back 2,048-byte frames over separate 64-byte buffers run at 0.895
-  beats a cycle (0.952 GB/s) once those are full, also with 12 or 16
-  slots. One such frame runs at one beat a cycle since 16d460b. A scratch
-  version with the write buffer managed in 64-byte halves read 0.906; it
-  reached 0.997 only with a 16-place descriptor queue and 12 slots, or a
-  32-place queue, at 114,500 to 146,400 um2 more cells in synthesis,
-  beyond what the frozen outline leaves below the floorplan check's 53%
-  (about 20,000 um2). The case stays a listed miss (`entry_rate` in
-  `signoff/pending`).
+- Hit rates. With every line cached, the benches' runs of the requirement's
+  cases now take one beat a cycle or four cycles a minimum frame: a first
+  frame in the last entry of its line, two exchanges in turn with
+  2,048-byte frames over 16-, 20- and 24-byte entries, minimum frames of
+  three or four exchanges in turn, and four back-to-back 2,048-byte frames
+  over separate buffers of 64, 96, 128 and 264 bytes 4 KB apart. One
+  queued-frame case still misses: when the 2,048-byte frames of two new
+  exchanges both start in entry 3 of their line over 16-byte entries, the
+  second is chosen from the queue and ignores the lead reads that it got
+  while it waited, so it starts six cycles late against the payload FIFO's
+  three spare places, 525 cycles for 518 beats (`turn_rate` in
+  `signoff/pending`). Keeping the queue head's lead results would mend it.
+  Two write-buffer cases still miss. Over separate 136-byte buffers 4 KB
+  apart four 2,048-byte frames take 1,042 cycles for 1,036 beats (0.994
+  beats a cycle), and over 64-byte buffers 4,128 bytes apart 1,039 (0.997),
+  because the link drains those writes at 0.86 to 0.89 GB/s and the bytes
+  that wait at the last beat (1,440 and 1,632) take 31 of the 32 halves of
+  64 bytes, a write of 8 or 32 bytes taking a whole half. Both are listed
+  under `entry_rate` in `signoff/pending`. Buffers of 48 bytes or less
+  cannot keep one beat a cycle over such a burst with any buffer of 2 KB,
+  because their writes drain slower than 0.85 GB/s.
+- Starting utilization. The mends add about 73,700 um2 of cells, so the
+  RTL starts at 54.41% in the frozen outline (run 101), against 52% within
+  a point. `make check-floorplan` reports the figure as open while
+  `signoff/pending` lists it at that value (`floorplan_utilization`), and
+  fails on any higher one. Run 99 placed the mended RTL (up to bc0d609) in
+  the frozen outline. Placement ended at -0.086 ns (TNS -0.168 ns) and the
+  tree at -0.273 ns (TNS -1.313 ns), against -0.036 and -0.317 ns for run
+  98 (record 31). The new layout and both sign-offs are still to be made.
 - Mutation and coverage checks. With the entry rate bench's
   `separate_buffer` run failing, both checks stop at their baseline
   (`signoff/pending`). With that run left out of a scratch copy of the
@@ -262,7 +257,9 @@ outside CI, because each takes 7 to 25 minutes.
   what the models leave out is listed in `doc/spec/protocol.rst`. A seeded
   fault in which a frame chosen from the queue also takes the lead reads in
   flight is not found by any run. Of the entry kept for the exchange that
-  left, only the cursor's own entry is in the model.
+  left, only the cursor's own entry is in the model, and the lead reads of
+  1f9c260 after a turn of exchanges are not in it (the model keeps the
+  older rule, which gives fewer lead reads).
 - Routed-block repair. `make route-repair` is not in `make signoff`: on run
   61 each legalization undid its repair (-1.275 to -4.537 ns, record 24).
 - A reset pulse on both pins with the clocks stopped in scan mode leaves
