@@ -126,6 +126,7 @@ from 512ffd3 on are not laid out yet.
 | c9aa9fa | intake | a walk that started up to three cycles late stalled the stream, because the payload FIFO was full by then (a first frame in entry 3 of its line, 259 beats in 262 cycles over 8-byte entries and 518 in 521 over 16-byte entries; two exchanges in turn with 2,048-byte frames, 1,036 in 1,044); the FIFO has 11 places | `rxdma_entry_rate_tb` `+case=late_start_8`, `late_start_16`; `rxdma_turn_rate_tb` `+case=long_turns`, `late_turn_16`, `late_turn_8` |
 | d940a01 | coalescer, crossings, PCIe writer | every waiting write held a 128-byte region and one of eight 75-bit descriptor places, so four 2,048-byte frames over separate 64-byte buffers ran at 0.895 beats a cycle and over 264-byte buffers at 0.903; the write buffer is now 32 half regions of 64 bytes, the descriptor FIFO 32 places of 34 bits that return as they retire, and the writer issues the next write's reads early | `rxdma_entry_rate_tb` `+case=separate_buffer`, `separate_buffer_264`; `rxdma_write_address_tb` (three runs, each failing on its seeded fault) |
 | da80c9e | translator, coalescer | a slot whose buffer had ended held its halves until it was evicted (96-byte buffers 0.976 beats a cycle, 64-byte buffers 4,128 bytes apart 0.972); a word that empties an entry that the next one does not continue now closes its slot | `rxdma_entry_rate_tb` `+case=separate_buffer_96`, `separate_buffer_4128` (still a miss) |
+| f04f740, 1f1ddf0 | translator | a minimum frame chosen right after a frame of its own exchange whose cursor had moved on alone dropped the window with that entry's read in flight and sought it (pairs of minimum frames behind a 2,048-byte frame, 1,602 beats in 1,614 cycles); the frame now keeps the window and takes the entry when it returns | `rxdma_turn_rate_tb` `+case=queued_pairs`; `ahead_tried` in `make proofs`, whose window claims after a frame choice leave out a choice that keeps the window |
 | 1f9c260 | translator | a lookup of the exchange of the last cursor got no lead reads after a frame of another exchange had dropped that cursor's entry (two exchanges in turn with 2,048-byte frames over 24-byte entries, 1,554 beats in 1,558 cycles, over 20-byte entries 1,036 in 1,038) | `rxdma_turn_rate_tb` `+case=long_turns_24`, `long_turns_20` |
 
 Each check named in the functional rows failed on the RTL before its
@@ -194,6 +195,16 @@ outside CI, because each takes 7 to 25 minutes.
   under `entry_rate` in `signoff/pending`. Buffers of 48 bytes or less
   cannot keep one beat a cycle over such a burst with any buffer of 2 KB,
   because their writes drain slower than 0.85 GB/s.
+- Proofs and mutants of the mends. No formal property covers the window
+  that a frame keeps after its exchange's cursor moved on alone (f04f740),
+  or its wait in activation for that entry, and `ahead_tried` leaves that
+  choice out of its window claims; only the benches run them. On the
+  scratch configuration of e28c785 the mutation check left survivors 1 (the
+  prefetch's `!ahead_empty` term stuck at 1), 25 (a finish match bit), 30
+  (`pending != 0` stuck at 0 in the SGL cache's `any_allocated`), 90
+  (`ahead_tried` not reset), 100 (`kept_wide` in `saved_take` stuck at 0)
+  and 103 (`active_error_end` not reset). 1, 30 and 100 are not answered in
+  the table below and have no better test yet.
 - Starting utilization. The mends add about 73,700 um2 of cells, so the
   RTL starts at 54.41% in the frozen outline (run 101), against 52% within
   a point. `make check-floorplan` reports the figure as open while
