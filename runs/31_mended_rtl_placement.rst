@@ -31,7 +31,7 @@ reports a listed figure as open and fails on any higher one.
 Run 99
 ------
 
-Run 99 is the flow from synthesis through the clock tree on bc0d609 (every
+Run 99 is the flow from synthesis through the global route on bc0d609 (every
 mend but the lead-read and window changes of 1f9c260 and f04f740, which add
 a few gates), at eight threads beside other work, so its times are long.
 An earlier attempt on 91c1069 was stopped after placement, because a merge
@@ -63,7 +63,28 @@ in the table too.
      - 2,999,670 um2
 
 The worst path after the tree ends in the PCIe reader's ``stale`` register,
-not in the tag compare. GLOBAL_ROUTE
+not in the tag compare.
+
+The global route of run 99 had no overflow after its first route, after
+the timing repairs and after the antenna repair, as in run 98, and ``make
+check-channels`` found none in the seven macro channels and their mouths::
+
+    channel_overflow: no overflow in 7 channels and their mouths Its repair
+stage read as below (the lines of ``grt_repair.tcl``), and the global-route
+report at the end of the stage gave a worst slack of -0.27 ns and a TNS of
+-2.58 ns, against -0.48 and -4.70 ns in run 98::
+
+    run 98  grt_repair: routed again, worst setup -0.433 ns
+    run 98  grt_repair: after the repairs, 101 slew and 2 capacitance violations, worst setup -0.592 ns
+    run 98  grt_repair: after antennas, worst setup -0.611 ns
+    run 99  grt_repair: routed again, worst setup -0.396 ns
+    run 99  grt_repair: after the repairs, 126 slew and 1 capacitance violations, worst setup -1.018 ns
+    run 99  grt_repair: after antennas, worst setup -1.177 ns
+    run 99  grt_repair: routed again after the antenna repair, worst setup -0.410 ns, 78 nets over the antenna rule
+
+The repairs of run 99 read 0.4 ns worse in the middle of the stage than run
+98's and came back by the end of it. Which path that was has not been
+looked at.
 
 What was not run
 ----------------
