@@ -39,7 +39,8 @@ Since then the RTL has the hit-rate mends from 512ffd3 on (RTL freeze
 table), which take the requirement's cases to one beat a cycle and four
 cycles a minimum frame, and which the layout must be made again for. The
 mended RTL starts at 54.41% in the frozen outline, above the 52% target,
-and was placed and given its tree in run 99 (record 31), not routed. Three
+and was placed, given its tree and routed globally without overflow in
+run 99 (record 31), not routed in detail. Three
 throughput runs of the directed benches still fail (see What is open), so
 the mutation and coverage checks take no baseline. `runs/signoff.csv`
 holds the figures that the sign-off command recorded, for A0 and B0 in run
@@ -212,7 +213,9 @@ outside CI, because each takes 7 to 25 minutes.
   fails on any higher one. Run 99 placed the mended RTL (up to bc0d609) in
   the frozen outline. Placement ended at -0.086 ns (TNS -0.168 ns) and the
   tree at -0.273 ns (TNS -1.313 ns), against -0.036 and -0.317 ns for run
-  98 (record 31). The new layout and both sign-offs are still to be made.
+  98, and the global route had no overflow in any macro channel and ended
+  at -0.27 ns (run 98 -0.48 ns; record 31). The new layout and both
+  sign-offs are still to be made.
 - Mutation and coverage checks. With the entry rate bench's
   `separate_buffer` run failing, both checks stop at their baseline
   (`signoff/pending`). With that run left out of a scratch copy of the
