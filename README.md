@@ -216,14 +216,11 @@ outside CI, because each takes 7 to 25 minutes.
   98, and the global route had no overflow in any macro channel and ended
   at -0.27 ns (run 98 -0.48 ns; record 31). The new layout and both
   sign-offs are still to be made.
-- Mutation and coverage checks. With the entry rate bench's
-  `separate_buffer` run failing, both checks stop at their baseline
-  (`signoff/pending`). With that run left out of a scratch copy of the
-  configuration, not committed, cab0f68 catches 27 of 30 and 16 of 20
-  mutants and covers 97.8% of lines and 97.3% of branches. Every other
-  extra bench run passes there with no mutant on. The draw on cab0f68
-  numbers the survivors 24, 28 and 30 below as 25, 29 and 31, and catches
-  109.
+- Mutation and coverage checks. With three throughput runs failing, both
+  checks stop at their baseline (`signoff/pending`). With the failing runs
+  left out of a scratch copy of the configuration, not committed, e28c785
+  catches 27 of 30 and 17 of 20 mutants and covers 98.3% of lines and
+  97.9% of branches (96.9% and 95.6% by the design's own bench alone).
 - Reset-domain crossings. `make check-rdc` passes with 82 register pairs
   waived in `scripts/rdc/waivers.txt`, each with its reason. For one of
   them, if the core sees the PCIe reset one edge after a changed
