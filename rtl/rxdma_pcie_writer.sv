@@ -409,13 +409,16 @@ module rxdma_pcie_writer (
     end
   end
 
+  // A core reset empties the retirement queue, so the request that it lets
+  // finish must not retire anything. Its last beat can leave long after the
+  // flush, and always while discard is still set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_release <= 1'b0;
-    end else if (take_header) begin
+    end else if (flush || take_header) begin
       out_release <= 1'b0;
     end else if (take_beat) begin
-      out_release <= beat_head[65];
+      out_release <= beat_head[65] & ~discard;
     end
   end
 
