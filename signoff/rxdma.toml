@@ -85,9 +85,9 @@ plusargs = ["+case=entry_change +pcie_phase_ns=1.3", "+case=frame_per_entry +pci
 # Frame and beat rates on hits with frames of several exchanges in turn, back
 # to back, a long frame that starts late in its line behind another
 # exchange's frame, at line rate after a write stall or a context write, two
-# new exchanges that both start in entry 3, pairs of short frames behind
-# another exchange's long frame, and the prefetch after a cursor that reached
-# a line's last entry with no walk reading it
+# new exchanges that both start in entry 3 of 16- or 12-byte entries, pairs
+# of short frames behind another exchange's long frame, and the prefetch
+# after a cursor that reached a line's last entry with no walk reading it
 [[extra_bench]]
 top = "rxdma_turn_rate_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_turn_rate_tb.sv"]
@@ -96,15 +96,18 @@ plusargs = ["+case=turn_entry_16", "+case=turn_entry_8", "+case=turn_entry_512",
             "+case=four_turns_8",
             "+case=late_turn_16", "+case=late_turn_8", "+case=write_stall", "+case=write_stall_4096",
             "+case=write_stall_four", "+case=context_write", "+case=context_write_four", "+case=late_both_16",
-            "+case=queued_pairs", "+case=skipped_prefetch"]
+            "+case=late_both_12", "+case=queued_pairs", "+case=skipped_prefetch"]
 
 # Host addresses of writes whose upper address bits change: across a core
 # reset alone, behind long writes on a slowed link, and with a core reset at
-# each of 24 points after two short writes
+# each of 24 points after two short writes. Then a core reset while a write
+# request waits on a stalled link, which afterwards takes beats at once or
+# at random.
 [[extra_bench]]
 top = "rxdma_write_address_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_write_address_tb.sv"]
-plusargs = ["+case=reset_parts", "+case=early_issue", "+case=reset_retire"]
+plusargs = ["+case=reset_parts", "+case=early_issue", "+case=reset_retire", "+case=held_write_reset",
+            "+case=held_write_reset_random"]
 
 # A read ahead that misses, then back-to-back frames of another exchange,
 # with and without a core reset between them

@@ -272,14 +272,14 @@ bench-entry-walk:
 # Frame and beat rates on hits with frames of several exchanges in turn: back
 # to back, a long frame that starts late in its line behind another exchange's
 # frame, and at line rate after a write stall or a context write. Then two
-# new exchanges that both start in entry 3, pairs of short frames queued
-# behind another exchange's long frame, and a cursor that reaches a line's
-# last entry with no walk reading it. The plusargs of one run are joined by
-# commas.
+# new exchanges that both start in entry 3 of 16- or 12-byte entries, pairs of
+# short frames queued behind another exchange's long frame, and a cursor that
+# reaches a line's last entry with no walk reading it. The plusargs of one run
+# are joined by commas.
 TURN_RATE_RUNS := +case=turn_entry_16 +case=turn_entry_8 +case=turn_entry_512 +case=turn_large_entry \
                   +case=long_turns +case=long_turns_24 +case=long_turns_20 +case=four_turns +case=three_turns +case=four_turns_8 +case=late_turn_16 \
                   +case=late_turn_8 +case=write_stall +case=write_stall_4096 +case=write_stall_four \
-                  +case=context_write +case=context_write_four +case=late_both_16 +case=queued_pairs \
+                  +case=context_write +case=context_write_four +case=late_both_16 +case=late_both_12 +case=queued_pairs \
                   +case=skipped_prefetch
 TURN_RATE_OUT ?= build/turn_rate
 
@@ -330,10 +330,13 @@ bench-set-conflict:
 
 # Host addresses and data of writes whose upper address bits change: a write
 # before and after a core reset alone, short writes behind long ones on a
-# slowed link, and a core reset at each of 24 points after two short writes
+# slowed link, and a core reset at each of 24 points after two short writes.
+# Then a core reset while a write request waits on a stalled link, with the
+# link taking beats at once or at random afterwards.
 WRITE_ADDRESS_OUT ?= build/write_address
 
 bench-write-address:
-	@top=rxdma_write_address_tb; out=$(WRITE_ADDRESS_OUT); runs="+case=reset_parts +case=early_issue +case=reset_retire"; \
+	@top=rxdma_write_address_tb; out=$(WRITE_ADDRESS_OUT); \
+	runs="+case=reset_parts +case=early_issue +case=reset_retire +case=held_write_reset +case=held_write_reset_random"; \
 	$(port_bench_run); \
 	[ $$result -eq 0 ]

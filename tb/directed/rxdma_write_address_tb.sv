@@ -57,7 +57,9 @@ module rxdma_write_address_tb;
 
   initial begin
     realtime period;
+    int seed;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    if ($value$plusargs("seed=%d", seed)) rng = 32'h6a09_e667 ^ (32'(seed) * 32'h9e37_79b9);
   end
 
   always #(core_period / 2) core_clk = ~core_clk;
@@ -239,6 +241,17 @@ module rxdma_write_address_tb;
     send_and_wait(config_frame(8'hf2, {32'd0, 15'd0, 1'b1, id}, list, 2));
   endtask
 
+  task automatic read_register(bit [15:0] address, output bit [31:0] value);
+    frame f;
+    f = config_frame(8'hf1, {32'(rand32()), 16'(rand32()), address});
+    send_and_wait(f);
+    value = (f.rsp != null && f.rsp.got.size() > 1) ? f.rsp.got[1] : 32'hdead_beef;
+  endtask
+
+  task automatic write_register(bit [15:0] address, bit [31:0] value);
+    send_and_wait(config_frame(8'hf0, {value, 16'(rand32()), address}));
+  endtask
+
   // Host reads, each answered 20 pcie cycles after its request
   typedef struct {
     longint unsigned address;
@@ -250,6 +263,7 @@ module rxdma_write_address_tb;
   completion_t cpl_now;
   bit          cpl_active = 0;
   int          cpl_beat = 0;
+  int          reads_seen = 0;
 
   always @(posedge pcie_clk) begin : host_reads
     if (!pcie_rst_n) begin
@@ -262,6 +276,7 @@ module rxdma_write_address_tb;
         if (pcie_rd_addr[5:0] != 0 || !model.allowed_line.exists(pcie_rd_addr)) begin
           fail($sformatf("line read 0x%0h is no line of a configured SGL", pcie_rd_addr));
         end
+        reads_seen++;
         c.address = pcie_rd_addr;
         c.tag = pcie_rd_tag;
         c.due = pcie_cycle + 20;
@@ -291,16 +306,43 @@ module rxdma_write_address_tb;
   end
 
   // pcie_wr_ready is high in ready_high of every ready_period pcie cycles, and
-  // low throughout while ready_hold is set. It is driven on the falling edge,
-  // away from the edge where the block and the write monitor sample it.
+  // low throughout while ready_hold is set. While ready_random is set, it is
+  // also low in runs of 1 to 40 cycles between runs of 1 to 40 cycles when it
+  // may be high. It is driven on the falling edge, away from the edge where
+  // the block and the write monitor sample it.
   int ready_high = 1;
   int ready_period = 1;
   bit ready_hold = 0;
   int ready_count = 0;
+  bit ready_random = 0;
+  bit random_level = 1;
+  int random_run = 0;
 
   always @(negedge pcie_clk) begin : write_ready
-    pcie_wr_ready <= !ready_hold && (ready_count % ready_period) < ready_high;
+    if (ready_random && random_run == 0) begin
+      random_level = !random_level;
+      random_run = 1 + rand32() % 40;
+    end
+    if (random_run > 0) random_run--;
+    pcie_wr_ready <= !ready_hold && (ready_count % ready_period) < ready_high && (!ready_random || random_level);
     ready_count++;
+  end
+
+  // A write beat that waits must stay offered and unchanged until it is taken
+  bit          wr_waiting = 0;
+  logic [76:0] wr_waiting_beat;
+
+  always @(posedge pcie_clk) begin : write_handshake
+    logic [76:0] offered;
+    offered = {pcie_wr_data, pcie_wr_sop, pcie_wr_eop, pcie_wr_len, pcie_wr_first_be, pcie_wr_last_be};
+    if (pcie_rst_n) begin
+      if (wr_waiting && !pcie_wr_valid) fail("pcie_wr_valid fell before its beat was taken");
+      else if (wr_waiting && offered != wr_waiting_beat) fail("a waiting pcie_wr beat changed before it was taken");
+      wr_waiting = pcie_wr_valid && !pcie_wr_ready;
+      wr_waiting_beat = offered;
+    end else begin
+      wr_waiting = 0;
+    end
   end
 
   // Host writes. A byte written from before the latest core reset must not
@@ -313,6 +355,7 @@ module rxdma_write_address_tb;
   bit [3:0]        wr_last_be = 0;
   bit [31:0]       wr_dwords[$];
   int              writes_seen = 0;
+  longint unsigned write_address[$];
   longint          write_end_cycle[$];
   int              fresh_bytes = 0;
   int              stale_bytes = 0;
@@ -339,6 +382,7 @@ module rxdma_write_address_tb;
     end
     if (bad > 0) fail($sformatf("write of %0d dwords to 0x%0h has %0d bytes that were not expected there", wr_length, wr_address, bad));
     writes_seen++;
+    write_address.push_back(wr_address);
     write_end_cycle.push_back(core_cycle);
     wr_in_request = 0;
   endfunction
@@ -394,6 +438,60 @@ module rxdma_write_address_tb;
     model.errors.delete();
   endtask
 
+  // Idle and counters
+  task automatic wait_idle(string phase, int limit = 20000);
+    bit [31:0] status;
+    longint started = core_cycle;
+    forever begin
+      read_register(16'h010, status);
+      if (status[0] && !status[1]) return;
+      if (core_cycle - started > limit) begin
+        fail($sformatf("%s: STATUS.IDLE not set within %0d cycles (STATUS 0x%08x)", phase, limit, status));
+        return;
+      end
+      wait_core(20);
+    end
+  endtask
+
+  string counter_names[COUNTERS] = '{"DATA_FRAMES", "CONFIG_FRAMES", "DROP_FORMAT", "DROP_EXCHANGE",
+    "DROP_OFFSET", "DROP_SGL_END", "DROP_LONG", "DROP_FETCH", "DROP_CANCEL", "DROP_RESET", "MISSES",
+    "LINE_READS", "HOST_WRITES", "FETCH_ERRORS"};
+
+  // Every counter once idle. LINE_READS and HOST_WRITES are given by the
+  // caller from the reads and writes seen at the ports.
+  task automatic check_counters(string phase, int line_reads, int host_writes);
+    wait_idle(phase);
+    for (int i = 0; i < COUNTERS; i++) begin
+      frame f;
+      bit [31:0] value;
+      longint low;
+      longint high;
+      f = config_frame(8'hf1, {32'(rand32()), 16'(rand32()), 16'h020 + 16'(4 * i)});
+      send_and_wait(f);
+      if (f.rsp == null || f.rsp.got.size() < 2) begin
+        fail($sformatf("%s: no value read for %s, the counters after it not read", phase, counter_names[i]));
+        return;
+      end
+      value = f.rsp.got[1];
+      low = f.rsp.counter_low;
+      high = f.rsp.counter_high;
+      if (i == LINE_READS) begin
+        low = line_reads;
+        high = line_reads;
+      end else if (i == HOST_WRITES) begin
+        low = host_writes;
+        high = host_writes;
+      end else if (i == FETCH_ERRORS) begin
+        low = 0;
+        high = 0;
+      end
+      if (value < low || value > high) begin
+        if (low == high) fail($sformatf("%s: %s is %0d, expected %0d", phase, counter_names[i], value, low));
+        else fail($sformatf("%s: %s is %0d, expected %0d to %0d", phase, counter_names[i], value, low, high));
+      end
+    end
+  endtask
+
   // Resets
   task automatic wait_ready(string when, int limit = 6000);
     int waited = 0;
@@ -407,14 +505,14 @@ module rxdma_write_address_tb;
     end
   endtask
 
-  task automatic core_reset();
+  task automatic core_reset(int cycles = 6);
     #(core_period * 0.29);
     core_rst_n = 0;
     model.mark_stale();
     model.reset_core();
     fresh_bytes = 0;
     stale_bytes = 0;
-    wait_core(6);
+    wait_core(cycles);
     #(core_period * 0.41);
     core_rst_n = 1;
   endtask
@@ -579,11 +677,160 @@ module rxdma_write_address_tb;
     end
   endtask
 
+  // Exchanges A, B and C each have their own list, on its own line, and one
+  // buffer entry of 1 MB.
+  localparam bit [15:0] EXCHANGE_A = 16'h5d0a;
+  localparam bit [15:0] EXCHANGE_B = 16'h5d0b;
+  localparam bit [15:0] EXCHANGE_C = 16'h5d0c;
+  localparam int HELD_ROUNDS = 4;
+  localparam int LATER_FRAMES = 48;
+
+  // With pcie_wr_ready low, a short write of A waits on pcie_wr and one of B
+  // queues behind it when core_rst_n is asserted. The link stays stalled for
+  // a while after the reset and then takes beats at once or, with
+  // random_ready, in random runs. A's write must leave whole and B's never,
+  // and 48 frames of A, B and C after the reset must all be written, with
+  // every counter exact. The first round resets at the earliest point and
+  // for the shortest time, the second at the latest and for the longest.
+  task automatic test_held_write_reset(bit random_ready);
+    bit [15:0] ids[3] = '{EXCHANGE_A, EXCHANGE_B, EXCHANGE_C};
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      string           phase;
+      longint unsigned list = new_list();
+      longint unsigned buffer[3];
+      int              held_length[2];
+      int              reset_delay;
+      int              reset_cycles;
+      int              stall_cycles;
+      int              offset[3] = '{0, 0, 0};
+      int              errors_before = errors;
+      int              writes_at_reset;
+      int              reads_at_reset;
+      int              held;
+      int              waited;
+      bit              ready_rose;
+      frame            held_frames[2];
+      frame            run[$];
+
+      reset_delay = (round == 0) ? 20 : (round == 1) ? 60 : 20 + int'(rand32() % 41);
+      reset_cycles = (round == 0) ? 3 : (round == 1) ? 12 : 3 + int'(rand32() % 10);
+      stall_cycles = 400 + int'(rand32() % 401);
+      foreach (held_length[i]) held_length[i] = 4 + int'(rand32() % 29);
+      phase = $sformatf("round %0d, core reset %0d cycles after the header for %0d cycles, link stalled %0d more",
+                        round, reset_delay, reset_cycles, stall_cycles);
+
+      // Set-up and a first write of C
+      for (int k = 0; k < 3; k++) begin
+        buffer[k] = host_address(24'h00_0040 + round, 24'h00_1000 + 24'(16 * k), 16'h0000);
+        model.put_entry(list + 64 * k, 0, buffer[k], 1 << 20, 1);
+      end
+      write_register(16'h008, 16);
+      for (int k = 0; k < 3; k++) write_context(ids[k], list + 64 * k);
+      send_and_wait(data_frame(EXCHANGE_C, 8, 0));
+      settle({phase, ", the write of C"});
+
+      // Writes of A and B on a stalled link
+      ready_hold = 1;
+      wait_core(4);
+      foreach (held_frames[i]) begin
+        held_frames[i] = data_frame(ids[i], held_length[i], 256);
+        stream.push_back(held_frames[i]);
+      end
+      waited = 0;
+      while (!pcie_wr_valid && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!pcie_wr_valid) begin
+        fail({phase, ": no write request offered on the stalled link"});
+        break;
+      end
+      held = (pcie_wr_data == buffer[0] + 256) ? 0 : (pcie_wr_data == buffer[1] + 256) ? 1 : -1;
+      if (!pcie_wr_sop || held < 0) begin
+        fail($sformatf("%s: the offered beat (sop %0d, 0x%0h) is no header of A or B", phase, pcie_wr_sop,
+                       pcie_wr_data));
+        break;
+      end
+
+      // Core reset
+      wait_core(reset_delay);
+      if (!held_frames[1].done) fail({phase, ": the frame of B was not taken before the reset"});
+      writes_at_reset = writes_seen;
+      reads_at_reset = reads_seen;
+      core_reset(reset_cycles);
+
+      // fc_rx_ready must stay low while the request that the reset let
+      // through has not left
+      ready_rose = 0;
+      for (int c = 0; c < stall_cycles; c++) begin
+        @(posedge core_clk);
+        if (fc_rx_ready && !ready_rose) begin
+          fail($sformatf("%s: fc_rx_ready rose %0d cycles after the reset with the write of %s still waiting",
+                         phase, c, held == 0 ? "A" : "B"));
+          ready_rose = 1;
+        end
+      end
+
+      // The waiting write leaves, and nothing else from before the reset
+      ready_random = random_ready;
+      ready_hold = 0;
+      waited = 0;
+      while (stale_bytes < held_length[held] && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_ready({phase, ", after the waiting write"});
+      wait_core(100);
+      if (writes_seen - writes_at_reset != 1 || stale_bytes != held_length[held] || fresh_bytes != 0) begin
+        fail($sformatf("%s: %0d writes and %0d bytes from before the reset, expected the %0d bytes of %s alone",
+                       phase, writes_seen - writes_at_reset, stale_bytes, held_length[held], held == 0 ? "A" : "B"));
+      end else if (write_address[writes_at_reset] != buffer[held] + 256) begin
+        fail($sformatf("%s: the write after the reset went to 0x%0h, expected 0x%0h", phase,
+                       write_address[writes_at_reset], buffer[held] + 256));
+      end
+      model.pending.delete();
+      model.must_pending = 0;
+
+      // The first frame of each exchange parks for its line, and the rest
+      // hit. The first frames go one at a time, because a frame whose line
+      // arrives before its turn in the translator does not park.
+      for (int k = 0; k < 3; k++) write_context(ids[k], list + 64 * k);
+      for (int n = 0; n < LATER_FRAMES; n++) begin
+        int k = n % 3;
+        int length = 1 + int'(rand32() % 200);
+        run.push_back(data_frame(ids[k], length, offset[k]));
+        offset[k] += length;
+      end
+      model.frame_parks = 1;
+      for (int n = 0; n < 3; n++) begin
+        stream.push_back(run[n]);
+        wait_taken(run[n], phase);
+        waited = 0;
+        while (model.must_pending > 0 && waited < 4000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (model.must_pending > 0) fail($sformatf("%s: frame %0d not written within %0d cycles", phase, n, waited));
+      end
+      model.frame_parks = 0;
+      for (int n = 3; n < LATER_FRAMES; n++) stream.push_back(run[n]);
+      wait_taken(run[LATER_FRAMES - 1], phase);
+      settle(phase);
+      model.frame_parks = -1;
+      check_counters(phase, reads_seen - reads_at_reset, writes_seen - writes_at_reset - 1);
+      ready_random = 0;
+      note($sformatf("%s: %s waited, %0d and %0d bytes, %0d writes after the reset", phase,
+                     held == 0 ? "A" : "B", held_length[0], held_length[1], writes_seen - writes_at_reset));
+      if (errors > errors_before) break;
+    end
+  endtask
+
   // Test
   initial begin : main
     string name = "";
     void'($value$plusargs("case=%s", name));
-    if (!(name inside {"reset_parts", "early_issue", "reset_retire"})) begin
+    if (!(name inside {"reset_parts", "early_issue", "reset_retire", "held_write_reset",
+                       "held_write_reset_random"})) begin
       $display("BENCH FAIL: no case named '%s'", name);
       $finish;
     end
@@ -599,6 +846,8 @@ module rxdma_write_address_tb;
       "reset_parts": test_reset_parts();
       "early_issue": test_early_issue();
       "reset_retire": test_reset_retire();
+      "held_write_reset": test_held_write_reset(0);
+      "held_write_reset_random": test_held_write_reset(1);
       default: ;
     endcase
 
