@@ -84,6 +84,7 @@ module rxdma_coalescer #(
   logic [6:0]           word_first;
   logic [6:0]           word_last;
   logic                 word_empty;
+  logic                 word_ends;
   logic                 word_closes;
   logic [SLOTS-1:0]     hit;
   logic [SLOTS-1:0]     hit_next;
@@ -230,11 +231,14 @@ module rxdma_coalescer #(
 
   assign word_first = {word_row, first_lane};
   assign word_last = {word_row, last_lane};
-  // A word that ends its run closes the slot only when a close may be made
-  // in this cycle. Otherwise it is written as usual and marks its slot
-  // expired, and the slot closes on the idle-close path a cycle or two later,
-  // so that the word does not wait for room behind the close before it.
-  assign word_closes = input_close | (word_last == 7'd127) | (input_end & room);
+
+  // A word that ends its run or fills its window closes the slot only when a
+  // close may be made in this cycle. Otherwise it is written as usual and
+  // marks its slot expired, and the slot closes on the idle-close path once
+  // there is room. The words behind it go on into the other slots meanwhile,
+  // so a full descriptor FIFO holds the stream only once every slot waits.
+  assign word_ends = input_end | (word_last == 7'd127);
+  assign word_closes = input_close | (word_ends & room);
 
   // The lookup is done as a word enters the input register, and corrected
   // for what the word ahead of it does to the slots, so the decision starts
@@ -296,7 +300,8 @@ module rxdma_coalescer #(
   end
 
   assign any_hit = |hit;
-  assign contiguous = (hit_last + 7'd1) == word_first;
+  // a slot that waits with its window's last byte takes nothing more
+  assign contiguous = (hit_last != 7'd127) & ((hit_last + 7'd1) == word_first);
 
   // A write keeps its rows from its own first row on, eight to a half
   // region, so a merge that reaches its ninth row needs a second half.
@@ -534,7 +539,7 @@ module rxdma_coalescer #(
           slot_valid[slot] <= 1'b0;
         end
         if (load) begin
-          slot_expired[slot] <= input_end;
+          slot_expired[slot] <= word_ends;
         end else if (closes) begin
           slot_expired[slot] <= 1'b0;
         end else if (slot_valid[slot] && (idle_count >= idle_close || drain)) begin
