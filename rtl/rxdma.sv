@@ -114,10 +114,10 @@ module rxdma #(
   // coalescer and wr_ram0/1
   logic         descriptor_push;
   logic         descriptor_space;
-  logic [33:0]  descriptor_in;
+  logic [40:0]  descriptor_in;
   logic [5:0]   descriptor_count;
   logic         retired_valid;
-  logic [33:0]  retired_entry;
+  logic [40:0]  retired_entry;
   logic         ram_write_low;
   logic         ram_write_high;
   logic [7:0]   ram_write_address;
@@ -132,7 +132,7 @@ module rxdma #(
   // PCIe side of the crossings
   logic         descriptor_valid;
   logic         descriptor_ready;
-  logic [33:0]  descriptor_out;
+  logic [40:0]  descriptor_out;
   logic         descriptor_retire;
   logic         request_valid;
   logic         request_ready;

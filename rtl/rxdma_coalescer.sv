@@ -1,12 +1,13 @@
 // Write coalescer. Host words from the translator are merged into open slots,
 // one aligned 128-byte window each, and written straight into wr_ram0/1 on
-// port A, in one 64-byte half region for every eight rows that the slot's
-// bytes reach from its first row. A slot closes when its window is full, on
-// a gap, on eviction, on End_Sequence, after the last word of a run that the
-// walk continues elsewhere, or after IDLE_CLOSE idle cycles, and its
-// descriptor then goes to the PCIe side. The halves come back when the
-// PCIe side retires the descriptor. While drain is set every open slot counts
-// as expired, so all of them close.
+// port A. The first four rows from a slot's first row take a 32-byte quarter
+// region, the next four another quarter and the last eight a 64-byte half
+// region. A slot closes when its window is full, on a gap, on eviction, on
+// End_Sequence, after the last word of a run that the walk continues
+// elsewhere, or after IDLE_CLOSE idle cycles, and its descriptor then goes to
+// the PCIe side. The regions come back when the PCIe side retires the
+// descriptor. While drain is set every open slot counts as expired, so all of
+// them close.
 module rxdma_coalescer #(
   parameter int SLOTS = 8,
   parameter int DESCRIPTOR_DEPTH = 32,
@@ -34,10 +35,10 @@ module rxdma_coalescer #(
   // descriptor entries to the PCIe side, and the entries it has retired
   output logic                  entry_valid,
   input  logic                  entry_ready,
-  output logic [33:0]           entry,
+  output logic [40:0]           entry,
   input  logic [COUNT_BITS-1:0] entry_count,
   input  logic                  retired_valid,
-  input  logic [33:0]           retired,
+  input  logic [40:0]           retired,
 
   // port A of wr_ram0 and wr_ram1
   output logic                  ram_write_low,
@@ -70,11 +71,12 @@ module rxdma_coalescer #(
   // slots
   logic [SLOTS-1:0] slot_valid;
   logic [SLOTS-1:0] slot_expired;
-  logic [56:0]      slot_window    [SLOTS];
-  logic [4:0]       slot_low_half  [SLOTS];
-  logic [4:0]       slot_high_half [SLOTS];
-  logic [6:0]       slot_first     [SLOTS];
-  logic [6:0]       slot_last      [SLOTS];
+  logic [56:0]      slot_window         [SLOTS];
+  logic [5:0]       slot_first_quarter  [SLOTS];
+  logic [5:0]       slot_second_quarter [SLOTS];
+  logic [4:0]       slot_high_half      [SLOTS];
+  logic [6:0]       slot_first          [SLOTS];
+  logic [6:0]       slot_last           [SLOTS];
 
   // decision
   logic [56:0]          word_window;
@@ -90,27 +92,35 @@ module rxdma_coalescer #(
   logic [SLOTS-1:0]     hit_next;
   logic [SLOTS-1:0]     incoming_match;
   logic                 incoming_same;
-  logic [4:0]           incoming_low_half;
+  logic [5:0]           incoming_first_quarter;
+  logic [5:0]           incoming_second_quarter;
   logic [4:0]           incoming_high_half;
   logic [6:0]           incoming_first;
   logic [6:0]           incoming_last;
   logic                 any_hit;
-  logic [4:0]           hit_low_half;
+  logic [5:0]           hit_first_quarter;
+  logic [5:0]           hit_second_quarter;
   logic [4:0]           hit_high_half;
   logic [6:0]           hit_first;
   logic [6:0]           hit_last;
   logic                 contiguous;
   logic [3:0]           word_offset;
   logic [3:0]           last_offset;
-  logic                 crossing;
+  logic                 needs_quarter;
+  logic                 needs_half;
   logic                 any_free_slot;
   logic [SLOTS-1:0]     free_onehot;
   logic [SLOT_BITS-1:0] victim;
   logic [SLOTS-1:0]     victim_onehot;
+  logic [63:0]          quarter_free;
+  logic                 any_free_quarter;
+  logic [5:0]           free_quarter;
   logic [31:0]          half_free;
   logic                 any_free_half;
   logic [4:0]           free_half;
-  logic                 allocate;
+  logic                 allocate_quarter;
+  logic                 allocate_half;
+  logic [3:0]           retired_rows;
   logic                 room;
   logic                 do_merge;
   logic                 do_open;
@@ -124,17 +134,19 @@ module rxdma_coalescer #(
   logic                 idle_close_fire;
   logic [SLOTS-1:0]     close_onehot;
   logic                 close_fire;
-  logic [80:0]          slot_descriptor;
-  logic [80:0]          word_descriptor;
-  logic [4:0]           word_half;
-  logic [4:0]           word_low_half;
+  logic [87:0]          slot_descriptor;
+  logic [87:0]          word_descriptor;
+  logic [7:0]           word_address;
+  logic [5:0]           word_first_quarter;
+  logic [5:0]           word_second_quarter;
   logic [4:0]           word_high_half;
   logic [6:0]           word_descriptor_first;
 
   // descriptor register and its entries
   logic                 descriptor_valid;
   logic [56:0]          descriptor_window;
-  logic [4:0]           descriptor_low_half;
+  logic [5:0]           descriptor_first_quarter;
+  logic [5:0]           descriptor_second_quarter;
   logic [4:0]           descriptor_high_half;
   logic [6:0]           descriptor_first;
   logic [6:0]           descriptor_last;
@@ -270,12 +282,14 @@ module rxdma_coalescer #(
   end
 
   always_comb begin
-    incoming_low_half = 5'd0;
+    incoming_first_quarter = 6'd0;
+    incoming_second_quarter = 6'd0;
     incoming_high_half = 5'd0;
     incoming_first = 7'd0;
     incoming_last = 7'd0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      incoming_low_half = incoming_low_half | ({5{incoming_match[slot]}} & slot_low_half[slot]);
+      incoming_first_quarter = incoming_first_quarter | ({6{incoming_match[slot]}} & slot_first_quarter[slot]);
+      incoming_second_quarter = incoming_second_quarter | ({6{incoming_match[slot]}} & slot_second_quarter[slot]);
       incoming_high_half = incoming_high_half | ({5{incoming_match[slot]}} & slot_high_half[slot]);
       incoming_first = incoming_first | ({7{incoming_match[slot]}} & slot_first[slot]);
       incoming_last = incoming_last | ({7{incoming_match[slot]}} & slot_last[slot]);
@@ -286,12 +300,14 @@ module rxdma_coalescer #(
   always_ff @(posedge clk) begin
     if (!input_valid || consume) begin
       if (write_row && incoming_same) begin
-        hit_low_half <= word_low_half;
+        hit_first_quarter <= word_first_quarter;
+        hit_second_quarter <= word_second_quarter;
         hit_high_half <= word_high_half;
         hit_first <= word_descriptor_first;
         hit_last <= word_last;
       end else begin
-        hit_low_half <= incoming_low_half;
+        hit_first_quarter <= incoming_first_quarter;
+        hit_second_quarter <= incoming_second_quarter;
         hit_high_half <= incoming_high_half;
         hit_first <= incoming_first;
         hit_last <= incoming_last;
@@ -303,11 +319,13 @@ module rxdma_coalescer #(
   // a slot that waits with its window's last byte takes nothing more
   assign contiguous = (hit_last != 7'd127) & ((hit_last + 7'd1) == word_first);
 
-  // A write keeps its rows from its own first row on, eight to a half
-  // region, so a merge that reaches its ninth row needs a second half.
+  // A write keeps its rows from its own first row on, so a merge that
+  // reaches its fifth row needs a second quarter and one that reaches its
+  // ninth row a half.
   assign word_offset = any_hit ? (word_row - hit_first[6:3]) : 4'd0;
   assign last_offset = hit_last[6:3] - hit_first[6:3];
-  assign crossing = word_offset[3] & ~last_offset[3];
+  assign needs_quarter = (word_offset[3:2] == 2'b01) & (last_offset[3:2] == 2'b00);
+  assign needs_half = word_offset[3] & ~last_offset[3];
 
   // lowest free slot
   always_comb begin
@@ -327,16 +345,27 @@ module rxdma_coalescer #(
     victim_onehot[victim] = 1'b1;
   end
 
-  // lowest free half region
+  // lowest free quarter, and lowest half with both quarters free
+  always_comb begin
+    free_quarter = 6'd0;
+    for (int quarter = 63; quarter >= 0; quarter--) begin
+      if (quarter_free[quarter]) begin
+        free_quarter = 6'(quarter);
+      end
+    end
+  end
+
   always_comb begin
     free_half = 5'd0;
     for (int half = 31; half >= 0; half--) begin
+      half_free[half] = quarter_free[2 * half] & quarter_free[2 * half + 1];
       if (half_free[half]) begin
         free_half = 5'(half);
       end
     end
   end
 
+  assign any_free_quarter = |quarter_free;
   assign any_free_half = |half_free;
 
   // Room for a close is registered to keep the FIFO count and the address
@@ -353,10 +382,11 @@ module rxdma_coalescer #(
     end
   end
 
-  // Actions on the word. With every slot open and a half free, the victim
+  // Actions on the word. With every slot open and a quarter free, the victim
   // closes and the word opens in its slot in the same cycle, or, if the word
   // closes its own window, it needs no slot and nothing is evicted. Without a
-  // free half the victim closes alone, so that its halves come back sooner.
+  // free quarter the victim closes alone, so that its regions come back
+  // sooner.
   always_comb begin
     do_merge = 1'b0;
     do_open = 1'b0;
@@ -366,13 +396,13 @@ module rxdma_coalescer #(
     if (input_valid && !word_empty) begin
       if (any_hit) begin
         if (contiguous) begin
-          do_merge = (room | ~word_closes) & (~crossing | any_free_half);
+          do_merge = (room | ~word_closes) & (~needs_quarter | any_free_quarter) & (~needs_half | any_free_half);
         end else begin
           do_split = room;
         end
       end else if (any_free_slot) begin
-        do_open = any_free_half & (room | ~word_closes);
-      end else if (!any_free_half) begin
+        do_open = any_free_quarter & (room | ~word_closes);
+      end else if (!any_free_quarter) begin
         do_evict = room;
       end else if (word_closes) begin
         do_open = room;
@@ -427,18 +457,29 @@ module rxdma_coalescer #(
   always_comb begin
     slot_descriptor = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_descriptor = slot_descriptor | ({81{close_onehot[slot]}} & {slot_window[slot], slot_low_half[slot], slot_high_half[slot], slot_first[slot], slot_last[slot]});
+      slot_descriptor = slot_descriptor | ({88{close_onehot[slot]}} & {slot_window[slot], slot_first_quarter[slot], slot_second_quarter[slot], slot_high_half[slot], slot_first[slot], slot_last[slot]});
     end
   end
 
   // Only a merge writes with a hit, so the registered hit selects. A slot
-  // with one half keeps it in both fields, so that every row the PCIe side
-  // reads for the write lies in a half that the write owns.
-  assign word_low_half = any_hit ? hit_low_half : free_half;
-  assign word_high_half = (any_hit && !crossing) ? hit_high_half : free_half;
-  assign word_half = word_offset[3] ? word_high_half : word_low_half;
+  // with one quarter keeps it in both quarter fields, and its half field
+  // means nothing until it reaches its ninth row.
+  assign word_first_quarter = any_hit ? hit_first_quarter : free_quarter;
+  assign word_second_quarter = (any_hit && !needs_quarter) ? hit_second_quarter : free_quarter;
+  assign word_high_half = needs_half ? free_half : hit_high_half;
+
+  always_comb begin
+    if (word_offset[3]) begin
+      word_address = {word_high_half, word_offset[2:0]};
+    end else if (word_offset[2]) begin
+      word_address = {word_second_quarter, word_offset[1:0]};
+    end else begin
+      word_address = {word_first_quarter, word_offset[1:0]};
+    end
+  end
+
   assign word_descriptor_first = any_hit ? hit_first : word_first;
-  assign word_descriptor = {word_window, word_low_half, word_high_half, word_descriptor_first, word_last};
+  assign word_descriptor = {word_window, word_first_quarter, word_second_quarter, word_high_half, word_descriptor_first, word_last};
 
   // The descriptor register sends a window's upper address bits ahead of its
   // write entry whenever they differ from the last ones sent, so that the
@@ -449,11 +490,11 @@ module rxdma_coalescer #(
 
   always_comb begin
     if (need_high) begin
-      entry = {2'b11, 8'd0, descriptor_window[56:33]};
+      entry = {2'b11, 15'd0, descriptor_window[56:33]};
     end else if (need_low) begin
-      entry = {2'b10, 8'd0, descriptor_window[32:9]};
+      entry = {2'b10, 15'd0, descriptor_window[32:9]};
     end else begin
-      entry = {1'b0, descriptor_window[8:0], descriptor_low_half, descriptor_high_half, descriptor_first, descriptor_last};
+      entry = {1'b0, descriptor_window[8:0], descriptor_first_quarter, descriptor_second_quarter, descriptor_high_half, descriptor_first, descriptor_last};
     end
   end
 
@@ -493,7 +534,7 @@ module rxdma_coalescer #(
 
   always_ff @(posedge clk) begin
     if (close_fire) begin
-      {descriptor_window, descriptor_low_half, descriptor_high_half, descriptor_first, descriptor_last} <= close_word_slot ? word_descriptor : slot_descriptor;
+      {descriptor_window, descriptor_first_quarter, descriptor_second_quarter, descriptor_high_half, descriptor_first, descriptor_last} <= close_word_slot ? word_descriptor : slot_descriptor;
     end
   end
 
@@ -509,7 +550,8 @@ module rxdma_coalescer #(
     logic        slot_clk;
     logic        count_clk;
     logic [56:0] window;
-    logic [4:0]  low_half;
+    logic [5:0]  first_quarter;
+    logic [5:0]  second_quarter;
     logic [4:0]  high_half;
     logic [6:0]  first;
     logic [6:0]  last;
@@ -559,16 +601,20 @@ module rxdma_coalescer #(
       last <= word_last;
       if (opens) begin
         window <= word_window;
-        low_half <= free_half;
+        first_quarter <= free_quarter;
         first <= word_first;
       end
-      if (opens || crossing) begin
+      if (opens || needs_quarter) begin
+        second_quarter <= free_quarter;
+      end
+      if (needs_half) begin
         high_half <= free_half;
       end
     end
 
     assign slot_window[slot] = window;
-    assign slot_low_half[slot] = low_half;
+    assign slot_first_quarter[slot] = first_quarter;
+    assign slot_second_quarter[slot] = second_quarter;
     assign slot_high_half[slot] = high_half;
     assign slot_first[slot] = first;
     assign slot_last[slot] = last;
@@ -607,19 +653,22 @@ module rxdma_coalescer #(
     end
   end
 
-  // Half regions. A retired write entry returns both of its halves, which
-  // are the same half when the write has only one.
-  assign allocate = do_open | do_replace | (do_merge & crossing);
+  // Regions. A retired write entry returns both quarters, which are the
+  // same quarter when the write has only one, and its half only when its
+  // rows reach the ninth.
+  assign allocate_quarter = do_open | do_replace | (do_merge & needs_quarter);
+  assign allocate_half = do_merge & needs_half;
+  assign retired_rows = retired[6:3] - retired[13:10];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      half_free <= '1;
+      quarter_free <= '1;
     end else begin
-      for (int half = 0; half < 32; half++) begin
-        if (allocate && free_half == 5'(half)) begin
-          half_free[half] <= 1'b0;
-        end else if (retired_valid && !retired[33] && (retired[23:19] == 5'(half) || retired[18:14] == 5'(half))) begin
-          half_free[half] <= 1'b1;
+      for (int quarter = 0; quarter < 64; quarter++) begin
+        if ((allocate_quarter && free_quarter == 6'(quarter)) || (allocate_half && free_half == 5'(quarter / 2))) begin
+          quarter_free[quarter] <= 1'b0;
+        end else if (retired_valid && !retired[40] && (retired[30:25] == 6'(quarter) || retired[24:19] == 6'(quarter) || (retired_rows[3] && retired[18:14] == 5'(quarter / 2)))) begin
+          quarter_free[quarter] <= 1'b1;
         end
       end
     end
@@ -638,7 +687,7 @@ module rxdma_coalescer #(
 
   always_ff @(posedge clk) begin
     if (write_row) begin
-      ram_address <= {word_half, word_offset[2:0]};
+      ram_address <= word_address;
       ram_data <= input_data;
     end
   end
@@ -656,6 +705,6 @@ module rxdma_coalescer #(
     end
   end
 
-  assign idle = ~input_valid & ~skid_valid & ~descriptor_valid & ~|slot_valid & &half_free;
+  assign idle = ~input_valid & ~skid_valid & ~descriptor_valid & ~|slot_valid & &quarter_free;
 
 endmodule

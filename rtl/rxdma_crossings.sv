@@ -12,13 +12,13 @@ module rxdma_crossings (
   // descriptors, core to pcie, and their retirement back
   input  logic        descriptor_push,
   output logic        descriptor_space,
-  input  logic [33:0] descriptor_in,
+  input  logic [40:0] descriptor_in,
   output logic [5:0]  descriptor_count,
   output logic        retired_valid,
-  output logic [33:0] retired_entry,
+  output logic [40:0] retired_entry,
   output logic        descriptor_valid,
   input  logic        descriptor_ready,
-  output logic [33:0] descriptor_out,
+  output logic [40:0] descriptor_out,
   input  logic        retire,
 
   // read requests, core to pcie
@@ -118,7 +118,7 @@ module rxdma_crossings (
   // Descriptors stay in their place until the PCIe side retires them, and the
   // coalescer frees their write regions as the places come back.
   rxdma_cdc_fifo #(
-    .WIDTH  (34),
+    .WIDTH  (41),
     .DEPTH  (32),
     .GATED  (1'b1),
     .RETIRE (1'b1)

@@ -9,7 +9,7 @@ module rxdma_pcie_side (
   // descriptor entries
   input  logic        descriptor_valid,
   output logic        descriptor_ready,
-  input  logic [33:0] descriptor,
+  input  logic [40:0] descriptor,
   output logic        retire,
 
   // port B of wr_ram0 and wr_ram1

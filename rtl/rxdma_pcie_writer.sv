@@ -1,7 +1,7 @@
-// Memory write requests. A write entry gives the low window bits, the half
+// Memory write requests. A write entry gives the low window bits, the
 // regions that hold its rows and the first and last byte, and address
 // entries ahead of it give the upper window bits. The writer reads the
-// halves on port B of wr_ram0/1, swapping the two dwords when the request
+// regions on port B of wr_ram0/1, swapping the two dwords when the request
 // starts on an odd dword, and sends one header beat and the data beats. Reads
 // run ahead into a small beat buffer, so a full window leaves in 17
 // back-to-back beats. Entries are retired in order, a write entry once its
@@ -15,7 +15,7 @@ module rxdma_pcie_writer (
   // descriptor entries
   input  logic        descriptor_valid,
   output logic        descriptor_ready,
-  input  logic [33:0] descriptor,
+  input  logic [40:0] descriptor,
   output logic        retire,
 
   // port B of wr_ram0 and wr_ram1
@@ -44,7 +44,8 @@ module rxdma_pcie_writer (
   logic [23:0] upper_high;
   logic [23:0] upper_low;
   logic [8:0]  window_low;
-  logic [4:0]  low_half;
+  logic [5:0]  first_quarter;
+  logic [5:0]  second_quarter;
   logic [4:0]  high_half;
   logic [6:0]  first_byte;
   logic [6:0]  last_byte;
@@ -58,11 +59,14 @@ module rxdma_pcie_writer (
 
   // issue stage
   logic        issue_valid;
-  logic [4:0]  issue_low_half;
+  logic [5:0]  issue_first_quarter;
+  logic [5:0]  issue_second_quarter;
   logic [4:0]  issue_high_half;
   logic [3:0]  issue_row_low;
   logic [3:0]  issue_row_high;
+  logic [3:0]  read_row_low;
   logic        issue_swap;
+  logic        issue_spare;
   logic [4:0]  issue_beats;
   logic        issue_orphan;
   logic        abort;
@@ -118,7 +122,7 @@ module rxdma_pcie_writer (
   // registers in the same cycle (run 11, -1.07 ns).
   logic        staged_valid;
   logic        staged_issued;
-  logic [33:0] staged;
+  logic [40:0] staged;
 
   assign descriptor_ready = (!staged_valid || header_load || absorb) && !discard && !flush;
 
@@ -138,9 +142,10 @@ module rxdma_pcie_writer (
     end
   end
 
-  assign address_entry = staged[33];
-  assign window_low = staged[32:24];
-  assign low_half = staged[23:19];
+  assign address_entry = staged[40];
+  assign window_low = staged[39:31];
+  assign first_quarter = staged[30:25];
+  assign second_quarter = staged[24:19];
   assign high_half = staged[18:14];
   assign first_byte = staged[13:7];
   assign last_byte = staged[6:0];
@@ -155,10 +160,10 @@ module rxdma_pcie_writer (
   assign absorb = staged_valid & address_entry & ~flush;
 
   always_ff @(posedge clk) begin
-    if (absorb && staged[32]) begin
+    if (absorb && staged[39]) begin
       upper_high <= staged[23:0];
     end
-    if (absorb && !staged[32]) begin
+    if (absorb && !staged[39]) begin
       upper_low <= staged[23:0];
     end
   end
@@ -224,11 +229,13 @@ module rxdma_pcie_writer (
 
   always_ff @(posedge clk) begin
     if (issue_load) begin
-      issue_low_half <= low_half;
+      issue_first_quarter <= first_quarter;
+      issue_second_quarter <= second_quarter;
       issue_high_half <= high_half;
       issue_row_high <= 4'd0;
       issue_row_low <= {3'b000, first_byte[2]};
       issue_swap <= first_byte[2];
+      issue_spare <= first_byte[2] & length[0];
       issue_beats <= beats;
     end else if (issue) begin
       issue_row_high <= issue_row_high + 4'd1;
@@ -238,9 +245,23 @@ module rxdma_pcie_writer (
   end
 
   // Port B read, then data registered after the dword swap. The rows count
-  // from the write's first row, and bit 3 picks its half region. A write with
-  // one half carries it twice, so a row past its last one still reads a half
-  // that it owns.
+  // from the write's first row. Rows 0 to 3 are in the first quarter, 4 to 7
+  // in the second and 8 to 15 in the half. The last beat of a request that
+  // starts on an odd dword and has an odd length sends no wr_ram0 dword, and
+  // its wr_ram0 read stays on the last row, because the row after it may
+  // belong to another write.
+  assign read_row_low = (issue_spare && issue_beats == 5'd1) ? issue_row_high : issue_row_low;
+
+  function automatic logic [7:0] region_row(logic [3:0] row, logic [5:0] first, logic [5:0] second, logic [4:0] half);
+    if (row[3]) begin
+      return {half, row[2:0]};
+    end else if (row[2]) begin
+      return {second, row[1:0]};
+    end else begin
+      return {first, row[1:0]};
+    end
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_read <= 1'b0;
@@ -255,8 +276,8 @@ module rxdma_pcie_writer (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      ram_address_low <= {issue_row_low[3] ? issue_high_half : issue_low_half, issue_row_low[2:0]};
-      ram_address_high <= {issue_row_high[3] ? issue_high_half : issue_low_half, issue_row_high[2:0]};
+      ram_address_low <= region_row(read_row_low, issue_first_quarter, issue_second_quarter, issue_high_half);
+      ram_address_high <= region_row(issue_row_high, issue_first_quarter, issue_second_quarter, issue_high_half);
       read_swap <= issue_swap;
       read_eop <= (issue_beats == 5'd1);
       read_release <= (issue_beats == 5'd1) & ~issue_orphan & ~flush;
@@ -274,7 +295,7 @@ module rxdma_pcie_writer (
   assign beat_in = data_swap ? {data_release, data_eop, ram_data_low, ram_data_high} : {data_release, data_eop, ram_data_high, ram_data_low};
 
   // Retirement. A write entry is retired once the request's last beat has
-  // been taken, so that halves back in the coalescer mean their bytes have
+  // been taken, so that regions back in the coalescer mean their bytes have
   // left the block, and the address entries just ahead of it go with it.
   // Each write keeps their number in a small queue from its issue load to its
   // last beat, which at most three writes share, and the entries owed are
