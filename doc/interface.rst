@@ -827,9 +827,10 @@ next frame's lookup finds it.
 A buffer that does not continue the previous one starts a new write window.
 A 64-byte write takes nine pcie cycles on ``pcie_wr`` (0.89 GB/s of
 payload), and the PCIe side sends 128-byte writes with one header beat at up
-to 0.94 GB/s. Writes that wait are held in the write buffer, 2 KB taken 64
-bytes at a time, and a buffer's last write leaves as soon as the block has
-read the next entry.
+to 0.94 GB/s. Writes that wait are held in the write buffer, 2 KB taken 32
+bytes at a time up to a write's first 64 bytes and 64 bytes at a time beyond
+them, and a buffer's last write leaves as soon as the block has read the
+next entry.
 
 The table gives the measured rates of back-to-back traffic on hits, with
 ``pcie_wr_ready`` high (the entry rate and turn rate testbenches).
@@ -854,27 +855,18 @@ The table gives the measured rates of back-to-back traffic on hits, with
        3 of a line, or two exchanges in turn over 16-, 20- and 24-byte
        entries
      - one beat a cycle
-   * - Four 2,048-byte frames over separate buffers of 64, 96, 128 and 264
-       bytes, 4 KB apart
+   * - Four 2,048-byte frames over separate buffers of 64, 96, 128, 136 and
+       264 bytes 4 KB apart, or of 64 bytes 4,128 bytes apart
      - one beat a cycle
    * - Four 2,048-byte frames into buffers 3 or 5 bytes past a multiple of 8
      - one beat a cycle
    * - Two 2,048-byte frames of two new exchanges, both from entry 3 of
        their line over 16-byte entries
-     - 518 beats in 525 cycles (0.987)
-   * - Four 2,048-byte frames over separate 136-byte buffers 4 KB apart
-       (writes of 128 and 8 bytes)
-     - 1,036 beats in 1,042 cycles (0.994)
-   * - Four 2,048-byte frames over 64-byte buffers 4,128 bytes apart
-       (writes of 64, or 32 and 32 bytes)
-     - 1,036 beats in 1,039 cycles (0.997)
+     - 518 beats in 523 cycles (0.990)
 
-The last three rows fall short of one beat a cycle. In the first, the second
-frame is chosen from the queue after its lead reads have begun to return,
-ignores them and starts six cycles late. In the other two, the link drains
-0.89 and 0.86 GB/s of payload, and the writes left at the last beat need
-more than the write buffer, because a write of 8 or 32 bytes takes a whole
-64 bytes of it.
+The last row falls short of one beat a cycle. The second frame is chosen
+from the queue after its lead reads have begun to return, ignores them and
+starts late.
 
 After a miss, every later frame of that exchange parks behind the parked
 one, so a back-to-back stream of one exchange goes through the parking banks

@@ -49,7 +49,7 @@ A frame passes through these units, from west to east on the floorplan:
      - park_bank0..3 (256x64)
    * - Coalescer
      - core
-     - ``COALESCE_SLOTS`` open writes over 32 half regions of 64 bytes
+     - ``COALESCE_SLOTS`` open writes over 64 quarter regions of 32 bytes
      - wr_ram0, wr_ram1 (two-clock 256x32), port A
    * - PCIe side
      - pcie
@@ -72,7 +72,7 @@ A data frame is looked up once its header is in. The context read gives the
 SGL position of the exchange, the tag RAMs say whether that line is cached,
 and one pair of SGL banks gives the 128-bit entry. The translator then maps
 each payload beat to host words, and the coalescer merges the words into open
-writes. A closed write crosses to the PCIe side as a descriptor of its half
+writes. A closed write crosses to the PCIe side as a descriptor of its
 regions, and the PCIe side reads them and sends it. A frame whose line is not
 cached is parked in a bank of its own until the line arrives.
 
@@ -104,24 +104,24 @@ The PCIe side sends one header beat and sixteen data beats for a full
 GB/s of payload. With 2,048-byte frames the payload is 98.8% of the stream,
 so the line rate of 0.85 GB/s needs 0.84 GB/s of writes and leaves 11% of
 margin at the PCIe side. A burst of hits above what the link drains fills the
-write buffer (32 half regions of 64 bytes, 2 KB) before the stream has to
+write buffer (64 quarter regions of 32 bytes, 2 KB) before the stream has to
 wait. Short writes drain slower, a 64-byte write in nine cycles (0.89 GB/s),
-so the buffer is taken 64 bytes at a time and the descriptor FIFO has 32
+so the buffer is taken 32 bytes at a time and the descriptor FIFO has 32
 places, enough for four back-to-back 2,048-byte frames over separate 64-byte
 buffers (the write path section, Waiting writes).
 
 Sizing the coalescer
 --------------------
 
-The two-clock RAMs hold 256 words of 64 bits, that is 32 half regions of 64
-bytes, or 16 windows of 128 bytes. A write takes one half, and a second one
-when it reaches its ninth 8-byte row, from its slot's opening to its closing,
-and its halves then belong to the PCIe side until the write has left and the
-retired descriptor comes back. About four windows' worth are always draining
-or in flight at full rate (a 128-byte write takes 17 pcie cycles and the
-crossing adds about 8 more cycles each way), so with 16 slots every half could
-be held open by interleaved exchanges and the stream would wait for every
-return. The slot count ``COALESCE_SLOTS`` is therefore kept within 8 to 12,
+The two-clock RAMs hold 256 words of 64 bits, that is 64 quarter regions of
+32 bytes, or 16 windows of 128 bytes. A write takes one quarter, a second one
+when it reaches its fifth 8-byte row and a 64-byte half when it reaches its
+ninth, from its slot's opening to its closing, and its regions then belong
+to the PCIe side until the write has left and the retired descriptor comes
+back. About four windows' worth are always draining or in flight at full
+rate (a 128-byte write takes 17 pcie cycles and the crossing adds about 8
+more cycles each way), so with 16 slots every region could be held open by
+interleaved exchanges and the stream would wait for every return. The slot count ``COALESCE_SLOTS`` is therefore kept within 8 to 12,
 and set in that range from the cell count of the first full synthesis.
 
 Clocks, resets and modes

@@ -430,8 +430,8 @@ nothing new enters the pipeline meanwhile.
   and the coalescer then closes every open slot (see Idle close in the write
   path section). The core registers ``writes_drained`` when the translator
   holds no host word and the coalescer is idle, that is with no open slot, no
-  word in its input, no descriptor waiting and every half region back from
-  the PCIe side.
+  word in its input, no descriptor waiting and every region back from the
+  PCIe side.
 - Line sweep. In the cycle after the context RAM write, the context unit
   pulses ``clean_start`` and the SGL cache runs its line sweep (see Line
   sweep below), during which ``clean_busy`` is set.
@@ -448,8 +448,8 @@ drained with the rest.
 For example, a frame of exchange 5 leaves 40 bytes at ``0x10000`` in an open
 slot, and the next frame is a context write to exchange 5. The slot closes
 two cycles after the write is taken, its request of 6 beats goes out on
-``pcie_wr``, its half region comes back, and the response follows. The line sweep
-takes 64 cycles, which is usually the longer of the two. With
+``pcie_wr``, its two quarter regions come back, and the response follows.
+The line sweep takes 64 cycles, which is usually the longer of the two. With
 ``pcie_wr_ready`` held low, the response waits for as long as the request
 does. The drained writes count in ``HOST_WRITES`` when the descriptor FIFO
 takes their write entries, and the cancelled frames in ``DROP_CANCEL``. A

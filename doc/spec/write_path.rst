@@ -3,11 +3,12 @@ Write path, crossings and block services
 
 The write path takes 8-byte host words from the translator, gathers
 contiguous bytes of one aligned 128-byte window of host memory in a
-coalescer slot, and stores them straight into one or two 64-byte half
-regions of the two-clock RAMs wr_ram0 and wr_ram1. When a slot closes, its
-descriptor crosses to the PCIe clock, and the PCIe side reads the halves back
-on port B and sends them as one memory write request. When the request has
-left, the PCIe side retires the descriptor and the halves return to the core
+coalescer slot, and stores them straight into regions of the two-clock RAMs
+wr_ram0 and wr_ram1: one or two 32-byte quarter regions, and a 64-byte half
+region for a write of more than eight 8-byte rows. When a slot closes, its descriptor
+crosses to the PCIe clock, and the PCIe side reads the regions back on port
+B and sends them as one memory write request. When the request has left,
+the PCIe side retires the descriptor and the regions return to the core
 side. The same PCIe side sends the SGL line reads of the core pipeline and
 buffers their completions. This part of the specification also covers the
 three clock-domain crossing FIFOs, the resets of the two domains, the
@@ -31,11 +32,11 @@ Units and clocks
    * - ``u_coalescer``
      - ``rxdma_coalescer``
      - core
-     - Slots, half region allocation, port A of wr_ram0/1, descriptors
+     - Slots, region allocation, port A of wr_ram0/1, descriptors
    * - ``wr_ram0``, ``wr_ram1``
      - ``rxdma_sram_2p_256x32``
      - both
-     - 32 half regions of 64 bytes (low and high dwords)
+     - 64 quarter regions of 32 bytes (low and high dwords)
    * - ``u_pcie``
      - ``rxdma_pcie_side``
      - pcie
@@ -63,32 +64,56 @@ Units and clocks
 Coalescer
 ---------
 
-Half regions
-~~~~~~~~~~~~
+Regions
+~~~~~~~
 
 wr_ram0 holds the low dword and wr_ram1 the high dword of every 8-byte row.
-A half region is 8 consecutive rows, so the 256 rows of the pair give 32
-halves of 64 bytes. A slot keeps its rows from its own first row on: the
-first eight rows of the write go to its low half and the next eight to its
-high half. Byte ``b`` (0 to 127) of a window whose first written byte is
-``F`` is kept in offset row ``o = b[6:3] - F[6:3]``, at row
-``{half, o[2:0]}`` where ``half`` is the slot's low half when ``o[3]`` is 0
-and its high half when it is 1. It is in wr_ram0 when ``b[2]`` is 0 and in
-wr_ram1 when it is 1, in byte lane ``b[1:0]`` of that RAM. Only the bytes
-between the slot's first and last byte are ever sent.
+A quarter region is 4 consecutive rows, so the 256 rows of the pair give 64
+quarters of 32 bytes (quarter ``q`` is rows ``4q`` to ``4q + 3``). A half
+region is the two quarters ``2h`` and ``2h + 1``, 8 rows of 64 bytes. A slot
+keeps its rows from its own first row on, in three regions. Byte ``b`` (0 to
+127) of a window whose first written byte is ``F`` is kept in offset row
+``o = b[6:3] - F[6:3]``, at this RAM row:
 
-A slot takes its low half when it opens and its high half only when a merge
-reaches its ninth row. A write of up to eight rows therefore holds one half,
-whatever its alignment in the window (bytes 8 to 71 of a window take rows 1
-to 8, which are offset rows 0 to 7), and only a write of more than eight
-rows holds two. A slot with one half keeps that half in both fields, so
-every row that the PCIe side reads for the write lies in a half that the
-write owns.
+.. list-table::
+   :header-rows: 1
+
+   * - Offset row ``o``
+     - Region
+     - RAM row
+   * - 0 to 3
+     - First quarter ``q1``
+     - ``{q1, o[1:0]}``
+   * - 4 to 7
+     - Second quarter ``q2``
+     - ``{q2, o[1:0]}``
+   * - 8 to 15
+     - Half ``h``
+     - ``{h, o[2:0]}``
+
+The byte is in wr_ram0 when ``b[2]`` is 0 and in wr_ram1 when it is 1, in
+byte lane ``b[1:0]`` of that RAM. Only the bytes between the slot's first and
+last byte are ever sent.
+
+A slot takes its first quarter when it opens, its second quarter only when a
+merge reaches offset row 4, and its half only when a merge reaches offset row
+8. A write of up to four rows therefore holds one quarter whatever its
+alignment in the window, a write of five to eight rows two quarters, and a
+longer one two quarters and a half. For example, a 64-byte buffer at window
+byte 32 takes two quarters (rows 4 to 11 are offset rows 0 to 7), and a
+136-byte buffer that starts a window makes a write of 128 bytes in two
+quarters and a half and a write of 8 bytes in one quarter, 160 bytes of
+regions in all. A slot with one quarter keeps it in both quarter fields, and
+its half field means nothing until the slot takes a half. The last eight
+rows share one half rather than two more quarters, because a write entry
+then needs 17 bits for its regions instead of 24, and a write that reaches
+offset row 8 is usually a full window that fills the half.
 
 Port A of both RAMs belongs to the coalescer and port B to the PCIe side.
-A half belongs to exactly one side at a time: to the coalescer from its
+A region belongs to exactly one side at a time: to the coalescer from its
 allocation until its slot closes, and to the PCIe side from then until its
-descriptor is retired and handed back. The two ports therefore never meet on
+descriptor is retired and handed back. The PCIe side reads only rows of the
+regions that its write owns (Write requests), so the two ports never meet on
 one row.
 
 Slots
@@ -109,9 +134,9 @@ derived under Sizes). Each slot holds:
    * - window
      - 57
      - Host address bits 63:7
-   * - low half, high half
-     - 5 + 5
-     - Half regions of offset rows 0 to 7 and 8 to 15 in wr_ram0/1
+   * - first quarter, second quarter, half
+     - 6 + 6 + 5
+     - Regions of offset rows 0 to 3, 4 to 7 and 8 to 15 in wr_ram0/1
    * - first, last
      - 7 + 7
      - Window offsets of the first and last byte written
@@ -148,63 +173,70 @@ a close). The decision then starts from registered match and slot fields.
      - Action
    * - Match, first byte is the slot's last byte plus 1
      - Merge: write the row, set last, restart the idle count. A merge into
-       offset row 8 also takes the lowest free half as the high half, and
-       waits while no half is free
+       offset row 4 also takes the lowest free quarter as the second
+       quarter, and one into offset row 8 the lowest free half. Either waits
+       while no such region is free
    * - Match, not contiguous
      - Close the slot. The word stays and opens a slot in the next cycle
    * - No match, a slot is free
-     - Open the lowest free slot with the lowest free half
-   * - No match, all slots open, a half is free
+     - Open the lowest free slot with the lowest free quarter
+   * - No match, all slots open, a quarter is free
      - Evict (close) the slot under the round-robin victim pointer, and open
        the word's window in that slot in the same cycle
-   * - No match, all slots open, no half is free
-     - Evict the victim alone. The word stays until a half is handed back
+   * - No match, all slots open, no quarter is free
+     - Evict the victim alone. The word stays until a quarter is handed back
 
-After the word is written, the slot closes in the same cycle when its last
-byte is 127 (a full window, or the last byte of the window) or the word has
-the close flag. A full window is therefore handed on in the cycle of its last
-word. A word that opens a window and closes it at once takes no slot, so when
-every slot is open it evicts nothing and only needs a free half. A word
-with no enabled lane is taken and ignored.
+After the word is written, the slot closes in the same cycle when the word
+has the close flag, or when its last byte is 127 (a full window, or the last
+byte of the window) and a close may be made in its cycle (room, below). A
+full window is therefore normally handed on in the cycle of its last word. A
+word that opens a window and closes it at once takes no slot, so when every
+slot is open it evicts nothing and only needs a free quarter. A word with no
+enabled lane is taken and ignored.
 
 A word with the end flag closes its slot in the same way when a close may be
-made in its cycle (room, below). Otherwise it is written like any other word
-and marks its slot expired, so the slot closes on the idle-close path, usually
-one or two cycles later. The end flag therefore never holds a word back. We
-do this because a buffer's last write often follows a close at once (a
-136-byte buffer ends with a full window and then one word), and waiting for
-room behind that close would cost a cycle per buffer. Before the end flag, a
-slot whose buffer had ended stayed open with its halves until an eviction or
-``IDLE_CLOSE``, and over separate buffers every open slot held such a write.
-A word that later joins an expired slot clears the mark as usual, so the end
-flag ends merging only once the slot has closed. Bytes are never lost or
-reordered by it, because the close is an ordinary close.
+made in its cycle. Otherwise it is written like any other word and marks its
+slot expired, so the slot closes on the idle-close path, usually one or two
+cycles later. A word whose last byte is 127 and that finds no room does the
+same. Neither rule ever holds a word back. We do this for two reasons. A
+buffer's last write often follows a close at once (a 136-byte buffer ends
+with a full window and then one word), and waiting for room behind that close
+would cost a cycle per buffer. And while the descriptor FIFO is full, the
+words behind can still open and fill other slots, so the stream waits only
+once every slot holds a write. A word that later joins an expired slot clears
+the mark as usual, so the end flag ends merging only once the slot has
+closed. A slot that waits with byte 127 takes no further word, and a word of
+the same window finds it not contiguous and closes it. Bytes are never lost
+or reordered by either rule, because the close is an ordinary close.
 
 Only one descriptor can leave per cycle, and no close follows another in the
-next cycle (Descriptors and half regions), so a gap costs the word one
-cycle. An eviction costs none while a half is free and no slot closed in the
-cycle before, because the victim's descriptor is the only one of that cycle
-and the victim's slot is loaded with the new window at the same edge. Without a free half the victim closes
-first, because its halves can come back only after its write has left. An
-open needs a free half, and any close needs room for a descriptor. Without
-them the word waits in the input stage, and ``host_ready`` falls when the
-input register and its skid register are both full. ``host_ready`` comes from
+next cycle (Descriptors and regions), so a gap costs the word one cycle. An
+eviction costs none while a quarter is free and no slot closed in the cycle
+before, because the victim's descriptor is the only one of that cycle and the
+victim's slot is loaded with the new window at the same edge. Without a free
+quarter the victim closes first, because its regions can come back only after
+its write has left. An open needs a free quarter, and any other close needs
+room for a descriptor. Without them the word waits in the input stage, and
+``host_ready`` falls when the input register and its skid register are both
+full. ``host_ready`` comes from
 a register, so the core pipeline never sees a combinational path through the
 coalescer.
 
 For example, with slot 3 open on window ``0x1234_0080`` for bytes 8 to 23,
 a word at host address ``0x1234_0098`` with lanes 0 to 7 merges (bytes 24 to
 31). A word at ``0x1234_00A0`` instead closes slot 3 (bytes 8 to 23), and in
-the next cycle opens a slot with a free half for bytes 32 to 39. A word at
+the next cycle opens a slot with a free quarter for bytes 32 to 39. A word at
 ``0x1234_00F8`` with lanes 0 to 7 and no earlier slot opens a slot and closes
-it in the same cycle, because its last byte is 127. With all eight slots
-open, the victim pointer at slot 5 and half 9 the lowest free one, a word at
-``0x1234_1000`` with lanes 0 to 7 closes slot 5, opens slot 5 on window
-``0x1234_1000`` with half 9 in the same cycle, and moves the victim pointer
-on to slot 6. If slot 2 is open on window ``0x1234_0000`` for bytes 16 to 79
-(offset rows 0 to 7 in its low half), a word at ``0x1234_0050`` with lanes 0
-to 7 is offset row 8, so it takes the lowest free half as slot 2's high half
-and is written to row 0 of that half.
+it in the same cycle when there is room, because its last byte is 127. With
+all eight slots open, the victim pointer at slot 5 and quarter 18 the lowest
+free one, a word at ``0x1234_1000`` with lanes 0 to 7 closes slot 5, opens
+slot 5 on window ``0x1234_1000`` with quarter 18 in the same cycle, and moves
+the victim pointer on to slot 6. If slot 2 is open on window ``0x1234_0000``
+for bytes 16 to 47 (offset rows 0 to 3), a word at ``0x1234_0030`` with lanes
+0 to 7 is offset row 4, so it takes the lowest free quarter as slot 2's
+second quarter and is written to its row 0. When slot 2 reaches byte 79, a
+word at ``0x1234_0050`` is offset row 8 and takes the lowest free half in the
+same way.
 
 Idle close
 ~~~~~~~~~~
@@ -250,8 +282,8 @@ word still on its way from the translator merges, clears the mark and is
 marked again a cycle later.
 
 The coalescer's ``idle`` output (no word in the input or skid register, no
-descriptor in its register, no open slot and every half free) tells the
-core when the drain is complete. A closed slot's halves are free again only
+descriptor in its register, no open slot and every quarter free) tells the
+core when the drain is complete. A closed slot's regions are free again only
 when the descriptor FIFO hands its write entry back, and the PCIe side
 retires a write entry only after the last beat of its request has been taken
 on ``pcie_wr``. Then an idle coalescer means that every byte written before
@@ -262,12 +294,12 @@ round trip, and
 resets the coalescer, which is idle straight afterwards, so the wait ends and
 the queued writes are dropped.
 
-Descriptors and half regions
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Descriptors and regions
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Closing a slot loads its descriptor (window, low and high half, first and
-last byte) into the descriptor register, which hands it to the descriptor
-FIFO as entries of 34 bits, one per cycle. A write entry carries only window
+Closing a slot loads its descriptor (window, regions, first and last byte)
+into the descriptor register, which hands it to the descriptor FIFO as
+entries of 41 bits, one per cycle. A write entry carries only window
 bits 8:0 (host address bits 15:7). The upper window bits go in address
 entries ahead of it, and only when they differ from the bits sent last. The
 register compares its window with its copy of the last high part (window
@@ -285,16 +317,16 @@ carries a low address entry.
    :widths: 15 15 70
 
    * - Entry
-     - Bit 33
-     - Bits 32:0
+     - Bit 40
+     - Bits 39:0
    * - Write
      - 0
-     - Window bits 8:0 (32:24), low half (23:19), high half (18:14), first
-       byte (13:7), last byte (6:0)
+     - Window bits 8:0 (39:31), first quarter (30:25), second quarter
+       (24:19), half (18:14), first byte (13:7), last byte (6:0)
    * - Address
      - 1
-     - Bit 32 set for window bits 56:33 and clear for bits 32:9, the value in
-       bits 23:0, bits 31:24 zero
+     - Bit 39 set for window bits 56:33 and clear for bits 32:9, the value in
+       bits 23:0, bits 38:24 zero
 
 The coalescer counts each write entry that the FIFO takes as one
 ``HOST_WRITES`` event. Room for a close is a register, computed a cycle
@@ -310,10 +342,14 @@ Each bit-mask pin of ``wr_ram0/1`` has a register of its own, loaded with its
 lane's bit, because one register for eight pins along the macro's edge broke
 the slew limit once hold padding was added.
 
-Free halves are kept in a 32-bit mask that the core reset and the PCIe reset
-set to all free. An open, a replacement and a merge into offset row 8 take
-the lowest free half. The descriptor FIFO hands back one retired entry per
-cycle, and a write entry sets the bits of its low and high half again.
+Free quarters are kept in a 64-bit mask that the core reset and the PCIe
+reset set to all free, and a half is free when both of its quarters are. An
+open, a replacement and a merge into offset row 4 take the lowest free
+quarter, and a merge into offset row 8 the lowest free half. The descriptor
+FIFO hands back one retired entry per cycle. A write entry frees both of its
+quarters (the same one when the write has one), and its half only when its
+last byte's row is 8 or more rows past its first (``L[6:3] - F[6:3]`` of 8
+or more), since otherwise the field means nothing.
 
 The RAM write of a word is issued from registers in the cycle after its
 decision, and the RAM takes it on the following edge. The write entry of a
@@ -345,7 +381,7 @@ domain.
    * - Descriptors
      - core, pcie
      - 32
-     - 34
+     - 41
      - Write and address entries, kept until retired
    * - Read requests
      - core, pcie
@@ -363,7 +399,7 @@ retires it. Its reading half takes entries at a fetch pointer of its own and
 moves its Gray pointer only when it retires the oldest entry. The writing
 half follows that pointer with a free pointer, and hands each retired entry
 back to the coalescer before the place can be written again, which is how
-the halves come back without a crossing of their own. The count that the
+the regions come back without a crossing of their own. The count that the
 coalescer sees thus includes the entries that the PCIe side holds or is
 sending. The PCIe side reads the storage only at its fetch pointer, as the
 other FIFOs do at their read pointer, and counts the entries it may retire
@@ -593,21 +629,21 @@ first byte ``F`` and last byte ``L`` the request is:
 
 Payload dword ``k`` is window dword ``d = F[6:2] + k``. When ``F[6:2]`` is
 even, data beat ``j`` is offset row ``j`` of both RAMs in their natural
-halves. When it is odd, the beat starts with a high dword, so the writer
+order. When it is odd, the beat starts with a high dword, so the writer
 reads wr_ram1 at offset row ``j`` and wr_ram0 at offset row ``j + 1``, and
 puts the wr_ram1 dword in bits 31:0 and the wr_ram0 dword in bits 63:32. The
-two RAMs have separate addresses for exactly this. Offset rows 0 to 7 are in
-the low half and 8 to 15 in the high half, and the offset wraps from 15 to 0.
-The extra dword read for a last beat with odd length therefore lands in the
-low half after offset row 15, or in the high half after offset row 7, which
-for a write of one half is that half again. It never touches a half that the
-write does not own.
+two RAMs have separate addresses for exactly this. Offset rows map to RAM
+rows as given under Regions. When ``F[6:2]`` is odd and the length is odd,
+the last beat sends no wr_ram0 dword, and its wr_ram0 read is made at the
+write's last offset row instead of the row after it, which may belong to
+another write. Every row that the writer reads is therefore in a region that
+the write owns.
 
 For example, bytes 6 to 21 of a window give ``F[6:2]`` = 1, a length of 5
 dwords (bytes 4 to 23), first byte enables ``4'b1100`` and last byte enables
-``4'b0011``. The window's rows 0 to 2 are offset rows 0 to 2 of the low half.
-Beat 0 is {wr_ram0 row 1, wr_ram1 row 0}, beat 1 {wr_ram0 row 2, wr_ram1
-row 1} and beat 2 {don't care, wr_ram1 row 2}.
+``4'b0011``. The window's rows 0 to 2 are offset rows 0 to 2 of the first
+quarter. Beat 0 is {wr_ram0 row 1, wr_ram1 row 0}, beat 1 {wr_ram0 row 2,
+wr_ram1 row 1} and beat 2 {wr_ram0 row 2, not sent; wr_ram1 row 2}.
 
 Port B reads are issued from registers. The RAM takes the address on the next
 edge, and its data (5.25 ns after the clock at the slow corner) is registered
@@ -633,14 +669,14 @@ change a header that waits.
 
 A write entry is retired once the request's last beat has been taken on
 ``pcie_wr``. A flag for the last beat travels with the beats through the
-beat buffer. Halves handed back to the coalescer therefore mean that their
+beat buffer. Regions handed back to the coalescer therefore mean that their
 bytes have left the block, which is what a context write waits for. The
 address entries just ahead of a write are retired with it, because their
 values are already in the writer's registers. The writer counts them for
 each write at its issue load, keeps the count in a queue of four until the
 write's last beat, and then retires the count plus one entry, one per
 cycle. For example, a write behind a low address entry retires two entries
-in the two cycles after its last beat, and the coalescer gets its halves
+in the two cycles after its last beat, and the coalescer gets its regions
 back about six core cycles later.
 
 Line reads and tags
@@ -814,9 +850,9 @@ are in use again. Meanwhile, and until the write in progress has ended:
 
 - The write whose header is in the output register, or has been sent, is
   finished, with its remaining row reads. Its entry is not retired, because
-  the coalescer has restarted with all halves free.
-- No descriptor is taken, so the queued ones are lost when the halves are
-  cleared. Beats of later requests that were already read are discarded.
+  the coalescer has restarted with all regions free.
+- No descriptor is taken, so the queued ones are lost when the crossing
+  halves are cleared. Beats of later requests that were already read are discarded.
 - A read request on ``pcie_rd`` stays until it is accepted, and no new one is
   taken. Every tag that is outstanding at the reset, or is requested while
   ``flush`` is set, is marked stale. Its completion beats are accepted and
@@ -830,7 +866,7 @@ Its synchronizer in the core domain resets to 1, and the core also takes
 thus sees it busy from the start of its reset until the handshake is over and
 the PCIe side has finished all of the above, but not for retired tags. The
 coalescer also holds ``host_ready`` low until ``pcie_busy`` has been low once
-after its reset, so no half that the PCIe side is still reading can be
+after its reset, so no region that the PCIe side is still reading can be
 rewritten.
 
 A PCIe reset alone
@@ -843,7 +879,7 @@ table. In the core domain ``pcie_in_reset`` is set two core cycles after the
 reset asserts (the PCIe side's ``down``), so ``fc_rx_ready`` falls within
 four core cycles, and it stays set until the handshake is over. The core
 pipeline does its own flush on it. The coalescer is reset at the next core
-clock edge, which drops its open slots and frees every half, and stays in
+clock edge, which drops its open slots and frees every region, and stays in
 reset until the core halves are in use again. The closed slots still in the descriptor FIFO
 are dropped when the core halves are cleared.
 
@@ -925,10 +961,11 @@ a register write to a read-only register. Only ``CONTROL`` bit 0,
 other bits of those registers read as 0.
 
 ``STATUS.IDLE`` is the AND of the core pipeline's idle, an idle coalescer (no
-open slot, no word in its input, no descriptor in its register, every half
-free) and ``pcie_busy`` clear. A half comes back free only after the PCIe
-side has read it, and the PCIe side stays busy until the request's last beat
-has gone, so ``IDLE`` cannot be set while a write is still on its way.
+open slot, no word in its input, no descriptor in its register, every
+quarter free) and ``pcie_busy`` clear. A region comes back free only after
+the PCIe side has read it, and the PCIe side stays busy until the request's
+last beat has gone, so ``IDLE`` cannot be set while a write is still on its
+way.
 Retired tags leave ``IDLE`` set, and their number is in ``STATUS`` bits
 15:12.
 
@@ -982,9 +1019,9 @@ Sizes
    * - Quantity
      - Value
      - Derivation
-   * - Half regions
-     - 32
-     - 2 x 256 rows of 32 bits = 32 x 64 bytes
+   * - Quarter regions
+     - 64
+     - 2 x 256 rows of 32 bits = 64 x 32 bytes, or 32 halves of 64 bytes
    * - ``COALESCE_SLOTS``
      - 8
      - The smallest count that the slot rule allows (see below)
@@ -998,9 +1035,9 @@ Sizes
      - about 25 pcie cycles
      - 17 beats, two synchronizer stages each way and the pipeline
    * - Descriptor FIFO
-     - 32 x 34 bits
+     - 32 x 41 bits
      - Holds the writes that wait at the end of a burst of 64-byte writes
-       (below)
+       (below). A write entry is 1 + 9 + 6 + 6 + 5 + 7 + 7 bits
    * - Completion buffer
      - 16 beats
      - Two full completions
@@ -1008,12 +1045,12 @@ Sizes
      - 4
      - Two reads in flight, one beat registered, one leaving
 
-The slot count follows one rule: within the range that the 32 halves allow,
-take the count that brings the block nearest its planned size of 32,000
-cells. With 16 slots every half can be held by an open window, so writes
-wait for the halves to come back and the sustained rate falls to about 0.42
-GB/s. About four full windows (eight halves) are draining or crossing at full
-rate, so at most 12 slots are useful, and the specification (Sizing the
+The slot count follows one rule: within the range that the 2 KB of regions
+allows, take the count that brings the block nearest its planned size of
+32,000 cells. With 16 slots open on full windows every region can be held
+by an open write, so writes wait for the regions to come back and the
+sustained rate falls to about 0.42 GB/s. About four full windows (512 bytes)
+are draining or crossing at full rate, so at most 12 slots are useful, and the specification (Sizing the
 coalescer) takes 8 as the lower bound. The usable range is therefore 8 to
 12. The first synthesis of the whole block gave about 55,000 cells (ABC
 buffers not counted) against the planned 32,000, so the count is the
@@ -1053,43 +1090,39 @@ slots with the same script.
 These figures come from a plain synthesis script and are lower than the
 flow's count, so they are only comparable with each other. Going from 12 to 8
 slots saves about 1,500 cells in the coalescer, a small part of the gap to
-32,000. They predate the half regions and the 32-place descriptor FIFO.
+32,000. They predate the present write buffer regions and the 32-place
+descriptor FIFO. In the same plain synthesis of the whole block, the quarter
+regions with their 41-bit places take 32,000 um2 (1,526 cells) more than
+64-byte half regions with 34-bit places would: 16,800 um2 in the descriptor
+FIFO, 12,200 um2 in the coalescer and 1,600 um2 in the writer.
 
 Waiting writes
 ~~~~~~~~~~~~~~
 
-The descriptor FIFO and the half regions are sized for a burst of small
-writes that no later byte continues. Four 2,048-byte frames back to back
-over 64-byte buffers 4 KB apart are 1,036 beats, 7.8 us at one beat a cycle,
-and make 128 writes of 64 bytes. Each takes 9 pcie cycles (a header beat and
+The descriptor FIFO and the regions are sized for a burst of small writes
+that no later byte continues. Four 2,048-byte frames back to back over
+64-byte buffers 4 KB apart are 1,036 beats, 7.8 us at one beat a cycle, and
+make 128 writes of 64 bytes. Each takes 9 pcie cycles (a header beat and
 eight data beats), so the link drains 0.89 GB/s of the 1.06 GB/s that
-arrives. Each write closes with its buffer's last word, which has the end
-flag, so the first write is handed on about 11 cycles into the burst. At
-the last beat 184 data beats (1,472 bytes) wait in 23 closed writes, which
-hold 23 halves and 23 places, and no slot is open. Before the end flag a
-write closed only when the ninth buffer evicted it from the eight slots,
-the first about 67 cycles into the burst, and about 28 writes waited, 8 of
-them in open slots. With a 128-byte region and a 75-bit FIFO entry per
-write, as before the half regions, the same burst would need 3.6 KB of
-regions and about 30 FIFO entries of 75 bits. In the flow's synthesis the
-half regions, the 32 places of 34 bits and the address entries took the
-block from 13,134 to 13,692 flip-flops and added about 69,000 um2 of cells,
-of which 21,000 um2 are buffers that placement builds again.
+arrives and the rest waits. Each write closes with its buffer's last word,
+which has the end flag, so the first write is handed on about 11 cycles into
+the burst. At the last beat about 1,400 bytes wait in 23 places and 46
+quarters.
 
-Over 264-byte buffers 4 KB apart each buffer makes writes of 128, 128 and 8
-bytes, 36 pcie cycles in all. The 8-byte write holds a half of its own, so
-five halves hold 264 bytes, and at the last beat the burst holds 26 halves
-and 15 places. This case also needs the issue stage to take each write early
-(Write requests), because a short write otherwise leaves the link idle for
-two cycles. Its 8-byte write comes in the cycle after the close of the full
-window before it, which is why a word with the end flag that finds no room
-does not wait (Host words).
+Two bounds apply. The bytes are bounded by the 2 KB of the RAMs, taken in
+quarters up to a write's eighth row and in a half beyond it. A write of 8
+bytes therefore holds 32, a write of 64 bytes holds 64 at any 8-byte
+alignment, and a full window 128. The writes are bounded by the 32 places,
+less the two that a close needs free, the address entries, the write being
+sent and the retired entries still crossing back. A write whose last word
+finds the FIFO full waits in its slot, expired, while the next buffers open
+other slots (Host words), so up to ``COALESCE_SLOTS`` more writes can wait
+in the slots before the stream is held.
 
-The bound is the 2 KB of the two RAMs, taken 64 bytes at a time. The table
-gives the state at the last beat of four back-to-back 2,048-byte frames, as
-measured with the entry rate testbench. In every case the link drains less
-than the 1.06 GB/s that arrives, so the bytes that it has not sent by the
-last beat wait in halves.
+The table gives the state at the last beat of four back-to-back 2,048-byte
+frames, as measured with the entry rate testbench. Bytes waiting are those
+written into the RAMs and not yet sent. In every case the link drains less
+than the 1.06 GB/s that arrives.
 
 .. list-table::
    :header-rows: 1
@@ -1098,36 +1131,53 @@ last beat wait in halves.
      - Writes per buffer
      - Link drain
      - Waiting at the last beat
+     - Fewest free quarters
      - Cycles for 1,036 beats
    * - 64 bytes
      - 64
      - 0.89 GB/s
-     - 1,472 bytes, 23 halves, 23 places
+     - 1,392 bytes, 46 quarters, 23 places
+     - 18
      - 1,036
    * - 96 bytes
      - 96
      - 0.92 GB/s
-     - 1,248 bytes, 25 halves, 13 places
+     - 1,200 bytes, 50 quarters, 13 places
+     - 11
      - 1,036
    * - 136 bytes
      - 128 and 8
      - 0.89 GB/s
-     - 1,440 bytes, 31 halves, 20 places
-     - 1,042
+     - 1,448 bytes, 54 quarters, 20 places
+     - 7
+     - 1,036
+   * - 264 bytes
+     - 128, 128 and 8
+     - 0.92 GB/s
+     - 1,248 bytes, 47 quarters, 15 places
+     - 17
+     - 1,036
    * - 64 bytes, 4,128 apart
      - 64, or 32 and 32 where a buffer crosses a window
      - 0.86 GB/s
-     - 1,632 bytes, 31 halves, 30 places
-     - 1,039
+     - 1,584 bytes, 52 quarters, 31 places and 1 slot
+     - 12
+     - 1,036
 
-The 136-byte buffers hold 192 bytes of halves for every 136 bytes. Over the
-4,128-byte step, four buffers make five writes in 37 pcie cycles, so the
-8 KB need 1,184 beats on ``pcie_wr`` against the 977 pcie cycles of the run.
-Even a link that never idles would leave more than 200 beats, about 28
-writes of 32 or 64 bytes, waiting at the last beat. Each of them holds a
-half and a place, with the write being sent and the retirements crossing
-back on top, and a close needs two free places, so both the halves and the
-places run out and the stream waits 3 cycles. The 136-byte case waits 6
-cycles for halves in the same way. Writes of 48 bytes leave at only 0.86
-GB/s, and an 8 KB burst of them leaves nearly 2 KB of data waiting, more
-than the halves can hold at 64 bytes each.
+A 136-byte buffer holds 160 bytes of regions, two quarters and a half for
+its full window and one quarter for its last 8 bytes. Over the 4,128-byte
+step, four buffers make five writes in 37 pcie cycles, so the 8 KB need
+1,184 beats on ``pcie_wr`` against the 977 pcie cycles of the run, and more
+than 200 beats, about 28 writes of 32 or 64 bytes, wait at the last beat.
+They fill the places, and the last writes wait in their slots, at most two
+of them at a time. The 264-byte case also needs the issue stage to take each
+write early (Write requests), because a short write otherwise leaves the
+link idle for two cycles. Its 8-byte write comes in the cycle after the
+close of the full window before it, which is why a word with the end flag
+that finds no room does not wait (Host words).
+
+Writes of 48 bytes leave at only 0.86 GB/s, and with a write for every 48
+bytes about 32 of them wait at the end of an 8 KB burst. Each holds two
+quarters, so they need all 64 quarters and nearly every place, and buffers
+of 48 bytes or less 4 KB apart cannot keep one beat a cycle over such a
+burst.
