@@ -55,11 +55,11 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Burst intake on hits, one beat a cycle | at least 1.06 GB/s, one beat a cycle | 1.064 GB/s, one beat a cycle, in every run of the entry rate and turn rate benches but three: long frames over 8- to 48-byte entries, from entry 3 of a line, two exchanges in turn over 16-, 20- and 24-byte entries, separate buffers of 64, 96, 128 and 264 bytes 4 KB apart; buffers 3 or 5 bytes off the 8-byte grid 1.060 GB/s (a frame that starts inside a host word needs one word more than its beats). Misses: separate 136-byte buffers 0.994 beats a cycle, 64-byte buffers 4,128 bytes apart 0.997, two new exchanges both from entry 3 0.987 (518 beats in 525 cycles) | bench, workload run; `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (1f1ddf0) |
+| Burst intake on hits, one beat a cycle | at least 1.06 GB/s, one beat a cycle | 1.064 GB/s, one beat a cycle, in every run of the entry rate and turn rate benches but one: long frames over 8- to 48-byte entries, from entry 3 of a line, two exchanges in turn over 16-, 20- and 24-byte entries, separate buffers of 64, 96, 128, 136 and 264 bytes 4 KB apart, 64-byte buffers 4,128 bytes apart; buffers 3 or 5 bytes off the 8-byte grid 1.060 GB/s (a frame that starts inside a host word needs one word more than its beats). Miss: two new exchanges both from entry 3 0.990 (518 beats in 523 cycles) | bench, workload run; `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (54b64ea) |
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.945 GB/s | bench, workload run (8962945) |
 | Cycles per minimum frame | at most 4 | 4.00 in every run: one exchange over 8-byte and longer entries and off the grid, two exchanges in turn over 8-, 16- and 512-byte entries, also after a write stall or a context write, three and four exchanges in turn over 16-byte entries, four over 8-byte entries, pairs of minimum frames behind a long frame | bench, b2b run; `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (1f1ddf0) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on 1f1ddf0; 24 of 24 gate-level runs on run 98's netlist (RTL before the mends); of the extra benches, the three throughput runs above fail and every other run passes on 1f1ddf0 | sign-off bench check; gatesim check, run 98; `make -f tb/directed.mk` bench targets |
+| Testbench runs | all pass | 16 of 16 items on 54b64ea; 24 of 24 gate-level runs on run 98's netlist (RTL before the mends); of the extra benches, the throughput run above fails and every other run passes on 54b64ea | sign-off bench check; gatesim check, run 98; `make -f tb/directed.mk` bench targets |
 | Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on 1f1ddf0, because extra bench runs fail; on e28c785, with the failing runs left out of a scratch copy of the configuration, 27 of 30 and 17 of 20 (26 and 16 by the design's own bench alone) | mutation check |
 | Line and branch coverage | 90% each (from RTL freeze) | no baseline on 1f1ddf0, for the same reason; on e28c785 with those runs left out, 98.3% of lines and 97.9% of branches | coverage check |
 | Cell count | about 32,000 (estimate) | 52,515 logic cells and 13,134 registers in run 98 (7709303); the sign-off size check passes. The mended RTL has 13,912 registers in synthesis (run 100) | size check, run 98; synthesis, run 100 |
@@ -180,22 +180,19 @@ outside CI, because each takes 7 to 25 minutes.
   frame in the last entry of its line, two exchanges in turn with
   2,048-byte frames over 16-, 20- and 24-byte entries, minimum frames of
   three or four exchanges in turn, and four back-to-back 2,048-byte frames
-  over separate buffers of 64, 96, 128 and 264 bytes 4 KB apart. One
-  queued-frame case still misses: when the 2,048-byte frames of two new
+  over separate buffers of 64, 96, 128, 136 and 264 bytes 4 KB apart or of
+  64 bytes 4,128 bytes apart. One queued-frame case still misses: when the 2,048-byte frames of two new
   exchanges both start in entry 3 of their line over 16-byte entries, the
   second is chosen from the queue and ignores the lead reads that it got
-  while it waited, so it starts six cycles late against the payload FIFO's
-  three spare places, 525 cycles for 518 beats (`turn_rate` in
+  while it waited, so it starts late against the payload FIFO's three
+  spare places, 523 cycles for 518 beats (`turn_rate` in
   `signoff/pending`). Keeping the queue head's lead results would mend it.
-  Two write-buffer cases still miss. Over separate 136-byte buffers 4 KB
-  apart four 2,048-byte frames take 1,042 cycles for 1,036 beats (0.994
-  beats a cycle), and over 64-byte buffers 4,128 bytes apart 1,039 (0.997),
-  because the link drains those writes at 0.86 to 0.89 GB/s and the bytes
-  that wait at the last beat (1,440 and 1,632) take 31 of the 32 halves of
-  64 bytes, a write of 8 or 32 bytes taking a whole half. Both are listed
-  under `entry_rate` in `signoff/pending`. Buffers of 48 bytes or less
-  cannot keep one beat a cycle over such a burst with any buffer of 2 KB,
-  because their writes drain slower than 0.85 GB/s.
+  The write buffer is taken in 32-byte quarters up to a write's first 64
+  bytes, so a write of 8 or 32 bytes no longer holds 64 bytes of it.
+  Buffers of 48 bytes or less 4 KB apart cannot keep one beat a cycle over
+  such a burst with a buffer of 2 KB and 32 descriptor places, because
+  their writes drain slower than 0.86 GB/s and about 32 of them wait at the
+  end.
 - Proofs and mutants of the mends. No formal property covers the window
   that a frame keeps after its exchange's cursor moved on alone (f04f740),
   or its wait in activation for that entry, and `ahead_tried` leaves that
