@@ -115,11 +115,12 @@ plusargs = ["+case=turn_entry_16", "+case=turn_entry_8", "+case=turn_entry_512",
 
 # Host addresses of writes whose upper address bits change: across a core
 # reset alone, behind long writes on a slowed link, and with a core reset at
-# each of 24 points after two short writes
+# each of 24 points after two short writes; and a full window whose write
+# waits for the descriptor FIFO while the next entry starts that window again
 [[extra_bench]]
 top = "rxdma_write_address_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_write_address_tb.sv"]
-plusargs = ["+case=reset_parts", "+case=early_issue", "+case=reset_retire"]
+plusargs = ["+case=reset_parts", "+case=early_issue", "+case=reset_retire", "+case=full_window_wait"]
 
 # A read ahead that misses, then back-to-back frames of another exchange,
 # with and without a core reset between them

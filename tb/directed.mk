@@ -330,10 +330,12 @@ bench-set-conflict:
 
 # Host addresses and data of writes whose upper address bits change: a write
 # before and after a core reset alone, short writes behind long ones on a
-# slowed link, and a core reset at each of 24 points after two short writes
+# slowed link, and a core reset at each of 24 points after two short writes.
+# Then a full window whose write waits for the descriptor FIFO while the next
+# entry starts that window again.
 WRITE_ADDRESS_OUT ?= build/write_address
 
 bench-write-address:
-	@top=rxdma_write_address_tb; out=$(WRITE_ADDRESS_OUT); runs="+case=reset_parts +case=early_issue +case=reset_retire"; \
+	@top=rxdma_write_address_tb; out=$(WRITE_ADDRESS_OUT); runs="+case=reset_parts +case=early_issue +case=reset_retire +case=full_window_wait"; \
 	$(port_bench_run); \
 	[ $$result -eq 0 ]

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Host addresses and data of writes whose upper address bits change, across core resets and a slowed link
+// Host addresses and data of writes across upper address bits, core resets, a slowed link and a full FIFO
 module rxdma_write_address_tb;
   import rxdma_model_pkg::*;
 
@@ -579,11 +579,53 @@ module rxdma_write_address_tb;
     end
   endtask
 
+  // With the link held, 8-byte writes that each end on byte 127 of their own
+  // window fill the descriptor FIFO, and the last few wait in their slots. A
+  // 64-byte entry then fills bytes 64 to 127 of window W, so its slot also
+  // waits with byte 127, and the next entry starts at byte 0 of the same
+  // window. That word follows byte 127 only modulo the window and must start
+  // a write of its own once the link runs again. The link is held for 1,500
+  // cycles, long enough for the walk to read every line of the list.
+  task automatic test_full_window_wait();
+    int short_writes[3] = '{30, 33, 36};
+    foreach (short_writes[c]) begin
+      string phase = $sformatf("%0d writes ahead while the link is held", short_writes[c]);
+      longint unsigned list = new_list();
+      longint unsigned window = host_address(16'h5a, 16'h0c00 + c, 16'h8000);
+      frame f;
+      int writes_before = writes_seen;
+      int entry = 0;
+      int length = 0;
+
+      for (int j = 0; j < short_writes[c]; j++) begin
+        model.put_entry(list, entry++, host_address(16'h5a, 16'h0c00 + c, 16'h0100 * j + 16'h0078), 8, 0);
+        length += 8;
+      end
+      model.put_entry(list, entry++, window + 64, 64, 0);
+      model.put_entry(list, entry++, window, 64, 0);
+      model.put_entry(list, entry++, window + 16'h2000, 8, 1);
+      length += 136;
+      write_context(EXCHANGE_X, list);
+
+      ready_hold = 1;
+      f = data_frame(EXCHANGE_X, length, 0);
+      stream.push_back(f);
+      wait_core(1500);
+      ready_hold = 0;
+      wait_taken(f, phase);
+      settle(phase);
+      if (writes_seen - writes_before != short_writes[c] + 3) begin
+        fail($sformatf("%s: %0d write requests, expected %0d", phase, writes_seen - writes_before, short_writes[c] + 3));
+      end
+      note($sformatf("%s: %0d write requests checked", phase, writes_seen - writes_before));
+    end
+  endtask
+
   // Test
   initial begin : main
     string name = "";
     void'($value$plusargs("case=%s", name));
-    if (!(name inside {"reset_parts", "early_issue", "reset_retire"})) begin
+    if (!(name inside {"reset_parts", "early_issue", "reset_retire", "full_window_wait"})) begin
       $display("BENCH FAIL: no case named '%s'", name);
       $finish;
     end
@@ -599,6 +641,7 @@ module rxdma_write_address_tb;
       "reset_parts": test_reset_parts();
       "early_issue": test_early_issue();
       "reset_retire": test_reset_retire();
+      "full_window_wait": test_full_window_wait();
       default: ;
     endcase
 
