@@ -332,11 +332,13 @@ bench-set-conflict:
 # before and after a core reset alone, short writes behind long ones on a
 # slowed link, and a core reset at each of 24 points after two short writes.
 # Then a core reset while a write request waits on a stalled link, with the
-# link taking beats at once or at random afterwards.
+# link taking beats at once or at random afterwards, and a full window whose
+# write waits for the descriptor FIFO while the next entry starts that window
+# again.
 WRITE_ADDRESS_OUT ?= build/write_address
 
 bench-write-address:
 	@top=rxdma_write_address_tb; out=$(WRITE_ADDRESS_OUT); \
-	runs="+case=reset_parts +case=early_issue +case=reset_retire +case=held_write_reset +case=held_write_reset_random"; \
+	runs="+case=reset_parts +case=early_issue +case=reset_retire +case=held_write_reset +case=held_write_reset_random +case=full_window_wait"; \
 	$(port_bench_run); \
 	[ $$result -eq 0 ]
