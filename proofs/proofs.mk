@@ -3,6 +3,13 @@ PROOF_OUT ?= build/proofs
 PROOF_NAMES := sgl_cache translator scan_tie replay tag_sweep context_sweep read_pick replay_cursor \
                lookup_cursor park_fetch active_behind ahead_tried held_queue ahead_place
 
+# The proofs run on a copy of the RTL in which every clock gate is a clock
+# enable, because the formal cell model passes the clock straight through.
+# $(1): tree
+define proof_enables
+sed -i -f proofs/clock_enable.sed $(1)/rtl/*.sv
+endef
+
 # Each fault is a patch to the RTL and the proof that must fail on it.
 PROOF_FAULTS := probe_without_window:sgl_cache inject_in_fill_probe:sgl_cache c4_line_kept:sgl_cache \
                 bank_read_without_slot:sgl_cache c5_valid_held:sgl_cache translator_state_reset:translator \
@@ -55,6 +62,8 @@ git show $(CORE_FROZEN):rtl/rxdma_core.sv > $(1)/frozen/rxdma_core_frozen.sv || 
 sed -i 's/^module rxdma_core$$/module rxdma_core_frozen/' $(1)/frozen/rxdma_core_frozen.sv; \
 grep -q "^module rxdma_core_frozen$$" $(1)/frozen/rxdma_core_frozen.sv || { echo "core_equiv: no frozen core"; exit 1; }; \
 if [ -n "$(2)" ]; then patch -s -d $(1) -p1 -i $(CURDIR)/$(2) || { echo "core_equiv: $(2) does not apply"; exit 1; }; fi; \
+$(call proof_enables,$(1)); \
+sed -i -f proofs/clock_enable.sed $(1)/frozen/rxdma_core_frozen.sv; \
 (cd $(1) && sby -f -d run proofs/core_equiv.sby $(3) > run.log 2>&1); \
 code=$$?
 endef
@@ -64,9 +73,14 @@ endef
 # Passes only when every proof passes. A failed, undecided or broken run fails.
 proofs:
 	@mkdir -p $(PROOF_OUT); \
+	tree=$(PROOF_OUT)/tree; \
+	rm -rf $$tree; \
+	mkdir -p $$tree; \
+	cp -r rtl proofs $$tree/; \
+	$(call proof_enables,$$tree); \
 	status=0; \
 	for name in $(PROOF_NAMES); do \
-	  sby -f -d $(PROOF_OUT)/$$name proofs/$$name.sby > $(PROOF_OUT)/$$name.log 2>&1; \
+	  (cd $$tree && sby -f -d $(abspath $(PROOF_OUT))/$$name proofs/$$name.sby) > $(PROOF_OUT)/$$name.log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -eq 0 ] && grep -q "DONE (PASS" $(PROOF_OUT)/$$name.log; then \
 	    echo "proofs: $$name passed"; \
@@ -95,6 +109,7 @@ proofs-fault:
 	    status=1; \
 	    continue; \
 	  fi; \
+	  $(call proof_enables,$$tree); \
 	  (cd $$tree && sby -f -d run proofs/$$name.sby > run.log 2>&1); \
 	  code=$$?; \
 	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_\(sgl_cache_props\|translator_props\|scan_tie\|replay_check\|tag_sweep_props\|context_sweep_check\|read_pick_props\|park_fetch_props\|active_behind_props\|ahead_tried_props\|held_queue_props\|ahead_place_props\)\.sv" $$tree/run.log; then \
@@ -240,6 +255,7 @@ mkdir -p $(1); \
 cp -r rtl proofs $(1)/; \
 patch -s -d $(1) -p1 < proofs/faults/read_pick_allocation_hold.patch || { echo "proof-read-pick-hold: the stuck pick does not apply"; exit 1; }; \
 if [ -n "$(2)" ]; then patch -s -d $(1) -p1 -i $(CURDIR)/$(2) || { echo "proof-read-pick-hold: $(2) does not apply"; exit 1; }; fi; \
+$(call proof_enables,$(1)); \
 (cd $(1) && sby -f -d run proofs/read_pick_hold.sby > run.log 2>&1); \
 code=$$?
 endef

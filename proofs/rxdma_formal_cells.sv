@@ -1,8 +1,10 @@
 // Kit cells for the formal runs
 //
-// The clock gate passes the clock straight through, so the gated registers
-// load in every cycle. They hold beat and entry data only, which no property
-// reads, and a single clock keeps the runs to plain induction.
+// The clock gate passes the clock straight through, and a single clock keeps
+// the runs to plain induction. The proofs first turn the registers behind the
+// core's gates into clock-enabled registers with the rules of
+// clock_enable.sed, so only those behind the other gates load in every cycle.
+// They hold beat and entry data, which no property reads.
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,

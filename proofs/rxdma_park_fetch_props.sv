@@ -4,6 +4,7 @@ module rxdma_park_fetch_props
 (
   input logic             clk,
   input logic             rst_n,
+  input logic             scan_en,
   input logic             flush,
   input logic             park_fetch_request,
   input logic [57:0]      park_fetch_line,
@@ -31,6 +32,9 @@ module rxdma_park_fetch_props
   always @(*) begin
     if (!started) assume (!rst_n);
   end
+
+  // functional mode, scan_en opens every clock gate
+  always @(*) assume (!scan_en);
 
   // The parking unit reloads its request register only when no request is
   // offered or one is accepted, so a request that waited keeps its line.

@@ -2,6 +2,7 @@
 module rxdma_read_pick_props (
   input logic        clk,
   input logic        rst_n,
+  input logic        scan_en,
   input logic        flush,
   input logic [7:0]  entry_valid,
   input logic [7:0]  entry_sent,
@@ -24,6 +25,9 @@ module rxdma_read_pick_props (
   always @(*) begin
     if (!started) assume (!rst_n);
   end
+
+  // functional mode, scan_en opens every clock gate
+  always @(*) assume (!scan_en);
 
   function automatic logic [7:0] lowest_one(input logic [7:0] bits);
     logic [7:0] below;

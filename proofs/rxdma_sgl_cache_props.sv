@@ -4,6 +4,7 @@ module rxdma_sgl_cache_props
 (
   input logic        clk,
   input logic        rst_n,
+  input logic        scan_en,
   input logic        flush,
   input logic        c2_valid,
   input logic        c3_valid,
@@ -33,6 +34,9 @@ module rxdma_sgl_cache_props
   always @(*) begin
     if (!started) assume (!rst_n);
   end
+
+  // functional mode, scan_en opens every clock gate
+  always @(*) assume (!scan_en);
 
   // The context unit moves a lookup from cycle 2 to cycle 3 and nothing else
   // enters cycle 3, so a cycle-3 lookup always had a cycle-2 lookup before it.

@@ -4,6 +4,7 @@ module rxdma_tag_sweep_props
 (
   input logic        clk,
   input logic        rst_n,
+  input logic        scan_en,
   input logic        flush,
   input logic        sweep_active,
   input logic        c3_valid,
@@ -46,6 +47,9 @@ module rxdma_tag_sweep_props
   always @(*) begin
     if (!started) assume (!rst_n);
   end
+
+  // functional mode, scan_en opens every clock gate
+  always @(*) assume (!scan_en);
 
   // The context unit starts a line sweep in the cycle after the OP_DATA of
   // a context write, and holds the operation in OP_DRAIN until the sweep
