@@ -233,13 +233,10 @@ module rxdma_sgl_cache
     if (!rst_n) begin
       inject_valid <= 1'b0;
       inject_kind <= PROBE_SEEK;
-      inject_line <= 58'd0;
-      inject_index <= 2'd0;
       inject_way <= 1'b0;
       inject_ahead <= 1'b0;
       inject_lead <= 1'b0;
       prefetch_pending <= 1'b0;
-      prefetch_pending_line <= 58'd0;
     end else begin
       inject_valid <= inject_translator | inject_prefetch | lead_place;
       inject_lead <= lead_place;
@@ -248,14 +245,10 @@ module rxdma_sgl_cache
         inject_ahead <= 1'b1;
       end else if (inject_translator) begin
         inject_kind <= probe_kind;
-        inject_line <= probe_line;
-        inject_index <= probe_index;
         inject_way <= probe_way;
         inject_ahead <= probe_ahead;
       end else if (inject_prefetch) begin
         inject_kind <= PROBE_PREFETCH;
-        inject_line <= prefetch_pending_line;
-        inject_index <= 2'd0;
         inject_ahead <= 1'b0;
       end
       if (inject_prefetch) begin
@@ -263,7 +256,6 @@ module rxdma_sgl_cache
       end
       if (prefetch_valid) begin
         prefetch_pending <= 1'b1;
-        prefetch_pending_line <= prefetch_line;
       end
       // a waiting prefetch may be for a list that the driver now rewrites
       if (clean_go) begin
@@ -273,6 +265,53 @@ module rxdma_sgl_cache
         inject_valid <= 1'b0;
         prefetch_pending <= 1'b0;
       end
+    end
+  end
+
+  // injected line
+  logic inject_line_load;
+  logic inject_line_gclk;
+
+  // Gates of flops with a reset open in reset as well. A reset that is low
+  // from time zero gives no edge, so only a clock edge clears them in
+  // simulation.
+  assign inject_line_load = inject_translator || inject_prefetch || !rst_n;
+
+  rxdma_clock_gate u_inject_line_gate (
+    .clk         (clk),
+    .enable      (inject_line_load),
+    .test_enable (scan_en),
+    .gated_clk   (inject_line_gclk)
+  );
+
+  always_ff @(posedge inject_line_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_line <= 58'd0;
+      inject_index <= 2'd0;
+    end else begin
+      inject_line <= inject_translator ? probe_line : prefetch_pending_line;
+      inject_index <= inject_translator ? probe_index : 2'd0;
+    end
+  end
+
+  // waiting prefetch line
+  logic prefetch_line_load;
+  logic prefetch_line_gclk;
+
+  assign prefetch_line_load = prefetch_valid || !rst_n;
+
+  rxdma_clock_gate u_prefetch_line_gate (
+    .clk         (clk),
+    .enable      (prefetch_line_load),
+    .test_enable (scan_en),
+    .gated_clk   (prefetch_line_gclk)
+  );
+
+  always_ff @(posedge prefetch_line_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_pending_line <= 58'd0;
+    end else begin
+      prefetch_pending_line <= prefetch_line;
     end
   end
 
@@ -293,38 +332,83 @@ module rxdma_sgl_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_valid) begin
-      c4_kind <= slot_kind;
-      c4_live <= c3_valid & !c3_replay;
-      c4_ahead <= !c3_valid && inject_ahead;
-      c4_lead <= !c3_valid && lead_slot;
-      c4_line <= slot_line;
-      c4_index <= slot_index;
-      c4_given_way <= inject_way;
-    end else if (fill_state == F_PROBE) begin
-      c4_line <= fill_line;
-    end
-    if (c4_valid) begin
-      c5_kind <= c4_kind;
-      c5_live <= c4_live;
-      c5_hit <= c4_hit;
-      c5_way <= c4_way;
-      c5_line <= c4_line;
-      c5_pair <= c4_index[0];
-      // a translator's read ahead asks for no line when it misses
-      c5_usable <= ((c4_kind != PROBE_LOOKUP) || lookup_usable) && !c4_ahead;
-      c5_lead <= c4_lead;
-    end
-    if (c5_valid) begin
-      c6_kind <= c5_kind;
-      c6_live <= c5_live;
-      c6_hit_q <= c5_hit;
-      c6_way_q <= c5_way;
-      c6_set <= c5_line[5:0];
-      c6_pair <= c5_pair;
-      c6_lead <= c5_lead;
-    end
+  // probe stages, one gate each
+  logic c4_load;
+  logic c4_gclk;
+  logic c4_line_load;
+  logic c4_line_gclk;
+  logic c5_load;
+  logic c5_gclk;
+  logic c6_load;
+  logic c6_gclk;
+
+  assign c4_load = slot_valid;
+  assign c4_line_load = slot_valid || (fill_state == F_PROBE);
+  assign c5_load = c4_valid;
+  assign c6_load = c5_valid;
+
+  rxdma_clock_gate u_c4_gate (
+    .clk         (clk),
+    .enable      (c4_load),
+    .test_enable (scan_en),
+    .gated_clk   (c4_gclk)
+  );
+
+  rxdma_clock_gate u_c4_line_gate (
+    .clk         (clk),
+    .enable      (c4_line_load),
+    .test_enable (scan_en),
+    .gated_clk   (c4_line_gclk)
+  );
+
+  rxdma_clock_gate u_c5_gate (
+    .clk         (clk),
+    .enable      (c5_load),
+    .test_enable (scan_en),
+    .gated_clk   (c5_gclk)
+  );
+
+  rxdma_clock_gate u_c6_gate (
+    .clk         (clk),
+    .enable      (c6_load),
+    .test_enable (scan_en),
+    .gated_clk   (c6_gclk)
+  );
+
+  always_ff @(posedge c4_gclk) begin
+    c4_kind <= slot_kind;
+    c4_live <= c3_valid & !c3_replay;
+    c4_ahead <= !c3_valid && inject_ahead;
+    c4_lead <= !c3_valid && lead_slot;
+    c4_index <= slot_index;
+    c4_given_way <= inject_way;
+  end
+
+  // the fill probe compares its own line
+  always_ff @(posedge c4_line_gclk) begin
+    c4_line <= slot_valid ? slot_line : fill_line;
+  end
+
+  always_ff @(posedge c5_gclk) begin
+    c5_kind <= c4_kind;
+    c5_live <= c4_live;
+    c5_hit <= c4_hit;
+    c5_way <= c4_way;
+    c5_line <= c4_line;
+    c5_pair <= c4_index[0];
+    // a translator's read ahead asks for no line when it misses
+    c5_usable <= ((c4_kind != PROBE_LOOKUP) || lookup_usable) && !c4_ahead;
+    c5_lead <= c4_lead;
+  end
+
+  always_ff @(posedge c6_gclk) begin
+    c6_kind <= c5_kind;
+    c6_live <= c5_live;
+    c6_hit_q <= c5_hit;
+    c6_way_q <= c5_way;
+    c6_set <= c5_line[5:0];
+    c6_pair <= c5_pair;
+    c6_lead <= c5_lead;
   end
 
   // cycle 4: tag compare against the registered line. The same compare
@@ -545,12 +629,20 @@ module rxdma_sgl_cache
   // so that the set compares against the pin holders start at a flop (run 10
   // missed by 1.72 ns from the entry number through the table to the tag
   // enables). An entry's line stays fixed while its fill runs.
-  always_ff @(posedge clk) begin
-    if (fill_state == F_IDLE && start_buffer) begin
-      fill_line <= entry_line[buffer_entry];
-    end else if (fill_state == F_IDLE) begin
-      fill_line <= entry_line[fill_tag];
-    end
+  logic fill_line_load;
+  logic fill_line_gclk;
+
+  assign fill_line_load = (fill_state == F_IDLE);
+
+  rxdma_clock_gate u_fill_line_gate (
+    .clk         (clk),
+    .enable      (fill_line_load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_line_gclk)
+  );
+
+  always_ff @(posedge fill_line_gclk) begin
+    fill_line <= start_buffer ? entry_line[buffer_entry] : entry_line[fill_tag];
   end
 
   assign fill_set = fill_line[5:0];
@@ -907,10 +999,26 @@ module rxdma_sgl_cache
   // fetch_valid clears at an edge. In the edge that the reset falls into, a
   // push can only carry a whole line, and whatever the other registers catch
   // from the cleared table is never pushed.
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      entry_line[free_tag] <= request_line;
+  logic [7:0] entry_load;
+  logic [7:0] entry_gclk;
+
+  for (genvar index = 0; index < 8; index++) begin : g_entry
+    logic [57:0] stored;
+
+    assign entry_load[index] = allocate && (free_tag == 3'(index));
+
+    rxdma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_gclk[index])
+    );
+
+    always_ff @(posedge entry_gclk[index]) begin
+      stored <= request_line;
     end
+
+    assign entry_line[index] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -923,11 +1031,21 @@ module rxdma_sgl_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!fetch_valid) begin
-      fetch_tag <= fetch_pick;
-      fetch_line <= pick_line;
-    end
+  logic fetch_load;
+  logic fetch_gclk;
+
+  assign fetch_load = !fetch_valid;
+
+  rxdma_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_load),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_gclk)
+  );
+
+  always_ff @(posedge fetch_gclk) begin
+    fetch_tag <= fetch_pick;
+    fetch_line <= pick_line;
   end
 
   // next pick, from the table as it will be after this cycle
@@ -1120,15 +1238,41 @@ module rxdma_sgl_cache
   logic        probe_next;
   logic        slot_next;
 
+  logic        sweep_write;
+  logic        victim_write;
+  logic        valid_write;
+  logic        tag_data_load;
+  logic        tag_data_gclk;
+
   assign slot_next = c2_valid | inject_translator | inject_prefetch | lead_place;
   assign probe_next = (fill_state == F_WINDOW) && tag_grant;
+  assign sweep_write = (sweep_active || clean_active) && !flush;
+  assign victim_write = (fill_state == F_CHOOSE) && !fill_duplicate && victim_found && !(|duplicate_way);
+  assign valid_write = (fill_state == F_VALIDATE) && tag_grant && !fill_duplicate;
+
+  // tag write data, zero but for a line's install
+  assign tag_data_load = sweep_write || victim_write || valid_write || !rst_n;
+
+  rxdma_clock_gate u_tag_data_gate (
+    .clk         (clk),
+    .enable      (tag_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (tag_data_gclk)
+  );
+
+  always_ff @(posedge tag_data_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_data_q <= 64'd0;
+    end else begin
+      tag_data_q <= (valid_write && !sweep_write) ? {11'd0, 1'b1, fill_line[57:6]} : 64'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_enable_q <= 2'b00;
       tag_write_q <= 2'b00;
       tag_address_q <= 6'd0;
-      tag_data_q <= 64'd0;
       tag_slot_q <= 1'b0;
     end else begin
       tag_enable_q <= 2'b00;
@@ -1138,26 +1282,22 @@ module rxdma_sgl_cache
         tag_enable_q <= {2{sweep_index[7:6] == 2'b00}};
         tag_write_q <= 2'b11;
         tag_address_q <= sweep_index[5:0];
-        tag_data_q <= 64'd0;
       end else if (clean_active && !flush) begin
         tag_enable_q <= ~clean_keep;
         tag_write_q <= 2'b11;
         tag_address_q <= clean_index;
-        tag_data_q <= 64'd0;
       end else if (probe_next) begin
         tag_enable_q <= 2'b11;
         tag_address_q <= fill_set;
-      end else if (fill_state == F_CHOOSE && !fill_duplicate && victim_found && !(|duplicate_way)) begin
+      end else if (victim_write) begin
         // the victim's tag goes invalid before its first data beat
         tag_enable_q[victim_way] <= 1'b1;
         tag_write_q[victim_way] <= 1'b1;
         tag_address_q <= fill_set;
-        tag_data_q <= 64'd0;
-      end else if (fill_state == F_VALIDATE && tag_grant && !fill_duplicate) begin
+      end else if (valid_write) begin
         tag_enable_q[fill_way] <= 1'b1;
         tag_write_q[fill_way] <= 1'b1;
         tag_address_q <= fill_set;
-        tag_data_q <= {11'd0, 1'b1, fill_line[57:6]};
       end else if (slot_next && !flush) begin
         tag_enable_q <= 2'b11;
         tag_slot_q <= 1'b1;
@@ -1194,7 +1334,6 @@ module rxdma_sgl_cache
       bank_row_q <= '0;
       way_force_q <= 4'd0;
       way_compare_q <= 4'd0;
-      fill_data_q <= 64'd0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         bank_enable_q[bank] <= 1'b0;
@@ -1213,9 +1352,27 @@ module rxdma_sgl_cache
           way_compare_q[bank] <= 1'b0;
         end
       end
-      if (fill_write_next) begin
-        fill_data_q <= fill_source;
-      end
+    end
+  end
+
+  // bank write data
+  logic fill_data_load;
+  logic fill_data_gclk;
+
+  assign fill_data_load = fill_write_next || !rst_n;
+
+  rxdma_clock_gate u_fill_data_gate (
+    .clk         (clk),
+    .enable      (fill_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_data_gclk)
+  );
+
+  always_ff @(posedge fill_data_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_data_q <= 64'd0;
+    end else begin
+      fill_data_q <= fill_source;
     end
   end
 
