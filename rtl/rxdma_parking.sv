@@ -264,10 +264,20 @@ module rxdma_parking
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!fetch_request || fetch_accept) begin
-      request_line <= record_line[link_record];
-    end
+  logic request_load;
+  logic request_gclk;
+
+  assign request_load = !fetch_request || fetch_accept;
+
+  rxdma_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_gclk)
+  );
+
+  always_ff @(posedge request_gclk) begin
+    request_line <= record_line[link_record];
   end
 
   always @(posedge clk) begin
@@ -449,8 +459,6 @@ module rxdma_parking
       reader_done <= 1'b0;
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
-      read_row1 <= 8'd0;
-      read_row2 <= 8'd0;
       buffer_count <= 3'd0;
       head_hot <= DEPTH'(1);
       tail_hot <= DEPTH'(1);
@@ -464,8 +472,6 @@ module rxdma_parking
       end else begin
         read_stage1 <= read_issue;
         read_stage2 <= read_stage1;
-        read_row1 <= reader_row;
-        read_row2 <= read_row1;
         if (read_issue) begin
           reader_row <= reader_row + 8'd1;
           if (reader_row == record_last_row[reader_record]) begin
@@ -499,6 +505,32 @@ module rxdma_parking
     end
   end
 
+  // rows of the reads in flight
+  logic rows_load;
+  logic rows_gclk;
+
+  // Gates of flops with a reset open in reset as well. A reset that is low
+  // from time zero gives no edge, so only a clock edge clears them in
+  // simulation.
+  assign rows_load = !(flush || replay_finish || park_repark) || !rst_n;
+
+  rxdma_clock_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (rows_load),
+    .test_enable (scan_en),
+    .gated_clk   (rows_gclk)
+  );
+
+  always_ff @(posedge rows_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_row1 <= 8'd0;
+      read_row2 <= 8'd0;
+    end else begin
+      read_row1 <= reader_row;
+      read_row2 <= read_row1;
+    end
+  end
+
   // records
   logic copy_active;
   logic copy_write;
@@ -527,18 +559,9 @@ module rxdma_parking
       record_linked <= 4'd0;
       record_pinned <= 4'd0;
       older <= '0;
-      record_oxid <= '0;
-      record_offset <= '0;
-      record_end_sequence <= '0;
-      record_skip <= '0;
-      record_generation <= '0;
-      record_line <= '0;
       record_tag <= '0;
       record_set <= '0;
       record_way <= '0;
-      record_first_row <= '0;
-      record_last_row <= '0;
-      record_last_count <= '0;
       record_long <= '0;
       record_behind <= '0;
       copy_active <= 1'b0;
@@ -554,15 +577,8 @@ module rxdma_parking
       // open a record for a live frame
       if (park_open) begin
         record_state[open_record] <= R_COPYING;
-        record_oxid[open_record] <= park_token.oxid;
-        record_offset[open_record] <= park_offset;
-        record_end_sequence[open_record] <= park_token.end_sequence;
-        record_skip[open_record] <= park_skip;
-        record_generation[open_record] <= park_context.generation;
-        record_line[open_record] <= park_context.line;
         record_linked[open_record] <= park_ready_now;
         record_pinned[open_record] <= 1'b0;
-        record_first_row[open_record] <= 8'd0;
         record_long[open_record] <= 1'b0;
         record_behind[open_record] <= park_ready_now;
         for (int other = 0; other < 4; other++) begin
@@ -587,13 +603,6 @@ module rxdma_parking
         end
         record_linked[copy_record] <= 1'b0;
         record_long[copy_record] <= park_beat.long_frame;
-        if (park_beat.count == 4'd0) begin
-          record_last_row[copy_record] <= copy_row - 8'd1;
-          record_last_count[copy_record] <= 4'd8;
-        end else begin
-          record_last_row[copy_record] <= copy_row;
-          record_last_count[copy_record] <= park_beat.count;
-        end
       end
 
       // line installed while the beats are written
@@ -608,10 +617,6 @@ module rxdma_parking
         record_state[reader_record] <= R_WAITING;
         record_linked[reader_record] <= 1'b0;
         record_pinned[reader_record] <= 1'b0;
-        record_offset[reader_record] <= park_offset;
-        record_skip[reader_record] <= park_skip;
-        record_line[reader_record] <= park_context.line;
-        record_first_row[reader_record] <= head_row;
       end
 
       // fetch entries and installed lines
@@ -659,6 +664,102 @@ module rxdma_parking
     end
   end
 
+  // Record fields on gated clocks. A record's line, offset, skip and first
+  // row are loaded when it opens and again when its replay parks anew, its
+  // exchange fields only when it opens, and its end when the copy ends.
+  logic [3:0] record_load;
+  logic [3:0] record_gclk;
+  logic [3:0] open_load;
+  logic [3:0] open_gclk;
+  logic [3:0] end_load;
+  logic [3:0] end_gclk;
+
+  for (genvar index = 0; index < 4; index++) begin : g_record
+    logic [57:0] line;
+    logic [31:0] offset;
+    logic [2:0]  skip;
+    logic [7:0]  first_row;
+    logic [15:0] oxid;
+    logic        end_sequence;
+    logic [3:0]  generation;
+    logic [7:0]  last_row;
+    logic [3:0]  last_count;
+    logic        reparks;
+
+    assign reparks = park_repark && (reader_record == 2'(index));
+    assign open_load[index] = (park_open && (open_record == 2'(index)) && !flush) || !rst_n;
+    assign record_load[index] = open_load[index] || (reparks && !flush);
+    assign end_load[index] = (copy_end && (copy_record == 2'(index)) && !flush) || !rst_n;
+
+    rxdma_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (record_gclk[index])
+    );
+
+    rxdma_clock_gate u_open_gate (
+      .clk         (clk),
+      .enable      (open_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (open_gclk[index])
+    );
+
+    rxdma_clock_gate u_end_gate (
+      .clk         (clk),
+      .enable      (end_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (end_gclk[index])
+    );
+
+    always_ff @(posedge record_gclk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        line <= 58'd0;
+        offset <= 32'd0;
+        skip <= 3'd0;
+        first_row <= 8'd0;
+      end else begin
+        line <= park_context.line;
+        offset <= park_offset;
+        skip <= park_skip;
+        first_row <= reparks ? head_row : 8'd0;
+      end
+    end
+
+    always_ff @(posedge open_gclk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        oxid <= 16'd0;
+        end_sequence <= 1'b0;
+        generation <= 4'd0;
+      end else begin
+        oxid <= park_token.oxid;
+        end_sequence <= park_token.end_sequence;
+        generation <= park_context.generation;
+      end
+    end
+
+    // a last beat without data ends the record on the row before
+    always_ff @(posedge end_gclk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        last_row <= 8'd0;
+        last_count <= 4'd0;
+      end else begin
+        last_row <= (park_beat.count == 4'd0) ? copy_row - 8'd1 : copy_row;
+        last_count <= (park_beat.count == 4'd0) ? 4'd8 : park_beat.count;
+      end
+    end
+
+    assign record_line[index] = line;
+    assign record_offset[index] = offset;
+    assign record_skip[index] = skip;
+    assign record_first_row[index] = first_row;
+    assign record_oxid[index] = oxid;
+    assign record_end_sequence[index] = end_sequence;
+    assign record_generation[index] = generation;
+    assign record_last_row[index] = last_row;
+    assign record_last_count[index] = last_count;
+  end
+
   // pins of installed lines until the replay has left them
   always_comb begin
     for (int index = 0; index < 4; index++) begin
@@ -679,7 +780,6 @@ module rxdma_parking
       enable_q <= 4'd0;
       write_q <= 4'd0;
       address_q <= '0;
-      data_q <= 64'd0;
     end else begin
       enable_q <= 4'd0;
       write_q <= 4'd0;
@@ -687,12 +787,32 @@ module rxdma_parking
         enable_q[copy_record] <= 1'b1;
         write_q[copy_record] <= 1'b1;
         address_q[copy_record] <= copy_row;
-        data_q <= park_beat.data;
       end
       if (read_issue) begin
         enable_q[reader_record] <= 1'b1;
         address_q[reader_record] <= reader_row;
       end
+    end
+  end
+
+  // bank write data
+  logic data_load;
+  logic data_gclk;
+
+  assign data_load = (copy_write && !flush) || !rst_n;
+
+  rxdma_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_gclk)
+  );
+
+  always_ff @(posedge data_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_q <= 64'd0;
+    end else begin
+      data_q <= park_beat.data;
     end
   end
 
