@@ -165,6 +165,7 @@ module rxdma_context_sweep_check
   rxdma_context u_context (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .flush              (flush),
     .live_start         (live_start),
     .live_token         (live_token),

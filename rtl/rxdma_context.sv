@@ -11,6 +11,7 @@ module rxdma_context
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          flush,
 
   // lookup starts
@@ -173,18 +174,44 @@ module rxdma_context
     end
   end
 
+  // The live start comes from the intake's input beat in the same cycle,
+  // too late for a clock gate, so the cycle-1 token keeps its enable.
   always_ff @(posedge clk) begin
     if (live_start) begin
       c1_token <= live_token;
     end else if (replay_start) begin
       c1_token <= replay_token;
     end
-    if (c1_valid) begin
-      c2_token <= c1_token;
-    end
-    if (c2_valid) begin
-      c3_token <= c2_token;
-    end
+  end
+
+  logic c2_load;
+  logic c2_gclk;
+  logic c3_load;
+  logic c3_gclk;
+
+  assign c2_load = c1_valid;
+  assign c3_load = c2_valid;
+
+  rxdma_clock_gate u_c2_gate (
+    .clk         (clk),
+    .enable      (c2_load),
+    .test_enable (scan_en),
+    .gated_clk   (c2_gclk)
+  );
+
+  rxdma_clock_gate u_c3_gate (
+    .clk         (clk),
+    .enable      (c3_load),
+    .test_enable (scan_en),
+    .gated_clk   (c3_gclk)
+  );
+
+  always_ff @(posedge c2_gclk) begin
+    c2_token <= c1_token;
+  end
+
+  always_ff @(posedge c3_gclk) begin
+    c3_token <= c2_token;
   end
 
   assign c1_live = c1_valid & !c1_token.replay;
@@ -206,6 +233,8 @@ module rxdma_context
   logic          c2_forward;
   logic [127:0]  c2_keep;
   logic [127:0]  c2_other;
+  logic          lookup_load;
+  logic          lookup_gclk;
 
   assign c2_forward = wb_valid && (wb_index == c2_token.oxid[7:0]);
 
@@ -214,18 +243,25 @@ module rxdma_context
     if (c2_forward) begin
       c2_keep = {128{c2_valid}} & ~wb_mask;
     end
-    c2_other = lookup_context;
+    c2_other = c3_cursor;
     if (c2_valid) begin
       c2_other = '0;
       if (c2_forward) begin
         c2_other = wb_data & wb_mask;
       end
-    end else if (c3_valid) begin
-      c2_other = c3_cursor;
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign lookup_load = c2_valid || c3_valid;
+
+  rxdma_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (lookup_load),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_gclk)
+  );
+
+  always_ff @(posedge lookup_gclk) begin
     lookup_context <= (ctx_read_data & c2_keep) | c2_other;
   end
 
@@ -254,16 +290,11 @@ module rxdma_context
   assign read_forward = wb_valid && (wb_index == read_exchange);
 
   always_comb begin
-    read_keep = {128{read_wait}};
+    read_keep = {128{1'b1}};
+    read_other = '0;
     if (read_forward) begin
-      read_keep = {128{read_wait}} & ~wb_mask;
-    end
-    read_other = read_context;
-    if (read_wait) begin
-      read_other = '0;
-      if (read_forward) begin
-        read_other = wb_data & wb_mask;
-      end
+      read_keep = ~wb_mask;
+      read_other = wb_data & wb_mask;
     end
   end
 
@@ -276,7 +307,6 @@ module rxdma_context
       read_issued <= 1'b0;
       read_wait <= 1'b0;
       read_valid <= 1'b0;
-      read_context <= '0;
     end else if (flush) begin
       read_issued <= 1'b0;
       read_wait <= 1'b0;
@@ -285,6 +315,29 @@ module rxdma_context
       read_issued <= read_issue;
       read_wait <= read_issued;
       read_valid <= read_wait;
+    end
+  end
+
+  // read data, loaded in the cycle it returns
+  logic read_context_load;
+  logic read_context_gclk;
+
+  // Gates of flops with a reset open in reset as well. A reset that is low
+  // from time zero gives no edge, so only a clock edge clears them in
+  // simulation.
+  assign read_context_load = (read_wait && !flush) || !rst_n;
+
+  rxdma_clock_gate u_read_context_gate (
+    .clk         (clk),
+    .enable      (read_context_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_context_gclk)
+  );
+
+  always_ff @(posedge read_context_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_context <= '0;
+    end else begin
       read_context <= (ctx_read_data & read_keep) | read_other;
     end
   end
@@ -320,9 +373,6 @@ module rxdma_context
     if (!rst_n) begin
       wb_valid <= 1'b0;
       wb_issued <= 1'b0;
-      wb_index <= 8'd0;
-      wb_data <= 128'd0;
-      wb_error_only <= 1'b0;
     end else if (flush) begin
       wb_valid <= 1'b0;
       wb_issued <= 1'b0;
@@ -334,24 +384,42 @@ module rxdma_context
         wb_valid <= 1'b0;
         wb_issued <= 1'b0;
       end
-      if (wb_load_translator) begin
+      if (wb_load_translator || wb_load_mark || wb_load_op) begin
         wb_valid <= 1'b1;
-        wb_index <= wb_exchange;
-        wb_data <= wb_context;
-        wb_error_only <= 1'b0;
       end
-      if (wb_load_mark) begin
-        wb_valid <= 1'b1;
-        wb_index <= mark_exchange;
-        wb_data <= ERROR_MASK;
-        wb_error_only <= 1'b1;
-      end
+    end
+  end
+
+  // write-back contents, a configuration write first, then an error mark
+  logic wb_load;
+  logic wb_gclk;
+
+  assign wb_load = ((wb_load_translator || wb_load_mark || wb_load_op) && !flush) || !rst_n;
+
+  rxdma_clock_gate u_wb_gate (
+    .clk         (clk),
+    .enable      (wb_load),
+    .test_enable (scan_en),
+    .gated_clk   (wb_gclk)
+  );
+
+  always_ff @(posedge wb_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_index <= 8'd0;
+      wb_data <= 128'd0;
+      wb_error_only <= 1'b0;
+    end else begin
       if (wb_load_op) begin
-        wb_valid <= 1'b1;
         wb_index <= op_payload0[7:0];
         wb_data <= op_new_context;
-        wb_error_only <= 1'b0;
+      end else if (wb_load_mark) begin
+        wb_index <= mark_exchange;
+        wb_data <= ERROR_MASK;
+      end else begin
+        wb_index <= wb_exchange;
+        wb_data <= wb_context;
       end
+      wb_error_only <= wb_load_mark && !wb_load_op;
     end
   end
 
@@ -400,22 +468,39 @@ module rxdma_context
     if (!rst_n) begin
       sweep_active <= 1'b1;
       sweep_pending <= 1'b0;
-      sweep_index <= 8'd0;
     end else begin
       if (flush) begin
         sweep_pending <= 1'b1;
         sweep_active <= 1'b0;
-        sweep_index <= 8'd0;
       end else if (sweep_pending && pipeline_idle && !wb_valid) begin
         sweep_pending <= 1'b0;
         sweep_active <= 1'b1;
       end
       if (sweep_active && !flush) begin
-        sweep_index <= sweep_index + 8'd1;
         if (sweep_index == 8'd255) begin
           sweep_active <= 1'b0;
         end
       end
+    end
+  end
+
+  logic sweep_index_load;
+  logic sweep_index_gclk;
+
+  assign sweep_index_load = sweep_active || flush || !rst_n;
+
+  rxdma_clock_gate u_sweep_index_gate (
+    .clk         (clk),
+    .enable      (sweep_index_load),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_index_gclk)
+  );
+
+  always_ff @(posedge sweep_index_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_index <= 8'd0;
+    end else begin
+      sweep_index <= flush ? 8'd0 : sweep_index + 8'd1;
     end
   end
 
@@ -431,22 +516,10 @@ module rxdma_context
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_state <= OP_IDLE;
-      cfg_rctl <= 8'd0;
-      cfg_oxid <= 16'd0;
-      cfg_status <= 8'd0;
-      cfg_address <= 16'd0;
-      cfg_write_data <= 32'd0;
-      cfg_context <= 128'd0;
     end else begin
       case (op_state)
         OP_IDLE: begin
           if (op_accept) begin
-            cfg_rctl <= op_rctl;
-            cfg_oxid <= op_oxid;
-            cfg_status <= op_status;
-            cfg_address <= op_payload0[15:0];
-            cfg_write_data <= op_payload0[63:32];
-            cfg_context <= 128'd0;
             if ((op_rctl == 8'hF2 || op_rctl == 8'hF3) && op_status == 8'd0) begin
               op_state <= OP_READ;
             end else begin
@@ -461,9 +534,6 @@ module rxdma_context
           op_state <= OP_DATA;
         end
         OP_DATA: begin
-          cfg_context[31:0] <= {7'd0, query_parked, ctx_read_data[63:60], ctx_read_data[59:58], ctx_read_data[113], ctx_read_data[112], ctx_read_data[111:96]};
-          cfg_context[63:32] <= ctx_read_data[95:64];
-          cfg_context[127:64] <= {ctx_read_data[57:0], ctx_read_data[59:58], 4'd0};
           if (cfg_rctl == 8'hF2) begin
             op_state <= OP_DRAIN;
           end else begin
@@ -484,6 +554,60 @@ module rxdma_context
           op_state <= OP_IDLE;
         end
       endcase
+    end
+  end
+
+  // operation fields
+  logic cfg_load;
+  logic cfg_gclk;
+
+  assign cfg_load = op_accept || !rst_n;
+
+  rxdma_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (cfg_load),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_gclk)
+  );
+
+  always_ff @(posedge cfg_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rctl <= 8'd0;
+      cfg_oxid <= 16'd0;
+      cfg_status <= 8'd0;
+      cfg_address <= 16'd0;
+      cfg_write_data <= 32'd0;
+    end else begin
+      cfg_rctl <= op_rctl;
+      cfg_oxid <= op_oxid;
+      cfg_status <= op_status;
+      cfg_address <= op_payload0[15:0];
+      cfg_write_data <= op_payload0[63:32];
+    end
+  end
+
+  // context read for the response, cleared when the operation is taken
+  logic [127:0] context_reply;
+  logic         cfg_context_load;
+  logic         cfg_context_gclk;
+
+  assign context_reply[31:0] = {7'd0, query_parked, ctx_read_data[63:60], ctx_read_data[59:58], ctx_read_data[113], ctx_read_data[112], ctx_read_data[111:96]};
+  assign context_reply[63:32] = ctx_read_data[95:64];
+  assign context_reply[127:64] = {ctx_read_data[57:0], ctx_read_data[59:58], 4'd0};
+  assign cfg_context_load = op_accept || (op_state == OP_DATA) || !rst_n;
+
+  rxdma_clock_gate u_cfg_context_gate (
+    .clk         (clk),
+    .enable      (cfg_context_load),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_context_gclk)
+  );
+
+  always_ff @(posedge cfg_context_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_context <= 128'd0;
+    end else begin
+      cfg_context <= (op_state == OP_DATA) ? context_reply : 128'd0;
     end
   end
 

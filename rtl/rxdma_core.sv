@@ -357,6 +357,7 @@ module rxdma_core
   rxdma_context u_context (
     .clk                (clk),
     .rst_n              (unit_rst_n[1]),
+    .scan_en            (scan_en),
     .flush              (flush_context),
     .live_start         (live_start),
     .live_token         (live_token),
