@@ -453,15 +453,34 @@ module rxdma_intake
   // scan_en opens every entry gate, so they take push_beat then as well.
   logic [63:0] first_data;
   logic [63:0] second_data;
+  logic        first_load;
+  logic        first_gclk;
+  logic        second_load;
+  logic        second_gclk;
 
-  always_ff @(posedge clk) begin
-    if (window_pop) begin
-      first_data <= (first_open || scan_en) ? push_beat.data : second_data;
-      second_data <= (second_open || scan_en) ? push_beat.data : third_beat.data;
-    end else begin
-      first_data <= (first_open || scan_en) ? push_beat.data : first_data;
-      second_data <= (second_open || scan_en) ? push_beat.data : second_data;
-    end
+  assign first_load = window_pop || first_open;
+  assign second_load = window_pop || second_open;
+
+  rxdma_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_gclk)
+  );
+
+  rxdma_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_gclk)
+  );
+
+  always_ff @(posedge first_gclk) begin
+    first_data <= (first_open || scan_en || !window_pop) ? push_beat.data : second_data;
+  end
+
+  always_ff @(posedge second_gclk) begin
+    second_data <= (second_open || scan_en || !window_pop) ? push_beat.data : third_beat.data;
   end
 
   // The translator pops only a valid first entry. The open terms above
