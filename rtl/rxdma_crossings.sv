@@ -221,15 +221,34 @@ module rxdma_crossings (
     );
   end
 
+  logic timeout_steady;
+  logic timeout_clk;
+
   always_ff @(posedge pcie_clk or negedge pcie_reset_n) begin
     if (!pcie_reset_n) begin
       timeout_last <= 20'd0;
-      timeout_pcie <= 20'd0;
     end else begin
       timeout_last <= timeout_seen;
-      if (timeout_seen == timeout_last) begin
-        timeout_pcie <= timeout_seen;
-      end
+    end
+  end
+
+  // The timeout is taken once two samples agree. The gate opens in reset as
+  // well, because a reset that is low from time zero gives no edge, so only
+  // a clock edge clears the register in simulation.
+  assign timeout_steady = (timeout_seen == timeout_last) || !pcie_reset_n;
+
+  rxdma_clock_gate u_timeout_gate (
+    .clk         (pcie_clk),
+    .enable      (timeout_steady),
+    .test_enable (scan_en),
+    .gated_clk   (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk or negedge pcie_reset_n) begin
+    if (!pcie_reset_n) begin
+      timeout_pcie <= 20'd0;
+    end else begin
+      timeout_pcie <= timeout_seen;
     end
   end
 

@@ -141,17 +141,41 @@ module rxdma_pcie_reader (
     if (!rst_n) begin
       head_waiting <= 1'b0;
       head_late <= 1'b0;
-      head_deadline <= 20'd0;
     end else begin
       if (!request_valid || request_ready || flush) begin
         head_waiting <= 1'b0;
         head_late <= 1'b0;
       end else if (!head_waiting) begin
         head_waiting <= 1'b1;
-        head_deadline <= new_deadline;
       end else if (head_deadline == timer) begin
         head_late <= 1'b1;
       end
+    end
+  end
+
+  // The deadline follows the timer in every cycle that the head does not
+  // wait, so that its gate needs no term of pcie_rd_ready. It is read only
+  // while the head waits.
+  logic deadline_load;
+  logic deadline_gclk;
+
+  // Gates of flops with a reset open in reset as well. A reset that is low
+  // from time zero gives no edge, so only a clock edge clears them in
+  // simulation.
+  assign deadline_load = !head_waiting || !rst_n;
+
+  rxdma_clock_gate u_deadline_gate (
+    .clk         (clk),
+    .enable      (deadline_load),
+    .test_enable (scan_en),
+    .gated_clk   (deadline_gclk)
+  );
+
+  always_ff @(posedge deadline_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_deadline <= 20'd0;
+    end else begin
+      head_deadline <= new_deadline;
     end
   end
 

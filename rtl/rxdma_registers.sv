@@ -152,18 +152,52 @@ module rxdma_registers (
   assign write_register = accept & (cfg_rctl == REGISTER_WRITE) & (response_status == 8'd0);
 
   // settings
+  logic idle_close_load;
+  logic idle_close_gclk;
+  logic cpl_timeout_load;
+  logic cpl_timeout_gclk;
+
+  // Gates of flops with a reset open in reset as well. A reset that is low
+  // from time zero gives no edge, so only a clock edge clears them in
+  // simulation.
+  assign idle_close_load = (write_register && cfg_address == 16'h0008) || !rst_n;
+  assign cpl_timeout_load = (write_register && cfg_address == 16'h000C) || !rst_n;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefetch_enable <= 1'b1;
+    end else if (write_register && cfg_address == 16'h0004) begin
+      prefetch_enable <= cfg_write_data[0];
+    end
+  end
+
+  rxdma_clock_gate u_idle_close_gate (
+    .clk         (clk),
+    .enable      (idle_close_load),
+    .test_enable (scan_en),
+    .gated_clk   (idle_close_gclk)
+  );
+
+  always_ff @(posedge idle_close_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       idle_close <= 16'd64;
+    end else begin
+      idle_close <= cfg_write_data[15:0];
+    end
+  end
+
+  rxdma_clock_gate u_cpl_timeout_gate (
+    .clk         (clk),
+    .enable      (cpl_timeout_load),
+    .test_enable (scan_en),
+    .gated_clk   (cpl_timeout_gclk)
+  );
+
+  always_ff @(posedge cpl_timeout_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       cpl_timeout <= 20'd16384;
-    end else if (write_register) begin
-      case (cfg_address)
-        16'h0004: prefetch_enable <= cfg_write_data[0];
-        16'h0008: idle_close <= cfg_write_data[15:0];
-        16'h000C: cpl_timeout <= cfg_write_data[19:0];
-        default: ;
-      endcase
+    end else begin
+      cpl_timeout <= cfg_write_data[19:0];
     end
   end
 
