@@ -779,20 +779,46 @@ module rxdma_parking
     if (!rst_n) begin
       enable_q <= 4'd0;
       write_q <= 4'd0;
-      address_q <= '0;
     end else begin
       enable_q <= 4'd0;
       write_q <= 4'd0;
       if (copy_write && !flush) begin
         enable_q[copy_record] <= 1'b1;
         write_q[copy_record] <= 1'b1;
-        address_q[copy_record] <= copy_row;
       end
       if (read_issue) begin
         enable_q[reader_record] <= 1'b1;
-        address_q[reader_record] <= reader_row;
       end
     end
+  end
+
+  // bank addresses, a replay read over a copy's write
+  logic [3:0] address_load;
+  logic [3:0] address_gclk;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_address
+    logic [7:0] row;
+    logic       reads;
+
+    assign reads = read_issue && (reader_record == 2'(bank));
+    assign address_load[bank] = (copy_write && !flush && copy_record == 2'(bank)) || reads || !rst_n;
+
+    rxdma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (address_load[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (address_gclk[bank])
+    );
+
+    always_ff @(posedge address_gclk[bank] or negedge rst_n) begin
+      if (!rst_n) begin
+        row <= 8'd0;
+      end else begin
+        row <= reads ? reader_row : copy_row;
+      end
+    end
+
+    assign address_q[bank] = row;
   end
 
   // bank write data
