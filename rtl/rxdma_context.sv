@@ -175,13 +175,10 @@ module rxdma_context
   end
 
   // The live start comes from the intake's input beat in the same cycle,
-  // too late for a clock gate, so the cycle-1 token keeps its enable.
+  // too late for a clock gate. The cycle-1 token is read only while c1_valid
+  // is set, so it loads in every cycle instead of holding.
   always_ff @(posedge clk) begin
-    if (live_start) begin
-      c1_token <= live_token;
-    end else if (replay_start) begin
-      c1_token <= replay_token;
-    end
+    c1_token <= live_start ? live_token : replay_token;
   end
 
   logic c2_load;
