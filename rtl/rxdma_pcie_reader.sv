@@ -267,12 +267,32 @@ module rxdma_pcie_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (completion_accept) begin
-      beat_data <= pcie_cpl_data;
-      beat_tag <= pcie_cpl_tag;
-      beat_error <= (pcie_cpl_status != 3'd0);
-      beat_last <= pcie_cpl_last;
+  // The input register loads in every cycle that it is free or its beat
+  // leaves, so that its gate needs no term of pcie_cpl_valid. Its contents
+  // count only while beat_valid is set.
+  logic beat_load;
+  logic beat_gclk;
+
+  assign beat_load = !beat_valid || beat_done;
+
+  rxdma_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_gclk)
+  );
+
+  always_ff @(posedge beat_gclk) begin
+    beat_data <= pcie_cpl_data;
+    beat_tag <= pcie_cpl_tag;
+    beat_error <= (pcie_cpl_status != 3'd0);
+    beat_last <= pcie_cpl_last;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!completion_accept || beat_load)
+      else $error("completion beat taken while the input register holds another");
     end
   end
 
