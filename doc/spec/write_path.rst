@@ -965,15 +965,18 @@ value otherwise needs a multiplexer in front of every flop. In the SGL cache,
 the parking unit, the context unit, the intake, the registers, the PCIe
 reader and the crossings, every group of eight or more flops that loads on
 one enable therefore sits behind a gate of its own as well. Examples are the
-fetch table's entry lines, the probe stages 4 to 6, the parked records, the
-write-back register, the operation fields and the window registers of the
-payload FIFO. A gate needs its enable a setup time before its own clock edge,
-which comes earlier than that of its flops. Groups whose enable comes in the
-same cycle from an input port keep their multiplexers for that reason. These
-are the cycle-1 token and the configuration payload (``fc_rx_valid``), the
-response queue (``cfg_rsp_ready``), the read request (``pcie_rd_ready``) and
-the completion input register (``pcie_cpl_valid``). The gate of a group with
-an asynchronous reset also opens while the reset is asserted, because a reset
+fetch table's entry lines, the probe stages 4 to 6, the parked records and
+their bank addresses, the write-back register, the operation fields and the
+window registers of the payload FIFO. A gate needs its enable a setup time
+before its own clock edge, which comes earlier than that of its flops. Groups
+whose enable comes in the same cycle from an input port keep their
+multiplexers for that reason. These are the configuration payload
+(``fc_rx_valid``), the response queue (``cfg_rsp_ready``) and the read
+request (``pcie_rd_ready``). Two registers avoid the input instead. The
+cycle-1 token is read only while its stage is valid, so it loads in every
+cycle, and the completion input register of the PCIe reader loads whenever it
+is free, whether or not a beat comes. The gate of a group with an
+asynchronous reset also opens while the reset is asserted, because a reset
 that is already low at time zero gives the flops no edge in simulation.
 
 With ``scan_mode`` set, every reset synchronizer and every unit copy passes
