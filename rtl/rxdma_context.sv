@@ -181,6 +181,7 @@ module rxdma_context
     c1_token <= live_start ? live_token : replay_token;
   end
 
+  // cycle-2 and cycle-3 tokens
   logic c2_load;
   logic c2_gclk;
   logic c3_load;

@@ -1031,6 +1031,7 @@ module rxdma_sgl_cache
     end
   end
 
+  // request line, taken while no request waits
   logic fetch_load;
   logic fetch_gclk;
 
