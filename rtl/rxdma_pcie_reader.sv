@@ -141,17 +141,41 @@ module rxdma_pcie_reader (
     if (!rst_n) begin
       head_waiting <= 1'b0;
       head_late <= 1'b0;
-      head_deadline <= 20'd0;
     end else begin
       if (!request_valid || request_ready || flush) begin
         head_waiting <= 1'b0;
         head_late <= 1'b0;
       end else if (!head_waiting) begin
         head_waiting <= 1'b1;
-        head_deadline <= new_deadline;
       end else if (head_deadline == timer) begin
         head_late <= 1'b1;
       end
+    end
+  end
+
+  // The deadline follows the timer in every cycle that the head does not
+  // wait, so that its gate needs no term of pcie_rd_ready. It is read only
+  // while the head waits.
+  logic deadline_load;
+  logic deadline_gclk;
+
+  // Gates of flops with a reset open in reset as well. A reset that is low
+  // from time zero gives no edge, so only a clock edge clears them in
+  // simulation.
+  assign deadline_load = !head_waiting || !rst_n;
+
+  rxdma_clock_gate u_deadline_gate (
+    .clk         (clk),
+    .enable      (deadline_load),
+    .test_enable (scan_en),
+    .gated_clk   (deadline_gclk)
+  );
+
+  always_ff @(posedge deadline_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_deadline <= 20'd0;
+    end else begin
+      head_deadline <= new_deadline;
     end
   end
 
@@ -243,12 +267,32 @@ module rxdma_pcie_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (completion_accept) begin
-      beat_data <= pcie_cpl_data;
-      beat_tag <= pcie_cpl_tag;
-      beat_error <= (pcie_cpl_status != 3'd0);
-      beat_last <= pcie_cpl_last;
+  // The input register loads in every cycle that it is free or its beat
+  // leaves, so that its gate needs no term of pcie_cpl_valid. Its contents
+  // count only while beat_valid is set.
+  logic beat_load;
+  logic beat_gclk;
+
+  assign beat_load = !beat_valid || beat_done;
+
+  rxdma_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_gclk)
+  );
+
+  always_ff @(posedge beat_gclk) begin
+    beat_data <= pcie_cpl_data;
+    beat_tag <= pcie_cpl_tag;
+    beat_error <= (pcie_cpl_status != 3'd0);
+    beat_last <= pcie_cpl_last;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!completion_accept || beat_load)
+      else $error("completion beat taken while the input register holds another");
     end
   end
 
