@@ -67,6 +67,10 @@ module rxdma_coalescer #(
   logic        enabled;
   logic        host_fire;
   logic        consume;
+  logic        input_load;
+  logic        input_clk;
+  logic        skid_load;
+  logic        skid_clk;
 
   // slots
   logic [SLOTS-1:0] slot_valid;
@@ -156,6 +160,12 @@ module rxdma_coalescer #(
   logic [23:0]          sent_low;
   logic                 need_high;
   logic                 need_low;
+  logic                 sent_high_load;
+  logic                 sent_low_load;
+  logic                 sent_high_clk;
+  logic                 sent_low_clk;
+  logic                 descriptor_clk;
+  logic                 row_clk;
   logic                 entry_taken;
   logic                 write_taken;
   logic                 descriptor_busy;
@@ -190,32 +200,48 @@ module rxdma_coalescer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!input_valid || consume) begin
-      if (skid_valid) begin
-        input_word <= skid_word;
-        input_data <= skid_data;
-        input_mask <= skid_mask;
-        input_close <= skid_close;
-        input_end <= skid_end;
-      end else begin
-        input_word <= host_word;
-        input_data <= host_data;
-        input_mask <= host_mask;
-        input_close <= host_close;
-        input_end <= host_end;
-      end
+  // input register and its hit fields
+  assign input_load = ~input_valid | consume;
+
+  rxdma_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_load),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    if (skid_valid) begin
+      input_word <= skid_word;
+      input_data <= skid_data;
+      input_mask <= skid_mask;
+      input_close <= skid_close;
+      input_end <= skid_end;
+    end else begin
+      input_word <= host_word;
+      input_data <= host_data;
+      input_mask <= host_mask;
+      input_close <= host_close;
+      input_end <= host_end;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (host_fire && input_valid && !consume) begin
-      skid_word <= host_word;
-      skid_data <= host_data;
-      skid_mask <= host_mask;
-      skid_close <= host_close;
-      skid_end <= host_end;
-    end
+  // skid register
+  assign skid_load = host_fire & input_valid & ~consume;
+
+  rxdma_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= host_word;
+    skid_data <= host_data;
+    skid_mask <= host_mask;
+    skid_close <= host_close;
+    skid_end <= host_end;
   end
 
   // word fields
@@ -297,21 +323,19 @@ module rxdma_coalescer #(
   end
 
   // A word that follows one into the same window sees that word's update.
-  always_ff @(posedge clk) begin
-    if (!input_valid || consume) begin
-      if (write_row && incoming_same) begin
-        hit_first_quarter <= word_first_quarter;
-        hit_second_quarter <= word_second_quarter;
-        hit_high_half <= word_high_half;
-        hit_first <= word_descriptor_first;
-        hit_last <= word_last;
-      end else begin
-        hit_first_quarter <= incoming_first_quarter;
-        hit_second_quarter <= incoming_second_quarter;
-        hit_high_half <= incoming_high_half;
-        hit_first <= incoming_first;
-        hit_last <= incoming_last;
-      end
+  always_ff @(posedge input_clk) begin
+    if (write_row && incoming_same) begin
+      hit_first_quarter <= word_first_quarter;
+      hit_second_quarter <= word_second_quarter;
+      hit_high_half <= word_high_half;
+      hit_first <= word_descriptor_first;
+      hit_last <= word_last;
+    end else begin
+      hit_first_quarter <= incoming_first_quarter;
+      hit_second_quarter <= incoming_second_quarter;
+      hit_high_half <= incoming_high_half;
+      hit_first <= incoming_first;
+      hit_last <= incoming_last;
     end
   end
 
@@ -502,6 +526,8 @@ module rxdma_coalescer #(
   assign entry_taken = descriptor_valid & entry_ready;
   assign write_taken = entry_taken & ~need_high & ~need_low;
   assign descriptor_busy = descriptor_valid & ~write_taken;
+  assign sent_high_load = entry_taken & need_high;
+  assign sent_low_load = entry_taken & ~need_high & need_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -514,28 +540,48 @@ module rxdma_coalescer #(
       end else if (write_taken) begin
         descriptor_valid <= 1'b0;
       end
-      if (entry_taken && need_high) begin
+      if (sent_high_load) begin
         sent_high_valid <= 1'b1;
       end
-      if (entry_taken && !need_high && need_low) begin
+      if (sent_low_load) begin
         sent_low_valid <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_taken && need_high) begin
-      sent_high <= descriptor_window[56:33];
-    end
-    if (entry_taken && !need_high && need_low) begin
-      sent_low <= descriptor_window[32:9];
-    end
+  // copies of the parts sent
+  rxdma_clock_gate u_sent_high_gate (
+    .clk         (clk),
+    .enable      (sent_high_load),
+    .test_enable (scan_en),
+    .gated_clk   (sent_high_clk)
+  );
+
+  always_ff @(posedge sent_high_clk) begin
+    sent_high <= descriptor_window[56:33];
   end
 
-  always_ff @(posedge clk) begin
-    if (close_fire) begin
-      {descriptor_window, descriptor_first_quarter, descriptor_second_quarter, descriptor_high_half, descriptor_first, descriptor_last} <= close_word_slot ? word_descriptor : slot_descriptor;
-    end
+  rxdma_clock_gate u_sent_low_gate (
+    .clk         (clk),
+    .enable      (sent_low_load),
+    .test_enable (scan_en),
+    .gated_clk   (sent_low_clk)
+  );
+
+  always_ff @(posedge sent_low_clk) begin
+    sent_low <= descriptor_window[32:9];
+  end
+
+  // descriptor register
+  rxdma_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (close_fire),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    {descriptor_window, descriptor_first_quarter, descriptor_second_quarter, descriptor_high_half, descriptor_first, descriptor_last} <= close_word_slot ? word_descriptor : slot_descriptor;
   end
 
   assign event_host_write = write_taken;
@@ -548,6 +594,7 @@ module rxdma_coalescer #(
     logic load;
     logic count_enable;
     logic        slot_clk;
+    logic        open_clk;
     logic        count_clk;
     logic [56:0] window;
     logic [5:0]  first_quarter;
@@ -597,13 +644,22 @@ module rxdma_coalescer #(
       .gated_clk   (slot_clk)
     );
 
+    // window and first fields on open
+    rxdma_clock_gate u_open_gate (
+      .clk         (clk),
+      .enable      (opens),
+      .test_enable (scan_en),
+      .gated_clk   (open_clk)
+    );
+
+    always_ff @(posedge open_clk) begin
+      window <= word_window;
+      first_quarter <= free_quarter;
+      first <= word_first;
+    end
+
     always_ff @(posedge slot_clk) begin
       last <= word_last;
-      if (opens) begin
-        window <= word_window;
-        first_quarter <= free_quarter;
-        first <= word_first;
-      end
       if (opens || needs_quarter) begin
         second_quarter <= free_quarter;
       end
@@ -685,11 +741,16 @@ module rxdma_coalescer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_row) begin
-      ram_address <= word_address;
-      ram_data <= input_data;
-    end
+  rxdma_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (write_row),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    ram_address <= word_address;
+    ram_data <= input_data;
   end
 
   // One register for each bit-mask pin. A register for each lane drove eight
@@ -698,10 +759,8 @@ module rxdma_coalescer #(
   // the copies again.
   for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_mask
     (* keep *)
-    always_ff @(posedge clk) begin
-      if (write_row) begin
-        ram_mask[bit_index] <= input_mask[bit_index / 8];
-      end
+    always_ff @(posedge row_clk) begin
+      ram_mask[bit_index] <= input_mask[bit_index / 8];
     end
   end
 

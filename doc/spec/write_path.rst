@@ -357,6 +357,12 @@ slot that closes with that word reaches the FIFO on the same edge, or later
 behind its address entries, so the PCIe side sees it at least two pcie
 cycles after the last row was written.
 
+Registers that load on one condition and otherwise hold are clock-gated on
+that condition: the input register with its hit fields, the skid register,
+each slot's window and first fields (on an open), the descriptor register,
+the two copies of the parts sent and the port A row registers. No enable
+comes straight from a port of the block.
+
 Crossings
 ---------
 
