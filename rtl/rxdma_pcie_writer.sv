@@ -56,6 +56,8 @@ module rxdma_pcie_writer (
   logic        single;
   logic        issue_load;
   logic        header_load;
+  logic        upper_high_clk;
+  logic        upper_low_clk;
 
   // issue stage
   logic        issue_valid;
@@ -72,6 +74,9 @@ module rxdma_pcie_writer (
   logic        abort;
   logic        credit;
   logic        issue;
+  logic        issue_load_clk;
+  logic        issue_step_clk;
+  logic        read_clk;
 
   // header waiting for the output
   logic        header_valid;
@@ -79,6 +84,7 @@ module rxdma_pcie_writer (
   logic [5:0]  header_length;
   logic [3:0]  header_first_be;
   logic [3:0]  header_last_be;
+  logic        header_clk;
 
   // read pipeline
   logic        read_valid;
@@ -123,6 +129,7 @@ module rxdma_pcie_writer (
   logic        staged_valid;
   logic        staged_issued;
   logic [40:0] staged;
+  logic        staged_clk;
 
   assign descriptor_ready = (!staged_valid || header_load || absorb) && !discard && !flush;
 
@@ -136,10 +143,15 @@ module rxdma_pcie_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (descriptor_ready && descriptor_valid) begin
-      staged <= descriptor;
-    end
+  rxdma_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (descriptor_ready & descriptor_valid),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged <= descriptor;
   end
 
   assign address_entry = staged[40];
@@ -159,13 +171,26 @@ module rxdma_pcie_writer (
   // and leaves the stage at once.
   assign absorb = staged_valid & address_entry & ~flush;
 
-  always_ff @(posedge clk) begin
-    if (absorb && staged[39]) begin
-      upper_high <= staged[23:0];
-    end
-    if (absorb && !staged[39]) begin
-      upper_low <= staged[23:0];
-    end
+  rxdma_clock_gate u_upper_high_gate (
+    .clk         (clk),
+    .enable      (absorb & staged[39]),
+    .test_enable (scan_en),
+    .gated_clk   (upper_high_clk)
+  );
+
+  always_ff @(posedge upper_high_clk) begin
+    upper_high <= staged[23:0];
+  end
+
+  rxdma_clock_gate u_upper_low_gate (
+    .clk         (clk),
+    .enable      (absorb & ~staged[39]),
+    .test_enable (scan_en),
+    .gated_clk   (upper_low_clk)
+  );
+
+  always_ff @(posedge upper_low_clk) begin
+    upper_low <= staged[23:0];
   end
 
   // Descriptor load. The issue stage takes a write as soon as the write ahead
@@ -186,13 +211,19 @@ module rxdma_pcie_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_load) begin
-      header_address <= {upper_high, upper_low, window_low, first_byte[6:2]};
-      header_length <= length;
-      header_first_be <= single ? (start_enables & end_enables) : start_enables;
-      header_last_be <= single ? 4'b0000 : end_enables;
-    end
+  // header register
+  rxdma_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_address <= {upper_high, upper_low, window_low, first_byte[6:2]};
+    header_length <= length;
+    header_first_be <= single ? (start_enables & end_enables) : start_enables;
+    header_last_be <= single ? 4'b0000 : end_enables;
   end
 
   // On a core reset, a request whose header has not reached the output is
@@ -227,17 +258,35 @@ module rxdma_pcie_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // issue stage
+  rxdma_clock_gate u_issue_load_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .gated_clk   (issue_load_clk)
+  );
+
+  always_ff @(posedge issue_load_clk) begin
+    issue_first_quarter <= first_quarter;
+    issue_second_quarter <= second_quarter;
+    issue_high_half <= high_half;
+    issue_swap <= first_byte[2];
+    issue_spare <= first_byte[2] & length[0];
+  end
+
+  rxdma_clock_gate u_issue_step_gate (
+    .clk         (clk),
+    .enable      (issue_load | issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_step_clk)
+  );
+
+  always_ff @(posedge issue_step_clk) begin
     if (issue_load) begin
-      issue_first_quarter <= first_quarter;
-      issue_second_quarter <= second_quarter;
-      issue_high_half <= high_half;
       issue_row_high <= 4'd0;
       issue_row_low <= {3'b000, first_byte[2]};
-      issue_swap <= first_byte[2];
-      issue_spare <= first_byte[2] & length[0];
       issue_beats <= beats;
-    end else if (issue) begin
+    end else begin
       issue_row_high <= issue_row_high + 4'd1;
       issue_row_low <= issue_row_low + 4'd1;
       issue_beats <= issue_beats - 5'd1;
@@ -274,14 +323,19 @@ module rxdma_pcie_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      ram_address_low <= region_row(read_row_low, issue_first_quarter, issue_second_quarter, issue_high_half);
-      ram_address_high <= region_row(issue_row_high, issue_first_quarter, issue_second_quarter, issue_high_half);
-      read_swap <= issue_swap;
-      read_eop <= (issue_beats == 5'd1);
-      read_release <= (issue_beats == 5'd1) & ~issue_orphan & ~flush;
-    end
+  rxdma_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    ram_address_low <= region_row(read_row_low, issue_first_quarter, issue_second_quarter, issue_high_half);
+    ram_address_high <= region_row(issue_row_high, issue_first_quarter, issue_second_quarter, issue_high_half);
+    read_swap <= issue_swap;
+    read_eop <= (issue_beats == 5'd1);
+    read_release <= (issue_beats == 5'd1) & ~issue_orphan & ~flush;
   end
 
   always_ff @(posedge clk) begin

@@ -685,6 +685,11 @@ cycle. For example, a write behind a low address entry retires two entries
 in the two cycles after its last beat, and the coalescer gets its regions
 back about six core cycles later.
 
+The stage register, the two upper parts, the header register, the issue
+stage and the port B read registers are clock-gated on their loads. The
+output registers are not, because they load on ``pcie_wr_ready`` in the same
+cycle, and the enable of a gate must settle ahead of the gate's earlier clock.
+
 Line reads and tags
 ~~~~~~~~~~~~~~~~~~~
 
