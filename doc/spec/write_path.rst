@@ -357,6 +357,12 @@ slot that closes with that word reaches the FIFO on the same edge, or later
 behind its address entries, so the PCIe side sees it at least two pcie
 cycles after the last row was written.
 
+Registers that load on one condition and otherwise hold are clock-gated on
+that condition: the input register with its hit fields, the skid register,
+each slot's window and first fields (on an open), the descriptor register,
+the two copies of the parts sent and the port A row registers. No enable
+comes straight from a port of the block.
+
 Crossings
 ---------
 
@@ -678,6 +684,11 @@ write's last beat, and then retires the count plus one entry, one per
 cycle. For example, a write behind a low address entry retires two entries
 in the two cycles after its last beat, and the coalescer gets its regions
 back about six core cycles later.
+
+The stage register, the two upper parts, the header register, the issue
+stage and the port B read registers are clock-gated on their loads. The
+output registers are not, because they load on ``pcie_wr_ready`` in the same
+cycle, and the enable of a gate must settle ahead of the gate's earlier clock.
 
 Line reads and tags
 ~~~~~~~~~~~~~~~~~~~
