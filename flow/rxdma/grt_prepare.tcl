@@ -20,11 +20,49 @@ proc global_route {args} {
 # their 22 to 27 nets such clock nets, and the router dropped the rule from
 # one net per round without converging (run 39). Without the rule on the 176
 # gated sub-tree nets, the same tree routed with no overflow (run 41). The
-# main trunks keep it.
+# main trunks keep it. A net is below a gate when the chain of tree buffers
+# that drives it starts at a gate's output.
+proc rxdma_driver_cell {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc rxdma_below_gate {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set cell [rxdma_driver_cell $net]
+    if {$cell eq ""} {
+      return 0
+    }
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      return 1
+    }
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} {
+      return 0
+    }
+    set net ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set gated_nets 0
 foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
   if {[$net getNonDefaultRule] eq "NULL"} continue
-  if {[string match *gated_clk* $name] || [string match *entry_clk* $name]} {
+  if {[rxdma_below_gate $net]} {
     $net setNonDefaultRule NULL
+    incr gated_nets
   }
 }
+puts "grt_prepare: normal spacing on $gated_nets clock nets below the clock gates"
