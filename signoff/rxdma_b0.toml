@@ -118,12 +118,20 @@ plusargs = ["+case=turn_entry_16", "+case=turn_entry_8", "+case=turn_entry_512",
 # each of 24 points after two short writes. Then a core reset while a write
 # request waits on a stalled link, which afterwards takes beats at once or
 # at random; and a full window whose write waits for the descriptor FIFO
-# while the next entry starts that window again
+# while the next entry starts that window again. Then the quarter and half
+# regions of the write buffer: a merge that waits for a quarter or a half
+# while its slot expires, frames that rejoin offset row 4 or 8, the stream's
+# wait for a half once the queued writes have drained (at the default slot
+# count here), a word with byte 127 while every slot waits for room, a
+# buffer right after a write ended by its entry, End_Sequence in the cycle
+# after a full window, and byte 127 joining an expired write without room
 [[extra_bench]]
 top = "rxdma_write_address_tb"
 files = ["model/rxdma_model.sv", "tb/directed/rxdma_write_address_tb.sv"]
 plusargs = ["+case=reset_parts", "+case=early_issue", "+case=reset_retire", "+case=held_write_reset",
-            "+case=held_write_reset_random", "+case=full_window_wait"]
+            "+case=held_write_reset_random", "+case=full_window_wait", "+case=quarter_wait", "+case=half_wait",
+            "+case=row_rejoin", "+case=region_stall", "+case=full_slots", "+case=adjacent_end",
+            "+case=close_after_full", "+case=expired_join"]
 
 # A read ahead that misses, then back-to-back frames of another exchange,
 # with and without a core reset between them

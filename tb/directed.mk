@@ -334,11 +334,36 @@ bench-set-conflict:
 # Then a core reset while a write request waits on a stalled link, with the
 # link taking beats at once or at random afterwards, and a full window whose
 # write waits for the descriptor FIFO while the next entry starts that window
-# again.
+# again. The last eight cases cover the quarter and half regions: a merge
+# that waits for a quarter or a half while its slot expires, frames that
+# rejoin offset row 4 or 8, the stream's wait for a half with 24 quarters
+# free, a word with byte 127 while every slot waits for room, a buffer right
+# after a write ended by its entry, End_Sequence in the cycle after a full
+# window, and byte 127 joining an expired write without room.
 WRITE_ADDRESS_OUT ?= build/write_address
+WRITE_ADDRESS_RUNS := +case=reset_parts +case=early_issue +case=reset_retire +case=held_write_reset \
+                      +case=held_write_reset_random +case=full_window_wait +case=quarter_wait +case=half_wait \
+                      +case=row_rejoin +case=region_stall +case=full_slots +case=adjacent_end \
+                      +case=close_after_full +case=expired_join
 
 bench-write-address:
-	@top=rxdma_write_address_tb; out=$(WRITE_ADDRESS_OUT); \
-	runs="+case=reset_parts +case=early_issue +case=reset_retire +case=held_write_reset +case=held_write_reset_random +case=full_window_wait"; \
+	@top=rxdma_write_address_tb; out=$(WRITE_ADDRESS_OUT); runs="$(WRITE_ADDRESS_RUNS)"; \
 	$(port_bench_run); \
 	[ $$result -eq 0 ]
+
+.PHONY: bench-write-address-slots
+
+# The stall for a half with another number of coalescing slots, 12 by
+# default, on a copy of the RTL with a new default as for the entry rate
+# bench. At 8 slots the open slots cannot hold every half.
+WRITE_ADDRESS_SLOTS_RUNS := +case=region_stall
+
+bench-write-address-slots:
+	@tree=build/write_address_slots_$(COALESCE_SLOTS); \
+	rm -rf $$tree; mkdir -p $$tree; cp -r $(RTL_TREE)/rtl $$tree/; \
+	sed -i 's/parameter int COALESCE_SLOTS = [0-9]*/parameter int COALESCE_SLOTS = $(COALESCE_SLOTS)/' $$tree/rtl/rxdma.sv; \
+	if ! grep -q "parameter int COALESCE_SLOTS = $(COALESCE_SLOTS)$$" $$tree/rtl/rxdma.sv; then \
+	  echo "bench-write-address-slots: COALESCE_SLOTS not found in rxdma.sv"; exit 1; \
+	fi; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-write-address RTL_TREE=$$tree \
+	  WRITE_ADDRESS_OUT=$$tree/bench WRITE_ADDRESS_RUNS="$(WRITE_ADDRESS_SLOTS_RUNS)"

@@ -137,10 +137,11 @@ module rxdma_write_address_tb;
     f[23] = offset[7:0];
   endfunction
 
-  // Every data frame ends its sequence, so that its write leaves at once
-  function automatic frame data_frame(bit [15:0] id, int length, bit [31:0] offset);
+  // Data frames end their sequence unless told otherwise, so that their
+  // writes leave at once
+  function automatic frame data_frame(bit [15:0] id, int length, bit [31:0] offset, bit end_sequence = 1);
     byte unsigned f[$];
-    header(f, 8'h01, id, offset, 1);
+    header(f, 8'h01, id, offset, end_sequence);
     for (int i = 0; i < length; i++) f.push_back(byte'(rand32()));
     return make_frame(f);
   endfunction
@@ -356,6 +357,8 @@ module rxdma_write_address_tb;
   bit [31:0]       wr_dwords[$];
   int              writes_seen = 0;
   longint unsigned write_address[$];
+  longint unsigned write_first[$];
+  longint unsigned write_last[$];
   longint          write_end_cycle[$];
   int              fresh_bytes = 0;
   int              stale_bytes = 0;
@@ -383,6 +386,15 @@ module rxdma_write_address_tb;
     if (bad > 0) fail($sformatf("write of %0d dwords to 0x%0h has %0d bytes that were not expected there", wr_length, wr_address, bad));
     writes_seen++;
     write_address.push_back(wr_address);
+    begin
+      bit [3:0] last_be = (wr_length == 1) ? wr_first_be : wr_last_be;
+      int low = 0;
+      int high = 3;
+      while (low < 3 && !wr_first_be[low]) low++;
+      while (high > 0 && !last_be[high]) high--;
+      write_first.push_back(wr_address + low);
+      write_last.push_back(wr_address + 4 * (wr_length - 1) + high);
+    end
     write_end_cycle.push_back(core_cycle);
     wr_in_request = 0;
   endfunction
@@ -867,12 +879,376 @@ module rxdma_write_address_tb;
     end
   endtask
 
+  // Write buffer regions. Each case has a 64 KB region of host memory of its
+  // own, and each of its exchanges an 8 KB buffer there behind an 8-byte
+  // first entry. A first frame fills that entry, so that the list line is
+  // cached and the region's address parts have been sent. The later frames
+  // then hit in order, and no later write needs an address entry, which the
+  // count of free places below relies on.
+  localparam bit [15:0] EXCHANGE_PAD = 16'h7101;
+  localparam bit [15:0] EXCHANGE_SLOT = 16'h7102;
+  localparam bit [15:0] EXCHANGE_FULL = 16'h7103;
+  localparam bit [15:0] EXCHANGE_NEXT = 16'h7104;
+  localparam int REGION_BUFFER = 'h1f80;
+  localparam int FILL_WRITES = 31;
+  localparam int IDLE_CLOSE_MAX = 'hffff;
+
+  longint unsigned region;
+  longint unsigned region_list;
+  bit [15:0]       region_ids[$];
+  int              region_count = 0;
+  int              pad_next = 0;
+
+  function automatic int region_index(bit [15:0] id);
+    foreach (region_ids[k]) begin
+      if (region_ids[k] == id) return k;
+    end
+    return 0;
+  endfunction
+
+  // Byte x of an exchange's buffer, and a frame that starts there
+  function automatic longint unsigned buffer_at(bit [15:0] id, int x);
+    return region + 64'h2000 * region_index(id) + 64'(x);
+  endfunction
+
+  function automatic frame region_frame(bit [15:0] id, int x, int length, bit end_sequence);
+    return data_frame(id, length, 8 + x, end_sequence);
+  endfunction
+
+  // Pad writes of 8 bytes, each in a window of its own
+  function automatic frame pad_frame(bit end_sequence = 1);
+    frame f = region_frame(EXCHANGE_PAD, 128 * pad_next, 8, end_sequence);
+    pad_next++;
+    return f;
+  endfunction
+
+  task automatic region_start(bit [15:0] ids[$]);
+    region_count++;
+    region = host_address(24'h00_006e, 24'h00_0b00 + region_count, 0);
+    region_list = new_list();
+    region_ids = ids;
+    pad_next = 0;
+    foreach (ids[k]) begin
+      model.put_entry(region_list + 64 * k, 0, region + 64'h2000 * k + 64'h1ff0, 8, 0);
+      model.put_entry(region_list + 64 * k, 1, region + 64'h2000 * k, REGION_BUFFER, 1);
+    end
+  endtask
+
+  task automatic region_warm(string phase);
+    foreach (region_ids[k]) write_context(region_ids[k], region_list + 64 * k);
+    foreach (region_ids[k]) send_and_wait(data_frame(region_ids[k], 8, 0));
+    settle({phase, ", first frames"});
+  endtask
+
+  // A context write must be answered once every open write has left, and
+  // then nothing may be left unwritten and the block must go idle.
+  task automatic region_finish(string phase);
+    write_context(EXCHANGE_PAD, region_list);
+    settle(phase, 2000);
+    check_counters(phase, reads_seen, writes_seen);
+  endtask
+
+  // With the link held, 31 closed writes leave one free place of the 32, and
+  // a close needs two, so no slot closes again until the link runs.
+  task automatic fill_places(string phase);
+    frame run[$];
+    for (int j = 0; j < FILL_WRITES; j++) run.push_back(pad_frame());
+    foreach (run[i]) stream.push_back(run[i]);
+    wait_taken(run[run.size() - 1], phase);
+    wait_core(100);
+  endtask
+
+  function automatic int find_write(longint unsigned address, int first);
+    for (int i = first; i < write_address.size(); i++) begin
+      if (write_address[i] == address) return i;
+    end
+    return -1;
+  endfunction
+
+  // Core cycles until a write request to the address has been taken, or -1
+  task automatic wait_write(longint unsigned address, int first, int limit, output int cycles);
+    cycles = 0;
+    while (find_write(address, first) < 0) begin
+      if (cycles == limit) begin
+        cycles = -1;
+        return;
+      end
+      @(posedge core_clk);
+      cycles++;
+    end
+  endtask
+
+  // On a held link 15 full windows take quarters 0 to 59 and pad writes the
+  // next ones, so that a slot opens on the last quarter (or the last two)
+  // and its word for offset row 4 (or row 8) finds no region. IDLE_CLOSE is
+  // 4, so the slot expires while that word waits. The word must neither lose
+  // its byte nor keep a region that no write hands back.
+  task automatic test_region_wait(bit half);
+    string phase = half ? "a merge into offset row 8 waits for a half" : "a merge into offset row 4 waits for a quarter";
+    frame  run[$];
+
+    region_start('{EXCHANGE_PAD, EXCHANGE_FULL, EXCHANGE_SLOT});
+    region_warm(phase);
+    write_register(16'h008, 4);
+    ready_hold = 1;
+    wait_core(4);
+
+    run.push_back(region_frame(EXCHANGE_FULL, 0, 1920, 1));
+    repeat (half ? 2 : 3) run.push_back(pad_frame());
+    run.push_back(region_frame(EXCHANGE_SLOT, 0, half ? 72 : 40, 0));
+    run.push_back(pad_frame());
+    foreach (run[i]) stream.push_back(run[i]);
+    wait_core(800);
+    ready_hold = 0;
+    wait_taken(run[run.size() - 1], phase);
+    region_finish(phase);
+  endtask
+
+  // A frame ends four bytes into offset row 4 or 8 of an open write, and the
+  // next frame of the exchange goes on from there at once. The write has
+  // its second quarter or half already, so the rejoin must use it. Windows
+  // start at byte 0, 20, 0 and 12. Each window makes one write.
+  task automatic test_row_rejoin();
+    string phase = "frames that rejoin offset row 4 or 8";
+    int    first[4] = '{0, 20, 0, 12};
+    int    rejoin[4] = '{36, 52, 68, 76};
+    int    stop[4] = '{96, 82, 128, 121};
+    int    writes_before;
+    frame  run[$];
+
+    region_start('{EXCHANGE_PAD, EXCHANGE_SLOT});
+    region_warm(phase);
+    writes_before = writes_seen;
+    foreach (first[w]) begin
+      run.push_back(region_frame(EXCHANGE_SLOT, 256 * w + first[w], rejoin[w] - first[w], 0));
+      run.push_back(region_frame(EXCHANGE_SLOT, 256 * w + rejoin[w], stop[w] - rejoin[w], 1));
+    end
+    foreach (run[i]) stream.push_back(run[i]);
+    wait_taken(run[run.size() - 1], phase);
+    region_finish(phase);
+    if (writes_seen - writes_before != 4) begin
+      fail($sformatf("%s: %0d write requests, expected one for each of 4 windows", phase, writes_seen - writes_before));
+    end
+  endtask
+
+  // With COALESCE_SLOTS at 12 and the link held, slot k opens on a quarter,
+  // a pad write takes the next, the slot reaches offset row 4 and another
+  // pad write follows. Eight of the slots then reach offset row 8 and take
+  // the last eight halves, and a ninth waits for a half. Once the link runs
+  // the pad writes leave and 24 quarters are free, every other one. A pad
+  // write queued behind the waiting word must leave within
+  // STALL_BOUND core cycles of the link running again, with IDLE_CLOSE at
+  // 0xFFFF. Everything written before that is at most 2 KB of regions in at
+  // most 64 writes, 320 pcie cycles of beats (about 340 core cycles), and a
+  // write's round trip is about 25 pcie cycles, so the drain ends well
+  // inside the bound, while a wait for IDLE_CLOSE takes 65,535 cycles.
+  localparam int STALL_BOUND = 1000;
+
+  task automatic test_region_stall();
+    string           phase = "a merge into offset row 8 with 24 quarters free";
+    longint unsigned marker;
+    int              first;
+    int              cycles;
+    frame            run[$];
+
+    region_start('{EXCHANGE_PAD, EXCHANGE_SLOT});
+    region_warm(phase);
+    write_register(16'h008, IDLE_CLOSE_MAX);
+    ready_hold = 1;
+    wait_core(4);
+
+    for (int k = 0; k < 12; k++) begin
+      run.push_back(region_frame(EXCHANGE_SLOT, 256 * k, 8, 0));
+      run.push_back(pad_frame());
+      run.push_back(region_frame(EXCHANGE_SLOT, 256 * k + 8, 32, 0));
+      run.push_back(pad_frame());
+    end
+    for (int k = 0; k < 9; k++) run.push_back(region_frame(EXCHANGE_SLOT, 256 * k + 40, 32, 0));
+    marker = buffer_at(EXCHANGE_PAD, 128 * pad_next);
+    run.push_back(pad_frame());
+    foreach (run[i]) stream.push_back(run[i]);
+    wait_core(1500);
+
+    first = writes_seen;
+    ready_hold = 0;
+    wait_write(marker, first, 80000, cycles);
+    if (cycles < 0) begin
+      fail($sformatf("%s: the write behind the waiting merge never left", phase));
+    end else if (cycles > STALL_BOUND) begin
+      fail($sformatf("%s: the write behind the waiting merge left %0d core cycles after the link ran again, bound %0d",
+                     phase, cycles, STALL_BOUND));
+    end
+    note($sformatf("%s: the write behind the waiting merge left %0d core cycles after the link ran again", phase, cycles));
+    $display("FIGURE region_stall_cycles %0d", cycles);
+    wait_taken(run[run.size() - 1], phase);
+    region_finish(phase);
+  endtask
+
+  // On a held link the descriptor FIFO is left without room for a close,
+  // and eight more pad writes open every slot, expire and wait. A word whose
+  // last byte is 127 then opens a new window. It needs a slot, and with no
+  // room nothing can be evicted. A later frame writes the same bytes again,
+  // so the two writes must leave in order. In the second round the last
+  // waiting slot holds bytes 0 to 119 of an entry of 136 bytes whose next
+  // entry is elsewhere. The next frame fills that window and then opens the
+  // next one with the entry's last word, which has the end flag.
+  task automatic test_full_slots();
+    for (int round = 0; round < 2; round++) begin
+      string phase = round == 0 ? "a word with byte 127 while every slot waits for room" :
+                                  "a word with the end flag while every slot waits for room";
+      frame  run[$];
+
+      region_start('{EXCHANGE_PAD, EXCHANGE_SLOT});
+      if (round == 1) begin
+        model.put_entry(region_list + 64, 1, buffer_at(EXCHANGE_SLOT, 0), 136, 0);
+        model.put_entry(region_list + 64, 2, buffer_at(EXCHANGE_SLOT, 1024), 256, 1);
+      end
+      region_warm(phase);
+      write_register(16'h008, 4);
+      ready_hold = 1;
+      wait_core(4);
+      fill_places(phase);
+
+      if (round == 0) begin
+        repeat (8) run.push_back(pad_frame(0));
+        run.push_back(region_frame(EXCHANGE_SLOT, 120, 8, 0));
+        run.push_back(region_frame(EXCHANGE_SLOT, 120, 8, 1));
+      end else begin
+        repeat (7) run.push_back(pad_frame(0));
+        run.push_back(region_frame(EXCHANGE_SLOT, 0, 120, 0));
+        run.push_back(region_frame(EXCHANGE_SLOT, 120, 24, 0));
+        run.push_back(region_frame(EXCHANGE_SLOT, 144, 8, 1));
+      end
+      foreach (run[i]) stream.push_back(run[i]);
+      wait_core(800);
+      ready_hold = 0;
+      wait_taken(run[run.size() - 1], phase);
+      region_finish(phase);
+    end
+  endtask
+
+  // An entry of 48 bytes ends inside a window and the next entry of its list
+  // is elsewhere, so its last word closes the write. Another exchange's
+  // buffer starts right after it, and its frame follows. Host writes and
+  // their order want that byte in a new write. The first round runs on a
+  // free link, the second with the descriptor FIFO left without room.
+  task automatic test_adjacent_end();
+    for (int round = 0; round < 2; round++) begin
+      string           phase = round == 0 ? "a buffer right after an ended write" :
+                                            "a buffer right after an ended write that waits for room";
+      longint unsigned boundary;
+      int              writes_before;
+      frame            f;
+
+      region_start('{EXCHANGE_PAD, EXCHANGE_SLOT, EXCHANGE_NEXT});
+      boundary = buffer_at(EXCHANGE_SLOT, 48);
+      model.put_entry(region_list + 64, 1, buffer_at(EXCHANGE_SLOT, 0), 48, 0);
+      model.put_entry(region_list + 64, 2, buffer_at(EXCHANGE_SLOT, 2048), 64, 1);
+      model.put_entry(region_list + 128, 1, boundary, 256, 1);
+      region_warm(phase);
+      write_register(16'h008, IDLE_CLOSE_MAX);
+      writes_before = writes_seen;
+      if (round == 1) begin
+        ready_hold = 1;
+        wait_core(4);
+        fill_places(phase);
+      end
+
+      f = region_frame(EXCHANGE_SLOT, 0, 56, 0);
+      stream.push_back(f);
+      wait_taken(f, phase);
+      wait_core(100);
+      f = region_frame(EXCHANGE_NEXT, 0, 8, 1);
+      stream.push_back(f);
+      wait_taken(f, phase);
+      wait_core(300);
+      ready_hold = 0;
+      region_finish(phase);
+
+      for (int i = writes_before; i < writes_seen; i++) begin
+        if (write_first[i] < boundary && write_last[i] >= boundary) begin
+          fail($sformatf("%s: one write holds bytes 0x%0h to 0x%0h, across the end of the entry at 0x%0h", phase,
+                         write_first[i], write_last[i], boundary));
+        end
+      end
+    end
+  endtask
+
+  // Frames of 136 bytes with End_Sequence: a full window closes, and in the
+  // next cycle the frame's last word comes with the close flag, when no
+  // close may be made. Then frames whose last word also ends its window
+  // (a full window, then 8 bytes at byte 120 of another window). IDLE_CLOSE
+  // is 0xFFFF, so every write must have left soon after the last frame.
+  localparam int CLOSE_BOUND = 1000;
+
+  task automatic test_close_after_full();
+    string phase = "End_Sequence in the cycle after a full window";
+    frame  run[$];
+
+    region_start('{EXCHANGE_PAD, EXCHANGE_SLOT, EXCHANGE_NEXT});
+    for (int j = 0; j < 4; j++) begin
+      model.put_entry(region_list + 128, 1 + 2 * j, buffer_at(EXCHANGE_NEXT, 512 * j), 128, 0);
+      model.put_entry(region_list + 128, 2 + 2 * j, buffer_at(EXCHANGE_NEXT, 512 * j + 376), 8, j == 3);
+    end
+    region_warm(phase);
+    write_register(16'h008, IDLE_CLOSE_MAX);
+
+    for (int j = 0; j < 8; j++) run.push_back(region_frame(EXCHANGE_SLOT, 256 * j, 136, 1));
+    for (int j = 0; j < 4; j++) run.push_back(region_frame(EXCHANGE_NEXT, 136 * j, 136, 1));
+    foreach (run[i]) stream.push_back(run[i]);
+    wait_taken(run[run.size() - 1], phase);
+    settle(phase, CLOSE_BOUND);
+    region_finish(phase);
+  endtask
+
+  // A slot of 120 bytes expires on a held link and cannot close. With
+  // IDLE_CLOSE then at 0xFFFF, a word joins it with byte 127 while the FIFO
+  // is still without room. The full window must leave once room returns,
+  // not after IDLE_CLOSE. The bound is that of the stall case.
+  task automatic test_expired_join();
+    string phase = "byte 127 joins an expired write without room";
+    int    first;
+    int    cycles;
+    frame  f;
+
+    region_start('{EXCHANGE_PAD, EXCHANGE_SLOT});
+    region_warm(phase);
+    write_register(16'h008, 16);
+    ready_hold = 1;
+    wait_core(4);
+    fill_places(phase);
+
+    f = region_frame(EXCHANGE_SLOT, 0, 120, 0);
+    stream.push_back(f);
+    wait_taken(f, phase);
+    wait_core(100);
+    write_register(16'h008, IDLE_CLOSE_MAX);
+    f = region_frame(EXCHANGE_SLOT, 120, 8, 0);
+    stream.push_back(f);
+    wait_taken(f, phase);
+    wait_core(300);
+
+    first = writes_seen;
+    ready_hold = 0;
+    wait_write(buffer_at(EXCHANGE_SLOT, 0), first, 80000, cycles);
+    if (cycles < 0) begin
+      fail($sformatf("%s: the full window never left", phase));
+    end else if (cycles > STALL_BOUND) begin
+      fail($sformatf("%s: the full window left %0d core cycles after the link ran again, bound %0d", phase, cycles,
+                     STALL_BOUND));
+    end
+    $display("FIGURE expired_join_cycles %0d", cycles);
+    region_finish(phase);
+  endtask
+
   // Test
   initial begin : main
     string name = "";
     void'($value$plusargs("case=%s", name));
     if (!(name inside {"reset_parts", "early_issue", "reset_retire", "held_write_reset",
-                       "held_write_reset_random", "full_window_wait"})) begin
+                       "held_write_reset_random", "full_window_wait", "quarter_wait", "half_wait",
+                       "row_rejoin", "region_stall", "full_slots", "adjacent_end", "close_after_full",
+                       "expired_join"})) begin
       $display("BENCH FAIL: no case named '%s'", name);
       $finish;
     end
@@ -891,6 +1267,14 @@ module rxdma_write_address_tb;
       "held_write_reset": test_held_write_reset(0);
       "held_write_reset_random": test_held_write_reset(1);
       "full_window_wait": test_full_window_wait();
+      "quarter_wait": test_region_wait(0);
+      "half_wait": test_region_wait(1);
+      "row_rejoin": test_row_rejoin();
+      "region_stall": test_region_stall();
+      "full_slots": test_full_slots();
+      "adjacent_end": test_adjacent_end();
+      "close_after_full": test_close_after_full();
+      "expired_join": test_expired_join();
       default: ;
     endcase
 
