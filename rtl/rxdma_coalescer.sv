@@ -386,7 +386,9 @@ module rxdma_coalescer #(
   // closes and the word opens in its slot in the same cycle, or, if the word
   // closes its own window, it needs no slot and nothing is evicted. Without a
   // free quarter the victim closes alone, so that its regions come back
-  // sooner.
+  // sooner. A merge that needs a half while none is free closes its slot and
+  // opens a new one instead, because open slots can hold a quarter of every
+  // half, and then only an idle close would end the wait.
   always_comb begin
     do_merge = 1'b0;
     do_open = 1'b0;
@@ -395,8 +397,8 @@ module rxdma_coalescer #(
     do_split = 1'b0;
     if (input_valid && !word_empty) begin
       if (any_hit) begin
-        if (contiguous) begin
-          do_merge = (room | ~word_closes) & (~needs_quarter | any_free_quarter) & (~needs_half | any_free_half);
+        if (contiguous && (any_free_half || !needs_half)) begin
+          do_merge = (room | ~word_closes) & (~needs_quarter | any_free_quarter);
         end else begin
           do_split = room;
         end
@@ -704,6 +706,29 @@ module rxdma_coalescer #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // A region is taken only while free, and a merge writes an open slot from
+  // fields that agree with the slot's own.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!allocate_quarter || quarter_free[free_quarter])
+      else $error("quarter %0d allocated while taken", free_quarter);
+      assert (!allocate_half || half_free[free_half])
+      else $error("half %0d allocated while taken", free_half);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (do_merge && hit[slot]) begin
+          assert (slot_valid[slot])
+          else $error("merge into closed slot %0d", slot);
+          assert ({hit_first_quarter, hit_second_quarter, hit_first, hit_last} == {slot_first_quarter[slot], slot_second_quarter[slot], slot_first[slot], slot_last[slot]})
+          else $error("merge into slot %0d with stale fields", slot);
+          assert (!last_offset[3] || hit_high_half == slot_high_half[slot])
+          else $error("merge into slot %0d with a stale half", slot);
+        end
+      end
+    end
+  end
+`endif
 
   assign idle = ~input_valid & ~skid_valid & ~descriptor_valid & ~|slot_valid & &quarter_free;
 
