@@ -397,9 +397,18 @@ slot to be needed, when its last byte ends an SGL entry and the next entry of
 the list, already read by the block, starts elsewhere in host memory. Whether
 the next entry has been read by then depends on the walk's timing (it usually
 has when the walk has spent two words or more in the entry), and where it has
-not, the write stays open as described above. A byte that a later entry or another exchange then
-places right after such a write starts a new write. Once the block is idle,
-every processed byte has been written.
+not, the write stays open as described above. A byte that a later entry or
+another exchange then places right after such a write starts a new write, or
+joins it while the write still waits in the block for its turn to leave, so
+the split of such bytes into writes is free. Once the block is idle, every
+processed byte has been written.
+
+Two more cases depend on the write buffer (Throughput). A write leaves when
+its next byte is the first of its ninth 8-byte row, counted from the row of
+its first byte, and the write buffer has no 64-byte half free. A byte that
+waits for space in the write buffer has not joined its write, so the write
+can leave on ``IDLE_CLOSE`` during the wait. In both cases the byte starts a
+new write.
 
 Memory write requests
 ~~~~~~~~~~~~~~~~~~~~~
@@ -828,9 +837,10 @@ A buffer that does not continue the previous one starts a new write window.
 A 64-byte write takes nine pcie cycles on ``pcie_wr`` (0.89 GB/s of
 payload), and the PCIe side sends 128-byte writes with one header beat at up
 to 0.94 GB/s. Writes that wait are held in the write buffer, 2 KB taken 32
-bytes at a time up to a write's first 64 bytes and 64 bytes at a time beyond
-them, and a buffer's last write leaves as soon as the block has read the
-next entry.
+bytes at a time up to a write's first eight 8-byte rows and 64 bytes at a
+time beyond them, and a buffer's last write leaves as soon as the block has
+read the next entry. The rows are counted from the row of the write's first
+byte, so a 64-byte write that starts inside a row takes 128 bytes.
 
 The table gives the measured rates of back-to-back traffic on hits, with
 ``pcie_wr_ready`` high (the entry rate and turn rate testbenches).
@@ -858,7 +868,9 @@ The table gives the measured rates of back-to-back traffic on hits, with
    * - Four 2,048-byte frames over separate buffers of 64, 96, 128, 136 and
        264 bytes 4 KB apart, or of 64 bytes 4,128 bytes apart
      - one beat a cycle
-   * - Four 2,048-byte frames into buffers 3 or 5 bytes past a multiple of 8
+   * - Four 2,048-byte frames into contiguous buffers of 4,096 bytes that
+       start 3 bytes, or of 512 bytes that start 5 bytes, past a multiple of
+       8
      - one beat a cycle
    * - Two 2,048-byte frames of two new exchanges, both from entry 3 of
        their line over 16-byte entries

@@ -118,11 +118,17 @@ The two-clock RAMs hold 256 words of 64 bits, that is 64 quarter regions of
 when it reaches its fifth 8-byte row and a 64-byte half when it reaches its
 ninth, from its slot's opening to its closing, and its regions then belong
 to the PCIe side until the write has left and the retired descriptor comes
-back. About four windows' worth are always draining or in flight at full
-rate (a 128-byte write takes 17 pcie cycles and the crossing adds about 8
-more cycles each way), so with 16 slots every region could be held open by
-interleaved exchanges and the stream would wait for every return. The slot count ``COALESCE_SLOTS`` is therefore kept within 8 to 12,
-and set in that range from the cell count of the first full synthesis.
+back. That round trip takes about 27 pcie cycles for a full window that
+finds the link free, of which 17 are its own beats, and the link takes a new
+full window every 17 cycles. At full rate the PCIe side thus holds about two
+windows, and it needs one more closed write queued so that the link never
+idles, 12 quarters in all. With ``c`` slots open on full windows, ``4c``
+quarters are held open, so at most 13 slots leave the link its 12 quarters.
+The requirements accept 8 to 16 slots. We take 8 to 12 as the usable range:
+8 is the smallest accepted count, and 12 leaves four windows (16 quarters) to
+the closed writes, one more than the link needs. The rate testbenches run at
+8 and at 12 slots. ``COALESCE_SLOTS`` is set in that range from the cell
+count of the first full synthesis (:doc:`spec/write_path`, Sizes).
 
 Clocks, resets and modes
 ------------------------

@@ -95,15 +95,21 @@ The byte is in wr_ram0 when ``b[2]`` is 0 and in wr_ram1 when it is 1, in
 byte lane ``b[1:0]`` of that RAM. Only the bytes between the slot's first and
 last byte are ever sent.
 
-A slot takes its first quarter when it opens, its second quarter only when a
-merge reaches offset row 4, and its half only when a merge reaches offset row
-8. A write of up to four rows therefore holds one quarter whatever its
-alignment in the window, a write of five to eight rows two quarters, and a
-longer one two quarters and a half. For example, a 64-byte buffer at window
-byte 32 takes two quarters (rows 4 to 11 are offset rows 0 to 7), and a
-136-byte buffer that starts a window makes a write of 128 bytes in two
-quarters and a half and a write of 8 bytes in one quarter, 160 bytes of
-regions in all. A slot with one quarter keeps it in both quarter fields, and
+A slot takes its first quarter when it opens. It takes its second quarter
+with the merge that first writes offset row 4, that is a merge into offset
+row 4 while the slot's last byte is in offset row 3, and its half with the
+merge into offset row 8 while its last byte is in offset row 7. A later word
+in the same row, or in a later row of the same region, uses the region that
+the slot already holds. A write of up to four rows therefore holds one
+quarter whatever its alignment in the window, a write of five to eight rows
+two quarters, and a longer one two quarters and a half. The rows are counted
+from the write's own first row, so a write that does not start on an 8-byte
+boundary can need one row more than its length. For example, a 64-byte
+buffer at window byte 32 takes two quarters (rows 4 to 11 are offset rows 0
+to 7), but a 64-byte buffer at window byte 3 covers bytes 3 to 66, nine
+rows, and holds two quarters and a half (128 bytes of regions). A 136-byte
+buffer that starts a window makes a write of 128 bytes in two quarters and a
+half and a write of 8 bytes in one quarter, 160 bytes of regions in all. A slot with one quarter keeps it in both quarter fields, and
 its half field means nothing until the slot takes a half. The last eight
 rows share one half rather than two more quarters, because a write entry
 then needs 17 bits for its regions instead of 24, and a write that reaches
@@ -145,8 +151,8 @@ derived under Sizes). Each slot holds:
      - Cycles since the last word joined the slot
    * - expired
      - 1
-     - The slot has been idle for ``IDLE_CLOSE`` cycles, or its last word
-       had the end flag, and it waits to close
+     - The slot waits to close on the idle-close path (Idle close lists
+       when the mark is set and cleared)
 
 Host words
 ~~~~~~~~~~
@@ -162,8 +168,16 @@ open slot. A closed slot keeps its old window, so its valid bit is part of
 the match. At most one slot can match, because a window never has two open
 slots. The comparison is made while the word enters the input register, one
 cycle ahead of its decision, and is corrected for whatever the word ahead of
-it does to the slots in that cycle (an open or a merge in the same window, or
-a close). The decision then starts from registered match and slot fields.
+it does to the slots in that cycle. When the word ahead opens or merges in
+the same window, the match, both quarter fields, the half field and the
+first and last byte are taken from that word's update rather than from the
+slot. When a slot closes, its match is cleared. The expired mark is read
+from the slot itself. The decision then starts from registered match and
+slot fields. A word that waits in the decision stage keeps its fields, and
+only its match is corrected, in every cycle of the wait. If its slot closes
+meanwhile (an idle close or a drain, see Idle close), the word loses the
+match and is decided again as a word without one, so it opens a new slot
+and its bytes start a new write.
 
 .. list-table::
    :header-rows: 1
@@ -172,10 +186,12 @@ a close). The decision then starts from registered match and slot fields.
    * - Case
      - Action
    * - Match, first byte is the slot's last byte plus 1
-     - Merge: write the row, set last, restart the idle count. A merge into
-       offset row 4 also takes the lowest free quarter as the second
-       quarter, and one into offset row 8 the lowest free half. Either waits
-       while no such region is free
+     - Merge: write the row, set last, restart the idle count. A merge that
+       first writes offset row 4 also takes the lowest free quarter as the
+       second quarter, and waits while no quarter is free. One that first
+       writes offset row 8 takes the lowest free half
+   * - Match, contiguous, first write of offset row 8, no half free
+     - Close the slot. The word stays and opens a slot in the next cycle
    * - Match, not contiguous
      - Close the slot. The word stays and opens a slot in the next cycle
    * - No match, a slot is free
@@ -186,37 +202,42 @@ a close). The decision then starts from registered match and slot fields.
    * - No match, all slots open, no quarter is free
      - Evict the victim alone. The word stays until a quarter is handed back
 
-After the word is written, the slot closes in the same cycle when the word
-has the close flag, or when its last byte is 127 (a full window, or the last
-byte of the window) and a close may be made in its cycle (room, below). A
-full window is therefore normally handed on in the cycle of its last word. A
+A word with the close flag always closes its slot with it, in the cycle in
+which it is written. It therefore waits in the input stage until a close may
+be made (room, below), also when its last byte is 127 or it has the end
+flag. A full window is normally handed on in the cycle of its last word. A
 word that opens a window and closes it at once takes no slot, so when every
 slot is open it evicts nothing and only needs a free quarter. A word with no
 enabled lane is taken and ignored.
 
-A word with the end flag closes its slot in the same way when a close may be
-made in its cycle. Otherwise it is written like any other word and marks its
-slot expired, so the slot closes on the idle-close path, usually one or two
-cycles later. A word whose last byte is 127 and that finds no room does the
-same. Neither rule ever holds a word back. We do this for two reasons. A
-buffer's last write often follows a close at once (a 136-byte buffer ends
-with a full window and then one word), and waiting for room behind that close
-would cost a cycle per buffer. And while the descriptor FIFO is full, the
-words behind can still open and fill other slots, so the stream waits only
-once every slot holds a write. A word that later joins an expired slot clears
-the mark as usual, so the end flag ends merging only once the slot has
-closed. A slot that waits with byte 127 takes no further word, and a word of
-the same window finds it not contiguous and closes it. Bytes are never lost
-or reordered by either rule, because the close is an ordinary close.
+A word without the close flag that has the end flag, or whose last byte is
+127 (a full window, or the last byte of the window), closes its slot in the
+same way when a close may be made in its cycle. Otherwise it is written like
+any other word and marks its slot expired, so the slot closes on the
+idle-close path, usually one or two cycles later. We do this for two
+reasons. A buffer's last write often follows a close at once (a 136-byte
+buffer ends with a full window and then one word), and waiting for room
+behind that close would cost a cycle per buffer. And while the descriptor
+FIFO is full, the words behind can still open and fill other slots, so the
+stream waits only once every slot holds a write. Such a word waits for room
+only when it needs a slot that an eviction must free, that is when it opens a
+new window while every slot is open, because the eviction is itself a close.
+A word that later joins an expired slot sets the mark again only if it also
+has the end flag or reaches byte 127 (Idle close), so the end flag ends
+merging only once the slot has closed. A slot that waits with byte 127 takes
+no further word, and a word of the same window finds it not contiguous and
+closes it. Bytes are never lost or reordered by either rule, because the
+close is an ordinary close.
 
 Only one descriptor can leave per cycle, and no close follows another in the
-next cycle (Descriptors and regions), so a gap costs the word one cycle. An
+next cycle (Descriptors and regions), so a gap costs the word one cycle, and
+so does a merge that finds no free half. An
 eviction costs none while a quarter is free and no slot closed in the cycle
 before, because the victim's descriptor is the only one of that cycle and the
 victim's slot is loaded with the new window at the same edge. Without a free
 quarter the victim closes first, because its regions can come back only after
-its write has left. An open needs a free quarter, and any other close needs
-room for a descriptor. Without them the word waits in the input stage, and
+its write has left. An open and a first write of offset row 4 need a free quarter, and any other
+close needs room for a descriptor. Without them the word waits in the input stage, and
 ``host_ready`` falls when the input register and its skid register are both
 full. ``host_ready`` comes from
 a register, so the core pipeline never sees a combinational path through the
@@ -236,7 +257,21 @@ for bytes 16 to 47 (offset rows 0 to 3), a word at ``0x1234_0030`` with lanes
 0 to 7 is offset row 4, so it takes the lowest free quarter as slot 2's
 second quarter and is written to its row 0. When slot 2 reaches byte 79, a
 word at ``0x1234_0050`` is offset row 8 and takes the lowest free half in the
-same way.
+same way. If no half is free at that point, slot 2 closes with bytes 16 to
+79, and in the next cycle the word opens a slot with a free quarter for
+bytes 80 to 87.
+
+A merge waits for a quarter only while none is free, and then at least one
+closed write holds quarters that its retirement returns, because an open
+slot holds at most four quarters and a slot that waits for its second holds
+one (with 16 slots, 15 x 4 + 1 = 61 of the 64). A half is different. Open
+slots can hold one quarter of every half while many quarters are free, so a
+merge that waited for a half could wait until an idle close. With 12 slots
+and ``pcie_wr_ready`` low for a while, for example, slot ``k`` can hold
+quarters ``4k`` and ``4k + 2`` (``k`` from 0 to 11) and slots 0 to 7 the
+halves 24 to 31, while short writes that have left free the odd quarters 1
+to 47. No half is free, and none comes back before an open slot closes.
+The merge therefore closes its slot instead of waiting.
 
 Idle close
 ~~~~~~~~~~
@@ -264,11 +299,27 @@ slot that has not expired, or a word in the decision stage that may open,
 join or replace the slot), because the load itself is decided late in the
 cycle.
 
+The expired mark is set in these cases:
+
+- The slot's idle count reaches ``IDLE_CLOSE``, as above.
+- ``write_drain`` is held (below).
+- A word without the close flag is written into the slot and has the end
+  flag or reaches byte 127, and no close may be made in its cycle (Host
+  words).
+
+A word that opens or joins the slot sets the mark to the third case, so a
+joining word without the end flag that does not reach byte 127 clears it,
+and one with either sets it again. The mark is cleared when the slot closes.
+
 An expired slot closes in the first cycle in which the word in the decision
-stage neither closes a slot nor writes this slot, and the descriptor FIFO has
-room. A word that joins an expired slot clears the mark and restarts the
-count, unless the word has the end flag and could not close the slot itself,
-in which case it sets the mark again (Host words).
+stage neither closes a slot (its own close, a gap, a merge without a half or
+an eviction) nor writes this slot, and the descriptor FIFO has room. When
+several slots are expired, the lowest-numbered one closes first, and the
+others follow one every second cycle while there is room. A merge that waits
+in the decision stage for a quarter writes no slot, so its own slot can
+expire and close during the wait. The word then opens a new slot (Host
+words). A word that waits only for room cannot lose its slot this way,
+because it takes the room first when it comes.
 
 Drain for a context write
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,8 +339,8 @@ when the descriptor FIFO hands its write entry back, and the PCIe side
 retires a write entry only after the last beat of its request has been taken
 on ``pcie_wr``. Then an idle coalescer means that every byte written before
 the context write has left the block. The cost is the PCIe side's time to
-send the queued requests plus about 25 pcie cycles for the last write's
-round trip, and
+send the queued requests plus about 27 pcie cycles for the last write's
+round trip (Sizes), and
 ``pcie_wr_ready`` held low stretches it without limit. A PCIe-side reset
 resets the coalescer, which is idle straight afterwards, so the wait ends and
 the queued writes are dropped.
@@ -309,8 +360,10 @@ part and builds the header address from them. Each copy has a valid bit.
 Every reset that empties the FIFO halves also resets the coalescer, which
 clears both valid bits, so both parts go out again ahead of the first write
 after it, whatever their values. Buffers 4 KB apart,
-for example, cross a 64 KB boundary every 16 buffers, so one write in 16
-carries a low address entry.
+for example, cross a 64 KB boundary every 16 buffers, so the first write of
+one buffer in 16 is preceded by a low address entry. With one write per
+buffer that is one write in 16, and with 136-byte buffers, which make two
+writes each, one write in 32.
 
 .. list-table::
    :header-rows: 1
@@ -344,8 +397,9 @@ the slew limit once hold padding was added.
 
 Free quarters are kept in a 64-bit mask that the core reset and the PCIe
 reset set to all free, and a half is free when both of its quarters are. An
-open, a replacement and a merge into offset row 4 take the lowest free
-quarter, and a merge into offset row 8 the lowest free half. The descriptor
+open, a replacement and the merge that first writes offset row 4 take the
+lowest free quarter, and the merge that first writes offset row 8 the lowest
+free half. The descriptor
 FIFO hands back one retired entry per cycle. A write entry frees both of its
 quarters (the same one when the write has one), and its half only when its
 last byte's row is 8 or more rows past its first (``L[6:3] - F[6:3]`` of 8
@@ -1032,8 +1086,10 @@ Sizes
      - 0.89 GB/s
      - 64 bytes every 9 cycles of 8.0 ns
    * - Write round trip
-     - about 25 pcie cycles
-     - 17 beats, two synchronizer stages each way and the pipeline
+     - about 27 pcie cycles
+     - A full window on a free link, from its write entry's push to its
+       hand-back: 29 core cycles in the entry rate testbench (long
+       entries). 17 of them are its beats
    * - Descriptor FIFO
      - 32 x 41 bits
      - Holds the writes that wait at the end of a burst of 64-byte writes
@@ -1045,19 +1101,15 @@ Sizes
      - 4
      - Two reads in flight, one beat registered, one leaving
 
-The slot count follows one rule: within the range that the 2 KB of regions
-allows, take the count that brings the block nearest its planned size of
-32,000 cells. With 16 slots open on full windows every region can be held
-by an open write, so writes wait for the regions to come back and the
-sustained rate falls to about 0.42 GB/s. About four full windows (512 bytes)
-are draining or crossing at full rate, so at most 12 slots are useful, and the specification (Sizing the
-coalescer) takes 8 as the lower bound. The usable range is therefore 8 to
-12. The first synthesis of the whole block gave about 55,000 cells (ABC
-buffers not counted) against the planned 32,000, so the count is the
-smallest in the range, 8. The RTL is
-correct for any count from 8 to 16, because the only width that depends on
-it, the victim pointer, is ``$clog2(COALESCE_SLOTS)`` bits and wraps at the
-last slot.
+The slot count follows one rule: within the usable range of 8 to 12, which
+the specification derives from this round trip (Sizing the coalescer), take
+the count that brings the block nearest its planned size of 32,000 cells.
+The first synthesis of the whole block gave about 55,000 cells (ABC buffers
+not counted) against the planned 32,000, so the count is the smallest in the
+range, 8. The RTL is correct for any count from 8 to 16, the range that the
+requirements accept. The only width that depends on it, the victim pointer,
+is ``$clog2(COALESCE_SLOTS)`` bits and wraps at the last slot, and every wait
+for a region ends once the writes already closed have left (Host words).
 
 The table gives the cells of each unit, synthesized alone and mapped to the
 slow-corner library without buffering, and of the whole block at 8 and at 12
@@ -1092,9 +1144,11 @@ flow's count, so they are only comparable with each other. Going from 12 to 8
 slots saves about 1,500 cells in the coalescer, a small part of the gap to
 32,000. They predate the present write buffer regions and the 32-place
 descriptor FIFO. In the same plain synthesis of the whole block, the quarter
-regions with their 41-bit places take 32,000 um2 (1,526 cells) more than
-64-byte half regions with 34-bit places would: 16,800 um2 in the descriptor
-FIFO, 12,200 um2 in the coalescer and 1,600 um2 in the writer.
+regions with their 41-bit places take 25,700 um2 (874 cells) more than
+64-byte half regions with 34-bit places would. Of that, 16,800 um2 are in the
+descriptor FIFO, 6,000 um2 in the coalescer and 1,600 um2 in the writer. The
+other 1,300 um2 are spread over units whose RTL is the same in both
+versions, where the mapping comes out slightly different.
 
 Waiting writes
 ~~~~~~~~~~~~~~
@@ -1112,7 +1166,7 @@ quarters.
 Two bounds apply. The bytes are bounded by the 2 KB of the RAMs, taken in
 quarters up to a write's eighth row and in a half beyond it. A write of 8
 bytes therefore holds 32, a write of 64 bytes holds 64 at any 8-byte
-alignment, and a full window 128. The writes are bounded by the 32 places,
+alignment but 128 when it starts inside a row, and a full window 128. The writes are bounded by the 32 places,
 less the two that a close needs free, the address entries, the write being
 sent and the retired entries still crossing back. A write whose last word
 finds the FIFO full waits in its slot, expired, while the next buffers open
@@ -1181,3 +1235,13 @@ bytes about 32 of them wait at the end of an 8 KB burst. Each holds two
 quarters, so they need all 64 quarters and nearly every place, and buffers
 of 48 bytes or less 4 KB apart cannot keep one beat a cycle over such a
 burst.
+
+Buffers that start inside a row cost more regions. A 64-byte buffer at
+window byte 3 is a write of 17 dwords, 10 pcie cycles, and holds two
+quarters and a half. Four 2,048-byte frames over such buffers 4 KB apart make
+128 of these writes, which need about 1,280 pcie cycles against the 974 of
+the burst, so about 30 writes would wait, 120 quarters' worth against 64.
+The stream is therefore held after about 500 beats (worked out from the
+rates above, not measured). Contiguous buffers of 512 bytes and more at
+the same offsets make full windows and keep one beat a cycle (interface document,
+Throughput).
