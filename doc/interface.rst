@@ -875,8 +875,10 @@ The table gives the measured rates of back-to-back traffic on hits, with
    * - Two 2,048-byte frames of two new exchanges, both from entry 3 of
        their line over 16-byte entries
      - 518 beats in 523 cycles (0.990)
+   * - The same over 12-byte entries
+     - 518 beats in 525 cycles (0.987)
 
-The last row falls short of one beat a cycle. The second frame is chosen
+The last two rows fall short of one beat a cycle. The second frame is chosen
 from the queue after its lead reads have begun to return, ignores them and
 starts late.
 

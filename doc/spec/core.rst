@@ -1319,7 +1319,8 @@ frames of a new exchange from entry 3 of its line, and two or three each of
 two exchanges in turn over 16, 20 and 24-byte entries, therefore run at one
 beat a cycle. When 2,048-byte frames of two new exchanges both start in entry
 3 over 16-byte entries, the second waits in the queue and starts six cycles
-late, so the pair takes 525 cycles for 518 beats. A long run of frames that each start two or three cycles late
+late, so the pair falls a few cycles short of one beat a cycle (interface
+document, Throughput, where the measured figures are given). A long run of frames that each start two or three cycles late
 still loses the rest. With exchanges in turn, a frame that reaches a free
 translator has the rest of its first line in flight from its lead reads
 (see Walk and realignment), so the late starts that add up are mainly those

@@ -219,9 +219,9 @@ reasons. A buffer's last write often follows a close at once (a 136-byte
 buffer ends with a full window and then one word), and waiting for room
 behind that close would cost a cycle per buffer. And while the descriptor
 FIFO is full, the words behind can still open and fill other slots, so the
-stream waits only once every slot holds a write. Such a word waits for room
-only when it needs a slot that an eviction must free, that is when it opens a
-new window while every slot is open, because the eviction is itself a close.
+stream waits only once every slot holds a write. Such a word still waits for room
+when another close must come before it: a gap, a merge that finds no free
+half, or an eviction when it opens a new window while every slot is open.
 A word that later joins an expired slot sets the mark again only if it also
 has the end flag or reaches byte 127 (Idle close), so the end flag ends
 merging only once the slot has closed. A slot that waits with byte 127 takes
