@@ -247,6 +247,16 @@ module rxdma_translator
   logic          active_adopt;
   logic          adopt_now;
 
+  // lead reads taken by the chosen frame
+  logic          lead_adopt;
+  logic          head_line;
+
+  // the active frame's own entry ends before its offset
+  logic          active_passed;
+  logic          chosen_passed;
+  logic [33:0]   chosen_excess;
+  logic          activate_step;
+
   // held live frame
   logic          held_valid;
   logic          held_retry;
@@ -432,6 +442,26 @@ module rxdma_translator
   assign stale_hit[0] = wb_taken && (queue_exchange[0] == wb_exchange);
   assign stale_hit[1] = wb_taken && (queue_exchange[1] == wb_exchange);
 
+  // Lead reads of the queue head
+  // A frame that waits at the head of the queue steps into each of its lead
+  // reads as it returns, while its offset lies past its queued entry, so that
+  // it leaves the queue in the entry that it starts in. A lead read that
+  // returns in the cycle of the choice is stepped into on the way to the
+  // active registers. The lead reads come in order, so head_leads counts
+  // those still to return for as long as the queued entry is the one before
+  // the next of them. The line is pinned by the queued hit, so a lead read
+  // finds it in the same way. A head of the last cursor's exchange does not
+  // walk, because its lookup counts at activation only on that cursor's
+  // entry.
+  logic [1:0]  head_leads;
+  logic [33:0] head_excess;
+  logic        head_covers;
+  logic        head_follow;
+  logic        head_ready;
+  logic        head_step;
+  logic [31:0] head_next_start;
+  queued_t     head_selected;
+
   // Forwarding into the queue head
   // A stale frame that is, or becomes, the head of the queue while the
   // newest cursor belongs to its exchange takes that cursor, and the entry
@@ -464,6 +494,11 @@ module rxdma_translator
         queue_first <= arriving;
       end
     end else begin
+      if (head_step) begin
+        queue_first.cursor.start <= head_next_start;
+        queue_first.cursor.index <= queue_first.cursor.index + 2'd1;
+        queue_first.entry <= probe_entry;
+      end
       if (stale_hit[0]) begin
         queue_first.stale <= 1'b1;
       end
@@ -576,7 +611,16 @@ module rxdma_translator
   assign pick_held = !queue_replay_wide && held_valid && held_retry;
   assign pick_fresh = !queue_replay_wide && !held_valid && (!queue_empty_wide || deliver_live);
   assign pick_arriving = queue_empty_wide;
-  assign selected = pick_replay ? queue_replay : (pick_arriving ? arriving : queue_first);
+  always_comb begin
+    head_selected = queue_first;
+    if (head_ready) begin
+      head_selected.cursor.start = head_next_start;
+      head_selected.cursor.index = queue_first.cursor.index + 2'd1;
+      head_selected.entry = probe_entry;
+    end
+  end
+
+  assign selected = pick_replay ? queue_replay : (pick_arriving ? arriving : head_selected);
   assign newest_context = wb_taken ? wb_context : last_context;
 
   // The newest cursor is compared with every candidate from registers, and
@@ -694,6 +738,39 @@ module rxdma_translator
     end
   end
 
+  // lead reads still to return for the queue head
+  assign head_excess = {2'b00, queue_first.token.offset} - {2'b00, queue_first.cursor.start} - {2'b00, queue_first.entry.length};
+  assign head_covers = head_excess[33];
+  assign head_next_start = queue_first.cursor.start + queue_first.entry.length;
+  assign head_follow = lead_result && (head_leads != 2'd0);
+  assign head_ready = head_follow && queue_first.hit && !queue_first.stale && !stale_hit[0] && !held_valid && !last_match[0] && probe_hit && !head_covers && !queue_first.entry.flags[0];
+  assign head_step = head_ready && !pop_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_leads <= 2'd0;
+    end else if (flush) begin
+      head_leads <= 2'd0;
+    end else if (first_from_arriving) begin
+      head_leads <= (arriving.hit && !arriving.stale) ? lead_flight : 2'd0;
+    end else if (pop_live || (head_follow && !head_ready)) begin
+      head_leads <= 2'd0;
+    end else if (head_follow) begin
+      head_leads <= head_leads - 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !flush) begin
+      assert (!head_ready || (queue_count != 2'd0 && queue_first.cursor.index != 2'd3 && probe_result_way == queue_first.way))
+      else $error("lead read of the queue head past its line or in the other way");
+      assert (!(head_leads != 2'd0 && ahead_lead != 2'd0))
+      else $error("lead reads of the queue head and of the active frame in flight together");
+      assert (!(deliver_live && head_leads != 2'd0))
+      else $error("live lookup delivered before the queue head's lead reads returned");
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && wb_taken) begin
       assert (wb_context.line == active_context.line && wb_context.index == active_context.index)
@@ -793,10 +870,10 @@ module rxdma_translator
   // such load, because they are only selected when the new line's low part
   // is all ones. second_line, two lines on, is right from the second cycle
   // after any change, and the read ahead only reaches it at entry 3.
-  // A frame that arrives at a free translator with an empty queue is taken in
-  // that cycle, so the sums start from its lookup's line there, and
-  // following_line is right in its activation already. The window only uses
-  // that when the frame walks from its own lookup (lead_line).
+  // A fresh frame, arriving or queued, is taken in the cycle of its choice, so
+  // the sums start from its lookup's line there, and following_line is right
+  // in its activation already. The window only uses that when the frame
+  // walks from its own lookup (lead_line).
   logic [57:0] line_source;
   logic        line_preload;
   logic [57:0] following_line;
@@ -810,8 +887,8 @@ module rxdma_translator
   logic        middle_ones;
   logic        line_step;
 
-  assign line_preload = turn_free && pick_fresh && pick_arriving && !kept_wide;
-  assign line_source = line_preload ? arriving.cursor.line : active_context.line;
+  assign line_preload = turn_free && pick_fresh && !kept_wide;
+  assign line_source = line_preload ? selected.cursor.line : active_context.line;
 
   always_ff @(posedge clk) begin
     if (line_step) begin
@@ -901,14 +978,14 @@ module rxdma_translator
   // mark the exchange in error, and then this one is an exchange drop alone.
   assign behind_now = !active_token.replay && !active_token.empty && query_parked;
   assign passes = context_ok && (!active_token.replay || generation_ok) && !active_token.empty && !behind_now && !offset_low;
-  assign enter_now = (state == ENTER) || (state == ACTIVATE && passes && active_usable);
+  assign enter_now = (state == ENTER) || (state == ACTIVATE && passes && active_usable && !activate_step);
 
   always @(posedge clk) begin
     if (rst_n && prefetch_valid) begin
       assert (following_line == active_context.line + 58'd1)
       else $error("prefetch line is not the line after the cursor's");
     end
-    if (rst_n && (state == STEP || enter_ahead || advance_now) && at_line_end) begin
+    if (rst_n && (state == STEP || activate_step || enter_ahead || advance_now) && at_line_end) begin
       assert (following_line == active_context.line + 58'd1)
       else $error("line step to a line other than the next");
     end
@@ -1048,7 +1125,7 @@ module rxdma_translator
   // goes straight to the walk. A frame that walks on from the kept entry does
   // so in activation already. The loads there do not wait for the activation
   // checks, because a frame that fails them writes back no cursor.
-  assign step_direct = ((state == STEP) || (state == ACTIVATE && active_kept && !entry_last) || (state == ACTIVATE && active_saved && !at_line_end)) && ahead_valid && (active_offset == step_start);
+  assign step_direct = ((state == STEP) || (state == ACTIVATE && active_kept && !entry_last) || (state == ACTIVATE && active_saved && !at_line_end) || (state == ACTIVATE && lead_line && active_passed)) && ahead_valid && (active_offset == step_start);
 
   // A final piece that ends in the second beat leaves the end of the frame
   // for the next cycle, and its step has been made already.
@@ -1068,7 +1145,7 @@ module rxdma_translator
   assign host_span = host_replay ? (source_step_now[1] && source_spill[1]) : (source_step_now[0] && source_spill[0]);
   assign enter_ahead_entry = (entry_replay ? (source_step_now[1] || source_step_late[1]) : (source_step_now[0] || source_step_late[0])) || step_direct;
   assign advance_now = decision_replay ? source_advance[1] : source_advance[0];
-  assign line_step = at_line_end && (enter_ahead || advance_now || (state == STEP && (ahead_valid || ahead_flight == 3'd0)));
+  assign line_step = at_line_end && (enter_ahead || advance_now || activate_step || (state == STEP && (ahead_valid || ahead_flight == 3'd0)));
 
   // A read ahead placed between frames, while the line was not pinned, may
   // carry a way that the line has since left. Inside a verified line the walk
@@ -1096,6 +1173,10 @@ module rxdma_translator
       assert (step_start == active_context.start + active_entry.length)
       else $error("start of the next entry not settled at the frame's end");
     end
+    if (rst_n && activate_step) begin
+      assert (step_start == active_context.start + active_entry.length && active_offset >= step_start && !entry_last)
+      else $error("step in activation from an entry that covers the offset");
+    end
     if (rst_n && step_late) begin
       assert ((offset_carry_pending ? {active_offset[31:3] + 29'd1, active_offset[2:0]} : active_offset) == step_start)
       else $error("late step away from the next entry's first byte");
@@ -1105,10 +1186,14 @@ module rxdma_translator
   // Start of the next entry, settled one cycle after the entry changes. A
   // step into the read-ahead entry adds that entry's length at once, because
   // the walk may step again in the next cycle. A frame that starts its window
-  // with the entry kept for its exchange takes that entry's start.
+  // with the entry kept for its exchange takes that entry's start, and one
+  // that walks from its own lookup's entry takes the end of that entry, so
+  // that it can step in its activation.
   always_ff @(posedge clk) begin
     if (ahead_take) begin
       step_start <= step_start + ahead_entry.length;
+    end else if (turn_free && (lead_adopt || head_line)) begin
+      step_start <= selected.cursor.start + selected.entry.length;
     end else if (turn_free && saved_select) begin
       step_start <= saved_start;
     end else begin
@@ -1211,7 +1296,11 @@ module rxdma_translator
   logic [2:0] flight_after;
   logic [2:0] skip_after;
   logic [57:0] ahead_line;
-  logic       lead_adopt;
+  logic       head_adopt;
+  logic       head_write;
+  logic       head_capture;
+  logic [1:0] head_flight;
+  logic [2:0] window_base_after;
   logic       lead_arrival;
   logic [1:0] lead_after;
   logic [2:0] own_after;
@@ -1374,7 +1463,7 @@ module rxdma_translator
   // A frame that does not walk on from the kept entry drops the window, and
   // so does a context write. Reads still in flight are dropped as they return.
   assign ahead_drop = (turn_free && (((pick_replay || pick_fresh) && !kept_wide && !window_wide) || pick_held)) || context_written;
-  assign ahead_take = enter_ahead || (state == STEP && ahead_valid) || adopt_now;
+  assign ahead_take = enter_ahead || (state == STEP && ahead_valid) || activate_step || adopt_now;
   assign ahead_keep = ahead_arrival && probe_hit && !(ahead_take && !ahead_stored) && !ahead_drop;
   assign ahead_read_next = (ahead_read == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : ahead_read + 3'd1;
   assign ahead_write_next = (ahead_write == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : ahead_write + 3'd1;
@@ -1386,6 +1475,31 @@ module rxdma_translator
   // lead reads go to a frame that arrives at a free translator, walks from its
   // own lookup's entry and has not reached LAST there
   assign lead_adopt = turn_free && pick_fresh && pick_arriving && verified_wide && !kept_wide && !arriving.entry.flags[0] && !(saved_select && !saved_current);
+
+  // A queue head that walks from its own lookup takes the lead reads that it
+  // still has in flight in the same way. One that returns in the cycle of the
+  // choice becomes the window's first entry. Its write leaves out the entry
+  // compare, so that the buffer's write enable stays shallow, and only
+  // head_capture counts it. A head of another exchange than the newest
+  // cursor's drops the window, and without a kept entry of its own the new
+  // window starts at ahead_read_next, which no kept place can take.
+  assign head_line = turn_free && pick_fresh && !pick_arriving && verified_wide && !candidate_matches[0] && !saved_select && !queue_first.entry.flags[0];
+  assign head_adopt = head_line && (head_leads != 2'd0) && !(lead_result && (!probe_hit || probe_entry.flags[0]));
+  assign head_write = lead_result && (head_leads != 2'd0) && turn_free && pick_fresh && !pick_arriving && !candidate_matches[0] && !saved_select;
+  assign head_capture = head_adopt && lead_result && !head_ready;
+
+  // Step in activation
+  // A frame that walks from its own lookup with lead reads (lead_line) has
+  // its entry's end in step_start from the choice, and whether that entry
+  // ends before its offset in active_passed. Such a frame steps into the next
+  // entry of its window in its activation, as STEP would, rather than enter
+  // its own entry first. The cover test is made on the chosen frame in the
+  // choice, so that in activation it steers only the state.
+  assign chosen_excess = {2'b00, selected.token.offset} - {2'b00, selected.cursor.start} - {2'b00, selected.entry.length};
+  assign chosen_passed = !chosen_excess[33] && !selected.entry.flags[0];
+  assign activate_step = (state == ACTIVATE) && lead_line && active_passed && ahead_valid;
+  assign head_flight = head_leads - {1'b0, lead_result};
+  assign window_base_after = (window_base == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : window_base + 3'd1;
 
   // A frame whose exchange the translator holds in its last cursor, active
   // frame or queue will usually walk on from the kept entry. The last cursor
@@ -1440,7 +1554,7 @@ module rxdma_translator
   assign saved_place_before = (saved_place == 3'd0) ? 3'(AHEAD_DEPTH - 1) : saved_place - 3'd1;
   assign saved_place_after = (saved_place == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : saved_place + 3'd1;
   assign window_base = saved_take ? saved_place : ahead_read_next;
-  assign write_place = saved_capture ? saved_place : ahead_write;
+  assign write_place = saved_capture ? saved_place : (head_write ? ahead_read_next : ahead_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1507,7 +1621,7 @@ module rxdma_translator
   // always free, and only ahead_keep counts it. The write enable therefore
   // comes from registers alone, not from the step.
   always_ff @(posedge clk) begin
-    if ((ahead_arrival || saved_capture) && probe_hit) begin
+    if ((ahead_arrival || saved_capture || head_write) && probe_hit) begin
       ahead_address[write_place] <= probe_entry.address;
       ahead_length[write_place] <= probe_entry.length;
       ahead_last[write_place] <= probe_entry.flags[0];
@@ -1802,6 +1916,7 @@ module rxdma_translator
       active_saved <= 1'b0;
       active_adopt <= 1'b0;
       active_advanced <= 1'b0;
+      active_passed <= 1'b0;
       ahead_count <= 3'd0;
       ahead_flight <= 3'd0;
       ahead_skip <= 3'd0;
@@ -1867,6 +1982,22 @@ module rxdma_translator
           end else if (step_direct) begin
             active_progress <= 1'b1;
             state <= RUN;
+          end else if (activate_step) begin
+            active_progress <= 1'b1;
+            active_pinned <= 1'b1;
+            active_context.start <= active_context.start + active_entry.length;
+            active_context.index <= active_context.index + 2'd1;
+            if (at_line_end) begin
+              active_context.line <= following_line;
+              walk_verified <= 1'b0;
+            end
+            active_entry <= ahead_entry;
+            active_way <= step_way;
+            if (ahead_passed) begin
+              state <= STEP;
+            end else begin
+              state <= ENTER;
+            end
           end else if (active_usable) begin
             state <= ENTER;
           end else if (adopt_now) begin
@@ -2109,6 +2240,7 @@ module rxdma_translator
       if (turn_free) begin
         if (pick_replay || pick_fresh) begin
           active_token <= selected.token;
+          active_passed <= chosen_passed;
           active_kept <= kept_wide;
           active_saved <= saved_take && !saved_current;
           active_adopt <= (saved_take && saved_current) || window_wide;
@@ -2124,6 +2256,7 @@ module rxdma_translator
           active_generation <= replay_generation;
         end else if (pick_held) begin
           active_token <= held_token;
+          active_passed <= 1'b0;
           active_kept <= 1'b0;
           active_context.line <= held_context.line;
           active_context.index <= held_context.index;
@@ -2220,15 +2353,23 @@ module rxdma_translator
 
       // read-ahead window
       if (ahead_drop || ahead_end) begin
-        ahead_flight <= lead_adopt ? {1'b0, lead_flight} : 3'd0;
-        ahead_lead <= lead_adopt ? lead_flight : 2'd0;
+        if (lead_adopt) begin
+          ahead_flight <= {1'b0, lead_flight};
+          ahead_lead <= lead_flight;
+        end else if (head_adopt) begin
+          ahead_flight <= {1'b0, head_flight};
+          ahead_lead <= head_flight;
+        end else begin
+          ahead_flight <= 3'd0;
+          ahead_lead <= 2'd0;
+        end
         ahead_skip <= skip_after + own_after;
       end else begin
         ahead_flight <= flight_after;
         ahead_lead <= lead_after;
         ahead_skip <= skip_after;
       end
-      lead_line <= lead_adopt;
+      lead_line <= lead_adopt || head_line;
       if (ahead_take && ahead_stored) begin
         ahead_read <= ahead_read_next;
       end
@@ -2246,9 +2387,15 @@ module rxdma_translator
         ahead_tried <= 1'b1;
       end
       if (ahead_drop) begin
-        ahead_count <= {2'b00, saved_take};
+        ahead_count <= {2'b00, saved_take || head_capture};
         ahead_read <= window_base;
-        ahead_write <= saved_take ? saved_place_after : window_base;
+        if (saved_take) begin
+          ahead_write <= saved_place_after;
+        end else if (head_capture) begin
+          ahead_write <= window_base_after;
+        end else begin
+          ahead_write <= window_base;
+        end
         ahead_tried <= 1'b0;
       end
 
@@ -2282,8 +2429,12 @@ module rxdma_translator
       else $error("read ahead into the wrong line");
       assert ({1'b0, ahead_lead} <= ahead_flight)
       else $error("more lead reads than reads in flight");
-      assert (!lead_adopt || lead_after == 2'd0)
+      assert (!(lead_adopt || head_adopt) || lead_after == 2'd0)
       else $error("lead reads of an earlier frame still in flight");
+      assert (!head_write || (ahead_drop && !saved_take && window_base == ahead_read_next && !ahead_arrival && !saved_capture))
+      else $error("queue head's lead read written outside a dropped window");
+      assert (!head_capture || !(save_entry && taken_place == ahead_read_next))
+      else $error("queue head's lead read written into the kept place");
     end
   end
 

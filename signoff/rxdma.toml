@@ -96,7 +96,7 @@ plusargs = ["+case=turn_entry_16", "+case=turn_entry_8", "+case=turn_entry_512",
             "+case=four_turns_8",
             "+case=late_turn_16", "+case=late_turn_8", "+case=write_stall", "+case=write_stall_4096",
             "+case=write_stall_four", "+case=context_write", "+case=context_write_four", "+case=late_both_16",
-            "+case=queued_pairs", "+case=skipped_prefetch"]
+            "+case=late_both_12", "+case=queued_pairs", "+case=skipped_prefetch"]
 
 # Host addresses of writes whose upper address bits change: across a core
 # reset alone, behind long writes on a slowed link, and with a core reset at

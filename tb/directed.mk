@@ -279,7 +279,7 @@ bench-entry-walk:
 TURN_RATE_RUNS := +case=turn_entry_16 +case=turn_entry_8 +case=turn_entry_512 +case=turn_large_entry \
                   +case=long_turns +case=long_turns_24 +case=long_turns_20 +case=four_turns +case=three_turns +case=four_turns_8 +case=late_turn_16 \
                   +case=late_turn_8 +case=write_stall +case=write_stall_4096 +case=write_stall_four \
-                  +case=context_write +case=context_write_four +case=late_both_16 +case=queued_pairs \
+                  +case=context_write +case=context_write_four +case=late_both_16 +case=late_both_12 +case=queued_pairs \
                   +case=skipped_prefetch
 TURN_RATE_OUT ?= build/turn_rate
 

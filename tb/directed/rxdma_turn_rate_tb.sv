@@ -871,7 +871,7 @@ module rxdma_turn_rate_tb;
     if (!(name inside {"turn_entry_16", "turn_entry_8", "turn_entry_512", "turn_large_entry", "long_turns", "long_turns_24", "long_turns_20",
                        "four_turns", "three_turns", "four_turns_8", "late_turn_16", "late_turn_8", "write_stall",
                        "write_stall_4096", "write_stall_four", "context_write", "context_write_four", "queued_pairs",
-                       "late_both_16", "skipped_prefetch"})) begin
+                       "late_both_16", "late_both_12", "skipped_prefetch"})) begin
       $display("BENCH FAIL: no case named '%s'", name);
       $finish;
     end
@@ -907,6 +907,7 @@ module rxdma_turn_rate_tb;
 
       // Two new exchanges whose 2,048-byte frames both start in entry 3
       "late_both_16": run_turns(name, 2, 16, 2048, 1, 48, 1);
+      "late_both_12": run_turns(name, 2, 12, 2048, 1, 36, 1);
 
       // Frames of one exchange queued behind another exchange's long frame
       "queued_pairs": run_queued_pairs(name, 6);
