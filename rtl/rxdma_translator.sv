@@ -254,7 +254,7 @@ module rxdma_translator
   // the active frame's own entry ends before its offset
   logic          active_passed;
   logic          chosen_passed;
-  logic [33:0]   chosen_excess;
+  logic [32:0]   chosen_end;
   logic          activate_step;
 
   // held live frame
@@ -454,13 +454,12 @@ module rxdma_translator
   // walk, because its lookup counts at activation only on that cursor's
   // entry.
   logic [1:0]  head_leads;
-  logic [33:0] head_excess;
+  logic [32:0] head_end;
   logic        head_covers;
   logic        head_follow;
   logic        head_ready;
   logic        head_step;
   logic [31:0] head_next_start;
-  queued_t     head_selected;
 
   // Forwarding into the queue head
   // A stale frame that is, or becomes, the head of the queue while the
@@ -611,16 +610,17 @@ module rxdma_translator
   assign pick_held = !queue_replay_wide && held_valid && held_retry;
   assign pick_fresh = !queue_replay_wide && !held_valid && (!queue_empty_wide || deliver_live);
   assign pick_arriving = queue_empty_wide;
+  // A head that steps into the lead read of the choice cycle takes the same
+  // entry as an arriving frame, probe_entry, so the entry keeps three inputs.
   always_comb begin
-    head_selected = queue_first;
-    if (head_ready) begin
-      head_selected.cursor.start = head_next_start;
-      head_selected.cursor.index = queue_first.cursor.index + 2'd1;
-      head_selected.entry = probe_entry;
+    selected = pick_replay ? queue_replay : (pick_arriving ? arriving : queue_first);
+    selected.entry = pick_replay ? queue_replay.entry : ((pick_arriving || head_ready) ? probe_entry : queue_first.entry);
+    if (!pick_replay && !pick_arriving && head_ready) begin
+      selected.cursor.start = head_next_start;
+      selected.cursor.index = queue_first.cursor.index + 2'd1;
     end
   end
 
-  assign selected = pick_replay ? queue_replay : (pick_arriving ? arriving : head_selected);
   assign newest_context = wb_taken ? wb_context : last_context;
 
   // The newest cursor is compared with every candidate from registers, and
@@ -739,9 +739,9 @@ module rxdma_translator
   end
 
   // lead reads still to return for the queue head
-  assign head_excess = {2'b00, queue_first.token.offset} - {2'b00, queue_first.cursor.start} - {2'b00, queue_first.entry.length};
-  assign head_covers = head_excess[33];
-  assign head_next_start = queue_first.cursor.start + queue_first.entry.length;
+  assign head_end = {1'b0, queue_first.cursor.start} + {1'b0, queue_first.entry.length};
+  assign head_covers = ({1'b0, queue_first.token.offset} < head_end);
+  assign head_next_start = head_end[31:0];
   assign head_follow = lead_result && (head_leads != 2'd0);
   assign head_ready = head_follow && queue_first.hit && !queue_first.stale && !stale_hit[0] && !held_valid && !last_match[0] && probe_hit && !head_covers && !queue_first.entry.flags[0];
   assign head_step = head_ready && !pop_live;
@@ -1193,7 +1193,7 @@ module rxdma_translator
     if (ahead_take) begin
       step_start <= step_start + ahead_entry.length;
     end else if (turn_free && (lead_adopt || head_line)) begin
-      step_start <= selected.cursor.start + selected.entry.length;
+      step_start <= chosen_end[31:0];
     end else if (turn_free && saved_select) begin
       step_start <= saved_start;
     end else begin
@@ -1495,8 +1495,8 @@ module rxdma_translator
   // entry of its window in its activation, as STEP would, rather than enter
   // its own entry first. The cover test is made on the chosen frame in the
   // choice, so that in activation it steers only the state.
-  assign chosen_excess = {2'b00, selected.token.offset} - {2'b00, selected.cursor.start} - {2'b00, selected.entry.length};
-  assign chosen_passed = !chosen_excess[33] && !selected.entry.flags[0];
+  assign chosen_end = {1'b0, selected.cursor.start} + {1'b0, selected.entry.length};
+  assign chosen_passed = ({1'b0, selected.token.offset} >= chosen_end) && !selected.entry.flags[0];
   assign activate_step = (state == ACTIVATE) && lead_line && active_passed && ahead_valid;
   assign head_flight = head_leads - {1'b0, lead_result};
   assign window_base_after = (window_base == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : window_base + 3'd1;
@@ -1985,14 +1985,6 @@ module rxdma_translator
           end else if (activate_step) begin
             active_progress <= 1'b1;
             active_pinned <= 1'b1;
-            active_context.start <= active_context.start + active_entry.length;
-            active_context.index <= active_context.index + 2'd1;
-            if (at_line_end) begin
-              active_context.line <= following_line;
-              walk_verified <= 1'b0;
-            end
-            active_entry <= ahead_entry;
-            active_way <= step_way;
             if (ahead_passed) begin
               state <= STEP;
             end else begin
@@ -2270,7 +2262,7 @@ module rxdma_translator
       // Entering the entry read ahead at its first byte. This comes after
       // the frame load, which never meets a step, so that the late step
       // decision drives the last multiplexer ahead of each register.
-      if (enter_ahead_context) begin
+      if (enter_ahead_context || activate_step) begin
         active_context.start <= step_start;
         active_context.index <= active_context.index + 2'd1;
         if (at_line_end) begin
@@ -2282,7 +2274,7 @@ module rxdma_translator
       // A frame without a usable lookup takes the entry kept for it in its
       // activation. Like the steps, this does not wait for the activation
       // checks, because a frame that fails them writes back no cursor.
-      if (enter_ahead_entry || adopt_now) begin
+      if (enter_ahead_entry || adopt_now || activate_step) begin
         active_entry <= ahead_entry;
         active_way <= step_way;
       end

@@ -1377,12 +1377,12 @@ back-to-back 2,048-byte frames take 1,036 beats in 1,036 cycles.
 
 Such frames win no place back and leave only two spare places. When the
 2,048-byte frames of two new exchanges both start in entry 3 over 12-byte
-entries (offset 36, 4 bytes into a host word), each walk reaches the next
-line's entry 0 in its fourth cycle, while the window's first read of that
-line is placed only in activation. The first frame loses one word, because
-entry 1 of the next line is not yet in the buffer for the word that spans it
-and entry 0. The second, which starts on time in its activation, waits two
-cycles for entry 0 and loses the same word. The pair takes 522 cycles for
+entries (offset 36, 4 bytes into a host word), each walk needs entry 0 of
+the next line for its third word and entry 1 for the word that spans the
+two, while the window's first read of that line is placed only in
+activation. The first frame, two cycles late, gets entry 0 in time but not
+entry 1, and loses a word. The second, which starts on time in its
+activation, waits two cycles for entry 0 and loses the same word. The pair takes 522 cycles for
 518 beats (0.992 beats a cycle). Reading the next line before activation
 would need that line's address before the frame is chosen, which neither
 the lead reads (they stay in their line) nor the queue provide.
