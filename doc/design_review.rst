@@ -398,3 +398,121 @@ The states below come from the directed benches on commit 1f1ddf0.
      - Text corrected.
      - Reading
      - Closed
+
+Review of the write buffer regions
+----------------------------------
+
+The write buffer in 32-byte quarters and 64-byte halves, with 41-bit write
+entries, changes the architecture again, so it was reviewed the same way: a
+reviewer with no part in it read the requirements and the changed
+specification, worked cases through it without reading the RTL, and
+reported eleven findings and three ambiguities. Each finding at the ports
+was then written as a directed case of ``rxdma_write_address_tb`` from the
+interface document, by someone other than the RTL's author. Where the RTL
+passed, the case was seen to fail on a copy of the coalescer with the fault
+put in by hand. The states below come from the bench on commit 8d9fcf1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 27 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - W1
+     - With ``pcie_wr_ready`` low and every quarter taken, a slot's word for
+       offset row 4 waits for a quarter. The slot's idle count runs on, the
+       slot closes with rows 0 to 3, and a word that kept its match would
+       write into a quarter that no entry names, so the coalescer would
+       never be idle again.
+     - Serious
+     - None in the RTL, where a slot that closes clears the match of the
+       word that waits for it, so the word opens a new write. The write path
+       and the interface now say so.
+     - ``+case=quarter_wait``, ``+case=half_wait``
+     - Closed: passes; fails with the match kept after the close
+   * - W2
+     - Read literally, the decision table lets a second word in offset row
+       4 or 8 take another region, leaking the first and sending stale
+       bytes.
+     - Moderate
+     - None in the RTL, which takes a region only with the merge that first
+       writes that row; the table now says so.
+     - ``+case=row_rejoin``
+     - Closed: passes; fails with a region taken at every merge into the row
+   * - W3
+     - At 12 slots, quarters taken lowest first leave 24 free quarters and
+       no free half, and a merge into offset row 8 waits for an idle close,
+       up to 65,000 core cycles with the stream stalled.
+     - Moderate
+     - A merge that needs a half when none is free closes its own slot, and
+       the word opens a new write in the next cycle.
+     - ``+case=region_stall`` at 12 slots (``make
+       bench-write-address-slots``) and at 8
+     - Closed: 82 cycles at 12 slots (64,268 before the fix)
+   * - W4
+     - The throughput row for buffers 3 or 5 bytes off the 8-byte grid gave
+       no buffer size; 64-byte buffers off the grid hold 128 bytes of regions
+       each and cannot keep one beat a cycle.
+     - Minor
+     - The row gives the buffer size, and the write path gives the regions
+       of an unaligned write.
+     - Reading
+     - Closed
+   * - W5
+     - "Neither rule ever holds a word back" is false when an end-flag or
+       byte-127 word needs a slot while every slot is open and no close may
+       be made.
+     - Minor
+     - Sentence corrected.
+     - ``+case=full_slots``
+     - Closed: passes; fails with the victim replaced unclosed
+   * - W6
+     - The interface put a byte placed right after a write ended by its
+       entry into a new write; the coalescer joins it to that write while
+       the write still waits for the descriptor FIFO.
+     - Minor
+     - The interface leaves that split free.
+     - ``+case=adjacent_end`` (the split is checked where the ended write
+       has left)
+     - Closed
+   * - W7
+     - A close-flag word without room could be read as waiting or as
+       marking its slot expired, and a word with both the close flag and
+       byte 127 had no rule.
+     - Minor
+     - The close flag always waits for room; stated.
+     - ``+case=close_after_full``
+     - Closed: passes; fails with the slot left open
+   * - W8
+     - The sections disagreed on when the expired mark is set and cleared;
+       built from one of them, a full window joined without room stays open
+       until ``IDLE_CLOSE``.
+     - Minor
+     - Every way the mark is set and cleared is listed once, in Idle close.
+     - ``+case=expired_join``
+     - Closed: passes; fails with the mark cleared by that join
+   * - W9
+     - The slot-count range did not follow from its own round-trip figures.
+     - Minor
+     - One round trip (29 core cycles, measured on a copy of the RTL with a
+       counter added) and the range 8 to 12 derived from it.
+     - Reading
+     - Closed
+   * - W10
+     - The area parts did not add up to the stated total.
+     - Minor
+     - Measured again.
+     - Reading
+     - Closed
+   * - W11
+     - One throughput case had two figures in two documents; the ambiguities
+       (fields passed on from the word ahead, the order of expired closes,
+       one address entry in 16 writes) were not stated.
+     - Minor
+     - Each stated once.
+     - Reading
+     - Closed
