@@ -218,7 +218,7 @@ define top_bench
 	mkdir -p $(2)
 	TMPDIR=/tmp verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --top-module rxdma_tb \
 	  --Mdir $(2)/obj -o bench $(1)/rxdma_core_pkg.sv $$(ls $(1)/*.sv | grep -v _pkg.sv) tb/rxdma_slgcp_model.sv \
-	  $(B0_SRAM_MODELS) model/rxdma_model.sv tb/rxdma_handshake_check.sv tb/rxdma_sgl_bank_check.sv tb/rxdma_tb.sv \
+	  $(B0_SRAM_MODELS) model/rxdma_model.sv tb/rxdma_handshake_check.sv tb/rxdma_sgl_bank_check.sv tb/rxdma_write_buffer_check.sv tb/rxdma_tb.sv \
 	  > $(2)/build.log 2>&1
 	failed=0; \
 	for test in $(B0_TOP_TESTS); do \

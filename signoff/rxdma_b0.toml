@@ -51,7 +51,7 @@ plusargs = ["+seed=1", "+seed=2"]
 # waits behind a configuration operation
 [[extra_bench]]
 top = "rxdma_tb"
-files = ["model/rxdma_model.sv", "tb/rxdma_handshake_check.sv", "tb/rxdma_tb.sv"]
+files = ["model/rxdma_model.sv", "tb/rxdma_handshake_check.sv", "tb/rxdma_tb.sv", "tb/rxdma_write_buffer_check.sv"]
 plusargs = ["+test=pcie_stress +seed=1", "+test=pcie_stress +seed=2", "+test=pcie_stress +seed=3",
             "+test=pcie_stress +seed=4", "+test=pcie_stress +seed=7", "+test=pcie_stress +seed=15",
             "+test=fill_starve +seed=1", "+test=fill_starve +seed=2", "+test=fill_starve +seed=3",
@@ -61,7 +61,7 @@ plusargs = ["+test=pcie_stress +seed=1", "+test=pcie_stress +seed=2", "+test=pci
 # held frame, at two phases of the PCIe clock
 [[extra_bench]]
 top = "rxdma_held_drop_tb"
-files = ["model/rxdma_model.sv", "tb/directed/rxdma_held_drop_tb.sv"]
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_held_drop_tb.sv", "tb/rxdma_write_buffer_check.sv"]
 plusargs = ["+pcie_phase_ns=0.1", "+pcie_phase_ns=3.9"]
 
 # A failed line read beside another exchange's replay, a repeated context
@@ -69,7 +69,7 @@ plusargs = ["+pcie_phase_ns=0.1", "+pcie_phase_ns=3.9"]
 # PCIe-reset flush
 [[extra_bench]]
 top = "rxdma_exchange_cases_tb"
-files = ["model/rxdma_model.sv", "tb/directed/rxdma_exchange_cases_tb.sv"]
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_exchange_cases_tb.sv", "tb/rxdma_write_buffer_check.sv"]
 plusargs = ["+case=failed_read", "+case=failed_read +pcie_phase_ns=5.7", "+case=failed_read_timeout",
             "+case=failed_read_second_frame", "+case=failed_read_first_byte", "+case=context_read",
             "+case=reset_flush", "+case=reset_flush_short", "+case=reset_flush_ended"]
@@ -78,7 +78,7 @@ plusargs = ["+case=failed_read", "+case=failed_read +pcie_phase_ns=5.7", "+case=
 # a STATUS read, at two phases of the PCIe clock
 [[extra_bench]]
 top = "rxdma_lost_reads_tb"
-files = ["model/rxdma_model.sv", "tb/directed/rxdma_lost_reads_tb.sv"]
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_lost_reads_tb.sv", "tb/rxdma_write_buffer_check.sv"]
 plusargs = ["+pcie_phase_ns=0.1", "+pcie_phase_ns=3.9"]
 
 # Frame and beat rates on hits where frames change SGL entries: entries of
@@ -88,7 +88,7 @@ plusargs = ["+pcie_phase_ns=0.1", "+pcie_phase_ns=3.9"]
 # the last entry of its line, and buffers or entries that are no multiple of 8
 [[extra_bench]]
 top = "rxdma_entry_rate_tb"
-files = ["model/rxdma_model.sv", "tb/directed/rxdma_entry_rate_tb.sv"]
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_entry_rate_tb.sv", "tb/rxdma_write_buffer_check.sv"]
 plusargs = ["+case=entry_change +pcie_phase_ns=1.3", "+case=frame_per_entry +pcie_phase_ns=1.3",
             "+case=short_entry +pcie_phase_ns=1.3", "+case=separate_buffer +pcie_phase_ns=1.3",
             "+case=separate_buffer_264 +pcie_phase_ns=1.3", "+case=separate_buffer_4128 +pcie_phase_ns=1.3",
@@ -105,7 +105,7 @@ plusargs = ["+case=entry_change +pcie_phase_ns=1.3", "+case=frame_per_entry +pci
 # after a cursor that reached a line's last entry with no walk reading it
 [[extra_bench]]
 top = "rxdma_turn_rate_tb"
-files = ["model/rxdma_model.sv", "tb/directed/rxdma_turn_rate_tb.sv"]
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_turn_rate_tb.sv", "tb/rxdma_write_buffer_check.sv"]
 plusargs = ["+case=turn_entry_16", "+case=turn_entry_8", "+case=turn_entry_512", "+case=turn_large_entry",
             "+case=long_turns", "+case=long_turns_24", "+case=long_turns_20", "+case=four_turns", "+case=three_turns",
             "+case=four_turns_8",
@@ -117,19 +117,20 @@ plusargs = ["+case=turn_entry_16", "+case=turn_entry_8", "+case=turn_entry_512",
 # reset alone, behind long writes on a slowed link, and with a core reset at
 # each of 24 points after two short writes. Then a core reset while a write
 # request waits on a stalled link, which afterwards takes beats at once or
-# at random; and a full window whose write waits for the descriptor FIFO
-# while the next entry starts that window again
+# at random; a full window whose write waits for the descriptor FIFO
+# while the next entry starts that window again; and a 60-byte write whose
+# last beat has no wr_ram0 dword while another write opens in quarter 0
 [[extra_bench]]
 top = "rxdma_write_address_tb"
-files = ["model/rxdma_model.sv", "tb/directed/rxdma_write_address_tb.sv"]
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_write_address_tb.sv", "tb/rxdma_write_buffer_check.sv"]
 plusargs = ["+case=reset_parts", "+case=early_issue", "+case=reset_retire", "+case=held_write_reset",
-            "+case=held_write_reset_random", "+case=full_window_wait"]
+            "+case=held_write_reset_random", "+case=full_window_wait", "+case=last_row_collision"]
 
 # A read ahead that misses, then back-to-back frames of another exchange,
 # with and without a core reset between them
 [[extra_bench]]
 top = "rxdma_ahead_miss_tb"
-files = ["model/rxdma_model.sv", "tb/directed/rxdma_ahead_miss_tb.sv"]
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_ahead_miss_tb.sv", "tb/rxdma_write_buffer_check.sv"]
 plusargs = ["+case=exchange_change", "+case=core_reset"]
 
 # SGL walks across frames: context writes, evictions and resets between
@@ -137,7 +138,7 @@ plusargs = ["+case=exchange_change", "+case=core_reset"]
 # entries
 [[extra_bench]]
 top = "rxdma_entry_walk_tb"
-files = ["model/rxdma_model.sv", "tb/directed/rxdma_entry_walk_tb.sv"]
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_entry_walk_tb.sv", "tb/rxdma_write_buffer_check.sv"]
 plusargs = ["+case=context_write", "+case=evict", "+case=ahead_miss", "+case=sgl_end", "+case=resets",
             "+case=shared", "+case=small", "+case=random +seed=1", "+case=random +seed=2",
             "+case=random +seed=3", "+case=random +seed=4", "+case=ahead_way"]
@@ -147,7 +148,7 @@ plusargs = ["+case=context_write", "+case=evict", "+case=ahead_miss", "+case=sgl
 # sending minimum frames in turn over lists that share 32 sets
 [[extra_bench]]
 top = "rxdma_set_conflict_tb"
-files = ["model/rxdma_model.sv", "tb/directed/rxdma_set_conflict_tb.sv"]
+files = ["model/rxdma_model.sv", "tb/directed/rxdma_set_conflict_tb.sv", "tb/rxdma_write_buffer_check.sv"]
 plusargs = ["+case=queued_hits", "+case=turns"]
 
 [[inserted]]

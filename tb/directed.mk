@@ -16,7 +16,7 @@ bench-directed:
 	    --output-split-cfuncs 1000 --top-module rxdma_tb --Mdir $(DIRECTED_OUT)/obj -o bench \
 	    $(DIRECTED_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	    $(DIRECTED_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	    $(DIRECTED_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/rxdma_cell_models.sv $$rtl $$bench \
+	    $(DIRECTED_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/rxdma_cell_models.sv $$rtl $$bench tb/rxdma_write_buffer_check.sv \
 	    > $(DIRECTED_OUT)/build.log 2>&1; then \
 	  echo "bench-directed: the bench did not build (see $(DIRECTED_OUT)/build.log)"; \
 	  exit 1; \
@@ -51,7 +51,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     --top-module rxdma_held_drop_tb --Mdir $$out/obj -o bench \
     $(DIRECTED_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
     $(DIRECTED_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(DIRECTED_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/rxdma_cell_models.sv model/rxdma_model.sv \
+    $(DIRECTED_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/rxdma_cell_models.sv model/rxdma_model.sv tb/rxdma_write_buffer_check.sv \
     $$rtl tb/directed/rxdma_held_drop_tb.sv > $$out/build.log 2>&1; then \
   echo "held drop: the bench did not build (see $$out/build.log)"; \
   result=2; \
@@ -117,7 +117,7 @@ bench-exchange-cases:
 	    --top-module rxdma_exchange_cases_tb --Mdir $$out/obj -o bench \
 	    $(DIRECTED_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	    $(DIRECTED_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	    $(DIRECTED_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/rxdma_cell_models.sv model/rxdma_model.sv \
+	    $(DIRECTED_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/rxdma_cell_models.sv model/rxdma_model.sv tb/rxdma_write_buffer_check.sv \
 	    $$rtl tb/directed/rxdma_exchange_cases_tb.sv > $$out/build.log 2>&1; then \
 	  echo "bench-exchange-cases: the bench did not build (see $$out/build.log)"; \
 	  exit 1; \
@@ -149,7 +149,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     --top-module $$top --Mdir $$out/obj -o bench \
     $(DIRECTED_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
     $(DIRECTED_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(DIRECTED_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/rxdma_cell_models.sv model/rxdma_model.sv \
+    $(DIRECTED_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/rxdma_cell_models.sv model/rxdma_model.sv tb/rxdma_write_buffer_check.sv \
     $$rtl tb/directed/$$top.sv > $$out/build.log 2>&1; then \
   echo "$$top: the bench did not build (see $$out/build.log)"; \
   result=2; \
@@ -332,13 +332,98 @@ bench-set-conflict:
 # before and after a core reset alone, short writes behind long ones on a
 # slowed link, and a core reset at each of 24 points after two short writes.
 # Then a core reset while a write request waits on a stalled link, with the
-# link taking beats at once or at random afterwards, and a full window whose
+# link taking beats at once or at random afterwards, a full window whose
 # write waits for the descriptor FIFO while the next entry starts that window
-# again.
+# again, and a 60-byte write whose last beat has no wr_ram0 dword while
+# another write opens in quarter 0.
 WRITE_ADDRESS_OUT ?= build/write_address
 
 bench-write-address:
 	@top=rxdma_write_address_tb; out=$(WRITE_ADDRESS_OUT); \
-	runs="+case=reset_parts +case=early_issue +case=reset_retire +case=held_write_reset +case=held_write_reset_random +case=full_window_wait"; \
+	runs="+case=reset_parts +case=early_issue +case=reset_retire +case=held_write_reset +case=held_write_reset_random +case=full_window_wait +case=last_row_collision"; \
 	$(port_bench_run); \
 	[ $$result -eq 0 ]
+
+.PHONY: bench-write-buffer
+
+# The top-level bench with the write buffer checks bound in: the runs of
+# design.json and those of its extra sign-off bench. The sign-off command
+# takes no bind in the design's own bench, so these runs are made here.
+# The plusargs of one run are joined by commas.
+WRITE_BUFFER_RUNS := +test=workload,+seed=1 +test=b2b,+seed=2 +test=park,+seed=3 +test=interleave,+seed=4 \
+                     +test=config,+seed=5 +test=core_reset,+seed=6 +test=pcie_reset,+seed=7 +test=errors,+seed=8 \
+                     +test=random,+seed=9 +test=random,+seed=10 +test=random,+seed=109 +test=races,+seed=12 \
+                     +test=pcie_stress,+seed=1 +test=pcie_stress,+seed=2 +test=pcie_stress,+seed=3 \
+                     +test=pcie_stress,+seed=4 +test=pcie_stress,+seed=7 +test=pcie_stress,+seed=15 \
+                     +test=fill_starve,+seed=1 +test=fill_starve,+seed=2 +test=fill_starve,+seed=3 \
+                     +test=resume_flush,+seed=1 +test=resume_flush,+seed=2
+WRITE_BUFFER_OUT ?= build/write_buffer
+
+bench-write-buffer:
+	@out=$(WRITE_BUFFER_OUT); mkdir -p $$out; \
+	rtl=$$(python3 -c "import json; print(' '.join('$(RTL_TREE)/' + f for f in json.load(open('design.json'))['files']))"); \
+	bench=$$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))"); \
+	if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 3 --x-initial unique --x-assign unique \
+	    --output-split-cfuncs 1000 --top-module rxdma_tb --Mdir $$out/obj -o bench \
+	    $(DIRECTED_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	    $(DIRECTED_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(DIRECTED_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(DIRECTED_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/rxdma_cell_models.sv $$rtl $$bench \
+	    tb/rxdma_write_buffer_check.sv > $$out/build.log 2>&1; then \
+	  echo "bench-write-buffer: the bench did not build (see $$out/build.log)"; \
+	  exit 1; \
+	fi; \
+	status=0; \
+	for run in $(WRITE_BUFFER_RUNS); do \
+	  log=$$out/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+	  if ! timeout 300 $$out/obj/bench $$(echo $$run | tr ',' ' ') +period_ns=7.518 > $$log 2>&1 \
+	      || ! grep -q "^BENCH \(PASS\|FAIL\)" $$log; then \
+	    echo "rxdma_tb $$run: did not finish (see $$log)"; \
+	    status=1; \
+	  elif grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	    echo "rxdma_tb $$run: passed"; \
+	  else \
+	    echo "rxdma_tb $$run: FAILED (see $$log)"; \
+	    grep "BENCH FAIL\|%Error" $$log | head -6; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: bench-write-buffer-fault
+
+# Passes only when the write buffer checks fail, with the expected kind of
+# violation, on two copies of the RTL: one whose writer reads wr_ram0 past the
+# last row in the last beat of an odd request that starts on an odd dword,
+# and one whose descriptor FIFO hands back the entry after the retired one, so
+# that regions are freed one entry early. Each fault is run on the case that
+# reaches it. A build error, a hang or a failure of the bench alone does not
+# count.
+WRITE_BUFFER_FAULT_OUT ?= build/write_buffer_fault
+
+define write_buffer_fault
+tree=$(WRITE_BUFFER_FAULT_OUT)/$(1); out=$$tree/bench; \
+rm -rf $$tree; mkdir -p $$tree; cp -r rtl $$tree/; \
+if ! patch -s -d $$tree -p1 < tb/directed/$(1)_fault.patch; then \
+  echo "bench-write-buffer-fault: $(1) does not apply to the RTL"; status=1; \
+else \
+  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-write-address RTL_TREE=$$tree \
+    WRITE_ADDRESS_OUT=$$out > $$tree/runs.log 2>&1; \
+  log=$$out/case_$(2).log; \
+  if [ ! -f $$log ] || ! grep -q "^BENCH \(PASS\|FAIL\)" $$log; then \
+    echo "bench-write-buffer-fault: $(1), case $(2) did not build or finish (see $$tree/runs.log)"; status=1; \
+  elif grep -q "BENCH FAIL: write buffer: .*$(3)" $$log; then \
+    echo "bench-write-buffer-fault: $(1) caught in case $(2) as expected"; \
+    grep "BENCH FAIL: write buffer: .*$(3)" $$log | head -2; \
+    grep "BENCH FAIL: write buffer: [0-9]* violations" $$log; \
+  else \
+    echo "bench-write-buffer-fault: FAIL, $(1) not caught as '$(3)' in case $(2) (see $$log)"; status=1; \
+  fi; \
+fi
+endef
+
+bench-write-buffer-fault:
+	@status=0; \
+	$(call write_buffer_fault,last_row_read,last_row_collision,after the other port); \
+	$(call write_buffer_fault,early_free,held_write_reset,while its write entry is not retired); \
+	exit $$status

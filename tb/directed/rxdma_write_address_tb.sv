@@ -867,12 +867,52 @@ module rxdma_write_address_tb;
     end
   endtask
 
+  // An 8-byte write takes quarter 0, and a 60-byte write from byte 4 to
+  // byte 63 of its window follows it with quarters 1 and 2. The 60-byte
+  // write has 15 dwords on offset rows 0 to 7, so its last beat sends no
+  // wr_ram0 dword, and its half field, which means nothing, is 0. An 8-byte
+  // write of another window comes `delay` cycles behind and opens with
+  // quarter 0 once the first write has retired, so over the delays its row 0
+  // is written as the 60-byte write reads its last row.
+  localparam int COLLISION_DELAYS = 24;
+
+  task automatic test_last_row_collision();
+    for (int delay = 0; delay < COLLISION_DELAYS; delay++) begin
+      string phase = $sformatf("8-byte write %0d cycles behind the 60-byte write", delay);
+      longint unsigned list = new_list();
+      longint unsigned base = host_address(16'h77, 16'h0d00 + delay, 16'h1000);
+      frame short_write;
+      frame odd_write;
+      frame behind;
+      int writes_before = writes_seen;
+
+      model.put_entry(list, 0, base, 8, 0);
+      model.put_entry(list, 1, base + 16'h204, 60, 0);
+      model.put_entry(list, 2, base + 16'h400, 8, 1);
+      write_context(EXCHANGE_X, list);
+
+      short_write = data_frame(EXCHANGE_X, 8, 0);
+      odd_write = data_frame(EXCHANGE_X, 60, 8);
+      behind = data_frame(EXCHANGE_X, 8, 68);
+      stream.push_back(short_write);
+      stream.push_back(odd_write);
+      wait_taken(odd_write, phase);
+      wait_core(delay);
+      stream.push_back(behind);
+      wait_taken(behind, phase);
+      settle(phase);
+      if (writes_seen - writes_before != 3) begin
+        fail($sformatf("%s: %0d write requests, expected 3", phase, writes_seen - writes_before));
+      end
+    end
+  endtask
+
   // Test
   initial begin : main
     string name = "";
     void'($value$plusargs("case=%s", name));
     if (!(name inside {"reset_parts", "early_issue", "reset_retire", "held_write_reset",
-                       "held_write_reset_random", "full_window_wait"})) begin
+                       "held_write_reset_random", "full_window_wait", "last_row_collision"})) begin
       $display("BENCH FAIL: no case named '%s'", name);
       $finish;
     end
@@ -891,6 +931,7 @@ module rxdma_write_address_tb;
       "held_write_reset": test_held_write_reset(0);
       "held_write_reset_random": test_held_write_reset(1);
       "full_window_wait": test_full_window_wait();
+      "last_row_collision": test_last_row_collision();
       default: ;
     endcase
 

@@ -329,7 +329,16 @@ check). The scan-mode reset runs, the PCIe reset stress runs and the
 directed benches in `tb/directed/` (held drop, exchange cases, lost reads,
 entry rate, read-ahead miss, entry walk) are extra benches, which the
 sign-off command runs with the mutation and coverage checks; `make -f
-tb/directed.mk bench-NAME` runs one of them on its own. `make coverage` runs the coverage check. CI (`.ci/run`) runs both,
+tb/directed.mk bench-NAME` runs one of them on its own. The write buffer
+checks (`tb/rxdma_write_buffer_check.sv`) are bound into every `rxdma` of
+these extra benches. They fail a run when port B of wr_ram0/1 reads a row
+that its write entry does not hold, when port A writes a row that the PCIe
+side still holds, or when the two ports reach one row within a core cycle
+(7.518 ns, against the SRAM's slow-corner read access of 5.6 ns). The
+sign-off command takes no bind in the design's own bench, so `make
+bench-write-buffer` runs that bench with the checks bound in, and `make
+bench-write-buffer-fault` shows them failing on two seeded faults in
+`tb/directed/`. `make coverage` runs the coverage check. CI (`.ci/run`) runs both,
 side by side, and also the flow through global placement, the floorplan
 check with its seeded faults, the four-state reset check, the
 reset-domain crossing check (`make check-rdc`, with `make check-rdc-fault`)
