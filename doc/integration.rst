@@ -521,7 +521,7 @@ changed nets with A0's wires held, leaving 16 router markers in the block.
 The B0 change is kept as a patch of the frozen RTL (``eco/b0/rtl.patch``),
 which ``make b0-rtl`` applies to a copy in ``build/b0/rtl``. It adds five
 flip-flops and 19 cells when the arbiter is synthesized alone. The pipeline
-never refuses a fill beat for more than two cycles in a row, so the B0 rule
+never refuses a fill beat for more than three cycles in a row, so the B0 rule
 does not act in any traffic that the ports can make, and the top-level bench
 gives the same results on both revisions. ``make b0-arbiter-bench`` tests the
 rule on the arbiter alone with its inputs driven, and
@@ -604,16 +604,14 @@ direction, net and shapes.
 
 The top-level bench cannot reach the B0 rule. A lookup reads the banks
 through the cycle-3 slot three cycles after it starts, and starts are at
-least four cycles apart, because a live start needs the start window of the
-cycle before, which is shut while a start or a lookup in cycle 1 or 2 is in
-flight, and a replay needs cycles 1 to 3 empty. The translator has one probe
-at a time, and its next probe follows the result of the last one in cycle 6,
-so its slots are at least five cycles apart. No probe is injected for a slot
-that a lookup takes, and prefetch probes read no entry. Any three cycles in
-a row therefore hold at most two entry reads, so a fill beat is refused at
-most two cycles in a row and the counter never reaches 20.
-``b0-top-bench`` checks this bound with the bank checks bound in, and prints
-the longest run of refusals (two, in the ``fill_starve`` runs). The rule
+least four cycles apart. The translator's read aheads and lead reads go to
+consecutive entries, which alternate pairs, its walk probes wait until no read
+ahead is in flight, and prefetch probes read no entry. The longest run of
+reads of one pair is the last read ahead of a dropped window, the first read
+ahead of the next frame and a lookup (core pipeline, Revision B0 bank arbitration), so a fill
+beat is refused at most three cycles in a row and the counter never reaches
+20. ``b0-top-bench`` checks this bound with the bank checks bound in, and
+prints the longest run of refusals (three, in the ``fill_starve`` runs). The rule
 itself is tested by the arbiter bench, on the RTL and on gates. The
 sign-off's own bench runs on ``signoff/rxdma_b0.toml`` use the A0 bench,
 whose results are the same on both revisions.

@@ -21,7 +21,8 @@ module rxdma_sgl_bank_check (
 );
 
   localparam int WAIT_BOUND = 24;
-  localparam int IN_A_ROW = 2;
+  // The core pipeline section bounds a run of entry reads of one pair at three
+  localparam int IN_A_ROW = 3;
 
   int          refused_run = 0;
   int          refused_run_max = 0;
@@ -88,7 +89,7 @@ module rxdma_sgl_bank_check (
         next_summary = 2 * next_summary;
       end
 
-      // one pair read in at most two cycles in a row, the claim that keeps the wait counter below 20
+      // one pair read in at most three cycles in a row, the claim that keeps the wait counter below 20
       if (slot_reads_entry && (pair_run == 0 || slot_index[0] == pair_last)) pair_run++;
       else pair_run = slot_reads_entry ? 1 : 0;
       pair_last = slot_index[0];
