@@ -2,6 +2,7 @@
 module rxdma_active_behind_props (
   input logic       clk,
   input logic       rst_n,
+  input logic       scan_en,
   input logic [3:0] state,
   input logic       active_behind
 );
@@ -18,6 +19,9 @@ module rxdma_active_behind_props (
   always @(*) begin
     if (!started) assume (!rst_n);
   end
+
+  // functional mode, scan_en opens every clock gate
+  always @(*) assume (!scan_en);
 
   // Activation holds active_behind when it discards a frame, and a copy that
   // clears it there differs from the RTL only if the flag can be set in

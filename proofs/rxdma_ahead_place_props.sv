@@ -4,6 +4,7 @@ module rxdma_ahead_place_props
 (
   input logic             clk,
   input logic             rst_n,
+  input logic             scan_en,
   input logic [2:0]       ahead_read,
   input logic [4:0]       ahead_place,
   input logic [2:0]       ahead_write,
@@ -30,6 +31,9 @@ module rxdma_ahead_place_props
   always @(*) begin
     if (!started) assume (!rst_n);
   end
+
+  // functional mode, scan_en opens every clock gate
+  always @(*) assume (!scan_en);
 
   // buffer read through the binary pointer
   entry_t pointer_entry;

@@ -2,6 +2,7 @@
 module rxdma_ahead_tried_props (
   input logic       clk,
   input logic       rst_n,
+  input logic       scan_en,
   input logic       flush,
   input logic [3:0] state,
   input logic       turn_free,
@@ -40,6 +41,9 @@ module rxdma_ahead_tried_props (
   always @(*) begin
     if (!started) assume (!rst_n);
   end
+
+  // functional mode, scan_en opens every clock gate
+  always @(*) assume (!scan_en);
 
   // A flush, or a frame selection that does not walk on from a kept entry,
   // clears ahead_tried in the RTL. Other writes are left out, so fresh may

@@ -241,6 +241,7 @@ module rxdma_context_sweep_check
   rxdma_translator u_translator (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .flush               (flush),
     .prefetch_enable     (prefetch_enable),
     .c6_lookup           (stage_valid[6]),

@@ -2,6 +2,7 @@
 module rxdma_held_queue_props (
   input logic       clk,
   input logic       rst_n,
+  input logic       scan_en,
   input logic       flush,
   input logic       held_valid,
   input logic [1:0] queue_count,
@@ -22,6 +23,9 @@ module rxdma_held_queue_props (
   always @(*) begin
     if (!started) assume (!rst_n);
   end
+
+  // functional mode, scan_en opens every clock gate
+  always @(*) assume (!scan_en);
 
   // Queue places whose frame has waited while a frame was held. The marks
   // follow the frames through the queue as the RTL moves them.

@@ -2,6 +2,7 @@
 module rxdma_translator_props (
   input logic       clk,
   input logic       rst_n,
+  input logic       scan_en,
   input logic [3:0] state,
   input logic       select_replay,
   input logic       select_live,
@@ -20,6 +21,9 @@ module rxdma_translator_props (
   always @(*) begin
     if (!started) assume (!rst_n);
   end
+
+  // functional mode, scan_en opens every clock gate
+  always @(*) assume (!scan_en);
 
   // A reset leaves active_error_end as it was only in a copy without its
   // reset. Every frame selection writes the flag, so the two copies agree

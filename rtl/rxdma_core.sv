@@ -523,6 +523,7 @@ module rxdma_core
   rxdma_translator u_translator (
     .clk                 (clk),
     .rst_n               (unit_rst_n[3]),
+    .scan_en             (scan_en),
     .flush               (flush_translator),
     .prefetch_enable     (prefetch_enable),
     .c6_lookup           (c6_lookup),

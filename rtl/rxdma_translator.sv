@@ -13,6 +13,7 @@ module rxdma_translator
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          flush,
   input  logic          prefetch_enable,
 
@@ -173,6 +174,17 @@ module rxdma_translator
   logic          queue_replay_wide;
   logic          replay_in_lookup;
   queued_t       arriving;
+  queued_t       second_stored;
+  logic          second_stale;
+  logic          second_error;
+  logic          second_hit;
+  queued_t       replay_stored;
+  logic          replay_stale;
+  logic          replay_error;
+
+  // last cursor
+  context_t      last_stored;
+  logic          last_error;
 
   // active frame
   token_t        active_token;
@@ -505,20 +517,24 @@ module rxdma_translator
         queue_first.cursor.error <= 1'b1;
       end
       if (stale_hit[1]) begin
-        queue_second.stale <= 1'b1;
+        second_stale <= 1'b1;
       end
       if (mark_apply && queue_exchange[1] == mark_exchange) begin
-        queue_second.cursor.error <= 1'b1;
+        second_error <= 1'b1;
       end
       if (push_live && queue_count == 2'd0) begin
         queue_first <= arriving;
       end
       if (push_live && queue_count == 2'd1) begin
-        queue_second <= arriving;
+        second_stale <= arriving.stale;
+        second_error <= arriving.cursor.error;
+        second_hit <= arriving.hit;
       end
     end
     if (pop_live && push_live && queue_count == 2'd2) begin
-      queue_second <= arriving;
+      second_stale <= arriving.stale;
+      second_error <= arriving.cursor.error;
+      second_hit <= arriving.hit;
     end
     if (first_forward) begin
       queue_first.cursor.line <= newest_context.line;
@@ -540,18 +556,61 @@ module rxdma_translator
     // they cannot leave before it. Each seeks its entry when it is chosen.
     if (held_valid) begin
       queue_first.hit <= 1'b0;
-      queue_second.hit <= 1'b0;
+      second_hit <= 1'b0;
     end
     if (deliver_replay) begin
-      queue_replay <= arriving;
+      replay_stale <= arriving.stale;
+      replay_error <= arriving.cursor.error;
     end else begin
       if (wb_taken && replay_exchange == wb_exchange) begin
-        queue_replay.stale <= 1'b1;
+        replay_stale <= 1'b1;
       end
       if (mark_apply && replay_exchange == mark_exchange) begin
-        queue_replay.cursor.error <= 1'b1;
+        replay_error <= 1'b1;
       end
     end
+  end
+
+  // Second frame and replay frame. Their stale, error and hit bits change
+  // while they wait, so they stay above and the rest loads behind a gate.
+  logic second_load;
+  logic second_gclk;
+  logic replay_load;
+  logic replay_gclk;
+
+  assign second_load = push_live && (pop_live ? (queue_count == 2'd2) : (queue_count == 2'd1));
+  assign replay_load = deliver_replay;
+
+  rxdma_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_gclk)
+  );
+
+  rxdma_clock_gate u_replay_gate (
+    .clk         (clk),
+    .enable      (replay_load),
+    .test_enable (scan_en),
+    .gated_clk   (replay_gclk)
+  );
+
+  always_ff @(posedge second_gclk) begin
+    second_stored <= arriving;
+  end
+
+  always_ff @(posedge replay_gclk) begin
+    replay_stored <= arriving;
+  end
+
+  always_comb begin
+    queue_second = second_stored;
+    queue_second.stale = second_stale;
+    queue_second.cursor.error = second_error;
+    queue_second.hit = second_hit;
+    queue_replay = replay_stored;
+    queue_replay.stale = replay_stale;
+    queue_replay.cursor.error = replay_error;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1560,24 +1619,12 @@ module rxdma_translator
     if (!rst_n) begin
       saved_valid <= 1'b0;
       saved_pending <= 1'b0;
-      saved_place <= 3'd0;
-      saved_exchange <= 8'd0;
-      saved_current <= 1'b0;
     end else if (flush || context_written) begin
       saved_valid <= 1'b0;
       saved_pending <= 1'b0;
     end else if (frame_drop) begin
       saved_valid <= save_now || save_entry;
       saved_pending <= save_later;
-      saved_current <= save_entry || advanced_now;
-      saved_exchange <= active_token.oxid[7:0];
-      if (save_entry) begin
-        saved_place <= taken_place;
-      end else if (save_later && saved_take) begin
-        saved_place <= saved_place_before;
-      end else begin
-        saved_place <= ahead_read;
-      end
     end else begin
       if (saved_overwrite || (mark_apply && mark_exchange == saved_exchange)) begin
         saved_valid <= 1'b0;
@@ -1592,10 +1639,52 @@ module rxdma_translator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_drop) begin
-      saved_start <= (remaining_zero && !advanced_now) ? step_start : active_context.start;
+  // saved entry's place and exchange
+  logic saved_load;
+  logic saved_gclk;
+
+  assign saved_load = (frame_drop && !flush && !context_written) || !rst_n;
+
+  rxdma_clock_gate u_saved_gate (
+    .clk         (clk),
+    .enable      (saved_load),
+    .test_enable (scan_en),
+    .gated_clk   (saved_gclk)
+  );
+
+  always_ff @(posedge saved_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      saved_place <= 3'd0;
+      saved_exchange <= 8'd0;
+      saved_current <= 1'b0;
+    end else begin
+      saved_current <= save_entry || advanced_now;
+      saved_exchange <= active_token.oxid[7:0];
+      if (save_entry) begin
+        saved_place <= taken_place;
+      end else if (save_later && saved_take) begin
+        saved_place <= saved_place_before;
+      end else begin
+        saved_place <= ahead_read;
+      end
     end
+  end
+
+  // saved entry's start
+  logic saved_start_load;
+  logic saved_start_gclk;
+
+  assign saved_start_load = frame_drop;
+
+  rxdma_clock_gate u_saved_start_gate (
+    .clk         (clk),
+    .enable      (saved_start_load),
+    .test_enable (scan_en),
+    .gated_clk   (saved_start_gclk)
+  );
+
+  always_ff @(posedge saved_start_gclk) begin
+    saved_start <= (remaining_zero && !advanced_now) ? step_start : active_context.start;
   end
 
   // The entry that the walk took last from the window stays in its place
@@ -1620,13 +1709,35 @@ module rxdma_translator
   // Every hit is written to the place after the buffered entries, which is
   // always free, and only ahead_keep counts it. The write enable therefore
   // comes from registers alone, not from the step.
-  always_ff @(posedge clk) begin
-    if ((ahead_arrival || saved_capture || head_write) && probe_hit) begin
-      ahead_address[write_place] <= probe_entry.address;
-      ahead_length[write_place] <= probe_entry.length;
-      ahead_last[write_place] <= probe_entry.flags[0];
-      ahead_slot_way[write_place] <= probe_result_way;
+  logic [AHEAD_DEPTH-1:0] ahead_store_load;
+  logic [AHEAD_DEPTH-1:0] ahead_store_gclk;
+
+  for (genvar place = 0; place < AHEAD_DEPTH; place++) begin : g_ahead_store
+    logic [63:0] address;
+    logic [31:0] length;
+    logic        last;
+    logic        way;
+
+    assign ahead_store_load[place] = (ahead_arrival || saved_capture || head_write) && probe_hit && (write_place == 3'(place));
+
+    rxdma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ahead_store_load[place]),
+      .test_enable (scan_en),
+      .gated_clk   (ahead_store_gclk[place])
+    );
+
+    always_ff @(posedge ahead_store_gclk[place]) begin
+      address <= probe_entry.address;
+      length <= probe_entry.length;
+      last <= probe_entry.flags[0];
+      way <= probe_result_way;
     end
+
+    assign ahead_address[place] = address;
+    assign ahead_length[place] = length;
+    assign ahead_last[place] = last;
+    assign ahead_slot_way[place] = way;
   end
 
   always_comb begin
@@ -1754,7 +1865,7 @@ module rxdma_translator
 
   assign host_entering = (state == ENTER || state == ACTIVATE);
   assign host_step_late = host_replay ? source_step_late[1] : source_step_late[0];
-  assign host_load = !flush && (emit_host || host_step_late || step_direct || host_entering);
+  assign host_load = (!flush && (emit_host || host_step_late || step_direct || host_entering)) || !rst_n;
 
   always_comb begin
     if (host_entering) begin
@@ -1782,7 +1893,16 @@ module rxdma_translator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic host_gclk;
+
+  rxdma_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_load),
+    .test_enable (scan_en),
+    .gated_clk   (host_gclk)
+  );
+
+  always_ff @(posedge host_gclk or negedge rst_n) begin
     if (!rst_n) begin
       active_host <= 64'd0;
       host_carry_pending <= 1'b0;
@@ -1791,7 +1911,7 @@ module rxdma_translator
       remaining_borrow_pending <= 1'b0;
       remaining_small_q <= 1'b1;
       remaining_one_q <= 1'b0;
-    end else if (host_load) begin
+    end else begin
       if (enter_ahead_host) begin
         active_host <= ahead_entry.address;
         host_carry_pending <= 1'b0;
@@ -1899,18 +2019,12 @@ module rxdma_translator
       active_token <= '0;
       held_valid <= 1'b0;
       held_retry <= 1'b0;
-      held_behind <= 1'b0;
       held_drop <= 1'b0;
       held_pinned <= 1'b0;
       held_set <= 6'd0;
       held_way <= 1'b0;
       last_valid <= 1'b0;
-      active_context <= '0;
-      active_entry <= '0;
-      active_generation <= 4'd0;
-      active_offset <= 32'd0;
       offset_carry_pending <= 1'b0;
-      active_way <= 1'b0;
       walk_verified <= 1'b0;
       active_kept <= 1'b0;
       active_saved <= 1'b0;
@@ -1927,13 +2041,7 @@ module rxdma_translator
       lead_line <= 1'b0;
       kept_valid <= 1'b0;
       advanced_valid <= 1'b0;
-      held_context <= '0;
-      held_offset <= 32'd0;
-      held_position <= 3'd0;
-      held_progress <= 1'b0;
-      held_token <= '0;
-      last_context <= '0;
-      last_exchange <= 8'd0;
+      last_error <= 1'b0;
     end else if (flush) begin
       state <= IDLE;
       active_pinned <= 1'b0;
@@ -2004,7 +2112,6 @@ module rxdma_translator
 
         CTX_READ: begin
           if (ctx_read_valid) begin
-            active_context <= (last_valid && last_exchange == active_token.oxid[7:0]) ? last_context : read_cursor;
             active_usable <= 1'b0;
             // The step start has been rebuilt from the stale entry by now, so
             // a kept next entry is taken by the first step after a seek.
@@ -2034,7 +2141,6 @@ module rxdma_translator
           // the entry and a frame that goes on. It stands alone, so that its
           // loads do not wait for the frame end compare.
           if (emit_host) begin
-            active_offset <= offset_step;
             offset_carry_pending <= offset_low_sum[3];
           end
 
@@ -2061,8 +2167,6 @@ module rxdma_translator
         WAIT_PROBE: begin
           if (probe_result) begin
             if (probe_hit) begin
-              active_entry <= probe_entry;
-              active_way <= probe_result_way;
               active_pinned <= 1'b1;
               walk_verified <= 1'b1;
               state <= ENTER;
@@ -2115,10 +2219,7 @@ module rxdma_translator
         STEP: begin
           if (ahead_valid || ahead_flight == 3'd0) begin
             active_progress <= 1'b1;
-            active_context.start <= active_context.start + active_entry.length;
-            active_context.index <= active_context.index + 2'd1;
             if (at_line_end) begin
-              active_context.line <= following_line;
               walk_verified <= 1'b0;
             end
             if (ahead_valid) begin
@@ -2126,8 +2227,6 @@ module rxdma_translator
               if (step_direct) begin
                 state <= RUN;
               end else begin
-                active_entry <= ahead_entry;
-                active_way <= step_way;
                 if (ahead_passed) begin
                   state <= STEP;
                 end else begin
@@ -2214,7 +2313,6 @@ module rxdma_translator
 
       // pending offset carry
       if (offset_carry_pending && !emit) begin
-        active_offset[31:3] <= active_offset[31:3] + 29'd1;
         offset_carry_pending <= 1'b0;
       end
 
@@ -2236,77 +2334,30 @@ module rxdma_translator
           active_kept <= kept_wide;
           active_saved <= saved_take && !saved_current;
           active_adopt <= (saved_take && saved_current) || window_wide;
-          active_context <= last_matches_wide ? newest_context : selected.cursor;
-          if (!kept_wide) begin
-            active_entry <= selected.entry;
-          end
-          if (!kept_wide || verified_wide) begin
-            active_way <= selected.way;
-          end
-          active_offset <= selected.token.offset;
           offset_carry_pending <= 1'b0;
-          active_generation <= replay_generation;
         end else if (pick_held) begin
           active_token <= held_token;
           active_passed <= 1'b0;
           active_kept <= 1'b0;
-          active_context.line <= held_context.line;
-          active_context.index <= held_context.index;
-          active_offset <= held_offset;
           offset_carry_pending <= 1'b0;
           active_saved <= 1'b0;
           active_adopt <= 1'b0;
         end
       end
 
-      // Entering the entry read ahead at its first byte. This comes after
-      // the frame load, which never meets a step, so that the late step
-      // decision drives the last multiplexer ahead of each register.
-      if (enter_ahead_context || activate_step) begin
-        active_context.start <= step_start;
-        active_context.index <= active_context.index + 2'd1;
-        if (at_line_end) begin
-          active_context.line <= following_line;
-          walk_verified <= 1'b0;
-        end
-      end
-
-      // A frame without a usable lookup takes the entry kept for it in its
-      // activation. Like the steps, this does not wait for the activation
-      // checks, because a frame that fails them writes back no cursor.
-      if (enter_ahead_entry || adopt_now || activate_step) begin
-        active_entry <= ahead_entry;
-        active_way <= step_way;
-      end
-      if (adopt_now) begin
+      // entering the entry read ahead at its first byte
+      if ((enter_ahead_context || activate_step) && at_line_end) begin
         walk_verified <= 1'b0;
       end
 
-      // Error mark of the active frame's exchange. In a cycle that loads the
-      // next frame, active_token still names the frame that leaves, so the
-      // mark is compared with the frame being loaded instead. A held frame
-      // needs no compare, because it reads its context again.
-      if (mark_apply) begin
-        if (turn_free && (pick_replay || pick_fresh)) begin
-          if (selected.token.oxid[7:0] == mark_exchange) begin
-            active_context.error <= 1'b1;
-          end
-        end else if (active_token.oxid[7:0] == mark_exchange) begin
-          active_context.error <= 1'b1;
-        end
+      if (adopt_now) begin
+        walk_verified <= 1'b0;
       end
 
       // hold the live frame and give the translator to replays
       if (hold_now) begin
         held_valid <= 1'b1;
         held_retry <= 1'b0;
-        held_behind <= (state == ACTIVATE);
-        held_token <= active_token;
-        held_context.line <= active_context.line;
-        held_context.index <= active_context.index;
-        held_progress <= active_progress;
-        held_offset <= active_offset;
-        held_position <= active_position;
         active_pinned <= 1'b0;
       end
       // a line or bank that comes free in the cycle of the hold also counts
@@ -2333,14 +2384,13 @@ module rxdma_translator
       // last cursor
       if (wb_taken) begin
         last_valid <= 1'b1;
-        last_exchange <= wb_exchange;
-        last_context <= wb_context;
+        last_error <= wb_context.error;
       end
       if (context_written && last_exchange == written_exchange) begin
         last_valid <= 1'b0;
       end
       if (mark_apply && last_exchange == mark_exchange) begin
-        last_context.error <= 1'b1;
+        last_error <= 1'b1;
       end
 
       // read-ahead window
@@ -2430,6 +2480,187 @@ module rxdma_translator
     end
   end
 
+  // Active cursor, entry and offset. They keep their values through a
+  // flush, so the gate closes for it and the loads of the frame and the walk
+  // stay as multiplexers behind it.
+  logic active_load;
+  logic active_gclk;
+
+  assign active_load = !flush || !rst_n;
+
+  rxdma_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (active_load),
+    .test_enable (scan_en),
+    .gated_clk   (active_gclk)
+  );
+
+  always_ff @(posedge active_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_context <= '0;
+      active_entry <= '0;
+      active_generation <= 4'd0;
+      active_offset <= 32'd0;
+      active_way <= 1'b0;
+    end else begin
+      case (state)
+        CTX_READ: begin
+          if (ctx_read_valid) begin
+            active_context <= (last_valid && last_exchange == active_token.oxid[7:0]) ? last_context : read_cursor;
+          end
+        end
+
+        RUN: begin
+          if (emit_host) begin
+            active_offset <= offset_step;
+          end
+        end
+
+        WAIT_PROBE: begin
+          if (probe_result && probe_hit) begin
+            active_entry <= probe_entry;
+            active_way <= probe_result_way;
+          end
+        end
+
+        STEP: begin
+          if (ahead_valid || ahead_flight == 3'd0) begin
+            active_context.start <= active_context.start + active_entry.length;
+            active_context.index <= active_context.index + 2'd1;
+            if (at_line_end) begin
+              active_context.line <= following_line;
+            end
+            if (ahead_valid && !step_direct) begin
+              active_entry <= ahead_entry;
+              active_way <= step_way;
+            end
+          end
+        end
+
+        default: begin
+        end
+      endcase
+
+      // pending offset carry
+      if (offset_carry_pending && !emit) begin
+        active_offset[31:3] <= active_offset[31:3] + 29'd1;
+      end
+
+      // next frame
+      if (turn_free) begin
+        if (pick_replay || pick_fresh) begin
+          active_context <= last_matches_wide ? newest_context : selected.cursor;
+          if (!kept_wide) begin
+            active_entry <= selected.entry;
+          end
+          if (!kept_wide || verified_wide) begin
+            active_way <= selected.way;
+          end
+          active_offset <= selected.token.offset;
+          active_generation <= replay_generation;
+        end else if (pick_held) begin
+          active_context.line <= held_context.line;
+          active_context.index <= held_context.index;
+          active_offset <= held_offset;
+        end
+      end
+
+      // Entering the entry read ahead at its first byte. This comes after
+      // the frame load, which never meets a step, so that the late step
+      // decision drives the last multiplexer ahead of each register.
+      if (enter_ahead_context || activate_step) begin
+        active_context.start <= step_start;
+        active_context.index <= active_context.index + 2'd1;
+        if (at_line_end) begin
+          active_context.line <= following_line;
+        end
+      end
+
+      // A frame without a usable lookup takes the entry kept for it in its
+      // activation. Like the steps, this does not wait for the activation
+      // checks, because a frame that fails them writes back no cursor.
+      if (enter_ahead_entry || adopt_now || activate_step) begin
+        active_entry <= ahead_entry;
+        active_way <= step_way;
+      end
+
+      // Error mark of the active frame's exchange. In a cycle that loads the
+      // next frame, active_token still names the frame that leaves, so the
+      // mark is compared with the frame being loaded instead. A held frame
+      // needs no compare, because it reads its context again.
+      if (mark_apply) begin
+        if (turn_free && (pick_replay || pick_fresh)) begin
+          if (selected.token.oxid[7:0] == mark_exchange) begin
+            active_context.error <= 1'b1;
+          end
+        end else if (active_token.oxid[7:0] == mark_exchange) begin
+          active_context.error <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // held frame, loaded when it leaves the translator
+  logic held_load;
+  logic held_gclk;
+
+  assign held_load = (hold_now && !flush) || !rst_n;
+
+  rxdma_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_gclk)
+  );
+
+  always_ff @(posedge held_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_behind <= 1'b0;
+      held_token <= '0;
+      held_context <= '0;
+      held_progress <= 1'b0;
+      held_offset <= 32'd0;
+      held_position <= 3'd0;
+    end else begin
+      held_behind <= (state == ACTIVATE);
+      held_token <= active_token;
+      held_context.line <= active_context.line;
+      held_context.index <= active_context.index;
+      held_progress <= active_progress;
+      held_offset <= active_offset;
+      held_position <= active_position;
+    end
+  end
+
+  // Last cursor. Its error bit also takes error marks, so it stays beside
+  // the state and the rest loads behind the gate.
+  logic last_load;
+  logic last_gclk;
+
+  assign last_load = (wb_taken && !flush) || !rst_n;
+
+  rxdma_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (last_load),
+    .test_enable (scan_en),
+    .gated_clk   (last_gclk)
+  );
+
+  always_ff @(posedge last_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_exchange <= 8'd0;
+      last_stored <= '0;
+    end else begin
+      last_exchange <= wb_exchange;
+      last_stored <= wb_context;
+    end
+  end
+
+  always_comb begin
+    last_context = last_stored;
+    last_context.error = last_error;
+  end
+
   // a held frame whose line read failed is discarded at its next turn
 
   assign held_line_done = held_valid && !held_behind && done_valid && (done_line == held_context.line);
@@ -2460,13 +2691,6 @@ module rxdma_translator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word_beats <= 128'd0;
-      word_shift <= 4'd0;
-      word_address <= 61'd0;
-      word_wrap <= 1'b0;
-      word_mask <= 8'd0;
-      word_close <= 1'b0;
-      word_end <= 1'b0;
     end else if (flush) begin
       word_valid <= 1'b0;
     end else begin
@@ -2475,14 +2699,40 @@ module rxdma_translator
       end
       if (emit_word) begin
         word_valid <= 1'b1;
-        word_beats <= {second.data, first.data};
-        word_shift <= lane_shift;
-        word_address <= host_upper;
-        word_wrap <= host_low_wrap;
-        word_mask <= lane_mask;
-        word_close <= final_piece & active_token.end_sequence;
-        word_end <= next_apart & (entry_replay ? source_step_now[1] : source_step_now[0]);
       end
+    end
+  end
+
+  // word stage contents
+  logic word_load;
+  logic word_gclk;
+
+  assign word_load = (emit_word && !flush) || !rst_n;
+
+  rxdma_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_gclk)
+  );
+
+  always_ff @(posedge word_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_beats <= 128'd0;
+      word_shift <= 4'd0;
+      word_address <= 61'd0;
+      word_wrap <= 1'b0;
+      word_mask <= 8'd0;
+      word_close <= 1'b0;
+      word_end <= 1'b0;
+    end else begin
+      word_beats <= {second.data, first.data};
+      word_shift <= lane_shift;
+      word_address <= host_upper;
+      word_wrap <= host_low_wrap;
+      word_mask <= lane_mask;
+      word_close <= final_piece & active_token.end_sequence;
+      word_end <= next_apart & (entry_replay ? source_step_now[1] : source_step_now[0]);
     end
   end
 
@@ -2490,11 +2740,6 @@ module rxdma_translator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_valid <= 1'b0;
-      host_word <= 61'd0;
-      host_data <= 64'd0;
-      host_mask <= 8'd0;
-      host_close <= 1'b0;
-      host_end <= 1'b0;
     end else if (flush) begin
       host_valid <= 1'b0;
     end else begin
@@ -2503,12 +2748,35 @@ module rxdma_translator
       end
       if (word_move) begin
         host_valid <= 1'b1;
-        host_word <= {word_address[60:29] + {31'd0, word_wrap}, word_address[28:0]};
-        host_data <= aligned;
-        host_mask <= word_mask;
-        host_close <= word_close;
-        host_end <= word_end;
       end
+    end
+  end
+
+  logic host_word_load;
+  logic host_word_gclk;
+
+  assign host_word_load = (word_move && !flush) || !rst_n;
+
+  rxdma_clock_gate u_host_word_gate (
+    .clk         (clk),
+    .enable      (host_word_load),
+    .test_enable (scan_en),
+    .gated_clk   (host_word_gclk)
+  );
+
+  always_ff @(posedge host_word_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_word <= 61'd0;
+      host_data <= 64'd0;
+      host_mask <= 8'd0;
+      host_close <= 1'b0;
+      host_end <= 1'b0;
+    end else begin
+      host_word <= {word_address[60:29] + {31'd0, word_wrap}, word_address[28:0]};
+      host_data <= aligned;
+      host_mask <= word_mask;
+      host_close <= word_close;
+      host_end <= word_end;
     end
   end
 
