@@ -259,16 +259,12 @@ module rxdma_intake
     if (!rst_n) begin
       state <= BETWEEN;
       header_beats <= 2'd0;
-      payload_beats <= 9'd0;
-      rctl <= 8'd0;
       end_sequence <= 1'b0;
       responder_sent <= 1'b0;
       dfctl_zero <= 1'b0;
       config_beats <= 2'd0;
       drop_format_q <= 1'b0;
-      op_oxid <= 16'd0;
       resume_header <= 1'b0;
-      resume_rctl <= 8'd0;
     end else begin
       state <= state_next;
       header_beats <= header_beats_next;
@@ -276,7 +272,6 @@ module rxdma_intake
       // a new frame that ended a configuration frame waits for the operation
       if (take && fc_rx_sof && state == CONFIG) begin
         resume_header <= !fc_rx_eof;
-        resume_rctl <= fc_rx_data[7:0];
       end
       // A data frame waiting behind the operation is dropped by a flush,
       // and its remaining beats arrive in BETWEEN, where they are ignored.
@@ -285,15 +280,11 @@ module rxdma_intake
       end
       if (state == OP_WAIT && op_ready) begin
         resume_header <= 1'b0;
-        rctl <= resume_rctl;
-        payload_beats <= 9'd0;
         config_beats <= 2'd0;
         drop_format_q <= (resume_rctl != RCTL_DATA) & (resume_rctl[7:2] != 6'b111100);
       end
 
       if (take && fc_rx_sof && state != OP_WAIT && state != CONFIG) begin
-        rctl <= fc_rx_data[7:0];
-        payload_beats <= 9'd0;
         config_beats <= 2'd0;
         drop_format_q <= (fc_rx_data[7:0] != RCTL_DATA) & !beat0_is_config;
       end
@@ -305,30 +296,127 @@ module rxdma_intake
           drop_format_q <= 1'b1;
         end
       end
-      if (take && !fc_rx_sof && state == HEADER && header_beats == 2'd2) begin
-        op_oxid <= {fc_rx_data[7:0], fc_rx_data[15:8]};
-      end
-      if (take && !fc_rx_sof && state == PAYLOAD) begin
-        payload_beats <= payload_beats + 9'd1;
-      end
       if (take && !fc_rx_sof && state == CONFIG && config_beats != 2'd2) begin
         config_beats <= config_beats + 2'd1;
       end
     end
   end
 
+  // Fields taken from the input beat. Their enables come from fc_rx_valid
+  // and fc_rx_sof through two or three gates, which leaves a clock gate's
+  // setup well inside the west port budget.
+  logic frame_start;
+  logic rctl_load;
+  logic rctl_gclk;
+  logic payload_beats_load;
+  logic payload_beats_gclk;
+  logic resume_rctl_load;
+  logic resume_rctl_gclk;
+  logic op_oxid_load;
+  logic op_oxid_gclk;
+
+  assign frame_start = take && fc_rx_sof && state != OP_WAIT && state != CONFIG;
+  assign rctl_load = (state == OP_WAIT && op_ready) || frame_start || !rst_n;
+  assign payload_beats_load = (state == OP_WAIT && op_ready) || frame_start || (take && !fc_rx_sof && state == PAYLOAD) || !rst_n;
+  assign resume_rctl_load = (take && fc_rx_sof && state == CONFIG) || !rst_n;
+  assign op_oxid_load = (take && !fc_rx_sof && state == HEADER && header_beats == 2'd2) || !rst_n;
+
+  rxdma_clock_gate u_rctl_gate (
+    .clk         (clk),
+    .enable      (rctl_load),
+    .test_enable (scan_en),
+    .gated_clk   (rctl_gclk)
+  );
+
+  rxdma_clock_gate u_payload_beats_gate (
+    .clk         (clk),
+    .enable      (payload_beats_load),
+    .test_enable (scan_en),
+    .gated_clk   (payload_beats_gclk)
+  );
+
+  rxdma_clock_gate u_resume_rctl_gate (
+    .clk         (clk),
+    .enable      (resume_rctl_load),
+    .test_enable (scan_en),
+    .gated_clk   (resume_rctl_gclk)
+  );
+
+  rxdma_clock_gate u_op_oxid_gate (
+    .clk         (clk),
+    .enable      (op_oxid_load),
+    .test_enable (scan_en),
+    .gated_clk   (op_oxid_gclk)
+  );
+
+  always_ff @(posedge rctl_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rctl <= 8'd0;
+    end else begin
+      rctl <= frame_start ? fc_rx_data[7:0] : resume_rctl;
+    end
+  end
+
+  always_ff @(posedge payload_beats_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_beats <= 9'd0;
+    end else begin
+      payload_beats <= (state == PAYLOAD && !fc_rx_sof) ? payload_beats + 9'd1 : 9'd0;
+    end
+  end
+
+  always_ff @(posedge resume_rctl_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      resume_rctl <= 8'd0;
+    end else begin
+      resume_rctl <= fc_rx_data[7:0];
+    end
+  end
+
+  always_ff @(posedge op_oxid_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_oxid <= 16'd0;
+    end else begin
+      op_oxid <= {fc_rx_data[7:0], fc_rx_data[15:8]};
+    end
+  end
+
   // configuration payload, beats 0 and 1
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic op_payload0_load;
+  logic op_payload0_gclk;
+  logic op_payload1_load;
+  logic op_payload1_gclk;
+
+  assign op_payload0_load = (take && !fc_rx_sof && state == CONFIG && config_beats == 2'd0) || !rst_n;
+  assign op_payload1_load = (take && !fc_rx_sof && state == CONFIG && config_beats == 2'd1) || !rst_n;
+
+  rxdma_clock_gate u_op_payload0_gate (
+    .clk         (clk),
+    .enable      (op_payload0_load),
+    .test_enable (scan_en),
+    .gated_clk   (op_payload0_gclk)
+  );
+
+  rxdma_clock_gate u_op_payload1_gate (
+    .clk         (clk),
+    .enable      (op_payload1_load),
+    .test_enable (scan_en),
+    .gated_clk   (op_payload1_gclk)
+  );
+
+  always_ff @(posedge op_payload0_gclk or negedge rst_n) begin
     if (!rst_n) begin
       op_payload0 <= 64'd0;
+    end else begin
+      op_payload0 <= fc_rx_data;
+    end
+  end
+
+  always_ff @(posedge op_payload1_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       op_payload1 <= 64'd0;
     end else begin
-      if (take && !fc_rx_sof && state == CONFIG && config_beats == 2'd0) begin
-        op_payload0 <= fc_rx_data;
-      end
-      if (take && !fc_rx_sof && state == CONFIG && config_beats == 2'd1) begin
-        op_payload1 <= fc_rx_data;
-      end
+      op_payload1 <= fc_rx_data;
     end
   end
 

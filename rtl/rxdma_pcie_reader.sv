@@ -217,11 +217,20 @@ module rxdma_pcie_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_load) begin
-      read_line <= request[60:3];
-      read_owner <= request[2:0];
-    end
+  // The read request loads behind a gate. pcie_rd_ready reaches its enable
+  // through two gates, well inside the PCIe port budget.
+  logic read_gclk;
+
+  rxdma_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk) begin
+    read_line <= request[60:3];
+    read_owner <= request[2:0];
   end
 
   assign pcie_rd_addr = {read_line, 6'd0};

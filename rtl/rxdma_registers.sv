@@ -248,6 +248,12 @@ module rxdma_registers (
     end
   end
 
+  // Each entry loads behind its own gate on a push or a pop. cfg_rsp_ready
+  // only selects between two count compares and opens the gate, so the
+  // enable meets the gate's setup inside the west port budget.
+  logic [7:0] queue_load;
+  logic [7:0] queue_gclk;
+
   for (genvar entry = 0; entry < 8; entry++) begin : g_queue
     logic [32:0] next_entry;
     logic        from_push;
@@ -258,15 +264,21 @@ module rxdma_registers (
       assign next_entry = 33'd0;
     end
 
-    assign from_push = push & (queue_count - {3'd0, pop} == 4'(entry));
+    assign from_push = push & (pop ? (queue_count == 4'(entry + 1)) : (queue_count == 4'(entry)));
+    assign queue_load[entry] = from_push || pop || !rst_n;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    rxdma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_gclk[entry])
+    );
+
+    always_ff @(posedge queue_gclk[entry] or negedge rst_n) begin
       if (!rst_n) begin
         queue[entry] <= 33'd0;
-      end else if (from_push) begin
-        queue[entry] <= {push_last, push_word};
-      end else if (pop) begin
-        queue[entry] <= next_entry;
+      end else begin
+        queue[entry] <= from_push ? {push_last, push_word} : next_entry;
       end
     end
   end

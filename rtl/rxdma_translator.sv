@@ -174,6 +174,19 @@ module rxdma_translator
   logic          queue_replay_wide;
   logic          replay_in_lookup;
   queued_t       arriving;
+  token_t        first_token;
+  logic [13:0]   first_zero;
+  logic          first_error;
+  logic          first_valid;
+  logic [15:0]   first_oxid;
+  logic [31:0]   first_start;
+  logic [3:0]    first_generation;
+  logic [1:0]    first_index;
+  logic [57:0]   first_line;
+  logic          first_hit;
+  logic          first_way;
+  logic          first_stale;
+  entry_t        first_entry;
   queued_t       second_stored;
   logic          second_stale;
   logic          second_error;
@@ -496,25 +509,23 @@ module rxdma_translator
 
   always_ff @(posedge clk) begin
     if (pop_live) begin
-      queue_first <= queue_second;
-      queue_first.stale <= queue_second.stale | stale_hit[1];
+      first_stale <= queue_second.stale | stale_hit[1];
+      first_error <= queue_second.cursor.error;
+      first_hit <= queue_second.hit;
       if (mark_apply && queue_exchange[1] == mark_exchange) begin
-        queue_first.cursor.error <= 1'b1;
+        first_error <= 1'b1;
       end
       if (push_live && queue_count == 2'd1) begin
-        queue_first <= arriving;
+        first_stale <= arriving.stale;
+        first_error <= arriving.cursor.error;
+        first_hit <= arriving.hit;
       end
     end else begin
-      if (head_step) begin
-        queue_first.cursor.start <= head_next_start;
-        queue_first.cursor.index <= queue_first.cursor.index + 2'd1;
-        queue_first.entry <= probe_entry;
-      end
       if (stale_hit[0]) begin
-        queue_first.stale <= 1'b1;
+        first_stale <= 1'b1;
       end
       if (mark_apply && queue_exchange[0] == mark_exchange) begin
-        queue_first.cursor.error <= 1'b1;
+        first_error <= 1'b1;
       end
       if (stale_hit[1]) begin
         second_stale <= 1'b1;
@@ -523,7 +534,9 @@ module rxdma_translator
         second_error <= 1'b1;
       end
       if (push_live && queue_count == 2'd0) begin
-        queue_first <= arriving;
+        first_stale <= arriving.stale;
+        first_error <= arriving.cursor.error;
+        first_hit <= arriving.hit;
       end
       if (push_live && queue_count == 2'd1) begin
         second_stale <= arriving.stale;
@@ -537,17 +550,10 @@ module rxdma_translator
       second_hit <= arriving.hit;
     end
     if (first_forward) begin
-      queue_first.cursor.line <= newest_context.line;
-      queue_first.cursor.index <= newest_context.index;
-      queue_first.cursor.start <= newest_context.start;
-      queue_first.cursor.error <= newest_context.error || (mark_apply && mark_exchange == newest_exchange);
-      queue_first.stale <= 1'b0;
+      first_error <= newest_context.error || (mark_apply && mark_exchange == newest_exchange);
+      first_stale <= 1'b0;
       if (!first_same_entry) begin
-        queue_first.hit <= 1'b0;
-        if (kept_now) begin
-          queue_first.entry <= active_entry;
-          queue_first.way <= active_way;
-        end
+        first_hit <= 1'b0;
       end
     end
 
@@ -555,7 +561,7 @@ module rxdma_translator
     // pins, because the held frame may wait for a fill into their set and
     // they cannot leave before it. Each seeks its entry when it is chosen.
     if (held_valid) begin
-      queue_first.hit <= 1'b0;
+      first_hit <= 1'b0;
       second_hit <= 1'b0;
     end
     if (deliver_replay) begin
@@ -569,6 +575,112 @@ module rxdma_translator
         replay_error <= 1'b1;
       end
     end
+  end
+
+  // Queue head. A new head loads whole, the lead reads of its walk load its
+  // start, index and entry, and a forward loads its cursor and perhaps the
+  // kept entry, each group behind a gate of its own.
+  queued_t first_source;
+  logic    first_take;
+  logic    first_step;
+  logic    first_forward_entry;
+  logic    first_load;
+  logic    first_gclk;
+  logic    first_line_load;
+  logic    first_line_gclk;
+  logic    first_start_load;
+  logic    first_start_gclk;
+  logic    first_entry_load;
+  logic    first_entry_gclk;
+
+  assign first_source = first_from_arriving ? arriving : queue_second;
+  assign first_take = pop_live || first_from_arriving;
+  assign first_step = head_step && !first_take;
+  assign first_forward_entry = first_forward && !first_same_entry && kept_now;
+  assign first_load = first_take;
+  assign first_line_load = first_take || first_forward;
+  assign first_start_load = first_take || first_step || first_forward;
+  assign first_entry_load = first_take || first_step || first_forward_entry;
+
+  rxdma_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_gclk)
+  );
+
+  rxdma_clock_gate u_first_line_gate (
+    .clk         (clk),
+    .enable      (first_line_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_line_gclk)
+  );
+
+  rxdma_clock_gate u_first_start_gate (
+    .clk         (clk),
+    .enable      (first_start_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_start_gclk)
+  );
+
+  rxdma_clock_gate u_first_entry_gate (
+    .clk         (clk),
+    .enable      (first_entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_entry_gclk)
+  );
+
+  always_ff @(posedge first_gclk) begin
+    first_token <= first_source.token;
+    first_zero <= first_source.cursor.zero;
+    first_valid <= first_source.cursor.valid;
+    first_oxid <= first_source.cursor.oxid;
+    first_generation <= first_source.cursor.generation;
+  end
+
+  always_ff @(posedge first_line_gclk) begin
+    first_line <= first_forward ? newest_context.line : first_source.cursor.line;
+  end
+
+  always_ff @(posedge first_start_gclk) begin
+    if (first_forward) begin
+      first_start <= newest_context.start;
+      first_index <= newest_context.index;
+    end else if (first_take) begin
+      first_start <= first_source.cursor.start;
+      first_index <= first_source.cursor.index;
+    end else begin
+      first_start <= head_next_start;
+      first_index <= first_index + 2'd1;
+    end
+  end
+
+  always_ff @(posedge first_entry_gclk) begin
+    if (first_forward_entry) begin
+      first_entry <= active_entry;
+      first_way <= active_way;
+    end else if (first_take) begin
+      first_entry <= first_source.entry;
+      first_way <= first_source.way;
+    end else begin
+      first_entry <= probe_entry;
+    end
+  end
+
+  always_comb begin
+    queue_first.token = first_token;
+    queue_first.cursor.zero = first_zero;
+    queue_first.cursor.error = first_error;
+    queue_first.cursor.valid = first_valid;
+    queue_first.cursor.oxid = first_oxid;
+    queue_first.cursor.start = first_start;
+    queue_first.cursor.generation = first_generation;
+    queue_first.cursor.index = first_index;
+    queue_first.cursor.line = first_line;
+    queue_first.hit = first_hit;
+    queue_first.way = first_way;
+    queue_first.stale = first_stale;
+    queue_first.entry = first_entry;
   end
 
   // Second frame and replay frame. Their stale, error and hit bits change
