@@ -234,9 +234,24 @@ module rxdma_cdc_fifo #(
       end
     end
 
-    always_ff @(posedge read_clk) begin
-      if (pop) begin
+    if (GATED) begin : g_gated_output
+      logic output_clk;
+
+      rxdma_clock_gate u_output_gate (
+        .clk         (read_clk),
+        .enable      (pop),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+      );
+
+      always_ff @(posedge output_clk) begin
         read_data <= head;
+      end
+    end else begin : g_plain_output
+      always_ff @(posedge read_clk) begin
+        if (pop) begin
+          read_data <= head;
+        end
       end
     end
 

@@ -455,14 +455,10 @@ module rxdma_parking
       reader_active <= 1'b0;
       reader_record <= 2'd0;
       reader_select <= 4'd0;
-      reader_row <= 8'd0;
       reader_done <= 1'b0;
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
       buffer_count <= 3'd0;
-      head_hot <= DEPTH'(1);
-      tail_hot <= DEPTH'(1);
-      head_row <= 8'd0;
     end else begin
       if (flush || replay_finish || park_repark) begin
         reader_active <= 1'b0;
@@ -473,17 +469,9 @@ module rxdma_parking
         read_stage1 <= read_issue;
         read_stage2 <= read_stage1;
         if (read_issue) begin
-          reader_row <= reader_row + 8'd1;
           if (reader_row == record_last_row[reader_record]) begin
             reader_done <= 1'b1;
           end
-        end
-        if (push) begin
-          tail_hot <= {tail_hot[DEPTH-2:0], tail_hot[DEPTH-1]};
-        end
-        if (replay_pop) begin
-          head_hot <= second_hot;
-          head_row <= head_row + 8'd1;
         end
         buffer_count <= buffer_count + {2'd0, push} - {2'd0, replay_pop};
       end
@@ -493,15 +481,75 @@ module rxdma_parking
         reader_active <= 1'b1;
         reader_record <= replay_record;
         reader_select <= 4'd1 << replay_record;
-        reader_row <= record_first_row[replay_record];
-        head_row <= record_first_row[replay_record];
         reader_done <= 1'b0;
         read_stage1 <= 1'b0;
         read_stage2 <= 1'b0;
         buffer_count <= 3'd0;
-        head_hot <= DEPTH'(1);
-        tail_hot <= DEPTH'(1);
       end
+    end
+  end
+
+  // Reader row and buffer pointers. Each moves on its own event and all
+  // restart with a new replay.
+  logic reader_stop;
+  logic restart;
+  logic reader_row_load;
+  logic reader_row_gclk;
+  logic head_load;
+  logic head_gclk;
+  logic tail_load;
+  logic tail_gclk;
+
+  assign reader_stop = flush || replay_finish || park_repark;
+  assign restart = replay_activate && !flush;
+  assign reader_row_load = (read_issue && !reader_stop) || restart || !rst_n;
+  assign head_load = (replay_pop && !reader_stop) || restart || !rst_n;
+  assign tail_load = (push && !reader_stop) || restart || !rst_n;
+
+  rxdma_clock_gate u_reader_row_gate (
+    .clk         (clk),
+    .enable      (reader_row_load),
+    .test_enable (scan_en),
+    .gated_clk   (reader_row_gclk)
+  );
+
+  rxdma_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_gclk)
+  );
+
+  rxdma_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_gclk)
+  );
+
+  always_ff @(posedge reader_row_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      reader_row <= 8'd0;
+    end else begin
+      reader_row <= restart ? record_first_row[replay_record] : reader_row + 8'd1;
+    end
+  end
+
+  always_ff @(posedge head_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_row <= 8'd0;
+      head_hot <= DEPTH'(1);
+    end else begin
+      head_row <= restart ? record_first_row[replay_record] : head_row + 8'd1;
+      head_hot <= restart ? DEPTH'(1) : second_hot;
+    end
+  end
+
+  always_ff @(posedge tail_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_hot <= DEPTH'(1);
+    end else begin
+      tail_hot <= restart ? DEPTH'(1) : {tail_hot[DEPTH-2:0], tail_hot[DEPTH-1]};
     end
   end
 
@@ -560,13 +608,10 @@ module rxdma_parking
       record_pinned <= 4'd0;
       older <= '0;
       record_tag <= '0;
-      record_set <= '0;
-      record_way <= '0;
       record_long <= '0;
       record_behind <= '0;
       copy_active <= 1'b0;
       copy_record <= 2'd0;
-      copy_row <= 8'd0;
     end else if (flush) begin
       record_state <= {4{R_FREE}};
       record_linked <= 4'd0;
@@ -587,13 +632,9 @@ module rxdma_parking
         end
         copy_active <= 1'b1;
         copy_record <= open_record;
-        copy_row <= 8'd0;
       end
 
       // beats of the record being written
-      if (copy_write) begin
-        copy_row <= copy_row + 8'd1;
-      end
       if (copy_end) begin
         copy_active <= 1'b0;
         if (record_linked[copy_record] || record_pinned[copy_record] || park_line_done) begin
@@ -608,8 +649,6 @@ module rxdma_parking
       // line installed while the beats are written
       if (park_line_done) begin
         record_pinned[copy_target] <= 1'b1;
-        record_set[copy_target] <= done_set;
-        record_way[copy_target] <= done_way;
       end
 
       // a replay that walked into another missing line keeps its bank
@@ -631,8 +670,6 @@ module rxdma_parking
           end else begin
             record_state[index] <= R_READY;
             record_pinned[index] <= 1'b1;
-            record_set[index] <= done_set;
-            record_way[index] <= done_way;
           end
         end
       end
@@ -662,6 +699,58 @@ module rxdma_parking
         record_pinned[drop_record] <= 1'b0;
       end
     end
+  end
+
+  // row of the record being written
+  logic copy_row_load;
+  logic copy_row_gclk;
+
+  assign copy_row_load = ((park_open || copy_write) && !flush) || !rst_n;
+
+  rxdma_clock_gate u_copy_row_gate (
+    .clk         (clk),
+    .enable      (copy_row_load),
+    .test_enable (scan_en),
+    .gated_clk   (copy_row_gclk)
+  );
+
+  always_ff @(posedge copy_row_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_row <= 8'd0;
+    end else begin
+      copy_row <= copy_write ? copy_row + 8'd1 : 8'd0;
+    end
+  end
+
+  // set and way of each record's installed line
+  logic [3:0] pin_load;
+  logic [3:0] pin_gclk;
+
+  for (genvar index = 0; index < 4; index++) begin : g_pin
+    logic [5:0] set;
+    logic       way;
+
+    assign pin_load[index] = (!flush && ((park_line_done && copy_target == 2'(index)) || (done_valid && !done_error && record_state[index] == R_WAITING && line_done[index]))) || !rst_n;
+
+    rxdma_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pin_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (pin_gclk[index])
+    );
+
+    always_ff @(posedge pin_gclk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        set <= 6'd0;
+        way <= 1'b0;
+      end else begin
+        set <= done_set;
+        way <= done_way;
+      end
+    end
+
+    assign record_set[index] = set;
+    assign record_way[index] = way;
   end
 
   // Record fields on gated clocks. A record's line, offset, skip and first

@@ -459,29 +459,53 @@ module rxdma_pcie_writer (
     if (!rst_n) begin
       pcie_wr_sop <= 1'b0;
       pcie_wr_eop <= 1'b0;
-      pcie_wr_len <= 6'd0;
-      pcie_wr_first_be <= 4'd0;
-      pcie_wr_last_be <= 4'd0;
     end else if (take_header) begin
       pcie_wr_sop <= 1'b1;
       pcie_wr_eop <= 1'b0;
-      pcie_wr_len <= header_length;
-      pcie_wr_first_be <= header_first_be;
-      pcie_wr_last_be <= header_last_be;
     end else if (take_beat) begin
       pcie_wr_sop <= 1'b0;
       pcie_wr_eop <= beat_head[64];
     end
   end
 
-  // The data register loads whenever the output is free, and what it loads
-  // is chosen by in_write alone, so pcie_wr_ready reaches its 64 enables
-  // through one gate (run 11, -0.84 ns). The data only count while
-  // pcie_wr_valid is high, which take_header and take_beat still decide.
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      pcie_wr_data <= in_write ? beat_head[63:0] : {header_address, 2'b00};
+  // output header fields
+  logic out_header_clk;
+
+  rxdma_clock_gate u_out_header_gate (
+    .clk         (clk),
+    .enable      (take_header || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_header_clk)
+  );
+
+  always_ff @(posedge out_header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pcie_wr_len <= 6'd0;
+      pcie_wr_first_be <= 4'd0;
+      pcie_wr_last_be <= 4'd0;
+    end else begin
+      pcie_wr_len <= header_length;
+      pcie_wr_first_be <= header_first_be;
+      pcie_wr_last_be <= header_last_be;
     end
+  end
+
+  // The data register loads whenever the output is free, and what it loads
+  // is chosen by in_write alone, so pcie_wr_ready reaches the enable through
+  // one gate (run 11 had -0.84 ns into 64 enables). The data only count
+  // while pcie_wr_valid is high, which take_header and take_beat still
+  // decide.
+  logic out_data_clk;
+
+  rxdma_clock_gate u_out_data_gate (
+    .clk         (clk),
+    .enable      (out_free),
+    .test_enable (scan_en),
+    .gated_clk   (out_data_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
+    pcie_wr_data <= in_write ? beat_head[63:0] : {header_address, 2'b00};
   end
 
   // A core reset empties the retirement queue, so the request that it lets

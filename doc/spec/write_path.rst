@@ -1063,23 +1063,40 @@ load condition, and ``scan_en`` drives the test enable, so every gate is open
 while scan shifts.
 
 The kit has no flip-flop with a load enable, so a register that holds its
-value otherwise needs a multiplexer in front of every flop. In the SGL cache,
-the parking unit, the context unit, the intake, the registers, the PCIe
-reader and the crossings, every group of eight or more flops that loads on
-one enable therefore sits behind a gate of its own as well. Examples are the
-fetch table's entry lines, the probe stages 4 to 6, the parked records and
-their bank addresses, the write-back register, the operation fields and the
-window registers of the payload FIFO. A gate needs its enable a setup time
-before its own clock edge, which comes earlier than that of its flops. Groups
-whose enable comes in the same cycle from an input port keep their
-multiplexers for that reason. These are the configuration payload
-(``fc_rx_valid``), the response queue (``cfg_rsp_ready``) and the read
-request (``pcie_rd_ready``). Two registers avoid the input instead. The
-cycle-1 token is read only while its stage is valid, so it loads in every
-cycle, and the completion input register of the PCIe reader loads whenever it
-is free, whether or not a beat comes. The gate of a group with an
-asynchronous reset also opens while the reset is asserted, because a reset
-that is already low at time zero gives the flops no edge in simulation.
+value otherwise needs a multiplexer in front of every flop. In every unit,
+most groups of flops that load on one enable therefore sit behind a gate of
+their own as well, from the wide data registers down to a few groups of five
+to eight flops, where the gate still costs less than their multiplexers.
+Examples are the fetch table's entry lines,
+the probe stages 4 to 6, the parked records and their bank addresses, the
+write-back register, the operation fields, the window registers of the
+payload FIFO, the output register of the completion FIFO, and in the
+translator the queued frames, the read-ahead places, the word stage and the
+host word. A register whose own loads are too many to share one enable, such
+as the translator's active cursor and entry, still saves the multiplexer of
+its flush hold, because its gate closes while ``flush`` is asserted. The
+coalescer's second quarter and high half keep their multiplexers, because
+their enables come late from the merge decision, and with gates on them
+synthesis spent more area on those paths than the gates saved. The
+translator's active token keeps its multiplexers as well, since its enable
+is the frame choice, one of the translator's slowest paths.
+
+A gate needs its enable a setup time before its own clock edge, which comes
+about 0.5 ns earlier than that of its flops. An enable that comes from an
+input port through two or three gates still meets that within the port
+budgets of 4.9 ns (west edge) and 4.4 ns (PCIe links). The configuration
+payload, the frame's control byte, OX_ID and beat count (``fc_rx_valid``),
+the response queue (``cfg_rsp_ready``), the read request
+(``pcie_rd_ready``) and the writer's output data and header fields
+(``pcie_wr_ready``) are gated for that reason. The context port address
+keeps its multiplexer, because its enable is the live start, which is
+decided from the input beat and is already the slowest path into that
+register. Two registers avoid the input instead. The cycle-1 token is read
+only while its stage is valid, so it loads in every cycle, and the
+completion input register of the PCIe reader loads whenever it is free,
+whether or not a beat comes. The gate of a group with an asynchronous reset
+also opens while the reset is asserted, because a reset that is already low
+at time zero gives the flops no edge in simulation.
 
 With ``scan_mode`` set, every reset synchronizer and every unit copy passes
 its source straight through, so the derived resets are ANDs of the two pins
