@@ -64,7 +64,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Line and branch coverage | 90% each (from RTL freeze) | no baseline on 1f1ddf0, for the same reason; on e28c785 with those runs left out, 98.3% of lines and 97.9% of branches | coverage check |
 | Cell count | about 32,000 (estimate) | 52,515 logic cells and 13,134 registers in run 98 (7709303); the sign-off size check passes. The mended RTL has 13,912 registers in synthesis (run 100) | size check, run 98; synthesis, run 100 |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
-| Starting utilization | 52% | 55.20% in the frozen outline on 67a8e82 (1,411,603 um2 of cells and 1,225,317 um2 of SRAMs), a miss, after the hit-rate mends and the quarter regions of the write buffer; 54.41% on 1f1ddf0 (run 101); 52.87% on 41ea31e, which run 98 laid out | `make check-floorplan` |
+| Starting utilization | 52% | 53.06% in the frozen outline on 8b8c047 (1,309,079 um2 of cells and 1,225,317 um2 of SRAMs), a miss, after clock gates on the translator's register groups and on the groups loaded from input ports; 54.18% on d34b46c; 55.20% on 67a8e82, after the hit-rate mends and the quarter regions of the write buffer; 54.41% on 1f1ddf0 (run 101); 52.87% on 41ea31e, which run 98 laid out | `make check-floorplan` |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
 | Setup, core_clk 7.518 ns, slow corner | no violation | run 98 (7709303, extracted): -0.707 ns on 17 of 27,520 endpoints, TNS -4.32 ns in func (`tag_ram0` `A_DOUT[50]` through the tag compare into `c5_hit`); shift passes | sign-off slack check, run 98 |
 | Tag compare to SGL bank address | one cycle | run 98: the five worst paths start at the tag RAMs, -0.707 ns into the hit register `c5_hit`, -0.694 ns into `duplicate_way[0]`, -0.647 ns into `sgl_bank1`'s address and -0.522 ns into `c5_way` | sign-off slack check, run 98 |
@@ -210,7 +210,10 @@ outside CI, because each takes 7 to 25 minutes.
 - Starting utilization. The mends add about 73,700 um2 of cells, so the
   RTL starts at 54.41% in the frozen outline (run 101), against 52% within
   a point, and the write buffer's quarter regions with their 41-bit
-  descriptor places add 38,800 um2 more (55.20% on 67a8e82). `make check-floorplan` reports the figure as open while
+  descriptor places add 38,800 um2 more (55.20% on 67a8e82). Clock gates
+  on the translator's register groups, on the groups loaded from input
+  ports and on a few smaller groups take 53,916 um2 of cells off again
+  (54.18% on d34b46c to 53.06% on 8b8c047), still 0.06 points over. `make check-floorplan` reports the figure as open while
   `signoff/pending` lists it at that value (`floorplan_utilization`), and
   fails on any higher one. Run 99 placed the mended RTL (up to bc0d609) in
   the frozen outline. Placement ended at -0.086 ns (TNS -0.168 ns) and the
