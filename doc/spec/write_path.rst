@@ -1077,9 +1077,8 @@ as the translator's active cursor and entry, still saves the multiplexer of
 its flush hold, because its gate closes while ``flush`` is asserted. The
 coalescer's second quarter and high half keep their multiplexers, because
 their enables come late from the merge decision, and with gates on them
-synthesis spent more area on those paths than the gates saved. The
-translator's active token keeps its multiplexers as well, since its enable
-is the frame choice, one of the translator's slowest paths.
+synthesis spent more area on those paths than the gates saved. The same
+holds for the translator's active token, whose enable is the frame choice.
 
 A gate needs its enable a setup time before its own clock edge, which comes
 about 0.5 ns earlier than that of its flops. An enable that comes from an
