@@ -448,11 +448,14 @@ put in by hand. The states below come from the bench on commit 8d9fcf1.
        no free half, and a merge into offset row 8 waits for an idle close,
        up to 65,000 core cycles with the stream stalled.
      - Moderate
-     - A merge that needs a half when none is free closes its own slot, and
-       the word opens a new write in the next cycle.
+     - A merge that needs a half when none is free waits only while a
+       closed write holds a half, whose hand-back ends the wait. Otherwise
+       it closes its own slot, and the word opens a new write in the next
+       cycle. The sustained workload keeps 0.946 GB/s, against 0.908 GB/s
+       when every such merge closes its slot.
      - ``+case=region_stall`` at 12 slots (``make
-       bench-write-address-slots``) and at 8
-     - Closed: 82 cycles at 12 slots (64,268 before the fix)
+       bench-write-address-slots``) and at 8, sustained workload
+     - Closed: 82 cycles at 12 slots (64,268 when the merge always waits)
    * - W4
      - The throughput row for buffers 3 or 5 bytes off the 8-byte grid gave
        no buffer size; 64-byte buffers off the grid hold 128 bytes of regions

@@ -405,7 +405,10 @@ processed byte has been written.
 
 Two more cases depend on the write buffer (Throughput). A write leaves when
 its next byte is the first of its ninth 8-byte row, counted from the row of
-its first byte, and the write buffer has no 64-byte half free. A byte that
+its first byte, the write buffer has no 64-byte half free, and no earlier
+write of nine rows or more waits for the link or is being sent. The split
+is free for a few cycles after such a write leaves its slot and after its
+last beat is taken, because the block learns of both with a delay. A byte that
 waits for space in the write buffer has not joined its write, so the write
 can leave on ``IDLE_CLOSE`` during the wait. In both cases the byte starts a
 new write.

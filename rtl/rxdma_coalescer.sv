@@ -125,6 +125,11 @@ module rxdma_coalescer #(
   logic                 allocate_quarter;
   logic                 allocate_half;
   logic [3:0]           retired_rows;
+  logic [3:0]           descriptor_rows;
+  logic                 push_half;
+  logic                 retire_half;
+  logic [4:0]           closed_halves;
+  logic                 half_returns;
   logic                 room;
   logic                 do_merge;
   logic                 do_open;
@@ -410,9 +415,10 @@ module rxdma_coalescer #(
   // closes and the word opens in its slot in the same cycle, or, if the word
   // closes its own window, it needs no slot and nothing is evicted. Without a
   // free quarter the victim closes alone, so that its regions come back
-  // sooner. A merge that needs a half while none is free closes its slot and
-  // opens a new one instead, because open slots can hold a quarter of every
-  // half, and then only an idle close would end the wait.
+  // sooner. A merge that needs a half while none is free waits only while a
+  // closed write holds one. Otherwise it closes its slot and the word opens a
+  // new one, because open slots can hold a quarter of every half, and then
+  // only an idle close would end the wait.
   always_comb begin
     do_merge = 1'b0;
     do_open = 1'b0;
@@ -421,8 +427,8 @@ module rxdma_coalescer #(
     do_split = 1'b0;
     if (input_valid && !word_empty) begin
       if (any_hit) begin
-        if (contiguous && (any_free_half || !needs_half)) begin
-          do_merge = (room | ~word_closes) & (~needs_quarter | any_free_quarter);
+        if (contiguous && (!needs_half || any_free_half || half_returns)) begin
+          do_merge = (room | ~word_closes) & (~needs_quarter | any_free_quarter) & (~needs_half | any_free_half);
         end else begin
           do_split = room;
         end
@@ -731,6 +737,26 @@ module rxdma_coalescer #(
       end
     end
   end
+
+  // Halves held by closed writes, counted from the push of a write entry
+  // with a half to its hand-back. Five bits are enough. The count reads 0 at
+  // 32 halves, but then closed writes hold every quarter and no slot is open
+  // to ask.
+  assign descriptor_rows = descriptor_last[6:3] - descriptor_first[6:3];
+  assign push_half = write_taken & descriptor_rows[3];
+  assign retire_half = retired_valid & ~retired[40] & retired_rows[3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closed_halves <= 5'd0;
+    end else if (push_half && !retire_half) begin
+      closed_halves <= closed_halves + 5'd1;
+    end else if (retire_half && !push_half) begin
+      closed_halves <= closed_halves - 5'd1;
+    end
+  end
+
+  assign half_returns = |closed_halves;
 
   // port A write, one cycle after the decision
   always_ff @(posedge clk) begin

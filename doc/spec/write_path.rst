@@ -190,7 +190,11 @@ and its bytes start a new write.
        first writes offset row 4 also takes the lowest free quarter as the
        second quarter, and waits while no quarter is free. One that first
        writes offset row 8 takes the lowest free half
-   * - Match, contiguous, first write of offset row 8, no half free
+   * - Match, contiguous, first write of offset row 8, no half free, a
+       closed write holds a half
+     - Wait until a half is handed back
+   * - Match, contiguous, first write of offset row 8, no half free, no
+       closed write holds a half
      - Close the slot. The word stays and opens a slot in the next cycle
    * - Match, not contiguous
      - Close the slot. The word stays and opens a slot in the next cycle
@@ -220,8 +224,8 @@ buffer ends with a full window and then one word), and waiting for room
 behind that close would cost a cycle per buffer. And while the descriptor
 FIFO is full, the words behind can still open and fill other slots, so the
 stream waits only once every slot holds a write. Such a word still waits for room
-when another close must come before it: a gap, a merge that finds no free
-half, or an eviction when it opens a new window while every slot is open.
+when another close must come before it: a gap, a merge that finds no
+half free or coming back, or an eviction when it opens a new window while every slot is open.
 A word that later joins an expired slot sets the mark again only if it also
 has the end flag or reaches byte 127 (Idle close), so the end flag ends
 merging only once the slot has closed. A slot that waits with byte 127 takes
@@ -231,7 +235,7 @@ close is an ordinary close.
 
 Only one descriptor can leave per cycle, and no close follows another in the
 next cycle (Descriptors and regions), so a gap costs the word one cycle, and
-so does a merge that finds no free half. An
+so does a merge that closes its slot for want of a half. An
 eviction costs none while a quarter is free and no slot closed in the cycle
 before, because the victim's descriptor is the only one of that cycle and the
 victim's slot is loaded with the new window at the same edge. Without a free
@@ -257,7 +261,9 @@ for bytes 16 to 47 (offset rows 0 to 3), a word at ``0x1234_0030`` with lanes
 0 to 7 is offset row 4, so it takes the lowest free quarter as slot 2's
 second quarter and is written to its row 0. When slot 2 reaches byte 79, a
 word at ``0x1234_0050`` is offset row 8 and takes the lowest free half in the
-same way. If no half is free at that point, slot 2 closes with bytes 16 to
+same way. If no half is free at that point but a write in the descriptor
+FIFO or on the link holds one, the word waits until that write is handed
+back. If no closed write holds a half either, slot 2 closes with bytes 16 to
 79, and in the next cycle the word opens a slot with a free quarter for
 bytes 80 to 87.
 
@@ -271,7 +277,16 @@ and ``pcie_wr_ready`` low for a while, for example, slot ``k`` can hold
 quarters ``4k`` and ``4k + 2`` (``k`` from 0 to 11) and slots 0 to 7 the
 halves 24 to 31, while short writes that have left free the odd quarters 1
 to 47. No half is free, and none comes back before an open slot closes.
-The merge therefore closes its slot instead of waiting.
+
+The coalescer therefore counts the halves held by closed writes. The count
+rises when a write entry whose rows reach offset row 8 is pushed into the
+descriptor FIFO and falls when such an entry is handed back, and a closed
+write holds a half (decision table) while it is above zero. A wait for a
+half then ends as the link drains. Under interleaved traffic the halves are
+mostly held by closed writes, and waiting keeps the writes long where a
+close would split them. A write still in the descriptor register is not yet
+counted, so a merge in that cycle closes its slot, which costs a shorter
+write but never a stall.
 
 Idle close
 ~~~~~~~~~~
@@ -312,11 +327,11 @@ joining word without the end flag that does not reach byte 127 clears it,
 and one with either sets it again. The mark is cleared when the slot closes.
 
 An expired slot closes in the first cycle in which the word in the decision
-stage neither closes a slot (its own close, a gap, a merge without a half or
-an eviction) nor writes this slot, and the descriptor FIFO has room. When
+stage neither closes a slot (its own close, a gap, a merge that closes for
+want of a half, or an eviction) nor writes this slot, and the descriptor FIFO has room. When
 several slots are expired, the lowest-numbered one closes first, and the
 others follow one every second cycle while there is room. A merge that waits
-in the decision stage for a quarter writes no slot, so its own slot can
+in the decision stage for a quarter or a half writes no slot, so its own slot can
 expire and close during the wait. The word then opens a new slot (Host
 words). A word that waits only for room cannot lose its slot this way,
 because it takes the room first when it comes.
