@@ -443,3 +443,58 @@ proof-translator-zero-fault:
 	  fi; \
 	done; \
 	exit $$status
+
+# Crossing FIFO against its version before the read places were selected
+# by an AND-OR under a one-hot decode (33a5e26), renamed
+# rxdma_cdc_fifo_frozen and taken from git. The descriptor, request and
+# completion shapes start from any state the two copies share, and every
+# output and register must agree in every cycle. Runs outside CI, as the
+# other proofs against older copies do.
+FIFO_READ_FROZEN := 33a5e263875f82b04265638dd423d9298e97d203
+FIFO_READ_OUT = $(PROOF_OUT)/fifo_read
+FIFO_READ_FAULTS := head_last_place_dropped retired_select_on_fetch
+
+# $(1): tree, $(2): fault patch or nothing, $(3): task
+define fifo_read_tree
+rm -rf $(1); \
+mkdir -p $(1)/frozen; \
+cp -r rtl proofs $(1)/; \
+git show $(FIFO_READ_FROZEN):rtl/rxdma_cdc_fifo.sv > $(1)/frozen/rxdma_cdc_fifo_frozen.sv || exit 1; \
+sed -i 's/^module rxdma_cdc_fifo #($$/module rxdma_cdc_fifo_frozen #(/' $(1)/frozen/rxdma_cdc_fifo_frozen.sv; \
+grep -q "^module rxdma_cdc_fifo_frozen #($$" $(1)/frozen/rxdma_cdc_fifo_frozen.sv || { echo "fifo_read: no frozen FIFO"; exit 1; }; \
+if [ -n "$(2)" ]; then patch -s -d $(1) -p1 -i $(CURDIR)/$(2) || { echo "fifo_read: $(2) does not apply"; exit 1; }; fi; \
+(cd $(1) && sby -f -d run proofs/fifo_read_equiv.sby $(3) > run.log 2>&1); \
+code=$$?
+endef
+
+.PHONY: proof-fifo-read proof-fifo-read-fault
+
+# Passes only on a proof by k-induction. A failed, undecided or broken run fails.
+proof-fifo-read:
+	@mkdir -p $(PROOF_OUT); \
+	$(call fifo_read_tree,$(FIFO_READ_OUT)/tree,,prove); \
+	if [ $$code -eq 0 ] && grep -q "successful proof by k-induction" $(FIFO_READ_OUT)/tree/run.log \
+	   && grep -q "DONE (PASS" $(FIFO_READ_OUT)/tree/run.log; then \
+	  echo "proof-fifo-read: passed"; \
+	else \
+	  echo "proof-fifo-read: FAILED (sby exit $$code, see $(FIFO_READ_OUT)/tree/run.log)"; \
+	  grep "summary:" $(FIFO_READ_OUT)/tree/run.log | grep -v "Elapsed"; \
+	  exit 1; \
+	fi
+
+# Passes only when the proof fails on every fault with a counterexample to
+# the miter's own assertions.
+proof-fifo-read-fault:
+	@mkdir -p $(PROOF_OUT)/fault; \
+	status=0; \
+	for fault in $(FIFO_READ_FAULTS); do \
+	  $(call fifo_read_tree,$(FIFO_READ_OUT)/fault/$$fault,proofs/faults/$$fault.patch,fault); \
+	  if [ $$code -eq 2 ] && grep -q "failed assertion .* at rxdma_fifo_read_equiv\.sv" $(FIFO_READ_OUT)/fault/$$fault/run.log; then \
+	    echo "proof-fifo-read-fault: failed on $$fault as expected"; \
+	    grep "failed assertion" $(FIFO_READ_OUT)/fault/$$fault/run.log | head -1; \
+	  else \
+	    echo "proof-fifo-read-fault: FAIL, the proof did not fail on $$fault (sby exit $$code, see $(FIFO_READ_OUT)/fault/$$fault/run.log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -58,6 +58,8 @@ module rxdma_cdc_fifo #(
   logic               pop;
   logic [WIDTH-1:0]   storage [DEPTH];
   logic [WIDTH-1:0]   head;
+  logic [ADDR_BITS-1:0] read_place;
+  logic [DEPTH-1:0]   head_select;
   logic               unused_scan_en;
 
   // write half
@@ -140,6 +142,22 @@ module rxdma_cdc_fifo #(
   // read half
   assign read_partner_zero = (write_gray_seen == '0);
 
+  // The head is an AND-OR of the entries under a one-hot decode of the read
+  // place, shared by every bit, because that maps to less area than a mux4
+  // tree on the binary place in this kit.
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_select[entry] = (read_place == ADDR_BITS'(entry));
+    end
+  end
+
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head = head | (storage[entry] & {WIDTH{head_select[entry]}});
+    end
+  end
+
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= '0;
@@ -157,6 +175,7 @@ module rxdma_cdc_fifo #(
     logic               hand_back;
     logic [ADDR_BITS:0] write_free_next;
     logic [ADDR_BITS:0] read_fetch_next;
+    logic [DEPTH-1:0]   retired_select;
 
     // A place is free again only once the writing half has handed its entry
     // back, which follows the retirement by the synchronizer delay. Both
@@ -166,7 +185,6 @@ module rxdma_cdc_fifo #(
     assign write_count = write_binary - write_free;
     assign hand_back = write_enable & (write_free_gray != read_gray_seen);
     assign write_retired_valid = hand_back;
-    assign write_retired_data = storage[write_free[ADDR_BITS-1:0]];
     assign write_free_next = write_free + (ADDR_BITS+1)'(hand_back);
 
     always_ff @(posedge write_clk or negedge write_rst_n) begin
@@ -182,9 +200,23 @@ module rxdma_cdc_fifo #(
       end
     end
 
+    // retired entry, selected as the head is
+    always_comb begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        retired_select[entry] = (write_free[ADDR_BITS-1:0] == ADDR_BITS'(entry));
+      end
+    end
+
+    always_comb begin
+      write_retired_data = '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        write_retired_data = write_retired_data | (storage[entry] & {WIDTH{retired_select[entry]}});
+      end
+    end
+
     // entries are taken at the fetch pointer and retired in order behind it
     assign empty = (read_fetch_gray == write_gray_seen);
-    assign head = storage[read_fetch[ADDR_BITS-1:0]];
+    assign read_place = read_fetch[ADDR_BITS-1:0];
     assign read_binary_next = read_binary + (ADDR_BITS+1)'(read_retire & read_enable);
     assign read_fetch_next = read_fetch + (ADDR_BITS+1)'(pop);
 
@@ -208,7 +240,7 @@ module rxdma_cdc_fifo #(
     assign write_retired_valid = 1'b0;
     assign write_retired_data = '0;
     assign empty = (read_gray == write_gray_seen);
-    assign head = storage[read_binary[ADDR_BITS-1:0]];
+    assign read_place = read_binary[ADDR_BITS-1:0];
     assign read_binary_next = read_binary + (ADDR_BITS+1)'(pop);
     assign unused_retire = read_retire;
     assign write_free = '0;

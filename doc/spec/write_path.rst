@@ -424,11 +424,13 @@ Every multi-bit crossing is a FIFO with Gray-coded pointers. The writing
 half keeps the storage, the write pointer and a synchronized copy of the read
 pointer. The reading half keeps the read pointer and a synchronized copy of
 the write pointer. Each pointer bit passes through one ``rxdma_sync`` (two
-flip-flops). The read data is a multiplexer of the storage selected by the
-read pointer, and it is only taken in a cycle where the synchronized write
-pointer shows the entry, so its paths are bounded by a maximum delay and need
-no synchronizer. The completion FIFO adds an output register in the core
-domain.
+flip-flops). The read data is selected from the storage by the read pointer,
+and it is only taken in a cycle where the synchronized write pointer shows
+the entry, so its paths are bounded by a maximum delay and need no
+synchronizer. The pointer is decoded to one-hot once for all bits, and each
+bit is an AND-OR of the entries, which is smaller than a tree of 4-input
+multiplexers in this kit. The completion FIFO adds an output register in the
+core domain.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +465,8 @@ the regions come back without a crossing of their own. The count that the
 coalescer sees thus includes the entries that the PCIe side holds or is
 sending. The PCIe side reads the storage only at its fetch pointer, as the
 other FIFOs do at their read pointer, and counts the entries it may retire
-on its own.
+on its own. The writing half selects the retired entry at its free pointer
+in the same way as the head.
 
 The completion FIFO is the completion buffer of 16 beats, two successful
 completions. The read request FIFO needs only to cover the crossing, since
