@@ -130,6 +130,11 @@ from 512ffd3 on are not laid out yet.
 | f04f740, 1f1ddf0 | translator | a minimum frame chosen right after a frame of its own exchange whose cursor had moved on alone dropped the window with that entry's read in flight and sought it (pairs of minimum frames behind a 2,048-byte frame, 1,602 beats in 1,614 cycles); the frame now keeps the window and takes the entry when it returns | `rxdma_turn_rate_tb` `+case=queued_pairs`; `ahead_tried` in `make proofs`, whose window claims after a frame choice leave out a choice that keeps the window |
 | 6d85649, 2d4ee32 | translator | a frame that waited at the head of the queue ignored its lead reads and read its line again from activation (two new exchanges with 2,048-byte frames both from entry 3 over 16-byte entries, 518 beats in 525 cycles); the head now walks over its lead reads, and a walk steps past its own entry in activation | `rxdma_turn_rate_tb` `+case=late_both_16` (518 cycles), `+case=late_both_12` (522, listed); `ahead_tried` in `make proofs` with one new seeded fault |
 | 1f9c260 | translator | a lookup of the exchange of the last cursor got no lead reads after a frame of another exchange had dropped that cursor's entry (two exchanges in turn with 2,048-byte frames over 24-byte entries, 1,554 beats in 1,558 cycles, over 20-byte entries 1,036 in 1,038) | `rxdma_turn_rate_tb` `+case=long_turns_24`, `long_turns_20` |
+| 599070b | PCIe writer | a core reset while a write request waited on `pcie_wr` stopped every later write: the request that the reset let finish retired an entry against the emptied retirement queue | `rxdma_write_address_tb` `+case=held_write_reset`, `held_write_reset_random` |
+| 9f45ee8, 319544c, e2c4d46, 3c82d65 | coalescer, crossings, PCIe writer | four 2,048-byte frames over separate 136-byte buffers 4 KB apart took 1,042 cycles for 1,036 beats, and over 64-byte buffers 4,128 bytes apart 1,039; the write buffer is taken in 32-byte quarters and 64-byte halves with 41-bit write entries, a word that ends its window without room waits in its slot, and a merge that finds no half closes its slot when no queued write holds one | `rxdma_entry_rate_tb` `+case=separate_buffer_136`, `separate_buffer_4128`; `rxdma_write_address_tb` `+case=full_window_wait` and the cases of the review of the regions, `region_stall` at 12 slots (`make bench-write-address-slots`); `make bench-write-buffer` and its fault target |
+| 6d85649, 2d4ee32 | translator | two new exchanges whose 2,048-byte frames both start in entry 3 over 16-byte entries took 525 cycles for 518 beats; the queue head walks over its lead reads while it waits | `rxdma_turn_rate_tb` `+case=late_both_16`; `ahead_tried` in `make proofs` with the seeded fault `head_count_without_capture` |
+| eb7be96 to 8b8c047 | every unit | the mends above left the starting utilization at 54.18%; register groups that load on one enable sit behind clock gates | every bench run as before; `make proofs` reads the gated registers as enabled ones (`proofs/clock_enable.sed`) |
+| 9daee12 | crossings | the clock gates left the starting utilization at 53.06%; the crossing FIFOs select their head and retired entry by an AND-OR of a one-hot decode instead of a tree of 4-input multiplexers | `make proof-fifo-read` (equal to 33a5e26 by k-induction at all three FIFO sizes, two seeded faults); every bench run as before |
 
 Each check named in the functional rows failed on the RTL before its
 commit and passes after it, except `rxdma_ahead_miss_tb` and the
@@ -137,14 +142,21 @@ commit and passes after it, except `rxdma_ahead_miss_tb` and the
 entry rate bench's runs over 8- and 16-byte entries, which passed only
 from 2117a64, `unaligned_buffer_4096`, which 5cddf57 brings to
 1.060 GB/s, at the limit, and `late_both_12`, which 6d85649 brings from
-525 to 522 cycles and which stays listed. The benches are extra benches of both
+525 to 522 cycles and which stays listed. Of the write buffer checks, the
+cases that the review of the regions asked for and `make
+bench-write-buffer` pass on the RTL before their commits too, except
+`region_stall` at 12 slots, which failed, and `adjacent_end`, which failed
+until the interface left the split of such writes free; each fails on a copy of the RTL with its fault put in, and
+`make bench-write-buffer-fault` runs two such copies. The benches are extra benches of both
 sign-off configurations. The equivalence proofs compare a unit with an
 older copy of itself and hold only at the commits that brought them: those
 of 2740b9a to 9a16ed3 up to 4ed323f, `make proof-timing-equiv` (the
 translator against 18e2e80 and the core against 05ed6d6) until cb11f69,
 and `make proof-translator-area` (against 6ec0ee2) at 97202d8, and `make
-proof-translator-zero` (against 367f8fc) at 21d98ed. They stay in the tree
-outside CI, because each takes 7 to 25 minutes.
+proof-translator-zero` (against 367f8fc) at 21d98ed, and `make proof-fifo-read`
+(the crossing FIFO against 33a5e26) from 9daee12 on. They stay in the tree
+outside CI, because they hold only while their unit is as it was at those
+commits, and all but the last take 7 to 25 minutes.
 
 ## What is open
 
