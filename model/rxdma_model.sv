@@ -51,7 +51,18 @@ package rxdma_model_pkg;
     bit          held;
     int          held_frames;
     bit          parked;
+    bit          may_park;
+    bit          cursor_unread;
   } context_t;
+
+  // A frame that may still be parked: its exchange, the line of its first lookup and its bytes by serial
+  typedef struct {
+    int              exchange;
+    longint unsigned line;
+    longint          first;
+    longint          last;
+    bit              sticky;
+  } behind_t;
 
   // A frame whose bytes are written whole or not at all
   typedef struct {
@@ -83,6 +94,9 @@ package rxdma_model_pkg;
     bit              frame_stale;
     bit              prefetch_seen_on;
     bit              prefetch_seen_off;
+    bit              frame_may_park;
+    behind_t         parkable[$];
+    behind_t         behind[$];
 
     bit              allowed_line[longint unsigned];
     bit              required_line[longint unsigned];
@@ -117,6 +131,8 @@ package rxdma_model_pkg;
       prefetch_line.delete();
       resident.delete();
       requested.delete();
+      parkable.delete();
+      behind.delete();
       prefetch_seen_on = control[0];
       prefetch_seen_off = !control[0];
     endfunction
@@ -199,10 +215,87 @@ package rxdma_model_pkg;
       return n;
     endfunction
 
+    // Whether a frame's bytes, by serial, are not all written yet
+    function bit bytes_pending(longint first, longint last);
+      longint unsigned address;
+      if (last >= 0 && first == last) return 1;
+      if (pending.first(address)) begin
+        do begin
+          foreach (pending[address][i]) begin
+            if (pending[address][i].serial >= first && (last < 0 || pending[address][i].serial < last)) return 1;
+          end
+        end while (pending.next(address));
+      end
+      return 0;
+    endfunction
+
+    // A frame parked behind an earlier frame of its exchange looks its first line up again at its
+    // replay, and parks again if a line sweep or a fill into that set has removed the line meanwhile.
+    // Such a frame is allowed the second park once the bench sees a context write of another exchange
+    // or a read of another line of the set, until its bytes are written.
+    function void allow_repark(int exchange, longint unsigned line_address, bit sweep);
+      for (int i = behind.size() - 1; i >= 0; i--) begin
+        bit removed;
+        if (sweep) removed = behind[i].exchange != exchange;
+        else removed = behind[i].line[11:6] == line_address[11:6] && behind[i].line != line_address;
+        if (!bytes_pending(behind[i].first, behind[i].last)) begin
+          behind.delete(i);
+        end else if (removed) begin
+          count(MISSES, 0, 1);
+          behind.delete(i);
+        end else if (sweep && behind[i].exchange == exchange) begin
+          behind.delete(i);
+        end
+      end
+    endfunction
+
+    // Whether an earlier frame of the exchange may still be parked. A frame that could park stops
+    // being a candidate once all its bytes are written. One without bytes, or one that marks its
+    // exchange in error (its parked rest may hold no byte that the model expects), stays one until
+    // the next context write of the exchange or the next idle check.
+    function bit earlier_parked(int x);
+      bit found = 0;
+      for (int i = parkable.size() - 1; i >= 0; i--) begin
+        if (parkable[i].exchange != x) continue;
+        if (parkable[i].sticky || bytes_pending(parkable[i].first, parkable[i].last)) found = 1;
+        else parkable.delete(i);
+      end
+      return found;
+    endfunction
+
+    function void forget_parked(int x);
+      for (int i = parkable.size() - 1; i >= 0; i--) begin
+        if (parkable[i].exchange == x) parkable.delete(i);
+      end
+    endfunction
+
+    function void line_read(longint unsigned line_address);
+      allow_repark(-1, line_address, 0);
+    endfunction
+
+    function void track_behind(int x, longint unsigned line_address);
+      behind_t b;
+      longint unsigned a;
+      b.exchange = x;
+      b.line = line_address;
+      b.first = byte_serial;
+      b.last = -1;
+      if (requested.first(a)) begin
+        do begin
+          if (requested[a] && a[11:6] == line_address[11:6] && a != line_address) begin
+            count(MISSES, 0, 1);
+            return;
+          end
+        end while (requested.next(a));
+      end
+      behind.push_back(b);
+    endfunction
+
     function void count_lookup(longint unsigned line_address);
       bit is_resident = resident.exists(line_address) && resident[line_address];
       bit is_requested = requested.exists(line_address) && requested[line_address];
       count(MISSES, 0, 1);
+      frame_may_park = 1;
       if (!is_resident) requested[line_address] = 1;
     endfunction
 
@@ -396,8 +489,23 @@ package rxdma_model_pkg;
       r_ctl = frame[0];
       case (r_ctl)
         8'h01: begin
-          if (frame[13] != 0) count(DROP_FORMAT);
-          else data_frame(frame);
+          if (frame[13] != 0) begin
+            count(DROP_FORMAT);
+          end else begin
+            bit [15:0] id = frame[9][7] ? {frame[16], frame[17]} : {frame[18], frame[19]};
+            int tracked = behind.size();
+            behind_t candidate;
+            bit was_error = contexts[id[7:0]].error;
+            candidate.exchange = id[7:0];
+            candidate.first = byte_serial;
+            contexts[id[7:0]].may_park = earlier_parked(id[7:0]);
+            frame_may_park = 0;
+            data_frame(frame);
+            candidate.last = byte_serial;
+            candidate.sticky = candidate.first == candidate.last || (contexts[id[7:0]].error && !was_error);
+            if (frame_may_park) parkable.push_back(candidate);
+            if (behind.size() > tracked) behind[$].last = byte_serial;
+          end
           return null;
         end
         8'hf0, 8'hf1, 8'hf2, 8'hf3: return config_frame(frame);
@@ -419,8 +527,14 @@ package rxdma_model_pkg;
       int last_entry;
       longint unsigned line_now;
 
+      // An earlier frame may still be parked when this one is activated. The error mark that it sets
+      // at its replay is then not yet seen, so this frame parks behind it and is dropped at its own replay.
       if (!contexts[x].valid || contexts[x].id != id || contexts[x].error) begin
         count(DROP_EXCHANGE);
+        if (contexts[x].valid && contexts[x].id == id && contexts[x].may_park && length > 0 && frame_parks < 0) begin
+          count(MISSES, 0, 1);
+          frame_may_park = 1;
+        end
         return;
       end
       count(DATA_FRAMES);
@@ -429,11 +543,16 @@ package rxdma_model_pkg;
       if (contexts[x].held) begin
         contexts[x].held_frames++;
         count(MISSES);
+        frame_may_park = 1;
         return;
       end
 
       if (offset < contexts[x].entry_start) begin
         count(DROP_OFFSET);
+        if (contexts[x].may_park && frame_parks < 0) begin
+          count(MISSES, 0, 1);
+          frame_may_park = 1;
+        end
         return;
       end
 
@@ -447,11 +566,15 @@ package rxdma_model_pkg;
       entry_start = contexts[x].entry_start;
       last_entry = entry;
       line_now = entry_address(x, entry) & ~64'h3f;
-      // The bench knows when a frame must park or must wait without parking
+      // The bench knows when a frame must park or must wait without parking. A cursor that moved into
+      // a new line alone leaves that line unread, so the replay of a frame parked behind misses on it.
       if (frame_parks < 0) begin
         count_lookup(line_now);
+        if (contexts[x].may_park && contexts[x].cursor_unread) count(MISSES, 0, 1);
+        else if (contexts[x].may_park) track_behind(x, line_now);
       end else if (frame_parks > 0) begin
         count(MISSES);
+        frame_may_park = 1;
         requested[line_now] = 1;
       end
       if (line_fate(line_now) != LINE_GOOD) begin
@@ -506,15 +629,14 @@ package rxdma_model_pkg;
       longint unsigned where = entry_address(x, contexts[x].entry);
       longint length = get_word(where + 8, 4);
       byte unsigned flags = get_byte(where + 12);
+      contexts[x].cursor_unread = 0;
       if (last_byte + 1 != contexts[x].entry_start + length || flags[0]) return;
       contexts[x].entry++;
       contexts[x].entry_start += length;
       where = entry_address(x, contexts[x].entry);
       flags = get_byte(where + 12);
       allowed_line[where & ~64'h3f] = 1;
-      // A next frame parked behind its exchange counts that park, and its replay then looks up the new
-      // line, which no walk has read yet.
-      if (contexts[x].entry % 4 == 0) count(MISSES, 0, 1);
+      contexts[x].cursor_unread = contexts[x].entry % 4 == 0;
       if (contexts[x].entry % 4 == 3 && !flags[0] && prefetch_seen_on) begin
         allowed_line[(where & ~64'h3f) + 64] = 1;
         prefetch_line[(where & ~64'h3f) + 64] = 1;
@@ -595,9 +717,13 @@ package rxdma_model_pkg;
                                 longint unsigned beat0, longint unsigned beat1);
       int x = beat0[7:0];
       r.add({8'd0, r_ctl, ox_id}, '1);
+      allow_repark(x, 0, 1);
       if (contexts[x].held) count(DROP_CANCEL, contexts[x].held_frames);
       contexts[x].held = 0;
       contexts[x].held_frames = 0;
+      contexts[x].may_park = 0;
+      contexts[x].cursor_unread = 0;
+      forget_parked(x);
       contexts[x].valid = beat0[16];
       contexts[x].id = beat0[15:0];
       contexts[x].error = 0;

@@ -583,6 +583,7 @@ module rxdma_tb;
     tag_uses[tag]++;
     tag_stale[tag] = 0;
     model.requested[address] = 1;
+    model.line_read(address);
     if (!model.allowed_line.exists(address & ~64'h3f)) begin
       fail($sformatf("line read at 0x%0h, which no frame or prefetch needs", address));
     end
@@ -1236,6 +1237,8 @@ module rxdma_tb;
     frame_item reads[COUNTERS];
     wait_idle();
     model.settle_groups();
+    model.parkable.delete();
+    model.behind.delete();
     model.count_low[MISSES] = (must_misses > model.count_low[MISSES]) ? must_misses : model.count_low[MISSES];
     for (int i = 0; i < COUNTERS; i++) begin
       reads[i] = register_read_item(16'h020 + 4 * i);
