@@ -85,6 +85,7 @@ package rxdma_model_pkg;
 
     byte_write_t     pending[longint unsigned][$];
     int              must_pending;
+    bit              unwritten[longint];
     longint          byte_serial;
     bit              stale_hit;
     group_t          groups[$];
@@ -217,16 +218,11 @@ package rxdma_model_pkg;
 
     // Whether a frame's bytes, by serial, are not all written yet
     function bit bytes_pending(longint first, longint last);
-      longint unsigned address;
+      longint serial = first;
       if (last >= 0 && first == last) return 1;
-      if (pending.first(address)) begin
-        do begin
-          foreach (pending[address][i]) begin
-            if (pending[address][i].serial >= first && (last < 0 || pending[address][i].serial < last)) return 1;
-          end
-        end while (pending.next(address));
-      end
-      return 0;
+      if (unwritten.exists(serial)) return 1;
+      if (!unwritten.next(serial)) return 0;
+      return last < 0 || serial < last;
     endfunction
 
     // A frame parked behind an earlier frame of its exchange looks its first line up again at its
@@ -310,6 +306,7 @@ package rxdma_model_pkg;
       w.serial = byte_serial;
       byte_serial++;
       pending[address].push_back(w);
+      unwritten[w.serial] = 1;
       if (!w.optional) must_pending++;
       if (frame_group >= 0) groups[frame_group].addresses.push_back(address);
     endfunction
@@ -329,6 +326,7 @@ package rxdma_model_pkg;
           if (!pending[address][i].optional) must_pending--;
           stale_hit = pending[address][i].stale;
           if (pending[address][i].group >= 0) groups[pending[address][i].group].addresses.push_back(~64'd0);
+          unwritten.delete(pending[address][i].serial);
           pending[address].delete(i);
           return "";
         end
@@ -349,7 +347,10 @@ package rxdma_model_pkg;
       if (pending.first(address)) begin
         do begin
           for (int i = pending[address].size() - 1; i >= 0; i--) begin
-            if (pending[address][i].optional && pending[address][i].group < 0) pending[address].delete(i);
+            if (pending[address][i].optional && pending[address][i].group < 0) begin
+              unwritten.delete(pending[address][i].serial);
+              pending[address].delete(i);
+            end
           end
         end while (pending.next(address));
       end
@@ -381,6 +382,7 @@ package rxdma_model_pkg;
               if (n == 0) first = $sformatf("0x%0h", address);
               n++;
               must_pending--;
+              unwritten.delete(pending[address][i].serial);
               pending[address].delete(i);
             end
           end
@@ -418,6 +420,7 @@ package rxdma_model_pkg;
               end
               if (!required) begin
                 if (!pending[address][i].optional) must_pending--;
+                unwritten.delete(pending[address][i].serial);
                 pending[address].delete(i);
               end
             end
@@ -456,7 +459,10 @@ package rxdma_model_pkg;
         if (pending.first(address)) begin
           do begin
             for (int i = pending[address].size() - 1; i >= 0; i--) begin
-              if (pending[address][i].group >= 0) pending[address].delete(i);
+              if (pending[address][i].group >= 0) begin
+                unwritten.delete(pending[address][i].serial);
+                pending[address].delete(i);
+              end
             end
           end while (pending.next(address));
         end
