@@ -681,8 +681,9 @@ Counting rules
   that is dropped later (offset, SGL end, length, failed read, cancel, reset)
   also counts in that drop counter. A frame parked or held behind an earlier
   frame of its exchange is checked when its own turn comes, so if the frame
-  ahead of it marks the exchange in error, it counts only in
-  ``DROP_EXCHANGE``. A frame without payload never parks; it is checked and
+  ahead of it marks the exchange in error, it counts in ``DROP_EXCHANGE``
+  and not in ``DATA_FRAMES``, and its park counts in ``MISSES``. A frame
+  without payload never parks; it is checked and
   counted when it reaches the translator.
 - A frame that reaches the translator with an offset below its cursor's entry
   and no payload counts only in ``DATA_FRAMES``.
