@@ -360,10 +360,11 @@ The states below come from the directed benches on commit 1f1ddf0.
      - The mends add cells after the outline was frozen, so the starting
        utilization moves past the floorplan target.
      - Moderate
-     - None within the frozen outline without taking function out; the
-       figure is listed as a miss.
+     - Register groups that load on one enable sit behind clock gates, and
+       the crossing FIFOs select their head by an AND-OR of a one-hot
+       decode; no function is taken out.
      - ``make check-floorplan``
-     - Open: 54.41% against 52% (run 101)
+     - Closed: 52.88% on a399318 (54.41% on 1f1ddf0, run 101; record 32)
    * - T8
      - New exchanges X and Y, 2,048-byte frames over 16-byte entries, both
        from offset 48. X1 starts three cycles late and Y1, which waited in
