@@ -370,17 +370,13 @@ The states below come from the directed benches on commit 1f1ddf0.
        the queue, later still, so the late starts add up past the three
        spare FIFO places.
      - Minor
-     - Y1 was chosen from the queue after its lead reads began to return and
-       ignored them. The queue head now steps into its lead reads while it
-       waits and takes those still in flight at its choice, and a frame that
-       walks from its own lookup steps past its entry in its activation.
-       Over 12-byte entries from offset 36 the frames start inside a host
-       word, leaving two spare places, and the next line is still read only
-       from activation.
+     - None. Y1 is chosen from the queue after its lead reads began to
+       return and ignores them, so it starts six cycles late. A walk of the
+       queue head over its lead reads mended the case, but it put about 55
+       logic levels in series with the frame choice and was taken out again.
      - ``rxdma_turn_rate_tb`` ``+case=late_both_16``, ``+case=late_both_12``
-     - Closed over 16-byte entries: 518 beats in 518 cycles (525 before).
-       Open over 12-byte entries: 522 cycles (525 before, ``turn_rate`` in
-       the pending list)
+     - Open: 518 beats in 523 cycles, and in 525 over 12-byte entries from
+       offset 36 (``turn_rate`` in the pending list)
    * - T9
      - With the writer's early issue, write N+1's address entries are taken
        while N's header waits. A header address built from the part

@@ -824,13 +824,12 @@ it entered the entry. A frame that starts inside a host word needs one word
 more than it has beats.
 
 A walk that starts from a frame's own lookup has the rest of its first
-entry's line read ahead during the lookup, and steps over one entry a cycle
-as those reads return, from its activation on. A frame that waits at the
-head of the queue steps over them while it waits. The reads of the next
-line start only in activation, so a walk can start a few cycles late over
-entries under four words. The payload FIFO holds three beats more than an
-undelayed walk needs, so a late start of up to three cycles does not stall
-the stream. The translator needs 258 cycles for
+entry's line read ahead during the lookup when the translator is free, and
+steps over one entry a cycle as those reads return. A frame that waits in
+the queue reads its next entries only from its activation. Either can start
+a few cycles late over entries under four words, and the payload FIFO holds
+three beats more than an undelayed walk needs, so a late start of up to
+three cycles does not stall the stream. The translator needs 258 cycles for
 a 2,048-byte frame against the stream's 259, so it wins one place back
 during each such frame, and a long run of frames that each start two or
 three cycles late still loses the rest. A frame that ends on the last byte of its entry
@@ -869,9 +868,6 @@ The table gives the measured rates of back-to-back traffic on hits, with
        3 of a line, or two exchanges in turn over 16-, 20- and 24-byte
        entries
      - one beat a cycle
-   * - Two 2,048-byte frames of two new exchanges, both from entry 3 of
-       their line over 16-byte entries
-     - one beat a cycle
    * - Four 2,048-byte frames over separate buffers of 64, 96, 128, 136 and
        264 bytes 4 KB apart, or of 64 bytes 4,128 bytes apart
      - one beat a cycle
@@ -880,13 +876,14 @@ The table gives the measured rates of back-to-back traffic on hits, with
        8
      - one beat a cycle
    * - Two 2,048-byte frames of two new exchanges, both from entry 3 of
-       their line over 12-byte entries (offset 36)
-     - 518 beats in 522 cycles (0.992)
+       their line over 16-byte entries
+     - 518 beats in 523 cycles (0.990)
+   * - The same over 12-byte entries
+     - 518 beats in 525 cycles (0.987)
 
-The last row falls short of one beat a cycle. Both frames start inside a host
-word, so the FIFO has two spare places rather than three, and each walk needs
-entry 0 and entry 1 of its next line within four cycles of its start, before
-the reads of that line placed in its activation have returned.
+The last two rows fall short of one beat a cycle. The second frame is chosen
+from the queue after its lead reads have begun to return, ignores them and
+starts late.
 
 After a miss, every later frame of that exchange parks behind the parked
 one, so a back-to-back stream of one exchange goes through the parking banks

@@ -19,7 +19,7 @@ PROOF_FAULTS := probe_without_window:sgl_cache inject_in_fill_probe:sgl_cache c4
                 park_request_first_cycle:park_fetch park_compare_unallocated:park_fetch \
                 behind_kept_on_select:active_behind read_ahead_miss_kept_on_select:ahead_tried \
                 read_ahead_past_depth:ahead_tried lead_kept_on_end:ahead_tried saved_count_without_take:ahead_tried \
-                saved_step_after_context_read:ahead_tried head_count_without_capture:ahead_tried \
+                saved_step_after_context_read:ahead_tried \
                 queue_pin_while_held:held_queue queue_second_hit_kept_while_held:held_queue \
                 read_place_kept_on_drop:ahead_place join_carry_out_ignored:ahead_place
 

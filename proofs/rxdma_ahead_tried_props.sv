@@ -13,7 +13,6 @@ module rxdma_ahead_tried_props (
   input logic       window_wide,
   input logic       kept_valid,
   input logic       saved_take,
-  input logic       head_capture,
   input logic       saved_select,
   input logic       active_saved,
   input logic       enter_ahead,
@@ -52,7 +51,6 @@ module rxdma_ahead_tried_props (
   logic fresh;
   logic overwritten = 1'b0;
   logic saved_taken = 1'b0;
-  logic head_captured = 1'b0;
 
   assign overwrite = flush || (turn_free && (pick_replay || pick_fresh || pick_held) && !kept_wide);
 
@@ -67,16 +65,12 @@ module rxdma_ahead_tried_props (
   // A frame that keeps the window of a cursor that moved on alone is not a drop.
   always @(posedge clk) overwritten <= rst_n && overwrite && !(window_wide && !pick_held && !flush);
   always @(posedge clk) saved_taken <= rst_n && !flush && saved_take;
-  always @(posedge clk) head_captured <= rst_n && !flush && head_capture;
 
   // The flag is read only through ahead_open. From every reset until it is
   // first overwritten, the translator is idle with no kept entry, so that
   // gate is shut and the value held through the reset is never used. A
   // frame that takes the entry kept for its exchange starts with that one
-  // entry in its window. So does a queue head whose lead read returns in the
-  // cycle of its choice, which is why the count allows that entry too. The
-  // two never meet, because a head that takes its lead read has no kept
-  // entry of its exchange.
+  // entry in its window.
   always @(*) begin
     if (started && fresh) begin
       assert (state == IDLE);
@@ -85,8 +79,7 @@ module rxdma_ahead_tried_props (
     end
     if (started && overwritten) begin
       assert (!ahead_tried);
-      assert (!rst_n || ahead_count == {2'b00, saved_taken || head_captured});
-      assert (!(saved_taken && head_captured));
+      assert (!rst_n || ahead_count == {2'b00, saved_taken});
       assert (ahead_flight == {1'b0, ahead_lead});
       assert (!saved_taken || ahead_lead == 2'd0);
     end

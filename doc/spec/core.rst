@@ -813,10 +813,8 @@ Translator
 The translator keeps a frame queue of two live frames and one replay, each
 with its token (exchange, OX_ID, offset, End_Sequence, record), the context
 its lookup used, the hit flag, way and entry. The head of the queue also
-has a flag for an entry taken with a forwarded cursor (see Forwarding), and
-a count of its lead reads still to return, with which it walks towards its
-first byte while it waits (see Walk and realignment). It works on one frame
-at a time (the active frame).
+has a flag for an entry taken with a forwarded cursor (see Forwarding). It
+works on one frame at a time (the active frame).
 
 Activation
 ~~~~~~~~~~
@@ -863,8 +861,7 @@ the lookup is stale, and otherwise uses the lookup's. It then checks in this ord
    * - Queue head that took a forwarded cursor with its entry
      - Translated from the entry in its queue place
    * - Lookup hit on the same cursor
-     - Translated from the queued entry, which a head may have moved on
-       within its line with its lead reads
+     - Translated from the queued entry
    * - Otherwise
      - Seek to the cursor's line and entry
 
@@ -963,63 +960,24 @@ from its own lookup's hit (no kept entry, no LAST in that entry), takes the
 lead reads still in flight into its window when it is chosen in cycle 6. They
 return in cycles 7 to 9 and count as the window's first reads. In the same
 cycle the next line sums are loaded from the arriving frame's line, so the
-window's first own read may go to the next line already in activation.
-
-A frame that goes into the queue as its head gets its lead reads back while
-it waits, in the three cycles after its cycle 6. While its offset lies past
-its queued entry, and that entry has no LAST, the head steps into each lead
-read as it returns: the queued entry is replaced by the lead read's entry,
-its start by the end of the old entry, and its index goes up by one. The
-head thus leaves the queue in the entry that its first byte lies in, or as
-far towards it as its returned lead reads go. The walk stops at the first
-lead read that the head does not step into, and the lead reads after that
-one are ignored. When the head is chosen, a lead read that returns in that
-cycle is stepped into on the way to the active registers if the frame is
-still short of its first byte, and otherwise becomes the first entry of the
-new window. The lead reads still in flight join the window as for an
-arriving frame, and the next line sums are loaded from the head's line.
-
-Only a head whose lookup hit and whose context is its own walks. A stale
-head, a head while a frame is held, and a head of the last cursor's exchange
-do not, the last because its lookup counts at activation only on that
-cursor's entry. The second place of the queue, and a frame that moves up to
-the head, ignore their lead reads, and so does any other frame.
-
-A frame that walks from its own lookup with lead reads, arriving or queued,
-takes its entry's end as the start of the next entry in its choice, and the
-choice also makes the cover test of that entry. When the entry ends at or
-before the frame's offset, the frame steps into the next entry of its window
-in its activation, as a step would, rather than entering its own entry
-first. The cover test therefore steers only the state in activation, as it
-does in every other cycle.
+window's first own read may go to the next line already in activation. Any
+other frame ignores the lead reads when they return.
 
 For example, a frame that starts at entry 0 of a line of 8-byte entries gets
 entries 1 to 3 in cycles 7 to 9, and its read of entry 0 of the next line,
 placed in activation (cycle 7), returns in cycle 11. The walk emits its first
 word in cycle 8 and steps in every cycle from there. A frame whose first
 byte lies further into its line steps over one entry per cycle as the lead
-reads return, from its activation on, so a frame that starts in entry 3 of a
-line whose cursor is entry 0 enters it in cycle 9 and emits its first word
-in cycle 10, two cycles late.
-
-Take two new exchanges X and Y with 2,048-byte frames over 16-byte entries,
-both from offset 48 (entry 3 of their first line), back to back. X1 reaches
-a free translator and emits its first word two cycles late. Y1 reaches the
-queue one cycle before X1 writes back and is chosen in the cycle in which
-its first lead read returns, so it steps into entry 1 with that read on its
-way to the active registers. It steps into entry 2 in its activation, as
-the second lead read returns, and into entry 3 in the next cycle, and emits
-its first word one cycle late. Its read of entry 0 of the next line, placed
-in activation, returns one cycle after the word that empties entry 3, so Y1
-loses two cycles in all. The three payload FIFO places beyond eight absorb
-a loss of three cycles (see Sizes and margins). Over 12-byte entries from
-offset 36, Y1 reaches the queue a cycle earlier and steps into entry 1
-there.
-
-A frame that waited in the queue starts its own reads ahead only in
-activation, so over entries under four words it still loses up to three
-cycles when it starts in the cursor's entry, since the lead reads past that
-entry are not kept.
+reads return, so a frame that starts in entry 3 of a line whose cursor is
+entry 0 enters it in cycle 10 and emits its first word in cycle 11, three
+cycles late. A frame that waits in the queue ignores its lead reads, which
+have usually returned by its choice, so its window starts in activation and
+its first read returns four cycles later. Over entries under four words it
+loses up to three cycles when it starts in the cursor's entry. When it
+starts in entry 3 of a line whose cursor is entry 0, it steps over entries
+1 and 2 as those reads return and emits its first word six cycles late. The
+three payload FIFO places beyond eight absorb a loss of three cycles (see
+Sizes and margins).
 
 A step without a read ahead (the window ended at a miss, or the entry was
 entered too late for it) reads the entry through its own probe as before:
@@ -1352,40 +1310,28 @@ read ahead to its use and the cycle in which its place is counted free
 again, which is what a step in every cycle needs over 8-byte entries.
 
 The other three FIFO places let a walk start up to three cycles late
-without stalling the stream. A walk that steps over the entries before its
-first byte one a cycle as its lead reads return loses up to two cycles, as
-does a head that walked in the queue and needs the next line right after
-entry 3 (see Walk and realignment), and a walk from a frame that waited in
-the queue over entries under four words loses up to three. The translator
-needs 258 cycles for a 2,048-byte frame against the stream's 259, so it wins
-one place back during each such frame. Two 2,048-byte frames of a new
-exchange from entry 3 of its line, two or three each of two exchanges in
-turn over 16, 20 and 24-byte entries, and the 2,048-byte frames of two new
-exchanges that both start in entry 3 over 16-byte entries (two cycles lost
-by each) therefore run at one beat a cycle. A long run of frames that each
-start two or three cycles late still loses the rest. With exchanges in turn,
-a frame that reaches a free translator has the rest of its first line in
-flight from its lead reads, and a frame that waits at the head of the queue
-walks over them, so the late starts that add up are mainly those of frames
-that need the next line soon after they start.
+without stalling the stream. That is the loss of a walk that steps over the
+entries before its first byte one a cycle as its lead reads return, and of
+a walk from a frame that waited in the queue over entries under four words.
+The translator needs 258 cycles for a 2,048-byte frame against the stream's
+259, so it wins one place back during each such frame. Two 2,048-byte
+frames of a new exchange from entry 3 of its line, and two or three each of
+two exchanges in turn over 16, 20 and 24-byte entries, therefore run at one
+beat a cycle. When 2,048-byte frames of two new exchanges both start in
+entry 3 over 16-byte entries, the second waits in the queue and starts six
+cycles late, so the pair falls a few cycles short of one beat a cycle, and
+so does the same pair over 12-byte entries (interface document,
+Throughput, where the measured figures are given). A long run of frames
+that each start two or three cycles late still loses the rest. With exchanges in turn, a frame that reaches a free
+translator has the rest of its first line in flight from its lead reads
+(see Walk and realignment), so the late starts that add up are mainly those
+of frames that wait in the queue.
 
 A frame whose first byte lies inside a host word needs one word more than it
 has beats, and each of its words waits for the beat after the one it starts
 in. Such a frame takes the translator 259 cycles, as long as the stream
 takes, and the places beyond eight hold the extra word, so four
 back-to-back 2,048-byte frames take 1,036 beats in 1,036 cycles.
-
-Such frames win no place back and leave only two spare places. When the
-2,048-byte frames of two new exchanges both start in entry 3 over 12-byte
-entries (offset 36, 4 bytes into a host word), each walk needs entry 0 of
-the next line for its third word and entry 1 for the word that spans the
-two, while the window's first read of that line is placed only in
-activation. The first frame, two cycles late, gets entry 0 in time but not
-entry 1, and loses a word. The second, which starts on time in its
-activation, waits two cycles for entry 0 and loses the same word. The pair takes 522 cycles for
-518 beats (0.992 beats a cycle). Reading the next line before activation
-would need that line's address before the frame is chosen, which neither
-the lead reads (they stay in their line) nor the queue provide.
 
 Two queue places cover the latency argument of the intake. Eight fetch
 entries match the eight PCIe read tags, with at most three of them used for

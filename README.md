@@ -55,7 +55,7 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Burst intake on hits, one beat a cycle | at least 1.06 GB/s, one beat a cycle | 1.064 GB/s, one beat a cycle, in every run of the entry rate and turn rate benches but one: long frames over 8- to 48-byte entries, from entry 3 of a line, two exchanges in turn over 16-, 20- and 24-byte entries, two new exchanges both from entry 3 over 16-byte entries, separate buffers of 64, 96, 128, 136 and 264 bytes 4 KB apart, 64-byte buffers 4,128 bytes apart; buffers 3 or 5 bytes off the 8-byte grid 1.060 GB/s (a frame that starts inside a host word needs one word more than its beats). Miss: two new exchanges both from entry 3 over 12-byte entries 0.992 (518 beats in 522 cycles) | bench, workload run; `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (54b64ea) |
+| Burst intake on hits, one beat a cycle | at least 1.06 GB/s, one beat a cycle | 1.064 GB/s, one beat a cycle, in every run of the entry rate and turn rate benches but two: long frames over 8- to 48-byte entries, from entry 3 of a line, two exchanges in turn over 16-, 20- and 24-byte entries, separate buffers of 64, 96, 128, 136 and 264 bytes 4 KB apart, 64-byte buffers 4,128 bytes apart; buffers 3 or 5 bytes off the 8-byte grid 1.060 GB/s (a frame that starts inside a host word needs one word more than its beats). Misses: two new exchanges both from entry 3, over 16-byte entries 0.990 (518 beats in 523 cycles) and over 12-byte entries 0.987 (525 cycles) | bench, workload run; `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (54b64ea, the 12-byte pair 599070b) |
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.945 GB/s | bench, workload run (8962945) |
 | Cycles per minimum frame | at most 4 | 4.00 in every run: one exchange over 8-byte and longer entries and off the grid, two exchanges in turn over 8-, 16- and 512-byte entries, also after a write stall or a context write, three and four exchanges in turn over 16-byte entries, four over 8-byte entries, pairs of minimum frames behind a long frame | bench, b2b run; `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (1f1ddf0) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
@@ -128,16 +128,14 @@ from 512ffd3 on are not laid out yet.
 | d940a01 | coalescer, crossings, PCIe writer | every waiting write held a 128-byte region and one of eight 75-bit descriptor places, so four 2,048-byte frames over separate 64-byte buffers ran at 0.895 beats a cycle and over 264-byte buffers at 0.903; the write buffer is now 32 half regions of 64 bytes, the descriptor FIFO 32 places of 34 bits that return as they retire, and the writer issues the next write's reads early | `rxdma_entry_rate_tb` `+case=separate_buffer`, `separate_buffer_264`; `rxdma_write_address_tb` (three runs, each failing on its seeded fault) |
 | da80c9e | translator, coalescer | a slot whose buffer had ended held its halves until it was evicted (96-byte buffers 0.976 beats a cycle, 64-byte buffers 4,128 bytes apart 0.972); a word that empties an entry that the next one does not continue now closes its slot | `rxdma_entry_rate_tb` `+case=separate_buffer_96`, `separate_buffer_4128` (still a miss) |
 | f04f740, 1f1ddf0 | translator | a minimum frame chosen right after a frame of its own exchange whose cursor had moved on alone dropped the window with that entry's read in flight and sought it (pairs of minimum frames behind a 2,048-byte frame, 1,602 beats in 1,614 cycles); the frame now keeps the window and takes the entry when it returns | `rxdma_turn_rate_tb` `+case=queued_pairs`; `ahead_tried` in `make proofs`, whose window claims after a frame choice leave out a choice that keeps the window |
-| 6d85649, 2d4ee32 | translator | a frame that waited at the head of the queue ignored its lead reads and read its line again from activation (two new exchanges with 2,048-byte frames both from entry 3 over 16-byte entries, 518 beats in 525 cycles); the head now walks over its lead reads, and a walk steps past its own entry in activation | `rxdma_turn_rate_tb` `+case=late_both_16` (518 cycles), `+case=late_both_12` (522, listed); `ahead_tried` in `make proofs` with one new seeded fault |
 | 1f9c260 | translator | a lookup of the exchange of the last cursor got no lead reads after a frame of another exchange had dropped that cursor's entry (two exchanges in turn with 2,048-byte frames over 24-byte entries, 1,554 beats in 1,558 cycles, over 20-byte entries 1,036 in 1,038) | `rxdma_turn_rate_tb` `+case=long_turns_24`, `long_turns_20` |
 
 Each check named in the functional rows failed on the RTL before its
 commit and passes after it, except `rxdma_ahead_miss_tb` and the
 `ahead_tried` proof, which guard the read ahead that 6077d7a added, the
 entry rate bench's runs over 8- and 16-byte entries, which passed only
-from 2117a64, `unaligned_buffer_4096`, which 5cddf57 brings to
-1.060 GB/s, at the limit, and `late_both_12`, which 6d85649 brings from
-525 to 522 cycles and which stays listed. The benches are extra benches of both
+from 2117a64, and `unaligned_buffer_4096`, which 5cddf57 brings to
+1.060 GB/s, at the limit. The benches are extra benches of both
 sign-off configurations. The equivalence proofs compare a unit with an
 older copy of itself and hold only at the commits that brought them: those
 of 2740b9a to 9a16ed3 up to 4ed323f, `make proof-timing-equiv` (the
@@ -183,14 +181,15 @@ outside CI, because each takes 7 to 25 minutes.
   2,048-byte frames over 16-, 20- and 24-byte entries, minimum frames of
   three or four exchanges in turn, and four back-to-back 2,048-byte frames
   over separate buffers of 64, 96, 128, 136 and 264 bytes 4 KB apart or of
-  64 bytes 4,128 bytes apart, and the 2,048-byte frames of two new
-  exchanges that both start in entry 3 over 16-byte entries, since the
-  queue head walks over its lead reads while it waits. The same pair over
-  12-byte entries from offset 36 still misses, 522 cycles for 518 beats
-  (`turn_rate` in `signoff/pending`): the frames start inside a host word,
-  which leaves two spare FIFO places, and each walk needs the next line's
-  first two entries within four cycles of its start, while that line is
-  read only from activation.
+  64 bytes 4,128 bytes apart. One queued-frame case still misses: when the
+  2,048-byte frames of two new exchanges both start in entry 3 of their
+  line, the second is chosen from the queue and ignores the lead reads that
+  it got while it waited, so it starts late against the payload FIFO's
+  spare places. The pair takes 523 cycles for 518 beats over 16-byte
+  entries and 525 over 12-byte entries from offset 36 (`turn_rate` in
+  `signoff/pending`). A walk of the queue head over its lead reads brought
+  the first to 518 cycles and the second to 522, but it put about 55 logic
+  levels in series with the frame choice, so it is not in the RTL.
   The write buffer is taken in 32-byte quarters up to a write's first 64
   bytes, so a write of 8 or 32 bytes no longer holds 64 bytes of it.
   Buffers of 48 bytes or less 4 KB apart cannot keep one beat a cycle over
