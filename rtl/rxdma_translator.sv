@@ -478,9 +478,24 @@ module rxdma_translator
   // finds it in the same way. A head of the last cursor's exchange does not
   // walk, because its lookup counts at activation only on that cursor's
   // entry.
+  // The end of the queued entry and its cover test are registers beside the
+  // head's start (first_end, first_covers). A new head and a step take sums
+  // made in parallel, so the choice of frame only selects results. A forward
+  // rebuilds them from the head's own registers in the next cycle
+  // (first_settle), and the head neither walks nor takes its lead reads in
+  // that cycle, because the newest cursor's operands come too late.
   logic [1:0]  head_leads;
-  logic [32:0] head_end;
-  logic        head_covers;
+  logic [32:0] first_end;
+  logic        first_covers;
+  logic        first_settle;
+  logic [32:0] arriving_end;
+  logic        arriving_covers;
+  logic [32:0] second_end;
+  logic        second_covers;
+  logic [32:0] step_end;
+  logic        step_covers;
+  logic [32:0] settle_end;
+  logic        settle_covers;
   logic        head_follow;
   logic        head_ready;
   logic        head_step;
@@ -592,6 +607,8 @@ module rxdma_translator
   logic    first_start_gclk;
   logic    first_entry_load;
   logic    first_entry_gclk;
+  logic    first_end_load;
+  logic    first_end_gclk;
 
   assign first_source = first_from_arriving ? arriving : queue_second;
   assign first_take = pop_live || first_from_arriving;
@@ -601,6 +618,7 @@ module rxdma_translator
   assign first_line_load = first_take || first_forward;
   assign first_start_load = first_take || first_step || first_forward;
   assign first_entry_load = first_take || first_step || first_forward_entry;
+  assign first_end_load = first_start_load || first_settle;
 
   rxdma_clock_gate u_first_gate (
     .clk         (clk),
@@ -630,6 +648,13 @@ module rxdma_translator
     .gated_clk   (first_entry_gclk)
   );
 
+  rxdma_clock_gate u_first_end_gate (
+    .clk         (clk),
+    .enable      (first_end_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_end_gclk)
+  );
+
   always_ff @(posedge first_gclk) begin
     first_token <= first_source.token;
     first_zero <= first_source.cursor.zero;
@@ -652,6 +677,30 @@ module rxdma_translator
     end else begin
       first_start <= head_next_start;
       first_index <= first_index + 2'd1;
+    end
+  end
+
+  always_ff @(posedge first_end_gclk) begin
+    if (first_from_arriving) begin
+      first_end <= arriving_end;
+      first_covers <= arriving_covers;
+    end else if (first_take) begin
+      first_end <= second_end;
+      first_covers <= second_covers;
+    end else if (first_step) begin
+      first_end <= step_end;
+      first_covers <= step_covers;
+    end else begin
+      first_end <= settle_end;
+      first_covers <= settle_covers;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_settle <= 1'b0;
+    end else begin
+      first_settle <= first_forward;
     end
   end
 
@@ -709,6 +758,8 @@ module rxdma_translator
 
   always_ff @(posedge second_gclk) begin
     second_stored <= arriving;
+    second_end <= arriving_end;
+    second_covers <= arriving_covers;
   end
 
   always_ff @(posedge replay_gclk) begin
@@ -909,12 +960,18 @@ module rxdma_translator
     end
   end
 
+  // entry ends of the new head, one per source
+  assign arriving_end = {1'b0, arriving.cursor.start} + {1'b0, probe_entry.length};
+  assign arriving_covers = ({1'b0, arriving.token.offset} < arriving_end);
+  assign step_end = {1'b0, first_end[31:0]} + {1'b0, probe_entry.length};
+  assign step_covers = ({1'b0, queue_first.token.offset} < step_end);
+  assign settle_end = {1'b0, queue_first.cursor.start} + {1'b0, queue_first.entry.length};
+  assign settle_covers = ({1'b0, queue_first.token.offset} < settle_end);
+
   // lead reads still to return for the queue head
-  assign head_end = {1'b0, queue_first.cursor.start} + {1'b0, queue_first.entry.length};
-  assign head_covers = ({1'b0, queue_first.token.offset} < head_end);
-  assign head_next_start = head_end[31:0];
+  assign head_next_start = first_end[31:0];
   assign head_follow = lead_result && (head_leads != 2'd0);
-  assign head_ready = head_follow && queue_first.hit && !queue_first.stale && !stale_hit[0] && !held_valid && !last_match[0] && probe_hit && !head_covers && !queue_first.entry.flags[0];
+  assign head_ready = head_follow && queue_first.hit && !queue_first.stale && !stale_hit[0] && !held_valid && !last_match[0] && probe_hit && !first_covers && !first_settle && !queue_first.entry.flags[0];
   assign head_step = head_ready && !pop_live;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -939,6 +996,8 @@ module rxdma_translator
       else $error("lead reads of the queue head and of the active frame in flight together");
       assert (!(deliver_live && head_leads != 2'd0))
       else $error("live lookup delivered before the queue head's lead reads returned");
+      assert (queue_count == 2'd0 || first_settle || (first_end == {1'b0, queue_first.cursor.start} + {1'b0, queue_first.entry.length} && first_covers == ({1'b0, queue_first.token.offset} < first_end)))
+      else $error("queue head's entry end out of step with its start and entry");
     end
   end
 
@@ -1654,7 +1713,7 @@ module rxdma_translator
   // head_capture counts it. A head of another exchange than the newest
   // cursor's drops the window, and without a kept entry of its own the new
   // window starts at ahead_read_next, which no kept place can take.
-  assign head_line = turn_free && pick_fresh && !pick_arriving && verified_wide && !candidate_matches[0] && !saved_select && !queue_first.entry.flags[0];
+  assign head_line = turn_free && pick_fresh && !pick_arriving && verified_wide && !candidate_matches[0] && !saved_select && !queue_first.entry.flags[0] && !first_settle;
   assign head_adopt = head_line && (head_leads != 2'd0) && !(lead_result && (!probe_hit || probe_entry.flags[0]));
   assign head_write = lead_result && (head_leads != 2'd0) && turn_free && pick_fresh && !pick_arriving && !candidate_matches[0] && !saved_select;
   assign head_capture = head_adopt && lead_result && !head_ready;
@@ -1664,10 +1723,11 @@ module rxdma_translator
   // its entry's end in step_start from the choice, and whether that entry
   // ends before its offset in active_passed. Such a frame steps into the next
   // entry of its window in its activation, as STEP would, rather than enter
-  // its own entry first. The cover test is made on the chosen frame in the
-  // choice, so that in activation it steers only the state.
-  assign chosen_end = {1'b0, selected.cursor.start} + {1'b0, selected.entry.length};
-  assign chosen_passed = ({1'b0, selected.token.offset} >= chosen_end) && !selected.entry.flags[0];
+  // its own entry first. The end and cover test of each fresh source are
+  // made beside the choice, which only selects them, so that in activation
+  // the test steers only the state. A replay never takes lead reads.
+  assign chosen_end = pick_arriving ? arriving_end : (head_ready ? step_end : first_end);
+  assign chosen_passed = !pick_replay && (pick_arriving ? (!arriving_covers && !probe_entry.flags[0]) : (head_ready ? (!step_covers && !probe_entry.flags[0]) : (!first_covers && !queue_first.entry.flags[0])));
   assign activate_step = (state == ACTIVATE) && lead_line && active_passed && ahead_valid;
   assign head_flight = head_leads - {1'b0, lead_result};
   assign window_base_after = (window_base == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : window_base + 3'd1;

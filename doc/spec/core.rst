@@ -993,6 +993,18 @@ in its activation, as a step would, rather than entering its own entry
 first. The cover test therefore steers only the state in activation, as it
 does in every other cycle.
 
+The choice of frame makes no sum of its own. The queue head keeps the end of
+its queued entry, and whether that entry covers its offset, in registers
+beside its start. A new head takes the sum made for the arriving lookup's
+entry (kept also for the second place of the queue), and a step takes the
+head's end plus the length of the lead read that returns. The choice then
+only selects among these results, both for the head's step and for the
+chosen frame's end and cover test. A head that takes the newest cursor of its
+exchange rebuilds the two registers from its own start and entry in the next
+cycle, and in that cycle it neither steps nor takes its lead reads. With the
+sums behind the choice, the path from the queue head to the cover test
+register ran 4.5 ns over the clock period at placement.
+
 For example, a frame that starts at entry 0 of a line of 8-byte entries gets
 entries 1 to 3 in cycles 7 to 9, and its read of entry 0 of the next line,
 placed in activation (cycle 7), returns in cycle 11. The walk emits its first
