@@ -364,7 +364,7 @@ The states below come from the directed benches on commit 1f1ddf0.
        the crossing FIFOs select their head by an AND-OR of a one-hot
        decode; no function is taken out.
      - ``make check-floorplan``
-     - Closed: 52.88% on a399318 (54.41% on 1f1ddf0, run 101; record 32)
+     - Closed: 52.63% on 3704dd6 (54.41% on 1f1ddf0, run 101; record 32)
    * - T8
      - New exchanges X and Y, 2,048-byte frames over 16-byte entries, both
        from offset 48. X1 starts three cycles late and Y1, which waited in

@@ -35,14 +35,18 @@ tag compare), and the electrical limits, the typical clock slew, the
 mutation and coverage checks miss; hold, LVS, antennas, IR drop,
 equivalence, crossings and the gate-level runs pass, and DRC is clean. Its
 revision B0 adds 31 cells, and B0's sign-off gives A0's misses (record 30).
-Since then the RTL has the hit-rate mends from 512ffd3 on (RTL freeze
-table), which take the requirement's cases to one beat a cycle and four
-cycles a minimum frame, and which the layout must be made again for. The
-mended RTL starts at 54.41% in the frozen outline, above the 52% target,
-and was placed, given its tree and routed globally without overflow in
-run 99 (record 31), not routed in detail. Three
-throughput runs of the directed benches still fail (see What is open), so
-the mutation and coverage checks take no baseline. `runs/signoff.csv`
+Since then the RTL has the hit-rate mends from 512ffd3 on and the write
+path, core-reset and area changes from 599070b on (RTL freeze table),
+which the layout must be made again for. The present RTL starts at 52.63%
+in the frozen outline, within a point of the 52% target, after clock gates
+on every register group that loads on one enable and a smaller read select
+in the crossing FIFOs. Trial runs 102 to 104 (record 32) placed the gated
+RTL and built its tree, without the detailed route; the last one, with the
+queue head's walk tied off as the translator now is without it, ended
+placement at -0.076 ns (TNS -0.594 ns) and the tree at -0.575 ns (TNS
+-21.6 ns).
+Two throughput runs of the directed benches still fail (see What is open),
+so the mutation and coverage checks take no baseline. `runs/signoff.csv`
 holds the figures that the sign-off command recorded, for A0 and B0 in run
 98. Every miss is listed in `signoff/pending`.
 
@@ -56,15 +60,15 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Burst intake on hits, one beat a cycle | at least 1.06 GB/s, one beat a cycle | 1.064 GB/s, one beat a cycle, in every run of the entry rate and turn rate benches but two: long frames over 8- to 48-byte entries, from entry 3 of a line, two exchanges in turn over 16-, 20- and 24-byte entries, separate buffers of 64, 96, 128, 136 and 264 bytes 4 KB apart, 64-byte buffers 4,128 bytes apart; buffers 3 or 5 bytes off the 8-byte grid 1.060 GB/s (a frame that starts inside a host word needs one word more than its beats). Misses: two new exchanges both from entry 3, over 16-byte entries 0.990 (518 beats in 523 cycles) and over 12-byte entries 0.987 (525 cycles) | bench, workload run; `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (54b64ea, the 12-byte pair 599070b) |
-| Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.945 GB/s | bench, workload run (8962945) |
+| Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.946 GB/s | bench, workload run (3704dd6) |
 | Cycles per minimum frame | at most 4 | 4.00 in every run: one exchange over 8-byte and longer entries and off the grid, two exchanges in turn over 8-, 16- and 512-byte entries, also after a write stall or a context write, three and four exchanges in turn over 16-byte entries, four over 8-byte entries, pairs of minimum frames behind a long frame | bench, b2b run; `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (1f1ddf0) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
 | Testbench runs | all pass | 16 of 16 items on 54b64ea; 24 of 24 gate-level runs on run 98's netlist (RTL before the mends); of the extra benches, the throughput run above fails and every other run passes on 54b64ea | sign-off bench check; gatesim check, run 98; `make -f tb/directed.mk` bench targets |
 | Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on 1f1ddf0, because extra bench runs fail; on e28c785, with the failing runs left out of a scratch copy of the configuration, 27 of 30 and 17 of 20 (26 and 16 by the design's own bench alone) | mutation check |
 | Line and branch coverage | 90% each (from RTL freeze) | no baseline on 1f1ddf0, for the same reason; on e28c785 with those runs left out, 98.3% of lines and 97.9% of branches | coverage check |
-| Cell count | about 32,000 (estimate) | 52,515 logic cells and 13,134 registers in run 98 (7709303); the sign-off size check passes. The mended RTL has 13,912 registers in synthesis (run 100) | size check, run 98; synthesis, run 100 |
+| Cell count | about 32,000 (estimate) | 48,258 standard cells (1,345 of them tie cells) and 14,260 registers, with 238 clock gates, in the floorplan netlist of 3704dd6; run 98: 52,515 logic cells and 13,134 registers, and the sign-off size check passes | `make floorplan` (record 32); size check, run 98 |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
-| Starting utilization | 52% | 53.06% in the frozen outline on 8b8c047 (1,309,079 um2 of cells and 1,225,317 um2 of SRAMs), a miss, after clock gates on the translator's register groups and on the groups loaded from input ports; 54.18% on d34b46c; 55.20% on 67a8e82, after the hit-rate mends and the quarter regions of the write buffer; 54.41% on 1f1ddf0 (run 101); 52.87% on 41ea31e, which run 98 laid out | `make check-floorplan` |
+| Starting utilization | 52% | 52.63% in the frozen outline on 3704dd6 (1,288,632 um2 of cells and 1,225,317 um2 of SRAMs), after clock gates on the register groups that load on one enable and a smaller read select in the crossing FIFOs; 54.41% on 1f1ddf0 (run 101) and 55.20% with the write buffer's quarter regions before the gates | `make check-floorplan` (record 32) |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
 | Setup, core_clk 7.518 ns, slow corner | no violation | run 98 (7709303, extracted): -0.707 ns on 17 of 27,520 endpoints, TNS -4.32 ns in func (`tag_ram0` `A_DOUT[50]` through the tag compare into `c5_hit`); shift passes | sign-off slack check, run 98 |
 | Tag compare to SGL bank address | one cycle | run 98: the five worst paths start at the tag RAMs, -0.707 ns into the hit register `c5_hit`, -0.694 ns into `duplicate_way[0]`, -0.647 ns into `sgl_bank1`'s address and -0.522 ns into `c5_way` | sign-off slack check, run 98 |
@@ -224,20 +228,30 @@ commits, and all but the last take 7 to 25 minutes.
   (`ahead_tried` not reset), 100 (`kept_wide` in `saved_take` stuck at 0)
   and 103 (`active_error_end` not reset). 1, 30 and 100 are not answered in
   the table below and have no better test yet.
-- Starting utilization. The mends add about 73,700 um2 of cells, so the
-  RTL starts at 54.41% in the frozen outline (run 101), against 52% within
-  a point, and the write buffer's quarter regions with their 41-bit
-  descriptor places add 38,800 um2 more (55.20% on 67a8e82). Clock gates
-  on the translator's register groups, on the groups loaded from input
-  ports and on a few smaller groups take 53,916 um2 of cells off again
-  (54.18% on d34b46c to 53.06% on 8b8c047), still 0.06 points over. `make check-floorplan` reports the figure as open while
-  `signoff/pending` lists it at that value (`floorplan_utilization`), and
-  fails on any higher one. Run 99 placed the mended RTL (up to bc0d609) in
-  the frozen outline. Placement ended at -0.086 ns (TNS -0.168 ns) and the
-  tree at -0.273 ns (TNS -1.313 ns), against -0.036 and -0.317 ns for run
-  98, and the global route had no overflow in any macro channel and ended
-  at -0.27 ns (run 98 -0.48 ns; record 31). The new layout and both
-  sign-offs are still to be made.
+- Layout of the present RTL. The RTL from 512ffd3 on is not routed, and
+  the last finished layout is run 98's, of 7709303. One `make signoff` from
+  a clean checkout makes A0 and B0 and signs both off; at eight threads it
+  takes about seven hours, so it has to start early in a working day. In
+  trial run 104 the gated RTL placed at -0.076 ns, but its tree ended at
+  -0.575 ns (TNS -21.6 ns on 20 endpoints, run 102 -0.394 ns, run 99
+  -0.273 ns): the worst paths run between registers behind different clock
+  gates, whose leaves the tree left about 0.29 ns apart, into the
+  coalescer's descriptor register with a 0.85 ns slew on the data pin.
+  The tree's balance below the 238 gates is the first thing to look at.
+- Write buffer checks. The checker of the two RAM ports of wr_ram0/1 is
+  bound into every extra bench, but the sign-off command takes no bind in
+  the design's own bench, so the design's twelve runs get it only from
+  `make bench-write-buffer`, outside CI.
+- Miss counts. The model gives `MISSES` a range wide enough for frames
+  parked behind a parked frame of their exchange, which timing makes
+  possible. A single spurious miss still fits inside that range in most
+  runs; only the `resume_flush` runs catch the seeded fault that counts
+  one hit as a miss.
+- Proofs against older copies of a unit (`make proof-translator-equiv`,
+  `proof-timing-equiv`, `proof-translator-area`, `proof-translator-zero`)
+  were not updated for the clock gates: they read neither the gate's
+  formal model nor `proofs/clock_enable.sed`, and were not run. They hold
+  only at the commits named above.
 - Mutation and coverage checks. With three throughput runs failing, both
   checks stop at their baseline (`signoff/pending`). With the failing runs
   left out of a scratch copy of the configuration, not committed, e28c785
@@ -307,9 +321,10 @@ commits, and all but the last take 7 to 25 minutes.
 - The testbench leaves `scan_out` unchecked, because a stitched netlist
   drives it from the last flop of each chain; the RTL's tie to zero is
   proved in `make proofs`.
-- The cell count, 52,515 logic cells and 13,134 registers in run 98, is
-  well over the planned 32,000. Nothing was cut or added to move it; the
-  plan's estimate is corrected by the synthesis figure.
+- The cell count, 48,258 standard cells and 14,260 registers at the
+  floorplan of 3704dd6, is well over the planned 32,000. Nothing was cut
+  or added to move it; the plan's estimate is corrected by the synthesis
+  figure.
 - The hand-off Liberty models are optimistic against the block (pending
   row `handoff_models`); the integration notes tell chip integration to
   time the ports flat.
