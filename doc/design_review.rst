@@ -373,8 +373,9 @@ The states below come from the directed benches on commit 1f1ddf0.
      - Minor
      - None. Y1 is chosen from the queue after its lead reads began to
        return and ignores them, so it starts six cycles late. A walk of the
-       queue head over its lead reads mended the case, but it put about 55
-       logic levels in series with the frame choice and was taken out again.
+       queue head over its lead reads mended the case, but its placement
+       missed setup by 4.517 ns, and 0.634 ns with its sums in registers
+       (record 32), so it was taken out again.
      - ``rxdma_turn_rate_tb`` ``+case=late_both_16``, ``+case=late_both_12``
      - Open: 518 beats in 523 cycles, and in 525 over 12-byte entries from
        offset 36 (``turn_rate`` in the pending list)
