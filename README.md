@@ -63,8 +63,8 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.946 GB/s | bench, workload run (3704dd6) |
 | Cycles per minimum frame | at most 4 | 4.00 in every run: one exchange over 8-byte and longer entries and off the grid, two exchanges in turn over 8-, 16- and 512-byte entries, also after a write stall or a context write, three and four exchanges in turn over 16-byte entries, four over 8-byte entries, pairs of minimum frames behind a long frame | bench, b2b run; `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (1f1ddf0) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on 54b64ea; 24 of 24 gate-level runs on run 98's netlist (RTL before the mends); of the extra benches, the throughput run above fails and every other run passes on 54b64ea | sign-off bench check; gatesim check, run 98; `make -f tb/directed.mk` bench targets |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on 1f1ddf0, because extra bench runs fail; on e28c785, with the failing runs left out of a scratch copy of the configuration, 27 of 30 and 17 of 20 (26 and 16 by the design's own bench alone) | mutation check |
+| Testbench runs | all pass | 16 of 16 items on 3704dd6; 24 of 24 gate-level runs on run 98's netlist (RTL before the mends); of the extra benches, the two late-start runs above fail and every other run passes on 3704dd6 | sign-off bench check; gatesim check, run 98; sign-off mutation check of a scratch configuration without the two runs |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on 3704dd6, because two extra bench runs fail; with those two left out of a scratch copy of the configuration, 27 of 30 and 16 of 20, and 25 of 30 and 15 of 20 by the design's own bench alone (survivors 1, 26, 29, 90, 102, 103, 110) | mutation check |
 | Line and branch coverage | 90% each (from RTL freeze) | no baseline on 1f1ddf0, for the same reason; on e28c785 with those runs left out, 98.3% of lines and 97.9% of branches | coverage check |
 | Cell count | about 32,000 (estimate) | 48,258 standard cells (1,345 of them tie cells) and 14,260 registers, with 238 clock gates, in the floorplan netlist of 3704dd6; run 98: 52,515 logic cells and 13,134 registers, and the sign-off size check passes | `make floorplan` (record 32); size check, run 98 |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
@@ -252,11 +252,20 @@ commits, and all but the last take 7 to 25 minutes.
   were not updated for the clock gates: they read neither the gate's
   formal model nor `proofs/clock_enable.sed`, and were not run. They hold
   only at the commits named above.
-- Mutation and coverage checks. With three throughput runs failing, both
-  checks stop at their baseline (`signoff/pending`). With the failing runs
-  left out of a scratch copy of the configuration, not committed, e28c785
-  catches 27 of 30 and 17 of 20 mutants and covers 98.3% of lines and
-  97.9% of branches (96.9% and 95.6% by the design's own bench alone).
+- Mutation and coverage checks. With two throughput runs failing, both
+  checks stop at their baseline (`signoff/pending`). With those runs left
+  out of a scratch copy of the configuration, not committed, 3704dd6
+  catches 27 of 30 and 16 of 20 mutants, which passes the check; by the
+  design's own bench alone, which binds at a release, it catches 25 of 30,
+  one short of 26, and 15 of 20. The survivors are 1 (the prefetch's
+  `!ahead_empty` term stuck at 1), 26 (a finish match bit), 29 (`pending
+  != 0` stuck at 0 in the SGL cache's `any_allocated`), 90 (`ahead_tried`
+  not reset), 102 (`kept_wide` in `saved_take` stuck at 0), 103
+  (`active_error_end` not reset) and 110 (the SGL cache's injected line
+  loaded in every cycle); 1, 29, 102 and 110 have no better test yet.
+  Coverage was last read on e28c785 with the failing runs left out: 98.3%
+  of lines and 97.9% of branches (96.9% and 95.6% by the design's own bench
+  alone).
 - Reset-domain crossings. `make check-rdc` passes with 82 register pairs
   waived in `scripts/rdc/waivers.txt`, each with its reason. For one of
   them, if the core sees the PCIe reset one edge after a changed
