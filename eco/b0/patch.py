@@ -385,13 +385,26 @@ class Patch:
 
     def pair_registers(self, changed):
         # Registers named by number differ between the two netlists. They are
-        # paired by the net on their D pin, else in the order of their numbers.
+        # paired by a named net on their Q pin, then by the net on their D pin,
+        # else in the order of their numbers. Yosys numbers some registers
+        # whose outputs keep a name (the translator's ports into the core),
+        # and the two syntheses number them in another order.
         a0_registers = self.a0.registers()
         b0_registers = self.b0.registers()
         number = lambda name: int(re.sub(r"\D", "", name) or 0)
+        numbered = re.compile(r"^_\d+_$")
         a0_left = sorted(set(a0_registers) - set(b0_registers), key=number)
         b0_left = sorted((n for n in set(b0_registers) - set(a0_registers) if not changed.search(n)), key=number)
         renamed = {}
+        for name in list(b0_left):
+            output = b0_registers[name][1].get("Q")
+            if output is None or numbered.match(output):
+                continue
+            partners = [a for a in a0_left if a0_registers[a][1].get("Q") == output]
+            if len(partners) == 1:
+                renamed[partners[0]] = name
+                a0_left.remove(partners[0])
+                b0_left.remove(name)
         for name in list(b0_left):
             partners = [a for a in a0_left if a0_registers[a][1].get("D") == b0_registers[name][1].get("D")]
             if len(partners) == 1:
