@@ -272,6 +272,16 @@ module rxdma_translator
   logic          active_adopt;
   logic          adopt_now;
 
+  // lead reads taken by the chosen frame
+  logic          lead_adopt;
+  logic          head_line;
+
+  // the active frame's own entry ends before its offset
+  logic          active_passed;
+  logic          chosen_passed;
+  logic [32:0]   chosen_end;
+  logic          activate_step;
+
   // held live frame
   logic          held_valid;
   logic          held_retry;
@@ -457,6 +467,42 @@ module rxdma_translator
   assign stale_hit[0] = wb_taken && (queue_exchange[0] == wb_exchange);
   assign stale_hit[1] = wb_taken && (queue_exchange[1] == wb_exchange);
 
+  // Lead reads of the queue head
+  // A frame that waits at the head of the queue steps into each of its lead
+  // reads as it returns, while its offset lies past its queued entry, so that
+  // it leaves the queue in the entry that it starts in. A lead read that
+  // returns in the cycle of the choice is stepped into on the way to the
+  // active registers. The lead reads come in order, so head_leads counts
+  // those still to return for as long as the queued entry is the one before
+  // the next of them. The line is pinned by the queued hit, so a lead read
+  // finds it in the same way. A head of the last cursor's exchange does not
+  // walk, because its lookup counts at activation only on that cursor's
+  // entry.
+  // The end of the queued entry and its cover test are registers beside the
+  // head's start (first_end, first_covers). A new head and a step take sums
+  // made in parallel, so the choice of frame only selects results. A forward
+  // rebuilds them from the head's own registers in the next cycle
+  // (first_settle), and the head neither walks nor takes its lead reads in
+  // that cycle, because the newest cursor's operands come too late.
+  logic [1:0]  head_leads;
+  logic [32:0] first_end;
+  logic        first_covers;
+  logic        first_settle;
+  logic [32:0] arriving_end;
+  logic        arriving_covers;
+  logic [32:0] second_end;
+  logic        second_covers;
+  logic [32:0] arriving_gap;
+  logic [32:0] step_end;
+  logic [32:0] step_gap;
+  logic        step_covers;
+  logic [32:0] settle_end;
+  logic        settle_covers;
+  logic        head_follow;
+  logic        head_ready;
+  logic        head_step;
+  logic [31:0] head_next_start;
+
   // Forwarding into the queue head
   // A stale frame that is, or becomes, the head of the queue while the
   // newest cursor belongs to its exchange takes that cursor, and the entry
@@ -548,24 +594,33 @@ module rxdma_translator
     end
   end
 
-  // Queue head. A new head loads whole, and a forward loads its cursor and
-  // perhaps the kept entry, each group behind a gate of its own.
+  // Queue head. A new head loads whole, the lead reads of its walk load its
+  // start, index and entry, and a forward loads its cursor and perhaps the
+  // kept entry, each group behind a gate of its own.
   queued_t first_source;
   logic    first_take;
+  logic    first_step;
   logic    first_forward_entry;
   logic    first_load;
   logic    first_gclk;
-  logic    first_cursor_load;
-  logic    first_cursor_gclk;
+  logic    first_line_load;
+  logic    first_line_gclk;
+  logic    first_start_load;
+  logic    first_start_gclk;
   logic    first_entry_load;
   logic    first_entry_gclk;
+  logic    first_end_load;
+  logic    first_end_gclk;
 
   assign first_source = first_from_arriving ? arriving : queue_second;
   assign first_take = pop_live || first_from_arriving;
+  assign first_step = head_step && !first_take;
   assign first_forward_entry = first_forward && !first_same_entry && kept_now;
   assign first_load = first_take;
-  assign first_cursor_load = first_take || first_forward;
-  assign first_entry_load = first_take || first_forward_entry;
+  assign first_line_load = first_take || first_forward;
+  assign first_start_load = first_take || first_step || first_forward;
+  assign first_entry_load = first_take || first_step || first_forward_entry;
+  assign first_end_load = first_start_load || first_settle;
 
   rxdma_clock_gate u_first_gate (
     .clk         (clk),
@@ -574,11 +629,18 @@ module rxdma_translator
     .gated_clk   (first_gclk)
   );
 
-  rxdma_clock_gate u_first_cursor_gate (
+  rxdma_clock_gate u_first_line_gate (
     .clk         (clk),
-    .enable      (first_cursor_load),
+    .enable      (first_line_load),
     .test_enable (scan_en),
-    .gated_clk   (first_cursor_gclk)
+    .gated_clk   (first_line_gclk)
+  );
+
+  rxdma_clock_gate u_first_start_gate (
+    .clk         (clk),
+    .enable      (first_start_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_start_gclk)
   );
 
   rxdma_clock_gate u_first_entry_gate (
@@ -586,6 +648,13 @@ module rxdma_translator
     .enable      (first_entry_load),
     .test_enable (scan_en),
     .gated_clk   (first_entry_gclk)
+  );
+
+  rxdma_clock_gate u_first_end_gate (
+    .clk         (clk),
+    .enable      (first_end_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_end_gclk)
   );
 
   always_ff @(posedge first_gclk) begin
@@ -596,15 +665,44 @@ module rxdma_translator
     first_generation <= first_source.cursor.generation;
   end
 
-  always_ff @(posedge first_cursor_gclk) begin
+  always_ff @(posedge first_line_gclk) begin
+    first_line <= first_forward ? newest_context.line : first_source.cursor.line;
+  end
+
+  always_ff @(posedge first_start_gclk) begin
     if (first_forward) begin
-      first_line <= newest_context.line;
       first_start <= newest_context.start;
       first_index <= newest_context.index;
-    end else begin
-      first_line <= first_source.cursor.line;
+    end else if (first_take) begin
       first_start <= first_source.cursor.start;
       first_index <= first_source.cursor.index;
+    end else begin
+      first_start <= head_next_start;
+      first_index <= first_index + 2'd1;
+    end
+  end
+
+  always_ff @(posedge first_end_gclk) begin
+    if (first_from_arriving) begin
+      first_end <= arriving_end;
+      first_covers <= arriving_covers;
+    end else if (first_take) begin
+      first_end <= second_end;
+      first_covers <= second_covers;
+    end else if (first_step) begin
+      first_end <= step_end;
+      first_covers <= step_covers;
+    end else begin
+      first_end <= settle_end;
+      first_covers <= settle_covers;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_settle <= 1'b0;
+    end else begin
+      first_settle <= first_forward;
     end
   end
 
@@ -612,9 +710,11 @@ module rxdma_translator
     if (first_forward_entry) begin
       first_entry <= active_entry;
       first_way <= active_way;
-    end else begin
+    end else if (first_take) begin
       first_entry <= first_source.entry;
       first_way <= first_source.way;
+    end else begin
+      first_entry <= probe_entry;
     end
   end
 
@@ -660,6 +760,8 @@ module rxdma_translator
 
   always_ff @(posedge second_gclk) begin
     second_stored <= arriving;
+    second_end <= arriving_end;
+    second_covers <= arriving_covers;
   end
 
   always_ff @(posedge replay_gclk) begin
@@ -732,7 +834,17 @@ module rxdma_translator
   assign pick_held = !queue_replay_wide && held_valid && held_retry;
   assign pick_fresh = !queue_replay_wide && !held_valid && (!queue_empty_wide || deliver_live);
   assign pick_arriving = queue_empty_wide;
-  assign selected = pick_replay ? queue_replay : (pick_arriving ? arriving : queue_first);
+  // A head that steps into the lead read of the choice cycle takes the same
+  // entry as an arriving frame, probe_entry, so the entry keeps three inputs.
+  always_comb begin
+    selected = pick_replay ? queue_replay : (pick_arriving ? arriving : queue_first);
+    selected.entry = pick_replay ? queue_replay.entry : ((pick_arriving || head_ready) ? probe_entry : queue_first.entry);
+    if (!pick_replay && !pick_arriving && head_ready) begin
+      selected.cursor.start = head_next_start;
+      selected.cursor.index = queue_first.cursor.index + 2'd1;
+    end
+  end
+
   assign newest_context = wb_taken ? wb_context : last_context;
 
   // The newest cursor is compared with every candidate from registers, and
@@ -850,6 +962,52 @@ module rxdma_translator
     end
   end
 
+  // entry ends of the new head, one per source
+  // The cover tests compare the offset's distance past the entry start with
+  // the length, so the late length from the SGL cache meets one compare and
+  // no sum. An offset below the start is always covered.
+  assign arriving_end = {1'b0, arriving.cursor.start} + {1'b0, probe_entry.length};
+  assign arriving_gap = {1'b0, arriving.token.offset} - {1'b0, arriving.cursor.start};
+  assign arriving_covers = arriving_gap[32] || (arriving_gap[31:0] < probe_entry.length);
+  assign step_end = {1'b0, first_end[31:0]} + {1'b0, probe_entry.length};
+  assign step_gap = {1'b0, queue_first.token.offset} - {1'b0, first_end[31:0]};
+  assign step_covers = step_gap[32] || (step_gap[31:0] < probe_entry.length);
+  assign settle_end = {1'b0, queue_first.cursor.start} + {1'b0, queue_first.entry.length};
+  assign settle_covers = ({1'b0, queue_first.token.offset} < settle_end);
+
+  // lead reads still to return for the queue head
+  assign head_next_start = first_end[31:0];
+  assign head_follow = lead_result && (head_leads != 2'd0);
+  assign head_ready = head_follow && queue_first.hit && !queue_first.stale && !stale_hit[0] && !held_valid && !last_match[0] && probe_hit && !first_covers && !first_settle && !queue_first.entry.flags[0];
+  assign head_step = head_ready && !pop_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_leads <= 2'd0;
+    end else if (flush) begin
+      head_leads <= 2'd0;
+    end else if (first_from_arriving) begin
+      head_leads <= (arriving.hit && !arriving.stale) ? lead_flight : 2'd0;
+    end else if (pop_live || (head_follow && !head_ready)) begin
+      head_leads <= 2'd0;
+    end else if (head_follow) begin
+      head_leads <= head_leads - 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !flush) begin
+      assert (!head_ready || (queue_count != 2'd0 && queue_first.cursor.index != 2'd3 && probe_result_way == queue_first.way))
+      else $error("lead read of the queue head past its line or in the other way");
+      assert (!(head_leads != 2'd0 && ahead_lead != 2'd0))
+      else $error("lead reads of the queue head and of the active frame in flight together");
+      assert (!(deliver_live && head_leads != 2'd0))
+      else $error("live lookup delivered before the queue head's lead reads returned");
+      assert (queue_count == 2'd0 || first_settle || (first_end == {1'b0, queue_first.cursor.start} + {1'b0, queue_first.entry.length} && first_covers == ({1'b0, queue_first.token.offset} < first_end)))
+      else $error("queue head's entry end out of step with its start and entry");
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && wb_taken) begin
       assert (wb_context.line == active_context.line && wb_context.index == active_context.index)
@@ -949,10 +1107,10 @@ module rxdma_translator
   // such load, because they are only selected when the new line's low part
   // is all ones. second_line, two lines on, is right from the second cycle
   // after any change, and the read ahead only reaches it at entry 3.
-  // A frame that arrives at a free translator with an empty queue is taken in
-  // that cycle, so the sums start from its lookup's line there, and
-  // following_line is right in its activation already. The window only uses
-  // that when the frame walks from its own lookup (lead_line).
+  // A fresh frame, arriving or queued, is taken in the cycle of its choice, so
+  // the sums start from its lookup's line there, and following_line is right
+  // in its activation already. The window only uses that when the frame
+  // walks from its own lookup (lead_line).
   logic [57:0] line_source;
   logic        line_preload;
   logic [57:0] following_line;
@@ -966,8 +1124,8 @@ module rxdma_translator
   logic        middle_ones;
   logic        line_step;
 
-  assign line_preload = turn_free && pick_fresh && pick_arriving && !kept_wide;
-  assign line_source = line_preload ? arriving.cursor.line : active_context.line;
+  assign line_preload = turn_free && pick_fresh && !kept_wide;
+  assign line_source = line_preload ? selected.cursor.line : active_context.line;
 
   always_ff @(posedge clk) begin
     if (line_step) begin
@@ -1057,14 +1215,14 @@ module rxdma_translator
   // mark the exchange in error, and then this one is an exchange drop alone.
   assign behind_now = !active_token.replay && !active_token.empty && query_parked;
   assign passes = context_ok && (!active_token.replay || generation_ok) && !active_token.empty && !behind_now && !offset_low;
-  assign enter_now = (state == ENTER) || (state == ACTIVATE && passes && active_usable);
+  assign enter_now = (state == ENTER) || (state == ACTIVATE && passes && active_usable && !activate_step);
 
   always @(posedge clk) begin
     if (rst_n && prefetch_valid) begin
       assert (following_line == active_context.line + 58'd1)
       else $error("prefetch line is not the line after the cursor's");
     end
-    if (rst_n && (state == STEP || enter_ahead || advance_now) && at_line_end) begin
+    if (rst_n && (state == STEP || activate_step || enter_ahead || advance_now) && at_line_end) begin
       assert (following_line == active_context.line + 58'd1)
       else $error("line step to a line other than the next");
     end
@@ -1204,7 +1362,7 @@ module rxdma_translator
   // goes straight to the walk. A frame that walks on from the kept entry does
   // so in activation already. The loads there do not wait for the activation
   // checks, because a frame that fails them writes back no cursor.
-  assign step_direct = ((state == STEP) || (state == ACTIVATE && active_kept && !entry_last) || (state == ACTIVATE && active_saved && !at_line_end)) && ahead_valid && (active_offset == step_start);
+  assign step_direct = ((state == STEP) || (state == ACTIVATE && active_kept && !entry_last) || (state == ACTIVATE && active_saved && !at_line_end) || (state == ACTIVATE && lead_line && active_passed)) && ahead_valid && (active_offset == step_start);
 
   // A final piece that ends in the second beat leaves the end of the frame
   // for the next cycle, and its step has been made already.
@@ -1224,7 +1382,7 @@ module rxdma_translator
   assign host_span = host_replay ? (source_step_now[1] && source_spill[1]) : (source_step_now[0] && source_spill[0]);
   assign enter_ahead_entry = (entry_replay ? (source_step_now[1] || source_step_late[1]) : (source_step_now[0] || source_step_late[0])) || step_direct;
   assign advance_now = decision_replay ? source_advance[1] : source_advance[0];
-  assign line_step = at_line_end && (enter_ahead || advance_now || (state == STEP && (ahead_valid || ahead_flight == 3'd0)));
+  assign line_step = at_line_end && (enter_ahead || advance_now || activate_step || (state == STEP && (ahead_valid || ahead_flight == 3'd0)));
 
   // A read ahead placed between frames, while the line was not pinned, may
   // carry a way that the line has since left. Inside a verified line the walk
@@ -1252,6 +1410,10 @@ module rxdma_translator
       assert (step_start == active_context.start + active_entry.length)
       else $error("start of the next entry not settled at the frame's end");
     end
+    if (rst_n && activate_step) begin
+      assert (step_start == active_context.start + active_entry.length && active_offset >= step_start && !entry_last)
+      else $error("step in activation from an entry that covers the offset");
+    end
     if (rst_n && step_late) begin
       assert ((offset_carry_pending ? {active_offset[31:3] + 29'd1, active_offset[2:0]} : active_offset) == step_start)
       else $error("late step away from the next entry's first byte");
@@ -1261,10 +1423,14 @@ module rxdma_translator
   // Start of the next entry, settled one cycle after the entry changes. A
   // step into the read-ahead entry adds that entry's length at once, because
   // the walk may step again in the next cycle. A frame that starts its window
-  // with the entry kept for its exchange takes that entry's start.
+  // with the entry kept for its exchange takes that entry's start, and one
+  // that walks from its own lookup's entry takes the end of that entry, so
+  // that it can step in its activation.
   always_ff @(posedge clk) begin
     if (ahead_take) begin
       step_start <= step_start + ahead_entry.length;
+    end else if (turn_free && (lead_adopt || head_line)) begin
+      step_start <= chosen_end[31:0];
     end else if (turn_free && saved_select) begin
       step_start <= saved_start;
     end else begin
@@ -1367,7 +1533,11 @@ module rxdma_translator
   logic [2:0] flight_after;
   logic [2:0] skip_after;
   logic [57:0] ahead_line;
-  logic       lead_adopt;
+  logic       head_adopt;
+  logic       head_write;
+  logic       head_capture;
+  logic [1:0] head_flight;
+  logic [2:0] window_base_after;
   logic       lead_arrival;
   logic [1:0] lead_after;
   logic [2:0] own_after;
@@ -1530,7 +1700,7 @@ module rxdma_translator
   // A frame that does not walk on from the kept entry drops the window, and
   // so does a context write. Reads still in flight are dropped as they return.
   assign ahead_drop = (turn_free && (((pick_replay || pick_fresh) && !kept_wide && !window_wide) || pick_held)) || context_written;
-  assign ahead_take = enter_ahead || (state == STEP && ahead_valid) || adopt_now;
+  assign ahead_take = enter_ahead || (state == STEP && ahead_valid) || activate_step || adopt_now;
   assign ahead_keep = ahead_arrival && probe_hit && !(ahead_take && !ahead_stored) && !ahead_drop;
   assign ahead_read_next = (ahead_read == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : ahead_read + 3'd1;
   assign ahead_write_next = (ahead_write == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : ahead_write + 3'd1;
@@ -1542,6 +1712,32 @@ module rxdma_translator
   // lead reads go to a frame that arrives at a free translator, walks from its
   // own lookup's entry and has not reached LAST there
   assign lead_adopt = turn_free && pick_fresh && pick_arriving && verified_wide && !kept_wide && !arriving.entry.flags[0] && !(saved_select && !saved_current);
+
+  // A queue head that walks from its own lookup takes the lead reads that it
+  // still has in flight in the same way. One that returns in the cycle of the
+  // choice becomes the window's first entry. Its write leaves out the entry
+  // compare, so that the buffer's write enable stays shallow, and only
+  // head_capture counts it. A head of another exchange than the newest
+  // cursor's drops the window, and without a kept entry of its own the new
+  // window starts at ahead_read_next, which no kept place can take.
+  assign head_line = turn_free && pick_fresh && !pick_arriving && verified_wide && !candidate_matches[0] && !saved_select && !queue_first.entry.flags[0] && !first_settle;
+  assign head_adopt = head_line && (head_leads != 2'd0) && !(lead_result && (!probe_hit || probe_entry.flags[0]));
+  assign head_write = lead_result && (head_leads != 2'd0) && turn_free && pick_fresh && !pick_arriving && !candidate_matches[0] && !saved_select;
+  assign head_capture = head_adopt && lead_result && !head_ready;
+
+  // Step in activation
+  // A frame that walks from its own lookup with lead reads (lead_line) has
+  // its entry's end in step_start from the choice, and whether that entry
+  // ends before its offset in active_passed. Such a frame steps into the next
+  // entry of its window in its activation, as STEP would, rather than enter
+  // its own entry first. The end and cover test of each fresh source are
+  // made beside the choice, which only selects them, so that in activation
+  // the test steers only the state. A replay never takes lead reads.
+  assign chosen_end = pick_arriving ? arriving_end : (head_ready ? step_end : first_end);
+  assign chosen_passed = !pick_replay && (pick_arriving ? (!arriving_covers && !probe_entry.flags[0]) : (head_ready ? (!step_covers && !probe_entry.flags[0]) : (!first_covers && !queue_first.entry.flags[0])));
+  assign activate_step = (state == ACTIVATE) && lead_line && active_passed && ahead_valid;
+  assign head_flight = head_leads - {1'b0, lead_result};
+  assign window_base_after = (window_base == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : window_base + 3'd1;
 
   // A frame whose exchange the translator holds in its last cursor, active
   // frame or queue will usually walk on from the kept entry. The last cursor
@@ -1596,7 +1792,7 @@ module rxdma_translator
   assign saved_place_before = (saved_place == 3'd0) ? 3'(AHEAD_DEPTH - 1) : saved_place - 3'd1;
   assign saved_place_after = (saved_place == 3'(AHEAD_DEPTH - 1)) ? 3'd0 : saved_place + 3'd1;
   assign window_base = saved_take ? saved_place : ahead_read_next;
-  assign write_place = saved_capture ? saved_place : ahead_write;
+  assign write_place = saved_capture ? saved_place : (head_write ? ahead_read_next : ahead_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1701,7 +1897,7 @@ module rxdma_translator
     logic        last;
     logic        way;
 
-    assign ahead_store_load[place] = (ahead_arrival || saved_capture) && probe_hit && (write_place == 3'(place));
+    assign ahead_store_load[place] = (ahead_arrival || saved_capture || head_write) && probe_hit && (write_place == 3'(place));
 
     rxdma_clock_gate u_gate (
       .clk         (clk),
@@ -2013,6 +2209,7 @@ module rxdma_translator
       active_saved <= 1'b0;
       active_adopt <= 1'b0;
       active_advanced <= 1'b0;
+      active_passed <= 1'b0;
       ahead_count <= 3'd0;
       ahead_flight <= 3'd0;
       ahead_skip <= 3'd0;
@@ -2072,6 +2269,14 @@ module rxdma_translator
           end else if (step_direct) begin
             active_progress <= 1'b1;
             state <= RUN;
+          end else if (activate_step) begin
+            active_progress <= 1'b1;
+            active_pinned <= 1'b1;
+            if (ahead_passed) begin
+              state <= STEP;
+            end else begin
+              state <= ENTER;
+            end
           end else if (active_usable) begin
             state <= ENTER;
           end else if (adopt_now) begin
@@ -2304,12 +2509,14 @@ module rxdma_translator
       if (turn_free) begin
         if (pick_replay || pick_fresh) begin
           active_token <= selected.token;
+          active_passed <= chosen_passed;
           active_kept <= kept_wide;
           active_saved <= saved_take && !saved_current;
           active_adopt <= (saved_take && saved_current) || window_wide;
           offset_carry_pending <= 1'b0;
         end else if (pick_held) begin
           active_token <= held_token;
+          active_passed <= 1'b0;
           active_kept <= 1'b0;
           offset_carry_pending <= 1'b0;
           active_saved <= 1'b0;
@@ -2318,7 +2525,7 @@ module rxdma_translator
       end
 
       // entering the entry read ahead at its first byte
-      if (enter_ahead_context && at_line_end) begin
+      if ((enter_ahead_context || activate_step) && at_line_end) begin
         walk_verified <= 1'b0;
       end
 
@@ -2367,15 +2574,23 @@ module rxdma_translator
 
       // read-ahead window
       if (ahead_drop || ahead_end) begin
-        ahead_flight <= lead_adopt ? {1'b0, lead_flight} : 3'd0;
-        ahead_lead <= lead_adopt ? lead_flight : 2'd0;
+        if (lead_adopt) begin
+          ahead_flight <= {1'b0, lead_flight};
+          ahead_lead <= lead_flight;
+        end else if (head_adopt) begin
+          ahead_flight <= {1'b0, head_flight};
+          ahead_lead <= head_flight;
+        end else begin
+          ahead_flight <= 3'd0;
+          ahead_lead <= 2'd0;
+        end
         ahead_skip <= skip_after + own_after;
       end else begin
         ahead_flight <= flight_after;
         ahead_lead <= lead_after;
         ahead_skip <= skip_after;
       end
-      lead_line <= lead_adopt;
+      lead_line <= lead_adopt || head_line;
       if (ahead_take && ahead_stored) begin
         ahead_read <= ahead_read_next;
       end
@@ -2393,9 +2608,15 @@ module rxdma_translator
         ahead_tried <= 1'b1;
       end
       if (ahead_drop) begin
-        ahead_count <= {2'b00, saved_take};
+        ahead_count <= {2'b00, saved_take || head_capture};
         ahead_read <= window_base;
-        ahead_write <= saved_take ? saved_place_after : window_base;
+        if (saved_take) begin
+          ahead_write <= saved_place_after;
+        end else if (head_capture) begin
+          ahead_write <= window_base_after;
+        end else begin
+          ahead_write <= window_base;
+        end
         ahead_tried <= 1'b0;
       end
 
@@ -2429,8 +2650,12 @@ module rxdma_translator
       else $error("read ahead into the wrong line");
       assert ({1'b0, ahead_lead} <= ahead_flight)
       else $error("more lead reads than reads in flight");
-      assert (!lead_adopt || lead_after == 2'd0)
+      assert (!(lead_adopt || head_adopt) || lead_after == 2'd0)
       else $error("lead reads of an earlier frame still in flight");
+      assert (!head_write || (ahead_drop && !saved_take && window_base == ahead_read_next && !ahead_arrival && !saved_capture))
+      else $error("queue head's lead read written outside a dropped window");
+      assert (!head_capture || !(save_entry && taken_place == ahead_read_next))
+      else $error("queue head's lead read written into the kept place");
     end
   end
 
@@ -2522,7 +2747,7 @@ module rxdma_translator
       // Entering the entry read ahead at its first byte. This comes after
       // the frame load, which never meets a step, so that the late step
       // decision drives the last multiplexer ahead of each register.
-      if (enter_ahead_context) begin
+      if (enter_ahead_context || activate_step) begin
         active_context.start <= step_start;
         active_context.index <= active_context.index + 2'd1;
         if (at_line_end) begin
@@ -2533,7 +2758,7 @@ module rxdma_translator
       // A frame without a usable lookup takes the entry kept for it in its
       // activation. Like the steps, this does not wait for the activation
       // checks, because a frame that fails them writes back no cursor.
-      if (enter_ahead_entry || adopt_now) begin
+      if (enter_ahead_entry || adopt_now || activate_step) begin
         active_entry <= ahead_entry;
         active_way <= step_way;
       end
