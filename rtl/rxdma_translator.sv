@@ -492,9 +492,10 @@ module rxdma_translator
   logic        arriving_covers;
   logic [32:0] second_end;
   logic        second_covers;
-  logic [32:0] arriving_gap;
+  logic [33:0] arriving_gap;
   logic [32:0] step_end;
-  logic [32:0] step_gap;
+  logic [33:0] step_gap;
+  logic [33:0] settle_gap;
   logic        step_covers;
   logic [32:0] settle_end;
   logic        settle_covers;
@@ -963,17 +964,18 @@ module rxdma_translator
   end
 
   // entry ends of the new head, one per source
-  // The cover tests compare the offset's distance past the entry start with
-  // the length, so the late length from the SGL cache meets one compare and
-  // no sum. An offset below the start is always covered.
+  // An entry covers its offset when offset - start - length is negative.
+  // The three operands go into one difference, so that the late length from
+  // the SGL cache passes a single carry chain and not a sum and a compare.
   assign arriving_end = {1'b0, arriving.cursor.start} + {1'b0, probe_entry.length};
-  assign arriving_gap = {1'b0, arriving.token.offset} - {1'b0, arriving.cursor.start};
-  assign arriving_covers = arriving_gap[32] || (arriving_gap[31:0] < probe_entry.length);
+  assign arriving_gap = {2'b0, arriving.token.offset} - {2'b0, arriving.cursor.start} - {2'b0, probe_entry.length};
+  assign arriving_covers = arriving_gap[33];
   assign step_end = {1'b0, first_end[31:0]} + {1'b0, probe_entry.length};
-  assign step_gap = {1'b0, queue_first.token.offset} - {1'b0, first_end[31:0]};
-  assign step_covers = step_gap[32] || (step_gap[31:0] < probe_entry.length);
+  assign step_gap = {2'b0, queue_first.token.offset} - {2'b0, first_end[31:0]} - {2'b0, probe_entry.length};
+  assign step_covers = step_gap[33];
   assign settle_end = {1'b0, queue_first.cursor.start} + {1'b0, queue_first.entry.length};
-  assign settle_covers = ({1'b0, queue_first.token.offset} < settle_end);
+  assign settle_gap = {2'b0, queue_first.token.offset} - {2'b0, queue_first.cursor.start} - {2'b0, queue_first.entry.length};
+  assign settle_covers = settle_gap[33];
 
   // lead reads still to return for the queue head
   assign head_next_start = first_end[31:0];
