@@ -374,8 +374,9 @@ The states below come from the directed benches on commit 1f1ddf0.
      - None. Y1 is chosen from the queue after its lead reads began to
        return and ignores them, so it starts six cycles late. A walk of the
        queue head over its lead reads mended the case, but its placement
-       missed setup by 4.517 ns, and 0.634 ns with its sums in registers
-       (record 32), so it was taken out again.
+       missed setup by 4.517 ns, 0.634 ns with its sums in registers
+       (record 32), and 0.190 and 0.687 ns with two other forms of the
+       cover test (record 33), so it is not in the RTL.
      - ``rxdma_turn_rate_tb`` ``+case=late_both_16``, ``+case=late_both_12``
      - Open: 518 beats in 523 cycles, and in 525 over 12-byte entries from
        offset 36 (``turn_rate`` in the pending list)

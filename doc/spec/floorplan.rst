@@ -432,9 +432,9 @@ sign-off does (capacitance scaled by 1.12, 1 and 0.88, the SDC's 5%
 derates), and every pin under 0.02 ns of hold slack gets a delay cell in
 front of it, placed in free sites with every other cell left where it is,
 and only where the pin keeps 0.1 ns of setup slack. The changed nets are
-routed again, and the block is timed once more. In run 98 one round added
-35 cells and took the fast-corner hold from -0.033 ns on 16 pins to
-+0.020 ns, and the sign-off found no hold miss at any corner. The router refuses guides that the global
+routed again, and the block is timed once more. In run 105 one round added
+34 cells and took the fast-corner hold from -0.195 ns on 8 pins to
+-0.001 ns on one tag RAM data pin, which the sign-off also finds. The router refuses guides that the global
 route marked congested (DRT-0352), so the stage clears that mark on every
 guide before its routes; what the router cannot then resolve shows in its
 violation count.

@@ -10,45 +10,42 @@ made by a script on that layout and is not signed off either.
 
 ![Floorplan](runs/floorplan.png)
 
-Floorplan of run 98 (`make signoff` on a clean checkout of 7709303, the
-present RTL), drawn from its final database by `make floorplan-image`. The
-14 SRAMs (grey) stand in four stacks of facing pairs around their channels
-(hatched), with the spine between the wings and the through-bus corridor
-(darker) in its middle. Cells are light grey and the TopMetal1 stripes
-pink. Pins: frame stream and configuration port green and scan purple on
-the west edge, PCIe links orange on the east, through-bus blue on the
-north and south edges. The routed layout of the same run is in
+Floorplan of run 105 (`make signoff` on a clean checkout of b6ae8ec, whose
+RTL is the present one), drawn from its final database by `make
+floorplan-image`. The 14 SRAMs (grey) stand in four stacks of facing pairs
+around their channels (hatched), with the spine between the wings and the
+through-bus corridor (darker) in its middle. Cells are light grey and the
+TopMetal1 stripes pink. Pins: frame stream and configuration port green
+and scan purple on the west edge, PCIe links orange on the east, through-bus
+blue on the north and south edges. The routed layout of the same run is in
 `runs/layout.png` and its global-route congestion in
-`runs/congestion_run98.png`.
+`runs/congestion_run105.png`.
 
-**Status.** Not signed off, and the present RTL is not laid out.
-`make signoff` rebuilds the block from a clean checkout, places it on the
-designed floorplan, builds the clock tree, routes it globally and in
-detail, fixes hold on the routed block, fills it, writes the GDS and the
-hand-off views, runs the project's own checks and the whole sign-off, and
-then makes revision B0 on the routed A0 database, checks it and signs it
-off. The last such run is run 98, on a clean checkout of 7709303, whose RTL
-is that of 41ea31e (record 30). Its flow reached GDS in 4 h 29 min at eight
-threads, with no global-route overflow in any macro channel and no router
-violation. In its A0 sign-off setup misses by 0.707 ns on 17 endpoints (the
-tag compare), and the electrical limits, the typical clock slew, the
-mutation and coverage checks miss; hold, LVS, antennas, IR drop,
-equivalence, crossings and the gate-level runs pass, and DRC is clean. Its
-revision B0 adds 31 cells, and B0's sign-off gives A0's misses (record 30).
-Since then the RTL has the hit-rate mends from 512ffd3 on and the write
-path, core-reset and area changes from 599070b on (RTL freeze table),
-which the layout must be made again for. The present RTL starts at 52.63%
-in the frozen outline, within a point of the 52% target, after clock gates
-on every register group that loads on one enable and a smaller read select
-in the crossing FIFOs. Trial runs 102 to 104 (record 32) placed the gated
-RTL and built its tree, without the detailed route; the last one, with the
-queue head's walk tied off as the translator now is without it, ended
-placement at -0.076 ns (TNS -0.594 ns) and the tree at -0.575 ns (TNS
--21.6 ns).
-Two throughput runs of the directed benches still fail (see What is open),
-so the mutation and coverage checks take no baseline. `runs/signoff.csv`
-holds the figures that the sign-off command recorded, for A0 and B0 in run
-98. Every miss is listed in `signoff/pending`.
+**Status.** Not signed off. `make signoff` rebuilds the block from a clean
+checkout, places it on the designed floorplan, builds the clock tree,
+routes it globally and in detail, fixes hold on the routed block, fills
+it, writes the GDS and the hand-off views, runs the project's own checks
+and the whole sign-off, and then makes revision B0 on the routed A0
+database, checks it and signs it off. The last such run is run 105 on a
+clean checkout of b6ae8ec, whose RTL is that of 3704dd6 (record 33): every
+row of the RTL freeze table is in it, the core-reset writer mend of
+599070b among them. Its flow reached GDS in 4 h 31 min at eight threads.
+The steps after the flow were run by hand as the same targets in two
+streams at once, and B0's at aabc4ef, whose patch script pairs numbered
+registers by name (record 33). In the A0 sign-off setup misses by
+0.751 ns on 100 endpoints (TNS -26.6 ns) and hold by 1 ps on one endpoint
+at the fast corner; the electrical limits, the typical clock slew, one
+antenna ratio and the RTL-to-netlist check miss, and the mutation and
+coverage checks take no baseline because two throughput runs fail. DRC,
+LVS, routing, equivalence with the synthesized netlist, the 24 gate-level
+runs, crossings, IR drop and power pass. The tag channel overflows in
+the global route (33 tiles after the repairs), and the detailed route
+still ends without a violation. Revision B0 is the ECO on run 105's routed A0: its patch
+proves equal to B0's synthesized netlist, it adds 31 cells with none moved, and its
+sign-off gives A0's misses (setup -0.747 ns on 102 endpoints, hold 1 ps
+on one) and the same rtl check failure. `runs/signoff.csv` holds the
+figures that the sign-off command recorded for A0 and B0 in run 105.
+Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -63,26 +60,26 @@ on the commits named, and physical figures from the runs recorded in `runs/`
 | Sustained intake, 20 interleaved exchanges | at least 0.85 GB/s | 0.946 GB/s | bench, workload run (3704dd6) |
 | Cycles per minimum frame | at most 4 | 4.00 in every run: one exchange over 8-byte and longer entries and off the grid, two exchanges in turn over 8-, 16- and 512-byte entries, also after a write stall or a context write, three and four exchanges in turn over 16-byte entries, four over 8-byte entries, pairs of minimum frames behind a long frame | bench, b2b run; `rxdma_entry_rate_tb`, `rxdma_turn_rate_tb` (1f1ddf0) |
 | Hit to translator | at most 8 cycles | assertion held in every run | bench |
-| Testbench runs | all pass | 16 of 16 items on 3704dd6; 24 of 24 gate-level runs on run 98's netlist (RTL before the mends); of the extra benches, the two late-start runs above fail and every other run passes on 3704dd6 | sign-off bench check; gatesim check, run 98; sign-off mutation check of a scratch configuration without the two runs |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on 3704dd6, because two extra bench runs fail; with those two left out of a scratch copy of the configuration, 27 of 30 and 16 of 20, and 25 of 30 and 15 of 20 by the design's own bench alone (survivors 1, 26, 29, 90, 102, 103, 110) | mutation check |
-| Line and branch coverage | 90% each (from RTL freeze) | no baseline on 1f1ddf0, for the same reason; on e28c785 with those runs left out, 98.3% of lines and 97.9% of branches | coverage check |
-| Cell count | about 32,000 (estimate) | 48,258 standard cells (1,345 of them tie cells) and 14,260 registers, with 238 clock gates, in the floorplan netlist of 3704dd6; run 98: 52,515 logic cells and 13,134 registers, and the sign-off size check passes | `make floorplan` (record 32); size check, run 98 |
+| Testbench runs | all pass | 16 of 16 items on 3704dd6; 24 of 24 gate-level runs on run 105's synthesized and final netlists (A0) and 24 of 24 on B0's; of the extra benches, the two late-start runs above fail and every other run passes on 3704dd6 (the extra benches run on the RTL only) | sign-off bench and gatesim checks, run 105; sign-off coverage check of a scratch configuration without the two runs |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | no baseline on 3704dd6 (run 105), because two extra bench runs fail; with those two left out of a scratch copy of the configuration, 27 of 30 and 16 of 20, and 25 of 30 and 15 of 20 by the design's own bench alone (survivors 1, 26, 29, 90, 102, 103, 110) | mutation check |
+| Line and branch coverage | 90% each (from RTL freeze) | no baseline on 3704dd6 (run 105), for the same reason; with those runs left out of a scratch copy of the configuration, 98.5% of lines and 98.1% of branches (97.1% and 95.8% by the design's own bench alone) | coverage check |
+| Cell count | about 32,000 (estimate) | 48,258 standard cells (1,345 of them tie cells) and 14,260 registers, with 238 clock gates, in the floorplan netlist of 3704dd6; run 105: 46,630 logic cells and 14,260 registers, and the sign-off size check passes | `make floorplan` (record 32); size check, run 105 |
 | `COALESCE_SLOTS` | 8 to 16 accepted | 8 (nearest 32,000) | `doc/spec/write_path.rst` |
-| Starting utilization | 52% | 52.63% in the frozen outline on 3704dd6 (1,288,632 um2 of cells and 1,225,317 um2 of SRAMs), after clock gates on the register groups that load on one enable and a smaller read select in the crossing FIFOs; 54.41% on 1f1ddf0 (run 101) and 55.20% with the write buffer's quarter regions before the gates | `make check-floorplan` (record 32) |
+| Starting utilization | 52% | 52.63% in the frozen outline on 3704dd6 (1,288,632 um2 of cells and 1,225,317 um2 of SRAMs), after clock gates on the register groups that load on one enable and a smaller read select in the crossing FIFOs; 54.41% on 1f1ddf0 (run 101) and 55.20% with the write buffer's quarter regions before the gates | `make check-floorplan` (record 32; run 105) |
 | Outline | about 1.4:1, long side east-west, die area at most 4,878,300 um2 (frozen) | core 2,589.6 x 1,844.6 um (1.404:1), die 2,609.87 x 1,869.17 um = 4,878,291 um2; the sign-off goals check passes | `make check-floorplan`, run 29; sign-off goals check, run 48 |
-| Setup, core_clk 7.518 ns, slow corner | no violation | run 98 (7709303, extracted): -0.707 ns on 17 of 27,520 endpoints, TNS -4.32 ns in func (`tag_ram0` `A_DOUT[50]` through the tag compare into `c5_hit`); shift passes | sign-off slack check, run 98 |
-| Tag compare to SGL bank address | one cycle | run 98: the five worst paths start at the tag RAMs, -0.707 ns into the hit register `c5_hit`, -0.694 ns into `duplicate_way[0]`, -0.647 ns into `sgl_bank1`'s address and -0.522 ns into `c5_way` | sign-off slack check, run 98 |
-| Hold, slow and fast corners | no violation | run 98: passes at the slow, typical and fast corners in both modes, after the hold fix on the routed block put 35 delay cells in (before it, -0.033 ns at the fast corner on 16 endpoints) | sign-off slack check, run 98; hold fix log, run 98 |
-| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow (tag RAMs 0.9 to 1.1) | run 98's tree: a `core_clk` register 0.369 ns from the mean at the slow corner (0.253 ns fast); 15 of 16 SRAM clock pins outside their window at the slow corner (`ctx_ram0`, the parking, SGL and two-clock RAMs 0.56 to 0.68 ns ahead, the tag RAMs 0.87 ns, `sgl_bank3` 1.031 ns). Sign-off: port register skew passes (0.343 ns against 0.5), typical clock slew 341.1 ps against 150 on 2 pins (`bank_address[4]`) | `make check-clocks` and sign-off clocks check, run 98 |
+| Setup, core_clk 7.518 ns, slow corner | no violation | run 105 (b6ae8ec, extracted): -0.751 ns on 100 of 29,916 endpoints, TNS -26.64 ns in func (the SGL cache's `c5_valid` into four bits of `park_line_equal_q` and the translator's `last_context[44]` into `ahead_place[0]` are the five worst); shift passes | sign-off slack check, run 105 |
+| Tag compare to SGL bank address | one cycle | run 105: none of the five worst paths starts at a tag RAM (four run from the SGL cache's `c5_valid` into its parking line compare); the other failing endpoints were not read (run 98: -0.707 ns from `tag_ram0` into `c5_hit`) | sign-off slack check, run 105 |
+| Hold, slow and fast corners | no violation | run 105: -0.001 ns on one endpoint at the fast corner in both modes (`tag_write_data[19]` into `tag_ram1`), after the hold fix on the routed block put 34 delay cells in (before it, -0.195 ns on 8 endpoints); slow and typical pass | sign-off slack check, run 105; hold fix log, run 105 |
+| Clock skew, SRAM early branch | registers within 0.30 ns of the mean; SRAM lead 0.7 to 0.9 ns slow (tag RAMs 0.9 to 1.1) | run 105's tree: every SRAM clock pin inside its window at the slow and fast corners; a `core_clk` register 0.390 ns from the mean at the slow corner (0.179 ns fast). Sign-off: port register skew passes (0.424 ns against 0.5), typical clock slew 1,258 ps against 150 on 28 pins (gated leaves of the SGL cache) | `make check-clocks` and sign-off clocks check, run 105 |
 | Port budgets (2.6, 3.6, 4.1 ns) | as specified | in the constraints; worst port path `fc_rx_keep[7]` to `fc_rx_ready`, -0.044 ns after placement | run 29 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow setting, floorplan check) | `make check-floorplan` |
 | Power grid | Metal5 and TopMetal1 | Metal5 straps over every SRAM, TopMetal1 stripes | `make check-floorplan` |
-| Scan chains | eight, by location, shift | 8 chains (5 of 1,802 and one of 1,799 core_clk flops, 2 of 1,163 and 1,162 pcie_clk flops), mean hop 22.8 um (limit 60); every chain shifts on run 98's final netlist | `make check-floorplan`, `make check-scan`, run 98 |
-| Static IR drop | the block's share, 1.5% per rail (half of the chip's 3%) | 0.17% on VDD (2.0 mV) and 0.18% on VSS (2.2 mV) in run 98, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off ir check passes against 1.5% | sign-off ir, grid and power checks, run 98 |
-| Global-route overflow in macro channels | zero | run 98: none after the first route and none after the timing repairs, in every channel and mouth | `make check-channels`, run 98 |
-| Macro pins reached without DRC | every pin | run 98: no router violation left; the sign-off routing check passes | sign-off routing check, run 98 |
-| DRC, LVS, antennas | clean | run 98: DRC clean (the kit's deck and the sign-off's extra rules), LVS and antennas pass (two antenna rounds after the route) | sign-off drc, lvs and antenna checks, run 98 |
-| Revision B0 ECO | at most 150 cells | run 98 (the ECO on run 98's routed A0): 31 added, none moved; patch proved (0 of 266 points differ); the five new flops on the arbiter's A0 leaf and in scan chain 3; `make b0-check-cells`, `b0-check-clock`, `b0-check-frozen`, `check-scan` and their fault targets pass; the sign-off's frozen, equivalence, bench, routing and LVS checks pass; setup -0.706 ns on 17 endpoints as A0's -0.707 ns; hold passes as A0's | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 98 |
+| Scan chains | eight, by location, shift | 8 chains (6 of 1,996 core_clk flops, 2 of 1,142 pcie_clk flops), mean hop 21.1 um (limit 60); every chain shifts on run 105's final netlist | `make check-floorplan`, `make check-scan`, run 105 |
+| Static IR drop | the block's share, 1.5% per rail (half of the chip's 3%) | 0.15% on VDD (1.8 mV) and 0.18% on VSS (2.1 mV) in run 105, with feeds at the crossings of the chip's TopMetal2 stripes; the sign-off ir check passes against 1.5% | sign-off ir, grid and power checks, run 105 |
+| Global-route overflow in macro channels | zero | run 105: the tag channel 11 tracks over on Metal3 and 20 on Metal5 and its west mouth 1 on Metal5 after the repairs (36 tiles over in the block after the first route, 33 after the repairs; run 98 none) | `make check-channels`, run 105 |
+| Macro pins reached without DRC | every pin | run 105: no router violation left; the sign-off routing check passes | sign-off routing check, run 105 |
+| DRC, LVS, antennas | clean | run 105: DRC clean (the kit's deck and the sign-off's extra rules) and LVS passes; one clock net over the antenna rule (ratio 212.5 against 200) after three antenna rounds | sign-off drc, lvs and antenna checks, run 105 |
+| Revision B0 ECO | at most 150 cells | run 105 (the ECO on run 105's routed A0, from aabc4ef): 31 added, none moved; patch proved (0 of 217 points differ; 5 registers, 19 gates, 2 moved pins); the five new flops on the arbiter's A0 leaf and in scan chain 4; `make b0-check-cells`, `b0-check-clock`, `b0-check-frozen`, `check-scan` and their fault targets pass; the sign-off's frozen, equivalence, bench, gate-level, routing and LVS checks pass, and DRC is clean; setup -0.747 ns on 102 endpoints against A0's -0.751 ns on 100; hold -0.001 ns on one endpoint as A0 | `make b0-eco`, B0 checks and sign-off of `signoff/rxdma_b0.toml`, run 105 |
 
 ## RTL freeze
 
@@ -94,8 +91,7 @@ size). The RTL has changed since as below. The rows from 563cbd5 to
 2117a64, from cb11f69 to 0fd3f4a, 1215036 and the rows from 512ffd3 on
 change function, so the layout of the block must be made again (a new run
 of the flow, not an ECO). The other rows restructure timing paths or area
-and keep the function. Run 98 laid out the RTL up to 21d98ed; the rows
-from 512ffd3 on are not laid out yet.
+and keep the function. Run 105 laid out the RTL with every row below.
 
 | Commit | Unit | Reason | Check |
 |---|---|---|---|
@@ -162,24 +158,43 @@ commits, and all but the last take 7 to 25 minutes.
 
 ## What is open
 
-- Timing. Run 98 misses setup by 0.707 ns on 17 endpoints at the slow
-  corner, and its five worst paths all start at the tag RAMs (the tag
-  compare into `c5_hit`, `duplicate_way[0]`, `c5_way` and the SGL banks'
-  address). The tree left the tag RAMs 0.87 ns ahead of the mean register
-  against the 0.90 to 1.10 ns planned for this path.
+- Timing. Run 105 misses setup by 0.751 ns on 100 endpoints at the slow
+  corner (TNS -26.6 ns): the five worst run from the SGL cache's `c5_valid`
+  into its parking line compare and from the translator's `last_context`
+  into `ahead_place`. The tree ended at -0.430 ns and the global route,
+  after its repairs, at -0.852 ns. Run 98, on the RTL before the clock
+  gates, missed by 0.707 ns on 17 endpoints. Hold misses by 1 ps on one
+  tag RAM data pin at the fast corner, which the hold fix left just short.
+  The last violations have not been taken on by an ECO on the routed
+  database.
 - Clock tree. The tree is built on the placement estimate with
   `-no_obstruction_aware`, which draws its wires straight over the SRAMs,
-  and its SRAM branches are set on that estimate only. In run 98 a
-  `core_clk` register is 0.369 ns from the mean at the slow corner (limit
-  0.30), and 15 of the 16 SRAM clock pins are outside their window (`make
-  check-clocks`). Hanging the SRAM branches again on the global route's
-  parasitics made the spread and hold worse, because every trial routes a
-  trunk net again (record 29), so it is not in the flow. The typical clock
-  slew is over on 2 pins (341.1 ps against 150).
-- Electrical limits. Run 98 has 38 pins over the slew limit at the slow
-  corner (the parking banks' BIST address pins the worst), 5 over the
-  capacitance limit (`tag_ram0` data outputs) and 5 clock buffer outputs
-  over the fanout limit of 8.
+  and its SRAM branches are set on that estimate only. In run 105 every
+  SRAM clock pin is inside its window, but a `core_clk` register is 0.390 ns
+  from the mean at the slow corner (limit 0.30; `make check-clocks`), and
+  the typical clock slew is over on 28 pins (1,258 ps against 150, gated
+  leaves of the SGL cache). The tree builder clusters the 238 clock gates
+  four to a driver within 1,569 um; clusters of two within 150 um (trial
+  run 109) cut the tree's TNS from -6.5 to -2.1 ns and are not in the flow
+  yet.
+- Electrical limits. Run 105 has 72 pins over the slew limit at the slow
+  corner (the worst a buffer input at 3.654 ns, then SRAM data inputs), 5
+  over the capacitance limit (the SGL cache's `tag_write_data` registers)
+  and 9 clock buffer outputs over the fanout limit of 8.
+- Routing. The global route of run 105 leaves the tag channel over by 11
+  tracks on Metal3 and 20 on Metal5 and its west mouth by 1 (`make
+  check-channels`), at both ends of the channel
+  (`runs/congestion_run105.png`); which nets fill those tiles was not read.
+  The detailed route still ends without a violation.
+  One `pcie_clk` leaf net stays over the antenna ratio (212.5 against 200)
+  after three antenna rounds.
+- RTL against the final netlist. The sign-off's rtl check leaves 743
+  registers unpaired between the RTL and the final netlist, and the next states of
+  1,528 registers, `pcie_cpl_ready` and four read enables of the two-clock
+  RAMs then differ. Equivalence of the final netlist with the synthesized
+  one and the 24 gate-level runs pass, and run 98's netlist passed the same
+  check. The synthesis of the gated RTL names some registers by number (the
+  B0 patch met the same names); that this is the cause is not confirmed.
 - Revision B0. The ECO keeps an A0 cell that the patch leaves without a
   load and removes only its net and wires, and proves every A0 net that it
   takes as equal to a B0 net, and every endpoint that the change reaches,
@@ -187,9 +202,12 @@ commits, and all but the last take 7 to 25 minutes.
   A net that random patterns never set (`start_ok`) is matched to an A0 net
   of the endpoint's cone only by a SAT proof with the new wait counter at
   zero, and where one net brings the change, one gate in front of the A0
-  net takes it, so A0's own cone of `fc_rx_ready` stays. On run 98's A0
-  the ECO adds 31 cells and routes 44 nets with A0's wires held, without a
-  router violation, and setup and hold read as A0's. The held route can
+  net takes it, so A0's own cone of `fc_rx_ready` stays. Registers that
+  the two syntheses name by number are paired by their output net's name
+  first (aabc4ef). On run 105's A0 the ECO adds 31 cells and routes 46 nets
+  with A0's wires held, and the sign-off's routing check finds no
+  violation; setup and hold read as A0's, and the rtl check fails as A0's
+  does. The held route can
   slow A0 paths by coupling, and nothing in the ECO bounds that.
 - Hit rates. With every line cached, the benches' runs of the requirement's
   cases now take one beat a cycle or four cycles a minimum frame: a first
@@ -210,8 +228,12 @@ commits, and all but the last take 7 to 25 minutes.
   sums kept in registers ahead of the choice (54f29b3, in the history but
   not in the tree) placement still missed by 0.634 ns, on the path from the
   SGL cache's entry select through the entry's end and the cover compare.
-  Neither is in the RTL. Computing the cover test as one three-operand
-  difference beside the end sum is the next step.
+  Two more forms on the present RTL, each cover test as a distance compare
+  (ad8dc09) or as one three-operand difference (200cb68), missed at
+  placement by 0.190 and 0.687 ns against 0.093 ns without the walk (runs
+  106 and 107), so the walk stays out. Even with the walk the 12-byte case
+  keeps four stall cycles near the change from the third line to the
+  fourth, whose cause is not found.
   The write buffer is taken in 32-byte quarters up to a write's first 64
   bytes, so a write of 8 or 32 bytes no longer holds 64 bytes of it.
   Buffers of 48 bytes or less 4 KB apart cannot keep one beat a cycle over
@@ -228,16 +250,9 @@ commits, and all but the last take 7 to 25 minutes.
   (`ahead_tried` not reset), 100 (`kept_wide` in `saved_take` stuck at 0)
   and 103 (`active_error_end` not reset). 1, 30 and 100 are not answered in
   the table below and have no better test yet.
-- Layout of the present RTL. The RTL from 512ffd3 on is not routed, and
-  the last finished layout is run 98's, of 7709303. One `make signoff` from
-  a clean checkout makes A0 and B0 and signs both off; at eight threads it
-  takes about seven hours, so it has to start early in a working day. In
-  trial run 104 the gated RTL placed at -0.076 ns, but its tree ended at
-  -0.575 ns (TNS -21.6 ns on 20 endpoints, run 102 -0.394 ns, run 99
-  -0.273 ns): the worst paths run between registers behind different clock
-  gates, whose leaves the tree left about 0.29 ns apart, into the
-  coalescer's descriptor register with a 0.85 ns slew on the data pin.
-  The tree's balance below the 238 gates is the first thing to look at.
+- Layout. Run 105 is the layout of the present RTL. `make signoff` at eight
+  threads takes about seven hours with its steps one after another, so the
+  steps after the flow were run by hand in two streams (record 33).
 - Write buffer checks. The checker of the two RAM ports of wr_ram0/1 is
   bound into every extra bench, but the sign-off command takes no bind in
   the design's own bench, so the design's twelve runs get it only from
@@ -263,8 +278,8 @@ commits, and all but the last take 7 to 25 minutes.
   not reset), 102 (`kept_wide` in `saved_take` stuck at 0), 103
   (`active_error_end` not reset) and 110 (the SGL cache's injected line
   loaded in every cycle); 1, 29, 102 and 110 have no better test yet.
-  Coverage was last read on e28c785 with the failing runs left out: 98.3%
-  of lines and 97.9% of branches (96.9% and 95.6% by the design's own bench
+  Coverage of the same scratch configuration on 3704dd6 reads 98.5% of
+  lines and 98.1% of branches (97.1% and 95.8% by the design's own bench
   alone).
 - Reset-domain crossings. `make check-rdc` passes with 82 register pairs
   waived in `scripts/rdc/waivers.txt`, each with its reason. For one of
@@ -331,9 +346,9 @@ commits, and all but the last take 7 to 25 minutes.
   drives it from the last flop of each chain; the RTL's tie to zero is
   proved in `make proofs`.
 - The cell count, 48,258 standard cells and 14,260 registers at the
-  floorplan of 3704dd6, is well over the planned 32,000. Nothing was cut
-  or added to move it; the plan's estimate is corrected by the synthesis
-  figure.
+  floorplan of 3704dd6 (46,630 logic cells in run 105), is well over the
+  planned 32,000. Nothing was cut or added to move it; the plan's estimate
+  is corrected by the synthesis figure.
 - The hand-off Liberty models are optimistic against the block (pending
   row `handoff_models`); the integration notes tell chip integration to
   time the ports flat.
